@@ -1,0 +1,207 @@
+chroma_demod
+============
+
+``chroma_demod`` turns the comb's separated luma and chroma into BT.601 levels for ``bt656_pack``. One
+datapath serves the six channels in their turns. It has two sides. The grid side watches the
+arriving line on the grid bus, runs a subcarrier NCO per channel, measures the burst and keeps the
+result for one line. The sep side regenerates the reference of the separated line, which is one line
+older, mixes its chroma down to U and V, filters and decimates them to 4:2:2 and scales luma and
+chroma to BT.601 codes. A turn yields at most one chroma and one luma level.
+
+The unit consists of ``chroma_demod_burst`` (grid pipeline and per-channel line state),
+``chroma_demod_angle`` (a CORDIC engine shared by the channels), ``chroma_demod_mixer`` (reference,
+mixers and luma gain) and ``chroma_demod_filter`` (chroma low-pass, decimation and chroma gain). Its
+constants are in ``chroma_demod_pkg``, which ``model/gen_demod_tables.py`` generates, and
+``model/demod.py`` is the bit-exact model.
+
+Ports
+-----
+
+================================= ===== ====== ==============================================================
+Port                              Dir   Width  Function
+================================= ===== ====== ==============================================================
+``core_clk``                      in    1      clock
+``rst_n``                         in    1      core reset, active low, asynchronous assertion
+``test_mode``                     in    1      holds the clock gates open
+``ch_clear``                      in    6      synchronous clear of a channel's context
+``cfg_nco_load``                  in    6      loads ``cfg_nco_value`` as the channel's NCO increment
+``cfg_nco_value``                 in    24     increment in units of 2^-24 cycle per grid sample
+``grid_*``                        in           grid bus (valid, ch, count, s0, s1, x, line_start, std)
+``sep_*``                         in           sep bus (valid, ch, pair, y0, y1, c0, c1, index,
+                                               line_start, field, vblank, std)
+``demod_valid``, ``demod_ch``     out   1, 3   a sep turn leaves the unit
+``demod_emit``                    out   1      the turn carries one chroma and one luma level
+``demod_line_start``              out   1      first levels of a line, with ``demod_field``,
+                                               ``demod_vblank`` and ``demod_std``
+``demod_chroma``, ``demod_luma``  out   10     levels in quarter codes, 0 to 1,023
+``st_burst_locked``               out   6      the channel's reference is locked to its burst
+================================= ===== ====== ==============================================================
+
+``demod_valid`` follows every sep turn ten cycles after it. ``ch_clear`` of a channel also suppresses
+its levels that are still in flight. Of the grid bus tags only ``grid_std`` is an input, and
+``sep_line`` is not.
+
+Subcarrier NCO
+--------------
+
+Each channel has a 24-bit phase in cycles, advanced by the increment for every grid sample of its
+turns. The grid is locked to the line, so for a camera whose subcarrier is locked to its line the
+increment per grid sample is fixed by the standard. The first line start after a clear loads the
+nominal increment unless software has loaded one.
+
+========== ============ ===================== =================== ==========================
+Standard   Grid / line  Subcarrier / line     Nominal increment   Cycles per grid sample
+========== ============ ===================== =================== ==========================
+NTSC 720H  1,716        227.5                 2,224,252           0.132576
+PAL 720H   1,728        283.7516              2,754,955           0.164208
+NTSC 960H  2,260        227.5                 1,688,857           0.100664
+PAL 960H   2,276        283.7516              2,091,635           0.124671
+========== ============ ===================== =================== ==========================
+
+Burst measurement
+-----------------
+
+The burst is mixed with the NCO in two halves of equal length inside the resampler's burst window.
+Each half spans a whole number of periods of the mixer's double-frequency product, which then
+cancels from the half's sum. A turn contributes once, at the centre of its samples. Two samples
+give their sum at the NCO phase plus half an increment. A lone sample counts twice, less
+``single_trim`` 32nds, which matches the pair's gain of 2 cos(pi f).
+
+========== ============= ============== ============ ============= ==========
+Standard   First half    Second half    Ready at x   single_trim   Drift ratio
+========== ============= ============== ============ ============= ==========
+NTSC 720H  161 to 175    176 to 190     447          5             114
+PAL 720H   163 to 183    184 to 204     461          8             82
+NTSC 960H  201 to 230    231 to 260     517          3             75
+PAL 960H   208 to 239    240 to 271     528          5             71
+========== ============= ============== ============ ============= ==========
+
+The half of a turn is chosen by ``grid_x`` of its first sample. The turn's value ``p`` is halved and
+clipped to -127 .. 127, multiplied by 63 sin and 63 cos of the NCO phase (a 256-entry table), rounded
+to eighths and summed into four 16-bit accumulators per channel, which are cleared at each line
+start.
+
+The first turn at or beyond the end of the second half posts the channel to ``chroma_demod_angle``.
+The engine takes the lowest posted channel, vectors both halves with ten CORDIC steps and works out
+the line's results in four more cycles, 26 cycles in all. Six channels are served within 156 cycles.
+A line's result counts only if the line reaches its ready point (at least 128 turns after the post),
+so the engine's order never shows in the output.
+
+Line results
+------------
+
+Angles are in 2^-12 cycle. The burst phase ``theta`` is the mean of the two half angles and the slope
+their difference, clipped to 255. A line is measured when both half magnitudes, with the CORDIC gain
+of 1.647, reach 2,000. A nominal burst gives about 6,000 to 11,000.
+
+NTSC bursts lie at 180 degrees, so the line's offset is ``theta - 2048``. A PAL burst lies at 135
+degrees on lines with V positive and 225 degrees on lines with V negated (switch set). PAL decides
+the switch from the step between the raw angles of this line and the last one, which is the drift
+plus or minus a quarter cycle, and the offset is then ``theta - 1536`` or ``theta - 2560``.
+
+The drift expected since the last line is the slope times the drift ratio (grid samples per line
+over the distance between the halves), or zero when the channel is locked or the slope is below 24.
+The line-to-line step of the offset is unwrapped by whole cycles (NTSC) or half cycles (PAL, where
+the parity gives the switch) towards that drift, and clipped to 16,383.
+
+* A line without a measured burst keeps the offset and toggles the PAL switch.
+* With this line and the last one measured, the increment changes by half the step minus a
+  sixteenth (960H) or half plus a sixteenth (720H). That is a quarter of the frequency error that
+  the step shows, which keeps the loop free of overshoot with the one line that the change waits.
+* The lock is set when such a step is under 256 and within 1,024 of the expected drift, and cleared
+  when it is not. It holds through lines without a burst.
+
+The results of a line become the line state at the next line start (when the line reached its ready
+point), together with the NCO phase captured at the first guard sample, plus half an increment, as
+the reference of that line. The change of the increment takes effect at the same line start.
+
+Reference of the separated line
+-------------------------------
+
+The sep bus carries line n-1 while line n arrives. At its first pair the mixer starts a 20-bit phase
+at the captured reference plus the offset of line n-1, and latches the switch and twice the increment
+(rounded to 2^-20 cycle). Every pair advances the phase by that step. The reference therefore belongs
+to the same line as the chroma, and a new line start on the grid while the separated line still
+runs, which happens in PAL, changes nothing.
+
+Mixers
+------
+
+Chroma of a pair is summed and halved, clipped to -511 .. 511 and multiplied by 127 sin and 90 cos of
+the reference (256-entry tables, with entries at the middle of each phase step). The products,
+rounded to 1/128, are the 10-bit I and Q samples of the pair. The sine amplitude carries the Cb gain
+and the cosine amplitude the smaller Cr gain (90/127 = 0.3253 / 0.4588).
+
+The pair sum has the gain 2 cos(pi f) at the subcarrier. The chain is exact for PAL 720H, and the
+other standards are trimmed down after the filter by ``chroma_correction`` / 128.
+
+Chroma low-pass and 4:2:2
+-------------------------
+
+The low-pass is symmetric with ``CHROMA_TAPS`` taps at the pair rate (7, 9, 11, 13 or 15, default
+11). Its taps sum to 272, the DC gain that with the mixer amplitudes maps U and V to Cb and Cr. Output
+pair ``k`` of the active line (``k`` = ``sep_index`` / 2 - 8 - ``CHROMA_TAPS`` / 2) carries Cb when
+``k`` is even and Cr when it is odd, both filtered around the centre of the even pair, so Cb and Cr
+are co-sited with the even luma sample. Per channel the unit holds I of the last ``CHROMA_TAPS`` - 1
+pairs, Q of the last ``CHROMA_TAPS`` pairs and luma of the last ``CHROMA_TAPS`` / 2 pairs. Levels are
+emitted only for ``k`` from 0 to 719 (720H) or 959 (960H), which the guard samples support for every
+tap choice.
+
+======= ======================================== ===================================================
+Taps    Taps from the outside to the centre      Response at 0.05, 0.075, 0.1, 0.2, 0.25 of the pair
+                                                 rate (dB)
+======= ======================================== ===================================================
+7       12, 34, 57, 66                           -1.0, -2.2, -4.0, -20.1, -42.7
+9       4, 16, 34, 52, 60                        -1.3, -2.9, -5.2, -26.0, below -60
+11      2, 7, 19, 34, 48, 52                     -1.6, -3.8, -6.9, -36.2, -42.7
+13      -1, -1, 4, 17, 35, 52, 60                -1.1, -2.7, -5.0, -30.8, below -60
+15      -2, -5, -7, -2, 14, 39, 63, 72           0.1, -0.4, -2.0, -28.6, below -60
+======= ======================================== ===================================================
+
+The pair rate is 17.78 MHz (960H) and 13.5 MHz (720H). The double-frequency product of the mixer
+folds to 0.17 .. 0.25 of the pair rate in the worst case (PAL 720H), which sets the stop band.
+
+Levels
+------
+
+All levels leave in quarter codes. Luma is the pair sum times 25/128, plus 16 codes, held to 0 ..
+1,023. Blanking gives 16 and white (560 LSB) 234.75, which rounds to 235.
+
+Chroma is the filter sum rounded to quarter codes, less ``chroma_correction`` / 128 of itself, negated
+for Cr on PAL lines with the switch set, plus 128 codes and held to 0 .. 1,023. The scaling is
+Cb = 128 + 0.4588 U and Cr = 128 + 0.3253 V with U and V in grid LSB, which gives the BT.601 codes
+of 75% and 100% bars within a code or two (75% yellow is 162, 44, 142 in BT.601).
+
+========== ====================== ==================
+Standard   2 cos(pi f) / 2        chroma_correction
+========== ====================== ==================
+NTSC 720H  0.9145                 6
+PAL 720H   0.8699                 0
+NTSC 960H  0.9504                 11
+PAL 960H   0.9243                 8
+========== ====================== ==================
+
+Rounding to bytes and the clip to 1 .. 254 are done in ``bt656_pack``.
+
+Context and clear
+-----------------
+
+Per channel the unit holds the grid context (NCO phase, window flags, captured reference and the line
+state), the increment, the four accumulators, the engine's results, the sep context (phase, step,
+switch and the line's tags) and the delay lines. Each is written through a clock gate of its own,
+read when the channel's turn enters the stage and written back in the same stage, well within the
+six cycles to the channel's next turn.
+
+``ch_clear`` marks the grid and sep contexts as cleared, and they read as zeros until the channel's
+next turn writes them. It clears the increment's loaded flag and any posted measurement. The
+accumulators are cleared at every line start, a measurement needs a line start after the clear, and
+no level is emitted before a separated line start, so the delay lines need no clear.
+
+Acquisition
+-----------
+
+A camera on the nominal subcarrier decodes correctly from the second separated line. The frequency
+loop pulls a camera whose subcarrier is 1% off the grid's nominal (a camera 1% fast or slow with a
+free-running subcarrier) within about 12 lines in NTSC 960H on our unit test signals. Its pull-in is
+less reliable in PAL and in 720H, where the slope across the short burst halves is noisier, so the
+increment for such a camera should be loaded over SPI.

@@ -1,0 +1,160 @@
+Comb
+====
+
+The ``comb`` is one unit in the centre channel, shared by the six channels in
+turn. For every pair that a line store passes on, it combines the arriving
+line n with the two stored lines n-1 and n-2 and separates the middle line
+n-1 into luma and chroma. The output therefore leaves one line late, with the
+tags of line n-1. It forms a vertical and a horizontal chroma estimate and
+mixes them with a weight taken from the difference between the lines.
+
+Interface
+---------
+
+The comb follows the turns on ``grid_valid`` and ``grid_ch``. Three cycles
+after a grid turn it takes the words of that channel's line store, selected by
+the delayed channel number. The inputs ``ls_*`` are the line stores'
+``comb_*`` outputs, packed with channel c in element c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``rst_n``
+     - in
+     - core clock and asynchronous reset
+   * - ``grid_valid``, ``grid_ch[2:0]``
+     - in
+     - turn on the grid bus
+   * - ``ls_pair[5:0]``, ``ls_index[5:0][9:0]``
+     - in
+     - pair due and its word index, per channel
+   * - ``ls_current``, ``ls_stored0``, ``ls_stored1`` ``[5:0][23:0]``
+     - in
+     - arriving pair and the words of memory 0 and 1
+   * - ``ls_older[5:0]``
+     - in
+     - memory holding line n-2
+   * - ``ls_field``, ``ls_vblank``, ``ls_line``, ``ls_std``
+     - in
+     - tags of line n-1
+   * - ``sep_*``
+     - out
+     - sep bus to ``chroma_demod``, registered
+
+``sep_valid`` and ``sep_ch`` follow every grid turn, with or without a pair,
+seven cycles after it. ``sep_index`` is twice the word index, so it counts
+samples from the first guard sample. ``sep_line_start`` marks the pair at
+index 0, and the tags are valid with it.
+
+Separation
+----------
+
+For each of the two samples of a pair, ``a``, ``b`` and ``c`` are the samples
+at the same position on lines n, n-1 and n-2, and ``h`` is the sample ``k``
+positions earlier on line n-1. All values are signed 12-bit, and ``>>`` is an
+arithmetic shift that rounds towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - NTSC
+     - PAL
+   * - vertical chroma ``V``
+     - ``(2b - a - c) >> 2``
+     - ``(2b - a - c) >> 1``
+   * - horizontal chroma ``H``
+     - ``(b - h) >> 1``
+     - ``(b - h) >> 1``
+   * - line difference ``D``
+     - ``|a - c|``
+     - ``|a + c - b - h|``
+
+In NTSC the subcarrier inverts from line to line, so lines n and n-2 are in
+phase and ``a - c`` holds no chroma. The vertical estimate takes the middle
+line against the mean of its neighbours. In PAL lines n and n-2 are in
+opposite phase, so their mean is the luma of the middle line and the vertical
+estimate is ``b`` less that mean. The PAL difference compares this vertical
+luma with the horizontal one, ``(b + h) / 2``.
+
+The horizontal estimate uses the sample half a subcarrier period back on the
+middle line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard
+     - Grid samples per subcarrier period
+     - ``k``
+   * - 960H NTSC
+     - 9.93
+     - 5
+   * - 960H PAL
+     - 8.02
+     - 4
+   * - 720H NTSC
+     - 7.54
+     - 4
+   * - 720H PAL
+     - 6.09
+     - 3
+
+The weight ``W`` of the vertical estimate falls in eight steps of 16 LSB:
+
+.. code-block:: text
+
+   W = 0                   if D >= 128
+   W = 8 - (D >> 4)        otherwise
+   C = saturate(H + (((V - H) * W) >> 3))
+   Y = saturate(b - C)
+
+``saturate`` limits to -2,048 and 2,047. ``C`` and ``Y`` are sent as
+``sep_c`` and ``sep_y``. The standard is that of line n-1.
+
+Middle-line history
+-------------------
+
+The horizontal estimate needs the last five samples of line n-1 for each
+channel. They are held in a ring of six 60-bit registers that shifts every
+cycle. Channel turns come every six cycles, so a channel's entry is at the
+head of the ring whenever its turn is in the stage that uses it, and the
+updated entry enters at the tail. A turn without a pair puts the head back
+unchanged. At index 0 the history is taken as zero, so the first ``k``
+samples of the window (all guard samples) use ``h = 0``, and the history
+needs no reset.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the grid turn
+     - Stage
+   * - 1 to 3
+     - turn delayed, line store reads its memories
+   * - 3
+     - select the channel's words, order lines n-1 and n-2
+   * - 4
+     - ``V``, ``H``, ``D``, history update
+   * - 5
+     - weight and product ``(V - H) * W``
+   * - 6
+     - ``C`` and ``Y`` with saturation, tags of line n-1 taken
+   * - 7
+     - sep bus valid
+
+Each stage holds at most one adder chain of 14 bits or one 14 by 4 bit
+product. The tags are taken from the line store in cycle 6, since it holds
+them for the whole line.
+
+Resets
+------
+
+``rst_n`` clears the valid and pair flags of every stage. The comb has no
+channel state that needs a clear, because a line store that is cleared
+passes no pair until three lines have started again, and the history of
+each line starts from zero.

@@ -1,0 +1,284 @@
+// Adaptive three-line luma and chroma separation, shared by the six channels in turn.
+module comb (
+  input  logic             core_clk,
+  input  logic             rst_n,
+
+  input  logic             grid_valid,
+  input  logic [2:0]       grid_ch,
+
+  input  logic [5:0]       ls_pair,
+  input  logic [5:0][9:0]  ls_index,
+  input  logic [5:0][23:0] ls_current,
+  input  logic [5:0][23:0] ls_stored0,
+  input  logic [5:0][23:0] ls_stored1,
+  input  logic [5:0]       ls_older,
+  input  logic [5:0]       ls_field,
+  input  logic [5:0]       ls_vblank,
+  input  logic [5:0][9:0]  ls_line,
+  input  logic [5:0][1:0]  ls_std,
+
+  output logic             sep_valid,
+  output logic [2:0]       sep_ch,
+  output logic             sep_pair,
+  output logic [11:0]      sep_y0,
+  output logic [11:0]      sep_y1,
+  output logic [11:0]      sep_c0,
+  output logic [11:0]      sep_c1,
+  output logic [10:0]      sep_index,
+  output logic             sep_line_start,
+  output logic             sep_field,
+  output logic             sep_vblank,
+  output logic [9:0]       sep_line,
+  output logic [1:0]       sep_std
+);
+
+  function automatic logic signed [11:0] saturate(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
+      saturate = 12'sd2047;
+    end else if (value < -14'sd2048) begin
+      saturate = -12'sd2048;
+    end else begin
+      saturate = value[11:0];
+    end
+  endfunction
+
+  // TURN TRACKING
+  // Line stores present a turn's words three cycles after its grid turn
+  logic [2:0] turn_valid;
+  logic [2:0] turn_channel [3];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_valid <= 3'd0;
+    end else begin
+      turn_valid <= {turn_valid[1:0], grid_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    turn_channel[0] <= grid_ch;
+    turn_channel[1] <= turn_channel[0];
+    turn_channel[2] <= turn_channel[1];
+  end
+
+  // STAGE 1: SELECT THE CHANNEL
+  logic [2:0]  select;
+  logic        one_valid;
+  logic [2:0]  one_channel;
+  logic        one_pair;
+  logic [9:0]  one_index;
+  logic [1:0]  one_std;
+  logic signed [11:0] one_current [2];
+  logic signed [11:0] one_middle [2];
+  logic signed [11:0] one_oldest [2];
+
+  assign select = turn_channel[2];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      one_valid <= 1'b0;
+      one_pair <= 1'b0;
+    end else begin
+      one_valid <= turn_valid[2];
+      one_pair <= turn_valid[2] && ls_pair[select];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    one_channel <= select;
+    one_index <= ls_index[select];
+    one_std <= ls_std[select];
+    one_current[0] <= ls_current[select][11:0];
+    one_current[1] <= ls_current[select][23:12];
+    if (ls_older[select]) begin
+      one_middle[0] <= ls_stored0[select][11:0];
+      one_middle[1] <= ls_stored0[select][23:12];
+      one_oldest[0] <= ls_stored1[select][11:0];
+      one_oldest[1] <= ls_stored1[select][23:12];
+    end else begin
+      one_middle[0] <= ls_stored1[select][11:0];
+      one_middle[1] <= ls_stored1[select][23:12];
+      one_oldest[0] <= ls_stored0[select][11:0];
+      one_oldest[1] <= ls_stored0[select][23:12];
+    end
+  end
+
+  // STAGE 2: VERTICAL AND HORIZONTAL ESTIMATES
+  // Middle-line history per channel, newest first; the ring turns every cycle, so
+  // each channel's entry is at its head whenever that channel is in this stage
+  logic [59:0] history [6];
+  logic [59:0] history_used;
+  logic [59:0] history_next;
+  logic        pal;
+  logic signed [11:0] recent [5];
+  logic signed [11:0] behind [2];
+  logic signed [13:0] vertical_sum [2];
+  logic signed [13:0] vertical [2];
+  logic signed [12:0] horizontal_sum [2];
+  logic signed [13:0] difference [2];
+  logic [13:0] magnitude [2];
+
+  logic        two_valid;
+  logic [2:0]  two_channel;
+  logic        two_pair;
+  logic [9:0]  two_index;
+  logic signed [12:0] two_vertical [2];
+  logic signed [11:0] two_horizontal [2];
+  logic [12:0] two_magnitude [2];
+  logic signed [11:0] two_middle [2];
+
+  assign pal = one_std[0];
+  assign history_used = one_index == 10'd0 ? 60'd0 : history[0];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      recent[i] = history_used[12 * i +: 12];
+    end
+  end
+
+  // Half a subcarrier period on each grid: 5, 4, 4 and 3 samples
+  always_comb begin
+    case (one_std)
+      2'b10: begin
+        behind[0] = recent[4];
+        behind[1] = recent[3];
+      end
+      2'b00, 2'b11: begin
+        behind[0] = recent[3];
+        behind[1] = recent[2];
+      end
+      default: begin
+        behind[0] = recent[2];
+        behind[1] = recent[1];
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      vertical_sum[j] = 14'(2 * one_middle[j]) - 14'(one_current[j]) - 14'(one_oldest[j]);
+      vertical[j] = pal ? vertical_sum[j] >>> 1 : vertical_sum[j] >>> 2;
+      horizontal_sum[j] = 13'(one_middle[j]) - 13'(behind[j]);
+      if (pal) begin
+        difference[j] = 14'(one_current[j]) + 14'(one_oldest[j]) - 14'(one_middle[j]) - 14'(behind[j]);
+      end else begin
+        difference[j] = 14'(one_current[j]) - 14'(one_oldest[j]);
+      end
+      magnitude[j] = difference[j] < 0 ? 14'(-difference[j]) : 14'(difference[j]);
+    end
+  end
+
+  assign history_next = one_pair ? {history_used[35:0], one_middle[0], one_middle[1]} : history[0];
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      history[i] <= history[i + 1];
+    end
+    history[5] <= history_next;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      two_valid <= 1'b0;
+      two_pair <= 1'b0;
+    end else begin
+      two_valid <= one_valid;
+      two_pair <= one_pair;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    two_channel <= one_channel;
+    two_index <= one_index;
+    for (int j = 0; j < 2; j++) begin
+      two_vertical[j] <= vertical[j][12:0];
+      two_horizontal[j] <= horizontal_sum[j][12:1];
+      two_magnitude[j] <= magnitude[j][12:0];
+      two_middle[j] <= one_middle[j];
+    end
+  end
+
+  // STAGE 3: WEIGHT BY THE LINE DIFFERENCE
+  // The vertical estimate has full weight below 16 and none from 128 up
+  logic [3:0] weight [2];
+  logic signed [13:0] spread [2];
+  logic signed [18:0] product [2];
+
+  logic        three_valid;
+  logic [2:0]  three_channel;
+  logic        three_pair;
+  logic [9:0]  three_index;
+  logic signed [18:0] three_product [2];
+  logic signed [11:0] three_horizontal [2];
+  logic signed [11:0] three_middle [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      weight[j] = two_magnitude[j][12:7] != 6'd0 ? 4'd0 : 4'd8 - {1'b0, two_magnitude[j][6:4]};
+      spread[j] = 14'(two_vertical[j]) - 14'(two_horizontal[j]);
+      product[j] = 19'(spread[j]) * $signed({15'd0, weight[j]});
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      three_valid <= 1'b0;
+      three_pair <= 1'b0;
+    end else begin
+      three_valid <= two_valid;
+      three_pair <= two_pair;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    three_channel <= two_channel;
+    three_index <= two_index;
+    for (int j = 0; j < 2; j++) begin
+      three_product[j] <= product[j];
+      three_horizontal[j] <= two_horizontal[j];
+      three_middle[j] <= two_middle[j];
+    end
+  end
+
+  // STAGE 4: CHROMA AND LUMA
+  logic signed [13:0] chroma_sum [2];
+  logic signed [11:0] chroma [2];
+  logic signed [13:0] luma_sum [2];
+  logic signed [11:0] luma [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      chroma_sum[j] = 14'(three_horizontal[j]) + 14'(three_product[j] >>> 3);
+      chroma[j] = saturate(chroma_sum[j]);
+      luma_sum[j] = 14'(three_middle[j]) - 14'(chroma[j]);
+      luma[j] = saturate(luma_sum[j]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sep_valid <= 1'b0;
+      sep_pair <= 1'b0;
+      sep_line_start <= 1'b0;
+    end else begin
+      sep_valid <= three_valid;
+      sep_pair <= three_pair;
+      sep_line_start <= three_pair && three_index == 10'd0;
+    end
+  end
+
+  // Line tags are held by the line store for the whole line
+  always_ff @(posedge core_clk) begin
+    sep_ch <= three_channel;
+    sep_y0 <= luma[0];
+    sep_y1 <= luma[1];
+    sep_c0 <= chroma[0];
+    sep_c1 <= chroma[1];
+    sep_index <= {three_index, 1'b0};
+    sep_field <= ls_field[three_channel];
+    sep_vblank <= ls_vblank[three_channel];
+    sep_line <= ls_line[three_channel];
+    sep_std <= ls_std[three_channel];
+  end
+
+endmodule
