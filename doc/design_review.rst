@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and recomputed its budgets, and each
+finding below comes with the case that fails. The plan was then corrected, with no requirement eased.
+A second review of the corrected plan found five more cases (S1 to S5), and their fixes are part of the
+specification.
+
+A finding is serious when a requirement fails in normal use, and minor when it fails only in a corner
+case, in one mode or in the documentation. The last column gives the state of the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 28 19 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - serious
+     - An AFE or lane reset clears only its own side of a FIFO. With the write pointer at 13 and the
+       read pointer at 10, an AFE reset shows the core (0 - 10) mod 16 = 6 words, and the core pops
+       stale entries. A lane reset replays old bytes the same way.
+     - Each asynchronous FIFO is reset as a unit. The reset is also synchronized into ``core_clk``,
+       and the core side stays in reset until both sides are released. The rotation restarts by the
+       three-word rule, a lane at the next start tag.
+     - Bench runs ``resets_global`` (``rst_n``, AFE) and ``resets_local`` (each lane, each channel),
+       in mid-traffic, with an access in the first cycle after each release
+     - planned
+   * - R2
+     - serious
+     - After ``afe_clk`` stops and returns, one visible word passes a not-empty test and the rotation
+       pops two. From then on every turn pairs a new sample with one eight samples old, and the
+       underflow bit never sets again.
+     - A rotation that finds fewer than two words at its start sets the underflow status, skips all
+       six turns and waits for three words again.
+     - Bench run ``afe_clock``: underflow set once, output exact after resynchronization
+     - planned
+   * - R3
+     - serious
+     - The 720H line start at 360 bytes is exactly the minimum. A camera 0.35% slow needs 364 bytes,
+       and every line ends short before EAV. The 960H backlog of under 16 bytes runs short at 0.5%
+       slow.
+     - Start levels derived for cameras 1% slow, plus two turns and the crossing latency, with the
+       backlog in the memories' spare words.
+     - Bench run ``rates``: cameras 1% slow and 1% fast in 960H and 720H, 1,920 or 1,440 active
+       bytes on every line
+     - planned
+   * - R4
+     - serious
+     - One output FIFO per lane carries two unrelated cameras. Channel 0's buffered line start blocks
+       channel 1's bytes behind it, and channel 1 loses about 16 bytes a line, 360 with a 720H
+       partner.
+     - One output FIFO, backlog and fill count per channel, six in all.
+     - Bench run ``rates``: two unrelated cameras on each lane, one lane with a 720H partner
+     - planned
+   * - R5
+     - serious
+     - With matched DDR clock and data paths, the pads' 0.3 ns rise and fall difference leaves data
+       falling against a rising clock about 0.5 ns short of the zero hold budget, at fast and at slow.
+     - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
+       repair places the delay after the DDR multiplexer against the minimum output delay.
+     - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
+     - planned
+   * - R6
+     - serious
+     - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
+       ``p2c`` pin with about 0.49 pF against its 0.512 pF limit before coupling, and its edge is
+       slow.
+     - One ``sg13g2_buf_16`` just inside the core edge, at most 300 um of double-width trunk from the
+       pad, and a double-width spine up the centre channel on Metal4 and Metal5.
+     - Sign-off capacitance and slew on the trunk, the floorplan's trunk length check, the project's
+       trunk width and C V f check
+     - planned
+   * - R7
+     - minor
+     - A standard change on one channel needs its lane held in reset, which stops the partner
+       channel's video.
+     - Standard and format travel as line tags through the channel's own FIFO. The output domain
+       reads no configuration, and only the channel's context is reset.
+     - Bench run ``standard``: channel 2 switched from 960H NTSC to 720H PAL, partner's bytes
+       unchanged
+     - planned
+   * - R8
+     - minor
+     - ``A_BIST_EN`` is held by case analysis in every mode, so its wire to twelve macros is timed
+       nowhere.
+     - ``A_BIST_EN`` is registered in each line store from the broadcast enable, so the long wire ends
+       at a timed register.
+     - Sign-off timing with no unconstrained endpoint, and the BIST run on the final netlist
+     - planned
+   * - R9
+     - minor
+     - A realignment at the H sync can put three old-grid outputs in one turn.
+     - The third sample falls on the sync tip and is dropped.
+     - Assertion in the resampler, at most two outputs per turn, in every run
+     - planned
+   * - R10
+     - minor
+     - The SRAM input hold (0.85 ns at slow) exceeds a register's clock-to-output, so several
+       hundred macro inputs need delay cells that the cell budget left out.
+     - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
+       the macros about 0.6 ns early is the alternative.
+     - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
+     - planned
+   * - R11
+     - minor
+     - Counted from the first input over ten lines, the throughput is 215.97 MSa/s because of the
+       three-word start.
+     - ``throughput_msps`` counts from the first rotation that ran to the last, so a skipped
+       rotation lowers it. The bench runs ``afe_clk`` at exactly three ``core_clk`` periods.
+     - ``FIGURE throughput_msps`` of the ``workload`` run, held to 216 by the locked goal
+     - planned
+   * - R12
+     - serious
+     - The comb delivers line n-1 while a burst-locked oscillator holds line n's phase. In NTSC the
+       same grid position differs by 227.5 subcarrier cycles a line, so Cb and Cr are negated and
+       yellow decodes as blue. PAL is 90 degrees off with the wrong V switch, and the line tags are
+       one line early.
+     - Burst phase and PAL switch are measured on the arriving line, kept one line in the context,
+       and line n-1's reference is regenerated from them. Tags travel with the comb output.
+     - Bench runs ``workload`` and ``formats`` (colour bars in NTSC and PAL, 960H and 720H) against
+       the model, and ``vertical`` for the F and V bits
+     - planned
+   * - R13
+     - serious
+     - The memories hold only the active samples, but the comb and the chroma low-pass need about 5
+       samples beyond each end. The last bytes of a line wait a line for data, or stale words colour
+       the first and last samples.
+     - The resampler produces 16 guard samples on each side, and the line store keeps them (976 words
+       in 960H, 736 in 720H). Exactly 1,920 or 1,440 bytes leave per line.
+     - Bench check of the bytes between SAV and EAV on every line, and of the first and last 16
+       bytes against the model
+     - planned
+   * - R14
+     - serious
+     - Whole-sample realignment at the H sync leaves a camera at +100 ppm with grid steps of 0.23 and
+       0.77 samples between lines, so the comb leaves 7 to 29% of the chroma in luma. Accepting every
+       edge in the vertical interval makes nine short lines a field, and accepting none lets the
+       write address run past the line.
+     - Sub-sample timing of the sync edge, realignment from the loop's prediction within an
+       acceptance window, and a flywheel through the vertical interval and missing syncs.
+     - Model check of chroma left in luma at +100 ppm, and bench run ``vertical`` (lines per field,
+       bytes per line)
+     - planned
+   * - R15
+     - minor
+     - Output values are not clipped short of 0 and 255. Saturated bars with gain error and noise, and
+       the broad pulses of vertical blanking, reach them and fake timing codes.
+     - Output values are clipped to 1 to 254.
+     - Bench check of no 0x00 or 0xFF outside timing codes, in every run
+     - planned
+   * - R16
+     - minor
+     - "Rising edge for the even channel" names the launch edge. Read as the capture edge, it swaps
+       channels 0 and 1, 2 and 3, 4 and 5.
+     - The documents name the receiver's capture edges (even channel on the falling edge).
+     - The bench's lane receiver captures on the documented edges
+     - planned
+   * - R17
+     - minor
+     - The input FIFO has no rate headroom, so an ``afe_clk`` 50 ppm slow comes up one word short
+       about every nine lines.
+     - ``afe_clk`` must be frequency-locked to the ``core_clk`` reference, and an offset shows as
+       underflow status.
+     - Bench run ``formats``: ``afe_clk`` 500 ppm slow, underflow status expected
+     - planned
+   * - S1
+     - serious
+     - The acceptance window sits around a prediction. After reset, or when a camera is switched
+       and its sync moves, every edge falls outside the window, and the loop flywheels forever
+       without locking.
+     - After 8 lines in a row with no accepted edge, the next full-width H sync is accepted anywhere.
+       The line and its store address restart there, and the interrupted line is abandoned. After
+       reset the first full-width sync is accepted the same way.
+     - Bench runs ``vertical`` (camera lost for three lines, back at another phase) and
+       ``resets_local`` (relock after a channel reset)
+     - planned
+   * - S2
+     - serious
+     - A line that stops arriving (relock, channel reset, standard change, BIST) leaves its lane
+       inside the active part with an empty FIFO. Nothing says what the sequencer sends, and the
+       receiver gets a line with no EAV or with bytes of the next line.
+     - The sequencer sends blanking for the missing bytes (0x80 for Cb and Cr, 0x10 for Y), then EAV,
+       and discards entries until the next start tag.
+     - Bench runs ``resets_local``, ``standard``, ``vertical`` and ``bist``, framing checked on every
+       line
+     - planned
+   * - S3
+     - serious
+     - On a 960H grid of 2,280 samples (NTSC) the nominal step 2288 / 2280 leaves 0.35% for fast
+       cameras. A camera 1% fast needs a step of 2288 / 1.01 / 2280 = 0.994, so some turns need three
+       outputs.
+     - 960H grids of 2,260 (NTSC) and 2,276 (PAL) keep the step at 1.002 or more for 1% fast. 720H
+       grids are 1,716 and 1,728. The 960H line-start level is derived again for the new grid and set
+       at 64 bytes.
+     - Bench run ``rates`` (960H 1% fast and 1% slow), and the resampler's two-output assertion
+     - planned
+   * - S4
+     - serious
+     - During shift the SPI register flops are in the chains. A shifted 1 on a soft reset bit clears a
+       reset synchronizer, itself in a chain, and the FIFO pointers behind it, so the chains lose
+       their data. The multiplexer behind the synchronizer does not prevent it.
+     - Every SPI reset bit is forced inactive by ``test_mode`` before it reaches any asynchronous
+       clear, including those of the reset synchronizers. The multiplexer behind each synchronizer
+       stays.
+     - Scan shift simulation through every chain on the final netlist
+     - planned
+   * - S5
+     - serious
+     - BIST takes the macros while the channels run. The comb reads test patterns as line history, and
+       the backlog sends them as video, where a 0xFFFF_FFFF word becomes four 0xFF bytes that the
+       receiver takes as timing codes.
+     - A BIST start holds all six channel contexts and backlogs in reset until BIST is done. Bytes
+       already read from the macros are discarded, and the lanes end any open line by the rule of S2.
+     - Bench run ``bist``: BIST started during video, and a second start while it runs
+     - planned

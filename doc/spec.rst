@@ -1,0 +1,905 @@
+==========================
+Ahlen-VDEC specification
+==========================
+
+Ahlen-VDEC decodes six composite cameras into BT.656-style 4:2:2 byte streams for the recording SoC
+of a hybrid DVR. Each camera is 960H or legacy 720H, in NTSC or PAL, and reaches the chip as 10-bit
+samples at 36 MSa/s from an external AFE. The chip is one flat design in IHP SG13G2 with a pad ring,
+about 32,000 standard cells and twelve 1024x32 single-port SRAMs, on a 108 MHz core clock. It runs
+sealed and nonstop for ten years, so the supply grid is derated for that life.
+
+Design
+======
+
+One datapath, two samples wide, serves the six channels in a fixed rotation. Channel c owns core
+cycle c of every six, so each channel gets a turn of two samples every 6 cycles and the datapath
+carries 216 MSa/s. Every unit keeps the state of each channel in a six-entry context array and works
+on the channel whose turn it holds.
+
+The samples pass through the units below in this order. The line store serves two points of the flow,
+since it keeps both the comb's line history and the output backlog of its channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 56 10
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``afe_capture``
+     - afe
+     - DDR capture of the 30 AFE pins, one 60-bit word of six samples per ``afe_clk`` period
+     - 400
+   * - ``afe_fifo``
+     - afe, core
+     - asynchronous FIFO of 8 words with Gray pointers, popped two words at a time
+     - 1,500
+   * - ``frontend``
+     - core
+     - rotation control, pair assembly, clamp, sync low-pass, slicer, line and field sync detection
+     - 3,500
+   * - ``resampler``
+     - core
+     - line-locked phase and step per channel, 4-tap polyphase interpolator with 64 phases,
+       line-lock loop
+     - 5,500
+   * - ``comb``
+     - core
+     - adaptive comb over the arriving line and two stored lines, luma and chroma separation
+     - 3,000
+   * - ``line_store`` (x6)
+     - core
+     - two SRAM wrappers each, line history for the comb, output backlog, BIST compare
+     - 3,600
+   * - ``chroma_demod``
+     - core
+     - burst-locked subcarrier NCO per channel, I/Q mixers, chroma low-pass, 4:2:2 decimation
+     - 8,500
+   * - ``bt656_pack``
+     - core
+     - rounding, clipping to 1 to 254, byte order, line tags
+     - 1,500
+   * - ``out_fifo`` (x6), ``out_lane`` (x3)
+     - core, out
+     - one asynchronous FIFO of 8 entries per channel, BT.656 sequencer per channel, DDR output per
+       lane
+     - 3,500
+   * - ``spi_regs``
+     - core
+     - SPI slave oversampled by ``core_clk``, registers, interrupt, throughput counters
+     - 2,000
+   * - ``mbist``
+     - core
+     - March controller for all twelve SRAMs
+     - 800
+
+The cell counts are the planning estimates. They add up to 33,800, which is 1,800 above the target of
+about 32,000 before the delay cells at the SRAM inputs and the clock tree. The chroma low-pass length
+``CHROMA_TAPS`` (11 by default, 7 to 15 accepted) moves area the most, and it is set after the first
+synthesis to bring the count nearest 32,000.
+
+The resampler turns each line into a fixed grid of samples, 1,920 active samples in 960H and 1,440 in
+720H, with 16 guard samples on each side. The comb and the demodulator work on that grid, and every
+active grid sample becomes one output byte, so a line leaves its lane as exactly 1,920 or 1,440
+bytes between SAV and EAV. Each lane carries two channels byte-interleaved in double data rate, at
+36 MB/s per channel.
+
+The chip's targets are summarized below. The Budgets section derives the sizes and margins behind
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock
+     - 108 MHz (9.259 ns), setup at slow (1.08 V, 125 C) with 5% OCV and 0.28 ns uncertainty
+   * - Hold
+     - slow and fast corners, 0.05 ns uncertainty
+   * - Throughput
+     - 216 MSa/s (``FIGURE throughput_msps``)
+   * - Port budgets
+     - 6.0 ns of external delay in each 13.9 ns half-period, both edges, against the clock at the pin
+   * - Utilization
+     - 56% of the core for macros and cells
+   * - Static IR drop
+     - 2% per rail at 1.25 times the workload's power, which is 1.6% (19 mV) at the workload
+   * - Electromigration
+     - rings, straps, vias, pad connections and the ``core_clk`` trunk under 60% of the LEF's DC
+       current density at 1.25 times the workload's current
+
+Clocks and modes
+================
+
+The chip has three clock inputs and forwards one clock with each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - south
+     - 108 MHz, 9.259 ns
+     - whole datapath, line stores, SPI, BIST
+   * - ``afe_clk``
+     - west
+     - 36 MHz, 27.777 ns
+     - ``afe_capture``, write side of ``afe_fifo``
+   * - ``out_clk``
+     - east
+     - 36 MHz, 27.777 ns
+     - read side of the output FIFOs, lane sequencers, DDR output
+   * - ``lane0_clk`` to ``lane2_clk``
+     - east, south
+     - 36 MHz
+     - generated on the output ports from ``out_clk``
+
+All three inputs come from one board reference, so the average rates of ``afe_clk`` and ``out_clk``
+are exactly one third of ``core_clk``. No phase between them is assumed, and every crossing between
+them goes through a ``vdec_sync`` synchronizer or a Gray-pointer FIFO. Both edges of ``afe_clk`` and
+``out_clk`` carry data, so their duty cycle enters the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Mode
+     - Setting
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, SRAM ``A_BIST_EN`` = 0
+     - as above
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - all three clock pins at 20 MHz (50 ns)
+   * - ``bist``
+     - ``test_mode`` = 0, SRAM ``A_BIST_EN`` = 1
+     - ``core_clk`` at 108 MHz
+
+Slow capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in the flow with ``scan_en`` free. Setup is
+signed off at the slow corner and hold at the slow and fast corners (1.32 V, -40 C), with 5% OCV and
+an uncertainty of 0.28 ns for setup and 0.05 ns for hold in every mode.
+
+Pipeline and the turn
+=====================
+
+Rotation
+--------
+
+The frontend divides time into rotations of six ``core_clk`` cycles. A rotation pops two words from
+``afe_fifo`` and gives each channel one turn with its two samples, the older first.
+
+* The first rotation, and the first after an underflow, runs once ``afe_fifo`` shows three words.
+* A started rotation runs when at least two words are visible.
+* With fewer than two words at a rotation's start, the frontend sets the underflow status, skips all
+  six turns and waits for three words again.
+
+The rotation never changes its phase, so a channel's turns are always exactly six cycles apart.
+
+The turn
+--------
+
+A turn travels down the pipeline as a bus that carries a valid bit, the channel number, the data and
+the line tags. Each unit has a fixed latency. A unit reads a channel's context when the channel's turn
+enters it and writes the context back before the same channel's next turn enters, at most 6 cycles
+later, with a bypass where its own pipeline is longer.
+
+The phase loop of the resampler is the tightest case. The phase must be read, advanced and written
+back within 6 cycles, context access included. This is a stated hazard of the design, and an
+assertion in the resampler checks it on every turn.
+
+.. list-table:: Buses between units (all on ``core_clk``)
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Prefix
+     - From, to
+     - Contents
+   * - ``core_``
+     - ``afe_fifo`` to ``frontend``
+     - visible word count, the two oldest words, pop of two words
+   * - ``grid_``
+     - ``resampler`` to ``line_store``, ``comb``, ``chroma_demod``
+     - channel, 0 to 2 grid samples, grid index, line start, field, vertical blanking, line number,
+       standard
+   * - ``sep_``
+     - ``comb`` to ``chroma_demod``
+     - channel, at most one separated pair of luma and chroma, sample index, tags of line n-1
+   * - ``pk_``
+     - ``bt656_pack`` to ``line_store``
+     - channel, 0 to 2 bytes in stream order, line start with its tag
+   * - ``ofifo_``
+     - ``line_store`` to ``out_fifo``
+     - 9-bit entry (byte, or start tag with F, V, 960H and PAL), free entries seen by the writer
+
+Line lock and the grid
+----------------------
+
+The resampler keeps per channel a 24-bit phase, a 24-bit step (input samples per output sample) and
+the last three input samples. A turn produces zero, one or two grid samples. The grid has a fixed
+length per line, chosen so that the step stays at 1.0 or above for cameras up to 1% fast, and a turn
+therefore never needs more than two outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 20 22
+
+   * - Standard
+     - Grid / line
+     - Input / line
+     - Active
+     - Nominal step
+     - Step, camera 1% fast
+   * - NTSC 960H
+     - 2,260
+     - 2,288
+     - 1,920
+     - 2288 / 2260 = 1.0124
+     - 2288 / 1.01 / 2260 = 1.0023
+   * - PAL 960H
+     - 2,276
+     - 2,304
+     - 1,920
+     - 2304 / 2276 = 1.0123
+     - 2304 / 1.01 / 2276 = 1.0023
+   * - NTSC 720H
+     - 1,716
+     - 2,288
+     - 1,440
+     - 4/3
+     - 1.3201
+   * - PAL 720H
+     - 1,728
+     - 2,304
+     - 1,440
+     - 4/3
+     - 1.3201
+
+The slicer times each horizontal sync edge to a fraction of a sample by interpolating between the two
+samples either side of the threshold. A whole-sample realignment would leave up to 29% of the chroma in
+luma after the comb. The line-lock loop predicts each line start and accepts an edge only in a window
+around the prediction. It flywheels through the equalizing and serration pulses of the vertical
+interval and through missing syncs, so every line has its full length and the store address never
+passes the end of the line. An accepted edge realigns the phase to the predicted, edge-corrected start
+and trims the step once a line.
+
+A realignment can place a third old-grid sample in one turn. That sample falls on the sync tip and is
+dropped, so the bound of two outputs per turn holds without exception. An assertion in the resampler
+checks the bound on every turn.
+
+After 8 consecutive lines with no accepted edge, the loop accepts the next full-width horizontal sync
+wherever it lies. It restarts the line and its store address there and abandons the interrupted line.
+A channel is in the same state after reset and after a context reset, so its first full-width sync is
+accepted anywhere. The abandoned line stops short, and its lane completes it by the rule for missing
+data below.
+
+Separation, demodulation and output
+-----------------------------------
+
+The comb combines the arriving line n with the two stored lines (NTSC weights around the middle line,
+PAL on the lines two apart) and weights the vertical and horizontal estimates by the line differences.
+It delivers luma and chroma of line n-1, so the video leaves one line late. The line and field tags
+travel with the comb output and are one line late as well.
+
+The subcarrier phase at one grid position differs from line to line, by 180 degrees in NTSC and 90
+degrees in PAL on an ideal grid and by an unknown amount for a camera whose subcarrier is not locked to
+its line rate. The burst phase and the PAL switch are therefore measured on the arriving line, kept for
+one line in the channel's context, and the demodulator regenerates line n-1's reference from them. It
+mixes the chroma with that reference, filters I and Q with the symmetric low-pass and decimates to
+4:2:2. Output values are clipped to 1 to 254, because 0 and 255 are reserved for timing codes. A turn
+yields at most one luma and one chroma byte.
+
+The bytes of each channel enter that channel's backlog in the spare words of its line store. The line
+store releases a line's start tag into the channel's output FIFO only once the line-start level is
+buffered, 64 bytes in 960H and 384 in 720H, and then keeps the FIFO topped up from the backlog. Each
+channel has its own backlog, output FIFO and fill count, so two unrelated cameras on one lane never
+block each other.
+
+On a start tag the lane sequencer of the channel sends SAV, the line's active bytes and EAV, and
+blanking (0x80 and 0x10 alternating) between lines. The standard and format of a line travel with its
+start tag, so the output domain reads no configuration.
+
+If a channel's output FIFO is empty while its sequencer is inside the active part of a line, the
+sequencer sends blanking values for the missing bytes (0x80 in Cb and Cr positions, 0x10 in Y
+positions), then EAV. It then discards FIFO entries until the next start tag. This rule ends every
+line that stops arriving, whether by relock, context reset, standard change or BIST, and the receiver
+always sees a complete line.
+
+.. include:: units/afe_capture.rst
+
+.. include:: units/afe_fifo.rst
+
+.. include:: units/frontend.rst
+
+.. include:: units/resampler.rst
+
+.. include:: units/comb.rst
+
+.. include:: units/line_store.rst
+
+.. include:: units/chroma_demod.rst
+
+.. include:: units/bt656_pack.rst
+
+.. include:: units/out_lane.rst
+
+Memories
+========
+
+Each channel has two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros (416.64 x 336.46 um, signal pins on
+one long edge on Metal2, supply on Metal4), twelve in all. A word holds two 12-bit samples. The two
+memories of a channel hold lines n-1 and n-2 and swap roles every line. In a turn the line store reads
+both at position x and writes the arriving pair over the older line.
+
+.. list-table:: Use of the 1,024 words of each memory
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Format
+     - Line words
+     - Spare words
+   * - 960H
+     - 0 to 975
+     - 976 to 1,023 (48 words), of which the backlog ring uses 32
+   * - 720H
+     - 0 to 735
+     - 736 to 1,023 (288 words), of which the backlog ring uses 256
+
+A line with its guard samples needs (1,920 + 32) / 2 = 976 words in 960H and (1,440 + 32) / 2 = 736
+in 720H. The burst is not stored. Backlog words alternate between the two memories of the channel,
+and the schedule in the line store section gives each memory at most three accesses in a turn of six
+cycles.
+
+Every macro sits behind ``vdec_sram``. Address, data and enables come straight from registers in the
+line store next to the pins, and ``A_DOUT`` goes straight into a register with no logic ahead of it.
+``A_DLY`` is tied to 1 as the datasheet requires, ``A_BM`` and ``A_BIST_BM`` to all ones, and
+``A_BIST_CLK`` takes the same clock as ``A_CLK``. ``A_BIST_EN`` is registered in each line store from
+the enable that ``mbist`` broadcasts, so the long wire ends at a register and is timed in every mode.
+No access is made in the cycle before or after a change of ``A_BIST_EN``, as the datasheet demands.
+
+Memory BIST is started over SPI. ``mbist`` broadcasts address and control to all twelve macros through
+their BIST ports. Each line store makes its own data pattern and compares locally, and twelve sticky
+fail bits and a done bit are read over SPI. The Budgets section gives the read path and the input hold
+at the macro pins.
+
+Resets, test and configuration
+==============================
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released in each clock domain through a ``vdec_reset_sync``,
+two edges after it rises. SPI control bits reset the AFE domain, each lane and each channel's context
+on their own. No port accepts a transfer while the logic behind it is in reset, and an access in the
+first cycle after a reset ends is served normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Reset
+     - Held in reset
+     - Effect elsewhere and restart
+   * - ``rst_n``
+     - everything
+     - Every channel starts in 960H NTSC. Lanes send blanking until their channels' first lines.
+   * - AFE
+     - ``afe_capture`` and ``afe_fifo``, both sides
+     - The datapath stops and the lanes end open lines by the rule for missing data. The rotation
+       restarts by the three-word rule.
+   * - Lane k
+     - the lane's sequencers and DDR stage, and the output FIFOs of channels 2k and 2k+1, both sides
+     - The other lanes run on. The lane restarts at each channel's next start tag.
+   * - Channel c
+     - channel c's context in every unit and its backlog
+     - Its lane partner runs on. The channel relocks on its first full-width sync and sends its next
+       complete line.
+   * - BIST
+     - all six channel contexts and backlogs, until BIST is done
+     - Bytes already read from the macros are discarded and the lanes end open lines by the rule for
+       missing data. Every channel relocks afterwards.
+
+An asynchronous FIFO is always reset as a unit. A reset of the AFE domain or of a lane is also
+synchronized into ``core_clk``, and the FIFO's core side stays in reset until both sides are released.
+A standard change on one channel resets only that channel's context, because standard and format
+travel with the data as line tags. The AFE and output domains have no configuration.
+
+Channel contexts are arrays, so a channel reset is a synchronous clear of that channel's entries
+inside ``core_clk``. The clear ``ch_rst_n[c]`` is low while the core reset, ``CHC_CONTROL.RESET``, a
+standard change or a running BIST holds the channel.
+
+Test mode and scan
+------------------
+
+Scan follows "From Scan Test to At-Speed Test: DFT evolution, OCC, clock gating and reset strategy",
+sections 3.2 and 4.2.
+
+* In test mode every clock gate (``vdec_clock_gate``, ``sg13g2_slgcp_1``) is forced on through its
+  test enable, which is ``test_mode``.
+* Every functional reset is held off through shift and capture by a multiplexer behind each reset
+  synchronizer, so ``rst_n_out`` is high while ``test_mode`` is high.
+* Every SPI reset bit (AFE, lanes, channels) is forced inactive by ``test_mode`` before it reaches any
+  asynchronous clear, including the clears of the reset synchronizers. The SPI register flops are in
+  the chains and take any value during shift, so without this gate a shifted pattern could clear a
+  synchronizer in the middle of a chain.
+* ``rst_n`` is a pin and is held high by the tester through shift and capture.
+
+The flow inserts eight chains that never mix clocks: six on ``core_clk``, one on ``afe_clk`` and one on
+``out_clk``. The scan inputs are ``afe_ch0_d[4:0]`` and ``afe_ch1_d[2:0]``, and the scan outputs replace
+``lane0_d[7:0]`` through a ``test_mode`` multiplexer ahead of the pads. Negative-edge flops come first
+in their chain, and no chain ends on a synchronizer's first stage. Shift runs at 20 MHz.
+
+Configuration
+-------------
+
+``spi_regs`` holds the standard of each channel, the soft reset bits, the step and NCO preloads, the
+BIST start, the status and interrupt bits and the throughput counters. The register map is in the
+interface description (Ahlen-VDEC interface, section Registers).
+
+Floorplan
+=========
+
+Core and die
+------------
+
+The core is 2,106.56 um wide and about 2,105 um high, and the die about 2.85 mm square. The macro
+columns set the width and the utilization sets the height (see Area and utilization). Between the core
+and the die edge lie 50 um to the pads, 180 um of pad, and 140 um of bond pad and seal ring offset.
+The east side holds the most pads, 24 of 80 um, and needs 24 x 80 + 2 x 320 + 80 = 2,640 um, so the
+pads do not limit the die.
+
+Macros
+------
+
+The macros stand in three rows of four, one row flush with each of the north and south core edges and
+one across the middle. Columns line up through the three rows, with 40 um between the two macros of a
+channel, a 200 um channel down the centre and 80 um at each side: 2 x 80 + 4 x 416.64 + 2 x 40 + 200 =
+2,106.56 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 36
+
+   * - Row
+     - West pair
+     - East pair
+     - Pins face
+   * - north, R0
+     - channel 0
+     - channel 1
+     - upper band
+   * - middle
+     - channel 2, MX
+     - channel 3, R0
+     - upper band (west), lower band (east)
+   * - south, MX
+     - channel 4
+     - channel 5
+     - lower band
+
+In R0 the signal pins lie on the macro's lower edge, so MX turns them north. The two bands between the
+rows are each (2,105 - 3 x 336.46) / 2 = 548 um high. The 40 um gaps carry no cells, and rows stop a
+10 um halo short of each macro.
+
+Units and data flow
+-------------------
+
+The data flows from the north-west corner to the south-east corner.
+
+* ``afe_capture`` and ``afe_fifo`` sit at the west end of the upper band next to ``afe_clk``.
+* ``frontend`` and ``resampler`` fill the west half of the upper band.
+* The comb arithmetic sits in the centre channel, between the line stores of both bands.
+* ``chroma_demod``, ``bt656_pack`` and the output logic fill the lower band towards the east, with
+  lanes 0 and 1 at the east edge and lane 2 at the south-east.
+* ``spi_regs`` and ``mbist`` sit in the lower band west of the centre.
+
+Over the macros only Metal5 is free, so the gaps and the centre channel carry all north-south wiring
+across the macro rows.
+
+Pads
+----
+
+The ring has 88 pads: 68 signal pads, six core VDD and six core VSS pads, and one IOVDD and one IOVSS
+pad per side. Each side has three core supply pads, VDD, VSS and VDD on the west and east sides and
+VSS, VDD and VSS on the north and south sides.
+Inputs use ``sg13g2_IOPadIn``, the lanes and their clocks ``sg13g2_IOPadOut16mA``, and ``spi_miso`` and
+``irq`` ``sg13g2_IOPadOut4mA``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 13 13
+
+   * - Side
+     - Signals
+     - Signal pads
+     - All pads
+   * - west
+     - ``afe_ch0_d`` to ``afe_ch2_d``, ``afe_clk`` next to channel 0
+     - 16
+     - 21
+   * - north
+     - ``afe_ch3_d`` to ``afe_ch5_d``
+     - 15
+     - 20
+   * - east
+     - ``lane0_d``, ``lane0_clk``, ``lane1_d``, ``lane1_clk``, ``out_clk``
+     - 19
+     - 24
+   * - south
+     - ``lane2_d`` and ``lane2_clk`` (east half), ``core_clk`` (middle), ``rst_n``, SPI, ``irq``,
+       ``test_mode``, ``scan_en``
+     - 18
+     - 23
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and the ``core_clk`` trunk also TopMetal1. The supply ring is on
+TopMetal1 and TopMetal2 and joins the twelve core supply pads. Straps run on TopMetal1 (vertical) and
+TopMetal2 (horizontal), Metal1 follows the rows, and Metal5 straps cross each macro and its Metal4
+supply pins. The straps stand symmetric about the centre channel, so that none lies where the trunk
+rises. The flow's present widths are a 12 um ring, 10 um straps at a 150 um pitch and 4 um Metal5
+straps at a 40 um pitch over the macros. The Electromigration budget gives the current each may carry.
+
+Clock distribution
+------------------
+
+The ``core_clk`` pad is at the middle of the south side, below the centre channel. The first buffer
+tier, one ``sg13g2_buf_16``, stands just inside the core edge. The trunk from the pad to it is at most
+300 um long at twice minimum width, on TopMetal1 under the ring's TopMetal2 edge, with Metal5 only for
+jogs. From that buffer a spine at twice minimum width runs north up the centre channel on Metal4 and
+Metal5 to the tree's root at the core centre, about 1,050 um, and the tree builder takes over there.
+TopMetal1 carries no other signal.
+
+``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side
+beside lanes 0 and 1.
+
+Budgets
+=======
+
+Area and utilization
+--------------------
+
+The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells are estimated at 0.8 mm2
+after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. This figure is an estimate
+until the first placed run.
+
+* Core area at 56%: (1.682 + 0.8) / 0.56 = 4.432 mm2.
+* Core height: 4.432 mm2 / 2.10656 mm = 2.104 mm, which is 557 rows of 3.78 um (2,105.5 um).
+* Room for cells: 4.432 mm2 less the macros, the six pair gaps (6 x 40 x 336.46 um2 = 0.081 mm2) and
+  the 10 um halos (at most 0.19 mm2) leaves about 2.48 mm2, so the cells fill about a third of it.
+
+The delay cells at the SRAM inputs add at most 540 x 16.33 um2 = 0.009 mm2 (see below).
+
+Stage timing
+------------
+
+At the slow corner a register-to-register stage has the following budget. The flop figures are those
+of ``sg13g2_sdfrbpq_1``, the scan flop that the flow puts in place of ``sg13g2_dfrbpq_1``, from the slow
+Liberty at a clock slew of 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - Period
+     - 9.259
+   * - Setup uncertainty
+     - -0.28
+   * - Setup of the capture flop, 0.2 ns data slew
+     - -0.40
+   * - OCV on the clock paths after common-path removal (estimate)
+     - -0.05
+   * - Left for the launch path after the 5% late derate: 8.529 / 1.05
+     - 8.12
+   * - Clock-to-output of the launch flop, 23 to 39 fF
+     - -0.44 to -0.50
+   * - Logic and wire
+     - 7.6
+
+The period after uncertainty and derate is 8.979 / 1.05 = 8.55 ns, and we plan each stage for 7.0 ns
+of logic, which leaves about 0.6 ns for wire and skew. A stage holds at most one multiplier of up to
+12 x 12 bits and its adder. As planning figures, an 8:1 multiplexer of a context array takes about
+1.2 ns and a 24-bit adder about 2 ns.
+
+SRAM read path and macro input hold
+-----------------------------------
+
+The macro's clock-to-output at the slow corner is 7.32 ns in the datasheet. The slow Liberty gives
+7.25 to 7.55 ns over its slews and loads, and 7.32 ns at a clock slew of 0.1 ns and 10 fF, which is one
+register input and a short wire. The read path from ``A_CLK`` to the register beside the macro then
+leaves:
+
+  9.259 - 0.28 - 1.05 x 7.32 - 0.35 (setup) = 0.94 ns
+
+for the wire from ``A_DOUT`` to the register and for the skew between the macro and the register. The
+line store registers ``A_DOUT`` with no logic ahead and uses the data in the following cycle.
+
+The inputs need the opposite care. The slow Liberty's hold requirements at ``A_CLK`` are below, taken
+at the sharpest slews and at a 0.1 ns clock slew with a 0.06 ns data slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Pins
+     - Slow, sharpest slews
+     - Slow, 0.1 / 0.06 ns
+     - Fast, sharpest slews
+   * - ``A_ADDR``, ``A_BIST_ADDR``
+     - 0.85 ns
+     - 0.89 ns
+     - 0.34 ns
+   * - ``A_DIN``, ``A_BIST_DIN``
+     - 0.91 ns
+     - 0.89 ns
+     - 0.36 ns
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.37 to 0.42 ns
+     - 0.32 to 0.36 ns
+     - 0.18 to 0.19 ns
+
+A register beside the macro launches in 0.40 ns at slow and 0.17 ns at fast (``sg13g2_sdfrbpq_1``,
+light load), 0.38 and 0.16 ns after the early derate. The address and data pins therefore need about
+0.91 + 0.05 - 0.38 = 0.58 ns more at slow and 0.36 + 0.05 - 0.16 = 0.25 ns more at fast. One
+``sg13g2_dlygate4sd3_1`` driving 10 fF gives about 0.60 ns at slow and 0.28 ns at fast after the
+derate. It just covers both corners, with a few tens of picoseconds to spare, so hold repair may add a
+second cell on some pins.
+
+The budget counts one delay cell per register that drives macro pins. With 10 address, 32 data and 3
+enable inputs per macro that is at most 45 x 12 = 540 cells. Registers that the line store shares
+between the two macros of a channel, or between the functional and BIST pins, lower the count.
+Clocking the macros about 0.6 ns early would remove most of these cells and add the same time to the
+read path, and remains the alternative if hold repair at the macros congests the bands.
+
+Port timing and the DDR output lag window
+-----------------------------------------
+
+The AFE data may change from 0.0 to 6.0 ns after each edge of ``afe_clk`` at the pins, and the lane
+data is budgeted 6.0 ns of external setup and zero hold in each half-period against the forwarded clock
+at its pin. A half-period is 27.777 / 2 = 13.889 ns.
+
+Each lane carries the even channel's byte in the high phase of its clock and the odd channel's byte in
+the low phase. The receiver captures the even byte on the falling edge and the odd byte on the rising
+edge, so each byte is launched by the edge before its capture edge. For a lag L between a clock edge
+and the data change at the pins, the budgets require:
+
+* setup: L <= half-period - 6.0 ns
+* hold: L >= 0, because the next byte is launched by the capture edge itself.
+
+With matched clock and data paths L would be about zero. The output pads' rise and fall delays differ
+by about 0.3 ns at the fast corner (``sg13g2_IOPadOut16mA``, 5 pF, 1.41 ns rising and 1.12 ns falling),
+so data that falls against a rising clock would fail hold. Each data bit is therefore delayed after its
+DDR multiplexer so that it changes between 0.6 ns after its clock edge at the fast corner and 7.0 ns at
+the slow corner. The 0.6 ns covers the 0.3 ns pad difference with 0.3 ns left for OCV, and hold repair
+places the delay cells against the SDC's minimum output delay. The forwarded clock goes through the
+same kind of DDR output multiplexer with constant inputs, so that it shares the data's arc.
+
+The half-periods at the pins are not exactly 13.889 ns. The input pad delays ``out_clk``'s falling edge
+more than its rising edge (``sg13g2_IOPadIn`` at slow: 0.72 ns against 0.16 ns, at fast 0.32 ns against
+0.06 ns), and the output pad delays the rising edge more (3.38 ns against 3.25 ns at slow, 5 pF). At the
+slow corner the high phase at the lane pins is therefore about 13.889 + 0.56 - 0.12 = 14.33 ns and the
+low phase about 13.44 ns. The odd byte, launched by the falling edge, has the short phase:
+
+  setup: 7.0 ns <= 13.44 - 6.0 = 7.44 ns, a margin of about 0.44 ns
+
+  hold: 0.6 ns >= 0, a margin of 0.6 ns at fast
+
+The even byte has about 0.9 ns more setup margin. These figures assume a 50% duty cycle at the
+``out_clk`` pin. Any duty-cycle error of the board clock comes off the 0.44 ns directly. The sign-off
+timing derives the same arcs from the Liberty with the generated lane clocks, and its result decides.
+
+The ``afe_clk`` pad distorts the capture clock in the same way. The falling edge, which captures bits
+4:0, arrives about 0.56 ns later than the rising edge at slow, so hold repair is expected to add delay
+on the AFE data inputs.
+
+FIFO depths
+-----------
+
+``afe_fifo`` has 8 words. The core side sees a written word one to two ``core_clk`` cycles after the
+write, through the write pointer's synchronizer. One word arrives every 3 cycles and a rotation of 6
+cycles pops two, so the rates match exactly.
+
+* At the first rotation the visible count is 3 or 4, because it rises by one every 3 cycles and is
+  tested every 6. After the pop 1 or 2 remain, and the next rotation finds 3 or 4 again. A
+  synchronizer that resolves late can move one word across a rotation boundary, so a rotation sees at
+  worst two words, which still runs. The underflow threshold of two words is therefore reached only
+  when ``afe_clk`` stops or drifts.
+* The write side sees a pop two to three ``afe_clk`` periods late, through the read pointer's
+  synchronizer. Its count is at most the 4 visible words, plus 1 word in the write pointer's
+  synchronizer, plus the 2 words of a pop not yet seen, which is 7. The writer never finds 8 words,
+  and 8 is the next power of two, as the Gray pointers need.
+
+Each ``out_fifo`` has 8 entries and only crosses the clock. The lane takes one entry per ``out_clk``
+period (3 ``core_clk`` cycles) inside a line. The writer sees a pop up to 3 ``core_clk`` cycles late
+(about 1 entry), a written entry reaches the lane after up to 3 ``out_clk`` periods of write pointer
+synchronizer (3 entries), and the line store's reader may wait up to one turn for its next backlog
+word (2 entries). That leaves 8 - 1 - 3 - 2 = 2 entries in the worst case. The line store can refill
+at a word (4 bytes) per turn, twice the lane's rate, so the FIFO recovers after each dip. These counts
+rest on the line store's reader as specified in its section, and the bench's sustained runs check that
+no lane runs dry inside a line.
+
+Line-start levels and backlog
+-----------------------------
+
+A line is produced at the grid rate and leaves its lane at 36 MB/s, faster than it is produced, so the
+lane must start a line late enough that it never overtakes production. Over a line of N bytes the lane
+gains N x (1 - r) bytes, where r is the ratio of production to lane rate. We support cameras up to 1%
+slow, whose lines are 1% longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Format
+     - r for a camera 1% slow
+     - Lane gain over a line
+     - Rounded up
+   * - 960H NTSC
+     - (2,260 / 2,288) / 1.01 = 0.97798
+     - 1,920 x 0.02202 = 42.3
+     - 43 bytes
+   * - 960H PAL
+     - (2,276 / 2,304) / 1.01 = 0.97807
+     - 1,920 x 0.02193 = 42.1
+     - 43 bytes
+   * - 720H
+     - 0.75 / 1.01 = 0.74257
+     - 1,440 x 0.25743 = 370.7
+     - 371 bytes
+
+To this we add two turns of burst, because a turn yields zero to two bytes (2 x 2 = 4 bytes), and the
+crossing latency from the backlog to the lane, at most about 8 ``out_clk`` periods (8 bytes). The sum
+is rounded up to a whole backlog word of 4 bytes.
+
+* 720H: 371 + 4 + 8 = 383, so 384 bytes.
+* 960H: 43 + 4 + 8 = 55, so 56 bytes at least. We set 64 bytes, two words above the minimum.
+
+The backlog rings lie in the spare words. The 960H ring is 2 x 32 words = 256 bytes and the 720H ring
+2 x 256 words = 2,048 bytes. The backlog peaks at the line-start level plus the bytes produced while
+the start tag crosses and the SAV goes out (at most 3 + 4 = 7 ``out_clk`` periods, 7 bytes). That is
+71 bytes in 960H, 28% of its ring, and 391 bytes in 720H, 19% of its ring. A line ends before the next
+one starts even for a camera 1% fast: in 960H production of the active line takes 1,920 / 35.91 MB/s =
+53.5 us, the lane ends about 2 us later, and the line lasts 63.556 / 1.01 = 62.9 us.
+
+Throughput
+----------
+
+Each rotation of 6 cycles processes two samples for each of six channels:
+
+  12 samples / (6 x 9.259 ns) = 0.21601 samples per ns = 216.0 MSa/s
+
+which is 36 MSa/s per channel, the AFE's rate. The bench's workload run prints ``FIGURE
+throughput_msps`` from the throughput counters, which it reads over SPI since it cannot look inside
+the chip. ``ROT_RUN`` counts the rotations that ran and ``ROT_SPAN`` the rotation slots from the first
+rotation that ran through the last, inclusive. The figure is
+
+  throughput_msps = 12 x ROT_RUN / (6 x ROT_SPAN x 9.259) x 1000
+
+It counts the input samples that the datapath processed, divided by the time from its first turn to
+its last, so the three-word start before the first rotation does not count against it. Any rotation
+skipped inside the span lowers it below 216. With no rotation skipped and the bench's period of 9.259
+ns it is 216.006. The bench runs ``afe_clk`` at exactly three ``core_clk`` periods, and must use the
+period 9.259 ns, as every SDC does, because the exact 1000 / 108 ns gives exactly 216 and leaves the
+result to floating-point rounding against the goal of 216.0.
+
+IR drop
+-------
+
+The limit is 2% per rail at 1.25 times the workload's power. Static drop scales with current, so the
+limit at the workload's power is 2% / 1.25 = 1.6%, which is 0.016 x 1.2 V = 19 mV. The sign-off IR
+check uses 1.6% at the workload's power. The chip is hardened as one level, so the whole 1.6% belongs
+to it.
+
+The workload is ten lines of all six channels in 960H of noisy saturated colour bars, with the loops
+preloaded over SPI, and its activity comes from the bench's sustained run. Until that run and the
+power check exist, the grid is sized for the flow's estimate of 150 mW, which is 125 mA at 1.2 V.
+
+Electromigration
+----------------
+
+Rings, straps, vias and pad connections stay under 60% of the LEF's DC current density at 1.25 times
+the workload's current. The 60% is our derating for a 125 C junction over ten years. Since current
+scales with power, the same bound is 0.6 / 1.25 = 48% of the LEF limit at the workload's own current.
+
+.. list-table:: Limits from the technology LEF (``DCCURRENTDENSITY AVERAGE``)
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - Layer
+     - LEF limit
+     - 60% (at 1.25 x current)
+     - 48% (at the workload)
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+     - 0.48 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+     - 0.96 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 9.0 mA/um
+     - 7.2 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+     - 7.68 mA/um
+   * - Via1 to Via4
+     - 0.4 per cut
+     - 0.24 mA
+     - 0.19 mA
+   * - TopVia1
+     - 1.4 per cut
+     - 0.84 mA
+     - 0.67 mA
+   * - TopVia2
+     - 10 per cut
+     - 6.0 mA
+     - 4.8 mA
+
+The LEF gives the cut figures without an area, and we apply them per cut of the kit's via size. For
+the flow's present widths the metal limits give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Structure
+     - Width
+     - Allowed at 1.25 x current
+   * - Ring, TopMetal2 / TopMetal1
+     - 12 um
+     - 115 / 108 mA
+   * - Strap, TopMetal2 / TopMetal1
+     - 10 um
+     - 96 / 90 mA
+   * - Strap over a macro, Metal5
+     - 4 um
+     - 4.8 mA
+   * - Row rail, Metal1
+     - 0.44 um
+     - 0.26 mA
+
+As an estimate, 150 mW at 1.25 times is 156 mA, about 26 mA per core VDD pad if the six pads share it
+evenly, and a ring segment beside a pad carries at most that. The twelve SRAMs draw at most 40 mW of
+it: 61.88 uW/MHz (typical corner) at three accesses per 6 cycles (54 MHz) is 3.3 mW per macro, 2.8 mA
+at 1.2 V and 3.5 mA at 1.25 times. That current spreads over the Metal5 straps that cross the macro
+every 40 um, each allowed 4.8 mA.
+
+core_clk trunk
+--------------
+
+The ``p2c`` pin of ``sg13g2_IOPadIn`` allows 0.512 pF at slow, but its delay tables end at 0.24 pF, so
+we keep the pad's load within the tables. An unbuffered trunk to four quadrant buffers would load it
+with about 0.49 pF before coupling.
+
+The trunk's capacitance per um from the LEF is the area term plus two edges:
+
+* TopMetal1 at 3.28 um: 3.28 x 5.64e-6 + 2 x 5.08e-5 = 1.20e-4 pF/um, so 0.036 pF for 300 um.
+* Metal5 at 0.40 um: 0.40 x 7.13e-6 + 2 x 4.37e-5 = 9.0e-5 pF/um.
+
+The LEF model leaves out coupling to neighbouring wires, so we double it, which gives 0.072 pF for the
+whole trunk. With the 0.016 pF input of ``sg13g2_buf_16`` the pad sees about 0.09 pF, well inside 0.24
+pF. The spine from the buffer to the core centre, about 1,050 um of Metal4 and Metal5 at 0.40 um, is
+1,050 x 9.4e-5 x 2 = 0.20 pF, far below the buffer's 4.8 pF limit.
+
+The one-way charging current of a net is C x V x f:
+
+* trunk: 0.09 pF x 1.2 V x 108 MHz = 12 uA, 15 uA at 1.25 times
+* spine: 0.21 pF x 1.2 V x 108 MHz = 27 uA, 34 uA at 1.25 times
+
+The narrowest structure on either path, a double-width Metal5 jog of 0.40 um, may carry 0.6 x 2 x 0.40
+= 0.48 mA, and a single Via4 cut 0.24 mA. Both nets stay below a sixth of the smaller bound even at
+1.32 V (spine: 34 uA x 1.1 = 37 uA against 240 uA).
+The trunk on TopMetal1 at 3.28 um may carry 0.6 x 15 x 3.28 = 29.5 mA. These capacitances are
+estimates until extraction of the routed trunk.
