@@ -1,0 +1,104 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+# A settings file named on the command line overrides flow/config.mk
+ifneq ($(SETTINGS),)
+include $(SETTINGS)
+endif
+
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
+SDC_FILE ?= constraints/func.sdc
+
+export DESIGN FLOW_DIR NUM_CORES RTL_FILES SDC_FILE FLOW_HOME PLATFORM_DIR SRAM
+export TECH_LEF STDCELL_LEF IO_LEF BONDPAD_LEF SRAM_LEF
+export STDCELL_LIB_SLOW STDCELL_LIB_FAST IO_LIB_SLOW IO_LIB_FAST SRAM_LIB_SLOW SRAM_LIB_FAST
+export SYNTH_KEEP_MODULES SYNTH_DONT_USE ABC_DRIVER_CELL ABC_LOAD_FF ABC_PERIOD_NS
+export CORE_UTILIZATION CELL_GROWTH MACRO_SIDE_MARGIN MACRO_PAIR_GAP MACRO_CENTRE_CHANNEL MACRO_HALO
+export CORE_TO_PAD IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CLOCK_TRUNK_LAYER CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SCAN_CHAINS_CORE
+export POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING
+export STRAP_WIDTH_TM1 STRAP_WIDTH_TM2 STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN
+export TMPDIR := /tmp
+PYTHON_EXE ?= python3
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
+LIBRARIES := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF) \
+  $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+# STAGE INPUTS
+# Each stage reruns when the content of its inputs or settings changes, never on dates alone
+SYNTH_VARS := DESIGN RTL_FILES SYNTH_KEEP_MODULES SYNTH_DONT_USE ABC_DRIVER_CELL ABC_LOAD_FF ABC_PERIOD_NS
+FLOORPLAN_VARS := CORE_UTILIZATION CELL_GROWTH MACRO_SIDE_MARGIN MACRO_PAIR_GAP MACRO_CENTRE_CHANNEL \
+  MACRO_HALO CORE_TO_PAD IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SDC_FILE
+PDN_VARS := POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING STRAP_WIDTH_TM1 \
+  STRAP_WIDTH_TM2 STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+GLOBAL_PLACE_VARS := PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SCAN_CHAINS_CORE
+PLACE_VARS := PLACE_DENSITY
+
+define stage_inputs
+$(FLOW_DIR)/$(1).inputs: $(2) FORCE | $(FLOW_DIR)
+	@{ sha256sum $(2); $(foreach v,$(3),printf '%s\n' '$(v)=$($(v))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,flow/synth.tcl $(RTL_FILES) $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VARS)))
+$(eval $(call stage_inputs,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(COMMON) $(LIBRARIES),$(FLOORPLAN_VARS)))
+$(eval $(call stage_inputs,pdn,$(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMMON),$(PDN_VARS)))
+$(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(GLOBAL_PLACE_VARS)))
+$(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# Each stage logs its wall time
+define timed
+	@start=$$(date +%s.%N); $(2); \
+	printf '%-14s %8.1f s\n' $(1) $$(echo "$$(date +%s.%N) - $$start" | bc) >> $(FLOW_DIR)/runtime.txt
+
+endef
+
+# STAGES
+.PHONY: synth floorplan place ci-place check-floorplan clean FORCE
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.inputs
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL: design.json lists no files and RTL_FILES is empty"; exit 1; }
+	$(call timed,synth,yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call timed,floorplan,$(OPENROAD) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/pdn.inputs
+	$(call timed,pdn,$(OPENROAD) -log $(FLOW_DIR)/pdn.log flow/pdn.tcl)
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.inputs
+	$(call timed,global_place,$(OPENROAD) -log $(FLOW_DIR)/global_place.log flow/global_place.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
+	$(call timed,place,$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl)
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py 3_place
+
+# CONTINUOUS INTEGRATION
+# Synthesis through global placement, then the constraint, macro and supply checks and the floorplan targets
+ci-place: $(FLOW_DIR)/3_1_global_place.odb
+	$(OPENROAD) -log $(FLOW_DIR)/ci_place.log flow/ci_check.tcl
+	CHECK_GLOBAL=1 $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_DIR)/3_1_global_place.odb
+
+CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/1_synth.v

@@ -1,0 +1,15 @@
+# OPERATING MARGINS
+set_clock_uncertainty -setup 0.28 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_fanout 8 [current_design]
+
+# BOARD
+# Drivers on the board are modelled by the kit's own output pads
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [get_ports {afe_ch* afe_clk out_clk core_clk}]
+set_driving_cell -lib_cell sg13g2_IOPadOut4mA -pin pad [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
+set_load 5.0 [get_ports {lane*_d* lane*_clk}]
+set_load 5.0 [get_ports {spi_miso irq}]

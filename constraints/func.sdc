@@ -1,0 +1,63 @@
+# CORE CLOCK
+create_clock -name core_clk -period 9.259 [get_ports core_clk]
+
+# AFE INTERFACE
+create_clock -name afe_clk -period 27.777 [get_ports afe_clk]
+set afe_data [get_ports afe_ch*_d*]
+set_input_delay -clock afe_clk -max 6.0 $afe_data
+set_input_delay -clock afe_clk -min 0.0 $afe_data
+set_input_delay -clock afe_clk -clock_fall -max 6.0 -add_delay $afe_data
+set_input_delay -clock afe_clk -clock_fall -min 0.0 -add_delay $afe_data
+
+# OUTPUT LANES
+# Each lane clock is out_clk passed through its lane's output multiplexer with constant inputs.
+# Its port also carries an output delay against out_clk, so the forwarded clock counts as constrained.
+create_clock -name out_clk -period 27.777 [get_ports out_clk]
+foreach lane {0 1 2} {
+  create_generated_clock -name lane${lane}_clk -source [get_ports out_clk] -divide_by 1 \
+    -combinational [get_ports lane${lane}_clk]
+  set_output_delay 0.0 -clock out_clk [get_ports lane${lane}_clk]
+  set lane_data [get_ports lane${lane}_d*]
+  set_output_delay -clock lane${lane}_clk -max 6.0 $lane_data
+  set_output_delay -clock lane${lane}_clk -min 0.0 $lane_data
+  set_output_delay -clock lane${lane}_clk -clock_fall -max 6.0 -add_delay $lane_data
+  set_output_delay -clock lane${lane}_clk -clock_fall -min 0.0 -add_delay $lane_data
+}
+
+# MARGINS AND BOARD
+source [file join [file dirname [info script]] common.sdc]
+
+# CLOCK CROSSINGS
+# afe_clk and out_clk are asynchronous to core_clk. Gray pointers and FIFO words cross
+# through synchronizers, so each crossing is bounded by one core_clk period instead of timed.
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks afe_clk] -to [get_clocks core_clk]
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks afe_clk]
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks out_clk]
+set_max_delay 9.259 -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks core_clk]
+# Synchronizers take any phase, so the crossings carry no hold check
+set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks afe_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks out_clk]
+set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
+
+# CONTROL INPUTS
+# Reset and SPI are asynchronous and enter through synchronizers, so they are bounded, not timed
+set control_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
+set_input_delay 0.0 -clock core_clk $control_inputs
+set_max_delay 9.259 -ignore_clock_latency -from $control_inputs
+set_false_path -hold -from $control_inputs
+
+# SPI and interrupt outputs change slowly against the host's SPI clock, which the chip does not see
+set control_outputs [get_ports {spi_miso irq}]
+set_output_delay 0.0 -clock core_clk $control_outputs
+set_max_delay 9.259 -ignore_clock_latency -to $control_outputs
+set_false_path -hold -to $control_outputs
+
+# TEST MODE
+# Functional mode holds test_mode and scan_en low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The line store macros run on their functional port; the broadcast BIST enable reaches each
+# macro through a register in its wrapper, so only that last short wire is held here
+set_case_analysis 0 [get_pins *u_macro/A_BIST_EN]

@@ -1,0 +1,34 @@
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+foreach lib [list $::env(STDCELL_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIB_SLOW)] {
+  read_liberty $lib
+}
+
+proc load_checkpoint {name} {
+  read_db $::flow_dir/$name.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  # Pads and the kit's test and gating cells never serve as buffers or repair cells
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+  read_sdc $::env(SDC_FILE)
+
+  # The flow leaves scan_en free so that shift paths get hold repair. Its paths go to the scan
+  # multiplexers of every flop and are bounded like the other asynchronous inputs.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0.0 -clock core_clk [get_ports scan_en]
+  set_max_delay 9.0 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_checkpoint {name} {
+  write_db $::flow_dir/$name.odb
+  write_sdc -no_timestamp $::flow_dir/$name.sdc
+}
+

@@ -1,0 +1,65 @@
+# DESIGN
+DESIGN := ahlen_vdec
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+# LIBRARIES
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+IO_LEF := $(PLATFORM_DIR)/lef/sg13g2_io.lef
+BONDPAD_LEF := $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+SRAM_LEF := $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
+STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+IO_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+SRAM_LIB_SLOW := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# SYNTHESIS
+SYNTH_KEEP_MODULES :=
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+ABC_DRIVER_CELL := sg13g2_buf_4
+ABC_LOAD_FF := 6.0
+ABC_PERIOD_NS := 9.259
+
+# FLOORPLAN
+# Macro columns fix the core width, utilization its height
+CORE_UTILIZATION := 0.56
+CELL_GROWTH := 1.25
+MACRO_SIDE_MARGIN := 80
+MACRO_PAIR_GAP := 40
+MACRO_CENTRE_CHANNEL := 200
+MACRO_HALO := 10
+CORE_TO_PAD := 50
+IO_LENGTH := 180
+IO_BONDPAD_SIZE := 70
+IO_SEALRING_OFFSET := 70
+MIN_ROUTING_LAYER := Metal1
+MAX_ROUTING_LAYER := Metal5
+CLOCK_TRUNK_LAYER := TopMetal1
+CLOCK_ROOT_BUFFER := sg13g2_buf_16
+CLOCK_TRUNK_MAX := 300
+
+# SCAN
+SCAN_CHAINS_CORE := 6
+SCAN_FLOP_MAP := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+
+# POWER GRID
+POWER_ESTIMATE_MW := 150
+IR_BUDGET_PCT := 1.6
+EM_DERATING := 0.6
+RING_WIDTH := 12
+RING_SPACING := 3
+STRAP_WIDTH_TM1 := 10
+STRAP_WIDTH_TM2 := 10
+STRAP_PITCH := 150
+MACRO_STRAP_WIDTH := 4
+MACRO_STRAP_PITCH := 40
+
+# PLACEMENT
+PLACE_DENSITY := 0.70
+TIMING_DRIVEN := 0
+ROUTABILITY_DRIVEN := 1

@@ -1,0 +1,27 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+flow_dir = os.environ["FLOW_DIR"]
+stage = sys.argv[1]
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.environ[name] for name in
+                    ("TECH_LEF", "STDCELL_LEF", "IO_LEF", "BONDPAD_LEF", "SRAM_LEF")]
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.produce_placement_blockages = True
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-text-font", "0")
+view.set_config("cell-box-visible", "false")
+view.load_layout(f"{flow_dir}/{stage}.def", options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(f"{flow_dir}/{stage}.png", 1400, 1400)

@@ -1,0 +1,60 @@
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(FLOW_DIR)
+
+# LIBRARIES
+# Pads, macros and the instantiated clock gate stay black boxes
+foreach lib [concat $::env(STDCELL_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIB_SLOW)] {
+  read_liberty -lib -overwrite $lib
+}
+
+# ELABORATION
+read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# Pads whose core side nothing reads yet (scan_en before scan insertion) stay
+setattr -set keep 1 t:sg13g2_IOPad*
+
+foreach module $::env(SYNTH_KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 $module
+}
+
+# COARSE SYNTHESIS
+synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -run fine:check
+chformal -remove
+delete t:\$print
+
+# Flops take the name of the RTL register they drive
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# MAPPING
+set dont_use {}
+foreach cell $::env(SYNTH_DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $::env(STDCELL_LIB_SLOW) {*}$dont_use
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $file "set_load $::env(ABC_LOAD_FF)"
+close $file
+abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+  -liberty $::env(STDCELL_LIB_SLOW) {*}$dont_use -constr $constraints -D [expr {int($::env(ABC_PERIOD_NS) * 1000)}]
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# REPORTS
+tee -o $out/synth_check.txt check -assert -mapped
+tee -o $out/synth_stat.txt stat -liberty $::env(STDCELL_LIB_SLOW)
+write_verilog -noexpr -nohex -nodec $out/1_synth.v
