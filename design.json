@@ -56,29 +56,30 @@
  "bench": {
   "top": "vdec_tb",
   "files": [
-   "tb/vdec_tb_spi_master.sv",
    "tb/vdec_tb_afe_driver.sv",
+   "tb/vdec_tb_spi_master.sv",
    "tb/vdec_tb_lane_receiver.sv",
-   "tb/vdec_tb_bt656_checker.sv",
    "tb/vdec_tb_scoreboard.sv",
+   "tb/vdec_tb_bt656_checker.sv",
    "tb/vdec_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=formats",
    "+test=rates",
    "+test=standard",
-   "+test=resets_global",
    "+test=resets_local",
+   "+test=resets_global",
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/vdec_model.py",

@@ -1,0 +1,290 @@
+Verification
+============
+
+The chip is verified by one self-checking testbench, ``vdec_tb``, that drives ``ahlen_vdec`` at its
+pins and compares every line that leaves the lanes with the reference model. The bench was written
+from the interface section of the specification and does not look inside the design. Its runs are
+short scripts of pin and register activity. The camera signals and the expected lines of each run are
+generated beforehand by the model and kept in ``tests/cases``.
+
+Testbench
+---------
+
+The bench has six parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Module
+     - Function
+   * - Top
+     - ``vdec_tb``
+     - Clocks, ``rst_n``, the case script, the watchdog and the final verdict
+   * - AFE driver
+     - ``vdec_tb_afe_driver``
+     - ``afe_clk`` and the 30 data pins from one sample stream per channel
+   * - SPI master
+     - ``vdec_tb_spi_master``
+     - Mode 0 frames of 16 bits at 10 MHz
+   * - Lane receiver
+     - ``vdec_tb_lane_receiver``
+     - Captures each lane on the documented edges and splits it into two channel streams
+   * - BT.656 checker
+     - ``vdec_tb_bt656_checker``
+     - Timing codes, reserved values, line lengths, blanking and colour bar signs of one channel
+   * - Scoreboard
+     - ``vdec_tb_scoreboard``
+     - Received lines of one channel against the model's expected lines
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at the period given by ``+period_ns`` (9.259 ns). Every clock edge is placed on an
+absolute time grid, so average periods are exact although the simulator resolves 1 ps. ``afe_clk``
+toggles every 1.5 ``core_clk`` periods from a common start with a 2.1 ns offset, which keeps its
+average rate exactly one third of ``core_clk`` at a fixed phase. ``out_clk`` runs at 27.777 ns with
+its own phase. Some runs move ``afe_clk`` or ``out_clk`` off frequency by a stated number of ppm.
+
+AFE driver
+~~~~~~~~~~
+
+The driver presents bits 9:5 of a sample before the rising edge of ``afe_clk`` and bits 4:0 before the
+falling edge. Each half changes 6.0 ns after the opposite edge, the latest point that the input budget
+allows, and then holds until its capture edge. A channel's samples come from a stream file and a start
+offset, and a channel without a camera rests at blanking (code 240). A stream file that is missing or
+short ends the run. The driver counts camera words,
+which are periods of camera time, so a stopped ``afe_clk`` loses the samples of the stopped periods
+as a real AFE would.
+
+Lane receivers and checkers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver captures the even channel's byte on the falling edge of ``laneK_clk`` and the odd channel's
+byte on the rising edge. The data reaches the receiver through a 1 ns board delay, which stands for the
+output delay of at least 0.6 ns that the design places after each clock edge and that zero-delay
+simulation does not have. A receiver that used the wrong edges would swap the two channels of a lane,
+and the scoreboard then fails at the first line.
+
+Each channel's checker holds the BT.656 rules of the interface section.
+
+* SAV and EAV are FF 00 00 XY with correct protection bits, and EAV repeats the F and V of its SAV.
+* Exactly 1,920 or 1,440 active bytes lie between SAV and EAV.
+* 0x00 and 0xFF appear nowhere but in timing codes.
+* Blanking alternates 0x80 and 0x10, starts with 0x80 after EAV, and SAV follows a 0x10.
+* After ``rst_n`` a lane shows 0x10 until its first blanking byte, 0x80.
+
+The checker is armed when ``rst_n`` is released, so nothing is judged before reset has acted. During a
+reset of a lane or of the chip, a window relaxes the framing rules, because a line cut by such a reset
+never gets its EAV. Inside the window a framing error drops the line, but a reserved value or a bad
+protection bit still ends the run.
+
+For each complete line the checker computes the CRC-32 of the active bytes (the polynomial of
+IEEE 802.3, as ``zlib.crc32``) and keeps the first and last 16 bytes. It also measures Cb and Cr in the
+middle quarter of each of the eight equal parts of the line, where the colour bars lie.
+
+Scoreboard
+~~~~~~~~~~
+
+The expected lines of a channel are listed in order, each with its F and V bits, length, CRC and first
+and last 16 bytes. A received line must match the next expected line. Every camera line carries
+noise, so no two lines have the same CRC, and a repeated or stale line cannot pass.
+
+Where the bench cannot know the exact sample at which a reset takes effect, the model computes each
+candidate, and the scoreboard follows every candidate whose lines match until one remains. Candidates
+that give the same lines are merged when the cases are generated. A run with a reset splits a
+channel's lines into segments, before and after the reset. Inside a disturbance window a channel may
+lose up to two lines, move on to its next segment, and deliver one line that its lane ended early with
+blanking. Each segment must reach a minimum number of matched lines by the end of the run.
+
+Lines marked for a colour check must show Cb and Cr of the sign of each bar: white and black within 12
+of 128, and the six coloured bars at least 4 on the side of their sign, which allows a hue error of
+about 7 degrees. A line is marked when its yellow bar carries chroma and it is at least the third line
+of its segment. This check does not rest on the model.
+
+Registers and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts read registers and compare them under a mask, poll for a value with a time-out, and
+check the ``irq`` pin. The workload reads ``ROT_RUN`` and ``ROT_SPAN`` at its end and prints
+``FIGURE throughput_msps``, computed as 12 x ``ROT_RUN`` / (6 x ``ROT_SPAN`` x period) x 1000.
+
+Every run has a watchdog of one and a half times its expected length. A run passes when its script
+reaches its end, every channel has its minimum of matched lines and colour checks, and nothing failed.
+The last line is then ``BENCH PASS``.
+
+Stimulus
+--------
+
+The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 lines of 63.556 us) or PAL
+(625 lines of 64 us), sampled at 36 MSa/s in AFE codes (sync tip 16, blanking 240, white 800).
+
+* Colour bars are 100% saturated (100/0/100/0), from white to black, with NTSC at no setup. They fill
+  the decoder's active window of the camera's format, which is the content timing of 960H or 720H, and
+  are cut to the standard's picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
+* Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
+  equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
+  half-line spacing. Half lines of picture are kept at the field ends.
+* The burst is 9 cycles at 5.3 us (NTSC, 180 degrees) or 10 cycles at 5.6 us (PAL, 135 and 225
+  degrees alternating with the V switch). Burst is sent on every line with a normal sync outside the
+  vertical sync, without the PAL burst blanking sequence.
+* Noise is triangular from -7 to +7 codes: the sum of the two low 3-bit fields of a 16-bit Galois LFSR
+  (x^16 + x^14 + x^13 + x^11 + 1) advanced eight steps per sample, minus 7. Each stream has its own
+  seed.
+* A camera with a rate offset has every line timing scaled, so a camera 1% fast has lines 1% shorter.
+  Its subcarrier stays at the nominal frequency, as for a camera whose subcarrier is not locked to its
+  line rate.
+* Until its camera appears, a channel's input rests at blanking (code 240, without noise). Every
+  camera appears mid-line after the registers and preloads are written, so the first line lock of a
+  run never depends on when a preload took effect. Loss of signal rests the input at blanking again,
+  and a camera that returns starts at another point of its line.
+* Channels differ in the moment their camera appears, so their syncs lie apart by stated offsets,
+  30 us for the two unrelated cameras of lane 0 in the rates run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channels
+     - Checks
+     - Findings
+   * - ``workload``
+     - six 960H NTSC, syncs 8.6 us apart
+     - Ten lines of every channel against the model, with step and NCO preloaded over SPI. Prints
+       ``FIGURE throughput_msps``. No underflow, every channel locked.
+     - R11, R13, R15, R16
+   * - ``formats``
+     - 960H PAL, 720H NTSC, 720H PAL, 960H NTSC, 960H PAL, 720H PAL
+     - Lines and colour bar signs in every format. ``afe_clk`` runs 500 ppm slow from the fifth line,
+       and the underflow status and interrupt status must be set while the output stays exact.
+       ``out_clk`` runs 100 ppm fast.
+     - R12, R13, R17
+   * - ``rates``
+     - 960H NTSC 1% fast and 1% slow (lane 0, syncs 30 us apart), 720H PAL 1% fast and 1% slow, 960H
+       NTSC 1% slow beside 720H NTSC
+     - Full lines of 1,920 and 1,440 bytes from cameras 1% off, with two unrelated cameras on every
+       lane. Steps and NCO increments preloaded. ``out_clk`` runs 100 ppm slow.
+     - R3, R4
+   * - ``standard``
+     - channel 2 from 960H NTSC to 720H PAL, its partner channel 3 in 960H NTSC
+     - Channel 3's lines match without any allowance while channel 2 changes. Every register kind:
+       reset values, RO, RW, WO, W1C, unused addresses and channel blocks, the SYNC_LOSS interrupt and
+       its clearing, and a read of ``CHIP_ID`` in the first cycle after ``rst_n``.
+     - R7
+   * - ``resets_local``
+     - six 960H NTSC
+     - Three rounds, each with one lane reset and two channel resets on other lanes. Every lane and
+       every channel is reset once in mid-traffic, the undisturbed channels match without allowance,
+       and the reset channels match their new segment after the release.
+     - R1
+   * - ``resets_global``
+     - six 960H NTSC
+     - ``rst_n`` in mid-traffic, with a register read in the first cycle after the release, then the
+       AFE soft reset held for one line. Output matches the model after each, with no stale or repeated
+       line, and the AFE reset sets the underflow status.
+     - R1
+   * - ``afe_clock``
+     - three 960H NTSC, three 720H NTSC
+     - ``afe_clk`` stopped for three lines and restarted. The underflow status and interrupt are set
+       once, are cleared, and stay clear to the end, while the output matches the model.
+     - R2
+   * - ``vertical``
+     - 960H NTSC and 720H PAL through their vertical interval, one 960H NTSC camera lost for three
+       lines
+     - Every line through the equalizing and broad pulses has its full length and the model's F and V.
+       The lost camera returns 20 us off its old timing, and the channel relocks after eight lines
+       without an accepted edge.
+     - R12, R14, R15
+   * - ``bist``
+     - 960H and 720H, NTSC and PAL
+     - BIST started during video and a second start while it runs. Running and done status, both fail
+       registers zero, done and SYNC_LOSS interrupts. The lanes end their open lines with blanking and
+       EAV and send no reserved value. Every channel relocks and matches the model afterwards.
+     - R8 (functional part)
+
+Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF
+outside timing codes (R15). Every run captures at the documented lane edges (R16). The assertions of
+at most two grid samples per turn and of the six-cycle context loop sit in the resampler's RTL and are
+active in every run (R9).
+
+Run lengths
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time
+     - Lines per channel
+   * - ``workload``
+     - 0.94 ms
+     - 12 or 13
+   * - ``formats``
+     - 0.91 ms
+     - 12 or 13
+   * - ``rates``
+     - 0.96 ms
+     - 13
+   * - ``standard``
+     - 1.04 ms
+     - 14
+   * - ``resets_local``
+     - 1.32 ms
+     - 16 to 17, in two segments
+   * - ``resets_global``
+     - 1.20 ms
+     - 14, in two segments
+   * - ``afe_clock``
+     - 1.10 ms
+     - 12 or 13
+   * - ``vertical``
+     - 2.01 ms
+     - 27 or 28
+   * - ``bist``
+     - 1.03 ms
+     - 9 or 10, in two segments
+
+The nine runs take about 16 s of wall time together with Verilator on one core.
+
+Generating the cases
+--------------------
+
+``python3 -m model.make_cases`` writes the streams, the run scripts and the expected lines in about
+two minutes. The streams are shared by the runs, one AFE code per line, and every generated file names
+the command in its first line. ``--scripts-only`` writes the streams and scripts without running the
+model.
+
+The generator chains the unit models of each channel turn by turn, from the pairs of AFE codes that
+reach the channel to the lines that its lane sends. It follows the chip's resets as the interface
+section states them. The bench releases ``rst_n`` just after a falling edge of ``afe_clk``, and the
+first sample taken is then the one whose upper half is presented at the second rising edge. A soft reset acts two to three ``core_clk`` periods after its SPI frame,
+and a channel reset or a standard change starts the channel afresh with its nominal step and
+increment. Where the moment is known only within a few samples, every candidate is computed.
+
+The generator also checks what the bench cannot check against the model. For the cameras that cross
+their vertical interval, the F and V bits of each line after the vertical sync are compared with the
+BT.656 numbering of the camera's line (F and V of lines 1 to 3, 4 to 19 and 20 on in NTSC, 624 and
+625, 1 to 22 and 23 on in PAL). A difference makes the generator fail. It also lists the lines where
+the model's own colour bar signs are wrong, which the bench will then fail on.
+
+Coverage limits
+---------------
+
+* BIST can only pass in the bench. The bench cannot make a macro return a wrong word from the pins,
+  so a failing BIST is not simulated. The runs check the fail registers at zero after BIST and the
+  path from ``BIST_FAIL0`` and ``BIST_FAIL1`` to the SPI port.
+* No run covers a whole field, so the number of lines per field is not checked at the pins. The
+  vertical run checks the F and V bits and the line length through one vertical interval in each
+  standard. The decoder learns its line numbers from the first vertical sync after reset, so the change
+  of V from 0 to 1 at the start of blanking would need a second field and is not seen.
+* The colour check holds signs, not values. Values are held by the comparison with the model.
+* Timing at the pins is not simulated. The receiver's 1 ns board delay only orders data after its
+  clock edge.
+* Scan shift, scan capture and four-state behaviour after reset are covered by their own scripts,
+  not by this bench.
+* Preloads follow the host rule of the interface section, three bytes of one value in a row. The
+  bench does not write a preload while its channel is held in reset, so the loss of such a preload is
+  not checked.

@@ -1,0 +1,115 @@
+import zlib
+
+from . import comb, demod, lane, resampler
+
+BLANK_CODE = 240
+
+# A line is colour checked when its yellow bar carries chroma. A coloured bar must then be at least
+# COLOUR_MIN on the side of its sign, which holds for a hue error of up to about 7 degrees, and white
+# and black within GREY_MAX of 128.
+CHROMA_PRESENT = 16
+COLOUR_MIN = 4
+GREY_MAX = 12
+CB_SIGN = (0, -1, 1, -1, 1, -1, 1, 0)
+CR_SIGN = (0, 1, -1, -1, 1, 1, -1, 0)
+
+
+class Line:
+    """One output line as the lane sends it, with the turn that completed it."""
+
+    def __init__(self, field, vblank, std, data, last_turn):
+        self.field = field
+        self.vblank = vblank
+        self.std = std
+        count = lane.active_bytes(std)
+        self.data = bytes(list(data[:count]) + [lane.fill_byte(p) for p in range(len(data), count)])
+        self.short = len(data) < count
+        self.last_turn = last_turn
+
+    @property
+    def crc(self):
+        return zlib.crc32(self.data) & 0xFFFFFFFF
+
+    def key(self):
+        return (self.field, self.vblank, len(self.data), self.crc)
+
+    def bar_levels(self):
+        """Mean Cb and Cr offsets from 128 in the middle quarter of each of eight equal bars."""
+        n = len(self.data)
+        half = n // 64
+        levels = []
+        for k in range(8):
+            centre = (2 * k + 1) * n // 16
+            cb = [self.data[p] for p in range(centre - half, centre + half + 1) if p % 4 == 0]
+            cr = [self.data[p] for p in range(centre - half, centre + half + 1) if p % 4 == 2]
+            levels.append((sum(cb) // len(cb) - 128, sum(cr) // len(cr) - 128))
+        return levels
+
+    def has_bars(self):
+        cb, _ = self.bar_levels()[1]
+        return abs(cb) >= CHROMA_PRESENT
+
+    def bar_signs_right(self):
+        for (cb, cr), cb_sign, cr_sign in zip(self.bar_levels(), CB_SIGN, CR_SIGN):
+            for level, sign in ((cb, cb_sign), (cr, cr_sign)):
+                if sign == 0 and abs(level) > GREY_MAX:
+                    return False
+                if sign != 0 and level * sign < COLOUR_MIN:
+                    return False
+        return True
+
+
+class Channel:
+    """The unit models of one channel chained turn by turn, from the pair of AFE codes to lane lines."""
+
+    def __init__(self, std, step=None, nco=None):
+        self.std = std
+        self.front = resampler.FrontEndResampler(std, step)
+        self.comb = comb.Comb()
+        self.demod = demod.DemodPack(nco)
+        self.lines = []
+        self.open_tag = None
+        self.open_data = []
+        self.turns = 0
+
+    def reset_context(self, std, step=None, nco=None):
+        """Context reset of the channel: the line history stays in the memories, the open line is lost."""
+        self.std = std
+        self.front = resampler.FrontEndResampler(std, step)
+        self.comb.clear()
+        self.demod = demod.DemodPack(nco)
+        self.open_tag = None
+        self.open_data = []
+
+    def load_step(self, value):
+        """A step preload over SPI, taken at the channel's next turn."""
+        self.front.resampler.step = max(value & resampler.STEP_MAX, resampler.STEP_ONE)
+
+    def load_nco(self, value):
+        """An NCO increment preload over SPI, taken at the channel's next turn."""
+        self.demod.increment = value & 0xFFFFFF
+        self.demod.increment_set = True
+
+    def _close(self):
+        if self.open_tag is not None:
+            tag = self.open_tag
+            self.lines.append(Line(tag["field"], tag["vblank"], tag["std"], self.open_data, self.turns))
+        self.open_tag = None
+        self.open_data = []
+
+    def turn(self, a, b):
+        grid = self.front.turn(a, b)
+        separated = self.comb.turn(grid)
+        for byte, tag in self.demod.turn(grid, separated):
+            if tag is not None:
+                self._close()
+                self.open_tag = tag
+            if self.open_tag is not None:
+                self.open_data.append(byte)
+                if len(self.open_data) == lane.active_bytes(self.open_tag["std"]):
+                    self._close()
+        self.turns += 1
+
+    def idle(self):
+        """A turn that the channel's context spends in reset."""
+        self.turns += 1

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are setup at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.28 ns uncertainty, hold is the worst hold slack, and area is
+the standard-cell area. A dash means the stage was not reached or the figure was not measured.
+Records of the runs that decided something are linked from the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - a7fa405
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 817,893 (after buffer removal)
+   * - :doc:`r02_first_placement`
+     - 0d3f99f
+     - placement (ideal clocks)
+     - -7.305
+     - -4,644
+     - -0.24 (slow, unrepaired)
+     - \-
+     - \-
+     - 1,059,655
