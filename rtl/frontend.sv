@@ -134,10 +134,45 @@ module frontend (
   context_t ring_4;
   context_t ring_5;
   context_t ring_6;
-  logic [5:0] fresh;        // entries not yet initialised since reset
+  logic [4:0] fresh;        // clears the loads after reset
+
+  // HEAD LOAD
+  // A cleared context is written into the head rather than read from it, so stage 1 starts from a
+  // register. The entry in ring_5 belongs to the channel of the current slot, and its clear is
+  // sampled then.
+  logic         clear_6;
+  logic         channel_clear_6;
+  logic         channel_clear_1;
+  context_t     context_6;
+
+  always_comb begin
+    context_6 = ring_6;
+    if (clear_6) begin
+      context_6.level = RESET_BLANK;
+      context_6.blank = RESET_BLANK;
+      context_6.tip = RESET_TIP;
+      context_6.in_pulse = 1'b0;
+      context_6.after_hsync = 1'b0;
+      context_6.count = 8'd255;
+      context_6.armed = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= '1;
+      clear_6 <= 1'b1;
+      channel_clear_6 <= 1'b1;
+      channel_clear_1 <= 1'b1;
+    end else begin
+      fresh <= {fresh[3:0], 1'b0};
+      clear_6 <= fresh[4] | ch_clear[slot];
+      channel_clear_6 <= ch_clear[slot];
+      channel_clear_1 <= channel_clear_6;
+    end
+  end
 
   // STAGE 1: FIRST SAMPLE OF THE LOW-PASS, THRESHOLD, CLAMP LEVEL
-  context_t     context_1;
   logic [12:0]  level_a_1;
   logic [13:0]  threshold_sum_1;
   logic [12:0]  threshold_1;
@@ -145,24 +180,14 @@ module frontend (
   logic [7:0]   count_now_1;
 
   always_comb begin
-    context_1 = ring_head;
-    if (fresh[5] | ch_clear[issue_ch]) begin
-      context_1.level = RESET_BLANK;
-      context_1.blank = RESET_BLANK;
-      context_1.tip = RESET_TIP;
-      context_1.in_pulse = 1'b0;
-      context_1.after_hsync = 1'b0;
-      context_1.count = 8'd255;
-      context_1.armed = 1'b0;
-    end
-    level_a_1 = context_1.level - {3'd0, context_1.level[12:3]} + {3'd0, issue_a};
-    threshold_sum_1 = {1'b0, context_1.blank} + {1'b0, context_1.tip} + 14'd1;
+    level_a_1 = ring_head.level - {3'd0, ring_head.level[12:3]} + {3'd0, issue_a};
+    threshold_sum_1 = {1'b0, ring_head.blank} + {1'b0, ring_head.tip} + 14'd1;
     threshold_1 = threshold_sum_1[13:1];
-    blank_round_1 = {1'b0, context_1.blank} + 14'd4;
-    if (context_1.count == 8'd255) begin
+    blank_round_1 = {1'b0, ring_head.blank} + 14'd4;
+    if (ring_head.count == 8'd255) begin
       count_now_1 = 8'd255;
     end else begin
-      count_now_1 = context_1.count + 8'd1;
+      count_now_1 = ring_head.count + 8'd1;
     end
   end
 
@@ -180,7 +205,7 @@ module frontend (
     if (!rst_n) begin
       valid_2 <= 1'b0;
     end else begin
-      valid_2 <= issue_valid & ~ch_clear[issue_ch];
+      valid_2 <= issue_valid & ~channel_clear_1;
     end
   end
 
@@ -192,7 +217,7 @@ module frontend (
     threshold_2 <= threshold_1;
     blank_code_2 <= blank_round_1[12:3];
     count_now_2 <= count_now_1;
-    ring_2 <= context_1;
+    ring_2 <= ring_head;
   end
 
   // STAGE 2: SECOND SAMPLE OF THE LOW-PASS, SLICER ON THE FIRST SAMPLE, CLAMP
@@ -327,15 +352,7 @@ module frontend (
     ring_4 <= context_3;
     ring_5 <= ring_4;
     ring_6 <= ring_5;
-    ring_head <= ring_6;
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fresh <= '1;
-    end else begin
-      fresh <= {fresh[4:0], 1'b0};
-    end
+    ring_head <= context_6;
   end
 
   // EDGE FRACTION

@@ -69,23 +69,60 @@ module resampler (
   } context_t;
 
   // The contexts form a ring of six registers that advances every cycle, so channel c's context
-  // reaches the head exactly when its next turn arrives. Stages 1 to 3 update it.
+  // reaches the head exactly when its next turn arrives. Stages 1 to 3 update it, and the load into
+  // the head applies clears and step loads.
   context_t ring_head;
   context_t ring_2;
   context_t ring_3;
   context_t ring_4;
   context_t ring_5;
   context_t ring_6;
-  logic [5:0] fresh;        // entry waits for its channel's first valid turn, bit 5 at the head
+  logic [3:0] fresh;        // entry waits for its channel's first valid turn, bit 3 in ring_5
   logic [5:0] step_pending;
 
-  // STAGE 1: CONTEXT HEAD, GRID POINTS OF THE TURN, EDGE POSITION
+  // HEAD LOAD
+  // Clears and step loads are applied as an entry moves from ring_6 to the head, so stage 1
+  // reads a plain register. The clear is sampled one cycle earlier, from the channel in ring_5.
+  logic [2:0]  ch_6;          // channel of ring_6, grid_ch being that of ring_5
+  logic        clear_6;
+  logic        channel_clear_6;
+  logic [1:0]  std_6;
+  logic        load_6;
+  logic [23:0] load_step_6;
+  context_t    context_6;
+
+  always_comb begin
+    std_6 = cfg_std[2 * ch_6 +: 2];
+    load_6 = step_pending[ch_6];
+    if (cfg_step_value[23]) begin
+      load_step_6 = cfg_step_value;
+    end else begin
+      load_step_6 = STEP_ONE;
+    end
+
+    context_6 = ring_6;
+    if (clear_6) begin
+      context_6 = '0;
+      context_6.hunt = 1'b1;
+      case (std_6)
+        2'd0: context_6.step = STEP_NTSC_720;
+        2'd1: context_6.step = STEP_PAL_720;
+        2'd2: context_6.step = STEP_NTSC_960;
+        default: context_6.step = STEP_PAL_960;
+      endcase
+    end
+    if (load_6) begin
+      context_6.step = load_step_6;
+    end
+  end
+
+  // STAGE 1: GRID POINTS OF THE TURN, EDGE POSITION
   logic [1:0]  std_1;
   logic        valid_1;
   logic        clear_1;
+  logic        channel_clear_1;
+  logic        load_1;
   logic        fresh_1;
-  context_t    context_1;
-  logic [23:0] load_step_1;
   logic signed [34:0] p1_1;
   logic        first_1;
   logic        second_1;
@@ -99,58 +136,36 @@ module resampler (
 
   always_comb begin
     std_1 = cfg_std[2 * fe_ch +: 2];
-    valid_1 = fe_valid & ~ch_clear[fe_ch];
-    clear_1 = fresh[5] | ch_clear[fe_ch];
+    valid_1 = fe_valid & ~channel_clear_1;
     fresh_1 = clear_1 & ~valid_1;
-    if (cfg_step_value[23]) begin
-      load_step_1 = cfg_step_value;
-    end else begin
-      load_step_1 = STEP_ONE;
-    end
-
-    // Cleared context
-    context_1 = ring_head;
-    if (clear_1) begin
-      context_1 = '0;
-      context_1.hunt = 1'b1;
-      case (std_1)
-        2'd0: context_1.step = STEP_NTSC_720;
-        2'd1: context_1.step = STEP_PAL_720;
-        2'd2: context_1.step = STEP_NTSC_960;
-        default: context_1.step = STEP_PAL_960;
-      endcase
-    end
-    if (step_pending[fe_ch]) begin
-      context_1.step = load_step_1;
-    end
 
     // Grid points fall in this turn while they lie less than two samples ahead
-    p1_1 = $signed({2'b00, context_1.phase}) - 35'sd33554432 + $signed({10'd0, context_1.step, 1'b0});
-    first_1 = context_1.phase[32:25] == 8'd0;
+    p1_1 = $signed({2'b00, ring_head.phase}) - 35'sd33554432 + $signed({10'd0, ring_head.step, 1'b0});
+    first_1 = ring_head.phase[32:25] == 8'd0;
     second_1 = p1_1[34];
 
     // Stored edge, in 1/256 sample from the start of this turn's window
-    if (context_1.edge_age == 8'd255) begin
+    if (ring_head.edge_age == 8'd255) begin
       age_1 = 8'd255;
     end else begin
-      age_1 = context_1.edge_age + 8'd1;
+      age_1 = ring_head.edge_age + 8'd1;
     end
-    edge_1 = $signed({11'd0, context_1.edge_pos}) - $signed({4'd0, age_1, 9'd0}) - EDGE_LAG;
+    edge_1 = $signed({11'd0, ring_head.edge_pos}) - $signed({4'd0, age_1, 9'd0}) - EDGE_LAG;
 
     // Realignment target less two samples, 96 or the relock index times the step, in 1/4096 sample
-    step12_1 = context_1.step[23:11];
-    if (context_1.hunt) begin
+    step12_1 = ring_head.step[23:11];
+    if (ring_head.hunt) begin
       target_high_1 = {step12_1, 8'd0};
     end else begin
       target_high_1 = {2'd0, step12_1, 6'd0};
     end
     target_low_1 = {step12_1, 5'd0};
-    if (context_1.hunt & ~std_1[1]) begin
+    if (ring_head.hunt & ~std_1[1]) begin
       target_offset_1 = $signed({2'b00, target_high_1}) - $signed({5'd0, target_low_1}) - TWO_SAMPLES;
     end else begin
       target_offset_1 = $signed({2'b00, target_high_1}) + $signed({5'd0, target_low_1}) - TWO_SAMPLES;
     end
-    check_1 = context_1.edge_pending & ~context_1.hunt & (context_1.x[11:1] == CHECK_PAIR);
+    check_1 = ring_head.edge_pending & ~ring_head.hunt & (ring_head.x[11:1] == CHECK_PAIR);
   end
 
   // STAGE 2 REGISTERS
@@ -195,7 +210,7 @@ module resampler (
     edge_rel_2 <= edge_1;
     target_offset_2 <= target_offset_1;
     check_2 <= check_1;
-    ring_2 <= context_1;
+    ring_2 <= ring_head;
   end
 
   // STAGE 2: PHASE ADVANCE, LINE POSITION, LOCK DECISIONS
@@ -213,16 +228,23 @@ module resampler (
   logic [12:0] step12_2;
   logic signed [21:0] error_2;
   logic signed [25:0] target_2;
-  logic        accept_2;
   logic        relock_2;
-  logic [32:0] phase_next_2;
-  logic [11:0] x_written_2;
   logic [4:0]  outer_before_0_2;
   logic [7:0]  centre_after_0_2;
   logic [4:0]  outer_after_0_2;
   logic [4:0]  outer_before_1_2;
   logic [7:0]  centre_after_1_2;
   logic [4:0]  outer_after_1_2;
+  logic signed [10:0] tap_before_0_2;
+  logic signed [10:0] tap_centre_0_2;
+  logic signed [10:0] tap_after_0_2;
+  logic signed [10:0] tap_far_0_2;
+  logic signed [11:0] difference_before_0_2;
+  logic signed [11:0] difference_after_0_2;
+  logic signed [11:0] difference_far_0_2;
+  logic signed [11:0] difference_before_1_2;
+  logic signed [11:0] difference_after_1_2;
+  logic signed [11:0] difference_far_1_2;
 
   always_comb begin
     count_2 = {1'b0, first_2} + {1'b0, second_2};
@@ -267,21 +289,28 @@ module resampler (
       - $signed({5'd0, ring_2.phase[32:16]});
     target_2 = $signed({edge_rel_2, 4'd0}) + 26'(target_offset_2);
 
-    // Accepted edge or relock: the grid restarts at the target
-    accept_2 = check_2 & (error_2 >= -WINDOW) & (error_2 <= WINDOW);
     relock_2 = ring_2.hunt & hsync_2 & ring_2.edge_pending & ~target_2[25];
-    if (accept_2 | relock_2) begin
-      phase_next_2 = {target_2[20:0], 12'd0};
+
+    // Taps of the first grid point start one sample later when its base is odd
+    if (ring_2.phase[24]) begin
+      tap_before_0_2 = $signed(ring_2.older);
+      tap_centre_0_2 = $signed(ring_2.newest);
+      tap_after_0_2 = $signed(s0_2);
+      tap_far_0_2 = $signed(s1_2);
     end else begin
-      phase_next_2 = phase_advanced_2;
+      tap_before_0_2 = $signed(ring_2.oldest);
+      tap_centre_0_2 = $signed(ring_2.older);
+      tap_after_0_2 = $signed(ring_2.newest);
+      tap_far_0_2 = $signed(s0_2);
     end
-    if (relock_2) begin
-      x_written_2 = std_2[1] ? RELOCK_X_960 : RELOCK_X_720;
-    end else if (accept_2) begin
-      x_written_2 = REALIGN_X;
-    end else begin
-      x_written_2 = x_next_2;
-    end
+
+    // Differences to the centre sample
+    difference_before_0_2 = 12'(tap_before_0_2) - 12'(tap_centre_0_2);
+    difference_after_0_2 = 12'(tap_after_0_2) - 12'(tap_centre_0_2);
+    difference_far_0_2 = 12'(tap_far_0_2) - 12'(tap_centre_0_2);
+    difference_before_1_2 = 12'($signed(ring_2.older)) - 12'($signed(ring_2.newest));
+    difference_after_1_2 = 12'($signed(s0_2)) - 12'($signed(ring_2.newest));
+    difference_far_1_2 = 12'($signed(s1_2)) - 12'($signed(ring_2.newest));
   end
 
   resampler_coeff u_coeff_0 (
@@ -314,12 +343,18 @@ module resampler (
   logic        line_start_3;
   logic [9:0]  tag_line_3;
   logic        second_half_3;
-  logic        accept_3;
   logic        relock_3;
-  logic [32:0] phase_next_3;
-  logic [11:0] x_written_3;
+  logic [32:0] phase_advanced_3;
+  logic [20:0] target_3;
+  logic [11:0] x_next_3;
   logic signed [21:0] error_3;
-  logic        base_3;
+  logic signed [10:0] centre_0_3;
+  logic signed [11:0] difference_before_0_3;
+  logic signed [11:0] difference_after_0_3;
+  logic signed [11:0] difference_far_0_3;
+  logic signed [11:0] difference_before_1_3;
+  logic signed [11:0] difference_after_1_3;
+  logic signed [11:0] difference_far_1_3;
   logic [4:0]  outer_before_0_3;
   logic [7:0]  centre_after_0_3;
   logic [4:0]  outer_after_0_3;
@@ -350,12 +385,18 @@ module resampler (
     line_start_3 <= line_start_2;
     tag_line_3 <= tag_line_2;
     second_half_3 <= second_half_2;
-    accept_3 <= accept_2;
     relock_3 <= relock_2;
-    phase_next_3 <= phase_next_2;
-    x_written_3 <= x_written_2;
+    phase_advanced_3 <= phase_advanced_2;
+    target_3 <= target_2[20:0];
+    x_next_3 <= x_next_2;
     error_3 <= error_2;
-    base_3 <= ring_2.phase[24];
+    centre_0_3 <= tap_centre_0_2;
+    difference_before_0_3 <= difference_before_0_2;
+    difference_after_0_3 <= difference_after_0_2;
+    difference_far_0_3 <= difference_far_0_2;
+    difference_before_1_3 <= difference_before_1_2;
+    difference_after_1_3 <= difference_after_1_2;
+    difference_far_1_3 <= difference_far_1_2;
     outer_before_0_3 <= outer_before_0_2;
     centre_after_0_3 <= centre_after_0_2;
     outer_after_0_3 <= outer_after_0_2;
@@ -365,22 +406,15 @@ module resampler (
     ring_3 <= ring_2;
   end
 
-  // STAGE 3: CONTEXT WRITE, STEP TRIM, PRODUCTS
+  // STAGE 3: ACCEPT, CONTEXT WRITE, STEP TRIM, PRODUCTS
+  logic        accept_3;
+  logic [32:0] phase_next_3;
+  logic [11:0] x_written_3;
   logic        wrap_3;
   logic signed [26:0] trimmed_3;
   logic        field_3;
   logic        vblank_3;
   context_t    context_3;
-  logic signed [10:0] tap_before_0_3;
-  logic signed [10:0] tap_centre_0_3;
-  logic signed [10:0] tap_after_0_3;
-  logic signed [10:0] tap_far_0_3;
-  logic signed [11:0] difference_before_0_3;
-  logic signed [11:0] difference_after_0_3;
-  logic signed [11:0] difference_far_0_3;
-  logic signed [11:0] difference_before_1_3;
-  logic signed [11:0] difference_after_1_3;
-  logic signed [11:0] difference_far_1_3;
   logic signed [16:0] product_before_0_3;
   logic signed [19:0] product_after_0_3;
   logic signed [16:0] product_far_0_3;
@@ -389,6 +423,21 @@ module resampler (
   logic signed [16:0] product_far_1_3;
 
   always_comb begin
+    // Accepted edge or relock: the grid restarts at the target
+    accept_3 = check_3 & (error_3 >= -WINDOW) & (error_3 <= WINDOW);
+    if (accept_3 | relock_3) begin
+      phase_next_3 = {target_3, 12'd0};
+    end else begin
+      phase_next_3 = phase_advanced_3;
+    end
+    if (relock_3) begin
+      x_written_3 = std_3[1] ? RELOCK_X_960 : RELOCK_X_720;
+    end else if (accept_3) begin
+      x_written_3 = REALIGN_X;
+    end else begin
+      x_written_3 = x_next_3;
+    end
+
     wrap_3 = line_start_3 & ~ring_3.start_pending;
     trimmed_3 = $signed({3'b000, ring_3.step}) + $signed({{2{error_3[21]}}, error_3, 3'd0});
 
@@ -458,26 +507,7 @@ module resampler (
       context_3.newest = s1_3;
     end
 
-    // Taps of the first grid point start one sample later when its base is odd
-    if (base_3) begin
-      tap_before_0_3 = $signed(ring_3.older);
-      tap_centre_0_3 = $signed(ring_3.newest);
-      tap_after_0_3 = $signed(s0_3);
-      tap_far_0_3 = $signed(s1_3);
-    end else begin
-      tap_before_0_3 = $signed(ring_3.oldest);
-      tap_centre_0_3 = $signed(ring_3.older);
-      tap_after_0_3 = $signed(ring_3.newest);
-      tap_far_0_3 = $signed(s0_3);
-    end
-
-    // Differences to the centre sample, weighted by the three stored taps
-    difference_before_0_3 = 12'(tap_before_0_3) - 12'(tap_centre_0_3);
-    difference_after_0_3 = 12'(tap_after_0_3) - 12'(tap_centre_0_3);
-    difference_far_0_3 = 12'(tap_far_0_3) - 12'(tap_centre_0_3);
-    difference_before_1_3 = 12'($signed(ring_3.older)) - 12'($signed(ring_3.newest));
-    difference_after_1_3 = 12'($signed(s0_3)) - 12'($signed(ring_3.newest));
-    difference_far_1_3 = 12'($signed(s1_3)) - 12'($signed(ring_3.newest));
+    // Differences weighted by the three stored taps
     product_before_0_3 = difference_before_0_3 * $signed({1'b0, outer_before_0_3});
     product_after_0_3 = difference_after_0_3 * $signed({1'b0, centre_after_0_3});
     product_far_0_3 = difference_far_0_3 * $signed({1'b0, outer_after_0_3});
@@ -524,7 +554,7 @@ module resampler (
     tag_line_4 <= tag_line_3;
     field_4 <= field_3;
     vblank_4 <= vblank_3;
-    centre_0_4 <= tap_centre_0_3;
+    centre_0_4 <= centre_0_3;
     centre_1_4 <= $signed(ring_3.newest);
     product_before_0_4 <= product_before_0_3;
     product_after_0_4 <= product_after_0_3;
@@ -573,21 +603,33 @@ module resampler (
     ring_4 <= context_3;
     ring_5 <= ring_4;
     ring_6 <= ring_5;
-    ring_head <= ring_6;
+    ring_head <= context_6;
+    ch_6 <= grid_ch;
   end
 
-  // A cleared entry takes its standard at the channel's first valid turn, when the channel number
-  // at the head is known to be right.
+  // An entry is cleared again on every pass until its channel's first valid turn, so it takes the
+  // standard shown just before that turn. The ring entries themselves have no reset.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= '1;
+      clear_6 <= 1'b1;
+      channel_clear_6 <= 1'b1;
+      clear_1 <= 1'b1;
+      channel_clear_1 <= 1'b1;
+      load_1 <= 1'b0;
     end else begin
-      fresh <= {fresh[4:0], fresh_1};
+      fresh <= {fresh[2:0], fresh_1};
+      clear_6 <= fresh[3] | ch_clear[grid_ch];
+      channel_clear_6 <= ch_clear[grid_ch];
+      clear_1 <= clear_6;
+      channel_clear_1 <= channel_clear_6;
+      load_1 <= load_6;
     end
   end
 
   // STEP LOADS AND LOCK STATUS
-  // A load stays pending until the channel's next valid turn, so a clear cannot overwrite it
+  // A load stays pending until it reaches a valid turn of the channel, so a clear cannot overwrite it.
+  // Entries still waiting for their first valid turn report the hunt of a cleared context.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_pending <= '0;
@@ -596,11 +638,11 @@ module resampler (
       for (int c = 0; c < 6; c++) begin
         if (cfg_step_load[c]) begin
           step_pending[c] <= 1'b1;
-        end else if (valid_1 & (fe_ch == 3'(c))) begin
+        end else if (valid_1 & load_1 & (fe_ch == 3'(c))) begin
           step_pending[c] <= 1'b0;
         end
         if (ch_3 == 3'(c)) begin
-          st_locked[c] <= ~context_3.hunt;
+          st_locked[c] <= ~context_3.hunt & ~fresh[1];
         end
       end
     end
@@ -613,6 +655,6 @@ module resampler (
 
   // The ring returns a context to the head six cycles after it left, in channel order
   assert property (@(posedge core_clk) disable iff (!rst_n) fe_valid |-> fe_ch == $past(fe_ch, 6));
-  assert property (@(posedge core_clk) disable iff (!rst_n) $past(rst_n, 4) |-> ring_head.phase == $past(context_3.phase, 4));
+  assert property (@(posedge core_clk) disable iff (!rst_n) $past(rst_n, 4) & !clear_1 |-> ring_head.phase == $past(context_3.phase, 4));
 
 endmodule

@@ -116,9 +116,10 @@ Field            Bits   Reset        Contents
 ``armed``        1      0            an H sync was seen since the last broad pulse
 ================ ====== ============ ===============================================================
 
-The context takes its reset values in the six cycles after ``rst_n`` and whenever the channel's bit of
-``ch_clear`` is high as its entry passes the head of the ring. Turns of a cleared channel leave with
-``fe_valid`` low.
+The reset values are written as an entry moves from the last ring register into the head, one cycle
+before the entry's turn. This happens in the six cycles after ``rst_n`` and whenever the channel's
+bit of ``ch_clear`` was high two cycles before the turn. Stage 1 then starts from a plain register,
+with no clear in front of its arithmetic. Turns of a cleared channel leave with ``fe_valid`` low.
 
 Pipeline
 --------
@@ -127,7 +128,8 @@ Pipeline
 Stage            Work
 ================ ===================================================================================
 issue            channel, samples and valid from the holding register
-1                context head, clear, low-pass of the first sample, threshold, clamp level
+head load        reset values into the entry that reaches the head next
+1                low-pass of the first sample, threshold, clamp level
 2                low-pass of the second sample, slicer on the first sample, clamped samples
 3                slicer on the second sample, edge operands, classes, level tracking, context write
 4 to 7           edge fraction, two quotient bits per stage
@@ -143,7 +145,7 @@ Hazards
 
 * The ring stays aligned with the turns only because a turn, valid or not, is issued in every cycle.
   A skipped rotation issues six invalid turns, and their contexts pass unchanged.
-* ``ch_clear`` must be held for at least six cycles, so that the channel's entry passes the head while
-  it is high. A channel reset from the register port is far longer.
+* ``ch_clear`` must be held for at least six cycles, so that the channel's entry is loaded into the
+  head while it is high. A channel reset from the register port is far longer.
 * A pulse that begins below the threshold after a level change gives no timed edge. The resampler
   then keeps the previous edge, which is too old to be accepted.

@@ -37,8 +37,8 @@ Port                 Dir   Width   Function
 ==================== ===== ======= ================================================================
 
 Samples beyond ``grid_count`` are not defined. The tags are driven on every turn and describe the
-current line. A loaded step applies from the channel's next turn, so ``cfg_step_value`` must hold for
-six cycles after the pulse.
+current line. A loaded step applies from the channel's first turn that starts two or more cycles
+after the pulse, so ``cfg_step_value`` must hold for six cycles after the pulse.
 
 Grid
 ----
@@ -169,9 +169,11 @@ Field               Bits   Contents after a clear
 ``start_pending``   1      0, the next sample starts a line after a relock
 =================== ====== ===============================================================
 
-An entry stays cleared until the channel's first valid turn after reset or after ``ch_clear`` falls,
-and it takes the nominal step of the standard that ``cfg_std`` shows at that turn. A step load that
-arrives meanwhile is kept.
+Clears and step loads are applied as an entry moves from the last ring register into the head, one
+cycle before the channel's turn, so stage 1 starts from a plain register. ``ch_clear`` is sampled a
+cycle earlier still. An entry is cleared again on every pass until the channel's first valid turn
+after reset or after ``ch_clear`` falls, so it takes the nominal step of the standard that ``cfg_std``
+shows one cycle before that turn. A step load that arrives meanwhile is kept.
 
 Pipeline
 --------
@@ -179,9 +181,10 @@ Pipeline
 ================ ===================================================================================
 Stage            Work
 ================ ===================================================================================
-1                context head, clear and step load, second grid point, edge position, target offset
-2                phase advance, grid index and line tags, lock error, accept and relock, tap lookup
-3                context write, step trim, tap differences and products
+head load        clear and step load into the entry that reaches the head next
+1                second grid point, edge position, target offset
+2                phase advance, grid index and line tags, lock error, relock, tap lookup and differences
+3                accept, context write, step trim, products
 4                rounded grid samples
 out              grid bus register
 ================ ===================================================================================
