@@ -1,0 +1,142 @@
+Project checks
+==============
+
+The sign-off command judges timing, power, IR drop, routing and the physical rules of Ahlen-VDEC. A
+few targets of the specification lie outside it, and short scripts in ``scripts/`` cover them. Each
+one reads finished files, prints one verdict line with its figure, and exits non-zero on a miss. A
+missing or unreadable input, a tool that does not start or a crash is a failure, never a pass.
+``flow/checks.mk`` gives each a make target that depends on the files it reads.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Target
+     - Script and input
+     - Bar
+     - Seen to fail on
+   * - ``check-scan``
+     - ``scan_shift_sim.py`` on the final database, from which it writes the netlist
+     - Every chain, traced in the netlist from its scan input to its scan output, returns a random
+       pattern after exactly its number of flops, and at no other delay
+     - A netlist in which one flop of the ``out_clk`` chain had its scan enable tied low
+   * - ``check-reset``
+     - ``reset_xsim.py`` on ``1_synth.v``
+     - No bit of ``irq``, ``spi_miso``, ``lane*_clk`` or ``lane*_d`` is unknown from 64 to 400
+       ``core_clk`` cycles after ``rst_n`` rises, and every lane clock toggles
+     - A netlist in which the four state flops of lane 0's even sequencer had no reset
+   * - ``check-em``
+     - ``check_em.py`` on the sign-off run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the
+       final database
+     - Every supply wire, via and pad pin under 60% of the LEF's DC current limit at 1.25 times the
+       workload's current
+     - A current file with one TopMetal1 ring segment raised to 200 mA, a missing current file, and
+       a file with an unreadable line
+   * - ``check-trunk``
+     - ``check_trunk.tcl`` on the final database
+     - The ``core_clk`` net from the pad to the first buffer tier is at least twice the minimum width
+       on Metal5 and TopMetal1, at most 300 um long, on TopMetal1 with at most 10 um below Metal5,
+       and its C V f current at 1.25 times is under the derated limit of its narrowest wire or via
+     - A trunk drawn at the TopMetal1 minimum width of 1.64 um
+   * - ``check-layers``
+     - ``check_layers.tcl`` on the final database
+     - Signal nets use Metal1 to Metal5 only, and only the ``core_clk`` trunk also uses TopMetal1
+     - A signal net given a TopVia1 and a TopMetal1 segment, and a database with no routed net
+   * - ``check-ir``
+     - ``check_ir.py`` on the sign-off run's ``report.json``
+     - 1.25 times the sign-off drop at the workload's power is at most 2%
+     - A report with a drop of 1.72%, and one without an IR figure
+
+Scan shift
+----------
+
+The script writes the netlist from the database and traces each of the eight chains from its
+``afe_ch0_d[4:0]`` or ``afe_ch1_d[2:0]`` pad through buffers, delay cells and inverters to the scan
+output multiplexer of its ``lane0_d`` pad. The trace gives each chain's length and polarity, and it
+fails if a chain branches, loops, ends elsewhere or if the chains do not hold every scan flop.
+
+The netlist is then simulated in Verilator with cell models that Yosys derives from the kit's slow
+Liberty files. The clock gate's model is written in the script, because Yosys does not read its
+state table. The line store macros are empty shells, since shift never reads them. The bench holds
+``test_mode`` and ``scan_en`` high and ``rst_n`` released, and runs all three clock pins from one
+20 MHz clock. Inputs change 5 ns after the falling edge and outputs are strobed 5 ns before the
+rising edge. A chain that starts with falling-edge flops then returns a bit after as many cycles as
+it has flops, like a chain of rising-edge flops. Flops start from random values, so that the
+stale contents cannot pass for the pattern.
+
+On the placed database of the present flow the chains hold 1,500, 1,500, 1,500, 1,500, 1,500,
+1,498, 555 and 360 flops (9,913 in all). The simulation of 1,564 shift cycles passed, and the whole
+check took about 100 s. The clock tree is not yet in that database. A first run strobed the
+outputs with the clock starting low, which shifted the two chains with falling-edge flops by one
+cycle, and the bench now starts the clock high.
+
+Reset
+-----
+
+The synthesized netlist runs in Icarus with the kit's cell, pad and SRAM models (``-DFUNCTIONAL``),
+read where the PDK keeps them. ``core_clk`` runs at 108 MHz, ``afe_clk`` at a third of it and
+``out_clk`` at 36 MHz with an unrelated phase. ``rst_n`` is held low for 16 ``core_clk`` cycles and
+then released with ``test_mode``, ``scan_en`` and the SPI inputs idle and the AFE inputs at zero. The
+outputs are strobed twice in every ``core_clk`` cycle from cycle 64 to cycle 400 after the release,
+so both phases of the double data rate lanes are seen. On the present synthesized netlist the run took 23 s
+and all 674 strobes were known.
+
+An ``irq`` flop with its reset removed did not fail the check, because ``irq`` is loaded from reset
+status bits on the first edge. The bad input that was kept removes the reset of a state register
+that holds itself, and 337 of the 674 strobes then showed ``lane0_d`` unknown.
+
+Electromigration
+----------------
+
+The script reads the limits from the technology LEF (``DCCURRENTDENSITY AVERAGE``), the supply wires,
+vias, and macro and pad supply pins from the database, and the current of every segment from the
+sign-off run. It scales each current by 1.25 and compares it with 60% (``EM_DERATING``) of the limit.
+
+* A wire segment takes the widest supply shape that covers each point along it, and the narrowest of
+  those widths along the segment. Overlapping shapes are at least as wide as the widest one, so this
+  can only overstate the density.
+* A via row of the current file is given to the nearest via of its layer pair. The rows of one via
+  add up in magnitude and are shared among its cuts.
+* We read the via limits per cut, as the specification's Electromigration budget does. The LEF gives
+  no cut area, and per square micron a Via1 cut would be allowed 0.014 mA, about a twenty-eighth of
+  the 0.4 mA of a minimum-width Metal2 wire, which no current rule intends.
+* Metal1 rows shorter than a cell row that leave the rails run into a standard cell's own supply pin.
+  They are counted and left out.
+
+Until the sign-off run writes its current files, we ran ``analyze_power_grid`` on the placed
+database of the present flow with the timer's default activity (195 mW including the pads) and feeds
+on the top straps. That input is only an estimate. The check judged 634,222 wires and vias and
+failed on 53 Metal1 rail segments. The worst was a VSS rail beside the clock root buffer at
+(1479, 378), in the centre channel that carries no TopMetal1 strap, at 472% of the derated limit, and
+the next a VDD rail near (2026, 1024) at 179%. The worst via stack was at 42%. For the pass case the
+VDD file was scaled to 30% of its current (worst 54%).
+
+Clock trunk
+-----------
+
+The trunk is the net on the ``core_clk`` pad's ``p2c`` pin. Widths and lengths come from the routed
+segments, and the capacitance from the LEF's area and edge terms per layer, doubled for coupling as
+in the specification's budget, plus the input capacitance of the buffers from the slow Liberty. The
+current is C x 1.2 V x 108 MHz x 1.25. No routed trunk exists yet, so the check was run on a trunk
+drawn by hand on the placed database (Metal5 and TopMetal1 at twice the minimum width, 65 um). It
+passed at 5.3 uA against 0.24 mA for a single Via3 cut, and the same trunk at 1.64 um failed.
+
+Layers
+------
+
+The check reads the routed wires and special wires of every signal net. The bond pads' ports lie on
+TopMetal2 and are left to the sign-off routing check, which counts ports. It was run on the placed
+database with the hand-drawn trunk (pass) and with a signal net raised to TopMetal1 (fail). The
+placed database itself fails it, since it has no routed net.
+
+IR drop at 1.25 times the power
+-------------------------------
+
+Static drop scales with current, so the drop at 1.25 times the workload's power is 1.25 times the
+sign-off figure ``ir_drop_pct``. The script reads that figure from ``report.json`` and holds it to 2%.
+The sign-off limit of 1.6% at the workload is the same bar, and the script only states it at the
+power that the specification names. Utilization and port skew are sign-off figures already, so no
+script repeats them.
