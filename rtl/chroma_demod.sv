@@ -126,7 +126,6 @@ module chroma_demod #(
   ) u_mixer (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
     .ch_clear       (ch_clear),
     .sep_valid      (sep_valid),
     .sep_ch         (sep_ch),
@@ -167,7 +166,6 @@ module chroma_demod #(
   ) u_filter (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
     .mix_valid        (mix_valid),
     .mix_ch           (mix_ch),
     .mix_pair         (mix_pair),

@@ -20,34 +20,31 @@ module chroma_demod_angle
 );
 
   // SEQUENCE
-  // One job is two vectorings of ten steps and four steps of line arithmetic, 26 cycles in all
-  typedef enum logic [2:0] {
+  // A job takes 28 cycles: the start, the load, two vectorings of ten steps and six steps of line
+  // arithmetic
+  typedef enum logic [3:0] {
     IDLE,
+    LOAD,
     FIRST,
     SECOND,
     SLOPE,
     DRIFT,
+    CANDIDATE,
+    TURNS,
     UNWRAP,
     FINISH
   } state_t;
 
   state_t      state;
   logic [5:0]  pending;
-  logic [2:0]  channel;
+  logic [5:0]  job;
   logic        cancelled;
   logic [3:0]  iteration;
   logic        start;
-  logic [2:0]  next_channel;
+  logic [5:0]  next_job;
 
-  always_comb begin
-    next_channel = 3'd0;
-    for (int c = 5; c >= 0; c--) begin
-      if (pending[c]) begin
-        next_channel = 3'(c);
-      end
-    end
-  end
-
+  // Lowest pending channel, one-hot
+  assign next_job = pending & (~pending + 6'd1);
   assign start = (state == IDLE) && (pending != 6'd0);
 
   // REQUESTS
@@ -60,12 +57,73 @@ module chroma_demod_angle
           pending[c] <= 1'b0;
         end else if (post[c]) begin
           pending[c] <= 1'b1;
-        end else if (start && (next_channel == 3'(c))) begin
+        end else if (start && next_job[c]) begin
           pending[c] <= 1'b0;
         end
       end
     end
   end
+
+  // JOB INPUTS
+  logic [63:0] job_accumulators;
+  logic [11:0] read_offset_line;
+  logic [11:0] read_theta_line;
+  logic        read_switch_line;
+  logic        read_measured_line;
+  logic        read_locked;
+  logic [1:0]  read_std;
+
+  always_comb begin
+    job_accumulators = '0;
+    read_offset_line = '0;
+    read_theta_line = '0;
+    read_switch_line = 1'b0;
+    read_measured_line = 1'b0;
+    read_locked = 1'b0;
+    read_std = '0;
+    for (int c = 0; c < 6; c++) begin
+      job_accumulators = job_accumulators | ({64{job[c]}} & accumulators[c]);
+      read_offset_line = read_offset_line | ({12{job[c]}} & offset_line[c]);
+      read_theta_line = read_theta_line | ({12{job[c]}} & theta_line[c]);
+      read_switch_line = read_switch_line | (job[c] && switch_line[c]);
+      read_measured_line = read_measured_line | (job[c] && measured_line[c]);
+      read_locked = read_locked | (job[c] && locked[c]);
+      read_std = read_std | ({2{job[c]}} & line_std[c]);
+    end
+  end
+
+  // Line state of the job, held from the load
+  logic [11:0] job_offset_line;
+  logic [11:0] job_theta_line;
+  logic        job_switch_line;
+  logic        job_measured_line;
+  logic        job_locked;
+  logic [1:0]  job_std;
+  logic        job_pal;
+  logic        job_wide;
+  logic [6:0]  job_ratio;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_offset_line <= '0;
+      job_theta_line <= '0;
+      job_switch_line <= 1'b0;
+      job_measured_line <= 1'b0;
+      job_locked <= 1'b0;
+      job_std <= '0;
+    end else if (state == LOAD) begin
+      job_offset_line <= read_offset_line;
+      job_theta_line <= read_theta_line;
+      job_switch_line <= read_switch_line;
+      job_measured_line <= read_measured_line;
+      job_locked <= read_locked;
+      job_std <= read_std;
+    end
+  end
+
+  assign job_pal = job_std[0];
+  assign job_wide = job_std[1];
+  assign job_ratio = drift_ratio(job_std);
 
   // VECTORING DATAPATH
   logic signed [17:0] x;
@@ -73,12 +131,10 @@ module chroma_demod_angle
   logic [11:0]        z;
   logic signed [15:0] load_u;
   logic signed [15:0] load_v;
-  logic [63:0]        job_accumulators;
   logic               vector_done;
 
-  assign job_accumulators = accumulators[start ? next_channel : channel];
-  assign load_u = (start ? job_accumulators[63:48] : job_accumulators[31:16]);
-  assign load_v = (start ? job_accumulators[47:32] : job_accumulators[15:0]);
+  assign load_u = (state == LOAD) ? job_accumulators[63:48] : job_accumulators[31:16];
+  assign load_v = (state == LOAD) ? job_accumulators[47:32] : job_accumulators[15:0];
   assign vector_done = (iteration == 4'd9);
 
   logic signed [17:0] shifted_x;
@@ -87,7 +143,7 @@ module chroma_demod_angle
 
   assign shifted_x = x >>> iteration;
   assign shifted_y = y >>> iteration;
-  assign load = start || ((state == FIRST) && vector_done);
+  assign load = (state == LOAD) || ((state == FIRST) && vector_done);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,25 +191,6 @@ module chroma_demod_angle
     end
   end
 
-  // LINE STATE OF THE JOB
-  logic [11:0] job_offset_line;
-  logic [11:0] job_theta_line;
-  logic        job_switch_line;
-  logic        job_measured_line;
-  logic        job_locked;
-  logic        job_pal;
-  logic        job_wide;
-  logic [6:0]  job_ratio;
-
-  assign job_offset_line = offset_line[channel];
-  assign job_theta_line = theta_line[channel];
-  assign job_switch_line = switch_line[channel];
-  assign job_measured_line = measured_line[channel];
-  assign job_locked = locked[channel];
-  assign job_pal = line_std[channel][0];
-  assign job_wide = line_std[channel][1];
-  assign job_ratio = drift_ratio(line_std[channel]);
-
   // SLOPE
   // Burst phase is the mean of the halves, the slope their difference
   logic [11:0]        difference;
@@ -185,33 +222,31 @@ module chroma_demod_angle
 
   assign drift_product = 18'(slope) * 18'(signed'({1'b0, job_ratio}));
 
-  // UNWRAP
+  // CANDIDATE
   // NTSC steps are unwrapped by whole cycles, PAL steps by half cycles whose parity is the switch
-  logic [11:0]        ntsc_offset;
-  logic signed [17:0] ntsc_raw;
-  logic signed [17:0] ntsc_turns;
-  logic signed [17:0] pal_candidate;
-  logic signed [17:0] pal_turns;
-  logic signed [17:0] unwrapped;
-  logic               pal_switch;
-
-  assign ntsc_offset = theta - 12'd2048;
-  assign ntsc_raw = 18'($signed(ntsc_offset - job_offset_line));
-  assign ntsc_turns = (drift - ntsc_raw + 18'sd2048) >>> 12;
-  assign pal_candidate = 18'($signed(theta - job_theta_line - 12'd1024));
-  assign pal_turns = (drift - pal_candidate + 18'sd1024) >>> 11;
-  assign pal_switch = !pal_turns[0];
+  logic signed [17:0] candidate_next;
+  logic signed [17:0] candidate;
 
   always_comb begin
     if (job_pal) begin
-      unwrapped = pal_candidate + (pal_turns <<< 11);
+      candidate_next = 18'($signed(theta - job_theta_line - 12'd1024));
     end else begin
-      unwrapped = ntsc_raw + (ntsc_turns <<< 12);
+      candidate_next = 18'($signed(theta - 12'd2048 - job_offset_line));
     end
   end
 
-  logic        unwrap_switch;
-  logic [11:0] unwrap_offset;
+  // TURNS
+  logic signed [17:0] ntsc_turns;
+  logic signed [17:0] pal_turns;
+  logic signed [17:0] turns_next;
+  logic signed [17:0] turns;
+  logic               pal_switch;
+  logic               unwrap_switch;
+
+  assign ntsc_turns = (drift - candidate + 18'sd2048) >>> 12;
+  assign pal_turns = (drift - candidate + 18'sd1024) >>> 11;
+  assign turns_next = job_pal ? pal_turns : ntsc_turns;
+  assign pal_switch = !pal_turns[0];
 
   always_comb begin
     if (!measured) begin
@@ -225,13 +260,26 @@ module chroma_demod_angle
     end
   end
 
+  // UNWRAP
+  logic signed [17:0] unwrapped;
+  logic [11:0]        unwrap_offset;
+  logic               switch_now;
+
+  always_comb begin
+    if (job_pal) begin
+      unwrapped = candidate + (turns <<< 11);
+    end else begin
+      unwrapped = candidate + (turns <<< 12);
+    end
+  end
+
   always_comb begin
     if (!measured) begin
       unwrap_offset = job_offset_line;
     end else if (job_pal) begin
-      unwrap_offset = theta - (unwrap_switch ? 12'd2560 : 12'd1536);
+      unwrap_offset = theta - (switch_now ? 12'd2560 : 12'd1536);
     end else begin
-      unwrap_offset = ntsc_offset;
+      unwrap_offset = theta - 12'd2048;
     end
   end
 
@@ -250,7 +298,6 @@ module chroma_demod_angle
   // FINISH
   logic signed [17:0] step;
   logic [11:0]        offset;
-  logic               switch_now;
   logic signed [15:0] change;
   logic               locked_now;
   logic signed [17:0] agreement;
@@ -277,16 +324,22 @@ module chroma_demod_angle
   end
 
   // SEQUENCE REGISTERS
+  logic job_clear;
+
+  assign job_clear = (job & ch_clear) != 6'd0;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      channel <= '0;
+      job <= '0;
       cancelled <= 1'b0;
       theta <= '0;
       slope <= '0;
       measured <= 1'b0;
       drift <= '0;
       both <= 1'b0;
+      candidate <= '0;
+      turns <= '0;
       step <= '0;
       offset <= '0;
       switch_now <= 1'b0;
@@ -294,10 +347,13 @@ module chroma_demod_angle
       case (state)
         IDLE: begin
           if (start) begin
-            state <= FIRST;
-            channel <= next_channel;
+            state <= LOAD;
+            job <= next_job;
             cancelled <= 1'b0;
           end
+        end
+        LOAD: begin
+          state <= FIRST;
         end
         FIRST: begin
           if (vector_done) begin
@@ -322,19 +378,27 @@ module chroma_demod_angle
             drift <= drift_product;
           end
           both <= measured && job_measured_line;
+          state <= CANDIDATE;
+        end
+        CANDIDATE: begin
+          candidate <= candidate_next;
+          state <= TURNS;
+        end
+        TURNS: begin
+          turns <= turns_next;
+          switch_now <= unwrap_switch;
           state <= UNWRAP;
         end
         UNWRAP: begin
           step <= step_clipped;
           offset <= unwrap_offset;
-          switch_now <= unwrap_switch;
           state <= FINISH;
         end
         default: begin
           state <= IDLE;
         end
       endcase
-      if (ch_clear[channel] && (state != IDLE)) begin
+      if (job_clear && (state != IDLE)) begin
         cancelled <= 1'b1;
       end
     end
@@ -351,7 +415,7 @@ module chroma_demod_angle
     logic        result_clk;
     logic [42:0] result_entry;
 
-    assign result_enable = (state == FINISH) && (channel == 3'(c)) && !cancelled && !ch_clear[c];
+    assign result_enable = (state == FINISH) && job[c] && !cancelled && !ch_clear[c];
 
     vdec_clock_gate u_result_gate (
       .clk       (core_clk),

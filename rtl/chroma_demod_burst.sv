@@ -34,20 +34,22 @@ module chroma_demod_burst
   output logic [5:0][23:0]  increment
 );
 
-  // CONTEXT LAYOUT
-  // phase 24, std 2, line_seen, posted, ready, reference_now 20, reference_line 20, offset_line 12,
-  // theta_line 12, switch_line, measured_line, locked
-  localparam int CONTEXT_BITS = 96;
+  // STATE LAYOUT
+  // Grid context in the ring: phase 24, std 2, line_seen, posted, ready, reference_now 20.
+  // Line state per channel: std 2, reference_line 20, offset_line 12, theta_line 12, switch_line,
+  // measured_line, locked.
+  localparam int CONTEXT_BITS = 49;
+  localparam int LINE_BITS = 49;
 
-  logic [5:0][CONTEXT_BITS-1:0] context_store;
-  logic [5:0]                   fresh;
-  logic [5:0][23:0]             increment_store;
-  logic [5:0]                   increment_set;
-  logic [5:0][63:0]             accumulator_store;
+  logic [5:0][LINE_BITS-1:0] line_state;
+  logic [5:0]                fresh;
+  logic [5:0][23:0]          increment_store;
+  logic [5:0]                increment_set;
+  logic [5:0][63:0]          accumulator_store;
 
   // INPUT STAGE
   logic        g0_valid;
-  logic [2:0]  g0_ch;
+  logic [5:0]  g0_select;
   logic [1:0]  g0_count;
   logic [11:0] g0_s0;
   logic [11:0] g0_s1;
@@ -58,7 +60,7 @@ module chroma_demod_burst
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       g0_valid <= 1'b0;
-      g0_ch <= '0;
+      g0_select <= '0;
       g0_count <= '0;
       g0_s0 <= '0;
       g0_s1 <= '0;
@@ -67,7 +69,7 @@ module chroma_demod_burst
       g0_std <= '0;
     end else begin
       g0_valid <= grid_valid;
-      g0_ch <= grid_ch;
+      g0_select <= 6'(1) << grid_ch;
       g0_count <= grid_count;
       g0_s0 <= grid_s0;
       g0_s1 <= grid_s1;
@@ -77,17 +79,97 @@ module chroma_demod_burst
     end
   end
 
-  // CONTEXT READ
-  // A cleared channel reads as zeros until its first write
-  logic [CONTEXT_BITS-1:0] read_context;
-  logic [42:0]             read_result;
-  logic [23:0]             read_increment;
-  logic                    read_increment_set;
+  // INCREMENT READ
+  // Read one stage ahead of the NCO, which then starts from registers
+  logic [23:0] read_increment;
+  logic        read_increment_set;
+  logic        read_fresh;
 
-  assign read_context = fresh[g0_ch] ? '0 : context_store[g0_ch];
-  assign read_result = result[g0_ch];
-  assign read_increment = increment_store[g0_ch];
-  assign read_increment_set = increment_set[g0_ch];
+  always_comb begin
+    read_increment = '0;
+    read_increment_set = 1'b0;
+    read_fresh = 1'b0;
+    for (int c = 0; c < 6; c++) begin
+      read_increment = read_increment | ({24{g0_select[c]}} & increment_store[c]);
+      read_increment_set = read_increment_set | (g0_select[c] && increment_set[c]);
+      read_fresh = read_fresh | (g0_select[c] && (fresh[c] || ch_clear[c]));
+    end
+  end
+
+  logic [23:0] read_step;
+
+  assign read_step = read_increment_set ? read_increment : '0;
+
+  logic        g1_valid;
+  logic [5:0]  g1_select;
+  logic [1:0]  g1_count;
+  logic [11:0] g1_s0;
+  logic [11:0] g1_s1;
+  logic [11:0] g1_x;
+  logic        g1_line_start;
+  logic [1:0]  g1_std;
+  logic        g1_increment_set;
+  logic [23:0] g1_step;
+  logic [23:0] g1_step_three_halves;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g1_valid <= 1'b0;
+      g1_select <= '0;
+      g1_count <= '0;
+      g1_s0 <= '0;
+      g1_s1 <= '0;
+      g1_x <= '0;
+      g1_line_start <= 1'b0;
+      g1_std <= '0;
+      g1_increment_set <= 1'b0;
+      g1_step <= '0;
+      g1_step_three_halves <= '0;
+    end else begin
+      g1_valid <= g0_valid;
+      g1_select <= g0_select;
+      g1_count <= g0_count;
+      g1_s0 <= g0_s0;
+      g1_s1 <= g0_s1;
+      g1_x <= g0_x;
+      g1_line_start <= g0_line_start;
+      g1_std <= g0_std;
+      g1_increment_set <= read_increment_set;
+      g1_step <= read_step;
+      g1_step_three_halves <= read_step + {1'b0, read_step[23:1]};
+    end
+  end
+
+  // CONTEXT RING
+  // Six entries that advance every cycle, so the entry of the channel in stage 1 is at the head.
+  // A cleared channel's entry is zeroed as it moves to the head for its next valid turn.
+  logic [CONTEXT_BITS-1:0] context_ring [6];
+  logic [CONTEXT_BITS-1:0] read_context;
+  logic [CONTEXT_BITS-1:0] write_context;
+
+  assign read_context = context_ring[0];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 6; e++) begin
+        context_ring[e] <= '0;
+      end
+    end else begin
+      for (int e = 1; e < 5; e++) begin
+        context_ring[e] <= context_ring[e + 1];
+      end
+      if (g0_valid && read_fresh) begin
+        context_ring[0] <= '0;
+      end else begin
+        context_ring[0] <= context_ring[1];
+      end
+      if (g1_valid) begin
+        context_ring[5] <= write_context;
+      end else begin
+        context_ring[5] <= context_ring[0];
+      end
+    end
+  end
 
   logic [23:0] phase;
   logic [1:0]  context_std;
@@ -95,15 +177,31 @@ module chroma_demod_burst
   logic        posted;
   logic        ready;
   logic [19:0] reference_now;
-  logic [19:0] old_reference_line;
+
+  assign {phase, context_std, line_seen, posted, ready, reference_now} = read_context;
+
+  // LINE STATE AND RESULT OF THE CHANNEL
+  logic [LINE_BITS-1:0] read_line;
+  logic [42:0]          read_result;
+
+  always_comb begin
+    read_line = '0;
+    read_result = '0;
+    for (int c = 0; c < 6; c++) begin
+      read_line = read_line | ({LINE_BITS{g1_select[c]}} & line_state[c]);
+      read_result = read_result | ({43{g1_select[c]}} & result[c]);
+    end
+  end
+
   logic [11:0] old_offset_line;
   logic [11:0] old_theta_line;
   logic        old_switch_line;
-  logic        old_measured_line;
   logic        old_locked;
 
-  assign {phase, context_std, line_seen, posted, ready, reference_now, old_reference_line,
-          old_offset_line, old_theta_line, old_switch_line, old_measured_line, old_locked} = read_context;
+  assign old_offset_line = read_line[26:15];
+  assign old_theta_line = read_line[14:3];
+  assign old_switch_line = read_line[2];
+  assign old_locked = read_line[0];
 
   logic [11:0] result_offset;
   logic [11:0] result_theta;
@@ -116,14 +214,18 @@ module chroma_demod_burst
 
   // NCO
   logic [23:0] step;
-  logic [23:0] phase_single;
+  logic [23:0] half_step;
+  logic [23:0] advance;
   logic [23:0] phase_next;
+  logic [23:0] index_phase;
   logic [7:0]  mix_index;
 
-  assign step = read_increment_set ? read_increment : '0;
-  assign phase_single = phase + step;
-  assign phase_next = (g0_count == 2'd2) ? phase_single + step : ((g0_count == 2'd1) ? phase_single : phase);
-  assign mix_index = 8'(((g0_count == 2'd2) ? phase + {1'b0, step[23:1]} : phase) >> 16);
+  assign step = g1_step;
+  assign half_step = {1'b0, step[23:1]};
+  assign advance = (g1_count == 2'd2) ? {step[22:0], 1'b0} : ((g1_count == 2'd1) ? step : '0);
+  assign phase_next = phase + advance;
+  assign index_phase = phase + ((g1_count == 2'd2) ? half_step : '0);
+  assign mix_index = index_phase[23:16];
 
   // WINDOWS
   logic        active;
@@ -134,17 +236,19 @@ module chroma_demod_burst
   logic        capture;
   logic [10:0] sep_x;
   logic [11:0] last_x;
+  logic [23:0] capture_phase;
   logic [19:0] capture_reference;
 
-  assign active = (g0_count != 2'd0) && !g0_line_start;
-  assign in_first = active && (g0_x >= {1'b0, burst_first(context_std)}) && (g0_x < {1'b0, burst_second(context_std)});
-  assign in_second = active && (g0_x >= {1'b0, burst_second(context_std)}) && (g0_x < {1'b0, burst_end(context_std)});
-  assign post_now = active && line_seen && !posted && (g0_x >= {1'b0, burst_end(context_std)});
-  assign ready_now = active && posted && (g0_x >= {1'b0, burst_ready(context_std)});
+  assign active = (g1_count != 2'd0) && !g1_line_start;
+  assign in_first = active && (g1_x >= {1'b0, burst_first(context_std)}) && (g1_x < {1'b0, burst_second(context_std)});
+  assign in_second = active && (g1_x >= {1'b0, burst_second(context_std)}) && (g1_x < {1'b0, burst_end(context_std)});
+  assign post_now = active && line_seen && !posted && (g1_x >= {1'b0, burst_end(context_std)});
+  assign ready_now = active && posted && (g1_x >= {1'b0, burst_ready(context_std)});
   assign sep_x = sep_start(context_std);
-  assign last_x = g0_x + {10'd0, g0_count} - 12'd1;
-  assign capture = active && (g0_x <= {1'b0, sep_x}) && (last_x >= {1'b0, sep_x});
-  assign capture_reference = 20'((((g0_x == {1'b0, sep_x}) ? phase : phase_single) + {1'b0, step[23:1]}) >> 4);
+  assign last_x = g1_x + {10'd0, g1_count} - 12'd1;
+  assign capture = active && (g1_x <= {1'b0, sep_x}) && (last_x >= {1'b0, sep_x});
+  assign capture_phase = phase + ((g1_x == {1'b0, sep_x}) ? half_step : g1_step_three_halves);
+  assign capture_reference = capture_phase[23:4];
 
   // LINE SWAP
   // The angle engine has finished a line's result once the line reaches its ready point
@@ -162,78 +266,84 @@ module chroma_demod_burst
   assign swap_measured = ready && result_measured;
   assign swap_locked = ready ? result_locked : old_locked;
 
+  logic [LINE_BITS-1:0] write_line;
+  logic                 line_write;
+
+  assign write_line = {g1_std, reference_now, swap_offset, swap_theta, swap_switch, swap_measured, swap_locked};
+  assign line_write = g1_valid && g1_line_start;
+
   // Increment: nominal at the first line start, a loaded value, or the line's frequency change
   logic [23:0] increment_next;
   logic        increment_write;
 
   always_comb begin
-    if (!read_increment_set) begin
-      increment_next = nominal_increment(g0_std);
+    if (!g1_increment_set) begin
+      increment_next = nominal_increment(g1_std);
     end else begin
-      increment_next = read_increment + {{8{result_change[15]}}, result_change};
+      increment_next = step + {{8{result_change[15]}}, result_change};
     end
   end
 
-  assign increment_write = g0_valid && g0_line_start && (!read_increment_set || ready);
+  assign increment_write = line_write && (!g1_increment_set || ready);
 
   // CONTEXT WRITE
-  logic [CONTEXT_BITS-1:0] write_context;
-  logic [19:0]             next_reference_now;
+  logic [19:0] next_reference_now;
 
   assign next_reference_now = capture ? capture_reference : reference_now;
 
   always_comb begin
-    if (g0_line_start) begin
-      write_context = {phase_next, g0_std, 1'b1, 1'b0, 1'b0, next_reference_now, reference_now,
-                       swap_offset, swap_theta, swap_switch, swap_measured, swap_locked};
+    if (g1_line_start) begin
+      write_context = {phase_next, g1_std, 1'b1, 1'b0, 1'b0, next_reference_now};
     end else begin
       write_context = {phase_next, context_std, line_seen, posted || post_now, ready || ready_now,
-                       next_reference_now, old_reference_line, old_offset_line, old_theta_line,
-                       old_switch_line, old_measured_line, old_locked};
+                       next_reference_now};
     end
   end
 
-  for (genvar c = 0; c < 6; c++) begin : g_context
-    logic                    context_enable;
-    logic                    context_clk;
-    logic [CONTEXT_BITS-1:0] context_entry;
-    logic [23:0]             increment_entry;
-    logic increment_enable;
-    logic increment_clk;
-    logic [23:0] increment_data;
+  // PER-CHANNEL STATE
+  for (genvar c = 0; c < 6; c++) begin : g_channel
+    logic                 line_enable;
+    logic                 line_clk;
+    logic [LINE_BITS-1:0] line_entry;
+    logic                 increment_enable;
+    logic                 increment_clk;
+    logic [23:0]          increment_entry;
+    logic [23:0]          increment_data;
 
-    assign context_enable = (g0_valid && (g0_ch == 3'(c))) || ch_clear[c];
+    // Line state, cleared with the channel
+    assign line_enable = (line_write && g1_select[c]) || ch_clear[c];
 
-    vdec_clock_gate u_context_gate (
+    vdec_clock_gate u_line_gate (
       .clk       (core_clk),
-      .enable    (context_enable),
+      .enable    (line_enable),
       .test_mode (test_mode),
-      .gated_clk (context_clk)
+      .gated_clk (line_clk)
     );
 
-    always_ff @(posedge context_clk or negedge rst_n) begin
+    always_ff @(posedge line_clk or negedge rst_n) begin
       if (!rst_n) begin
-        context_entry <= '0;
+        line_entry <= '0;
+      end else if (ch_clear[c]) begin
+        line_entry <= '0;
       end else begin
-        context_entry <= write_context;
+        line_entry <= write_line;
       end
     end
 
-    assign context_store[c] = context_entry;
+    assign line_state[c] = line_entry;
 
-    // A cleared context reads as zeros until the pipeline writes it again
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         fresh[c] <= 1'b0;
       end else if (ch_clear[c]) begin
         fresh[c] <= 1'b1;
-      end else if (g0_valid && (g0_ch == 3'(c))) begin
+      end else if (g1_valid && g1_select[c]) begin
         fresh[c] <= 1'b0;
       end
     end
 
     // Increment
-    assign increment_enable = cfg_nco_load[c] || (increment_write && (g0_ch == 3'(c)));
+    assign increment_enable = cfg_nco_load[c] || (increment_write && g1_select[c]);
     assign increment_data = cfg_nco_load[c] ? cfg_nco_value : increment_next;
 
     vdec_clock_gate u_increment_gate (
@@ -264,48 +374,47 @@ module chroma_demod_burst
     end
 
     // Line state seen by the angle engine and the mixer
-    assign {reference_line[c], offset_line[c], theta_line[c], switch_line[c], measured_line[c], locked[c]} =
-      fresh[c] ? '0 : context_store[c][46:0];
-    assign line_std[c] = fresh[c] ? 2'd0 : context_store[c][71:70];
+    assign {line_std[c], reference_line[c], offset_line[c], theta_line[c], switch_line[c], measured_line[c], locked[c]} =
+      line_state[c];
     assign increment[c] = increment_set[c] ? increment_store[c] : '0;
-    assign post[c] = post_now && g0_valid && (g0_ch == 3'(c)) && !ch_clear[c];
+    assign post[c] = post_now && g1_valid && g1_select[c] && !ch_clear[c];
   end
 
   // BURST MIXER
-  logic        g1_valid;
-  logic [2:0]  g1_ch;
-  logic [1:0]  g1_count;
-  logic [11:0] g1_s0;
-  logic [11:0] g1_s1;
-  logic [7:0]  g1_index;
-  logic [1:0]  g1_std;
-  logic        g1_clear;
-  logic        g1_first;
-  logic        g1_second;
+  logic        g2_valid;
+  logic [5:0]  g2_select;
+  logic [1:0]  g2_count;
+  logic [11:0] g2_s0;
+  logic [11:0] g2_s1;
+  logic [7:0]  g2_index;
+  logic [1:0]  g2_std;
+  logic        g2_clear;
+  logic        g2_first;
+  logic        g2_second;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      g1_valid <= 1'b0;
-      g1_ch <= '0;
-      g1_count <= '0;
-      g1_s0 <= '0;
-      g1_s1 <= '0;
-      g1_index <= '0;
-      g1_std <= '0;
-      g1_clear <= 1'b0;
-      g1_first <= 1'b0;
-      g1_second <= 1'b0;
+      g2_valid <= 1'b0;
+      g2_select <= '0;
+      g2_count <= '0;
+      g2_s0 <= '0;
+      g2_s1 <= '0;
+      g2_index <= '0;
+      g2_std <= '0;
+      g2_clear <= 1'b0;
+      g2_first <= 1'b0;
+      g2_second <= 1'b0;
     end else begin
-      g1_valid <= g0_valid;
-      g1_ch <= g0_ch;
-      g1_count <= g0_count;
-      g1_s0 <= g0_s0;
-      g1_s1 <= g0_s1;
-      g1_index <= mix_index;
-      g1_std <= context_std;
-      g1_clear <= g0_line_start;
-      g1_first <= in_first;
-      g1_second <= in_second;
+      g2_valid <= g1_valid;
+      g2_select <= g1_select;
+      g2_count <= g1_count;
+      g2_s0 <= g1_s0;
+      g2_s1 <= g1_s1;
+      g2_index <= mix_index;
+      g2_std <= context_std;
+      g2_clear <= g1_line_start;
+      g2_first <= in_first;
+      g2_second <= in_second;
     end
   end
 
@@ -317,10 +426,10 @@ module chroma_demod_burst
   logic signed [11:0] burst_half;
   logic signed [7:0]  burst_sample;
 
-  assign pair_sum = 13'(signed'(g1_s0)) + 13'(signed'(g1_s1));
-  assign single_scaled = 17'(signed'(g1_s0)) * 17'(signed'({1'b0, single_trim(g1_std)}));
-  assign single_sum = 13'(signed'({g1_s0, 1'b0}) - 13'(single_scaled >>> 5));
-  assign burst_sum = (g1_count == 2'd2) ? pair_sum : ((g1_count == 2'd1) ? single_sum : '0);
+  assign pair_sum = 13'(signed'(g2_s0)) + 13'(signed'(g2_s1));
+  assign single_scaled = 17'(signed'(g2_s0)) * 17'(signed'({1'b0, single_trim(g2_std)}));
+  assign single_sum = 13'(signed'({g2_s0, 1'b0}) - 13'(single_scaled >>> 5));
+  assign burst_sum = (g2_count == 2'd2) ? pair_sum : ((g2_count == 2'd1) ? single_sum : '0);
   assign burst_half = 12'(burst_sum >>> 1);
 
   always_comb begin
@@ -333,48 +442,11 @@ module chroma_demod_burst
     end
   end
 
-  logic              g2_valid;
-  logic [2:0]        g2_ch;
-  logic signed [7:0] g2_sample;
-  logic signed [7:0] g2_sine;
-  logic signed [7:0] g2_cosine;
-  logic              g2_clear;
-  logic              g2_first;
-  logic              g2_second;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      g2_valid <= 1'b0;
-      g2_ch <= '0;
-      g2_sample <= '0;
-      g2_sine <= '0;
-      g2_cosine <= '0;
-      g2_clear <= 1'b0;
-      g2_first <= 1'b0;
-      g2_second <= 1'b0;
-    end else begin
-      g2_valid <= g1_valid;
-      g2_ch <= g1_ch;
-      g2_sample <= burst_sample;
-      g2_sine <= 8'(burst_sine(g1_index));
-      g2_cosine <= 8'(burst_cosine(g1_index));
-      g2_clear <= g1_clear;
-      g2_first <= g1_first;
-      g2_second <= g1_second;
-    end
-  end
-
-  // Products rounded to an eighth
-  logic signed [15:0] product_u;
-  logic signed [15:0] product_v;
-
-  assign product_u = (16'(g2_sample) * 16'(g2_sine) + 16'sd4) >>> 3;
-  assign product_v = (16'(g2_sample) * 16'(g2_cosine) + 16'sd4) >>> 3;
-
   logic              g3_valid;
-  logic [2:0]        g3_ch;
-  logic signed [15:0] g3_u;
-  logic signed [15:0] g3_v;
+  logic [5:0]        g3_select;
+  logic signed [7:0] g3_sample;
+  logic signed [7:0] g3_sine;
+  logic signed [7:0] g3_cosine;
   logic              g3_clear;
   logic              g3_first;
   logic              g3_second;
@@ -382,69 +454,132 @@ module chroma_demod_burst
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       g3_valid <= 1'b0;
-      g3_ch <= '0;
-      g3_u <= '0;
-      g3_v <= '0;
+      g3_select <= '0;
+      g3_sample <= '0;
+      g3_sine <= '0;
+      g3_cosine <= '0;
       g3_clear <= 1'b0;
       g3_first <= 1'b0;
       g3_second <= 1'b0;
     end else begin
       g3_valid <= g2_valid;
-      g3_ch <= g2_ch;
-      g3_u <= product_u;
-      g3_v <= product_v;
+      g3_select <= g2_select;
+      g3_sample <= burst_sample;
+      g3_sine <= 8'(burst_sine(g2_index));
+      g3_cosine <= 8'(burst_cosine(g2_index));
       g3_clear <= g2_clear;
       g3_first <= g2_first;
       g3_second <= g2_second;
     end
   end
 
-  // ACCUMULATORS
-  // Halves of the window as {u1, v1, u2, v2}, cleared at each line start
-  logic [63:0] read_accumulators;
-  logic [15:0] sum_u;
-  logic [15:0] sum_v;
-  logic [63:0] write_accumulators;
+  // Products rounded to an eighth
+  logic signed [15:0] product_u;
+  logic signed [15:0] product_v;
 
-  assign read_accumulators = accumulator_store[g3_ch];
-  assign sum_u = (g3_first ? read_accumulators[63:48] : read_accumulators[31:16]) + g3_u;
-  assign sum_v = (g3_first ? read_accumulators[47:32] : read_accumulators[15:0]) + g3_v;
+  assign product_u = (16'(g3_sample) * 16'(g3_sine) + 16'sd4) >>> 3;
+  assign product_v = (16'(g3_sample) * 16'(g3_cosine) + 16'sd4) >>> 3;
+
+  // ACCUMULATORS
+  // Halves of the window as {u1, v1} and {u2, v2}, cleared at each line start. The half that a turn
+  // adds to is read one stage ahead of the adders.
+  logic [31:0] read_half;
 
   always_comb begin
-    if (g3_clear) begin
-      write_accumulators = '0;
-    end else if (g3_first) begin
-      write_accumulators = {sum_u, sum_v, read_accumulators[31:0]};
-    end else begin
-      write_accumulators = {read_accumulators[63:32], sum_u, sum_v};
+    read_half = '0;
+    for (int c = 0; c < 6; c++) begin
+      read_half = read_half | ({32{g3_select[c]}} & (g3_first ? accumulator_store[c][63:32] : accumulator_store[c][31:0]));
     end
   end
 
+  logic               g4_valid;
+  logic [5:0]         g4_select;
+  logic signed [15:0] g4_u;
+  logic signed [15:0] g4_v;
+  logic [31:0]        g4_half;
+  logic               g4_clear;
+  logic               g4_first;
+  logic               g4_second;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g4_valid <= 1'b0;
+      g4_select <= '0;
+      g4_u <= '0;
+      g4_v <= '0;
+      g4_half <= '0;
+      g4_clear <= 1'b0;
+      g4_first <= 1'b0;
+      g4_second <= 1'b0;
+    end else begin
+      g4_valid <= g3_valid;
+      g4_select <= g3_select;
+      g4_u <= product_u;
+      g4_v <= product_v;
+      g4_half <= read_half;
+      g4_clear <= g3_clear;
+      g4_first <= g3_first;
+      g4_second <= g3_second;
+    end
+  end
+
+  logic [15:0] sum_u;
+  logic [15:0] sum_v;
+  logic [31:0] write_half;
+
+  assign sum_u = g4_half[31:16] + g4_u;
+  assign sum_v = g4_half[15:0] + g4_v;
+  assign write_half = g4_clear ? '0 : {sum_u, sum_v};
+
   for (genvar c = 0; c < 6; c++) begin : g_accumulator
-    logic        accumulator_enable;
-    logic        accumulator_clk;
-    logic [63:0] accumulator_entry;
+    logic        first_enable;
+    logic        second_enable;
+    logic        first_clk;
+    logic        second_clk;
+    logic [31:0] first_entry;
+    logic [31:0] second_entry;
 
-    assign accumulator_enable = g3_valid && (g3_ch == 3'(c)) && (g3_clear || g3_first || g3_second);
+    assign first_enable = g4_valid && g4_select[c] && (g4_clear || g4_first);
+    assign second_enable = g4_valid && g4_select[c] && (g4_clear || g4_second);
 
-    vdec_clock_gate u_accumulator_gate (
+    vdec_clock_gate u_first_gate (
       .clk       (core_clk),
-      .enable    (accumulator_enable),
+      .enable    (first_enable),
       .test_mode (test_mode),
-      .gated_clk (accumulator_clk)
+      .gated_clk (first_clk)
     );
 
-    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    vdec_clock_gate u_second_gate (
+      .clk       (core_clk),
+      .enable    (second_enable),
+      .test_mode (test_mode),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
       if (!rst_n) begin
-        accumulator_entry <= '0;
+        first_entry <= '0;
       end else begin
-        accumulator_entry <= write_accumulators;
+        first_entry <= write_half;
       end
     end
 
-    assign accumulator_store[c] = accumulator_entry;
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_entry <= '0;
+      end else begin
+        second_entry <= write_half;
+      end
+    end
+
+    assign accumulator_store[c] = {first_entry, second_entry};
   end
 
   assign accumulators = accumulator_store;
+
+  // RING ALIGNMENT
+  // The ring holds a channel's context only while every channel keeps its slot in the rotation
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    g1_valid && $past(g1_valid, 6) |-> g1_select == $past(g1_select, 6));
 
 endmodule

@@ -6,7 +6,6 @@ module chroma_demod_filter
 ) (
   input  logic              core_clk,
   input  logic              rst_n,
-  input  logic              test_mode,
 
   input  logic              mix_valid,
   input  logic [2:0]        mix_ch,
@@ -37,18 +36,20 @@ module chroma_demod_filter
   localparam int PAIRS = (DELAY + 2) / 2;
 
   // DELAY LINES
-  // Per channel: I of the last TAPS-1 pairs, Q of the last TAPS pairs, luma of the last DELAY pairs
+  // Per channel: I of the last TAPS-1 pairs, Q of the last TAPS pairs, luma of the last DELAY pairs.
+  // The lines form a ring of six entries that advances every cycle, so the entry of the channel in
+  // this stage is always at the head.
   localparam int LINE_BITS = 10 * (2 * TAPS - 1 + DELAY);
 
-  logic [5:0][LINE_BITS-1:0] line_store;
-  logic [LINE_BITS-1:0]      read_line;
-  logic [LINE_BITS-1:0]      write_line;
+  logic [LINE_BITS-1:0] line_ring [6];
+  logic [LINE_BITS-1:0] read_line;
+  logic [LINE_BITS-1:0] write_line;
 
   logic signed [9:0] i_line [TAPS-1];
   logic signed [9:0] q_line [TAPS];
   logic [9:0]        luma_line [DELAY];
 
-  assign read_line = line_store[mix_ch];
+  assign read_line = line_ring[0];
 
   for (genvar j = 0; j < TAPS - 1; j++) begin : g_i_line
     assign i_line[j] = read_line[10 * j +: 10];
@@ -65,29 +66,21 @@ module chroma_demod_filter
     assign write_line[10 * (2 * TAPS - 1 + j) +: 10] = (j == 0) ? mix_luma : luma_line[j - 1];
   end
 
-  for (genvar c = 0; c < 6; c++) begin : g_line
-    logic                 line_enable;
-    logic                 line_clk;
-    logic [LINE_BITS-1:0] line_entry;
-
-    assign line_enable = mix_valid && mix_pair && (mix_ch == 3'(c));
-
-    vdec_clock_gate u_line_gate (
-      .clk       (core_clk),
-      .enable    (line_enable),
-      .test_mode (test_mode),
-      .gated_clk (line_clk)
-    );
-
-    always_ff @(posedge line_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        line_entry <= '0;
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 6; e++) begin
+        line_ring[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 5; e++) begin
+        line_ring[e] <= line_ring[e + 1];
+      end
+      if (mix_valid && mix_pair) begin
+        line_ring[5] <= write_line;
       end else begin
-        line_entry <= write_line;
+        line_ring[5] <= line_ring[0];
       end
     end
-
-    assign line_store[c] = line_entry;
   end
 
   // WINDOW AND PRE-ADDERS

@@ -6,7 +6,6 @@ module chroma_demod_mixer
 ) (
   input  logic              core_clk,
   input  logic              rst_n,
-  input  logic              test_mode,
   input  logic [5:0]        ch_clear,
 
   input  logic              sep_valid,
@@ -47,10 +46,9 @@ module chroma_demod_mixer
   // phase 20, step 20, switch, std 2, field, vblank, started
   localparam int CONTEXT_BITS = 46;
 
-  logic [5:0][CONTEXT_BITS-1:0] context_store;
-  logic [5:0]                   fresh;
-
   // INPUT STAGE
+  // The line state of the arriving channel is read and turned into its start phase and step here,
+  // so stage 0 sees them from registers
   logic        s0_valid;
   logic [2:0]  s0_ch;
   logic        s0_pair;
@@ -63,6 +61,14 @@ module chroma_demod_mixer
   logic        s0_field;
   logic        s0_vblank;
   logic [1:0]  s0_std;
+  logic        s0_fresh;
+  logic [19:0] s0_start_phase;
+  logic [19:0] s0_start_step;
+  logic        s0_line_switch;
+  logic [5:0]  fresh;
+  logic [23:0] read_increment;
+
+  assign read_increment = increment[sep_ch];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,6 +84,10 @@ module chroma_demod_mixer
       s0_field <= 1'b0;
       s0_vblank <= 1'b0;
       s0_std <= '0;
+      s0_fresh <= 1'b0;
+      s0_start_phase <= '0;
+      s0_start_step <= '0;
+      s0_line_switch <= 1'b0;
     end else begin
       s0_valid <= sep_valid;
       s0_ch <= sep_ch;
@@ -91,10 +101,53 @@ module chroma_demod_mixer
       s0_field <= sep_field;
       s0_vblank <= sep_vblank;
       s0_std <= sep_std;
+      s0_fresh <= fresh[sep_ch] || ch_clear[sep_ch];
+      s0_start_phase <= reference_line[sep_ch] + {offset_line[sep_ch], 8'd0};
+      s0_start_step <= 20'((25'(read_increment) + 25'd4) >> 3);
+      s0_line_switch <= switch_line[sep_ch];
     end
   end
 
-  // CONTEXT READ
+  // CONTEXT RING
+  // Six entries that advance every cycle, so the entry of the channel in stage 0 is at the head.
+  // A cleared channel reads as zeros until its next pair writes the entry.
+  logic [CONTEXT_BITS-1:0] context_ring [6];
+  logic [CONTEXT_BITS-1:0] read_context;
+  logic [CONTEXT_BITS-1:0] write_context;
+  logic                    context_write;
+
+  assign read_context = s0_fresh ? '0 : context_ring[0];
+  assign context_write = s0_valid && s0_pair;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 6; e++) begin
+        context_ring[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 5; e++) begin
+        context_ring[e] <= context_ring[e + 1];
+      end
+      if (context_write) begin
+        context_ring[5] <= write_context;
+      end else begin
+        context_ring[5] <= context_ring[0];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_fresh
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh[c] <= 1'b0;
+      end else if (ch_clear[c]) begin
+        fresh[c] <= 1'b1;
+      end else if (context_write && (s0_ch == 3'(c))) begin
+        fresh[c] <= 1'b0;
+      end
+    end
+  end
+
   logic [19:0] phase;
   logic [19:0] step;
   logic        line_switch;
@@ -103,13 +156,10 @@ module chroma_demod_mixer
   logic        line_vblank;
   logic        started;
 
-  assign {phase, step, line_switch, line_std, line_field, line_vblank, started} =
-    fresh[s0_ch] ? '0 : context_store[s0_ch];
+  assign {phase, step, line_switch, line_std, line_field, line_vblank, started} = read_context;
 
   // REFERENCE
   // A line starts at the captured grid phase plus the burst offset of the same line
-  logic [19:0] start_phase;
-  logic [19:0] start_step;
   logic [19:0] phase_use;
   logic [19:0] step_use;
   logic        switch_use;
@@ -118,14 +168,11 @@ module chroma_demod_mixer
   logic        vblank_use;
   logic        started_use;
 
-  assign start_phase = reference_line[s0_ch] + {offset_line[s0_ch], 8'd0};
-  assign start_step = 20'((25'(increment[s0_ch]) + 25'd4) >> 3);
-
   always_comb begin
     if (s0_line_start) begin
-      phase_use = start_phase;
-      step_use = start_step;
-      switch_use = switch_line[s0_ch];
+      phase_use = s0_start_phase;
+      step_use = s0_start_step;
+      switch_use = s0_line_switch;
       std_use = s0_std;
       field_use = s0_field;
       vblank_use = s0_vblank;
@@ -150,45 +197,16 @@ module chroma_demod_mixer
   assign half_active = std_use[1] ? 11'd960 : 11'd720;
   assign emit = started_use && (position >= 0) && (position < 12'(half_active));
 
-  // CONTEXT WRITE
-  logic [CONTEXT_BITS-1:0] write_context;
+  // Both next phases are formed before the line start picks one, which keeps its select off the adder
+  logic [19:0] start_next;
+  logic [19:0] running_next;
+  logic [19:0] phase_next;
 
-  assign write_context = {phase_use + step_use, step_use, switch_use, std_use, field_use, vblank_use, started_use};
+  assign start_next = s0_start_phase + s0_start_step;
+  assign running_next = phase + step;
+  assign phase_next = s0_line_start ? start_next : running_next;
 
-  for (genvar c = 0; c < 6; c++) begin : g_context
-    logic                    context_enable;
-    logic                    context_clk;
-    logic [CONTEXT_BITS-1:0] context_entry;
-
-    assign context_enable = s0_valid && s0_pair && (s0_ch == 3'(c));
-
-    vdec_clock_gate u_context_gate (
-      .clk       (core_clk),
-      .enable    (context_enable),
-      .test_mode (test_mode),
-      .gated_clk (context_clk)
-    );
-
-    always_ff @(posedge context_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        context_entry <= '0;
-      end else begin
-        context_entry <= write_context;
-      end
-    end
-
-    assign context_store[c] = context_entry;
-
-    always_ff @(posedge core_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fresh[c] <= 1'b0;
-      end else if (ch_clear[c]) begin
-        fresh[c] <= 1'b1;
-      end else if (context_enable) begin
-        fresh[c] <= 1'b0;
-      end
-    end
-  end
+  assign write_context = {phase_next, step_use, switch_use, std_use, field_use, vblank_use, started_use};
 
   // STAGE 1
   logic              s1_valid;
@@ -357,5 +375,11 @@ module chroma_demod_mixer
       mix_luma <= luma_clipped;
     end
   end
+
+  // RING ALIGNMENT
+  // The context ring and the filter's delay lines hold a channel's entry only while every channel
+  // keeps its slot in the rotation
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    s0_valid && $past(s0_valid, 6) |-> s0_ch == $past(s0_ch, 6));
 
 endmodule

@@ -82,8 +82,9 @@ to eighths and summed into four 16-bit accumulators per channel, which are clear
 start.
 
 The first turn at or beyond the end of the second half posts the channel to ``chroma_demod_angle``.
-The engine takes the lowest posted channel, vectors both halves with ten CORDIC steps and works out
-the line's results in four more cycles, 26 cycles in all. Six channels are served within 156 cycles.
+The engine takes the lowest posted channel, loads its accumulators and line state, vectors both
+halves with ten CORDIC steps each and works out the line's results in six more cycles, 28 cycles in
+all. Six channels are served within 168 cycles.
 A line's result counts only if the line reaches its ready point (at least 128 turns after the post),
 so the engine's order never shows in the output.
 
@@ -131,6 +132,9 @@ Chroma of a pair is summed and halved, clipped to -511 .. 511 and multiplied by 
 the reference (256-entry tables, with entries at the middle of each phase step). The products,
 rounded to 1/128, are the 10-bit I and Q samples of the pair. The sine amplitude carries the Cb gain
 and the cosine amplitude the smaller Cr gain (90/127 = 0.3253 / 0.4588).
+
+Because the table entries lie at the middle of each phase step, the other three quarters of a cycle
+mirror and negate the first, so the mixer and burst tables hold only the first quarter.
 
 The pair sum has the gain 2 cos(pi f) at the subcarrier. The chain is exact for PAL 720H, and the
 other standards are trimmed down after the filter by ``chroma_correction`` / 128.
@@ -186,16 +190,31 @@ Rounding to bytes and the clip to 1 .. 254 are done in ``bt656_pack``.
 Context and clear
 -----------------
 
-Per channel the unit holds the grid context (NCO phase, window flags, captured reference and the line
-state), the increment, the four accumulators, the engine's results, the sep context (phase, step,
-switch and the line's tags) and the delay lines. Each is written through a clock gate of its own,
-read when the channel's turn enters the stage and written back in the same stage, well within the
-six cycles to the channel's next turn.
+State that changes with every turn is kept in rings of six registers that advance every cycle. A
+channel's entry is at the head of its ring exactly when the channel's turn is in the stage that
+reads it, and the updated entry enters at the tail, so no channel select reaches these registers.
+There are three rings:
+
+* the grid context (NCO phase, standard, window flags and the captured reference),
+* the sep context (phase, step, switch and the line's tags),
+* the delay lines of the low-pass.
+
+The rings rely on the rotation. Every channel keeps its slot of every six cycles on both buses, and
+a turn that is not valid passes its entry on unchanged. Assertions in ``chroma_demod_burst`` and
+``chroma_demod_mixer`` check that a valid turn has the channel of the valid turn six cycles before.
+
+State that is read outside the turn of its channel is held per channel and written through a clock
+gate of its own. This is the line state (reference, offset, theta, switch, measured, locked and the
+standard of the last line), the increment, the two halves of the accumulators and the engine's
+results. The grid pipeline reads the increment one stage ahead of the NCO and the accumulator half of
+a turn one stage ahead of its adders, which the six cycles between a channel's turns allow. The mixer
+reads the line state of the arriving channel and forms its start phase and step in its input
+register.
 
 ``ch_clear`` marks the grid and sep contexts as cleared, and they read as zeros until the channel's
-next turn writes them. It clears the increment's loaded flag and any posted measurement. The
-accumulators are cleared at every line start, a measurement needs a line start after the clear, and
-no level is emitted before a separated line start, so the delay lines need no clear.
+next turn writes them. It clears the line state, the increment's loaded flag and any posted
+measurement. The accumulators are cleared at every line start, a measurement needs a line start after
+the clear, and no level is emitted before a separated line start, so the delay lines need no clear.
 
 Acquisition
 -----------
