@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
+include flow/checks.mk
 
 # A settings file named on the command line overrides flow/config.mk
 ifneq ($(SETTINGS),)
@@ -10,7 +11,7 @@ include $(SETTINGS)
 endif
 
 NUM_CORES ?= 8
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= build/ahlen_vdec
 RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 SDC_FILE ?= constraints/func.sdc
 
@@ -23,7 +24,10 @@ export CORE_TO_PAD IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET MIN_ROUTING_LAYE
 export CLOCK_TRUNK_LAYER CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SCAN_CHAINS_CORE
 export POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING
 export STRAP_WIDTH_TM1 STRAP_WIDTH_TM2 STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
-export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN
+export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN REPAIR_TNS_PERCENT
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CLOCK_SPINE_BUFFER HOLD_MARGIN CORNERS
+export ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5
+export ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS FILL_CELLS LANE_HOLD_NS LANE_DELAY_MAX
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
@@ -31,6 +35,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 COMMON := flow/common.tcl constraints/func.sdc constraints/common.sdc
 LIBRARIES := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF) \
   $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW)
+LIBRARIES_FAST := $(STDCELL_LIB_FAST) $(IO_LIB_FAST) $(SRAM_LIB_FAST)
 
 # STAGE INPUTS
 # Each stage reruns when the content of its inputs or settings changes, never on dates alone
@@ -40,8 +45,14 @@ FLOORPLAN_VARS := CORE_UTILIZATION CELL_GROWTH MACRO_SIDE_MARGIN MACRO_PAIR_GAP 
   CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SDC_FILE
 PDN_VARS := POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING STRAP_WIDTH_TM1 \
   STRAP_WIDTH_TM2 STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
-GLOBAL_PLACE_VARS := PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SCAN_CHAINS_CORE
-PLACE_VARS := PLACE_DENSITY
+GLOBAL_PLACE_VARS := PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT TIMING_DRIVEN ROUTABILITY_DRIVEN SCAN_CHAINS_CORE
+PLACE_VARS := PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT
+CTS_VARS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CLOCK_SPINE_BUFFER \
+  SETUP_MARGIN REPAIR_TNS_PERCENT HOLD_MARGIN CORNERS
+LANE_VARS := LANE_HOLD_NS LANE_DELAY_MAX
+GLOBAL_ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 \
+  ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5 ANTENNA_ITERATIONS ANTENNA_MARGIN CORNERS
+DETAIL_ROUTE_VARS := FILL_CELLS DETAIL_ROUTE_ITERATIONS
 
 define stage_inputs
 $(FLOW_DIR)/$(1).inputs: $(2) FORCE | $(FLOW_DIR)
@@ -54,6 +65,12 @@ $(eval $(call stage_inputs,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl fl
 $(eval $(call stage_inputs,pdn,$(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMMON),$(PDN_VARS)))
 $(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(GLOBAL_PLACE_VARS)))
 $(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
+$(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(COMMON) $(LIBRARIES_FAST),$(CTS_VARS)))
+$(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl $(COMMON),$(LANE_VARS)))
+$(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
+$(eval $(call stage_inputs,detail_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON),$(DETAIL_ROUTE_VARS)))
+$(eval $(call stage_inputs,final,$(FLOW_DIR)/5_route.odb flow/final.tcl $(COMMON),))
+$(eval $(call stage_inputs,gds,$(FLOW_DIR)/6_final.odb flow/gds.py,))
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -66,7 +83,7 @@ define timed
 endef
 
 # STAGES
-.PHONY: synth floorplan place ci-place check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route final gds reports signoff ci ci-place check-floorplan clean FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
@@ -87,8 +104,55 @@ $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/global_place.inputs
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.inputs
 	$(call timed,place,$(OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl)
 
-$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py
-	$(PYTHON_EXE) flow/layout_image.py 3_place
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.png $(FLOW_DIR)/4_cts_slow.rpt $(FLOW_DIR)/4_cts_fast.rpt
+route: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.png
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_slow.rpt $(FLOW_DIR)/6_final_fast.rpt
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.inputs
+	$(call timed,cts,$(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/lanes.inputs
+	$(call timed,lanes,$(OPENROAD) -log $(FLOW_DIR)/lanes.log flow/lanes.tcl)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route.inputs
+	$(call timed,global_route,$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
+	$(call timed,detail_route,$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
+	$(call timed,final,$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.inputs
+	$(call timed,gds,$(PYTHON_EXE) flow/gds.py)
+
+# LAYOUT PICTURES AND REPORTS
+# Each stage's picture comes from its DEF; timing is reported one corner a session
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $*
+
+$(FLOW_DIR)/%_slow.rpt: $(FLOW_DIR)/%.odb flow/report.tcl
+	REPORT_STAGE=$* REPORT_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/report_$*_slow.log flow/report.tcl
+
+$(FLOW_DIR)/%_fast.rpt: $(FLOW_DIR)/%.odb flow/report.tcl
+	REPORT_STAGE=$* REPORT_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/report_$*_fast.log flow/report.tcl
+
+reports: $(foreach stage,3_place 4_cts 6_final,$(FLOW_DIR)/$(stage)_slow.rpt $(FLOW_DIR)/$(stage)_fast.rpt)
+
+# SIGN-OFF
+# The full run reads 1_synth.v, 6_final.odb and 6_final.gds of this build
+SIGNOFF_DIR ?= build/signoff
+signoff: $(FLOW_DIR)/6_final.gds reports
+	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full
+
+# The function checks, the flow through placement, the early sign-off and the floorplan targets
+ci:
+	signoff run signoff/ahlen_vdec.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory place
+	signoff run signoff/ahlen_vdec.toml --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_DIR)/ci_early
+	$(MAKE) --no-print-directory check-floorplan
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement, then the constraint, macro and supply checks and the floorplan targets
@@ -101,4 +165,5 @@ check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/1_synth.v
+	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds \
+	  $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.png $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v

@@ -13,3 +13,9 @@ set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [get_ports {afe_ch* afe_
 set_driving_cell -lib_cell sg13g2_IOPadOut4mA -pin pad [get_ports {rst_n spi_sclk spi_cs_n spi_mosi test_mode scan_en}]
 set_load 5.0 [get_ports {lane*_d* lane*_clk}]
 set_load 5.0 [get_ports {spi_miso irq}]
+
+# CLOCK TREE
+# Once the tree is built, every clock is timed through it
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

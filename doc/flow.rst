@@ -3,7 +3,7 @@ Implementation flow
 
 Ahlen-VDEC is built by its own Yosys and OpenROAD scripts, one script per stage, driven by the
 top-level Makefile. Each stage reads the previous checkpoint and writes its own database and SDC
-under ``build/flow/``. Settings are grouped by stage in ``flow/config.mk``, and a file named by
+under ``build/ahlen_vdec/`` (``FLOW_DIR``). Settings are grouped by stage in ``flow/config.mk``, and a file named by
 ``SETTINGS=`` on the make command line overrides them.
 
 Stages
@@ -20,15 +20,22 @@ Target                    Script                       Result
 ``make place``            ``flow/global_place.tcl``,   ``3_1_global_place.odb`` (placement, chains)
                           ``flow/scan_stitch.tcl``
 \                         ``flow/place.tcl``           ``3_place.odb``, ``3_place.rpt``, ``3_place.png``
-``make ci-place``         ``flow/ci_check.tcl``,       constraint, macro, supply and floorplan checks
-                          ``scripts/check_floorplan.tcl``
+``make cts``               ``flow/cts.tcl``             ``4_1_cts.odb`` (spine, trees, setup and hold repair)
+\                         ``flow/lanes.tcl``           ``4_cts.odb`` (lane output delays), reports, picture
+``make route``            ``flow/global_route.tcl``    ``5_1_grt.odb``, congestion report, antenna repair
+\                         ``flow/detail_route.tcl``    ``5_route.odb`` (fill cells, detailed route)
+``make final``            ``flow/final.tcl``           ``6_final.odb``, ``6_final.v``, reports
+``make gds``              ``flow/gds.py``              ``6_final.gds`` with seal ring and metal fill
+``make signoff``          all of the above             full sign-off run in ``build/signoff/full``
+``make ci``               ``flow/ci_check.tcl``,       function sign-off, flow through placement, early
+                          ``scripts/check_floorplan.tcl`` sign-off, floorplan checks
 ========================  ===========================  =================================================
 
 A stage runs again when the content of one of its inputs changes: its scripts, the constraints,
 the libraries, the previous checkpoint or its settings. Make compares SHA-256 sums kept in
-``build/flow/<stage>.inputs``, so a rebuilt netlist that is identical to the last one does not
+``build/ahlen_vdec/<stage>.inputs``, so a rebuilt netlist that is identical to the last one does not
 start a new floorplan. OpenROAD runs on ``NUM_CORES`` threads (8 by default), and every stage
-appends its wall time to ``build/flow/runtime.txt``. The RTL file list comes from the ``files``
+appends its wall time to ``runtime.txt`` in that folder. The RTL file list comes from the ``files``
 entry of ``design.json``.
 
 Synthesis
@@ -142,17 +149,88 @@ chain mixes clocks, and falling-edge flops lead their chain. The flops of a cloc
 along a serpentine through bands of three rows and cut into chains of equal length. A
 synchronizer's first stage is always followed by its own second stage, so it feeds nothing else
 and no chain ends on it. A ``sg13g2_mux2_1`` selected by ``test_mode`` is put ahead of each
-``lane0_d`` pad to bring the chain out. The chains are listed in ``build/flow/scan_chains.txt``.
+``lane0_d`` pad to bring the chain out. The chains are listed in ``scan_chains.txt`` of the build folder.
 
 Placement
 ---------
 
 Global placement runs with routability on and timing off, since timing-driven placement fails
-with scan flops on this kit. Detailed placement follows ``repair_design``, and
-``check_placement`` must pass.
+with scan flops on this kit. ``repair_design`` then fixes slew, capacitance and fanout, and
+``repair_timing`` repairs setup at the slow corner with a margin of 0.1 ns (``SETUP_MARGIN``) on
+the worst tenth of the failing endpoints (``REPAIR_TNS_PERCENT``). Detailed placement follows,
+and ``check_placement`` must pass.
+
+On the present RTL, placement with repair takes about two minutes on six threads. Setup repair
+took the slow-corner WNS from -7.3 ns to -0.95 ns and the TNS from -4,644 ns to -125 ns, for 112
+buffers and 392 resized cells. Most of the remaining paths lie in the chroma burst accumulator.
+
+Clock tree
+----------
+
+The ``core_clk`` pad drives ``u_clock_root`` through a trunk of 64 um. The clock tree step adds a
+second ``sg13g2_buf_16``, ``u_clock_spine``, at the core centre straight above it, so the net
+between the two is the spine up the centre channel. Both nets carry a non-default rule of twice
+the minimum width and spacing on Metal1 to Metal5. The tree builder then builds one tree for
+every net that reaches a register or a clock gate: the net of ``u_clock_spine``, each of the 36
+gated branches and the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most
+8 sinks, because the kit's fanout limit of 8 binds clock nets too, and repeaters stand at most
+100 um apart on the root.
+
+The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved off the register tree onto a tree of
+their own (``u_clock_macro``), fed from the spine. That tree has fewer levels, so the macros are
+clocked 0.15 ns ahead of the mean register at the slow corner. This is far short of the 0.6 ns
+that would cover the macros' input hold of 0.85 ns, so hold repair puts delay cells on the
+macro inputs, as the cell budget counts them.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so every clock is propagated
+and port budgets count from the built tree. Setup and hold are then repaired with the slow and
+fast libraries loaded together, with a hold margin of 0.05 ns.
+
+Lane outputs
+------------
+
+Each lane data bit changes together with its forwarded clock at the DDR multiplexers, and the
+pads' rise and fall delays differ by about 0.3 ns. ``flow/lanes.tcl`` therefore puts
+``sg13g2_dlygate4sd3_1`` cells between each data multiplexer and its pad until the bit changes at
+least 0.65 ns after its clock edge at the pins at the fast corner (``LANE_HOLD_NS``), against the
+SDC's minimum output delay of zero. This step loads the fast corner alone, because with two
+corners loaded the forwarded clock's latency mixes them. The two-corner repair before it leaves
+the lane outputs out of hold repair for the same reason. The slow-corner report of ``4_cts``
+shows the other end of the window, which must stay under 7.0 ns.
+
+Routing
+-------
+
+Signals use Metal1 to Metal5. Global routing keeps 30% of Metal1, 65% of Metal2, 50% of Metal3
+and 15% of Metal4 and Metal5 in reserve, since Metal2 carries most pin access. The flow stops if
+global routing overflows and writes ``5_1_grt_failed.odb`` and its DEF, with the congestion report
+``5_1_congestion.rpt``. Antennas are repaired with ``sg13g2_antennanp`` diodes after global
+routing. Plain fill cells go in before detailed routing, because the kit's decap cells break
+M1.b. Detailed routing then runs on ``NUM_CORES`` threads for up to 64 iterations.
+
+GDS
+---
+
+``flow/gds.py`` writes a run-time copy of the kit's ``sg13g2.lyt`` into the build folder with
+every LEF named by its absolute path, because KLayout otherwise looks for the LEFs beside the DEF
+and loses the vias with only a warning. It streams ``6_final.def`` with the kit's layer map and
+cell layouts, adds the kit's seal ring around the die and runs the kit's metal fill inside it.
+The fill's Activ and poly step is left out, since it runs for hours on a die of this size.
+
+Sign-off and CI
+---------------
+
+``make signoff`` builds every stage from the RTL to the GDS and runs the full sign-off into
+``build/signoff/full``. ``make ci`` runs the function checks of the sign-off, the flow through
+global placement with its checks, placement, the early sign-off on ``3_place.odb`` and the
+floorplan check.
 
 Checks
 ------
+
+Timing is reported one corner at a session for ``3_place``, ``4_cts`` and ``6_final``
+(``make reports``), with placement estimates before routing and extracted parasitics after it.
+Each stage's picture is ``<stage>.png`` in the build folder.
 
 ``make ci-place`` runs synthesis through global placement and then fails on any SDC query that
 matches nothing, on any warning of ``check_setup`` (unconstrained endpoints, ports without delays,

@@ -2,8 +2,22 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # LIBRARIES
-foreach lib [list $::env(STDCELL_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIB_SLOW)] {
-  read_liberty $lib
+# Placement times the slow corner alone; a stage that sets stage_corners first times several
+if {![info exists ::stage_corners]} {
+  set ::stage_corners slow
+}
+if {[llength $::stage_corners] > 1} {
+  define_corners {*}$::stage_corners
+}
+foreach corner $::stage_corners {
+  set suffix [string toupper $corner]
+  foreach lib [list $::env(STDCELL_LIB_$suffix) $::env(IO_LIB_$suffix) $::env(SRAM_LIB_$suffix)] {
+    if {[llength $::stage_corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 proc load_checkpoint {name} {
@@ -30,5 +44,6 @@ proc read_constraints {} {
 proc save_checkpoint {name} {
   write_db $::flow_dir/$name.odb
   write_sdc -no_timestamp $::flow_dir/$name.sdc
+  write_def $::flow_dir/$name.def
 }
 

@@ -23,7 +23,9 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
   sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 ABC_DRIVER_CELL := sg13g2_buf_4
 ABC_LOAD_FF := 6.0
-ABC_PERIOD_NS := 9.259
+# ABC sees no clock-to-output, setup or wire, and at the full period it trades fast adders
+# for ripple chains that later miss; 7 ns leaves room for those.
+ABC_PERIOD_NS := 7.0
 
 # FLOORPLAN
 # Macro columns fix the core width, utilization its height
@@ -63,3 +65,32 @@ MACRO_STRAP_PITCH := 40
 PLACE_DENSITY := 0.70
 TIMING_DRIVEN := 0
 ROUTABILITY_DRIVEN := 1
+SETUP_MARGIN := 0.1
+REPAIR_TNS_PERCENT := 10
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUF_DISTANCE := 100
+CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CLOCK_SPINE_BUFFER := sg13g2_buf_16
+HOLD_MARGIN := 0.05
+CORNERS := slow fast
+
+# LANE OUTPUTS
+# Lane data changes at least this long after its forwarded clock edge at the fast corner
+LANE_HOLD_NS := 0.65
+LANE_DELAY_MAX := 12
+
+# ROUTING
+# Metal2 carries most pin access, so it keeps the most reserve
+ROUTE_ADJUST_METAL1 := 0.3
+ROUTE_ADJUST_METAL2 := 0.65
+ROUTE_ADJUST_METAL3 := 0.5
+ROUTE_ADJUST_METAL4 := 0.15
+ROUTE_ADJUST_METAL5 := 0.15
+ANTENNA_ITERATIONS := 5
+ANTENNA_MARGIN := 10
+DETAIL_ROUTE_ITERATIONS := 64
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -12,6 +12,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
+# Setup repair leaves a margin for the tree and the routed wires. Ten percent of the failing
+# endpoints are enough to reach the worst ones; the rest follow at the clock tree stage.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -30,4 +34,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec tail -20 $report]
 
 save_checkpoint 3_place
-write_def $flow_dir/3_place.def

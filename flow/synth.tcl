@@ -14,6 +14,10 @@ read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers that the RTL marks keep are fanout copies: their flops must not merge back
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # Pads whose core side nothing reads yet (scan_en before scan insertion) stay
 setattr -set keep 1 t:sg13g2_IOPad*
 

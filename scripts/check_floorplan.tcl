@@ -356,12 +356,23 @@ foreach scan_in $scan_ins index {0 1 2 3 4 5 6 7} {
     }
     set inst [$load getInst]
     if {[[$load getMTerm] getName] eq "A1"} {
+      # The lane delay cells stand between the multiplexer and the pad
       set pad_net [[$inst findITerm X] getNet]
       set out ""
-      foreach iterm [$pad_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "c2p"} {
-          set out [[$iterm getInst] getName]
+      while {$out eq ""} {
+        set next ""
+        foreach iterm [$pad_net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[[$iterm getMTerm] getName] eq "c2p"} {
+            set out [[$iterm getInst] getName]
+          } elseif {[$iterm isInputSignal] && [string match sg13g2_dlygate* [$master getName]]} {
+            set next [[[$iterm getInst] findITerm X] getNet]
+          }
         }
+        if {$out ne "" || $next eq ""} {
+          break
+        }
+        set pad_net $next
       }
       if {$out ne "u_pad_lane0_d$index"} {
         fail "chain from $scan_in leaves at $out, not u_pad_lane0_d$index"

@@ -1,0 +1,150 @@
+set stage_corners $::env(CORNERS)
+source flow/common.tcl
+load_checkpoint 3_place
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set row_height 3.78
+set site_width 0.48
+
+proc move_loads {from to keep} {
+  foreach load [$from getITerms] {
+    if {[$load getInst] ni $keep && [$load isInputSignal]} {
+      $load disconnect
+      $load connect $to
+    }
+  }
+}
+
+proc place_near {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x [expr {[$core xMin] + round(($x - [$core xMin]) / (0.48 * $dbu)) * round(0.48 * $dbu)}]
+  set y [expr {[$core yMin] + round(($y - [$core yMin]) / (3.78 * $dbu)) * round(3.78 * $dbu)}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK SPINE
+# A second buf_16 at the core centre ends the spine that u_clock_root drives up the centre
+# channel; the tree grows from there
+set root [$block findInst u_clock_root]
+set root_net [[$root findITerm X] getNet]
+set spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set spine [odb::dbInst_create $block $spine_master u_clock_spine]
+set spine_net [odb::dbNet_create $block core_clk_spine]
+move_loads $root_net $spine_net [list $root]
+[$spine findITerm A] connect $root_net
+[$spine findITerm X] connect $spine_net
+lassign [$root getLocation] root_x root_y
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+place_near $spine $root_x $centre_y
+
+# MACRO CLOCK
+# The line store macros hang on a tree of their own from the spine. It has fewer levels than
+# the register tree, so the macros are clocked early, which covers their 0.85 ns input hold
+# and shortens the read path.
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] u_clock_macro]
+set macro_net [odb::dbNet_create $block core_clk_macro]
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $spine_net} {
+      error "[$inst getName]/$pin is not on core_clk_spine but on [[$iterm getNet] getName]"
+    }
+    $iterm disconnect
+    $iterm connect $macro_net
+    incr macro_pins
+  }
+}
+[$macro_root findITerm A] connect $spine_net
+[$macro_root findITerm X] connect $macro_net
+place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
+puts "macro clock pins on core_clk_macro: $macro_pins"
+
+unset_dont_touch [get_cells u_clock_root]
+detailed_placement
+foreach name {u_clock_root u_clock_spine u_clock_macro} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells {u_clock_root u_clock_spine}]
+global_connect
+
+# CLOCK NETS
+# Every net that reaches a register or clock gate gets its own tree: the spine, each gated
+# branch, the macro net and the afe_clk and out_clk nets of either polarity
+set clock_nets [list $macro_net]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && $net ni $clock_nets} {
+    lappend clock_nets $net
+  }
+}
+set clock_net_names [lmap net $clock_nets {$net getName}]
+puts "clock nets: [llength $clock_net_names]"
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the leaves, and buffers along the root keep its slew
+clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf sg13g2_buf_16 -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+
+# TRUNK AND SPINE
+# Twice the minimum width and spacing on the pad's trunk and the spine
+set ndr [odb::dbTechNonDefaultRule_create $block clock_double]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 5} {
+    continue
+  }
+  set rule [odb::dbTechLayerRule_create $ndr $layer]
+  $rule setWidth [expr {2 * [$layer getWidth]}]
+  $rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+foreach net [list [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] $root_net] {
+  $net setNonDefaultRule $ndr
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the built tree, so the SDC is read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Macro and register arrivals at the slow corner
+set register_mean [mean_clock_arrival core_clk slow]
+set macro_arrivals {}
+foreach pin [get_pins -hierarchical *u_macro/A_CLK] {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  lappend macro_arrivals [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+puts [format "core_clk mean arrival at slow: registers %.3f ns, macros %.3f ns (%.3f to %.3f), macros early by %.3f ns" \
+  $register_mean $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+  [expr {$register_mean - $macro_mean}]]
+
+# TIMING REPAIR
+# The lane outputs are left to their own step, which times them one corner at a time: with two
+# corners loaded, the forwarded clocks mix the corners' latencies
+set lane_data [get_ports lane*_d*]
+set_false_path -hold -to $lane_data
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+save_checkpoint 4_1_cts

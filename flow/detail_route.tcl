@@ -1,0 +1,18 @@
+set stage_corners $::env(CORNERS)
+set clock_tree_built 1
+source flow/common.tcl
+load_checkpoint 5_1_grt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# FILL CELLS
+# Plain fill only: the kit's decap cells break M1.b. Fill placed before routing stays clean.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# DETAILED ROUTE
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $flow_dir/5_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+
+check_antennas -report_file $flow_dir/5_route_antenna.rpt
+
+save_checkpoint 5_route
