@@ -19,7 +19,8 @@ def saturate(value):
 
 class Comb:
     def __init__(self):
-        self.memory = [[0] * 1024, [0] * 1024]
+        # Words that were never written read as zero, as in the simulation model of the macro
+        self.memory = [[(0, 0)] * 1024, [(0, 0)] * 1024]
         self.older = 0
         self.lines_held = 0
         self.pending = 0

@@ -43,63 +43,99 @@ module comb (
   endfunction
 
   // TURN TRACKING
-  // Line stores present a turn's words three cycles after its grid turn
-  logic [2:0] turn_valid;
-  logic [2:0] turn_channel [3];
+  // Line stores present a turn's words four cycles after its grid turn
+  logic [3:0] turn_valid;
+  logic [2:0] turn_channel [4];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_valid <= 3'd0;
+      turn_valid <= 4'd0;
     end else begin
-      turn_valid <= {turn_valid[1:0], grid_valid};
+      turn_valid <= {turn_valid[2:0], grid_valid};
     end
   end
 
   always_ff @(posedge core_clk) begin
     turn_channel[0] <= grid_ch;
-    turn_channel[1] <= turn_channel[0];
-    turn_channel[2] <= turn_channel[1];
+    for (int i = 1; i < 4; i++) begin
+      turn_channel[i] <= turn_channel[i - 1];
+    end
   end
 
-  // STAGE 1: SELECT THE CHANNEL
-  logic [2:0]  select;
+  // STAGE 1: TAKE THE CHANNEL'S WORDS
+  // Only the line store of the turn drives its outputs in this cycle, the others drive zero
+  logic        picked_pair;
+  logic [9:0]  picked_index;
+  logic [23:0] picked_current;
+  logic [23:0] picked_stored0;
+  logic [23:0] picked_stored1;
+  logic        picked_older;
+  logic [13:0] picked_tags;
+
   logic        one_valid;
   logic [2:0]  one_channel;
   logic        one_pair;
   logic [9:0]  one_index;
-  logic [1:0]  one_std;
+  logic        one_first;
+  logic        one_pal;
+  logic [2:0]  one_half_period;
+  logic [13:0] one_tags;
   logic signed [11:0] one_current [2];
   logic signed [11:0] one_middle [2];
   logic signed [11:0] one_oldest [2];
 
-  assign select = turn_channel[2];
+  always_comb begin
+    picked_pair = 1'b0;
+    picked_index = 10'd0;
+    picked_current = 24'd0;
+    picked_stored0 = 24'd0;
+    picked_stored1 = 24'd0;
+    picked_older = 1'b0;
+    picked_tags = 14'd0;
+    for (int c = 0; c < 6; c++) begin
+      picked_pair = picked_pair | ls_pair[c];
+      picked_index = picked_index | ls_index[c];
+      picked_current = picked_current | ls_current[c];
+      picked_stored0 = picked_stored0 | ls_stored0[c];
+      picked_stored1 = picked_stored1 | ls_stored1[c];
+      picked_older = picked_older | ls_older[c];
+      picked_tags = picked_tags | {ls_field[c], ls_vblank[c], ls_line[c], ls_std[c]};
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       one_valid <= 1'b0;
       one_pair <= 1'b0;
     end else begin
-      one_valid <= turn_valid[2];
-      one_pair <= turn_valid[2] && ls_pair[select];
+      one_valid <= turn_valid[3];
+      one_pair <= picked_pair;
     end
   end
 
+  // Half a subcarrier period on each grid, decoded here: 5, 4, 4 and 3 samples. At index 0
+  // no sample is selected, which gives the history of zero without a gate in the next stage.
   always_ff @(posedge core_clk) begin
-    one_channel <= select;
-    one_index <= ls_index[select];
-    one_std <= ls_std[select];
-    one_current[0] <= ls_current[select][11:0];
-    one_current[1] <= ls_current[select][23:12];
-    if (ls_older[select]) begin
-      one_middle[0] <= ls_stored0[select][11:0];
-      one_middle[1] <= ls_stored0[select][23:12];
-      one_oldest[0] <= ls_stored1[select][11:0];
-      one_oldest[1] <= ls_stored1[select][23:12];
+    one_channel <= turn_channel[3];
+    one_index <= picked_index;
+    one_first <= picked_index == 10'd0;
+    one_pal <= picked_tags[0];
+    one_half_period[2] <= picked_index != 10'd0 && picked_tags[1:0] == 2'b10;
+    one_half_period[1] <= picked_index != 10'd0 && (picked_tags[1:0] == 2'b00 || picked_tags[1:0] == 2'b11);
+    one_half_period[0] <= picked_index != 10'd0 && picked_tags[1:0] == 2'b01;
+    one_tags <= picked_tags;
+    one_current[0] <= picked_current[11:0];
+    one_current[1] <= picked_current[23:12];
+    if (picked_older) begin
+      one_middle[0] <= picked_stored0[11:0];
+      one_middle[1] <= picked_stored0[23:12];
+      one_oldest[0] <= picked_stored1[11:0];
+      one_oldest[1] <= picked_stored1[23:12];
     end else begin
-      one_middle[0] <= ls_stored1[select][11:0];
-      one_middle[1] <= ls_stored1[select][23:12];
-      one_oldest[0] <= ls_stored0[select][11:0];
-      one_oldest[1] <= ls_stored0[select][23:12];
+      one_middle[0] <= picked_stored1[11:0];
+      one_middle[1] <= picked_stored1[23:12];
+      one_oldest[0] <= picked_stored0[11:0];
+      one_oldest[1] <= picked_stored0[23:12];
     end
   end
 
@@ -107,9 +143,8 @@ module comb (
   // Middle-line history per channel, newest first; the ring turns every cycle, so
   // each channel's entry is at its head whenever that channel is in this stage
   logic [59:0] history [6];
-  logic [59:0] history_used;
+  logic [35:0] history_kept;
   logic [59:0] history_next;
-  logic        pal;
   logic signed [11:0] recent [5];
   logic signed [11:0] behind [2];
   logic signed [13:0] vertical_sum [2];
@@ -122,44 +157,31 @@ module comb (
   logic [2:0]  two_channel;
   logic        two_pair;
   logic [9:0]  two_index;
+  logic [13:0] two_tags;
   logic signed [12:0] two_vertical [2];
   logic signed [11:0] two_horizontal [2];
   logic [12:0] two_magnitude [2];
   logic signed [11:0] two_middle [2];
 
-  assign pal = one_std[0];
-  assign history_used = one_index == 10'd0 ? 60'd0 : history[0];
+  assign history_kept = one_first ? 36'd0 : history[0][35:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      recent[i] = history_used[12 * i +: 12];
+      recent[i] = history[0][12 * i +: 12];
     end
   end
 
-  // Half a subcarrier period on each grid: 5, 4, 4 and 3 samples
   always_comb begin
-    case (one_std)
-      2'b10: begin
-        behind[0] = recent[4];
-        behind[1] = recent[3];
-      end
-      2'b00, 2'b11: begin
-        behind[0] = recent[3];
-        behind[1] = recent[2];
-      end
-      default: begin
-        behind[0] = recent[2];
-        behind[1] = recent[1];
-      end
-    endcase
+    behind[0] = ({12{one_half_period[2]}} & recent[4]) | ({12{one_half_period[1]}} & recent[3]) | ({12{one_half_period[0]}} & recent[2]);
+    behind[1] = ({12{one_half_period[2]}} & recent[3]) | ({12{one_half_period[1]}} & recent[2]) | ({12{one_half_period[0]}} & recent[1]);
   end
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       vertical_sum[j] = 14'(2 * one_middle[j]) - 14'(one_current[j]) - 14'(one_oldest[j]);
-      vertical[j] = pal ? vertical_sum[j] >>> 1 : vertical_sum[j] >>> 2;
+      vertical[j] = one_pal ? vertical_sum[j] >>> 1 : vertical_sum[j] >>> 2;
       horizontal_sum[j] = 13'(one_middle[j]) - 13'(behind[j]);
-      if (pal) begin
+      if (one_pal) begin
         difference[j] = 14'(one_current[j]) + 14'(one_oldest[j]) - 14'(one_middle[j]) - 14'(behind[j]);
       end else begin
         difference[j] = 14'(one_current[j]) - 14'(one_oldest[j]);
@@ -168,7 +190,7 @@ module comb (
     end
   end
 
-  assign history_next = one_pair ? {history_used[35:0], one_middle[0], one_middle[1]} : history[0];
+  assign history_next = one_pair ? {history_kept, one_middle[0], one_middle[1]} : history[0];
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 5; i++) begin
@@ -190,6 +212,7 @@ module comb (
   always_ff @(posedge core_clk) begin
     two_channel <= one_channel;
     two_index <= one_index;
+    two_tags <= one_tags;
     for (int j = 0; j < 2; j++) begin
       two_vertical[j] <= vertical[j][12:0];
       two_horizontal[j] <= horizontal_sum[j][12:1];
@@ -208,6 +231,7 @@ module comb (
   logic [2:0]  three_channel;
   logic        three_pair;
   logic [9:0]  three_index;
+  logic [13:0] three_tags;
   logic signed [18:0] three_product [2];
   logic signed [11:0] three_horizontal [2];
   logic signed [11:0] three_middle [2];
@@ -233,6 +257,7 @@ module comb (
   always_ff @(posedge core_clk) begin
     three_channel <= two_channel;
     three_index <= two_index;
+    three_tags <= two_tags;
     for (int j = 0; j < 2; j++) begin
       three_product[j] <= product[j];
       three_horizontal[j] <= two_horizontal[j];
@@ -267,7 +292,6 @@ module comb (
     end
   end
 
-  // Line tags are held by the line store for the whole line
   always_ff @(posedge core_clk) begin
     sep_ch <= three_channel;
     sep_y0 <= luma[0];
@@ -275,10 +299,7 @@ module comb (
     sep_c0 <= chroma[0];
     sep_c1 <= chroma[1];
     sep_index <= {three_index, 1'b0};
-    sep_field <= ls_field[three_channel];
-    sep_vblank <= ls_vblank[three_channel];
-    sep_line <= ls_line[three_channel];
-    sep_std <= ls_std[three_channel];
+    {sep_field, sep_vblank, sep_line, sep_std} <= three_tags;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module line_store #(
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        ch_clear,
   input  logic        bist_busy,
 
@@ -92,69 +93,165 @@ module line_store #(
   logic [1:0]  read;
   logic        bist_enable;
   logic [1:0]  bist_data;
+  logic [1:0]  read_returning;
   logic [31:0] macro_out0;
   logic [31:0] macro_out1;
   logic [31:0] stored0;
   logic [31:0] stored1;
 
+  logic        address_load;
   logic [9:0]  address_next;
+  logic        data_load;
   logic [31:0] data_next;
   logic [1:0]  enable_next;
   logic [1:0]  write_next;
   logic [1:0]  read_next;
 
-  // LINE SIDE
+  // CLEAR
+  // The channel clear and the memory test reach every line store and are registered here.
+  // The test bus is idle outside the memory test, so the clear also hands the macros to it.
   logic        clear;
+  logic        test_clock;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+    end else begin
+      clear <= ch_clear || bist_busy;
+    end
+  end
+
+  // Registers fed by the test bus are clocked only while the clear is high. Their own gate in
+  // each line store also keeps synthesis from merging them into one register for all six.
+  vdec_clock_gate u_test_gate (
+    .clk       (core_clk),
+    .enable    (clear),
+    .test_mode (test_mode),
+    .gated_clk (test_clock)
+  );
+
+  // GRID INPUT
+  // The grid bus reaches all six line stores and is registered here, so the line side
+  // works one cycle after the turn is on the bus
+  logic        arriving;
+  logic        tag_arriving;
+  logic        input_clock;
+  logic        tag_clock;
+  logic        arrived;
+  logic [1:0]  count;
+  logic [11:0] sample0;
+  logic [11:0] sample1;
+  logic [11:0] x;
+  logic        line_start;
+  logic [1:0]  standard;
+  logic [13:0] line_tags;
+  logic [13:0] previous_tags;
+
+  assign arriving = grid_valid && grid_ch == CHANNEL;
+  assign tag_arriving = arriving && grid_line_start;
+
+  vdec_clock_gate u_input_gate (
+    .clk       (core_clk),
+    .enable    (arriving),
+    .test_mode (test_mode),
+    .gated_clk (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    count <= grid_count;
+    sample0 <= grid_s0;
+    sample1 <= grid_s1;
+    x <= grid_x;
+    line_start <= grid_line_start;
+    standard <= grid_std;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= arriving;
+    end
+  end
+
+  // Line tags from the bus, one line late
+  vdec_clock_gate u_tag_gate (
+    .clk       (core_clk),
+    .enable    (tag_arriving),
+    .test_mode (test_mode),
+    .gated_clk (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
+    line_tags <= {grid_field, grid_vblank, grid_line, grid_std};
+    previous_tags <= line_tags;
+  end
+
+  // LINE SIDE
   logic        turn;
-  logic [11:0] window_x0;
-  logic [9:0]  window_words;
-  logic [12:0] position;
-  logic [11:0] word;
+  logic [11:0] window_first;
+  logic [11:0] window_end;
+  logic [10:0] word;
   logic        in_window;
   logic        complete;
   logic        store;
   logic [11:0] sample_high;
   logic [11:0] sample_low;
+  logic        pending_load;
+  logic        pending_clock;
   logic [11:0] pending;
   logic        older;
   logic [1:0]  lines_held;
-  logic [13:0] line_tags;
-  logic [13:0] previous_tags;
   logic        store_delayed;
   logic        emit_delayed;
   logic        emit;
   logic        line_write;
   logic [2:0]  slot;
 
-  assign clear = ch_clear || bist_busy;
-  assign turn = grid_valid && grid_ch == CHANNEL && !clear;
+  assign turn = arrived && !clear;
 
+  // Window bounds on the grid
   always_comb begin
-    case (grid_std)
-      2'b00: window_x0 = ACTIVE_X0_720_NTSC - GUARD;
-      2'b01: window_x0 = ACTIVE_X0_720_PAL - GUARD;
-      2'b10: window_x0 = ACTIVE_X0_960_NTSC - GUARD;
-      default: window_x0 = ACTIVE_X0_960_PAL - GUARD;
+    case (standard)
+      2'b00: begin
+        window_first = ACTIVE_X0_720_NTSC - GUARD;
+        window_end = ACTIVE_X0_720_NTSC - GUARD + 12'(2 * WORDS_720);
+      end
+      2'b01: begin
+        window_first = ACTIVE_X0_720_PAL - GUARD;
+        window_end = ACTIVE_X0_720_PAL - GUARD + 12'(2 * WORDS_720);
+      end
+      2'b10: begin
+        window_first = ACTIVE_X0_960_NTSC - GUARD;
+        window_end = ACTIVE_X0_960_NTSC - GUARD + 12'(2 * WORDS_960);
+      end
+      default: begin
+        window_first = ACTIVE_X0_960_PAL - GUARD;
+        window_end = ACTIVE_X0_960_PAL - GUARD + 12'(2 * WORDS_960);
+      end
     endcase
   end
 
-  assign window_words = grid_std[1] ? WORDS_960 : WORDS_720;
-  assign position = {1'b0, grid_x} - {1'b0, window_x0};
-  assign word = position[12:1];
-  assign in_window = word[11:10] == 2'b00 && word[9:0] < window_words;
-  assign complete = grid_count == 2'd2 || (grid_count == 2'd1 && position[0]);
+  // Every window starts at an even grid index, so bit 0 of x is the sample's parity
+  assign word = x[11:1] - window_first[11:1];
+  assign in_window = x >= window_first && x < window_end;
+  assign complete = count == 2'd2 || (count == 2'd1 && x[0]);
   assign store = turn && complete && in_window;
 
   // Pair assembly, odd positions complete a word
-  assign sample_high = position[0] ? grid_s0 : grid_s1;
-  assign sample_low = position[0] ? pending : grid_s0;
+  assign sample_high = x[0] ? sample0 : sample1;
+  assign sample_low = x[0] ? pending : sample0;
+  assign pending_load = turn && ((count == 2'd1 && !x[0]) || (count == 2'd2 && x[0]));
 
-  always_ff @(posedge core_clk) begin
-    if (turn && grid_count == 2'd1 && !position[0]) begin
-      pending <= grid_s0;
-    end else if (turn && grid_count == 2'd2 && position[0]) begin
-      pending <= grid_s1;
-    end
+  vdec_clock_gate u_pending_gate (
+    .clk       (core_clk),
+    .enable    (pending_load),
+    .test_mode (test_mode),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending <= x[0] ? sample1 : sample0;
   end
 
   // Line roles and held lines
@@ -165,19 +262,11 @@ module line_store #(
     end else if (clear) begin
       older <= 1'b0;
       lines_held <= 2'd0;
-    end else if (turn && grid_line_start) begin
+    end else if (turn && line_start) begin
       older <= !older;
       if (lines_held != 2'd3) begin
         lines_held <= lines_held + 2'd1;
       end
-    end
-  end
-
-  // Line tags, one line late
-  always_ff @(posedge core_clk) begin
-    if (turn && grid_line_start) begin
-      line_tags <= {grid_field, grid_vblank, grid_line, grid_std};
-      previous_tags <= line_tags;
     end
   end
 
@@ -227,9 +316,10 @@ module line_store #(
   logic        accept;
   logic [1:0]  byte_position;
   logic        word_done;
-  logic [23:0] assembly;
-  logic [23:0] assembly_next;
+  logic [2:0]  assembly_load;
+  logic [2:0]  assembly_clock;
   logic [31:0] finished_word;
+  logic        word_clock;
   logic [31:0] backlog_word;
   logic        word_pending;
   logic [8:0]  committed_word;
@@ -250,6 +340,7 @@ module line_store #(
   logic        push_byte;
   logic        last_byte;
   logic        load_read;
+  logic        read_clock;
   logic [7:0]  out_byte;
 
   assign arrival = pk_valid && pk_ch == CHANNEL && !clear;
@@ -261,37 +352,37 @@ module line_store #(
   assign word_done = accept && ((byte_position == 2'd3 && pk_count != 2'd0) || (byte_position == 2'd2 && pk_count == 2'd2));
 
   // Byte assembly
-  always_comb begin
-    assembly_next = assembly;
-    if (pk_count != 2'd0) begin
-      case (byte_position)
-        2'd0: assembly_next[7:0] = pk_byte0;
-        2'd1: assembly_next[15:8] = pk_byte0;
-        2'd2: assembly_next[23:16] = pk_byte0;
-        default: ;
-      endcase
-    end
-    if (pk_count == 2'd2) begin
-      case (byte_position)
-        2'd0: assembly_next[15:8] = pk_byte1;
-        2'd1: assembly_next[23:16] = pk_byte1;
-        2'd3: assembly_next[7:0] = pk_byte1;
-        default: ;
-      endcase
+  // Byte k of the word takes pk_byte0 at write position k and pk_byte1 at position k - 1
+  for (genvar k = 0; k < 3; k++) begin : g_assembly
+    logic [7:0] value;
+
+    assign assembly_load[k] = accept && ((byte_position == 2'(k) && pk_count != 2'd0) || (byte_position == 2'(k + 3) && pk_count == 2'd2));
+
+    vdec_clock_gate u_byte_gate (
+      .clk       (core_clk),
+      .enable    (assembly_load[k]),
+      .test_mode (test_mode),
+      .gated_clk (assembly_clock[k])
+    );
+
+    always_ff @(posedge assembly_clock[k]) begin
+      value <= byte_position == 2'(k) ? pk_byte0 : pk_byte1;
     end
   end
 
-  assign finished_word[15:0] = assembly[15:0];
-  assign finished_word[23:16] = byte_position == 2'd2 ? pk_byte0 : assembly[23:16];
+  assign finished_word[15:0] = {g_assembly[1].value, g_assembly[0].value};
+  assign finished_word[23:16] = byte_position == 2'd2 ? pk_byte0 : g_assembly[2].value;
   assign finished_word[31:24] = byte_position == 2'd3 ? pk_byte0 : pk_byte1;
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      assembly <= assembly_next;
-    end
-    if (word_done) begin
-      backlog_word <= finished_word;
-    end
+  vdec_clock_gate u_word_gate (
+    .clk       (core_clk),
+    .enable    (word_done),
+    .test_mode (test_mode),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    backlog_word <= finished_word;
   end
 
   // Word schedule
@@ -387,10 +478,18 @@ module line_store #(
     end
   end
 
+  vdec_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (load_read),
+    .test_mode (test_mode),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= read_memory ? stored1 : stored0;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (load_read) begin
-      read_data <= read_memory ? stored1 : stored0;
-    end
     if (release_tag) begin
       ofifo_wdata <= {1'b1, tag_flags, 4'b0000};
     end else begin
@@ -400,60 +499,115 @@ module line_store #(
 
   // MACRO ACCESS
   // One access per cycle in a fixed order: line read, line write, backlog read, backlog write
+  logic       address_clock;
+  logic       data_clock;
+  logic [1:0] stored_clock;
+
   always_comb begin
-    address_next = address;
-    data_next = data;
     enable_next = 2'b00;
     write_next = 2'b00;
     read_next = 2'b00;
-    if (bist_busy) begin
-      address_next = mb_addr;
+    if (clear) begin
       enable_next = {2{mb_men}};
       write_next = {2{mb_wen}};
       read_next = {2{mb_ren}};
     end else if (store) begin
-      address_next = word[9:0];
-      data_next = {8'h00, sample_high, sample_low};
       enable_next = 2'b11;
       read_next = 2'b11;
     end else if (line_write) begin
       enable_next = older ? 2'b10 : 2'b01;
       write_next = older ? 2'b10 : 2'b01;
     end else if (backlog_read) begin
-      address_next = ring_address(read_word[8:1], wide);
       enable_next = read_select;
       read_next = read_select;
     end else if (backlog_write) begin
-      address_next = ring_address(committed_word[8:1], wide);
-      data_next = backlog_word;
       enable_next = write_select;
       write_next = write_select;
     end
   end
+
+  // Address and data change only for the accesses that use them
+  assign address_load = clear || store || backlog_read || backlog_write;
+  assign data_load = store || backlog_write;
+
+  always_comb begin
+    if (clear) begin
+      address_next = mb_addr;
+    end else if (store) begin
+      address_next = word[9:0];
+    end else if (backlog_read) begin
+      address_next = ring_address(read_word[8:1], wide);
+    end else begin
+      address_next = ring_address(committed_word[8:1], wide);
+    end
+  end
+
+  assign data_next = store ? {8'h00, sample_high, sample_low} : backlog_word;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 2'b00;
       write <= 2'b00;
       read <= 2'b00;
-      bist_enable <= 1'b0;
+      read_returning <= 2'b00;
     end else begin
       enable <= enable_next;
       write <= write_next;
       read <= read_next;
+      read_returning <= read;
+    end
+  end
+
+  always_ff @(posedge test_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
+    end else begin
       bist_enable <= mb_en;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  vdec_clock_gate u_address_gate (
+    .clk       (core_clk),
+    .enable    (address_load),
+    .test_mode (test_mode),
+    .gated_clk (address_clock)
+  );
+
+  vdec_clock_gate u_data_gate (
+    .clk       (core_clk),
+    .enable    (data_load),
+    .test_mode (test_mode),
+    .gated_clk (data_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     address <= address_next;
+  end
+
+  always_ff @(posedge data_clock) begin
     data <= data_next;
+  end
+
+  always_ff @(posedge test_clock) begin
     bist_data <= pattern_bits(mb_pattern);
   end
 
-  // Read data goes straight from the macro pins into these registers
-  always_ff @(posedge core_clk) begin
+  // Read data goes straight from the macro pins into these registers, clocked only in the
+  // cycle after a read of their memory
+  for (genvar m = 0; m < 2; m++) begin : g_stored_gate
+    vdec_clock_gate u_stored_gate (
+      .clk       (core_clk),
+      .enable    (read_returning[m]),
+      .test_mode (test_mode),
+      .gated_clk (stored_clock[m])
+    );
+  end
+
+  always_ff @(posedge stored_clock[0]) begin
     stored0 <= macro_out0;
+  end
+
+  always_ff @(posedge stored_clock[1]) begin
     stored1 <= macro_out1;
   end
 
@@ -491,26 +645,36 @@ module line_store #(
 
   // BIST COMPARE
   // Expected pattern follows the read through the macro and its output register
-  logic [2:0] check_valid;
-  logic [1:0] check_pattern [3];
-  logic       fail_clear;
-  logic [1:0] expected_bits;
+  logic [2:0]  check_valid;
+  logic [1:0]  expected_bits [3];
+  logic        fail_clear;
   logic [31:0] expected_word;
-  logic [1:0] mismatch;
+  logic [1:0]  mismatch;
 
-  assign expected_bits = pattern_bits(check_pattern[2]);
-  assign expected_word = {16{expected_bits}};
+  assign expected_word = {16{expected_bits[2]}};
   assign mismatch[0] = stored0 != expected_word;
   assign mismatch[1] = stored1 != expected_word;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge test_clock or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 3'd0;
       fail_clear <= 1'b0;
+    end else begin
+      check_valid <= {check_valid[1:0], mb_men && mb_ren};
+      fail_clear <= mb_clear;
+    end
+  end
+
+  always_ff @(posedge test_clock) begin
+    expected_bits[0] <= pattern_bits(mb_expect);
+    expected_bits[1] <= expected_bits[0];
+    expected_bits[2] <= expected_bits[1];
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mb_fail <= 2'b00;
     end else begin
-      check_valid <= {check_valid[1:0], bist_busy && mb_men && mb_ren};
-      fail_clear <= mb_clear;
       if (fail_clear) begin
         mb_fail <= 2'b00;
       end else if (check_valid[2]) begin
@@ -519,22 +683,28 @@ module line_store #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    check_pattern[0] <= mb_expect;
-    check_pattern[1] <= check_pattern[0];
-    check_pattern[2] <= check_pattern[1];
+  // COMB INTERFACE
+  // The words are driven only in the cycle the comb reads them, three cycles after the line
+  // side took the turn, so the comb merges the six line stores with an OR
+  logic [2:0] presenting;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      presenting <= 3'd0;
+    end else begin
+      presenting <= {presenting[1:0], arrived};
+    end
   end
 
-  // COMB INTERFACE
   assign comb_pair = emit;
-  assign comb_index = address;
-  assign comb_current = data[23:0];
-  assign comb_stored0 = stored0[23:0];
-  assign comb_stored1 = stored1[23:0];
-  assign comb_older = older;
-  assign comb_field = previous_tags[13];
-  assign comb_vblank = previous_tags[12];
-  assign comb_line = previous_tags[11:2];
-  assign comb_std = previous_tags[1:0];
+  assign comb_index = {10{presenting[2]}} & address;
+  assign comb_current = {24{presenting[2]}} & data[23:0];
+  assign comb_stored0 = {24{presenting[2]}} & stored0[23:0];
+  assign comb_stored1 = {24{presenting[2]}} & stored1[23:0];
+  assign comb_older = presenting[2] && older;
+  assign comb_field = presenting[2] && previous_tags[13];
+  assign comb_vblank = presenting[2] && previous_tags[12];
+  assign comb_line = {10{presenting[2]}} & previous_tags[11:2];
+  assign comb_std = {2{presenting[2]}} & previous_tags[1:0];
 
 endmodule

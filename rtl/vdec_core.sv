@@ -47,7 +47,6 @@ module vdec_core #(
   logic [2:0] lane_rst_n;
   logic [2:0] ofifo_arst_n;
   logic [2:0] ofifo_rst_n;
-  logic [5:0] ch_clear;
 
   vdec_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -96,8 +95,30 @@ module vdec_core #(
     );
   end
 
-  // Channel contexts clear synchronously on their soft reset and through BIST
-  assign ch_clear = cfg_ch_reset | {6{bist_busy}};
+  // CHANNEL CLEARS
+  // Each unit gets its own registered copy of the channel clears, so no single
+  // register drives the synchronous clears of the whole datapath.
+  logic [5:0] ch_clear_next;
+  (* keep *) logic [5:0] ch_clear_front;
+  (* keep *) logic [5:0] ch_clear_resample;
+  (* keep *) logic [5:0] ch_clear_store;
+  (* keep *) logic [5:0] ch_clear_demod;
+
+  assign ch_clear_next = cfg_ch_reset | {6{bist_busy}};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ch_clear_front <= '1;
+      ch_clear_resample <= '1;
+      ch_clear_store <= '1;
+      ch_clear_demod <= '1;
+    end else begin
+      ch_clear_front <= ch_clear_next;
+      ch_clear_resample <= ch_clear_next;
+      ch_clear_store <= ch_clear_next;
+      ch_clear_demod <= ch_clear_next;
+    end
+  end
 
   // AFE INPUT
   logic [59:0] afe_word;
@@ -137,7 +158,7 @@ module vdec_core #(
   frontend u_frontend (
     .core_clk     (core_clk),
     .rst_n        (core_rst_n),
-    .ch_clear     (ch_clear),
+    .ch_clear     (ch_clear_front),
     .core_count   (core_count),
     .core_word0   (core_word0),
     .core_word1   (core_word1),
@@ -170,7 +191,7 @@ module vdec_core #(
   resampler u_resampler (
     .core_clk        (core_clk),
     .rst_n           (core_rst_n),
-    .ch_clear        (ch_clear),
+    .ch_clear        (ch_clear_resample),
     .cfg_std         (cfg_std),
     .cfg_step_load   (cfg_step_load),
     .cfg_step_value  (cfg_step_value),
@@ -236,7 +257,8 @@ module vdec_core #(
     line_store #(.CHANNEL(channel)) u_line_store (
       .core_clk        (core_clk),
       .rst_n           (core_rst_n),
-      .ch_clear        (ch_clear[channel]),
+      .test_mode       (test_mode),
+      .ch_clear        (ch_clear_store[channel]),
       .bist_busy       (bist_busy),
       .grid_valid      (grid_valid),
       .grid_ch         (grid_ch),
@@ -343,7 +365,7 @@ module vdec_core #(
     .core_clk         (core_clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
-    .ch_clear         (ch_clear),
+    .ch_clear         (ch_clear_demod),
     .cfg_nco_load     (cfg_nco_load),
     .cfg_nco_value    (cfg_nco_value),
     .grid_valid       (grid_valid),

@@ -11,10 +11,11 @@ mixes them with a weight taken from the difference between the lines.
 Interface
 ---------
 
-The comb follows the turns on ``grid_valid`` and ``grid_ch``. Three cycles
-after a grid turn it takes the words of that channel's line store, selected by
-the delayed channel number. The inputs ``ls_*`` are the line stores'
-``comb_*`` outputs, packed with channel c in element c.
+The comb follows the turns on ``grid_valid`` and ``grid_ch``. Four cycles
+after a grid turn it takes the words and the tags of that channel's line
+store. Only that line store drives its outputs in this cycle, and the others
+drive zero, so the comb takes the OR of the six. The inputs ``ls_*`` are the
+line stores' ``comb_*`` outputs, packed with channel c in element c.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ the delayed channel number. The inputs ``ls_*`` are the line stores'
      - sep bus to ``chroma_demod``, registered
 
 ``sep_valid`` and ``sep_ch`` follow every grid turn, with or without a pair,
-seven cycles after it. ``sep_index`` is twice the word index, so it counts
+eight cycles after it. ``sep_index`` is twice the word index, so it counts
 samples from the first guard sample. ``sep_line_start`` marks the pair at
 index 0, and the tags are valid with it.
 
@@ -135,21 +136,21 @@ Pipeline
    * - Cycle after the grid turn
      - Stage
    * - 1 to 3
-     - turn delayed, line store reads its memories
-   * - 3
-     - select the channel's words, order lines n-1 and n-2
+     - turn delayed, line store registers the turn and reads its memories
    * - 4
-     - ``V``, ``H``, ``D``, history update
+     - take the channel's words and tags, order lines n-1 and n-2, decode
+       ``k``
    * - 5
-     - weight and product ``(V - H) * W``
+     - ``V``, ``H``, ``D``, history update
    * - 6
-     - ``C`` and ``Y`` with saturation, tags of line n-1 taken
+     - weight and product ``(V - H) * W``
    * - 7
+     - ``C`` and ``Y`` with saturation
+   * - 8
      - sep bus valid
 
 Each stage holds at most one adder chain of 14 bits or one 14 by 4 bit
-product. The tags are taken from the line store in cycle 6, since it holds
-them for the whole line.
+product. The tags of line n-1 travel with the pair from cycle 4 on.
 
 Resets
 ------

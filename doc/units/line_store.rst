@@ -8,10 +8,14 @@ channel's output FIFO. The six instances differ only in the parameter
 ``CHANNEL``, which selects the turns and bytes that belong to them from the
 shared grid bus and byte bus.
 
-Every macro input comes straight from a register in the line store, and each
-``A_DOUT`` goes straight into a register with no logic ahead of it. The read
-data is therefore used one cycle after the macro's clock-to-output, and the
-whole following cycle is left for the wire to the comb in the centre channel.
+The grid bus runs from the resampler to all six line stores, which stand far
+apart beside their macros. Each line store therefore registers the bus at its
+input and makes every decision from its own copy, one cycle after the turn was
+on the bus. Every macro input comes straight from a register in the line
+store, and each ``A_DOUT`` goes straight into a register with no logic ahead
+of it. The read data is therefore used one cycle after the macro's
+clock-to-output, and the whole following cycle is left for the wire to the
+comb in the centre channel.
 
 Ports
 -----
@@ -27,6 +31,10 @@ Ports
      - in
      - 1
      - core clock, asynchronous reset (synchronized core reset)
+   * - ``test_mode``
+     - in
+     - 1
+     - holds every clock gate of the line store open
    * - ``ch_clear``
      - in
      - 1
@@ -81,8 +89,10 @@ Ports
      - sticky compare failure of memory 0 and memory 1
 
 All ``comb_*`` outputs are registers or fixed functions of registers. They
-are valid in the third cycle after the grid turn of the channel, and the comb
-reads them in that cycle only.
+are valid in the fourth cycle after the grid turn of the channel, and the comb
+reads them in that cycle only. In every other cycle they are zero, except
+``comb_pair``, which is high in no other cycle. The comb therefore merges the
+six line stores with an OR, and no select has to reach all six.
 
 Line window
 -----------
@@ -118,7 +128,10 @@ ignored.
      - 0 to 735
 
 The active origins belong to the resampler's specification. The line store
-holds its own copy as constants, which must match it.
+holds its own copy as constants, which must match it. It compares ``grid_x``
+with both ends of the window directly, in parallel with the subtraction that
+gives the word address. Every window starts at an even grid index, so bit 0 of
+``grid_x`` is the parity of the relative position.
 
 Samples are stored in pairs. Word ``w`` holds relative positions ``2w`` (bits
 11:0) and ``2w + 1`` (bits 23:12), and bits 31:24 are written as zero. A turn
@@ -142,8 +155,9 @@ were written in full after the clear. The first two lines after a clear are
 stored but not separated.
 
 The tags of a line (``grid_field``, ``grid_vblank``, ``grid_line`` and
-``grid_std``) are captured at its start. At the next line start they move to
-the tags of line n-1, which the comb sends with the separated line.
+``grid_std``) are captured from the bus at its start. At the next line start
+they move to the tags of line n-1, which the comb takes with each pair and
+sends with the separated line.
 
 Backlog memory map
 ------------------
@@ -185,10 +199,11 @@ byte bus. A change of standard always comes with a clear of the channel.
 Access schedule
 ---------------
 
-Cycle 0 is the cycle in which the grid bus carries the channel's turn. The
-decision for an access is made in the cycle before it appears on the macro
-pins. Each cycle drives at most one access, in this order of priority: line
-read, line write, backlog read, backlog write.
+Cycle 0 is the cycle after the grid bus carried the channel's turn, when the
+turn is in the input registers. The decision for an access is made in the
+cycle before it appears on the macro pins. Each cycle drives at most one
+access, in this order of priority: line read, line write, backlog read,
+backlog write.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +235,8 @@ waits for the next turn. The next read then goes to the other memory, because
 backlog words alternate between the memories, so a write waits at most one
 turn. Each memory therefore sees at most one backlog access per turn, and at
 most three accesses in all. The read data of cycle 1 is in the output
-registers in cycle 3, and that of cycle 4 in cycle 0 of the next turn.
+registers in cycle 3, and that of cycle 4 in cycle 0 of the next turn. Cycle 3
+is the fourth cycle after the grid turn, when the comb reads the words.
 
 A six-cycle slot counter keeps the schedule when no turn arrives. Every turn
 of the channel sets it, and the rotation never changes its phase.
@@ -278,11 +294,14 @@ happens only after a relock.
 BIST
 ----
 
-While ``bist_busy`` is high the address and enable registers take ``mb_addr``,
-``mb_men``, ``mb_wen`` and ``mb_ren`` instead of their functional values, and
-feed both the functional and the BIST pins of both macros. ``A_BIST_EN`` comes
-from a register of ``mb_en`` in each line store. ``A_BIST_DIN`` comes from two
-registers, the value of the even and of the odd data bits.
+``ch_clear`` and ``bist_busy`` are combined into one clear register in each
+line store. While it is high the address and enable registers take
+``mb_addr``, ``mb_men``, ``mb_wen`` and ``mb_ren`` instead of their functional
+values, and feed both the functional and the BIST pins of both macros. The
+test bus is idle outside the memory test, so a channel clear alone makes no
+access. ``A_BIST_EN`` comes from a register of ``mb_en`` in each line store.
+``A_BIST_DIN`` comes from two registers, the value of the even and of the odd
+data bits.
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +322,74 @@ through three registers, so that it meets the read data in the output
 registers, and a mismatch of a memory sets its bit of ``mb_fail``. A command
 presented by ``mbist`` in cycle k shows in ``mb_fail`` in cycle k + 4. The
 registered ``mb_clear`` clears both bits and wins over a failure in the same
-cycle. Functional accesses stop while ``bist_busy`` is high, so ``mbist``
-must raise it at least one cycle before ``mb_en`` to keep the idle cycle
-ahead of the change of ``A_BIST_EN``.
+cycle. Functional accesses stop from the cycle after ``bist_busy`` rises, so
+``mbist`` must raise it at least two cycles before ``mb_en`` to keep the idle
+cycle ahead of the change of ``A_BIST_EN``. It raises it two cycles ahead.
+
+Clock gating
+------------
+
+Registers that load only on some cycles are clocked through ``vdec_clock_gate``
+instead of holding their value through a multiplexer. ``test_mode`` holds
+every gate open, so scan sees plain flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clocked when
+   * - grid bus input registers
+     - the bus carries a turn of this channel
+   * - line tags of lines n and n-1
+     - that turn starts a line
+   * - waiting sample
+     - the turn leaves a sample without its partner
+   * - macro address
+     - the clear is high, or a line read or backlog access is made
+   * - macro data
+     - a line read or a backlog write is made
+   * - byte assembly, one gate per byte
+     - an accepted byte goes to that byte position
+   * - completed backlog word
+     - a word is completed
+   * - reader word
+     - a read word is loaded
+   * - read data registers of each memory
+     - the cycle after a read of that memory
+   * - registers fed by the test bus
+     - the clear is high
+
+The read data registers take ``A_DOUT`` only in the cycle after a read, which
+is the only value that is used, so they are not clocked in the other four or
+five cycles of a turn.
+
+The registers fed by the test bus (``A_BIST_EN``, ``A_BIST_DIN``, the expected
+pattern and the compare pipeline) have the same inputs in all six line
+stores. Synthesis would merge them into one register that drives the whole
+chip, and the separate gate of each line store keeps them apart.
 
 Resets
 ------
 
-``rst_n`` clears the control state asynchronously. ``ch_clear`` and
-``bist_busy`` clear it synchronously: the line count and roles, the turn
-pipeline, all backlog pointers, the pending tag, the held and returning read
-words and ``ofifo_wr``. While either is high, turns and bytes are ignored and
+``rst_n`` clears the control state asynchronously. The clear register takes
+``ch_clear`` or ``bist_busy`` and clears the state synchronously in the
+following cycle: the line count and roles, the turn pipeline, all backlog
+pointers, the pending tag, the held and returning read words and
+``ofifo_wr``. While the clear register is high, turns and bytes are ignored and
 no functional access reaches the macros, so bytes already read are dropped.
 Memory contents, the waiting sample and the line tags are not cleared. They
 are written before use, since separated output waits for three line starts.
-A turn or a byte in the first cycle after a clear is taken as usual. The
-sticky ``mb_fail`` bits are cleared only by ``rst_n`` and ``mb_clear``.
+
+The clear register lines up with the grid input registers, so a turn is
+ignored exactly when ``ch_clear`` or ``bist_busy`` is high in the cycle the
+turn is on the grid bus. A byte is ignored when either was high in the cycle
+before it is on the byte bus. A turn in the first cycle after a clear, and a
+byte in the second, are taken as usual. The sticky ``mb_fail`` bits are
+cleared only by ``rst_n`` and ``mb_clear``.
+
+A line cut short by an early line start (a relock) leaves the words past the
+cut from an older line. They are read as line n-2 or n-1 of the next lines
+and give wrong chroma and luma there, as any history from before the relock
+would. After reset the macros hold words that were never written. The
+reference model reads them as zero, as the simulation model of the macro
+does in a two-state simulator.

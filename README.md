@@ -1,0 +1,48 @@
+# Ahlen-VDEC
+
+Ahlen-VDEC is a six-channel composite video decoder for hybrid DVRs, in IHP SG13G2. Six cameras,
+960H or 720H in NTSC or PAL, arrive as 10-bit samples at 36 MSa/s from an external AFE, and leave
+as BT.656-style 4:2:2 byte streams on three double-data-rate lanes, two channels a lane. One
+two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync detection,
+line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
+chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
+
+![Placed layout](runs/layout.png)
+
+**Not signed off.** The state of each target is in the table below and in `signoff/pending`.
+
+## Targets and results
+
+@@TABLE@@
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI chain: lock, design and bench sign-off, the flow through placement with its checks, the early sign-off and the floorplan target check |
+| `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
+| `make signoff` | rebuilds everything to GDS and runs the whole sign-off and the project's own checks |
+| `make check-scan`, `check-reset`, `check-em`, `check-trunk`, `check-layers`, `check-ir` | the project's own checks |
+| `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
+
+The test command is `make ci` (CI runs it through `.ci/run`). Stages rerun when the content of
+their inputs changes. `build/` may be a link to a cache folder.
+
+Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout with its Python module, `jq`, Python 3 with docutils, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `ahlen_vdec` is the chip top with its pads |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the bit-accurate reference model, the stimulus generator and the case generator |
+| `tests/cases/` | generated stimulus and expected outputs |
+| `constraints/` | SDC for the modes `func`, `shift` and `bist` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, verification plan, flow and integration notes |
+| `runs/` | the run table, run records and layout pictures |
