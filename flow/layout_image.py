@@ -13,14 +13,14 @@ config.lef_files = [os.environ[name] for name in
                     ("TECH_LEF", "STDCELL_LEF", "IO_LEF", "BONDPAD_LEF", "SRAM_LEF")]
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
-config.produce_placement_blockages = True
+config.produce_placement_blockages = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("cell-box-text-font", "0")
-view.set_config("cell-box-visible", "false")
+# Cells from LEF alone have no drawing, and their name boxes would cover the picture
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(f"{flow_dir}/{stage}.def", options, True)
 view.max_hier()
 view.zoom_fit()

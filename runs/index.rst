@@ -36,3 +36,12 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - 1,059,655
+   * - :doc:`r03_placement_closed`
+     - e43634d
+     - placement (ideal clocks)
+     - 0.000
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 1,087,945

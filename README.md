@@ -13,7 +13,23 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 
 ## Targets and results
 
-@@TABLE@@
+Figures are from the runs named in the last column, at the commit given there; `runs/index.rst`
+lists every run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz, no negative slack | WNS 0.000 ns at placement, ideal clocks | r03, e43634d |
+| Hold at slow and fast, 50 ps uncertainty | no negative slack | not measured on the final layout | \- |
+| AFE inputs, both edges, against `afe_clk` at the pin | 6.0 ns of 13.9 ns | constrained; met at placement | r03, e43634d |
+| Lane outputs, both edges, against the forwarded clock | 6.0 ns of 13.9 ns | constrained; not measured after the tree | \- |
+| Utilization (cells and macros over core) | 56% | 57% after placement | r03, e43634d |
+| Cell count | about 32,000 | 44,514 logic cells at synthesis (`CHROMA_TAPS` 7) | r03, e43634d |
+| Static IR drop at 1.25x the workload's power | under 2% per rail | not measured | \- |
+| Supply EM at 1.25x current | under 60% of the LEF's DC limits | not measured | \- |
+| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | not built yet | \- |
+| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | the bench does not pass yet | \- |
+| Bench runs | all pass | 0 of 9 pass (no expected outputs generated yet) | \- |
+| DRC and LVS, seal ring and fill | clean | not run | \- |
 
 ## Using the repository
 
