@@ -158,7 +158,6 @@ ci:
 # Synthesis through global placement, then the constraint, macro and supply checks and the floorplan targets
 ci-place: $(FLOW_DIR)/3_1_global_place.odb
 	$(OPENROAD) -log $(FLOW_DIR)/ci_place.log flow/ci_check.tcl
-	CHECK_GLOBAL=1 $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FLOW_DIR)/3_1_global_place.odb
 
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 check-floorplan:

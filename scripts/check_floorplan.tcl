@@ -271,8 +271,20 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # Eight chains from afe_ch0_d[4:0] and afe_ch1_d[2:0] to lane0_d[7:0], one clock each
+# Both walks are cached per net, since before the tree one clock net holds every flop
+set clock_cache [dict create]
+set source_cache [dict create]
 proc clock_of {inst} {
+  global clock_cache
   set net [[$inst findITerm CLK] getNet]
+  set key [$net getId]
+  if {[dict exists $clock_cache $key]} {
+    return [dict get $clock_cache $key]
+  }
+  dict set clock_cache $key [clock_walk $net]
+  return [dict get $clock_cache $key]
+}
+proc clock_walk {net} {
   set inverted 0
   while {1} {
     set driver ""
@@ -316,7 +328,14 @@ proc scan_load {net} {
 }
 # The net a pin reads, back through the buffers that repair put in
 proc source_net {iterm} {
-  set net [$iterm getNet]
+  global source_cache
+  set key [[$iterm getNet] getId]
+  if {![dict exists $source_cache $key]} {
+    dict set source_cache $key [source_walk [$iterm getNet]]
+  }
+  return [dict get $source_cache $key]
+}
+proc source_walk {net} {
   while {1} {
     set driver ""
     foreach other [$net getITerms] {
