@@ -99,8 +99,14 @@ blanking. Each segment must reach a minimum number of matched lines by the end o
 
 Lines marked for a colour check must show Cb and Cr of the sign of each bar: white and black within 12
 of 128, and the six coloured bars at least 4 on the side of their sign, which allows a hue error of
-about 7 degrees. A line is marked when its yellow bar carries chroma and it is at least the third line
-of its segment. This check does not rest on the model.
+about 7 degrees. A line is marked when its yellow bar carries chroma, it is at least the third line
+of its segment, it was not cut short, and the channel's line lock was settled. The lock is settled
+when it accepted the edges of the line and of the next one and no edge in the last five lines
+trimmed the resampler's step by 1,024 or more. Such a trim follows an edge that moved by half a
+sample or more (input words lost, a camera that moved), and the chroma on the grid is then off
+frequency for a few lines, so the hue slopes across the line. The three lines around input words
+that never reached the chip (AFE reset, ``afe_clk`` stopped) are not marked either. Unmarked lines
+are still compared with the model. This check does not rest on the model.
 
 Registers and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +178,8 @@ Runs
      - channel 2 from 960H NTSC to 720H PAL, its partner channel 3 in 960H NTSC
      - Channel 3's lines match without any allowance while channel 2 changes. Every register kind:
        reset values, RO, RW, WO, W1C, unused addresses and channel blocks, the SYNC_LOSS interrupt and
-       its clearing, and a read of ``CHIP_ID`` in the first cycle after ``rst_n``.
+       its clearing, and a read of ``CHIP_ID`` in the first cycle after ``rst_n``. The register checks
+       hold all lanes in reset once, which opens a disturbance window of three lines on every channel.
      - R7
    * - ``resets_local``
      - six 960H NTSC
@@ -253,16 +260,32 @@ Generating the cases
 --------------------
 
 ``python3 -m model.make_cases`` writes the streams, the run scripts and the expected lines in about
-two minutes. The streams are shared by the runs, one AFE code per line, and every generated file names
+a minute and a half. The streams are shared by the runs, one AFE code per line, and every generated file names
 the command in its first line. ``--scripts-only`` writes the streams and scripts without running the
 model.
 
 The generator chains the unit models of each channel turn by turn, from the pairs of AFE codes that
 reach the channel to the lines that its lane sends. It follows the chip's resets as the interface
 section states them. The bench releases ``rst_n`` just after a falling edge of ``afe_clk``, and the
-first sample taken is then the one whose upper half is presented at the second rising edge. A soft reset acts two to three ``core_clk`` periods after its SPI frame,
-and a channel reset or a standard change starts the channel afresh with its nominal step and
-increment. Where the moment is known only within a few samples, every candidate is computed.
+first sample taken is then the one whose upper half is presented at the second rising edge. A soft
+reset acts two to three ``core_clk`` periods after its SPI frame, and a channel reset or a standard
+change starts the channel afresh with its nominal step and increment. Every channel leaves ``rst_n``
+in 960H NTSC, so the standard that a script writes before the cameras appear restarts the channel
+as well.
+
+The bench's clocks and SPI frames are placed on a fixed time grid, so the turn at which a write takes
+effect follows from the script. Until the first underflow the rotation pops pair i of camera words
+139 + 6i core cycles after the first clock edge, and the channel's turn of it is on the grid bus 13
+cycles later, plus the channel number. An NCO preload reaches the first turn on the grid bus from the
+cycle in which its write acts, a step preload the first one six cycles later, and a channel restarts
+with the first turn 14 cycles after its clear ends. The generator computes these turns and keeps a
+second candidate where the estimate lies within a cycle of a turn boundary. Where the moment is known
+only within a few samples (an AFE reset, ``rst_n``), every candidate is computed.
+
+A line that the line store never releases (fewer bytes than the line-start level before it was cut)
+is not expected at the lane, and a line cut short keeps only its whole backlog words, the rest being
+blanking. Lines cut by a lane or channel reset fall inside a disturbance window, which also lowers
+the segment's required colour checks by two lines for each disturbance.
 
 The generator also checks what the bench cannot check against the model. For the cameras that cross
 their vertical interval, the F and V bits of each line after the vertical sync are compared with the

@@ -41,7 +41,8 @@ class Comb:
 
         if grid["line_start"]:
             self.older ^= 1
-            self.lines_held = min(3, self.lines_held + 1)
+            # A relock starts its line away from index 0 and leaves the line before it cut short
+            self.lines_held = 1 if grid["x"] != 0 else min(3, self.lines_held + 1)
             self.previous_tags = self.line_tags
             self.line_tags = (grid["field"], grid["vblank"], grid["line"], std)
 

@@ -56,6 +56,10 @@ class DemodPack:
 
         # Grid side
         self.phase = 0
+        self.end_seen = False
+        self.anchor_pending = False
+        self.anchor = 0
+        self.anchor_late = False
         self.std = 0
         self.line_seen = False
         self.posted = False
@@ -129,6 +133,21 @@ class DemodPack:
             self.accumulators[2] = signed(self.accumulators[2] + product_u, 16)
             self.accumulators[3] = signed(self.accumulators[3] + product_v, 16)
 
+        # Grid anchor
+        # The resampler skips the indices before its realignment point and drops the last index of a
+        # line that straddles the line start, so the phase follows the grid index and not the samples.
+        advance = count
+        if active and line_start:
+            if x == 0 and not self.end_seen:
+                advance = 2
+            self.anchor_pending = True
+        elif active and self.anchor_pending:
+            self.anchor = wrap(self.phase + tables.ANCHOR_X * increment, 24)
+            self.anchor_late = bool(x & 2)
+            self.anchor_pending = False
+        if active:
+            self.end_seen = x + count == tables.GRID_LINE[std]
+
         # Line swap: the results of the line that ended become the line state
         if line_start:
             if self.ready:
@@ -159,7 +178,10 @@ class DemodPack:
                 before = 0 if x == sep_x else increment
                 self.reference_now = wrap(self.phase + before + (increment >> 1), 24) >> 4
 
-        self.phase = wrap(self.phase + count * increment, 24)
+        if active and not line_start and x == tables.ANCHOR_X:
+            self.phase = wrap(self.anchor + (count - (2 if self.anchor_late else 1)) * increment, 24)
+        else:
+            self.phase = wrap(self.phase + advance * increment, 24)
         if line_start and not self.increment_set:
             self.increment = tables.nominal_increment(g["std"])
             self.increment_set = True
@@ -171,25 +193,20 @@ class DemodPack:
         theta2, magnitude2 = cordic(u2, v2)
         difference = signed(theta2 - theta1, 12)
         theta = wrap(theta1 + (difference >> 1), 12)
-        slope = clip(difference, -tables.SLOPE_LIMIT, tables.SLOPE_LIMIT)
         measured = magnitude1 >= tables.BURST_AMPLITUDE_MIN and magnitude2 >= tables.BURST_AMPLITUDE_MIN
         pal = bool(self.std & 1)
 
-        # Expected drift since the last line, from the slope across the burst until locked
-        if self.locked or -tables.SLOPE_MIN < slope < tables.SLOPE_MIN:
-            drift = 0
-        else:
-            drift = slope * tables.drift_ratio(self.std)
         both = measured and self.measured_line
 
-        # Offset, PAL switch and the drift, unwrapped towards the expected drift
+        # Offset, PAL switch and the step since the last line, unwrapped to the nearest cycle (NTSC)
+        # or half cycle (PAL, whose parity gives the switch)
         if not measured:
             switch = pal and not self.switch_line
             offset = self.offset_line
             step = 0
         elif pal and both:
             candidate = signed(theta - self.theta_line - 1024, 12)
-            turns = (drift - candidate + 1024) >> 11
+            turns = (1024 - candidate) >> 11
             step = candidate + (turns << 11)
             switch = not (turns & 1)
             offset = wrap(theta - (2560 if switch else 1536), 12)
@@ -201,12 +218,20 @@ class DemodPack:
             switch = False
             offset = wrap(theta - 2048, 12)
             step = signed(offset - self.offset_line, 12)
-            step += ((drift - step + 2048) >> 12) << 12
-        step = clip(step, -tables.STEP_LIMIT, tables.STEP_LIMIT)
+            step += ((2048 - step) >> 12) << 12
 
-        if both:
+        # A large step while locked is a phase hit (input words lost, a relock), not a frequency
+        # error: the increment stays, the lock clears, and PAL takes the switch from the last line
+        hit = both and self.locked and not -tables.HIT_LIMIT < step < tables.HIT_LIMIT
+        if hit:
+            change = 0
+            locked = False
+            if pal:
+                switch = not self.switch_line
+                offset = wrap(theta - (2560 if switch else 1536), 12)
+        elif both:
             change = tables.frequency_change(self.std, step)
-            locked = -tables.LOCK_LIMIT < step < tables.LOCK_LIMIT and -1024 < drift - step < 1024
+            locked = -tables.LOCK_LIMIT < step < tables.LOCK_LIMIT
         else:
             change = 0
             locked = self.locked

@@ -62,16 +62,10 @@ BURST_AMPLITUDE_MIN = 2000
 
 # Per-line phase steps, in 2^-12 cycle
 LOCK_LIMIT = 256
-SLOPE_LIMIT = 255
-SLOPE_MIN = 24
+HIT_LIMIT = 512
 
-
-def drift_ratio(std):
-    """Grid samples per line over the distance between the burst halves, rounded."""
-    return int(math.floor(GRID_LINE[std] / BURST_HALF[std] + 0.5))
-
-
-STEP_LIMIT = 16383
+# The resampler's realignment index, where the NCO is set back on the grid
+ANCHOR_X = 96
 
 
 def frequency_change(std, step):
@@ -256,13 +250,12 @@ def package_text():
     standard_function(lines, "sep_start", 11, {s: ACTIVE_START[s] - GUARD_SAMPLES for s in STANDARDS})
     standard_function(lines, "chroma_correction", 4, {s: correction(s) for s in STANDARDS})
     standard_function(lines, "single_trim", 4, {s: single_trim(s) for s in STANDARDS})
-    standard_function(lines, "drift_ratio", 7, {s: drift_ratio(s) for s in STANDARDS})
+    standard_function(lines, "grid_line", 12, GRID_LINE)
 
     lines.append(f"  localparam int BURST_AMPLITUDE_MIN = {BURST_AMPLITUDE_MIN};")
     lines.append(f"  localparam int LOCK_LIMIT = {LOCK_LIMIT};")
-    lines.append(f"  localparam int SLOPE_LIMIT = {SLOPE_LIMIT};")
-    lines.append(f"  localparam int STEP_LIMIT = {STEP_LIMIT};")
-    lines.append(f"  localparam int SLOPE_MIN = {SLOPE_MIN};")
+    lines.append(f"  localparam int HIT_LIMIT = {HIT_LIMIT};")
+    lines.append(f"  localparam int ANCHOR_X = {ANCHOR_X};")
     lines.append(f"  localparam int GUARD_PAIRS = {GUARD_SAMPLES // 2};")
     lines.append(f"  localparam int LUMA_OFFSET = {LUMA_OFFSET};")
     lines.append(f"  localparam int CHROMA_OFFSET = {CHROMA_OFFSET};")

@@ -1,5 +1,6 @@
 import argparse
 import copy
+import math
 import os
 import pickle
 import sys
@@ -217,6 +218,7 @@ class Event:
     "start": rst_n is released at one of the candidate words (cut is where it was asserted, or None),
     and every context starts afresh.
     "context": the channels in `channels` are held from cut and start afresh at release with `std`.
+    "standard": as "context", for the standard written after rst_n, which starts no new segment.
     "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on.
     "gap": afe_clk stopped; the words from cut to release never reach the chip.
     "lane": a lane reset, which changes no line but may cost the lane's channels a line.
@@ -233,6 +235,10 @@ class Event:
     @property
     def segmenting(self):
         return self.kind in ("start", "context")
+
+    @property
+    def restarting(self):
+        return self.kind in ("context", "standard")
 
     @property
     def earliest(self):
@@ -252,6 +258,7 @@ class Branch:
         self.active = False
         self.holding = False
         self.renew = None
+        self.renew_segment = True
         self.loads = []
         self.pending = None
         self.word = 0
@@ -264,7 +271,7 @@ class Branch:
         from . import vdec_model
 
         if action == "cut":
-            if event.kind == "context":
+            if event.restarting:
                 self.holding = True
                 if self.model is not None:
                     self.model.open_tag = None
@@ -279,15 +286,18 @@ class Branch:
             self.active = True
             self.holding = False
             self.pending = None
-        elif event.kind == "context":
+        elif event.restarting:
             self.holding = False
             self.renew = event.std[self.channel] if event.std and event.std[self.channel] is not None else self.std
+            self.renew_segment = event.segmenting
         elif event.kind in ("step", "nco"):
             self.loads.append(event)
         else:
             self.active = True
             if event.kind == "afe_reset":
                 self.pending = None
+            if event.kind in ("afe_reset", "gap") and self.model is not None:
+                self.model.disturb()
 
     def advance(self, until):
         while self.word < until:
@@ -309,7 +319,8 @@ class Branch:
             if self.renew is not None:
                 self.std = self.renew
                 self.model.reset_context(self.std)
-                self.segment += 1
+                if self.renew_segment:
+                    self.segment += 1
                 self.renew = None
             for load in self.loads:
                 if load.kind == "step":
@@ -480,7 +491,7 @@ def expected_channel(run, channel, config):
             colour = 0
             for index, (line, word) in enumerate(members):
                 flags = 0
-                if index >= 2 and line.has_bars():
+                if index >= 2 and line.settled and not line.short and line.has_bars():
                     if not line.bar_signs_right():
                         colour_errors.append((number, alternative, index))
                     flags |= 1
@@ -493,7 +504,7 @@ def expected_channel(run, channel, config):
                                     line.data[:16], line.data[-16:]))
             # A disturbance inside the segment may cost it two lines at the lane
             count = max(0, count - 2 * len(disturbances))
-            colour = min(colour, count)
+            colour = min(max(0, colour - 2 * len(disturbances)), count)
             required = count if required is None else min(required, count)
             coloured = colour if coloured is None else min(coloured, colour)
             bodies.append((alternative, len(members), body))
@@ -555,7 +566,8 @@ class Builder:
         self.nco = list(nco or [None] * 6)
 
     def configs(self):
-        return [(self.run.std[c], None, None) for c in range(6)]
+        # Every channel leaves rst_n in the default standard, and the script then writes its own
+        return [(DEFAULT_STD, None, None) for c in range(6)]
 
     def event(self, kind, candidates, channels=0x3F, std=None, window=True):
         self.run.events.append(Event(kind, candidates, channels, std, window))
@@ -571,7 +583,11 @@ class Builder:
         s.read(CHIP_ID, 0x56, note="chip identity in the first cycle after rst_n")
         for channel, std in enumerate(self.run.std):
             if std != DEFAULT_STD:
-                s.write(channel_register(channel, CHANNEL_CONTROL), std, note="channel %d standard %d" % (channel, std))
+                effect = s.write(channel_register(channel, CHANNEL_CONTROL), std, note="channel %d standard %d" % (channel, std))
+                change = [None] * 6
+                change[channel] = std
+                self.event("standard", standard_candidates(effect, channel), channels=1 << channel, std=change,
+                           window=False)
         if preload:
             self.preload()
         if s.word > self.signal - 200:
@@ -597,9 +613,9 @@ class Builder:
                 s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
                 effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
                                  note="channel %d %s 0x%06x" % (channel, kind, value))
-                # The turn that takes the load holds words a few periods older than the write
-                self.run.events.append(Event(kind, [(None, int(effect) - k) for k in range(1, 8)], 1 << channel,
-                                             window=False, value=value))
+                lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
+                self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
+                                             1 << channel, window=False, value=value))
 
     def finish(self, end_word, checks=()):
         s = self.script
@@ -621,10 +637,43 @@ def camera_feed(stream, delay, signal_word=SIGNAL_WORD, phase=CAMERA_PHASE):
     return Feed(word, stream, phase - word)
 
 
-def context_candidates(cut, release):
-    """Release words around the estimate, a pair apart, never before the cut."""
-    base = int(release)
-    return [(int(cut), base + k) for k in range(-4, 6, 2) if base + k > int(cut)]
+# TURNS AFTER A WRITE
+# Until the first underflow, the rotation pops pair i (camera words FIRST_WORD + 2i and the next) in core
+# cycle ROTATION_START + 6i, counted from the first core_clk edge, and channel c's turn of that pair is
+# on the grid bus GRID_LATENCY + c cycles later. A register write acts in cycle
+# 3 * effect - WRITE_CYCLE_OFFSET, within a cycle, where effect is the script's estimate in camera
+# words. A load reaches the first turn on the grid bus at least its lag after that cycle. A channel's
+# context restarts with the first turn on the grid bus RELEASE_LAG cycles or more after its clear
+# ends: the clear ends with the write that releases a soft reset bit, 8 cycles after a standard
+# change and 20,501 cycles after a BIST start.
+FIRST_WORD = 41
+ROTATION_START = 139
+GRID_LATENCY = 13
+WRITE_CYCLE_OFFSET = 4.5
+NCO_LOAD_LAG = 0
+STEP_LOAD_LAG = 6
+RELEASE_LAG = 14
+STANDARD_LAG = 8 + RELEASE_LAG
+BIST_LAG = 20501 + RELEASE_LAG
+BIST_HOLD_CYCLES = 20500
+
+
+def first_turn_words(effect, channel, lag):
+    """First camera words of the pairs whose turn may be the first one after a write, one or two."""
+    cycle = 3 * effect - WRITE_CYCLE_OFFSET + lag
+    pairs = {math.ceil((cycle + d - ROTATION_START - GRID_LATENCY - channel) / 6) for d in (-1.0, 1.0)}
+    return sorted(FIRST_WORD + 2 * i for i in pairs)
+
+
+def standard_candidates(effect, channel):
+    """Releases of a standard change. The first turn of the new context holds words that the camera
+    presented a few periods before the write acted, so the release needs no cut."""
+    return [(None, w) for w in first_turn_words(effect, channel, STANDARD_LAG)]
+
+
+def release_candidates(cut, effect, channel, lag=RELEASE_LAG):
+    """A channel held from the word cut, whose first fresh turn follows a write that acts at effect."""
+    return [(int(cut), w) for w in first_turn_words(effect, channel, lag)]
 
 
 def locked_checks():
@@ -704,12 +753,17 @@ def run_standard():
     s.read(0x70, 0x00)
     s.read(0x3F, 0x00)
     s.read(0x7F, 0x00)
-    s.write(CONTROL, 0x0E, note="hold all lanes in reset")
+    # The lane reset cuts the lines that the lanes are sending
+    s.add("disturb", 0x3F, 1, note="every lane, framing relaxed")
+    lane_cut = s.write(CONTROL, 0x0E, note="hold all lanes in reset")
     s.read(CONTROL, 0x0E)
-    s.write(CONTROL, 0x00)
+    lane_release = s.write(CONTROL, 0x00)
+    b.event("lane", [(int(lane_cut), int(lane_release))], channels=0x3F)
     s.write(IRQ_ENABLE, 0x04, note="interrupt on loss of sync of channel 2")
     s.read(IRQ_STATUS, 0x00)
     s.add("irq", 0)
+    s.wait(int(s.word) + 3 * NTSC_LINE)
+    s.add("settle", 0x3F)
 
     # Standard change of channel 2 while channel 3 runs on
     switch = SIGNAL_WORD + int(5.4 * NTSC_LINE)
@@ -718,7 +772,7 @@ def run_standard():
     s.add("stream", 2 << 24 | PAL_720, 300 - switch, -1, note="channel 2 camera replaced by 720H PAL")
     s.add("disturb", 1 << 2, 0, note="channel 2 window")
     effect = s.write(channel_register(2, CHANNEL_CONTROL), 0x01, note="channel 2 to 720H PAL")
-    b.event("context", context_candidates(effect, effect + 1), channels=1 << 2, std=[None, None, 1, None, None, None])
+    b.event("context", standard_candidates(effect, 2), channels=1 << 2, std=[None, None, 1, None, None, None])
     s.read(channel_register(2, CHANNEL_CONTROL), 0x01)
     s.wait(switch + 2 * NTSC_LINE)
     s.read(IRQ_STATUS, 0x04)
@@ -751,7 +805,7 @@ def run_resets_local():
         b.event("lane", [(int(lane_cut), int(lane_release))], channels=lane_mask)
         for c, cut in zip(channels, cuts):
             release = s.write(channel_register(c, CHANNEL_CONTROL), b.run.std[c], note="release channel %d" % c)
-            b.event("context", context_candidates(cut, release), channels=1 << c)
+            b.event("context", release_candidates(cut, release, c), channels=1 << c)
         s.read(CHIP_ID, 0x56, note="access right after the releases")
         s.wait(int(s.word) + 2 * NTSC_LINE)
         s.add("settle", lane_mask & ~channel_mask)
@@ -861,8 +915,9 @@ def run_bist():
     cut = s.write(CONTROL, 0x10, note="start BIST")
     s.read(STATUS, 0x04, 0x06, note="BIST running")
     s.write(CONTROL, 0x10, note="second start, ignored while BIST runs")
-    release = cut + 20500 / 3.0
-    b.event("context", context_candidates(cut, release), channels=0x3F)
+    release = cut + BIST_HOLD_CYCLES / 3.0
+    for c in range(6):
+        b.event("context", release_candidates(cut, cut, c, BIST_LAG), channels=1 << c)
     s.poll(STATUS, 0x02, 0x06, int(release - s.word) + 600, note="wait for BIST done")
     s.read(BIST_FAIL0, 0x00)
     s.read(BIST_FAIL1, 0x00)

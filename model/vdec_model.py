@@ -4,6 +4,9 @@ from . import comb, demod, lane, resampler
 
 BLANK_CODE = 240
 
+# Chroma low-pass length of the chip, as vdec_core sets it
+CHROMA_TAPS = 7
+
 # A line is colour checked when its yellow bar carries chroma. A coloured bar must then be at least
 # COLOUR_MIN on the side of its sign, which holds for a hue error of up to about 7 degrees, and white
 # and black within GREY_MAX of 128.
@@ -13,11 +16,24 @@ GREY_MAX = 12
 CB_SIGN = (0, -1, 1, -1, 1, -1, 1, 0)
 CR_SIGN = (0, 1, -1, -1, 1, 1, -1, 0)
 
+# A line is colour checked only while the line lock is settled. An edge that moves the grid by half a
+# sample or more (input words lost, a camera that moved) trims the resampler's step by 1,024 or more,
+# and the chroma on the grid is then off frequency, so the hue slopes across the line, for a few lines.
+SETTLE_TRIM = 1024
+SETTLE_LINES = 5
+
+# Lines whose comb lines straddle input words that never reached the chip
+DISTURBED_LINES = 3
+
+# Bytes that the line store buffers before it releases a line's start tag, by the 960H bit
+START_LEVEL = {0: 384, 1: 64}
+
 
 class Line:
     """One output line as the lane sends it, with the turn that completed it."""
 
-    def __init__(self, field, vblank, std, data, last_turn):
+    def __init__(self, field, vblank, std, data, last_turn, settled=True):
+        self.settled = settled
         self.field = field
         self.vblank = vblank
         self.std = std
@@ -66,24 +82,33 @@ class Channel:
         self.std = std
         self.front = resampler.FrontEndResampler(std, step)
         self.comb = comb.Comb()
-        self.demod = demod.DemodPack(nco)
+        self.demod = demod.DemodPack(nco, CHROMA_TAPS)
         self.lines = []
         self.open_tag = None
         self.open_data = []
         self.turns = 0
+        self.last_step = self.front.resampler.step
+        self.settle = 0
 
     def reset_context(self, std, step=None, nco=None):
         """Context reset of the channel: the line history stays in the memories, the open line is lost."""
         self.std = std
         self.front = resampler.FrontEndResampler(std, step)
+        self.last_step = self.front.resampler.step
+        self.settle = 0
         self.comb.clear()
-        self.demod = demod.DemodPack(nco)
+        self.demod = demod.DemodPack(nco, CHROMA_TAPS)
         self.open_tag = None
         self.open_data = []
+
+    def disturb(self):
+        """Input words lost (AFE reset, afe_clk stopped): the lines around the gap are not colour checked."""
+        self.settle = max(self.settle, DISTURBED_LINES)
 
     def load_step(self, value):
         """A step preload over SPI, taken at the channel's next turn."""
         self.front.resampler.step = max(value & resampler.STEP_MAX, resampler.STEP_ONE)
+        self.last_step = self.front.resampler.step
 
     def load_nco(self, value):
         """An NCO increment preload over SPI, taken at the channel's next turn."""
@@ -93,12 +118,29 @@ class Channel:
     def _close(self):
         if self.open_tag is not None:
             tag = self.open_tag
-            self.lines.append(Line(tag["field"], tag["vblank"], tag["std"], self.open_data, self.turns))
+            data = self.open_data
+            # The line store passes on whole backlog words, and a line cut short keeps its last part word
+            # until the next start tag, which comes after the lane has ended the line with blanking. A
+            # line cut before the start level never has its tag released, and the lane never sends it.
+            if len(data) < lane.active_bytes(tag["std"]):
+                if len(data) < START_LEVEL[tag["std"] >> 1 & 1]:
+                    self.open_tag = None
+                    self.open_data = []
+                    return
+                data = data[:len(data) & ~3]
+            lock = self.front.resampler
+            settled = self.settle == 0 and not lock.hunt and lock.misses == 0 and lock.accepted
+            self.settle = max(0, self.settle - 1)
+            self.lines.append(Line(tag["field"], tag["vblank"], tag["std"], data, self.turns, settled))
         self.open_tag = None
         self.open_data = []
 
     def turn(self, a, b):
         grid = self.front.turn(a, b)
+        step = self.front.resampler.step
+        if abs(step - self.last_step) >= SETTLE_TRIM:
+            self.settle = SETTLE_LINES
+        self.last_step = step
         separated = self.comb.turn(grid)
         for byte, tag in self.demod.turn(grid, separated):
             if tag is not None:

@@ -27,8 +27,8 @@ module chroma_demod_angle
     LOAD,
     FIRST,
     SECOND,
-    SLOPE,
-    DRIFT,
+    MEAN,
+    PAIR,
     CANDIDATE,
     TURNS,
     UNWRAP,
@@ -101,7 +101,6 @@ module chroma_demod_angle
   logic [1:0]  job_std;
   logic        job_pal;
   logic        job_wide;
-  logic [6:0]  job_ratio;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,7 +122,6 @@ module chroma_demod_angle
 
   assign job_pal = job_std[0];
   assign job_wide = job_std[1];
-  assign job_ratio = drift_ratio(job_std);
 
   // VECTORING DATAPATH
   logic signed [17:0] x;
@@ -191,39 +189,22 @@ module chroma_demod_angle
     end
   end
 
-  // SLOPE
-  // Burst phase is the mean of the halves, the slope their difference
+  // MEAN
+  // Burst phase is the mean of the two halves
   logic [11:0]        difference;
   logic [11:0]        theta_mean;
-  logic signed [8:0]  slope_clipped;
   logic               strong_second;
   logic [11:0]        theta;
-  logic signed [8:0]  slope;
   logic               measured;
+  logic               both;
 
   assign difference = z - theta_first;
   assign theta_mean = theta_first + {difference[11], difference[11:1]};
   assign strong_second = x >= 18'(BURST_AMPLITUDE_MIN);
 
-  always_comb begin
-    if ($signed(difference) > 12'(SLOPE_LIMIT)) begin
-      slope_clipped = 9'(SLOPE_LIMIT);
-    end else if ($signed(difference) < -12'(SLOPE_LIMIT)) begin
-      slope_clipped = -9'(SLOPE_LIMIT);
-    end else begin
-      slope_clipped = difference[8:0];
-    end
-  end
-
-  // DRIFT
-  logic signed [17:0] drift_product;
-  logic signed [17:0] drift;
-  logic               both;
-
-  assign drift_product = 18'(slope) * 18'(signed'({1'b0, job_ratio}));
-
   // CANDIDATE
-  // NTSC steps are unwrapped by whole cycles, PAL steps by half cycles whose parity is the switch
+  // NTSC steps are unwrapped to the nearest cycle, PAL steps to the nearest half cycle, whose parity
+  // is the switch
   logic signed [17:0] candidate_next;
   logic signed [17:0] candidate;
 
@@ -243,8 +224,8 @@ module chroma_demod_angle
   logic               pal_switch;
   logic               unwrap_switch;
 
-  assign ntsc_turns = (drift - candidate + 18'sd2048) >>> 12;
-  assign pal_turns = (drift - candidate + 18'sd1024) >>> 11;
+  assign ntsc_turns = (18'sd2048 - candidate) >>> 12;
+  assign pal_turns = (18'sd1024 - candidate) >>> 11;
   assign turns_next = job_pal ? pal_turns : ntsc_turns;
   assign pal_switch = !pal_turns[0];
 
@@ -283,29 +264,24 @@ module chroma_demod_angle
     end
   end
 
-  logic signed [17:0] step_clipped;
-
-  always_comb begin
-    if (unwrapped > 18'(STEP_LIMIT)) begin
-      step_clipped = 18'(STEP_LIMIT);
-    end else if (unwrapped < -18'(STEP_LIMIT)) begin
-      step_clipped = -18'(STEP_LIMIT);
-    end else begin
-      step_clipped = unwrapped;
-    end
-  end
-
   // FINISH
+  // A large step while locked is a phase hit (input words lost, a relock), not a frequency error: the
+  // increment stays, the lock clears, and PAL takes the switch from the last line
   logic signed [17:0] step;
   logic [11:0]        offset;
+  logic [11:0]        offset_toggled;
+  logic               hit;
+  logic [11:0]        offset_now;
+  logic               switch_result;
   logic signed [15:0] change;
   logic               locked_now;
-  logic signed [17:0] agreement;
 
-  assign agreement = drift - step;
+  assign hit = both && job_locked && ((step <= -18'(HIT_LIMIT)) || (step >= 18'(HIT_LIMIT)));
+  assign offset_now = (hit && job_pal) ? offset_toggled : offset;
+  assign switch_result = (hit && job_pal) ? !job_switch_line : switch_now;
 
   always_comb begin
-    if (!both) begin
+    if (!both || hit) begin
       change = '0;
     end else if (job_wide) begin
       change = 16'((step >>> 1) - (step >>> 4));
@@ -315,9 +291,10 @@ module chroma_demod_angle
   end
 
   always_comb begin
-    if (both) begin
-      locked_now = (step > -18'(LOCK_LIMIT)) && (step < 18'(LOCK_LIMIT)) &&
-                   (agreement > -18'sd1024) && (agreement < 18'sd1024);
+    if (hit) begin
+      locked_now = 1'b0;
+    end else if (both) begin
+      locked_now = (step > -18'(LOCK_LIMIT)) && (step < 18'(LOCK_LIMIT));
     end else begin
       locked_now = job_locked;
     end
@@ -334,14 +311,13 @@ module chroma_demod_angle
       job <= '0;
       cancelled <= 1'b0;
       theta <= '0;
-      slope <= '0;
       measured <= 1'b0;
-      drift <= '0;
       both <= 1'b0;
       candidate <= '0;
       turns <= '0;
       step <= '0;
       offset <= '0;
+      offset_toggled <= '0;
       switch_now <= 1'b0;
     end else begin
       case (state)
@@ -362,21 +338,15 @@ module chroma_demod_angle
         end
         SECOND: begin
           if (vector_done) begin
-            state <= SLOPE;
+            state <= MEAN;
           end
         end
-        SLOPE: begin
+        MEAN: begin
           theta <= theta_mean;
-          slope <= slope_clipped;
           measured <= strong_first && strong_second;
-          state <= DRIFT;
+          state <= PAIR;
         end
-        DRIFT: begin
-          if (job_locked || ((slope > -9'(SLOPE_MIN)) && (slope < 9'(SLOPE_MIN)))) begin
-            drift <= '0;
-          end else begin
-            drift <= drift_product;
-          end
+        PAIR: begin
           both <= measured && job_measured_line;
           state <= CANDIDATE;
         end
@@ -390,7 +360,8 @@ module chroma_demod_angle
           state <= UNWRAP;
         end
         UNWRAP: begin
-          step <= step_clipped;
+          step <= unwrapped;
+          offset_toggled <= theta - (job_switch_line ? 12'd1536 : 12'd2560);
           offset <= unwrap_offset;
           state <= FINISH;
         end
@@ -408,7 +379,7 @@ module chroma_demod_angle
   // {offset 12, theta 12, switch, measured, change 16, locked}
   logic [42:0] result_data;
 
-  assign result_data = {offset, theta, switch_now, measured, change, locked_now};
+  assign result_data = {offset_now, theta, switch_result, measured, change, locked_now};
 
   for (genvar c = 0; c < 6; c++) begin : g_result
     logic        result_enable;

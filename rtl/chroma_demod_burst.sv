@@ -35,10 +35,11 @@ module chroma_demod_burst
 );
 
   // STATE LAYOUT
-  // Grid context in the ring: phase 24, std 2, line_seen, posted, ready, reference_now 20.
+  // Grid context in the ring: phase 24, std 2, line_seen, posted, ready, reference_now 20, anchor 24,
+  // anchor_pending, anchor_late, end_seen.
   // Line state per channel: std 2, reference_line 20, offset_line 12, theta_line 12, switch_line,
   // measured_line, locked.
-  localparam int CONTEXT_BITS = 49;
+  localparam int CONTEXT_BITS = 76;
   localparam int LINE_BITS = 49;
 
   logic [5:0][LINE_BITS-1:0] line_state;
@@ -111,6 +112,7 @@ module chroma_demod_burst
   logic        g1_increment_set;
   logic [23:0] g1_step;
   logic [23:0] g1_step_three_halves;
+  logic [23:0] g1_step_anchor;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,6 +127,7 @@ module chroma_demod_burst
       g1_increment_set <= 1'b0;
       g1_step <= '0;
       g1_step_three_halves <= '0;
+      g1_step_anchor <= '0;
     end else begin
       g1_valid <= g0_valid;
       g1_select <= g0_select;
@@ -137,6 +140,7 @@ module chroma_demod_burst
       g1_increment_set <= read_increment_set;
       g1_step <= read_step;
       g1_step_three_halves <= read_step + {1'b0, read_step[23:1]};
+      g1_step_anchor <= 24'(read_step * ANCHOR_X);
     end
   end
 
@@ -177,8 +181,13 @@ module chroma_demod_burst
   logic        posted;
   logic        ready;
   logic [19:0] reference_now;
+  logic [23:0] anchor;
+  logic        anchor_pending;
+  logic        anchor_late;
+  logic        end_seen;
 
-  assign {phase, context_std, line_seen, posted, ready, reference_now} = read_context;
+  assign {phase, context_std, line_seen, posted, ready, reference_now, anchor, anchor_pending, anchor_late,
+          end_seen} = read_context;
 
   // LINE STATE AND RESULT OF THE CHANNEL
   logic [LINE_BITS-1:0] read_line;
@@ -213,19 +222,53 @@ module chroma_demod_burst
   assign {result_offset, result_theta, result_switch, result_measured, result_change, result_locked} = read_result;
 
   // NCO
+  // The resampler skips the indices before its realignment point and drops the last index of a line
+  // that straddles the line start. The phase therefore follows the grid index: a straddling line
+  // start advances by two indices, and the realignment point takes the phase from the anchor.
   logic [23:0] step;
   logic [23:0] half_step;
+  logic        straddle;
   logic [23:0] advance;
+  logic [23:0] phase_counted;
   logic [23:0] phase_next;
   logic [23:0] index_phase;
   logic [7:0]  mix_index;
 
   assign step = g1_step;
   assign half_step = {1'b0, step[23:1]};
-  assign advance = (g1_count == 2'd2) ? {step[22:0], 1'b0} : ((g1_count == 2'd1) ? step : '0);
-  assign phase_next = phase + advance;
+  assign straddle = g1_line_start && (g1_x == 12'd0) && !end_seen;
+  assign advance = ((g1_count == 2'd2) || straddle) ? {step[22:0], 1'b0} : ((g1_count == 2'd1) ? step : '0);
+  assign phase_counted = phase + advance;
   assign index_phase = phase + ((g1_count == 2'd2) ? half_step : '0);
   assign mix_index = index_phase[23:16];
+
+  // Anchor: the phase of the realignment index plus the first index of the line's second turn,
+  // taken in that turn
+  logic        anchor_take;
+  logic        anchor_turn;
+  logic [23:0] anchor_next;
+  logic [23:0] anchor_ahead;
+  logic [23:0] anchor_behind;
+  logic [23:0] phase_anchored;
+  logic        seen_next;
+
+  assign anchor_take = (g1_count != 2'd0) && !g1_line_start && anchor_pending;
+  assign anchor_turn = (g1_count != 2'd0) && !g1_line_start && (g1_x == 12'(ANCHOR_X));
+  assign anchor_next = anchor_take ? phase + g1_step_anchor : anchor;
+  assign anchor_ahead = anchor + step;
+  assign anchor_behind = anchor - step;
+
+  always_comb begin
+    if ((g1_count == 2'd2) && !anchor_late) begin
+      phase_anchored = anchor_ahead;
+    end else if ((g1_count == 2'd1) && anchor_late) begin
+      phase_anchored = anchor_behind;
+    end else begin
+      phase_anchored = anchor;
+    end
+  end
+
+  assign phase_next = anchor_turn ? phase_anchored : phase_counted;
 
   // WINDOWS
   logic        active;
@@ -249,6 +292,21 @@ module chroma_demod_burst
   assign capture = active && (g1_x <= {1'b0, sep_x}) && (last_x >= {1'b0, sep_x});
   assign capture_phase = phase + ((g1_x == {1'b0, sep_x}) ? half_step : g1_step_three_halves);
   assign capture_reference = capture_phase[23:4];
+
+  // The line's last index, whose absence marks a straddling line start
+  logic [11:0] line_length;
+
+  assign line_length = grid_line(g1_line_start ? g1_std : context_std);
+
+  always_comb begin
+    if (g1_count == 2'd2) begin
+      seen_next = (g1_x == line_length - 12'd2);
+    end else if (g1_count == 2'd1) begin
+      seen_next = (g1_x == line_length - 12'd1);
+    end else begin
+      seen_next = end_seen;
+    end
+  end
 
   // LINE SWAP
   // The angle engine has finished a line's result once the line reaches its ready point
@@ -293,10 +351,12 @@ module chroma_demod_burst
 
   always_comb begin
     if (g1_line_start) begin
-      write_context = {phase_next, g1_std, 1'b1, 1'b0, 1'b0, next_reference_now};
+      write_context = {phase_next, g1_std, 1'b1, 1'b0, 1'b0, next_reference_now, anchor, 1'b1, anchor_late,
+                       seen_next};
     end else begin
       write_context = {phase_next, context_std, line_seen, posted || post_now, ready || ready_now,
-                       next_reference_now};
+                       next_reference_now, anchor_next, anchor_pending && !anchor_take,
+                       anchor_take ? g1_x[1] : anchor_late, seen_next};
     end
   end
 

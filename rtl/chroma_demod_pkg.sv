@@ -82,21 +82,20 @@ package chroma_demod_pkg;
     endcase
   endfunction
 
-  function automatic logic [6:0] drift_ratio(input logic [1:0] standard);
+  function automatic logic [11:0] grid_line(input logic [1:0] standard);
     case (standard)
-      2'd0: drift_ratio = 7'd114;
-      2'd1: drift_ratio = 7'd82;
-      2'd2: drift_ratio = 7'd75;
-      2'd3: drift_ratio = 7'd71;
-      default: drift_ratio = '0;
+      2'd0: grid_line = 12'd1716;
+      2'd1: grid_line = 12'd1728;
+      2'd2: grid_line = 12'd2260;
+      2'd3: grid_line = 12'd2276;
+      default: grid_line = '0;
     endcase
   endfunction
 
   localparam int BURST_AMPLITUDE_MIN = 2000;
   localparam int LOCK_LIMIT = 256;
-  localparam int SLOPE_LIMIT = 255;
-  localparam int STEP_LIMIT = 16383;
-  localparam int SLOPE_MIN = 24;
+  localparam int HIT_LIMIT = 512;
+  localparam int ANCHOR_X = 96;
   localparam int GUARD_PAIRS = 8;
   localparam int LUMA_OFFSET = 64;
   localparam int CHROMA_OFFSET = 512;

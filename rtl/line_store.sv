@@ -255,6 +255,8 @@ module line_store #(
   end
 
   // Line roles and held lines
+  // A line start away from index 0 is a relock, which cut the line before it short, so the count
+  // starts again from the new line.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       older <= 1'b0;
@@ -264,7 +266,9 @@ module line_store #(
       lines_held <= 2'd0;
     end else if (turn && line_start) begin
       older <= !older;
-      if (lines_held != 2'd3) begin
+      if (x != 12'd0) begin
+        lines_held <= 2'd1;
+      end else if (lines_held != 2'd3) begin
         lines_held <= lines_held + 2'd1;
       end
     end
@@ -315,6 +319,9 @@ module line_store #(
   logic        full;
   logic        accept;
   logic [1:0]  byte_position;
+  logic        realign;
+  logic [1:0]  entry_position;
+  logic [10:0] entry_pointer;
   logic        word_done;
   logic [2:0]  assembly_load;
   logic [2:0]  assembly_clock;
@@ -349,14 +356,20 @@ module line_store #(
   assign full = level >= (wide ? FULL_LEVEL_960 : FULL_LEVEL_720);
   assign accept = arrival && (synced || pk_line_start) && !full;
   assign byte_position = write_pointer[1:0];
-  assign word_done = accept && ((byte_position == 2'd3 && pk_count != 2'd0) || (byte_position == 2'd2 && pk_count == 2'd2));
+
+  // A line starts on a word boundary. A line cut short by a relock leaves a part word, which the
+  // next start tag writes out, so the lines after it are not held back by a word across their end.
+  assign realign = pk_line_start && byte_position != 2'd0;
+  assign entry_position = pk_line_start ? 2'd0 : byte_position;
+  assign entry_pointer = realign ? {write_pointer[10:2] + 9'd1, 2'd0} : write_pointer;
+  assign word_done = accept && (realign || (entry_position == 2'd3 && pk_count != 2'd0) || (entry_position == 2'd2 && pk_count == 2'd2));
 
   // Byte assembly
   // Byte k of the word takes pk_byte0 at write position k and pk_byte1 at position k - 1
   for (genvar k = 0; k < 3; k++) begin : g_assembly
     logic [7:0] value;
 
-    assign assembly_load[k] = accept && ((byte_position == 2'(k) && pk_count != 2'd0) || (byte_position == 2'(k + 3) && pk_count == 2'd2));
+    assign assembly_load[k] = accept && ((entry_position == 2'(k) && pk_count != 2'd0) || (entry_position == 2'(k + 3) && pk_count == 2'd2));
 
     vdec_clock_gate u_byte_gate (
       .clk       (core_clk),
@@ -366,7 +379,7 @@ module line_store #(
     );
 
     always_ff @(posedge assembly_clock[k]) begin
-      value <= byte_position == 2'(k) ? pk_byte0 : pk_byte1;
+      value <= entry_position == 2'(k) ? pk_byte0 : pk_byte1;
     end
   end
 
@@ -441,11 +454,11 @@ module line_store #(
       ofifo_wr <= 1'b0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer + {9'd0, pk_count};
+        write_pointer <= entry_pointer + {9'd0, pk_count};
       end
 
       if (accept && pk_line_start) begin
-        tag_pointer <= write_pointer;
+        tag_pointer <= entry_pointer;
         tag_pending <= 1'b1;
         tag_flags <= {pk_field, pk_vblank, pk_std[1], pk_std[0]};
         synced <= 1'b1;

@@ -49,6 +49,23 @@ turns. The grid is locked to the line, so for a camera whose subcarrier is locke
 increment per grid sample is fixed by the standard. The first line start after a clear loads the
 nominal increment unless software has loaded one.
 
+The phase must follow the grid index, not the count of samples, or the phase that one line adds
+would change with every realignment. Two kinds of grid index carry no sample.
+
+* A realignment restarts the grid at index 96 (``ANCHOR_X``), and the indices from the check point
+  to 95 are not produced. The line's second turn with samples stores an anchor, its phase plus 96
+  increments, together with bit 1 of its index (the index is 1 or 2). The turn that starts at index
+  96 takes its phase from the anchor, so the phase at index 96 is always the phase at index 0 plus
+  96 increments, whether or not the grid was realigned.
+* A line start that straddles the end of the line drops the line's last index. The grid context
+  keeps whether the last turn with samples ended on the last index (``grid_line(std) - 1``). A line
+  start at index 0 without it advances the phase by two increments.
+
+Each line then adds exactly its grid length times the increment, and the burst phase measured
+against the NCO moves from line to line only by the camera's own frequency error. A relock starts
+its line at another index. Its line has no anchor turn and no measured burst, so the frequency
+loop skips it.
+
 ========== ============ ===================== =================== ==========================
 Standard   Grid / line  Subcarrier / line     Nominal increment   Cycles per grid sample
 ========== ============ ===================== =================== ==========================
@@ -67,14 +84,14 @@ cancels from the half's sum. A turn contributes once, at the centre of its sampl
 give their sum at the NCO phase plus half an increment. A lone sample counts twice, less
 ``single_trim`` 32nds, which matches the pair's gain of 2 cos(pi f).
 
-========== ============= ============== ============ ============= ==========
-Standard   First half    Second half    Ready at x   single_trim   Drift ratio
-========== ============= ============== ============ ============= ==========
-NTSC 720H  161 to 175    176 to 190     447          5             114
-PAL 720H   163 to 183    184 to 204     461          8             82
-NTSC 960H  201 to 230    231 to 260     517          3             75
-PAL 960H   208 to 239    240 to 271     528          5             71
-========== ============= ============== ============ ============= ==========
+========== ============= ============== ============ =============
+Standard   First half    Second half    Ready at x   single_trim
+========== ============= ============== ============ =============
+NTSC 720H  161 to 175    176 to 190     447          5
+PAL 720H   163 to 183    184 to 204     461          8
+NTSC 960H  201 to 230    231 to 260     517          3
+PAL 960H   208 to 239    240 to 271     528          5
+========== ============= ============== ============ =============
 
 The half of a turn is chosen by ``grid_x`` of its first sample. The turn's value ``p`` is halved and
 clipped to -127 .. 127, multiplied by 63 sin and 63 cos of the NCO phase (a 256-entry table), rounded
@@ -91,26 +108,37 @@ so the engine's order never shows in the output.
 Line results
 ------------
 
-Angles are in 2^-12 cycle. The burst phase ``theta`` is the mean of the two half angles and the slope
-their difference, clipped to 255. A line is measured when both half magnitudes, with the CORDIC gain
-of 1.647, reach 2,000. A nominal burst gives about 6,000 to 11,000.
+Angles are in 2^-12 cycle. The burst phase ``theta`` is the mean of the two half angles. A line is
+measured when both half magnitudes, with the CORDIC gain of 1.647, reach 2,000. A nominal burst
+gives about 6,000 to 11,000.
 
 NTSC bursts lie at 180 degrees, so the line's offset is ``theta - 2048``. A PAL burst lies at 135
 degrees on lines with V positive and 225 degrees on lines with V negated (switch set). PAL decides
-the switch from the step between the raw angles of this line and the last one, which is the drift
-plus or minus a quarter cycle, and the offset is then ``theta - 1536`` or ``theta - 2560``.
+the switch from the step between the raw angles of this line and the last one, which is the
+frequency error of the line plus or minus a quarter cycle, and the offset is then ``theta - 1536``
+or ``theta - 2560``.
 
-The drift expected since the last line is the slope times the drift ratio (grid samples per line
-over the distance between the halves), or zero when the channel is locked or the slope is below 24.
-The line-to-line step of the offset is unwrapped by whole cycles (NTSC) or half cycles (PAL, where
-the parity gives the switch) towards that drift, and clipped to 16,383.
+The line-to-line step of the offset is taken as the nearest one, within half a cycle (NTSC), or
+within a quarter cycle of the nearest half cycle (PAL, where the parity of the half cycles gives the
+switch).
 
 * A line without a measured burst keeps the offset and toggles the PAL switch.
 * With this line and the last one measured, the increment changes by half the step minus a
   sixteenth (960H) or half plus a sixteenth (720H). That is a quarter of the frequency error that
   the step shows, which keeps the loop free of overshoot with the one line that the change waits.
-* The lock is set when such a step is under 256 and within 1,024 of the expected drift, and cleared
-  when it is not. It holds through lines without a burst.
+* The lock is set when such a step is under 256, and cleared when it is not. It holds through lines
+  without a burst.
+* A step of 512 or more on a locked channel is a phase hit, such as input words lost to an AFE reset
+  or a stopped ``afe_clk``, after which the subcarrier has moved on while the NCO stood still. The
+  increment is kept, the lock clears, and in PAL the switch is the toggle of the last line's, since
+  the parity of a hit says nothing about V. The next line's step is measured against the hit line
+  and locks again.
+
+We do not estimate the drift from the phase difference between the two burst halves. That
+difference carries a bias of up to about 30 (the double-frequency product does not cancel exactly
+away from the nominal frequency) and, in 720H NTSC, noise of the same size, and a drift estimate
+scales it by the grid length over the distance between the halves (71 to 114). Unwrapping towards
+such an estimate takes wrong whole cycles and throws a camera on the nominal subcarrier out of lock.
 
 The results of a line become the line state at the next line start (when the line reached its ready
 point), together with the NCO phase captured at the first guard sample, plus half an increment, as
@@ -195,7 +223,8 @@ channel's entry is at the head of its ring exactly when the channel's turn is in
 reads it, and the updated entry enters at the tail, so no channel select reaches these registers.
 There are three rings:
 
-* the grid context (NCO phase, standard, window flags and the captured reference),
+* the grid context (NCO phase, standard, window flags, the captured reference, the anchor with its
+  index bit and pending flag, and whether the last turn ended on the line's last index),
 * the sep context (phase, step, switch and the line's tags),
 * the delay lines of the low-pass.
 
@@ -219,8 +248,15 @@ the clear, and no level is emitted before a separated line start, so the delay l
 Acquisition
 -----------
 
-A camera on the nominal subcarrier decodes correctly from the second separated line. The frequency
-loop pulls a camera whose subcarrier is 1% off the grid's nominal (a camera 1% fast or slow with a
-free-running subcarrier) within about 12 lines in NTSC 960H on our unit test signals. Its pull-in is
-less reliable in PAL and in 720H, where the slope across the short burst halves is noisier, so the
-increment for such a camera should be loaded over SPI.
+Each separated line is demodulated with the burst of its own grid line, so the hue needs no settling
+time. A camera whose subcarrier is locked to its line rate at the standard's ratio decodes correctly
+from the first line that the lane sends after a lock or relock, with the nominal increment or with a
+loaded one. The frequency loop adjusts the increment from the second pair of measured lines on.
+
+The unwrap holds the step of one line within half a cycle in NTSC and a quarter cycle in PAL, so the
+loop follows a camera whose subcarrier per grid sample is within about 0.2% (NTSC) or 0.08% (PAL) of
+the increment. The model settles a camera 0.1% off in NTSC and 0.05% off in PAL within about eight
+lines. A camera further off, such as one 1% fast or slow with a subcarrier at the nominal frequency,
+needs its increment loaded over SPI (subcarrier cycles per line over the grid's samples per line, in
+units of 2^-24). With the increment loaded, such cameras decode within a few degrees of hue from the
+first line, as cameras on the nominal subcarrier do.

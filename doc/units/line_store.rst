@@ -154,6 +154,16 @@ passed to the comb only when it is three, that is when both stored lines
 were written in full after the clear. The first two lines after a clear are
 stored but not separated.
 
+A relock starts its line at grid index 288 (960H) or 224 (720H), ahead of
+every window, and leaves the line before it cut short. A line start with
+``grid_x`` other than 0 therefore sets the count to one, so the cut line is
+never read as line n-1 or n-2. The lane sends no line for the relock line
+itself, and the first line separated after a relock is the one after it.
+Separated output thus reads only words written after the last clear or
+relock, whatever the macros held before, which keeps the output of a
+simulation that starts the memories at random values the same as the
+model's.
+
 The tags of a line (``grid_field``, ``grid_vblank``, ``grid_line`` and
 ``grid_std``) are captured from the bus at its start. At the next line start
 they move to the tags of line n-1, which the comb takes with each pair and
@@ -286,6 +296,14 @@ the arriving turn are dropped. This happens only while the output FIFO stays
 blocked, for example while its lane is in reset, and the lane restarts at the
 next start tag.
 
+Every line starts on a word boundary of the backlog. A line of ``N`` bytes
+fills whole words, so only a line cut short leaves a part word. Its bytes
+wait in the assembly registers until the next start tag, which writes the
+part word out and moves the write pointer to the next boundary before the
+new line's bytes. By then the lane has ended the short line by its rule for
+missing data and discards the late bytes, so a line cut short loses the
+bytes of its last part word, and the lines after it are whole.
+
 A start tag that arrives while the previous one is still pending replaces it.
 The bytes of the line it abandons are then passed on after the previous
 line's bytes. The byte bus delivers exactly ``N`` bytes per line, so this
@@ -387,9 +405,6 @@ before it is on the byte bus. A turn in the first cycle after a clear, and a
 byte in the second, are taken as usual. The sticky ``mb_fail`` bits are
 cleared only by ``rst_n`` and ``mb_clear``.
 
-A line cut short by an early line start (a relock) leaves the words past the
-cut from an older line. They are read as line n-2 or n-1 of the next lines
-and give wrong chroma and luma there, as any history from before the relock
-would. After reset the macros hold words that were never written. The
-reference model reads them as zero, as the simulation model of the macro
-does in a two-state simulator.
+A line cut short by a relock is never separated, and neither is the line
+in which the relock happens (see Line roles), so words left from older
+lines or never written after reset are not read for output.
