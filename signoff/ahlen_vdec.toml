@@ -74,3 +74,59 @@ driver = "sg13g2_IOPadOut4mA"
 name = "*"
 driver = "sg13g2_IOPadOut16mA"
 load_ff = 5000
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_spi_regs.u_serial.u_sync.meta"]
+reason = "the SPI pins are oversampled by core_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_out_fifo[*].u_out_fifo.read_gray", "u_core.g_out_fifo[*].u_out_fifo.read_ptr", "u_core.g_out_fifo[*].u_out_fifo.write_gray", "u_core.g_out_fifo[*].u_out_fifo.write_ptr", "u_core.u_afe_fifo.read_gray", "u_core.u_afe_fifo.read_pair[2]", "u_core.u_afe_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers; synthesis shares each pointer's top bit between its binary and Gray copies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.g_lane_reset[*].u_lane_reset.meta", "u_core.u_afe_reset.held", "u_core.u_afe_reset.meta", "u_core.u_core_reset.held", "u_core.u_core_reset.meta"]
+reason = "the chip reset is asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.u_afe_reset.held", "u_core.u_spi_regs.afe_reset", "u_core.u_spi_regs.lane_reset"]
+reason = "soft resets from the registers, and one side's released reset, clear the synchronizers of the other side of an asynchronous FIFO, which release on their own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_afe_fifo.even_words", "u_core.u_afe_fifo.odd_words"]
+to = ["u_core.u_afe_fifo.core_word0", "u_core.u_afe_fifo.core_word1"]
+reason = "input FIFO words, loaded into the core's head registers only when the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_out_fifo[*].u_out_fifo.entries"]
+to = ["u_core.g_out_fifo[*].u_out_fifo.lane_data"]
+reason = "output FIFO entries, loaded into the lane's head register only when the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+modes = ["bist"]
+from = ["afe_ch*_d"]
+to = ["u_core.u_afe_capture.fall_bits", "u_core.u_afe_capture.rise_bits"]
+reason = "the BIST mode times the memories' BIST path; the AFE pins carry no data that it uses and are bounded as asynchronous inputs"
+
+[[crossing]]
+scheme = "other"
+modes = ["bist"]
+from = ["u_core.g_out_lane[*].u_out_lane.even_held", "u_core.g_out_lane[*].u_out_lane.u_odd.lane_byte"]
+to = ["lane0_d", "lane1_d", "lane2_d"]
+reason = "the BIST mode times the memories' BIST path; the lanes are bounded as asynchronous outputs there"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, their chains and the scan output multiplexers ahead of the lane 0 pads are added by the flow after synthesis"
