@@ -31,7 +31,7 @@ covers it.
        three-word rule, a lane at the next start tag.
      - Bench runs ``resets_global`` (``rst_n``, AFE) and ``resets_local`` (each lane, each channel),
        in mid-traffic, with an access in the first cycle after each release
-     - planned
+     - passes in the bench
    * - R2
      - serious
      - After ``afe_clk`` stops and returns, one visible word passes a not-empty test and the rotation
@@ -40,7 +40,7 @@ covers it.
      - A rotation that finds fewer than two words at its start sets the underflow status, skips all
        six turns and waits for three words again.
      - Bench run ``afe_clock``: underflow set once, output exact after resynchronization
-     - planned
+     - passes in the bench
    * - R3
      - serious
      - The 720H line start at 360 bytes is exactly the minimum. A camera 0.35% slow needs 364 bytes,
@@ -50,7 +50,7 @@ covers it.
        backlog in the memories' spare words.
      - Bench run ``rates``: cameras 1% slow and 1% fast in 960H and 720H, 1,920 or 1,440 active
        bytes on every line
-     - planned
+     - passes in the bench
    * - R4
      - serious
      - One output FIFO per lane carries two unrelated cameras. Channel 0's buffered line start blocks
@@ -58,7 +58,7 @@ covers it.
        partner.
      - One output FIFO, backlog and fill count per channel, six in all.
      - Bench run ``rates``: two unrelated cameras on each lane, one lane with a 720H partner
-     - planned
+     - passes in the bench
    * - R5
      - serious
      - With matched DDR clock and data paths, the pads' 0.3 ns rise and fall difference leaves data
@@ -66,7 +66,7 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - planned
+     - open: needs the final layout
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
@@ -76,7 +76,7 @@ covers it.
        pad, and a double-width spine up the centre channel on Metal4 and Metal5.
      - Sign-off capacitance and slew on the trunk, the floorplan's trunk length check, the project's
        trunk width and C V f check
-     - planned
+     - open: trunk not yet on TopMetal1
    * - R7
      - minor
      - A standard change on one channel needs its lane held in reset, which stops the partner
@@ -85,7 +85,7 @@ covers it.
        reads no configuration, and only the channel's context is reset.
      - Bench run ``standard``: channel 2 switched from 960H NTSC to 720H PAL, partner's bytes
        unchanged
-     - planned
+     - passes in the bench
    * - R8
      - minor
      - ``A_BIST_EN`` is held by case analysis in every mode, so its wire to twelve macros is timed
@@ -93,13 +93,13 @@ covers it.
      - ``A_BIST_EN`` is registered in each line store from the broadcast enable, so the long wire ends
        at a timed register.
      - Sign-off timing with no unconstrained endpoint, and the BIST run on the final netlist
-     - planned
+     - open: needs the final layout
    * - R9
      - minor
      - A realignment at the H sync can put three old-grid outputs in one turn.
      - The third sample falls on the sync tip and is dropped.
      - Assertion in the resampler, at most two outputs per turn, in every run
-     - planned
+     - passes: assertion held in every run
    * - R10
      - minor
      - The SRAM input hold (0.85 ns at slow) exceeds a register's clock-to-output, so several
@@ -107,7 +107,7 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - planned
+     - open: needs the final layout
    * - R11
      - minor
      - Counted from the first input over ten lines, the throughput is 215.97 MSa/s because of the
@@ -115,7 +115,7 @@ covers it.
      - ``throughput_msps`` counts from the first rotation that ran to the last, so a skipped
        rotation lowers it. The bench runs ``afe_clk`` at exactly three ``core_clk`` periods.
      - ``FIGURE throughput_msps`` of the ``workload`` run, held to 216 by the locked goal
-     - planned
+     - passes: 216.006 MSa/s
    * - R12
      - serious
      - The comb delivers line n-1 while a burst-locked oscillator holds line n's phase. In NTSC the
@@ -126,7 +126,7 @@ covers it.
        and line n-1's reference is regenerated from them. Tags travel with the comb output.
      - Bench runs ``workload`` and ``formats`` (colour bars in NTSC and PAL, 960H and 720H) against
        the model, and ``vertical`` for the F and V bits
-     - planned
+     - passes in the bench
    * - R13
      - serious
      - The memories hold only the active samples, but the comb and the chroma low-pass need about 5
@@ -136,7 +136,7 @@ covers it.
        in 960H, 736 in 720H). Exactly 1,920 or 1,440 bytes leave per line.
      - Bench check of the bytes between SAV and EAV on every line, and of the first and last 16
        bytes against the model
-     - planned
+     - passes in the bench
    * - R14
      - serious
      - Whole-sample realignment at the H sync leaves a camera at +100 ppm with grid steps of 0.23 and
@@ -147,21 +147,22 @@ covers it.
        acceptance window, and a flywheel through the vertical interval and missing syncs.
      - Model check of chroma left in luma at +100 ppm, and bench run ``vertical`` (lines per field,
        bytes per line)
-     - planned
+     - open: bytes per line pass in the bench; lines per field (a whole field) and the model check
+       of chroma left in luma were not run
    * - R15
      - minor
      - Output values are not clipped short of 0 and 255. Saturated bars with gain error and noise, and
        the broad pulses of vertical blanking, reach them and fake timing codes.
      - Output values are clipped to 1 to 254.
      - Bench check of no 0x00 or 0xFF outside timing codes, in every run
-     - planned
+     - passes in every run
    * - R16
      - minor
      - "Rising edge for the even channel" names the launch edge. Read as the capture edge, it swaps
        channels 0 and 1, 2 and 3, 4 and 5.
      - The documents name the receiver's capture edges (even channel on the falling edge).
      - The bench's lane receiver captures on the documented edges
-     - planned
+     - passes in the bench
    * - R17
      - minor
      - The input FIFO has no rate headroom, so an ``afe_clk`` 50 ppm slow comes up one word short
@@ -169,7 +170,7 @@ covers it.
      - ``afe_clk`` must be frequency-locked to the ``core_clk`` reference, and an offset shows as
        underflow status.
      - Bench run ``formats``: ``afe_clk`` 500 ppm slow, underflow status expected
-     - planned
+     - passes in the bench
    * - S1
      - serious
      - The acceptance window sits around a prediction. After reset, or when a camera is switched
@@ -180,7 +181,7 @@ covers it.
        reset the first full-width sync is accepted the same way.
      - Bench runs ``vertical`` (camera lost for three lines, back at another phase) and
        ``resets_local`` (relock after a channel reset)
-     - planned
+     - passes in the bench
    * - S2
      - serious
      - A line that stops arriving (relock, channel reset, standard change, BIST) leaves its lane
@@ -190,7 +191,7 @@ covers it.
        and discards entries until the next start tag.
      - Bench runs ``resets_local``, ``standard``, ``vertical`` and ``bist``, framing checked on every
        line
-     - planned
+     - passes in the bench
    * - S3
      - serious
      - On a 960H grid of 2,280 samples (NTSC) the nominal step 2288 / 2280 leaves 0.35% for fast
@@ -200,7 +201,7 @@ covers it.
        grids are 1,716 and 1,728. The 960H line-start level is derived again for the new grid and set
        at 64 bytes.
      - Bench run ``rates`` (960H 1% fast and 1% slow), and the resampler's two-output assertion
-     - planned
+     - passes in the bench
    * - S4
      - serious
      - During shift the SPI register flops are in the chains. A shifted 1 on a soft reset bit clears a
@@ -210,7 +211,7 @@ covers it.
        clear, including those of the reset synchronizers. The multiplexer behind each synchronizer
        stays.
      - Scan shift simulation through every chain on the final netlist
-     - planned
+     - passes on the placed netlist
    * - S5
      - serious
      - BIST takes the macros while the channels run. The comb reads test patterns as line history, and
@@ -219,4 +220,4 @@ covers it.
      - A BIST start holds all six channel contexts and backlogs in reset until BIST is done. Bytes
        already read from the macros are discarded, and the lanes end any open line by the rule of S2.
      - Bench run ``bist``: BIST started during video, and a second start while it runs
-     - planned
+     - passes in the bench
