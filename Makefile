@@ -148,7 +148,7 @@ signoff: $(FLOW_DIR)/6_final.gds reports
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets
 ci:
-	signoff run signoff/ahlen_vdec.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_function
+	signoff run signoff/ahlen_vdec.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory place
 	signoff run signoff/ahlen_vdec.toml --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_DIR)/ci_early
