@@ -18,7 +18,7 @@ lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz, no negative slack | WNS 0.000 ns at placement, ideal clocks | r03, e43634d |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz, no negative slack | WNS -0.126 ns at placement, ideal clocks (0.000 at e43634d) | placement at 4437ed8 |
 | Hold at slow and fast, 50 ps uncertainty | no negative slack | not measured on the final layout | \- |
 | AFE inputs, both edges, against `afe_clk` at the pin | 6.0 ns of 13.9 ns | constrained; met at placement | r03, e43634d |
 | Lane outputs, both edges, against the forwarded clock | 6.0 ns of 13.9 ns | constrained; not measured after the tree | \- |
@@ -27,8 +27,8 @@ lists every run.
 | Static IR drop at 1.25x the workload's power | under 2% per rail | not measured | \- |
 | Supply EM at 1.25x current | under 60% of the LEF's DC limits | not measured | \- |
 | core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | not built yet | \- |
-| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | the bench does not pass yet | \- |
-| Bench runs | all pass | 0 of 9 pass (no expected outputs generated yet) | \- |
+| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.01 MSa/s in the workload run | sign-off function checks, 4437ed8 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants caught | 9 of 9 runs pass, also on the synthesized netlist from random starts; coverage passes; 27 of 30 and 18 of 20 mutants caught | sign-off function checks, 4437ed8 |
 | DRC and LVS, seal ring and fill | clean | not run | \- |
 
 ## Using the repository
