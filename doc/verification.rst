@@ -115,6 +115,14 @@ The scripts read registers and compare them under a mask, poll for a value with 
 check the ``irq`` pin. The workload reads ``ROT_RUN`` and ``ROT_SPAN`` at its end and prints
 ``FIGURE throughput_msps``, computed as 12 x ``ROT_RUN`` / (6 x ``ROT_SPAN`` x period) x 1000.
 
+The two counters are also checked as values, not only as a ratio. ``ROT_RUN`` may never exceed
+``ROT_SPAN``. The bench notes the sixteenth rising edge of the write that cleared them and the
+eighth rising edge of the read of ``ROT_RUN0``. The clear acts two to three ``core_clk`` cycles after
+the first and the read samples three to four cycles after the second, so the number of rotation slots
+between them lies in a range of at most three values. ``ROT_SPAN`` may not exceed that number. Where the script states
+that no rotation is skipped, as in the workload, ``ROT_RUN`` must equal ``ROT_SPAN`` and both must lie
+in that range.
+
 Every run has a watchdog of one and a half times its expected length. A run passes when its script
 reaches its end, every channel has its minimum of matched lines and colour checks, and nothing failed.
 The last line is then ``BENCH PASS``.
@@ -160,7 +168,8 @@ Runs
    * - ``workload``
      - six 960H NTSC, syncs 8.6 us apart
      - Ten lines of every channel against the model, with step and NCO preloaded over SPI. Prints
-       ``FIGURE throughput_msps``. No underflow, every channel locked.
+       ``FIGURE throughput_msps``. ``ROT_RUN`` equals ``ROT_SPAN``, and both match the slots between
+       the clear and the read. No underflow, every channel locked.
      - R11, R13, R15, R16
    * - ``formats``
      - 960H PAL, 720H NTSC, 720H PAL, 960H NTSC, 960H PAL, 720H PAL
@@ -311,3 +320,31 @@ Coverage limits
 * Preloads follow the host rule of the interface section, three bytes of one value in a row. The
   bench does not write a preload while its channel is held in reset, so the loss of such a preload is
   not checked.
+
+Mutants that no run catches
+---------------------------
+
+Four mutants of the last mutant run leave every pin unchanged in all nine runs. We compared the lane,
+``spi_miso`` and ``irq`` pins cycle by cycle with and without each of them. The reasons follow from
+the RTL.
+
+* The angle engine of the demodulator loads the line state of a job (``job_locked`` and the other
+  ``job_`` registers) in its ``LOAD`` state. A mutant that also loads them in ``FINISH`` changes
+  nothing, because the result of ``FINISH`` is formed from the values held since ``LOAD``, and the
+  next job loads them again before any state reads them. No input can make it visible.
+* The PAL bit of the packer's standard (``pk_std[0]``) only reaches bit 4 of a line start tag in the
+  output FIFO. The lane sequencer takes F, V and the format from a tag and ignores its PAL bit, so no
+  input can make a change of this bit visible.
+* The line store reads the next backlog word early while the current one is still being sent, as
+  long as no line start tag is pending. Without the early read, the store still delivers one word
+  every 12 ``core_clk`` cycles while it has words to send, which is exactly what a lane takes at
+  one third of the core rate. Where the writes limit the reads, both read each word in the same
+  slot. The difference could only show as a lane running dry with an ``out_clk`` faster than the
+  interface allows, which no run applies.
+* The demodulator's mixer also emits the pair just before the active part of a line
+  (``position >= -1``). That pair enters the backlog ahead of the next line start tag, and the lane
+  drops it as a byte outside a line. It becomes visible only where a line was cut by a relock after
+  exactly 62 bytes (960H) or 382 bytes (720H). The two extra bytes then lift the cut line to the
+  line-start level, and the lane sends a line that it must not send. No run places a relock that
+  exactly, so this mutant stays open.
+

@@ -26,6 +26,7 @@ module vdec_tb;
 
   // Monitor registers, read low byte first so that the low byte's read holds the rest
   localparam logic [6:0] ADDRESS_ROT_RUN0 = 7'h08;
+  localparam logic [6:0] ADDRESS_ROT_SPAN2 = 7'h0D;
 
   // DUT PORTS
   logic [4:0] afe_ch0_d;
@@ -248,15 +249,28 @@ module vdec_tb;
   endtask
 
   // THROUGHPUT
-  task automatic report_throughput();
+  // A write clears the counters two to three cycles after its sixteenth rising edge, and a read of
+  // ROT_RUN0 samples them three to four cycles after its eighth. The slots between the two then lie
+  // in a range of at most three values.
+  realtime monitor_clear_ns = -1.0;
+
+  task automatic report_throughput(input bit every_slot);
     logic [7:0] value;
     longint     rotations_run;
     longint     rotation_span;
     real        msps;
+    real        window_cycles;
+    longint     span_low;
+    longint     span_high;
+    realtime    capture_ns;
     rotations_run = 0;
     rotation_span = 0;
+    capture_ns = 0.0;
     for (int i = 0; i < 3; i++) begin
       u_spi.read(ADDRESS_ROT_RUN0 + 7'(i), value);
+      if (i == 0) begin
+        capture_ns = u_spi.address_end_ns;
+      end
       rotations_run |= longint'(value) << (8 * i);
     end
     for (int i = 0; i < 3; i++) begin
@@ -266,6 +280,24 @@ module vdec_tb;
     $display("rotations run %0d over %0d rotation slots", rotations_run, rotation_span);
     if (rotations_run == 0 || rotation_span == 0) begin
       fail("throughput monitor counted no rotation");
+    end
+
+    // Exact counts
+    if (rotations_run > rotation_span) begin
+      fail($sformatf("ROT_RUN %0d exceeds ROT_SPAN %0d", rotations_run, rotation_span));
+    end
+    if (every_slot && rotations_run != rotation_span) begin
+      fail($sformatf("ROT_RUN %0d differs from ROT_SPAN %0d with no rotation skipped", rotations_run, rotation_span));
+    end
+    if (monitor_clear_ns < 0.0) begin
+      fail("throughput read without a clear of the monitor");
+    end
+    window_cycles = (capture_ns - monitor_clear_ns) / period_ns;
+    span_low = longint'($floor(window_cycles / 6.0));
+    span_high = longint'($ceil((window_cycles + 2.0) / 6.0));
+    $display("rotation slots between clear and read: %0d to %0d", span_low, span_high);
+    if (rotation_span > span_high || (every_slot && rotation_span < span_low)) begin
+      fail($sformatf("ROT_SPAN %0d outside the %0d to %0d slots between clear and read", rotation_span, span_low, span_high));
     end
     msps = 12.0 * rotations_run / (6.0 * rotation_span * period_ns) * 1000.0;
     $display("FIGURE throughput_msps %0.3f", msps);
@@ -315,6 +347,9 @@ module vdec_tb;
 
         OP_SPI_WRITE: begin
           u_spi.write(7'(a), 8'(b));
+          if (7'(a) >= ADDRESS_ROT_RUN0 && 7'(a) <= ADDRESS_ROT_SPAN2) begin
+            monitor_clear_ns = u_spi.frame_end_ns;
+          end
         end
 
         OP_SPI_READ: begin
@@ -391,7 +426,7 @@ module vdec_tb;
         end
 
         OP_THROUGHPUT: begin
-          report_throughput();
+          report_throughput(a[0]);
         end
 
         OP_END: begin

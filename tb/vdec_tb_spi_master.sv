@@ -13,8 +13,10 @@ module vdec_tb_spi_master (
   localparam real HALF_NS = 50.0;
   localparam real GAP_NS = 100.0;
 
-  bit busy = 1'b0;
-  int accesses = 0;
+  bit      busy = 1'b0;
+  int      accesses = 0;
+  realtime address_end_ns = 0.0;   // eighth rising edge of the last frame
+  realtime frame_end_ns = 0.0;     // sixteenth rising edge of the last frame
 
   initial begin
     spi_sclk = 1'b0;
@@ -35,6 +37,12 @@ module vdec_tb_spi_master (
       spi_mosi = frame[i];
       #(HALF_NS);
       spi_sclk = 1'b1;
+      if (i == 8) begin
+        address_end_ns = $realtime;
+      end
+      if (i == 0) begin
+        frame_end_ns = $realtime;
+      end
       if (i < 8) begin
         read_data = {read_data[6:0], spi_miso};
       end
