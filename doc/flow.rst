@@ -93,40 +93,79 @@ fails if one has no I/O filler beside it.
 Power grid
 ----------
 
-The grid is a ring on TopMetal2 (horizontal edges) and TopMetal1 (vertical edges) joined to the
-twelve core supply pads, TopMetal1 straps running north and TopMetal2 straps running east, and
-Metal1 rails along the rows. The straps are placed symmetrically about the centre channel so that
-none lies where the ``core_clk`` trunk rises. Each macro gets Metal5 straps across its Metal4
-supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), connected up to TopMetal1.
+The grid is a ring on TopMetal2 (horizontal edges) and TopMetal1 (vertical edges), TopMetal1
+straps running north, TopMetal2 straps running east, and Metal1 rails along the rows. Each
+macro gets Metal5 straps across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
+connected up to TopMetal1.
 
-Until the workload has been measured we size the grid for 150 mW, which is 125 mA at 1.2 V and
-156 mA at 1.25 times that. The drop budget at the workload's power is 1.6%, or 19.2 mV a rail.
+============================  ==============================  ==========================================
+Part                          Size                            Reason
+============================  ==============================  ==========================================
+Ring                          12 um, 3 um apart, 4 um         pad current along the edges
+                              from the core
+TopMetal1 straps              4 um, one per net every 28 um   Metal1 rail current at the clock buffers
+                                                              and the multipliers
+TopMetal2 straps              10 um, one per net every 150 um vertical spread of the TopMetal1 straps
+Rail via stacks               at most 4 cuts a layer          fewer blocked Metal2 to Metal5 tracks
+Pad straps                    one per core supply pad         feed from the pads
+============================  ==============================  ==========================================
 
-* Straps of 10 um at 150 um per net on both top layers give effective sheet resistances of
-  0.021 x 150 / 10 = 0.32 ohm and 0.0145 x 15 = 0.22 ohm. A square mesh fed at its edges drops
-  about 0.074 x I x R in its centre, which is 2.5 mV for 0.27 ohm.
-* The 12 um ring has 1.2 mohm/um on TopMetal2. Between two pads 700 um apart, each segment carries
-  about 10 mA over 350 um, about 4 mV.
-* Rails and via stacks add about 1 mV. The estimate is 8 mV of the 19.2 mV budget.
+The Metal1 rails set the strap pitch. A rail of 0.44 um carries 0.264 mA at 60% of the LEF's
+1 mA/um, and the rail segment next to a via stack carries the current of the cells out to half a
+strap pitch on that side. With one strap per net every 150 um, the rows around the clock root
+reached 472% of the derated limit with the earlier tree. The straps now stand every 28 um per
+net, VDD and VSS alternating. The ``core_clk`` trunk rises on TopMetal1 between the pad and
+``u_clock_root``, and the straps leave their gap centred on it, so it keeps 3.3 um from both
+neighbours. The row pieces inside the 40 um pair gaps are removed at the floorplan, since they
+carry no cells and their rails could miss every strap.
 
-For electromigration we allow 60% of the technology LEF's DC current density: 9 mA/um on
-TopMetal1, 9.6 mA/um on TopMetal2 and 1.2 mA/um on Metal5. A strap carries at most about 11 mA
-(156 mA over 14 straps) against 90 mA, and a ring segment next to a pad at most that pad's 26 mA
-against 115 mA. The Metal5 macro straps are 4 um wide (4.8 mA each). These are estimates, and the
-sign-off drop and current reports replace them.
+The ring stands 19 um inside the pads' core-side edge, and pdngen's ``-connect_to_pads`` joins no
+pad to it. Without further straps the grid was fed through a few TopMetal2 strap ends on the east
+side, and 13 mV of the drop lay between the pads and the ring. ``flow/pdn.tcl`` therefore draws a
+strap from each core supply pad's pin to the far edge of its ring. VDD pads use their TopMetal2
+pin and VSS pads their TopMetal1 pin, since each pad's other supply band lies on the other layer.
+Where a strap crosses the other net's ring, it changes layer through TopVia2 arrays, and it takes
+the widest gap between the other net's strap ends.
+
+We judge the grid with ``analyze_power_grid -enable_em`` on the clock tree database, fed from the
+bond pads, with the pads' own power left out, and with ``scripts/check_em.py`` on its current
+files. Until the workload has been measured, the current comes from default activity, about
+150 mW in the core. The worst rail segments then lie in the comb multipliers, where the
+estimate gives single cells tens of microwatts.
+
+On the clock tree database of one run, with default activity and at 1.25 times its current:
+
+===============================================  ===========  ==========  ==========
+Grid                                             Worst rail   VDD drop    VSS drop
+===============================================  ===========  ==========  ==========
+Straps every 150 um, no pad straps               222%         33.1 mV     48.7 mV
+Straps every 50 um, no pad straps                116%         20.8 mV     16.5 mV
+Straps every 28 um, pad straps                   130%         9.6 mV      8.7 mV
+===============================================  ===========  ==========  ==========
+
+The drop is at the corner's 1.08 V and stays within the 19.2 mV budget. Two Metal1 segments in
+the comb multipliers at about (1891, 1765) still exceed the derated limit, and a shorter strap
+pitch does not lower them, since the current comes from the few cells beside the via stack. The
+sign-off current files of the workload decide whether they remain.
 
 Clock root
 ----------
 
 The ``core_clk`` pad's core-side pin allows 0.512 pF, so the first buffer tier, one
-``sg13g2_buf_16`` named ``u_clock_root``, stands two rows inside the core directly above the pad.
-The floorplan script moves every load of the pad's net onto the buffer's output
-(``core_clk_root``), fixes the buffer and fails if the trunk from the pad pin is longer than
-300 um. It is 64 um. The trunk is to be routed at twice the minimum width on TopMetal1 (3.28 um)
-under the ring's TopMetal2 edge, with Metal5 only for jogs, and its C V f current of about 5 uA
-(the buffer's 0.016 pF and the wire) is far below the derated limit. From the buffer a spine at
-twice the minimum width runs north on Metal4 and Metal5 up the centre channel to the core centre,
-where the tree builder takes over. The trunk and spine routing come with the clock tree step.
+``sg13g2_buf_16`` named ``u_clock_root``, stands two rows inside the core directly above the pad,
+with its input straight above the pad's ``p2c`` pin. The floorplan script moves every load of the
+pad's net onto the buffer's output (``core_clk_root``), fixes the buffer and fails if the trunk
+from the pad pin is longer than 300 um.
+
+The trunk is drawn by ``flow/global_route.tcl`` before global routing: a TopMetal1 wire at twice
+the minimum width (3.28 um) from above the pad pin to above the buffer's input, with a via stack
+at each end and a short Metal3 stub out of the pad's obstruction. The routers move regular
+wiring of a clock net, and FIXED wiring stalls them, so the trunk net is made special for routing
+and its shapes are special wires, which global and detailed routing keep and route around.
+``flow/final.tcl`` turns them into regular wiring of the same shapes under a non-default rule of
+twice the minimum width, so that extraction and ``scripts/check_trunk.tcl`` read the net as
+routed. The trunk is about 60 um long and charges about 0.03 pF, a C V f current of 5 uA at
+1.25 times, against 0.24 mA for its narrowest via.
 
 Scan
 ----
@@ -167,36 +206,62 @@ buffers and 392 resized cells. Most of the remaining paths lie in the chroma bur
 Clock tree
 ----------
 
-The ``core_clk`` pad drives ``u_clock_root`` through a trunk of 64 um. The clock tree step adds a
-second ``sg13g2_buf_16``, ``u_clock_spine``, at the core centre straight above it, so the net
-between the two is the spine up the centre channel. Both nets carry a non-default rule of twice
-the minimum width and spacing on Metal1 to Metal5. The tree builder then builds one tree for
-every net that reaches a register or a clock gate: the net of ``u_clock_spine``, each of the 36
-gated branches and the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most
-8 sinks, because the kit's fanout limit of 8 binds clock nets too, and repeaters stand at most
-100 um apart on the root.
+The ``core_clk`` pad drives ``u_clock_root`` through its trunk. The clock tree step adds a second
+``sg13g2_buf_16``, ``u_clock_spine``, at the core centre straight above it, so the net between the
+two is the spine up the centre channel. Both nets carry a non-default rule of twice the minimum
+width and spacing on Metal1 to Metal5. The tree builder then builds one tree for every net that
+reaches a register or a clock gate: the net of ``u_clock_spine``, each of the gated branches and
+the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most 8 sinks, because the
+kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
+``sg13g2_buf_4``, leaves ``sg13g2_buf_4``, with repeaters up to 200 um apart. Level balancing
+(``-balance_levels``) changed nothing measurable and is not used.
 
-The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved off the register tree onto a tree of
-their own (``u_clock_macro``), fed from the spine. That tree has fewer levels, so the macros are
-clocked 0.15 ns ahead of the mean register at the slow corner. This is far short of the 0.6 ns
-that would cover the macros' input hold of 0.85 ns, so hold repair puts delay cells on the
-macro inputs, as the cell budget counts them.
+The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
+builds and the tree builder leaves alone. A ``sg13g2_buf_16`` at the core centre, fed by the spine
+beside ``u_clock_spine``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row,
+and each of those drives the eight clock pins of its row. The macros are so clocked about 1.2 ns
+ahead of the mean register at slow and 0.5 ns at fast, which covers their input hold of 0.85 ns.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so every clock is propagated
 and port budgets count from the built tree. Setup and hold are then repaired with the slow and
 fast libraries loaded together, with a hold margin of 0.05 ns.
 
+The first tree used ``sg13g2_buf_16`` throughout, a repeater every 100 um and a macro tree below
+the spine. Measured at the clock tree stage, one corner per session with placement parasitics:
+
+==============================  =====================  =====================
+Figure                          Earlier tree           Present tree
+==============================  =====================  =====================
+Register clock arrival, slow    1.13 to 2.82 ns,       1.55 to 2.51 ns,
+                                mean 2.50 ns           mean 2.31 ns
+Register clock arrival, fast    0.62 to 1.53 ns        0.75 to 1.23 ns
+Macro clock arrival, slow       mean 2.35 ns           mean 1.09 ns
+Tree buffers                    2,537 buf_16 and       1,232 buf_8 and
+                                69 buf_8               1,378 buf_4
+Hold buffers                    795                    352
+Setup WNS, slow                 -1.99 ns               +0.13 ns
+==============================  =====================  =====================
+
+The earlier figures come from an earlier netlist. The tree builder still balances the gated
+branches coarsely, so a register behind a clock gate can sit about 1 ns from an ungated one, and
+most of the remaining hold buffers lie on scan paths between such registers.
+
 Lane outputs
 ------------
 
 Each lane data bit changes together with its forwarded clock at the DDR multiplexers, and the
-pads' rise and fall delays differ by about 0.3 ns. ``flow/lanes.tcl`` therefore puts
-``sg13g2_dlygate4sd3_1`` cells between each data multiplexer and its pad until the bit changes at
-least 0.65 ns after its clock edge at the pins at the fast corner (``LANE_HOLD_NS``), against the
-SDC's minimum output delay of zero. This step loads the fast corner alone, because with two
-corners loaded the forwarded clock's latency mixes them. The two-corner repair before it leaves
-the lane outputs out of hold repair for the same reason. The slow-corner report of ``4_cts``
-shows the other end of the window, which must stay under 7.0 ns.
+pads' rise and fall delays differ by about 0.3 ns. ``flow/lanes.tcl`` therefore puts delay cells
+between each data multiplexer and its pad until the bit changes at least 0.65 ns after its clock
+edge at the pins at the fast corner (``LANE_HOLD_NS``), against the SDC's minimum output delay of
+zero. Each step takes the longest of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` that still leaves a gap, so the last cell overshoots
+by at most a buffer's delay. The fast-corner hold slack then lies between 0.650 and 0.684 ns on
+every bit, against up to 0.88 ns with ``sg13g2_dlygate4sd3_1`` alone. This step loads the fast
+corner alone, because with two corners loaded the forwarded clock's latency mixes them. The
+two-corner repair before it leaves the lane outputs out of hold repair for the same reason. The
+slow-corner report of ``4_cts`` shows the other end of the window, planned at 7.0 ns. Lane 2
+still changes about 7.6 ns after its clock at slow, since its delay chain is longest and the
+chain's delay doubles from fast to slow.
 
 Routing
 -------
@@ -213,9 +278,23 @@ GDS
 
 ``flow/gds.py`` writes a run-time copy of the kit's ``sg13g2.lyt`` into the build folder with
 every LEF named by its absolute path, because KLayout otherwise looks for the LEFs beside the DEF
-and loses the vias with only a warning. It streams ``6_final.def`` with the kit's layer map and
-cell layouts, adds the kit's seal ring around the die and runs the kit's metal fill inside it.
-The fill's Activ and poly step is left out, since it runs for hours on a die of this size.
+and loses the vias with only a warning. It streams ``6_final.def`` with the kit's layer map, so
+pin shapes land on datatype 2 of each metal and their labels on datatype 25, and replaces every
+cell with its layout from the kit's GDS files. It fails if a cell that the DEF places has no
+layout. Some of the SRAM's own subcells are empty in the kit's GDS and are not held to that.
+
+The kit's seal ring PCell is then placed around the whole die in the top cell. The kit's
+``sealring.py`` hands its width to the PCell's Y axis and its height to its X axis, so the two are
+passed crossed for this die, which is taller than wide. The kit's Activ and poly fill ran for
+hours on a die of this size, so Activ is filled by the script in the kit's tiles of 3.4 um at a
+5 um pitch, inside the seal ring and at least 1.5 um outside every cell's outline. The kit's
+``filler.py`` with ``no_activ`` then fills Metal1 to TopMetal2. The script takes about six
+minutes on one thread.
+
+We ran the kit's density deck on a GDS streamed so from the placed database, before routing. It
+reported no Activ marker, but GFil.g (global GatPoly density under 15%) and M1Fil.h (Metal1
+under 25% in an 800 um window). It was stopped after 25 minutes, before the checks of Metal2 and
+above. GatPoly fill is therefore still to be added.
 
 Sign-off and CI
 ---------------

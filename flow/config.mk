@@ -55,9 +55,12 @@ IR_BUDGET_PCT := 1.6
 EM_DERATING := 0.6
 RING_WIDTH := 12
 RING_SPACING := 3
-STRAP_WIDTH_TM1 := 10
+# Each net's TopMetal1 strap every 28 um keeps Metal1 rails within their derated current limit
+STRAP_WIDTH_TM1 := 4
 STRAP_WIDTH_TM2 := 10
-STRAP_PITCH := 150
+STRAP_PITCH := 28
+STRAP_PITCH_TM2 := 150
+RAIL_VIA_COLUMNS := 4
 MACRO_STRAP_WIDTH := 4
 MACRO_STRAP_PITCH := 40
 
@@ -72,8 +75,10 @@ REPAIR_TNS_PERCENT := 10
 # The kit's fanout limit of 8 binds clock nets too
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUF_DISTANCE := 100
-CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_BUF_DISTANCE := 200
+CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_SINK_BUFFER := sg13g2_buf_4
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
 CORNERS := slow fast
@@ -81,7 +86,7 @@ CORNERS := slow fast
 # LANE OUTPUTS
 # Lane data changes at least this long after its forwarded clock edge at the fast corner
 LANE_HOLD_NS := 0.65
-LANE_DELAY_MAX := 12
+LANE_DELAY_MAX := 14
 
 # ROUTING
 # Metal2 carries most pin access, so it keeps the most reserve

@@ -44,34 +44,54 @@ set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 place_near $spine $root_x $centre_y
 
 # MACRO CLOCK
-# The line store macros hang on a tree of their own from the spine. It has fewer levels than
-# the register tree, so the macros are clocked early, which covers their 0.85 ns input hold
-# and shortens the read path.
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] u_clock_macro]
+# The line store macros hang on a tree of their own, built here and left out of the tree
+# builder: a buf_16 at the core centre, fed by the spine beside u_clock_spine, drives one buf_16
+# in the centre channel for each macro row. The macros are so clocked about 1.2 ns ahead of the
+# registers at slow, which covers their 0.85 ns input hold and shortens the read path.
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set macro_root [odb::dbInst_create $block $buffer_master u_clock_macro]
 set macro_net [odb::dbNet_create $block core_clk_macro]
-set macro_pins 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
-    continue
-  }
-  foreach pin {A_CLK A_BIST_CLK} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $spine_net} {
-      error "[$inst getName]/$pin is not on core_clk_spine but on [[$iterm getNet] getName]"
-    }
-    $iterm disconnect
-    $iterm connect $macro_net
-    incr macro_pins
-  }
-}
-[$macro_root findITerm A] connect $spine_net
+[$macro_root findITerm A] connect $root_net
 [$macro_root findITerm X] connect $macro_net
 place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
-puts "macro clock pins on core_clk_macro: $macro_pins"
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    dict lappend rows [lindex [$inst getLocation] 1] $inst
+  }
+}
+if {[dict size $rows] != 3} {
+  error "expected three macro rows, found [dict size $rows]"
+}
+set macro_pins 0
+set macro_nets [list $macro_net]
+foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
+  set row_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_$name]
+  set row_net [odb::dbNet_create $block core_clk_macro_$name]
+  [$row_buffer findITerm A] connect $macro_net
+  [$row_buffer findITerm X] connect $row_net
+  lappend macro_nets $row_net
+  set pin_y {}
+  foreach inst [dict get $rows $row_y] {
+    foreach pin {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne $spine_net} {
+        error "[$inst getName]/$pin is not on core_clk_spine but on [[$iterm getNet] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $row_net
+      lappend pin_y [lindex [$iterm getAvgXY] 2]
+      incr macro_pins
+    }
+  }
+  place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$pin_y] / [llength $pin_y])}]
+}
+puts "macro clock pins on the row nets: $macro_pins"
 
 unset_dont_touch [get_cells u_clock_root]
 detailed_placement
-foreach name {u_clock_root u_clock_spine u_clock_macro} {
+foreach name {u_clock_root u_clock_spine u_clock_macro u_clock_macro_south u_clock_macro_middle u_clock_macro_north} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [get_cells {u_clock_root u_clock_spine}]
@@ -79,8 +99,8 @@ global_connect
 
 # CLOCK NETS
 # Every net that reaches a register or clock gate gets its own tree: the spine, each gated
-# branch, the macro net and the afe_clk and out_clk nets of either polarity
-set clock_nets [list $macro_net]
+# branch and the afe_clk and out_clk nets of either polarity. The macro nets are built above.
+set clock_nets {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
@@ -95,8 +115,10 @@ set clock_net_names [lmap net $clock_nets {$net getName}]
 puts "clock nets: [llength $clock_net_names]"
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the leaves, and buffers along the root keep its slew
-clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf sg13g2_buf_16 -buf_list $::env(CTS_BUFFERS) \
+# The kit's fanout limit of 8 binds the leaves. With buf_16 throughout and a repeater every
+# 100 um, the register tree was 17 buffers deep, so the tree uses buf_4 and buf_8 and longer runs.
+clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
@@ -112,7 +134,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   $rule setWidth [expr {2 * [$layer getWidth]}]
   $rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
-foreach net [list [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] $root_net] {
+foreach net [concat [list [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] $root_net] $macro_nets] {
   $net setNonDefaultRule $ndr
 }
 

@@ -128,6 +128,13 @@ foreach y $row_y {
   }
 }
 
+# The row pieces inside the pair gaps carry no cells, and their rails could miss every strap
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < round(2 * $pair_gap * $dbu / 3)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # SCAN FLOPS
 # Replaced before the power grid: scan_replace fails on this kit once the grid exists
 source flow/scan_replace.tcl
@@ -149,8 +156,12 @@ foreach load [$trunk getITerms] {
 }
 [$root findITerm A] connect $trunk
 [$root findITerm X] connect $root_net
+# The buffer's input stands straight above the pad pin, so the TopMetal1 trunk runs straight
+# and fits between two supply straps
 set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-set root_x [expr {round(($pad_x / double($dbu) - [$root_master getWidth] / 2.0 / $dbu) / $site_width) * $site_width}]
+set input_box [[$root_master findMTerm A] getBBox]
+set input_x [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+set root_x [expr {round(($pad_x - $input_x) / double($dbu) / $site_width) * $site_width}]
 set root_y [expr {$core_y + 2 * $row_height}]
 $root setOrient R0
 $root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]

@@ -50,14 +50,17 @@ streamed.dbu = layout.dbu
 top = streamed.create_cell(design)
 top.copy_tree(layout.cell(design))
 
+# Every cell that the DEF places must have come with layout. Some of the SRAM's own subcells are
+# empty in the kit's GDS, so only the top's children are held to it.
 errors = 0
-for cell in streamed.each_cell():
+for index in top.each_child_cell():
+    cell = streamed.cell(index)
     if cell.is_empty():
         print(f"cell {cell.name} has no layout")
         errors += 1
-    if cell.name != design and cell.parent_cells() == 0:
-        print(f"cell {cell.name} is not placed in {design}")
-        errors += 1
+
+if errors:
+    sys.exit(f"GDS: {errors} cells without layout")
 
 # PINS
 # The top's pin shapes come from the DEF on the pin datatype 2. The kit's decks read pins on
@@ -66,12 +69,13 @@ raw = os.path.join(flow_dir, "6_final_raw.gds")
 streamed.write(raw)
 
 # SEAL RING
-# The kit's seal ring PCell around the whole die, placed in the top cell
+# The kit's seal ring PCell around the whole die, placed in the top cell. The kit's script hands
+# its width to the PCell's Y axis and its height to the X axis, so the two are passed crossed.
 die = top.dbbox()
 env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(kit, "libs.tech", "klayout"))
 seal = os.path.join(flow_dir, "sealring.gds")
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit_tech, "scripts", "sealring.py"),
-                "-rd", f"width={die.width():.3f}", "-rd", f"height={die.height():.3f}",
+                "-rd", f"width={die.height():.3f}", "-rd", f"height={die.width():.3f}",
                 "-rd", f"offset_x={die.left:.3f}", "-rd", f"offset_y={die.bottom:.3f}",
                 "-rd", f"output={seal}"], env=env, check=True)
 
@@ -84,14 +88,35 @@ seal_top = seal_layout.top_cell()
 seal_cell = merged.create_cell(seal_top.name)
 seal_cell.copy_tree(seal_top)
 merged_top.insert(db.CellInstArray(seal_cell.cell_index(), db.Trans()))
+
+# ACTIV FILL
+# The kit's Activ and GatPoly fill ran for hours on a die of this size, so Activ is filled here in
+# the kit's tiles of 3.4 um at a 5 um pitch, inside the seal ring and at least 1.5 um outside
+# every cell's outline, which keeps it clear of the cells' Activ, GatPoly and NWell.
+unit = merged.dbu
+edge_seal = db.Region(merged_top.begin_shapes_rec(merged.layer(39, 0)))
+inside = edge_seal.merged().holes()
+if inside.is_empty():
+    sys.exit("GDS: the seal ring encloses no area")
+outlines = db.Region()
+for instance in merged_top.each_inst():
+    if instance.cell_index != seal_cell.cell_index():
+        outlines.insert(instance.bbox())
+keep_out = outlines.merged().sized(round(1.5 / unit))
+fill_area = inside.sized(round(-2.0 / unit)) - keep_out
+
+tile = merged.create_cell("activ_fill_tile")
+tile.shapes(merged.layer(1, 22)).insert(db.Box(0, 0, round(3.4 / unit), round(3.4 / unit)))
+footprint = db.Box(round(-0.8 / unit), round(-0.8 / unit), round(4.2 / unit), round(4.2 / unit))
+merged_top.fill_region(fill_area, tile.cell_index(), footprint, None)
+tiles = sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == tile.cell_index())
+print(f"Activ fill: {tiles} tiles in {fill_area.area() * unit * unit / 1e6:.3f} mm2")
+
 sealed = os.path.join(flow_dir, "6_final_sealed.gds")
 merged.write(sealed)
 
-# FILL
-# The kit's metal fill inside the seal ring; its Activ and poly step runs for hours on this die
+# METAL FILL
+# The kit's fill of Metal1 to TopMetal2 inside the seal ring, with its Activ step left out
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit_tech, "scripts", "filler.py"),
                 "-rd", "no_activ", "-rd", f"output_file={os.path.join(flow_dir, '6_final.gds')}", sealed],
                env=env, check=True)
-
-if errors:
-    sys.exit(f"GDS: {errors} errors")

@@ -9,7 +9,11 @@ estimate_parasitics -placement
 # differ by about 0.3 ns, so delay cells after the multiplexer make the bit change at least
 # LANE_HOLD_NS after its clock edge at the pins. This corner is timed alone, since with two
 # corners loaded the forwarded clock's latency mixes them.
-set delay_master sg13g2_dlygate4sd3_1
+
+# Delay cells with their fast-corner delay at a light load, longest first. Each step takes the
+# longest cell that still leaves a gap, so the last cell overshoots by a buffer's delay at most
+# and the slow-corner change time stays low.
+set delay_cells {sg13g2_dlygate4sd3_1 0.30 sg13g2_dlygate4sd2_1 0.19 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_1 0.0}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -31,9 +35,14 @@ foreach port [get_ports lane*_d*] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set count 0
-  while {[hold_slack $port] < $::env(LANE_HOLD_NS)} {
+  while {[set slack [hold_slack $port]] < $::env(LANE_HOLD_NS)} {
     if {$count >= $::env(LANE_DELAY_MAX)} {
-      error "$name still has [hold_slack $port] ns of hold slack after $count delay cells"
+      error "$name still has $slack ns of hold slack after $count delay cells"
+    }
+    foreach {delay_master delay} $delay_cells {
+      if {$::env(LANE_HOLD_NS) - $slack > $delay} {
+        break
+      }
     }
     insert_buffer -buffer_cell $delay_master -load_pins $pad_pin -location [list $x $y] \
       -buffer_name u_lane_delay_${pad_name}_$count -net_name lane_delay_${pad_name}_$count
