@@ -22,4 +22,4 @@ registers read through 6:1 multiplexers. The buffers that ABC inserts (38,749 ``
 7 taps) are removed at the floorplan and repair puts back only what timing needs.
 
 Not checked here: timing, and the size check of the sign-off command, whose bar (1.5 times the
-planned 64,000 cells of the locked limits) the count meets by a wide margin.
+64,000 cells that the specification sets as the planned size) the count meets by a wide margin.
