@@ -27,7 +27,8 @@ export STRAP_WIDTH_TM1 STRAP_WIDTH_TM2 STRAP_PITCH STRAP_PITCH_TM2 RAIL_VIA_COLU
 export PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN REPAIR_TNS_PERCENT
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_BUFFER CLOCK_SPINE_BUFFER HOLD_MARGIN CORNERS
 export ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5
-export ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS FILL_CELLS LANE_HOLD_NS LANE_DELAY_MAX
+export ANTENNA_ITERATIONS ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS FILL_CELLS LANE_HOLD_NS LANE_DELAY_MAX \
+  INPUT_HOLD_NS INPUT_DELAY_MAX INPUT_PAD_BUFFER
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
@@ -49,10 +50,10 @@ GLOBAL_PLACE_VARS := PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT TIMING_DRIVEN
 PLACE_VARS := PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT
 CTS_VARS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_BUFFER CLOCK_SPINE_BUFFER \
   SETUP_MARGIN REPAIR_TNS_PERCENT HOLD_MARGIN CORNERS
-LANE_VARS := LANE_HOLD_NS LANE_DELAY_MAX
+LANE_VARS := LANE_HOLD_NS LANE_DELAY_MAX INPUT_HOLD_NS INPUT_DELAY_MAX INPUT_PAD_BUFFER
 GLOBAL_ROUTE_VARS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 \
   ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5 ANTENNA_ITERATIONS ANTENNA_MARGIN CORNERS
-DETAIL_ROUTE_VARS := FILL_CELLS DETAIL_ROUTE_ITERATIONS
+DETAIL_ROUTE_VARS := FILL_CELLS DETAIL_ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN
 
 define stage_inputs
 $(FLOW_DIR)/$(1).inputs: $(2) FORCE | $(FLOW_DIR)
@@ -66,7 +67,7 @@ $(eval $(call stage_inputs,pdn,$(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMM
 $(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(GLOBAL_PLACE_VARS)))
 $(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
 $(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(COMMON) $(LIBRARIES_FAST),$(CTS_VARS)))
-$(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl $(COMMON),$(LANE_VARS)))
+$(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl flow/input_hold.tcl flow/inputs_slow.tcl $(COMMON),$(LANE_VARS)))
 $(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call stage_inputs,detail_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON),$(DETAIL_ROUTE_VARS)))
 $(eval $(call stage_inputs,final,$(FLOW_DIR)/5_route.odb flow/final.tcl $(COMMON),))
@@ -114,6 +115,7 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.inputs
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/lanes.inputs
 	$(call timed,lanes,$(OPENROAD) -log $(FLOW_DIR)/lanes.log flow/lanes.tcl)
+	$(call timed,inputs_slow,$(OPENROAD) -log $(FLOW_DIR)/inputs_slow.log flow/inputs_slow.tcl)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route.inputs
 	$(call timed,global_route,$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl)

@@ -9,27 +9,29 @@ under ``build/ahlen_vdec/`` (``FLOW_DIR``). Settings are grouped by stage in ``f
 Stages
 ------
 
-========================  ===========================  =================================================
-Target                    Script                       Result
-========================  ===========================  =================================================
-``make synth``            ``flow/synth.tcl``           ``1_synth.v``, cell statistics
-``make floorplan``        ``flow/floorplan.tcl``,      ``2_1_floorplan.odb`` (die, pads, macros,
-                          ``flow/pads.tcl``,           keep-outs, scan flops, clock root buffer)
+========================  ================================  =======================================================
+Target                    Script                            Result
+========================  ================================  =======================================================
+``make synth``            ``flow/synth.tcl``                ``1_synth.v``, cell statistics
+``make floorplan``        ``flow/floorplan.tcl``,           ``2_1_floorplan.odb`` (die, pads, macros,
+                          ``flow/pads.tcl``,                keep-outs, scan flops, clock root buffer)
                           ``flow/scan_replace.tcl``
-\                         ``flow/pdn.tcl``             ``2_floorplan.odb`` (power grid)
-``make place``            ``flow/global_place.tcl``,   ``3_1_global_place.odb`` (placement, chains)
+\                         ``flow/pdn.tcl``                  ``2_floorplan.odb`` (power grid)
+``make place``            ``flow/global_place.tcl``,        ``3_1_global_place.odb`` (placement, chains)
                           ``flow/scan_stitch.tcl``
-\                         ``flow/place.tcl``           ``3_place.odb``, ``3_place.rpt``, ``3_place.png``
-``make cts``               ``flow/cts.tcl``             ``4_1_cts.odb`` (spine, trees, setup and hold repair)
-\                         ``flow/lanes.tcl``           ``4_cts.odb`` (lane output delays), reports, picture
-``make route``            ``flow/global_route.tcl``    ``5_1_grt.odb``, congestion report, antenna repair
-\                         ``flow/detail_route.tcl``    ``5_route.odb`` (fill cells, detailed route)
-``make final``            ``flow/final.tcl``           ``6_final.odb``, ``6_final.v``, reports
-``make gds``              ``flow/gds.py``              ``6_final.gds`` with seal ring and metal fill
-``make signoff``          all of the above             full sign-off run in ``build/signoff/full``
-``make ci``               ``flow/ci_check.tcl``,       function sign-off, flow through placement, early
-                          ``scripts/check_floorplan.tcl`` sign-off, floorplan checks
-========================  ===========================  =================================================
+\                         ``flow/place.tcl``                ``3_place.odb``, ``3_place.rpt``, ``3_place.png``
+``make cts``              ``flow/cts.tcl``                  ``4_1_cts.odb`` (spine, trees, setup and hold repair)
+\                         ``flow/lanes.tcl``,               ``4_cts.odb`` (lane and input delays), reports,
+                          ``flow/input_hold.tcl``,          picture
+                          ``flow/inputs_slow.tcl``
+``make route``            ``flow/global_route.tcl``         ``5_1_grt.odb``, congestion report, antenna repair
+\                         ``flow/detail_route.tcl``         ``5_route.odb`` (fill cells, detailed route)
+``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
+``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
+``make signoff``          all of the above                  full sign-off run in ``build/signoff/full``
+``make ci``               ``flow/ci_check.tcl``,            function sign-off, flow through placement, early
+                          ``scripts/check_floorplan.tcl``   sign-off, floorplan checks
+========================  ================================  =======================================================
 
 A stage runs again when the content of one of its inputs changes: its scripts, the constraints,
 the libraries, the previous checkpoint or its settings. Make compares SHA-256 sums kept in
@@ -74,7 +76,7 @@ With the stand-in netlist of the first pass (462,000 um² of cells) the core is 
 
 The twelve macros are found by master name and placed from the channel and memory index in their
 instance names. Rows stand flush with the north and south core edges and across the middle,
-columns line up through the rows, and the orientations follow the table in the plan's Floorplan
+columns line up through the rows, and the orientations follow the table in the specification's Floorplan
 section. The macro pins lie on its lower edge in R0, so R0 faces the band below a macro and MX
 the band above it. Rows are cut 10 um around each macro and a hard placement blockage fills the
 40 um gap inside each pair.
@@ -83,7 +85,7 @@ Pad ring
 --------
 
 ``flow/pads.tcl`` writes the pad order of each side out by name and places it with the kit's pad
-commands. The sides follow the pinout in the plan's Ports and pad ring section. ``afe_clk`` sits
+commands. The sides follow the pin table in the Pins section of the interface specification. ``afe_clk`` sits
 at the north end of the west side next to channel 0, and ``core_clk`` is the middle pad of the
 south side, below the centre channel. Each side carries three core supply pads in its order
 (VDD VSS VDD west and east, VSS VDD VSS north and south) and one IOVDD and one IOVSS pad,
@@ -224,7 +226,12 @@ ahead of the mean register at slow and 0.5 ns at fast, which covers their input 
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so every clock is propagated
 and port budgets count from the built tree. Setup and hold are then repaired with the slow and
-fast libraries loaded together, with a hold margin of 0.05 ns.
+fast libraries loaded together, with a hold margin of 0.05 ns. Hold at the lane outputs and at the
+AFE inputs is left out of this repair and mended by the next step at the fast corner alone. With
+both corners loaded, the ``afe_clk`` tree mixes their latencies, and the repair started from
+-2.116 ns at ``fall_bits[18]``, stopped at -1.121 ns after 21 buffers (RSZ-0064) and left the
+other hold misses unrepaired. Without the AFE inputs it went from -0.299 ns to +0.050 ns with 470
+buffers, most of them on scan paths.
 
 The first tree used ``sg13g2_buf_16`` throughout, a repeater every 100 um and a macro tree below
 the spine. Measured at the clock tree stage, one corner per session with placement parasitics:
@@ -263,6 +270,58 @@ slow-corner report of ``4_cts`` shows the other end of the window, planned at 7.
 still changes about 7.6 ns after its clock at slow, since its delay chain is longest and the
 chain's delay doubles from fast to slow.
 
+Input hold
+----------
+
+Each AFE data bit is captured by a rising-edge flop and by a falling-edge flop, and both see their
+clock through the ``afe_clk`` pad and a tree, while the data comes straight from its pad. The
+pad's falling edge is about 0.36 ns slower than its rising edge at fast and 0.83 ns at slow, and the falling-edge flops sit
+behind an inverter and a tree of their own. At the fast corner the data can therefore change
+before the clock edge reaches the flops, against the SDC's minimum input delay of zero at the pin.
+
+``flow/lanes.tcl`` times every input at the fast corner alone, after the lane outputs. A late
+input first gets a ``sg13g2_buf_8`` beside its pad (``INPUT_PAD_BUFFER``) that drives the long
+wire to its loads. Then the loads whose hold slack is under 0.1 ns (``INPUT_HOLD_NS``) get one
+delay cell in front of just them, beside them. Each round gives every late input one cell, the
+shortest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` that closes its gap, or the longest, and the parasitics are estimated
+again before the next round. The step fails if an input is still late after nine rounds
+(``INPUT_DELAY_MAX``). Delay cells at the pad itself took the long wire off the pad and gained
+nothing, which is why they stand beside the loads.
+
+The pad buffer keeps the placement estimate of the data path close to the routed one. In the
+routed database of an earlier run, where a hold buffer hung on the pad's own long wire, the
+estimate had given that buffer 0.9 ns of input slew and 1.94 ns of delay at slow, and the
+extracted figure was 0.54 ns. ``afe_ch5_d[1]`` to ``fall_bits[26]`` then went from +0.188 ns of
+hold slack at slow before routing to -1.083 ns after it.
+
+The same loop (``flow/input_hold.tcl``) then runs again in a session of its own at the slow
+corner (``flow/inputs_slow.tcl``), since the ``afe_clk`` tree's delay grows more from fast to slow
+than the data's. After the fast pass, ``afe_ch5_d[0]`` and ``afe_ch5_d[2]`` missed hold at slow
+by up to 0.248 ns and three more inputs had less than 0.1 ns, and five more cells mended them.
+The legalization after the slow pass left the fast corner at +0.070 ns.
+
+The scan input of a chain shares its pad with the AFE capture flops, and its branch gets the pad
+buffer but no delay cell. In functional mode that branch is bounded by the 9.259 ns limit of the
+AFE to core_clk crossing, and at slow it keeps 0.56 to 1.2 ns of slack.
+
+Measured one corner a session with placement parasitics, on one run of the present flow:
+
+======================================  ======================  ======================
+Figure                                  Before                  After
+======================================  ======================  ======================
+Worst AFE input hold, fast, after the   -1.016 ns               +0.070 ns
+two-corner repair without the AFE       (``afe_ch3_d[3]``)
+inputs
+Worst AFE input hold, slow              not measured            +0.112 ns
+Cells on AFE inputs                     none                    30 pad buffers, 157 delay
+                                                                cells at fast and 5 at slow
+Worst setup from an AFE input, slow     +0.44 ns (scan branch)  +0.56 ns (scan branch)
+======================================  ======================  ======================
+
+With the earlier flow, whose two-corner repair still worked on the AFE inputs, the same check
+found ``afe_ch5_d[0]`` to ``fall_bits[25]`` at -0.278 ns and four more inputs under 0.1 ns.
+
 Routing
 -------
 
@@ -272,6 +331,13 @@ global routing overflows and writes ``5_1_grt_failed.odb`` and its DEF, with the
 ``5_1_congestion.rpt``. Antennas are repaired with ``sg13g2_antennanp`` diodes after global
 routing. Plain fill cells go in before detailed routing, because the kit's decap cells break
 M1.b. Detailed routing then runs on ``NUM_CORES`` threads for up to 64 iterations.
+
+The routed wires differ from the global routes that the diodes were placed for. One run of the
+present flow ended detailed routing with no DRC marker, but ``check_antennas`` found 38 nets and
+40 pins over the ratio, most of them on the line store macros' inputs and one on
+``core_clk_macro``. The routing step therefore checks the antennas again and, while any remain,
+removes the fill cells, repairs the antennas with diodes, puts the fill cells back and routes
+again, for at most ``ANTENNA_ITERATIONS`` rounds.
 
 GDS
 ---
@@ -285,16 +351,35 @@ layout. Some of the SRAM's own subcells are empty in the kit's GDS and are not h
 
 The kit's seal ring PCell is then placed around the whole die in the top cell. The kit's
 ``sealring.py`` hands its width to the PCell's Y axis and its height to its X axis, so the two are
-passed crossed for this die, which is taller than wide. The kit's Activ and poly fill ran for
-hours on a die of this size, so Activ is filled by the script in the kit's tiles of 3.4 um at a
-5 um pitch, inside the seal ring and at least 1.5 um outside every cell's outline. The kit's
-``filler.py`` with ``no_activ`` then fills Metal1 to TopMetal2. The script takes about six
+passed crossed for this die, which is taller than wide.
+
+The kit's Activ and GatPoly fill ran for hours on a die of this size, so the script draws both
+itself, in the kit's pattern, inside the seal ring and at least 1.5 um outside every cell's
+outline. Each tile is a 3.4 um Activ square crossed by a GatPoly bar of 5 um by 1.4 um. Columns of
+tiles stand 5 um apart, each 2.5 um above the last, as in the kit's own fill. The kit's
+``filler.py`` with ``no_activ`` then fills Metal1 to TopMetal2. The script takes about eight
 minutes on one thread.
 
-We ran the kit's density deck on a GDS streamed so from the placed database, before routing. It
-reported no Activ marker, but GFil.g (global GatPoly density under 15%) and M1Fil.h (Metal1
-under 25% in an 800 um window). It was stopped after 25 minutes, before the checks of Metal2 and
-above. GatPoly fill is therefore still to be added.
+We ran the kit's density deck (``run_drc.py --density_only``) on two GDS files streamed from
+placed databases without routing. The first had neither fill cells nor GatPoly fill, the second
+has both:
+
+=========================  ==============================  ==============================
+Rule                       No fill cells, no GatPoly fill  Fill cells and GatPoly fill
+=========================  ==============================  ==============================
+GFil.g, global GatPoly     6.18%                           passes (16.5%)
+at least 15%
+M1Fil.h, Metal1 in each    23.0% at (1600, 1600)           23.7% at (1600, 1600)
+800 um window, 25%
+M5Fil.h, Metal5 in each    not reached                     4 windows from 23.9% to 24.7%,
+800 um window, 25%                                         all with y from 1600 to 2400 um
+=========================  ==============================  ==============================
+
+On the second file our own measurement gave 16.5% of GatPoly, of which the fill cells and other
+cells make 13.7%, so the cells alone stay under the 15%. The fill passed the kit's Activ and
+GatPoly filler rules, the main and the extra ones, in a 640 um square cut from the die's
+south-west corner, apart from markers at the cut's edges. The Metal1 and Metal5 windows still
+miss, and no routed database has been checked yet.
 
 Sign-off and CI
 ---------------

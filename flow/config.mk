@@ -88,6 +88,13 @@ CORNERS := slow fast
 LANE_HOLD_NS := 0.65
 LANE_DELAY_MAX := 14
 
+# INPUT HOLD
+# Hold slack kept at fast and at slow on every input, for the step from placement estimates to
+# extracted parasitics. A late input's pad first gets a buffer of its own for the long wire.
+INPUT_HOLD_NS := 0.1
+INPUT_DELAY_MAX := 9
+INPUT_PAD_BUFFER := sg13g2_buf_8
+
 # ROUTING
 # Metal2 carries most pin access, so it keeps the most reserve
 ROUTE_ADJUST_METAL1 := 0.3

@@ -160,10 +160,12 @@ puts [format "core_clk mean arrival at slow: registers %.3f ns, macros %.3f ns (
   [expr {$register_mean - $macro_mean}]]
 
 # TIMING REPAIR
-# The lane outputs are left to their own step, which times them one corner at a time: with two
-# corners loaded, the forwarded clocks mix the corners' latencies
-set lane_data [get_ports lane*_d*]
-set_false_path -hold -to $lane_data
+# Hold at the lane outputs and the AFE inputs is left to the lanes step, which times the fast
+# corner alone. With two corners loaded, the forwarded clocks and the afe_clk tree mix the
+# corners' latencies: hold repair here met AFE input misses of 2.1 ns, twice those of the fast
+# corner alone, gave up on them and left the other hold misses unrepaired.
+set_false_path -hold -to [get_ports lane*_d*]
+set_false_path -hold -from [get_ports afe_ch*_d*]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement

@@ -89,10 +89,14 @@ seal_cell = merged.create_cell(seal_top.name)
 seal_cell.copy_tree(seal_top)
 merged_top.insert(db.CellInstArray(seal_cell.cell_index(), db.Trans()))
 
-# ACTIV FILL
-# The kit's Activ and GatPoly fill ran for hours on a die of this size, so Activ is filled here in
-# the kit's tiles of 3.4 um at a 5 um pitch, inside the seal ring and at least 1.5 um outside
-# every cell's outline, which keeps it clear of the cells' Activ, GatPoly and NWell.
+# ACTIV AND GATPOLY FILL
+# The kit's Activ and GatPoly fill ran for hours on a die of this size, so both are drawn here in
+# the kit's pattern, inside the seal ring and at least 1.5 um outside every cell's outline, which
+# keeps them clear of the cells' Activ, GatPoly and NWell. Each tile is a 3.4 um Activ square
+# crossed by a 5 um by 1.4 um GatPoly bar, which ends 0.8 um beyond the square on either side.
+# Columns stand 5 um apart and each is 2.5 um above the last, so the bars of neighbouring columns
+# keep 1.1 um apart. The cells and fill cells alone gave 13.7% GatPoly over the die, under the
+# kit's global minimum of 15% (GFil.g).
 unit = merged.dbu
 edge_seal = db.Region(merged_top.begin_shapes_rec(merged.layer(39, 0)))
 inside = edge_seal.merged().holes()
@@ -105,12 +109,18 @@ for instance in merged_top.each_inst():
 keep_out = outlines.merged().sized(round(1.5 / unit))
 fill_area = inside.sized(round(-2.0 / unit)) - keep_out
 
-tile = merged.create_cell("activ_fill_tile")
-tile.shapes(merged.layer(1, 22)).insert(db.Box(0, 0, round(3.4 / unit), round(3.4 / unit)))
-footprint = db.Box(round(-0.8 / unit), round(-0.8 / unit), round(4.2 / unit), round(4.2 / unit))
-merged_top.fill_region(fill_area, tile.cell_index(), footprint, None)
+
+def microns(x0, y0, x1, y1):
+    return db.Box(round(x0 / unit), round(y0 / unit), round(x1 / unit), round(y1 / unit))
+
+
+tile = merged.create_cell("activ_gatpoly_fill_tile")
+tile.shapes(merged.layer(1, 22)).insert(microns(0.8, 0.0, 4.2, 3.4))
+tile.shapes(merged.layer(5, 22)).insert(microns(0.0, 1.0, 5.0, 2.4))
+merged_top.fill_region(fill_area, tile.cell_index(), microns(0.0, 0.0, 5.0, 3.4),
+                       db.Vector(round(5.0 / unit), round(2.5 / unit)), db.Vector(0, round(5.0 / unit)), None)
 tiles = sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == tile.cell_index())
-print(f"Activ fill: {tiles} tiles in {fill_area.area() * unit * unit / 1e6:.3f} mm2")
+print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit / 1e6:.3f} mm2")
 
 sealed = os.path.join(flow_dir, "6_final_sealed.gds")
 merged.write(sealed)

@@ -59,6 +59,9 @@ foreach {port count} $chains {
 }
 puts "lane delay cells: $inserted"
 
+# INPUT HOLD
+source flow/input_hold.tcl
+
 detailed_placement
 check_placement -verbose
 save_checkpoint 4_cts
