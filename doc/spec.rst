@@ -903,3 +903,9 @@ The narrowest structure on either path, a double-width Metal5 jog of 0.40 um, ma
 1.32 V (spine: 34 uA x 1.1 = 37 uA against 240 uA).
 The trunk on TopMetal1 at 3.28 um may carry 0.6 x 15 x 3.28 = 29.5 mA. These capacitances are
 estimates until extraction of the routed trunk.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 088a94e, once every bench run passed against the model. From there an
+RTL change needs a reason from a report, a review or a failing test, and the change names it.

@@ -24,4 +24,7 @@ view.set_config("ghost-cells-visible", "false")
 view.load_layout(f"{flow_dir}/{stage}.def", options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(f"{flow_dir}/{stage}.png", 1400, 1400)
+# An optional second argument names the picture, a third its size in pixels
+picture = sys.argv[2] if len(sys.argv) > 2 else f"{flow_dir}/{stage}.png"
+size = int(sys.argv[3]) if len(sys.argv) > 3 else 1400
+view.save_image(picture, size, size)

@@ -45,3 +45,21 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - 1,087,945
+   * - :doc:`r04_route_old_grid`
+     - b9f968c
+     - detailed routing, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 24 (not converged)
+     - \-
+   * - :doc:`r05_first_full_pass`
+     - 5a49c1b
+     - GDS and sign-off
+     - -2.385 (bist, slow); -1.889 (func, slow)
+     - \-
+     - -2.384 (shift, slow); -1.728 (func, slow)
+     - 0
+     - 0 (router)
+     - 1,171,622

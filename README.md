@@ -10,6 +10,8 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 ![Placed layout](runs/layout.png)
 
 **Not signed off.** The state of each target is in the table below and in `signoff/pending`.
+The RTL is frozen at commit 088a94e: from there an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -18,18 +20,18 @@ lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz, no negative slack | WNS -0.126 ns at placement, ideal clocks (0.000 at e43634d) | placement at 4437ed8 |
-| Hold at slow and fast, 50 ps uncertainty | no negative slack | not measured on the final layout | \- |
-| AFE inputs, both edges, against `afe_clk` at the pin | 6.0 ns of 13.9 ns | constrained; met at placement | r03, e43634d |
-| Lane outputs, both edges, against the forwarded clock | 6.0 ns of 13.9 ns | constrained; not measured after the tree | \- |
-| Utilization (cells and macros over core) | 56% | 57% after placement | r03, e43634d |
-| Cell count | about 32,000 | 44,514 logic cells at synthesis (`CHROMA_TAPS` 7) | r03, e43634d |
-| Static IR drop at 1.25x the workload's power | under 2% per rail | not measured | \- |
-| Supply EM at 1.25x current | under 60% of the LEF's DC limits | not measured | \- |
-| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | not built yet | \- |
-| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.01 MSa/s in the workload run | sign-off function checks, 4437ed8 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants caught | 9 of 9 runs pass, also on the synthesized netlist from random starts; coverage passes; 27 of 30 and 18 of 20 mutants caught | sign-off function checks, 4437ed8 |
-| DRC and LVS, seal ring and fill | clean | not run | \- |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | WNS -1.889 ns (func), -2.385 ns (bist) after routing | r05, 5a49c1b |
+| Hold at slow and fast, 50 ps uncertainty | no negative slack | -1.728 ns (func, slow, AFE inputs), -2.384 ns (shift, slow) | r05, 5a49c1b |
+| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | port budgets pass the SDC check; AFE hold misses as above | r05, 5a49c1b |
+| Utilization (cells and macros over core) | 56% | 58.3% at sign-off (56.9% at placement) | r05, 5a49c1b |
+| Cell count | about 32,000 | 45,339 logic cells at synthesis (`CHROMA_TAPS` 7) | r05, 5a49c1b |
+| Power on the workload | (for IR and EM) | 119.0 mW | r05, 5a49c1b |
+| Static IR drop at 1.25x the workload's power | under 2% per rail | not computed: the drop analysis stopped on an unconnected buffer | r05, 5a49c1b |
+| Supply EM at 1.25x current | under 60% of the LEF's DC limits | not computed (needs the drop analysis' currents) | r05, 5a49c1b |
+| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r05, 5a49c1b |
+| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.006 MSa/s | r05, 5a49c1b |
+| Bench, coverage, mutants, gate simulation | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass; 28 of 30 and 18 of 20 mutants caught | r05, 5a49c1b |
+| Routing, antennas, DRC and LVS | clean | router 0 violations; 38 antenna nets; DRC and LVS running | r05, 5a49c1b |
 
 ## Using the repository
 
