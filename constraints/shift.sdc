@@ -7,15 +7,40 @@ create_clock -name out_clk -period 50.0 [get_ports out_clk]
 # MARGINS AND BOARD
 source [file join [file dirname [info script]] common.sdc]
 
-# SCAN PORTS
-set scan_inputs [get_ports {afe_ch*_d* rst_n spi_sclk spi_cs_n spi_mosi}]
-set_input_delay -clock core_clk -max 10.0 $scan_inputs
-set_input_delay -clock core_clk -min 0.0 $scan_inputs
-set scan_outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
-set_output_delay -clock core_clk -max 10.0 $scan_outputs
-set_output_delay -clock core_clk -min 0.0 $scan_outputs
-
 # TEST MODE
 # Shift holds test_mode and scan_en high
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds rst_n high through shift. With test_mode high it reaches only the reset
+# synchronizers' own flops, which lie on the chains and would lose their shift data to a reset.
+set_case_analysis 1 [get_ports rst_n]
+
+# SCAN PORTS
+# The tester's 10 ns on either side count from the mean clock arrival at the registers, as the
+# shift budget is defined
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set scan_inputs [get_ports afe_ch*_d*]
+set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set scan_outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
+set_output_delay -clock core_clk -max 10.0 $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
+
+# SPI inputs carry no scan data and enter through synchronizers in every mode, so they are
+# bounded by one shift period instead of timed
+set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
+set_input_delay -clock core_clk -max 10.0 $spi_inputs
+set_input_delay -clock core_clk -min 0.0 $spi_inputs
+set_max_delay 50.0 -ignore_clock_latency -from $spi_inputs
+set_false_path -hold -from $spi_inputs
+
+# CLOCK CROSSINGS
+# Chains keep to one clock, so paths between the clocks end only on functional D pins, which shift
+# does not select. They are the functional crossings through synchronizers and qualified loads,
+# bounded by one shift period and carrying no hold check, as in functional mode.
+foreach {from to} {afe_clk core_clk core_clk afe_clk core_clk out_clk out_clk core_clk} {
+  set_max_delay 50.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

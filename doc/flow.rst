@@ -92,6 +92,12 @@ south side, below the centre channel. Each side carries three core supply pads i
 spread along the side. Supply pads that abut another pad break the kit's rules, so the script
 fails if one has no I/O filler beside it.
 
+``place_bondpad`` puts each port's terminal on its bond pad's TopMetal2. The bond pad is a full
+70 um plate on every metal from Metal2 to TopMetal2, joined by via arrays, and the pad cell's own
+``pad`` pin has the same stack. ``flow/pads.tcl`` therefore moves the terminal of each of the 68
+signal ports to the TopMetal1 plate beneath, the highest layer that signals may use, so that the
+ports keep to the routing limit. The 20 supply ports stay on TopMetal2.
+
 Power grid
 ----------
 
@@ -166,7 +172,9 @@ wiring of a clock net, and FIXED wiring stalls them, so the trunk net is made sp
 and its shapes are special wires, which global and detailed routing keep and route around.
 ``flow/final.tcl`` turns them into regular wiring of the same shapes under a non-default rule of
 twice the minimum width, so that extraction and ``scripts/check_trunk.tcl`` read the net as
-routed. The trunk is about 60 um long and charges about 0.03 pF, a C V f current of 5 uA at
+routed. The rule, like the clock tree's, names every routing layer. A DEF reader rejects a rule
+that leaves one out and a wire on a layer that its rule does not name, and the trunk's via stack
+reaches Metal1 at the buffer. The trunk is about 60 um long and charges about 0.03 pF, a C V f current of 5 uA at
 1.25 times, against 0.24 mA for its narrowest via.
 
 Scan
@@ -191,6 +199,19 @@ along a serpentine through bands of three rows and cut into chains of equal leng
 synchronizer's first stage is always followed by its own second stage, so it feeds nothing else
 and no chain ends on it. A ``sg13g2_mux2_1`` selected by ``test_mode`` is put ahead of each
 ``lane0_d`` pad to bring the chain out. The chains are listed in ``scan_chains.txt`` of the build folder.
+
+In the shift mode's constraints the tester's 10 ns before and after each edge count from the mean
+clock arrival at the registers, as the shift budget is defined, through ``at_mean_arrival``. Counted
+from the clock pin, a chain's first flop, which sees the clock about 2.9 ns later at slow, missed
+hold by 2.24 ns. The tester holds ``rst_n`` high through shift. With ``test_mode`` high it reaches
+only the reset synchronizers' own flops, which lie on the chains, so it is held by case analysis in
+that mode alone. The SPI inputs carry no scan data and enter through synchronizers, and paths
+between the three clocks end only on functional D pins, since each chain keeps to one clock. Both
+are bounded by one shift period without a hold check, as in functional mode.
+
+A lockup latch at the head of each chain does not mend the input hold. A latch that is open while
+the clock is low closes on the rising edge, so the scan input meets the same hold check there as
+at the first flop.
 
 Placement
 ---------
@@ -220,12 +241,23 @@ kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
 
 The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
 builds and the tree builder leaves alone. A ``sg13g2_buf_16`` at the core centre, fed by the spine
-beside ``u_clock_spine``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row,
-and each of those drives the eight clock pins of its row. The macros are so clocked about 1.2 ns
-ahead of the mean register at slow and 0.5 ns at fast, which covers their input hold of 0.85 ns.
+beside ``u_clock_spine``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row.
+Each of those drives a ``sg13g2_buf_16`` beside each macro pair of its row, and that one the four
+clock pins of its pair. When the row buffer drove all eight pins across the row, the far pins saw
+0.48 ns of slew at fast after routing, against the macro's limit of 0.38 ns. The macros are so
+clocked about 1.1 ns ahead of the mean register at slow, which covers their input hold of 0.85 ns.
+
+The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
+``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if
+any supply pin is then left without a net. ``flow/final.tcl`` makes the same check after its last
+``global_connect``.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so every clock is propagated
-and port budgets count from the built tree. Setup and hold are then repaired with the slow and
+and port budgets count from the built tree. Slew, capacitance and fanout are repaired again with
+20% of each limit in reserve (``SLEW_MARGIN``, ``CAP_MARGIN``), since the placement estimates fall
+short of the routed wires. Setup is then repaired on every failing endpoint, the reset's recovery
+paths among them, and the design repair runs once more, because the setup repair's buffer removal
+can merge loads beyond the fanout limit. Hold is repaired last. All of this runs with the slow and
 fast libraries loaded together, with a hold margin of 0.05 ns. Hold at the lane outputs and at the
 AFE inputs is left out of this repair and mended by the next step at the fast corner alone. With
 both corners loaded, the ``afe_clk`` tree mixes their latencies, and the repair started from
@@ -328,9 +360,23 @@ Routing
 Signals use Metal1 to Metal5. Global routing keeps 30% of Metal1, 65% of Metal2, 50% of Metal3
 and 15% of Metal4 and Metal5 in reserve, since Metal2 carries most pin access. The flow stops if
 global routing overflows and writes ``5_1_grt_failed.odb`` and its DEF, with the congestion report
-``5_1_congestion.rpt``. Antennas are repaired with ``sg13g2_antennanp`` diodes after global
-routing. Plain fill cells go in before detailed routing, because the kit's decap cells break
-M1.b. Detailed routing then runs on ``NUM_CORES`` threads for up to 64 iterations.
+``5_1_congestion.rpt``.
+
+The design is then repaired once more on global-route parasitics, which come much closer to the
+routed wires than the placement estimates. In the first full
+sign-off, without this step, the extracted wires left 327 pins over the slew limit at slow, a
+reset tree of ``sg13g2_buf_1`` that missed recovery by 1.73 ns, and setup misses of up to 1.89 ns
+on paths with two or three wires of about 0.2 pF each. The step repairs slew, capacitance and
+fanout with the same margins as after the tree, repairs setup on every failing endpoint and then
+hold, and legalizes moved and new cells and routes their nets again incrementally. The lane
+outputs and hold at the AFE inputs are left to the lanes step here too, and its delay cells and
+pad buffers are kept from the repair. ``5_1_grt.rpt`` gives each corner's worst slack and the
+remaining slew, capacitance and fanout violations. Antennas are repaired with ``sg13g2_antennanp``
+diodes after this repair. The other order stopped the repair with EST-0104 (inconsistent
+parasitics state) once the diodes were in.
+
+Plain fill cells go in before detailed routing, because the kit's decap cells break M1.b. Detailed
+routing then runs on ``NUM_CORES`` threads for up to 64 iterations.
 
 The routed wires differ from the global routes that the diodes were placed for. One run of the
 present flow ended detailed routing with no DRC marker, but ``check_antennas`` found 38 nets and
@@ -394,6 +440,10 @@ Checks
 
 Timing is reported one corner at a session for ``3_place``, ``4_cts`` and ``6_final``
 (``make reports``), with placement estimates before routing and extracted parasitics after it.
+The extraction reaches the timer through a SPEF in the build folder. Before it did, the routed
+report timed pin loads alone and showed +1.03 ns of setup slack at slow where the sign-off found
+-1.89 ns. With it, the same database shows -0.94 ns. The sign-off's slow corner also raises the
+extracted resistance and capacitance by about 11%, which the flow's report does not.
 Each stage's picture is ``<stage>.png`` in the build folder.
 
 ``make ci-place`` runs synthesis through global placement and then fails on any SDC query that

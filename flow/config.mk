@@ -70,6 +70,10 @@ TIMING_DRIVEN := 0
 ROUTABILITY_DRIVEN := 1
 SETUP_MARGIN := 0.1
 REPAIR_TNS_PERCENT := 10
+# Percent of the slew and capacitance limits that repair after the tree and after global routing
+# keeps in reserve for the extracted wires
+SLEW_MARGIN := 20
+CAP_MARGIN := 20
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too

@@ -64,38 +64,77 @@ foreach inst [$block getInsts] {
 if {[dict size $rows] != 3} {
   error "expected three macro rows, found [dict size $rows]"
 }
+
+# Each row buffer drives one buf_16 beside each macro pair, and that one the pair's four clock
+# pins. A row buffer that drove all eight pins across the row gave the far pins 0.48 ns of slew
+# at fast, against the macro's limit of 0.38 ns.
+set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set macro_pins 0
 set macro_nets [list $macro_net]
+set macro_buffers {u_clock_macro}
 foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
   set row_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_$name]
   set row_net [odb::dbNet_create $block core_clk_macro_$name]
   [$row_buffer findITerm A] connect $macro_net
   [$row_buffer findITerm X] connect $row_net
   lappend macro_nets $row_net
-  set pin_y {}
-  foreach inst [dict get $rows $row_y] {
-    foreach pin {A_CLK A_BIST_CLK} {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne $spine_net} {
-        error "[$inst getName]/$pin is not on core_clk_spine but on [[$iterm getNet] getName]"
+  lappend macro_buffers u_clock_macro_$name
+  set row_pin_y {}
+  foreach side {west east} {
+    set pair_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_${name}_$side]
+    set pair_net [odb::dbNet_create $block core_clk_macro_${name}_$side]
+    [$pair_buffer findITerm A] connect $row_net
+    [$pair_buffer findITerm X] connect $pair_net
+    lappend macro_nets $pair_net
+    lappend macro_buffers u_clock_macro_${name}_$side
+    set pin_x {}
+    set pin_y {}
+    foreach inst [dict get $rows $row_y] {
+      set west [expr {[lindex [$inst getLocation] 0] < $core_centre_x}]
+      if {$west != ($side eq "west")} {
+        continue
       }
-      $iterm disconnect
-      $iterm connect $row_net
-      lappend pin_y [lindex [$iterm getAvgXY] 2]
-      incr macro_pins
+      foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $spine_net} {
+          error "[$inst getName]/$pin is not on core_clk_spine but on [[$iterm getNet] getName]"
+        }
+        $iterm disconnect
+        $iterm connect $pair_net
+        lassign [$iterm getAvgXY] found x y
+        lappend pin_x $x
+        lappend pin_y $y
+        incr macro_pins
+      }
     }
+    if {[llength $pin_x] != 4} {
+      error "macro row $name has [expr {[llength $pin_x] / 2}] macros on its $side side, not 2"
+    }
+    set mean_y [expr {round([tcl::mathop::+ {*}$pin_y] / 4.0)}]
+    place_near $pair_buffer [expr {round([tcl::mathop::+ {*}$pin_x] / 4.0)}] $mean_y
+    lappend row_pin_y $mean_y
   }
-  place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$pin_y] / [llength $pin_y])}]
+  place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$row_pin_y] / 2.0)}]
 }
-puts "macro clock pins on the row nets: $macro_pins"
+puts "macro clock pins on the pair nets: $macro_pins"
 
 unset_dont_touch [get_cells u_clock_root]
 detailed_placement
-foreach name {u_clock_root u_clock_spine u_clock_macro u_clock_macro_south u_clock_macro_middle u_clock_macro_north} {
+foreach name [concat u_clock_root u_clock_spine $macro_buffers] {
   [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [get_cells {u_clock_root u_clock_spine}]
+
+# SUPPLIES
+# global_connect passes over dont_touch cells, so the new buffers are connected first
 global_connect
+set_dont_touch [get_cells {u_clock_root u_clock_spine}]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
 
 # CLOCK NETS
 # Every net that reaches a register or clock gate gets its own tree: the spine, each gated
@@ -124,10 +163,11 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
 
 # TRUNK AND SPINE
-# Twice the minimum width and spacing on the pad's trunk and the spine
+# Twice the minimum width and spacing on the pad's trunk, the spine and the macro clock nets. A
+# DEF reader rejects a rule that leaves out a routing layer, so the rule names all of them.
 set ndr [odb::dbTechNonDefaultRule_create $block clock_double]
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 5} {
+  if {[$layer getType] ne "ROUTING"} {
     continue
   }
   set rule [odb::dbTechLayerRule_create $ndr $layer]
@@ -166,7 +206,21 @@ puts [format "core_clk mean arrival at slow: registers %.3f ns, macros %.3f ns (
 # corner alone, gave up on them and left the other hold misses unrepaired.
 set_false_path -hold -to [get_ports lane*_d*]
 set_false_path -hold -from [get_ports afe_ch*_d*]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
+
+# Slew, capacitance and fanout are repaired again with the tree built, and after setup repair,
+# whose buffer removal can leave a net over the fanout limit. The placement estimates fall short
+# of the routed wires, so the limits keep a margin. Repair skips nets under case analysis, so
+# test_mode is freed meanwhile.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+}
+repair_electrical
+
+# Setup repair reaches every failing endpoint here, the reset's recovery paths among them
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_electrical
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -10,11 +10,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set trunk [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+# A DEF reader rejects a rule that leaves out a routing layer, and a wire on a layer that its rule
+# leaves out, so the rule names every routing layer
 set rule [$block findNonDefaultRule trunk_double]
 if {$rule eq "NULL"} {
   set rule [odb::dbTechNonDefaultRule_create $block trunk_double]
-  foreach name {Metal3 Metal4 Metal5 TopMetal1} {
-    set layer [$tech findLayer $name]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
     $layer_rule setWidth [expr {2 * [$layer getWidth]}]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
@@ -79,8 +83,16 @@ $trunk setNonDefaultRule $rule
 puts "core_clk trunk [$trunk getName] turned into regular wiring"
 
 # SUPPLIES
-# Fill and antenna cells joined after the grid was connected
+# Fill and antenna cells joined after the grid was connected. global_connect passes over
+# dont_touch cells, so a cell that was made dont_touch before its supplies were joined stops here.
 global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -85,6 +85,43 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_iterati
   exit 1
 }
 
+# REPAIR AFTER GLOBAL ROUTE
+# Slew, capacitance, fanout and timing are repaired again on global-route parasitics, which come
+# closer to the routed wires than the placement estimates. Moved and new cells are legalized and
+# their nets routed again. Repair skips nets under case analysis, so test_mode is freed for it.
+# The lane outputs stay with the lanes step, as hold at the AFE inputs does. With two corners
+# loaded their forwarded clocks mix the corners' latencies: lane2_d[2] showed -2.95 ns of setup at
+# slow here and +0.19 ns in the sign-off, which times one corner a session.
+proc repair_electrical {} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+}
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_repair.rpt
+}
+set_false_path -to [get_ports lane*_d*]
+set_false_path -hold -from [get_ports afe_ch*_d*]
+
+# The lanes step's delay cells and pad buffers set the hold at the lane outputs and the AFE inputs,
+# and setup repair would resize or remove them, so repair leaves them alone
+set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
+set_dont_touch $lane_cells
+repair_electrical
+reroute_moved
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_electrical
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+reroute_moved
+check_placement -verbose
+unset_dont_touch $lane_cells
+unset_path_exceptions -to [get_ports lane*_d*]
+unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
+
 # ANTENNAS
 estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -103,6 +140,8 @@ foreach corner $::env(CORNERS) {
   puts $file [format "5_1_grt %s: setup WNS %s ns, hold WNS %s ns" $corner {*}$slacks]
 }
 puts $file [format "5_1_grt all corners: setup TNS %.1f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "5_1_grt all corners: %d slew, %d capacitance and %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 close $file
 puts [exec cat $report]
 

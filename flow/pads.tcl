@@ -89,3 +89,27 @@ place_io_fill -row IO_WEST sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler200
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
+
+# PORT TERMINALS
+# place_bondpad puts each port on its bond pad's TopMetal2. The bond pad is a full plate on every
+# metal from Metal2 to TopMetal2, joined by via arrays, so a signal port moves to the TopMetal1
+# plate beneath, the highest layer that signals may use. Supply ports stay on TopMetal2.
+set signal_top [[ord::get_db_tech] findLayer TopMetal1]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $signal_top {*}$box
+    }
+    $bpin setPlacementStatus $status
+    incr moved
+  }
+}
+puts "signal port terminals on TopMetal1: $moved"

@@ -5,10 +5,16 @@ load_checkpoint $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 
 # PARASITICS
-# Routed stages are extracted with the kit's rules, earlier ones estimated from placement
+# Routed stages are extracted with the kit's rules, earlier ones estimated from placement. The
+# extraction reaches the timer only through a SPEF: without it, the routed report timed pin loads
+# alone and showed 1 ns of setup slack where the sign-off found -1.9 ns.
 if {[string match {[56]_*} $::env(REPORT_STAGE)]} {
   set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
+  set spef $flow_dir/$::env(REPORT_STAGE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
