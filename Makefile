@@ -85,7 +85,7 @@ define timed
 endef
 
 # STAGES
-.PHONY: synth floorplan place cts route final gds reports signoff ci ci-place check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route final gds reports picture signoff ci ci-place check-floorplan clean FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
@@ -143,11 +143,20 @@ $(FLOW_DIR)/%_fast.rpt: $(FLOW_DIR)/%.odb flow/report.tcl
 
 reports: $(foreach stage,3_place 4_cts 6_final,$(FLOW_DIR)/$(stage)_slow.rpt $(FLOW_DIR)/$(stage)_fast.rpt)
 
+# The README's picture of the final layout
+picture: $(FLOW_DIR)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py 6_final runs/layout.png 640
+
 # SIGN-OFF
 # The full run reads 1_synth.v, 6_final.odb and 6_final.gds of this build
 SIGNOFF_DIR ?= build/signoff
+# The project's own checks run after the command whatever its verdict, and the target fails if either does
 signoff: $(FLOW_DIR)/6_final.gds reports
-	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full
+	status=0; \
+	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full || status=$$?; \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-trunk check-layers check-em check-ir \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
+	exit $$status
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets
 ci:
