@@ -3,7 +3,6 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include flow/config.mk
-include flow/checks.mk
 
 # A settings file named on the command line overrides flow/config.mk
 ifneq ($(SETTINGS),)
@@ -178,3 +177,6 @@ check-floorplan:
 clean:
 	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds \
 	  $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.png $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v
+
+# The project's own checks need FLOW_DIR and DESIGN above
+include flow/checks.mk
