@@ -52,6 +52,18 @@ The power figures of the workload run::
    power_mw 118.99  clock_power_mw 20.85  sequential_power_mw 48.40  macro_power_mw 9.43
    pad_power_mw 29.68  switching_power_mw 44.21  internal_power_mw 74.76
 
+The decks ran on the GDS afterwards: ``lvs`` passed (25 of 25 items, 2,080 s), with the macros and
+pad cells compared as black boxes. The project's own checks on this layout::
+
+   scan shift: PASS 8 chains, 10854 flops, 1721 shift cycles at 20 MHz, every bit after exactly its chain length (360 to 1657)
+   reset X: PASS 29 control output bits known at all 674 strobes from 64 to 400 core_clk cycles after rst_n rises
+   trunk: PASS 59.9 um (Metal3 2.6, TopMetal1 57.3), 0.032 pF, C V f 0.0052 mA at 1.25 x against 0.240 mA (1 Via3 cut)
+   layers: PASS 61954 routed signal nets on Metal1 to Metal5, core_clk_core also on TopMetal1
+
+The scan shift check first stopped at the scan output multiplexers, because it did not follow the
+lane delay cells to the pads; it was corrected and run again. The EM and IR checks could not run,
+since the drop analysis wrote no current files.
+
 Utilization at sign-off is 58.3% (cells, taps and macros over the core). The trunk check passes
 (59.9 um, TopMetal1 57.3 um, 0.032 pF, C V f 0.0052 mA against 0.240 mA), and the layer check
 passes (61,954 signal nets on Metal1 to Metal5, only ``core_clk_core`` also on TopMetal1).

@@ -123,8 +123,18 @@ def trace(instances):
                 fail(f"chain from {scan_in} branches or stops after {length} flops ({len(found)} scan loads)")
             name, pin, inverted = found[0]
             if pin == "A1":
+                # The lane delay cells stand between the multiplexer and its pad
                 mux_out = instances[name][1]["X"]
                 pads = [other for other, p in loads.get(mux_out, []) if p == "c2p"]
+                hops = 0
+                while not pads and hops < 64:
+                    delays = [other for other, p in loads.get(mux_out, [])
+                              if p == "A" and is_buffer(instances[other][0])]
+                    if len(delays) != 1:
+                        break
+                    mux_out = instances[delays[0]][1]["X"]
+                    pads = [other for other, p in loads.get(mux_out, []) if p == "c2p"]
+                    hops += 1
                 if len(pads) != 1 or instances[pads[0]][1]["pad"] != scan_out:
                     fail(f"chain from {scan_in} leaves through {name} to {pads}, not {scan_out}")
                 break

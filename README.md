@@ -40,6 +40,7 @@ lists every run.
 | `make ci` | the CI chain: lock, design and bench sign-off, the flow through placement with its checks, the early sign-off and the floorplan target check |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
 | `make signoff` | rebuilds everything to GDS and runs the whole sign-off and the project's own checks |
+| `make picture` | draws `runs/layout.png` from the final layout |
 | `make check-scan`, `check-reset`, `check-em`, `check-trunk`, `check-layers`, `check-ir` | the project's own checks |
 | `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
 
