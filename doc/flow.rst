@@ -51,6 +51,14 @@ which equivalence checking and the scan scripts rely on. ABC maps for delay at t
 with area recovery. The floorplan step removes ABC's buffers again and prints the logic cell
 count without buffers and ties.
 
+Register arrays are mapped to flip-flops right after elaboration, one element per register, and
+every flip-flop carries ``keep`` until ``dfflibmap``. Yosys would otherwise merge registers that are
+equal from reset, such as a Gray pointer's top bit and its binary copy, ``core_pop2`` and
+``st_rot_run`` in the front end, or ``slot[0]`` and ``issue_ch[0]``, and it would name array
+elements after a widened memory word. Either way an RTL register loses its partner in the netlist,
+and the comparison with the RTL fails on the registers that read it. This costs about 90 flip-flops.
+Flip-flops that nothing reads are still removed after mapping.
+
 Floorplan
 ---------
 

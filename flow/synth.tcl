@@ -18,6 +18,13 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 
+# Register arrays become flops of one element each, and equal registers stay apart until they are
+# mapped, so that every RTL register keeps a flop of its own name
+memory_collect
+memory_map
+setattr -set separate 1 t:\$*dff* a:keep %d
+setattr -set keep 1 a:separate
+
 # Pads whose core side nothing reads yet (scan_en before scan insertion) stay
 setattr -set keep 1 t:sg13g2_IOPad*
 
@@ -42,6 +49,7 @@ foreach cell $::env(SYNTH_DONT_USE) {
   lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $::env(STDCELL_LIB_SLOW) {*}$dont_use
+setattr -unset keep a:separate
 opt
 setundef -zero
 
