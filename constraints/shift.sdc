@@ -17,13 +17,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
 # SCAN PORTS
-# The tester's 10 ns on either side count from the mean clock arrival at the registers, as the
-# shift budget is defined
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+# The tester's 10 ns on either side count from the clock at the pin, as at every pad
 set scan_inputs [get_ports afe_ch*_d*]
-set_input_delay {*}$outside -max 10.0 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -max 10.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set scan_outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
 set_output_delay -clock core_clk -max 10.0 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs

@@ -63,3 +63,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router)
      - 1,171,622
+   * - :doc:`r06_second_full_pass`
+     - ddab70b
+     - GDS and sign-off (no decks)
+     - -2.733 (func and bist, slow)
+     - \-
+     - -0.401 (func, slow); -0.184 (func, fast)
+     - 0
+     - 0 (router)
+     - 1,188,550

@@ -53,7 +53,8 @@ The power figures of the workload run::
    pad_power_mw 29.68  switching_power_mw 44.21  internal_power_mw 74.76
 
 The decks ran on the GDS afterwards: ``lvs`` passed (25 of 25 items, 2,080 s), with the macros and
-pad cells compared as black boxes. The project's own checks on this layout::
+pad cells compared as black boxes. DRC (with the density rules) was stopped after two hours by the
+run's own time limit, without a verdict. The project's own checks on this layout::
 
    scan shift: PASS 8 chains, 10854 flops, 1721 shift cycles at 20 MHz, every bit after exactly its chain length (360 to 1657)
    reset X: PASS 29 control output bits known at all 674 strobes from 64 to 400 core_clk cycles after rst_n rises

@@ -7,7 +7,7 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Placed layout](runs/layout.png)
+![Routed layout at ddab70b](runs/layout.png)
 
 **Not signed off.** The state of each target is in the table below and in `signoff/pending`.
 The RTL is frozen at commit 088a94e: from there an RTL change needs a reason from a report, a
@@ -20,18 +20,21 @@ lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | WNS -1.889 ns (func), -2.385 ns (bist) after routing | r05, 5a49c1b |
-| Hold at slow and fast, 50 ps uncertainty | no negative slack | -1.728 ns (func, slow, AFE inputs), -2.384 ns (shift, slow) | r05, 5a49c1b |
-| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | port budgets pass the SDC check; AFE hold misses as above | r05, 5a49c1b |
-| Utilization (cells and macros over core) | 56% | 58.3% at sign-off (56.9% at placement) | r05, 5a49c1b |
-| Cell count | about 32,000 | 45,339 logic cells at synthesis (`CHROMA_TAPS` 7) | r05, 5a49c1b |
-| Power on the workload | (for IR and EM) | 119.0 mW | r05, 5a49c1b |
-| Static IR drop at 1.25x the workload's power | under 2% per rail | not computed: the drop analysis stopped on an unconnected buffer | r05, 5a49c1b |
-| Supply EM at 1.25x current | under 60% of the LEF's DC limits | not computed (needs the drop analysis' currents) | r05, 5a49c1b |
-| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r05, 5a49c1b |
-| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.006 MSa/s | r05, 5a49c1b |
-| Bench, coverage, mutants, gate simulation | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass; 28 of 30 and 18 of 20 mutants caught | r05, 5a49c1b |
-| Routing, antennas, DRC and LVS | clean | router 0 violations; 38 antenna nets; DRC and LVS running | r05, 5a49c1b |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | WNS -2.733 ns after routing (52 endpoints, line store outputs into the comb) | r06, ddab70b |
+| Recovery and hold at slow and fast, 50 ps uncertainty | no negative slack | recovery -0.845 ns; hold -0.401 ns (slow), -0.184 ns (fast) on AFE inputs; -0.110 ns in shift | r06, ddab70b |
+| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | setup met; AFE hold as above; lane hold met | r06, ddab70b |
+| Port register skew | 3% of the period (0.83 ns) | 1.30 ns on `afe_clk`, 1.08 ns on `out_clk` | r06, ddab70b |
+| Utilization (cells and macros over core) | 56% | 58.6% at sign-off (56.9% at placement) | r06, ddab70b |
+| Cell count | about 32,000 | 45,339 logic cells at synthesis (`CHROMA_TAPS` 7) | r06, ddab70b |
+| Power on the workload | (for IR and EM) | 119.9 mW | r06, ddab70b |
+| Static IR drop at 1.25x the workload's power | under 2% per rail | 0.45% (0.36%, 4.3 mV, at the workload) | r06, ddab70b |
+| Supply EM at 1.25x current | under 60% of the LEF's DC limits | worst at 41.4% of the derated limit | r06, ddab70b |
+| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r06, ddab70b |
+| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.006 MSa/s | r06, ddab70b |
+| Bench, coverage, mutants, gate simulation | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass; 28 of 30 and 18 of 20 mutants caught | r06, ddab70b |
+| Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,854 flops); pass | r06, ddab70b |
+| Routing and antennas | clean | router 0 violations, 0 antenna nets | r06, ddab70b |
+| DRC and LVS, seal ring and fill | clean | LVS passes; DRC stopped after two hours without a verdict | r05, 5a49c1b |
 
 ## Using the repository
 
