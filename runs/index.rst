@@ -18,7 +18,7 @@ Records of the runs that decided something are linked from the first column.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`r01_first_synthesis`
+   * - `r01_first_synthesis <r01_first_synthesis.html>`__
      - a7fa405
      - synthesis
      - \-
@@ -27,7 +27,7 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - 817,893 (after buffer removal)
-   * - :doc:`r02_first_placement`
+   * - `r02_first_placement <r02_first_placement.html>`__
      - 0d3f99f
      - placement (ideal clocks)
      - -7.305
@@ -36,7 +36,7 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - 1,059,655
-   * - :doc:`r03_placement_closed`
+   * - `r03_placement_closed <r03_placement_closed.html>`__
      - e43634d
      - placement (ideal clocks)
      - 0.000
@@ -45,7 +45,7 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - 1,087,945
-   * - :doc:`r04_route_old_grid`
+   * - `r04_route_old_grid <r04_route_old_grid.html>`__
      - b9f968c
      - detailed routing, stopped
      - \-
@@ -54,7 +54,7 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 24 (not converged)
      - \-
-   * - :doc:`r05_first_full_pass`
+   * - `r05_first_full_pass <r05_first_full_pass.html>`__
      - 5a49c1b
      - GDS and sign-off
      - -2.385 (bist, slow); -1.889 (func, slow)
@@ -63,7 +63,7 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router)
      - 1,171,622
-   * - :doc:`r06_second_full_pass`
+   * - `r06_second_full_pass <r06_second_full_pass.html>`__
      - ddab70b
      - GDS and sign-off (no decks)
      - -2.733 (func and bist, slow)

@@ -1,7 +1,7 @@
 Placement timing closed in the RTL
 ==================================
 
-After the first placement (:doc:`r02_first_placement`) the long paths were fixed in the RTL of
+After the first placement (`r02_first_placement <r02_first_placement.html>`__) the long paths were fixed in the RTL of
 each unit, and the flow gained ``repair_timing`` at placement. This run is ``make place`` at
 commit e43634d with 6 threads, in a clean checkout.
 

@@ -16,7 +16,7 @@ no overflow) went through, and detailed routing did not converge::
    [INFO DRT-0199]   Number of violations = 24.
 
 After about 80 minutes the router was in its stubborn-tile iterations at 24 violations and 17 GB,
-and we stopped it, because the run on the next commit (:doc:`r05_first_full_pass`) had routed
+and we stopped it, because the run on the next commit (`r05_first_full_pass <r05_first_full_pass.html>`__) had routed
 clean in 53 minutes. That commit changed the tree to ``buf_8`` and ``buf_4`` with clusters of 8,
 the grid to straps every 28 um fed from every core supply pad, and the trunk to a drawn TopMetal1
 wire, so the two runs differ in more than the router's input. No database of this run was kept,

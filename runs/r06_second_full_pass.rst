@@ -2,7 +2,7 @@ Second full pass: repair after the tree, AFE input hold, antennas
 =================================================================
 
 The second full run (clean checkout at ddab70b, ``make gds reports`` with 10 threads) carried
-the fixes that the first full pass (:doc:`r05_first_full_pass`) called for: repair after the tree
+the fixes that the first full pass (`r05_first_full_pass <r05_first_full_pass.html>`__) called for: repair after the tree
 and after global routing, supplies for the spine buffer, non-default rules on every layer, ports on
 the bond pads' TopMetal1, AFE input hold repaired one corner at a time, an antenna repair loop in
 detailed routing, and GatPoly fill. Detailed routing reached ``Number of violations = 0``, and the
