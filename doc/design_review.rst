@@ -66,7 +66,7 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - open: needs the final layout
+     - open: lane hold and setup met after routing; the data window reaches about 7.6 ns at slow against 7.0 planned
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
@@ -76,7 +76,7 @@ covers it.
        pad, and a double-width spine up the centre channel on Metal4 and Metal5.
      - Sign-off capacitance and slew on the trunk, the floorplan's trunk length check, the project's
        trunk width and C V f check
-     - open: trunk not yet on TopMetal1
+     - passes: trunk 59.9 um at twice minimum width, TopMetal1 57.3 um, C V f 0.0052 mA against 0.240 mA
    * - R7
      - minor
      - A standard change on one channel needs its lane held in reset, which stops the partner
@@ -93,7 +93,7 @@ covers it.
      - ``A_BIST_EN`` is registered in each line store from the broadcast enable, so the long wire ends
        at a timed register.
      - Sign-off timing with no unconstrained endpoint, and the BIST run on the final netlist
-     - open: needs the final layout
+     - passes: constrained and exceptions checks pass in every mode
    * - R9
      - minor
      - A realignment at the H sync can put three old-grid outputs in one turn.
@@ -107,7 +107,8 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - open: needs the final layout
+     - open: no macro input is among the hold misses after routing; hold still misses on AFE
+       inputs and resampler ring registers
    * - R11
      - minor
      - Counted from the first input over ten lines, the throughput is 215.97 MSa/s because of the
@@ -211,7 +212,7 @@ covers it.
        clear, including those of the reset synchronizers. The multiplexer behind each synchronizer
        stays.
      - Scan shift simulation through every chain on the final netlist
-     - passes on the placed netlist
+     - passes on the routed netlist
    * - S5
      - serious
      - BIST takes the macros while the channels run. The comb reads test patterns as line history, and
