@@ -1,6 +1,6 @@
 include = "signoff/ahlen_vdec.limits.toml"
 design = "design.json"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/ahlen_vdec/1_synth.v"
