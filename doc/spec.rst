@@ -379,6 +379,13 @@ two edges after it rises. SPI control bits reset the AFE domain, each lane and e
 on their own. No port accepts a transfer while the logic behind it is in reset, and an access in the
 first cycle after a reset ends is served normally.
 
+Inside ``core_clk`` each unit (front end, resampler, each line store, comb, demodulator, packer,
+registers and BIST) leaves reset from a release register of its own, one cycle after the core's
+synchronizer. The release then reaches each unit over a short net. The routed layout of ddab70b
+missed recovery by 0.845 ns at slow on the demodulator, where the synchronizer's one net fanned out
+across the die. The whole domain leaves reset in the same cycle, so the rotation starts one cycle
+later than before (``ROTATION_START`` of the case generator is 140).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 34 48

@@ -647,7 +647,7 @@ def camera_feed(stream, delay, signal_word=SIGNAL_WORD, phase=CAMERA_PHASE):
 # ends: the clear ends with the write that releases a soft reset bit, 8 cycles after a standard
 # change and 20,501 cycles after a BIST start.
 FIRST_WORD = 41
-ROTATION_START = 139
+ROTATION_START = 140
 GRID_LATENCY = 13
 WRITE_CYCLE_OFFSET = 4.5
 NCO_LOAD_LAG = 0

@@ -96,6 +96,58 @@ module vdec_core #(
   end
 
   // CHANNEL CLEARS
+  // RESET RELEASE BY UNIT
+  // Each unit leaves reset from a register of its own, one cycle after core_rst_n, so that the
+  // release reaches the unit over a short net. Test mode holds them released, as it does core_rst_n.
+  (* keep *) logic       front_held;
+  (* keep *) logic       resample_held;
+  (* keep *) logic [5:0] store_held;
+  (* keep *) logic       comb_held;
+  (* keep *) logic       demod_held;
+  (* keep *) logic       pack_held;
+  (* keep *) logic       regs_held;
+  (* keep *) logic       bist_held;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      front_held <= 1'b0;
+      resample_held <= 1'b0;
+      store_held <= '0;
+      comb_held <= 1'b0;
+      demod_held <= 1'b0;
+      pack_held <= 1'b0;
+      regs_held <= 1'b0;
+      bist_held <= 1'b0;
+    end else begin
+      front_held <= 1'b1;
+      resample_held <= 1'b1;
+      store_held <= '1;
+      comb_held <= 1'b1;
+      demod_held <= 1'b1;
+      pack_held <= 1'b1;
+      regs_held <= 1'b1;
+      bist_held <= 1'b1;
+    end
+  end
+
+  logic       front_rst_n;
+  logic       resample_rst_n;
+  logic [5:0] store_rst_n;
+  logic       comb_rst_n;
+  logic       demod_rst_n;
+  logic       pack_rst_n;
+  logic       regs_rst_n;
+  logic       bist_rst_n;
+
+  assign front_rst_n = test_mode | front_held;
+  assign resample_rst_n = test_mode | resample_held;
+  assign store_rst_n = {6{test_mode}} | store_held;
+  assign comb_rst_n = test_mode | comb_held;
+  assign demod_rst_n = test_mode | demod_held;
+  assign pack_rst_n = test_mode | pack_held;
+  assign regs_rst_n = test_mode | regs_held;
+  assign bist_rst_n = test_mode | bist_held;
+
   // Each unit gets its own registered copy of the channel clears, so no single
   // register drives the synchronous clears of the whole datapath.
   logic [5:0] ch_clear_next;
@@ -157,7 +209,7 @@ module vdec_core #(
 
   frontend u_frontend (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (front_rst_n),
     .ch_clear     (ch_clear_front),
     .core_count   (core_count),
     .core_word0   (core_word0),
@@ -190,7 +242,7 @@ module vdec_core #(
 
   resampler u_resampler (
     .core_clk        (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (resample_rst_n),
     .ch_clear        (ch_clear_resample),
     .cfg_std         (cfg_std),
     .cfg_step_load   (cfg_step_load),
@@ -256,7 +308,7 @@ module vdec_core #(
   for (genvar channel = 0; channel < 6; channel++) begin : g_channel
     line_store #(.CHANNEL(channel)) u_line_store (
       .core_clk        (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (store_rst_n[channel]),
       .test_mode       (test_mode),
       .ch_clear        (ch_clear_store[channel]),
       .bist_busy       (bist_busy),
@@ -322,7 +374,7 @@ module vdec_core #(
 
   comb u_comb (
     .core_clk       (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (comb_rst_n),
     .grid_valid     (grid_valid),
     .grid_ch        (grid_ch),
     .ls_pair        (ls_pair),
@@ -363,7 +415,7 @@ module vdec_core #(
 
   chroma_demod #(.CHROMA_TAPS(CHROMA_TAPS)) u_chroma_demod (
     .core_clk         (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (demod_rst_n),
     .test_mode        (test_mode),
     .ch_clear         (ch_clear_demod),
     .cfg_nco_load     (cfg_nco_load),
@@ -402,7 +454,7 @@ module vdec_core #(
 
   bt656_pack u_bt656_pack (
     .core_clk         (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (pack_rst_n),
     .demod_valid      (demod_valid),
     .demod_ch         (demod_ch),
     .demod_emit       (demod_emit),
@@ -461,7 +513,7 @@ module vdec_core #(
   // REGISTERS AND BIST
   spi_regs u_spi_regs (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (regs_rst_n),
     .test_mode       (test_mode),
     .spi_sclk        (spi_sclk),
     .spi_cs_n        (spi_cs_n),
@@ -489,7 +541,7 @@ module vdec_core #(
 
   mbist u_mbist (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (bist_rst_n),
     .bist_start (bist_start),
     .bist_busy  (bist_busy),
     .bist_done  (bist_done),
