@@ -26,6 +26,7 @@ Target                    Script                            Result
                           ``flow/inputs_slow.tcl``
 ``make route``            ``flow/global_route.tcl``         ``5_1_grt.odb``, congestion report, antenna repair
 \                         ``flow/detail_route.tcl``         ``5_route.odb`` (fill cells, detailed route)
+``make eco``              ``flow/eco.tcl``                  ``5_2_eco.odb`` (repair on extracted wires)
 ``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
 ``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
 ``make signoff``          all of the above                  full sign-off run in ``build/signoff/full``
@@ -247,6 +248,14 @@ kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
 ``sg13g2_buf_4``, leaves ``sg13g2_buf_4``, with repeaters up to 200 um apart. Level balancing
 (``-balance_levels``) changed nothing measurable and is not used.
 
+Synthesis gives the falling-edge flops of ``afe_clk`` and of ``out_clk`` one inverter, which hangs
+on the pad net among the rising-edge flops. The tree builder took that inverter for a leaf and built
+a second tree below it, so in the routed layout of ddab70b the falling-edge port flops came 1.30 ns
+(``afe_clk``) and 1.08 ns (``out_clk``) after the mean register, against the sign-off's 0.83 ns. The
+clock tree step therefore gives each of the two pads a ``sg13g2_buf_8`` for the rising-edge loads and
+the DDR multiplexers' selects, makes the inverter a ``sg13g2_inv_8``, and places both beside the pad,
+so that the two trees start together.
+
 The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
 builds and the tree builder leaves alone. A ``sg13g2_buf_16`` at the core centre, fed by the spine
 beside ``u_clock_spine``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row.
@@ -321,7 +330,7 @@ before the clock edge reaches the flops, against the SDC's minimum input delay o
 
 ``flow/lanes.tcl`` times every input at the fast corner alone, after the lane outputs. A late
 input first gets a ``sg13g2_buf_8`` beside its pad (``INPUT_PAD_BUFFER``) that drives the long
-wire to its loads. Then the loads whose hold slack is under 0.1 ns (``INPUT_HOLD_NS``) get one
+wire to its loads. Then the loads whose hold slack is under 0.6 ns (``INPUT_HOLD_NS``) get one
 delay cell in front of just them, beside them. Each round gives every late input one cell, the
 shortest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
 ``sg13g2_dlygate4sd3_1`` that closes its gap, or the longest, and the parasitics are estimated
@@ -392,6 +401,19 @@ present flow ended detailed routing with no DRC marker, but ``check_antennas`` f
 ``core_clk_macro``. The routing step therefore checks the antennas again and, while any remain,
 removes the fill cells, repairs the antennas with diodes, puts the fill cells back and routes
 again, for at most ``ANTENNA_ITERATIONS`` rounds.
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` extracts the routed database with the kit's rules, times both corners on those
+wires and repairs what the estimates missed: slew, capacitance and fanout, setup with a margin of
+0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.1 ns (``ECO_HOLD_MARGIN``). The margins cover the
+sign-off's scaling of the wires at each corner, about 11%. The lane outputs and the AFE inputs keep
+their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the
+new and resized ones are legalized, and only nets whose pins changed or moved lose their detailed
+wires. Those are routed again incrementally, with the same antenna loop as the routing step, and
+the stage writes ``5_2_eco.odb``, which the final stage reads. The log gives each corner's worst
+slack before and after.
 
 GDS
 ---

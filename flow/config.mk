@@ -82,6 +82,7 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE := 200
 CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_ROOT_INVERTER := sg13g2_inv_8
 CTS_SINK_BUFFER := sg13g2_buf_4
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
@@ -94,8 +95,10 @@ LANE_DELAY_MAX := 14
 
 # INPUT HOLD
 # Hold slack kept at fast and at slow on every input, for the step from placement estimates to
-# extracted parasitics. A late input's pad first gets a buffer of its own for the long wire.
-INPUT_HOLD_NS := 0.1
+# extracted parasitics. A late input's pad first gets a buffer of its own for the long wire. With
+# 0.1 ns kept, the routed layout of ddab70b missed by 0.401 ns at slow. Setup has room for the
+# delay, since each edge's data arrives 6 ns after it and is taken at the next edge, 13.9 ns later.
+INPUT_HOLD_NS := 0.6
 INPUT_DELAY_MAX := 9
 INPUT_PAD_BUFFER := sg13g2_buf_8
 
@@ -110,3 +113,8 @@ ANTENNA_ITERATIONS := 5
 ANTENNA_MARGIN := 10
 DETAIL_ROUTE_ITERATIONS := 64
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO ON THE ROUTED DATABASE
+# Repair on the extracted wires keeps margins for the sign-off's corner scaling of them (about 11%)
+ECO_SETUP_MARGIN := 0.2
+ECO_HOLD_MARGIN := 0.1

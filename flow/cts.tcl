@@ -118,6 +118,41 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
 }
 puts "macro clock pins on the pair nets: $macro_pins"
 
+# PORT CLOCK POLARITIES
+# Synthesis hangs the falling-edge flops of afe_clk and out_clk on one inverter among the pad net's
+# loads, and the tree builder took it for a leaf: those flops came 1.3 ns after the rising ones, past
+# the port skew limit. The pad now drives two roots side by side, a buffer for the rising loads and
+# the inverter for the falling ones, so both trees start at the pad.
+set port_clock_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set port_clock_inverter [[ord::get_db] findMaster $::env(CTS_ROOT_INVERTER)]
+foreach {pad name} {u_pad_afe_clk afe u_pad_out_clk out} {
+  set pad_pin [[$block findInst $pad] findITerm p2c]
+  set pad_net [$pad_pin getNet]
+  set inverters {}
+  foreach load [$pad_net getITerms] {
+    if {[[[$load getInst] getMaster] getName] in {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}} {
+      lappend inverters [$load getInst]
+    }
+  }
+  if {[llength $inverters] != 1} {
+    error "[$pad_net getName] drives [llength $inverters] inverters, not one"
+  }
+  set inverter [lindex $inverters 0]
+  $inverter swapMaster $port_clock_inverter
+  $inverter rename u_clock_${name}_fall
+  set rise_buffer [odb::dbInst_create $block $port_clock_buffer u_clock_${name}_rise]
+  set rise_net [odb::dbNet_create $block ${name}_clk_rise]
+  move_loads $pad_net $rise_net [list $inverter]
+  [$rise_buffer findITerm A] connect $pad_net
+  [$rise_buffer findITerm X] connect $rise_net
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+  set pad_x [expr {min(max($pad_x, [$core xMin]), [$core xMax] - round(10 * $dbu))}]
+  set pad_y [expr {min(max($pad_y, [$core yMin]), [$core yMax] - round(10 * $dbu))}]
+  place_near $rise_buffer $pad_x $pad_y
+  place_near $inverter [expr {$pad_x + round(5 * $dbu)}] $pad_y
+  puts "[$pad_net getName]: [llength [$rise_net getITerms]] pins on ${name}_clk_rise, [llength [[[$inverter findITerm Y] getNet] getITerms]] behind u_clock_${name}_fall"
+}
+
 unset_dont_touch [get_cells u_clock_root]
 detailed_placement
 foreach name [concat u_clock_root u_clock_spine $macro_buffers] {

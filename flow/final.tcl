@@ -1,6 +1,6 @@
 set clock_tree_built 1
 source flow/common.tcl
-load_checkpoint 5_route
+load_checkpoint 5_2_eco
 
 # CORE_CLK TRUNK
 # The routers kept the trunk as special wiring. It becomes regular wiring of the same shapes,

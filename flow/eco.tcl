@@ -1,0 +1,127 @@
+set stage_corners $::env(CORNERS)
+set clock_tree_built 1
+source flow/common.tcl
+load_checkpoint 5_route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# EXTRACTION
+# Both corners take the one extraction of the kit's rules. The sign-off scales wires by about 11%
+# at each end, so the repair below keeps margins for that.
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set spef $::flow_dir/$name.spef
+  write_spef $spef
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_eco {step} {
+  foreach corner $::stage_corners {
+    set slacks {}
+    foreach check {max min} {
+      set ends [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack]
+      lappend slacks [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+    }
+    puts [format "eco %s %s: setup WNS %s ns, hold WNS %s ns" $step $corner {*}$slacks]
+  }
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $step \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+define_process_corner -ext_model_index 0 routed
+extract_routed 5_2_eco_before
+report_eco before
+
+# NET SIGNATURES
+# A net whose pins change or move loses its detailed wires and is routed again; the rest keep theirs
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The lane outputs and AFE inputs keep the delay cells of the lanes step, and their hold is judged
+# one corner a session there. With both corners loaded their forwarded clocks mix the corners.
+remove_fillers
+global_route -start_incremental
+set_false_path -to [get_ports lane*_d*]
+set_false_path -hold -from [get_ports afe_ch*_d*]
+set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
+set_dont_touch $lane_cells
+
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# Only new and resized cells move when the repairs are legalized
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $touched nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/5_2_eco_congestion.rpt
+
+unset_dont_touch $lane_cells
+unset_path_exceptions -to [get_ports lane*_d*]
+unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
+
+# DETAILED ROUTE
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $flow_dir/5_2_eco_antenna.rpt
+
+extract_routed 5_2_eco_after
+report_eco after
+
+save_checkpoint 5_2_eco
