@@ -84,8 +84,8 @@ reason = "the SPI pins are oversampled by core_clk through a two-stage synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.g_out_fifo[*].u_out_fifo.read_gray", "u_core.g_out_fifo[*].u_out_fifo.read_ptr", "u_core.g_out_fifo[*].u_out_fifo.write_gray", "u_core.g_out_fifo[*].u_out_fifo.write_ptr", "u_core.u_afe_fifo.read_gray", "u_core.u_afe_fifo.read_pair[2]", "u_core.u_afe_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers; synthesis shares each pointer's top bit between its binary and Gray copies"
+from = ["u_core.g_out_fifo[*].u_out_fifo.read_gray", "u_core.g_out_fifo[*].u_out_fifo.write_gray", "u_core.u_afe_fifo.read_gray", "u_core.u_afe_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit from a flop of its own"
 
 [[crossing]]
 scheme = "reset"
