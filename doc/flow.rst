@@ -231,6 +231,12 @@ with scan flops on this kit. ``repair_design`` then fixes slew, capacitance and 
 the worst tenth of the failing endpoints (``REPAIR_TNS_PERCENT``). Detailed placement follows,
 and ``check_placement`` must pass.
 
+Every repair in the flow works to a slew limit of 0.6 ns (``FLOW_MAX_SLEW_NS``), set on top of the
+SDC when a stage reads it, in place of the kit's 2.5 ns. Under the kit's limit, repair built reset
+and select trees of ``sg13g2_buf_1`` with 0.8 to 1.2 ns of slew that met timing on estimated
+wires, and the routed wires of ddab70b cost such paths up to 2.7 ns. On the placed database of
+4e311f7 the tighter limit repaired 1,062 more nets for 0.9% more cell area.
+
 On the present RTL, placement with repair takes about two minutes on six threads. Setup repair
 took the slow-corner WNS from -7.3 ns to -0.95 ns and the TNS from -4,644 ns to -125 ns, for 112
 buffers and 392 resized cells. Most of the remaining paths lie in the chroma burst accumulator.
@@ -406,7 +412,8 @@ ECO on the routed database
 --------------------------
 
 ``flow/eco.tcl`` extracts the routed database with the kit's rules, times both corners on those
-wires and repairs what the estimates missed: slew, capacitance and fanout, setup with a margin of
+wires and repairs what the estimates missed: slew and capacitance with 15% of each limit in reserve
+(``ECO_ELECTRICAL_MARGIN``), fanout, setup with a margin of
 0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.1 ns (``ECO_HOLD_MARGIN``). The margins cover the
 sign-off's scaling of the wires at each corner, about 11%. The lane outputs and the AFE inputs keep
 their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the

@@ -31,6 +31,10 @@ proc read_constraints {} {
 
   read_sdc $::env(SDC_FILE)
 
+  # Repair keeps slews far below the kit's limits. Under estimated wires, chains of buf_1 at up to
+  # 1.2 ns of slew met timing, and the routed wires then cost those paths up to 2.7 ns.
+  set_max_transition $::env(FLOW_MAX_SLEW_NS) [current_design]
+
   # The flow leaves scan_en free so that shift paths get hold repair. Its paths go to the scan
   # multiplexers of every flop and are bounded like the other asynchronous inputs.
   unset_case_analysis [get_ports scan_en]

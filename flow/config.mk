@@ -64,6 +64,10 @@ RAIL_VIA_COLUMNS := 4
 MACRO_STRAP_WIDTH := 4
 MACRO_STRAP_PITCH := 40
 
+# REPAIR
+# Slew limit of the flow's own repairs, in place of the kit's 2.5 ns
+FLOW_MAX_SLEW_NS := 0.6
+
 # PLACEMENT
 PLACE_DENSITY := 0.70
 TIMING_DRIVEN := 0
@@ -118,3 +122,4 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Repair on the extracted wires keeps margins for the sign-off's corner scaling of them (about 11%)
 ECO_SETUP_MARGIN := 0.2
 ECO_HOLD_MARGIN := 0.1
+ECO_ELECTRICAL_MARGIN := 15

@@ -68,7 +68,7 @@ set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_
 set_dont_touch $lane_cells
 
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
