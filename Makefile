@@ -159,7 +159,7 @@ SIGNOFF_DIR ?= build/signoff
 signoff: $(FLOW_DIR)/6_final.gds reports
 	status=0; \
 	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full || status=$$?; \
-	$(MAKE) --no-print-directory -k check-scan check-reset check-trunk check-layers check-em check-ir \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-trunk check-layers check-em check-ir check-chroma check-field \
 	  SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
@@ -170,6 +170,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	signoff run signoff/ahlen_vdec.toml --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_DIR)/ci_early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-chroma check-field
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement, then the constraint, macro and supply checks and the floorplan targets
@@ -179,6 +180,28 @@ ci-place: $(FLOW_DIR)/3_1_global_place.odb
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -log $(FLOW_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# CHROMA LEFT IN LUMA
+.PHONY: check-chroma
+check-chroma:
+	python3 scripts/check_chroma_in_luma.py
+
+# WHOLE-FIELD BENCH RUN
+# The field run simulates 22 ms, more than the sign-off runs together, so the bench does not run it
+FIELD_DIR ?= $(FLOW_DIR)/checks/field
+.PHONY: check-field
+check-field:
+	mkdir -p $(FIELD_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --timescale 1ns/1ps \
+	  -j 2 -MAKEFLAGS OPT_FAST=-O2 --top-module vdec_tb -Mdir $(FIELD_DIR)/obj -o vdec_tb \
+	  $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM).v \
+	  $(RTL_FILES) $$(jq -r '.bench.files[]' design.json) > $(FIELD_DIR)/build.log 2>&1
+	$(FIELD_DIR)/obj/vdec_tb +test=field +period_ns=9.259 > $(FIELD_DIR)/field.log
+	grep -E "^channel|^BENCH" $(FIELD_DIR)/field.log
+	! grep -q -E "BENCH FAIL|%Error|Assertion failed" $(FIELD_DIR)/field.log
+	grep -q -x "BENCH PASS" $(FIELD_DIR)/field.log
 
 clean:
 	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds \

@@ -49,6 +49,16 @@ Checks
      - ``check_ir.py`` on the sign-off run's ``report.json``
      - 1.25 times the sign-off drop at the workload's power is at most 2%
      - A report with a drop of 1.72%, and one without an IR figure
+   * - ``check-chroma``
+     - ``check_chroma_in_luma.py`` on the unit models
+     - The comb leaves at most 5% of the subcarrier in luma on colour bars from cameras 100 ppm fast
+       and slow and at the nominal rate, in all four formats
+     - The same models with whole-sample edge timing (``--whole-sample-edges``)
+   * - ``check-field``
+     - the bench's ``field`` run in Verilator, from the RTL and the kit's cell models
+     - Every channel's active and blanking lines per field and its F and V changes match BT.656,
+       and every line matches the model
+     - A script that told channel 0 of 625 lines a frame, and one that asked for five counts
 
 Scan shift
 ----------

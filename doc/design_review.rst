@@ -146,10 +146,11 @@ covers it.
        write address run past the line.
      - Sub-sample timing of the sync edge, realignment from the loop's prediction within an
        acceptance window, and a flywheel through the vertical interval and missing syncs.
-     - Model check of chroma left in luma at +100 ppm, and bench run ``vertical`` (lines per field,
-       bytes per line)
-     - open: bytes per line pass in the bench; lines per field (a whole field) and the model check
-       of chroma left in luma were not run
+     - ``scripts/check_chroma_in_luma.py`` (chroma left in luma at 100 ppm fast and slow in every
+       format), bench run ``field`` through a whole field by ``make check-field``, outside the
+       sign-off runs (lines per field, bytes per line), and bench run ``vertical``
+     - passes: at most 2.8% left in luma, limit 5% (7.5 to 13% with whole-sample edges); 263 lines
+       a field in NTSC, 313 in PAL
    * - R15
      - minor
      - Output values are not clipped short of 0 and 255. Saturated bars with gain error and noise, and

@@ -74,10 +74,37 @@ Each channel's checker holds the BT.656 rules of the interface section.
 * Blanking alternates 0x80 and 0x10, starts with 0x80 after EAV, and SAV follows a 0x10.
 * After ``rst_n`` a lane shows 0x10 until its first blanking byte, 0x80.
 
+Where a script asks for it, the checker also counts lines per field. The count starts once the
+decoder has taken its line numbers from a vertical sync, and each change of F or V after that closes
+one count, which must equal the BT.656 figure below. A run must close the number of counts that its
+script states, so a run that never completes a field fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count at the pins
+     - 525 lines
+     - 625 lines
+   * - Active lines (V = 0) of the first and the second field
+     - 244 and 243
+     - 288 and 288
+   * - Blanking lines (V = 1) before the first and the second field
+     - 19 and 19
+     - 24 and 25
+   * - Lines from V rising to the change of F, to F = 0 and to F = 1
+     - 3 and 2
+     - 2 and 2
+   * - Lines from one start of active picture to the next, ending in the first and the second field
+     - 262 and 263
+     - 312 and 313
+   * - Lines with F = 0 and with F = 1
+     - 262 and 263
+     - 312 and 313
+
 The checker is armed when ``rst_n`` is released, so nothing is judged before reset has acted. During a
 reset of a lane or of the chip, a window relaxes the framing rules, because a line cut by such a reset
 never gets its EAV. Inside the window a framing error drops the line, but a reserved value or a bad
-protection bit still ends the run.
+protection bit still ends the run. A dropped line also restarts the field counts.
 
 For each complete line the checker computes the CRC-32 of the active bytes (the polynomial of
 IEEE 802.3, as ``zlib.crc32``) and keeps the first and last 16 bytes. It also measures Cb and Cr in the
@@ -99,8 +126,9 @@ blanking. Each segment must reach a minimum number of matched lines by the end o
 
 Lines marked for a colour check must show Cb and Cr of the sign of each bar: white and black within 12
 of 128, and the six coloured bars at least 4 on the side of their sign, which allows a hue error of
-about 7 degrees. A line is marked when its yellow bar carries chroma, it is at least the third line
-of its segment, it was not cut short, and the channel's line lock was settled. The lock is settled
+about 7 degrees. A line is marked when its yellow and blue bars carry chroma (which leaves out the
+half lines of picture at the field ends), it is at least the third line of its segment, it was not
+cut short, and the channel's line lock was settled. The lock is settled
 when it accepted the edges of the line and of the next one and no edge in the last five lines
 trimmed the resampler's step by 1,024 or more. Such a trim follows an edge that moved by half a
 sample or more (input words lost, a camera that moved), and the chroma on the grid is then off
@@ -124,8 +152,8 @@ that no rotation is skipped, as in the workload, ``ROT_RUN`` must equal ``ROT_SP
 in that range.
 
 Every run has a watchdog of one and a half times its expected length. A run passes when its script
-reaches its end, every channel has its minimum of matched lines and colour checks, and nothing failed.
-The last line is then ``BENCH PASS``.
+reaches its end, every channel has its minimum of matched lines, colour checks and field counts, and
+nothing failed. The last line is then ``BENCH PASS``.
 
 Stimulus
 --------
@@ -147,7 +175,8 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   seed.
 * A camera with a rate offset has every line timing scaled, so a camera 1% fast has lines 1% shorter.
   Its subcarrier stays at the nominal frequency, as for a camera whose subcarrier is not locked to its
-  line rate.
+  line rate. The cameras 100 ppm off of the ``field`` run scale their subcarrier with their lines
+  instead, as a camera does that derives both from one crystal.
 * Until its camera appears, a channel's input rests at blanking (code 240, without noise). Every
   camera appears mid-line after the registers and preloads are written, so the first line lock of a
   run never depends on when a preload took effect. Loss of signal rests the input at blanking again,
@@ -263,15 +292,58 @@ Run lengths
      - 1.03 ms
      - 9 or 10, in two segments
 
-The nine runs take about 16 s of wall time together with Verilator on one core.
+The sign-off command reports ``rtl_simulation_s`` of 32 to 40 s for the nine runs together, as the
+machine's load varies. Its build simulates about 450 us a second on an idle core.
+
+Whole-field run
+~~~~~~~~~~~~~~~
+
+The ``field`` run (R14) follows six cameras from just before a vertical sync to the start of active
+picture of the next field, 22.1 ms of simulated time. A field alone is 16.7 ms in NTSC and 20 ms in
+PAL, more than the 10.5 ms of the nine runs above together. At the sign-off build's speed the run
+alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs, so it is
+not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator from the kit's
+cell and memory models, runs ``+test=field`` and fails unless the log holds ``BENCH PASS`` and no
+failure or assertion. The build takes about a minute and the run about 100 s on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Camera
+     - Counts at the pins
+   * - 0 and 4
+     - 960H NTSC, 100 ppm fast, from frame line 519
+     - 244 active lines in F0, F rising 2 lines after V, 19 blanking lines, 263 lines from line 20
+       to line 283
+   * - 2
+     - 960H NTSC, nominal rate, from frame line 519
+     - as channel 0
+   * - 1 and 5
+     - 720H PAL, nominal rate, from frame line 621
+     - 288 active lines in F0, F rising 2 lines after V, 25 blanking lines, 313 lines from line 23
+       to line 336
+   * - 3
+     - 960H PAL, 100 ppm slow, from frame line 621
+     - as channel 1
+
+Every channel also matches the model on all of its 342 or 344 lines, with 1,920 or 1,440 bytes on
+every line, the BT.656 rules and 290 to 300 colour checks. The generator checks the F and V of the
+model's lines against the BT.656 numbering from the line after the vertical sync on (335 or 338
+lines a channel).
+
+The field counts were seen to fail on bad expectations. A copy of the script that states 625 lines a
+frame for channel 0 ended with ``BENCH FAIL channel 0: 244 active lines in field F0 where 288 are due
+in a frame of 625 lines``, and one that asks channel 1 for five counts ended with ``BENCH FAIL a
+channel fell short of its field counts``.
 
 Generating the cases
 --------------------
 
 ``python3 -m model.make_cases`` writes the streams, the run scripts and the expected lines in about
-a minute and a half. The streams are shared by the runs, one AFE code per line, and every generated file names
-the command in its first line. ``--scripts-only`` writes the streams and scripts without running the
-model.
+six minutes, more than half of it for the ``field`` run. The streams are shared by the runs, one
+AFE code per line, and every generated file names the command in its first line. ``--scripts-only``
+writes the streams and scripts without running the model.
 
 The generator chains the unit models of each channel turn by turn, from the pairs of AFE codes that
 reach the channel to the lines that its lane sends. It follows the chip's resets as the interface
@@ -284,7 +356,7 @@ as well.
 
 The bench's clocks and SPI frames are placed on a fixed time grid, so the turn at which a write takes
 effect follows from the script. Until the first underflow the rotation pops pair i of camera words
-139 + 6i core cycles after the first clock edge, and the channel's turn of it is on the grid bus 13
+140 + 6i core cycles after the first clock edge, and the channel's turn of it is on the grid bus 13
 cycles later, plus the channel number. An NCO preload reaches the first turn on the grid bus from the
 cycle in which its write acts, a step preload the first one six cycles later, and a channel restarts
 with the first turn 14 cycles after its clear ends. The generator computes these turns and keeps a
@@ -302,16 +374,65 @@ BT.656 numbering of the camera's line (F and V of lines 1 to 3, 4 to 19 and 20 o
 625, 1 to 22 and 23 on in PAL). A difference makes the generator fail. It also lists the lines where
 the model's own colour bar signs are wrong, which the bench will then fail on.
 
+Chroma left in luma
+-------------------
+
+``python3 scripts/check_chroma_in_luma.py`` runs the models of the front end, the resampler and the
+comb on colour bars from cameras 100 ppm fast, 100 ppm slow and at the nominal rate, in each of the
+four formats. The cameras scale their subcarrier with their lines, as one does that derives both from
+one crystal. The script skips 12 lines after the relock and measures the next 24. In the middle half
+of each coloured bar it fits a tone at the subcarrier frequency on the grid to the luma and to the
+comb's middle line (luma plus chroma), and the ratio of the two is the chroma left in luma. Noise is
+left out, because on a bar it alone reads as about 2% of the subcarrier. The check fails when any bar
+of any measured line exceeds 5%. A whole-sample realignment leaves 7% or more at 100 ppm in every
+format, and the model's sub-sample edges less than 3%. The run takes about 30 s.
+
+.. list-table:: Worst chroma left in luma, percent of the subcarrier
+   :header-rows: 1
+
+   * - Format
+     - +100 ppm
+     - -100 ppm
+     - Nominal
+     - Whole-sample edges, +100 and -100 ppm
+   * - 960H NTSC
+     - 0.73
+     - 0.69
+     - 0.03
+     - 7.46 and 8.38
+   * - 720H NTSC
+     - 0.64
+     - 0.58
+     - 0.05
+     - 12.96 and 13.43
+   * - 960H PAL
+     - 2.79
+     - 1.69
+     - 1.07
+     - 8.05 and 8.47
+   * - 720H PAL
+     - 1.70
+     - 1.76
+     - 1.06
+     - 9.70 and 9.45
+
+The last column comes from ``--whole-sample-edges``, which makes the slicer report every edge on a
+whole sample. The check then fails, as it must. With ``--free-subcarrier`` the subcarrier stays at
+its nominal frequency while the lines are off rate, as for the bench's cameras 1% off. The comb then
+leaves up to 1.1% in 960H NTSC, 6.3% in 720H NTSC and 9.8% in PAL. That comes from the subcarrier phase
+that such a camera gains from line to line (8 degrees a line in NTSC, 20 degrees over the two lines
+of the PAL comb) and not from the realignment, so the limit does not apply to it.
+
 Coverage limits
 ---------------
 
 * BIST can only pass in the bench. The bench cannot make a macro return a wrong word from the pins,
   so a failing BIST is not simulated. The runs check the fail registers at zero after BIST and the
   path from ``BIST_FAIL0`` and ``BIST_FAIL1`` to the SPI port.
-* No run covers a whole field, so the number of lines per field is not checked at the pins. The
-  vertical run checks the F and V bits and the line length through one vertical interval in each
-  standard. The decoder learns its line numbers from the first vertical sync after reset, so the change
-  of V from 0 to 1 at the start of blanking would need a second field and is not seen.
+* The sign-off runs cover no whole field. The ``field`` run covers one outside them and counts a field
+  from one start of active picture to the next. The decoder learns its line numbers from the first
+  vertical sync after reset, so the lines between two changes of F would need a whole frame after it
+  (33.4 ms in NTSC, 40 ms in PAL) and no run counts them, although the checker holds their figures.
 * The colour check holds signs, not values. Values are held by the comparison with the model.
 * Timing at the pins is not simulated. The receiver's 1 ns board delay only orders data after its
   clock edge.

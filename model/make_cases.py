@@ -36,7 +36,7 @@ LANE_MARGIN_WORDS = 600
 OP = {
     "stream": 1, "wait_word": 2, "spi_write": 3, "spi_read": 4, "spi_poll": 5, "reset": 6,
     "afe_stop": 7, "afe_rate": 8, "out_rate": 9, "disturb": 10, "settle": 11, "throughput": 12,
-    "end": 13, "watchdog": 15, "irq": 16,
+    "end": 13, "watchdog": 15, "irq": 16, "fields": 17,
 }
 
 # REGISTERS
@@ -100,6 +100,16 @@ NTSC_960_VERTICAL = stream(8, "NTSC 960H, 100% bars, from frame line 519 through
                            stimulus.Camera("ntsc", "960h", line=519), 76000, 19)
 PAL_720_VERTICAL = stream(9, "PAL 720H, 100% bars, from frame line 621 through the vertical interval",
                           stimulus.Camera("pal", "720h", line=621), 76000, 20)
+NTSC_960_FIELD_FAST = stream(10, "NTSC 960H, 100% bars, 100 ppm fast with its subcarrier, from frame line 519 "
+                             "through the vertical interval and a field",
+                             stimulus.Camera("ntsc", "960h", rate=1.0001, line=519, subcarrier_locked=True), 0, 21)
+PAL_720_FIELD = stream(11, "PAL 720H, 100% bars, nominal rate, from frame line 621 through the vertical interval "
+                       "and a field", stimulus.Camera("pal", "720h", line=621), 0, 22)
+NTSC_960_FIELD = stream(12, "NTSC 960H, 100% bars, nominal rate, from frame line 519 through the vertical interval "
+                        "and a field", stimulus.Camera("ntsc", "960h", line=519), 0, 23)
+PAL_960_FIELD_SLOW = stream(13, "PAL 960H, 100% bars, 100 ppm slow with its subcarrier, from frame line 621 "
+                            "through the vertical interval and a field",
+                            stimulus.Camera("pal", "960h", rate=0.9999, line=621, subcarrier_locked=True), 0, 24)
 
 _stream_cache = {}
 
@@ -930,8 +940,45 @@ def run_bist():
     return b.finish(int(release) + int(7.5 * NTSC_LINE), locked_checks())
 
 
+def camera_line_word(feed, line):
+    """Camera word at which the feed's camera starts frame line `line`, after the line it starts in."""
+    camera = STREAMS[feed.stream].camera
+    lines = (line - camera.line - 1) % stimulus.STANDARDS[camera.standard].lines + 1
+    return int(math.ceil(lines * stimulus.line_samples(camera))) - feed.start
+
+
+# The bench counts lines per field from frame line 12, once the decoder has numbered its lines from
+# the vertical sync, and the run ends once the next start of active picture (283 or 336) has left the
+# lane. Four counts follow: active lines, the field change, blanking lines and lines per field.
+FIELD_ARM_LINE = 12
+FIELD_END_LINE = {"ntsc": 288, "pal": 341}
+FIELD_COUNTS = 4
+
+
+def run_field():
+    std = [2, 1, 2, 3, 2, 1]
+    feeds = [camera_feed(NTSC_960_FIELD_FAST, 0), camera_feed(PAL_720_FIELD, 0), camera_feed(NTSC_960_FIELD, 500),
+             camera_feed(PAL_960_FIELD_SLOW, 300), camera_feed(NTSC_960_FIELD_FAST, 900, phase=2000),
+             camera_feed(PAL_720_FIELD, 700, phase=1800)]
+    b = Builder("field", "a whole field in NTSC and PAL, with cameras 100 ppm fast and slow", feeds, std)
+    b.start()
+    s = b.script
+    arms = []
+    ends = []
+    for channel, feed in enumerate(feeds):
+        standard = STREAMS[feed.stream].camera.standard
+        arms.append((camera_line_word(feed, FIELD_ARM_LINE), channel, standard))
+        ends.append(camera_line_word(feed, FIELD_END_LINE[standard]))
+    for word, channel, standard in sorted(arms):
+        s.wait(word)
+        frame = stimulus.STANDARDS[standard].lines
+        s.add("fields", channel, frame, FIELD_COUNTS,
+              note="channel %d: count lines per field from here, %d lines a frame" % (channel, frame))
+    return b.finish(max(ends), locked_checks())
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist]
+                run_afe_clock, run_vertical, run_bist, run_field]
 
 
 def main():

@@ -145,8 +145,9 @@ class Camera:
     """One composite camera.
 
     rate scales the camera's horizontal and vertical timing (1.01 is a camera 1% fast, whose lines are
-    1% shorter). The subcarrier keeps its nominal frequency. line and position_us give the frame line
-    and the time after its 0H at AFE sample 0 of the camera's segment.
+    1% shorter). The subcarrier keeps its nominal frequency, unless subcarrier_locked scales it with
+    the lines, as in a camera that derives both from one crystal. line and position_us give the frame
+    line and the time after its 0H at AFE sample 0 of the camera's segment.
     """
     standard: str = "ntsc"
     content: str = "960h"
@@ -155,6 +156,7 @@ class Camera:
     line: int = 22
     position_us: float = 0.0
     subcarrier_phase: float = 0.0
+    subcarrier_locked: bool = False
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -184,7 +186,8 @@ def _composite_ire(camera, t_us):
     level = -SYNC_IRE * min(depth, 1.0)
 
     # Subcarrier on the AFE time base
-    phase = 2 * math.pi * (std.subcarrier_mhz * t_us + camera.subcarrier_phase)
+    subcarrier_mhz = std.subcarrier_mhz * (camera.rate if camera.subcarrier_locked else 1.0)
+    phase = 2 * math.pi * (subcarrier_mhz * t_us + camera.subcarrier_phase)
     sin_sc = math.sin(phase)
     cos_sc = math.cos(phase)
     v_sign = 1.0

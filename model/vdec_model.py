@@ -7,9 +7,10 @@ BLANK_CODE = 240
 # Chroma low-pass length of the chip, as vdec_core sets it
 CHROMA_TAPS = 7
 
-# A line is colour checked when its yellow bar carries chroma. A coloured bar must then be at least
-# COLOUR_MIN on the side of its sign, which holds for a hue error of up to about 7 degrees, and white
-# and black within GREY_MAX of 128.
+# A line is colour checked when its yellow and blue bars carry chroma, so a half line of picture at
+# either end of a field is not. A coloured bar must then be at least COLOUR_MIN on the side of its
+# sign, which holds for a hue error of up to about 7 degrees, and white and black within GREY_MAX of
+# 128.
 CHROMA_PRESENT = 16
 COLOUR_MIN = 4
 GREY_MAX = 12
@@ -62,8 +63,8 @@ class Line:
         return levels
 
     def has_bars(self):
-        cb, _ = self.bar_levels()[1]
-        return abs(cb) >= CHROMA_PRESENT
+        levels = self.bar_levels()
+        return abs(levels[1][0]) >= CHROMA_PRESENT and abs(levels[6][0]) >= CHROMA_PRESENT
 
     def bar_signs_right(self):
         for (cb, cr), cb_sign, cr_sign in zip(self.bar_levels(), CB_SIGN, CR_SIGN):

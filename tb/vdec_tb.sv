@@ -20,6 +20,7 @@ module vdec_tb;
   localparam int OP_THROUGHPUT = 12;
   localparam int OP_WATCHDOG = 15;
   localparam int OP_IRQ = 16;
+  localparam int OP_FIELDS = 17;
 
   localparam int SCRIPT_LINES = 1024;
   localparam int NO_SIGNAL = 32'h00FF_FFFF;   // stream number of an input resting at blanking
@@ -155,6 +156,28 @@ module vdec_tb;
       3: u_check3.relax(on);
       4: u_check4.relax(on);
       default: u_check5.relax(on);
+    endcase
+  endtask
+
+  task automatic checker_fields(input int c, input int lines, input int due);
+    case (c)
+      0: u_check0.count_fields(lines, due);
+      1: u_check1.count_fields(lines, due);
+      2: u_check2.count_fields(lines, due);
+      3: u_check3.count_fields(lines, due);
+      4: u_check4.count_fields(lines, due);
+      default: u_check5.count_fields(lines, due);
+    endcase
+  endtask
+
+  task automatic checker_field_report(input int c, output bit ok, output string summary);
+    case (c)
+      0: u_check0.field_report(ok, summary);
+      1: u_check1.field_report(ok, summary);
+      2: u_check2.field_report(ok, summary);
+      3: u_check3.field_report(ok, summary);
+      4: u_check4.field_report(ok, summary);
+      default: u_check5.field_report(ok, summary);
     endcase
   endtask
 
@@ -317,7 +340,14 @@ module vdec_tb;
     longint     deadline;
     bit         ok;
     bit         all_ok;
+    bit         fields_ok;
+    bit         fields_counted [6];
     string      summary;
+
+    fields_ok = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      fields_counted[k] = 1'b0;
+    end
 
     for (int line = 0; line < SCRIPT_LINES && !finished; line++) begin
       op = int'(script[line][127:96]);
@@ -429,6 +459,14 @@ module vdec_tb;
           report_throughput(a[0]);
         end
 
+        OP_FIELDS: begin
+          if (a < 0 || a > 5 || (b != 525 && b != 625)) begin
+            fail($sformatf("field count on channel %0d of %0d lines a frame (script line %0d)", a, b, line));
+          end
+          checker_fields(a, b, c);
+          fields_counted[a] = 1'b1;
+        end
+
         OP_END: begin
           all_ok = 1'b1;
           for (int k = 0; k < 6; k++) begin
@@ -436,7 +474,16 @@ module vdec_tb;
             $display("channel %0d: %s", k, summary);
             all_ok &= ok;
           end
-          if (!all_ok) begin
+          for (int k = 0; k < 6; k++) begin
+            if (fields_counted[k]) begin
+              checker_field_report(k, ok, summary);
+              $display("channel %0d: %s", k, summary);
+              fields_ok &= ok;
+            end
+          end
+          if (!fields_ok) begin
+            fail("a channel fell short of its field counts");
+          end else if (!all_ok) begin
             fail("a channel fell short of its expected lines");
           end else if (!failed) begin
             finished = 1'b1;

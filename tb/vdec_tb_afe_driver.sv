@@ -14,7 +14,7 @@ module vdec_tb_afe_driver (
 
   // Data changes this long after the opposite clock edge, the latest the port budget allows
   localparam real LAUNCH_NS = 6.0;
-  localparam int STREAM_WORDS = 131072;
+  localparam int STREAM_WORDS = 1048576;
   localparam logic [9:0] BLANKING = 10'd240;   // input with no camera, and before a camera starts
 
   // STREAMS

@@ -26,6 +26,21 @@ module vdec_tb_bt656_checker (
   bit armed = 1'b0;
   bit relaxed = 1'b0;
 
+  // FIELD COUNTS
+  // Each count holds the lines since a change of F or V, or -1 until such a change was seen after
+  // the bench armed the counts
+  int    frame_lines = 0;             // 525 or 625 once armed, 0 while off
+  int    field_counts_due = 0;
+  int    field_counts = 0;
+  string field_note = "";
+  bit    field_started = 1'b0;
+  logic  last_field = 1'b0;
+  logic  last_vblank = 1'b0;
+  int    since_field = -1;
+  int    since_vblank = -1;
+  int    since_active = -1;
+  int    since_blanking = -1;
+
   // PARSER STATE
   int          state = HUNT;
   int          code_position = 0;
@@ -44,6 +59,21 @@ module vdec_tb_bt656_checker (
     state = RESET_IDLE;
     code_position = 0;
     blank_known = 1'b0;
+    field_restart();
+  endtask
+
+  task automatic count_fields(input int lines, input int due);
+    frame_lines = lines;
+    field_counts_due = due;
+    field_restart();
+  endtask
+
+  task automatic field_restart();
+    field_started = 1'b0;
+    since_field = -1;
+    since_vblank = -1;
+    since_active = -1;
+    since_blanking = -1;
   endtask
 
   task automatic relax(input bit on);
@@ -61,6 +91,7 @@ module vdec_tb_bt656_checker (
     state = HUNT;
     code_position = 0;
     blank_known = 1'b0;
+    field_restart();
   endtask
 
   function automatic logic [7:0] xy_code(input logic f, input logic v, input logic h);
@@ -79,6 +110,85 @@ module vdec_tb_bt656_checker (
   function automatic logic [7:0] fill_value(input int position);
     return position[0] ? 8'h10 : 8'h80;
   endfunction
+
+  // LINES PER FIELD
+  // BT.656 numbering: F changes at lines 4 and 266 (525) or 1 and 313 (625), and V is 1 on lines 1 to
+  // 19 and 264 to 282 (525) or 1 to 22, 311 to 335 and 624 to 625 (625)
+  function automatic int active_due(input logic field);
+    if (frame_lines == 525) return field ? 243 : 244;
+    return 288;
+  endfunction
+
+  function automatic int blanking_due(input logic field);
+    if (frame_lines == 525) return 19;
+    return field ? 25 : 24;
+  endfunction
+
+  function automatic int field_due(input logic field);
+    if (frame_lines == 525) return field ? 263 : 262;
+    return field ? 313 : 312;
+  endfunction
+
+  function automatic int switch_due(input logic field);
+    if (frame_lines == 525) return field ? 2 : 3;
+    return 2;
+  endfunction
+
+  task automatic field_compare(input string what, input int lines, input int due);
+    if (lines != due) begin
+      violation($sformatf("%0d %s where %0d are due in a frame of %0d lines", lines, what, due, frame_lines), 1'b0);
+      return;
+    end
+    field_counts++;
+    field_note = {field_note, field_note.len() == 0 ? " " : ", ", $sformatf("%0d %s", lines, what)};
+  endtask
+
+  // A field is counted from one start of active picture to the next
+  task automatic count_line(input logic field, input logic vblank);
+    if (frame_lines == 0) begin
+      return;
+    end
+    if (field_started && vblank != last_vblank) begin
+      if (since_vblank >= 0 && vblank) begin
+        field_compare($sformatf("active lines in field F%0d", last_field), since_vblank, active_due(last_field));
+      end
+      if (since_vblank >= 0 && !vblank) begin
+        field_compare($sformatf("blanking lines before field F%0d", field), since_vblank, blanking_due(last_field));
+      end
+      if (since_active >= 0 && !vblank) begin
+        field_compare($sformatf("lines from one start of active picture to the next (F%0d)", field), since_active,
+                      field_due(field));
+      end
+      since_vblank = 0;
+      if (vblank) begin
+        since_blanking = 0;
+      end else begin
+        since_active = 0;
+      end
+    end
+    if (field_started && field != last_field) begin
+      if (since_blanking >= 0) begin
+        field_compare($sformatf("blanking lines before the change to F%0d", field), since_blanking, switch_due(field));
+      end
+      if (since_field >= 0) begin
+        field_compare($sformatf("lines in field F%0d", last_field), since_field, field_due(last_field));
+      end
+      since_field = 0;
+    end
+
+    if (since_field >= 0) since_field++;
+    if (since_vblank >= 0) since_vblank++;
+    if (since_active >= 0) since_active++;
+    if (since_blanking >= 0) since_blanking++;
+    last_field = field;
+    last_vblank = vblank;
+    field_started = 1'b1;
+  endtask
+
+  task automatic field_report(output bit ok, output string summary);
+    ok = field_counts >= field_counts_due;
+    summary = $sformatf("%0d field counts checked (%0d required):%s", field_counts, field_counts_due, field_note);
+  endtask
 
   // LINE COMPLETION
   task automatic finish_line();
@@ -143,6 +253,7 @@ module vdec_tb_bt656_checker (
     end
 
     lines++;
+    count_line(line_field, line_vblank);
     u_scoreboard.line_done({line_field, line_vblank}, active_count, ~crc, first, last,
                            fill_from <= active_count - 16, colour_ok, note);
   endtask

@@ -44,7 +44,7 @@ lists every run.
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
 | `make signoff` | rebuilds everything to GDS and runs the whole sign-off and the project's own checks |
 | `make picture` | draws `runs/layout.png` from the final layout |
-| `make check-scan`, `check-reset`, `check-em`, `check-trunk`, `check-layers`, `check-ir` | the project's own checks |
+| `make check-scan`, `check-reset`, `check-em`, `check-trunk`, `check-layers`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
 | `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
 
 The test command is `make ci` (CI runs it through `.ci/run`). Stages rerun when the content of
