@@ -66,6 +66,9 @@ set_false_path -to [get_ports lane*_d*]
 set_false_path -hold -from [get_ports afe_ch*_d*]
 set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
 set_dont_touch $lane_cells
+# Their nets too: repair stops with RSZ-3006 when it wants a buffer in front of a dont_touch load
+set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
+set_dont_touch $lane_nets
 
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
@@ -105,6 +108,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cel
 global_route -end_incremental -congestion_report_file $flow_dir/5_2_eco_congestion.rpt
 
 unset_dont_touch $lane_cells
+unset_dont_touch $lane_nets
 unset_path_exceptions -to [get_ports lane*_d*]
 unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
 

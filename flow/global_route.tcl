@@ -110,6 +110,9 @@ set_false_path -hold -from [get_ports afe_ch*_d*]
 # and setup repair would resize or remove them, so repair leaves them alone
 set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
 set_dont_touch $lane_cells
+# Their nets too: repair stops with RSZ-3006 when it wants a buffer in front of a dont_touch load
+set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
+set_dont_touch $lane_nets
 repair_electrical
 reroute_moved
 estimate_parasitics -global_routing
@@ -119,6 +122,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 reroute_moved
 check_placement -verbose
 unset_dont_touch $lane_cells
+unset_dont_touch $lane_nets
 unset_path_exceptions -to [get_ports lane*_d*]
 unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
 
