@@ -237,11 +237,13 @@ Runs
        once, are cleared, and stay clear to the end, while the output matches the model.
      - R2
    * - ``vertical``
-     - 960H NTSC and 720H PAL through their vertical interval, one 960H NTSC camera lost for three
-       lines
+     - 960H NTSC and 720H PAL through their vertical interval, a 960H NTSC and a 960H PAL camera lost
+       for three lines
      - Every line through the equalizing and broad pulses has its full length and the model's F and V.
-       The lost camera returns 20 us off its old timing, and the channel relocks after eight lines
-       without an accepted edge.
+       The lost cameras return off their old timing, and the channels relock after eight lines
+       without an accepted edge. Channel 2's camera returns 20 us later in its line. Channel 5's
+       returns one line and 233 samples earlier, so that its relock cuts the line being demodulated
+       after 62 bytes, two short of the 960H line-start level, and that line must never be sent.
      - R12, R14, R15
    * - ``bist``
      - 960H and 720H, NTSC and PAL
@@ -287,7 +289,7 @@ Run lengths
      - 12 or 13
    * - ``vertical``
      - 2.01 ms
-     - 27 or 28
+     - 25 to 28
    * - ``bist``
      - 1.03 ms
      - 9 or 10, in two segments
@@ -365,8 +367,11 @@ only within a few samples (an AFE reset, ``rst_n``), every candidate is computed
 
 A line that the line store never releases (fewer bytes than the line-start level before it was cut)
 is not expected at the lane, and a line cut short keeps only its whole backlog words, the rest being
-blanking. Lines cut by a lane or channel reset fall inside a disturbance window, which also lowers
-the segment's required colour checks by two lines for each disturbance.
+blanking. A relock placed for an exact cut moves with any change to the line lock, so where a run
+states the length of such a cut (62 bytes on channel 5 of ``vertical``), the generator fails unless
+the model cuts and holds back a line of that length. Lines cut by a lane or channel reset fall inside
+a disturbance window, which also lowers the segment's required colour checks by two lines for each
+disturbance.
 
 The generator also checks what the bench cannot check against the model. For the cameras that cross
 their vertical interval, the F and V bits of each line after the vertical sync are compared with the
@@ -438,6 +443,12 @@ Coverage limits
   clock edge.
 * Scan shift, scan capture and four-state behaviour after reset are covered by their own scripts,
   not by this bench.
+* The first PAL line after a relock takes its V switch by toggling, because the relock line has no
+  measured burst. Where the camera's switch is out of step with that toggle, the line decodes with
+  its hue turned by 90 degrees, yet the generator marks it for a colour check, since its settle rule
+  looks only at the line lock. The generator then lists the line as one whose colour signs are wrong.
+  Channel 5's camera in ``vertical`` returns a whole line earlier than its cut needs, which keeps its
+  switch in step.
 * Preloads follow the host rule of the interface section, three bytes of one value in a row. The
   bench does not write a preload while its channel is held in reset, so the loss of such a preload is
   not checked.
@@ -462,10 +473,35 @@ the RTL.
   one third of the core rate. Where the writes limit the reads, both read each word in the same
   slot. The difference could only show as a lane running dry with an ``out_clk`` faster than the
   interface allows, which no run applies.
-* The demodulator's mixer also emits the pair just before the active part of a line
-  (``position >= -1``). That pair enters the backlog ahead of the next line start tag, and the lane
-  drops it as a byte outside a line. It becomes visible only where a line was cut by a relock after
-  exactly 62 bytes (960H) or 382 bytes (720H). The two extra bytes then lift the cut line to the
-  line-start level, and the lane sends a line that it must not send. No run places a relock that
-  exactly, so this mutant stays open.
+* The mixer's lower bound on the position of an output pair, ``position >= 0``, is read by Yosys as a
+  comparison with a one-bit signed zero, and the mutant inverts that bit, which gives
+  ``position >= -1``. The upper bound, ``position < 12'(half_active)``, compares without sign because
+  ``half_active`` is unsigned, so a negative position reads as 2,048 or more and fails it. ``emit``
+  is therefore low for every negative position whatever the lower bound says, and the mutant changes
+  no output under any input. The model's bounds on the pair position (0 to 959 in 960H) agree.
 
+We first read this mutant as emitting the pair at position -1, which could only show where a relock
+cuts a line after exactly 62 bytes (960H), two short of the line-start level. Channel 5 of
+``vertical`` now places its relock there. With the mutant made by hand in a copy of the RTL, that run
+still passed, and the mixer's ``emit`` stayed low at position -1. An equivalence check of the mixer
+alone in Yosys (``equiv_make`` and ``equiv_simple``, with ``DELAY`` at 3 as in the chip) proves all
+917 compared signals equal with and without the change, while the same check fails on ``emit`` when
+the bound is changed to ``position >= 1``. The sign-off command's own proof of the mutant did not
+finish within its time limit, so it stays a survivor.
+
+The cut at 62 bytes still tests the line-start level at its edge. With ``START_LEVEL_960`` set to 62
+by hand, ``vertical`` fails at the held-back line (``BENCH FAIL channel 5 line 11``), while the run
+as it stood before, without channel 5's relock, passes.
+
+.. list-table:: Mutant run with the new ``vertical`` case (``--only bench,coverage,mutants``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, nine runs
+     - pass, ``rtl_simulation_s`` 37.0 (37.2 in a bench run before the change, with the same simulated
+       time)
+   * - Coverage
+     - pass, 99.40% of lines and 98.46% of branches
+   * - Mutants
+     - pass, 28 of 30 and 18 of 20 caught, with the four survivors above

@@ -164,6 +164,7 @@ class Run:
     events: list = field(default_factory=list)
     end_word: int = 0
     watchdog_us: int = 0
+    withheld: dict = field(default_factory=dict)   # per channel, bytes of a cut line that is never sent
 
 
 def code_at(run, channel, word):
@@ -419,6 +420,15 @@ def walk(run, channel, config):
     for branch in branches:
         branch.advance(run.end_word)
     close(run.end_word)
+
+    # A relock placed to within two samples moves with any change to the line lock, so the cut it must
+    # make is checked here
+    if channel in run.withheld:
+        for branch in branches:
+            if run.withheld[channel] not in branch.model.withheld:
+                raise ValueError("%s channel %d: no line cut after %d bytes and held back, lines cut before the "
+                                 "line-start level were %s" % (run.name, channel, run.withheld[channel],
+                                                               branch.model.withheld))
     return segments
 
 
@@ -898,16 +908,24 @@ def run_vertical():
     b.start()
     s = b.script
 
-    # Channel 2 loses its camera for three lines; it returns 20 us later in its line
+    # Channels 2 and 5 lose their cameras for three lines. Channel 2's camera returns 20 us later in
+    # its line. Channel 5's returns one line and 233 samples earlier. The 233 samples place its relock
+    # so that it cuts the line being demodulated after 62 bytes, two short of the 960H line-start level,
+    # and that line must never reach the lane. The whole line keeps the camera's V switch in step with
+    # the toggled switch of the first line after the relock, which has no measured line before it.
     loss = SIGNAL_WORD + int(4.3 * NTSC_LINE)
     back = loss + 3 * NTSC_LINE
+    returns = {2: (NTSC_960, 720), 5: (PAL_960, -2537)}
     s.wait(loss)
-    b.run.feeds[2].append(Feed(loss, None, 0))
-    s.add("stream", 2 << 24 | NO_SIGNAL, 0, 0, note="channel 2 loses its camera")
+    for channel in returns:
+        b.run.feeds[channel].append(Feed(loss, None, 0))
+        s.add("stream", channel << 24 | NO_SIGNAL, 0, 0, note="channel %d loses its camera" % channel)
     s.wait(back)
-    start = feeds[2].start + 720
-    b.run.feeds[2].append(Feed(back, NTSC_960, start))
-    s.add("stream", 2 << 24 | NTSC_960, start, -1, note="channel 2 camera returns")
+    for channel, (number, offset) in returns.items():
+        start = feeds[channel].start + offset
+        b.run.feeds[channel].append(Feed(back, number, start))
+        s.add("stream", channel << 24 | number, start, -1, note="channel %d camera returns" % channel)
+    b.run.withheld[5] = 62
     return b.finish(SIGNAL_WORD + int(30.5 * NTSC_LINE), [(STATUS, 0x00, 0x01)])
 
 

@@ -85,6 +85,7 @@ class Channel:
         self.comb = comb.Comb()
         self.demod = demod.DemodPack(nco, CHROMA_TAPS)
         self.lines = []
+        self.withheld = []
         self.open_tag = None
         self.open_data = []
         self.turns = 0
@@ -125,6 +126,7 @@ class Channel:
             # line cut before the start level never has its tag released, and the lane never sends it.
             if len(data) < lane.active_bytes(tag["std"]):
                 if len(data) < START_LEVEL[tag["std"] >> 1 & 1]:
+                    self.withheld.append(len(data))
                     self.open_tag = None
                     self.open_data = []
                     return
