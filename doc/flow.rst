@@ -26,7 +26,8 @@ Target                    Script                            Result
                           ``flow/inputs_slow.tcl``
 ``make route``            ``flow/global_route.tcl``         ``5_1_grt.odb``, congestion report, antenna repair
 \                         ``flow/detail_route.tcl``         ``5_route.odb`` (fill cells, detailed route)
-``make eco``              ``flow/eco.tcl``                  ``5_2_eco.odb`` (repair on extracted wires)
+``make eco``              ``flow/eco_extract.tcl``,         ``5_2_eco.odb`` (repair on extracted wires)
+                          ``flow/eco.tcl``
 ``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
 ``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
 ``make signoff``          all of the above                  full sign-off run in ``build/signoff/full``
@@ -411,11 +412,14 @@ again, for at most ``ANTENNA_ITERATIONS`` rounds.
 ECO on the routed database
 --------------------------
 
-``flow/eco.tcl`` extracts the routed database with the kit's rules, times both corners on those
-wires and repairs what the estimates missed: slew and capacitance with 15% of each limit in reserve
+``flow/eco_extract.tcl`` extracts the routed database with the kit's rules in a session of its own,
+because extraction reorders every net's wire and the router then reads some of them as
+non-orthogonal (DRT-1010). As in the sign-off, the wire capacitance is scaled by 1.12 for the slow
+corner and by 0.88 for the fast one, and each corner's SPEF is written. ``flow/eco.tcl`` reads them
+and repairs what the estimates missed: slew and capacitance with 15% of each limit in reserve
 (``ECO_ELECTRICAL_MARGIN``), fanout, setup with a margin of
-0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.1 ns (``ECO_HOLD_MARGIN``). The margins cover the
-sign-off's scaling of the wires at each corner, about 11%. The lane outputs and the AFE inputs keep
+0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.1 ns (``ECO_HOLD_MARGIN``). On the layout of f091cc4 the
+flow's nominal extraction gave the worst setup path +0.359 ns where the sign-off found -0.286 ns. The lane outputs and the AFE inputs keep
 their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the
 new and resized ones are legalized, and only nets whose pins changed or moved lose their detailed
 wires. Those are routed again incrementally, with the same antenna loop as the routing step, and

@@ -119,7 +119,7 @@ DETAIL_ROUTE_ITERATIONS := 64
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO ON THE ROUTED DATABASE
-# Repair on the extracted wires keeps margins for the sign-off's corner scaling of them (about 11%)
+# Margins of the repair on the extracted wires, whose capacitance is scaled as in the sign-off
 ECO_SETUP_MARGIN := 0.2
 ECO_HOLD_MARGIN := 0.1
 ECO_ELECTRICAL_MARGIN := 15

@@ -5,16 +5,9 @@ load_checkpoint 5_route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-# EXTRACTION
-# Both corners take the one extraction of the kit's rules. The sign-off scales wires by about 11%
-# at each end, so the repair below keeps margins for that.
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  set spef $::flow_dir/$name.spef
-  write_spef $spef
-  foreach corner $::stage_corners {
-    read_spef -corner $corner $spef
-  }
+# PARASITICS
+foreach corner $::stage_corners {
+  read_spef -corner $corner $flow_dir/5_2_eco_before_$corner.spef
 }
 
 proc report_eco {step} {
@@ -26,12 +19,9 @@ proc report_eco {step} {
     }
     puts [format "eco %s %s: setup WNS %s ns, hold WNS %s ns" $step $corner {*}$slacks]
   }
-  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $step \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
-
-define_process_corner -ext_model_index 0 routed
-extract_routed 5_2_eco_before
+set_false_path -to [get_ports lane*_d*]
+set_false_path -hold -from [get_ports afe_ch*_d*]
 report_eco before
 
 # NET SIGNATURES
@@ -62,8 +52,6 @@ foreach inst [$block getInsts] {
 # one corner a session there. With both corners loaded their forwarded clocks mix the corners.
 remove_fillers
 global_route -start_incremental
-set_false_path -to [get_ports lane*_d*]
-set_false_path -hold -from [get_ports afe_ch*_d*]
 set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
 set_dont_touch $lane_cells
 # Their nets too: repair stops with RSZ-3006 when it wants a buffer in front of a dont_touch load
@@ -104,7 +92,13 @@ dict for {name pins} $after {
     incr touched
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, $touched nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/5_2_eco_congestion.rpt
 
 unset_dont_touch $lane_cells
@@ -125,7 +119,18 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {inc
 }
 check_antennas -report_file $flow_dir/5_2_eco_antenna.rpt
 
-extract_routed 5_2_eco_after
-report_eco after
-
 save_checkpoint 5_2_eco
+
+# AFTER THE REPAIR
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $flow_dir/5_2_eco_after_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $flow_dir/5_2_eco_after_fast.spef
+foreach corner $::stage_corners {
+  read_spef -corner $corner $flow_dir/5_2_eco_after_$corner.spef
+}
+set_false_path -to [get_ports lane*_d*]
+set_false_path -hold -from [get_ports afe_ch*_d*]
+report_eco after
