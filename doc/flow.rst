@@ -26,7 +26,8 @@ Target                    Script                            Result
                           ``flow/inputs_slow.tcl``
 ``make route``            ``flow/global_route.tcl``         ``5_1_grt.odb``, congestion report, antenna repair
 \                         ``flow/detail_route.tcl``         ``5_route.odb`` (fill cells, detailed route)
-``make eco``              ``flow/eco_extract.tcl``,         ``5_2_eco.odb`` (repair on extracted wires)
+``make eco``              ``flow/eco_extract.tcl``,         ``5_2_eco.odb`` (repair on extracted wires,
+                          ``flow/eco_scan.tcl``,            scan input hold)
                           ``flow/eco.tcl``
 ``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
 ``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
@@ -423,7 +424,17 @@ flow's nominal extraction gave the worst setup path +0.359 ns where the sign-off
 their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the
 new and resized ones are legalized, and only nets whose pins changed or moved lose their detailed
 wires. Those are routed again incrementally, with the same antenna loop as the routing step, and
-the stage writes ``5_2_eco.odb``, which the final stage reads. The log gives each corner's worst
+the stage writes ``5_2_eco.odb``, which the final stage reads.
+
+Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
+flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a
+``core_clk`` chain sees its data change a whole tree latency before its clock edge. Functional mode
+never times that branch for hold, and the sign-off of f091cc4 found -1.808 ns at slow in shift
+(``afe_ch1_d[0]`` to the chain's first flop). ``flow/eco_scan.tcl`` reads the shift SDC and the slow
+SPEF, puts ``sg13g2_dlygate4sd3_1`` cells in front of each such flop until its hold slack reaches
+0.3 ns (``SCAN_INPUT_HOLD_NS``), and writes the insertions out. The ECO session makes the same
+insertions inside its incremental routing and keeps the cells from repair. On the f091cc4 layout
+this took 25 cells on six chains. The log gives each corner's worst
 slack before and after.
 
 GDS

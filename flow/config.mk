@@ -123,3 +123,6 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_SETUP_MARGIN := 0.2
 ECO_HOLD_MARGIN := 0.1
 ECO_ELECTRICAL_MARGIN := 15
+# Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
+SCAN_INPUT_HOLD_NS := 0.3
+SCAN_INPUT_DELAY_MAX := 8

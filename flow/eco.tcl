@@ -49,10 +49,14 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # The lane outputs and AFE inputs keep the delay cells of the lanes step, and their hold is judged
-# one corner a session there. With both corners loaded their forwarded clocks mix the corners.
+# one corner a session there. The scan input delay cells are kept too. With both corners loaded their forwarded clocks mix the corners.
 remove_fillers
 global_route -start_incremental
-set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_*}]
+
+# Delay cells in front of the first flops of the core_clk chains, as tried in shift mode
+source $flow_dir/5_2_eco_scan_cells.tcl
+
+set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_* u_scan_delay_*}]
 set_dont_touch $lane_cells
 # Their nets too: repair stops with RSZ-3006 when it wants a buffer in front of a dont_touch load
 set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
