@@ -36,6 +36,11 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# DECKS
+# The kit's extra rules take over an hour on this die and a release of this size leaves them out
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
