@@ -34,6 +34,10 @@ set_max_delay 9.259 -ignore_clock_latency -from [get_clocks afe_clk] -to [get_cl
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks afe_clk]
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks out_clk]
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks core_clk]
+# The AFE pins reach core_clk registers only through the scan inputs of the chains' first flops,
+# which scan_en = 0 deselects here. Those branches carry the shift-mode hold delay, so they are
+# bounded by one afe_clk period instead of the FIFO crossing's core_clk period.
+set_max_delay 27.777 -ignore_clock_latency -from $afe_data -to [get_clocks core_clk]
 # Synchronizers take any phase, so the crossings carry no hold check
 set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks afe_clk]

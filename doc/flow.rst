@@ -358,9 +358,12 @@ than the data's. After the fast pass, ``afe_ch5_d[0]`` and ``afe_ch5_d[2]`` miss
 by up to 0.248 ns and three more inputs had less than 0.1 ns, and five more cells mended them.
 The legalization after the slow pass left the fast corner at +0.070 ns.
 
-The scan input of a chain shares its pad with the AFE capture flops, and its branch gets the pad
-buffer but no delay cell. In functional mode that branch is bounded by the 9.259 ns limit of the
-AFE to core_clk crossing, and at slow it keeps 0.56 to 1.2 ns of slack.
+The scan input of a chain shares its pad with the AFE capture flops. With the 0.6 ns hold target
+some scan branches fell into a group of late loads and took five delay cells, and in the layout of
+80e9d83 the branch of ``afe_ch0_d[0]`` then missed the 9.259 ns bound of the AFE to core_clk
+crossing by 2.35 ns in functional mode. That branch is not functional (scan_en is 0 there) and needs
+its delay for hold in shift, so the functional SDC bounds the AFE pins' paths to core_clk
+registers by one afe_clk period instead (27.777 ns).
 
 Measured one corner a session with placement parasitics, on one run of the present flow:
 
