@@ -18,6 +18,11 @@ set_output_delay 0.0 -clock core_clk $outputs
 set_max_delay 9.259 -ignore_clock_latency -to $outputs
 set_false_path -hold -to $outputs
 
+# The lane data pins leave through the delay cells that set their hold against the forwarded clock
+# in functional mode, which took them to 12.6 ns in the layout of f091cc4. They carry no BIST data,
+# so they are bounded by one out_clk period.
+set_max_delay 27.777 -ignore_clock_latency -to [get_ports lane*_d*]
+
 # CLOCK CROSSINGS
 # Same synchronized crossings as in functional mode, bounded by one core_clk period
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks afe_clk] -to [get_clocks core_clk]

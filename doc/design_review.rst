@@ -107,8 +107,8 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - open: no macro input is among the hold misses after routing; hold still misses on AFE
-       inputs and resampler ring registers
+     - passes in run r08: every hold item of the sign-off passes at every corner in every mode,
+       macro inputs included
    * - R11
      - minor
      - Counted from the first input over ten lines, the throughput is 215.97 MSa/s because of the

@@ -916,3 +916,16 @@ RTL freeze
 
 The RTL was frozen at commit 088a94e, once every bench run passed against the model. From there an
 RTL change needs a reason from a report, a review or a failing test, and the change names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Change
+     - Reason
+   * - 4e311f7
+     - Each core unit leaves reset from a release register of its own, one cycle after the core's
+       synchronizer (see Resets)
+     - The sign-off of the routed layout of ddab70b: recovery -0.845 ns at slow on 114 demodulator
+       flops, reached over the synchronizer's one net across the die

@@ -7,6 +7,7 @@ import klayout.db as db
 
 flow_dir = os.environ["FLOW_DIR"]
 design = os.environ["DESIGN"]
+sram = os.environ["SRAM"]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 kit_tech = os.path.join(kit, "libs.tech", "klayout", "tech")
 lefs = [os.path.abspath(os.environ[name]) for name in
@@ -122,11 +123,48 @@ merged_top.fill_region(fill_area, tile.cell_index(), microns(0.0, 0.0, 5.0, 3.4)
 tiles = sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == tile.cell_index())
 print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit / 1e6:.3f} mm2")
 
+# METAL1 TO METAL5 FILL
+# The kit's metal fill steps its 1 um squares 2.5 um apart, and between the routed wires of the core
+# that left every 800 um window of Metal2 to Metal5 under the 25% minimum (MFil.h) in the layout of
+# f091cc4. The fill here takes 3.5 um squares 4.5 um apart where they fit and 1 um squares 1.6 um
+# apart in what remains, 0.42 um from any metal of the layer (MFil.c) and 0.6 um from other fill.
+# The macros are left out, since their layout in the kit is partly abstract.
+macros = db.Region()
+for instance in merged_top.each_inst():
+    if instance.cell.name == sram:
+        macros.insert(instance.bbox())
+metal_area = inside.sized(round(-2.0 / unit)) - macros.sized(round(1.0 / unit))
+blocked = db.Region()
+for layer, datatype in ((26, 0), (160, 0)):
+    blocked += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
+blocked = blocked.merged().sized(round(1.0 / unit))
+for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
+    drawn = db.Region()
+    for datatype in (0, 2, 22):
+        drawn += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
+    keep_clear = drawn.merged().sized(round(0.42 / unit)) + blocked
+    for datatype in (23, 24):
+        keep_clear += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
+    free = metal_area - keep_clear
+    large = merged.create_cell(f"metal{number}_fill_large")
+    large.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 3.5, 3.5))
+    small = merged.create_cell(f"metal{number}_fill_small")
+    small.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 1.0, 1.0))
+    rest = db.Region()
+    merged_top.fill_region(free, large.cell_index(), microns(0.0, 0.0, 3.5, 3.5),
+                           db.Vector(round(4.5 / unit), 0), db.Vector(0, round(4.5 / unit)), None,
+                           rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
+    merged_top.fill_region(rest, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
+                           db.Vector(round(1.6 / unit), 0), db.Vector(0, round(1.6 / unit)), None)
+    counts = [sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == cell.cell_index())
+              for cell in (large, small)]
+    print(f"Metal{number} fill: {counts[0]} large and {counts[1]} small squares")
+
 sealed = os.path.join(flow_dir, "6_final_sealed.gds")
 merged.write(sealed)
 
-# METAL FILL
-# The kit's fill of Metal1 to TopMetal2 inside the seal ring, with its Activ step left out
+# TOPMETAL FILL
+# The kit's fill of TopMetal1 and TopMetal2 inside the seal ring
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit_tech, "scripts", "filler.py"),
-                "-rd", "no_activ", "-rd", f"output_file={os.path.join(flow_dir, '6_final.gds')}", sealed],
-               env=env, check=True)
+                "-rd", "no_activ", "-rd", "no_metal", "-rd", f"output_file={os.path.join(flow_dir, '6_final.gds')}",
+                sealed], env=env, check=True)

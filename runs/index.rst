@@ -72,3 +72,21 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router)
      - 1,188,550
+   * - `r07_clean_checkout_signoff <r07_clean_checkout_signoff.html>`__
+     - f091cc4
+     - ``make signoff`` from a clean checkout: GDS, sign-off with decks, own checks
+     - -0.286 (func, slow)
+     - -1.541 (func, slow)
+     - -1.808 (shift, slow); -0.442 (func, slow)
+     - 0
+     - 0 (router); density 45 windows, decks without a verdict
+     - 1,181,183
+   * - `r08_eco_pass <r08_eco_pass.html>`__
+     - 9302d29 to a4f0dc7
+     - GDS; sign-off running
+     - -2.244 (func, slow, scan branch); core_clk paths met
+     - -10.73 (func, slow)
+     - met in every mode
+     - 0
+     - 0 (router); decks running
+     - 1,221,674
