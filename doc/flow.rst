@@ -124,7 +124,7 @@ Ring                          12 um, 3 um apart, 4 um         pad current along 
                               from the core
 TopMetal1 straps              4 um, one per net every 28 um   Metal1 rail current at the clock buffers
                                                               and the multipliers
-TopMetal2 straps              10 um, one per net every 150 um vertical spread of the TopMetal1 straps
+TopMetal2 straps              10 um, each net every 150 um    vertical spread of the TopMetal1 straps
 Rail via stacks               at most 4 cuts a layer          fewer blocked Metal2 to Metal5 tracks
 Pad straps                    one per core supply pad         feed from the pads
 ============================  ==============================  ==========================================

@@ -1,5 +1,5 @@
 Pass with the unit resets, both port clock roots and the ECO
-===========================================================
+============================================================
 
 This run carried the changes that the sign-off of
 `r07_clean_checkout_signoff <r07_clean_checkout_signoff.html>`__ called for. It started as
