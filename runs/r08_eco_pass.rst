@@ -66,4 +66,10 @@ The sign-off was still running when this record was written. Of the checks that 
   detailed routing rewired them, and they must be kept as special wiring through it, as the
   ``core_clk`` trunk is.
 
-The remaining checks (routing, crossings, rtl, lvs, drc and the rest) had not ended.
+* Also passed: crossings, coverage, exceptions, constrained and mutants. ``sdc`` failed only on
+  its stale pending row, which is gone since.
+* ``clocks``: port skew passes on every clock at every corner (r07: 1.30 ns on ``afe_clk``, 1.06
+  ns on ``out_clk``). Six clock pins of ``out_clk`` FIFO registers see 289 ps of slew at typical
+  against 150 ps.
+
+The remaining checks (routing, rtl, gatesim, power, ir, lvs, drc and the rest) had not ended.

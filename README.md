@@ -28,7 +28,7 @@ sign-off has checked the SDC, and no routed run has taken either yet.
 | Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | every core_clk path met; -2.244 ns on a non-functional scan branch against the AFE crossing bound and -2.49 ns on lane pins in bist, both bounded by one slow-clock period in the SDC since (not yet signed off) | r08, 80e9d83 layout |
 | Recovery and hold at slow, typical and fast, 50 ps uncertainty | no negative slack | met in every mode at every corner, AFE inputs and scan inputs in shift included (r07 had -0.442 ns and -1.808 ns there) | r08, 80e9d83 layout |
 | AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | met | r08, 80e9d83 layout |
-| Port register skew | 3% of the period (0.83 ns) | 1.30 ns on `afe_clk`, 1.06 ns on `out_clk` (at the tree stage of r08, with placement parasitics: 0.47 ns and 0.38 ns from the first to the last port flop) | r07, f091cc4; r08 |
+| Port register skew | 3% of the period (0.83 ns) | passes on every clock at every corner (r07 had 1.30 ns on `afe_clk`, 1.06 ns on `out_clk`) | r08, 80e9d83 layout |
 | Utilization (cells and macros over core) | 56% | 59.1% after routing (57.4% at placement) | r08, 80e9d83 layout |
 | Cell count | about 32,000 | 57,307 cells as the sign-off counts them, 45,339 logic cells without buffers and ties (`CHROMA_TAPS` 7) | r07, f091cc4 |
 | Power on the workload | (for IR and EM) | 119.9 mW | r06, ddab70b |
