@@ -126,9 +126,10 @@ print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit
 # METAL1 TO METAL5 FILL
 # The kit's metal fill steps its 1 um squares 2.5 um apart, and between the routed wires of the core
 # that left every 800 um window of Metal2 to Metal5 under the 25% minimum (MFil.h) in the layout of
-# f091cc4. The fill here takes 3.5 um squares 4.5 um apart where they fit and 1 um squares 1.6 um
-# apart in what remains, 0.42 um from any metal of the layer (MFil.c) and 0.6 um from other fill.
-# The macros are left out, since their layout in the kit is partly abstract.
+# f091cc4. The fill here takes the kit's 3.5 um squares 5 um apart where they fit and 1 um squares
+# 1.6 um apart in what remains, 0.42 um from any metal of the layer (MFil.c) and 0.6 um from other
+# fill. With 3.5 um squares 4.5 um apart, open windows came near the 75% maximum (MFil.k). The
+# macros are left out, since their layout in the kit is partly abstract.
 macros = db.Region()
 for instance in merged_top.each_inst():
     if instance.cell.name == sram:
@@ -152,7 +153,7 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     small.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 1.0, 1.0))
     rest = db.Region()
     merged_top.fill_region(free, large.cell_index(), microns(0.0, 0.0, 3.5, 3.5),
-                           db.Vector(round(4.5 / unit), 0), db.Vector(0, round(4.5 / unit)), None,
+                           db.Vector(round(5.0 / unit), 0), db.Vector(0, round(5.0 / unit)), None,
                            rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
     merged_top.fill_region(rest, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
                            db.Vector(round(1.6 / unit), 0), db.Vector(0, round(1.6 / unit)), None)
