@@ -458,8 +458,15 @@ The kit's Activ and GatPoly fill ran for hours on a die of this size, so the scr
 itself, in the kit's pattern, inside the seal ring and at least 1.5 um outside every cell's
 outline. Each tile is a 3.4 um Activ square crossed by a GatPoly bar of 5 um by 1.4 um. Columns of
 tiles stand 5 um apart, each 2.5 um above the last, as in the kit's own fill. The kit's
-``filler.py`` with ``no_activ`` then fills Metal1 to TopMetal2. The script takes about eight
-minutes on one thread.
+``filler.py`` with ``no_activ`` and ``no_metal`` then fills TopMetal1 and TopMetal2.
+
+Metal1 to Metal5 are filled by the script too. The kit's metal fill steps its 1 um squares 2.5 um
+apart, and between the routed wires of the core that left 45 windows of 800 um on Metal1 to Metal5
+under the 25% minimum (MFil.h) in run r07. The script takes 3.5 um squares 5 um apart where they
+fit and 1 um squares 1.6 um apart in what remains, 0.42 um from any metal of the layer and 0.6 um
+from other fill, and leaves the macros out, since the kit's layout of them is partly abstract. No
+deck has run on this fill yet. The script took 20 minutes on one thread on the r07 layout, with
+the machine busy.
 
 We ran the kit's density deck (``run_drc.py --density_only``) on two GDS files streamed from
 placed databases without routing. The first had neither fill cells nor GatPoly fill, the second
