@@ -79,7 +79,7 @@ Records of the runs that decided something are linked from the first column.
      - -1.541 (func, slow)
      - -1.808 (shift, slow); -0.442 (func, slow)
      - 0
-     - 0 (router); density 45 windows, decks without a verdict
+     - 0 (router); 45 density windows (MFil.h)
      - 1,181,183
    * - `r08_eco_pass <r08_eco_pass.html>`__
      - 9302d29 to a4f0dc7

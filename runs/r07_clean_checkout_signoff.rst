@@ -26,16 +26,16 @@ Detailed routing ran beside other jobs on the 15 cores, which explains most of i
 Sign-off
 --------
 
-LVS passed (24 of 24 items). DRC ran the main rules, the density rules and, since this commit did
-not yet leave them out, the kit's six extra-rule decks. When this record was written the main
-rules, the density rules and five extra-rule decks had ended, and one extra-rule deck was still
-running after 2 h 15 min, so the run had no verdict yet. The density deck reported 45 windows of
-800 um under the 25% minimum of metal and metal fill (MFil.h): 11 or 12 windows each on Metal2 to
-Metal5 and one on Metal1, all inside the core. The kit's metal fill steps its 1 um squares 2.5 um
-apart, and between the routed wires of the core it adds little. The global densities pass (Metal2
-35.6% to TopMetal2 47.0%, Activ 35.8%, GatPoly 16.5%). The main rules' markers were all of the
-kind Pad.fR, the kit's bond pad against its I/O cell, which the sign-off notes and does not count.
-The five finished extra-rule decks reported nothing. The other checks:
+The run ended ``SIGNOFF FAIL ahlen_vdec (not signed off): 21 passed; failed: rtl, crossings, sdc;
+open: drc, slack, clocks, electrical, record``, after 3 h 1 min of sign-off (DRC 10,891 s). LVS
+passed (24 of 24 items). DRC ran the main rules, the density rules and, since this commit did not
+yet leave them out, the kit's six extra-rule decks: 3 of 8 items pass. The density deck found 45
+windows of 800 um under the 25% minimum of metal and metal fill (MFil.h): 10 to 12 windows each
+on Metal2 to Metal5 and one on Metal1, all inside the core. The kit's metal fill steps its 1 um
+squares 2.5 um apart, and between the routed wires of the core it adds little. The global
+densities pass (Metal2 35.6% to TopMetal2 47.0%, Activ 35.8%, GatPoly 16.5%). The main rules'
+markers were all Pad.fR, the kit's bond pad against its I/O cell, which the sign-off notes and
+does not count, and the extra rules found nothing. Power on the workload is 118.7 mW. The other checks:
 
 * Pass: design, size, bench, placement, structure, antenna, grid, equiv, macros, parasitics,
   coverage, corners, exceptions, constrained, mutants, gatesim, routing, power, ir (0.34% on VDD,
@@ -45,6 +45,8 @@ The five finished extra-rule decks reported nothing. The other checks:
   entry names the Gray registers alone since c3a6fa6 (12 of 12 on a placed database).
 * ``sdc`` failed only because its pending row covered nothing: the shift scan inputs count from
   the pin, and the SDC passes.
+* ``slack`` also failed in bist: lane output setup -3.31 ns at slow against the 9.259 ns bound on
+  every output, through the lanes' hold delay cells, and lane register hold -0.089 ns at fast.
 * ``slack``: setup -0.286 ns at slow in func on 8 endpoints, from a line store's ``presenting[2]``
   through its select tree into the comb's ``one_half_period``. The flow's own extraction gave that
   path +0.359 ns; the sign-off scales wire capacitance by 1.12 at slow. Recovery passes. Hold
@@ -55,6 +57,15 @@ The five finished extra-rule decks reported nothing. The other checks:
 * ``clocks``: port skew 1.30 ns on ``afe_clk`` and 1.06 ns on ``out_clk`` against 0.83 ns, and
   733 ps of clock slew at typical on 14 lane flops behind the ``out_clk`` inverter (an ``inv_1``
   driving a tree).
+
+The project's own checks on this layout::
+
+   scan shift: PASS 8 chains, 10946 flops, 1735 shift cycles at 20 MHz, every bit after exactly its chain length (366 to 1671)
+   reset X: PASS 29 control output bits known at all 674 strobes from 64 to 400 core_clk cycles after rst_n rises
+   trunk: PASS 59.9 um (Metal3 2.6, TopMetal1 57.3), 0.032 pF, C V f 0.0052 mA at 1.25 x against 0.240 mA (1 Via3 cut)
+   layers: PASS 62283 routed signal nets on Metal1 to Metal5, core_clk_core also on TopMetal1
+   EM: PASS worst at 33.5% of the derated limit; 864752 wires and vias at 1.25 x the current against 60% of the LEF limits
+   IR: PASS 0.42% at 1.25 x the workload's power (0.34% at the workload), limit 2%
 
 What followed
 -------------

@@ -31,16 +31,16 @@ sign-off has checked the SDC, and no routed run has taken either yet.
 | Port register skew | 3% of the period (0.83 ns) | passes on every clock at every corner (r07 had 1.30 ns on `afe_clk`, 1.06 ns on `out_clk`) | r08, 80e9d83 layout |
 | Utilization (cells and macros over core) | 56% | 59.1% after routing (57.4% at placement) | r08, 80e9d83 layout |
 | Cell count | about 32,000 | 57,307 cells as the sign-off counts them, 45,339 logic cells without buffers and ties (`CHROMA_TAPS` 7) | r07, f091cc4 |
-| Power on the workload | (for IR and EM) | 119.9 mW | r06, ddab70b |
-| Static IR drop at 1.25x the workload's power | under 2% per rail | 0.43% (0.34% at the workload) | r07, f091cc4 |
-| Supply EM at 1.25x current | under 60% of the LEF's DC limits | worst at 41.4% of the derated limit | r06, ddab70b |
-| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r06, ddab70b |
+| Power on the workload | (for IR and EM) | 118.7 mW | r07, f091cc4 |
+| Static IR drop at 1.25x the workload's power | under 2% per rail | 0.42% (0.34% at the workload) | r07, f091cc4 |
+| Supply EM at 1.25x current | under 60% of the LEF's DC limits | worst at 33.5% of the derated limit | r07, f091cc4 |
+| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r07, f091cc4 |
 | Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.006 MSa/s | r07, f091cc4 |
 | Bench, coverage, mutants, gate simulation | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass; 99.4% lines, 98.5% branches; 28 of 30 and 18 of 20 mutants caught (the four survivors are listed in the verification plan) | r07, f091cc4; coverage figures from the function sign-off at 1e759da |
 | Lines per field, chroma left in luma | BT.656 line counts; comb separation at 100 ppm | 263 lines a field (NTSC), 313 (PAL); at most 2.8% of the subcarrier left in luma | `make check-field`, `make check-chroma` at 1e759da |
-| Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,854 flops); pass | r06, ddab70b |
+| Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,946 flops); pass | r07, f091cc4 |
 | Routing and antennas | clean | router 0 violations, 0 antenna nets; six clock nets rewired by the ECO have partial parasitics | r07, f091cc4; r08 |
-| DRC and LVS, seal ring and fill | clean | LVS passes (24 of 24); DRC: 45 density windows under 25% metal in the core, decks without a verdict when written | r07, f091cc4 |
+| DRC and LVS, seal ring and fill | clean | LVS passes (24 of 24); DRC fails on 45 density windows under 25% metal in the core (MFil.h), nothing else counted | r07, f091cc4 |
 
 ## Using the repository
 
