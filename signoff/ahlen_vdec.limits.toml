@@ -47,3 +47,9 @@ against = "pin"
 [[goal]]
 figure = "bench_throughput_msps"
 min = 216.0
+
+# Die outline at 56% utilization of the frozen design: 12 macros of 416.64 x 336.46 um and
+# 1.222 mm2 of cells over a 2,106.56 um wide core, with 370 um of pad ring on each side
+[[goal]]
+figure = "die_area_um2"
+max = 9115000.0
