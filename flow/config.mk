@@ -74,6 +74,9 @@ TIMING_DRIVEN := 0
 ROUTABILITY_DRIVEN := 1
 SETUP_MARGIN := 0.1
 REPAIR_TNS_PERCENT := 10
+# A line store macro input whose driver lies farther than this gets a buffer beside the macro
+MACRO_PIN_REACH_UM := 60
+MACRO_PIN_BUFFER := sg13g2_buf_2
 # Percent of the slew and capacitance limits that repair after the tree and after global routing
 # keeps in reserve for the extracted wires
 SLEW_MARGIN := 20
@@ -88,6 +91,8 @@ CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_ROOT_INVERTER := sg13g2_inv_8
 CTS_SINK_BUFFER := sg13g2_buf_4
+# A leaf sink farther than this from its leaf driver gets a buffer of its own group
+CLOCK_LEAF_REACH_UM := 150
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
 CORNERS := slow fast
