@@ -197,6 +197,59 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
 
+# SPARSE LEAVES
+# Where registers lie sparse, the tree builder hangs sinks up to 950 um apart on one leaf net, and
+# the far pins then see up to 290 ps of slew at typical against 150. Each sink farther than
+# CLOCK_LEAF_REACH_UM from its leaf driver joins a group of near neighbours behind a buffer of its
+# own. Only register and clock gate pins count, so the tree's own branches keep their buffers.
+set reach [expr {round($::env(CLOCK_LEAF_REACH_UM) * $dbu)}]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {![string match "clknet_*" [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {[[$iterm getMTerm] getName] eq "CLK" && $distance > $reach} {
+      lappend far [list $distance $x $y [$iterm getInst]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink distance x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+    set pins [lmap sink $group {
+      lassign [split [lindex $sink 3] /] inst pin
+      get_pins "[$inst getName]/$pin"
+    }]
+    insert_buffer -buffer_cell $::env(CTS_SINK_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_leaf_buffer -net_name clock_leaf
+    incr leaf_buffers
+    set far $rest
+  }
+}
+puts "sparse leaves: $leaf_buffers buffers"
+
 # TRUNK AND SPINE
 # Twice the minimum width and spacing on the pad's trunk, the spine and the macro clock nets. A
 # DEF reader rejects a rule that leaves out a routing layer, so the rule names all of them.
