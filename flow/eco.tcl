@@ -62,8 +62,12 @@ set_dont_touch $lane_cells
 set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
 set_dont_touch $lane_nets
 
+# The buffers that repair adds here are routed after it, under estimated wires. In an earlier pass
+# buf_1 cells so placed drove up to 1.3 mm to macro pins, at twice the macro's slew limit.
 unset_case_analysis [get_ports test_mode]
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+unset_dont_use sg13g2_buf_1
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
@@ -113,6 +117,40 @@ unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
 # DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+# Incremental routing rewired the clock nets with a non-default rule and left them in pieces. Each
+# untouched one has its wire set aside, with its shapes as special wiring, which the router keeps.
+set held_clock_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held_clock_nets [list $net $wire $swire]
+}
+puts "eco: [llength $held_clock_nets] clock nets with a non-default rule held: [lmap held $held_clock_nets {[lindex $held 0] getName}]"
 detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   remove_fillers
@@ -120,6 +158,15 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {inc
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+}
+foreach held $held_clock_nets {
+  lassign $held net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "the router wired the held net [$net getName]"
+  }
+  $wire attach $net
 }
 check_antennas -report_file $flow_dir/5_2_eco_antenna.rpt
 
