@@ -13,8 +13,10 @@ check-scan: $(ROUTED_ODB) scripts/scan_shift_sim.py
 check-reset: $(FLOW_DIR)/1_synth.v scripts/reset_xsim.py
 	python3 scripts/reset_xsim.py $(FLOW_DIR)/1_synth.v --work $(CHECKS_DIR)/reset
 
-check-em: $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv $(ROUTED_ODB) scripts/check_em.py
-	python3 scripts/check_em.py $(SIGNOFF_DIR)/ir $(ROUTED_ODB) --work $(CHECKS_DIR)/em
+# Writes em_summary.txt and em_report.csv, with the trunk's C V f current from check_trunk.tcl
+check-em: $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv $(ROUTED_ODB) scripts/check_em.py \
+  scripts/check_trunk.tcl
+	python3 scripts/check_em.py $(SIGNOFF_DIR)/ir $(ROUTED_ODB) --trunk scripts/check_trunk.tcl --work $(CHECKS_DIR)/em
 
 check-trunk: $(ROUTED_ODB) scripts/check_trunk.tcl
 	CHECK_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_trunk.tcl
@@ -22,5 +24,6 @@ check-trunk: $(ROUTED_ODB) scripts/check_trunk.tcl
 check-layers: $(ROUTED_ODB) scripts/check_layers.tcl
 	CHECK_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_layers.tcl
 
-check-ir: $(SIGNOFF_DIR)/report.json scripts/check_ir.py
-	python3 scripts/check_ir.py $(SIGNOFF_DIR)/report.json
+# Writes ir_summary.txt and a drop map per rail
+check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py
+	python3 scripts/check_ir.py $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir --work $(CHECKS_DIR)/ir
