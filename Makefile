@@ -162,7 +162,7 @@ signoff: $(FLOW_DIR)/6_final.gds reports
 	status=0; \
 	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full || status=$$?; \
 	$(MAKE) --no-print-directory -k check-scan check-reset check-trunk check-layers check-em check-ir check-chroma check-field \
-	  SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
+	  views pinout SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets
@@ -209,5 +209,7 @@ clean:
 	rm -rf $(FLOW_DIR)/*.inputs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds \
 	  $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.png $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v
 
-# The project's own checks need FLOW_DIR and DESIGN above
+# The project's own checks, the hand-off views and the pinout need FLOW_DIR and DESIGN above
 include flow/checks.mk
+include flow/views.mk
+include flow/pinout.mk
