@@ -97,6 +97,16 @@ The lane timing holds at the pins, so traces from the chip to the receiver shoul
 each lane's clock and its eight data bits. The pads' rise and fall delays differ by about 0.3 ns at the
 fast corner, and the chip already delays the data to cover this.
 
+The table below gives every pad of the ring in the routed layout. Each side is counted
+counter-clockwise, seen from above, from the corner where it starts, so the west side runs from the
+north-west corner southwards, the south side from the south-west corner eastwards, the east side from
+the south-east corner northwards and the north side from the north-east corner westwards. The
+coordinates are bond pad centres in um from the lower-left corner of the die. ``scripts/pinout.tcl``
+generates the table from the routed database, and ``make pinout`` fails when the pads differ from the
+pad plan in "Ahlen-VDEC interface", section Pins, or from this table.
+
+.. include:: pinout.rst
+
 What the lanes deliver
 ----------------------
 
