@@ -120,6 +120,7 @@ check_placement -verbose
 
 # Incremental routing rewired the clock nets with a non-default rule and left them in pieces. Each
 # untouched one has its wire set aside, with its shapes as special wiring, which the router keeps.
+# Their guides go too, since the router stops on a guide of a special net (DRT-0218).
 set held_clock_nets {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -147,6 +148,7 @@ foreach net [$block getNets] {
     }
   }
   $wire detach
+  $net clearGuides
   $net setSpecial
   lappend held_clock_nets [list $net $wire $swire]
 }
