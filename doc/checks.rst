@@ -30,11 +30,11 @@ Checks
      - A netlist in which the four state flops of lane 0's even sequencer had no reset
    * - ``check-em``
      - ``check_em.py`` on the sign-off run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the
-       final database
+       final database, with ``check_trunk.tcl`` for the trunk
      - Every supply wire, via and pad pin under 60% of the LEF's DC current limit at 1.25 times the
-       workload's current
-     - A current file with one TopMetal1 ring segment raised to 200 mA, a missing current file, and
-       a file with an unreadable line
+       workload's current, and the ``core_clk`` trunk's C V f current under the same bound
+     - A current file with one TopMetal2 ring segment raised to 200 mA, a missing current file, a
+       file with an unreadable line, and a trunk check that gave no current
    * - ``check-trunk``
      - ``check_trunk.tcl`` on the final database
      - The ``core_clk`` net from the pad to the first buffer tier is at least twice the minimum width
@@ -46,9 +46,11 @@ Checks
      - Signal nets use Metal1 to Metal5 only, and only the ``core_clk`` trunk also uses TopMetal1
      - A signal net given a TopVia1 and a TopMetal1 segment, and a database with no routed net
    * - ``check-ir``
-     - ``check_ir.py`` on the sign-off run's ``report.json``
-     - 1.25 times the sign-off drop at the workload's power is at most 2%
-     - A report with a drop of 1.72%, and one without an IR figure
+     - ``check_ir.py`` on the sign-off run's ``report.json``, ``ir/VDD.voltage.csv`` and
+       ``ir/VSS.voltage.csv``
+     - 1.25 times the sign-off drop at the workload's power is at most 2% on each rail
+     - A report and voltage file with a drop of 1.72%, a missing or unreadable voltage file, a report
+       without an IR figure, and voltage files of another run than the report
    * - ``check-chroma``
      - ``check_chroma_in_luma.py`` on the unit models
      - The comb leaves at most 5% of the subcarrier in luma on colour bars from cameras 100 ppm fast
@@ -115,14 +117,65 @@ sign-off run. It scales each current by 1.25 and compares it with 60% (``EM_DERA
   the 0.4 mA of a minimum-width Metal2 wire, which no current rule intends.
 * Metal1 rows shorter than a cell row that leave the rails run into a standard cell's own supply pin.
   They are counted and left out.
+* The trunk's current is the figure that ``check_trunk.tcl`` computes, which the script runs with the
+  same LEF and derating. A trunk check that gives no C V f figure fails the EM check as well.
 
-Until the sign-off run writes its current files, we ran ``analyze_power_grid`` on the placed
-database of the present flow with the timer's default activity (195 mW including the pads) and feeds
-on the top straps. That input is only an estimate. The check judged 634,222 wires and vias and
-failed on 53 Metal1 rail segments. The worst was a VSS rail beside the clock root buffer at
-(1479, 378), in the centre channel that carries no TopMetal1 strap, at 472% of the derated limit, and
-the next a VDD rail near (2026, 1024) at 179%. The worst via stack was at 42%. For the pass case the
-VDD file was scaled to 30% of its current (worst 54%).
+Each segment is named after the shape that sets its width: ring, strap, rail (Metal1), pad strap
+(a strap that reaches a pad cell), macro pin or pad pin. The check writes two files into
+``build/ahlen_vdec/checks/em``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``em_report.csv``
+     - Every judged wire segment and via, worst first, with net, layer, part, position, width or
+       cuts, current at 1.25 times, derated limit and share of it. The left-out cell pin rows follow
+       without a limit.
+   * - ``em_summary.txt``
+     - The LEF and derated limit of each layer, the number judged and the worst share, the ten worst
+       segments of each layer, the trunk's current against its limit, and the verdict
+
+On the database and full sign-off run of ``r07_clean_checkout_signoff`` the check judged 864,752 wires
+and vias and passed. It took about 90 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Layer
+     - Worst share
+     - Where
+   * - Metal1
+     - 33.5%
+     - VSS rail at (1955, 1021), 0.088 mA on 0.44 um
+   * - TopVia2
+     - 24.9%
+     - VSS pad strap of the eastern VSS pad on the south side, 1.49 mA in a single cut
+   * - TopMetal2
+     - 9.9%
+     - VDD ring beside the north pad, 11.4 mA on 12 um
+   * - TopMetal1
+     - 8.6%
+     - VSS pad pin of the east pad, 13.9 mA on 18 um
+   * - Metal5
+     - 8.5%
+     - VSS strap over the middle macro row, 0.41 mA on 4 um
+   * - Metal2 to Metal4
+     - 7.7% or less
+     - macro and pad pins
+   * - Via1 to Via4, TopVia1
+     - 4.5% or less
+     - strap via stacks
+   * - ``core_clk`` trunk
+     - 2.2%
+     - 0.0052 mA against 0.240 mA of one Via3 cut
+
+The same run with one TopMetal2 ring segment of the VDD file raised to 200 mA failed at 217% with the
+segment first in both files. A missing current file and a line with an unreadable coordinate failed
+before any report was written, and so did a trunk script that printed no figure.
 
 Clock trunk
 -----------
@@ -145,8 +198,40 @@ placed database itself fails it, since it has no routed net.
 IR drop at 1.25 times the power
 -------------------------------
 
-Static drop scales with current, so the drop at 1.25 times the workload's power is 1.25 times the
-sign-off figure ``ir_drop_pct``. The script reads that figure from ``report.json`` and holds it to 2%.
-The sign-off limit of 1.6% at the workload is the same bar, and the script only states it at the
-power that the specification names. Utilization and port skew are sign-off figures already, so no
-script repeats them.
+The sign-off solves each grid at the workload's power, less the pads' own current, and feeds it
+at the supply pads. Each cell is a fixed current and the grid is linear, so every node's drop at 1.25
+times the power is 1.25 times its drop there. We report exactly that: 1.25 times the worst static
+drop of each rail in the sign-off run, from ``ir/NET.voltage.csv``, as a share of 1.2 V. The drop on
+VDD is 1.2 V less the node voltage, and on VSS the node voltage. The script holds each rail and the
+report's ``ir_drop_pct`` to 2%. The sign-off limit of 1.6% at the workload is the same bar, stated at
+the power that the specification names.
+
+The worst node of the voltage files must match the report's ``ir_drop_mv`` within 0.01 mV, so that a
+report is never judged with the voltages of another run. The check writes ``ir_summary.txt`` and a
+drop map per rail (``VDD_drop.png``, ``VSS_drop.png``) into ``build/ahlen_vdec/checks/ir``. A map has
+4 um pixels, each showing the worst node in it, coloured from zero to the rail's worst drop, with the
+worst node marked. The maps are drawn with numpy alone, since the flow's Python has no plotting
+package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Rail
+     - At the workload
+     - At 1.25 times
+     - Worst node
+   * - VDD
+     - 4.039 mV, 0.337%
+     - 5.049 mV, 0.421%
+     - ``ANTENNA_343`` at (1337.0, 1530.9)
+   * - VSS
+     - 3.971 mV, 0.331%
+     - 4.964 mV, 0.414%
+     - ``u_clock_macro_middle`` at (1415.3, 1535.1)
+
+These are from the full sign-off run of ``r07_clean_checkout_signoff``, at 118.7 mW on the workload,
+of which 29.6 mW is in the pads, so the grids carried 89.0 mW. A VDD file with one node lowered by
+20.6 mV and a report to match failed at 2.15%. A missing or unreadable voltage file, a report
+without ``ir_drop_pct`` and a report whose drop differed from its voltage files also failed.
+Utilization and port skew are sign-off figures already, so no script repeats them.

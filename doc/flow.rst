@@ -239,8 +239,23 @@ and select trees of ``sg13g2_buf_1`` with 0.8 to 1.2 ns of slew that met timing 
 wires, and the routed wires of ddab70b cost such paths up to 2.7 ns. On the placed database of
 4e311f7 the tighter limit repaired 1,062 more nets for 0.9% more cell area.
 
-On the present RTL, placement with repair takes about two minutes on six threads. Setup repair
-took the slow-corner WNS from -7.3 ns to -0.95 ns and the TNS from -4,644 ns to -125 ns, for 112
+``repair_design`` first meets the kit's limits and only then the flow's 0.6 ns. Meeting 0.6 ns
+straight from the unrepaired netlist took 22 minutes in run r08. In two steps the whole placement
+stage takes under four minutes on ten threads (run r09), for 5,845 buffers in the first step and
+1,694 in the second.
+
+The line store macros allow 0.595 ns of slew at their inputs at slow and 64 fF at their outputs, both
+below the flow's own limits. In the sign-off of r08, 27 macro inputs were over that slew limit (worst
+``A_REN`` of channel 2's second macro at 1.143 ns) and one ``A_DOUT`` pin drove 72 fF. Their drivers
+were ``sg13g2_buf_1`` cells that the ECO's repair had put up to 1.3 mm from the pins, on nets that
+run from one register to both macros of a pair, and a buffer that repair had put between an
+``A_DOUT`` pin and its register 520 um away. Before any repair the placement step therefore places
+each read data register at its ``A_DOUT`` pin, 12 um outside the macro's edge, and gives each macro
+its own ``sg13g2_buf_2`` beside the pins for every input net whose driver lies more than 60 um away
+(``MACRO_PIN_REACH_UM``), with at most eight pins a buffer. In run r09 that placed 384 registers and
+582 buffers.
+
+In run r03, before the flow's slew limit, setup repair took the slow-corner WNS from -7.3 ns to -0.95 ns and the TNS from -4,644 ns to -125 ns, for 112
 buffers and 392 resized cells. Most of the remaining paths lie in the chroma burst accumulator.
 
 Clock tree
@@ -271,6 +286,15 @@ Each of those drives a ``sg13g2_buf_16`` beside each macro pair of its row, and 
 clock pins of its pair. When the row buffer drove all eight pins across the row, the far pins saw
 0.48 ns of slew at fast after routing, against the macro's limit of 0.38 ns. The macros are so
 clocked about 1.1 ns ahead of the mean register at slow, which covers their input hold of 0.85 ns.
+
+Where registers lie sparse, the tree builder hangs register pins up to 950 um apart on one leaf
+net, and in the sign-off of r08 the far pins saw up to 289 ps of slew at typical against 150 ps. Each
+register or clock gate pin farther than 150 um (``CLOCK_LEAF_REACH_UM``) from its leaf driver now
+joins a group of neighbours within 75 um of the farthest one, and each group gets a ``sg13g2_buf_4``
+of its own. In run r09 that took 59 buffers, and the registers' mean clock arrival at slow moved
+from 2.305 ns (r08) to 2.345 ns. Only register and clock gate pins count, since the tree's own
+branches lie far apart by design. A first version that counted every input doubled up 268 branches
+and added 0.67 ns to the mean arrival.
 
 The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
 ``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if
@@ -429,6 +453,14 @@ new and resized ones are legalized, and only nets whose pins changed or moved lo
 wires. Those are routed again incrementally, with the same antenna loop as the routing step, and
 the stage writes ``5_2_eco.odb``, which the final stage reads.
 
+The router rewires nets near the changed ones too. In r08 it broke the clock nets that carry the
+non-default rule (``core_clk_root``, ``core_clk_macro`` and its row and pair nets) into pieces, which
+the sign-off read as partial parasitics. Before detailed routing the ECO therefore sets each such
+net's wire aside, draws its shapes as special wiring, which the router keeps, and puts the wire
+back after the last antenna round. A net whose pins changed is routed like the others. Repair in
+the ECO uses no ``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such
+cells drove long routed wires to the macros at twice their slew limit.
+
 Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
 flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a
 ``core_clk`` chain sees its data change a whole tree latency before its clock edge. Functional mode
@@ -489,11 +521,74 @@ GatPoly filler rules, the main and the extra ones, in a 640 um square cut from t
 south-west corner, apart from markers at the cut's edges. The Metal1 and Metal5 windows still
 miss, and no routed database has been checked yet.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes from ``6_final.odb`` into
+``build/ahlen_vdec/views/`` and reads each one back with the tool that consumes it, in a fresh
+session. The target fails when a view is missing or empty and when a read-back prints a warning or
+an error. Each check keeps its log and a stamp in ``views/check/``, and each step appends its wall
+time to ``runtime.txt``. The Liberty and SPEF views need a finished sign-off run.
+
+=====================  ==================================  ==========================================
+View                   File                                Read back and checked
+=====================  ==================================  ==========================================
+Abstract               ``ahlen_vdec.lef``                  ``read_lef`` after the technology LEF. The
+                                                           macro exists, its size is the die's and
+                                                           every port is a pin on its own layers.
+Logical netlist        ``ahlen_vdec.v``                    ``read_verilog`` and ``link_design`` with
+                                                           the LEFs and the slow Liberty files, with
+                                                           the database's instance and port counts.
+Physical netlist       ``ahlen_vdec_physical.v``           Linked with the LEFs alone. Every instance
+                                                           is there and every supply pin is on a net.
+Timing models          ``ahlen_vdec_<corner>.lib``         ``read_liberty``. Every port is a pin, and
+                                                           the lane data clock-to-output falls from
+                                                           slow to typical to fast.
+Parasitics             ``ahlen_vdec_<corner>.spef``        ``read_spef`` on the logical netlist and
+                                                           ``report_parasitic_annotation``.
+Constraints            ``sdc/func.sdc``, ``shift.sdc``,    ``read_sdc`` of each mode on the logical
+                       ``bist.sdc``, ``common.sdc``        netlist, with no object left unmatched.
+=====================  ==================================  ==========================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, named as in the
+sign-off configuration.
+
+* The abstract blocks every layer that the die uses over the whole of it
+  (``write_abstract_lef -bloat_occupied_layers``), since nothing is routed over a die. The plain
+  abstract lists every shape of the layout in about 14,000 lines and leaves gaps that no tool needs.
+* The logical netlist leaves out core fill, pad fill and corner cells, which join no signal.
+  Antenna diodes and bond pads stay in it because the SPEF names their pins. The physical netlist
+  has every instance and its supply pins, which only the LEF knows, so it is linked without
+  Liberty.
+* Each timing model is written by ``write_timing_model`` in a session of its own with only its
+  corner's Liberty files and SPEF, in the functional mode. With several corners loaded, the fast
+  model would carry the slow clock-to-output and hide hold. Slow and fast read the flow's Liberty
+  files, and the typical corner reads the kit's typical files of the standard cells, pads and SRAM.
+* ``constraints/common.sdc`` models the board's drivers with ``set_driving_cell``, and
+  ``write_timing_model`` would add their delay to every input arc. The model session therefore
+  reads ``func.sdc`` without the driving cells, and the integrator applies its own drive at the
+  pins. The generated lane clocks are removed as well, since a clock defined on an output port
+  would become the related pin of that port's own arcs. Lane clocks and lane data are then both
+  related to ``out_clk``.
+* A model holds one delay per arc, from the latest path, so hold at the lane pins is optimistic
+  when taken from the models. The lane clock outputs also get a rise arc from the falling edge of
+  ``out_clk`` and a fall arc from its rising edge, which no path in the netlist has. Timing
+  sign-off therefore stays with the netlist and its SPEF.
+* The SPEF views are copies of the files that the sign-off run writes into
+  ``<run>/parasitics/``. ``SIGNOFF_DIR`` names the run folder, by default ``build/signoff/full``.
+  The copy fails when the file is missing, empty or older than ``6_final.odb``, and each model is
+  made only after its SPEF has passed.
+* A SPEF passes only if ``read_spef`` prints nothing and no driver is partially annotated. A driver
+  may lack parasitics in two cases, where no wire exists. Either it drives no load, as the clock
+  tree's dummy loads do, or its net joins a port to the bond pad and pad cell under it.
+* The constraint files are copied unchanged, because each mode's file sources ``common.sdc`` from
+  its own folder. The modes and their files are read from ``signoff/ahlen_vdec.toml``.
+
 Sign-off and CI
 ---------------
 
 ``make signoff`` builds every stage from the RTL to the GDS and runs the full sign-off into
-``build/signoff/full``. ``make ci`` runs the function checks of the sign-off, the flow through
+``build/signoff/full``, then the project checks, the hand-off views and the pinout check. ``make ci`` runs the function checks of the sign-off, the flow through
 global placement with its checks, placement, the early sign-off on ``3_place.odb`` and the
 floorplan check.
 
