@@ -12,6 +12,10 @@ if {[string match {[56]_*} $::env(REPORT_STAGE)]} {
   set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
+
+  # Wire capacitance scaled per corner as the sign-off scales it
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   set spef $flow_dir/$::env(REPORT_STAGE)_$corner.spef
   write_spef $spef
   read_spef $spef
