@@ -161,8 +161,8 @@ SIGNOFF_DIR ?= build/signoff
 signoff: $(FLOW_DIR)/6_final.gds reports
 	status=0; \
 	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full || status=$$?; \
-	$(MAKE) --no-print-directory -k check-scan check-reset check-trunk check-layers check-em check-ir check-chroma check-field \
-	  views pinout SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-reset-final check-bist check-trunk check-layers check-em check-ir \
+	  check-chroma check-field views pinout SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets
@@ -211,5 +211,7 @@ clean:
 
 # The project's own checks, the hand-off views and the pinout need FLOW_DIR and DESIGN above
 include flow/checks.mk
+include flow/bist.mk
+include flow/reset_final.mk
 include flow/views.mk
 include flow/pinout.mk

@@ -35,6 +35,19 @@ Checks
        workload's current, and the ``core_clk`` trunk's C V f current under the same bound
      - A current file with one TopMetal2 ring segment raised to 200 mA, a missing current file, a
        file with an unreadable line, and a trunk check that gave no current
+   * - ``check-bist``
+     - ``bist_sim.py`` on ``6_final.v``, the netlist written with the routed database, and
+       ``tb/bist_netlist_tb.sv``
+     - BIST started over SPI during video on all six channels ends with ``BIST_DONE`` set, every fail
+       bit clear, a run of 20,500 to 20,510 ``core_clk`` cycles, and no 0x00 or 0xFF outside a timing
+       code on any channel. With one read data bit of macro m stuck while BIST runs, the run fails on
+       fail bit m alone, for each of the twelve macros.
+     - Macro 7 with data bit 5 stuck at 0 (``--stuck-macro 7``), and the same fault kept from reset on
+       (``--whole-run``), which also puts 0x00 bytes on channel 3
+   * - ``check-reset-final``
+     - ``reset_xsim.py`` on ``6_final.v``
+     - As ``check-reset``
+     - The final netlist with the four state flops of lane 0's even sequencer given no reset
    * - ``check-trunk``
      - ``check_trunk.tcl`` on the final database
      - The ``core_clk`` net from the pad to the first buffer tier is at least twice the minimum width
@@ -99,6 +112,136 @@ and all 674 strobes were known.
 An ``irq`` flop with its reset removed did not fail the check, because ``irq`` is loaded from reset
 status bits on the first edge. The bad input that was kept removes the reset of a state register
 that holds itself, and 337 of the 674 strobes then showed ``lane0_d`` unknown.
+
+Memory BIST
+-----------
+
+The BIST run uses the final netlist, because the broadcast enable, the macro clocks and the hold delay
+cells on the macro inputs are only complete there. The netlist runs in Verilator with cell models that
+Yosys derives from the kit's slow Liberty files, the clock gate model of the scan check, and the kit's
+own model of the macro (``-DFUNCTIONAL``), read where the PDK keeps it. The derived flops update with
+non-blocking assignments, so a zero-delay clock tree of 4 to 13 buffer stages cannot let data race
+from one flop to the next. Bond pads, pad ring fillers and corners stand as empty shells.
+
+The bench ``tb/bist_netlist_tb.sv`` reuses the AFE driver, SPI master and lane receivers of the
+top-level testbench. Its sequence is as follows.
+
+* ``core_clk`` runs at 9.259 ns, ``afe_clk`` at three times that period and ``out_clk`` at 27.777 ns
+  with an unrelated phase.
+* All six channels get NTSC 960H colour bars (stream 0 of the test cases), each camera appearing at
+  its own word, so the line starts differ.
+* Once every channel has sent a complete line and at least four lines are open, the bench writes
+  ``IRQ_ENABLE.BIST_DONE`` and then ``CONTROL.BIST_START``.
+* The end is taken from ``irq``. The run time counts ``core_clk`` edges from the start frame's
+  sixteenth SPI rising edge to ``irq``, so it includes the SPI synchronizer, the status register and
+  the interrupt register.
+* ``STATUS``, ``BIST_FAIL0`` and ``BIST_FAIL1`` are read, and the video runs on until every channel
+  has sent two complete lines after BIST, at most twelve line periods.
+
+Every byte of the six channels is parsed as it is captured. A 0xFF must open FF 00 00 XY with correct
+protection bits, and a 0x00 may only stand inside such a code. The bench also counts framing errors
+(SAV inside a line, EAV without SAV, a line other than 1,920 active bytes, bytes other than 0x80 and
+0x10 outside a line). The script fails the run on any reserved byte or framing error in the whole run
+and reports those inside the BIST window apart. It also fails if no line was open at the start, if a
+line open at the start never gets its EAV, or if a channel delivered less than 95% of the bytes due in
+the BIST window, so a lane that stopped cannot pass for a clean one.
+
+For the negative runs the script finds the twelve macro instances in the netlist by their cell and
+numbers them as the interface numbers the fail bits (macro m is memory m mod 2 of channel m / 2). It
+writes a small include with one ``force`` per macro that masks one bit of the model's read register
+onto ``A_DOUT``. The bench applies it after the start frame, while BIST writes its first element, and
+releases it at ``irq``, so the video before and after is that of the normal run. One build serves all
+runs and is kept while its inputs are unchanged.
+
+Results
+~~~~~~~
+
+All runs are on the final netlist of run r08 (layout of 80e9d83). It holds 219,279 instances: 64,850
+logic cells, 12 macros, 68 signal pads, 191 antenna diodes, 88 bond pads and 154,070 fill and pad ring
+cells without pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Run
+     - Result
+     - Figures
+   * - Normal
+     - pass
+     - ``STATUS`` 0x04 after the start and 0x02 at the end, ``BIST_FAIL0`` and ``BIST_FAIL1`` 0x00,
+       20,506 cycles (189.9 us). Five of six lines open at the start, each ended at 1,920 bytes.
+       41,013 bytes during BIST and 165,054 in all, no reserved byte, two lines a channel after BIST.
+   * - Macro 7, bit 5 stuck at 0 during BIST
+     - fail
+     - ``BIST_FAIL0`` = 0x08, so bit 3 is set, where the interface numbers macro 7 as
+       ``BIST_FAIL0`` bit 7. No reserved byte on any channel.
+   * - Macro 7, bit 5 stuck at 0 from reset on
+     - fail
+     - The same fail bit, and 1,172 reserved bytes on channel 3 (0x20 read back as 0x00 from the
+       output backlog), one of them in the BIST window from a byte read before the start
+   * - Macros 0 to 11, one at a time, bit 5 stuck at 0 during BIST
+     - fail (11 of 12)
+     - Macro m sets bit m / 2 (rounded down). Only macro 0 lands on its own bit, and bits 6 to 11
+       are never set.
+   * - Normal, on ``1_synth.v``
+     - pass
+     - Same figures as the final netlist
+
+The build of the final netlist took 240 to 325 s with four threads on a shared machine, and each run
+6 to 11 s, so ``make check-bist`` with its twelve stuck runs took 7 minutes.
+
+The sweep shows a fault in the fail bit map. The line stores deliver one compare bit per macro, twelve
+in all, on ``mb_fail[11:0]``, but ``mbist`` ORs them in pairs (``bist_fail[m]`` from ``mb_fail[2m]``
+and ``mb_fail[2m+1]``), so each channel's two macros share one bit and bits 6 to 11 read the undriven
+``mb_fail[23:12]``. Every failing macro is still detected, but a tester is pointed at the wrong macro.
+``check-bist`` therefore fails until ``BIST_FAIL0`` and ``BIST_FAIL1`` follow the interface's
+numbering. The normal run and the reserved byte watch are not affected.
+
+Not covered
+~~~~~~~~~~~
+
+* The simulation has no delays. Timing in the ``bist`` mode at 108 MHz is the sign-off timing's, and
+  the macro model is functional only.
+* One format (NTSC 960H), one seed and one start moment are run. The March patterns themselves are
+  not compared against the interface's table, only their outcome.
+* A fault is injected on the read data only, not on the address, enables or write data.
+
+Reset on the final netlist
+--------------------------
+
+``check-reset-final`` runs the reset simulation of ``check-reset`` on ``6_final.v``. The kit models
+the fill, decap, antenna diode, pad ring filler, corner and supply pad cells as empty modules (the
+antenna diode with its one input), and the script reads them from the kit as it does the logic cells.
+Only the bond pad has no model. The script writes it as an empty shell and fails on any other cell
+that no model defines, which we tried with one filler renamed to a cell the kit does not have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Netlist
+     - Result
+     - Figures
+   * - ``6_final.v``
+     - pass
+     - 674 strobes from cycle 64 to cycle 400, all known. 154,070 cells without pins from the kit's
+       empty models and 88 bond pad shells. 32 s.
+   * - ``6_final.v``, four state flops of lane 0's even sequencer with ``RESET_B`` tied high
+     - fail
+     - 337 of 674 strobes show ``lane0_d`` unknown
+   * - ``6_final.v`` with one ``sg13g2_fill_8`` renamed to ``sg13g2_tapcell_1``
+     - fail
+     - ``no model of sg13g2_tapcell_1``
+   * - ``1_synth.v``
+     - pass
+     - 674 strobes known, 19 s
+
+The kit's cell models are user-defined primitives that update in the active region. In the final
+netlist the clock sinks sit 4 to 13 buffer stages from their pads, and 28 flop pairs with a direct Q
+to D connection have a capture clock 4 to 8 stages later than the launch clock. A zero-delay
+simulation can let data race through those pairs. That moves known values and cannot create an
+unknown, so the check's bar holds, but the run is not cycle-exact at those flops.
 
 Electromigration
 ----------------

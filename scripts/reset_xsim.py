@@ -13,6 +13,11 @@ LAST_CHECK = 400
 CORE_PERIOD_NS = 9.259
 OUT_PERIOD_NS = 27.777
 
+# The kit models the fill, decap, antenna, pad filler, corner and supply pad cells of the final
+# netlist as empty modules, but has no model of the bond pad, which has no function either
+SHELLS = {"bondpad_70x70": "module bondpad_70x70 (pad);\n  input pad;\nendmodule\n"}
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
+
 BENCH = """`timescale 1ns/1ps
 module reset_bench;
   reg core_clk = 1'b0;
@@ -95,7 +100,7 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="the synthesized netlist")
+    parser.add_argument("netlist", help="the synthesized or the final netlist")
     parser.add_argument("--work", default="build/checks/reset")
     args = parser.parse_args()
     work = Path(args.work).resolve()
@@ -105,7 +110,8 @@ def main():
         fail(f"{netlist} does not exist")
     if not os.environ.get("PDK_ROOT"):
         fail("PDK_ROOT is not set")
-    if not re.search(r"^module ahlen_vdec\b", netlist.read_text(), re.M):
+    text = netlist.read_text()
+    if not re.search(r"^module ahlen_vdec\b", text, re.M):
         fail(f"{netlist} holds no module ahlen_vdec")
 
     # Kit models, read in place
@@ -117,6 +123,21 @@ def main():
     for model in models:
         if not model.is_file():
             fail(f"{model} does not exist")
+
+    # Cells without a kit model
+    defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    for model in models:
+        defined |= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
+    used = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)) - KEYWORDS
+    unmodelled = sorted(used - defined)
+    if set(unmodelled) - set(SHELLS):
+        fail(f"no model of {', '.join(sorted(set(unmodelled) - set(SHELLS)))}")
+    (work / "shells.v").write_text("".join(SHELLS[cell] for cell in unmodelled))
+    pinless = len(re.findall(r"^\s*\w+\s+\S+\s*\(\s*\);", text, re.M))
+    shells = sum(len(re.findall(r"^\s*" + cell + r"\s", text, re.M)) for cell in unmodelled)
+    if pinless or shells:
+        note = f", and {shells} {' and '.join(unmodelled)} cells stand as empty shells" if shells else ""
+        print(f"reset X: {pinless} cells without pins take the kit's empty models{note}")
 
     bench = BENCH
     for name, value in [("CORE_HALF", CORE_PERIOD_NS / 2), ("OUT_HALF", OUT_PERIOD_NS / 2),
@@ -130,7 +151,8 @@ def main():
     compile_log = work / "iverilog.log"
     with open(compile_log, "w") as stream:
         result = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_bench", "-o", str(binary),
-                                 str(work / "reset_bench.v"), str(netlist.resolve()), *map(str, models)],
+                                 str(work / "reset_bench.v"), str(netlist.resolve()), str(work / "shells.v"),
+                                 *map(str, models)],
                                 stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         fail(f"iverilog exited with {result.returncode}, see {compile_log}")
