@@ -127,8 +127,8 @@ print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit
 # The kit's metal fill steps its 1 um squares 2.5 um apart, and between the routed wires of the core
 # that left every 800 um window of Metal2 to Metal5 under the 25% minimum (MFil.h) in the layout of
 # f091cc4. The fill here takes the kit's 3.5 um squares 5 um apart where they fit and 1 um squares
-# 1.6 um apart in what remains, 0.42 um from any metal of the layer (MFil.c) and 0.6 um from other
-# fill. With 3.5 um squares 4.5 um apart, open windows came near the 75% maximum (MFil.k). The
+# 1.6 um apart in what remains, 0.43 um from any metal of the layer (0.42 um, MFil.c, and 10 nm for
+# the grid) and 0.6 um from other fill. With 3.5 um squares 4.5 um apart, open windows came near the 75% maximum (MFil.k). The
 # macros are left out, since their layout in the kit is partly abstract.
 macros = db.Region()
 for instance in merged_top.each_inst():
@@ -143,7 +143,7 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     drawn = db.Region()
     for datatype in (0, 2, 22):
         drawn += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
-    keep_clear = drawn.merged().sized(round(0.42 / unit)) + blocked
+    keep_clear = drawn.merged().sized(round(0.43 / unit)) + blocked
     for datatype in (23, 24):
         keep_clear += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
     free = metal_area - keep_clear
@@ -160,6 +160,25 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     counts = [sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == cell.cell_index())
               for cell in (large, small)]
     print(f"Metal{number} fill: {counts[0]} large and {counts[1]} small squares")
+
+# GRID
+# fill_region aligns each part of a region to that part's own corner, which put 3 million metal fill
+# squares off the 5 nm drawing grid (MN_filler_Offgrid). Every fill instance is moved onto the grid.
+grid = round(0.005 / unit)
+fill_cells = {tile.cell_index()}
+for number in range(1, 6):
+    fill_cells |= {merged.cell(f"metal{number}_fill_large").cell_index(), merged.cell(f"metal{number}_fill_small").cell_index()}
+moved = 0
+for instance in list(merged_top.each_inst()):
+    if instance.cell_index not in fill_cells:
+        continue
+    trans = instance.trans
+    x = round(trans.disp.x / grid) * grid
+    y = round(trans.disp.y / grid) * grid
+    if (x, y) != (trans.disp.x, trans.disp.y):
+        instance.trans = db.Trans(trans.rot, trans.is_mirror(), x, y)
+        moved += 1
+print(f"fill instances moved onto the {grid * unit * 1000:.0f} nm grid: {moved}")
 
 sealed = os.path.join(flow_dir, "6_final_sealed.gds")
 merged.write(sealed)
