@@ -14,7 +14,7 @@ module mbist (
   output logic [1:0]  mb_pattern,
   output logic [1:0]  mb_expect,
   output logic        mb_clear,
-  input  logic [23:0] mb_fail
+  input  logic [11:0] mb_fail
 );
 
   // Bus phases. Two idle cycles with mb_en high come before and after the march.
@@ -162,9 +162,7 @@ module mbist (
     if (!core_rst_n) begin
       bist_fail <= '0;
     end else begin
-      for (int m = 0; m < 12; m++) begin
-        bist_fail[m] <= mb_fail[2*m] || mb_fail[2*m + 1];
-      end
+      bist_fail <= mb_fail;
     end
   end
 

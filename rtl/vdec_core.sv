@@ -303,7 +303,7 @@ module vdec_core #(
   logic [1:0]       mb_pattern;
   logic [1:0]       mb_expect;
   logic             mb_clear;
-  logic [23:0]      mb_fail;
+  logic [11:0]      mb_fail;
 
   for (genvar channel = 0; channel < 6; channel++) begin : g_channel
     line_store #(.CHANNEL(channel)) u_line_store (
