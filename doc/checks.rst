@@ -195,7 +195,7 @@ The sweep shows a fault in the fail bit map. The line stores deliver one compare
 in all, on ``mb_fail[11:0]``, but ``mbist`` ORs them in pairs (``bist_fail[m]`` from ``mb_fail[2m]``
 and ``mb_fail[2m+1]``), so each channel's two macros share one bit and bits 6 to 11 read the undriven
 ``mb_fail[23:12]``. Every failing macro is still detected, but a tester is pointed at the wrong macro.
-The normal run and the reserved byte watch are not affected. Commit 53e9cd5 gives each macro its own
+The normal run and the reserved byte watch are not affected. Commit d9a0006 gives each macro its own
 bit. On the synthesized netlist of that commit the normal run passed again in 20,506 cycles, and stuck
 runs of macros 0, 1, 5, 6, 7 and 11 each failed on their own bit alone (macro 7 on ``BIST_FAIL0``
 bit 7, macro 11 on ``BIST_FAIL1`` bit 3). No routed layout of that RTL exists yet, so ``check-bist``

@@ -929,7 +929,7 @@ RTL change needs a reason from a report, a review or a failing test, and the cha
        synchronizer (see Resets)
      - The sign-off of the routed layout of ddab70b: recovery -0.845 ns at slow on 114 demodulator
        flops, reached over the synchronizer's one net across the die
-   * - 53e9cd5
+   * - d9a0006
      - Each macro's compare bit sets its own BIST fail bit (``bist_fail <= mb_fail``, twelve bits)
      - ``check-bist`` on the final netlist of r08: with one data bit of macro 7 stuck, BIST set
        ``BIST_FAIL0`` bit 3, not bit 7, because ``mbist`` ORed the compare bits in pairs and bits 6 to
