@@ -3,42 +3,161 @@ Integration notes
 
 Ahlen-VDEC takes six composite cameras, digitized by an external AFE, and sends each as a BT.656-style
 4:2:2 byte stream on one of three double data rate lanes to the recording SoC. These notes collect
-what a board and its software must provide and what they can expect. The pins, their timing and the
-registers are given in full in "Ahlen-VDEC interface", and the derivations of the figures below in
-"Ahlen-VDEC specification", section Budgets.
+what a board, its tester and its software must provide and what they can expect. The pins, their
+timing and the registers are given in full in "Ahlen-VDEC interface", and the derivations of the
+planned figures in "Ahlen-VDEC specification", section Budgets.
+
+The chip is not signed off yet. Every measured figure below names its run. Run r07 is the full
+sign-off of the layout of f091cc4, with power, IR drop, electromigration and the project's own
+checks. Run r08 is the sign-off of the layout of 80e9d83, whose timing is complete but whose power,
+IR drop, DRC and LVS results are not available. Figures taken from the kit's data alone are marked
+as estimates.
 
 Board clocks
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 18 42
+   :widths: 14 28 18 10 30
 
    * - Clock
      - Source
-     - Frequency
+     - Functional
+     - Shift
      - Requirement
    * - ``core_clk``
-     - board oscillator
-     - 108 MHz
+     - board oscillator, south pad
+     - 108 MHz (9.259 ns)
+     - 20 MHz
      - the board reference
    * - ``afe_clk``
-     - the AFE, forwarded with its data
-     - 36 MHz
+     - the AFE, forwarded with its data, west pad
+     - 36 MHz (27.777 ns)
+     - 20 MHz
      - frequency-locked to ``core_clk``'s reference, 50% duty cycle
    * - ``out_clk``
-     - board
-     - 36 MHz
+     - board, east pad
+     - 36 MHz (27.777 ns)
+     - 20 MHz
      - frequency-locked to ``core_clk``'s reference, 50% duty cycle
 
 The three clocks may have any phase to each other, but the average rates of ``afe_clk`` and
 ``out_clk`` must be exactly one third of ``core_clk``. The usual way is one reference from which the
-board derives ``core_clk``, the AFE's sampling clock and ``out_clk``.
+board derives ``core_clk``, the AFE's sampling clock and ``out_clk``. The lane clocks ``lane0_clk`` to
+``lane2_clk`` are copies of ``out_clk``, driven through the same double data rate output stage as
+their data. Memory BIST runs on the functional clocks, and scan shift takes all three clock pins from
+one 20 MHz tester clock.
 
-Both edges of ``afe_clk`` and ``out_clk`` carry data. At the slow corner the odd channel of each lane
-has about 0.44 ns of setup margin at the receiver with a 50% duty cycle at the ``out_clk`` pin, and any
-duty-cycle error of the board clock comes off that margin. This figure is derived from the kit's pad
-Liberty and has not yet been measured on the routed chip.
+At 108 MHz every register-to-register ``core_clk`` path met in the functional and ``bist`` timing
+modes of run r08, with 0.496 ns of setup slack at slow and 0.097 ns of hold slack at fast. Run r07
+missed setup by 0.286 ns at slow on eight comb endpoints. The r08 figures are not final, as Known
+limits explains.
+
+Both edges of ``afe_clk`` and ``out_clk`` carry data, and the sign-off times both with a 50% duty cycle
+at the pin. The worst lane bit in run r08 (``lane2_d[5]`` at slow) is launched by the falling edge of
+``out_clk`` and checked at the next rising edge of ``lane2_clk``, so it lives in the low phase of
+``out_clk`` and has 1.359 ns of slack (0.573 ns in run r07). The worst AFE bit (``afe_ch0_d[1]`` at
+slow) is launched after a falling edge of ``afe_clk`` and captured at the next rising edge, with
+3.503 ns of slack. A duty-cycle error of either board clock comes directly off these margins.
+
+Supplies
+--------
+
+The core runs from 1.2 V (1.08 V to 1.32 V over the sign-off corners) and the pads' IO supply from
+3.3 V (3.0 V to 3.6 V in the pad Liberty corners). Each side has three core supply pads
+(``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``, six of each in all) and one ``sg13g2_IOPadIOVdd`` and one
+``sg13g2_IOPadIOVss``. The pad table under Pin loading gives their positions.
+
+The table gives the current of each core supply pad on the workload of the specification, ten lines
+of six 960H channels of noisy saturated colour bars. The figures are averages over the workload's
+937.8 us, as the static IR drop and electromigration checks use them. Within a clock cycle the
+current peaks higher, and we have made no transient analysis.
+
+.. list-table:: Core supply pad current on the workload, run r07 (layout of f091cc4)
+   :header-rows: 1
+   :widths: 12 30 29 29
+
+   * - Rail
+     - Pad (side and order)
+     - Workload (mA)
+     - 1.25 x workload (mA)
+   * - VDD
+     - west 1
+     - 10.36
+     - 12.95
+   * - VDD
+     - west 21
+     - 8.99
+     - 11.24
+   * - VDD
+     - south 11
+     - 17.56
+     - 21.95
+   * - VDD
+     - east 1
+     - 8.95
+     - 11.19
+   * - VDD
+     - east 24
+     - 9.03
+     - 11.29
+   * - VDD
+     - north 11
+     - 19.30
+     - 24.12
+   * - VDD
+     - all six
+     - 74.18
+     - 92.73
+   * - VSS
+     - west 12
+     - 17.35
+     - 21.68
+   * - VSS
+     - south 1
+     - 6.96
+     - 8.70
+   * - VSS
+     - south 23
+     - 9.96
+     - 12.45
+   * - VSS
+     - east 12
+     - 18.67
+     - 23.33
+   * - VSS
+     - north 1
+     - 9.48
+     - 11.85
+   * - VSS
+     - north 20
+     - 11.79
+     - 14.74
+   * - VSS
+     - all six
+     - 74.19
+     - 92.74
+
+The sign-off solves each core grid with the bond pads of its six supply pads as the sources, and
+writes the current of every grid segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the
+run). For each pad we added the currents of the segments that cross the edge of its bond pad. The six
+pads of a rail add up to 74.2 mA, which is the grids' power at 1.2 V. The run reports 118.7 mW on the
+workload, of which 29.6 mW is in the pads, so the grids carry 89.0 mW. The twelve SRAMs take 9.4 mW
+of it.
+
+At this current the worst static drop is 4.039 mV (0.337%) on VDD and 3.971 mV (0.331%) on VSS. At
+1.25 times the power that is 0.421% and 0.414%, against the limit of 2%. The most loaded supply
+segment, a Metal1 VSS rail, carries 33.5% of the derated electromigration limit at 1.25 times the
+current. All three figures are from run r07.
+
+The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.6 mW, 29.5 mW is in
+the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.5 mW of it
+(each lane clock pad takes 1.960 mW, which is 5 pF x 3.3 V x 3.3 V x 36 MHz). The rest, 7.1 mW, is
+nearly all the pads' internal power, which the Liberty splits between IOVDD and VDD and the power
+report does not. The IOVDD current is therefore between 22.5 mW / 3.3 V = 6.8 mA and
+29.6 mW / 3.3 V = 9.0 mA on the workload, at the typical corner and with 5 pF on every lane pin.
+The pads' VDD share, at most 7.1 mW or 5.9 mA, comes on top of the core VDD figures, since the grid
+solve leaves the pads out.
 
 Reset sequence
 --------------
@@ -54,6 +173,53 @@ After reset every channel is set to 960H NTSC and hunts for its first full-width
 datapath starts once the input FIFO holds three words, and the lanes send blanking until their
 channels' first complete lines.
 
+Resets of one domain
+--------------------
+
+The host can reset one domain over SPI while the others run. A soft reset takes effect two to three
+``core_clk`` periods after the sixteenth rising edge of ``spi_sclk`` in its frame. No port accepts a
+transfer while the logic behind it is in reset, and an access in the first cycle after a reset ends
+is served normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 28 22
+
+   * - Reset
+     - Set by
+     - Held in reset
+     - Seen at the pins
+     - Restart
+   * - Chip
+     - ``rst_n`` low
+     - everything
+     - lane data 0x10, lane clocks run with ``out_clk``
+     - blanking until each channel's first complete line
+   * - AFE
+     - ``CONTROL.AFE_RESET`` (bit 0)
+     - AFE capture and the input FIFO
+     - AFE pins ignored. Lanes end open lines with blanking and EAV. Underflow status set once.
+     - datapath restarts once three input words are in the FIFO
+   * - Lane k
+     - ``CONTROL.LANEk_RESET`` (bits 1 to 3)
+     - lane k and the output FIFOs of its two channels
+     - ``lanek_d`` shows 0x10, ``lanek_clk`` runs on. A line cut by the reset gets no EAV. Other
+       lanes run on.
+     - blanking, then each channel's next line start
+   * - Channel c
+     - ``CHC_CONTROL.RESET``, or a change of standard
+     - channel c's context and output backlog
+     - its lane ends the open line with blanking and EAV, and its lane partner runs on
+     - relock on the first full-width sync, then the next complete line
+   * - BIST
+     - ``CONTROL.BIST_START`` (bit 4)
+     - all six channel contexts until BIST is done
+     - every lane ends its open lines with blanking and EAV
+     - every channel relocks
+
+The bench runs each of these resets alone in mid-traffic ("Verification", runs ``resets_local`` and
+``resets_global``).
+
 Bring-up register sequence
 --------------------------
 
@@ -65,8 +231,7 @@ Bring-up register sequence
    bytes of one preload before any byte of another.
 4. Write ``IRQ_ENABLE`` (0x05) with the events the host wants: loss of line lock per channel (bits 0 to
    5), input underflow (bit 6) and BIST done (bit 7).
-5. Optionally run memory BIST before video starts: write ``CONTROL`` with ``BIST_START``, wait for
-   ``STATUS.BIST_DONE`` (about 190 us), and read ``BIST_FAIL0`` and ``BIST_FAIL1``.
+5. Optionally run memory BIST before video starts, as under Memory BIST below (189.9 us).
 6. Wait for ``LINE_LOCKED`` and ``BURST_LOCKED`` in each channel's ``CHC_STATUS``.
 7. Clear ``STATUS.UNDERFLOW`` and ``IRQ_STATUS`` by writing ones, since the start-up may have set them.
 
@@ -93,6 +258,11 @@ Pin loading
      - ``sg13g2_IOPadIn``
      - 0.22 pF pad capacitance
 
+The sign-off drives the AFE data and the clock pins like a 16 mA pad and the control inputs like a
+4 mA pad. The 5 pF lane load lies above the 16 mA pad's Liberty capacitance limit at slow (2.10 pF)
+and typical (4.21 pF), while its delay tables reach 15 pF. The sign-off therefore times the pads at
+5 pF and holds their pad pins to the range of the delay tables instead of the Liberty limits.
+
 The lane timing holds at the pins, so traces from the chip to the receiver should be matched between
 each lane's clock and its eight data bits. The pads' rise and fall delays differ by about 0.3 ns at the
 fast corner, and the chip already delays the data to cover this.
@@ -107,13 +277,65 @@ pad plan in "Ahlen-VDEC interface", section Pins, or from this table.
 
 .. include:: pinout.rst
 
+I/O timing at the pins
+----------------------
+
+The sign-off times the AFE inputs against ``afe_clk`` at its pin and the lane outputs against their
+forwarded clocks at their pins, on both edges. An AFE bit may change from 0.0 ns to 6.0 ns after each
+edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold. The slacks include
+5% OCV, 0.28 ns of setup and 0.05 ns of hold uncertainty, and the extracted wires.
+
+.. list-table:: Worst slack at the pins in functional mode (ns), run r08 (layout of 80e9d83)
+   :header-rows: 1
+   :widths: 26 12 26 12 12 12
+
+   * - Pins
+     - Check
+     - Budget at the pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``afe_ch0_d`` to ``afe_ch5_d``
+     - setup
+     - change at most 6.0 ns after each edge
+     - 3.503
+     - 5.001
+     - 5.864
+   * - ``afe_ch0_d`` to ``afe_ch5_d``
+     - hold
+     - may change at the edge itself
+     - 1.360
+     - 0.797
+     - 0.533
+   * - ``lane0_d`` to ``lane2_d``
+     - setup
+     - 6.0 ns before each capture edge
+     - 1.359
+     - 3.660
+     - 4.922
+   * - ``lane0_d`` to ``lane2_d``
+     - hold
+     - no change before the capture edge
+     - 1.760
+     - 0.880
+     - 0.460
+
+The worst AFE pins are ``afe_ch0_d[1]`` for setup and ``afe_ch2_d[1]`` for hold at every corner. The
+worst lane pins are ``lane2_d[5]`` for setup (``lane2_d[2]`` at fast), and ``lane0_d[6]`` at slow and
+``lane1_d[0]`` at typical and fast for hold. Run r07 met the lane figures (setup 0.573 ns at slow, hold
+0.434 ns at fast) but missed AFE input hold into the falling-edge capture flops by 0.442 ns at slow,
+0.314 ns at typical and 0.195 ns at fast, which the flow's 0.6 ns input hold margin has mended since.
+
 What the lanes deliver
 ----------------------
 
 Lane k carries channel 2k (the even channel) and channel 2k+1 (the odd channel), one byte of each per
 ``out_clk`` period. The receiver captures the even channel's byte on the falling edge of
-``lanek_clk`` and the odd channel's byte on the rising edge. Data changes between 0.6 ns and 7.0 ns
-after the clock edge that precedes it, measured at the pins.
+``lanek_clk`` and the odd channel's byte on the rising edge. The flow delays each data bit so that it
+changes after the clock edge that launches it, at every corner. In run r08 the earliest change comes
+0.51 ns after the clock edge at the pins (``lane1_d[0]`` at fast, 2.763 ns against ``lane1_clk`` at
+2.253 ns in the hold report). At slow every bit is stable at least 6.0 + 1.359 = 7.36 ns before its
+capture edge, with the 0.28 ns of uncertainty already taken off.
 
 Each channel's stream follows BT.656 framing:
 
@@ -135,6 +357,154 @@ Every line that starts is completed. If a line stops arriving (a relock, a chann
 change or BIST), the lane fills the missing bytes with blanking values and sends EAV, and the channel's
 next line starts with a new SAV. A channel's reset or standard change never disturbs its lane partner.
 
+Test mode and scan
+------------------
+
+Scan follows "From Scan Test to At-Speed Test: DFT evolution, OCC, clock gating and reset strategy",
+sections 3.2 and 4.2. A tester enters it as follows.
+
+1. Hold ``rst_n`` high, and set ``test_mode`` high with ``scan_en`` low. Every clock gate is then
+   forced on, every functional reset is held released, and the SPI soft reset bits are forced
+   inactive.
+2. Drive ``core_clk``, ``afe_clk`` and ``out_clk`` from one 20 MHz clock.
+3. Set ``scan_en`` high to shift. The scan inputs are ``afe_ch0_d[4:0]`` and ``afe_ch1_d[2:0]``, and
+   the scan outputs take over ``lane0_d[7:0]`` through a multiplexer ahead of the pads.
+4. Set ``scan_en`` low for capture, on the same 20 MHz clock. No at-speed capture is timed.
+5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the reset sequence above, since
+   every flop then holds pattern data.
+
+.. list-table:: Scan chains, lengths from run r07 (layout of f091cc4)
+   :header-rows: 1
+   :widths: 10 16 22 22 30
+
+   * - Chain
+     - Clock
+     - Scan input
+     - Scan output
+     - Flops
+   * - 0
+     - ``core_clk``
+     - ``afe_ch0_d[0]``
+     - ``lane0_d[0]``
+     - 1,671
+   * - 1
+     - ``core_clk``
+     - ``afe_ch0_d[1]``
+     - ``lane0_d[1]``
+     - 1,671
+   * - 2
+     - ``core_clk``
+     - ``afe_ch0_d[2]``
+     - ``lane0_d[2]``
+     - 1,671
+   * - 3
+     - ``core_clk``
+     - ``afe_ch0_d[3]``
+     - ``lane0_d[3]``
+     - 1,671
+   * - 4
+     - ``core_clk``
+     - ``afe_ch0_d[4]``
+     - ``lane0_d[4]``
+     - 1,671
+   * - 5
+     - ``core_clk``
+     - ``afe_ch1_d[0]``
+     - ``lane0_d[5]``
+     - 1,669
+   * - 6
+     - ``afe_clk``
+     - ``afe_ch1_d[1]``
+     - ``lane0_d[6]``
+     - 556, the first 30 on the falling edge
+   * - 7
+     - ``out_clk``
+     - ``afe_ch1_d[2]``
+     - ``lane0_d[7]``
+     - 366, the first 24 on the falling edge
+
+The chains hold 10,946 flops. A full load or unload takes as many shift cycles as the longest chain,
+1,671 cycles or 83.6 us at 20 MHz. ``make check-scan`` shifted a random pattern through every chain
+of the r07 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
+chains again for each layout by placement. The layout of 80e9d83 (run r08) has 1,672 flops on each of
+chains 0 to 5, and no shift simulation has run on it.
+
+The tester may change a scan input from 0 ns to 10 ns after each rising clock edge at the pins, and
+strobes the scan outputs in the last 10 ns before the next rising edge.
+
+.. list-table:: Worst slack at the pins in shift mode (ns), run r08 (layout of 80e9d83)
+   :header-rows: 1
+   :widths: 28 12 24 12 12 12
+
+   * - Pins
+     - Check
+     - Tester budget
+     - Slow
+     - Typical
+     - Fast
+   * - scan inputs
+     - setup
+     - change at most 10 ns after the edge
+     - 34.416
+     - 36.469
+     - 37.646
+   * - scan inputs
+     - hold
+     - may change at the edge itself
+     - 0.853
+     - 0.541
+     - 0.399
+   * - scan outputs on ``lane0_d``
+     - setup
+     - valid 10 ns before the edge
+     - 29.418
+     - 33.420
+     - 35.465
+   * - scan outputs on ``lane0_d``
+     - hold
+     - held until the edge
+     - 8.298
+     - 4.889
+     - 3.200
+
+In run r07 the scan input hold missed by 1.808 ns at slow (``afe_ch1_d[0]`` to its chain's first flop).
+The ECO's delay cells at the head of the ``core_clk`` chains mended it in r08.
+
+Hold at the scan input and output of chains 6 and 7 (``afe_ch1_d[1]``, ``afe_ch1_d[2]``,
+``lane0_d[6]`` and ``lane0_d[7]``) is not timed. The shift constraints count the tester's budget
+from ``core_clk`` and treat those ends as crossings to ``afe_clk`` and ``out_clk``, which carry a
+setup bound of one shift period but no hold check. Their setup slack is in the table.
+
+Memory BIST
+-----------
+
+Memory BIST tests the twelve line store memories at once, at the functional ``core_clk`` of 108 MHz,
+with March C- in solid and in column patterns ("Ahlen-VDEC interface", section Memory BIST). It
+needs only the SPI port and ``core_clk``, with ``test_mode`` and ``scan_en`` low.
+
+1. Write ``IRQ_ENABLE`` (0x05) with bit 7 (``BIST_DONE``) set if the end should raise ``irq``.
+2. Write ``CONTROL`` (0x01) with bit 4 (``BIST_START``) set, together with the soft reset bits to
+   keep. ``STATUS`` (0x02) reads 0x04 (``BIST_RUNNING``) while BIST runs.
+3. Wait for ``irq``, or poll until ``STATUS.BIST_DONE`` (bit 1) is set.
+4. Read ``BIST_FAIL0`` (0x03) and ``BIST_FAIL1`` (0x04). A set bit m marks macro m as failing, and
+   macro m is memory m mod 2 of channel m / 2 (rounded down).
+5. Write ones to ``IRQ_STATUS`` (0x06) to clear ``BIST_DONE`` and the ``SYNC_LOSS`` bits that BIST
+   set.
+
+A run takes 20,506 ``core_clk`` cycles (20,506 x 9.259 ns = 189.9 us) from the sixteenth rising edge
+of ``spi_sclk`` in the start frame to ``irq``. ``make check-bist`` measured this on the final netlist
+of run r08 and again on the synthesized netlist of d9a0006, in a simulation without delays, while
+video ran on all six channels. The ``bist`` timing mode met every register-to-register ``core_clk``
+path in run r08 (see Board clocks). The lanes send blanking while BIST runs, and every channel
+relocks afterwards.
+
+The fail bits depend on the layout. Every layout built from RTL before d9a0006, the layouts of runs
+r07 and r08 among them, ORs the two macros of a channel into one bit. A failing macro m there sets bit
+m / 2 (rounded down), and bits 6 to 11 stay 0. Every failing macro is still detected, but the bit
+names only its channel. Commit d9a0006 gives each macro its own bit. Its synthesized netlist passed
+the stuck-bit runs of macros 0, 1, 5, 6, 7 and 11, each failing on its own bit, but no routed layout
+of that RTL exists yet.
+
 Known limits
 ------------
 
@@ -146,25 +516,57 @@ Known limits
   The bench runs cover 100 ppm fast and slow.
 * Cameras within 1% of their nominal line rate are supported. The grids keep the resampler's step at
   1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow.
+* A camera whose colour subcarrier is not locked to its line rate leaves more chroma in luma. With
+  its lines 100 ppm off and its subcarrier at the nominal frequency, the comb leaves up to 1.08% of
+  the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 8.92% in 960H PAL and 9.78% in 720H PAL.
+  Cameras that derive both rates from one crystal leave at most 2.79% at 100 ppm. Both figures come
+  from the unit models (``scripts/check_chroma_in_luma.py`` at 5eec3d5, with and without
+  ``--free-subcarrier``), not from the chip.
 * BIST overwrites the line history, and the lanes send blanking while it runs. Every channel relocks
   afterwards, so BIST belongs to bring-up or to times when a short loss of video is acceptable.
+* The BIST simulation has no delays and runs one format (NTSC 960H). It injects faults on read data
+  only, not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
 
-The following are not yet measured on a routed and signed-off chip. Until then they are derived from
-the kit's Liberty and LEF data or from estimates in the specification.
+The sign-off runs leave the following open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 22 54 24
 
    * - Item
-     - Basis so far
-   * - Core power of the workload
-     - estimate of 150 mW, of which the twelve SRAMs take at most 40 mW
-   * - Static IR drop
-     - limit of 19 mV (1.6%) at the workload's power, not yet measured
-   * - Lane output lag and setup margin
-     - 0.6 to 7.0 ns target, about 0.44 ns setup margin at slow, from pad Liberty
-   * - Timing at 108 MHz
-     - stage budgets from the slow Liberty, not yet signed off
+     - Figure
+     - Run and state
+   * - BIST fail bits
+     - On layouts before d9a0006 a failing macro sets the bit of its channel, as above
+     - ``make check-bist`` on r08. Fixed in RTL at d9a0006, no routed layout yet.
+   * - Scan branch of ``afe_ch0_d[0]`` in functional mode
+     - setup -2.244 ns at slow and -0.242 ns at typical against the 9.259 ns bound of the AFE to
+       ``core_clk`` crossing. The branch carries no data while ``scan_en`` is low.
+     - r08. Bounded by one ``afe_clk`` period since 8944363, not yet signed off.
+   * - Lane data pins in the ``bist`` timing mode
+     - setup -2.492 ns at slow against a bound of one ``core_clk`` period, through the lanes' delay
+       cells. The lanes send only blanking in BIST and are timed against their budget in functional
+       mode.
+     - r08. Bounded by one ``out_clk`` period since 02086b4, not yet signed off.
+   * - SRAM pin slew and load
+     - 27 macro input pins over the macro's slew limit of 0.595 ns at slow (worst ``A_REN``, 1.143 ns),
+       14 at typical and 2 at fast. One ``A_DOUT`` pin drives 72 fF against 64 fF.
+     - r08. Placement change at 0342afa, not yet signed off.
+   * - Clock slew
+     - 6 clock pins of ``out_clk`` FIFO registers see 289 ps at typical against 150 ps
+     - r08. Clock tree change at 23d0a8c, not yet signed off.
+   * - Parasitics
+     - Six ``core_clk`` nets with a non-default rule (``core_clk_root``, ``core_clk_macro`` and four of
+       its row and pair nets) are only partly extracted, so the ``core_clk`` slacks of r08 are not
+       final. The pin figures above run through the ``afe_clk`` and ``out_clk`` trees and do not
+       depend on them.
+     - r08. ECO changes at 10efef1 and e3d4a78, not yet signed off.
+   * - Metal density
+     - 45 windows of 800 um under the 25% minimum of metal (MFil.h) on Metal1 to Metal5 in the core.
+       No other DRC rule is counted, and LVS passes.
+     - r07. Denser fill at ad2348c and b3d51e0, no deck run yet.
+   * - Power, IR drop, DRC and LVS of the r08 layout
+     - not available, so every supply figure above is from the layout of f091cc4
+     - r08
