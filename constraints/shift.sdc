@@ -25,6 +25,15 @@ set scan_outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
 set_output_delay -clock core_clk -max 10.0 $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
+# Chains 6 and 7 shift on afe_clk and out_clk, whose pins the tester drives from the same source.
+# Their ends are timed against their own clock too, since the crossings below carry no hold check.
+foreach {clock scan_input scan_output} {afe_clk afe_ch1_d[1] lane0_d[6] out_clk afe_ch1_d[2] lane0_d[7]} {
+  set_input_delay -clock $clock -max 10.0 -add_delay [get_ports $scan_input]
+  set_input_delay -clock $clock -min 0.0 -add_delay [get_ports $scan_input]
+  set_output_delay -clock $clock -max 10.0 -add_delay [get_ports $scan_output]
+  set_output_delay -clock $clock -min 0.0 -add_delay [get_ports $scan_output]
+}
+
 # SPI inputs carry no scan data and enter through synchronizers in every mode, so they are
 # bounded by one shift period instead of timed
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
