@@ -72,6 +72,53 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
+# Shapes of a routed net, as {layer via x0 y0 x1 y1} with an empty layer for a via
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list "" $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] "" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The clock nets with a non-default rule are held as they are routed (see below), so the cells
+# that repair adds or resizes keep clear of their Metal1, Metal2 and Via1. A hold buffer put
+# under such a wire can leave its pin without access, and the router cannot move the wire.
+set clear [expr {round(1.0 * [$block getDefUnits])}]
+set clock_blockages {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    lassign $shape layer via x0 y0 x1 y1
+    if {$layer ne "" && [$layer getName] ni {Metal1 Metal2}} {
+      continue
+    }
+    if {$via ne "" && ![string match "Via1*" [$via getName]]} {
+      continue
+    }
+    lappend clock_blockages [odb::dbBlockage_create $block [expr {$x0 - $clear}] [expr {$y0 - $clear}] \
+      [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
+  }
+}
+
 # Only new and resized cells move when the repairs are legalized
 set held {}
 foreach inst [$block getInsts] {
@@ -84,6 +131,9 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -128,23 +178,13 @@ foreach net [$block getNets] {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set origin [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
+  foreach shape [wire_shapes $wire] {
+    lassign $shape layer via x0 y0 x1 y1
+    if {$via ne ""} {
+      set origin [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {$x0 - [$origin xMin]}] [expr {$y0 - [$origin yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
   }
   $wire detach
@@ -153,7 +193,7 @@ foreach net [$block getNets] {
   lappend held_clock_nets [list $net $wire $swire]
 }
 puts "eco: [llength $held_clock_nets] clock nets with a non-default rule held: [lmap held $held_clock_nets {[lindex $held 0] getName}]"
-detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -drc_report_iter_step 8 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
