@@ -127,9 +127,11 @@ print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit
 # The kit's metal fill steps its 1 um squares 2.5 um apart, and between the routed wires of the core
 # that left every 800 um window of Metal2 to Metal5 under the 25% minimum (MFil.h) in the layout of
 # f091cc4. The fill here takes the kit's 3.5 um squares 5 um apart where they fit and 1 um squares
-# 1.6 um apart in what remains, 0.43 um from any metal of the layer (0.42 um, MFil.c, and 10 nm for
-# the grid) and 0.6 um from other fill. With 3.5 um squares 4.5 um apart, open windows came near the 75% maximum (MFil.k). The
-# macros are left out, since their layout in the kit is partly abstract.
+# 1.45 um apart in what remains, 0.43 um from any metal of the layer (0.42 um, MFil.c, and 10 nm for
+# the grid) and 0.6 um from other fill. With the small squares 1.6 um apart, the Metal2 window at
+# (1200, 800) um came to 24.8% on the r07 layout (MFil.h). With 3.5 um squares 4.5 um apart, open
+# windows came near the 75% maximum (MFil.k). The macros are left out, since their layout in the
+# kit is partly abstract.
 macros = db.Region()
 for instance in merged_top.each_inst():
     if instance.cell.name == sram:
@@ -156,7 +158,7 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
                            db.Vector(round(5.0 / unit), 0), db.Vector(0, round(5.0 / unit)), None,
                            rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
     merged_top.fill_region(rest, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
-                           db.Vector(round(1.6 / unit), 0), db.Vector(0, round(1.6 / unit)), None)
+                           db.Vector(round(1.45 / unit), 0), db.Vector(0, round(1.45 / unit)), None)
     counts = [sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == cell.cell_index())
               for cell in (large, small)]
     print(f"Metal{number} fill: {counts[0]} large and {counts[1]} small squares")
