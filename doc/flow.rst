@@ -211,10 +211,13 @@ synchronizer's first stage is always followed by its own second stage, so it fee
 and no chain ends on it. A ``sg13g2_mux2_1`` selected by ``test_mode`` is put ahead of each
 ``lane0_d`` pad to bring the chain out. The chains are listed in ``scan_chains.txt`` of the build folder.
 
-In the shift mode's constraints the tester's 10 ns before and after each edge count from the mean
-clock arrival at the registers, as the shift budget is defined, through ``at_mean_arrival``. Counted
-from the clock pin, a chain's first flop, which sees the clock about 2.9 ns later at slow, missed
-hold by 2.24 ns. The tester holds ``rst_n`` high through shift. With ``test_mode`` high it reaches
+In the shift mode's constraints the tester's 10 ns before and after each edge count from the clock
+at the pin, as at every pad. A ``core_clk`` chain's first flop sees its clock a whole tree latency
+later, and the ECO stage puts delay cells in front of it (see the ECO section). Chains 6 and 7 shift
+on ``afe_clk`` and ``out_clk``, whose pins the tester drives from the same source, so their scan
+ports are timed against their own clock as well. Before that they were timed only across the
+``core_clk`` crossing, which carries no hold check; on the r08 layout the new paths held with
+0.91 ns at fast. The tester holds ``rst_n`` high through shift. With ``test_mode`` high it reaches
 only the reset synchronizers' own flops, which lie on the chains, so it is held by case analysis in
 that mode alone. The SPI inputs carry no scan data and enter through synchronizers, and paths
 between the three clocks end only on functional D pins, since each chain keeps to one clock. Both
@@ -457,7 +460,12 @@ The router rewires nets near the changed ones too. In r08 it broke the clock net
 non-default rule (``core_clk_root``, ``core_clk_macro`` and its row and pair nets) into pieces, which
 the sign-off read as partial parasitics. Before detailed routing the ECO therefore sets each such
 net's wire aside, draws its shapes as special wiring, which the router keeps, and puts the wire
-back after the last antenna round. A net whose pins changed is routed like the others. Repair in
+back after the last antenna round. A net whose pins changed is routed like the others. The
+router can no longer move those wires, and a trial ECO on the r08 layout ended its routing with
+five Metal2 spacing violations that stayed through 30 rounds, most likely at a hold buffer
+legalized under a held wire. The cells that the ECO adds or resizes are therefore kept 1 um clear
+of the held nets' Metal1, Metal2 and Via1 by placement blockages while they are legalized, and the
+router writes its violation report every 8 rounds. Repair in
 the ECO uses no ``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such
 cells drove long routed wires to the macros at twice their slew limit.
 
@@ -495,10 +503,17 @@ tiles stand 5 um apart, each 2.5 um above the last, as in the kit's own fill. Th
 Metal1 to Metal5 are filled by the script too. The kit's metal fill steps its 1 um squares 2.5 um
 apart, and between the routed wires of the core that left 45 windows of 800 um on Metal1 to Metal5
 under the 25% minimum (MFil.h) in run r07. The script takes 3.5 um squares 5 um apart where they
-fit and 1 um squares 1.6 um apart in what remains, 0.42 um from any metal of the layer and 0.6 um
-from other fill, and leaves the macros out, since the kit's layout of them is partly abstract. No
-deck has run on this fill yet. The script took 20 minutes on one thread on the r07 layout, with
-the machine busy.
+fit and 1 um squares in what remains, 0.43 um from any metal of the layer (the rule's 0.42 um and
+10 nm for the grid) and 0.6 um from other fill, and leaves the macros out, since the kit's layout
+of them is partly abstract. The script took 20 minutes on one thread on the r07 layout, with the
+machine busy.
+
+The decks ran on that fill of the r07 layout with ``signoff run --only drc,lvs`` (the small squares
+then 1.6 um apart). LVS passed, and the density deck found one window under its minimum, Metal2 at
+(1200, 800) um with 24.83%, where r07 had 45. The back-end deck found 3.0 million fill squares off
+the 5 nm drawing grid (``metalN_filler_Offgrid``), because ``fill_region`` aligns each part of a
+region to that part's own corner. The script now moves every fill instance onto the grid and steps
+the small squares 1.45 um apart, which no deck has checked yet.
 
 We ran the kit's density deck (``run_drc.py --density_only``) on two GDS files streamed from
 placed databases without routing. The first had neither fill cells nor GatPoly fill, the second
