@@ -5,7 +5,8 @@ Ahlen-VDEC specification
 Ahlen-VDEC decodes six composite cameras into BT.656-style 4:2:2 byte streams for the recording SoC
 of a hybrid DVR. Each camera is 960H or legacy 720H, in NTSC or PAL, and reaches the chip as 10-bit
 samples at 36 MSa/s from an external AFE. The chip is one flat design in IHP SG13G2 with a pad ring,
-about 32,000 standard cells and twelve 1024x32 single-port SRAMs, on a 108 MHz core clock. It runs
+about 65,000 standard cells after scan, clock tree and repair (planned at about 32,000) and twelve
+1024x32 single-port SRAMs, on a 108 MHz core clock. It runs
 sealed and nonstop for ten years, so the supply grid is derated for that life.
 
 Design
@@ -74,10 +75,37 @@ since it keeps both the comb's line history and the output backlog of its channe
      - March controller for all twelve SRAMs
      - 800
 
-The cell counts are the planning estimates. They add up to 33,800, which is 1,800 above the target of
-about 32,000 before the delay cells at the SRAM inputs and the clock tree. The chroma low-pass length
-``CHROMA_TAPS`` (11 by default, 7 to 15 accepted) moves area the most, and it is set after the first
-synthesis to bring the count nearest 32,000.
+The cell counts are the planning estimates. They add up to 33,800, which is 1,800 above the first
+target of about 32,000 before the delay cells at the SRAM inputs and the clock tree. The chroma
+low-pass length ``CHROMA_TAPS`` (11 by default, 7 to 15 accepted) moves area the most, and it is set
+after the first synthesis to bring the count nearest 32,000. At 7 taps, the least accepted, the
+design is larger than planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Measured size
+     - Value
+     - Run
+   * - Logic cells after synthesis, buffers and ties aside, as the size check counts them
+     - 45,339
+     - r07
+   * - The same at the present RTL (unit release registers since 4e311f7)
+     - 45,653
+     - r09
+   * - Standard cells after the ECO, fill, taps and antenna diodes aside
+     - 64,850
+     - r08
+   * - Registers after the ECO
+     - 10,954
+     - r08
+   * - Standard cell area after the ECO
+     - 1.222 mm2
+     - r08
+
+The locked size limit of 64,000 cells is twice the first plan, since synthesis settings alone move
+the count by about half, and the size check compares the logic cells with 1.5 times it.
 
 The resampler turns each line into a fixed grid of samples, 1,920 active samples in 960H and 1,440 in
 720H, with 16 guard samples on each side. The comb and the demodulator work on that grid, and every
@@ -455,7 +483,7 @@ Floorplan
 Core and die
 ------------
 
-The core is 2,106.56 um wide and about 2,105 um high, and the die about 2.85 mm square. The macro
+The core is 2,106.72 um wide and 2,332.26 um high, and the die 2,847 x 3,074 um (run r09). The macro
 columns set the width and the utilization sets the height (see Area and utilization). Between the core
 and the die edge lie 50 um to the pads, 180 um of pad, and 140 um of bond pad and seal ring offset.
 The east side holds the most pads, 24 of 80 um, and needs 24 x 80 + 2 x 320 + 80 = 2,640 um, so the
@@ -491,7 +519,7 @@ channel, a 200 um channel down the centre and 80 um at each side: 2 x 80 + 4 x 4
      - lower band
 
 In R0 the signal pins lie on the macro's lower edge, so MX turns them north. The two bands between the
-rows are each (2,105 - 3 x 336.46) / 2 = 548 um high. The 40 um gaps carry no cells, and rows stop a
+rows are each (2,332.26 - 3 x 336.46) / 2 = 662 um high. The 40 um gaps carry no cells, and rows stop a
 10 um halo short of each macro.
 
 Units and data flow
@@ -573,14 +601,17 @@ Budgets
 Area and utilization
 --------------------
 
-The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells are estimated at 0.8 mm2
-after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. This figure is an estimate
-until the first placed run.
+The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells were first estimated at
+0.8 mm2 after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. The built design
+has 1.222 mm2 of standard cells after the ECO (run r08). The floorplan sizes the core from the
+synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and repair
+(``CELL_GROWTH``).
 
-* Core area at 56%: (1.682 + 0.8) / 0.56 = 4.432 mm2.
-* Core height: 4.432 mm2 / 2.10656 mm = 2.104 mm, which is 557 rows of 3.78 um (2,105.5 um).
-* Room for cells: 4.432 mm2 less the macros, the six pair gaps (6 x 40 x 336.46 um2 = 0.081 mm2) and
-  the 10 um halos (at most 0.19 mm2) leaves about 2.48 mm2, so the cells fill about a third of it.
+* Core area at 56%: (1.682 + 1.25 x 0.854) / 0.56 = 4.91 mm2.
+* Core height: 4.91 mm2 / 2.10672 mm = 2.331 mm, which is 617 rows of 3.78 um (2,332.26 um).
+* Die: 2,106.72 + 2 x 370 um by 2,332.26 + 2 x 370 um, which is 2,847 x 3,074 um or 8.75 mm2,
+  against the goal of at most 9.115 mm2 for 56% of the built cells.
+* Measured utilization: 57.5% at placement in run r09, within two points of 56%.
 
 The delay cells at the SRAM inputs add at most 540 x 16.33 um2 = 0.009 mm2 (see below).
 
