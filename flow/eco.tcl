@@ -72,53 +72,6 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
-# Shapes of a routed net, as {layer via x0 y0 x1 y1} with an empty layer for a via
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list "" $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] "" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-# The clock nets with a non-default rule are held as they are routed (see below), so the cells
-# that repair adds or resizes keep clear of their Metal1, Metal2 and Via1. A hold buffer put
-# under such a wire can leave its pin without access, and the router cannot move the wire.
-set clear [expr {round(1.0 * [$block getDefUnits])}]
-set clock_blockages {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  foreach shape [wire_shapes $wire] {
-    lassign $shape layer via x0 y0 x1 y1
-    if {$layer ne "" && [$layer getName] ni {Metal1 Metal2}} {
-      continue
-    }
-    if {$via ne "" && ![string match "Via1*" [$via getName]]} {
-      continue
-    }
-    lappend clock_blockages [odb::dbBlockage_create $block [expr {$x0 - $clear}] [expr {$y0 - $clear}] \
-      [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
-  }
-}
-
 # Only new and resized cells move when the repairs are legalized
 set held {}
 foreach inst [$block getInsts] {
@@ -131,9 +84,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach blockage $clock_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -168,31 +118,9 @@ unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Incremental routing rewired the clock nets with a non-default rule and left them in pieces. Each
-# untouched one has its wire set aside, with its shapes as special wiring, which the router keeps.
-# Their guides go too, since the router stops on a guide of a special net (DRT-0218).
-set held_clock_nets {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
-    lassign $shape layer via x0 y0 x1 y1
-    if {$via ne ""} {
-      set origin [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {$x0 - [$origin xMin]}] [expr {$y0 - [$origin yMin]}] NONE
-    } else {
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-    }
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  lappend held_clock_nets [list $net $wire $swire]
-}
-puts "eco: [llength $held_clock_nets] clock nets with a non-default rule held: [lmap held $held_clock_nets {[lindex $held 0] getName}]"
+# The router also rewires the clock nets with a non-default rule, and in r08 it left six of them in
+# pieces. Holding them as special wiring in this session kept them whole, but the router then
+# crashed while writing its pin access back to the database (r09), so they are routed as before.
 detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -drc_report_iter_step 8 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   remove_fillers
@@ -200,15 +128,6 @@ for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {inc
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-}
-foreach held $held_clock_nets {
-  lassign $held net wire swire
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    error "the router wired the held net [$net getName]"
-  }
-  $wire attach $net
 }
 check_antennas -report_file $flow_dir/5_2_eco_antenna.rpt
 
