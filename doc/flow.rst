@@ -458,14 +458,16 @@ the stage writes ``5_2_eco.odb``, which the final stage reads.
 
 The router rewires nets near the changed ones too. In r08 it broke the clock nets that carry the
 non-default rule (``core_clk_root``, ``core_clk_macro`` and its row and pair nets) into pieces, which
-the sign-off read as partial parasitics. Before detailed routing the ECO therefore sets each such
-net's wire aside, draws its shapes as special wiring, which the router keeps, and puts the wire
-back after the last antenna round. A net whose pins changed is routed like the others. The
-router can no longer move those wires, and a trial ECO on the r08 layout ended its routing with
-five Metal2 spacing violations that stayed through 30 rounds, most likely at a hold buffer
-legalized under a held wire. The cells that the ECO adds or resizes are therefore kept 1 um clear
-of the held nets' Metal1, Metal2 and Via1 by placement blockages while they are legalized, and the
-router writes its violation report every 8 rounds. Repair in
+the sign-off read as partial parasitics. Run r09 tried to hold them: before detailed routing each
+such net's wire was set aside and its shapes drawn as special wiring, which the router keeps, and
+the cells that the ECO legalized were kept 1 um clear of their Metal1, Metal2 and Via1. The router
+then kept two Metal2 spacing violations between ``A_MEN`` nets and held clock wires beside the
+macros' clock pins through all 64 rounds, and crashed with signal 11 in ``updateDbAccessPoints`` as
+it wrote its result back. The ECO therefore routes those nets as before, and the partial
+parasitics stay open. Holding them in a separate session that reads the DEF, and splicing the
+routed nets back, is the next step. Repair in the ECO uses no ``sg13g2_buf_1``, because its
+buffers are routed only afterwards, and in r08 such cells drove long routed wires to the macros at
+twice their slew limit. The router writes its violation report every 8 rounds. Repair in
 the ECO uses no ``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such
 cells drove long routed wires to the macros at twice their slew limit.
 
