@@ -66,7 +66,10 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - open: lane hold and setup met after routing; the data window reaches about 7.6 ns at slow against 7.0 planned
+     - open until a run with its ECO is signed off. On the routed layout of r09 before its ECO the
+       lane outputs meet setup by 1.428, 3.697 and 4.941 ns and hold by 1.767, 0.879 and 0.459 ns
+       at slow, typical and fast, so data changes at most about 13.889 - 6.0 - 1.428 = 6.46 ns after the
+       clock edge at slow, inside the 7.9 ns that the 6.0 ns budget leaves
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's

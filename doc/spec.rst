@@ -734,6 +734,9 @@ low phase about 13.44 ns. The odd byte, launched by the falling edge, has the sh
 The even byte has about 0.9 ns more setup margin. These figures assume a 50% duty cycle at the
 ``out_clk`` pin. Any duty-cycle error of the board clock comes off the 0.44 ns directly. The sign-off
 timing derives the same arcs from the Liberty with the generated lane clocks, and its result decides.
+On the routed layout of run r09 before its ECO the lane outputs met setup by 1.428, 3.697 and
+4.941 ns and hold by 1.767, 0.879 and 0.459 ns at slow, typical and fast, so the measured window
+ends about 1.4 ns inside the budget at slow rather than the planned 0.44 ns.
 
 The ``afe_clk`` pad distorts the capture clock in the same way. The falling edge, which captures bits
 4:0, arrives about 0.56 ns later than the rising edge at slow, so hold repair is expected to add delay

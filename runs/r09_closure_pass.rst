@@ -59,8 +59,21 @@ violations, each between a macro's ``A_MEN`` net and the held clock net of the s
 
 The macros' clock pins sit among their signal pins, and the router cannot move a held wire. The
 two ``A_MEN`` nets were routed again beside the held wires and never found the legal path that
-the first detailed route had given them. The last rounds with two violations took about a minute
-each, so the stage spent most of an hour on them.
+the first detailed route had given them. After the 64th round the router crashed while writing its
+result back, and the ECO stage ended without a database:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+    4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
+   make: *** [Makefile:132: build/ahlen_vdec/5_2_eco.odb] Error 139
+
+The run stopped there, after 3 h 20 min. Holding nets as special wiring in the session that read
+the routed database is what crashed. The ECO at 3b954e4 routes the clock nets as in r08 again, so
+their partial parasitics stay open until the nets are held in a session of their own that reads the
+DEF, with the routed nets spliced back.
 
 Trial ECOs
 ----------
@@ -76,9 +89,49 @@ Both trials ran ``flow/eco.tcl`` on a routed database of an earlier run, on four
   nets routed again beside them. Keeping the macro nets out of timing repair did not change the
   repair (342 cells added, 821 nets to route again, as here). Neither change was kept.
 
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+To judge the placement and clock tree fixes without the ECO, the final stage ran on this run's
+``5_route.odb`` in place of ``5_2_eco.odb`` (``flow/final.tcl`` at 87684d4), and the sign-off's
+layout and timing checks ran on that database with ``signoff run --only`` into a folder of its own.
+That database lacks the ECO's hold and scan input repairs, so hold and shift figures from it do not
+stand for a layout to release. The verdict was SIGNOFF FAIL with 8 checks passed (placement,
+crossings, macros, corners, exceptions, constrained, sdc, routing). ``parasitics``, ``electrical``
+and ``clocks`` failed only on their own pending rows, since nothing failed under them, and
+``slack`` stayed open on the hold items that the ECO repairs:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.021975 ns (at least 0), u_core.u_resampler.vsync_2$_DFF_P_/Q
+        to u_core.u_resampler.grid_x[3]$_SDFF_PP0_/SCD; 7 of 23014 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -1.6712 ns (at least 0), afe_ch0_d[2]
+        to u_core.u_chroma_demod.u_burst.g_channel[3].line_entry[12]$_DFF_PN0_/SCD; 3 of 22964 endpoints miss
+
+=====================================  ========================  ==================================
+Item                                   r08 (after its ECO)       r09 before the ECO
+=====================================  ========================  ==================================
+Macro input slew, slow                 27 pins over, worst        0 pins over at every corner
+                                       1.143 ns against 0.595
+Macro output load                      72 fF against 64 fF        none over
+Clock slew at typical                  289 ps against 150         66.9 ps
+Port skew, slow                        passes                     afe_clk 0.442 ns, out_clk 0.095 ns
+                                                                  (at most 0.833)
+Parasitics                             6 clock nets partial       complete
+core_clk setup WNS, slow, func         +0.496 ns (register)       +0.598 ns
+core_clk setup WNS, slow, bist         \-                         +0.598 ns
+AFE scan branch, func                  -2.244 ns (9.259 bound)    met under the 27.777 ns bound
+Lane pins, bist                        -2.49 ns (9.259 bound)     +16.035 ns under the 27.777 ns bound
+=====================================  ========================  ==================================
+
+The pins that the two SDC bounds cover are timed in the modes where they carry data. In shift the
+scan inputs meet setup with at least 11.331 ns at slow, and their hold is what the ECO's scan delay
+cells repair (``afe_ch0_d[0]`` itself held with 0.914 ns at slow before any cell). In func the lane
+outputs meet setup with 1.428, 3.697 and 4.941 ns at slow, typical and fast, and hold with 1.767,
+0.879 and 0.459 ns. The AFE inputs meet setup with 3.593, 5.061 and 5.903 ns and hold with 1.362,
+0.799 and 0.528 ns.
+
 Not run
 -------
 
-This record is written while the run goes on. The final stage, the GDS, the sign-off and the own
-checks of this layout had not run when the session's time ran out; what they found is added below
-when they end.
+No GDS, deck, power, IR or own check ran on this layout, and no ``make signoff`` completed.
