@@ -83,10 +83,19 @@ Records of the runs that decided something are linked from the first column.
      - 1,181,183
    * - `r08_eco_pass <r08_eco_pass.html>`__
      - 9302d29 to a4f0dc7
-     - GDS; sign-off running
+     - GDS; sign-off partial
      - -2.244 (func, slow, scan branch); core_clk paths met
      - -10.73 (func, slow)
      - met in every mode
      - 0
-     - 0 (router); decks running
+     - 0 (router); decks not ended
      - 1,221,674
+   * - `r09_closure_pass <r09_closure_pass.html>`__
+     - 10efef1 to 87684d4 (branch r09)
+     - ECO, crashed in the router; sign-off's layout and timing checks on the routed database before it
+     - +0.598 (func and bist, slow)
+     - 0
+     - -0.022 (func, fast); -1.671 (shift, slow), both left to the ECO
+     - 0
+     - 0 (router before the ECO); 2 in the ECO
+     - 1,222,100

@@ -7,40 +7,46 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout at f091cc4 (run r07)](runs/layout.png)
+![Routed layout of run r09 before its ECO (branch r09 at 87684d4)](runs/layout.png)
 
 **Not signed off.** The state of each target is in the table below and in `signoff/pending`.
 The RTL is frozen at commit 088a94e: from there an RTL change needs a reason from a report, a
-review or a failing test. One change has been made since, at 4e311f7, for a recovery miss in the
-sign-off (the specification's RTL freeze section lists it).
+review or a failing test. Two changes have been made since, each listed with its reason in the
+specification's RTL freeze section: 4e311f7 (unit reset release registers, for a recovery miss)
+and d9a0006 (each macro's BIST fail bit, found by `make check-bist`). No routed layout of d9a0006
+exists yet.
 
 ## Targets and results
 
-Figures are from the runs named in the last column; `runs/index.rst` lists every run. Run r07 is
-`make signoff` from a clean checkout at f091cc4. Run r08 carries the fixes that r07 called for
-(its layout is that of 80e9d83, its sign-off that of a4f0dc7) and was still in its sign-off when
-these figures were written. HEAD adds two SDC bounds after r08 (the AFE pins' scan branches in
-func, the lane pins in bist) and a denser metal fill of the core in the GDS step; the early
-sign-off has checked the SDC, and no routed run has taken either yet.
+Figures are from the runs named in the last column; `runs/index.rst` lists every run. Run r09
+carries the closure fixes (read data registers at the macro pins, buffers beside far macro inputs,
+buffers on sparse clock leaves, two-step placement repair). Its ECO stage crashed in the router,
+so the figures marked r09 come from the sign-off's layout and timing checks on its routed database
+before the ECO, which lacks the ECO's hold repairs. Run r07 is the last `make signoff` from a clean
+checkout (f091cc4) and gives the power, IR, EM and deck figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | every core_clk path met; -2.244 ns on a non-functional scan branch against the AFE crossing bound and -2.49 ns on lane pins in bist, both bounded by one slow-clock period in the SDC since (not yet signed off) | r08, 80e9d83 layout |
-| Recovery and hold at slow, typical and fast, 50 ps uncertainty | no negative slack | met in every mode at every corner, AFE inputs and scan inputs in shift included (r07 had -0.442 ns and -1.808 ns there) | r08, 80e9d83 layout |
-| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | met | r08, 80e9d83 layout |
-| Port register skew | 3% of the period (0.83 ns) | passes on every clock at every corner (r07 had 1.30 ns on `afe_clk`, 1.06 ns on `out_clk`) | r08, 80e9d83 layout |
-| Utilization (cells and macros over core) | 56% | 59.1% after routing (57.4% at placement) | r08, 80e9d83 layout |
-| Cell count | about 32,000 | 57,307 cells as the sign-off counts them, 45,339 logic cells without buffers and ties (`CHROMA_TAPS` 7) | r07, f091cc4 |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | met in every mode at every corner: core_clk WNS +0.598 ns at slow in func and in bist; the AFE scan branches and the bist lane pins met under their 27.777 ns bounds | r09, before the ECO |
+| Recovery and hold at slow, typical and fast, 50 ps uncertainty | no negative slack | recovery met; hold -0.022 ns at fast on 7 resampler scan inputs and -1.671 ns at slow in shift on 3 scan inputs, both repaired only by the ECO (r08, after its ECO, met every hold item) | r09, before the ECO; r08 |
+| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | met; lane setup 1.428 / 3.697 / 4.941 ns and hold 1.767 / 0.879 / 0.459 ns at slow / typical / fast | r09, before the ECO |
+| Port register skew | 3% of the period (0.83 ns) | afe_clk 0.442 ns, out_clk 0.095 ns at slow | r09, before the ECO |
+| Clock slew at typical | 150 ps | 66.9 ps (r08: 289 ps) | r09, before the ECO |
+| Slew and load at pins, macros included | Liberty limits | 0 pins over at every corner (r08: 27 macro inputs and one macro output over) | r09, before the ECO |
+| Parasitics | complete for every net | complete before the ECO; the ECO's routing leaves six non-default-rule clock nets partial (r08) | r09, before the ECO; r08 |
+| Utilization (cells and macros over core) | 56% | 57.5% at placement | r09 |
+| Die | at most 9,115,000 um2 | 2,847 x 3,074 um, 8,751,700 um2 | r09 |
+| Cell count | locked limit 64,000 (about 32,000 planned) | 45,653 logic cells after synthesis (size check: 45,339 in r07); 64,850 standard cells after r08's ECO | r09; r07; r08 |
 | Power on the workload | (for IR and EM) | 118.7 mW | r07, f091cc4 |
 | Static IR drop at 1.25x the workload's power | under 2% per rail | 0.42% (0.34% at the workload) | r07, f091cc4 |
 | Supply EM at 1.25x current | under 60% of the LEF's DC limits | worst at 33.5% of the derated limit | r07, f091cc4 |
-| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 59.9 um, TopMetal1 57.3 um at 3.28 um, 0.0052 mA against 0.240 mA | r07, f091cc4 |
-| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.006 MSa/s | r07, f091cc4 |
-| Bench, coverage, mutants, gate simulation | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass; 99.4% lines, 98.5% branches; 28 of 30 and 18 of 20 mutants caught (the four survivors are listed in the verification plan) | r07, f091cc4; coverage figures from the function sign-off at 1e759da |
-| Lines per field, chroma left in luma | BT.656 line counts; comb separation at 100 ppm | 263 lines a field (NTSC), 313 (PAL); at most 2.8% of the subcarrier left in luma | `make check-field`, `make check-chroma` at 1e759da |
-| Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,946 flops); pass | r07, f091cc4 |
-| Routing and antennas | clean | router 0 violations, 0 antenna nets; six clock nets rewired by the ECO have partial parasitics | r07, f091cc4; r08 |
-| DRC and LVS, seal ring and fill | clean | LVS passes (24 of 24); DRC fails on 45 density windows under 25% metal in the core (MFil.h), nothing else counted | r07, f091cc4 |
+| core_clk trunk | twice minimum width on Metal5 and TopMetal1, C·V·f under the EM limit | 0.0052 mA against 0.240 mA | r07, f091cc4 |
+| Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.01 MSa/s | function sign-off at d9a0006 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at d9a0006 (gate simulation last passed in r07) | function sign-off at d9a0006; r07 |
+| Memory BIST on the netlist | done, no fail bit, no reserved byte on the lanes; a stuck macro on its own bit | normal run passes in 20,506 cycles (189.9 us); on r08's netlist 11 of 12 stuck macros reported on the wrong bit, fixed in d9a0006 and passing on its synthesized netlist | `make check-bist` on r08; d9a0006 synthesized |
+| Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,946 flops); pass on the synthesized and r08's final netlist | r07; r08 |
+| Routing and antennas | clean | router 0 violations before the ECO; the ECO's router kept 2 Metal2 spacing violations and crashed | r09 |
+| DRC and LVS, seal ring and fill | clean | on r07's layout with the own metal fill: LVS passes, density 2 windows of Metal2 at 24.5% and 24.9% against 25%; the denser fill since 87684d4 has not been checked | r07 layout, GDS of b3d51e0 |
 
 ## Using the repository
 
@@ -48,9 +54,11 @@ sign-off has checked the SDC, and no routed run has taken either yet.
 |---|---|
 | `make ci` | the CI chain: lock, design and bench sign-off, the flow through placement with its checks, the early sign-off, the floorplan target check, the chroma-in-luma check and the whole-field bench run |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
-| `make signoff` | rebuilds everything to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the project's own checks, the views and the pinout check |
 | `make picture` | draws `runs/layout.png` from the final layout |
-| `make check-scan`, `check-reset`, `check-em`, `check-trunk`, `check-layers`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
+| `make check-scan`, `check-reset`, `check-reset-final`, `check-bist`, `check-em`, `check-trunk`, `check-layers`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
+| `make views` | the hand-off views (abstract LEF, netlists, Liberty per corner, SPEF, SDC) in `build/ahlen_vdec/views`, each read back |
+| `make pinout` | the pad table of `doc/pinout.rst` from the final database, checked against the pad plan |
 | `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
 
 The test command is `make ci` (CI runs it through `.ci/run`). Stages rerun when the content of
