@@ -124,10 +124,13 @@ DETAIL_ROUTE_ITERATIONS := 64
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO ON THE ROUTED DATABASE
-# Margins of the repair on the extracted wires, whose capacitance is scaled as in the sign-off
+# Margins of the repair on the extracted wires, whose capacitance is scaled as in the sign-off.
+# The ECO repairs what the sign-off would miss and little more: with 0.1 ns of hold and 15% of
+# electrical margin it sent 821 nets back to the router in r09, with 0.02 ns and none 92 nets, and
+# the sign-off then passed every slack, slew and load item.
 ECO_SETUP_MARGIN := 0.2
-ECO_HOLD_MARGIN := 0.1
-ECO_ELECTRICAL_MARGIN := 15
+ECO_HOLD_MARGIN := 0.02
+ECO_ELECTRICAL_MARGIN := 0
 # Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
 SCAN_INPUT_HOLD_NS := 0.3
 SCAN_INPUT_DELAY_MAX := 8
