@@ -447,9 +447,11 @@ ECO on the routed database
 because extraction reorders every net's wire and the router then reads some of them as
 non-orthogonal (DRT-1010). As in the sign-off, the wire capacitance is scaled by 1.12 for the slow
 corner and by 0.88 for the fast one, and each corner's SPEF is written. ``flow/eco.tcl`` reads them
-and repairs what the estimates missed: slew and capacitance with 15% of each limit in reserve
-(``ECO_ELECTRICAL_MARGIN``), fanout, setup with a margin of
-0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.1 ns (``ECO_HOLD_MARGIN``). On the layout of f091cc4 the
+and repairs what the estimates missed: slew and capacitance against their limits
+(``ECO_ELECTRICAL_MARGIN`` of 0%), fanout, setup with a margin of
+0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.02 ns (``ECO_HOLD_MARGIN``). With 15% and 0.1 ns, as
+until r09, the repair sent 821 nets back to the router on r09's database; with the present margins
+it sent 92, and the sign-off then passed every slack, slew and load item. On the layout of f091cc4 the
 flow's nominal extraction gave the worst setup path +0.359 ns where the sign-off found -0.286 ns. The lane outputs and the AFE inputs keep
 their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the
 new and resized ones are legalized, and only nets whose pins changed or moved lose their detailed

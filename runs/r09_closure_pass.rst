@@ -131,7 +131,39 @@ outputs meet setup with 1.428, 3.697 and 4.941 ns at slow, typical and fast, and
 0.879 and 0.459 ns. The AFE inputs meet setup with 3.593, 5.061 and 5.903 ns and hold with 1.362,
 0.799 and 0.528 ns.
 
+ECO with smaller margins
+------------------------
+
+The ECO of 3b954e4, which routes the clock nets as before, then ran on this run's routed
+database with ``ECO_ELECTRICAL_MARGIN=0`` and ``ECO_HOLD_MARGIN=0.02`` in place of 15 and 0.1,
+followed by the final stage and the same sign-off checks. It took 2,053 s on ten threads. Repair
+added 11 buffers, 8 hold buffers and the 12 scan delay cells and resized 18 cells, and 92 nets went
+back to the router, which ended with no violation after one antenna round of 2 diodes. The
+extraction then gave setup WNS +0.597 ns at slow and hold WNS +0.103 ns (slow) and +0.023 ns
+(fast).
+
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+Mode, corner           Setup       Hold        Recovery    Removal     Out setup   Out hold
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+func, slow             +0.597      +0.103      +3.804      +0.873      +1.425      +1.768
+func, typical          +3.898      +0.056      +5.852      +0.496      +3.696      +0.880
+func, fast             +5.674      +0.023      +7.023      +0.289      +4.940      +0.459
+bist, slow             +0.597      +0.103      +3.804      +0.873      \-          \-
+shift, slow            +11.328     +0.103      \-          \-          +29.173     +7.742
+shift, fast            +13.301     +0.023      \-          \-          +35.343     +2.970
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every slack item passed (54 of 54, the 55th being the stale pending row), and so did electrical,
+clocks, placement, crossings, antenna, macros, corners, exceptions, constrained and sdc. The one
+miss is parasitics: 8 clock nets with the non-default rule are partial again (``core_clk_root``,
+``core_clk_macro``, ``core_clk_macro_south``, ``core_clk_macro_south_east``,
+``core_clk_macro_middle`` and three more), although only 92 nets were routed again. The router
+evidently rewires every net that carries the rule, and leaves it in pieces. On this database
+``make check-scan``, ``check-reset-final``, ``check-trunk``, ``check-layers`` and ``pinout``
+passed. The settings are the flow's defaults since 7ceb6e2.
+
 Not run
 -------
 
-No GDS, deck, power, IR or own check ran on this layout, and no ``make signoff`` completed.
+No GDS, deck, power, IR, gate simulation or BIST check ran on this layout, and no ``make signoff``
+completed.

@@ -20,20 +20,21 @@ exists yet.
 
 Figures are from the runs named in the last column; `runs/index.rst` lists every run. Run r09
 carries the closure fixes (read data registers at the macro pins, buffers beside far macro inputs,
-buffers on sparse clock leaves, two-step placement repair). Its ECO stage crashed in the router,
-so the figures marked r09 come from the sign-off's layout and timing checks on its routed database
-before the ECO, which lacks the ECO's hold repairs. Run r07 is the last `make signoff` from a clean
+buffers on sparse clock leaves, two-step placement repair). Its ECO stage, which held the clock
+nets, crashed in the router. The ECO of 3b954e4 with the margins of 7ceb6e2 then ran on r09's
+routed database as a trial, and the figures marked "r09 with its trial ECO" come from the
+sign-off's layout and timing checks on that result. No GDS or deck ran on it. Run r07 is the last `make signoff` from a clean
 checkout (f091cc4) and gives the power, IR, EM and deck figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | met in every mode at every corner: core_clk WNS +0.598 ns at slow in func and in bist; the AFE scan branches and the bist lane pins met under their 27.777 ns bounds | r09, before the ECO |
-| Recovery and hold at slow, typical and fast, 50 ps uncertainty | no negative slack | recovery met; hold -0.022 ns at fast on 7 resampler scan inputs and -1.671 ns at slow in shift on 3 scan inputs, both repaired only by the ECO (r08, after its ECO, met every hold item) | r09, before the ECO; r08 |
-| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | met; lane setup 1.428 / 3.697 / 4.941 ns and hold 1.767 / 0.879 / 0.459 ns at slow / typical / fast | r09, before the ECO |
+| Core clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.28 ns uncertainty | 108 MHz in func and bist, no negative slack | met in every mode at every corner: core_clk WNS +0.597 ns at slow in func and in bist; the AFE scan branches and the bist lane pins met under their 27.777 ns bounds | r09 with its trial ECO |
+| Recovery and hold at slow, typical and fast, 50 ps uncertainty | no negative slack | met in every mode at every corner; worst hold +0.023 ns at fast, recovery +3.804 ns at slow | r09 with its trial ECO |
+| AFE inputs and lane outputs, both edges, at the pins | 6.0 ns of 13.9 ns, zero hold | met; lane setup 1.425 / 3.696 / 4.940 ns and hold 1.768 / 0.880 / 0.459 ns at slow / typical / fast | r09 with its trial ECO |
 | Port register skew | 3% of the period (0.83 ns) | afe_clk 0.442 ns, out_clk 0.095 ns at slow | r09, before the ECO |
 | Clock slew at typical | 150 ps | 66.9 ps (r08: 289 ps) | r09, before the ECO |
 | Slew and load at pins, macros included | Liberty limits | 0 pins over at every corner (r08: 27 macro inputs and one macro output over) | r09, before the ECO |
-| Parasitics | complete for every net | complete before the ECO; the ECO's routing leaves six non-default-rule clock nets partial (r08) | r09, before the ECO; r08 |
+| Parasitics | complete for every net | complete before the ECO; after it 8 clock nets with the non-default rule are partial | r09 with its trial ECO |
 | Utilization (cells and macros over core) | 56% | 57.5% at placement | r09 |
 | Die | at most 9,115,000 um2 | 2,847 x 3,074 um, 8,751,700 um2 | r09 |
 | Cell count | locked limit 64,000 (about 32,000 planned) | 45,653 logic cells after synthesis (size check: 45,339 in r07); 64,850 standard cells after r08's ECO | r09; r07; r08 |
@@ -45,7 +46,7 @@ checkout (f091cc4) and gives the power, IR, EM and deck figures.
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at d9a0006 (gate simulation last passed in r07) | function sign-off at d9a0006; r07 |
 | Memory BIST on the netlist | done, no fail bit, no reserved byte on the lanes; a stuck macro on its own bit | normal run passes in 20,506 cycles (189.9 us); on r08's netlist 11 of 12 stuck macros reported on the wrong bit, fixed in d9a0006 and passing on its synthesized netlist | `make check-bist` on r08; d9a0006 synthesized |
 | Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,946 flops); pass on the synthesized and r08's final netlist | r07; r08 |
-| Routing and antennas | clean | router 0 violations before the ECO; the ECO's router kept 2 Metal2 spacing violations and crashed | r09 |
+| Routing and antennas | clean | router 0 violations and antennas clean after the trial ECO; the run's own ECO, holding the clock nets, kept 2 Metal2 violations and crashed | r09 |
 | DRC and LVS, seal ring and fill | clean | on r07's layout with the own metal fill: LVS passes, density 2 windows of Metal2 at 24.5% and 24.9% against 25%; the denser fill since 87684d4 has not been checked | r07 layout, GDS of b3d51e0 |
 
 ## Using the repository
