@@ -160,7 +160,9 @@ miss is parasitics: 8 clock nets with the non-default rule are partial again (``
 ``core_clk_macro_middle`` and three more), although only 92 nets were routed again. The router
 evidently rewires every net that carries the rule, and leaves it in pieces. On this database
 ``make check-scan``, ``check-reset-final``, ``check-trunk``, ``check-layers`` and ``pinout``
-passed. The settings are the flow's defaults since 7ceb6e2.
+passed. ``make views`` wrote and read back the abstract LEF (2,847 x 3,074 um, 72 pins) and both
+netlists (65,290 and 219,491 instances), and failed on the sign-off's SPEF, where the drivers of the
+same clock nets are partially annotated, so no timing model was written. The settings are the flow's defaults since 7ceb6e2.
 
 Not run
 -------
