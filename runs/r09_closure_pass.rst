@@ -154,11 +154,18 @@ shift, fast            +13.301     +0.023      \-          \-          +35.343  
 =====================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Every slack item passed (54 of 54, the 55th being the stale pending row), and so did electrical,
-clocks, placement, crossings, antenna, macros, corners, exceptions, constrained and sdc. The one
-miss is parasitics: 8 clock nets with the non-default rule are partial again (``core_clk_root``,
-``core_clk_macro``, ``core_clk_macro_south``, ``core_clk_macro_south_east``,
-``core_clk_macro_middle`` and three more), although only 92 nets were routed again. The router
-evidently rewires every net that carries the rule, and leaves it in pieces. On this database
+clocks, placement, crossings, antenna, macros, corners, exceptions, constrained and sdc. The misses
+are in the clock nets with the non-default rule, although only 92 nets were routed again. The
+router rewired all eight of them and left them open:
+
+.. code-block:: text
+
+   fail opens: 8 of 64593 signal nets open: core_clk_macro_middle_west (u_clock_macro_middle_west/X
+        on Metal1 at 881.220 1718.005 um does not reach u_core.g_channel[2].u_line_store.u_memory0.u_macro/A_CLK), ...
+   fail rules/Min_Area/Metal1: 7, Metal2: 11, Metal3: 18, all on core_clk_macro and its row nets
+
+``parasitics`` reads the same nets as partial. These opens are real breaks in the macro clock tree,
+so an ECO that routes these nets again cannot be released as it stands. On this database
 ``make check-scan``, ``check-reset-final``, ``check-trunk``, ``check-layers`` and ``pinout``
 passed. ``make views`` wrote and read back the abstract LEF (2,847 x 3,074 um, 72 pins) and both
 netlists (65,290 and 219,491 instances), and failed on the sign-off's SPEF, where the drivers of the

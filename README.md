@@ -34,7 +34,7 @@ checkout (f091cc4) and gives the power, IR, EM and deck figures.
 | Port register skew | 3% of the period (0.83 ns) | afe_clk 0.442 ns, out_clk 0.095 ns at slow | r09, before the ECO |
 | Clock slew at typical | 150 ps | 66.9 ps (r08: 289 ps) | r09, before the ECO |
 | Slew and load at pins, macros included | Liberty limits | 0 pins over at every corner (r08: 27 macro inputs and one macro output over) | r09, before the ECO |
-| Parasitics | complete for every net | complete before the ECO; after it 8 clock nets with the non-default rule are partial | r09 with its trial ECO |
+| Parasitics | complete for every net | complete before the ECO; after it the same 8 clock nets are partial | r09 with its trial ECO |
 | Utilization (cells and macros over core) | 56% | 57.5% at placement | r09 |
 | Die | at most 9,115,000 um2 | 2,847 x 3,074 um, 8,751,700 um2 | r09 |
 | Cell count | locked limit 64,000 (about 32,000 planned) | 45,653 logic cells after synthesis (size check: 45,339 in r07); 64,850 standard cells after r08's ECO | r09; r07; r08 |
@@ -46,7 +46,7 @@ checkout (f091cc4) and gives the power, IR, EM and deck figures.
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at d9a0006 (gate simulation last passed in r07) | function sign-off at d9a0006; r07 |
 | Memory BIST on the netlist | done, no fail bit, no reserved byte on the lanes; a stuck macro on its own bit | normal run passes in 20,506 cycles (189.9 us); on r08's netlist 11 of 12 stuck macros reported on the wrong bit, fixed in d9a0006 and passing on its synthesized netlist | `make check-bist` on r08; d9a0006 synthesized |
 | Scan shift through every chain, four-state reset | every bit after its chain length; no unknown control output | pass (8 chains, 10,946 flops); pass on the synthesized and r08's final netlist | r07; r08 |
-| Routing and antennas | clean | router 0 violations and antennas clean after the trial ECO; the run's own ECO, holding the clock nets, kept 2 Metal2 violations and crashed | r09 |
+| Routing and antennas | clean | antennas clean; after the trial ECO the 8 macro clock nets with the non-default rule are open (the router rewired them), with 36 minimum-area shapes on them; the run's own ECO, holding those nets, kept 2 Metal2 violations and crashed | r09 |
 | DRC and LVS, seal ring and fill | clean | on r07's layout with the own metal fill: LVS passes, density 2 windows of Metal2 at 24.5% and 24.9% against 25%; the denser fill since 87684d4 has not been checked | r07 layout, GDS of b3d51e0 |
 
 ## Using the repository
