@@ -465,8 +465,9 @@ such net's wire was set aside and its shapes drawn as special wiring, which the 
 the cells that the ECO legalized were kept 1 um clear of their Metal1, Metal2 and Via1. The router
 then kept two Metal2 spacing violations between ``A_MEN`` nets and held clock wires beside the
 macros' clock pins through all 64 rounds, and crashed with signal 11 in ``updateDbAccessPoints`` as
-it wrote its result back. The ECO therefore routes those nets as before, and the partial
-parasitics stay open. Holding them in a separate session that reads the DEF, and splicing the
+it wrote its result back. The ECO therefore routes those nets as before. On r09's routed database
+that ECO left all eight of them open (the sign-off's routing check), although it sent only 92 nets
+back to the router, so this stays open. Holding them in a separate session that reads the DEF, and splicing the
 routed nets back, is the next step. Repair in the ECO uses no ``sg13g2_buf_1``, because its
 buffers are routed only afterwards, and in r08 such cells drove long routed wires to the macros at
 twice their slew limit. The router writes its violation report every 8 rounds. Repair in
