@@ -89,8 +89,28 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# The router rewires the clock nets with a non-default rule wherever it repairs near them, and
+# joins its new wires badly to the wide ones that it keeps: r08 and r09 left six to eight of those
+# nets open, and with the rule taken off alone a trial on r09 still left the two longest open.
+# Holding them as special wiring kept them whole, but the router then crashed while writing its
+# pin access back to the database (r09). So they lose the rule and all their wires here, and are
+# routed again from end to end like any other net, at the minimum width and spacing. The pad's
+# trunk is special wiring and keeps its shapes.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+    $net setNonDefaultRule NULL
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend ruled [$net getName]
+  }
+}
+puts "eco: non-default rule and wires taken off [llength $ruled] nets: [join $ruled {, }]"
+
 set after [net_signatures]
-set touched 0
+set touched [llength $ruled]
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     set wire [[$block findNet $name] getWire]
@@ -118,9 +138,6 @@ unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# The router also rewires the clock nets with a non-default rule, and in r08 it left six of them in
-# pieces. Holding them as special wiring in this session kept them whole, but the router then
-# crashed while writing its pin access back to the database (r09), so they are routed as before.
 detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -drc_report_iter_step 8 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   remove_fillers
