@@ -189,10 +189,10 @@ Lane output
 Lane k carries channel 2k (the even channel) and channel 2k+1 (the odd channel). Each channel sends one
 byte per ``out_clk`` period, so a lane moves two bytes per period in double data rate. The receiver
 captures the even channel's byte on the falling edge of ``laneK_clk`` and the odd channel's byte on
-the rising edge. Data on ``laneK_d[7:0]`` changes between 0.6 ns and 7.0 ns after the forwarded clock
-edge that precedes it, measured at the pins. The receiver therefore sees at least 6.9 ns of setup and
-0.6 ns of hold in each 13.9 ns half-period. The design budget is 6.0 ns of external delay in each
-half-period, on both edges.
+the rising edge. The design plans data on ``laneK_d[7:0]`` to change between 0.6 ns and 7.0 ns after
+the forwarded clock edge that precedes it, measured at the pins, and budgets 6.0 ns of external delay
+in each 13.9 ns half-period, on both edges. The sign-off times the lane pins against that budget at
+each corner; the measured margins, which are wider than planned, are in the integration notes.
 
 Each channel's byte stream follows BT.656 with the framing below.
 
@@ -747,8 +747,10 @@ The procedure is as follows.
 1. Optionally set ``IRQ_ENABLE.BIST_DONE`` to get an interrupt at the end.
 2. Write ``CONTROL`` with ``BIST_START`` set. ``STATUS.BIST_RUNNING`` rises and ``STATUS.BIST_DONE``
    clears.
-3. Wait for ``STATUS.BIST_DONE``. A run makes 20,480 accesses to each memory and takes 20,500
-   ``core_clk`` cycles (190 us).
+3. Wait for ``STATUS.BIST_DONE``. A run makes 20,480 accesses to each memory. In the gate-level
+   simulation of the BIST check it takes 20,506 ``core_clk`` cycles (189.9 us at 108 MHz), counted
+   from the sixteenth rising SCLK edge of the frame that starts it to the interrupt; the integration
+   notes give the procedure in full.
 4. Read ``BIST_FAIL0`` and ``BIST_FAIL1``. A set bit marks a failing macro.
 
 While BIST runs, the six channels are held in reset and the lanes send blanking. The SPI port stays
