@@ -171,8 +171,38 @@ passed. ``make views`` wrote and read back the abstract LEF (2,847 x 3,074 um, 7
 netlists (65,290 and 219,491 instances), and failed on the sign-off's SPEF, where the drivers of the
 same clock nets are partially annotated, so no timing model was written. The settings are the flow's defaults since 7ceb6e2.
 
+ECO that routes the macro clock nets again
+-----------------------------------------
+
+Two more trials ran on this run's routed database with the same margins, each on five threads,
+followed by the final stage and ``signoff run --only parasitics,routing,slack,electrical,clocks,antenna``
+into a folder of its own.
+
+* With only the non-default rule taken off the eleven ruled nets before the router (not kept):
+  2 of them stayed open, ``core_clk_root`` and ``core_clk_macro``, with 4 minimum-area shapes on
+  Metal2, where the router joined new minimum-width wires to kept wide ones and left vias out.
+* beebb78, the ECO as it stands: the rule and every wire come off those nets before the
+  incremental global route, so they are routed from end to end like any other net. The ECO took
+  2,890 s (repair 31 cells, 103 nets routed again, no violation after the first route and one
+  antenna round). ``routing`` and ``parasitics`` then passed, failing only on their own stale
+  pending rows, and ``slack`` (54 of 54), ``electrical`` (28 of 28), ``clocks`` (21 of 21) and
+  ``antenna`` passed.
+
+==========================  ===============  ===============
+Figure                      3b954e4 trial    beebb78 trial
+==========================  ===============  ===============
+Open nets                   8                0
+Minimum-area shapes         36               0
+Router violations           0                0
+Setup WNS, slow, func       +0.597 ns        +0.597 ns
+Hold WNS, fast              +0.023 ns        +0.023 ns
+Hold WNS, typical           +0.056 ns        +0.056 ns
+Port skew, slow             0.442 ns         0.442 ns
+Clock slew, typical         66.9 ps          66.3 ps
+==========================  ===============  ===============
+
 Not run
 -------
 
-No GDS, deck, power, IR, gate simulation or BIST check ran on this layout, and no ``make signoff``
+No power, IR, gate simulation or BIST check ran on the layouts of these ECOs, and no ``make signoff``
 completed.
