@@ -126,10 +126,12 @@ print(f"Activ and GatPoly fill: {tiles} tiles in {fill_area.area() * unit * unit
 # METAL1 TO METAL5 FILL
 # The kit's metal fill steps its 1 um squares 2.5 um apart, and between the routed wires of the core
 # that left every 800 um window of Metal2 to Metal5 under the 25% minimum (MFil.h) in the layout of
-# f091cc4. The fill here takes the kit's 3.5 um squares 5 um apart where they fit and 1 um squares
-# 1.45 um apart in what remains, 0.43 um from any metal of the layer (0.42 um, MFil.c, and 10 nm for
-# the grid) and 0.6 um from other fill. With the small squares 1.6 um apart, the Metal2 window at
-# (1200, 800) um came to 24.8% on the r07 layout (MFil.h). With 3.5 um squares 4.5 um apart, open
+# f091cc4. The fill here takes the kit's 3.5 um squares 5 um apart where they fit, 2 um squares
+# 2.45 um apart in what remains and 1 um squares 1.45 um apart in the rest, 0.43 um from any metal of
+# the layer (0.42 um, MFil.c, and 10 nm for the grid), with the large squares 0.6 um and the others
+# 0.45 um from other fill. Without the 2 um squares the deck found the Metal2 windows at (800, 800)
+# and (1200, 800) um at 24.84% and 24.85% on r09's layout (MFil.h), against 25%; a probe that filled
+# those two windows again with them reached 26.6% and 26.8%. With 3.5 um squares 4.5 um apart, open
 # windows came near the 75% maximum (MFil.k). The macros are left out, since their layout in the
 # kit is partly abstract.
 macros = db.Region()
@@ -151,17 +153,23 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     free = metal_area - keep_clear
     large = merged.create_cell(f"metal{number}_fill_large")
     large.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 3.5, 3.5))
+    medium = merged.create_cell(f"metal{number}_fill_medium")
+    medium.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 2.0, 2.0))
     small = merged.create_cell(f"metal{number}_fill_small")
     small.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 1.0, 1.0))
     rest = db.Region()
     merged_top.fill_region(free, large.cell_index(), microns(0.0, 0.0, 3.5, 3.5),
                            db.Vector(round(5.0 / unit), 0), db.Vector(0, round(5.0 / unit)), None,
                            rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
-    merged_top.fill_region(rest, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
+    remainder = db.Region()
+    merged_top.fill_region(rest, medium.cell_index(), microns(0.0, 0.0, 2.0, 2.0),
+                           db.Vector(round(2.45 / unit), 0), db.Vector(0, round(2.45 / unit)), None,
+                           remainder, db.Vector(round(0.45 / unit), round(0.45 / unit)))
+    merged_top.fill_region(remainder, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
                            db.Vector(round(1.45 / unit), 0), db.Vector(0, round(1.45 / unit)), None)
     counts = [sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == cell.cell_index())
-              for cell in (large, small)]
-    print(f"Metal{number} fill: {counts[0]} large and {counts[1]} small squares")
+              for cell in (large, medium, small)]
+    print(f"Metal{number} fill: {counts[0]} large, {counts[1]} medium and {counts[2]} small squares")
 
 # GRID
 # fill_region aligns each part of a region to that part's own corner, which put 3 million metal fill
@@ -169,7 +177,7 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
 grid = round(0.005 / unit)
 fill_cells = {tile.cell_index()}
 for number in range(1, 6):
-    fill_cells |= {merged.cell(f"metal{number}_fill_large").cell_index(), merged.cell(f"metal{number}_fill_small").cell_index()}
+    fill_cells |= {merged.cell(f"metal{number}_fill_{size}").cell_index() for size in ("large", "medium", "small")}
 moved = 0
 for instance in list(merged_top.each_inst()):
     if instance.cell_index not in fill_cells:
