@@ -250,9 +250,13 @@ foreach net [$block getNets] {
 }
 puts "sparse leaves: $leaf_buffers buffers"
 
-# TRUNK AND SPINE
-# Twice the minimum width and spacing on the pad's trunk, the spine and the macro clock nets. A
-# DEF reader rejects a rule that leaves out a routing layer, so the rule names all of them.
+# TRUNK
+# Twice the minimum width and spacing on the pad's trunk. A DEF reader rejects a rule that leaves
+# out a routing layer, so the rule names all of them. The spine and the macro clock nets carried
+# the rule too until run r10: there the global router counted 200 tracks for each of the two
+# middle macro pair nets in gcells of 3, which made 60% of its first overflow (17 extra rounds to
+# clear it, against 7 with the rule taken off), and the ECO's router left the ruled nets open in
+# r08 and r09.
 set ndr [odb::dbTechNonDefaultRule_create $block clock_double]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
@@ -262,9 +266,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   $rule setWidth [expr {2 * [$layer getWidth]}]
   $rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
-foreach net [concat [list [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] $root_net] $macro_nets] {
-  $net setNonDefaultRule $ndr
-}
+[[[$block findInst u_pad_core_clk] findITerm p2c] getNet] setNonDefaultRule $ndr
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the built tree, so the SDC is read again

@@ -98,10 +98,13 @@ proc repair_electrical {} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports test_mode]
 }
+# After a repair the cells are legalized and every net is routed again. Routing only the nets of
+# moved cells took seconds in r09, where legalizing 201 hold buffers moved cells by 0.1 um on
+# average; in run r10 about 3,300 hold cells moved the cells by 2.1 um on average, and routing
+# the moved nets again had not ended after 60 minutes, where a whole global route takes 6.
 proc reroute_moved {} {
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_repair.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $::flow_dir/5_1_congestion_repair.rpt
 }
 set_false_path -to [get_ports lane*_d*]
 set_false_path -hold -from [get_ports afe_ch*_d*]
