@@ -266,8 +266,11 @@ Clock tree
 
 The ``core_clk`` pad drives ``u_clock_root`` through its trunk. The clock tree step adds a second
 ``sg13g2_buf_16``, ``u_clock_spine``, at the core centre straight above it, so the net between the
-two is the spine up the centre channel. Both nets carry a non-default rule of twice the minimum
-width and spacing on Metal1 to Metal5. The tree builder then builds one tree for every net that
+two is the spine up the centre channel. The pad's trunk carries a non-default rule of twice the
+minimum width and spacing. Until run r10 the spine and the macro clock nets carried it too; in r10's
+global route the two middle macro pair nets counted 200 tracks each in gcells of 3, which made 60%
+of the first overflow (17 extra rounds to clear it, 7 without the rule), and the ECO's router left
+the ruled nets open in r08 and r09 (see the ECO section). The tree builder then builds one tree for every net that
 reaches a register or a clock gate: the net of ``u_clock_spine``, each of the gated branches and
 the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most 8 sinks, because the
 kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
@@ -423,7 +426,11 @@ sign-off, without this step, the extracted wires left 327 pins over the slew lim
 reset tree of ``sg13g2_buf_1`` that missed recovery by 1.73 ns, and setup misses of up to 1.89 ns
 on paths with two or three wires of about 0.2 pF each. The step repairs slew, capacitance and
 fanout with the same margins as after the tree, repairs setup on every failing endpoint and then
-hold, and legalizes moved and new cells and routes their nets again incrementally. The lane
+hold. After each repair the cells are legalized and the whole design is routed globally again.
+Until run r10 only the nets of moved cells were routed again; in r10 about 3,300 hold cells moved
+the cells by 2.1 um on average (clock nets that the global route led around the middle macro row
+put up to 1.7 ns of wire delay in front of some leaves, and 1,644 endpoints missed hold), and that incremental route had not
+ended after 60 minutes, where a whole global route takes about 6. The lane
 outputs and hold at the AFE inputs are left to the lanes step here too, and its delay cells and
 pad buffers are kept from the repair. ``5_1_grt.rpt`` gives each corner's worst slack and the
 remaining slew, capacitance and fanout violations. Antennas are repaired with ``sg13g2_antennanp``
@@ -465,14 +472,16 @@ such net's wire was set aside and its shapes drawn as special wiring, which the 
 the cells that the ECO legalized were kept 1 um clear of their Metal1, Metal2 and Via1. The router
 then kept two Metal2 spacing violations between ``A_MEN`` nets and held clock wires beside the
 macros' clock pins through all 64 rounds, and crashed with signal 11 in ``updateDbAccessPoints`` as
-it wrote its result back. The ECO therefore routes those nets as before. On r09's routed database
-that ECO left all eight of them open (the sign-off's routing check), although it sent only 92 nets
-back to the router, so this stays open. Holding them in a separate session that reads the DEF, and splicing the
-routed nets back, is the next step. Repair in the ECO uses no ``sg13g2_buf_1``, because its
-buffers are routed only afterwards, and in r08 such cells drove long routed wires to the macros at
-twice their slew limit. The router writes its violation report every 8 rounds. Repair in
-the ECO uses no ``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such
-cells drove long routed wires to the macros at twice their slew limit.
+it wrote its result back. Routed as before, on r09's routed database, all eight came out open,
+although the ECO sent only 92 nets back to the router. With the rule taken off alone, two stayed
+open where the router joined new minimum-width wires to kept wide ones. The ECO therefore takes
+the rule and every wire off any ruled net that is not special wiring, and the incremental global
+and detailed routes route it again from end to end. On r09's routed database that left no open net
+and passed the sign-off's routing, parasitics, slack, electrical, clock and antenna checks (the
+r09 record). Since the tree step no longer puts the rule on these nets, this now guards a database
+of an older flow. The router writes its violation report every 8 rounds. Repair in the ECO uses no
+``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such cells drove long
+routed wires to the macros at twice their slew limit.
 
 Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
 flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a

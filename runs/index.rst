@@ -99,3 +99,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router before the ECO); 2 in the ECO
      - 1,222,100
+   * - `r10_stopped_in_global_route <r10_stopped_in_global_route.html>`__
+     - c8bfeb5 to d7e747d (branch r10)
+     - global route, stopped after 91 minutes in the incremental route after hold repair
+     - -1.445 before repair (func, slow, global-route parasitics)
+     - \-
+     - -1.524 before repair (fast, global-route parasitics)
+     - 0
+     - \-
+     - \-

@@ -172,7 +172,7 @@ netlists (65,290 and 219,491 instances), and failed on the sign-off's SPEF, wher
 same clock nets are partially annotated, so no timing model was written. The settings are the flow's defaults since 7ceb6e2.
 
 ECO that routes the macro clock nets again
------------------------------------------
+------------------------------------------
 
 Two more trials ran on this run's routed database with the same margins, each on five threads,
 followed by the final stage and ``signoff run --only parasitics,routing,slack,electrical,clocks,antenna``
