@@ -540,29 +540,28 @@ The sign-off runs leave the following open.
      - Run and state
    * - BIST fail bits
      - On layouts before d9a0006 a failing macro sets the bit of its channel, as above
-     - ``make check-bist`` on r08. Fixed in RTL at d9a0006, no routed layout yet.
+     - ``make check-bist`` on r08. Fixed in RTL at d9a0006; its first layout (r10) stopped in
+       global route.
    * - Scan branch of ``afe_ch0_d[0]`` in functional mode
-     - setup -2.244 ns at slow and -0.242 ns at typical against the 9.259 ns bound of the AFE to
-       ``core_clk`` crossing. The branch carries no data while ``scan_en`` is low.
-     - r08. Bounded by one ``afe_clk`` period since 8944363, not yet signed off.
+     - met under the 27.777 ns bound of one ``afe_clk`` period; in shift, where it carries data, the
+       scan inputs meet setup by 11.33 ns at slow and hold after the ECO's delay cells. The branch
+       carries no data while ``scan_en`` is low.
+     - r09 with the ECO of beebb78 (sign-off slack check, 54 of 54 items); not yet a release run.
    * - Lane data pins in the ``bist`` timing mode
-     - setup -2.492 ns at slow against a bound of one ``core_clk`` period, through the lanes' delay
-       cells. The lanes send only blanking in BIST and are timed against their budget in functional
-       mode.
-     - r08. Bounded by one ``out_clk`` period since 02086b4, not yet signed off.
+     - met with 16.035 ns under the bound of one ``out_clk`` period. The lanes send only blanking in
+       BIST and are timed against their budget in functional mode.
+     - r09 before its ECO; not yet a release run.
    * - SRAM pin slew and load
-     - 27 macro input pins over the macro's slew limit of 0.595 ns at slow (worst ``A_REN``, 1.143 ns),
-       14 at typical and 2 at fast. One ``A_DOUT`` pin drives 72 fF against 64 fF.
-     - r08. Placement change at 0342afa, not yet signed off.
+     - no pin over the macro's limits at any corner (r08: 27 inputs over 0.595 ns, one ``A_DOUT``
+       pin at 72 fF against 64 fF)
+     - r09 with the ECO of beebb78; not yet a release run.
    * - Clock slew
-     - 6 clock pins of ``out_clk`` FIFO registers see 289 ps at typical against 150 ps
-     - r08. Clock tree change at 23d0a8c, not yet signed off.
+     - 66.3 ps at typical against 150 ps (r08: 289 ps on 6 ``out_clk`` FIFO register pins)
+     - r09 with the ECO of beebb78; not yet a release run.
    * - Parasitics
-     - Six ``core_clk`` nets with a non-default rule (``core_clk_root``, ``core_clk_macro`` and four of
-       its row and pair nets) are only partly extracted, so the ``core_clk`` slacks of r08 are not
-       final. The pin figures above run through the ``afe_clk`` and ``out_clk`` trees and do not
-       depend on them.
-     - r08. ECO changes at 10efef1 and e3d4a78, not yet signed off.
+     - complete for every net. The ECO takes the non-default rule and the wires off the macro clock
+       nets and routes them again; before beebb78 its router left them open.
+     - r09 with the ECO of beebb78; not yet a release run.
    * - Metal density
      - 45 windows of 800 um under the 25% minimum of metal (MFil.h) on Metal1 to Metal5 in the core.
        No other DRC rule is counted, and LVS passes.
