@@ -563,9 +563,9 @@ The sign-off runs leave the following open.
        nets and routes them again; before beebb78 its router left them open.
      - r09 with the ECO of beebb78; not yet a release run.
    * - Metal density
-     - 45 windows of 800 um under the 25% minimum of metal (MFil.h) on Metal1 to Metal5 in the core.
-       No other DRC rule is counted, and LVS passes.
-     - r07. Denser fill at ad2348c and b3d51e0, no deck run yet.
-   * - Power, IR drop, DRC and LVS of the r08 layout
-     - not available, so every supply figure above is from the layout of f091cc4
-     - r08
+     - 2 windows of 800 um with Metal2 at 24.84% and 24.85% against the 25% minimum (MFil.h); no
+       other DRC rule fails. Denser fill at 1636482, not yet through the deck.
+     - r09 with the ECO of 3b954e4, fill of 87684d4.
+   * - Power, IR drop and EM after r07
+     - not measured, so every supply figure above is from the layout of f091cc4
+     - r07
