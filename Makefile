@@ -157,12 +157,19 @@ picture: $(FLOW_DIR)/6_final.odb flow/layout_image.py
 # SIGN-OFF
 # The full run reads 1_synth.v, 6_final.odb and 6_final.gds of this build
 SIGNOFF_DIR ?= build/signoff
-# The project's own checks run after the command whatever its verdict, and the target fails if either does
+# The project's own checks run whatever the command's verdict, and the target fails if either does.
+# Those that read only the layout run beside the command, four at a time; the EM, IR and view checks
+# read its extraction and supply analysis and follow it. The command's output is printed when it ends.
+SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-chroma \
+  check-field pinout
 signoff: $(FLOW_DIR)/6_final.gds reports
+	mkdir -p $(SIGNOFF_DIR); \
 	status=0; \
-	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full || status=$$?; \
-	$(MAKE) --no-print-directory -k check-scan check-reset check-reset-final check-bist check-trunk check-layers check-em check-ir \
-	  check-chroma check-field views pinout SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
+	signoff run signoff/ahlen_vdec.toml --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j 4 $(SIGNOFF_LAYOUT_CHECKS) SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
+	wait $$run || status=$$?; \
+	cat $(SIGNOFF_DIR)/full.log; \
+	$(MAKE) --no-print-directory -k check-em check-ir views SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets

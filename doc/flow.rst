@@ -517,17 +517,23 @@ tiles stand 5 um apart, each 2.5 um above the last, as in the kit's own fill. Th
 Metal1 to Metal5 are filled by the script too. The kit's metal fill steps its 1 um squares 2.5 um
 apart, and between the routed wires of the core that left 45 windows of 800 um on Metal1 to Metal5
 under the 25% minimum (MFil.h) in run r07. The script takes 3.5 um squares 5 um apart where they
-fit and 1 um squares in what remains, 0.43 um from any metal of the layer (the rule's 0.42 um and
-10 nm for the grid) and 0.6 um from other fill, and leaves the macros out, since the kit's layout
-of them is partly abstract. The script took 20 minutes on one thread on the r07 layout, with the
-machine busy.
+fit, 2 um squares 2.45 um apart in what remains and 1 um squares 1.45 um apart in the rest, 0.43 um
+from any metal of the layer (the rule's 0.42 um and 10 nm for the grid), the large squares 0.6 um
+and the others 0.45 um from other fill, and leaves the macros out, since the kit's layout of them
+is partly abstract. Each of the five layers is filled in a child process of its own, which writes
+its fill to a file that the script reads back into the top cell. On the layout of r09's ECO trial
+the whole GDS step took 5,467 s with the layers one after another and 1,408 s with them side by
+side, and the fill came out the same square for square.
 
 The decks ran on that fill of the r07 layout with ``signoff run --only drc,lvs`` (the small squares
 then 1.6 um apart). LVS passed, and the density deck found one window under its minimum, Metal2 at
 (1200, 800) um with 24.83%, where r07 had 45. The back-end deck found 3.0 million fill squares off
 the 5 nm drawing grid (``metalN_filler_Offgrid``), because ``fill_region`` aligns each part of a
-region to that part's own corner. The script now moves every fill instance onto the grid and steps
-the small squares 1.45 um apart, which no deck has checked yet.
+region to that part's own corner. The script now moves every fill instance onto the grid. With the
+small squares 1.45 um apart the density deck on the GDS of r09's ECO trial found two Metal2 windows
+short, (800, 800) and (1200, 800) um at 24.84% and 24.85%, and no other rule failed. A probe that
+filled those two windows again with the 2 um squares between the large and small ones reached
+26.6% and 26.8%; the deck on that fill is in the r09 record.
 
 We ran the kit's density deck (``run_drc.py --density_only``) on two GDS files streamed from
 placed databases without routing. The first had neither fill cells nor GatPoly fill, the second
@@ -617,7 +623,10 @@ Sign-off and CI
 ---------------
 
 ``make signoff`` builds every stage from the RTL to the GDS and runs the full sign-off into
-``build/signoff/full``, then the project checks, the hand-off views and the pinout check. ``make ci`` runs the function checks of the sign-off, the flow through
+``build/signoff/full`` (its output in ``build/signoff/full.log``, printed when it ends). The project
+checks that read only the layout and the netlists (scan, reset, BIST, trunk, layers, chroma, field
+and pinout) run beside it, four at a time; the EM and IR checks and the hand-off views read the
+sign-off's supply analysis and extraction and run after it. ``make ci`` runs the function checks of the sign-off, the flow through
 global placement with its checks, placement, the early sign-off on ``3_place.odb`` and the
 floorplan check.
 

@@ -143,7 +143,22 @@ blocked = db.Region()
 for layer, datatype in ((26, 0), (160, 0)):
     blocked += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
 blocked = blocked.merged().sized(round(1.0 / unit))
-for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
+grid = round(0.005 / unit)
+
+
+def snap(instance):
+    """Moves a fill instance onto the drawing grid; True when it moved."""
+    trans = instance.trans
+    x = round(trans.disp.x / grid) * grid
+    y = round(trans.disp.y / grid) * grid
+    if (x, y) == (trans.disp.x, trans.disp.y):
+        return False
+    instance.trans = db.Trans(trans.rot, trans.is_mirror(), x, y)
+    return True
+
+
+def fill_metal(number, layer):
+    """Fills one metal layer into a layout of its own and writes it; runs in a child process."""
     drawn = db.Region()
     for datatype in (0, 2, 22):
         drawn += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
@@ -151,44 +166,70 @@ for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
     for datatype in (23, 24):
         keep_clear += db.Region(merged_top.begin_shapes_rec(merged.layer(layer, datatype)))
     free = metal_area - keep_clear
-    large = merged.create_cell(f"metal{number}_fill_large")
-    large.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 3.5, 3.5))
-    medium = merged.create_cell(f"metal{number}_fill_medium")
-    medium.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 2.0, 2.0))
-    small = merged.create_cell(f"metal{number}_fill_small")
-    small.shapes(merged.layer(layer, 22)).insert(microns(0.0, 0.0, 1.0, 1.0))
+    fill = db.Layout()
+    fill.dbu = unit
+    fill_top = fill.create_cell(design)
+    cells = []
+    for size, edge in (("large", 3.5), ("medium", 2.0), ("small", 1.0)):
+        cell = fill.create_cell(f"metal{number}_fill_{size}")
+        cell.shapes(fill.layer(layer, 22)).insert(microns(0.0, 0.0, edge, edge))
+        cells.append(cell)
+    large, medium, small = cells
     rest = db.Region()
-    merged_top.fill_region(free, large.cell_index(), microns(0.0, 0.0, 3.5, 3.5),
-                           db.Vector(round(5.0 / unit), 0), db.Vector(0, round(5.0 / unit)), None,
-                           rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
+    fill_top.fill_region(free, large.cell_index(), microns(0.0, 0.0, 3.5, 3.5),
+                         db.Vector(round(5.0 / unit), 0), db.Vector(0, round(5.0 / unit)), None,
+                         rest, db.Vector(round(0.6 / unit), round(0.6 / unit)))
     remainder = db.Region()
-    merged_top.fill_region(rest, medium.cell_index(), microns(0.0, 0.0, 2.0, 2.0),
-                           db.Vector(round(2.45 / unit), 0), db.Vector(0, round(2.45 / unit)), None,
-                           remainder, db.Vector(round(0.45 / unit), round(0.45 / unit)))
-    merged_top.fill_region(remainder, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
-                           db.Vector(round(1.45 / unit), 0), db.Vector(0, round(1.45 / unit)), None)
-    counts = [sum(instance.size() for instance in merged_top.each_inst() if instance.cell_index == cell.cell_index())
-              for cell in (large, medium, small)]
-    print(f"Metal{number} fill: {counts[0]} large, {counts[1]} medium and {counts[2]} small squares")
+    fill_top.fill_region(rest, medium.cell_index(), microns(0.0, 0.0, 2.0, 2.0),
+                         db.Vector(round(2.45 / unit), 0), db.Vector(0, round(2.45 / unit)), None,
+                         remainder, db.Vector(round(0.45 / unit), round(0.45 / unit)))
+    fill_top.fill_region(remainder, small.cell_index(), microns(0.0, 0.0, 1.0, 1.0),
+                         db.Vector(round(1.45 / unit), 0), db.Vector(0, round(1.45 / unit)), None)
+    counts = [sum(instance.size() for instance in fill_top.each_inst() if instance.cell_index == cell.cell_index())
+              for cell in cells]
+    moved = sum(snap(instance) for instance in list(fill_top.each_inst()))
+    fill.write(os.path.join(flow_dir, f"6_final_fill_metal{number}.gds"))
+    print(f"Metal{number} fill: {counts[0]} large, {counts[1]} medium and {counts[2]} small squares, "
+          f"{moved} moved onto the {grid * unit * 1000:.0f} nm grid", flush=True)
+
+
+# The five layers are filled at once, each in a child process that shares the layout read so far,
+# and their fill is read back into the top cell
+sys.stdout.flush()
+children = {}
+for number, layer in enumerate((8, 10, 30, 50, 67), start=1):
+    pid = os.fork()
+    if pid == 0:
+        try:
+            fill_metal(number, layer)
+        except BaseException as error:
+            print(f"Metal{number} fill failed: {error}", flush=True)
+            os._exit(1)
+        os._exit(0)
+    children[pid] = number
+failed = []
+while children:
+    pid, status = os.wait()
+    number = children.pop(pid)
+    if os.waitstatus_to_exitcode(status) != 0:
+        failed.append(number)
+if failed:
+    sys.exit(f"GDS: metal fill failed on Metal{', Metal'.join(map(str, sorted(failed)))}")
+for number in range(1, 6):
+    path = os.path.join(flow_dir, f"6_final_fill_metal{number}.gds")
+    merged.read(path)
+    os.remove(path)
+    squares = sum(instance.size() for instance in merged_top.each_inst()
+                  if instance.cell.name.startswith(f"metal{number}_fill_"))
+    if squares == 0:
+        sys.exit(f"GDS: no Metal{number} fill reached the top cell {design}")
 
 # GRID
 # fill_region aligns each part of a region to that part's own corner, which put 3 million metal fill
-# squares off the 5 nm drawing grid (MN_filler_Offgrid). Every fill instance is moved onto the grid.
-grid = round(0.005 / unit)
-fill_cells = {tile.cell_index()}
-for number in range(1, 6):
-    fill_cells |= {merged.cell(f"metal{number}_fill_{size}").cell_index() for size in ("large", "medium", "small")}
-moved = 0
-for instance in list(merged_top.each_inst()):
-    if instance.cell_index not in fill_cells:
-        continue
-    trans = instance.trans
-    x = round(trans.disp.x / grid) * grid
-    y = round(trans.disp.y / grid) * grid
-    if (x, y) != (trans.disp.x, trans.disp.y):
-        instance.trans = db.Trans(trans.rot, trans.is_mirror(), x, y)
-        moved += 1
-print(f"fill instances moved onto the {grid * unit * 1000:.0f} nm grid: {moved}")
+# squares off the 5 nm drawing grid (MN_filler_Offgrid). Every fill instance is moved onto the grid,
+# the metal squares above and the Activ and GatPoly tiles here.
+moved = sum(snap(instance) for instance in list(merged_top.each_inst()) if instance.cell_index == tile.cell_index())
+print(f"Activ and GatPoly tiles moved onto the {grid * unit * 1000:.0f} nm grid: {moved}")
 
 sealed = os.path.join(flow_dir, "6_final_sealed.gds")
 merged.write(sealed)

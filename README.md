@@ -76,7 +76,7 @@ final netlist, the trunk and layer checks and the pinout (r09, ECO of beebb78). 
 |---|---|
 | `make ci` | the CI chain: lock, design and bench sign-off, the flow through placement with its checks, the early sign-off, the floorplan target check, the chroma-in-luma check and the whole-field bench run |
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
-| `make signoff` | rebuilds everything to GDS and runs the whole sign-off, the project's own checks, the views and the pinout check |
+| `make signoff` | rebuilds everything to GDS and runs the whole sign-off with the project's own checks beside it, then the EM, IR and view checks that read its results |
 | `make picture` | draws `runs/layout.png` from the final layout |
 | `make check-scan`, `check-reset`, `check-reset-final`, `check-bist`, `check-em`, `check-trunk`, `check-layers`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
 | `make views` | the hand-off views (abstract LEF, netlists, Liberty per corner, SPEF, SDC) in `build/ahlen_vdec/views`, each read back |
