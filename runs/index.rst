@@ -108,3 +108,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - \-
      - \-
+   * - `r11_d9a0006_through_eco <r11_d9a0006_through_eco.html>`__
+     - 8371120 (branch r11), r10's stages to placement
+     - final database; sign-off's layout, timing and supply checks; own checks
+     - +0.004 (func and bist, slow)
+     - 0
+     - +0.019 (fast)
+     - 0
+     - 0 (router); no GDS
+     - 1,231,851

@@ -201,6 +201,24 @@ Port skew, slow             0.442 ns         0.442 ns
 Clock slew, typical         66.9 ps          66.3 ps
 ==========================  ===============  ===============
 
+Decks on the trial layouts
+--------------------------
+
+``signoff run --only drc,lvs`` ran on GDS streamed from the two trial databases, each in a folder of
+its own.
+
+=================================  ============================  ============================
+Item                               3b954e4 ECO, fill of 87684d4  beebb78 ECO, fill of 1636482
+=================================  ============================  ============================
+Metal2 density, window (800, 800)  24.84% (MFil.h, fail)         passes
+Metal2 density, (1200, 800)        24.85% (MFil.h, fail)         passes
+Other DRC rules                    pass                          pass
+LVS                                8 opens (the clock nets)      24 of 24 items pass
+=================================  ============================  ============================
+
+With the 2 um fill squares the drc check failed only on its own stale pending row, as nothing
+failed under it. The GDS step took 5,467 s with the layers filled one after another.
+
 Not run
 -------
 
