@@ -539,9 +539,15 @@ The sign-off runs leave the following open.
      - Figure
      - Run and state
    * - BIST fail bits
-     - On layouts before d9a0006 a failing macro sets the bit of its channel, as above
-     - ``make check-bist`` on r08. Fixed in RTL at d9a0006; its first layout (r10) stopped in
-       global route.
+     - On layouts before d9a0006 a failing macro sets the bit of its channel. On the final netlist
+       of r11, the first layout of d9a0006, each of the twelve stuck macros fails the run on its own
+       bit.
+     - ``make check-bist`` on r08 (the miss) and r11 (the fix); not yet a release run.
+   * - Lane 2 clock pad and one clock pin
+     - ``u_pad_lane2_clk/c2p`` sees 2.515 ns of slew at slow against 2.5 ns: lane 2's forwarded
+       clock multiplexer stands 1.3 mm from its pad. One register clock pin sees 221 ps at typical
+       against 150 ps, on a tree net that crosses the middle macro row.
+     - r11; open.
    * - Scan branch of ``afe_ch0_d[0]`` in functional mode
      - met under the 27.777 ns bound of one ``afe_clk`` period; in shift, where it carries data, the
        scan inputs meet setup by 11.33 ns at slow and hold after the ECO's delay cells. The branch
@@ -563,9 +569,10 @@ The sign-off runs leave the following open.
        nets and routes them again; before beebb78 its router left them open.
      - r09 with the ECO of beebb78; not yet a release run.
    * - Metal density
-     - 2 windows of 800 um with Metal2 at 24.84% and 24.85% against the 25% minimum (MFil.h); no
-       other DRC rule fails. Denser fill at 1636482, not yet through the deck.
-     - r09 with the ECO of 3b954e4, fill of 87684d4.
-   * - Power, IR drop and EM after r07
-     - not measured, so every supply figure above is from the layout of f091cc4
-     - r07
+     - passes with the fill of 1636482, as does every other DRC rule and LVS; with the fill of
+       87684d4 two Metal2 windows were at 24.84% and 24.85% against 25% (MFil.h)
+     - r09 with the ECO of beebb78; not yet a release run.
+   * - Supply figures
+     - The supply pad currents above are from the layout of f091cc4. Run r11 gives 121.9 mW on the
+       workload, 0.46% of IR drop at 1.25 times it and EM at 45.4% of the derated limit.
+     - r07; r11
