@@ -69,7 +69,8 @@ covers it.
      - open until a run with its ECO is signed off. On the routed layout of r09 before its ECO the
        lane outputs meet setup by 1.428, 3.697 and 4.941 ns and hold by 1.767, 0.879 and 0.459 ns
        at slow, typical and fast, so data changes at most about 13.889 - 6.0 - 1.428 = 6.46 ns after the
-       clock edge at slow, inside the 7.9 ns that the 6.0 ns budget leaves
+       clock edge at slow, inside the 7.9 ns that the 6.0 ns budget leaves. Run r11 (d9a0006, after
+       its ECO): setup 1.710, 3.818 and 5.034 ns, hold 1.517, 0.809 and 0.422 ns
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
