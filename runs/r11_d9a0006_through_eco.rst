@@ -93,3 +93,31 @@ On this run's final database and netlist:
 * ``make views``: all 10 read-back checks pass.
 
 The layout picture ``layout.png`` is this run's final database (``make picture``).
+
+Worst setup path
+----------------
+
+The worst setup path at slow runs from ``u_core.g_channel[1].u_line_store.clear`` to
+``u_core.g_channel[1].u_line_store.data[2]`` and carries five hold delay cells
+(``sg13g2_dlygate4sd3_1``, 0.67 to 0.73 ns each, about 3.5 ns together). The hold repair at global
+route put them there, while clock leaves behind detoured nets looked up to 1.7 ns late; the ECO's
+setup repair resizes and swaps pins but does not take them out.
+
+Trial: stronger drivers on the slow clock nets
+----------------------------------------------
+
+An ECO variant, not kept, gave the driver of each clock net the next stronger cell of its kind when
+a register clock pin on it had over 0.2 ns of slew at slow, or a pad input over 2.0 ns. On this
+run's routed database it changed eight drivers: lane 2's clock multiplexer to ``sg13g2_mux2_2``,
+six ``sg13g2_buf_4`` leaf buffers in front of line store clock gates to ``sg13g2_buf_8`` (up to
+0.710 ns at a gate's clock pin) and ``clkbuf_8_203_0_core_clk_spine_regs`` to ``sg13g2_buf_16``.
+Setup before repair went from -1.143 to -1.426 ns; repair estimated +0.008 ns, but after the
+router (223 nets) the flow's extraction gave setup WNS -0.728 ns at slow and hold WNS -0.027 ns at
+fast, against +0.004 and +0.019 ns without the variant. The ECO took 2,156 s on ten threads.
+
+The sign-off's checks on that variant's final database (``signoff run --only``, 13 checks)
+passed ``electrical`` and ``clocks``, which failed only on their stale pending rows, and failed
+``slack``: setup -0.728 ns at slow in func and bist on the same line store path (4 endpoints,
+1.805 ns in all), and hold -0.027 ns at fast (``u_core.g_channel[3].u_line_store.mb_fail[0]``).
+The stronger drivers mend both long wires, but the line store path needs its hold delay cells
+taken out, or not put in at global route, before they can be kept.
