@@ -131,6 +131,11 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ECO_SETUP_MARGIN := 0.2
 ECO_HOLD_MARGIN := 0.02
 ECO_ELECTRICAL_MARGIN := 0
+# A clock net's driver grows one size where a register clock pin's slew at slow exceeds the first
+# figure, about the sign-off's 150 ps at typical (221 ps at typical read 0.375 ns at slow in r11),
+# or a pad input's exceeds the second, with 0.5 ns left to the pad's 2.5 ns limit
+ECO_CLOCK_SLEW_NS := 0.25
+ECO_PAD_SLEW_NS := 2.0
 # Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
 SCAN_INPUT_HOLD_NS := 0.3
 SCAN_INPUT_DELAY_MAX := 8
