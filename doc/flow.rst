@@ -483,6 +483,18 @@ of an older flow. The router writes its violation report every 8 rounds. Repair 
 ``sg13g2_buf_1``, because its buffers are routed only afterwards, and in r08 such cells drove long
 routed wires to the macros at twice their slew limit.
 
+Repair leaves clock nets alone, so the ECO first gives a stronger driver to each clock net that
+breaks a slew bound once routed: a register clock pin over 0.25 ns at slow
+(``ECO_CLOCK_SLEW_NS``, about the sign-off's 150 ps at typical; r11's 221 ps at typical read
+0.375 ns at slow), or a pad input over 2.0 ns (``ECO_PAD_SLEW_NS``, against the pad's 2.5 ns). The
+driver becomes the next size of its own cell, and the repairs that follow see the new clock
+arrivals. On r11's routed database this picks lane 2's forwarded clock multiplexer
+(``sg13g2_mux2_1`` to ``sg13g2_mux2_2``; its pad input read 2.520 ns) and the chroma filter's tree
+buffer above ``f5_switch`` (``sg13g2_buf_8`` to ``sg13g2_buf_16``). Clock gates are not counted as
+registers: a trial that counted them, at 0.2 ns, grew six leaf buffers of the line store clock
+gates as well, and the earlier capture clocks cost the line store's read data path 0.73 ns of
+setup that the repairs could not win back (r11's record).
+
 Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
 flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a
 ``core_clk`` chain sees its data change a whole tree latency before its clock edge. Functional mode
