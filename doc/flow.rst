@@ -495,6 +495,18 @@ registers: a trial that counted them, at 0.2 ns, grew six leaf buffers of the li
 gates as well, and the earlier capture clocks cost the line store's read data path 0.73 ns of
 setup that the repairs could not win back (r11's record).
 
+A second round (``flow/eco_hold.tcl``, in a session of its own, since a session that has
+extracted routes nothing more) reads the first round's extraction and mends the hold misses that
+its routing left. The nets that the first round sends back to the router get new wires, and a
+clock net so rerouted can change its leaves' arrivals: on r11's routed database the chroma
+filter's tree net, routed again after its driver grew, lost its detour round the middle macro row
+(0.39 pF to 0.18 pF), a leaf in channel 3's line store was clocked 0.23 ns earlier, and a scan data
+input there missed hold by 0.063 ns at fast after the first round's hold repair. Where a loaded
+corner shows a hold miss, the second round repairs hold to ``ECO_HOLD_MARGIN`` again, without giving
+up setup, legalizes and routes the changed nets as the first round does, and extracts once more;
+without a miss the database passes through unchanged. The first round writes ``5_2_1_eco.odb``,
+the second ``5_2_eco.odb``, which the final stage reads.
+
 Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
 flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a
 ``core_clk`` chain sees its data change a whole tree latency before its clock edge. Functional mode

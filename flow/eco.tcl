@@ -1,6 +1,7 @@
 set stage_corners $::env(CORNERS)
 set clock_tree_built 1
 source flow/common.tcl
+source flow/eco_common.tcl
 load_checkpoint 5_route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -10,46 +11,16 @@ foreach corner $::stage_corners {
   read_spef -corner $corner $flow_dir/5_2_eco_before_$corner.spef
 }
 
-proc report_eco {step} {
-  foreach corner $::stage_corners {
-    set slacks {}
-    foreach check {max min} {
-      set ends [find_timing_paths -scenes $corner -path_delay $check -group_path_count 1 -sort_by_slack]
-      lappend slacks [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
-    }
-    puts [format "eco %s %s: setup WNS %s ns, hold WNS %s ns" $step $corner {*}$slacks]
-  }
-}
 set_false_path -to [get_ports lane*_d*]
 set_false_path -hold -from [get_ports afe_ch*_d*]
 report_eco before
 
-# NET SIGNATURES
-# A net whose pins change or move loses its detailed wires and is routed again; the rest keep theirs
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 set before [net_signatures]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [[$inst getMaster] getName]
-}
+set placed_before [placed_masters]
 
 # REPAIR
-# The lane outputs and AFE inputs keep the delay cells of the lanes step, and their hold is judged
-# one corner a session there. The scan input delay cells are kept too. With both corners loaded their forwarded clocks mix the corners.
+# The first of two rounds: slew, load, setup and hold on the extraction of the routed database.
+# The second (flow/eco_hold.tcl) mends the hold misses that this round's routing leaves.
 remove_fillers
 global_route -start_incremental
 
@@ -124,11 +95,7 @@ foreach {name entry} $clock_drivers {
   puts "eco: clock net $net_name ($worst): $name from $master to $cell"
 }
 
-set lane_cells [get_cells -quiet {u_lane_delay_* u_input_delay_* u_input_buffer_* u_scan_delay_*}]
-set_dont_touch $lane_cells
-# Their nets too: repair stops with RSZ-3006 when it wants a buffer in front of a dont_touch load
-set lane_nets [get_nets -of_objects [get_pins -of_objects $lane_cells]]
-set_dont_touch $lane_nets
+keep_delay_cells
 
 # The buffers that repair adds here are routed after it, under estimated wires. In an earlier pass
 # buf_1 cells so placed drove up to 1.3 mm to macro pins, at twice the macro's slew limit.
@@ -140,94 +107,14 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
-# Only new and resized cells move when the repairs are legalized
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The router rewires the clock nets with a non-default rule wherever it repairs near them, and
-# joins its new wires badly to the wide ones that it keeps: r08 and r09 left six to eight of those
-# nets open, and with the rule taken off alone a trial on r09 still left the two longest open.
-# Holding them as special wiring kept them whole, but the router then crashed while writing its
-# pin access back to the database (r09). So they lose the rule and all their wires here, and are
-# routed again from end to end like any other net, at the minimum width and spacing. The pad's
-# trunk is special wiring and keeps its shapes.
-set ruled {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
-    $net setNonDefaultRule NULL
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend ruled [$net getName]
-  }
-}
-puts "eco: non-default rule and wires taken off [llength $ruled] nets: [join $ruled {, }]"
-
-set after [net_signatures]
-set touched [llength $ruled]
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $placed_before [$inst getName]]} {
-    incr added
-  }
-}
-puts "eco: $added cells added, $touched nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/5_2_eco_congestion.rpt
-
-unset_dont_touch $lane_cells
-unset_dont_touch $lane_nets
+eco_reroute $before $placed_before $flow_dir/5_2_1_eco_congestion.rpt
+release_delay_cells
 unset_path_exceptions -to [get_ports lane*_d*]
 unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
-
-# DETAILED ROUTE
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
-detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -drc_report_iter_step 8 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  detailed_route -output_drc $flow_dir/5_2_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-}
-check_antennas -report_file $flow_dir/5_2_eco_antenna.rpt
-
-save_checkpoint 5_2_eco
+eco_detailed_route $flow_dir/5_2_1_eco
+save_checkpoint 5_2_1_eco
 
 # AFTER THE REPAIR
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $flow_dir/5_2_eco_after_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $flow_dir/5_2_eco_after_fast.spef
-foreach corner $::stage_corners {
-  read_spef -corner $corner $flow_dir/5_2_eco_after_$corner.spef
-}
-set_false_path -to [get_ports lane*_d*]
-set_false_path -hold -from [get_ports afe_ch*_d*]
+# The second round (flow/eco_hold.tcl) reads this extraction
+eco_extract_after $flow_dir/5_2_1_eco
 report_eco after
