@@ -70,7 +70,10 @@ covers it.
        lane outputs meet setup by 1.428, 3.697 and 4.941 ns and hold by 1.767, 0.879 and 0.459 ns
        at slow, typical and fast, so data changes at most about 13.889 - 6.0 - 1.428 = 6.46 ns after the
        clock edge at slow, inside the 7.9 ns that the 6.0 ns budget leaves. Run r11 (d9a0006, after
-       its ECO): setup 1.710, 3.818 and 5.034 ns, hold 1.517, 0.809 and 0.422 ns
+       its ECO): setup 1.710, 3.818 and 5.034 ns, hold 1.517, 0.809 and 0.422 ns. Run r12 (clean
+       checkout at 6cbc6cb, lane 2's clock multiplexer one size stronger after its ECO): setup
+       0.588, 3.235 and 4.679 ns, hold 1.672, 0.826 and 0.422 ns, so data changes at most about
+       13.889 - 6.0 - 0.588 = 7.30 ns after the clock edge at slow, 0.59 ns inside the 7.9 ns.
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's

@@ -26,9 +26,12 @@ Target                    Script                            Result
                           ``flow/inputs_slow.tcl``
 ``make route``            ``flow/global_route.tcl``         ``5_1_grt.odb``, congestion report, antenna repair
 \                         ``flow/detail_route.tcl``         ``5_route.odb`` (fill cells, detailed route)
-``make eco``              ``flow/eco_extract.tcl``,         ``5_2_eco.odb`` (repair on extracted wires,
-                          ``flow/eco_scan.tcl``,            scan input hold)
-                          ``flow/eco.tcl``
+``make eco``              ``flow/eco_extract.tcl``,         ``5_2_1_eco.odb`` (repair on extracted wires,
+                          ``flow/eco_scan.tcl``,            scan input hold, stronger clock drivers)
+                          ``flow/eco.tcl``,
+                          ``flow/eco_common.tcl``
+\                         ``flow/eco_hold.tcl``             ``5_2_eco.odb`` (hold misses left by the first
+                                                            round's routing)
 ``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
 ``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
 ``make signoff``          all of the above                  full sign-off run in ``build/signoff/full``
@@ -463,7 +466,7 @@ flow's nominal extraction gave the worst setup path +0.359 ns where the sign-off
 their delay cells and are left out, as in the earlier repairs. Existing cells are locked while the
 new and resized ones are legalized, and only nets whose pins changed or moved lose their detailed
 wires. Those are routed again incrementally, with the same antenna loop as the routing step, and
-the stage writes ``5_2_eco.odb``, which the final stage reads.
+the first round writes ``5_2_1_eco.odb``.
 
 The router rewires nets near the changed ones too. In r08 it broke the clock nets that carry the
 non-default rule (``core_clk_root``, ``core_clk_macro`` and its row and pair nets) into pieces, which

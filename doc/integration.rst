@@ -320,6 +320,14 @@ edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold.
      - 0.880
      - 0.460
 
+The clean-checkout run r12 (6cbc6cb) gives lane setup 0.588, 3.235 and 4.679 ns and lane hold
+1.672, 0.826 and 0.422 ns at slow, typical and fast (worst ``lane2_d[5]`` for setup and
+``lane1_d[2]`` for hold), and AFE input setup 3.651, 5.100 and 5.931 ns (worst ``afe_ch3_d[2]``). Its
+ECO gave lane 2's forwarded clock multiplexer a stronger cell, which moved that lane's clock
+earlier and took 1.1 ns off its setup at slow against r11. AFE input hold met at every corner in
+r12 (the one hold miss of that run is an internal scan input); the sign-off's hold reports list
+only the worst internal paths, so its AFE hold margins are not restated here.
+
 The worst AFE pins are ``afe_ch0_d[1]`` for setup and ``afe_ch2_d[1]`` for hold at every corner. The
 worst lane pins are ``lane2_d[5]`` for setup (``lane2_d[2]`` at fast), and ``lane0_d[6]`` at slow and
 ``lane1_d[0]`` at typical and fast for hold. Run r07 met the lane figures (setup 0.573 ns at slow, hold
@@ -542,37 +550,48 @@ The sign-off runs leave the following open.
      - On layouts before d9a0006 a failing macro sets the bit of its channel. On the final netlist
        of r11, the first layout of d9a0006, each of the twelve stuck macros fails the run on its own
        bit.
-     - ``make check-bist`` on r08 (the miss) and r11 (the fix); not yet a release run.
+     - ``make check-bist`` on r08 (the miss), r11 and the clean-checkout run r12 (the fix); not
+       yet a release run.
    * - Lane 2 clock pad and one clock pin
-     - ``u_pad_lane2_clk/c2p`` sees 2.515 ns of slew at slow against 2.5 ns: lane 2's forwarded
-       clock multiplexer stands 1.3 mm from its pad. One register clock pin sees 221 ps at typical
-       against 150 ps, on a tree net that crosses the middle macro row.
-     - r11; open.
+     - In r11 ``u_pad_lane2_clk/c2p`` saw 2.515 ns of slew at slow against 2.5 ns (lane 2's forwarded
+       clock multiplexer stands 1.3 mm from its pad), and one register clock pin 221 ps at typical
+       against 150 ps. The ECO now gives such clock nets a stronger driver: in r12 no pin is over
+       its limit and the worst register clock pin sees 79.8 ps. Lane 2's setup at the receiver
+       fell to 0.588 ns at slow (1.710 ns in r11).
+     - r11 (the miss); r12 (clean checkout, closed).
+   * - Hold after the ECO
+     - In r12 one scan data input (``stored0[16]`` of channel 3's line store) misses hold by
+       0.063 ns at fast in every mode: a clock net that the ECO routed again lost its detour and a
+       leaf came 0.23 ns earlier, after the ECO's hold repair. A second ECO round (87dd4fd)
+       repairs what the first round's routing leaves; r13 ran it on r12's routed stages.
+     - r12 (the miss); r13 (the fix, not a clean checkout); open until a clean-checkout run.
    * - Scan branch of ``afe_ch0_d[0]`` in functional mode
      - met under the 27.777 ns bound of one ``afe_clk`` period; in shift, where it carries data, the
        scan inputs meet setup by 11.33 ns at slow and hold after the ECO's delay cells. The branch
        carries no data while ``scan_en`` is low.
-     - r09 with the ECO of beebb78 (sign-off slack check, 54 of 54 items); not yet a release run.
+     - r09 with the ECO of beebb78 (sign-off slack check, 54 of 54 items); r12; not yet a release
+       run.
    * - Lane data pins in the ``bist`` timing mode
      - met with 16.035 ns under the bound of one ``out_clk`` period. The lanes send only blanking in
        BIST and are timed against their budget in functional mode.
-     - r09 before its ECO; not yet a release run.
+     - r09 before its ECO; r12; not yet a release run.
    * - SRAM pin slew and load
      - no pin over the macro's limits at any corner (r08: 27 inputs over 0.595 ns, one ``A_DOUT``
        pin at 72 fF against 64 fF)
-     - r09 with the ECO of beebb78; not yet a release run.
+     - r09 with the ECO of beebb78; r12; not yet a release run.
    * - Clock slew
-     - 66.3 ps at typical against 150 ps (r08: 289 ps on 6 ``out_clk`` FIFO register pins)
-     - r09 with the ECO of beebb78; not yet a release run.
+     - 79.8 ps at typical against 150 ps in r12 (r08: 289 ps on 6 ``out_clk`` FIFO register pins)
+     - r09 with the ECO of beebb78; r12; not yet a release run.
    * - Parasitics
      - complete for every net. The ECO takes the non-default rule and the wires off the macro clock
        nets and routes them again; before beebb78 its router left them open.
-     - r09 with the ECO of beebb78; not yet a release run.
+     - r09 with the ECO of beebb78; r12; not yet a release run.
    * - Metal density
      - passes with the fill of 1636482, as does every other DRC rule and LVS; with the fill of
        87684d4 two Metal2 windows were at 24.84% and 24.85% against 25% (MFil.h)
-     - r09 with the ECO of beebb78; not yet a release run.
+     - r09 with the ECO of beebb78; r12 (591 rules and density, LVS 24 of 24); not yet a release
+       run.
    * - Supply figures
-     - The supply pad currents above are from the layout of f091cc4. Run r11 gives 121.9 mW on the
-       workload, 0.46% of IR drop at 1.25 times it and EM at 45.4% of the derated limit.
-     - r07; r11
+     - The supply pad currents above are from the layout of f091cc4. Run r12 gives 121.9 mW on the
+       workload, 0.45% of IR drop at 1.25 times it and EM at 45.4% of the derated limit.
+     - r07; r12

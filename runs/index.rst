@@ -117,3 +117,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router); no GDS
      - 1,231,851
+   * - `r12_clean_checkout <r12_clean_checkout.html>`__
+     - 6cbc6cb (branch r12), clean checkout
+     - ``make signoff``: SIGNOFF FAIL on one hold item; every other check and every own check passes
+     - +0.009 (func and bist, slow)
+     - 0
+     - -0.063 (fast, one endpoint)
+     - 0
+     - 0 (router, decks)
+     - 1,231,836
