@@ -126,3 +126,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,231,836
+   * - `r13_two_round_eco <r13_two_round_eco.html>`__
+     - 87dd4fd (branch r13), r12's stages to detailed routing
+     - ``make signoff`` from the ECO: every check passes but ``record`` (no ``runs/signoff.csv``)
+     - +0.009 (func and bist, slow)
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,231,852

@@ -27,7 +27,7 @@ ECO                     2,276     extraction 48 s, scan inputs 46 s (17 delay ce
                                   and routing 2,182 s
 final                   119
 GDS                     1,697
-sign-off and own checks 5,420     sign-off 4,964 s to its last check, own checks beside it;
+sign-off and own checks ~5,400    sign-off 4,964 s to its last check, own checks beside it;
                                   reports, EM, IR and views before and after
 ======================= ========= =========================================================
 
