@@ -107,14 +107,5 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
-eco_reroute $before $placed_before $flow_dir/5_2_1_eco_congestion.rpt
-release_delay_cells
-unset_path_exceptions -to [get_ports lane*_d*]
-unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
-eco_detailed_route $flow_dir/5_2_1_eco
-save_checkpoint 5_2_1_eco
-
-# AFTER THE REPAIR
-# The second round (flow/eco_hold.tcl) reads this extraction
-eco_extract_after $flow_dir/5_2_1_eco
-report_eco after
+# The second round (flow/eco_hold.tcl) reads this round's extraction
+eco_finish 5_2_1_eco $before $placed_before

@@ -150,3 +150,16 @@ proc eco_extract_after {prefix} {
   set_false_path -to [get_ports lane*_d*]
   set_false_path -hold -from [get_ports afe_ch*_d*]
 }
+
+# END OF A ROUND
+# Legalize, route the changed nets, save the round's database and extract it
+proc eco_finish {name before placed_before} {
+  eco_reroute $before $placed_before $::flow_dir/${name}_congestion.rpt
+  release_delay_cells
+  unset_path_exceptions -to [get_ports lane*_d*]
+  unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
+  eco_detailed_route $::flow_dir/$name
+  save_checkpoint $name
+  eco_extract_after $::flow_dir/$name
+  report_eco after
+}

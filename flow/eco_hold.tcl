@@ -44,14 +44,5 @@ if {[llength $misses] == 0} {
   global_route -start_incremental
   keep_delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  eco_reroute $before $placed_before $flow_dir/5_2_eco_congestion.rpt
-  release_delay_cells
-  unset_path_exceptions -to [get_ports lane*_d*]
-  unset_path_exceptions -hold -from [get_ports afe_ch*_d*]
-  eco_detailed_route $flow_dir/5_2_eco
-  save_checkpoint 5_2_eco
-
-  # AFTER THE SECOND ROUND
-  eco_extract_after $flow_dir/5_2_eco
-  report_eco after
+  eco_finish 5_2_eco $before $placed_before
 }

@@ -32,6 +32,10 @@ final                   109
 GDS                     2,038
 ======================= ========= =========================================================
 
+The ECO repeats across thread counts too: r13's first-round database (8 threads) has the same DEF
+file as r12's ECO result (10 threads), and its second-round database the same as the trial's on
+r11's routed database (5 threads), byte for byte.
+
 Eight threads, and r12's sign-off running beside the ECO and GDS, made these stages slower than
 they would be alone; r12 took 2,276 s for the ECO and 1,697 s for the GDS on ten threads.
 
