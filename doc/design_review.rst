@@ -66,14 +66,11 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - open until a run with its ECO is signed off. On the routed layout of r09 before its ECO the
-       lane outputs meet setup by 1.428, 3.697 and 4.941 ns and hold by 1.767, 0.879 and 0.459 ns
-       at slow, typical and fast, so data changes at most about 13.889 - 6.0 - 1.428 = 6.46 ns after the
-       clock edge at slow, inside the 7.9 ns that the 6.0 ns budget leaves. Run r11 (d9a0006, after
-       its ECO): setup 1.710, 3.818 and 5.034 ns, hold 1.517, 0.809 and 0.422 ns. Run r12 (clean
-       checkout at 6cbc6cb, lane 2's clock multiplexer one size stronger after its ECO): setup
-       0.588, 3.235 and 4.679 ns, hold 1.672, 0.826 and 0.422 ns, so data changes at most about
-       13.889 - 6.0 - 0.588 = 7.30 ns after the clock edge at slow, 0.59 ns inside the 7.9 ns.
+     - closed in the release run r14 (clean checkout at 1963740): setup 0.592, 3.237 and 4.681 ns
+       and hold 1.671, 0.826 and 0.421 ns at slow, typical and fast, so data changes at most about
+       13.889 - 6.0 - 0.592 = 7.30 ns after the clock edge at slow, 0.59 ns inside the 7.9 ns, and
+       at least 0.42 ns after it at fast. The margin at slow is lane 2's (``lane2_d[5]``), whose
+       forwarded clock multiplexer the ECO makes one size stronger; r11 had 1.710 ns.
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
@@ -114,7 +111,7 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - passes in run r08: every hold item of the sign-off passes at every corner in every mode,
+     - passes in run r14: every hold item of the sign-off passes at every corner in every mode,
        macro inputs included
    * - R11
      - minor

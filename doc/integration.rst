@@ -7,11 +7,10 @@ what a board, its tester and its software must provide and what they can expect.
 timing and the registers are given in full in "Ahlen-VDEC interface", and the derivations of the
 planned figures in "Ahlen-VDEC specification", section Budgets.
 
-The chip is not signed off yet. Every measured figure below names its run. Run r07 is the full
-sign-off of the layout of f091cc4, with power, IR drop, electromigration and the project's own
-checks. Run r08 is the sign-off of the layout of 80e9d83, whose timing is complete but whose power,
-IR drop, DRC and LVS results are not available. Figures taken from the kit's data alone are marked
-as estimates.
+Release 1.0 is signed off. Run r14, a ``make signoff`` from a clean checkout at 1963740, passed the
+sign-off and every check of the project's own, and the figures below are from it unless they name
+another run. Run r07 is an earlier full sign-off of the layout of f091cc4, of which the supply pad
+currents are kept. Figures taken from the kit's data alone are marked as estimates.
 
 Board clocks
 ------------
@@ -48,17 +47,16 @@ board derives ``core_clk``, the AFE's sampling clock and ``out_clk``. The lane c
 their data. Memory BIST runs on the functional clocks, and scan shift takes all three clock pins from
 one 20 MHz tester clock.
 
-At 108 MHz every register-to-register ``core_clk`` path met in the functional and ``bist`` timing
-modes of run r08, with 0.496 ns of setup slack at slow and 0.097 ns of hold slack at fast. Run r07
-missed setup by 0.286 ns at slow on eight comb endpoints. The r08 figures are not final, as Known
-limits explains.
+At 108 MHz every register-to-register ``core_clk`` path meets timing in the functional and
+``bist`` timing modes of run r14, with 0.009 ns of setup slack at slow and 0.021 ns of hold slack at
+fast. The setup margin is small, as Known limits explains.
 
 Both edges of ``afe_clk`` and ``out_clk`` carry data, and the sign-off times both with a 50% duty cycle
-at the pin. The worst lane bit in run r08 (``lane2_d[5]`` at slow) is launched by the falling edge of
+at the pin. The worst lane bit in run r14 (``lane2_d[5]`` at slow) is launched by the falling edge of
 ``out_clk`` and checked at the next rising edge of ``lane2_clk``, so it lives in the low phase of
-``out_clk`` and has 1.359 ns of slack (0.573 ns in run r07). The worst AFE bit (``afe_ch0_d[1]`` at
-slow) is launched after a falling edge of ``afe_clk`` and captured at the next rising edge, with
-3.503 ns of slack. A duty-cycle error of either board clock comes directly off these margins.
+``out_clk`` and has 0.592 ns of slack. The worst AFE bit (``afe_ch3_d[2]`` at slow) is launched after
+a falling edge of ``afe_clk`` and captured at the next rising edge, with 3.651 ns of slack. A
+duty-cycle error of either board clock comes directly off these margins.
 
 Supplies
 --------
@@ -140,18 +138,20 @@ current peaks higher, and we have made no transient analysis.
 
 The sign-off solves each core grid with the bond pads of its six supply pads as the sources, and
 writes the current of every grid segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the
-run). For each pad we added the currents of the segments that cross the edge of its bond pad. The six
-pads of a rail add up to 74.2 mA, which is the grids' power at 1.2 V. The run reports 118.7 mW on the
-workload, of which 29.6 mW is in the pads, so the grids carry 89.0 mW. The twelve SRAMs take 9.4 mW
-of it.
+run). For each pad of r07 we added the currents of the segments that cross the edge of its bond pad.
+The six pads of a rail add up to 74.2 mA, which is the grids' power at 1.2 V in r07 (118.7 mW on the
+workload, 29.6 mW of it in the pads). Run r14 reports 121.9 mW on the workload, of which 29.8 mW is in
+the pads, so its grids carry 92.1 mW, which is 76.7 mA a rail on average and 95.9 mA at 1.25 times.
+We have not split the r14 current by pad, so the table gives the share of each pad as in r07, about
+3% below r14. The twelve SRAMs take 9.4 mW.
 
-At this current the worst static drop is 4.039 mV (0.337%) on VDD and 3.971 mV (0.331%) on VSS. At
-1.25 times the power that is 0.421% and 0.414%, against the limit of 2%. The most loaded supply
-segment, a Metal1 VSS rail, carries 33.5% of the derated electromigration limit at 1.25 times the
-current. All three figures are from run r07.
+In r14 the worst static drop on the workload is 4.314 mV (0.359%) on VDD and 4.262 mV (0.355%) on
+VSS. At 1.25 times the power that is 0.449% and 0.444%, against the limit of 2%. The most loaded
+supply segment, a Metal1 VSS rail, carries 45.4% of the derated electromigration limit at 1.25 times
+the current, and no segment is over it (``runs/r14_em.txt`` and ``runs/r14_ir.txt``).
 
-The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.6 mW, 29.5 mW is in
-the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.5 mW of it
+The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.6 mW in r07,
+29.5 mW is in the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.5 mW of it
 (each lane clock pad takes 1.960 mW, which is 5 pF x 3.3 V x 3.3 V x 36 MHz). The rest, 7.1 mW, is
 nearly all the pads' internal power, which the Liberty splits between IOVDD and VDD and the power
 report does not. The IOVDD current is therefore between 22.5 mW / 3.3 V = 6.8 mA and
@@ -285,7 +285,7 @@ forwarded clocks at their pins, on both edges. An AFE bit may change from 0.0 ns
 edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold. The slacks include
 5% OCV, 0.28 ns of setup and 0.05 ns of hold uncertainty, and the extracted wires.
 
-.. list-table:: Worst slack at the pins in functional mode (ns), run r08 (layout of 80e9d83)
+.. list-table:: Worst slack at the pins in functional mode (ns), run r14
    :header-rows: 1
    :widths: 26 12 26 12 12 12
 
@@ -298,41 +298,36 @@ edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold.
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - setup
      - change at most 6.0 ns after each edge
-     - 3.503
-     - 5.001
-     - 5.864
+     - 3.651
+     - 5.100
+     - 5.931
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - hold
      - may change at the edge itself
-     - 1.360
-     - 0.797
-     - 0.533
+     - 1.210
+     - 0.702
+     - 0.469
    * - ``lane0_d`` to ``lane2_d``
      - setup
      - 6.0 ns before each capture edge
-     - 1.359
-     - 3.660
-     - 4.922
+     - 0.592
+     - 3.237
+     - 4.681
    * - ``lane0_d`` to ``lane2_d``
      - hold
      - no change before the capture edge
-     - 1.760
-     - 0.880
-     - 0.460
+     - 1.671
+     - 0.826
+     - 0.421
 
-The clean-checkout run r12 (6cbc6cb) gives lane setup 0.588, 3.235 and 4.679 ns and lane hold
-1.672, 0.826 and 0.422 ns at slow, typical and fast (worst ``lane2_d[5]`` for setup and
-``lane1_d[2]`` for hold), and AFE input setup 3.651, 5.100 and 5.931 ns (worst ``afe_ch3_d[2]``). Its
-ECO gave lane 2's forwarded clock multiplexer a stronger cell, which moved that lane's clock
-earlier and took 1.1 ns off its setup at slow against r11. AFE input hold met at every corner in
-r12 (the one hold miss of that run is an internal scan input); the sign-off's hold reports list
-only the worst internal paths, so its AFE hold margins are not restated here.
-
-The worst AFE pins are ``afe_ch0_d[1]`` for setup and ``afe_ch2_d[1]`` for hold at every corner. The
-worst lane pins are ``lane2_d[5]`` for setup (``lane2_d[2]`` at fast), and ``lane0_d[6]`` at slow and
-``lane1_d[0]`` at typical and fast for hold. Run r07 met the lane figures (setup 0.573 ns at slow, hold
-0.434 ns at fast) but missed AFE input hold into the falling-edge capture flops by 0.442 ns at slow,
-0.314 ns at typical and 0.195 ns at fast, which the flow's 0.6 ns input hold margin has mended since.
+The worst pins are the same at every corner: ``afe_ch3_d[2]`` for AFE setup (into a rising-edge
+capture flop), ``afe_ch5_d[0]`` for AFE hold (into a falling-edge one), ``lane2_d[5]`` for lane setup
+and ``lane1_d[2]`` for lane hold. The AFE figures are the worst functional input paths of the
+sign-off's path tables, and the lane figures the sign-off's own items. The ECO of r12 and r14 gives
+lane 2's forwarded clock multiplexer a stronger cell, which moves that lane's clock earlier and takes
+1.1 ns off its setup at slow against r11 (1.710 ns). Run r07 missed AFE input hold into the
+falling-edge capture flops by 0.442 ns at slow, which the flow's 0.6 ns input hold margin has mended
+since.
 
 What the lanes deliver
 ----------------------
@@ -340,10 +335,10 @@ What the lanes deliver
 Lane k carries channel 2k (the even channel) and channel 2k+1 (the odd channel), one byte of each per
 ``out_clk`` period. The receiver captures the even channel's byte on the falling edge of
 ``lanek_clk`` and the odd channel's byte on the rising edge. The flow delays each data bit so that it
-changes after the clock edge that launches it, at every corner. In run r08 the earliest change comes
-0.51 ns after the clock edge at the pins (``lane1_d[0]`` at fast, 2.763 ns against ``lane1_clk`` at
-2.253 ns in the hold report). At slow every bit is stable at least 6.0 + 1.359 = 7.36 ns before its
-capture edge, with the 0.28 ns of uncertainty already taken off.
+changes after the clock edge that launches it, at every corner. In run r14 the earliest change comes
+0.42 ns after the clock edge at the pins (``lane1_d[2]`` at fast, the hold slack against a zero hold
+budget). At slow every bit is stable at least 6.0 + 0.592 = 6.59 ns before its capture edge, with the
+0.28 ns of uncertainty already taken off.
 
 Each channel's stream follows BT.656 framing:
 
@@ -381,7 +376,7 @@ sections 3.2 and 4.2. A tester enters it as follows.
 5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the reset sequence above, since
    every flop then holds pattern data.
 
-.. list-table:: Scan chains, lengths from run r07 (layout of f091cc4)
+.. list-table:: Scan chains of run r14
    :header-rows: 1
    :widths: 10 16 22 22 30
 
@@ -394,32 +389,32 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``core_clk``
      - ``afe_ch0_d[0]``
      - ``lane0_d[0]``
-     - 1,671
+     - 1,673
    * - 1
      - ``core_clk``
      - ``afe_ch0_d[1]``
      - ``lane0_d[1]``
-     - 1,671
+     - 1,673
    * - 2
      - ``core_clk``
      - ``afe_ch0_d[2]``
      - ``lane0_d[2]``
-     - 1,671
+     - 1,673
    * - 3
      - ``core_clk``
      - ``afe_ch0_d[3]``
      - ``lane0_d[3]``
-     - 1,671
+     - 1,673
    * - 4
      - ``core_clk``
      - ``afe_ch0_d[4]``
      - ``lane0_d[4]``
-     - 1,671
+     - 1,673
    * - 5
      - ``core_clk``
      - ``afe_ch1_d[0]``
      - ``lane0_d[5]``
-     - 1,669
+     - 1,673
    * - 6
      - ``afe_clk``
      - ``afe_ch1_d[1]``
@@ -431,16 +426,16 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``lane0_d[7]``
      - 366, the first 24 on the falling edge
 
-The chains hold 10,946 flops. A full load or unload takes as many shift cycles as the longest chain,
-1,671 cycles or 83.6 us at 20 MHz. ``make check-scan`` shifted a random pattern through every chain
-of the r07 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
-chains again for each layout by placement. The layout of 80e9d83 (run r08) has 1,672 flops on each of
-chains 0 to 5, and no shift simulation has run on it.
+The chains hold 10,960 flops. A full load or unload takes as many shift cycles as the longest chain,
+1,673 cycles or 83.7 us at 20 MHz. ``make check-scan`` shifted a random pattern through every chain
+of the r14 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
+chains again for each layout by placement, so the lengths of chains 0 to 5 can change with the
+layout.
 
 The tester may change a scan input from 0 ns to 10 ns after each rising clock edge at the pins, and
 strobes the scan outputs in the last 10 ns before the next rising edge.
 
-.. list-table:: Worst slack at the pins in shift mode (ns), run r08 (layout of 80e9d83)
+.. list-table:: Worst slack at the pins in shift mode (ns), run r14
    :header-rows: 1
    :widths: 28 12 24 12 12 12
 
@@ -453,35 +448,39 @@ strobes the scan outputs in the last 10 ns before the next rising edge.
    * - scan inputs
      - setup
      - change at most 10 ns after the edge
-     - 34.416
-     - 36.469
-     - 37.646
+     - 11.443
+     - 12.665
+     - 13.349
    * - scan inputs
      - hold
      - may change at the edge itself
-     - 0.853
-     - 0.541
-     - 0.399
+     - 0.613
+     - 0.305
+     - 0.170
    * - scan outputs on ``lane0_d``
      - setup
      - valid 10 ns before the edge
-     - 29.418
-     - 33.420
-     - 35.465
+     - 29.247
+     - 33.265
+     - 35.302
    * - scan outputs on ``lane0_d``
      - hold
      - held until the edge
-     - 8.298
-     - 4.889
-     - 3.200
+     - 7.665
+     - 4.507
+     - 2.947
 
-In run r07 the scan input hold missed by 1.808 ns at slow (``afe_ch1_d[0]`` to its chain's first flop).
-The ECO's delay cells at the head of the ``core_clk`` chains mended it in r08.
+The worst scan input for setup is ``afe_ch1_d[1]``, whose chain starts with flops on the falling
+edge of ``afe_clk``, so it has half a shift period. The worst for hold is ``afe_ch1_d[0]`` into the
+first flop of chain 5, behind the ECO's delay cells at the head of the ``core_clk`` chains (run r07,
+before those cells, missed there by 1.808 ns at slow). The scan output figures are over
+``lane0_d[0]`` to ``lane0_d[7]``, the worst being ``lane0_d[5]`` or ``lane0_d[2]`` for setup and
+``lane0_d[6]`` for hold.
 
-Hold at the scan input and output of chains 6 and 7 (``afe_ch1_d[1]``, ``afe_ch1_d[2]``,
-``lane0_d[6]`` and ``lane0_d[7]``) is not timed. The shift constraints count the tester's budget
-from ``core_clk`` and treat those ends as crossings to ``afe_clk`` and ``out_clk``, which carry a
-setup bound of one shift period but no hold check. Their setup slack is in the table.
+Hold at the scan inputs of chains 6 and 7 (``afe_ch1_d[1]`` and ``afe_ch1_d[2]``) is not timed. The
+shift constraints count the tester's budget from ``core_clk`` and treat those inputs as crossings to
+``afe_clk`` and ``out_clk``, which carry a setup bound of one shift period but no hold check. Their
+setup slack is in the table.
 
 Memory BIST
 -----------
@@ -501,17 +500,16 @@ needs only the SPI port and ``core_clk``, with ``test_mode`` and ``scan_en`` low
 
 A run takes 20,506 ``core_clk`` cycles (20,506 x 9.259 ns = 189.9 us) from the sixteenth rising edge
 of ``spi_sclk`` in the start frame to ``irq``. ``make check-bist`` measured this on the final netlist
-of run r08 and again on the synthesized netlist of d9a0006, in a simulation without delays, while
-video ran on all six channels. The ``bist`` timing mode met every register-to-register ``core_clk``
-path in run r08 (see Board clocks). The lanes send blanking while BIST runs, and every channel
-relocks afterwards.
+of run r14, with the kit's SRAM model, in a simulation without delays, while video ran on all six
+channels. The ``bist`` timing mode meets every register-to-register ``core_clk`` path in run r14 (see
+Board clocks). The lanes send blanking while BIST runs, and every channel relocks afterwards.
 
 The fail bits depend on the layout. Every layout built from RTL before d9a0006, the layouts of runs
 r07 and r08 among them, ORs the two macros of a channel into one bit. A failing macro m there sets bit
 m / 2 (rounded down), and bits 6 to 11 stay 0. Every failing macro is still detected, but the bit
-names only its channel. Commit d9a0006 gives each macro its own bit. Its synthesized netlist passed
-the stuck-bit runs of macros 0, 1, 5, 6, 7 and 11, each failing on its own bit, but no routed layout
-of that RTL exists yet.
+names only its channel. Commit d9a0006 gives each macro its own bit. On the final netlist of r14
+each of the twelve macros, with one data bit stuck at 0 in its model, fails the run on its own bit
+alone, macro 0 on ``BIST_FAIL0`` bit 0 to macro 11 on ``BIST_FAIL1`` bit 3.
 
 Known limits
 ------------
@@ -536,62 +534,61 @@ Known limits
   only, not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
+* The ``core_clk`` setup margin is 0.009 ns at slow in run r14. The worst path, channel 1's line
+  store from ``clear`` to ``data[2]``, carries five hold delay cells that the repair at global
+  route placed while clock leaves behind detoured nets looked late. Every other corner has at least
+  3.2 ns. A slow part at high temperature and low supply has no further room at 108 MHz.
+* Lane 2's setup at the receiver has 0.592 ns at slow, the least of the lanes. A receiver that needs more
+  than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly off this margin.
 
-The sign-off runs leave the following open.
+Earlier runs left the following items open. Run r14, the release run, closes each of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 54 24
 
    * - Item
-     - Figure
-     - Run and state
+     - Figure in r14
+     - Runs
    * - BIST fail bits
-     - On layouts before d9a0006 a failing macro sets the bit of its channel. On the final netlist
-       of r11, the first layout of d9a0006, each of the twelve stuck macros fails the run on its own
-       bit.
-     - ``make check-bist`` on r08 (the miss), r11 and the clean-checkout run r12 (the fix); not
-       yet a release run.
-   * - Lane 2 clock pad and one clock pin
-     - In r11 ``u_pad_lane2_clk/c2p`` saw 2.515 ns of slew at slow against 2.5 ns (lane 2's forwarded
-       clock multiplexer stands 1.3 mm from its pad), and one register clock pin 221 ps at typical
-       against 150 ps. The ECO now gives such clock nets a stronger driver: in r12 no pin is over
-       its limit and the worst register clock pin sees 79.8 ps. Lane 2's setup at the receiver
-       fell to 0.588 ns at slow (1.710 ns in r11).
-     - r11 (the miss); r12 (clean checkout, closed).
+     - Each of the twelve stuck macros fails the run on its own bit. On layouts before d9a0006 a
+       failing macro set the bit of its channel.
+     - r08 (the miss); r11, r12 and r14 (closed)
+   * - Lane 2 clock pad and clock pins
+     - No pin over its limit, and the worst register clock pin sees 79.8 ps at typical against
+       150 ps. In r11 ``u_pad_lane2_clk/c2p`` saw 2.515 ns of slew at slow against 2.5 ns, and one
+       register clock pin 221 ps. The ECO now gives such clock nets a stronger driver, which took
+       lane 2's setup at the receiver from 1.710 ns to 0.592 ns at slow.
+     - r11 (the miss); r12 and r14 (closed)
    * - Hold after the ECO
-     - In r12 one scan data input (``stored0[16]`` of channel 3's line store) misses hold by
-       0.063 ns at fast in every mode: a clock net that the ECO routed again lost its detour and a
-       leaf came 0.23 ns earlier, after the ECO's hold repair. A second ECO round (87dd4fd)
-       repairs what the first round's routing leaves; r13 ran it on r12's routed stages.
-     - r12 (the miss); r13 (the fix, not a clean checkout); open until a clean-checkout run.
+     - Hold met with 0.021 ns at fast. In r12 one scan data input (``stored0[16]`` of channel 3's
+       line store) missed by 0.063 ns, because a clock net that the ECO routed again lost its
+       detour after the ECO's hold repair. The second ECO round repairs what the first round's
+       routing leaves, one delay cell in r14.
+     - r12 (the miss); r13 and r14 (closed)
    * - Scan branch of ``afe_ch0_d[0]`` in functional mode
-     - met under the 27.777 ns bound of one ``afe_clk`` period; in shift, where it carries data, the
-       scan inputs meet setup by 11.33 ns at slow and hold after the ECO's delay cells. The branch
+     - 16.177 ns under the 27.777 ns bound of one ``afe_clk`` period at slow. In shift, where it
+       carries data, the scan inputs meet setup and hold (see Test mode and scan). The branch
        carries no data while ``scan_en`` is low.
-     - r09 with the ECO of beebb78 (sign-off slack check, 54 of 54 items); r12; not yet a release
-       run.
+     - r09; r14 (closed)
    * - Lane data pins in the ``bist`` timing mode
-     - met with 16.035 ns under the bound of one ``out_clk`` period. The lanes send only blanking in
+     - 14.780 ns under the bound of one ``out_clk`` period at slow. The lanes send only blanking in
        BIST and are timed against their budget in functional mode.
-     - r09 before its ECO; r12; not yet a release run.
+     - r09; r14 (closed)
    * - SRAM pin slew and load
-     - no pin over the macro's limits at any corner (r08: 27 inputs over 0.595 ns, one ``A_DOUT``
-       pin at 72 fF against 64 fF)
-     - r09 with the ECO of beebb78; r12; not yet a release run.
-   * - Clock slew
-     - 79.8 ps at typical against 150 ps in r12 (r08: 289 ps on 6 ``out_clk`` FIFO register pins)
-     - r09 with the ECO of beebb78; r12; not yet a release run.
+     - No pin over the macro's limits at any corner. r08 had 27 inputs over 0.595 ns and one
+       ``A_DOUT`` pin at 72 fF against 64 fF.
+     - r08 (the miss); r09 and r14 (closed)
    * - Parasitics
-     - complete for every net. The ECO takes the non-default rule and the wires off the macro clock
-       nets and routes them again; before beebb78 its router left them open.
-     - r09 with the ECO of beebb78; r12; not yet a release run.
+     - Complete for every net. The ECO takes the non-default rule and the wires off the macro clock
+       nets and routes them again, and before beebb78 its router left them open.
+     - r08 (the miss); r09 and r14 (closed)
    * - Metal density
-     - passes with the fill of 1636482, as does every other DRC rule and LVS; with the fill of
-       87684d4 two Metal2 windows were at 24.84% and 24.85% against 25% (MFil.h)
-     - r09 with the ECO of beebb78; r12 (591 rules and density, LVS 24 of 24); not yet a release
-       run.
+     - Passes with the 2 um fill, as does every other DRC rule (591 rules) and LVS (24 of 24
+       items). With the fill of 87684d4 two Metal2 windows were at 24.84% and 24.85% against 25%
+       (MFil.h).
+     - r07 (the miss); r09 and r14 (closed)
    * - Supply figures
-     - The supply pad currents above are from the layout of f091cc4. Run r12 gives 121.9 mW on the
-       workload, 0.45% of IR drop at 1.25 times it and EM at 45.4% of the derated limit.
-     - r07; r12
+     - 121.9 mW on the workload, 0.45% of IR drop at 1.25 times it and EM at 45.4% of the derated
+       limit. The supply pad currents above are from the layout of f091cc4.
+     - r07; r14

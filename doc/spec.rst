@@ -91,18 +91,18 @@ design is larger than planned.
    * - Logic cells after synthesis, buffers and ties aside, as the size check counts them
      - 45,339
      - r07
-   * - The same at the present RTL (unit release registers since 4e311f7)
-     - 45,653
-     - r09
-   * - Standard cells after the ECO, fill, taps and antenna diodes aside
-     - 64,850
-     - r08
+   * - The same at the released RTL (d9a0006)
+     - 45,503
+     - r14
+   * - Placed standard cells after the ECO, as the sign-off counts them
+     - 65,487
+     - r14
    * - Registers after the ECO
-     - 10,954
-     - r08
+     - 10,960
+     - r14
    * - Standard cell area after the ECO
-     - 1.222 mm2
-     - r08
+     - 1.232 mm2
+     - r14
 
 The locked size limit of 64,000 cells is twice the first plan, since synthesis settings alone move
 the count by about half, and the size check compares the logic cells with 1.5 times it.
@@ -483,7 +483,7 @@ Floorplan
 Core and die
 ------------
 
-The core is 2,106.72 um wide and 2,332.26 um high, and the die 2,847 x 3,074 um (run r09). The macro
+The core is 2,106.72 um wide and 2,332.26 um high, and the die 2,847 x 3,074 um (runs r09 and r14). The macro
 columns set the width and the utilization sets the height (see Area and utilization). Between the core
 and the die edge lie 50 um to the pads, 180 um of pad, and 140 um of bond pad and seal ring offset.
 The east side holds the most pads, 24 of 80 um, and needs 24 x 80 + 2 x 320 + 80 = 2,640 um, so the
@@ -603,7 +603,7 @@ Area and utilization
 
 The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells were first estimated at
 0.8 mm2 after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. The built design
-has 1.222 mm2 of standard cells after the ECO (run r08). The floorplan sizes the core from the
+has 1.232 mm2 of standard cells after the ECO (run r14). The floorplan sizes the core from the
 synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and repair
 (``CELL_GROWTH``).
 
@@ -611,7 +611,8 @@ synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and 
 * Core height: 4.91 mm2 / 2.10672 mm = 2.331 mm, which is 617 rows of 3.78 um (2,332.26 um).
 * Die: 2,106.72 + 2 x 370 um by 2,332.26 + 2 x 370 um, which is 2,847 x 3,074 um or 8.75 mm2,
   against the goal of at most 9.115 mm2 for 56% of the built cells.
-* Measured utilization: 57.5% at placement in run r09, within two points of 56%.
+* Measured utilization: 57.5% at placement in runs r09 and r14, within two points of 56%, and 59.3%
+  after the ECO in r14.
 
 The delay cells at the SRAM inputs add at most 540 x 16.33 um2 = 0.009 mm2 (see below).
 
@@ -734,9 +735,11 @@ low phase about 13.44 ns. The odd byte, launched by the falling edge, has the sh
 The even byte has about 0.9 ns more setup margin. These figures assume a 50% duty cycle at the
 ``out_clk`` pin. Any duty-cycle error of the board clock comes off the 0.44 ns directly. The sign-off
 timing derives the same arcs from the Liberty with the generated lane clocks, and its result decides.
-On the routed layout of run r09 before its ECO the lane outputs met setup by 1.428, 3.697 and
-4.941 ns and hold by 1.767, 0.879 and 0.459 ns at slow, typical and fast, so the measured window
-ends about 1.4 ns inside the budget at slow rather than the planned 0.44 ns.
+In the release run r14 the lane outputs meet setup by 0.592, 3.237 and 4.681 ns and hold by 1.671,
+0.826 and 0.421 ns at slow, typical and fast. At slow the data thus changes at most about
+13.889 - 6.0 - 0.592 = 7.30 ns after the clock edge, 0.59 ns inside the 7.9 ns that the budget
+leaves, and at fast at least 0.42 ns after it. Lane 2 has the least setup margin, since the ECO gives
+its forwarded clock multiplexer a stronger cell, which moves its clock earlier.
 
 The ``afe_clk`` pad distorts the capture clock in the same way. The falling edge, which captures bits
 4:0, arrives about 0.56 ns later than the rising edge at slow, so hold repair is expected to add delay

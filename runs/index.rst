@@ -135,3 +135,12 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,231,852
+   * - `r14_release <r14_release.html>`__
+     - 1963740 (branch r14), clean checkout; release run at 4b55347 on its build
+     - ``make signoff``: SIGNOFF PASS and every own check passes; release 1.0
+     - +0.009 (func and bist, slow)
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,231,852
