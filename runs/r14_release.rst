@@ -151,6 +151,25 @@ on this run's final database and netlist; all passed:
 Release run
 -----------
 
-``signoff run signoff/ahlen_vdec.toml --release --out build/signoff_release`` was started at
-15:48 UTC on this run's build, at 4b55347, with an empty ``HOME``. Its result is added here when it
-ends.
+``signoff run signoff/ahlen_vdec.toml --release --out build/signoff_release`` ran on this run's
+build at 4b55347, whose ``runs/signoff.csv`` holds this run's figures, with an empty ``HOME``. It took
+52 min (15:48:36 to 16:40:42 UTC), while CI ran beside it for 13 min.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 231 s
+   PASS  gatesim      18 of 18 items passed, 831 s
+   PASS  lvs          24 of 24 items passed, 2595 s
+   PASS  drc          3 of 3 items passed, 3117 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ahlen_vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check gave the figures of the ``make signoff`` run, and ``record`` found all 16 items within
+2% of ``runs/signoff.csv``. The release bars left out nothing that this design lists: no pending
+row, no extra bench and no fault of its own.
+
+Both sign-offs left two things unjudged, as their notes say. The kit's extra DRC rules were not run,
+since the design has over 10,000 cells. The deck's 1,035 markers inside black boxes, where each bond
+pad meets its I/O cell (``Pad.fR_M2`` to ``Pad.fR_TM2``), were not counted. Both are the kit's own
+cells.

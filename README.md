@@ -9,14 +9,15 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 
 ![Routed layout of run r14, the release run: a clean checkout at 1963740](runs/layout.png)
 
-**Signed off.** Run r14, one `make signoff` from a clean checkout at 1963740 with an empty build
-folder and `HOME`, gave `SIGNOFF PASS` for `ahlen_vdec` (29 checks passed, five had nothing to
-judge), and every own check passed. The release run, `signoff run signoff/ahlen_vdec.toml
---release` on the same build, is running at this commit, and release 1.0 will be tagged on its
-result. The commits after 1963740 change only `runs/`, this README and `doc/`. The RTL is frozen at commit 088a94e: from there an RTL
-change needs a reason from a report, a review or a failing test. Two changes have been made since,
-each listed with its reason in the specification's RTL freeze section: 4e311f7 (unit reset release
-registers, for a recovery miss) and d9a0006 (each macro's BIST fail bit, found by `make check-bist`).
+**Signed off: release 1.0.** Run r14, one `make signoff` from a clean checkout at 1963740 with an
+empty build folder and `HOME`, gave `SIGNOFF PASS` for `ahlen_vdec` (29 checks passed, five had
+nothing to judge), and every own check passed. The release run, `signoff run signoff/ahlen_vdec.toml
+--release` on the same build at 4b55347, gave `SIGNOFF PASS` too (30 checks passed, with `record`
+comparing 16 figures). The tag `v1.0` names run r14. The commits after 1963740 change only `runs/`,
+this README and `doc/`. The RTL is frozen at commit 088a94e: from there an RTL change needs a reason
+from a report, a review or a failing test. Two changes have been made since, each listed with its
+reason in the specification's RTL freeze section: 4e311f7 (unit reset release registers, for a
+recovery miss) and d9a0006 (each macro's BIST fail bit, found by `make check-bist`).
 
 ## Targets and results
 
@@ -73,6 +74,7 @@ remains is margin, not a miss, and is listed in the integration notes' Known lim
 | `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow, stage by stage, in `build/ahlen_vdec` |
 | `make signoff` | rebuilds everything to GDS and runs the whole sign-off with the project's own checks beside it, then the EM, IR and view checks that read its results; `SIGNOFF_FLAGS=--record` makes a passing run write `runs/signoff.csv` |
 | `make picture` | draws `runs/layout.png` from the final layout |
+| `signoff run signoff/ahlen_vdec.toml --release --out build/signoff_release` | the release bars on the build that `make signoff` made, with `record` comparing `runs/signoff.csv` |
 | `make check-scan`, `check-reset`, `check-reset-final`, `check-bist`, `check-em`, `check-trunk`, `check-layers`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
 | `make views` | the hand-off views (abstract LEF, netlists, Liberty per corner, SPEF, SDC) in `build/ahlen_vdec/views`, each read back |
 | `make pinout` | the pad table of `doc/pinout.rst` from the final database, checked against the pad plan |
