@@ -75,7 +75,31 @@ streamed.write(raw)
 die = top.dbbox()
 env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=os.path.join(kit, "libs.tech", "klayout"))
 seal = os.path.join(flow_dir, "sealring.gds")
-subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit_tech, "scripts", "sealring.py"),
+
+# The PCell labels the ring with the kit's commit, for which it runs git in the kit's own folder.
+# The installed kit is no repository, and git's fatal message went to the log. A run-time script
+# asks git quietly, keeps the PCell's own text for a kit without a commit and runs the kit's script.
+seal_script = os.path.join(flow_dir, "sealring_run.py")
+with open(seal_script, "w") as target:
+    target.write(f"""import os
+import subprocess
+import sg13g2_pycell_lib.ihp.sealring_code as sealring_code
+
+
+def kit_commit():
+    folder = os.path.dirname(sealring_code.__file__)
+    result = subprocess.run(["git", "-C", folder, "rev-parse", "HEAD"], capture_output=True, text=True)
+    if result.returncode != 0:
+        return "Unknown (Not a Git repo or Git not installed)"
+    return result.stdout.strip()
+
+
+sealring_code.get_git_commit_version = kit_commit
+script = {os.path.join(kit_tech, "scripts", "sealring.py")!r}
+with open(script) as source:
+    exec(compile(source.read(), script, "exec"))
+""")
+subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", seal_script,
                 "-rd", f"width={die.height():.3f}", "-rd", f"height={die.width():.3f}",
                 "-rd", f"offset_x={die.left:.3f}", "-rd", f"offset_y={die.bottom:.3f}",
                 "-rd", f"output={seal}"], env=env, check=True)

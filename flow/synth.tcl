@@ -61,6 +61,9 @@ close $file
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
   -liberty $::env(STDCELL_LIB_SLOW) {*}$dont_use -constr $constraints -D [expr {int($::env(ABC_PERIOD_NS) * 1000)}]
 
+# The keep on RTL wires has held their flops apart and is dropped now. Otherwise a kept wire that
+# nothing reads keeps its driver, such as the inverter behind a flop that resets to one.
+setattr -unset keep w:*
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
