@@ -13,11 +13,17 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 empty build folder and `HOME`, gave `SIGNOFF PASS` for `ahlen_vdec` (29 checks passed, five had
 nothing to judge), and every own check passed. The release run, `signoff run signoff/ahlen_vdec.toml
 --release` on the same build at 4b55347, gave `SIGNOFF PASS` too (30 checks passed, with `record`
-comparing 16 figures). The tag `v1.0` names run r14. The commits after 1963740 change only `runs/`,
-this README and `doc/`. The RTL is frozen at commit 088a94e: from there an RTL change needs a reason
+comparing 16 figures). The commits from 1963740 to a829678 change only `runs/`, this README
+and `doc/`. The RTL is frozen at commit 088a94e: from there an RTL change needs a reason
 from a report, a review or a failing test. Two changes have been made since, each listed with its
 reason in the specification's RTL freeze section: 4e311f7 (unit reset release registers, for a
 recovery miss) and d9a0006 (each macro's BIST fail bit, found by `make check-bist`).
+
+## Releases
+
+| Release | Commit | Run it rests on | Verdict |
+|---|---|---|---|
+| 1.0 | a829678 | r14 (`make signoff` from a clean checkout at 1963740) and the release run on its build | `SIGNOFF PASS`, and `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
