@@ -179,17 +179,29 @@ with its input straight above the pad's ``p2c`` pin. The floorplan script moves 
 pad's net onto the buffer's output (``core_clk_root``), fixes the buffer and fails if the trunk
 from the pad pin is longer than 300 um.
 
-The trunk is drawn by ``flow/global_route.tcl`` before global routing: a TopMetal1 wire at twice
-the minimum width (3.28 um) from above the pad pin to above the buffer's input, with a via stack
-at each end and a short Metal3 stub out of the pad's obstruction. The routers move regular
-wiring of a clock net, and FIXED wiring stalls them, so the trunk net is made special for routing
-and its shapes are special wires, which global and detailed routing keep and route around.
-``flow/final.tcl`` turns them into regular wiring of the same shapes under a non-default rule of
-twice the minimum width, so that extraction and ``scripts/check_trunk.tcl`` read the net as
-routed. The rule, like the clock tree's, names every routing layer. A DEF reader rejects a rule
-that leaves one out and a wire on a layer that its rule does not name, and the trunk's via stack
-reaches Metal1 at the buffer. The trunk is about 60 um long and charges about 0.03 pF, a C V f current of 5 uA at
-1.25 times, against 0.24 mA for its narrowest via.
+The trunk is drawn by ``flow/clock_trunk.tcl``, which ``flow/global_route.tcl`` sources before
+global routing: a TopMetal1 wire at twice the minimum width (3.28 um) from above the pad pin to
+above the buffer's input, with a via stack at each end and a short Metal3 stub out of the pad's
+obstruction. The routers move regular wiring of a clock net, and FIXED wiring stalls them, so the
+trunk net is made special for routing and its shapes are special wires, which global and detailed
+routing keep and route around. ``flow/final.tcl`` turns them into regular wiring of the same
+shapes under a non-default rule of twice the minimum width, so that extraction and
+``scripts/check_trunk.tcl`` read the net as routed. The rule, like the clock tree's, names every
+routing layer. A DEF reader rejects a rule that leaves one out and a wire on a layer that its rule
+does not name, and the trunk's via stack reaches Metal1 at the buffer.
+
+Every via level of both stacks has at least two cuts, so that a single failed cut cannot open the
+clock of a part that runs sealed for ten years. Each level is one generated via, built from the
+kit's via rule for its layer at the rule's cut pitch (0.48 um for Via1 to Via4, 0.84 um for
+TopVia1). Via2 to TopVia1 take two by two cuts. The buffer's A pin is 1.18 by 0.33 um, so Via1
+takes one row of two cuts along the pin, and its Metal1 of 0.77 by 0.29 um stays inside the pin and
+clear of the buffer's supply fingers. Each metal encloses the cuts by the larger of the rule's and
+the cut layer's own enclosure on all four sides, because the TopVia1 rule leaves Metal5 at none
+where the kit asks 0.1 um. The arrays' metal (0.77 um squares, 1.46 um on Metal5) meets the
+minimum area, so the stacks have no landing pads. The trunk check lists the cuts of every level at
+each end and fails below two. The trunk is about 60 um long and charges about 0.03 pF, a C V f
+current of 5 uA at 1.25 times, against 0.48 mA after derating for its narrowest elements, the two
+Via1 cuts and the 0.4 um Metal3 stub.
 
 Scan
 ----

@@ -3,9 +3,8 @@ source flow/common.tcl
 load_checkpoint 5_2_eco
 
 # CORE_CLK TRUNK
-# The routers kept the trunk as special wiring. It becomes regular wiring of the same shapes,
-# at twice the minimum width and with the stacks' landing pads as patches, so that extraction
-# and the trunk check read it.
+# The routers kept the trunk as special wiring. It becomes regular wiring of the same shapes and
+# the same cut arrays, at twice the minimum width, so that extraction and the trunk check read it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -25,38 +24,48 @@ if {$rule eq "NULL"} {
   }
 }
 
+# Each via level is one via, a generated array of cuts, so a stack is a sequence of vias
 set vias {}
-set pads {}
 set wires {}
+set stub {}
 foreach swire [$trunk getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia]} {
-      lappend vias [list [[$box getTechVia] getName] {*}[$box getViaXY]]
+      set via [$box getBlockVia]
+      set add addVia
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+        set add addTechVia
+      }
+      lappend vias [list {*}[$box getViaXY] [[$via getBottomLayer] getRoutingLevel] $add $via]
     } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
       lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[[$box getTechLayer] getName] eq "Metal3" && $stub eq ""} {
+      set stub [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } else {
-      lappend pads [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      error "the trunk [$trunk getName] has an unexpected [[$box getTechLayer] getName] shape"
     }
   }
 }
-if {[llength $vias] != 8 || [llength $wires] != 2} {
-  error "the trunk [$trunk getName] has [llength $vias] special vias and [llength $wires] TopMetal1 wires, not 8 and 2"
-}
 
-# Stack points: the pad end carries three vias, the buffer end five
-set points [lsort -unique [lmap via $vias {lrange $via 1 2}]]
-set stacks [lsort -integer -index 1 $points]
-lassign [lindex $stacks 0] pad_x pad_y
-lassign [lindex $stacks 1] root_x root_y
-set stub [lindex [lsort -integer -index 2 [lsearch -all -inline -index 0 $pads Metal3]] 0]
-
-proc patch {encoder layer x y} {
-  foreach pad $::pads {
-    lassign $pad name x0 y0 x1 y1
-    if {$name eq $layer && $x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
-      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-    }
+# Stack points: the pad end carries three via levels, the buffer end five
+lassign [lsort -integer -index 1 [lsort -unique [lmap via $vias {lrange $via 0 1}]]] pad_point root_point
+lassign $pad_point pad_x pad_y
+lassign $root_point root_x root_y
+set pad_vias {}
+set root_vias {}
+foreach via $vias {
+  if {[lrange $via 0 1] eq $pad_point} {
+    lappend pad_vias $via
+  } else {
+    lappend root_vias $via
   }
+}
+set pad_vias [lsort -integer -index 2 $pad_vias]
+set root_vias [lsort -integer -decreasing -index 2 $root_vias]
+if {[llength $pad_vias] != 3 || [llength $root_vias] != 5 || [llength $wires] != 2 || $stub eq ""} {
+  error "the trunk [$trunk getName] has [llength $pad_vias] and [llength $root_vias] via levels at its ends and\
+    [llength $wires] TopMetal1 wires, not 3, 5 and 2 with a Metal3 stub"
 }
 
 foreach swire [$trunk getSWires] {
@@ -66,17 +75,15 @@ $trunk clearSpecial
 set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $trunk]
 $encoder newPath [$tech findLayer Metal3] ROUTED [$rule getLayerRule [$tech findLayer Metal3]]
-$encoder addPoint $pad_x [expr {[lindex $stub 2] + [[$tech findLayer Metal3] getWidth]}]
+$encoder addPoint $pad_x [expr {[lindex $stub 1] + [[$tech findLayer Metal3] getWidth]}]
 $encoder addPoint $pad_x $pad_y
-foreach via {Via3_XX Via4_XX TopVia1EWNS} layer {Metal4 Metal5 TopMetal1} {
-  $encoder addTechVia [$tech findVia $via]
-  patch $encoder $layer $pad_x $pad_y
+foreach via $pad_vias {
+  $encoder {*}[lrange $via 3 4]
 }
 $encoder addPoint $pad_x $root_y
 $encoder addPoint $root_x $root_y
-foreach via {TopVia1EWNS Via4_XX Via3_XX Via2_XX Via1_XX} layer {Metal5 Metal4 Metal3 Metal2 Metal1} {
-  $encoder addTechVia [$tech findVia $via]
-  patch $encoder $layer $root_x $root_y
+foreach via $root_vias {
+  $encoder {*}[lrange $via 3 4]
 }
 $encoder end
 $trunk setNonDefaultRule $rule

@@ -4,69 +4,7 @@ source flow/common.tcl
 load_checkpoint 4_cts
 
 # CORE_CLK TRUNK
-# The trunk from the pad's p2c pin to u_clock_root is drawn on TopMetal1 at twice the minimum
-# width, with a via stack at each end. The routers move or stall on FIXED regular wiring, so
-# the net is made special for routing and its shapes are special wires, which both routers
-# keep and route around. The final stage copies them into regular wiring for extraction.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
-set pad_pin [[$block findInst u_pad_core_clk] findITerm p2c]
-set root_pin [[$block findInst u_clock_root] findITerm A]
-set trunk [$pad_pin getNet]
-if {[$root_pin getNet] ne $trunk} {
-  error "u_clock_root/A is not on the trunk [$trunk getName]"
-}
-
-proc pin_box {iterm layer_name} {
-  foreach shape [$iterm getGeometries] {
-    lassign $shape layer box
-    if {[$layer getName] eq $layer_name} {
-      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no $layer_name shape"
-}
-
-# A pad of 0.8 um on each metal of a stack meets the minimum area
-proc via_stack {swire x y vias} {
-  set half [expr {round(0.4 * [[ord::get_db_block] getDefUnits])}]
-  foreach name $vias {
-    set via [[ord::get_db_tech] findVia $name]
-    odb::dbSBox_create $swire $via $x $y STRIPE
-    set top [$via getTopLayer]
-    if {[$top getName] ne "TopMetal1"} {
-      odb::dbSBox_create $swire $top [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
-    }
-  }
-}
-
-set top_layer [$tech findLayer TopMetal1]
-set half_width [$top_layer getWidth]
-set swire [odb::dbSWire_create $trunk ROUTED]
-
-# Pad end: the p2c pin's Metal3 edge is continued north out of the pad's obstruction
-lassign [pin_box $pad_pin Metal3] pad_x0 pad_y0 pad_x1 pad_y1
-set pad_x [expr {($pad_x0 + $pad_x1) / 2}]
-set pad_stack_y [expr {$pad_y1 + round(2.5 * $dbu)}]
-odb::dbSBox_create $swire [$tech findLayer Metal3] $pad_x0 $pad_y0 $pad_x1 [expr {$pad_stack_y + round(0.4 * $dbu)}] STRIPE
-via_stack $swire $pad_x $pad_stack_y {Via3_XX Via4_XX TopVia1EWNS}
-
-# Buffer end
-lassign [pin_box $root_pin Metal1] root_x0 root_y0 root_x1 root_y1
-set root_x [expr {($root_x0 + $root_x1) / 2}]
-set root_y [expr {($root_y0 + $root_y1) / 2}]
-via_stack $swire $root_x $root_y {Via1_XX Via2_XX Via3_XX Via4_XX TopVia1EWNS}
-
-# TopMetal1 north from the pad, then east or west to the buffer
-odb::dbSBox_create $swire $top_layer [expr {$pad_x - $half_width}] [expr {$pad_stack_y - $half_width}] \
-  [expr {$pad_x + $half_width}] [expr {$root_y + $half_width}] STRIPE
-odb::dbSBox_create $swire $top_layer [expr {min($pad_x, $root_x) - $half_width}] [expr {$root_y - $half_width}] \
-  [expr {max($pad_x, $root_x) + $half_width}] [expr {$root_y + $half_width}] STRIPE
-$trunk setSpecial
-puts [format "core_clk trunk drawn on TopMetal1 from (%.2f, %.2f) to (%.2f, %.2f)" \
-  [expr {$pad_x / double($dbu)}] [expr {$pad_stack_y / double($dbu)}] \
-  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+source flow/clock_trunk.tcl
 
 # LAYERS
 # Signals stay on Metal1 to Metal5. Metal2 carries most pin access, so it keeps the most reserve.

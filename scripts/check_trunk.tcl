@@ -54,6 +54,36 @@ foreach iterm [$trunk getITerms] {
   set load_pf [expr {$load_pf + [get_property $port capacitance]}]
 }
 
+# VIA STACKS
+# A via belongs to the stack of the pin that it lies within 5 um of. Each end's stack runs from
+# its pin's top layer to TopMetal1, and a via anywhere else forms a stack of its own.
+set ends [dict create "pad end" [$pad findITerm p2c] "buffer end" [[$block findInst u_clock_root] findITerm A]]
+proc stack_of {x y} {
+  dict for {end iterm} $::ends {
+    set box [$iterm getBBox]
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    if {hypot($dx, $dy) <= 5.0 * $::dbu} {
+      return $end
+    }
+  }
+  return [format "stack at (%.2f, %.2f)" [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+set stacks [dict create]
+set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+dict for {end iterm} $ends {
+  set pin_level 0
+  foreach shape [$iterm getGeometries] {
+    set pin_level [expr {max($pin_level, [[lindex $shape 0] getRoutingLevel])}]
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] >= $pin_level &&
+        [[$layer getUpperLayer] getRoutingLevel] <= $top_level} {
+      dict set stacks $end [$layer getName] 0
+    }
+  }
+}
+
 # SHAPES
 # Each segment's width is its narrow side, its length the long side less the width
 set lengths [dict create]
@@ -79,11 +109,11 @@ while {[$paths getNextPath $path]} {
           set cut_layer [[$box getTechLayer] getName]
         }
       }
-      set allowed [expr {$derating * [dict get $limits $cut_layer] * $cuts}]
-      if {$allowed < $narrowest_ma} {
-        set narrowest_ma $allowed
-        set narrowest "$cuts $cut_layer [expr {$cuts == 1 ? "cut" : "cuts"}]"
+      set stack [stack_of [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      if {![dict exists $stacks $stack $cut_layer]} {
+        dict set stacks $stack $cut_layer 0
       }
+      dict set stacks $stack $cut_layer [expr {[dict get $stacks $stack $cut_layer] + $cuts}]
       continue
     }
     set layer [$shape getTechLayer]
@@ -107,6 +137,23 @@ while {[$paths getNextPath $path]} {
     if {$allowed < $narrowest_ma} {
       set narrowest_ma $allowed
       set narrowest [format "%s at %.2f um" $name $width]
+    }
+  }
+}
+
+# CUTS PER LEVEL
+# Every via level of a stack needs two cuts. The cuts of one level share its current.
+dict for {stack levels} $stacks {
+  puts "trunk cuts, $stack: [join [lmap {level cuts} $levels {format "%s %d" $level $cuts}] ", "]"
+  dict for {level cuts} $levels {
+    set noun [expr {$cuts == 1 ? "cut" : "cuts"}]
+    if {$cuts < 2} {
+      fail "$level at the $stack has $cuts $noun, under two"
+    }
+    set allowed [expr {$derating * [dict get $limits $level] * $cuts}]
+    if {$allowed < $narrowest_ma} {
+      set narrowest_ma $allowed
+      set narrowest "$cuts $level $noun at the $stack"
     }
   }
 }
