@@ -69,7 +69,7 @@ $(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_
 $(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
 $(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(COMMON) $(LIBRARIES_FAST),$(CTS_VARS)))
 $(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl flow/input_hold.tcl flow/inputs_slow.tcl $(COMMON),$(LANE_VARS)))
-$(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/clock_trunk.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
+$(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/clock_trunk.tcl scripts/check_clock_routes.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call stage_inputs,detail_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON),$(DETAIL_ROUTE_VARS)))
 $(eval $(call stage_inputs,eco,$(FLOW_DIR)/5_route.odb flow/eco_extract.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl constraints/shift.sdc $(COMMON),$(ECO_VARS)))
 $(eval $(call stage_inputs,final,$(FLOW_DIR)/5_2_eco.odb flow/final.tcl $(COMMON),))
@@ -163,7 +163,7 @@ SIGNOFF_FLAGS ?=
 # The project's own checks run whatever the command's verdict, and the target fails if either does.
 # Those that read only the layout run beside the command, four at a time; the EM, IR and view checks
 # read its extraction and supply analysis and follow it. The command's output is printed when it ends.
-SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-chroma \
+SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-clock-routes check-chroma \
   check-field pinout
 signoff: $(FLOW_DIR)/6_final.gds reports
 	mkdir -p $(SIGNOFF_DIR); \

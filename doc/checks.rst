@@ -58,6 +58,12 @@ Checks
      - ``check_layers.tcl`` on the final database
      - Signal nets use Metal1 to Metal5 only, and only the ``core_clk`` trunk also uses TopMetal1
      - A signal net given a TopVia1 and a TopMetal1 segment, and a database with no routed net
+   * - ``check-clock-routes``
+     - ``check_clock_routes.tcl`` on the final database, and by the global route stage on its guides
+     - Every ``core_clk`` net from the pad to the register and macro clock pins is routed, and none
+       exceeds the rectilinear spanning tree of its pins by more than 400 um
+     - r14's global route (18 nets over, up to 1,659 um), its routed and final databases, and its
+       clock tree database, which has no routes
    * - ``check-ir``
      - ``check_ir.py`` on the sign-off run's ``report.json``, ``ir/VDD.voltage.csv`` and
        ``ir/VSS.voltage.csv``

@@ -452,6 +452,22 @@ remaining slew, capacitance and fanout violations. Antennas are repaired with ``
 diodes after this repair. The other order stopped the repair with EST-0104 (inconsistent
 parasitics state) once the diodes were in.
 
+A clock net that the global router leads round a macro row delays its leaves by more than the tree
+builder planned for, since it balanced the tree on placement estimates.
+``scripts/check_clock_routes.tcl`` walks the ``core_clk`` network from the pad through buffers,
+inverters and clock gates to the register and macro clock pins. It measures each net's route, from its
+wires once it is routed and from the gcell steps of its guides before, and lists the ten nets whose
+route most exceeds the rectilinear spanning tree of their pins. The global route stage runs it last,
+and ``make signoff`` on the final database. It fails on a clock net without a route and on a detour
+over 400 um. In r14's extracted slow corner, ``clknet_8_200_0_core_clk_spine_regs``, routed 2.17 mm
+for a 0.74 mm tree, reaches its leaf buffers' outputs 0.72 to 0.74 ns after its driver, where nets of
+the same level routed 0.58 to 0.74 mm take 0.30 ns. A detour thus costs about 0.3 ns per mm, and 400
+um about 0.12 ns, more than twice the 50 ps hold uncertainty. Elmore's formula with the kit's clock
+wire (2.49 ohm and 0.145 fF per um) behind a ``sg13g2_buf_4`` and eight register clock pins gives 0.12
+to 0.13 ns. r14's own tree, globally routed without the signal nets, stays under the bound (worst 343
+um, a net that passes the middle macro row in the centre channel), while r14's global route has 18
+nets over it, up to 1.66 mm, 11 of them led round the east end of the middle row.
+
 Plain fill cells go in before detailed routing, because the kit's decap cells break M1.b. Detailed
 routing then runs on ``NUM_CORES`` threads for up to 64 iterations.
 

@@ -92,3 +92,10 @@ puts [exec cat $report]
 
 save_checkpoint 5_1_grt
 write_def $flow_dir/5_1_grt.def
+# CLOCK ROUTES
+# A clock net led far round stops the flow, as overflow does
+if {[catch {source scripts/check_clock_routes.tcl}]} {
+  save_checkpoint 5_1_grt_failed
+  exit 1
+}
+
