@@ -32,3 +32,14 @@ check-clock-routes: $(CLOCK_ROUTES_ODB) scripts/check_clock_routes.tcl
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py
 	python3 scripts/check_ir.py $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir --work $(CHECKS_DIR)/ir
+
+# Picture of the core_clk nets with the largest detours, drawn over the macros
+CLOCK_PICTURE_ODB ?= $(FLOW_DIR)/5_1_grt.odb
+CLOCK_PICTURE_NETS ?= 6
+CLOCK_PICTURE ?= $(FLOW_DIR)/clock_routes.png
+.PHONY: clock-picture
+clock-picture: $(CLOCK_PICTURE_ODB) scripts/clock_route_picture.tcl scripts/clock_route_picture.py \
+  scripts/check_clock_routes.tcl
+	CHECK_ODB=$(CLOCK_PICTURE_ODB) PICTURE_NETS=$(CLOCK_PICTURE_NETS) PICTURE_TEXT=$(CLOCK_PICTURE:.png=.txt) \
+	  $(CHECK_OPENROAD) scripts/clock_route_picture.tcl
+	$(PYTHON_EXE) scripts/clock_route_picture.py $(CLOCK_PICTURE:.png=.txt) $(CLOCK_PICTURE)
