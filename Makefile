@@ -225,3 +225,4 @@ include flow/bist.mk
 include flow/reset_final.mk
 include flow/views.mk
 include flow/pinout.mk
+include flow/stage_timing.mk
