@@ -17,21 +17,24 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
 # SCAN PORTS
-# The tester's 10 ns on either side count from the clock at the pin, as at every pad
-set scan_inputs [get_ports afe_ch*_d*]
-set_input_delay -clock core_clk -max 10.0 $scan_inputs
-set_input_delay -clock core_clk -min 0.0 $scan_inputs
-set scan_outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
-set_output_delay -clock core_clk -max 10.0 $scan_outputs
-set_output_delay -clock core_clk -min 0.0 $scan_outputs
+# The tester's 10 ns on either side count from the clock at the pin, as at every pad. A scan port
+# counts from the clock of its own chain, which is core_clk for chains 0 to 5. The other AFE and
+# output pins carry no scan data and take core_clk too.
+set core_inputs [get_ports {afe_ch0_d* afe_ch1_d[0] afe_ch1_d[3] afe_ch1_d[4] afe_ch2_d* afe_ch3_d* afe_ch4_d* afe_ch5_d*}]
+set_input_delay -clock core_clk -max 10.0 $core_inputs
+set_input_delay -clock core_clk -min 0.0 $core_inputs
+set core_outputs [get_ports {lane0_d[0] lane0_d[1] lane0_d[2] lane0_d[3] lane0_d[4] lane0_d[5] lane1_d* lane2_d* lane*_clk spi_miso irq}]
+set_output_delay -clock core_clk -max 10.0 $core_outputs
+set_output_delay -clock core_clk -min 0.0 $core_outputs
 
 # Chains 6 and 7 shift on afe_clk and out_clk, whose pins the tester drives from the same source.
-# Their ends are timed against their own clock too, since the crossings below carry no hold check.
+# Their ports meet no core_clk register in shift. afe_ch1_d[2] also reaches the AFE capture flops'
+# D pins on afe_clk, which shift does not select. These paths are timed as one clock.
 foreach {clock scan_input scan_output} {afe_clk afe_ch1_d[1] lane0_d[6] out_clk afe_ch1_d[2] lane0_d[7]} {
-  set_input_delay -clock $clock -max 10.0 -add_delay [get_ports $scan_input]
-  set_input_delay -clock $clock -min 0.0 -add_delay [get_ports $scan_input]
-  set_output_delay -clock $clock -max 10.0 -add_delay [get_ports $scan_output]
-  set_output_delay -clock $clock -min 0.0 -add_delay [get_ports $scan_output]
+  set_input_delay -clock $clock -max 10.0 [get_ports $scan_input]
+  set_input_delay -clock $clock -min 0.0 [get_ports $scan_input]
+  set_output_delay -clock $clock -max 10.0 [get_ports $scan_output]
+  set_output_delay -clock $clock -min 0.0 [get_ports $scan_output]
 }
 
 # SPI inputs carry no scan data and enter through synchronizers in every mode, so they are

@@ -477,10 +477,10 @@ before those cells, missed there by 1.808 ns at slow). The scan output figures a
 ``lane0_d[0]`` to ``lane0_d[7]``, the worst being ``lane0_d[5]`` or ``lane0_d[2]`` for setup and
 ``lane0_d[6]`` for hold.
 
-Hold at the scan inputs of chains 6 and 7 (``afe_ch1_d[1]`` and ``afe_ch1_d[2]``) is not timed. The
-shift constraints count the tester's budget from ``core_clk`` and treat those inputs as crossings to
-``afe_clk`` and ``out_clk``, which carry a setup bound of one shift period but no hold check. Their
-setup slack is in the table.
+Every scan port is timed for setup and hold against the clock of its own chain. The tester's budget
+at ``afe_ch1_d[1]`` and ``lane0_d[6]`` counts from the ``afe_clk`` pin, and at ``afe_ch1_d[2]`` and
+``lane0_d[7]`` from the ``out_clk`` pin. The first flops of chains 6 and 7 capture on the falling
+edge, so their scan inputs hold by about half a shift period and need no delay cells.
 
 Memory BIST
 -----------

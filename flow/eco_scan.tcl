@@ -8,19 +8,21 @@ read_spef $flow_dir/5_2_eco_before_slow.spef
 
 # SCAN INPUT HOLD IN SHIFT MODE
 # A chain's scan input shares its pad with the AFE capture flops, and its tester budget counts from
-# the core_clk pin, so the first flop of a core_clk chain sees the data change a whole tree latency
-# before its clock edge. Functional mode never times this branch for hold. Here, with the shift
-# constraints at slow, delay cells go in front of each such flop until its hold slack reaches
-# SCAN_INPUT_HOLD_NS. The cells are tried in this session only: the insertions are written out
-# for the ECO session, which makes them inside its incremental routing. Shift runs at 20 MHz, so
-# setup has tens of nanoseconds to spare.
+# the pin of the chain's own clock, so the chain's first flop sees the data change a whole tree
+# latency before its clock edge. Functional mode never times this branch for hold. Here, with the
+# shift constraints at slow, delay cells go in front of the first flop of every chain until the
+# hold slack from its scan input reaches SCAN_INPUT_HOLD_NS. Only paths into scan data pins count,
+# so that no cell lands in front of an AFE capture flop's D pin. The cells are tried in this
+# session only: the insertions are written out for the ECO session, which makes them inside its
+# incremental routing. Shift runs at 20 MHz, so setup has tens of nanoseconds to spare.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set scan_data_pins [get_pins */SCD]
 set commands {}
 for {set round 0} {1} {incr round} {
   set late 0
   foreach port [get_ports afe_ch*_d*] {
-    set ends [find_timing_paths -from $port -path_delay min -group_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -from $port -to $scan_data_pins -path_delay min -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
       continue
     }
@@ -49,7 +51,7 @@ for {set round 0} {1} {incr round} {
   }
 }
 foreach port [get_ports afe_ch*_d*] {
-  set ends [find_timing_paths -from $port -path_delay min -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -from $port -to $scan_data_pins -path_delay min -group_path_count 1 -sort_by_slack]
   if {[llength $ends]} {
     puts [format "%-14s hold slack %.3f ns in shift at slow" [get_full_name $port] [get_property [lindex $ends 0] slack]]
   }
