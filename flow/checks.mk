@@ -43,3 +43,14 @@ clock-picture: $(CLOCK_PICTURE_ODB) scripts/clock_route_picture.tcl scripts/cloc
 	CHECK_ODB=$(CLOCK_PICTURE_ODB) PICTURE_NETS=$(CLOCK_PICTURE_NETS) PICTURE_TEXT=$(CLOCK_PICTURE:.png=.txt) \
 	  $(CHECK_OPENROAD) scripts/clock_route_picture.tcl
 	$(PYTHON_EXE) scripts/clock_route_picture.py $(CLOCK_PICTURE:.png=.txt) $(CLOCK_PICTURE)
+
+# Core supply pad current, split by pad from the sign-off's grid currents, for the integration notes.
+# The caption names the run, for example PAD_CURRENT_RUN="r14 (layout of a829678)".
+PAD_CURRENT_RUN ?=
+.PHONY: pad-current
+pad-current: $(ROUTED_ODB) $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv \
+  scripts/pad_current.tcl scripts/pad_current.py
+	mkdir -p $(CHECKS_DIR)
+	CHECK_ODB=$(ROUTED_ODB) PAD_TABLE=$(CHECKS_DIR)/supply_pads.txt $(CHECK_OPENROAD) scripts/pad_current.tcl
+	python3 scripts/pad_current.py $(CHECKS_DIR)/supply_pads.txt $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir \
+	  --run "$(PAD_CURRENT_RUN)" --output $(CHECKS_DIR)/pad_current.rst
