@@ -93,7 +93,8 @@ instance names. Rows stand flush with the north and south core edges and across 
 columns line up through the rows, and the orientations follow the table in the specification's Floorplan
 section. The macro pins lie on its lower edge in R0, so R0 faces the band below a macro and MX
 the band above it. Rows are cut 10 um around each macro and a hard placement blockage fills the
-40 um gap inside each pair.
+40 um gap inside each pair. A further blockage keeps the centre channel free of cells beside the
+middle row, for the wires that cross the row (see Clock tree).
 
 Pad ring
 --------
@@ -280,12 +281,24 @@ Clock tree
 ----------
 
 The ``core_clk`` pad drives ``u_clock_root`` through its trunk. The clock tree step adds a second
-``sg13g2_buf_16``, ``u_clock_spine``, at the core centre straight above it, so the net between the
-two is the spine up the centre channel. The pad's trunk carries a non-default rule of twice the
-minimum width and spacing. Until run r10 the spine and the macro clock nets carried it too; in r10's
-global route the two middle macro pair nets counted 200 tracks each in gcells of 3, which made 60%
-of the first overflow (17 extra rounds to clear it, 7 without the rule), and the ECO's router left
-the ruled nets open in r08 and r09 (see the ECO section). The tree builder then builds one tree for every net that
+``sg13g2_buf_16``, ``u_clock_spine``, in the centre channel just south of the middle macro row, so
+the net between the two is the spine up the centre channel. From it two ``sg13g2_buf_16`` at the
+channel's ends beside the middle row, ``u_clock_spine_north`` and ``u_clock_spine_south``, each take
+the register and clock gate pins of their half of the core. The pad's trunk carries a non-default
+rule of twice the minimum width and spacing. Until run r10 the spine and the macro clock nets
+carried it too; in r10's global route the two middle macro pair nets counted 200 tracks each in
+gcells of 3, which made 60% of the first overflow (17 extra rounds to clear it, 7 without the
+rule), and the ECO's router left the ruled nets open in r08 and r09 (see the ECO section).
+
+Until r14 one tree grew from the core centre over the whole core. The tree builder placed branch
+buffers that fell on the middle macro row at the row's nearer edge, often the one away from their
+sinks, so those nets had to cross the row. The centre channel beside the middle row held 2,934 cells
+whose own nets took 363 of the 377 crossings of the row's centre line there, and the global router
+led the crossing clock nets round the row's ends, up to 2.7 mm for 0.3 mm of pins (run record
+r15). With a tree for each half of the core, no net below the spine has to cross the row, and a hard
+placement blockage keeps the centre channel beside the row free of cells, so that the few clock nets
+that do cross it (the spine and the macro clock root) find its tracks free.
+The tree builder then builds one tree for every net that
 reaches a register or a clock gate: the net of ``u_clock_spine``, each of the gated branches and
 the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most 8 sinks, because the
 kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
@@ -301,10 +314,10 @@ the DDR multiplexers' selects, makes the inverter a ``sg13g2_inv_8``, and places
 so that the two trees start together.
 
 The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
-builds and the tree builder leaves alone. A ``sg13g2_buf_16`` at the core centre, fed by the spine
-beside ``u_clock_spine``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row.
-Each of those drives a ``sg13g2_buf_16`` beside each macro pair of its row, and that one the four
-clock pins of its pair. When the row buffer drove all eight pins across the row, the far pins saw
+builds and the tree builder leaves alone. A ``sg13g2_buf_16`` beside ``u_clock_spine``, on the same
+net from ``u_clock_root``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row, two
+for the middle row, whose pairs face opposite bands. Each of those drives a ``sg13g2_buf_16`` beside
+each macro pair on its side, and that one the four clock pins of its pair. When the row buffer drove all eight pins across the row, the far pins saw
 0.48 ns of slew at fast after routing, against the macro's limit of 0.38 ns. The macros are so
 clocked about 1.1 ns ahead of the mean register at slow, which covers their input hold of 0.85 ns.
 
@@ -327,7 +340,8 @@ and port budgets count from the built tree. Slew, capacitance and fanout are rep
 20% of each limit in reserve (``SLEW_MARGIN``, ``CAP_MARGIN``), since the placement estimates fall
 short of the routed wires. Setup is then repaired on every failing endpoint, the reset's recovery
 paths among them, and the design repair runs once more, because the setup repair's buffer removal
-can merge loads beyond the fanout limit. Hold is repaired last. All of this runs with the slow and
+can merge loads beyond the fanout limit. Hold is repaired last, and a delay cell goes only on a
+path that keeps 0.2 ns of setup slack after it (``HOLD_SETUP_MARGIN``). All of this runs with the slow and
 fast libraries loaded together, with a hold margin of 0.05 ns. Hold at the lane outputs and at the
 AFE inputs is left out of this repair and mended by the next step at the fast corner alone. With
 both corners loaded, the ``afe_clk`` tree mixes their latencies, and the repair started from
@@ -441,7 +455,10 @@ sign-off, without this step, the extracted wires left 327 pins over the slew lim
 reset tree of ``sg13g2_buf_1`` that missed recovery by 1.73 ns, and setup misses of up to 1.89 ns
 on paths with two or three wires of about 0.2 pF each. The step repairs slew, capacitance and
 fanout with the same margins as after the tree, repairs setup on every failing endpoint and then
-hold. After each repair the cells are legalized and the whole design is routed globally again.
+hold, again only where 0.2 ns of setup slack remains. In r14 this hold repair, made with setup
+violations allowed, put five delay cells (3.5 ns) on a line store read path behind a detoured clock
+leaf, and that path closed the sign-off by 9 ps. What it leaves, the ECO repairs on the extracted
+wires, where the clock arrivals are those of the routed tree. After each repair the cells are legalized and the whole design is routed globally again.
 Until run r10 only the nets of moved cells were routed again; in r10 about 3,300 hold cells moved
 the cells by 2.1 um on average (clock nets that the global route led around the middle macro row
 put up to 1.7 ns of wire delay in front of some leaves, and 1,644 endpoints missed hold), and that incremental route had not

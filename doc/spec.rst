@@ -520,7 +520,8 @@ channel, a 200 um channel down the centre and 80 um at each side: 2 x 80 + 4 x 4
 
 In R0 the signal pins lie on the macro's lower edge, so MX turns them north. The two bands between the
 rows are each (2,332.26 - 3 x 336.46) / 2 = 662 um high. The 40 um gaps carry no cells, and rows stop a
-10 um halo short of each macro.
+10 um halo short of each macro. The centre channel beside the middle row carries no cells either, so
+that its tracks serve the wires that cross the row.
 
 Units and data flow
 -------------------
@@ -529,7 +530,8 @@ The data flows from the north-west corner to the south-east corner.
 
 * ``afe_capture`` and ``afe_fifo`` sit at the west end of the upper band next to ``afe_clk``.
 * ``frontend`` and ``resampler`` fill the west half of the upper band.
-* The comb arithmetic sits in the centre channel, between the line stores of both bands.
+* The comb arithmetic sits in the centre channel above and below the middle row, between the line
+  stores of both bands.
 * ``chroma_demod``, ``bt656_pack`` and the output logic fill the lower band towards the east, with
   lanes 0 and 1 at the east edge and lane 2 at the south-east.
 * ``spi_regs`` and ``mbist`` sit in the lower band west of the centre.
@@ -588,8 +590,10 @@ Clock distribution
 The ``core_clk`` pad is at the middle of the south side, below the centre channel. The first buffer
 tier, one ``sg13g2_buf_16``, stands just inside the core edge. The trunk from the pad to it is at most
 300 um long at twice minimum width, on TopMetal1 under the ring's TopMetal2 edge, with Metal5 only for
-jogs. From that buffer a spine at twice minimum width runs north up the centre channel on Metal4 and
-Metal5 to the tree's root at the core centre, about 1,050 um, and the tree builder takes over there.
+jogs. From that buffer a spine runs north up the centre channel to a ``sg13g2_buf_16`` just south of
+the middle macro row, about 950 um. That buffer drives one ``sg13g2_buf_16`` at each end of the
+channel beside the middle row, and the tree builder grows a tree from each over its half of the
+core, so that no net below the spine crosses the middle row.
 TopMetal1 carries no other signal.
 
 ``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side

@@ -95,6 +95,8 @@ CTS_SINK_BUFFER := sg13g2_buf_4
 CLOCK_LEAF_REACH_UM := 150
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
+# Setup slack that hold repair before routing leaves on any path it delays
+HOLD_SETUP_MARGIN := 0.2
 CORNERS := slow fast
 
 # LANE OUTPUTS

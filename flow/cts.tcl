@@ -28,33 +28,9 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# CLOCK SPINE
-# A second buf_16 at the core centre ends the spine that u_clock_root drives up the centre
-# channel; the tree grows from there
-set root [$block findInst u_clock_root]
-set root_net [[$root findITerm X] getNet]
-set spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
-set spine [odb::dbInst_create $block $spine_master u_clock_spine]
-set spine_net [odb::dbNet_create $block core_clk_spine]
-move_loads $root_net $spine_net [list $root]
-[$spine findITerm A] connect $root_net
-[$spine findITerm X] connect $spine_net
-lassign [$root getLocation] root_x root_y
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-place_near $spine $root_x $centre_y
-
-# MACRO CLOCK
-# The line store macros hang on a tree of their own, built here and left out of the tree
-# builder: a buf_16 at the core centre, fed by the spine beside u_clock_spine, drives one buf_16
-# in the centre channel for each macro row. The macros are so clocked about 1.2 ns ahead of the
-# registers at slow, which covers their 0.85 ns input hold and shortens the read path.
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
-set macro_root [odb::dbInst_create $block $buffer_master u_clock_macro]
-set macro_net [odb::dbNet_create $block core_clk_macro]
-[$macro_root findITerm A] connect $root_net
-[$macro_root findITerm X] connect $macro_net
-place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
-
+# MACRO ROWS
+# The centre channel beside the middle row is kept free of cells for the wires that cross the row,
+# so the clock buffers of the core centre stand just south of it
 set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM)} {
@@ -64,26 +40,51 @@ foreach inst [$block getInsts] {
 if {[dict size $rows] != 3} {
   error "expected three macro rows, found [dict size $rows]"
 }
+set middle_box [[lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] 1]] 0] getBBox]
+set clearance [expr {round(($::env(MACRO_HALO) + 5.0) * $dbu)}]
+set north_y [expr {[$middle_box yMax] + $clearance}]
+set south_y [expr {[$middle_box yMin] - $clearance}]
+
+# CLOCK SPINE
+# A second buf_16 south of the middle row ends the spine that u_clock_root drives up the centre
+# channel; the trees grow from there
+set root [$block findInst u_clock_root]
+set root_net [[$root findITerm X] getNet]
+set spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set spine [odb::dbInst_create $block $spine_master u_clock_spine]
+set spine_net [odb::dbNet_create $block core_clk_spine]
+move_loads $root_net $spine_net [list $root]
+[$spine findITerm A] connect $root_net
+[$spine findITerm X] connect $spine_net
+lassign [$root getLocation] root_x root_y
+set centre_y [expr {$south_y - round(4 * $row_height * $dbu)}]
+place_near $spine $root_x $centre_y
+
+# MACRO CLOCK
+# The line store macros hang on a tree of their own, built here and left out of the tree
+# builder: a buf_16 beside u_clock_spine, on the same net from u_clock_root, drives one buf_16 in
+# the centre channel for each macro row. The macros are so clocked about 1.2 ns ahead of the
+# registers at slow, which covers their 0.85 ns input hold and shortens the read path.
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set macro_root [odb::dbInst_create $block $buffer_master u_clock_macro]
+set macro_net [odb::dbNet_create $block core_clk_macro]
+[$macro_root findITerm A] connect $root_net
+[$macro_root findITerm X] connect $macro_net
+place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
 
 # Each row buffer drives one buf_16 beside each macro pair, and that one the pair's four clock
 # pins. A row buffer that drove all eight pins across the row gave the far pins 0.48 ns of slew
-# at fast, against the macro's limit of 0.38 ns.
+# at fast, against the macro's limit of 0.38 ns. The middle row's pairs face opposite ways, so
+# each gets a row buffer on its own side of the row, and only core_clk_macro crosses it.
 set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set macro_pins 0
 set macro_nets [list $macro_net]
 set macro_buffers {u_clock_macro}
 foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
-  set row_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_$name]
-  set row_net [odb::dbNet_create $block core_clk_macro_$name]
-  [$row_buffer findITerm A] connect $macro_net
-  [$row_buffer findITerm X] connect $row_net
-  lappend macro_nets $row_net
-  lappend macro_buffers u_clock_macro_$name
-  set row_pin_y {}
+  set faces [dict create]
   foreach side {west east} {
     set pair_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_${name}_$side]
     set pair_net [odb::dbNet_create $block core_clk_macro_${name}_$side]
-    [$pair_buffer findITerm A] connect $row_net
     [$pair_buffer findITerm X] connect $pair_net
     lappend macro_nets $pair_net
     lappend macro_buffers u_clock_macro_${name}_$side
@@ -112,11 +113,57 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
     }
     set mean_y [expr {round([tcl::mathop::+ {*}$pin_y] / 4.0)}]
     place_near $pair_buffer [expr {round([tcl::mathop::+ {*}$pin_x] / 4.0)}] $mean_y
-    lappend row_pin_y $mean_y
+    set box [[lindex [dict get $rows $row_y] 0] getBBox]
+    dict lappend faces [expr {$mean_y > ([$box yMin] + [$box yMax]) / 2 ? "north" : "south"}] \
+      [list $pair_buffer $mean_y]
   }
-  place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$row_pin_y] / 2.0)}]
+  foreach face [dict keys $faces] {
+    set row_name [expr {[dict size $faces] == 1 ? $name : "${name}_$face"}]
+    set row_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_$row_name]
+    set row_net [odb::dbNet_create $block core_clk_macro_$row_name]
+    [$row_buffer findITerm A] connect $macro_net
+    [$row_buffer findITerm X] connect $row_net
+    lappend macro_nets $row_net
+    lappend macro_buffers u_clock_macro_$row_name
+    set group_y {}
+    foreach pair [dict get $faces $face] {
+      [[lindex $pair 0] findITerm A] connect $row_net
+      lappend group_y [lindex $pair 1]
+    }
+    place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$group_y] / double([llength $group_y]))}]
+  }
 }
 puts "macro clock pins on the pair nets: $macro_pins"
+
+# SPINE HALVES
+# The middle macro row blocks Metal1 to Metal4 across the core. In run r14 the tree builder put
+# branch buffers on the row's far edge from their sinks, and global routing led such nets round
+# the row's ends, up to 2.7 mm for 300 um of pins. Each half of the core now gets a tree of
+# its own, fed from a buffer at its end of the centre channel, so only the spine crosses the row.
+set row_centre [expr {([$middle_box yMin] + [$middle_box yMax]) / 2}]
+set half_nets [dict create]
+set half_buffers {}
+foreach half {north south} y [list $north_y $south_y] {
+  set buffer [odb::dbInst_create $block $spine_master u_clock_spine_$half]
+  set net [odb::dbNet_create $block core_clk_$half]
+  [$buffer findITerm A] connect $spine_net
+  [$buffer findITerm X] connect $net
+  place_near $buffer $root_x $y
+  dict set half_nets $half $net
+  lappend half_buffers u_clock_spine_$half
+}
+set spine_loads {}
+foreach load [$spine_net getITerms] {
+  if {[$load isInputSignal] && [[$load getInst] getName] ni $half_buffers} {
+    lappend spine_loads $load
+  }
+}
+foreach load $spine_loads {
+  lassign [$load getAvgXY] found x y
+  $load disconnect
+  $load connect [dict get $half_nets [expr {$y > $row_centre ? "north" : "south"}]]
+}
+puts "spine halves: [llength [[dict get $half_nets north] getITerms]] pins north, [llength [[dict get $half_nets south] getITerms]] south"
 
 # PORT CLOCK POLARITIES
 # Synthesis hangs the falling-edge flops of afe_clk and out_clk on one inverter among the pad net's
@@ -155,14 +202,14 @@ foreach {pad name} {u_pad_afe_clk afe u_pad_out_clk out} {
 
 unset_dont_touch [get_cells u_clock_root]
 detailed_placement
-foreach name [concat u_clock_root u_clock_spine $macro_buffers] {
+foreach name [concat u_clock_root u_clock_spine $half_buffers $macro_buffers] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 # SUPPLIES
 # global_connect passes over dont_touch cells, so the new buffers are connected first
 global_connect
-set_dont_touch [get_cells {u_clock_root u_clock_spine}]
+set_dont_touch [get_cells [concat u_clock_root u_clock_spine $half_buffers]]
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -311,7 +358,7 @@ repair_electrical
 # Setup repair reaches every failing endpoint here, the reset's recovery paths among them
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_electrical
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

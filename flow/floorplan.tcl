@@ -128,6 +128,15 @@ foreach y $row_y {
   }
 }
 
+# The centre channel beside the middle row carries no cells either. In run r14 its 2,934 cells took
+# the channel's vertical tracks for their own nets, 363 of the 377 nets that crossed the row's
+# centre line there, and global routing led clock nets that had to cross the row round its ends.
+set x0 [expr {round(([lindex $column_x 1] + $macro_width) / $site_width) * $site_width}]
+set x1 [expr {round([lindex $column_x 2] / $site_width) * $site_width}]
+set y [lindex $row_y 1]
+odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y - $halo) * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round(($y + $macro_height + $halo) * $dbu)}]
+
 # The row pieces inside the pair gaps carry no cells, and their rails could miss every strap
 foreach row [$block getRows] {
   if {[[$row getBBox] dx] < round(2 * $pair_gap * $dbu / 3)} {

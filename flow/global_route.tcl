@@ -59,7 +59,11 @@ reroute_moved
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_electrical
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+# A delay cell goes only where setup keeps HOLD_SETUP_MARGIN. In r14 this repair, made with
+# setup violations allowed, put five delay cells (3.5 ns) on a line store read path behind a
+# detoured clock leaf, and that path closed the sign-off by 9 ps. What it leaves is repaired by
+# the ECO on extracted wires.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 reroute_moved
 check_placement -verbose
 unset_dont_touch $lane_cells
@@ -90,8 +94,6 @@ puts $file [format "5_1_grt all corners: %d slew, %d capacitance and %d fanout v
 close $file
 puts [exec cat $report]
 
-save_checkpoint 5_1_grt
-write_def $flow_dir/5_1_grt.def
 # CLOCK ROUTES
 # A clock net led far round stops the flow, as overflow does
 if {[catch {source scripts/check_clock_routes.tcl}]} {
@@ -99,3 +101,5 @@ if {[catch {source scripts/check_clock_routes.tcl}]} {
   exit 1
 }
 
+save_checkpoint 5_1_grt
+write_def $flow_dir/5_1_grt.def

@@ -151,8 +151,8 @@ foreach inst [$block getInsts] {
   }
 }
 set blockages [llength [$block getBlockages]]
-if {$blockages < 6} {
-  fail "$blockages placement blockages, the six pair gaps need one each"
+if {$blockages < 7} {
+  fail "$blockages placement blockages, the six pair gaps and the centre channel beside the middle row need one each"
 }
 
 # PADS

@@ -135,3 +135,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, their chains and the scan output multiplexers ahead of the lane 0 pads are added by the flow after synthesis"
+
+# GOALS
+# Setup at slow keeps 2% of the 9.259 ns period, the spread that the record check allows a slack
+# between runs, so that a rerun cannot take the block negative
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.185
