@@ -315,9 +315,11 @@ so that the two trees start together.
 
 The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
 builds and the tree builder leaves alone. A ``sg13g2_buf_16`` beside ``u_clock_spine``, on the same
-net from ``u_clock_root``, drives one ``sg13g2_buf_16`` in the centre channel for each macro row, two
-for the middle row, whose pairs face opposite bands. Each of those drives a ``sg13g2_buf_16`` beside
-each macro pair on its side, and that one the four clock pins of its pair. When the row buffer drove all eight pins across the row, the far pins saw
+net from ``u_clock_root``, drives one ``sg13g2_buf_16`` in the centre channel for the north and for the
+south row, and one beside each pair of the middle row, whose pairs face opposite bands. Each of those
+drives a ``sg13g2_buf_16`` beside each macro pair on its side, and that one the four clock pins of its
+pair. A middle row buffer in the centre channel, 530 um from its one load along the row's edge, was
+led up to 515 um round in a trial global route, so those two stand beside their pairs. When the row buffer drove all eight pins across the row, the far pins saw
 0.48 ns of slew at fast after routing, against the macro's limit of 0.38 ns. The macros are so
 clocked about 1.1 ns ahead of the mean register at slow, which covers their input hold of 0.85 ns.
 
@@ -455,7 +457,11 @@ sign-off, without this step, the extracted wires left 327 pins over the slew lim
 reset tree of ``sg13g2_buf_1`` that missed recovery by 1.73 ns, and setup misses of up to 1.89 ns
 on paths with two or three wires of about 0.2 pF each. The step repairs slew, capacitance and
 fanout with the same margins as after the tree, repairs setup on every failing endpoint and then
-hold, again only where 0.2 ns of setup slack remains. In r14 this hold repair, made with setup
+hold, again only where 0.2 ns of setup slack remains. Setup repair can isolate a side load behind
+a new buffer again and again until the side path is the slow one. In r15 it left 31 ``rebuffer``
+cells in a row, 4 ns, in front of ``phase_advanced_3[14]`` of the resampler, which missed setup by
+0.64 ns after the ECO. Every ``rebuffer`` cell that drives or is driven by another is therefore
+removed after the setup repair, and setup is repaired once more without new buffers. In r14 this hold repair, made with setup
 violations allowed, put five delay cells (3.5 ns) on a line store read path behind a detoured clock
 leaf, and that path closed the sign-off by 9 ps. What it leaves, the ECO repairs on the extracted
 wires, where the clock arrivals are those of the routed tree. After each repair the cells are legalized and the whole design is routed globally again.
@@ -696,9 +702,9 @@ Sign-off and CI
 
 ``make signoff`` builds every stage from the RTL to the GDS and runs the full sign-off into
 ``build/signoff/full`` (its output in ``build/signoff/full.log``, printed when it ends). The project
-checks that read only the layout and the netlists (scan, reset, BIST, trunk, layers, chroma, field
-and pinout) run beside it, four at a time; the EM and IR checks and the hand-off views read the
-sign-off's supply analysis and extraction and run after it. ``make ci`` runs the function checks of the sign-off, the flow through
+checks that read only the layout and the netlists (scan, reset, BIST, trunk, layers, clock routes,
+chroma, field and pinout) run beside it, four at a time; the EM and IR checks, the hand-off views
+and the supply current by pad read the sign-off's supply analysis and extraction and run after it. ``make ci`` runs the function checks of the sign-off, the flow through
 global placement with its checks, placement, the early sign-off on ``3_place.odb`` and the
 floorplan check.
 
@@ -711,7 +717,10 @@ The extraction reaches the timer through a SPEF in the build folder. Before it d
 report timed pin loads alone and showed +1.03 ns of setup slack at slow where the sign-off found
 -1.89 ns. With it, the same database shows -0.94 ns. The sign-off's slow corner also raises the
 extracted resistance and capacitance by about 11%, which the flow's report does not.
-Each stage's picture is ``<stage>.png`` in the build folder.
+Each stage's picture is ``<stage>.png`` in the build folder. ``make stage-timing`` times every stage's
+database from placement to the final one in ``func``, one corner a session, and lists each stage's
+delay cells, the register clock arrivals and the ten worst setup paths at slow with the delay cells
+on each.
 
 ``make ci-place`` runs synthesis through global placement and then fails on any SDC query that
 matches nothing, on any warning of ``check_setup`` (unconstrained endpoints, ports without delays,

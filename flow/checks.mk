@@ -40,6 +40,7 @@ CLOCK_PICTURE ?= $(FLOW_DIR)/clock_routes.png
 .PHONY: clock-picture
 clock-picture: $(CLOCK_PICTURE_ODB) scripts/clock_route_picture.tcl scripts/clock_route_picture.py \
   scripts/check_clock_routes.tcl
+	mkdir -p $(dir $(CLOCK_PICTURE))
 	CHECK_ODB=$(CLOCK_PICTURE_ODB) PICTURE_NETS=$(CLOCK_PICTURE_NETS) PICTURE_TEXT=$(CLOCK_PICTURE:.png=.txt) \
 	  $(CHECK_OPENROAD) scripts/clock_route_picture.tcl
 	$(PYTHON_EXE) scripts/clock_route_picture.py $(CLOCK_PICTURE:.png=.txt) $(CLOCK_PICTURE)

@@ -75,7 +75,9 @@ place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
 # Each row buffer drives one buf_16 beside each macro pair, and that one the pair's four clock
 # pins. A row buffer that drove all eight pins across the row gave the far pins 0.48 ns of slew
 # at fast, against the macro's limit of 0.38 ns. The middle row's pairs face opposite ways, so
-# each gets a row buffer on its own side of the row, and only core_clk_macro crosses it.
+# each gets a row buffer of its own beside it, and only core_clk_macro crosses the row. A row
+# buffer in the centre channel sent its one load 530 um along the row's edge, which global routing
+# led up to 515 um further round.
 set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set macro_pins 0
 set macro_nets [list $macro_net]
@@ -111,11 +113,12 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
     if {[llength $pin_x] != 4} {
       error "macro row $name has [expr {[llength $pin_x] / 2}] macros on its $side side, not 2"
     }
+    set mean_x [expr {round([tcl::mathop::+ {*}$pin_x] / 4.0)}]
     set mean_y [expr {round([tcl::mathop::+ {*}$pin_y] / 4.0)}]
-    place_near $pair_buffer [expr {round([tcl::mathop::+ {*}$pin_x] / 4.0)}] $mean_y
+    place_near $pair_buffer $mean_x $mean_y
     set box [[lindex [dict get $rows $row_y] 0] getBBox]
     dict lappend faces [expr {$mean_y > ([$box yMin] + [$box yMax]) / 2 ? "north" : "south"}] \
-      [list $pair_buffer $mean_y]
+      [list $pair_buffer $mean_x $mean_y]
   }
   foreach face [dict keys $faces] {
     set row_name [expr {[dict size $faces] == 1 ? $name : "${name}_$face"}]
@@ -125,12 +128,15 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
     [$row_buffer findITerm X] connect $row_net
     lappend macro_nets $row_net
     lappend macro_buffers u_clock_macro_$row_name
+    set group_x {}
     set group_y {}
     foreach pair [dict get $faces $face] {
       [[lindex $pair 0] findITerm A] connect $row_net
-      lappend group_y [lindex $pair 1]
+      lappend group_x [lindex $pair 1]
+      lappend group_y [lindex $pair 2]
     }
-    place_near $row_buffer $root_x [expr {round([tcl::mathop::+ {*}$group_y] / double([llength $group_y]))}]
+    place_near $row_buffer [expr {round([tcl::mathop::+ {*}$group_x] / double([llength $group_x]))}] \
+      [expr {round([tcl::mathop::+ {*}$group_y] / double([llength $group_y]))}]
   }
 }
 puts "macro clock pins on the pair nets: $macro_pins"

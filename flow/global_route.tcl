@@ -58,6 +58,43 @@ repair_electrical
 reroute_moved
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+# REBUFFER CHAINS
+# Setup repair can isolate a side load behind a buffer again and again, until the side path is the
+# slow one. In r15 it left 31 rebuffer cells in a row, 4 ns, in front of one resampler register,
+# which then missed setup by 0.64 ns after the ECO. Every rebuffer cell that drives or is driven by
+# another goes, and setup is repaired again without new buffers.
+proc rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isInputSignal] == 0 && [$iterm isOutputSignal] == 0} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend neighbours [[$other getInst] getName]
+        }
+      }
+    }
+    if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  return $chained
+}
+set chained [rebuffer_chains]
+puts "rebuffer chains: [llength $chained] cells"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
+}
 repair_electrical
 # A delay cell goes only where setup keeps HOLD_SETUP_MARGIN. In r14 this repair, made with
 # setup violations allowed, put five delay cells (3.5 ns) on a line store read path behind a
