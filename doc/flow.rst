@@ -194,11 +194,13 @@ does not name, and the trunk's via stack reaches Metal1 at the buffer.
 Every via level of both stacks has at least two cuts, so that a single failed cut cannot open the
 clock of a part that runs sealed for ten years. Each level is one generated via, built from the
 kit's via rule for its layer at the rule's cut pitch (0.48 um for Via1 to Via4, 0.84 um for
-TopVia1). Via2 to TopVia1 take two by two cuts. The buffer's A pin is 1.18 by 0.33 um, so Via1
+TopVia1). Via2 to Via4 take two by two cuts and TopVia1 one row of two, since with two by two its
+Metal5 was 1.46 um wide, and the sign-off's router check flagged each cut of the Via4 and TopVia1
+arrays under it against the Metal5 minimum cut rule for wires of 1.4 um and more (run r15). The buffer's A pin is 1.18 by 0.33 um, so Via1
 takes one row of two cuts along the pin, and its Metal1 of 0.77 by 0.29 um stays inside the pin and
 clear of the buffer's supply fingers. Each metal encloses the cuts by the larger of the rule's and
 the cut layer's own enclosure on all four sides, because the TopVia1 rule leaves Metal5 at none
-where the kit asks 0.1 um. The arrays' metal (0.77 um squares, 1.46 um on Metal5) meets the
+where the kit asks 0.1 um. The arrays' metal (0.77 um squares, 1.46 by 0.62 um on Metal5) meets the
 minimum area, so the stacks have no landing pads. The trunk check lists the cuts of every level at
 each end and fails below two. The trunk is about 60 um long and charges about 0.03 pF, a C V f
 current of 5 uA at 1.25 times, against 0.48 mA after derating for its narrowest elements, the two

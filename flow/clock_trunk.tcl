@@ -22,7 +22,9 @@ proc pin_box {iterm layer_name} {
 # Every via level of the trunk has at least two cuts. The arrays take the cut size and pitch of
 # the kit's generate rules. Each metal gets the larger of the rule's enclosure and the cut layer's
 # own on all four sides, because viagen56 leaves Metal5 at none where TopVia1 needs 0.1 um. The
-# arrays' metal meets the minimum area, so the stacks need no landing pads.
+# arrays' metal meets the minimum area, so the stacks need no landing pads. TopVia1 takes one row of
+# two cuts: with two by two its Metal5 was 1.46 um wide, and Metal5 of 1.4 um or more asks two cuts of
+# each via that meets it (MINIMUMCUT), which the sign-off's router check counted one by one in r15.
 proc cut_array {rule_name rows columns} {
   set block [ord::get_db_block]
   set rule [[ord::get_db_tech] findViaGenerateRule $rule_name]
@@ -97,7 +99,7 @@ lassign [pin_box $pad_pin Metal3] pad_x0 pad_y0 pad_x1 pad_y1
 set pad_x [expr {($pad_x0 + $pad_x1) / 2}]
 set pad_stack_y [expr {$pad_y1 + round(2.5 * $dbu)}]
 odb::dbSBox_create $swire [$tech findLayer Metal3] $pad_x0 $pad_y0 $pad_x1 $pad_stack_y STRIPE
-via_stack $swire $pad_x $pad_stack_y {via3Array 2 2 via4Array 2 2 viagen56 2 2}
+via_stack $swire $pad_x $pad_stack_y {via3Array 2 2 via4Array 2 2 viagen56 1 2}
 
 # Buffer end
 # The A pin is 0.33 um high, room for one row of Via1 cuts, so that array lies along the pin
@@ -115,7 +117,7 @@ foreach box [$landing getBoxes] {
     error "two Via1 cuts do not fit on u_clock_root/A"
   }
 }
-via_stack $swire $root_x $root_y {via1Array 1 2 via2Array 2 2 via3Array 2 2 via4Array 2 2 viagen56 2 2}
+via_stack $swire $root_x $root_y {via1Array 1 2 via2Array 2 2 via3Array 2 2 via4Array 2 2 viagen56 1 2}
 
 # TopMetal1 north from the pad, then east or west to the buffer
 odb::dbSBox_create $swire $top_layer [expr {$pad_x - $half_width}] [expr {$pad_stack_y - $half_width}] \
