@@ -296,8 +296,8 @@ Until r14 one tree grew from the core centre over the whole core. The tree build
 buffers that fell on the middle macro row at the row's nearer edge, often the one away from their
 sinks, so those nets had to cross the row. The centre channel beside the middle row held 2,934 cells
 whose own nets took 363 of the 377 crossings of the row's centre line there, and the global router
-led the crossing clock nets round the row's ends, up to 2.7 mm for 0.3 mm of pins (run record
-r15). With a tree for each half of the core, no net below the spine has to cross the row, and a hard
+led the crossing clock nets round the row's ends, up to 2.7 mm for 0.3 mm of pins (record of runs
+r15 and r16). With a tree for each half of the core, no net below the spine has to cross the row, and a hard
 placement blockage keeps the centre channel beside the row free of cells, so that the few clock nets
 that do cross it (the spine and the macro clock root) find its tracks free.
 The tree builder then builds one tree for every net that

@@ -144,3 +144,31 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,231,852
+   * - `r16_clock_halves <r16_clock_halves.html>`__ (r15)
+     - 15c120f, clean checkout
+     - ``make signoff``: SIGNOFF FAIL on slack (a rebuffer chain from the repair at global route),
+       routing (Metal5 minimum cut at the trunk's via arrays) and the setup goal; every own check passes
+     - -0.641 (func and bist, slow)
+     - -0.64
+     - +0.031 (fast)
+     - 0
+     - 16 (router check, Metal5 minimum cut); decks 0
+     - 1,211,515
+   * - `r16_clock_halves <r16_clock_halves.html>`__ (r16)
+     - 622125e, clean checkout
+     - stopped in detailed routing, once r15's sign-off showed the trunk's minimum cut failure
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r16_clock_halves <r16_clock_halves.html>`__ (r17)
+     - 36fe84b, clean checkout; release run at 9e93b62 on its build
+     - ``make signoff``: SIGNOFF PASS with the setup goal, and every own check passes; release 1.1
+     - +0.356 (func and bist, slow)
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,211,183
