@@ -66,11 +66,12 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - closed in the release run r14 (clean checkout at 1963740): setup 0.592, 3.237 and 4.681 ns
-       and hold 1.671, 0.826 and 0.421 ns at slow, typical and fast, so data changes at most about
-       13.889 - 6.0 - 0.592 = 7.30 ns after the clock edge at slow, 0.59 ns inside the 7.9 ns, and
-       at least 0.42 ns after it at fast. The margin at slow is lane 2's (``lane2_d[5]``), whose
-       forwarded clock multiplexer the ECO makes one size stronger; r11 had 1.710 ns.
+     - closed in the release run r17 (clean checkout at 36fe84b): setup 1.266, 3.603 and 4.866 ns
+       and hold 1.769, 0.889 and 0.463 ns at slow, typical and fast, so data changes at most about
+       13.889 - 6.0 - 1.266 = 6.62 ns after the clock edge at slow, 1.27 ns inside the 7.9 ns, and
+       at least 0.46 ns after it at fast. The margin at slow is lane 2's (``lane2_d[2]``). r14 had
+       0.592 ns there, with lane 2's forwarded clock multiplexer one size stronger, and r11
+       1.710 ns.
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
@@ -80,7 +81,8 @@ covers it.
        pad, and a double-width spine up the centre channel on Metal4 and Metal5.
      - Sign-off capacitance and slew on the trunk, the floorplan's trunk length check, the project's
        trunk width and C V f check
-     - passes: trunk 59.9 um at twice minimum width, TopMetal1 57.3 um, C V f 0.0052 mA against 0.240 mA
+     - passes in run r17: trunk 59.9 um at twice minimum width, TopMetal1 57.3 um, at least two cuts
+       at every via level, C V f 0.0052 mA against 0.480 mA
    * - R7
      - minor
      - A standard change on one channel needs its lane held in reset, which stops the partner
@@ -111,7 +113,7 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - passes in run r14: every hold item of the sign-off passes at every corner in every mode,
+     - passes in run r17: every hold item of the sign-off passes at every corner in every mode,
        macro inputs included
    * - R11
      - minor

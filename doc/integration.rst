@@ -7,10 +7,9 @@ what a board, its tester and its software must provide and what they can expect.
 timing and the registers are given in full in "Ahlen-VDEC interface", and the derivations of the
 planned figures in "Ahlen-VDEC specification", section Budgets.
 
-Release 1.0 is signed off. Run r14, a ``make signoff`` from a clean checkout at 1963740, passed the
+Release 1.1 rests on run r17, a ``make signoff`` from a clean checkout at 36fe84b, which passed the
 sign-off and every check of the project's own, and the figures below are from it unless they name
-another run. Run r07 is an earlier full sign-off of the layout of f091cc4, of which the supply pad
-currents are kept. Figures taken from the kit's data alone are marked as estimates.
+another run. Figures taken from the kit's data alone are marked as estimates.
 
 Board clocks
 ------------
@@ -48,14 +47,14 @@ their data. Memory BIST runs on the functional clocks, and scan shift takes all 
 one 20 MHz tester clock.
 
 At 108 MHz every register-to-register ``core_clk`` path meets timing in the functional and
-``bist`` timing modes of run r14, with 0.009 ns of setup slack at slow and 0.021 ns of hold slack at
-fast. The setup margin is small, as Known limits explains.
+``bist`` timing modes of run r17, with 0.356 ns of setup slack at slow and 0.047 ns of hold slack at
+fast. The setup margin is above the sign-off's goal of 0.185 ns, 2% of the period.
 
 Both edges of ``afe_clk`` and ``out_clk`` carry data, and the sign-off times both with a 50% duty cycle
-at the pin. The worst lane bit in run r14 (``lane2_d[5]`` at slow) is launched by the falling edge of
+at the pin. The worst lane bit in run r17 (``lane2_d[2]`` at slow) is launched by the falling edge of
 ``out_clk`` and checked at the next rising edge of ``lane2_clk``, so it lives in the low phase of
-``out_clk`` and has 0.592 ns of slack. The worst AFE bit (``afe_ch3_d[2]`` at slow) is launched after
-a falling edge of ``afe_clk`` and captured at the next rising edge, with 3.651 ns of slack. A
+``out_clk`` and has 1.266 ns of slack. The worst AFE bit (``afe_ch0_d[3]`` at slow) is launched after
+a falling edge of ``afe_clk`` and captured at the next rising edge, with 3.534 ns of slack. A
 duty-cycle error of either board clock comes directly off these margins.
 
 Supplies
@@ -71,7 +70,7 @@ of six 960H channels of noisy saturated colour bars. The figures are averages ov
 937.8 us, as the static IR drop and electromigration checks use them. Within a clock cycle the
 current peaks higher, and we have made no transient analysis.
 
-.. list-table:: Core supply pad current on the workload, run r07 (layout of f091cc4)
+.. list-table:: Core supply pad current on the workload, run r17 (layout of 36fe84b)
    :header-rows: 1
    :widths: 12 30 29 29
 
@@ -81,81 +80,80 @@ current peaks higher, and we have made no transient analysis.
      - 1.25 x workload (mA)
    * - VDD
      - west 1
-     - 10.36
-     - 12.95
+     - 11.16
+     - 13.95
    * - VDD
      - west 21
-     - 8.99
-     - 11.24
-   * - VDD
-     - south 11
-     - 17.56
-     - 21.95
-   * - VDD
-     - east 1
      - 8.95
      - 11.19
    * - VDD
+     - south 11
+     - 17.24
+     - 21.56
+   * - VDD
+     - east 1
+     - 8.83
+     - 11.03
+   * - VDD
      - east 24
-     - 9.03
-     - 11.29
+     - 8.89
+     - 11.11
    * - VDD
      - north 11
-     - 19.30
-     - 24.12
+     - 18.73
+     - 23.41
    * - VDD
      - all six
-     - 74.18
-     - 92.73
+     - 73.80
+     - 92.25
    * - VSS
      - west 12
-     - 17.35
-     - 21.68
+     - 17.11
+     - 21.39
    * - VSS
      - south 1
      - 6.96
      - 8.70
    * - VSS
      - south 23
-     - 9.96
-     - 12.45
+     - 10.04
+     - 12.55
    * - VSS
      - east 12
-     - 18.67
-     - 23.33
+     - 18.41
+     - 23.01
    * - VSS
      - north 1
-     - 9.48
-     - 11.85
+     - 9.43
+     - 11.79
    * - VSS
      - north 20
-     - 11.79
-     - 14.74
+     - 11.85
+     - 14.81
    * - VSS
      - all six
-     - 74.19
-     - 92.74
+     - 73.81
+     - 92.26
 
 The sign-off solves each core grid with the bond pads of its six supply pads as the sources, and
 writes the current of every grid segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the
-run). For each pad of r07 we added the currents of the segments that cross the edge of its bond pad.
-The six pads of a rail add up to 74.2 mA, which is the grids' power at 1.2 V in r07 (118.7 mW on the
-workload, 29.6 mW of it in the pads). Run r14 reports 121.9 mW on the workload, of which 29.8 mW is in
-the pads, so its grids carry 92.1 mW, which is 76.7 mA a rail on average and 95.9 mA at 1.25 times.
-We have not split the r14 current by pad, so the table gives the share of each pad as in r07, about
-3% below r14. The twelve SRAMs take 9.4 mW.
+run). ``make pad-current`` (``scripts/pad_current.py``) adds up, for each pad, the currents of the
+grid segments that cross the edge of its bond pad, and wrote the table above from r17 itself. Run
+r17 reports 118.3 mW on the workload, of which 29.8 mW is in the pads, so its grids carry 88.6 mW,
+which is 73.8 mA a rail at 1.2 V and 92.3 mA at 1.25 times. The six pads of each rail add up to that
+current within 0.01% (73.80 mA on VDD and 73.81 mA on VSS). The twelve SRAMs take 9.4 mW.
 
-In r14 the worst static drop on the workload is 4.314 mV (0.359%) on VDD and 4.262 mV (0.355%) on
-VSS. At 1.25 times the power that is 0.449% and 0.444%, against the limit of 2%. The most loaded
-supply segment, a Metal1 VSS rail, carries 45.4% of the derated electromigration limit at 1.25 times
-the current, and no segment is over it (``runs/r14_em.txt`` and ``runs/r14_ir.txt``).
+In r17 the worst static drop on the workload is 3.724 mV (0.310%) on VDD and 3.620 mV (0.302%) on
+VSS. At 1.25 times the power that is 0.388% and 0.377%, against the limit of 2%. The most loaded
+supply segment, a Metal1 VSS rail, carries 36.2% of the derated electromigration limit at 1.25 times
+the current, and no segment is over it (``runs/r17_em.txt`` and ``runs/r17_ir.txt``).
 
-The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.6 mW in r07,
-29.5 mW is in the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.5 mW of it
+The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.8 mW in r17,
+29.7 mW is in the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.6 mW of it
 (each lane clock pad takes 1.960 mW, which is 5 pF x 3.3 V x 3.3 V x 36 MHz). The rest, 7.1 mW, is
 nearly all the pads' internal power, which the Liberty splits between IOVDD and VDD and the power
-report does not. The IOVDD current is therefore between 22.5 mW / 3.3 V = 6.8 mA and
-29.6 mW / 3.3 V = 9.0 mA on the workload, at the typical corner and with 5 pF on every lane pin.
+report does not. The IOVDD current is therefore between 22.6 mW / 3.3 V = 6.9 mA and
+29.8 mW / 3.3 V = 9.0 mA on the workload, at the typical corner and with 5 pF on every lane pin.
 The pads' VDD share, at most 7.1 mW or 5.9 mA, comes on top of the core VDD figures, since the grid
 solve leaves the pads out.
 
@@ -285,7 +283,7 @@ forwarded clocks at their pins, on both edges. An AFE bit may change from 0.0 ns
 edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold. The slacks include
 5% OCV, 0.28 ns of setup and 0.05 ns of hold uncertainty, and the extracted wires.
 
-.. list-table:: Worst slack at the pins in functional mode (ns), run r14
+.. list-table:: Worst slack at the pins in functional mode (ns), run r17
    :header-rows: 1
    :widths: 26 12 26 12 12 12
 
@@ -298,34 +296,35 @@ edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold.
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - setup
      - change at most 6.0 ns after each edge
-     - 3.651
-     - 5.100
-     - 5.931
+     - 3.534
+     - 5.021
+     - 5.875
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - hold
      - may change at the edge itself
-     - 1.210
-     - 0.702
-     - 0.469
+     - 1.188
+     - 0.690
+     - 0.458
    * - ``lane0_d`` to ``lane2_d``
      - setup
      - 6.0 ns before each capture edge
-     - 0.592
-     - 3.237
-     - 4.681
+     - 1.266
+     - 3.603
+     - 4.866
    * - ``lane0_d`` to ``lane2_d``
      - hold
      - no change before the capture edge
-     - 1.671
-     - 0.826
-     - 0.421
+     - 1.769
+     - 0.889
+     - 0.463
 
-The worst pins are the same at every corner: ``afe_ch3_d[2]`` for AFE setup (into a rising-edge
-capture flop), ``afe_ch5_d[0]`` for AFE hold (into a falling-edge one), ``lane2_d[5]`` for lane setup
+The worst pins are the same at every corner: ``afe_ch0_d[3]`` for AFE setup (into a rising-edge
+capture flop), ``afe_ch5_d[0]`` for AFE hold (into a falling-edge one), ``lane2_d[2]`` for lane setup
 and ``lane1_d[2]`` for lane hold. The AFE figures are the worst functional input paths of the
-sign-off's path tables, and the lane figures the sign-off's own items. The ECO of r12 and r14 gives
-lane 2's forwarded clock multiplexer a stronger cell, which moves that lane's clock earlier and takes
-1.1 ns off its setup at slow against r11 (1.710 ns). Run r07 missed AFE input hold into the
+sign-off's path tables, and the lane figures the sign-off's own items. The ECO of r12 and r14 gave
+lane 2's forwarded clock multiplexer a stronger cell, which moved that lane's clock earlier and left
+0.592 ns of setup at slow in r14, against 1.710 ns in r11. In r17 no clock pin comes over the ECO's
+slew bounds, so the multiplexer keeps its own cell. Run r07 missed AFE input hold into the
 falling-edge capture flops by 0.442 ns at slow, which the flow's 0.6 ns input hold margin has mended
 since.
 
@@ -335,9 +334,9 @@ What the lanes deliver
 Lane k carries channel 2k (the even channel) and channel 2k+1 (the odd channel), one byte of each per
 ``out_clk`` period. The receiver captures the even channel's byte on the falling edge of
 ``lanek_clk`` and the odd channel's byte on the rising edge. The flow delays each data bit so that it
-changes after the clock edge that launches it, at every corner. In run r14 the earliest change comes
-0.42 ns after the clock edge at the pins (``lane1_d[2]`` at fast, the hold slack against a zero hold
-budget). At slow every bit is stable at least 6.0 + 0.592 = 6.59 ns before its capture edge, with the
+changes after the clock edge that launches it, at every corner. In run r17 the earliest change comes
+0.46 ns after the clock edge at the pins (``lane1_d[2]`` at fast, the hold slack against a zero hold
+budget). At slow every bit is stable at least 6.0 + 1.266 = 7.27 ns before its capture edge, with the
 0.28 ns of uncertainty already taken off.
 
 Each channel's stream follows BT.656 framing:
@@ -376,7 +375,7 @@ sections 3.2 and 4.2. A tester enters it as follows.
 5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the reset sequence above, since
    every flop then holds pattern data.
 
-.. list-table:: Scan chains of run r14
+.. list-table:: Scan chains of run r17
    :header-rows: 1
    :widths: 10 16 22 22 30
 
@@ -428,14 +427,14 @@ sections 3.2 and 4.2. A tester enters it as follows.
 
 The chains hold 10,960 flops. A full load or unload takes as many shift cycles as the longest chain,
 1,673 cycles or 83.7 us at 20 MHz. ``make check-scan`` shifted a random pattern through every chain
-of the r14 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
+of the r17 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
 chains again for each layout by placement, so the lengths of chains 0 to 5 can change with the
 layout.
 
 The tester may change a scan input from 0 ns to 10 ns after each rising clock edge at the pins, and
 strobes the scan outputs in the last 10 ns before the next rising edge.
 
-.. list-table:: Worst slack at the pins in shift mode (ns), run r14
+.. list-table:: Worst slack at the pins in shift mode (ns), run r17
    :header-rows: 1
    :widths: 28 12 24 12 12 12
 
@@ -448,34 +447,34 @@ strobes the scan outputs in the last 10 ns before the next rising edge.
    * - scan inputs
      - setup
      - change at most 10 ns after the edge
-     - 11.443
-     - 12.665
-     - 13.349
+     - 11.291
+     - 12.598
+     - 13.318
    * - scan inputs
      - hold
      - may change at the edge itself
-     - 0.613
-     - 0.305
-     - 0.170
+     - 0.522
+     - 0.285
+     - 0.186
    * - scan outputs on ``lane0_d``
      - setup
      - valid 10 ns before the edge
-     - 29.247
-     - 33.265
-     - 35.302
+     - 29.459
+     - 33.376
+     - 35.403
    * - scan outputs on ``lane0_d``
      - hold
      - held until the edge
-     - 7.665
-     - 4.507
-     - 2.947
+     - 7.596
+     - 4.462
+     - 2.913
 
-The worst scan input for setup is ``afe_ch1_d[1]``, whose chain starts with flops on the falling
-edge of ``afe_clk``, so it has half a shift period. The worst for hold is ``afe_ch1_d[0]`` into the
-first flop of chain 5, behind the ECO's delay cells at the head of the ``core_clk`` chains (run r07,
-before those cells, missed there by 1.808 ns at slow). The scan output figures are over
-``lane0_d[0]`` to ``lane0_d[7]``, the worst being ``lane0_d[5]`` or ``lane0_d[2]`` for setup and
-``lane0_d[6]`` for hold.
+The worst scan input for setup is ``afe_ch1_d[2]``, whose chain starts with flops on the falling
+edge of ``out_clk``, so it has half a shift period. The worst for hold is ``afe_ch0_d[1]`` at slow and
+``afe_ch0_d[2]`` at typical and fast, into the first flops of chains 1 and 2, behind the ECO's delay
+cells at the head of the ``core_clk`` chains (run r07, before those cells, missed at the head of
+chain 5 by 1.808 ns at slow). The scan output figures are over ``lane0_d[0]`` to ``lane0_d[7]``, the
+worst being ``lane0_d[1]`` for setup and ``lane0_d[6]`` for hold.
 
 Every scan port is timed for setup and hold against the clock of its own chain. The tester's budget
 at ``afe_ch1_d[1]`` and ``lane0_d[6]`` counts from the ``afe_clk`` pin, and at ``afe_ch1_d[2]`` and
@@ -500,14 +499,14 @@ needs only the SPI port and ``core_clk``, with ``test_mode`` and ``scan_en`` low
 
 A run takes 20,506 ``core_clk`` cycles (20,506 x 9.259 ns = 189.9 us) from the sixteenth rising edge
 of ``spi_sclk`` in the start frame to ``irq``. ``make check-bist`` measured this on the final netlist
-of run r14, with the kit's SRAM model, in a simulation without delays, while video ran on all six
-channels. The ``bist`` timing mode meets every register-to-register ``core_clk`` path in run r14 (see
+of run r17, with the kit's SRAM model, in a simulation without delays, while video ran on all six
+channels. The ``bist`` timing mode meets every register-to-register ``core_clk`` path in run r17 (see
 Board clocks). The lanes send blanking while BIST runs, and every channel relocks afterwards.
 
 The fail bits depend on the layout. Every layout built from RTL before d9a0006, the layouts of runs
 r07 and r08 among them, ORs the two macros of a channel into one bit. A failing macro m there sets bit
 m / 2 (rounded down), and bits 6 to 11 stay 0. Every failing macro is still detected, but the bit
-names only its channel. Commit d9a0006 gives each macro its own bit. On the final netlist of r14
+names only its channel. Commit d9a0006 gives each macro its own bit. On the final netlist of r17
 each of the twelve macros, with one data bit stuck at 0 in its model, fails the run on its own bit
 alone, macro 0 on ``BIST_FAIL0`` bit 0 to macro 11 on ``BIST_FAIL1`` bit 3.
 
@@ -534,61 +533,96 @@ Known limits
   only, not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The ``core_clk`` setup margin is 0.009 ns at slow in run r14. The worst path, channel 1's line
-  store from ``clear`` to ``data[2]``, carries five hold delay cells that the repair at global
-  route placed while clock leaves behind detoured nets looked late. Every other corner has at least
-  3.2 ns. A slow part at high temperature and low supply has no further room at 108 MHz.
-* Lane 2's setup at the receiver has 0.592 ns at slow, the least of the lanes. A receiver that needs more
-  than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly off this margin.
+* The ``core_clk`` setup margin is 0.356 ns at slow in run r17, in the functional and ``bist``
+  modes, against the sign-off's goal of 0.185 ns. The worst path is the resampler's adder chain from
+  ``error_3[1]`` to ``ring_4[89]``, and it carries no hold delay cell. Every other corner has at
+  least 3.6 ns. A slow part at high temperature and low supply has no more room than that at 108 MHz.
+* Lane 2's setup at the receiver has 1.266 ns at slow (``lane2_d[2]``), the least of the lanes. A
+  receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly
+  off this margin.
 
-Earlier runs left the following items open. Run r14, the release run, closes each of them.
+Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
+release run of 1.1, closes the last six and keeps the others closed. The figures are r17's.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 54 24
 
    * - Item
-     - Figure in r14
+     - Figure in r17
      - Runs
    * - BIST fail bits
      - Each of the twelve stuck macros fails the run on its own bit. On layouts before d9a0006 a
        failing macro set the bit of its channel.
-     - r08 (the miss); r11, r12 and r14 (closed)
+     - r08 (the miss); r11, r12, r14 and r17 (closed)
    * - Lane 2 clock pad and clock pins
-     - No pin over its limit, and the worst register clock pin sees 79.8 ps at typical against
+     - No pin over its limit, and the worst register clock pin sees 80.3 ps at typical against
        150 ps. In r11 ``u_pad_lane2_clk/c2p`` saw 2.515 ns of slew at slow against 2.5 ns, and one
-       register clock pin 221 ps. The ECO now gives such clock nets a stronger driver, which took
-       lane 2's setup at the receiver from 1.710 ns to 0.592 ns at slow.
-     - r11 (the miss); r12 and r14 (closed)
+       register clock pin 221 ps. The ECO gives such clock nets a stronger driver. In r14 it did so
+       for lane 2's clock, which took lane 2's setup at the receiver from 1.710 ns to 0.592 ns at
+       slow. In r17 no clock pin needs it, and lane 2 has 1.266 ns.
+     - r11 (the miss); r12, r14 and r17 (closed)
    * - Hold after the ECO
-     - Hold met with 0.021 ns at fast. In r12 one scan data input (``stored0[16]`` of channel 3's
+     - Hold met with 0.047 ns at fast. In r12 one scan data input (``stored0[16]`` of channel 3's
        line store) missed by 0.063 ns, because a clock net that the ECO routed again lost its
        detour after the ECO's hold repair. The second ECO round repairs what the first round's
-       routing leaves, one delay cell in r14.
-     - r12 (the miss); r13 and r14 (closed)
+       routing leaves, one delay cell in r14 and none in r17.
+     - r12 (the miss); r13, r14 and r17 (closed)
    * - Scan branch of ``afe_ch0_d[0]`` in functional mode
-     - 16.177 ns under the 27.777 ns bound of one ``afe_clk`` period at slow. In shift, where it
+     - 17.219 ns under the 27.777 ns bound of one ``afe_clk`` period at slow. In shift, where it
        carries data, the scan inputs meet setup and hold (see Test mode and scan). The branch
        carries no data while ``scan_en`` is low.
-     - r09; r14 (closed)
+     - r09; r14 and r17 (closed)
    * - Lane data pins in the ``bist`` timing mode
-     - 14.780 ns under the bound of one ``out_clk`` period at slow. The lanes send only blanking in
+     - 15.996 ns under the bound of one ``out_clk`` period at slow. The lanes send only blanking in
        BIST and are timed against their budget in functional mode.
-     - r09; r14 (closed)
+     - r09; r14 and r17 (closed)
    * - SRAM pin slew and load
      - No pin over the macro's limits at any corner. r08 had 27 inputs over 0.595 ns and one
        ``A_DOUT`` pin at 72 fF against 64 fF.
-     - r08 (the miss); r09 and r14 (closed)
+     - r08 (the miss); r09, r14 and r17 (closed)
    * - Parasitics
      - Complete for every net. The ECO takes the non-default rule and the wires off the macro clock
        nets and routes them again, and before beebb78 its router left them open.
-     - r08 (the miss); r09 and r14 (closed)
+     - r08 (the miss); r09, r14 and r17 (closed)
    * - Metal density
      - Passes with the 2 um fill, as does every other DRC rule (591 rules) and LVS (24 of 24
        items). With the fill of 87684d4 two Metal2 windows were at 24.84% and 24.85% against 25%
        (MFil.h).
-     - r07 (the miss); r09 and r14 (closed)
+     - r07 (the miss); r09, r14 and r17 (closed)
    * - Supply figures
-     - 121.9 mW on the workload, 0.45% of IR drop at 1.25 times it and EM at 45.4% of the derated
-       limit. The supply pad currents above are from the layout of f091cc4.
-     - r07; r14
+     - 118.3 mW on the workload, 0.39% of IR drop at 1.25 times it and EM at 36.2% of the derated
+       limit.
+     - r07; r14 and r17
+   * - Clock leaves routed without detours
+     - The clock route check finds the worst ``core_clk`` detour on the final database at 233.8 um,
+       on the net from the first buffer tier, against its bound of 400 um (248.0 um at global
+       route). On r14's final database a leaf net ran 1,611.8 um beyond its tree, and the worst
+       setup path carried five hold delay cells that the repair at global route placed while such
+       leaves looked late.
+     - r10, r11 and r14; r17 (closed)
+   * - Via cuts of the ``core_clk`` trunk
+     - At least two cuts at every via level, as the trunk check lists them: Via3 4, Via4 4 and
+       TopVia1 2 at the pad end, Via1 2, Via2 4, Via3 4, Via4 4 and TopVia1 2 at the buffer end.
+       The C V f limit is 0.480 mA, set by the trunk's Metal3 at 0.40 um, against 0.0052 mA. In r14 a
+       single Via3 cut set it at 0.240 mA.
+     - r14 (one cut); r17 (closed)
+   * - Scan ports in shift
+     - Every scan input and output is timed for setup and hold against the clock of its chain. The
+       least slacks are 11.291 ns for setup and 0.186 ns for hold at the scan inputs, and 29.459 ns
+       and 2.913 ns at the scan outputs (see Test mode and scan). The scan inputs of chains 6 and 7
+       hold by 25.6 ns or more. In r14 the shift constraints set those two inputs against
+       ``core_clk`` as well as against their own chain's clock.
+     - r14; r17 (closed)
+   * - Inverters that drive nothing
+     - The four inverters on ``ch_clear_resample[1]`` to ``ch_clear_resample[4]`` of r14's netlists
+       are gone at synthesis, 45,499 logic cells against 45,503.
+     - r14 (four); r17 (closed)
+   * - Fatal line of the GDS step
+     - The GDS step prints no fatal line. In r14 it printed ``fatal: not a git repository (or any of
+       the parent directories): .git``.
+     - r14; r17 (closed)
+   * - Supply current by pad
+     - Split from r17 itself by ``make pad-current`` (see Supplies). Each rail's six pads add up to
+       its grid current within 0.01%. Up to r14 the table gave the split of r07 (layout of f091cc4).
+     - r07; r17 (closed)

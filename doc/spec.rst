@@ -5,7 +5,7 @@ Ahlen-VDEC specification
 Ahlen-VDEC decodes six composite cameras into BT.656-style 4:2:2 byte streams for the recording SoC
 of a hybrid DVR. Each camera is 960H or legacy 720H, in NTSC or PAL, and reaches the chip as 10-bit
 samples at 36 MSa/s from an external AFE. The chip is one flat design in IHP SG13G2 with a pad ring,
-about 65,000 standard cells after scan, clock tree and repair (planned at about 32,000) and twelve
+about 64,000 standard cells after scan, clock tree and repair (planned at about 32,000) and twelve
 1024x32 single-port SRAMs, on a 108 MHz core clock. It runs
 sealed and nonstop for ten years, so the supply grid is derated for that life.
 
@@ -92,17 +92,17 @@ design is larger than planned.
      - 45,339
      - r07
    * - The same at the released RTL (d9a0006)
-     - 45,503
-     - r14
+     - 45,499
+     - r17
    * - Placed standard cells after the ECO, as the sign-off counts them
-     - 65,487
-     - r14
+     - 64,174
+     - r17
    * - Registers after the ECO
      - 10,960
-     - r14
+     - r17
    * - Standard cell area after the ECO
-     - 1.232 mm2
-     - r14
+     - 1.211 mm2
+     - r17
 
 The locked size limit of 64,000 cells is twice the first plan, since synthesis settings alone move
 the count by about half, and the size check compares the logic cells with 1.5 times it.
@@ -483,7 +483,7 @@ Floorplan
 Core and die
 ------------
 
-The core is 2,106.72 um wide and 2,332.26 um high, and the die 2,847 x 3,074 um (runs r09 and r14). The macro
+The core is 2,106.72 um wide and 2,332.26 um high, and the die 2,847 x 3,074 um (runs r09, r14 and r17). The macro
 columns set the width and the utilization sets the height (see Area and utilization). Between the core
 and the die edge lie 50 um to the pads, 180 um of pad, and 140 um of bond pad and seal ring offset.
 The east side holds the most pads, 24 of 80 um, and needs 24 x 80 + 2 x 320 + 80 = 2,640 um, so the
@@ -607,7 +607,7 @@ Area and utilization
 
 The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells were first estimated at
 0.8 mm2 after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. The built design
-has 1.232 mm2 of standard cells after the ECO (run r14). The floorplan sizes the core from the
+has 1.211 mm2 of standard cells after the ECO (run r17). The floorplan sizes the core from the
 synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and repair
 (``CELL_GROWTH``).
 
@@ -615,8 +615,8 @@ synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and 
 * Core height: 4.91 mm2 / 2.10672 mm = 2.331 mm, which is 617 rows of 3.78 um (2,332.26 um).
 * Die: 2,106.72 + 2 x 370 um by 2,332.26 + 2 x 370 um, which is 2,847 x 3,074 um or 8.75 mm2,
   against the goal of at most 9.115 mm2 for 56% of the built cells.
-* Measured utilization: 57.5% at placement in runs r09 and r14, within two points of 56%, and 59.3%
-  after the ECO in r14.
+* Measured utilization: 57.5% at placement in runs r09, r14 and r17, within two points of 56%, and
+  58.9% after the ECO in r17.
 
 The delay cells at the SRAM inputs add at most 540 x 16.33 um2 = 0.009 mm2 (see below).
 
@@ -739,11 +739,12 @@ low phase about 13.44 ns. The odd byte, launched by the falling edge, has the sh
 The even byte has about 0.9 ns more setup margin. These figures assume a 50% duty cycle at the
 ``out_clk`` pin. Any duty-cycle error of the board clock comes off the 0.44 ns directly. The sign-off
 timing derives the same arcs from the Liberty with the generated lane clocks, and its result decides.
-In the release run r14 the lane outputs meet setup by 0.592, 3.237 and 4.681 ns and hold by 1.671,
-0.826 and 0.421 ns at slow, typical and fast. At slow the data thus changes at most about
-13.889 - 6.0 - 0.592 = 7.30 ns after the clock edge, 0.59 ns inside the 7.9 ns that the budget
-leaves, and at fast at least 0.42 ns after it. Lane 2 has the least setup margin, since the ECO gives
-its forwarded clock multiplexer a stronger cell, which moves its clock earlier.
+In the release run r17 the lane outputs meet setup by 1.266, 3.603 and 4.866 ns and hold by 1.769,
+0.889 and 0.463 ns at slow, typical and fast. At slow the data thus changes at most about
+13.889 - 6.0 - 1.266 = 6.62 ns after the clock edge, 1.27 ns inside the 7.9 ns that the budget
+leaves, and at fast at least 0.46 ns after it. Lane 2 has the least setup margin. In r14, where the
+ECO gave its forwarded clock multiplexer a stronger cell and so moved its clock earlier, it had
+0.592 ns.
 
 The ``afe_clk`` pad distorts the capture clock in the same way. The falling edge, which captures bits
 4:0, arrives about 0.56 ns later than the rising edge at slow, so hold repair is expected to add delay
