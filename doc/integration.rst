@@ -7,9 +7,9 @@ what a board, its tester and its software must provide and what they can expect.
 timing and the registers are given in full in "Ahlen-VDEC interface", and the derivations of the
 planned figures in "Ahlen-VDEC specification", section Budgets.
 
-Release 1.1 rests on run r17, a ``make signoff`` from a clean checkout at 36fe84b, which passed the
-sign-off and every check of the project's own, and the figures below are from it unless they name
-another run. Figures taken from the kit's data alone are marked as estimates.
+Release 1.1 is signed off. Run r17, a ``make signoff`` from a clean checkout at 36fe84b, passed the
+sign-off, its goal of 0.185 ns of setup slack and every check of the project's own, and the release
+run on its build passed as well. The figures below are from r17 unless they name another run. Figures taken from the kit's data alone are marked as estimates.
 
 Board clocks
 ------------

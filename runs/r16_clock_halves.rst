@@ -264,6 +264,21 @@ builder (r14: 793 and the four inverters behind ``ch_clear_resample[1..4]``), co
 ``6_final.odb`` with fill, tie, antenna and pad cells left out. The supply current by pad is in the
 integration notes, from this run's grid currents.
 
+Release run
+-----------
+
+``runs/signoff.csv`` from r17 is committed in 9e93b62, and ``signoff run signoff/ahlen_vdec.toml
+--release --out build/signoff_release`` then ran in r17's clone at 9e93b62 on r17's build, from
+00:32:06 to 01:06:31 UTC:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ahlen_vdec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 rests on r17 and this run.
+
 Not run or not checked
 ----------------------
 

@@ -12,8 +12,9 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 **Signed off: release 1.1.** Run r17, one `make signoff` from a clean checkout at 36fe84b with an
 empty build folder and `HOME`, gave `SIGNOFF PASS` for `ahlen_vdec` (29 checks passed, five had
 nothing to judge), among them the goal of at least 0.185 ns of setup slack, met with +0.356 ns, and
-every own check passed. The release run, `signoff run signoff/ahlen_vdec.toml --release` on the same build at 9e93b62, is
-under way. Release 1.1 keeps the RTL of release 1.0 and changes the
+every own check passed. The release run, `signoff run signoff/ahlen_vdec.toml --release` on the same
+build at 9e93b62, gave `SIGNOFF PASS` too (30 checks passed, with `record` comparing 16 figures).
+The commits after 36fe84b change only `runs/`, this README and `doc/`. Release 1.1 keeps the RTL of release 1.0 and changes the
 layout: the clock tree is built for each half of the core, the centre channel beside the middle macro
 row carries no cells, hold repair before routing keeps setup slack, and the setup repair at global
 route leaves no rebuffer chains (record `runs/r16_clock_halves.rst`). The RTL is frozen at commit
@@ -27,7 +28,7 @@ fail bit, found by `make check-bist`).
 | Release | Commit | Run it rests on | Verdict |
 |---|---|---|---|
 | 1.0 | a829678 | r14 (`make signoff` from a clean checkout at 1963740) and the release run on its build | `SIGNOFF PASS`, and `SIGNOFF PASS` with `--release` |
-| 1.1 | (this commit) | r17 (`make signoff` from a clean checkout at 36fe84b) and the release run on its build | `SIGNOFF PASS`; the release run is under way |
+| 1.1 | 36fe84b (flow), 9e93b62 (figures) | r17 (`make signoff` from a clean checkout at 36fe84b) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
