@@ -18,6 +18,12 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 
+# A kept register of several bits becomes a flop for each bit, since width reduction otherwise
+# drives its equal bits from one flop, as it did the six line stores' reset release registers
+opt_dff a:keep
+techmap t:\$*dff a:keep %i
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # Register arrays become flops of one element each, and equal registers stay apart until they are
 # mapped, so that every RTL register keeps a flop of its own name
 memory_collect
