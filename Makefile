@@ -23,6 +23,7 @@ export CORE_TO_PAD IO_LENGTH IO_BONDPAD_SIZE IO_SEALRING_OFFSET MIN_ROUTING_LAYE
 export CLOCK_TRUNK_LAYER CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SCAN_CHAINS_CORE
 export POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING
 export STRAP_WIDTH_TM1 STRAP_WIDTH_TM2 STRAP_PITCH STRAP_PITCH_TM2 RAIL_VIA_COLUMNS MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+export SPARE_LOGIC SPARE_FLOPS SPARE_REACH_UM SPARE_DESIGN_REACH_UM
 export MACRO_PIN_REACH_UM MACRO_PIN_BUFFER FLOW_MAX_SLEW_NS PLACE_DENSITY TIMING_DRIVEN ROUTABILITY_DRIVEN SETUP_MARGIN REPAIR_TNS_PERCENT SLEW_MARGIN CAP_MARGIN
 export CLOCK_LEAF_REACH_UM CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_INVERTER CTS_SINK_BUFFER CLOCK_SPINE_BUFFER HOLD_MARGIN HOLD_SETUP_MARGIN CORNERS
 export ROUTE_ADJUST_METAL1 ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_METAL4 ROUTE_ADJUST_METAL5
@@ -45,7 +46,8 @@ FLOORPLAN_VARS := FLOW_MAX_SLEW_NS CORE_UTILIZATION CELL_GROWTH MACRO_SIDE_MARGI
   CLOCK_ROOT_BUFFER CLOCK_TRUNK_MAX SDC_FILE
 PDN_VARS := FLOW_MAX_SLEW_NS POWER_ESTIMATE_MW IR_BUDGET_PCT EM_DERATING RING_WIDTH RING_SPACING STRAP_WIDTH_TM1 \
   STRAP_WIDTH_TM2 STRAP_PITCH STRAP_PITCH_TM2 RAIL_VIA_COLUMNS MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
-GLOBAL_PLACE_VARS := FLOW_MAX_SLEW_NS PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT TIMING_DRIVEN ROUTABILITY_DRIVEN SCAN_CHAINS_CORE
+GLOBAL_PLACE_VARS := FLOW_MAX_SLEW_NS PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT TIMING_DRIVEN ROUTABILITY_DRIVEN SCAN_CHAINS_CORE \
+  MACRO_HALO SPARE_LOGIC SPARE_FLOPS SPARE_REACH_UM SPARE_DESIGN_REACH_UM
 PLACE_VARS := FLOW_MAX_SLEW_NS PLACE_DENSITY SETUP_MARGIN REPAIR_TNS_PERCENT MACRO_HALO MACRO_PIN_REACH_UM MACRO_PIN_BUFFER
 CTS_VARS := FLOW_MAX_SLEW_NS CLOCK_LEAF_REACH_UM CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_INVERTER CTS_SINK_BUFFER CLOCK_SPINE_BUFFER \
   SETUP_MARGIN REPAIR_TNS_PERCENT SLEW_MARGIN CAP_MARGIN HOLD_MARGIN HOLD_SETUP_MARGIN CORNERS
@@ -65,7 +67,7 @@ endef
 $(eval $(call stage_inputs,synth,flow/synth.tcl $(RTL_FILES) $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VARS)))
 $(eval $(call stage_inputs,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan_replace.tcl $(COMMON) $(LIBRARIES),$(FLOORPLAN_VARS)))
 $(eval $(call stage_inputs,pdn,$(FLOW_DIR)/2_1_floorplan.odb flow/pdn.tcl $(COMMON),$(PDN_VARS)))
-$(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(GLOBAL_PLACE_VARS)))
+$(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(COMMON),$(GLOBAL_PLACE_VARS)))
 $(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
 $(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(COMMON) $(LIBRARIES_FAST),$(CTS_VARS)))
 $(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl flow/input_hold.tcl flow/inputs_slow.tcl $(COMMON),$(LANE_VARS)))
@@ -163,8 +165,10 @@ SIGNOFF_FLAGS ?=
 # The project's own checks run whatever the command's verdict, and the target fails if either does.
 # Those that read only the layout run beside the command, four at a time; the EM, IR, view and pad current checks
 # read its extraction and supply analysis and follow it. The command's output is printed when it ends.
-SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-clock-routes check-chroma \
-  check-field pinout
+SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-clock-routes check-spares \
+  check-loads check-chroma check-field pinout
+# The run's name, such as r18, goes into the captions of its tables: make signoff RUN_NAME=r18
+RUN_NAME ?=
 signoff: $(FLOW_DIR)/6_final.gds reports
 	mkdir -p $(SIGNOFF_DIR); \
 	status=0; \

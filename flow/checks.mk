@@ -5,7 +5,7 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 CHECKS_DIR ?= $(FLOW_DIR)/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: check-scan check-reset check-em check-trunk check-layers check-clock-routes check-ir
+.PHONY: check-scan check-reset check-em check-trunk check-layers check-clock-routes check-ir check-spares check-loads
 
 check-scan: $(ROUTED_ODB) scripts/scan_shift_sim.py
 	python3 scripts/scan_shift_sim.py $(ROUTED_ODB) --work $(CHECKS_DIR)/scan
@@ -28,6 +28,14 @@ check-layers: $(ROUTED_ODB) scripts/check_layers.tcl
 CLOCK_ROUTES_ODB ?= $(ROUTED_ODB)
 check-clock-routes: $(CLOCK_ROUTES_ODB) scripts/check_clock_routes.tcl
 	CHECK_ODB=$(CLOCK_ROUTES_ODB) $(CHECK_OPENROAD) scripts/check_clock_routes.tcl
+
+# Placement stage's database too: SPARES_ODB=$(FLOW_DIR)/3_place.odb
+SPARES_ODB ?= $(ROUTED_ODB)
+check-spares: $(SPARES_ODB) scripts/check_spares.tcl
+	CHECK_ODB=$(SPARES_ODB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+check-loads: $(ROUTED_ODB) scripts/check_loads.tcl
+	CHECK_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_loads.tcl
 
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py

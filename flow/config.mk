@@ -68,6 +68,16 @@ MACRO_STRAP_PITCH := 40
 # Slew limit of the flow's own repairs, in place of the kit's 2.5 ns
 FLOW_MAX_SLEW_NS := 0.6
 
+# SPARE CELLS
+# Each group holds cells of count given after the colon; its inputs are tied low through tie
+# cells of its own. Groups lie within SPARE_DESIGN_REACH_UM of every free point by construction,
+# which leaves room to the SPARE_REACH_UM that no register may exceed.
+SPARE_LOGIC := sg13g2_inv_2:2 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_mux2_1:1 \
+  sg13g2_xor2_1:1 sg13g2_buf_4:1
+SPARE_FLOPS := sg13g2_sdfrbpq_1:2
+SPARE_REACH_UM := 200
+SPARE_DESIGN_REACH_UM := 190
+
 # PLACEMENT
 PLACE_DENSITY := 0.70
 TIMING_DRIVEN := 0

@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set row_height 3.78
+
+# SPARE FLOPS
+# The tree builder stops at a dont_touch sink, so the spare flops are freed until it has run
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    lappend spare_flops [$inst getName]
+  }
+}
 set site_width 0.48
 
 proc move_loads {from to keep} {
@@ -255,8 +265,13 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
 # the far pins then see up to 290 ps of slew at typical against 150. Each sink farther than
 # CLOCK_LEAF_REACH_UM from its leaf driver joins a group of near neighbours behind a buffer of its
 # own. Only register and clock gate pins count, so the tree's own branches keep their buffers.
+# Behind the leaf driver that buffer added a stage: in run r17 its 635 registers came 0.27 ns after
+# the others at slow and made the top of the arrival spread. The buffer now takes its input from
+# the net that feeds the leaf driver, as a second leaf of the same level, where that net has room
+# under the fanout limit of 8.
 set reach [expr {round($::env(CLOCK_LEAF_REACH_UM) * $dbu)}]
 set leaf_buffers 0
+set leaf_buffers_raised 0
 foreach net [$block getNets] {
   if {![string match "clknet_*" [$net getName]]} {
     continue
@@ -297,11 +312,22 @@ foreach net [$block getNets] {
     }]
     insert_buffer -buffer_cell $::env(CTS_SINK_BUFFER) -load_pins $pins -location [list $x $y] \
       -buffer_name clock_leaf_buffer -net_name clock_leaf
+    set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
     incr leaf_buffers
+    set leaf_driver [$driver getInst]
+    if {[string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
+      set feed [[$leaf_driver findITerm A] getNet]
+      if {[llength [$feed getITerms]] <= 8} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+        incr leaf_buffers_raised
+      }
+    }
     set far $rest
   }
 }
-puts "sparse leaves: $leaf_buffers buffers"
+puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver"
+set_dont_touch [get_cells $spare_flops]
 
 # TRUNK
 # Twice the minimum width and spacing on the pad's trunk. A DEF reader rejects a rule that leaves

@@ -1,6 +1,8 @@
 source flow/common.tcl
 load_checkpoint 2_floorplan
 
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off: with scan flops it fails on this kit
 set options {}

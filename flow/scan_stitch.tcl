@@ -78,11 +78,12 @@ proc output_net {inst} {
 }
 
 # FLOPS BY DOMAIN
+# Spare flops stay out of the chains
 set domain_flops [dict create core {} afe {} out {}]
 set negative [dict create]
 set first_stage [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [clock_source [$inst findITerm CLK]] pad inverted

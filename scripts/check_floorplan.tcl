@@ -21,7 +21,8 @@ if {abs($::env(CORE_UTILIZATION) - 0.56) > 1e-6} {
 }
 
 # UTILIZATION
-# Cells and macros over the core, within two points of 56%
+# Cells and macros over the core, within two points of 56% as placed. The clock tree, its repair
+# and the ECO add cells after placement, so a database with the tree only reports the figure.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
@@ -36,9 +37,13 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
-if {abs($utilization - 0.56) > 0.02} {
-  fail [format "utilization %.1f%% is not within 2 points of 56%%" [expr {100 * $utilization}]]
+if {[$block findInst u_clock_spine] ne "NULL"} {
+  puts [format "utilization %.1f%% with the clock tree, not held to the placement target" [expr {100 * $utilization}]]
+} else {
+  puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
+  if {abs($utilization - 0.56) > 0.02} {
+    fail [format "utilization %.1f%% is not within 2 points of 56%%" [expr {100 * $utilization}]]
+  }
 }
 
 # MACROS
@@ -250,19 +255,39 @@ dict for {side list} $sides {
 }
 
 # ROUTING LAYERS
-# Signals stay on Metal1 to Metal5; only the core_clk trunk uses TopMetal1
+# Signals stay on Metal1 to Metal5; only the core_clk trunk uses TopMetal1. Routed nets are read
+# shape by shape, a via by its upper layer, and globally routed nets by their guides.
 set top_layers {TopMetal1 TopMetal2}
+set trunk [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set layers [dict create]
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {$wire ne "NULL"} {
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          dict set layers [[$shape getTechLayer] getName] 1
+        } elseif {[$shape getTechVia] ne "NULL"} {
+          dict set layers [[[$shape getTechVia] getTopLayer] getName] 1
+        } else {
+          dict set layers [[[$shape getVia] getTopLayer] getName] 1
+        }
+      }
+    }
   }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in $top_layers && !($layer eq "TopMetal1" && [$net getName] eq [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] getName])} {
+  foreach guide [$net getGuides] {
+    dict set layers [[$guide getLayer] getName] 1
+  }
+  foreach layer $top_layers {
+    if {[dict exists $layers $layer] && !($layer eq "TopMetal1" && $net eq $trunk)} {
       fail "net [$net getName] is routed on $layer"
       break
     }
@@ -306,7 +331,7 @@ proc clock_walk {net} {
     }
   }
 }
-# The next element of a chain on a net, through the buffers that repair put in
+# The next element of a chain on a net, through the buffers and hold delay cells that repair put in
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -317,7 +342,7 @@ proc scan_load {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       set found [scan_load [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found
@@ -352,9 +377,10 @@ proc source_walk {net} {
 
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+# Spare flops stay out of the chains: their inputs are tied for a later metal-only change
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -375,7 +401,8 @@ foreach scan_in $scan_ins index {0 1 2 3 4 5 6 7} {
     }
     set inst [$load getInst]
     if {[[$load getMTerm] getName] eq "A1"} {
-      # The lane delay cells stand between the multiplexer and the pad
+      # The lane delay cells stand between the multiplexer and the pad. Repair after global
+      # routing swaps some of them for buffers.
       set pad_net [[$inst findITerm X] getNet]
       set out ""
       while {$out eq ""} {
@@ -384,7 +411,7 @@ foreach scan_in $scan_ins index {0 1 2 3 4 5 6 7} {
           set master [[$iterm getInst] getMaster]
           if {[[$iterm getMTerm] getName] eq "c2p"} {
             set out [[$iterm getInst] getName]
-          } elseif {[$iterm isInputSignal] && [string match sg13g2_dlygate* [$master getName]]} {
+          } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
             set next [[[$iterm getInst] findITerm X] getNet]
           }
         }

@@ -213,7 +213,8 @@ def main():
 
     top, instances = read_netlist(netlist)
     chains = trace(instances)
-    flops = sum(1 for cell, _ in instances.values() if cell.startswith("sg13g2_sdf"))
+    # Spare flops stay out of the chains: their inputs are tied for a later metal-only change
+    flops = sum(1 for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf") and not name.startswith("spare_"))
     for scan_in, scan_out, length, inverted in chains:
         print(f"chain {scan_in} -> {scan_out}: {length} flops{', inverting' if inverted else ''}")
     if sum(chain[2] for chain in chains) != flops:
