@@ -172,12 +172,13 @@ RUN_NAME ?=
 signoff: $(FLOW_DIR)/6_final.gds reports
 	mkdir -p $(SIGNOFF_DIR); \
 	status=0; \
+	@test -n "$(RUN_NAME)" || { echo "name the run: make signoff RUN_NAME=..."; exit 1; }
 	signoff run signoff/ahlen_vdec.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory --output-sync=target -k -j 4 $(SIGNOFF_LAYOUT_CHECKS) SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	wait $$run || status=$$?; \
 	cat $(SIGNOFF_DIR)/full.log; \
 	$(MAKE) --no-print-directory -k check-em check-ir views pad-current SIGNOFF_DIR=$(SIGNOFF_DIR)/full \
-	  PAD_CURRENT_RUN="layout of $$(git rev-parse --short HEAD)" || status=1; \
+	  PAD_CURRENT_RUN="$(RUN_NAME) (layout of $$(git rev-parse --short HEAD))" || status=1; \
 	exit $$status
 
 # The function checks, the flow through placement, the early sign-off and the floorplan targets
