@@ -113,21 +113,67 @@ set delay_cells [llength $delay_names]
 # CORE_CLK ARRIVAL
 # Register clock pins alone, macros and clock gates left out, as in the sign-off's clock latency
 # figure. The skew line of report_clock_skew, as flow/report.tcl prints it, counts the macros too.
+# Each register belongs to the half whose spine buffer its clock reaches through buffers,
+# inverters and clock gates. Those that reach neither are counted in a column of their own.
+proc clock_half {net} {
+  set key [$net getId]
+  if {![dict exists $::clock_halves $key]} {
+    set half neither
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set input ""
+      if {[regexp {^u_clock_spine_(north|south)$} [$inst getName] -> half]} {
+        break
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set input [$inst findITerm A]
+      } elseif {[string match sg13g2_*lgcp_* $master]} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input ne "" && [$input getNet] ne "NULL"} {
+        set half [clock_half [$input getNet]]
+      }
+    }
+    dict set ::clock_halves $key $half
+  }
+  return [dict get $::clock_halves $key]
+}
+
 set arrival "ideal"
 set skew_report "ideal"
+set halves "ideal"
 if {$clock_tree_built} {
   lassign [::clock_arrival::measure core_clk] name pins means
   if {![dict size $pins]} {
     error "$stage: no propagated core_clk arrival at any register"
   }
   set times {}
+  set clock_halves [dict create]
+  set half_times [dict create north {} south {} neither {}]
   dict for {pin corners} $pins {
-    lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    lappend times $time
+    dict lappend half_times [clock_half [[sta::sta_to_db_pin $pin] getNet]] $time
   }
   set lowest [tcl::mathfunc::min {*}$times]
   set highest [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set arrival [format "%7.3f %7.3f %7.3f %7.3f %6d" $lowest $mean $highest [expr {$highest - $lowest}] [llength $times]]
+
+  set half_means {}
+  foreach half {north south} {
+    set values [dict get $half_times $half]
+    if {![llength $values]} {
+      error "$stage: no register clock traces to u_clock_spine_$half"
+    }
+    lappend half_means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  lassign $half_means north_mean south_mean
+  set halves [format "%7.3f %7.3f %7.3f %6d %6d %7d" $north_mean $south_mean [expr {$north_mean - $south_mean}] \
+    [llength [dict get $half_times north]] [llength [dict get $half_times south]] [llength [dict get $half_times neither]]]
 
   sta::redirect_string_begin
   report_clock_skew -setup -digits 3
@@ -182,7 +228,7 @@ set file [open $output.new w]
 puts $file [format "timing %-10s %-5s %-12s %8s %9s %8s %9s %8s %9s %8s %8s %8s %6d %6.0f" $stage $corner $parasitics \
   $setup_wns $setup_tns $hold_wns $hold_tns $core_setup_wns $core_setup_tns $core_hold_wns $port_setup_wns \
   $port_hold_wns $delay_cells $seconds]
-puts $file [format "arrival %-10s %-5s %s %8s" $stage $corner $arrival $skew_report]
+puts $file [format "arrival %-10s %-5s %s %8s %s" $stage $corner $arrival $skew_report $halves]
 foreach line $path_lines {
   puts $file $line
 }
