@@ -63,3 +63,22 @@ pad-current: $(ROUTED_ODB) $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.curr
 	CHECK_ODB=$(ROUTED_ODB) PAD_TABLE=$(CHECKS_DIR)/supply_pads.txt $(CHECK_OPENROAD) scripts/pad_current.tcl
 	python3 scripts/pad_current.py $(CHECKS_DIR)/supply_pads.txt $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir \
 	  --run "$(PAD_CURRENT_RUN)" --output $(CHECKS_DIR)/pad_current.rst
+
+# NET DETOURS
+# The ten signal nets whose routes run furthest over the spanning tree of their pins, on the guides
+# at global route and on the wires of the final database, each with the worst setup slack at slow
+# through it. A report without a bound. It reads the databases as they stand and rebuilds none.
+NET_DETOURS_STAGES ?= 5_1_grt 6_final
+NET_DETOURS_THREADS ?= 4
+NET_DETOURS_FILES := $(foreach stage,$(NET_DETOURS_STAGES),$(CHECKS_DIR)/net_detours_$(stage).txt)
+
+$(CHECKS_DIR)/net_detours_%.txt: scripts/report_net_detours.tcl flow/common.tcl $(SDC_FILE) FORCE
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@
+	DETOUR_STAGE=$* DETOUR_OUTPUT=$@ NUM_CORES=$(NET_DETOURS_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(NET_DETOURS_THREADS) -log $(CHECKS_DIR)/net_detours_$*.log \
+	  scripts/report_net_detours.tcl
+
+.PHONY: net-detours
+net-detours: $(NET_DETOURS_FILES)
+	cat $^ > $(CHECKS_DIR)/net_detours.txt
