@@ -71,7 +71,7 @@ $(eval $(call stage_inputs,global_place,$(FLOW_DIR)/2_floorplan.odb flow/global_
 $(eval $(call stage_inputs,place,$(FLOW_DIR)/3_1_global_place.odb flow/place.tcl $(COMMON),$(PLACE_VARS)))
 $(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(COMMON) $(LIBRARIES_FAST),$(CTS_VARS)))
 $(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl flow/input_hold.tcl flow/inputs_slow.tcl $(COMMON),$(LANE_VARS)))
-$(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/clock_trunk.tcl scripts/check_clock_routes.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
+$(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_common.tcl flow/global_route_repair.tcl flow/clock_trunk.tcl scripts/check_clock_routes.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call stage_inputs,detail_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON),$(DETAIL_ROUTE_VARS)))
 $(eval $(call stage_inputs,eco,$(FLOW_DIR)/5_route.odb flow/eco_extract.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl constraints/shift.sdc $(COMMON),$(ECO_VARS)))
 $(eval $(call stage_inputs,final,$(FLOW_DIR)/5_2_eco.odb flow/final.tcl $(COMMON),))
@@ -125,6 +125,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/lanes.inputs
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route.inputs
 	$(call timed,global_route,$(OPENROAD) -log $(FLOW_DIR)/global_route.log flow/global_route.tcl)
 
+	$(call timed,grt_repair,$(OPENROAD) -log $(FLOW_DIR)/global_route_repair.log flow/global_route_repair.tcl)
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.inputs
 	$(call timed,detail_route,$(OPENROAD) -log $(FLOW_DIR)/detail_route.log flow/detail_route.tcl)
 
@@ -171,8 +172,8 @@ SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist che
 RUN_NAME ?=
 signoff: $(FLOW_DIR)/6_final.gds reports
 	mkdir -p $(SIGNOFF_DIR); \
-	status=0; \
 	@test -n "$(RUN_NAME)" || { echo "name the run: make signoff RUN_NAME=..."; exit 1; }
+	status=0; \
 	signoff run signoff/ahlen_vdec.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory --output-sync=target -k -j 4 $(SIGNOFF_LAYOUT_CHECKS) SIGNOFF_DIR=$(SIGNOFF_DIR)/full || status=1; \
 	wait $$run || status=$$?; \
