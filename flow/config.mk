@@ -79,6 +79,8 @@ SPARE_REACH_UM := 200
 SPARE_DESIGN_REACH_UM := 190
 
 # PLACEMENT
+# Modules, by instance name prefix, whose registers stay north of the middle macro row
+PLACE_NORTH := u_core.u_resampler
 PLACE_DENSITY := 0.70
 TIMING_DRIVEN := 0
 ROUTABILITY_DRIVEN := 1
@@ -148,6 +150,13 @@ ECO_ELECTRICAL_MARGIN := 0
 # or a pad input's exceeds the second, with 0.5 ns left to the pad's 2.5 ns limit
 ECO_CLOCK_SLEW_NS := 0.25
 ECO_PAD_SLEW_NS := 2.0
+# Clock balance on the routed database: buffers of this cell, each taken as this much delay at slow
+# (one added 0.159 ns to the south register tree of r17's routed layout), at most this many in
+# front of a unit's root, and the sizes that the unit's first tree buffer may take
+CLOCK_BALANCE_BUFFER := sg13g2_buf_2
+CLOCK_BALANCE_STEP_NS := 0.15
+CLOCK_BALANCE_MAX := 3
+CLOCK_BALANCE_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
 SCAN_INPUT_HOLD_NS := 0.3
 SCAN_INPUT_DELAY_MAX := 8

@@ -95,6 +95,8 @@ foreach {name entry} $clock_drivers {
   puts "eco: clock net $net_name ($worst): $name from $master to $cell"
 }
 
+source flow/clock_balance.tcl
+
 keep_delay_cells
 
 # The buffers that repair adds here are routed after it, under estimated wires. In an earlier pass

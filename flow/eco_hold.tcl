@@ -14,13 +14,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # input there missed hold by 0.063 ns at fast, after the first round's hold repair. This round
 # reads the first round's extraction and, where a hold miss remains at a loaded corner, repairs
 # hold to ECO_HOLD_MARGIN again without giving up setup, and routes the changed nets as before.
-# Without a miss the database passes through unchanged.
+# The clock balance's resizing moves arrivals too, so setup is repaired to ECO_SETUP_MARGIN first.
+# Without a miss or a resize the database passes through unchanged.
 foreach corner $::stage_corners {
   read_spef -corner $corner $flow_dir/5_2_1_eco_after_$corner.spef
 }
 set_false_path -to [get_ports lane*_d*]
 set_false_path -hold -from [get_ports afe_ch*_d*]
 report_eco first
+
+# CLOCK BALANCE
+# The first tree buffer of each unit takes its size again on this round's extraction
+set before [net_signatures]
+set placed_before [placed_masters]
+set clock_balance_sizes_only 1
+source flow/clock_balance.tcl
 
 set misses {}
 foreach corner $::stage_corners {
@@ -31,18 +39,17 @@ foreach corner $::stage_corners {
 set misses [lsort -unique $misses]
 puts "eco hold: [llength $misses] endpoints miss hold after the first round: [join $misses {, }]"
 
-if {[llength $misses] == 0} {
+if {[llength $misses] == 0 && $resized == 0} {
   save_checkpoint 5_2_eco
   foreach corner $::stage_corners {
     file copy -force $flow_dir/5_2_1_eco_after_$corner.spef $flow_dir/5_2_eco_after_$corner.spef
   }
   report_eco after
 } else {
-  set before [net_signatures]
-  set placed_before [placed_masters]
   remove_fillers
   global_route -start_incremental
   keep_delay_cells
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_finish 5_2_eco $before $placed_before
 }

@@ -14,6 +14,47 @@ if {$::env(ROUTABILITY_DRIVEN)} {
 }
 global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$options
 
+# MODULE SIDES
+# The registers of each module that PLACE_NORTH names go north of the middle macro row, and the
+# placer places the rest again round them. In r17 and in the first layout of release 1.2 the
+# placer split the resampler's pipeline across the middle row, and its adder chains crossed the
+# row two to four times, about 0.35 ns of buffered wire each: the worst path of both layouts.
+# With its registers on one side, the resampler meets the units south of the row at its own
+# registers.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend row_tops [[$inst getBBox] yMax]
+  }
+}
+set row_tops [lsort -unique -integer $row_tops]
+if {[llength $row_tops] != 3} {
+  error "expected three macro rows, found [llength $row_tops]"
+}
+set north_edge [expr {[lindex $row_tops 1] + round(($::env(MACRO_HALO) + 4.0) * $dbu)}]
+set moved {}
+foreach inst [$block getInsts] {
+  foreach prefix $::env(PLACE_NORTH) {
+    if {[string match "$prefix.*" [$inst getName]] && ![$inst isFixed]} {
+      lassign [$inst getLocation] x y
+      if {$y < $north_edge} {
+        $inst setLocation $x $north_edge
+        $inst setPlacementStatus FIRM
+        lappend moved $inst
+      }
+    }
+  }
+}
+puts "module sides: [llength $moved] registers moved north of the middle macro row"
+if {[llength $moved]} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$options
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN STITCHING
 source flow/scan_stitch.tcl
 puts [exec cat $flow_dir/scan_chains.txt]
