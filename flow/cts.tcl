@@ -268,7 +268,8 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
 # Behind the leaf driver that buffer added a stage: in run r17 its 635 registers came 0.27 ns after
 # the others at slow and made the top of the arrival spread. The buffer now takes its input from
 # the net that feeds the leaf driver, as a second leaf of the same level, where that net has room
-# under the fanout limit of 8.
+# under the fanout limit of 8. A tree buffer left so without a load is removed (four in the first
+# layout of release 1.2).
 set reach [expr {round($::env(CLOCK_LEAF_REACH_UM) * $dbu)}]
 set leaf_buffers 0
 set leaf_buffers_raised 0
@@ -326,7 +327,37 @@ foreach net [$block getNets] {
     set far $rest
   }
 }
-puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver"
+
+# Tree buffers left without a load go, and so up the tree while that leaves another without one.
+# The tree builder's dummy loads (clkload*) drive nothing by design and stay.
+set idle_buffers 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        !([string match clkbuf_* [$inst getName]] || [string match clock_leaf_buffer* [$inst getName]])} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set output [[$inst findITerm X] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+  incr idle_buffers [llength $idle]
+}
+puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver,\
+  $idle_buffers tree buffers left without a load removed"
 set_dont_touch [get_cells $spare_flops]
 
 # TRUNK
