@@ -248,8 +248,20 @@ at the first flop.
 Placement
 ---------
 
-Global placement runs with routability on and timing off, since timing-driven placement fails
-with scan flops on this kit. ``repair_design`` then fixes slew, capacitance and fanout, and
+Before global placement ``flow/spares.tcl`` places the spare cell groups (see the specification,
+Spare cells), fixed and ``dont_touch``, so that the placer fills round them; ``flow/scan_stitch.tcl``
+leaves the spare flops out of the chains by name. Global placement runs with routability on and
+timing off, since timing-driven placement fails with scan flops on this kit (in a trial of release
+1.2 the option printed no timing-driven step and left every module's register count per band as it
+was). In r17 and in r18 the placer split the resampler's
+pipeline across the middle macro row, and its adder chains crossed the row two to four times, about
+0.35 ns of buffered wire each: the worst path of both layouts (-0.494 ns in r18). The registers of
+the modules that ``PLACE_NORTH`` names (the resampler) that global placement puts south of the middle
+row's north edge are therefore moved just north of it and fixed, and global placement runs again
+round them, so that the resampler meets the units south of the row at its own registers. On r18's
+netlist that moved 87 of its 1,402 registers and gave +0.057 ns of setup at global route, against
+-0.946 ns. A region (an inclusive fence over the north band) was tried first: the placer kept every
+other cell out of the band. ``repair_design`` then fixes slew, capacitance and fanout, and
 ``repair_timing`` repairs setup at the slow corner with a margin of 0.1 ns (``SETUP_MARGIN``) on
 the worst tenth of the failing endpoints (``REPAIR_TNS_PERCENT``). Detailed placement follows,
 and ``check_placement`` must pass.
@@ -332,7 +344,11 @@ joins a group of neighbours within 75 um of the farthest one, and each group get
 of its own. In run r09 that took 59 buffers, and the registers' mean clock arrival at slow moved
 from 2.305 ns (r08) to 2.345 ns. Only register and clock gate pins count, since the tree's own
 branches lie far apart by design. A first version that counted every input doubled up 268 branches
-and added 0.67 ns to the mean arrival.
+and added 0.67 ns to the mean arrival. Behind the leaf driver such a buffer added a stage, and in r17 its 635
+registers came 0.27 ns after the others at slow, the top of the arrival spread. Since release 1.2
+the group's buffer takes its input from the net that feeds the leaf driver, as a second leaf of
+the same level, wherever that net has room under the fanout limit. A tree buffer that this leaves
+without a load is removed, up the tree (four in r18, which ``make check-loads`` found).
 
 The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
 ``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if
@@ -463,7 +479,12 @@ hold, again only where 0.2 ns of setup slack remains. Setup repair can isolate a
 a new buffer again and again until the side path is the slow one. In r15 it left 31 ``rebuffer``
 cells in a row, 4 ns, in front of ``phase_advanced_3[14]`` of the resampler, which missed setup by
 0.64 ns after the ECO. Every ``rebuffer`` cell that drives or is driven by another is therefore
-removed after the setup repair, and setup is repaired once more without new buffers. In r14 this hold repair, made with setup
+removed after the setup repair, and setup is repaired once more without new buffers. Removing a
+buffer merges its nets, and on the first layout of release 1.2 the global router's callback for the
+destroyed net stopped the flow with a segmentation fault (62 chained cells), also after a whole
+global route just before. The stage therefore runs in two sessions: ``flow/global_route.tcl``
+routes and repairs setup and saves ``5_1_1_grt``; ``flow/global_route_repair.tcl`` reads it, removes
+the chains with no router in memory, routes again and goes on. In r14 this hold repair, made with setup
 violations allowed, put five delay cells (3.5 ns) on a line store read path behind a detoured clock
 leaf, and that path closed the sign-off by 9 ps. What it leaves, the ECO repairs on the extracted
 wires, where the clock arrivals are those of the routed tree. After each repair the cells are legalized and the whole design is routed globally again.
@@ -636,6 +657,26 @@ GatPoly filler rules, the main and the extra ones, in a 640 um square cut from t
 south-west corner, apart from markers at the cut's edges. The Metal1 and Metal5 windows still
 miss, and no routed database has been checked yet.
 
+Clock balance
+~~~~~~~~~~~~~
+
+``flow/clock_balance.tcl`` runs in the first ECO round after the long clock wire repair and before
+the other repairs, on the extraction of the routed database at slow. Each register clock pin belongs
+to a unit: the clock gate above it, or its half's register tree. The target is the mean arrival of
+the later half's register tree. A unit earlier than the target gets ``sg13g2_buf_2`` buffers in
+front of its root pin (the gate's clock pin, or the first load of the half's root), one for each
+0.15 ns of the difference, rounded (``CLOCK_BALANCE_STEP_NS``, at most ``CLOCK_BALANCE_MAX``); then the
+unit's first tree buffer takes the size of ``CLOCK_BALANCE_SIZES`` that brings its mean nearest the
+target. A resize leaves the wires as they are, so the timer gives each size's arrivals on the
+extracted wires; an incremental timing update after each trial keeps the step under a minute. The
+new buffers' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes the
+first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as before,
+and routes what changed. On r17's routed database one buffer moved the south register tree by
+0.159 ns where the timer without its wires gave 0.086 ns, which is why the second round sizes again.
+In r20 the first round inserted 189 buffers and resized 96 first buffers, the second resized 63, and
+the halves' means at slow ended 8 ps apart with a spread of 0.517 ns.
+Spare flops belong to no unit.
+
 Hand-off views
 --------------
 
@@ -721,14 +762,22 @@ report timed pin loads alone and showed +1.03 ns of setup slack at slow where th
 extracted resistance and capacitance by about 11%, which the flow's report does not.
 Each stage's picture is ``<stage>.png`` in the build folder. ``make stage-timing`` times every stage's
 database from placement to the final one in ``func``, one corner a session, and lists each stage's
-delay cells, the register clock arrivals and the ten worst setup paths at slow with the delay cells
-on each.
+delay cells, the register clock arrivals (over all registers and the mean of each clock tree half)
+and the ten worst setup paths at slow with the delay cells on each. ``make net-detours`` lists the
+ten signal nets whose routes run furthest over the spanning tree of their pins, at global route and
+on the final database, with the worst setup slack through each. ``make check-spares`` counts the
+spare groups and their cells on the final database, confirms that each spare is fixed, ``dont_touch``
+and tied, that its outputs are open and its flops on the ``core_clk`` tree, and gives the farthest
+register from a group (at most 200 um). ``make check-loads`` fails on any logic cell that drives
+nothing, apart from the tree builder's dummy loads and the spares, which it counts. Both run in
+``make signoff``.
 
 ``make ci-place`` runs synthesis through global placement and then fails on any SDC query that
 matches nothing, on any warning of ``check_setup`` (unconstrained endpoints, ports without delays,
 unclocked registers, loops), on a macro that is not fixed, lies outside the core, is off the
 manufacturing grid or overlaps another, and on an unconnected supply net or supply pin.
 ``scripts/check_floorplan.tcl`` then holds the database and the settings to the floorplan:
-utilization within two points of 56%, the macro rows, orientations and channels, the keep-outs,
+utilization within two points of 56% as placed (without the spare cells, which it gives beside),
+the macro rows, orientations and channels, the keep-outs,
 every pad's side and the supply order, signal layers Metal1 to Metal5 with only the ``core_clk``
 trunk on TopMetal1, and the eight scan chains.

@@ -7,9 +7,9 @@ what a board, its tester and its software must provide and what they can expect.
 timing and the registers are given in full in "Ahlen-VDEC interface", and the derivations of the
 planned figures in "Ahlen-VDEC specification", section Budgets.
 
-Release 1.1 is signed off. Run r17, a ``make signoff`` from a clean checkout at 36fe84b, passed the
+Release 1.2 is signed off. Run r20, a ``make signoff`` from a clean checkout at cf9fc37, passed the
 sign-off, its goal of 0.185 ns of setup slack and every check of the project's own, and the release
-run on its build passed as well. The figures below are from r17 unless they name another run. Figures taken from the kit's data alone are marked as estimates.
+run on its build passed as well. The figures below are from r20 unless they name another run. Figures taken from the kit's data alone are marked as estimates.
 
 Board clocks
 ------------
@@ -47,14 +47,14 @@ their data. Memory BIST runs on the functional clocks, and scan shift takes all 
 one 20 MHz tester clock.
 
 At 108 MHz every register-to-register ``core_clk`` path meets timing in the functional and
-``bist`` timing modes of run r17, with 0.356 ns of setup slack at slow and 0.047 ns of hold slack at
+``bist`` timing modes of run r20, with 0.435 ns of setup slack at slow and 0.032 ns of hold slack at
 fast. The setup margin is above the sign-off's goal of 0.185 ns, 2% of the period.
 
 Both edges of ``afe_clk`` and ``out_clk`` carry data, and the sign-off times both with a 50% duty cycle
-at the pin. The worst lane bit in run r17 (``lane2_d[2]`` at slow) is launched by the falling edge of
+at the pin. The worst lane bit in run r20 (``lane2_d[2]`` at slow) is launched by the falling edge of
 ``out_clk`` and checked at the next rising edge of ``lane2_clk``, so it lives in the low phase of
-``out_clk`` and has 1.266 ns of slack. The worst AFE bit (``afe_ch0_d[3]`` at slow) is launched after
-a falling edge of ``afe_clk`` and captured at the next rising edge, with 3.534 ns of slack. A
+``out_clk`` and has 0.679 ns of slack. The worst AFE bit (``afe_ch3_d[1]`` at slow) is launched after
+a falling edge of ``afe_clk`` and captured at the next rising edge, with 3.487 ns of slack. A
 duty-cycle error of either board clock comes directly off these margins.
 
 Supplies
@@ -70,7 +70,7 @@ of six 960H channels of noisy saturated colour bars. The figures are averages ov
 937.8 us, as the static IR drop and electromigration checks use them. Within a clock cycle the
 current peaks higher, and we have made no transient analysis.
 
-.. list-table:: Core supply pad current on the workload, run r17 (layout of 36fe84b)
+.. list-table:: Core supply pad current on the workload, run r20 (layout of cf9fc37)
    :header-rows: 1
    :widths: 12 30 29 29
 
@@ -80,75 +80,76 @@ current peaks higher, and we have made no transient analysis.
      - 1.25 x workload (mA)
    * - VDD
      - west 1
-     - 11.16
-     - 13.95
+     - 12.00
+     - 15.00
    * - VDD
      - west 21
-     - 8.95
-     - 11.19
+     - 9.33
+     - 11.66
    * - VDD
      - south 11
-     - 17.24
-     - 21.56
+     - 17.45
+     - 21.82
    * - VDD
      - east 1
-     - 8.83
-     - 11.03
+     - 8.97
+     - 11.21
    * - VDD
      - east 24
-     - 8.89
-     - 11.11
+     - 9.23
+     - 11.54
    * - VDD
      - north 11
-     - 18.73
-     - 23.41
+     - 19.90
+     - 24.88
    * - VDD
      - all six
-     - 73.80
-     - 92.25
+     - 76.88
+     - 96.10
    * - VSS
      - west 12
-     - 17.11
-     - 21.39
+     - 18.18
+     - 22.73
    * - VSS
      - south 1
-     - 6.96
-     - 8.70
+     - 7.12
+     - 8.90
    * - VSS
      - south 23
-     - 10.04
-     - 12.55
+     - 10.16
+     - 12.69
    * - VSS
      - east 12
-     - 18.41
-     - 23.01
+     - 18.80
+     - 23.50
    * - VSS
      - north 1
-     - 9.43
-     - 11.79
+     - 9.90
+     - 12.37
    * - VSS
      - north 20
-     - 11.85
-     - 14.81
+     - 12.72
+     - 15.90
    * - VSS
      - all six
-     - 73.81
-     - 92.26
+     - 76.87
+     - 96.09
 
 The sign-off solves each core grid with the bond pads of its six supply pads as the sources, and
 writes the current of every grid segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the
 run). ``make pad-current`` (``scripts/pad_current.py``) adds up, for each pad, the currents of the
-grid segments that cross the edge of its bond pad, and wrote the table above from r17 itself. Run
-r17 reports 118.3 mW on the workload, of which 29.8 mW is in the pads, so its grids carry 88.6 mW,
-which is 73.8 mA a rail at 1.2 V and 92.3 mA at 1.25 times. The six pads of each rail add up to that
-current within 0.01% (73.80 mA on VDD and 73.81 mA on VSS). The twelve SRAMs take 9.4 mW.
+grid segments that cross the edge of its bond pad, and wrote the table above from r20 itself. Run
+r20 reports 122.0 mW on the workload, of which 29.8 mW is in the pads, so its grids carry 92.3 mW,
+which is 76.9 mA a rail at 1.2 V and 96.1 mA at 1.25 times. The six pads of each rail add up to that
+current within 0.01% (76.88 mA on VDD and 76.87 mA on VSS). The twelve SRAMs take 9.4 mW.
 
-In r17 the worst static drop on the workload is 3.724 mV (0.310%) on VDD and 3.620 mV (0.302%) on
-VSS. At 1.25 times the power that is 0.388% and 0.377%, against the limit of 2%. The most loaded
-supply segment, a Metal1 VSS rail, carries 36.2% of the derated electromigration limit at 1.25 times
-the current, and no segment is over it (``runs/r17_em.txt`` and ``runs/r17_ir.txt``).
+In r20 the worst static drop on the workload is 3.955 mV (0.330%) on VDD and 4.054 mV (0.338%) on
+VSS. At 1.25 times the power that is 0.412% and 0.422%, against the limit of 2%. The most loaded
+supply segment, a Metal1 VSS rail just south of the middle macro row, carries 43.9% of the derated
+electromigration limit at 1.25 times the current (r17 36.2%), and no segment is over it
+(``runs/r20_em.txt`` and ``runs/r20_ir.txt``).
 
-The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.8 mW in r17,
+The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.8 mW in r20,
 29.7 mW is in the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.6 mW of it
 (each lane clock pad takes 1.960 mW, which is 5 pF x 3.3 V x 3.3 V x 36 MHz). The rest, 7.1 mW, is
 nearly all the pads' internal power, which the Liberty splits between IOVDD and VDD and the power
@@ -283,7 +284,7 @@ forwarded clocks at their pins, on both edges. An AFE bit may change from 0.0 ns
 edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold. The slacks include
 5% OCV, 0.28 ns of setup and 0.05 ns of hold uncertainty, and the extracted wires.
 
-.. list-table:: Worst slack at the pins in functional mode (ns), run r17
+.. list-table:: Worst slack at the pins in functional mode (ns), run r20
    :header-rows: 1
    :widths: 26 12 26 12 12 12
 
@@ -296,35 +297,36 @@ edge of ``afe_clk``. A lane receiver may need up to 6.0 ns of setup and no hold.
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - setup
      - change at most 6.0 ns after each edge
-     - 3.534
-     - 5.021
-     - 5.875
+     - 3.487
+     - 5.006
+     - 5.878
    * - ``afe_ch0_d`` to ``afe_ch5_d``
      - hold
      - may change at the edge itself
-     - 1.188
-     - 0.690
-     - 0.458
+     - 1.353
+     - 0.792
+     - 0.519
    * - ``lane0_d`` to ``lane2_d``
      - setup
      - 6.0 ns before each capture edge
-     - 1.266
-     - 3.603
-     - 4.866
+     - 0.679
+     - 3.250
+     - 4.657
    * - ``lane0_d`` to ``lane2_d``
      - hold
      - no change before the capture edge
-     - 1.769
-     - 0.889
-     - 0.463
+     - 1.745
+     - 0.866
+     - 0.448
 
-The worst pins are the same at every corner: ``afe_ch0_d[3]`` for AFE setup (into a rising-edge
-capture flop), ``afe_ch5_d[0]`` for AFE hold (into a falling-edge one), ``lane2_d[2]`` for lane setup
-and ``lane1_d[2]`` for lane hold. The AFE figures are the worst functional input paths of the
-sign-off's path tables, and the lane figures the sign-off's own items. The ECO of r12 and r14 gave
-lane 2's forwarded clock multiplexer a stronger cell, which moved that lane's clock earlier and left
-0.592 ns of setup at slow in r14, against 1.710 ns in r11. In r17 no clock pin comes over the ECO's
-slew bounds, so the multiplexer keeps its own cell. Run r07 missed AFE input hold into the
+The worst pins in r20: ``afe_ch3_d[1]`` for AFE setup at every corner (into a rising-edge capture
+flop), ``afe_ch2_d[0]`` at slow and typical and ``afe_ch5_d[1]`` at fast for AFE hold (into
+falling-edge ones), ``lane2_d[2]`` for lane setup and ``lane1_d[0]`` for lane hold. The AFE figures
+are the worst functional input paths (to a ``D`` pin) of the sign-off's path tables (``sta.tsv`` of
+each corner), and the lane figures the sign-off's own items. The ECO of r12, r14 and r20 gave lane 2's
+forwarded clock multiplexer a stronger cell (in r20 its pad input had 2.195 ns of slew at slow), which
+moved that lane's clock earlier and left 0.592 ns of setup at slow in r14 and 0.679 ns in r20, against
+1.266 ns in r17, where no clock pin came over the ECO's slew bounds. Run r07 missed AFE input hold into the
 falling-edge capture flops by 0.442 ns at slow, which the flow's 0.6 ns input hold margin has mended
 since.
 
@@ -375,7 +377,7 @@ sections 3.2 and 4.2. A tester enters it as follows.
 5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the reset sequence above, since
    every flop then holds pattern data.
 
-.. list-table:: Scan chains of run r17
+.. list-table:: Scan chains of run r20
    :header-rows: 1
    :widths: 10 16 22 22 30
 
@@ -388,27 +390,27 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``core_clk``
      - ``afe_ch0_d[0]``
      - ``lane0_d[0]``
-     - 1,673
+     - 1,674
    * - 1
      - ``core_clk``
      - ``afe_ch0_d[1]``
      - ``lane0_d[1]``
-     - 1,673
+     - 1,674
    * - 2
      - ``core_clk``
      - ``afe_ch0_d[2]``
      - ``lane0_d[2]``
-     - 1,673
+     - 1,674
    * - 3
      - ``core_clk``
      - ``afe_ch0_d[3]``
      - ``lane0_d[3]``
-     - 1,673
+     - 1,674
    * - 4
      - ``core_clk``
      - ``afe_ch0_d[4]``
      - ``lane0_d[4]``
-     - 1,673
+     - 1,674
    * - 5
      - ``core_clk``
      - ``afe_ch1_d[0]``
@@ -425,9 +427,9 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``lane0_d[7]``
      - 366, the first 24 on the falling edge
 
-The chains hold 10,960 flops. A full load or unload takes as many shift cycles as the longest chain,
-1,673 cycles or 83.7 us at 20 MHz. ``make check-scan`` shifted a random pattern through every chain
-of the r17 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
+The chains hold 10,965 flops; the 188 spare flops are on none. A full load or unload takes as many
+shift cycles as the longest chain, 1,674 cycles or 83.7 us at 20 MHz. ``make check-scan`` shifted a
+random pattern through every chain of the r20 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
 chains again for each layout by placement, so the lengths of chains 0 to 5 can change with the
 layout.
 
@@ -510,6 +512,25 @@ names only its channel. Commit d9a0006 gives each macro its own bit. On the fina
 each of the twelve macros, with one data bit stuck at 0 in its model, fails the run on its own bit
 alone, macro 0 on ``BIST_FAIL0`` bit 0 to macro 11 on ``BIST_FAIL1`` bit 3.
 
+Spare cells
+-----------
+
+The base layers hold 94 groups of spare cells, ``spare_g000`` to ``spare_g093``, for a logic change
+after tapeout that needs only new metal masks. Every group holds the same cells: two ``sg13g2_inv_2``,
+two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_xor2_1``, one ``sg13g2_buf_4`` and two ``sg13g2_sdfrbpq_1`` flops, named
+``spare_gNNN_<cell>_<k>`` (``spare_g012_nand2_1_1``, say), with four ``sg13g2_tielo`` cells
+(``spare_gNNN_tie_0`` to ``_3``) on nets ``spare_gNNN_low_0`` to ``_3``. Every input is tied low
+through them, the flops' reset included, so each flop holds 0; outputs are open. The flops' clock
+pins are on the ``core_clk`` tree, so a change that uses them rewires only their data, scan and reset
+pins; their scan inputs are not on a chain. A change cuts a spare's inputs from its tie net and joins
+them and its output by metal; the sign-off's ``[frozen]`` comparison with ``base_layers`` then shows
+that no cell moved. The groups lie on a regular pitch over every free area of the core (see the
+specification, Spare cells), so that no register lies more than 200 um from a group centre.
+``make check-spares`` lists them and their cells; the table below gives each group's centre.
+
+.. include:: spare_groups.rst
+
 Known limits
 ------------
 
@@ -533,16 +554,24 @@ Known limits
   only, not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The ``core_clk`` setup margin is 0.356 ns at slow in run r17, in the functional and ``bist``
-  modes, against the sign-off's goal of 0.185 ns. The worst path is the resampler's adder chain from
-  ``error_3[1]`` to ``ring_4[89]``, and it carries no hold delay cell. Every other corner has at
-  least 3.6 ns. A slow part at high temperature and low supply has no more room than that at 108 MHz.
-* Lane 2's setup at the receiver has 1.266 ns at slow (``lane2_d[2]``), the least of the lanes. A
+* The ``core_clk`` setup margin is 0.435 ns at slow in run r20, in the functional and ``bist``
+  modes, against the sign-off's goal of 0.185 ns. The worst path is the chroma burst accumulator's
+  step, from ``g0_select[1]`` to ``g1_step_three_halves[23]``, and it carries no hold delay cell. Every
+  other corner has at least 3.7 ns. A slow part at high temperature and low supply has no more room
+  than that at 108 MHz.
+* Hold at fast has 0.032 ns in run r20 (0.047 ns in r17), on a scan input of an output FIFO's
+  synchronizer.
+* Lane 2's setup at the receiver has 0.679 ns at slow (``lane2_d[2]``), the least of the lanes. A
   receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly
   off this margin.
+* The clock tree is balanced on the routed database, unit by unit, to the later half's register tree
+  (see the specification, Clock distribution). The registers' mean clock arrival at slow is 2.385 ns
+  in r20 (2.120 ns in r17), and the macros are clocked about 1.1 ns ahead of it by design. Each layout
+  balances its own tree, so a metal-only change that touches a clock net should be timed again.
 
 Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
-release run of 1.1, closes the last six and keeps the others closed. The figures are r17's.
+release run of 1.1, closed the last six. The figures are r17's, but for the last rows, which run
+r20, the release run of 1.2, closes, with its own figures; r20 keeps the others closed.
 
 .. list-table::
    :header-rows: 1
@@ -626,3 +655,32 @@ release run of 1.1, closes the last six and keeps the others closed. The figures
      - Split from r17 itself by ``make pad-current`` (see Supplies). Each rail's six pads add up to
        its grid current within 0.01%. Up to r14 the table gave the split of r07 (layout of f091cc4).
      - r07; r17 (closed)
+   * - Reset release of the line stores
+     - Synthesis kept one of the six line stores' release registers (``store_held``) and drove all six
+       stores from it, where the RTL has one each. It now maps kept registers a bit at a time: r20's
+       netlist has ``store_held[0]`` to ``store_held[5]``, 10,965 flops.
+     - r17 (merged); r20 (closed)
+   * - Clock tree halves
+     - North 2.381 ns, south 2.389 ns mean register clock arrival at slow (r17 2.149 and 2.096 ns);
+       arrival spread 0.517 ns (r17 0.800 ns).
+     - r17; r20 (closed)
+   * - Signal nets led round the middle row
+     - ``make net-detours``: the ten largest detours over the spanning tree cross the middle macro row
+       as buffered long wires; none is on a path within 0.5 ns of the worst (least slack among them
+       3.125 ns at slow, worst +0.435 ns). Global routing needed 9 extra overflow rounds (r17 10).
+     - r17; r20 (reported, no fix needed)
+   * - Supply current caption
+     - ``make signoff`` needs ``RUN_NAME`` and the table above reads "run r20 (layout of cf9fc37)".
+     - r17; r20 (closed)
+   * - Cells that drive nothing
+     - ``make check-loads`` in ``make signoff`` finds none but the tree builder's 497 dummy loads and
+       the 1,128 spare gates and flops, which it counts by name; it fails on r14's four inverters.
+     - r14; r20 (closed, checked)
+   * - Floorplan check after placement
+     - ``scripts/check_floorplan.tcl`` reads wires without ``getShapes``, which this OpenROAD lacks, and
+       passes on r20's placed and final databases and on every stage of r17.
+     - r17; r20 (closed)
+   * - AFE input hold at the pins
+     - Restated for r20 in the table under I/O timing at the pins: +1.353, +0.792 and +0.519 ns at
+       slow, typical and fast.
+     - r12; r20 (closed)

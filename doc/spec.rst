@@ -92,17 +92,17 @@ design is larger than planned.
      - 45,339
      - r07
    * - The same at the released RTL (d9a0006)
-     - 45,499
-     - r17
+     - 45,545
+     - r20
    * - Placed standard cells after the ECO, as the sign-off counts them
-     - 64,174
-     - r17
-   * - Registers after the ECO
-     - 10,960
-     - r17
-   * - Standard cell area after the ECO
-     - 1.211 mm2
-     - r17
+     - 66,343
+     - r20
+   * - Registers after the ECO, spare flops aside
+     - 10,965
+     - r20
+   * - Standard cell area after the ECO, 24,048 um2 of spare cells included
+     - 1.245 mm2
+     - r20
 
 The locked size limit of 64,000 cells is twice the first plan, since synthesis settings alone move
 the count by about half, and the size check compares the logic cells with 1.5 times it.
@@ -412,7 +412,11 @@ registers and BIST) leaves reset from a release register of its own, one cycle a
 synchronizer. The release then reaches each unit over a short net. The routed layout of ddab70b
 missed recovery by 0.845 ns at slow on the demodulator, where the synchronizer's one net fanned out
 across the die. The whole domain leaves reset in the same cycle, so the rotation starts one cycle
-later than before (``ROTATION_START`` of the case generator is 140).
+later than before (``ROTATION_START`` of the case generator is 140). Up to release 1.1 synthesis
+took the six line stores' release registers, one kept six-bit register in the RTL, as one flop with
+five copies of its output (width reduction), so one flop released all six stores across the three
+macro rows. Since release 1.2 the synthesis script maps kept registers a bit at a time, and each
+line store has its own release register, as the reason above wants.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +600,59 @@ channel beside the middle row, and the tree builder grows a tree from each over 
 core, so that no net below the spine crosses the middle row.
 TopMetal1 carries no other signal.
 
+The tree builder balances each clock net's tree on its own: each half's register tree, and each
+clock gate's tree below its gate. In r17 the north register tree came out a buffer level deeper
+than the south one, and the gated trees one to three levels deep, so that at slow the two halves'
+mean register arrivals differed by 53 ps and the arrivals spread over 0.800 ns; the sparse-leaf
+buffers that the tree step adds after the builder put 635 registers another stage later. Before
+routing, the estimates miss the routed arrivals by up to 0.25 ns a tree, too much to balance on.
+The layout is therefore balanced on the extraction of the routed database, in the ECO: each unit (a
+half's ungated registers, or a clock gate's registers) is brought to the mean arrival of the later
+half's register tree by buffers in front of its root pin and by the size of its first tree buffer,
+and the second ECO round sizes those buffers again on its own extraction. The targets at slow are
+the two halves' mean register arrivals within 50 ps of each other and an arrival spread of at most
+0.65 ns. Run r20 has 2.381 ns north and 2.389 ns south, and a spread of 0.517 ns.
+
 ``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side
 beside lanes 0 and 1.
+
+Spare cells
+-----------
+
+A logic fix after tapeout (a polarity, a register default, a missed qualifier) should need only
+new metal masks. The base layers therefore hold groups of spare cells, and a later change joins
+them by metal alone, which the sign-off's ``[frozen]`` comparison with ``base_layers`` confirms.
+
+Each group can build a small function on its own: two inverters (``sg13g2_inv_2``), two 2-input
+NANDs and two 2-input NORs (``_1``), an AND-OR-invert (``sg13g2_a21oi_1``), a 2:1 multiplexer
+(``sg13g2_mux2_1``), an XOR (``sg13g2_xor2_1``), a buffer of middle drive (``sg13g2_buf_4``) and two
+flip-flops of the registers' own kind (``sg13g2_sdfrbpq_1``). With these a group makes, for example,
+a two-bit register with a load enable and a qualifier, an inverted or XORed flag, or a gated strobe.
+The 27 inputs are tied low through four ``sg13g2_tielo`` cells of the group (the kit's fanout limit
+is 8), which holds every output static: the flops' reset input is tied low too, so they hold 0.
+Outputs stay open. A group takes 255.8 um2 in two rows of about 33.6 um, the flops in one and the
+gates and tie cells in the other.
+
+The groups lie on a regular pitch in each free area of the floorplan: the two bands between the
+macro rows (2,106.7 x 641.5 um inside the macro halos), the strips beside each macro row (70 um
+wide) and the centre channels of the north and south rows (180 um wide); the middle row's centre
+channel is blocked. In each area we take the fewest columns and rows of groups for which half the
+column pitch plus half the row pitch is at most 190 um, so that every point of the area lies
+within 190 um (Manhattan) of a group centre and every register within the 200 um target with
+10 um to spare: 13 x 3 groups in a band (162 x 214 um pitch), 1 x 2 in each strip and channel
+beside a macro row. That gives 94 groups, 24,048 um2, about 2% of the standard-cell area.
+
+The spare flops hang on the ``core_clk`` tree. So they are clocked and timed with the others, and a
+later change rewires only their data, enable and reset, with no change to the tree; a flop with its
+clock tied would need a leaf net joined at that change, which moves that leaf's arrival. The cost
+is 188 more clock sinks (1.8% of the registers) and their clock power.
+
+The spares are placed before global placement, fixed (``FIRM``) and ``dont_touch``, so that no repair,
+buffer removal, legalization or filler step resizes, moves, removes or uses them. The tree builder
+stops at a ``dont_touch`` sink, so the flops are freed while it runs and held again after it. The
+scan stitcher leaves them out of the chains by name, and tie repair leaves their tie cells alone.
+Each instance is named ``spare_gNNN_<cell>`` after its group (``spare_g000`` to ``spare_g093``).
+``make check-spares`` confirms all of this on the final database.
 
 Budgets
 =======
@@ -607,7 +662,7 @@ Area and utilization
 
 The macros take 12 x 416.64 x 336.46 um2 = 1.682 mm2. The standard cells were first estimated at
 0.8 mm2 after scan, clock tree and repair, about 25 um2 per cell for 32,000 cells. The built design
-has 1.211 mm2 of standard cells after the ECO (run r17). The floorplan sizes the core from the
+has 1.245 mm2 of standard cells after the ECO, the spare cells included (run r20; 1.211 mm2 in r17). The floorplan sizes the core from the
 synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and repair
 (``CELL_GROWTH``).
 
@@ -615,8 +670,10 @@ synthesized cell area (0.854 mm2 in run r09) with 25% growth for scan, tree and 
 * Core height: 4.91 mm2 / 2.10672 mm = 2.331 mm, which is 617 rows of 3.78 um (2,332.26 um).
 * Die: 2,106.72 + 2 x 370 um by 2,332.26 + 2 x 370 um, which is 2,847 x 3,074 um or 8.75 mm2,
   against the goal of at most 9.115 mm2 for 56% of the built cells.
-* Measured utilization: 57.5% at placement in runs r09, r14 and r17, within two points of 56%, and
-  58.9% after the ECO in r17.
+* Measured utilization: 57.5% at placement in runs r09, r14, r17 and r20, within two points of 56%,
+  and 58.9% after the ECO in r17. The spare cells of release 1.2 (24,048 um2, 0.49% of the core) come
+  on top: in r20 58.0% at placement and 59.5% on the final database with them, 57.5% and 59.1%
+  without them.
 
 The delay cells at the SRAM inputs add at most 540 x 16.33 um2 = 0.009 mm2 (see below).
 

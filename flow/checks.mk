@@ -29,10 +29,13 @@ CLOCK_ROUTES_ODB ?= $(ROUTED_ODB)
 check-clock-routes: $(CLOCK_ROUTES_ODB) scripts/check_clock_routes.tcl
 	CHECK_ODB=$(CLOCK_ROUTES_ODB) $(CHECK_OPENROAD) scripts/check_clock_routes.tcl
 
-# Placement stage's database too: SPARES_ODB=$(FLOW_DIR)/3_place.odb
+# Placement stage's database too: SPARES_ODB=$(FLOW_DIR)/3_place.odb. With SPARES_TABLE=FILE it
+# also writes the groups' table for the integration notes, captioned with SPARES_RUN.
 SPARES_ODB ?= $(ROUTED_ODB)
+SPARES_TABLE ?=
+SPARES_RUN ?=
 check-spares: $(SPARES_ODB) scripts/check_spares.tcl
-	CHECK_ODB=$(SPARES_ODB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+	CHECK_ODB=$(SPARES_ODB) SPARES_TABLE=$(SPARES_TABLE) SPARES_RUN="$(SPARES_RUN)" $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 check-loads: $(ROUTED_ODB) scripts/check_loads.tcl
 	CHECK_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_loads.tcl

@@ -317,6 +317,28 @@ if {$register ne ""} {
   puts [format "  farthest register %s, %.1f um from the centre of %s, reach %s um" $register $distance_um $group $reach_um]
 }
 
+# GROUP TABLE
+# With SPARES_TABLE set, the groups and the nearest macro row or channel of each go to a table for
+# the integration notes
+if {[info exists ::env(SPARES_TABLE)] && $::env(SPARES_TABLE) ne ""} {
+  set file [open $::env(SPARES_TABLE) w]
+  puts $file ".. Written by scripts/check_spares.tcl (make check-spares SPARES_TABLE=...) from $::env(SPARES_RUN)."
+  puts $file ""
+  puts $file ".. list-table:: Spare cell groups, centres in um from the die origin, $::env(SPARES_RUN)"
+  puts $file "   :header-rows: 1"
+  puts $file ""
+  puts $file "   * - Group"
+  puts $file "     - Centre x"
+  puts $file "     - Centre y"
+  foreach centre [lsort -index 2 $centres] {
+    lassign $centre x y group
+    puts $file "   * - ``$group``"
+    puts $file [format "     - %.1f" [expr {$x / double($dbu)}]]
+    puts $file [format "     - %.1f" [expr {$y / double($dbu)}]]
+  }
+  close $file
+}
+
 if {[dict size $failures]} {
   set count 0
   dict for {kind messages} $failures {

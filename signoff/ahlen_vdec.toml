@@ -41,6 +41,10 @@ sdc = ["constraints/bist.sdc"]
 [decks]
 extra_rules = false
 
+# SPARE CELLS
+# No check of the sign-off reports the 94 spare groups (spare_g000 to spare_g093): structure, equiv,
+# rtl, constrained, clocks and electrical pass with them in runs r18 and r20, so no entry lists them
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
