@@ -172,3 +172,33 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,211,183
+   * - `r20_release_1_2 <r20_release_1_2.html>`__ (r18)
+     - working tree from 92b2885 to 64f74e1 (synthesis at 92b2885's flow, global route at c16eb1c's,
+       ECO with ceb9fe0's clock balance)
+     - final database; not a clean checkout; global route stopped once (segmentation fault in
+       ``remove_buffers``), the second ECO round twice (RSZ-0074); sign-off subset of 9 logic and timing
+       checks passes
+     - -0.494 (func, slow)
+     - -1.33
+     - +0.049 (fast)
+     - 0
+     - \-
+     - 1,246,916
+   * - `r20_release_1_2 <r20_release_1_2.html>`__ (r19)
+     - 64f74e1, clean checkout
+     - stopped in detailed routing, once r18 showed the tree buffers that its flow leaves idle
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r20_release_1_2 <r20_release_1_2.html>`__ (r20)
+     - cf9fc37, clean checkout; release run at 3257a6e on its build
+     - ``make signoff``: SIGNOFF PASS with the setup goal, and every own check passes; release 1.2
+     - +0.435 (func and bist, slow)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,244,633
