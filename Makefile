@@ -9,7 +9,10 @@ ifneq ($(SETTINGS),)
 include $(SETTINGS)
 endif
 
-NUM_CORES ?= 8
+# The placer and the routers repeat a layout exactly only at the thread count that made it, and
+# release 1.2 (run r20) was built with 13. A count given on the command line still wins.
+RELEASE_THREADS := 13
+NUM_CORES := $(RELEASE_THREADS)
 FLOW_DIR ?= build/ahlen_vdec
 RTL_FILES ?= $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json))
 SDC_FILE ?= constraints/func.sdc

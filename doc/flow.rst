@@ -42,7 +42,10 @@ Target                    Script                            Result
 A stage runs again when the content of one of its inputs changes: its scripts, the constraints,
 the libraries, the previous checkpoint or its settings. Make compares SHA-256 sums kept in
 ``build/ahlen_vdec/<stage>.inputs``, so a rebuilt netlist that is identical to the last one does not
-start a new floorplan. OpenROAD runs on ``NUM_CORES`` threads (8 by default), and every stage
+start a new floorplan. OpenROAD runs on ``NUM_CORES`` threads. The Makefile pins it to
+``RELEASE_THREADS``, 13, the count that built release 1.2 (run r20), since the placer and the routers
+repeat a layout exactly only at the thread count that made it; a shell variable does not change it,
+and ``make gds NUM_CORES=8`` on the command line does, for a build that is not a release. Every stage
 appends its wall time to ``runtime.txt`` in that folder. The RTL file list comes from the ``files``
 entry of ``design.json``.
 
