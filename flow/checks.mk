@@ -4,11 +4,13 @@ ROUTED_ODB ?= $(FLOW_DIR)/6_final.odb
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 CHECKS_DIR ?= $(FLOW_DIR)/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+# Spares used by a metal-only change, USED_SPARES=FILE, for the scan, spare and load checks
+USED_SPARES ?=
 
 .PHONY: check-scan check-reset check-em check-trunk check-layers check-clock-routes check-ir check-spares check-loads
 
-check-scan: $(ROUTED_ODB) scripts/scan_shift_sim.py
-	python3 scripts/scan_shift_sim.py $(ROUTED_ODB) --work $(CHECKS_DIR)/scan
+check-scan: $(ROUTED_ODB) scripts/scan_shift_sim.py $(USED_SPARES)
+	python3 scripts/scan_shift_sim.py $(ROUTED_ODB) --work $(CHECKS_DIR)/scan$(if $(USED_SPARES), --used-spares $(USED_SPARES))
 
 check-reset: $(FLOW_DIR)/1_synth.v scripts/reset_xsim.py
 	python3 scripts/reset_xsim.py $(FLOW_DIR)/1_synth.v --work $(CHECKS_DIR)/reset
@@ -34,11 +36,12 @@ check-clock-routes: $(CLOCK_ROUTES_ODB) scripts/check_clock_routes.tcl
 SPARES_ODB ?= $(ROUTED_ODB)
 SPARES_TABLE ?=
 SPARES_RUN ?=
-check-spares: $(SPARES_ODB) scripts/check_spares.tcl
-	CHECK_ODB=$(SPARES_ODB) SPARES_TABLE=$(SPARES_TABLE) SPARES_RUN="$(SPARES_RUN)" $(CHECK_OPENROAD) scripts/check_spares.tcl
+check-spares: $(SPARES_ODB) scripts/check_spares.tcl $(USED_SPARES)
+	CHECK_ODB=$(SPARES_ODB) SPARES_TABLE=$(SPARES_TABLE) SPARES_RUN="$(SPARES_RUN)" USED_SPARES=$(USED_SPARES) \
+	  $(CHECK_OPENROAD) scripts/check_spares.tcl
 
-check-loads: $(ROUTED_ODB) scripts/check_loads.tcl
-	CHECK_ODB=$(ROUTED_ODB) $(CHECK_OPENROAD) scripts/check_loads.tcl
+check-loads: $(ROUTED_ODB) scripts/check_loads.tcl $(USED_SPARES)
+	CHECK_ODB=$(ROUTED_ODB) USED_SPARES=$(USED_SPARES) $(CHECK_OPENROAD) scripts/check_loads.tcl
 
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py

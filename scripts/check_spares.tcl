@@ -8,21 +8,70 @@ proc fail {kind message} {
 }
 
 # GROUP MIX
-# Cell name within its group, as the placement names it, and master
+# Cell name within its group, as the placement names it, and master. The placement abuts the flops
+# in the group's lower row and the gates, then the tie cells, in the row above, in this order.
 set mix [dict create]
-foreach entry [concat $::env(SPARE_LOGIC) $::env(SPARE_FLOPS)] {
-  if {![regexp {^(sg13g2_\w+):([0-9]+)$} $entry -> master count]} {
-    error "spares: FAIL cannot read the spare mix entry '$entry'"
+set offsets [dict create]
+foreach {row spec} [list 1 $::env(SPARE_LOGIC) 0 $::env(SPARE_FLOPS)] {
+  set offset 0
+  foreach entry $spec {
+    if {![regexp {^(sg13g2_\w+):([0-9]+)$} $entry -> master count]} {
+      error "spares: FAIL cannot read the spare mix entry '$entry'"
+    }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} {
+      error "spares: FAIL the spare mix names $master, which no library holds"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [string map {sg13g2_ {}} $master]_$index
+      dict set mix $cell $master
+      dict set offsets $cell [list $offset $row]
+      incr offset [[[ord::get_db] findMaster $master] getWidth]
+    }
   }
-  if {[[ord::get_db] findMaster $master] eq "NULL"} {
-    error "spares: FAIL the spare mix names $master, which no library holds"
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    dict set mix [string map {sg13g2_ {}} $master]_$index $master
-  }
+  set row_width($row) $offset
 }
 if {[dict size $mix] == 0} {
   error "spares: FAIL SPARE_LOGIC and SPARE_FLOPS are empty"
+}
+
+# USED SPARES
+# USED_SPARES names the list of spares that a metal-only change has used: a line for each, its
+# instance, master and pins as PIN=NET, and comment lines that start with #
+set listing [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+set used [dict create]
+if {$listing} {
+  if {[catch {open $::env(USED_SPARES)} file]} {
+    puts "spares: FAIL cannot read the used spares list $::env(USED_SPARES)"
+    exit 1
+  }
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    if {[llength $fields] < 2 || [llength [lsearch -all -not -regexp [lrange $fields 2 end] {^[^=]+=[^=]+$}]]} {
+      puts "spares: FAIL cannot read line $number of $::env(USED_SPARES): [string trim $line]"
+      exit 1
+    }
+    lassign $fields name master
+    if {[dict exists $used $name]} {
+      fail list "$name is listed twice"
+    }
+    dict set used $name $master
+  }
+  close $file
+}
+dict for {name master} $used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail list "$name is listed but not in the database"
+  } elseif {![regexp {^spare_g[0-9]{3}_(.+)$} $name -> cell] || ![dict exists $mix $cell]} {
+    fail list "$name is listed but is no spare gate or flop"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    fail list "$name is a [[$inst getMaster] getName], listed as $master"
+  }
 }
 
 # SPARE INSTANCES
@@ -41,6 +90,11 @@ foreach inst [$block getInsts] {
 if {[dict size $groups] == 0} {
   puts "spares: FAIL no spare groups (spare_gNNN_* instances) in $::env(CHECK_ODB)"
   exit 1
+}
+
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
 proc drivers_of {net} {
@@ -99,6 +153,8 @@ proc clock_root {net} {
 # GROUPS
 set centres {}
 set masters [dict create]
+set used_masters [dict create]
+set used_groups [dict create]
 set spare_area 0.0
 set flop_nets [dict create]
 set tie_nets 0
@@ -114,7 +170,12 @@ foreach group [lsort [dict keys $groups]] {
     set master [$inst getMaster]
     set master_name [$master getName]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set listed [dict exists $used $name]
     dict incr masters $master_name
+    if {$listed} {
+      dict incr used_masters $master_name
+      dict lappend used_groups $group $name
+    }
     set spare_area [expr {$spare_area + $area}]
     if {[regexp {^tie_[0-9]+$} $cell]} {
       if {$master_name ni {sg13g2_tielo sg13g2_tiehi}} {
@@ -130,10 +191,14 @@ foreach group [lsort [dict keys $groups]] {
     }
 
     set status [$inst getPlacementStatus]
-    if {$status ni {FIRM LOCKED FIXED}} {
+    if {$listed} {
+      if {$status ne "FIRM"} {
+        fail placement "$name is $status, not FIRM as placed"
+      }
+    } elseif {$status ni {FIRM LOCKED FIXED}} {
       fail placement "$name is $status, not fixed"
     }
-    if {![$inst isDoNotTouch]} {
+    if {!$listed && ![$inst isDoNotTouch]} {
       fail dont_touch "$name has no dont_touch"
     }
     set box [$inst getBBox]
@@ -151,6 +216,42 @@ foreach group [lsort [dict keys $groups]] {
     fail mix "$group has no tie cell"
   }
   lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $group]
+
+  # Place: each cell's offset in the group gives a corner for the group. The corner that most
+  # cells give is the group's place, and a cell that gives another has moved.
+  set corners [dict create]
+  set places {}
+  foreach inst $insts {
+    set cell [string range [$inst getName] [string length $group]+1 end]
+    if {[dict exists $offsets $cell]} {
+      lassign [dict get $offsets $cell] offset row
+    } elseif {[regexp {^tie_([0-9]+)$} $cell -> index]} {
+      set offset [expr {$row_width(1) + $index * [[$inst getMaster] getWidth]}]
+      set row 1
+    } else {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set corner [list [expr {$x - $offset}] [expr {$y - $row * [[$inst getMaster] getHeight]}]]
+    dict incr corners $corner
+    lappend places [list $inst $corner]
+  }
+  set corner ""
+  dict for {candidate count} $corners {
+    if {$corner eq "" || $count > [dict get $corners $corner]} {
+      set corner $candidate
+    }
+  }
+  foreach place $places {
+    lassign $place inst cell_corner
+    lassign [$inst getLocation] x y
+    if {$cell_corner ne $corner} {
+      fail moved [format "%s is at (%.2f, %.2f), off its place in %s" [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $group]
+    } elseif {![dict exists $row_orients $y] || [$inst getOrient] ne [dict get $row_orients $y]} {
+      fail moved "[$inst getName] is [$inst getOrient], not in the orientation of its row"
+    }
+  }
 
   # Tie nets: loads of this group only, within the kit's fanout limit of 8
   set tie_names [lmap inst $ties {$inst getName}]
@@ -176,7 +277,7 @@ foreach group [lsort [dict keys $groups]] {
       }
       incr tie_nets
       set tie_fanout [expr {max($tie_fanout, $loads)}]
-      if {$loads == 0} {
+      if {$loads == 0 && ![dict exists $used_groups $group]} {
         fail ties "[$tie getName] drives nothing on [$net getName]"
       }
       if {$loads > 8} {
@@ -185,9 +286,10 @@ foreach group [lsort [dict keys $groups]] {
     }
   }
 
-  # Inputs tied, flop clocks on core_clk, outputs open
+  # Inputs tied, flop clocks on core_clk, outputs open; used spares joined to the logic
   foreach cell [dict keys $found] {
     set inst [dict get $found $cell]
+    set listed [dict exists $used [$inst getName]]
     set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -215,16 +317,28 @@ foreach group [lsort [dict keys $groups]] {
           continue
         }
         set drivers [drivers_of $net]
+        if {$listed} {
+          set tie_drivers [lsearch -all -inline -regexp [lmap iterm $drivers {[$iterm getInst] getName}] \
+            {^spare_g[0-9]{3}_tie_[0-9]+$}]
+          if {[llength $tie_drivers]} {
+            fail used_inputs "$pin is on [$net getName], the tie net of [join $tie_drivers {, }]"
+          } elseif {[llength $drivers] == 0 && [llength [$net getBTerms]] == 0} {
+            fail used_inputs "$pin is on [$net getName], which nothing drives"
+          }
+          continue
+        }
         set driver [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
         if {[llength [$net getBTerms]] || $driver eq "NULL" || [$driver getName] ni $tie_names} {
           fail inputs "$pin is on [$net getName], not on a tie cell of $group"
         }
       } else {
-        if {$net eq "NULL"} {
-          continue
+        set loads 0
+        if {$net ne "NULL"} {
+          set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
         }
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        if {$loads > 0} {
+        if {$listed && $loads == 0} {
+          fail used_outputs "$pin drives nothing"
+        } elseif {!$listed && $loads > 0} {
           fail outputs "$pin drives $loads pins on [$net getName]"
         }
       }
@@ -291,14 +405,17 @@ if {$distance_um > $reach_um} {
 
 # REPORT
 puts "spares: [dict size $groups] groups in $::env(CHECK_ODB)"
-puts [format "  %-20s %6s %10s" master cells "area um2"]
+set used_column [expr {$listing ? " %6s" : ""}]
+puts [format "  %-20s %6s %10s$used_column" master cells "area um2" used]
 foreach master_name [lsort [dict keys $masters]] {
   set master [[ord::get_db] findMaster $master_name]
   set count [dict get $masters $master_name]
-  puts [format "  %-20s %6d %10.1f" $master_name $count \
-    [expr {$count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]]
+  puts [format "  %-20s %6d %10.1f$used_column" $master_name $count \
+    [expr {$count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}] \
+    [expr {[dict exists $used_masters $master_name] ? [dict get $used_masters $master_name] : 0}]]
 }
-puts [format "  %-20s %6d %10.1f" total [tcl::mathop::+ {*}[dict values $masters]] $spare_area]
+puts [format "  %-20s %6d %10.1f$used_column" total [tcl::mathop::+ {*}[dict values $masters]] $spare_area \
+  [tcl::mathop::+ 0 {*}[dict values $used_masters]]]
 puts [format "  spare area %.1f um2 is %.2f%% of %.1f um2 of standard cells (CORE class with the spares)" $spare_area \
   [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 if {[dict size $spacers]} {
@@ -315,6 +432,26 @@ puts "  tie nets: $tie_nets, largest fanout $tie_fanout"
 puts "  registers: [llength $registers] of [join [lmap {name count} $register_masters {format "%s %d" $name $count}] {, }]"
 if {$register ne ""} {
   puts [format "  farthest register %s, %.1f um from the centre of %s, reach %s um" $register $distance_um $group $reach_um]
+}
+
+# USED SPARES BY GROUP
+if {$listing} {
+  puts "  used spares: [dict size $used] listed in $::env(USED_SPARES)"
+  foreach used_group [lsort [dict keys $used_groups]] {
+    puts "  $used_group"
+    foreach name [lsort [dict get $used_groups $used_group]] {
+      set inst [$block findInst $name]
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
+      }
+      puts "    $name [[$inst getMaster] getName] [join [lsort $pins] { }]"
+    }
+  }
 }
 
 # GROUP TABLE
@@ -354,5 +491,6 @@ if {[dict size $failures]} {
   puts "spares: FAIL $count missed in [join [dict keys $failures] {, }]"
   exit 1
 }
-puts [format "spares: PASS %d groups, %.1f um2 (%.2f%%), farthest register %.1f um from a group" [dict size $groups] \
-  $spare_area [expr {100.0 * $spare_area / $cell_area}] $distance_um]
+set used_text [expr {$listing ? ", [dict size $used] used in [join [lsort [dict keys $used_groups]] {, }]" : ""}]
+puts [format "spares: PASS %d groups, %.1f um2 (%.2f%%), farthest register %.1f um from a group%s" [dict size $groups] \
+  $spare_area [expr {100.0 * $spare_area / $cell_area}] $distance_um $used_text]

@@ -77,6 +77,26 @@ def read_netlist(path):
     return top.group(1), instances
 
 
+# USED SPARES
+# One line for each spare that a metal-only change has used: instance, master and pins as PIN=NET
+def read_used_spares(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used spares list {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 2 or not all(re.fullmatch(r"[^=]+=[^=]+", field) for field in fields[2:]):
+            fail(f"cannot read line {number} of {path}: {line.strip()}")
+        if fields[0] in used:
+            fail(f"{fields[0]} is listed twice in {path}")
+        used[fields[0]] = fields[1]
+    return used
+
+
 def is_buffer(cell):
     return re.match(r"sg13g2_(buf|dlygate4sd\d)_\d+$", cell) is not None
 
@@ -109,6 +129,7 @@ def trace(instances):
         return found
 
     chains = []
+    places = {}
     for scan_in, scan_out in zip(SCAN_INS, SCAN_OUTS):
         pad = pad_of_port.get(scan_in)
         if pad is None:
@@ -142,9 +163,10 @@ def trace(instances):
                 fail(f"chain from {scan_in} loops at {name}")
             visited.add(name)
             length += 1
+            places[name] = (scan_in, scan_out, length)
             net = instances[name][1]["Q"]
         chains.append((scan_in, scan_out, length, inverted))
-    return chains
+    return chains, places
 
 
 # TESTBENCH
@@ -192,6 +214,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="an .odb, or a netlist written from one")
     parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change has used")
     args = parser.parse_args()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -201,6 +224,7 @@ def main():
     for name in ("STDCELL_LIB_SLOW", "IO_LIB_SLOW"):
         if not os.environ.get(name):
             fail(f"{name} is not set")
+    used = read_used_spares(args.used_spares) if args.used_spares else {}
 
     # Netlist from the database
     if design.suffix == ".odb":
@@ -212,11 +236,31 @@ def main():
         netlist = design.resolve()
 
     top, instances = read_netlist(netlist)
-    chains = trace(instances)
-    # Spare flops stay out of the chains: their inputs are tied for a later metal-only change
+    chains, places = trace(instances)
+    for name in used:
+        if not name.startswith("spare_"):
+            fail(f"{name} is listed as a used spare but is no spare")
+        if name not in instances:
+            fail(f"{name} is listed as a used spare but is not in {netlist}")
+
+    # Spare flops stay out of the chains, their inputs tied, until a metal-only change uses them
+    used_flops = sorted(name for name in used if instances[name][0].startswith("sg13g2_sdf"))
     flops = sum(1 for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf") and not name.startswith("spare_"))
+    flops += len(used_flops)
     for scan_in, scan_out, length, inverted in chains:
         print(f"chain {scan_in} -> {scan_out}: {length} flops{', inverting' if inverted else ''}")
+    if args.used_spares:
+        print(f"used spares: {len(used)} listed in {args.used_spares}, {len(used_flops)} of them flops")
+    for name in used_flops:
+        if name in places:
+            scan_in, scan_out, position = places[name]
+            print(f"  {name}: flop {position} of the chain {scan_in} -> {scan_out}")
+    unreached = [name for name in used_flops if name not in places]
+    if unreached:
+        fail(f"{len(unreached)} listed spare flops are on no chain: {', '.join(unreached)}")
+    unlisted = sorted(name for name in places if name.startswith("spare_") and name not in used)
+    if unlisted:
+        fail(f"{len(unlisted)} spare flops are on a chain but not listed as used: {', '.join(unlisted)}")
     if sum(chain[2] for chain in chains) != flops:
         fail(f"the chains hold {sum(chain[2] for chain in chains)} of {flops} scan flops")
 
