@@ -237,3 +237,4 @@ include flow/reset_final.mk
 include flow/views.mk
 include flow/pinout.mk
 include flow/stage_timing.mk
+include eco/eco.mk
