@@ -238,3 +238,4 @@ include flow/views.mk
 include flow/pinout.mk
 include flow/stage_timing.mk
 include eco/eco.mk
+include eco/gds.mk

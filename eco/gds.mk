@@ -1,0 +1,66 @@
+# REVISION GDS
+# A new via moves Activ and GatPoly fill tiles when flow/gds.py streams the revision's DEF afresh.
+# The revision's GDS is therefore release 1.2's GDS with only the top-level routing, the vias and
+# the changed layers' metal fill taken from the fresh one.
+REVISION_DIR ?= build/ahlen_vdec_1_3
+BASE_DIR ?= build/ahlen_vdec
+BASE_FINGERPRINT ?= releases/release_1_2.fingerprint
+# Kit layer names of the metal and via layers that the revision may change
+ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
+FRESH_DIR := $(REVISION_DIR)/fresh
+
+.PHONY: revision-gds check-base check-gds-layers release-fingerprint
+revision-gds: $(REVISION_DIR)/6_final.gds
+
+# BASE IDENTITY
+# Release 1.2's final GDS and DEF against the committed fingerprint. The copy of the fingerprint
+# that passes is kept, and the composition reads the base only after it.
+$(REVISION_DIR)/base.fingerprint: $(BASE_DIR)/6_final.gds $(BASE_FINGERPRINT) scripts/release_fingerprint.py
+	mkdir -p $(REVISION_DIR)
+	$(PYTHON_EXE) scripts/release_fingerprint.py $(BASE_DIR) --compare $(BASE_FINGERPRINT) --output $@
+
+check-base:
+	$(PYTHON_EXE) scripts/release_fingerprint.py $(BASE_DIR) --compare $(BASE_FINGERPRINT)
+
+# The revision's own make (FLOW_DIR=$(REVISION_DIR)) takes the GDS as made and leaves these rules out,
+# since the flow's GDS rule names the same file
+ifneq ($(FLOW_DIR),$(REVISION_DIR))
+
+# FRESH GDS
+$(FRESH_DIR)/6_final.def: $(REVISION_DIR)/6_final.def
+	mkdir -p $(FRESH_DIR)
+	cp $< $@
+
+# The fresh folder is the flow directory of flow/gds.py alone, even with FLOW_DIR on the command line,
+# and its prerequisites do not inherit it
+$(FRESH_DIR)/6_final.gds: private override FLOW_DIR := $(FRESH_DIR)
+$(FRESH_DIR)/6_final.gds: $(FRESH_DIR)/6_final.def flow/gds.py
+	$(call timed,gds_fresh,$(PYTHON_EXE) flow/gds.py > $(FRESH_DIR)/gds.log 2>&1)
+
+# COMPOSITION
+$(REVISION_DIR)/6_final.gds: private override FLOW_DIR := $(REVISION_DIR)
+$(REVISION_DIR)/6_final.gds: $(FRESH_DIR)/6_final.gds $(REVISION_DIR)/base.fingerprint eco/gds.py
+	$(call timed,gds_compose,$(PYTHON_EXE) eco/gds.py $(BASE_DIR)/6_final.gds $(FRESH_DIR)/6_final.gds $@ \
+	  --layers "$(ECO_LAYERS)")
+
+endif
+
+# LAYER CHECK
+# Every layer and datatype outside ECO_LAYERS equals release 1.2's, and the masks table says which
+# masks are remade
+check-gds-layers: $(REVISION_DIR)/6_final.gds $(BASE_DIR)/6_final.gds scripts/check_gds_layers.py \
+  scripts/release_fingerprint.py
+	mkdir -p $(REVISION_DIR)/checks
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BASE_DIR)/6_final.gds $(REVISION_DIR)/6_final.gds \
+	  --changed "$(ECO_LAYERS)" --table $(REVISION_DIR)/checks/masks.rst
+
+# RELEASE FINGERPRINT
+# Written from a release's final build and committed, for example
+# make release-fingerprint FINGERPRINT_DIR=build/ahlen_vdec FINGERPRINT=releases/release_1_2.fingerprint
+# FINGERPRINT_SOURCE="release 1.2: the final build of run r20, make signoff from a clean checkout at cf9fc37"
+FINGERPRINT_DIR ?= $(REVISION_DIR)
+FINGERPRINT ?=
+FINGERPRINT_SOURCE ?=
+release-fingerprint:
+	@test -n "$(FINGERPRINT)" -a -n "$(FINGERPRINT_SOURCE)" || { echo "give FINGERPRINT and FINGERPRINT_SOURCE"; exit 1; }
+	$(PYTHON_EXE) scripts/release_fingerprint.py $(FINGERPRINT_DIR) --output $(FINGERPRINT) --source "$(FINGERPRINT_SOURCE)"
