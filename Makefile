@@ -239,3 +239,4 @@ include flow/pinout.mk
 include flow/stage_timing.mk
 include eco/eco.mk
 include eco/gds.mk
+include eco/layout.mk

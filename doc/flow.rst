@@ -773,7 +773,10 @@ spare groups and their cells on the final database, confirms that each spare is 
 and tied, that its outputs are open and its flops on the ``core_clk`` tree, and gives the farthest
 register from a group (at most 200 um). ``make check-loads`` fails on any logic cell that drives
 nothing, apart from the tree builder's dummy loads and the spares, which it counts. Both run in
-``make signoff``.
+``make signoff``. Given a list of used spares (``USED_SPARES=eco/used_spares.txt``, as the revision's
+checks are), the spare check wants each listed spare placed as before and joined as the list says,
+and still fails on any other spare that is connected, untied or moved; the load check counts the
+listed ones as logic, and ``make check-scan`` counts a listed flop on the chain that shifts through it.
 
 ``make ci-place`` runs synthesis through global placement and then fails on any SDC query that
 matches nothing, on any warning of ``check_setup`` (unconstrained endpoints, ports without delays,
@@ -784,3 +787,46 @@ utilization within two points of 56% as placed (without the spare cells, which i
 the macro rows, orientations and channels, the keep-outs,
 every pad's side and the supply order, signal layers Metal1 to Metal5 with only the ``core_clk``
 trunk on TopMetal1, and the eight scan chains.
+
+Release 1.3
+-----------
+
+Release 1.3 is made on release 1.2's final database (see the specification, Release 1.3). Its files
+are in ``eco/``, and its targets build into ``build/release_1_3`` (the patched sources) and
+``build/ahlen_vdec_1_3`` (the layout), beside release 1.2's ``build/ahlen_vdec``.
+
+``make release-1.3-source`` copies the RTL, model and ``design.json`` and applies
+``eco/irq_active_low.patch``; the patched model writes the new bench case, and the copy's
+``design.json`` names its own RTL, model and case. ``make check-release-1.3-cases`` fails unless the
+patched model, with the bit clear, writes each of release 1.2's cases byte for byte. Both steps redo
+themselves when the content of their inputs changes.
+
+The ECO stage needs ``build/ahlen_vdec_1_3/base.fingerprint``, which exists only once
+``scripts/release_fingerprint.py`` finds the base's GDS (each layer and datatype) and its placed cells
+equal to ``releases/release_1_2.fingerprint``. The release build's thread count is pinned in the
+Makefile (13, as in run r20), since detailed routing at another count gives other wires; a base built
+at another count is refused there (``make check-base`` runs the comparison alone). ``make
+release-fingerprint`` writes a release's fingerprint from its final build.
+
+``eco/irq_polarity.tcl`` then reads release 1.2's ``6_final.odb``, checks every tapped net against
+its driver, picks the spare group, the reset and scan enable leaves and the chain link, joins the
+pins, routes the new, broken and branch nets alone with guides round their pins on Metal1 to Metal3
+(``ECO_TOP_LAYER``), with four threads and ten iterations, judges the router's markers, merges the
+branches into their nets and writes ``6_final.odb``, ``.def`` and ``.v``, the used spares
+(``used_spares.txt``, which must equal the committed ``eco/used_spares.txt``), the taps with their
+fanout before and after (``eco_taps.txt``) and the touched nets (``eco_nets.txt``). The stage redoes
+itself when the base database, the script, the used spares or its settings change in content.
+
+The revision's GDS is release 1.2's GDS with Metal1, Via1, Metal2, Via2 and Metal3 (with their fill)
+taken from a fresh stream of the revision's DEF (``eco/gds.py``). ``make check-gds-layers``
+compares the two GDS files layer by layer and datatype by datatype, fails on any difference outside
+the changed layers, and writes the masks table (``checks/masks.rst``).
+
+``make eco-paths`` times setup and hold through every touched net on both databases, in ``func`` and
+``shift`` at each corner, one corner a session, and writes the table. ``make signoff-1.3`` runs the
+full sign-off with ``signoff/ahlen_vdec_1_3.toml``, whose ``[frozen]`` table holds the base layers,
+placement, clock tree, pins, pin order, outline and the layers above Metal3 to release 1.2's database,
+and beside it every project check on the revision's database, netlist and RTL with the used spares,
+then ``check-gds-layers``, EM, IR, the hand-off views and the pad current. ``make release-1.3
+RUN_NAME=...`` does everything from an empty build folder: release 1.2's base and its sign-off, the
+revision and its sign-off side by side, and the release bars on the revision.

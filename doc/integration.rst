@@ -568,6 +568,16 @@ Known limits
   (see the specification, Clock distribution). The registers' mean clock arrival at slow is 2.385 ns
   in r20 (2.120 ns in r17), and the macros are clocked about 1.1 ns ahead of it by design. Each layout
   balances its own tree, so a metal-only change that touches a clock net should be timed again.
+* The clock balance costs power. From r17 to r20 it raised the registers' mean clock arrival at slow
+  from 2.120 to 2.385 ns, the delay cells from 582 to 846 and the clock power from 18.4 to 21.6 mW.
+  Release 1.3 keeps release 1.2's base layers, tree included, so it keeps that cost. The obvious
+  remedies, for a later release that may change the base layers: build the two half trees to one
+  depth at the clock tree stage, so that the later half (the target) comes earlier and every unit
+  needs less delay; balance to the mean of the halves, not to the later one, where the setup and hold
+  margins allow the spread; give the shallow gated trees their delay as one stronger delay cell in
+  front of the gate rather than a string of ``sg13g2_buf_2``; and set the target from the routed
+  arrivals of the last release, which the tree stage's estimates miss by up to 0.25 ns a unit. None
+  of these has been tried on this design.
 
 Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
 release run of 1.1, closed the last six. The figures are r17's, but for the last rows, which run

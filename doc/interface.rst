@@ -8,6 +8,11 @@ reports loss of sync, input underflow and the end of memory BIST. This note desc
 at the pins and registers. The internal units are described in their own sections of the
 specification.
 
+This note describes release 1.3, a metal-only revision of release 1.2. It adds one register bit,
+``CONTROL.IRQ_ACTIVE_LOW`` (bit 5), which sets the level of ``irq`` (see `Interrupt polarity`_).
+Everything else is as in release 1.2, and with the bit clear the chip behaves exactly as release 1.2.
+On release 1.2 the bit does not exist: a write of it is ignored and it reads 0.
+
 Pins
 ----
 
@@ -96,7 +101,7 @@ Every output is driven at all times. There are no bidirectional or tristate pins
      - 1
      - out
      - ``sg13g2_IOPadOut4mA``
-     - Interrupt, active high
+     - Interrupt, active high after reset; active low with ``CONTROL.IRQ_ACTIVE_LOW`` set (release 1.3)
    * - south
      - ``test_mode``, ``scan_en``
      - 2
@@ -350,7 +355,7 @@ as 0) and W1S (write 1 to act, reads as 0).
      - ``CONTROL``
      - RW, W1S
      - 0x00
-     - Soft resets and BIST start
+     - Soft resets, BIST start and interrupt polarity
    * - 0x02
      - ``STATUS``
      - RO, W1C
@@ -438,10 +443,17 @@ CONTROL
    * - 4
      - ``BIST_START``
      - W1S
-     - 1 starts memory BIST. Ignored while BIST runs.
+     - 1 starts memory BIST. Ignored while BIST runs. Reads 0.
+   * - 5
+     - ``IRQ_ACTIVE_LOW``
+     - RW
+     - 1 makes ``irq`` active low (release 1.3; reads 0 on release 1.2)
 
-A write of ``CONTROL`` sets all its bits at once, so a BIST start should carry the soft reset bits
-that the host wants to keep.
+Bits 6 and 7 read 0 and are ignored when written. ``rst_n`` clears every bit.
+
+A write of ``CONTROL`` sets all its bits at once, so a BIST start, and any write of the soft reset
+bits, should carry ``IRQ_ACTIVE_LOW`` and the soft reset bits that the host wants to keep. A write
+with bit 5 clear, such as 0x10 for a bare BIST start, makes ``irq`` active high again.
 
 STATUS
 ~~~~~~
@@ -478,8 +490,10 @@ IRQ_ENABLE and IRQ_STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both registers have the same layout. A status bit is set by its event, whether or not it is enabled,
-and stays set until the host writes 1 to it. The ``irq`` pin is high while any status bit is set
-whose enable bit is 1. It follows the registers one ``core_clk`` cycle later.
+and stays set until the host writes 1 to it. An interrupt is pending while any status bit is set
+whose enable bit is 1. With ``CONTROL.IRQ_ACTIVE_LOW`` clear, as after reset, the ``irq`` pin is high
+while an interrupt is pending; with it set, ``irq`` is low while an interrupt is pending and high
+otherwise. The pin follows the registers one ``core_clk`` cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +513,35 @@ whose enable bit is 1. It follows the registers one ``core_clk`` cycle later.
 
 A channel's soft reset, a standard change and BIST also drop ``LINE_LOCKED`` of a locked channel, so
 they set its ``SYNC_LOSS`` bit as well.
+
+Interrupt polarity
+~~~~~~~~~~~~~~~~~~
+
+``irq`` is driven straight from a register, with no gate between that register and the pad, so the
+pin changes once, one ``core_clk`` cycle after the write or event that changes it, and does not glitch
+when ``IRQ_ACTIVE_LOW`` or a status bit changes. A write that changes ``IRQ_ACTIVE_LOW`` inverts the
+pin in the next cycle, whether or not an interrupt is pending.
+
+``rst_n`` clears ``IRQ_ACTIVE_LOW``, ``IRQ_ENABLE`` and ``IRQ_STATUS``, so from reset until the host
+writes the bit the pin is low: the active-high idle level. A host whose interrupt input is active low
+sees that as an interrupt pending. It should keep that input masked, or ignore it, from the start of
+``rst_n`` until its write of ``CONTROL`` with bit 5 set, and then clear ``IRQ_STATUS`` before it
+unmasks. The pin is high (idle) from the cycle after that write while no enabled status bit is set.
+The same holds after each ``rst_n`` pulse. A pull-up on the board does not help, since the pad drives
+the pin at all times.
+
+.. list-table:: Level of ``irq``
+   :header-rows: 1
+
+   * - ``IRQ_ACTIVE_LOW``
+     - No enabled status bit set
+     - An enabled status bit set
+   * - 0 (reset, and release 1.2)
+     - low
+     - high
+   * - 1
+     - high
+     - low
 
 ROT_RUN and ROT_SPAN
 ~~~~~~~~~~~~~~~~~~~~

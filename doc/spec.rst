@@ -1010,6 +1010,62 @@ The narrowest structure on either path, a double-width Metal5 jog of 0.40 um, ma
 The trunk on TopMetal1 at 3.28 um may carry 0.6 x 15 x 3.28 = 29.5 mA. These capacitances are
 estimates until extraction of the routed trunk.
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only revision of release 1.2: one register bit, ``CONTROL.IRQ_ACTIVE_LOW``
+(bit 5), inverts the level of ``irq`` for hosts whose interrupt input is active low (see the
+interface note, Interrupt polarity). Release 1.2's cells, their places and its fill cells stay as they
+are, and so do its clock tree, pins and outline; the change is made from spare cells (see Spare cells)
+and wired in Metal1 to Metal3 and their vias. Release 1.2's RTL, model, bench cases and flow scripts
+stay as they are, so that ``make`` still rebuilds its database; the revision's RTL, model and new
+bench case are a patch in ``eco/`` that ``make`` applies to a copy, and the revision's sign-off
+configuration reads that copy.
+
+Logic
+-----
+
+In the RTL the bit is one more register of ``CONTROL`` in ``spi_regs``: a write of ``CONTROL`` loads it
+from write data bit 5, ``rst_n`` clears it, it reads back as bit 5, and the ``irq`` register takes
+``(|(irq_status & irq_enable)) ^ irq_active_low``. The pin stays driven straight from that register.
+
+In the layout the change uses one spare group, the one that holds the cells below and lies nearest to
+the middle of the nets that the change taps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Spare cell
+     - Function
+   * - ``sg13g2_sdfrbpq_1``
+     - ``IRQ_ACTIVE_LOW``; reset from the nearest ``rst_n`` leaf of the SPI registers with room under
+       the fanout limit of 8, and stitched into the scan chain link whose two ends lie nearest to it
+   * - ``sg13g2_mux2_1``
+     - its data: write data bit 5 while the ``CONTROL`` write strobe is active, its own output otherwise
+   * - ``sg13g2_xor2_1``
+     - the ``irq`` register's new input: any enabled status bit, XOR the polarity bit
+   * - ``sg13g2_inv_2``, ``sg13g2_nor2_1``
+     - decode of ``CONTROL``'s address for the read-back, from the nets that release 1.2's decode
+       already has
+   * - ``sg13g2_a21oi_1``, ``sg13g2_inv_2``
+     - read data bit 5: release 1.2's bit, or the polarity bit when ``CONTROL`` is read
+
+Nets that only gain a load keep their wires, and the new load is joined by a branch to the net's
+nearest pin. The nets that the change breaks (the ``irq`` register's input, read data bit 5, the chain
+link of the stitch and the group's tie nets) are routed again whole. The stage ``eco/irq_polarity.tcl``
+stops on a base other than release 1.2 (by its fingerprint, a digest of each GDS layer and datatype and
+of the placed cells), on a tap net over the fanout limit, on a routed-again net with wire above
+Metal3, and on any router marker other than those between a branch and its own net at the branch's
+pin. It writes the list of used spares, which ``make check-spares`` and ``make check-scan`` read from
+its committed copy, ``eco/used_spares.txt``.
+
+The GDS step of the flow redraws fill around every instance and via, so a new via would move Activ and
+GatPoly fill tiles. The revision's GDS is therefore release 1.2's GDS with only the changed layers
+(Metal1, Via1, Metal2, Via2, Metal3, with their fill) taken from a fresh stream of the revision, and
+``make check-gds-layers`` fails on any other layer or datatype that differs from release 1.2's and
+gives the masks that the revision remakes.
+
 RTL freeze
 ==========
 
@@ -1033,3 +1089,8 @@ RTL change needs a reason from a report, a review or a failing test, and the cha
      - ``check-bist`` on the final netlist of r08: with one data bit of macro 7 stuck, BIST set
        ``BIST_FAIL0`` bit 3, not bit 7, because ``mbist`` ORed the compare bits in pairs and bits 6 to
        11 had no driver
+   * - 0212fe8
+     - Release 1.3: ``CONTROL`` bit 5, ``IRQ_ACTIVE_LOW``, inverts ``irq`` (see Release 1.3). The change
+       is a patch in ``eco/`` that ``make`` applies to a copy, so release 1.2's RTL stays as it is.
+     - Hosts whose interrupt input is an active-low level could not take ``irq`` without a board
+       inverter

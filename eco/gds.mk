@@ -64,3 +64,18 @@ FINGERPRINT_SOURCE ?=
 release-fingerprint:
 	@test -n "$(FINGERPRINT)" -a -n "$(FINGERPRINT_SOURCE)" || { echo "give FINGERPRINT and FINGERPRINT_SOURCE"; exit 1; }
 	$(PYTHON_EXE) scripts/release_fingerprint.py $(FINGERPRINT_DIR) --output $(FINGERPRINT) --source "$(FINGERPRINT_SOURCE)"
+
+# A BAD INPUT FOR THE LAYER CHECK
+# A copy of release 1.2's GDS with one Activ fill tile moved by 0.5 um: the layer check must fail
+# on it, on Activ's fill, and the target fails if it passes
+.PHONY: check-gds-layers-fault
+check-gds-layers-fault: $(BASE_DIR)/6_final.gds scripts/check_gds_layers.py eco/move_fill_tile.py
+	mkdir -p $(REVISION_DIR)/fault
+	$(PYTHON_EXE) eco/move_fill_tile.py $(BASE_DIR)/6_final.gds $(REVISION_DIR)/fault/moved_fill.gds
+	if $(PYTHON_EXE) scripts/check_gds_layers.py $(BASE_DIR)/6_final.gds $(REVISION_DIR)/fault/moved_fill.gds \
+	  --changed "$(ECO_LAYERS)" > $(REVISION_DIR)/fault/check.log 2>&1; then \
+	  cat $(REVISION_DIR)/fault/check.log; echo "check-gds-layers-fault: FAIL the check passed a GDS with a fill tile moved"; exit 1; fi
+	cat $(REVISION_DIR)/fault/check.log
+	grep -q "Activ" $(REVISION_DIR)/fault/check.log || \
+	  { echo "check-gds-layers-fault: FAIL the check failed, but not on Activ"; exit 1; }
+	@echo "check-gds-layers-fault: the layer check fails on a GDS with one Activ fill tile moved"
