@@ -810,12 +810,12 @@ release-fingerprint`` writes a release's fingerprint from its final build.
 
 ``eco/irq_polarity.tcl`` then reads release 1.2's ``6_final.odb``, checks every tapped net against
 its driver, picks the spare group, the reset and scan enable leaves and the chain link, joins the
-pins, routes the new, broken and branch nets alone with guides round their pins on Metal1 to Metal3
-(``ECO_TOP_LAYER``), with four threads and ten iterations, judges the router's markers, merges the
-branches into their nets and writes ``6_final.odb``, ``.def`` and ``.v``, the used spares
-(``used_spares.txt``, which must equal the committed ``eco/used_spares.txt``), the taps with their
-fanout before and after (``eco_taps.txt``) and the touched nets (``eco_nets.txt``). The stage redoes
-itself when the base database, the script, the used spares or its settings change in content.
+pins, and routes every net that gained or lost a load again whole, alone, with a guide box round its
+pins on Metal1 to Metal3 (``ECO_TOP_LAYER``), on four threads for at most twenty iterations. It
+fails on any marker that the router leaves, and writes ``6_final.odb``, ``.def`` and ``.v``, the used
+spares (``used_spares.txt``, which must equal the committed ``eco/used_spares.txt``), the taps with
+their fanout before and after (``eco_taps.txt``) and the touched nets (``eco_nets.txt``). The stage
+redoes itself when the base database, the script, the used spares or its settings change in content.
 
 The revision's GDS is release 1.2's GDS with Metal1, Via1, Metal2, Via2 and Metal3 (with their fill)
 taken from a fresh stream of the revision's DEF (``eco/gds.py``). ``make check-gds-layers``

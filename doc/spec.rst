@@ -1045,20 +1045,26 @@ the middle of the nets that the change taps:
      - its data: write data bit 5 while the ``CONTROL`` write strobe is active, its own output otherwise
    * - ``sg13g2_xor2_1``
      - the ``irq`` register's new input: any enabled status bit, XOR the polarity bit
-   * - ``sg13g2_inv_2``, ``sg13g2_nor2_1``
-     - decode of ``CONTROL``'s address for the read-back, from the nets that release 1.2's decode
-       already has
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_nor2_1``
+     - decode of ``CONTROL``'s address for the read-back: the first NOR repeats release 1.2's decode
+       of address bits 3 to 0 from its two inputs, and the second adds the global page
    * - ``sg13g2_a21oi_1``, ``sg13g2_inv_2``
      - read data bit 5: release 1.2's bit, or the polarity bit when ``CONTROL`` is read
 
-Nets that only gain a load keep their wires, and the new load is joined by a branch to the net's
-nearest pin. The nets that the change breaks (the ``irq`` register's input, read data bit 5, the chain
-link of the stitch and the group's tie nets) are routed again whole. The stage ``eco/irq_polarity.tcl``
-stops on a base other than release 1.2 (by its fingerprint, a digest of each GDS layer and datatype and
-of the placed cells), on a tap net over the fanout limit, on a routed-again net with wire above
-Metal3, and on any router marker other than those between a branch and its own net at the branch's
-pin. It writes the list of used spares, which ``make check-spares`` and ``make check-scan`` read from
-its committed copy, ``eco/used_spares.txt``.
+Every net that gains or loses a load is routed again whole, alone, on Metal1 to Metal3, inside a box
+round its pins: the tapped nets, the ``irq`` register's input, read data bit 5, the chain link of the
+stitch and the group's tie nets. A tapped net must have had all its wire on those layers, or the
+frozen layers would lose it; release 1.2's decode of the address (``_33663_``) reaches Metal4, so the
+change repeats that NOR from the decode's two inputs rather than tapping it. Every other net keeps
+its wire. The plan was to join each new load by a branch routed to the nearest pin of its net and to
+leave the net's wire as it was; in run r22 that left the branch's and the net's Via1 cuts overlapping
+on four such pins, which the sign-off's routing check found (see the design review, E4).
+
+The stage ``eco/irq_polarity.tcl`` stops on a base other than release 1.2 (by its fingerprint, a
+digest of each GDS layer and datatype and of the placed cells), on a tapped net that is not what
+release 1.2 drives there, on a tap net over the fanout limit, on a net routed again with wire above
+Metal3, and on any marker that the router leaves. It writes the list of used spares, which ``make
+check-spares`` and ``make check-scan`` read from its committed copy, ``eco/used_spares.txt``.
 
 The GDS step of the flow redraws fill around every instance and via, so a new via would move Activ and
 GatPoly fill tiles. The revision's GDS is therefore release 1.2's GDS with only the changed layers

@@ -79,7 +79,8 @@ set irq_register {u_core.u_spi_regs.irq$_DFF_PN0_}
 set expected {
   _00546_ sg13g2_nand4_1 Y
   _33665_ sg13g2_nand2_1 Y
-  _33663_ sg13g2_nor2_1 Y
+  net9869 sg13g2_buf_1 X
+  _33661_ sg13g2_nand2_1 Y
   _33657_ sg13g2_inv_1 Y
   _41305_ sg13g2_nand4_1 Y
   {u_core.u_spi_regs.u_serial.shift_in\[4\]} sg13g2_sdfrbpq_1 Q
@@ -97,6 +98,11 @@ foreach {name master pin} $expected {
 if {[[pin_net $irq_register D] getName] ne "_00546_"} {
   error "eco: the irq register's D is not on _00546_"
 }
+set decode [[driver [$block findNet _33663_]] getInst]
+if {[[$decode getMaster] getName] ne "sg13g2_nor2_1" || [[pin_net [$decode getName] A] getName] ne "net9869" ||
+    [[pin_net [$decode getName] B] getName] ne "_33661_"} {
+  error "eco: _33663_ is not the NOR of net9869 and _33661_"
+}
 set read_load [[$block findInst _86068_] findITerm B2]
 if {[[$read_load getNet] getName] ne "_41305_"} {
   error "eco: read data bit 5 does not reach _86068_/B2"
@@ -106,8 +112,10 @@ if {[[$read_load getNet] getName] ne "_41305_"} {
 set irq_any [$block findNet _00546_]
 # CONTROL write strobe, active low: the hold select of the CONTROL bits
 set write_control_n [$block findNet _33665_]
-# Address bits 3 to 0 equal to CONTROL's
-set control_low [$block findNet _33663_]
+# Address bits 3 to 0 equal to CONTROL's is the NOR of these two nets (_33663_ in release 1.2, whose
+# wire reaches Metal4, so the change builds its own copy from the two)
+set control_low_a [$block findNet net9869]
+set control_low_b [$block findNet _33661_]
 # Address bits 6 to 4 not all zero
 set global_n [$block findNet _33657_]
 # Read data bit 5, loaded into the SPI output shift register
@@ -117,9 +125,9 @@ set write_bit [$block findNet {u_core.u_spi_regs.u_serial.shift_in\[4\]}]
 
 # SPARE GROUP
 # The group with every cell that the change needs, nearest to the middle of the taps
-set needs {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_inv_2 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1}
-set taps [list [[inst $irq_register] findITerm D] [driver $write_control_n] [driver $control_low] \
-  [driver $global_n] [driver $read_bit] [driver $write_bit]]
+set needs {sg13g2_sdfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_inv_2 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1}
+set taps [list [[inst $irq_register] findITerm D] [driver $write_control_n] [driver $control_low_a] \
+  [driver $control_low_b] [driver $global_n] [driver $read_bit] [driver $write_bit]]
 set middle_x 0
 set middle_y 0
 foreach iterm $taps {
@@ -160,8 +168,9 @@ set polarity_xor [inst ${best}_xor2_1_0]
 set address_inverter [inst ${best}_inv_2_0]
 set read_inverter [inst ${best}_inv_2_1]
 set address_nor [inst ${best}_nor2_1_0]
+set decode_nor [inst ${best}_nor2_1_1]
 set read_gate [inst ${best}_a21oi_1_0]
-set used [list $flop $hold_mux $polarity_xor $address_inverter $read_inverter $address_nor $read_gate]
+set used [list $flop $hold_mux $polarity_xor $address_inverter $read_inverter $address_nor $decode_nor $read_gate]
 set flop_point [pin_point [$flop findITerm RESET_B]]
 
 # LEAVES WITH ROOM
@@ -235,21 +244,21 @@ puts [format "eco: stitched between %s and %s (%.1f um)" [[[driver $chain_net] g
   [[$stitch getInst] getName] [expr {double($stitch_reach) / $dbu}]]
 
 # TAP FANOUT BEFORE
-set tap_nets [list $irq_any $write_control_n $control_low $global_n $read_bit $write_bit $reset_leaf $scan_enable_leaf $chain_net]
+set tap_nets [list $irq_any $write_control_n $control_low_a $control_low_b $global_n $read_bit $write_bit $reset_leaf \
+  $scan_enable_leaf $chain_net]
 set fanout_before [dict create]
 foreach net $tap_nets {
   dict set fanout_before [$net getName] [fanout $net]
 }
 
 # CONNECTIONS
-# New nets join spare pins. A net that only gains a load keeps its wire: the load is first joined
-# by a branch net to the net's nearest pin, which is routed alone and merged afterwards. A net that
-# loses a load is routed again whole: the irq register's input, read data bit 5, the chain link and
-# the spare group's tie nets.
+# New nets join spare pins. Every net that gains or loses a load is routed again whole, on Metal1 to
+# the top ECO layer: the tapped nets, the irq register's input, read data bit 5, the chain link and
+# the spare group's tie nets. (Branches routed alone to a pin of their net and merged afterwards, as
+# in run r22, left the two wires' Via1 cuts overlapping on that pin.)
 foreach cell $used {
   $cell setDoNotTouch 0
 }
-set branches {}
 set rerouted {}
 
 proc join_pin {inst pin net} {
@@ -261,6 +270,8 @@ proc join_pin {inst pin net} {
     lappend ::rerouted $old
   }
   $iterm connect $net
+  $net setDoNotTouch 0
+  lappend ::rerouted $net
 }
 
 proc new_net {name} {
@@ -269,32 +280,10 @@ proc new_net {name} {
   return $net
 }
 
-proc branch {net inst pin} {
-  set target [$inst findITerm $pin]
-  set old [$target getNet]
-  if {$old ne "NULL"} {
-    $old setDoNotTouch 0
-    $target disconnect
-    lappend ::rerouted $old
-  }
-  set anchor ""
-  foreach iterm [$net getITerms] {
-    set reach [distance [pin_point $iterm] [pin_point $target]]
-    if {$anchor eq "" || $reach < $anchor_reach} {
-      set anchor $iterm
-      set anchor_reach $reach
-    }
-  }
-  set branch_net [odb::dbNet_create [ord::get_db_block] eco_branch_[llength $::branches]]
-  $anchor disconnect
-  $anchor connect $branch_net
-  $target connect $branch_net
-  lappend ::branches [list $net $branch_net $anchor $target]
-}
-
 set polarity [new_net u_core.u_spi_regs.irq_active_low]
 set polarity_next [new_net eco_irq_active_low_next]
 set irq_next [new_net eco_irq_next]
+set control_low [new_net eco_control_low]
 set control_low_n [new_net eco_control_low_n]
 set control_read [new_net eco_control_read]
 set read_bit_n [new_net eco_read_data5_n]
@@ -305,12 +294,12 @@ join_pin $flop Q $polarity
 join_pin $flop D $polarity_next
 join_pin $hold_mux X $polarity_next
 join_pin $hold_mux A1 $polarity
-branch $write_control_n $hold_mux S
-branch $write_bit $hold_mux A0
-branch $reset_leaf $flop RESET_B
+join_pin $hold_mux S $write_control_n
+join_pin $hold_mux A0 $write_bit
+join_pin $flop RESET_B $reset_leaf
 
 # Scan: shifts from the chain link's register into the next one through the new register
-branch $scan_enable_leaf $flop SCE
+join_pin $flop SCE $scan_enable_leaf
 join_pin $flop SCD $chain_net
 join_pin [$stitch getInst] SCD $polarity
 
@@ -321,10 +310,13 @@ join_pin $polarity_xor X $irq_next
 join_pin [inst $irq_register] D $irq_next
 
 # Read-back: CONTROL bit 5 into read data bit 5, which reads 0 at CONTROL in release 1.2
-branch $control_low $address_inverter A
+join_pin $decode_nor A $control_low_a
+join_pin $decode_nor B $control_low_b
+join_pin $decode_nor Y $control_low
+join_pin $address_inverter A $control_low
 join_pin $address_inverter Y $control_low_n
 join_pin $address_nor A $control_low_n
-branch $global_n $address_nor B
+join_pin $address_nor B $global_n
 join_pin $address_nor Y $control_read
 join_pin $read_gate A1 $polarity
 join_pin $read_gate A2 $control_read
@@ -346,8 +338,8 @@ foreach {net} $tap_nets {
 }
 
 # LAYERS
-# Every net routed again, and every branch, keeps to Metal1 up to the top ECO layer. A net that is
-# routed again must have had its old wire there too, or a frozen layer would lose it.
+# Every net routed again keeps to Metal1 up to the top ECO layer, and must have had its old wire there
+# too, or a frozen layer would lose it.
 set routed_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -366,22 +358,22 @@ foreach net $rerouted {
 }
 
 # GUIDES
-# Only the new, broken and branch nets have guides: a box round their pins, one global routing cell
-# wider on each side, on every routing layer of the change. The rest lose their guides and keep
-# their wires.
+# Only the nets routed again have guides: a box round their pins, one global routing cell wider on
+# each side, on every routing layer of the change. The rest lose their guides and keep their wires.
 set grid [$block getGCellGrid]
 set cell_size [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
 foreach net [$block getNets] {
   $net clearGuides
 }
-set to_route $rerouted
-foreach item $branches {
-  lappend to_route [lindex $item 1]
-}
-foreach net $to_route {
+foreach net $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  # A tie net that lost all its loads keeps its tie cell and no wire
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "eco: [$net getName] is left with one pin and no wire"
+    continue
   }
   set x0 ""
   foreach iterm [$net getITerms] {
@@ -405,93 +397,21 @@ foreach net $to_route {
     odb::dbGuide_create $net $layer $layer $box 0
   }
 }
-puts "eco: [llength $rerouted] nets routed again whole, [llength $branches] branches"
+puts "eco: [llength $rerouted] nets routed again whole"
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal1-$top_layer
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
 # MARKERS
-# While a branch is routed, its anchor pin belongs to the branch and the parent net's wire still
-# ends on it, so the router marks the two there (short, cut short, spacing, and the minimum area of
-# the parent's piece on the pin); the merge below makes them one net. A marker is taken as such
-# only if every net it names is that branch or its parent and it lies within 1 um of the anchor
-# pin. Every other marker, or a line of the report that cannot be read, stops the stage.
-proc near_anchor {box anchor} {
-  set pin [$anchor getBBox]
-  set dbu [[ord::get_db_block] getDefUnits]
-  lassign $box x0 y0 x1 y1
-  set margin 1.0
-  return [expr {$x1 >= [$pin xMin] / double($dbu) - $margin && $x0 <= [$pin xMax] / double($dbu) + $margin &&
-                $y1 >= [$pin yMin] / double($dbu) - $margin && $y0 <= [$pin yMax] / double($dbu) + $margin}]
-}
+# The router's report must be empty: any marker, on a net of the change or not, stops the stage
 set report [open $flow_dir/eco_drc.rpt]
-set lines [split [read $report] \n]
+set markers [regexp -all -line {^violation type:} [read $report]]
 close $report
-set markers {}
-foreach line $lines {
-  set line [string trim $line]
-  if {$line eq ""} {
-    continue
-  } elseif {[regexp {^violation type: (.+)$} $line -> type]} {
-    lappend markers [list $type {} {}]
-  } elseif {[regexp {^srcs: (.*)$} $line -> sources] && [llength $markers]} {
-    lset markers end 1 [lmap source [split $sources " "] {regsub {^net:} $source {}}]
-  } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer] &&
-            [llength $markers]} {
-    lset markers end 2 [list $x0 $y0 $x1 $y1]
-  } elseif {![regexp {^(congestion information:|comment:)} $line]} {
-    error "eco: cannot read the router's report line '$line'"
-  }
+if {$markers} {
+  error "eco: the router left $markers markers (eco_drc.rpt)"
 }
-set unexplained {}
-foreach marker $markers {
-  lassign $marker type names box
-  set explained 0
-  foreach item $branches {
-    lassign $item net branch_net anchor target
-    set pair [list [$net getName] [$branch_net getName]]
-    if {[llength $names] && [llength $box] == 4} {
-      set inside 1
-      foreach name $names {
-        if {$name ni $pair} {
-          set inside 0
-        }
-      }
-      if {$inside && [near_anchor $box $anchor]} {
-        set explained 1
-        break
-      }
-    }
-  }
-  if {!$explained} {
-    lappend unexplained "$type [join $names { }] at ($box)"
-  }
-}
-if {[llength $unexplained]} {
-  foreach text [lrange $unexplained 0 19] {
-    puts "eco: router marker not at a branch anchor: $text"
-  }
-  error "eco: [llength $unexplained] of [llength $markers] router markers are not at a branch anchor"
-}
-puts "eco: [llength $markers] router markers, each between a branch and its parent net within 1 um of its anchor pin"
-
-# BRANCHES MERGED
-# Each anchor pin goes back to its net, the new load joins it, and the branch's wire is appended
-# to the net's own
-foreach item $branches {
-  lassign $item net branch_net anchor target
-  set wire [$branch_net getWire]
-  if {$wire eq "NULL"} {
-    error "eco: branch [$branch_net getName] to [[$target getInst] getName]/[[$target getMTerm] getName] was not routed"
-  }
-  $anchor disconnect
-  $anchor connect $net
-  $target disconnect
-  $target connect $net
-  [$net getWire] append $wire
-  odb::dbNet_destroy $branch_net
-}
+puts "eco: the router left no marker"
 
 foreach cell $used {
   $cell setDoNotTouch 1
@@ -517,18 +437,13 @@ set report [open $flow_dir/eco_taps.txt w]
 puts $report [format "%-44s %6s %6s  %s" net before after joined]
 foreach net $tap_nets {
   set name [$net getName]
-  set how "routed again whole"
-  foreach item $branches {
-    if {[lindex $item 0] eq $net} {
-      set how "branch from [[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]"
-    }
-  }
+  set how "routed again whole on [join [wire_layers $net] {, }]"
   puts $report [format "%-44s %6d %6d  %s" $name [dict get $fanout_before $name] [fanout $net] $how]
 }
 close $report
 set touched [open $flow_dir/eco_nets.txt w]
 puts $touched "# Nets that the release 1.3 change added, joined or routed again"
-foreach net [lsort -unique [concat $rerouted [lmap item $branches {lindex $item 0}]]] {
+foreach net $rerouted {
   if {![string match spare_g* [$net getName]]} {
     puts $touched [$net getName]
   }

@@ -3,11 +3,10 @@
 # holds, on Metal1 to ECO_TOP_LAYER and their vias alone. Its netlist is checked against the
 # patched RTL synthesized afresh.
 ECO_TOP_LAYER := Metal3
-# The router's markers at the branch anchors (see the stage) stay to the last iteration, so the
-# count of iterations is set: three left a short on Metal2 between the chain net and an untouched net,
-# and a spacing marker on a tie net, and ten removed them (29 markers, all at anchors). Four threads
-# let the stage run beside release 1.2's sign-off.
-ECO_ROUTE_ITERATIONS := 10
+# The router stops once it has no marker left; the stage fails if any is left after the last
+# iteration. In a trial on r22's base, three iterations left a short between the chain net and an
+# untouched net on Metal2, which ten removed. Four threads let the stage run beside release 1.2's sign-off.
+ECO_ROUTE_ITERATIONS := 20
 ECO_THREADS := 4
 ECO_INPUTS := $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.sdc eco/irq_polarity.tcl eco/used_spares.txt
 REVISION_RTL = $(shell jq -r '.files[]' $(RELEASE_1_3_SOURCE)/design.json)
@@ -88,7 +87,9 @@ endif
 # THE RELEASE RUN
 # From an empty build folder: release 1.2's base is built and signed off as in r20, and the
 # revision is made on it and signed off beside that sign-off (both read the base as built). The
-# revision's run records its figures in runs/signoff.csv, and the release bars follow on its build.
+# revision's run records its figures in runs/signoff.csv. The paths through the change are timed,
+# the GDS layer check is shown failing on a moved fill tile, and the release bars follow on the
+# revision's build.
 .PHONY: release-1.3
 release-1.3:
 	@test -n "$(RUN_NAME)" || { echo "name the run: make release-1.3 RUN_NAME=..."; exit 1; }
@@ -100,6 +101,8 @@ release-1.3:
 	$(MAKE) --no-print-directory signoff-1.3 RUN_NAME=$(RUN_NAME) SIGNOFF_FLAGS=--record || status=1; \
 	wait $$base || status=1; \
 	echo "RELEASE 1.2 BASE"; cat $(SIGNOFF_DIR)/release_1_2.log; \
+	$(MAKE) --no-print-directory -j 4 eco-paths || status=1; \
+	$(MAKE) --no-print-directory check-gds-layers-fault || status=1; \
 	echo "RELEASE 1.3 RELEASE BARS"; \
 	signoff run signoff/ahlen_vdec_1_3.toml --release --out $(SIGNOFF_1_3_DIR)/release || status=1; \
 	exit $$status
