@@ -62,10 +62,13 @@ GLOBAL_ROUTE_VARS := FLOW_MAX_SLEW_NS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_
 DETAIL_ROUTE_VARS := FLOW_MAX_SLEW_NS FILL_CELLS DETAIL_ROUTE_ITERATIONS ANTENNA_ITERATIONS ANTENNA_MARGIN
 ECO_VARS := $(DETAIL_ROUTE_VARS) CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP_NS CLOCK_BALANCE_MAX CLOCK_BALANCE_SIZES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_CLOCK_SLEW_NS ECO_PAD_SLEW_NS SCAN_INPUT_HOLD_NS SCAN_INPUT_DELAY_MAX CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
+# Each make writes the list to a file of its own and renames it into place only if it differs, so
+# that two makes on one build folder (release 1.2's sign-off beside the revision's) never share or
+# delete each other's file
 define stage_inputs
 $(FLOW_DIR)/$(1).inputs: $(2) FORCE | $(FLOW_DIR)
-	@{ sha256sum $(2); $(foreach v,$(3),printf '%s\n' '$(v)=$($(v))';) } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); $(foreach v,$(3),printf '%s\n' '$(v)=$($(v))';) } > $$$$new && \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stage_inputs,synth,flow/synth.tcl $(RTL_FILES) $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VARS)))

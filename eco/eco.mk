@@ -14,8 +14,8 @@ release-1.3-source: $(RELEASE_1_3_SOURCE)/design.json
 # The copy is rebuilt when the content of its inputs changes, never on dates alone
 $(RELEASE_1_3_DIR)/source.inputs: $(RELEASE_1_3_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RELEASE_1_3_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(RELEASE_1_3_INPUTS) > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(RELEASE_1_3_SOURCE)/design.json: $(RELEASE_1_3_DIR)/source.inputs
 	rm -rf $(RELEASE_1_3_SOURCE)

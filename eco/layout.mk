@@ -20,9 +20,9 @@ ifneq ($(FLOW_DIR),$(REVISION_DIR))
 
 $(REVISION_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_INPUTS); printf '%s\n' ECO_TOP_LAYER=$(ECO_TOP_LAYER) NUM_CORES=$(ECO_THREADS) \
-	  DETAIL_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(ECO_INPUTS); printf '%s\n' ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	  NUM_CORES=$(ECO_THREADS) DETAIL_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS); } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The ECO stage starts only on a base whose GDS and placement match release 1.2's fingerprint
 $(REVISION_DIR)/6_final.odb $(REVISION_DIR)/6_final.def $(REVISION_DIR)/6_final.v &: $(REVISION_DIR)/eco.inputs \
