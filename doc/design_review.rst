@@ -66,12 +66,12 @@ covers it.
      - Data changes 0.6 ns (fast) to 7.0 ns (slow) after the forwarded clock edge at the pins. Hold
        repair places the delay after the DDR multiplexer against the minimum output delay.
      - Sign-off timing: output setup and hold of ``lane*_d*`` in ``func`` at slow and fast
-     - closed in the release run r17 (clean checkout at 36fe84b): setup 1.266, 3.603 and 4.866 ns
-       and hold 1.769, 0.889 and 0.463 ns at slow, typical and fast, so data changes at most about
-       13.889 - 6.0 - 1.266 = 6.62 ns after the clock edge at slow, 1.27 ns inside the 7.9 ns, and
-       at least 0.46 ns after it at fast. The margin at slow is lane 2's (``lane2_d[2]``). r14 had
-       0.592 ns there, with lane 2's forwarded clock multiplexer one size stronger, and r11
-       1.710 ns.
+     - closed; in run r24 (release 1.3, whose lane paths are release 1.2's): setup 0.679, 3.250
+       and 4.657 ns (``lane2_d[2]``) and hold 1.745, 0.866 and 0.448 ns (``lane1_d[0]``) at slow,
+       typical and fast, so data changes at most about 13.889 - 6.0 - 0.679 = 7.21 ns after the clock
+       edge at slow, 0.69 ns inside the 7.9 ns, and at least 0.45 ns after it at fast. r17 had setup
+       1.266 ns at slow and hold 0.463 ns at fast; r14 0.592 ns at slow, with lane 2's forwarded
+       clock multiplexer one size stronger, and r11 1.710 ns.
    * - R6
      - serious
      - An unbuffered ``core_clk`` trunk from the south pad to four quadrant buffers loads the pad's
@@ -81,8 +81,9 @@ covers it.
        pad, and a double-width spine up the centre channel on Metal4 and Metal5.
      - Sign-off capacitance and slew on the trunk, the floorplan's trunk length check, the project's
        trunk width and C V f check
-     - passes in run r17: trunk 59.9 um at twice minimum width, TopMetal1 57.3 um, at least two cuts
-       at every via level, C V f 0.0052 mA against 0.480 mA
+     - passes in run r24 (release 1.3; the trunk is frozen): trunk 59.9 um at twice minimum
+       width (Metal3 2.6 um, TopMetal1 57.3 um), 0.032 pF, at least two cuts at every via level,
+       C V f 0.0052 mA at 1.25 times against 0.480 mA; the same as in r17
    * - R7
      - minor
      - A standard change on one channel needs its lane held in reset, which stops the partner
@@ -113,8 +114,9 @@ covers it.
      - The budget counts one delay cell per register that drives macro pins, at most 540. Clocking
        the macros about 0.6 ns early is the alternative.
      - Sign-off hold at the macro pins at slow and fast, and the cell count of the first synthesis
-     - passes in run r17: every hold item of the sign-off passes at every corner in every mode,
-       macro inputs included
+     - passes in run r24 (release 1.3): every hold item of the sign-off passes at every corner in
+       every mode, macro inputs included; the worst hold is +0.117, +0.081 and +0.032 ns at slow,
+       typical and fast (r17: +0.047 ns at fast)
    * - R11
      - minor
      - Counted from the first input over ten lines, the throughput is 215.97 MSa/s because of the
@@ -229,3 +231,78 @@ covers it.
        already read from the macros are discarded, and the lanes end any open line by the rule of S2.
      - Bench run ``bist``: BIST started during video, and a second start while it runs
      - passes in the bench
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of the metal-only change of release 1.3 (see the specification, Release 1.3) was reviewed
+once, before the change was made, by one reviewer who had the requirements, the plan and the project
+as it stood, looking for failures in ordinary operation, at limits and at mode changes, and against
+the budgets. The plan was corrected for each of the five findings below, all serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 20 18
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - The fill of the front-end layers (Activ, GatPoly) and of every metal exists only in the GDS,
+       which the GDS step redraws on each build around every top-level instance, vias included. A new
+       via near a macro halo, between a macro pair or by the blocked centre channel moves fill tiles,
+       so base masks change while the database comparison of the base layers still passes.
+     - The revision's GDS is release 1.2's GDS with only the changed layers, and their fill, from a
+       fresh stream. A check compares the two GDS files layer by layer and datatype by datatype and
+       fails on any difference in a base or frozen layer; it gives the masks table.
+     - ``make check-gds-layers`` in ``make signoff-1.3``, and the same check on a copy of release
+       1.2's GDS with one fill tile moved
+     - passes in r22b and r24: 25 layers equal to release 1.2's, five changed; the check fails on
+       r22's and r24's GDS with one Activ fill tile moved (Activ and GatPoly fill differ)
+   * - E2
+     - The base's identity rested on ``runs/signoff.csv``, 14 rounded figures, which a rebuild that
+       differs in a cell or a net still matches. No view or GDS of r20 is committed.
+     - A fingerprint of release 1.2, a digest of each GDS layer and datatype and of the cells with
+       their places, from r20's final build, committed as ``releases/release_1_2.fingerprint``. The
+       release build's thread count is pinned. The ECO stage refuses a base that differs, and every
+       later release commits its fingerprint.
+     - The fingerprint comparison, which the ECO stage needs, on bases built at 13 and at 2 threads;
+       ``make check-base-fault``
+     - passes: r21, r22, r24 and r22t2 (2 threads) equal the fingerprint, so the base built at 2 threads
+       does not differ; ``make check-base-fault`` shows the stage refusing a base whose GDS has
+       one fill tile moved
+   * - E3
+     - The scan shift check counted every flop reached through a scan data pin against a total that
+       leaves the spare flops out, so a spare flop stitched into a chain failed it by construction.
+     - The scan shift check and the spare check read the same committed list of used spares,
+       ``eco/used_spares.txt``, which the ECO stage writes and compares.
+     - ``make check-scan`` on the revision, with the chain lengths before and after
+     - passes in r22b and r24: 8 chains, 10,966 flops, chain 3 1,675 bits (1,674 in release 1.2)
+   * - E4
+     - An ECO route destroys and reroutes each touched net whole, and the router can reroute others.
+       The touched nets include long ones (reset, scan enable, address, write data, the ``irq``
+       register's input, the broken chain net); rerouted on any layer they spread the change over most
+       masks and move delays where hold at fast has +0.032 ns and no buffer may be added.
+     - The changed layers are Metal1 to Metal3 and their vias, and the router is held to them. The
+       plan joined new loads by branches that left the nets' wires as they were; in r22 the merged
+       branches left overlapping Via1 cuts on four pins (``routing`` and ``drc`` failed). So every net
+       that gains or loses a load is routed again whole on Metal1 to Metal3, and the stage refuses a
+       net with wire above Metal3 (release 1.2's address decode reaches Metal4 and is repeated from
+       its inputs instead). Every path through a touched net is timed again at every corner.
+     - ``frozen`` with the layers above Metal3 and its count of rerouted nets in the revision's
+       sign-off; ``make eco-paths`` for setup and hold through every touched net
+     - passes in r22b and r24: the eight layers from Via3 up unchanged, 0 cells changed, 22 nets
+       rerouted, hold +0.032 ns at fast as in release 1.2; ``make eco-paths`` in r24: no negative
+       slack through any touched net at any corner in ``func`` or ``shift``, the new paths' worst
+       hold +0.195 ns at fast
+   * - E5
+     - The fanout limit is 8 (SDC and Liberty, judged by ``electrical``). Every tap adds a load on a
+       leaf that repair may have filled to 8, and the only relief is one spare ``sg13g2_buf_4`` a
+       group, which shift hold may also need.
+     - The stage takes the reset and scan enable from the nearest leaf with room, fails on any tap
+       net over 8, and lists each tap net's fanout before and after.
+     - ``electrical`` in the revision's sign-off, and the taps table of the ECO stage
+     - passes in r22b and r24: ``electrical`` 28 of 28; the largest tap fanout after the change is 7
+       (``net11555``, the scan enable leaf)

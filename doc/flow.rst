@@ -43,9 +43,11 @@ A stage runs again when the content of one of its inputs changes: its scripts, t
 the libraries, the previous checkpoint or its settings. Make compares SHA-256 sums kept in
 ``build/ahlen_vdec/<stage>.inputs``, so a rebuilt netlist that is identical to the last one does not
 start a new floorplan. OpenROAD runs on ``NUM_CORES`` threads. The Makefile pins it to
-``RELEASE_THREADS``, 13, the count that built release 1.2 (run r20), since the placer and the routers
-repeat a layout exactly only at the thread count that made it; a shell variable does not change it,
-and ``make gds NUM_CORES=8`` on the command line does, for a build that is not a release. Every stage
+``RELEASE_THREADS``, 13, the count that built release 1.2 (run r20), so that a release is rebuilt
+at the count that made it; a shell variable does not change it, and ``make gds NUM_CORES=8`` on the
+command line does, for a build that is not a release. (Run r22t2, on 2 threads, gave release 1.2's
+layout exactly, so the count has not been seen to change it.) Two makes may share a build folder:
+each writes its stage input lists to a file of its own and renames it into place. Every stage
 appends its wall time to ``runtime.txt`` in that folder. The RTL file list comes from the ``files``
 entry of ``design.json``.
 
@@ -804,9 +806,11 @@ themselves when the content of their inputs changes.
 The ECO stage needs ``build/ahlen_vdec_1_3/base.fingerprint``, which exists only once
 ``scripts/release_fingerprint.py`` finds the base's GDS (each layer and datatype) and its placed cells
 equal to ``releases/release_1_2.fingerprint``. The release build's thread count is pinned in the
-Makefile (13, as in run r20), since detailed routing at another count gives other wires; a base built
-at another count is refused there (``make check-base`` runs the comparison alone). ``make
-release-fingerprint`` writes a release's fingerprint from its final build.
+Makefile (13, as in run r20), in case the router's result depends on it; a base built at 2 threads
+(run r22t2) came out equal to release 1.2, so on this flow it does not. ``make check-base`` runs the
+comparison alone, and ``make check-base-fault`` shows the stage refusing a base whose GDS has one
+fill tile moved. ``make release-fingerprint``
+writes a release's fingerprint from its final build.
 
 ``eco/irq_polarity.tcl`` then reads release 1.2's ``6_final.odb``, checks every tapped net against
 its driver, picks the spare group, the reset and scan enable leaves and the chain link, joins the

@@ -377,7 +377,7 @@ sections 3.2 and 4.2. A tester enters it as follows.
 5. To leave test mode, set ``scan_en`` and ``test_mode`` low and run the reset sequence above, since
    every flop then holds pattern data.
 
-.. list-table:: Scan chains of run r20
+.. list-table:: Scan chains of run r24 (release 1.3)
    :header-rows: 1
    :widths: 10 16 22 22 30
 
@@ -405,7 +405,7 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``core_clk``
      - ``afe_ch0_d[3]``
      - ``lane0_d[3]``
-     - 1,674
+     - 1,675 (release 1.2: 1,674)
    * - 4
      - ``core_clk``
      - ``afe_ch0_d[4]``
@@ -427,16 +427,19 @@ sections 3.2 and 4.2. A tester enters it as follows.
      - ``lane0_d[7]``
      - 366, the first 24 on the falling edge
 
-The chains hold 10,965 flops; the 188 spare flops are on none. A full load or unload takes as many
-shift cycles as the longest chain, 1,674 cycles or 83.7 us at 20 MHz. ``make check-scan`` shifted a
-random pattern through every chain of the r20 layout at 20 MHz, and every bit came out after exactly its chain length. The flow cuts the
-chains again for each layout by placement, so the lengths of chains 0 to 5 can change with the
-layout.
+The chains hold 10,966 flops in release 1.3. Of the 188 spare flops, the one that holds
+``CONTROL.IRQ_ACTIVE_LOW`` (``spare_g052_sdfrbpq_1_0``) is stitched into chain 3 between
+``irq_enable[2]`` and ``lane_reset[2]``, and the other 187 are on none (release 1.2: 10,965 flops, no
+spare flop on a chain). A full load or unload takes as many shift cycles as the longest chain,
+1,675 cycles or 83.75 us at 20 MHz. ``make check-scan`` shifted a random pattern through every
+chain of the r24 layout at 20 MHz, and every bit came out after exactly its chain length. The
+flow cuts the chains again for each new layout by placement, so the lengths of chains 0 to 5 can
+change with a layout; a metal-only revision keeps them but for the flops that it stitches in.
 
 The tester may change a scan input from 0 ns to 10 ns after each rising clock edge at the pins, and
 strobes the scan outputs in the last 10 ns before the next rising edge.
 
-.. list-table:: Worst slack at the pins in shift mode (ns), run r17
+.. list-table:: Worst slack at the pins in shift mode (ns), run r24 (release 1.3)
    :header-rows: 1
    :widths: 28 12 24 12 12 12
 
@@ -449,34 +452,38 @@ strobes the scan outputs in the last 10 ns before the next rising edge.
    * - scan inputs
      - setup
      - change at most 10 ns after the edge
-     - 11.291
-     - 12.598
-     - 13.318
+     - 10.962
+     - 12.368
+     - 13.153
    * - scan inputs
      - hold
      - may change at the edge itself
-     - 0.522
-     - 0.285
-     - 0.186
+     - 0.436
+     - 0.218
+     - 0.120
    * - scan outputs on ``lane0_d``
      - setup
      - valid 10 ns before the edge
-     - 29.459
-     - 33.376
-     - 35.403
+     - 29.602
+     - 33.468
+     - 35.450
    * - scan outputs on ``lane0_d``
      - hold
      - held until the edge
-     - 7.596
-     - 4.462
-     - 2.913
+     - 7.760
+     - 4.565
+     - 2.983
 
-The worst scan input for setup is ``afe_ch1_d[2]``, whose chain starts with flops on the falling
-edge of ``out_clk``, so it has half a shift period. The worst for hold is ``afe_ch0_d[1]`` at slow and
-``afe_ch0_d[2]`` at typical and fast, into the first flops of chains 1 and 2, behind the ECO's delay
-cells at the head of the ``core_clk`` chains (run r07, before those cells, missed at the head of
-chain 5 by 1.808 ns at slow). The scan output figures are over ``lane0_d[0]`` to ``lane0_d[7]``, the
-worst being ``lane0_d[1]`` for setup and ``lane0_d[6]`` for hold.
+The figures come from ``make eco-paths`` on r24's revision database, which times the ``shift``
+mode one corner a session on OpenROAD's extraction with the sign-off's capacitance scale for the
+corner; the scan input setup and the scan output hold equal the sign-off's own items. Release 1.2's
+database gives the same figures (r24's base). The worst scan input for setup is ``afe_ch1_d[2]``,
+whose chain starts with flops on the falling edge of ``out_clk``, so it has half a shift period. The
+worst for hold is ``afe_ch0_d[4]`` at every corner, into the head of chain 4 (run r07, before the
+ECO put delay cells at the head of the ``core_clk`` chains, missed at the head of chain 5 by
+1.808 ns at slow). The scan output figures are over ``lane0_d[0]`` to ``lane0_d[7]``,
+the worst being ``lane0_d[5]`` for setup and ``lane0_d[6]`` for hold. Run r17 had 0.522, 0.285 and
+0.186 ns of scan input hold.
 
 Every scan port is timed for setup and hold against the clock of its own chain. The tester's budget
 at ``afe_ch1_d[1]`` and ``lane0_d[6]`` counts from the ``afe_clk`` pin, and at ``afe_ch1_d[2]`` and
@@ -528,6 +535,13 @@ them and its output by metal; the sign-off's ``[frozen]`` comparison with ``base
 that no cell moved. The groups lie on a regular pitch over every free area of the core (see the
 specification, Spare cells), so that no register lies more than 200 um from a group centre.
 ``make check-spares`` lists them and their cells; the table below gives each group's centre.
+
+Release 1.3 uses eight cells of ``spare_g052`` for ``CONTROL.IRQ_ACTIVE_LOW`` (listed in
+``eco/used_spares.txt``, and in the run record of release 1.3 with their pins): one flop, the
+multiplexer, the XOR, both NORs, both inverters and the AND-OR-invert. The group's buffer, second
+flop and NANDs stay tied, and the other 93 groups are as in release 1.2. ``make check-spares`` and
+``make check-scan`` on the revision read that list: a listed spare must be joined as listed, and any
+other spare must still be tied, open and unmoved.
 
 .. include:: spare_groups.rst
 

@@ -79,3 +79,22 @@ check-gds-layers-fault: $(BASE_DIR)/6_final.gds scripts/check_gds_layers.py eco/
 	grep -q "Activ" $(REVISION_DIR)/fault/check.log || \
 	  { echo "check-gds-layers-fault: FAIL the check failed, but not on Activ"; exit 1; }
 	@echo "check-gds-layers-fault: the layer check fails on a GDS with one Activ fill tile moved"
+
+# A BAD BASE FOR THE ECO STAGE
+# Release 1.2's database and DEF with a GDS whose one Activ fill tile is moved: the ECO stage of a
+# scratch revision folder must stop at the fingerprint, before it reads the base, and the target
+# fails if it does not
+BAD_BASE_DIR := $(REVISION_DIR)/fault/base
+.PHONY: check-base-fault
+check-base-fault: $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.def $(BASE_DIR)/6_final.gds eco/move_fill_tile.py
+	rm -rf $(BAD_BASE_DIR) $(REVISION_DIR)/fault/revision
+	mkdir -p $(BAD_BASE_DIR)
+	ln -s $(abspath $(BASE_DIR))/6_final.odb $(abspath $(BASE_DIR))/6_final.def $(abspath $(BASE_DIR))/6_final.sdc $(BAD_BASE_DIR)/
+	$(PYTHON_EXE) eco/move_fill_tile.py $(BASE_DIR)/6_final.gds $(BAD_BASE_DIR)/6_final.gds
+	if $(MAKE) --no-print-directory $(REVISION_DIR)/fault/revision/6_final.odb BASE_DIR=$(BAD_BASE_DIR) \
+	  REVISION_DIR=$(REVISION_DIR)/fault/revision > $(REVISION_DIR)/fault/base.log 2>&1; then \
+	  echo "check-base-fault: FAIL the ECO stage ran on a base with a moved fill tile"; exit 1; fi
+	grep "fingerprint: FAIL" $(REVISION_DIR)/fault/base.log
+	@test ! -e $(REVISION_DIR)/fault/revision/eco.log || \
+	  { echo "check-base-fault: FAIL the ECO stage started before the fingerprint stopped it"; exit 1; }
+	@echo "check-base-fault: the ECO stage refuses a base whose GDS differs from release 1.2's fingerprint"

@@ -202,3 +202,82 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,244,633
+   * - r21 (record in `r24_release_1_3 <r24_release_1_3.html>`__)
+     - 250d2ef, clean checkout
+     - ``make signoff``: SIGNOFF PASS with the setup goal and every own check; fingerprint equal to
+       release 1.2's; build and log lost with the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r22)
+     - f7e1073, clean checkout (base); revision at ced50b7 in the same clone
+     - base: ``make signoff``: SIGNOFF PASS with the setup goal and every own check, fingerprint equal;
+       revision (branches merged into their nets): SIGNOFF FAIL, ``routing`` and ``drc`` (four Via1
+       cuts overlapping, one Metal2 notch), every other check passes
+     - +0.435 (func and bist, slow)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - revision: 5 (decks), 5 (router checker)
+     - 1,244,633
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r22t2)
+     - f7e1073, clean checkout, ``make gds NUM_CORES=2``
+     - GDS; fingerprint equal to release 1.2's, so the layout does not depend on the thread count
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (ECO trials 1 to 3)
+     - working tree from ced50b7 to 7348ee6, on r22's base
+     - ECO stage only: 3 iterations stopped on markers; 10 iterations passed its check (then r22's
+       revision); whole reroute stopped on ``DRT-0222``, then routed with no marker
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 unexplained markers; 0; 0
+     - \-
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r22b)
+     - 7348ee6, r22's clone and base; the stage's output from trial 3
+     - revision: ``make signoff-1.3``: SIGNOFF PASS with the setup goal and every own check
+     - +0.435 (func and bist, slow)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,244,633
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r23)
+     - ced50b7, clean checkout, ``make release-1.3``
+     - stopped by us in global route when r22's revision failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r24)
+     - 7348ee6, clean checkout; ``make release-1.3`` to the base's sign-off, then the revision's steps
+       by hand in the same clone
+     - base: SIGNOFF PASS, fingerprint equal; revision: ``make signoff-1.3``: SIGNOFF PASS with the
+       setup goal and every own check; paths through the change pass; release bars running when
+       recorded
+     - +0.435 (func and bist, slow)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,244,633
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (r25)
+     - 99aaf39, clean checkout, ``make release-1.3``
+     - running when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
