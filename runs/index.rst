@@ -212,6 +212,17 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - \-
+   * - `r24_release_1_3 <r24_release_1_3.html>`__ (earlier ECO trials)
+     - working tree after 0212fe8, on r21's base
+     - ECO stage only: the first branch version stopped on router markers that its check could not
+       explain (a real short between read data bit 5 and its new driver, since the old net was not
+       routed again, and a spacing marker); a second trial's result was lost with the machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - markers
+     - \-
    * - `r24_release_1_3 <r24_release_1_3.html>`__ (r22)
      - f7e1073, clean checkout (base); revision at ced50b7 in the same clone
      - base: ``make signoff``: SIGNOFF PASS with the setup goal and every own check, fingerprint equal;
@@ -264,8 +275,7 @@ Records of the runs that decided something are linked from the first column.
      - 7348ee6, clean checkout; ``make release-1.3`` to the base's sign-off, then the revision's steps
        by hand in the same clone
      - base: SIGNOFF PASS, fingerprint equal; revision: ``make signoff-1.3``: SIGNOFF PASS with the
-       setup goal and every own check; paths through the change pass; release bars running when
-       recorded
+       setup goal and every own check; paths through the change pass; release bars: SIGNOFF PASS
      - +0.435 (func and bist, slow)
      - 0
      - +0.032 (fast)

@@ -236,8 +236,13 @@ Results on the revision:
   written from the revision's database) and pad current.
 * ``make check-gds-layers-fault``: the layer check failed on release 1.2's GDS with the
   ``activ_gatpoly_fill_tile`` at (441.900, 1463.070) um moved by 0.5 um, on Activ and GatPoly fill.
-* Release bars: the release run was still running when this record was written; the next version of
-  this record gives its verdict.
+* Release bars: ``signoff run signoff/ahlen_vdec_1_3.toml --release`` on r24's revision build gave
+  ``SIGNOFF PASS`` (31 passed; ``rebuilt``, ``levels`` and ``faults`` had nothing to judge; ``record``
+  compared 16 figures with those that the revision's run wrote to ``runs/signoff.csv``).
+* Release 1.3's fingerprint, ``releases/release_1_3.fingerprint`` (``make release-fingerprint`` on
+  r24's revision build): it differs from release 1.2's in seven of its 59 lines, the GDS layers and
+  datatypes 8/0, 10/0, 10/22, 19/0, 29/0, 30/0 and 30/22 (Metal1, Metal2 and its fill, Via1, Via2,
+  Metal3 and its fill), and its placed components are the same.
 
 Paths through the change
 ~~~~~~~~~~~~~~~~~~~~~~~~
