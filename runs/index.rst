@@ -284,10 +284,11 @@ Records of the runs that decided something are linked from the first column.
      - 1,244,633
    * - `r24_release_1_3 <r24_release_1_3.html>`__ (r25)
      - 99aaf39, clean checkout, ``make release-1.3``
-     - running when recorded
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - the whole target: base SIGNOFF PASS; revision SIGNOFF PASS with the setup goal and every own
+       check; release bars SIGNOFF PASS; revision equal to r24's and to release 1.3's fingerprint
+     - +0.435 (func and bist, slow)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (router, decks)
+     - 1,244,633

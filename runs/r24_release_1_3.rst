@@ -277,4 +277,16 @@ Run r25
 -------
 
 A clean clone of 99aaf39 with an empty build folder and ``HOME``, ``make release-1.3 RUN_NAME=r25``:
-the whole target in one command. It was still running when this record was written.
+the whole target in one command, with the two sign-offs side by side. It passed every step:
+
+* release 1.2's base: fingerprint equal (59 lines), ``SIGNOFF PASS`` (30 passed) with every own check;
+* the revision: ``SIGNOFF PASS`` (30 passed, ``record`` written), every own check, the GDS layer
+  check; ``make eco-paths`` with no negative slack; ``make check-gds-layers-fault`` failing on the
+  moved tile as it should; the release bars ``SIGNOFF PASS`` (31 passed, ``record`` comparing 16
+  figures);
+* the revision's DEF equals r24's byte for byte, its GDS and placed cells equal
+  ``releases/release_1_3.fingerprint`` (59 lines), and its ``runs/signoff.csv`` equals r24's.
+
+Times: release 1.2's base 71 min from the clone to the GDS (detailed route 1,259 s, the base's ECO
+1,102 s), the revision's ECO stage 741 s, the revision's GDS at 1 h 39 min, its sign-off done at
+2 h 15 min, the release bars at 2 h 51 min from the start.

@@ -20,7 +20,8 @@ added, removed, resized or moved, 22 nets rerouted, the layers above Metal3 unch
 goal met with +0.435 ns, hold met at slow, typical and fast, and every own check passed on its final
 database. In r24, `make release-1.3` stopped once both sign-offs had started, on a race between its
 two makes (fixed in 99aaf39), and its remaining steps ran by hand in the same clone (record
-`runs/r24_release_1_3.rst`). The release bars on r24's revision build, `signoff run signoff/ahlen_vdec_1_3.toml --release`, gave `SIGNOFF PASS` too (31 checks passed, `record` comparing 16 figures with the revision's in `runs/signoff.csv`). Release 1.3's fingerprint is `releases/release_1_3.fingerprint`, from r24's revision build: it differs from release 1.2's only in Metal1, Via1, Metal2, Via2 and Metal3 and their fill, and its placed cells are the same.
+`runs/r24_release_1_3.rst`); run r25, `make release-1.3 RUN_NAME=r25` in one command from a clean
+checkout at 99aaf39, passed every step and rebuilt the same revision. The release bars on r24's revision build, `signoff run signoff/ahlen_vdec_1_3.toml --release`, gave `SIGNOFF PASS` too (31 checks passed, `record` comparing 16 figures with the revision's in `runs/signoff.csv`). Release 1.3's fingerprint is `releases/release_1_3.fingerprint`, from r24's revision build: it differs from release 1.2's only in Metal1, Via1, Metal2, Via2 and Metal3 and their fill, and its placed cells are the same.
 
 Release 1.2 (run r20, flow cf9fc37) was signed off with `SIGNOFF PASS` and the setup goal, and its
 release run passed. Release 1.2 keeps the RTL of release 1.1 and changes the layout: 94 groups of
@@ -40,7 +41,7 @@ in `eco/` that `make` applies to a copy, so that release 1.2's RTL stays as it i
 | 1.0 | a829678 | r14 (`make signoff` from a clean checkout at 1963740) and the release run on its build | `SIGNOFF PASS`, and `SIGNOFF PASS` with `--release` |
 | 1.1 | 36fe84b (flow), 9e93b62 (figures) | r17 (`make signoff` from a clean checkout at 36fe84b) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
 | 1.2 | cf9fc37 (flow), 3257a6e (figures) | r20 (`make signoff` from a clean checkout at cf9fc37) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
-| 1.3 | 7348ee6 (flow), 99aaf39 (one-command target) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) | `SIGNOFF PASS` for the base and for the revision with the setup goal; `SIGNOFF PASS` with `--release` on the revision |
+| 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
 
 ## Targets and results
 
@@ -93,7 +94,7 @@ configuration; `signoff/pending` is empty. Against the plan of the change, and o
   only (22 nets); release 1.2's address decode, which reaches Metal4, is repeated from its inputs
   with a spare NOR instead of tapped. `make eco-paths` times every such net; no slack is negative.
 - `make release-1.3` as one command: r24 stopped on the race between its two makes (fixed in
-  99aaf39). r25, the whole target from a clean checkout at 99aaf39, was running when this README was written.
+  99aaf39). r25 then ran the whole target in one command from a clean checkout at 99aaf39 and passed every step (both sign-offs, the paths, the fill tile check and the release bars), with a revision equal to r24's and to release 1.3's fingerprint.
 - The fingerprint was to show the ECO stage refusing a base built at another thread count; a base
   built on 2 threads (r22t2) came out equal to release 1.2 in every GDS layer and placed cell, so the
   refusal is shown on a base with one fill tile moved (`make check-base-fault`).
