@@ -77,7 +77,8 @@
    "+test=resets_global",
    "+test=afe_clock",
    "+test=vertical",
-   "+test=bist"
+   "+test=bist",
+   "+test=irq_polarity"
   ],
   "timescale": "1ns/1ps"
  },

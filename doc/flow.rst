@@ -793,8 +793,25 @@ trunk on TopMetal1, and the eight scan chains.
 Release 1.3
 -----------
 
-Release 1.3 is made on release 1.2's final database (see the specification, Release 1.3). Its files
-are in ``eco/``, and its targets build into ``build/release_1_3`` (the patched sources) and
+Release 1.3 is made on release 1.2's final database (see the specification, Release 1.3). The
+repository at release 1.4's commit does not rebuild it: its RTL already holds the change that the
+release 1.3 targets patch into a copy, so those targets and their scripts are gone. Release 1.3 is
+rebuilt by ``make release-1.3`` at its own commit, 99aaf39 (run r25), and release 1.2 by ``make
+signoff`` at cf9fc37.
+
+At release 1.4's commit ``make check-release-source`` extracts ``rtl/``, ``model/`` and
+``design.json`` of 99aaf39 with ``git archive``, applies ``eco/irq_active_low.patch`` and compares the
+result with the checkout, file for file. ``design.json`` may differ only in the path of the
+``irq_polarity`` case, which the patched copy read from its build folder. The check needs the
+repository's history and fails in a shallow clone. ``make check-release-source-fault`` shows it
+failing on a copy of the source with one line of ``rtl/spi_regs.sv`` changed. ``make check-cases``
+runs the case generator in a scratch folder and fails unless every case and stream equals
+``tests/cases``. ``make release-fingerprint`` writes a release's fingerprint from a final build
+(``FINGERPRINT_DIR``, by default the build folder), and ``make check-fingerprint`` compares a build
+with a committed one.
+
+The rest of this section describes the flow at 99aaf39. There the files of release 1.3 are in
+``eco/``, and its targets build into ``build/release_1_3`` (the patched sources) and
 ``build/ahlen_vdec_1_3`` (the layout), beside release 1.2's ``build/ahlen_vdec``.
 
 ``make release-1.3-source`` copies the RTL, model and ``design.json`` and applies
@@ -809,8 +826,7 @@ equal to ``releases/release_1_2.fingerprint``. The release build's thread count 
 Makefile (13, as in run r20), in case the router's result depends on it; a base built at 2 threads
 (run r22t2) came out equal to release 1.2, so on this flow it does not. ``make check-base`` runs the
 comparison alone, and ``make check-base-fault`` shows the stage refusing a base whose GDS has one
-fill tile moved. ``make release-fingerprint``
-writes a release's fingerprint from its final build.
+fill tile moved.
 
 ``eco/irq_polarity.tcl`` then reads release 1.2's ``6_final.odb``, checks every tapped net against
 its driver, picks the spare group, the reset and scan enable leaves and the chain link, joins the

@@ -8,8 +8,9 @@ reports loss of sync, input underflow and the end of memory BIST. This note desc
 at the pins and registers. The internal units are described in their own sections of the
 specification.
 
-This note describes release 1.3, a metal-only revision of release 1.2. It adds one register bit,
-``CONTROL.IRQ_ACTIVE_LOW`` (bit 5), which sets the level of ``irq`` (see `Interrupt polarity`_).
+This note describes releases 1.3 and 1.4. Release 1.3, a metal-only revision of release 1.2, adds
+one register bit, ``CONTROL.IRQ_ACTIVE_LOW`` (bit 5), which sets the level of ``irq`` (see `Interrupt
+polarity`_). Release 1.4 keeps the bit, with the same behaviour, as an ordinary register of its RTL.
 Everything else is as in release 1.2, and with the bit clear the chip behaves exactly as release 1.2.
 On release 1.2 the bit does not exist: a write of it is ignored and it reads 0.
 
@@ -101,7 +102,7 @@ Every output is driven at all times. There are no bidirectional or tristate pins
      - 1
      - out
      - ``sg13g2_IOPadOut4mA``
-     - Interrupt, active high after reset; active low with ``CONTROL.IRQ_ACTIVE_LOW`` set (release 1.3)
+     - Interrupt, active high after reset; active low with ``CONTROL.IRQ_ACTIVE_LOW`` set (from release 1.3)
    * - south
      - ``test_mode``, ``scan_en``
      - 2
@@ -447,7 +448,7 @@ CONTROL
    * - 5
      - ``IRQ_ACTIVE_LOW``
      - RW
-     - 1 makes ``irq`` active low (release 1.3; reads 0 on release 1.2)
+     - 1 makes ``irq`` active low (from release 1.3; reads 0 on release 1.2)
 
 Bits 6 and 7 read 0 and are ignored when written. ``rst_n`` clears every bit.
 

@@ -1017,10 +1017,15 @@ Release 1.3 is a metal-only revision of release 1.2: one register bit, ``CONTROL
 (bit 5), inverts the level of ``irq`` for hosts whose interrupt input is active low (see the
 interface note, Interrupt polarity). Release 1.2's cells, their places and its fill cells stay as they
 are, and so do its clock tree, pins and outline; the change is made from spare cells (see Spare cells)
-and wired in Metal1 to Metal3 and their vias. Release 1.2's RTL, model, bench cases and flow scripts
-stay as they are, so that ``make`` still rebuilds its database; the revision's RTL, model and new
-bench case are a patch in ``eco/`` that ``make`` applies to a copy, and the revision's sign-off
-configuration reads that copy.
+and wired in Metal1 to Metal3 and their vias. At release 1.3's commit, release 1.2's RTL, model, bench
+cases and flow scripts stay as they are, so that ``make`` still rebuilds its database; the revision's
+RTL, model and new bench case are a patch, ``eco/irq_active_low.patch``, that ``make`` applies to a
+copy, and the revision's sign-off configuration reads that copy.
+
+Release 1.4 takes the patch into the source (see RTL freeze). ``make`` at release 1.4's commit
+therefore no longer rebuilds release 1.2 or release 1.3, and the release 1.3 targets are gone from
+it. Each is rebuilt at its own commit: release 1.2 by ``make signoff`` at cf9fc37, and release 1.3 by
+``make release-1.3`` at 99aaf39 (run r25). The patch stays in ``eco/`` as the record of the change.
 
 Logic
 -----
@@ -1060,11 +1065,12 @@ its wire. The plan was to join each new load by a branch routed to the nearest p
 leave the net's wire as it was; in run r22 that left the branch's and the net's Via1 cuts overlapping
 on four such pins, which the sign-off's routing check found (see the design review, E4).
 
-The stage ``eco/irq_polarity.tcl`` stops on a base other than release 1.2 (by its fingerprint, a
-digest of each GDS layer and datatype and of the placed cells), on a tapped net that is not what
-release 1.2 drives there, on a tap net over the fanout limit, on a net routed again with wire above
-Metal3, and on any marker that the router leaves. It writes the list of used spares, which ``make
-check-spares`` and ``make check-scan`` read from its committed copy, ``eco/used_spares.txt``.
+At release 1.3's commit the stage ``eco/irq_polarity.tcl`` stops on a base other than release 1.2
+(by its fingerprint, a digest of each GDS layer and datatype and of the placed cells), on a tapped
+net that is not what release 1.2 drives there, on a tap net over the fanout limit, on a net routed
+again with wire above Metal3, and on any marker that the router leaves. It writes the list of used
+spares, which ``make check-spares`` and ``make check-scan`` read from its committed copy,
+``eco/used_spares.txt``.
 
 The GDS step of the flow redraws fill around every instance and via, so a new via would move Activ and
 GatPoly fill tiles. The revision's GDS is therefore release 1.2's GDS with only the changed layers
@@ -1077,6 +1083,15 @@ RTL freeze
 
 The RTL was frozen at commit 088a94e, once every bench run passed against the model. From there an
 RTL change needs a reason from a report, a review or a failing test, and the change names it.
+
+A metal-only revision keeps the frozen RTL and carries its change as a patch on a copy, so that the
+base still rebuilds. An all-layer revision takes the metal revision's change into the source, since
+every mask is new and the change is then synthesized and placed like any other logic. Release 1.4
+does so for release 1.3's patch. ``make check-release-source`` fails unless ``rtl/`` and ``model/``
+equal release 1.3's commit (99aaf39) with ``eco/irq_active_low.patch`` applied, file for file, and
+``design.json`` differs from that copy's only in the path of the ``irq_polarity`` case, which is now
+one of ``tests/cases``. ``make check-cases`` fails unless the model writes every case of
+``tests/cases`` again byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1100,3 +1115,9 @@ RTL change needs a reason from a report, a review or a failing test, and the cha
        is a patch in ``eco/`` that ``make`` applies to a copy, so release 1.2's RTL stays as it is.
      - Hosts whose interrupt input is an active-low level could not take ``irq`` without a board
        inverter
+   * - Release 1.4
+     - Release 1.3's patch, ``eco/irq_active_low.patch``, applied to ``rtl/``, ``model/``, the case
+       generator and ``design.json``: ``IRQ_ACTIVE_LOW`` is an ordinary register bit of ``spi_regs``,
+       and ``irq_polarity`` is a regular bench case
+     - Release 1.4 is an all-layer revision of release 1.3, so the metal revision's change goes into
+       the source

@@ -1,15 +1,16 @@
 # CLOCK BALANCE
 # The tree builder balances each clock net's tree on its own: each half's register tree, and each
-# clock gate's tree below the gate. Their depths differ by a buffer or more, and before routing
-# the estimates miss the routed arrivals by up to 0.25 ns a tree (r17), too much to balance there.
-# On the extraction of the routed database, at slow, each unit's registers get a mean arrival: a
-# unit is a clock gate's registers, or a half's ungated registers. The target is the mean of the
-# later half's register tree. A unit earlier than it gets buffers in front of its root pin, one
-# for each CLOCK_BALANCE_STEP_NS of the difference (rounded, at most CLOCK_BALANCE_MAX); then the
-# first tree buffer of the unit, where it has one, takes the size of CLOCK_BALANCE_SIZES that
-# brings the unit's mean nearest the target. Resizing leaves the wires as they are, so the timer
-# gives each size's arrivals on the extracted wires. The new buffers' wires are not extracted yet,
-# so the second ECO round resizes again on its own extraction. Spare flops belong to no unit.
+# clock gate's tree below the gate. Before routing the estimates miss the routed arrivals by up to
+# 0.25 ns a tree (r17), too much to balance there. On the extraction of the routed database, at
+# slow, each unit's registers get a mean arrival: a unit is a clock gate's registers, or a half's
+# ungated registers. The target is the mean of the two halves' register trees, so that neither
+# half is padded to the later one. A unit earlier than the target by at least half a
+# CLOCK_BALANCE_STEP_NS gets one delay element in front of its root pin, the cell of
+# CLOCK_BALANCE_DELAYS that brings its mean nearest the target; then the first tree buffer of the
+# unit, where it has one, takes the size of CLOCK_BALANCE_SIZES that does. Resizing leaves the
+# wires as they are, so the timer gives each size's arrivals on the extracted wires. The new
+# elements' wires are not extracted yet, so the second ECO round resizes again on its own
+# extraction. Spare flops belong to no unit.
 source /opt/signoff/sdc.tcl
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDefUnits]
@@ -91,27 +92,39 @@ foreach half {north south} {
   }
 }
 set means [dict map {name pins} $units {unit_mean $pins}]
-set target [expr {max([dict get $means "north register tree"], [dict get $means "south register tree"])}]
-puts [format "clock balance: %d units, target %.3f ns at slow (the later half's register tree)" [dict size $units] $target]
+set target [expr {([dict get $means "north register tree"] + [dict get $means "south register tree"]) / 2.0}]
+puts [format "clock balance: %d units, target %.3f ns at slow (the mean of the halves' register trees)" [dict size $units] $target]
 
 # BUFFERS
 # The second ECO round (flow/eco_hold.tcl) sets clock_balance_sizes_only and resizes alone, on the
 # extraction of the first round's wires
 set balance_buffers 0
+set elements [dict create]
 dict for {name pins} $units {
   set offset [expr {$target - [dict get $means $name]}]
-  set count [expr {min($::env(CLOCK_BALANCE_MAX), max(0, round($offset / $balance_step)))}]
+  set count [expr {$offset >= $balance_step / 2.0 ? 1 : 0}]
   if {[info exists ::clock_balance_sizes_only]} {
     set count 0
   }
   set root [dict get $roots $name]
   set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
   lassign [$root getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -load_pins $root_pin \
+  if {$count} {
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_DELAYS) 0] -load_pins $root_pin \
       -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]] \
       -buffer_name clock_balance_buffer -net_name clock_balance
+    set element [[[$root getNet] getFirstOutput] getInst]
     [$root getNet] setSigType CLOCK
+    set best [list [expr {abs($target - [unit_mean $pins])}] [lindex $::env(CLOCK_BALANCE_DELAYS) 0]]
+    foreach cell [lrange $::env(CLOCK_BALANCE_DELAYS) 1 end] {
+      replace_cell [get_cells [$element getName]] $cell
+      set mean [unit_mean $pins]
+      if {abs($target - $mean) < [lindex $best 0]} {
+        set best [list [expr {abs($target - $mean)}] $cell]
+      }
+    }
+    replace_cell [get_cells [$element getName]] [lindex $best 1]
+    dict set elements $name [lindex $best 1]
     incr balance_buffers
   }
   dict set counts $name $count
@@ -155,8 +168,9 @@ dict for {name pins} $units {
     }
   }
   dict set balance_after $name [lindex $best 2]
-  puts [format "clock balance: %-62s %5d registers, mean %.3f ns, %d buffers, %s %s, mean %.3f ns" $name \
-    [llength $pins] [dict get $means $name] [dict get $counts $name] \
+  puts [format "clock balance: %-62s %5d registers, mean %.3f ns, %s, %s %s, mean %.3f ns" $name \
+    [llength $pins] [dict get $means $name] \
+    [expr {[dict exists $elements $name] ? [dict get $elements $name] : "no delay element"}] \
     [expr {$first eq "" ? "no first buffer" : [$first getName]}] [lindex $best 1] [lindex $best 2]]
 }
 
@@ -196,4 +210,4 @@ foreach half {north south} {
   puts [format "clock balance: %s half, %d registers, mean %.3f ns before, %.3f ns after (new wires not extracted)" \
     $half $count [expr {$sum_before / $count}] [expr {$sum_after / $count}]]
 }
-puts "clock balance: $balance_buffers buffers, $resized first buffers resized"
+puts "clock balance: $balance_buffers delay elements, $resized first buffers resized"

@@ -26,6 +26,10 @@ ABC_LOAD_FF := 6.0
 # ABC sees no clock-to-output, setup or wire, and at the full period it trades fast adders
 # for ripple chains that later miss; 7 ns leaves room for those.
 ABC_PERIOD_NS := 7.0
+# core_clk registers that share a load enable get a clock gate in banks of at least this many. A
+# gate takes about 2.4 uW on the workload and a register's clock pin about 4.3 uW (release 1.3 at
+# typical), and a bank of eight fills a leaf of the tree on its own.
+CLOCK_GATE_MIN_BANK := 8
 
 # FLOORPLAN
 # Macro columns fix the core width, utilization its height
@@ -102,11 +106,16 @@ CTS_BUF_DISTANCE := 200
 CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_ROOT_INVERTER := sg13g2_inv_8
-CTS_SINK_BUFFER := sg13g2_buf_4
+# A leaf buffer drives up to eight register clock pins within 60 um, about 0.03 pF, where a buf_2
+# gives 0.07 ns of slew at typical. Release 1.3's 1,201 buf_4 leaves took 4.4 mW of internal power.
+CTS_SINK_BUFFER := sg13g2_buf_2
 # A leaf sink farther than this from its leaf driver gets a buffer of its own group
 CLOCK_LEAF_REACH_UM := 150
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
+# Setup slack that power recovery leaves on every path it sizes down: the sign-off's goal of
+# 0.185 ns and about 0.1 ns of spread between a placement estimate and the routed extraction
+RECOVER_POWER_MARGIN := 0.3
 # Setup slack that hold repair before routing leaves on any path it delays
 HOLD_SETUP_MARGIN := 0.2
 CORNERS := slow fast
@@ -150,12 +159,11 @@ ECO_ELECTRICAL_MARGIN := 0
 # or a pad input's exceeds the second, with 0.5 ns left to the pad's 2.5 ns limit
 ECO_CLOCK_SLEW_NS := 0.25
 ECO_PAD_SLEW_NS := 2.0
-# Clock balance on the routed database: buffers of this cell, each taken as this much delay at slow
-# (one added 0.159 ns to the south register tree of r17's routed layout), at most this many in
-# front of a unit's root, and the sizes that the unit's first tree buffer may take
-CLOCK_BALANCE_BUFFER := sg13g2_buf_2
+# Clock balance on the routed database: a unit at least half a step early gets one delay element
+# of these cells in front of its root (a buf_2 added 0.159 ns to the south register tree of r17's
+# routed layout), and the unit's first tree buffer may take these sizes
+CLOCK_BALANCE_DELAYS := sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 CLOCK_BALANCE_STEP_NS := 0.15
-CLOCK_BALANCE_MAX := 3
 CLOCK_BALANCE_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
 SCAN_INPUT_HOLD_NS := 0.3

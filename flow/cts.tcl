@@ -260,6 +260,79 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
 
+# TREE LEVELS
+# Each half's register tree nets by level: the half's root net is level 0, and a net is one level
+# below the net that feeds its driver. A tree net has room while it has fewer than 8 loads.
+proc tree_levels {} {
+  set ::net_level [dict create]
+  set ::level_nets [dict create]
+  foreach half {north south} {
+    set queue [list [list [[[[ord::get_db_block] findInst u_clock_spine_$half] findITerm X] getNet] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net level
+      dict set ::net_level [$net getName] [list $half $level]
+      dict lappend ::level_nets "$half $level" $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend queue [list $output [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc input_loads {net} {
+  llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]
+}
+
+# The half's tree net at a level whose driver lies nearest a point, among those with room
+proc nearest_with_room {half level x y} {
+  set best ""
+  set best_distance ""
+  if {![dict exists $::level_nets "$half $level"]} {
+    return ""
+  }
+  foreach net [dict get $::level_nets "$half $level"] {
+    if {[input_loads $net] >= 8} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Registers of a clock pin's net by the number of buffers between them, from a start net
+proc sinks_by_depth {net} {
+  set depths {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend depths $depth
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $depths
+}
+
 # SPARSE LEAVES
 # Where registers lie sparse, the tree builder hangs sinks up to 950 um apart on one leaf net, and
 # the far pins then see up to 290 ps of slew at typical against 150. Each sink farther than
@@ -267,9 +340,10 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
 # own. Only register and clock gate pins count, so the tree's own branches keep their buffers.
 # Behind the leaf driver that buffer added a stage: in run r17 its 635 registers came 0.27 ns after
 # the others at slow and made the top of the arrival spread. The buffer now takes its input from
-# the net that feeds the leaf driver, as a second leaf of the same level, where that net has room
-# under the fanout limit of 8. A tree buffer left so without a load is removed (four in the first
-# layout of release 1.2).
+# the tree net of the leaf driver's own input level with room that lies nearest the group, so that
+# its registers keep their neighbours' depth; off the half trees it takes the leaf driver's feed
+# net where that has room.
+tree_levels
 set reach [expr {round($::env(CLOCK_LEAF_REACH_UM) * $dbu)}]
 set leaf_buffers 0
 set leaf_buffers_raised 0
@@ -318,9 +392,16 @@ foreach net [$block getNets] {
     set leaf_driver [$driver getInst]
     if {[string match sg13g2_buf_* [[$leaf_driver getMaster] getName]]} {
       set feed [[$leaf_driver findITerm A] getNet]
-      if {[llength [$feed getITerms]] <= 8} {
+      set target ""
+      if {[dict exists $::net_level [$feed getName]]} {
+        lassign [dict get $::net_level [$feed getName]] half level
+        set target [nearest_with_room $half $level [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+      } elseif {[input_loads $feed] < 8} {
+        set target $feed
+      }
+      if {$target ne ""} {
         [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        [$buffer findITerm A] connect $target
         incr leaf_buffers_raised
       }
     }
@@ -358,6 +439,107 @@ while {1} {
 }
 puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver,\
   $idle_buffers tree buffers left without a load removed"
+proc register_depths {} {
+  tree_levels
+  set levels [dict create]
+  dict for {name entry} $::net_level {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        dict incr levels $entry
+      }
+    }
+  }
+  set depths [dict create]
+  foreach half {north south} {
+    set most 0
+    dict for {entry count} $levels {
+      if {[lindex $entry 0] eq $half && $count > $most} {
+        set most $count
+        dict set depths $half [lindex $entry 1]
+      }
+    }
+    puts "clock tree levels: $half register tree, most registers ($most) behind [dict get $depths $half] buffers"
+  }
+  return $depths
+}
+
+# HALF LEVELS
+# The tree builder sizes each half's tree on its own, and the north half, with more registers
+# farther from its root, came out a level deeper than the south one. The shallower half gets
+# buffers at its root until both have the same number of levels.
+set register_depth [register_depths]
+set shallow [expr {[dict get $register_depth north] < [dict get $register_depth south] ? "north" : "south"}]
+set missing [expr {abs([dict get $register_depth north] - [dict get $register_depth south])}]
+for {set index 0} {$index < $missing} {incr index} {
+  set root_net [[[$block findInst u_clock_spine_$shallow] findITerm X] getNet]
+  set pins [lmap iterm [lsearch -all -inline -not [$root_net getITerms] [[$block findInst u_clock_spine_$shallow] findITerm X]] {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  lassign [[[$block findInst u_clock_spine_$shallow] findITerm X] getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_level_${shallow} -net_name core_clk_${shallow}_level
+}
+if {$missing} {
+  set register_depth [register_depths]
+}
+
+# CLOCK GATES BY DEPTH
+# The tree builder hangs each clock gate high in its half's tree, and in release 1.3 a gate's
+# registers came up to six stages ahead of the ungated ones, which the balance on the routed
+# database then padded with strings of buffers. Each gate on a half tree now moves to the deepest
+# tree net with room within CLOCK_LEAF_REACH_UM of it, down to the level where its registers take
+# as many stages as the half's ungated ones. The tree is narrow at the levels that gates want, so
+# a gate still short of that level gets one delay element ahead of its clock pin, chosen by the
+# stages it lacks (a tree stage takes 0.2 to 0.3 ns at slow). A clock wire of 1 mm costs about
+# 30 uW on its own, against 2 uW for a delay element, so no gate is moved farther.
+set gate_delays {sg13g2_buf_2 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set gates_moved 0
+set gates_delayed 0
+set gates_kept 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {![dict exists $::net_level [$clock getName]]} {
+    continue
+  }
+  lassign [dict get $::net_level [$clock getName]] half level
+  set depths [sinks_by_depth [[$inst findITerm GCLK] getNet]]
+  set below [expr {round([tcl::mathop::+ 0 {*}$depths] / double(max(1, [llength $depths])))}]
+  set wanted [expr {[dict get $register_depth $half] - 1 - $below}]
+  if {$wanted <= $level} {
+    incr gates_kept
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set depth $wanted} {$depth > $level} {incr depth -1} {
+    set target [nearest_with_room $half $depth $x $y]
+    if {$target ne ""} {
+      lassign [[$target getFirstOutput] getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $target
+        set level $depth
+        incr gates_moved
+        break
+      }
+    }
+  }
+  set short [expr {$wanted - $level}]
+  if {$short > 0} {
+    insert_buffer -buffer_cell [lindex $gate_delays [expr {min($short, [llength $gate_delays]) - 1}]] \
+      -load_pins [get_pins "[$inst getName]/CLK"] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr gates_delayed
+  }
+}
+puts "clock gates by depth: $gates_moved gates moved down their half's tree, $gates_delayed given a delay element,\
+  $gates_kept already at their depth"
+
 set_dont_touch [get_cells $spare_flops]
 
 # TRUNK
@@ -386,6 +568,64 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# HALF BALANCE
+# Equal levels still left the south half's registers 0.21 ns ahead of the north's at slow, since the
+# north half's extra level is a long repeated wire and the south's a buffer beside its root. The
+# shallower half's level buffer takes the cell of CLOCK_BALANCE_DELAYS or the root buffer that
+# brings the halves' mean register arrivals nearest each other at slow.
+proc half_registers {half} {
+  set pins {}
+  set queue [list [[[[ord::get_db_block] findInst u_clock_spine_$half] findITerm X] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        if {![string match spare_* [$inst getName]]} {
+          lappend pins [get_pins "[$inst getName]/CLK"]
+        }
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $pins
+}
+proc pins_mean {pins} {
+  sta::find_timing_cmd 0
+  set total 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times core_clk slow]]}]
+  }
+  expr {$total / [llength $pins]}
+}
+if {$missing} {
+  set north_pins [half_registers north]
+  set south_pins [half_registers south]
+  set best ""
+  foreach cell [concat $::env(CTS_ROOT_BUFFER) $::env(CLOCK_BALANCE_DELAYS)] {
+    foreach level_buffer [get_cells clock_level_${shallow}*] {
+      replace_cell $level_buffer $cell
+    }
+    set difference [expr {[pins_mean $north_pins] - [pins_mean $south_pins]}]
+    puts [format "half balance: %s level buffer %s, north less south %.3f ns" $shallow $cell $difference]
+    if {$best eq "" || abs($difference) < [lindex $best 0]} {
+      set best [list [expr {abs($difference)}] $cell]
+    }
+  }
+  foreach level_buffer [get_cells clock_level_${shallow}*] {
+    replace_cell $level_buffer [lindex $best 1]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Macro and register arrivals at the slow corner
 set register_mean [mean_clock_arrival core_clk slow]

@@ -49,6 +49,56 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# CLOCK GATES
+# The pass gates every clock it finds, so the load enables of afe_clk and out_clk registers and of
+# registers behind the RTL's own gates go back to multiplexers first. It ties each new gate's scan
+# enable low, so every new gate's SCE is then moved onto test_mode, which holds the gate open in
+# shift and capture.
+proc selected {args} {
+  set file $::env(FLOW_DIR)/synth_select.txt
+  tee -q -o $file select -list {*}$args
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] \n] {
+    if {$line ne ""} {
+      lappend names [regsub {^[^/]*/} $line {}]
+    }
+  }
+  close $handle
+  file delete $file
+  return $names
+}
+set core_clock [lindex [selected c:u_pad_core_clk %x:+\[p2c\] c:u_pad_core_clk %d] 0]
+set test_mode [lindex [selected c:u_pad_test_mode %x:+\[p2c\] c:u_pad_test_mode %d] 0]
+select -set core_enabled w:$core_clock %x:+\[C\] t:\$_DFFE_* %i
+dffunmap -ce-only t:\$_DFFE_* @core_enabled %d
+setattr -set rtl_gate 1 t:sg13g2_slgcp_1
+set rtl_gates [llength [selected t:sg13g2_slgcp_1]]
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_BANK)
+set new_gates [selected t:sg13g2_slgcp_1 a:rtl_gate %d]
+if {![llength $new_gates]} {
+  error "clock gating converted no register"
+}
+
+# GATE TABLE
+set file [open $out/synth_clock_gates.txt w]
+puts $file "gate\tregisters\tfirst_register\tscan_enable"
+set index 0
+foreach gate $new_gates {
+  set name clock_gate_$index
+  yosys cd $::env(DESIGN)
+  yosys rename $gate $name
+  yosys cd ..
+  yosys connect -port $name SCE \\$test_mode
+  set registers [lsort [selected c:$name %x:+\[GCLK\] %x:+\[C\] t:\$_DFF* %i]]
+  puts $file "$name\t[llength $registers]\t[regsub {\$_DFF.*$} [lindex $registers 0] {}]\t$test_mode"
+  incr index
+}
+close $file
+select -assert-count [expr {$rtl_gates + $index}] w:$test_mode %x:+\[SCE\] t:sg13g2_slgcp_1 %i
+setattr -unset rtl_gate t:sg13g2_slgcp_1
+puts "clock gates: $index added, $rtl_gates from the RTL, every scan enable on $test_mode"
+
 # MAPPING
 set dont_use {}
 foreach cell $::env(SYNTH_DONT_USE) {

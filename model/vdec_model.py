@@ -158,3 +158,40 @@ class Channel:
     def idle(self):
         """A turn that the channel's context spends in reset."""
         self.turns += 1
+
+
+# HOST REGISTERS
+# CONTROL reads back every bit but the BIST start
+CONTROL_READ = 0x2F
+IRQ_ACTIVE_LOW = 0x20
+
+
+class Registers:
+    """CONTROL, IRQ_ENABLE and IRQ_STATUS as the host sees them, and the level that irq takes."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.control = 0
+        self.irq_enable = 0
+        self.irq_status = 0
+
+    def write_control(self, data):
+        self.control = data & CONTROL_READ
+
+    def write_irq_enable(self, data):
+        self.irq_enable = data & 0xFF
+
+    def write_irq_status(self, data):
+        self.irq_status &= ~data & 0xFF
+
+    def event(self, bits):
+        """Status bits that an event of the chip sets."""
+        self.irq_status |= bits & 0xFF
+
+    @property
+    def irq(self):
+        pending = 1 if self.irq_status & self.irq_enable else 0
+        active_low = 1 if self.control & IRQ_ACTIVE_LOW else 0
+        return pending ^ active_low

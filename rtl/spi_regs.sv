@@ -100,17 +100,20 @@ module spi_regs (
   // CONTROL REGISTER
   logic       afe_reset;
   logic [2:0] lane_reset;
+  logic       irq_active_low;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       afe_reset <= 1'b0;
       lane_reset <= '0;
+      irq_active_low <= 1'b0;
       bist_start <= 1'b0;
     end else begin
       bist_start <= write_global && (address[3:0] == ADDRESS_CONTROL[3:0]) && write_data[4];
       if (write_global && (address[3:0] == ADDRESS_CONTROL[3:0])) begin
         afe_reset <= write_data[0];
         lane_reset <= write_data[3:1];
+        irq_active_low <= write_data[5];
       end
     end
   end
@@ -153,7 +156,7 @@ module spi_regs (
       if (write_global && (address[3:0] == ADDRESS_IRQ_ENABLE[3:0])) begin
         irq_enable <= write_data;
       end
-      irq <= |(irq_status & irq_enable);
+      irq <= (|(irq_status & irq_enable)) ^ irq_active_low;
     end
   end
 
@@ -291,7 +294,7 @@ module spi_regs (
   always_comb begin
     case (address[3:0])
       ADDRESS_CHIP_ID[3:0]:    global_data = CHIP_ID;
-      ADDRESS_CONTROL[3:0]:    global_data = {4'd0, lane_reset, afe_reset};
+      ADDRESS_CONTROL[3:0]:    global_data = {2'd0, irq_active_low, 1'd0, lane_reset, afe_reset};
       ADDRESS_STATUS[3:0]:     global_data = {5'd0, bist_busy, bist_done, underflow_status};
       ADDRESS_BIST_FAIL0[3:0]: global_data = bist_fail[7:0];
       ADDRESS_BIST_FAIL1[3:0]: global_data = {4'd0, bist_fail[11:8]};

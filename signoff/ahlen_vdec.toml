@@ -146,3 +146,14 @@ reason = "scan flops, their chains and the scan output multiplexers ahead of the
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.185
+
+# Power on the workload at typical, release 1.4: the core's 92.2 mW of release 1.3 (122.0 mW less
+# 29.8 mW in the pads, which the board's loads set) cut by 8%, and the clock network at most the
+# 18.4 mW it took before the clock balance of release 1.2, its clock gates included
+[[goal]]
+figure = "power_mw"
+max = 114.6
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18.4
