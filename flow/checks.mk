@@ -88,3 +88,25 @@ $(CHECKS_DIR)/net_detours_%.txt: scripts/report_net_detours.tcl flow/common.tcl 
 .PHONY: net-detours
 net-detours: $(NET_DETOURS_FILES)
 	cat $^ > $(CHECKS_DIR)/net_detours.txt
+
+# CLOCK GATES AT SYNTHESIS
+# Synthesis stops when clock gating converts no register and when a gate's scan enable is not on
+# test_mode. Two copies of the synthesis script show both: one asks for banks larger than any, the
+# other leaves every new gate's SCE tied low. The target fails if either synthesis passes.
+GATE_FAULT_DIR := $(CHECKS_DIR)/clock_gate_fault
+.PHONY: check-clock-gates-fault
+check-clock-gates-fault:
+	rm -rf $(GATE_FAULT_DIR)
+	mkdir -p $(GATE_FAULT_DIR)/banks $(GATE_FAULT_DIR)/scan_enable
+	grep -q '^  yosys connect -port $$name SCE' flow/synth.tcl
+	sed '/^  yosys connect -port $$name SCE/d' flow/synth.tcl > $(GATE_FAULT_DIR)/synth_scan_enable.tcl
+	if FLOW_DIR=$(GATE_FAULT_DIR)/banks CLOCK_GATE_MIN_BANK=100000 yosys -q -l $(GATE_FAULT_DIR)/banks.log \
+	  -c flow/synth.tcl > /dev/null 2>&1; then echo "check-clock-gates-fault: FAIL synthesis passed with no gate"; exit 1; fi
+	grep -q "clock gating converted no register" $(GATE_FAULT_DIR)/banks.log || \
+	  { echo "check-clock-gates-fault: FAIL synthesis failed, but not for want of gates"; exit 1; }
+	if FLOW_DIR=$(GATE_FAULT_DIR)/scan_enable yosys -q -l $(GATE_FAULT_DIR)/scan_enable.log \
+	  -c $(GATE_FAULT_DIR)/synth_scan_enable.tcl > /dev/null 2>&1; then \
+	  echo "check-clock-gates-fault: FAIL synthesis passed with scan enables tied low"; exit 1; fi
+	grep -q "Assertion failed: selection contains .* elements instead of the asserted" $(GATE_FAULT_DIR)/scan_enable.log || \
+	  { echo "check-clock-gates-fault: FAIL synthesis failed, but not on the scan enable check"; exit 1; }
+	@echo "check-clock-gates-fault: synthesis stops with no gate and with scan enables off test_mode"
