@@ -70,6 +70,27 @@ elements after a widened memory word. Either way an RTL register loses its partn
 and the comparison with the RTL fails on the registers that read it. This costs about 90 flip-flops.
 Flip-flops that nothing reads are still removed after mapping.
 
+From release 1.4, synthesis gates the clock of ``core_clk`` registers that share a load enable.
+Yosys's ``clockgate`` pass takes ``sg13g2_slgcp_1`` by name (the kit's gates are on the don't-use
+list, so the pass would find none in the Liberty) and converts every set of at least
+``CLOCK_GATE_MIN_BANK`` (8) flip-flops with one clock and one enable, which drops their feedback
+multiplexers. The pass gates every clock it finds, so the enables of ``afe_clk`` and ``out_clk``
+registers and of registers behind the RTL's own gates are first turned back into multiplexers
+(``dffunmap -ce-only``). The ``afe_clk`` and ``out_clk`` trees are not balanced against gated
+branches, and the AFE budgets and the port register skew count from their registers' arrival.
+The pass ties each new gate's scan enable low. Every new gate's ``SCE`` is then moved onto
+``test_mode``, which holds the gate open in shift and capture, as the RTL's gates are. Synthesis
+stops if the pass converts no register or if any gate's ``SCE`` is on another net, and it writes
+``synth_clock_gates.txt``, each new gate with its registers, the first register's name and its
+scan enable net. ``make check-clock-gates-fault`` runs synthesis once with banks larger than any
+and once with the new gates' scan enables left tied low, and fails unless both stop.
+
+Eight registers fill one leaf of the tree, so a gate of that size drives its bank through one leaf
+buffer. A gate takes about 2.4 uW on the workload and a register's clock pin about 4.3 uW
+(release 1.3 at typical), so a bank of eight saves more than its gate costs while its enable is
+low a tenth of the time. In release 1.4's netlist the pass converts 1,227 registers in 85 banks of
+8 to 120; 156 enabled registers of ``core_clk`` are in smaller banks and keep their multiplexers.
+
 Floorplan
 ---------
 
@@ -321,8 +342,11 @@ The tree builder then builds one tree for every net that
 reaches a register or a clock gate: the net of ``u_clock_spine``, each of the gated branches and
 the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most 8 sinks, because the
 kit's fanout limit of 8 binds clock nets too. The tree uses ``sg13g2_buf_8`` and
-``sg13g2_buf_4``, leaves ``sg13g2_buf_4``, with repeaters up to 200 um apart. Level balancing
-(``-balance_levels``) changed nothing measurable and is not used.
+``sg13g2_buf_4`` with repeaters up to 200 um apart. Leaves are ``sg13g2_buf_2`` from release 1.4
+(``CTS_SINK_BUFFER``): a leaf drives up to eight clock pins within 60 um, about 0.03 pF, where a
+``buf_2`` gives about 0.07 ns of slew at typical, and release 1.3's 1,201 ``buf_4`` leaves took
+4.4 mW of internal power. Level balancing (``-balance_levels``) changed nothing measurable and is
+not used.
 
 Synthesis gives the falling-edge flops of ``afe_clk`` and of ``out_clk`` one inverter, which hangs
 on the pad net among the rising-edge flops. The tree builder took that inverter for a leaf and built
@@ -352,8 +376,41 @@ branches lie far apart by design. A first version that counted every input doubl
 and added 0.67 ns to the mean arrival. Behind the leaf driver such a buffer added a stage, and in r17 its 635
 registers came 0.27 ns after the others at slow, the top of the arrival spread. Since release 1.2
 the group's buffer takes its input from the net that feeds the leaf driver, as a second leaf of
-the same level, wherever that net has room under the fanout limit. A tree buffer that this leaves
+the same level, wherever that net has room under the fanout limit. From release 1.4 it takes the
+nearest net with room at that level of the half's tree, so fewer groups fall a stage behind (14 of
+62 in release 1.4's tree, against 18 of 55 in release 1.3's). A tree buffer that this leaves
 without a load is removed, up the tree (four in r18, which ``make check-loads`` found).
+
+Release 1.3's clock balance on the routed database (see the ECO section) padded the registers of
+clock gates with strings of ``sg13g2_buf_2``, because the tree builder hangs each gate high in its
+half's tree: a gate's registers came two to six stages ahead of the ungated ones, and the halves'
+trees came out a level apart. From release 1.4 the tree step corrects both before timing repair:
+
+- The halves get the same number of levels. The level of a tree net counts the buffers from its
+  half's root, and a half's depth is the level that holds most of its registers. The shallower half
+  gets a buffer at its root (release 1.4: north 11, south 10 before, 11 and 11 after).
+- The halves' arrivals are matched. The south half's extra level is a buffer beside its root, the
+  north's a long repeated wire, so with equal levels the south registers still came 0.215 ns ahead
+  at slow. The level buffer takes the cell of ``CLOCK_BALANCE_DELAYS`` or the root buffer that
+  brings the halves' mean arrivals nearest (a ``buf_2``, 0.015 ns apart at the tree stage).
+- Each clock gate on a half tree moves to the deepest tree net with room within 150 um of it, down
+  to the level where its registers take as many stages as the half's ungated ones. The tree is
+  narrow where gates want to hang (north level 8 has 16 nets), so a gate still short of its level
+  gets one delay element ahead of its clock pin: ``buf_2``, ``dlygate4sd2_1`` or
+  ``dlygate4sd3_1`` for one, two or more stages (a stage takes 0.2 to 0.3 ns at slow). A clock
+  wire of 1 mm would cost about 30 uW on its own, against about 2 uW for the element, so no gate
+  moves farther. In release 1.4, 69 gates moved and 160 got an element.
+
+Hold repair at the tree step then added 146 delay cells, against 542 in release 1.3 (r24), since
+the scan paths between gated and ungated registers no longer cross a skew of a stage or more.
+
+A power recovery session follows the tree step (``flow/power_recovery.tcl``). It sizes down cells
+on paths with more than 0.3 ns of setup slack at slow (``RECOVER_POWER_MARGIN``: the sign-off's
+goal of 0.185 ns and about 0.1 ns of spread between placement estimates and the routed
+extraction). Sizing down slows a path, so the hold repair before it stands, and the ECO repairs
+setup on the extracted wires to its own margin. The resizer stopped with a segmentation fault in
+the tree step's session, which has both corners loaded, so this session times the slow corner
+alone. In release 1.4 it sized down 2,163 cells.
 
 The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
 ``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if

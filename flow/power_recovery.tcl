@@ -12,9 +12,25 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The lane and AFE paths are held: the next step times their hold at the pins against the forwarded
+# clocks at fast, and in the first trial a slower lane path left lane2_d[3] at 0.640 ns after the
+# 14 delay cells that the step allows
+set port_cells {}
+foreach cell [concat [get_fanin -flat -only_cells -to [get_ports {lane*_d* lane*_clk}]] \
+  [get_fanout -flat -only_cells -from [get_ports afe_ch*_d*]]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![string match sg13g2_IOPad* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend port_cells $inst
+  }
+}
 report_worst_slack -max
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_POWER_MARGIN)
 report_worst_slack -max
+foreach inst $port_cells {
+  $inst setDoNotTouch 0
+}
+puts "power recovery: [llength $port_cells] cells of the lane and AFE paths held"
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
