@@ -26,10 +26,10 @@ ABC_LOAD_FF := 6.0
 # ABC sees no clock-to-output, setup or wire, and at the full period it trades fast adders
 # for ripple chains that later miss; 7 ns leaves room for those.
 ABC_PERIOD_NS := 7.0
-# core_clk registers that share a load enable get a clock gate in banks of at least this many. A
-# gate takes about 2.4 uW on the workload and a register's clock pin about 4.3 uW (release 1.3 at
-# typical), and a bank of eight fills a leaf of the tree on its own.
-CLOCK_GATE_MIN_BANK := 8
+# core_clk registers that share a load enable get a clock gate in banks of at least this many. On
+# release 1.3's workload a register's clock pin and leaf share took 5.4 uW and a gate 1.6 uW plus
+# 8.9 uW per unit of enable duty, and every bank of two or more saved more than its gate costs.
+CLOCK_GATE_MIN_BANK := 2
 
 # FLOORPLAN
 # Macro columns fix the core width, utilization its height
@@ -109,6 +109,7 @@ CTS_ROOT_INVERTER := sg13g2_inv_8
 # A leaf buffer drives up to eight register clock pins within 60 um, about 0.03 pF, where a buf_2
 # gives 0.07 ns of slew at typical. Release 1.3's 1,201 buf_4 leaves took 4.4 mW of internal power.
 CTS_SINK_BUFFER := sg13g2_buf_2
+CTS_DUMMY_LOADS := 1
 # A leaf sink farther than this from its leaf driver gets a buffer of its own group
 CLOCK_LEAF_REACH_UM := 150
 CLOCK_SPINE_BUFFER := sg13g2_buf_16

@@ -258,7 +258,8 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
+  {*}[expr {$::env(CTS_DUMMY_LOADS) ? "" : "-dont_use_dummy_load"}]
 
 # TREE LEVELS
 # Each half's register tree nets by level: the half's root net is level 0, and a net is one level
@@ -411,32 +412,36 @@ foreach net [$block getNets] {
 
 # Tree buffers left without a load go, and so up the tree while that leaves another without one.
 # The tree builder's dummy loads (clkload*) drive nothing by design and stay.
-set idle_buffers 0
-while {1} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
-        !([string match clkbuf_* [$inst getName]] || [string match clock_leaf_buffer* [$inst getName]])} {
-      continue
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+          !([string match clkbuf_* [$inst getName]] || [string match clock_leaf_buffer* [$inst getName]])} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        lappend idle $inst
+      }
     }
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-      lappend idle $inst
+    if {![llength $idle]} {
+      return $removed
     }
-  }
-  if {![llength $idle]} {
-    break
-  }
-  foreach inst $idle {
-    set output [[$inst findITerm X] getNet]
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+    foreach inst $idle {
+      set output [[$inst findITerm X] getNet]
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
     }
+    incr removed [llength $idle]
   }
-  incr idle_buffers [llength $idle]
 }
+set idle_buffers [remove_idle_buffers]
 puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver,\
   $idle_buffers tree buffers left without a load removed"
 proc register_depths {} {
@@ -539,6 +544,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates by depth: $gates_moved gates moved down their half's tree, $gates_delayed given a delay element,\
   $gates_kept already at their depth"
+puts "clock gates by depth: [remove_idle_buffers] tree buffers left without a load removed"
 
 set_dont_touch [get_cells $spare_flops]
 

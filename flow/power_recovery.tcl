@@ -25,7 +25,10 @@ foreach cell [concat [get_fanin -flat -only_cells -to [get_ports {lane*_d* lane*
   }
 }
 report_worst_slack -max
+# Recovery would otherwise turn repair buffers into delay cells, which stay kept for hold
+set_dont_use {sg13g2_dlygate*}
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_POWER_MARGIN)
+unset_dont_use {sg13g2_dlygate*}
 report_worst_slack -max
 foreach inst $port_cells {
   $inst setDoNotTouch 0
