@@ -73,7 +73,7 @@ Flip-flops that nothing reads are still removed after mapping.
 From release 1.4, synthesis gates the clock of ``core_clk`` registers that share a load enable.
 Yosys's ``clockgate`` pass takes ``sg13g2_slgcp_1`` by name (the kit's gates are on the don't-use
 list, so the pass would find none in the Liberty) and converts every set of at least
-``CLOCK_GATE_MIN_BANK`` (8) flip-flops with one clock and one enable, which drops their feedback
+``CLOCK_GATE_MIN_BANK`` flip-flops with one clock and one enable, which drops their feedback
 multiplexers. The pass gates every clock it finds, so the enables of ``afe_clk`` and ``out_clk``
 registers and of registers behind the RTL's own gates are first turned back into multiplexers
 (``dffunmap -ce-only``). The ``afe_clk`` and ``out_clk`` trees are not balanced against gated
@@ -85,11 +85,12 @@ stops if the pass converts no register or if any gate's ``SCE`` is on another ne
 scan enable net. ``make check-clock-gates-fault`` runs synthesis once with banks larger than any
 and once with the new gates' scan enables left tied low, and fails unless both stop.
 
-Eight registers fill one leaf of the tree, so a gate of that size drives its bank through one leaf
-buffer. A gate takes about 2.4 uW on the workload and a register's clock pin about 4.3 uW
-(release 1.3 at typical), so a bank of eight saves more than its gate costs while its enable is
-low a tenth of the time. In release 1.4's netlist the pass converts 1,227 registers in 85 banks of
-8 to 120; 156 enabled registers of ``core_clk`` are in smaller banks and keep their multiplexers.
+On release 1.3's workload a register's clock pin and its share of the leaf net took 5.4 uW, and a
+gate 1.6 uW plus 8.9 uW per unit of its enable's duty (record of the power baseline, r24). Every
+bank of two or more registers there saved more than its gate costs, most of them with enables
+active in under 1% of the cycles, so ``CLOCK_GATE_MIN_BANK`` is 2. In release 1.4's netlist the pass
+converts 1,311 registers in 114 banks of 2 to 120; 72 enabled registers of ``core_clk`` have an
+enable of their own and keep their multiplexers.
 
 Floorplan
 ---------
@@ -390,18 +391,20 @@ trees came out a level apart. From release 1.4 the tree step corrects both befor
   half's root, and a half's depth is the level that holds most of its registers. The shallower half
   gets a buffer at its root (release 1.4: north 11, south 10 before, 11 and 11 after).
 - The halves' arrivals are matched. The south half's extra level is a buffer beside its root, the
-  north's a long repeated wire, so with equal levels the south registers still came 0.215 ns ahead
+  north's a long repeated wire, so with equal levels the south registers still came 0.180 ns ahead
   at slow. The level buffer takes the cell of ``CLOCK_BALANCE_DELAYS`` or the root buffer that
-  brings the halves' mean arrivals nearest (a ``buf_2``, 0.015 ns apart at the tree stage).
+  brings the halves' mean arrivals nearest (in release 1.4 a ``buf_2``: the halves 0.026 ns apart at
+  the tree stage, against 0.180 ns with the root buffer).
 - Each clock gate on a half tree moves to the deepest tree net with room within 150 um of it, down
   to the level where its registers take as many stages as the half's ungated ones. The tree is
   narrow where gates want to hang (north level 8 has 16 nets), so a gate still short of its level
   gets one delay element ahead of its clock pin: ``buf_2``, ``dlygate4sd2_1`` or
   ``dlygate4sd3_1`` for one, two or more stages (a stage takes 0.2 to 0.3 ns at slow). A clock
   wire of 1 mm would cost about 30 uW on its own, against about 2 uW for the element, so no gate
-  moves farther. In release 1.4, 69 gates moved and 160 got an element.
+  moves farther. In release 1.4, 105 gates moved and 175 got an element, and 20 tree buffers that the
+  moves left without a load were removed.
 
-Hold repair at the tree step then added 146 delay cells, against 542 in release 1.3 (r24), since
+Hold repair at the tree step then added 188 delay cells, against 542 in release 1.3 (r24), since
 the scan paths between gated and ungated registers no longer cross a skew of a stage or more.
 
 A power recovery session follows the tree step (``flow/power_recovery.tcl``). It sizes down cells
@@ -410,7 +413,10 @@ goal of 0.185 ns and about 0.1 ns of spread between placement estimates and the 
 extraction). Sizing down slows a path, so the hold repair before it stands, and the ECO repairs
 setup on the extracted wires to its own margin. The resizer stopped with a segmentation fault in
 the tree step's session, which has both corners loaded, so this session times the slow corner
-alone. In release 1.4 it sized down 2,163 cells.
+alone. It holds the cells of the lane and AFE paths, whose hold at the pins the next step times
+against the forwarded clocks: in a first build a slower lane path left ``lane2_d[3]`` 10 ps short
+after the 14 delay cells allowed. Delay cells are kept out of the recovery, which otherwise turned
+about 570 repair buffers into ``dlygate4sd3_1``. In release 1.4 it sized down 2,137 cells.
 
 The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
 ``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if
@@ -724,19 +730,26 @@ Clock balance
 
 ``flow/clock_balance.tcl`` runs in the first ECO round after the long clock wire repair and before
 the other repairs, on the extraction of the routed database at slow. Each register clock pin belongs
-to a unit: the clock gate above it, or its half's register tree. The target is the mean arrival of
-the later half's register tree. A unit earlier than the target gets ``sg13g2_buf_2`` buffers in
-front of its root pin (the gate's clock pin, or the first load of the half's root), one for each
-0.15 ns of the difference, rounded (``CLOCK_BALANCE_STEP_NS``, at most ``CLOCK_BALANCE_MAX``); then the
-unit's first tree buffer takes the size of ``CLOCK_BALANCE_SIZES`` that brings its mean nearest the
-target. A resize leaves the wires as they are, so the timer gives each size's arrivals on the
-extracted wires; an incremental timing update after each trial keeps the step under a minute. The
-new buffers' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes the
-first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as before,
-and routes what changed. On r17's routed database one buffer moved the south register tree by
-0.159 ns where the timer without its wires gave 0.086 ns, which is why the second round sizes again.
-In r20 the first round inserted 189 buffers and resized 96 first buffers, the second resized 63, and
-the halves' means at slow ended 8 ps apart with a spread of 0.517 ns.
+to a unit: the clock gate above it, or its half's register tree. Until release 1.3 the target was
+the mean arrival of the later half's register tree, and a unit earlier than it got one
+``sg13g2_buf_2`` in front of its root pin (the gate's clock pin, or the first load of the half's
+root) for each 0.15 ns of the difference, at most three. In r20 the first round so inserted 189
+buffers in front of 99 gates and resized 96 first buffers, the second resized 63, and the halves'
+means at slow ended 8 ps apart with a spread of 0.517 ns.
+
+From release 1.4 the tree step puts the gates at their registers' depth and matches the halves
+(see Clock tree), so the balance has less to do, and it aims at the mean of the two halves'
+register trees rather than the later one. A unit earlier than the target by at least half of
+``CLOCK_BALANCE_STEP_NS`` (0.15 ns) gets one delay element in front of its root pin, the cell of
+``CLOCK_BALANCE_DELAYS`` (``buf_2``, ``dlygate4sd1_1`` or ``dlygate4sd2_1``) that brings its mean
+nearest the target. Then the unit's first tree buffer takes the size of ``CLOCK_BALANCE_SIZES`` that
+does. A resize leaves the wires as they are, so the timer gives each trial's arrivals on the
+extracted wires, and an incremental timing update after each trial keeps the step under a minute.
+The new elements' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes
+the first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as
+before, and routes what changed. On r17's routed database one buffer moved the south register tree
+by 0.159 ns where the timer without its wires gave 0.086 ns, which is why the second round sizes
+again.
 Spare flops belong to no unit.
 
 Hand-off views

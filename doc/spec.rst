@@ -603,15 +603,23 @@ TopMetal1 carries no other signal.
 The tree builder balances each clock net's tree on its own: each half's register tree, and each
 clock gate's tree below its gate. In r17 the north register tree came out a buffer level deeper
 than the south one, and the gated trees one to three levels deep, so that at slow the two halves'
-mean register arrivals differed by 53 ps and the arrivals spread over 0.800 ns; the sparse-leaf
-buffers that the tree step adds after the builder put 635 registers another stage later. Before
-routing, the estimates miss the routed arrivals by up to 0.25 ns a tree, too much to balance on.
-The layout is therefore balanced on the extraction of the routed database, in the ECO: each unit (a
-half's ungated registers, or a clock gate's registers) is brought to the mean arrival of the later
-half's register tree by buffers in front of its root pin and by the size of its first tree buffer,
-and the second ECO round sizes those buffers again on its own extraction. The targets at slow are
-the two halves' mean register arrivals within 50 ps of each other and an arrival spread of at most
-0.65 ns. Run r20 has 2.381 ns north and 2.389 ns south, and a spread of 0.517 ns.
+mean register arrivals differed by 53 ps and the arrivals spread over 0.800 ns. Before routing,
+the estimates miss the routed arrivals by up to 0.25 ns a tree, too much to balance on. Releases 1.2
+and 1.3 therefore balanced the layout on the extraction of the routed database alone, in the ECO:
+each unit (a half's ungated registers, or a clock gate's registers) was brought to the mean arrival
+of the later half's register tree by buffers in front of its root pin. That padded the gated trees
+with 189 buffers and raised the registers' mean arrival at slow from 2.120 ns (r17) to 2.385 ns
+(r20).
+
+From release 1.4 the tree step gives the halves the same number of levels and matches their mean
+arrivals with the cell of the added level, and it hangs each clock gate at the depth of its
+registers, with one delay element where the tree has no room there (see the flow notes, Clock
+tree). The ECO then brings each unit to the mean of the two halves' register trees, with at most
+one delay element in front of its root pin and the size of its first tree buffer, and the second
+ECO round sizes those buffers again on its own extraction. The targets at slow are the two halves'
+mean register arrivals within 50 ps of each other and an arrival spread of at most 0.65 ns, gated
+registers included. The macros' tree is built apart and clocks them about 1.1 ns or more ahead of
+the register mean, which covers their 0.85 ns input hold at slow with no delay cell at their pins.
 
 ``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side
 beside lanes 0 and 1.

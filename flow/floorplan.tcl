@@ -49,6 +49,16 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set planned_area [expr {($macro_area + $cell_area * $::env(CELL_GROWTH)) / $::env(CORE_UTILIZATION)}]
 set core_height [expr {ceil($planned_area / $core_width / $row_height) * $row_height}]
 
+# A revision on the same die keeps its release's rows, so the die, the pads and the macros stay put
+if {$::env(CORE_ROWS) ne ""} {
+  set kept_height [expr {$::env(CORE_ROWS) * $row_height}]
+  if {$kept_height < $core_height} {
+    error "the cells need $core_height um of core height, more than the $::env(CORE_ROWS) rows kept"
+  }
+  puts [format "core height %.2f um from the %d rows kept, %.2f um planned" $kept_height $::env(CORE_ROWS) $core_height]
+  set core_height $kept_height
+}
+
 # The pads of the longest side bound the die from below
 set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
 set ring_depth [expr {$io_offset + $::env(IO_LENGTH) + $::env(CORE_TO_PAD)}]
