@@ -472,7 +472,9 @@ proc register_depths {} {
 # HALF LEVELS
 # The tree builder sizes each half's tree on its own, and the north half, with more registers
 # farther from its root, came out a level deeper than the south one. The shallower half gets
-# buffers at its root until both have the same number of levels.
+# buffers below its root until both have the same number of levels. Each stands among the loads
+# it takes over: beside the root, at the mouth of the centre channel, it sent the macro clock net
+# 575 um round the middle row in global routing (r28).
 set register_depth [register_depths]
 set shallow [expr {[dict get $register_depth north] < [dict get $register_depth south] ? "north" : "south"}]
 set missing [expr {abs([dict get $register_depth north] - [dict get $register_depth south])}]
@@ -481,7 +483,8 @@ for {set index 0} {$index < $missing} {incr index} {
   set pins [lmap iterm [lsearch -all -inline -not [$root_net getITerms] [[$block findInst u_clock_spine_$shallow] findITerm X]] {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }]
-  lassign [[[$block findInst u_clock_spine_$shallow] findITerm X] getAvgXY] found x y
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]] / double([llength $pins])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]] / double([llength $pins])}]
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clock_level_${shallow} -net_name core_clk_${shallow}_level
