@@ -33,6 +33,13 @@ report_worst_slack -max
 foreach inst $port_cells {
   $inst setDoNotTouch 0
 }
+
+# Recovery takes slews up to their limits. In r29 global routing then found 914 slew violations
+# (151 in r24), and the repair's 397 buffers sent their nets along the centre channel, where the
+# macro clock net then went 561 um round the middle row. The tree step's reserve is restored here.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 puts "power recovery: [llength $port_cells] cells of the lane and AFE paths held"
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
