@@ -119,6 +119,7 @@ CLOCK_SPINE_BUFFER := sg13g2_buf_16
 HOLD_MARGIN := 0.05
 # Setup slack that power recovery leaves on every path it sizes down: the sign-off's goal of
 # 0.185 ns and about 0.1 ns of spread between a placement estimate and the routed extraction
+RECOVER_POWER := 1
 RECOVER_POWER_MARGIN := 0.3
 # Setup slack that hold repair before routing leaves on any path it delays
 HOLD_SETUP_MARGIN := 0.2

@@ -1,3 +1,7 @@
+if {!$::env(RECOVER_POWER)} {
+  puts "power recovery: off"
+  exit
+}
 set stage_corners slow
 set clock_tree_built 1
 source flow/common.tcl

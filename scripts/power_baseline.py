@@ -612,15 +612,18 @@ def clock_network(layout):
     return tree_nets, members
 
 
+# The tree step of release 1.4 adds a delay element ahead of a clock gate and a level buffer under
+# a half's spine buffer; either may be a delay cell, so the name decides before the cell
 def clock_role(name, master):
     if "lgcp" in master:
         return "clock gate"
-    if master.startswith("sg13g2_dlygate"):
-        return "delay cell"
     for prefix, role in (("clock_balance_buffer", "balance buffer"), ("clock_leaf_buffer", "sparse-leaf buffer"),
+                         ("clock_gate_delay", "gate delay element"), ("clock_level_", "level buffer"),
                          ("clkload", "dummy load"), ("clkbuf_", "tree buffer"), ("u_clock_", "fixed buffer")):
         if name.startswith(prefix):
             return role
+    if master.startswith("sg13g2_dlygate"):
+        return "delay cell"
     return "repair buffer"
 
 
@@ -756,8 +759,24 @@ def fit(points):
 
 
 # CLOCK TREE FIGURES
-def gate_group(name):
+def is_synthesis_gate(name):
+    return re.fullmatch(r"clock_gate_\d+", name) is not None
+
+
+# Synthesis names its gates clock_gate_N, so they are grouped by the unit of their registers
+def gate_group(name, registers=()):
+    if is_synthesis_gate(name):
+        units = collections.Counter(generic(register["unit"]) for register in registers)
+        return f"clock_gate_* of {units.most_common(1)[0][0] if units else 'no register'}"
     return generic(re.sub(r"\.u_gate$", "", name))
+
+
+def gate_label(group):
+    def short(name):
+        return name[len("u_core."):] if name.startswith("u_core.") else name
+    if group.startswith("clock_gate_* of "):
+        return f"``clock_gate_*`` of ``{short(group[len('clock_gate_* of '):])}``"
+    return f"``{short(group)}``"
 
 
 def tree_figures(layout, registers, spares, network, signoff_arrivals):
@@ -802,7 +821,7 @@ def tree_figures(layout, registers, spares, network, signoff_arrivals):
         chain = describe_pin(layout, (instance, "CLK"), memo)["chain"]
         below = [pin for pin in core if pin["gate"] == instance]
         figures["gates"][instance] = {
-            "group": gate_group(instance), "half": cell["place"], "level": cell["level"], "registers": below,
+            "group": gate_group(instance, below), "half": cell["place"], "level": cell["level"], "registers": below,
             "ahead": sum(1 for item in chain if item in network and network[item]["role"] == "balance buffer"),
             "below": sum(1 for other in network.values() if other["below_gate"] == instance and
                          other["role"] not in ("dummy load", "clock gate")),
@@ -863,6 +882,10 @@ def attribute_units(layout, registers, spares, network, power):
     for spare in spares:
         owner[spare["instance"]] = "spare cells"
     voter = {}
+    gated_units = collections.defaultdict(collections.Counter)
+    for register in registers.values():
+        if register["gate"] is not None:
+            gated_units[register["gate"]][register["unit"]] += 1
     for name, cell in cells.items():
         if name in owner:
             continue
@@ -871,9 +894,12 @@ def attribute_units(layout, registers, spares, network, power):
                       if ".".join(parts[:count]) in unit_names), None)
         if name in network:
             owner[name] = "clock network"
-            # A clock gate's enable logic belongs to the gate's unit
+            # A clock gate's enable logic belongs to the gate's unit, for a synthesis gate the unit of
+            # most of its registers
             if named is not None:
                 voter[name] = named
+            elif network[name]["role"] == "clock gate" and gated_units[name]:
+                voter[name] = gated_units[name].most_common(1)[0][0]
         elif cell["type"].startswith("PAD") or cell["type"] == "COVER":
             owner[name] = "pads"
         elif name.startswith("spare_"):
@@ -1155,13 +1181,19 @@ def power_table(figures, run):
     return table(f"Power on the workload, typical corner, mode func ({run})", ["Group", "mW", "%"], rows)
 
 
-def unit_tables(units, registers, run):
+# Units of the RTL by power, largest first, with the module of most of each unit's registers
+def ranked_units(units, registers):
     modules = collections.defaultdict(collections.Counter)
     for register in registers.values():
         if register["module"] and register["module"] not in WRAPPERS:
             modules[register["unit"]][register["module"]] += 1
     rtl = [(name, record) for name, record in units.items() if name in modules or name.startswith("u_")]
     rtl.sort(key=lambda item: -item[1]["total"])
+    return rtl, modules
+
+
+def unit_tables(units, registers, run):
+    rtl, modules = ranked_units(units, registers)
     rows = []
     for rank, (name, record) in enumerate(rtl[:10], 1):
         module = modules[name].most_common(1)[0][0] if modules[name] else ""
@@ -1214,14 +1246,18 @@ def tree_tables(figures, network, power, delays, run):
         lambda item, half: levels_text(item["levels_gated_bare"]))
     row("Levels to the clock gates without the balance buffers (gates)",
         lambda item, half: levels_text(item["gate_levels_bare"]))
-    for role in ("tree buffer", "sparse-leaf buffer", "balance buffer", "dummy load"):
+    roles = ["tree buffer", "sparse-leaf buffer", "balance buffer", "dummy load"]
+    roles += [role for role in ("gate delay element", "level buffer")
+              if any(name == role for half in halves.values() for name, _ in half["cells"])]
+    for role in roles:
         row(f"{role[0].upper() + role[1:]}s by cell",
             lambda item, half, role=role: ", ".join(f"{master[7:]} {count}" for (name, master), count in
                                                     sorted(item["cells"].items()) if name == role) or "none")
     row("Clock gates (sg13g2_slgcp_1)", lambda item, half: sum(count for (name, _), count in item["cells"].items()
                                                                 if name == "clock gate"))
     row("Delay cells (sg13g2_dlygate) in the clock nets",
-        lambda item, half: sum(count for (name, _), count in item["cells"].items() if name == "delay cell"))
+        lambda item, half: sum(count for (_, master), count in item["cells"].items()
+                               if master.startswith("sg13g2_dlygate")))
     row("Power of the half's clock cells (mW, typical)",
         lambda item, half: f"{sum(power[name]['total'] for name, cell in network.items() if cell['place'] == half) * 1e3:.2f}")
     row("Mean register arrival at slow, all (min to max, ns)", lambda item, half: arrival_text(item["pins"]))
@@ -1236,12 +1272,14 @@ def tree_tables(figures, network, power, delays, run):
     rows = []
     for group, gates in sorted(groups.items()):
         pins = [pin for gate in gates for pin in gate["registers"]]
-        rows.append([f"``{group[len('u_core.'):]}``", len(gates), "/".join(sorted({gate["half"] for gate in gates})),
+        rows.append([gate_label(group), len(gates), "/".join(sorted({gate["half"] for gate in gates})),
                      len(pins), levels_text(collections.Counter(gate["level"] for gate in gates)),
                      levels_text(collections.Counter(pin["depth"] for pin in pins)),
                      sum(gate["ahead"] for gate in gates), sum(gate["below"] for gate in gates),
                      f"{mean(gate['arrival'] for gate in gates):.3f}", f"{mean(pin['arrival'] for pin in pins):.3f}"])
-    text += table(f"Gated trees by RTL clock gate ({run}, slow)",
+    kinds = "clock gate, the synthesis gates by unit" if any(map(is_synthesis_gate, figures["gates"])) else \
+        "RTL clock gate"
+    text += table(f"Gated trees by {kinds} ({run}, slow)",
                   ["Gate", "Gates", "Half", "Registers", "Gate level (gates)", "Register level (registers)",
                    "Balance buffers ahead", "Buffers below", "Gate clock arrival (ns)", "Register arrival (ns)"], rows)
 
@@ -1322,6 +1360,35 @@ def lever_tables(clock_power, curve, chosen, tree, sizing, figures, run, target)
     return text
 
 
+# SURVEY
+# What both this baseline and a comparison of releases read from one build and its sign-off:
+# arguments carry build, signoff, source, work, threads and reuse
+def survey(arguments):
+    settings = read_settings(REPOSITORY / "flow/config.mk")
+    layout = read_layout(dump_layout(arguments, settings, arguments.work / "layout", arguments.build, "6_final",
+                                     arguments.signoff / "parasitics/slow_1p08V_125C.spef"))
+    design, _, _ = rtl_files(arguments)
+    coarse = read_coarse(synthesize_coarse(arguments, settings, arguments.work), design["top"])
+    registers, spares = read_registers(layout, coarse, read_used_spares(arguments.build))
+    classify(registers)
+
+    figures = read_figures(arguments.signoff / "report.json")
+    power = read_power(arguments.signoff / "power/instances.tsv", layout["cells"])
+    total = sum(record["total"] for record in power.values()) * 1e3
+    if abs(total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
+        fail(f"instances.tsv sums to {total:.3f} mW against the report's {figures['power_mw']:.3f} mW")
+
+    _, network = describe_clock(layout, registers, spares)
+    tree = tree_figures(layout, registers, spares, network,
+                        read_signoff_arrivals(arguments.signoff / "timing/func/slow_1p08V_125C/sta.tsv"))
+    delays = delay_cells(layout, network, power)
+    owner = attribute_units(layout, registers, spares, network, power)
+    units = unit_power(owner, power, layout["cells"], registers)
+    return {"settings": settings, "layout": layout, "coarse": coarse, "registers": registers, "spares": spares,
+            "figures": figures, "power": power, "network": network, "tree": tree, "delays": delays,
+            "owner": owner, "units": units}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
@@ -1340,39 +1407,23 @@ def main():
         setattr(arguments, name, getattr(arguments, name).resolve())
     arguments.work.mkdir(parents=True, exist_ok=True)
 
-    settings = read_settings(REPOSITORY / "flow/config.mk")
-    layout = read_layout(dump_layout(arguments, settings, arguments.work / "layout", arguments.build, "6_final",
-                                     arguments.signoff / "parasitics/slow_1p08V_125C.spef"))
+    found = survey(arguments)
+    settings, layout, coarse = found["settings"], found["layout"], found["coarse"]
+    registers, spares, figures, power = found["registers"], found["spares"], found["figures"], found["power"]
+    network, tree, delays, units = found["network"], found["tree"], found["delays"], found["units"]
     before = read_layout(dump_layout(arguments, settings, arguments.work / "before_balance", arguments.base, "5_route",
                                      None), timed=False)
-    design, _, _ = rtl_files(arguments)
-    coarse = read_coarse(synthesize_coarse(arguments, settings, arguments.work), design["top"])
 
     # REGISTERS AND ENABLES
-    registers, spares = read_registers(layout, coarse, read_used_spares(arguments.build))
-    classify(registers)
     banks = enable_banks(registers, coarse)
     note(f"{len(registers)} registers, {len(spares)} unused spare flops, {len(banks)} enable banks")
     cycles = simulate_enables(arguments, settings, arguments.work, arguments.work / "enables/coarse.json", banks)
     registers_text = register_table(registers, spares, arguments.run) + "".join(bank_table(banks, clock, arguments.run) for clock in CLOCKS)
     (arguments.work / "registers.rst").write_text(registers_text)
 
-    # POWER
-    figures = read_figures(arguments.signoff / "report.json")
-    power = read_power(arguments.signoff / "power/instances.tsv", layout["cells"])
-    total = sum(record["total"] for record in power.values()) * 1e3
-    if abs(total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
-        fail(f"instances.tsv sums to {total:.3f} mW against the report's {figures['power_mw']:.3f} mW")
+    # POWER AND CLOCK TREE
     activity = read_activity(arguments.signoff / "activity/activity.tcl")
     compared = duty_check(banks, registers, layout, activity)
-
-    # CLOCK TREE
-    _, network = describe_clock(layout, registers, spares)
-    tree = tree_figures(layout, registers, spares, network,
-                        read_signoff_arrivals(arguments.signoff / "timing/func/slow_1p08V_125C/sta.tsv"))
-    delays = delay_cells(layout, network, power)
-    owner = attribute_units(layout, registers, spares, network, power)
-    units = unit_power(owner, power, layout["cells"], registers)
     clock_total = sum(power[name]["total"] for name in network) * 1e3
 
     # LEVERS
