@@ -145,11 +145,8 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
       lappend group_x [lindex $pair 1]
       lappend group_y [lindex $pair 2]
     }
-    # A row buffer against the row's edge was reached through the 40 um gap of a macro pair, by a
-    # Metal1 run 540 um along the middle row, and the macro clock net went 582 um round (r30)
-    set away [expr {round(30 * $dbu) * ($face eq "north" ? 1 : -1)}]
     place_near $row_buffer [expr {round([tcl::mathop::+ {*}$group_x] / double([llength $group_x]))}] \
-      [expr {round([tcl::mathop::+ {*}$group_y] / double([llength $group_y])) + $away}]
+      [expr {round([tcl::mathop::+ {*}$group_y] / double([llength $group_y]))}]
   }
 }
 puts "macro clock pins on the pair nets: $macro_pins"
