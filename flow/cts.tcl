@@ -151,35 +151,6 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
 }
 puts "macro clock pins on the pair nets: $macro_pins"
 
-# MACRO CLOCK ACROSS THE MIDDLE ROW
-# From r27 on, global routing led core_clk_macro round the middle row, 561 to 1,495 um over its
-# tree, by the gap of a macro pair or the core's west margin; a trial without the south half's level
-# buffer went as far round (1,495 um). The macro buffers north of the middle row now hang on a
-# buf_16 at the north end of the centre channel, so the only net of the macro tree that crosses the
-# row is a two-pin run up the channel beside the spine, which routes straight.
-set middle_centre [expr {([$middle_box yMin] + [$middle_box yMax]) / 2}]
-set crossing [odb::dbInst_create $block $buffer_master u_clock_macro_crossing]
-set crossing_net [odb::dbNet_create $block core_clk_macro_crossing]
-set northern {}
-foreach load [$macro_net getITerms] {
-  if {[$load isInputSignal]} {
-    lassign [$load getAvgXY] found x y
-    if {$y > $middle_centre} {
-      lappend northern $load
-    }
-  }
-}
-foreach load $northern {
-  $load disconnect
-  $load connect $crossing_net
-}
-[$crossing findITerm A] connect $macro_net
-[$crossing findITerm X] connect $crossing_net
-place_near $crossing [expr {$root_x + round(20 * $dbu)}] $north_y
-lappend macro_nets $crossing_net
-lappend macro_buffers u_clock_macro_crossing
-puts "macro clock: [llength $northern] buffers north of the middle row behind u_clock_macro_crossing"
-
 # SPINE HALVES
 # The middle macro row blocks Metal1 to Metal4 across the core. In run r14 the tree builder put
 # branch buffers on the row's far edge from their sinks, and global routing led such nets round
