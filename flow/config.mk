@@ -147,6 +147,8 @@ ROUTE_ADJUST_METAL3 := 0.5
 ROUTE_ADJUST_METAL4 := 0.15
 ROUTE_ADJUST_METAL5 := 0.15
 ANTENNA_ITERATIONS := 5
+# A clock net led far round stops the flow at global routing
+CLOCK_ROUTES_STOP := 1
 ANTENNA_MARGIN := 10
 DETAIL_ROUTE_ITERATIONS := 64
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

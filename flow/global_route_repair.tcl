@@ -60,9 +60,14 @@ puts [exec cat $report]
 
 # CLOCK ROUTES
 # A clock net led far round stops the flow, as overflow does
+# CLOCK_ROUTES_STOP=0 on the command line lets a run go on past a failed check to gather the later
+# stages' figures; the failure stays in the log, and check-clock-routes judges the final database
 if {[catch {source scripts/check_clock_routes.tcl}]} {
-  save_checkpoint 5_1_grt_failed
-  exit 1
+  if {$::env(CLOCK_ROUTES_STOP)} {
+    save_checkpoint 5_1_grt_failed
+    exit 1
+  }
+  puts "clock routes: the check failed, and the flow goes on because CLOCK_ROUTES_STOP is 0"
 }
 
 save_checkpoint 5_1_grt
