@@ -306,3 +306,74 @@ the budgets. The plan was corrected for each of the five findings below, all ser
      - ``electrical`` in the revision's sign-off, and the taps table of the ECO stage
      - passes in r22b and r24: ``electrical`` 28 of 28; the largest tap fanout after the change is 7
        (``net11555``, the scan enable leaf)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4, power recovery on a new base with release 1.3's interrupt polarity taken
+into the source, was reviewed once before it was built, by one reviewer who had the requirements,
+the plan and the project as it stood, looking for failures in ordinary operation, at limits and at
+mode changes, and against the budgets. The plan was corrected for each of the five findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 20 18
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - The plan took the per-channel contexts of the front end, resampler, comb and chroma
+       demodulator for arrays written one cycle in six. They are rings of six registers that advance
+       every cycle, with no load enable, so synthesis gating leaves them alone, and a saving
+       estimated on them comes out far too high.
+     - The baseline counts ring registers as a kind of their own, and gating is estimated only on
+       banks with a real load enable. Rings made into addressed arrays are out of the release.
+     - The baseline's registers by kind per unit (``runs/r24_power_baseline.rst``) and the gates
+       that synthesis adds, per bank (``synth_clock_gates.txt``)
+     - done: 3,150 ring registers on ``core_clk`` in r24, none gated; synthesis gates 1,311
+       registers in 114 banks with real load enables (r33)
+   * - P2
+     - The gating pass ties each gate's test enable low or leaves it open, and the kit's gates are on
+       the don't-use list, so a pass given the Liberty converts nothing, and a pass given the cell
+       leaves gated registers unclocked in shift.
+     - The pass is given ``sg13g2_slgcp_1`` by name, and synthesis moves every new gate's ``SCE``
+       onto ``test_mode``. Synthesis fails if no register is converted or a gate's ``SCE`` is on
+       another net.
+     - The gate table and assertion of ``flow/synth.tcl``, ``make check-clock-gates-fault``, and
+       ``make check-scan`` on the final netlist
+     - synthesis asserts all 222 gates on ``test_mode_core`` (r33); the fault target sees both bad
+       inputs stop synthesis; scan shift on r33's final netlist did not build (a cell and a net of
+       the same name), so it is open
+   * - P3
+     - A mean register arrival of at most 2.120 ns was held as a target that no run met with the
+       0.65 ns spread. The balance can only add delay, and a lower register mean eats the macros'
+       lead that covers their 0.85 ns input hold.
+     - The mean arrival is reported, not held. Each gate stands in the tree by its bank's depth, the
+       balance aims at the mean of the two halves' register trees on this release's own routed
+       tree, and the macros keep a lead of at least 1.1 ns.
+     - Stage timing at the tree step and on the final database, and hold at the macro pins at fast
+       in the sign-off
+     - tree step of r33: halves 11 and 11 levels, gates moved or given one delay element, hold
+       delay cells 136 against 542 in r24, macros 1.42 ns early; open on the routed database, where
+       the halves came 142 ps apart after the first ECO round
+   * - P4
+     - A cut of 15% of the core's power (13.8 mW) was set before any baseline, where the SRAMs and
+       leakage are out of reach and gating saves about 3.7 uW a register.
+     - The goal is 8% (``power_mw`` at most 114.6) with ``clock_power_mw`` at most 18.4, each
+       lever estimated from the baseline before it is built and compared with its result.
+     - The estimate table of the baseline and the record's table of estimate against result, and
+       the sign-off's ``goals``
+     - estimates in ``runs/r24_power_baseline.rst``; open: r33's power check did not run (the same
+       name clash), so no result is measured
+   * - P5
+     - The gating pass gates every clock, which would put most ``afe_clk`` registers (the input
+       FIFO's eight banks of 60) behind gates, while the balance measures only ``core_clk`` and the
+       AFE budgets and the port register skew count from those registers.
+     - Gating is kept to ``core_clk``: the enables of ``afe_clk`` and ``out_clk`` registers go back
+       to multiplexers before the pass.
+     - The sign-off's port register skew and the AFE input setup and hold at slow and fast
+     - no ``afe_clk`` or ``out_clk`` register is gated in r33; the sign-off's port figures of r33 are
+       not sign-off figures (150 clock nets unextracted), so it is open

@@ -391,20 +391,29 @@ trees came out a level apart. From release 1.4 the tree step corrects both befor
   half's root, and a half's depth is the level that holds most of its registers. The shallower half
   gets a buffer at its root (release 1.4: north 11, south 10 before, 11 and 11 after).
 - The halves' arrivals are matched. The south half's extra level is a buffer beside its root, the
-  north's a long repeated wire, so with equal levels the south registers still came 0.180 ns ahead
+  north's a long repeated wire, so with equal levels the south registers still came 0.255 ns ahead
   at slow. The level buffer takes the cell of ``CLOCK_BALANCE_DELAYS`` or the root buffer that
-  brings the halves' mean arrivals nearest (in release 1.4 a ``buf_2``: the halves 0.026 ns apart at
-  the tree stage, against 0.180 ns with the root buffer).
+  brings the halves' mean arrivals nearest. In r33 that was a ``dlygate4sd1_1``, 0.088 ns late on the
+  tree stage's estimates against 0.255 ns early with the root buffer; on the routed extraction it
+  left the south half 0.279 ns late, and the routed balance gave the level buffer a ``buf_2``, so the
+  tree stage's estimates do not serve for this match.
 - Each clock gate on a half tree moves to the deepest tree net with room within 150 um of it, down
   to the level where its registers take as many stages as the half's ungated ones. The tree is
   narrow where gates want to hang (north level 8 has 16 nets), so a gate still short of its level
   gets one delay element ahead of its clock pin: ``buf_2``, ``dlygate4sd2_1`` or
   ``dlygate4sd3_1`` for one, two or more stages (a stage takes 0.2 to 0.3 ns at slow). A clock
   wire of 1 mm would cost about 30 uW on its own, against about 2 uW for the element, so no gate
-  moves farther. In release 1.4, 105 gates moved and 175 got an element, and 20 tree buffers that the
-  moves left without a load were removed.
+  moves farther. In r33, 82 gates moved and 187 got an element, and 19 tree buffers that the moves
+  left without a load were removed.
 
-Hold repair at the tree step then added 188 delay cells, against 542 in release 1.3 (r24), since
+The tree builder does not hold its branch buffers to the fanout limit: below ``clock_gate_1``,
+the gate of the 120 registers of ``hold_word0`` and ``hold_word1``, it hung 32 buffers on one root
+buffer in r33. The tree step now splits every tree buffer with more than 8 loads into buffers of
+at most 8, grouped by position, before it counts levels. The delay elements' nets are named
+``clock_gate_delay_netN``: in r33 they shared their names with the elements, which the sign-off's
+Yosys and the project's Verilator and Icarus checks refuse to read.
+
+Hold repair at the tree step then added 136 delay cells in r33, against 542 in release 1.3 (r24), since
 the scan paths between gated and ungated registers no longer cross a skew of a stage or more.
 
 A power recovery session follows the tree step (``flow/power_recovery.tcl``). It sizes down cells
@@ -416,7 +425,10 @@ the tree step's session, which has both corners loaded, so this session times th
 alone. It holds the cells of the lane and AFE paths, whose hold at the pins the next step times
 against the forwarded clocks: in a first build a slower lane path left ``lane2_d[3]`` 10 ps short
 after the 14 delay cells allowed. Delay cells are kept out of the recovery, which otherwise turned
-about 570 repair buffers into ``dlygate4sd3_1``. In release 1.4 it sized down 2,137 cells.
+about 570 repair buffers into ``dlygate4sd3_1``. Recovery takes slews up to their limits, so the
+session then repairs slew and capacitance with the tree step's reserve again: without it, global
+routing found 914 slew violations in r29 against 151 in r24 (193 in r30). In r33 it sized down
+1,608 cells.
 
 The script connects the supplies of the buffers it adds before it makes ``u_clock_root`` and
 ``u_clock_spine`` dont_touch, since ``global_connect`` passes over dont_touch cells, and it fails if

@@ -590,8 +590,11 @@ Known limits
   needs less delay; balance to the mean of the halves, not to the later one, where the setup and hold
   margins allow the spread; give the shallow gated trees their delay as one stronger delay cell in
   front of the gate rather than a string of ``sg13g2_buf_2``; and set the target from the routed
-  arrivals of the last release, which the tree stage's estimates miss by up to 0.25 ns a unit. None
-  of these has been tried on this design.
+  arrivals of the last release, which the tree stage's estimates miss by up to 0.25 ns a unit.
+  Release 1.4, not signed off yet, builds the first three with clock gating at synthesis (run r33,
+  see its record). Its layout is not the one these notes describe: in every run from r27 on,
+  global routing led the macro clock net 561 um or more round the middle macro row, past the
+  project's 400 um bound.
 
 Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
 release run of 1.1, closed the last six. The figures are r17's, but for the last rows, which run

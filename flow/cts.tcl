@@ -261,6 +261,38 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
   {*}[expr {$::env(CTS_DUMMY_LOADS) ? "" : "-dont_use_dummy_load"}]
 
+# TREE FANOUT
+# Below a gate of 120 registers the tree builder hung 32 branch buffers on one root buffer (r33), over
+# the fanout limit of 8 that binds clock nets. A tree buffer with more than 8 loads drives them
+# through new buffers of at most 8 loads each, grouped by position.
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed [lsort -real -index 1 [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+  set groups [expr {int(ceil([llength $placed] / 8.0))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+    set pins [lmap entry $group {
+      set iterm [lindex $entry 0]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_split -net_name clknet_split
+    incr split_buffers
+  }
+}
+puts "tree fanout: $split_buffers buffers added below tree buffers with more than 8 loads"
+
 # TREE LEVELS
 # Each half's register tree nets by level: the half's root net is level 0, and a net is one level
 # below the net that feeds its driver. A tree net has room while it has fewer than 8 loads.
@@ -540,7 +572,7 @@ foreach inst [$block getInsts] {
   if {$short > 0} {
     insert_buffer -buffer_cell [lindex $gate_delays [expr {min($short, [llength $gate_delays]) - 1}]] \
       -load_pins [get_pins "[$inst getName]/CLK"] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_gate_delay -net_name clock_gate_delay
+      -buffer_name clock_gate_delay -net_name clock_gate_delay_net
     [[$inst findITerm CLK] getNet] setSigType CLOCK
     incr gates_delayed
   }

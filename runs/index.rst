@@ -292,3 +292,66 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router, decks)
      - 1,244,633
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r26, first start)
+     - b10c098, clean checkout, ``make signoff``
+     - stopped in the lane step: after power recovery ``lane2_d[3]`` kept 0.640 ns of hold at the pin
+       after the 14 delay cells allowed (0.65 ns wanted)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r26)
+     - 4a1dce0, clean checkout, ``make signoff``
+     - stopped by us in global routing, for the tree step's loadless buffers and the power recovery's
+       delay cells (fixed in 7e3d4c8)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r27)
+     - 7e3d4c8, clean checkout, ``make signoff``
+     - global routing: the clock route check stopped the flow (``core_clk_macro`` 570.1 um over its
+       tree); the core had also shrunk by 19 um (fixed in bf7e8d8)
+     - -2.207 (global route, both corners loaded)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r28, r29, r30)
+     - bf7e8d8, c04bcf6, 1e44bba (clean checkouts, ``make signoff``)
+     - global routing: the clock route check stopped each (``core_clk_macro`` 575.2, 560.8 and
+       582.4 um over its tree), with the level buffer beside the half root, among its loads, and with
+       the power recovery's slew reserve restored
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r31, r32)
+     - 515bb46, 535c762 (clean checkouts, ``make signoff``)
+     - global routing: the clock route check stopped each (``core_clk_macro`` 1,451.6 um with the
+       macro row buffers 30 um off their row; three nets up to 1,255.5 um with a macro buffer at the
+       channel's north end)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r33_release_1_4 <r33_release_1_4.html>`__ (r33)
+     - 71eb076, clean checkout, ``make signoff ... CLOCK_ROUTES_STOP=0``
+     - GDS; clock route check failed at global routing (582.4 um) and the flow went on; sign-off
+       running at the time of the record: netlist checks and power stop on a name clash of the gates'
+       delay elements, ``electrical`` (fanout 32) and ``clocks`` (slew 155.5 ps) fail
+     - not a sign-off figure (150 clock nets unextracted)
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-

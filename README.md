@@ -7,7 +7,18 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout of run r20, the release 1.2 run: a clean checkout at cf9fc37. Release 1.3 changes only Metal1 to Metal3 wiring round one spare group, which does not show at this scale](runs/layout.png)
+![Routed layout of run r33, release 1.4 in progress (clean checkout at 71eb076, not signed off). Release 1.3, the signed-off release, is release 1.2's layout of run r20 with Metal1 to Metal3 changed round one spare group](runs/layout.png)
+
+**Release 1.4 is in progress and not signed off.** It is a full-mask revision of release 1.3 on the
+same die, pads, pinout and macro placement that recovers power: `rtl/` holds release 1.3's
+interrupt polarity change, synthesis gates the clocks of 1,311 `core_clk` registers in 114 banks,
+the tree step builds the two half trees to the same depth and hangs each clock gate at its
+registers' depth, and the routed balance aims at the mean of the halves. Its last run, r33 (record
+`runs/r33_release_1_4.rst`, clock tree `runs/clock_tree.png`), reached GDS past a failed clock route
+check, and its sign-off fails: a name clash of the gates' delay elements stops the netlist and
+power checks, a gate's tree buffer drives 32 loads, and six clock pins see 155.5 ps of slew. The
+power goals (114.6 mW, clock 18.4 mW) are therefore not yet measured. The figures below are
+release 1.3's.
 
 **Signed off: release 1.3, the metal-only revision of release 1.2.** It adds `CONTROL.IRQ_ACTIVE_LOW`
 (bit 5), which makes `irq` active low, from eight spare cells of one group wired on Metal1 to Metal3,
@@ -42,6 +53,7 @@ in `eco/` that `make` applies to a copy, so that release 1.2's RTL stays as it i
 | 1.1 | 36fe84b (flow), 9e93b62 (figures) | r17 (`make signoff` from a clean checkout at 36fe84b) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
 | 1.2 | cf9fc37 (flow), 3257a6e (figures) | r20 (`make signoff` from a clean checkout at cf9fc37) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
 | 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
+| 1.4 (in progress) | 71eb076 (r33) | r33, `make signoff ... CLOCK_ROUTES_STOP=0` from a clean checkout | not signed off: the clock route check at global routing and the sign-off fail (record `runs/r33_release_1_4.rst`) |
 
 ## Targets and results
 
@@ -70,7 +82,7 @@ r20's; the rows that differ say so. `runs/index.rst` lists every run.
 | Spare cells (own check) | about 1.5 to 2% of the standard cells, every register within 200 um of a group, each unused spare fixed, tied and kept out of repair and scan | 94 groups of 16 cells, 24,048 um2, 1.93% of the standard-cell area; farthest register 188.8 um; 8 used, the rest tied |
 | Utilization (cells and macros over core) | 56% | 57.5% at placement without the spares, 58.0% with them (59.5% after the ECO, sign-off's figure) |
 | Die | at most 9,115,000 um2 | 2,847 x 3,074 um, 8,751,678 um2 |
-| Cell count | locked limit 64,000 (about 32,000 planned) | 45,545 logic cells in release 1.2's synthesis (57,077 cells in the revision's synthesis, which only `equiv` reads); 10,966 registers on chains, 187 spare flops unused; 66,343 placed cells and 1,244,633 um2 |
+| Cell count | locked limit 64,000 (about 32,000 planned) | 57,077 cells in the revision's synthesis, 45,404 of them logic cells, as the sign-off counts them (`synth_cells`, `logic_cells`, r24); 10,966 registers on chains, 187 spare flops unused; 66,343 placed cells and 1,244,633 um2 |
 | Power on the workload | (for IR and EM) | 122.0 mW (pads 29.8 mW, clock 21.6 mW, SRAMs 9.4 mW) |
 | Static IR drop at 1.25x the workload's power | under 2% per rail | 0.42% (0.34% at the workload); VDD 4.94 mV, VSS 5.07 mV |
 | Supply EM at 1.25x current | under 60% of the LEF's DC limits | worst at 43.9% of the derated limit, a Metal1 rail |
@@ -123,10 +135,15 @@ configuration; `signoff/pending` is empty. Against the plan of the change, and o
 | `make views` | the hand-off views (abstract LEF, netlists, Liberty per corner, SPEF, SDC) in `build/ahlen_vdec/views`, each read back |
 | `make pinout` | the pad table of `doc/pinout.rst` from the final database, checked against the pad plan |
 | `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
-| `make release-1.3 RUN_NAME=rNN` | release 1.3 from an empty build folder: release 1.2's base and its sign-off, beside them the metal-only revision and its sign-off (`make signoff-1.3`, with `signoff/ahlen_vdec_1_3.toml`), the paths through the change, the GDS layer check's bad input, and the release bars on the revision |
-| `make release-1.3-source`, `check-release-1.3-cases` | the revision's RTL, model and new bench case, patched from `eco/irq_active_low.patch` into `build/release_1_3`; the patched model must write release 1.2's cases unchanged |
-| `make check-base`, `check-base-fault` | release 1.2's base against `releases/release_1_2.fingerprint`; the ECO stage refusing a base with one fill tile moved |
-| `make check-gds-layers`, `check-gds-layers-fault`, `eco-paths` | the revision's GDS against release 1.2's, layer by layer, with the masks table, and the same check failing on a moved fill tile; setup and hold through every net of the change on both databases at every corner |
+| `make check-release-source`, `check-release-source-fault`, `check-cases` | `rtl/` and `model/` against release 1.3's commit with `eco/irq_active_low.patch` applied, the same check failing on a changed line, and the model writing every case of `tests/cases` again byte for byte |
+| `make check-clock-gates-fault` | synthesis stopping when clock gating converts no register and when a new gate's scan enable is left off `test_mode` |
+| `make clock-tree-picture` | the core_clk tree of the final database, its halves, gated trees and macro tree by colour |
+| `make release-fingerprint`, `check-fingerprint` | a release's fingerprint (a digest of each GDS layer and of the placed cells) from its final build, and a build compared with a committed one |
+| `make signoff ... CLOCK_ROUTES_STOP=0` | goes on past a failed clock route check at global routing, to gather the later stages' figures; the failure stays in the log |
+
+Releases 1.2 and 1.3 are rebuilt at their own commits: release 1.2 by `make signoff` at cf9fc37 and
+release 1.3 by `make release-1.3` at 99aaf39 (run r25). Since release 1.4 holds release 1.3's change
+in `rtl/`, the repository at its commits rebuilds neither.
 
 The test command is `make ci` (CI runs it through `.ci/run`). Stages rerun when the content of
 their inputs changes. `build/` may be a link to a cache folder.
