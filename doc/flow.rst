@@ -338,7 +338,7 @@ whose own nets took 363 of the 377 crossings of the row's centre line there, and
 led the crossing clock nets round the row's ends, up to 2.7 mm for 0.3 mm of pins (record of runs
 r15 and r16). With a tree for each half of the core, no net below the spine has to cross the row, and a hard
 placement blockage keeps the centre channel beside the row free of cells, so that the few clock nets
-that do cross it (the spine and the macro clock root) find its tracks free.
+that do cross it find its tracks free; from release 1.4 only the spine does.
 The tree builder then builds one tree for every net that
 reaches a register or a clock gate: the net of ``u_clock_spine``, each of the gated branches and
 the ``afe_clk`` and ``out_clk`` nets of either polarity. Leaves take at most 8 sinks, because the
@@ -358,9 +358,20 @@ the DDR multiplexers' selects, makes the inverter a ``sg13g2_inv_8``, and places
 so that the two trees start together.
 
 The macros' ``A_CLK`` and ``A_BIST_CLK`` pins are moved onto a tree of their own, which the script
-builds and the tree builder leaves alone. A ``sg13g2_buf_16`` beside ``u_clock_spine``, on the same
-net from ``u_clock_root``, drives one ``sg13g2_buf_16`` in the centre channel for the north and for the
-south row, and one beside each pair of the middle row, whose pairs face opposite bands. Each of those
+builds and the tree builder leaves alone. Each macro row buffer, one for the north and one for
+the south row and one beside each pair of the middle row, whose pairs face opposite bands, is a
+``sg13g2_buf_16``. The two south of the middle row's centre line hang on ``u_clock_macro``, a
+``sg13g2_buf_16`` 120 um south of ``u_clock_spine`` on the same net from ``u_clock_root``; the two
+north of it hang on ``u_clock_macro_upper``, a ``sg13g2_buf_16`` 120 um north of the channel's north
+end on the spine, so that no macro clock net crosses the middle row. Until r33 ``u_clock_macro`` drove all four, and from r27
+on global routing led that net 561 to 1,495 um round the middle row (a Metal1 run of 540 um along
+the row's south edge to the 40 um gap of the west pair in r30); a two-pin net from there to the
+channel's north end went 1,256 um round in r32, while the spine, a straight two-pin run up the
+channel, was never led round. With the tree split in two but both roots at the channel's mouths,
+where the spine, the half roots and about 2,700 cells in 400 by 160 um crowd the tracks, a trial
+global route on r33's placement still led the two macro nets 567 and 276 um round; with each root
+120 um farther out along the spine's line, no macro net went more than 85 um round and no clock
+net more than 265 um. The north macros so come one ``buf_16`` later than before. Each of those
 drives a ``sg13g2_buf_16`` beside each macro pair on its side, and that one the four clock pins of its
 pair. A middle row buffer in the centre channel, 530 um from its one load along the row's edge, was
 led up to 515 um round in a trial global route, so those two stand beside their pairs. When the row buffer drove all eight pins across the row, the far pins saw
@@ -751,12 +762,25 @@ means at slow ended 8 ps apart with a spread of 0.517 ns.
 
 From release 1.4 the tree step puts the gates at their registers' depth and matches the halves
 (see Clock tree), so the balance has less to do, and it aims at the mean of the two halves'
-register trees rather than the later one. A unit earlier than the target by at least half of
-``CLOCK_BALANCE_STEP_NS`` (0.15 ns) gets one delay element in front of its root pin, the cell of
-``CLOCK_BALANCE_DELAYS`` (``buf_2``, ``dlygate4sd1_1`` or ``dlygate4sd2_1``) that brings its mean
-nearest the target. Then the unit's first tree buffer takes the size of ``CLOCK_BALANCE_SIZES`` that
-does. A resize leaves the wires as they are, so the timer gives each trial's arrivals on the
-extracted wires, and an incremental timing update after each trial keeps the step under a minute.
+register trees rather than the later one. First the first buffers of the two register trees (for
+the south half the level buffer) take the pair of cells, of ``CLOCK_BALANCE_SIZES`` (``buf_2`` to
+``buf_16``) or their own, that brings the two trees' means nearest each other, and the target is
+their mean. Then each unit in turn, the two register trees first, since the gates hang inside
+them, is measured on the netlist as it then stands: its first tree buffer takes the size nearest
+the target, and a unit still earlier than the target by at least half of ``CLOCK_BALANCE_STEP_NS``
+(0.15 ns) gets one delay element in front of its root pin, the cell of ``CLOCK_BALANCE_DELAYS``
+(``buf_2``, ``dlygate4sd1_1`` or ``dlygate4sd2_1``) and the buffer's size chosen together. A resize
+leaves the wires as they are, so the timer gives each trial's arrivals on the extracted wires, and
+an incremental timing update after each trial keeps the step to minutes.
+
+In r33 the balance still took each unit's offset from the means read before any change. The tree
+step's level buffer (``dlygate4sd1_1``) had put the south register tree 0.279 ns after the north
+one; the north tree got a delay element, the gates hung in it got their own on top, and the first
+round ended with the north half 0.142 ns after the south one. Run on r33's routed database and
+its extraction (the ECO's repairs before the balance left out), the balance as it now stands gave
+the level buffer a ``buf_4`` (both register trees at 2.579 ns), a target of 2.579 ns where r33's
+was 2.719 ns, 14 delay elements where r33's had 67, and half means of 2.610 ns north and 2.605 ns
+south before the new wires are extracted.
 The new elements' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes
 the first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as
 before, and routes what changed. On r17's routed database one buffer moved the south register tree

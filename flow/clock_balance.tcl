@@ -4,12 +4,12 @@
 # 0.25 ns a tree (r17), too much to balance there. On the extraction of the routed database, at
 # slow, each unit's registers get a mean arrival: a unit is a clock gate's registers, or a half's
 # ungated registers. The target is the mean of the two halves' register trees, so that neither
-# half is padded to the later one. A unit earlier than the target by at least half a
-# CLOCK_BALANCE_STEP_NS gets one delay element in front of its root pin, the cell of
-# CLOCK_BALANCE_DELAYS that brings its mean nearest the target; then the first tree buffer of the
-# unit, where it has one, takes the size of CLOCK_BALANCE_SIZES that does. Resizing leaves the
-# wires as they are, so the timer gives each size's arrivals on the extracted wires. The new
-# elements' wires are not extracted yet, so the second ECO round resizes again on its own
+# half is padded to the later one. Each unit's first tree buffer takes the size of
+# CLOCK_BALANCE_SIZES that brings its mean nearest the target; a unit still earlier than the target
+# by at least half a CLOCK_BALANCE_STEP_NS then gets one delay element of CLOCK_BALANCE_DELAYS in
+# front of its root pin, the element and the size chosen together. Resizing leaves the wires as
+# they are, so the timer gives each size's arrivals on the extracted wires. The new elements'
+# wires are not extracted yet, so the second ECO round resizes again on its own
 # extraction. Spare flops belong to no unit.
 source /opt/signoff/sdc.tcl
 set balance_block [ord::get_db_block]
@@ -91,85 +91,145 @@ foreach half {north south} {
     error "clock balance: no registers on the $half register tree"
   }
 }
-set means [dict map {name pins} $units {unit_mean $pins}]
-set target [expr {([dict get $means "north register tree"] + [dict get $means "south register tree"]) / 2.0}]
-puts [format "clock balance: %d units, target %.3f ns at slow (the mean of the halves' register trees)" [dict size $units] $target]
-
-# BUFFERS
-# The second ECO round (flow/eco_hold.tcl) sets clock_balance_sizes_only and resizes alone, on the
-# extraction of the first round's wires
-set balance_buffers 0
-set elements [dict create]
-dict for {name pins} $units {
-  set offset [expr {$target - [dict get $means $name]}]
-  set count [expr {$offset >= $balance_step / 2.0 ? 1 : 0}]
-  if {[info exists ::clock_balance_sizes_only]} {
-    set count 0
+# The unit's first tree buffer: the one buffer that its root pin's instance drives, or for a half's
+# register tree the buffer whose input is the root pin
+proc first_buffer {name root_inst} {
+  if {[string match *register* $name]} {
+    return $root_inst
   }
-  set root [dict get $roots $name]
-  set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
-  lassign [$root getAvgXY] found x y
-  if {$count} {
-    insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_DELAYS) 0] -load_pins $root_pin \
-      -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]] \
-      -buffer_name clock_balance_buffer -net_name clock_balance
-    set element [[[$root getNet] getFirstOutput] getInst]
-    [$root getNet] setSigType CLOCK
-    set best [list [expr {abs($target - [unit_mean $pins])}] [lindex $::env(CLOCK_BALANCE_DELAYS) 0]]
-    foreach cell [lrange $::env(CLOCK_BALANCE_DELAYS) 1 end] {
-      replace_cell [get_cells [$element getName]] $cell
-      set mean [unit_mean $pins]
-      if {abs($target - $mean) < [lindex $best 0]} {
-        set best [list [expr {abs($target - $mean)}] $cell]
-      }
-    }
-    replace_cell [get_cells [$element getName]] [lindex $best 1]
-    dict set elements $name [lindex $best 1]
-    incr balance_buffers
-  }
-  dict set counts $name $count
-}
-
-# SIZES
-# The unit's first tree buffer: the one buffer that its root pin's instance drives
-set resized 0
-set balance_after [dict create]
-dict for {name pins} $units {
-  set root_inst [[dict get $roots $name] getInst]
   set output [expr {[$root_inst findITerm X] ne "NULL" ? [$root_inst findITerm X] : [$root_inst findITerm GCLK]}]
-  set first ""
   if {$output ne "NULL" && [$output getNet] ne "NULL"} {
     set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set first [[lindex $loads 0] getInst]
+      return [[lindex $loads 0] getInst]
     }
   }
+  return ""
+}
+
+set means [dict map {name pins} $units {unit_mean $pins}]
+
+# HALVES FIRST
+# The first buffers of the two register trees take the pair of sizes, of CLOCK_BALANCE_SIZES or
+# their own cells, that brings the halves' register trees nearest each other, and the target is
+# then their mean. In r33 the tree stage had given the south half's level buffer a dlygate4sd1 on
+# placement estimates; on the routed extraction that put the south register tree 0.279 ns after
+# the north one, a target midway would have padded both halves by 0.14 ns, and with a buf_2 the
+# two trees came within 0.046 ns.
+set half_pins [list [dict get $units "north register tree"] [dict get $units "south register tree"]]
+set half_first [list [first_buffer "north register tree" [[dict get $roots "north register tree"] getInst]] \
+  [first_buffer "south register tree" [[dict get $roots "south register tree"] getInst]]]
+set half_cells {}
+foreach first $half_first {
+  lappend half_cells [lsort -unique [concat [list [[$first getMaster] getName]] $::env(CLOCK_BALANCE_SIZES)]]
+}
+set half_best {}
+foreach north_cell [lindex $half_cells 0] {
+  replace_cell [get_cells [[lindex $half_first 0] getName]] $north_cell
+  foreach south_cell [lindex $half_cells 1] {
+    replace_cell [get_cells [[lindex $half_first 1] getName]] $south_cell
+    set north_mean [unit_mean [lindex $half_pins 0]]
+    set south_mean [unit_mean [lindex $half_pins 1]]
+    set distance [expr {abs($north_mean - $south_mean)}]
+    if {![llength $half_best] || $distance < [lindex $half_best 0]} {
+      set half_best [list $distance $north_cell $south_cell $north_mean $south_mean]
+    }
+  }
+}
+lassign $half_best distance north_cell south_cell north_mean south_mean
+replace_cell [get_cells [[lindex $half_first 0] getName]] $north_cell
+replace_cell [get_cells [[lindex $half_first 1] getName]] $south_cell
+set target [expr {($north_mean + $south_mean) / 2.0}]
+puts [format "clock balance: register trees at the start %.3f ns north, %.3f ns south; %s %s and %s %s give %.3f and %.3f ns" \
+  [dict get $means "north register tree"] [dict get $means "south register tree"] \
+  [[lindex $half_first 0] getName] $north_cell [[lindex $half_first 1] getName] $south_cell $north_mean $south_mean]
+puts [format "clock balance: %d units, target %.3f ns at slow (the mean of the halves' register trees)" [dict size $units] $target]
+
+# UNITS IN ORDER
+# A half's register tree holds the clock gates hung in it, so both halves come first and every
+# other unit is measured after them, on the netlist as it then stands. In r33 each unit's offset
+# came from the means taken before any change: the north register tree got a dlygate4sd1 and its
+# gates, already moved with it, got their own buf_2 on top, and the north half ended 0.142 ns after
+# the south one.
+set order {}
+foreach name [dict keys $units] {
   if {[string match *register* $name]} {
-    set first $root_inst
+    set order [linsert $order 0 $name]
+  } else {
+    lappend order $name
   }
-  set unit_before [unit_mean $pins]
-  set best [list [expr {abs($target - $unit_before)}] "" $unit_before]
-  if {$first ne ""} {
-    set original [[$first getMaster] getName]
-    lset best 1 $original
-    foreach size $::env(CLOCK_BALANCE_SIZES) {
-      if {$size eq $original} {
-        continue
-      }
-      replace_cell [get_cells [$first getName]] $size
-      set mean [unit_mean $pins]
-      if {abs($target - $mean) < [lindex $best 0]} {
-        set best [list [expr {abs($target - $mean)}] $size $mean]
+}
+
+# The size of the first buffer that brings the unit's mean nearest the target, given as a list of
+# distance, cell and mean; the buffer is left at that size
+proc best_size {first pins target} {
+  set mean [unit_mean $pins]
+  if {$first eq ""} {
+    return [list [expr {abs($target - $mean)}] "" $mean]
+  }
+  set original [[$first getMaster] getName]
+  set best [list [expr {abs($target - $mean)}] $original $mean]
+  foreach size $::env(CLOCK_BALANCE_SIZES) {
+    if {$size eq $original} {
+      continue
+    }
+    replace_cell [get_cells [$first getName]] $size
+    set mean [unit_mean $pins]
+    if {abs($target - $mean) < [lindex $best 0]} {
+      set best [list [expr {abs($target - $mean)}] $size $mean]
+    }
+  }
+  replace_cell [get_cells [$first getName]] [lindex $best 1]
+  return $best
+}
+
+# SIZES AND DELAY ELEMENTS
+# Each unit's first buffer first takes the size nearest the target. A unit still early by at least
+# half a step then gets one delay element in front of its root pin, and the element's cell and the
+# buffer's size are chosen together. The second ECO round (flow/eco_hold.tcl) sets
+# clock_balance_sizes_only and resizes alone, on the extraction of the first round's wires.
+set balance_buffers 0
+set resized 0
+set elements [dict create]
+set balance_after [dict create]
+set balance_before [dict create]
+foreach name $order {
+  set pins [dict get $units $name]
+  set root [dict get $roots $name]
+  set first [first_buffer $name [$root getInst]]
+  set original [expr {$first eq "" ? "" : [[$first getMaster] getName]}]
+  dict set balance_before $name [unit_mean $pins]
+  set best [best_size $first $pins $target]
+  if {![info exists ::clock_balance_sizes_only] && $target - [lindex $best 2] >= $balance_step / 2.0} {
+    set root_pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+    lassign [$root getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_DELAYS) 0] -load_pins $root_pin \
+      -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]] \
+      -buffer_name clock_balance_buffer -net_name clock_balance_net
+    set element [[[$root getNet] getFirstOutput] getInst]
+    [$root getNet] setSigType CLOCK
+    set joint {}
+    foreach cell $::env(CLOCK_BALANCE_DELAYS) {
+      replace_cell [get_cells [$element getName]] $cell
+      set option [best_size $first $pins $target]
+      if {![llength $joint] || [lindex $option 0] < [lindex $joint 0]} {
+        set joint [concat $option [list $cell]]
       }
     }
-    replace_cell [get_cells [$first getName]] [lindex $best 1]
-    if {[lindex $best 1] ne $original} {
-      incr resized
+    replace_cell [get_cells [$element getName]] [lindex $joint 3]
+    if {$first ne ""} {
+      replace_cell [get_cells [$first getName]] [lindex $joint 1]
     }
+    set best [lrange $joint 0 2]
+    dict set elements $name [lindex $joint 3]
+    incr balance_buffers
+  }
+  if {$first ne "" && [lindex $best 1] ne $original} {
+    incr resized
   }
   dict set balance_after $name [lindex $best 2]
-  puts [format "clock balance: %-62s %5d registers, mean %.3f ns, %s, %s %s, mean %.3f ns" $name \
-    [llength $pins] [dict get $means $name] \
+  puts [format "clock balance: %-62s %5d registers, mean %.3f ns (%.3f ns at the start), %s, %s %s, mean %.3f ns" $name \
+    [llength $pins] [dict get $balance_before $name] [dict get $means $name] \
     [expr {[dict exists $elements $name] ? [dict get $elements $name] : "no delay element"}] \
     [expr {$first eq "" ? "no first buffer" : [$first getName]}] [lindex $best 1] [lindex $best 2]]
 }

@@ -162,9 +162,11 @@ ECO_SETUP_MARGIN := 0.2
 ECO_HOLD_MARGIN := 0.02
 ECO_ELECTRICAL_MARGIN := 0
 # A clock net's driver grows one size where a register clock pin's slew at slow exceeds the first
-# figure, about the sign-off's 150 ps at typical (221 ps at typical read 0.375 ns at slow in r11),
-# or a pad input's exceeds the second, with 0.5 ns left to the pad's 2.5 ns limit
-ECO_CLOCK_SLEW_NS := 0.25
+# figure, or a pad input's exceeds the second, with 0.5 ns left to the pad's 2.5 ns limit. The
+# sign-off's 150 ps at typical is about 0.245 ns at slow: in r33 six pins behind one buf_2 leaf read
+# 0.2535 ns at slow on the final extraction and 155.5 ps at typical in the sign-off, and the first
+# ECO round, at 0.25 ns, had not grown their leaf.
+ECO_CLOCK_SLEW_NS := 0.22
 ECO_PAD_SLEW_NS := 2.0
 # Clock balance on the routed database: a unit at least half a step early gets one delay element
 # of these cells in front of its root (a buf_2 added 0.159 ns to the south register tree of r17's

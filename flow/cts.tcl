@@ -72,26 +72,43 @@ place_near $spine $root_x $centre_y
 
 # MACRO CLOCK
 # The line store macros hang on a tree of their own, built here and left out of the tree
-# builder: a buf_16 beside u_clock_spine, on the same net from u_clock_root, drives one buf_16 in
-# the centre channel for each macro row. The macros are so clocked about 1.2 ns ahead of the
-# registers at slow, which covers their 0.85 ns input hold and shortens the read path.
+# builder: a buf_16 south of u_clock_spine, on the same net from u_clock_root, drives the row
+# buffers south of the middle row's centre line, and a buf_16 north of the channel's north end, on
+# core_clk_spine, those north of it. The macros are so clocked about 1.2 ns ahead of the registers
+# at slow, which covers their 0.85 ns input hold and shortens the read path. Until r33 one macro
+# root at the channel's south end drove all four row buffers, and from r27 on global routing led
+# that net 561 to 1,495 um round the middle row, as it did a two-pin net from there to the
+# channel's north end (r32); core_clk_spine, a straight run up the channel, was never led round.
+# Split in two, the macro nets still went 567 and 276 um round in a trial global route on r33's
+# placement with this tree, both roots standing at the channel's mouths, where the spine, the half
+# roots and about 2,700 cells in 400 by 160 um crowd the tracks; with each root 120 um farther
+# from its mouth, along the spine's line, no macro net went more than 85 um round, and no clock
+# net more than 265 um.
+set macro_root_offset [expr {round(120 * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
 set macro_root [odb::dbInst_create $block $buffer_master u_clock_macro]
 set macro_net [odb::dbNet_create $block core_clk_macro]
 [$macro_root findITerm A] connect $root_net
 [$macro_root findITerm X] connect $macro_net
-place_near $macro_root [expr {$root_x + round(20 * $dbu)}] $centre_y
+place_near $macro_root [expr {$root_x + round(20 * $dbu)}] [expr {$centre_y - $macro_root_offset}]
+set macro_root_north [odb::dbInst_create $block $buffer_master u_clock_macro_upper]
+set macro_net_north [odb::dbNet_create $block core_clk_macro_upper]
+[$macro_root_north findITerm A] connect $spine_net
+[$macro_root_north findITerm X] connect $macro_net_north
+place_near $macro_root_north [expr {$root_x + round(20 * $dbu)}] \
+  [expr {$north_y + round(4 * $row_height * $dbu) + $macro_root_offset}]
+set macro_centre [expr {([$middle_box yMin] + [$middle_box yMax]) / 2}]
 
 # Each row buffer drives one buf_16 beside each macro pair, and that one the pair's four clock
 # pins. A row buffer that drove all eight pins across the row gave the far pins 0.48 ns of slew
 # at fast, against the macro's limit of 0.38 ns. The middle row's pairs face opposite ways, so
-# each gets a row buffer of its own beside it, and only core_clk_macro crosses the row. A row
+# each gets a row buffer of its own beside it, and no macro clock net crosses the row. A row
 # buffer in the centre channel sent its one load 530 um along the row's edge, which global routing
 # led up to 515 um further round.
 set core_centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set macro_pins 0
-set macro_nets [list $macro_net]
-set macro_buffers {u_clock_macro}
+set macro_nets [list $macro_net $macro_net_north]
+set macro_buffers {u_clock_macro u_clock_macro_upper}
 foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
   set faces [dict create]
   foreach side {west east} {
@@ -134,7 +151,8 @@ foreach row_y [lsort -integer [dict keys $rows]] name {south middle north} {
     set row_name [expr {[dict size $faces] == 1 ? $name : "${name}_$face"}]
     set row_buffer [odb::dbInst_create $block $buffer_master u_clock_macro_$row_name]
     set row_net [odb::dbNet_create $block core_clk_macro_$row_name]
-    [$row_buffer findITerm A] connect $macro_net
+    set group_mean_y [expr {[tcl::mathop::+ {*}[lmap pair [dict get $faces $face] {lindex $pair 2}]] / double([llength [dict get $faces $face]])}]
+    [$row_buffer findITerm A] connect [expr {$group_mean_y > $macro_centre ? $macro_net_north : $macro_net}]
     [$row_buffer findITerm X] connect $row_net
     lappend macro_nets $row_net
     lappend macro_buffers u_clock_macro_$row_name
@@ -170,7 +188,7 @@ foreach half {north south} y [list $north_y $south_y] {
 }
 set spine_loads {}
 foreach load [$spine_net getITerms] {
-  if {[$load isInputSignal] && [[$load getInst] getName] ni $half_buffers} {
+  if {[$load isInputSignal] && [[$load getInst] getName] ni [concat $half_buffers u_clock_macro_upper]} {
     lappend spine_loads $load
   }
 }
