@@ -123,6 +123,18 @@ the band above it. Rows are cut 10 um around each macro and a hard placement blo
 40 um gap inside each pair. A further blockage keeps the centre channel free of cells beside the
 middle row, for the wires that cross the row (see Clock tree).
 
+From release 1.4 a partial blockage of 50% lies over each mouth of that channel, 75 um wider than
+the channel on each side and 156 um deep. The mouths hold the clock spine, the half roots and the
+macro clock roots, and in release 1.4's first layouts about 2,700 cells stood round them (37,000
+um2 of cells in each 350 by 156 um window, 68%). Global routing led the clock nets that start there
+hundreds of um round: ``core_clk_macro`` 561 to 1,495 um in r27 to r33, and in r34, with the macro
+roots moved 120 um away, the spine and the north half's root 413 and 443 um. With the partial
+blockages, global placement of the same netlist put 19,400 um2 of cells in each window. The spare
+groups may stand in them. The detailed placer takes any blockage as full (over the mouths it moved
+cells up to 495 um and found 90 spare cells off its rows), so global placement makes the two soft
+once it is done, and they bind no later step. ``scripts/check_floorplan.tcl`` wants both partial
+blockages (it fails on r34's placement, which has none).
+
 Pad ring
 --------
 

@@ -147,6 +147,22 @@ set y [lindex $row_y 1]
 odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y - $halo) * $dbu)}] \
   [expr {round($x1 * $dbu)}] [expr {round(($y + $macro_height + $halo) * $dbu)}]
 
+# The channel's two mouths hold the clock spine, the half roots and the macro clock roots, and in
+# release 1.4's layouts about 2,700 cells in 400 by 160 um round them (37,400 um2 of cells in each
+# 350 by 156 um window, 68%). Global routing led the clock nets that start there hundreds of um
+# round (core_clk_macro 561 to 1,495 um in r27 to r33; the spine and the north half's root 413 and
+# 443 um in r34, once the macro roots stood 120 um away). A partial blockage of 50% over each mouth,
+# 75 um wider than the channel on each side and 156 um deep, thins the cells there: global placement
+# of r34's netlist then put 19,400 um2 in each window where it had put 37,000.
+set mouth_margin 75.0
+set mouth_depth 156.0
+foreach {bottom top} [list [expr {$y - $halo - $mouth_depth}] [expr {$y - $halo}] \
+    [expr {$y + $macro_height + $halo}] [expr {$y + $macro_height + $halo + $mouth_depth}]] {
+  set mouth [odb::dbBlockage_create $block [expr {round(($x0 - $mouth_margin) * $dbu)}] \
+    [expr {round($bottom * $dbu)}] [expr {round(($x1 + $mouth_margin) * $dbu)}] [expr {round($top * $dbu)}]]
+  $mouth setMaxDensity 50.0
+}
+
 # The row pieces inside the pair gaps carry no cells, and their rails could miss every strap
 foreach row [$block getRows] {
   if {[[$row getBBox] dx] < round(2 * $pair_gap * $dbu / 3)} {

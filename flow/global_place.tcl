@@ -55,6 +55,17 @@ if {[llength $moved]} {
   }
 }
 
+# PARTIAL BLOCKAGES
+# The channel mouths' partial blockages have done their work in global placement. The detailed
+# placer takes any blockage as full: over the mouths it moved cells up to 495 um and found 90 spare
+# cells off its rows. Soft, they stay in the database for the floorplan check and bind no later step.
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    $blockage setSoft
+  }
+}
+
 # SCAN STITCHING
 source flow/scan_stitch.tcl
 puts [exec cat $flow_dir/scan_chains.txt]

@@ -57,7 +57,9 @@ foreach inst [$block getInsts] {
 }
 set blockages {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
+  # A partial blockage (a maximum density below 100%) thins the cells out and stays open to spares
+  set density [$blockage getMaxDensity]
+  if {![$blockage isSoft] && ($density == 0.0 || $density >= 100.0)} {
     set box [$blockage getBBox]
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

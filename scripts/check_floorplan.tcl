@@ -165,9 +165,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set blockages [llength [$block getBlockages]]
-if {$blockages < 7} {
-  fail "$blockages placement blockages, the six pair gaps and the centre channel beside the middle row need one each"
+set full_blockages 0
+set partial_blockages 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    incr partial_blockages
+  } else {
+    incr full_blockages
+  }
+}
+if {$full_blockages < 7} {
+  fail "$full_blockages placement blockages, the six pair gaps and the centre channel beside the middle row need one each"
+}
+if {$partial_blockages != 2} {
+  fail "$partial_blockages partial placement blockages, where each mouth of the centre channel needs one"
 }
 
 # PADS
