@@ -212,8 +212,19 @@ Not covered
 
 * The simulation has no delays. Timing in the ``bist`` mode at 108 MHz is the sign-off timing's, and
   the macro model is functional only.
-* One format (NTSC 960H), one seed and one start moment are run. The March patterns themselves are
-  not compared against the interface's table, only their outcome.
+* One format (NTSC 960H) and one start moment are run, from one starting state. Up to release 1.3
+  every signal started at a random value (one seed). From release 1.4 every signal starts at one, so
+  that the fall of ``rst_n`` at time zero reaches each register's reset pin as a falling edge: the
+  cells' models take an asynchronous reset at that edge or at a clock edge while it is low, where
+  the silicon takes it at the level. With random starting values a reset net could start low and
+  never fall, and a register behind a clock gate that stays shut until software writes it kept its
+  random value. On run r35's synthesized and final netlists, where synthesis gates such registers,
+  channel 0's and 1's standard registers so stayed at 720H, lane 0 sent 1,440 active bytes a line,
+  and the normal run failed, while the sign-off's gate simulation of the same netlists passed every
+  bench case. With every signal starting at one, the normal run on r35's final netlist passed
+  (20,506 cycles) and a run with macro 5's bit 5 stuck failed on ``BIST_FAIL0`` bit 5 alone. Registers
+  without a reset therefore start at one in every run, not at random values.
+* The March patterns themselves are not compared against the interface's table, only their outcome.
 * A fault is injected on the read data only, not on the address, enables or write data.
 
 Reset on the final netlist

@@ -525,7 +525,9 @@ channel, a 200 um channel down the centre and 80 um at each side: 2 x 80 + 4 x 4
 In R0 the signal pins lie on the macro's lower edge, so MX turns them north. The two bands between the
 rows are each (2,332.26 - 3 x 336.46) / 2 = 662 um high. The 40 um gaps carry no cells, and rows stop a
 10 um halo short of each macro. The centre channel beside the middle row carries no cells either, so
-that its tracks serve the wires that cross the row.
+that its tracks serve the wires that cross the row. From release 1.4 the placement holds the cells
+at the channel's two mouths, where the clock roots stand, to half the usual density, 75 um either
+side of the channel and 156 um deep, so that the clock nets that start there find free tracks.
 
 Units and data flow
 -------------------
@@ -614,12 +616,16 @@ with 189 buffers and raised the registers' mean arrival at slow from 2.120 ns (r
 From release 1.4 the tree step gives the halves the same number of levels and matches their mean
 arrivals with the cell of the added level, and it hangs each clock gate at the depth of its
 registers, with one delay element where the tree has no room there (see the flow notes, Clock
-tree). The ECO then brings each unit to the mean of the two halves' register trees, with at most
-one delay element in front of its root pin and the size of its first tree buffer, and the second
-ECO round sizes those buffers again on its own extraction. The targets at slow are the two halves'
+tree). The ECO first sizes the two register trees' first buffers so that the trees meet, then
+brings each unit to the mean of the two, with at most one delay element in front of its root pin
+and the size of its first tree buffer, and the second ECO round sizes those buffers again on its
+own extraction. The targets at slow are the two halves'
 mean register arrivals within 50 ps of each other and an arrival spread of at most 0.65 ns, gated
 registers included. The macros' tree is built apart and clocks them about 1.1 ns or more ahead of
 the register mean, which covers their 0.85 ns input hold at slow with no delay cell at their pins.
+From release 1.4 it has two roots, one south of the channel's south mouth for the row buffers
+south of the middle row's centre line and one north of the north mouth, on the spine, for those
+north of it, so that no macro clock net crosses the middle row.
 
 ``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side
 beside lanes 0 and 1.

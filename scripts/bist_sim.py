@@ -241,7 +241,15 @@ def main():
     if args.stuck_macro is not None:
         label = f"stuck{args.stuck_macro}_whole" if args.whole_run else f"stuck{args.stuck_macro}"
     log = work / f"{label}.log"
-    command = [str(binary), "+verilator+rand+reset+2", "+verilator+seed+7", f"+period_ns={CORE_PERIOD_NS}",
+    # Every signal starts at one, so that rst_n's fall at time zero reaches each register's reset pin
+    # as a falling edge. The cells' models take an asynchronous reset at a falling edge of RESET_B or
+    # at a clock edge while it is low, where the silicon takes it at the level. With random starting
+    # values (+verilator+rand+reset+2, up to release 1.3) a reset net could start low and never fall,
+    # and a register behind a clock gate that stays shut until software writes it then kept its
+    # random value: on release 1.4's synthesized and final netlists (run r35) channel 0's and 1's
+    # standard registers stayed at 720H, and lane 0 sent 1,440 active bytes a line. The sign-off's
+    # gate simulation of the same netlists passed every bench case.
+    command = [str(binary), "+verilator+rand+reset+1", f"+period_ns={CORE_PERIOD_NS}",
                f"+stream={REPOSITORY / STREAM}"]
     if args.stuck_macro is not None:
         command += [f"+stuck_macro={args.stuck_macro}", f"+stuck_bit={args.stuck_bit}",
