@@ -179,7 +179,7 @@ for line, (part, (label, colours)) in enumerate(PARTS.items(), 1):
         x = text_left + shade * swatch_width
         top_cell.shapes(layer).insert(db.DBox(x, below(line), x + swatch_width, below(line) + 0.7 * text_height))
     if part == "gated":
-        label += f" below {len(gates)} clock gates"
+        label += f" of {len(gates)} gates"
     write(label, text_left + 2.5 * text_height, below(line))
     for x, _, column in columns:
         write(f"{counts[part][column]:,}", x, below(line), db.HAlign.HAlignRight)
