@@ -344,9 +344,9 @@ mode changes, and against the budgets. The plan was corrected for each of the fi
        another net.
      - The gate table and assertion of ``flow/synth.tcl``, ``make check-clock-gates-fault``, and
        ``make check-scan`` on the final netlist
-     - synthesis asserts all 222 gates on ``test_mode_core`` (r33); the fault target sees both bad
-       inputs stop synthesis; scan shift on r33's final netlist did not build (a cell and a net of
-       the same name), so it is open
+     - done: synthesis asserts all 222 gates on ``test_mode_core`` (r33, r37); the fault target sees
+       both bad inputs stop synthesis; ``make check-scan`` on r37's final netlist shifts every bit of
+       the 8 chains (10,966 flops) through the gates held open
    * - P3
      - A mean register arrival of at most 2.120 ns was held as a target that no run met with the
        0.65 ns spread. The balance can only add delay, and a lower register mean eats the macros'
@@ -356,9 +356,10 @@ mode changes, and against the budgets. The plan was corrected for each of the fi
        tree, and the macros keep a lead of at least 1.1 ns.
      - Stage timing at the tree step and on the final database, and hold at the macro pins at fast
        in the sign-off
-     - tree step of r33: halves 11 and 11 levels, gates moved or given one delay element, hold
-       delay cells 136 against 542 in r24, macros 1.42 ns early; open on the routed database, where
-       the halves came 142 ps apart after the first ECO round
+     - done in r37: halves 11 and 11 levels at the tree step, 81 gates moved and 184 given one
+       delay element; on the final database the halves' means at slow 2.558 and 2.566 ns (8 ps),
+       spread 0.626 ns, macros 1.506 ns ahead of the register mean, macro input hold met with no
+       delay cell at their pins (sign-off ``macros`` and ``slack``)
    * - P4
      - A cut of 15% of the core's power (13.8 mW) was set before any baseline, where the SRAMs and
        leakage are out of reach and gating saves about 3.7 uW a register.
@@ -366,8 +367,9 @@ mode changes, and against the budgets. The plan was corrected for each of the fi
        lever estimated from the baseline before it is built and compared with its result.
      - The estimate table of the baseline and the record's table of estimate against result, and
        the sign-off's ``goals``
-     - estimates in ``runs/r24_power_baseline.rst``; open: r33's power check did not run (the same
-       name clash), so no result is measured
+     - done in r37: 113.31 mW and 17.55 mW of clock power, both goals met; estimate against result in
+       ``runs/r37_release_1_4.rst`` (gating 4.57 mW of about 5.75 estimated, the tree and leaves 4.02
+       mW of clock power, sizing well under its 0.51 mW)
    * - P5
      - The gating pass gates every clock, which would put most ``afe_clk`` registers (the input
        FIFO's eight banks of 60) behind gates, while the balance measures only ``core_clk`` and the
@@ -375,5 +377,5 @@ mode changes, and against the budgets. The plan was corrected for each of the fi
      - Gating is kept to ``core_clk``: the enables of ``afe_clk`` and ``out_clk`` registers go back
        to multiplexers before the pass.
      - The sign-off's port register skew and the AFE input setup and hold at slow and fast
-     - no ``afe_clk`` or ``out_clk`` register is gated in r33; the sign-off's port figures of r33 are
-       not sign-off figures (150 clock nets unextracted), so it is open
+     - done in r37: no ``afe_clk`` or ``out_clk`` register is gated; port register skew 0.448 ns at
+       slow against 0.83 ns, AFE inputs' setup +3.560 ns at slow and hold +0.486 ns at fast

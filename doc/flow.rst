@@ -792,7 +792,10 @@ round ended with the north half 0.142 ns after the south one. Run on r33's route
 its extraction (the ECO's repairs before the balance left out), the balance as it now stands gave
 the level buffer a ``buf_4`` (both register trees at 2.579 ns), a target of 2.579 ns where r33's
 was 2.719 ns, 14 delay elements where r33's had 67, and half means of 2.610 ns north and 2.605 ns
-south before the new wires are extracted.
+south before the new wires are extracted. In r37 the first round found the register trees at 2.476
+and 2.818 ns, gave both first buffers a ``buf_4`` (2.511 and 2.512 ns), added 3 delay elements and
+resized 107 first buffers; the second resized 44, and on the final database the halves' means are
+2.558 and 2.566 ns.
 The new elements' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes
 the first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as
 before, and routes what changed. On r17's routed database one buffer moved the south register tree

@@ -568,33 +568,29 @@ Known limits
   only, not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The ``core_clk`` setup margin is 0.435 ns at slow in run r20, in the functional and ``bist``
-  modes, against the sign-off's goal of 0.185 ns. The worst path is the chroma burst accumulator's
-  step, from ``g0_select[1]`` to ``g1_step_three_halves[23]``, and it carries no hold delay cell. Every
-  other corner has at least 3.7 ns. A slow part at high temperature and low supply has no more room
-  than that at 108 MHz.
-* Hold at fast has 0.032 ns in run r20 (0.047 ns in r17), on a scan input of an output FIFO's
-  synchronizer.
-* Lane 2's setup at the receiver has 0.679 ns at slow (``lane2_d[2]``), the least of the lanes. A
+* The ``core_clk`` setup margin is 0.531 ns at slow in run r37 (release 1.4; 0.435 ns in r20), in
+  the functional and ``bist`` modes, against the sign-off's goal of 0.185 ns. The worst path is the
+  chroma burst accumulator's step, from ``g0_select[0]`` to ``g1_step_three_halves[23]``, and it
+  carries no hold delay cell. Every other corner has at least 3.4 ns. A slow part at high temperature
+  and low supply has no more room than that at 108 MHz.
+* Hold at fast has 0.035 ns in run r37 (0.032 ns in r20), from channel 2's line store to an output
+  FIFO entry.
+* Lane 2's setup at the receiver has 0.984 ns at slow in r37 (``lane2_d[2]``; 0.679 ns in r20), the
+  least of the lanes. A
   receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly
   off this margin.
-* The clock tree is balanced on the routed database, unit by unit, to the later half's register tree
-  (see the specification, Clock distribution). The registers' mean clock arrival at slow is 2.385 ns
-  in r20 (2.120 ns in r17), and the macros are clocked about 1.1 ns ahead of it by design. Each layout
-  balances its own tree, so a metal-only change that touches a clock net should be timed again.
-* The clock balance costs power. From r17 to r20 it raised the registers' mean clock arrival at slow
-  from 2.120 to 2.385 ns, the delay cells from 582 to 846 and the clock power from 18.4 to 21.6 mW.
-  Release 1.3 keeps release 1.2's base layers, tree included, so it keeps that cost. The obvious
-  remedies, for a later release that may change the base layers: build the two half trees to one
-  depth at the clock tree stage, so that the later half (the target) comes earlier and every unit
-  needs less delay; balance to the mean of the halves, not to the later one, where the setup and hold
-  margins allow the spread; give the shallow gated trees their delay as one stronger delay cell in
-  front of the gate rather than a string of ``sg13g2_buf_2``; and set the target from the routed
-  arrivals of the last release, which the tree stage's estimates miss by up to 0.25 ns a unit.
-  Release 1.4, not signed off yet, builds the first three with clock gating at synthesis (run r33,
-  see its record). Its layout is not the one these notes describe: in every run from r27 on,
-  global routing led the macro clock net 561 um or more round the middle macro row, past the
-  project's 400 um bound.
+* The clock tree is balanced on the routed database, unit by unit, to the mean of the two halves'
+  register trees (see the specification, Clock distribution). In run r37 the halves' mean register
+  arrivals at slow are 2.558 ns north and 2.566 ns south, and the macros are clocked 1.506 ns ahead
+  of the registers' mean by design. Each layout balances its own tree, so a metal-only change that
+  touches a clock net should be timed again.
+* The clock balance item of releases 1.2 and 1.3 (their balance raised the registers' mean clock
+  arrival at slow from 2.120 ns in r17 to 2.385 ns in r20, with 846 delay cells and 21.6 mW of clock
+  power) is closed for release 1.4: the tree step builds both halves to one depth and hangs each gate
+  at its registers' depth, and the routed balance aims at the halves' mean, adding 3 delay elements
+  in r37 where release 1.2's added 189 buffers. Clock power is 17.55 mW. What is left of it: the
+  registers' mean arrival at slow is 2.563 ns, later than release 1.3's, since both halves now meet at
+  the deeper one's depth, and the arrival spread, 0.626 ns, is 24 ps under its 0.65 ns bound.
 
 Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
 release run of 1.1, closed the last six. The figures are r17's, but for the last rows, which run

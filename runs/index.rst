@@ -355,3 +355,43 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0 (router)
      - \-
+   * - `r37_release_1_4 <r37_release_1_4.html>`__ (r34)
+     - ab777aa, clean checkout, ``make signoff``
+     - global routing: the clock route check stopped it (``core_clk_north`` 443.0 um,
+       ``core_clk_spine`` 413.3 um; the split macro nets 157.0 and 96.3 um)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `r37_release_1_4 <r37_release_1_4.html>`__ (r35)
+     - 8304f2a, clean checkout, ``make signoff``
+     - ``SIGNOFF PASS`` (goals 5 of 5, 113.31 mW); every own check passed but ``check-bist``, whose
+       two-state simulation left gated registers unreset (fixed in ac60039)
+     - +0.531
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,228,166
+   * - `r37_release_1_4 <r37_release_1_4.html>`__ (r36)
+     - ac60039, clean checkout, ``make signoff``
+     - GDS and every own check passed (BIST among them); the machine stopped during the sign-off's
+       DRC and LVS, so no verdict; its layout equalled r35's by fingerprint
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,228,166
+   * - `r37_release_1_4 <r37_release_1_4.html>`__ (r37)
+     - 354b3ab, clean checkout, ``make signoff``
+     - release 1.4: ``SIGNOFF PASS`` (goals 5 of 5, 113.31 mW, clock 17.55 mW), every own check
+       passed, release run passed
+     - +0.531
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,228,166
