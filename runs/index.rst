@@ -395,3 +395,14 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,228,166
+   * - `r37_release_1_4 <r37_release_1_4.html>`__ (r24b)
+     - 99aaf39, clean checkout, release 1.2's base and ``make signoff-1.3``
+     - release 1.3 rebuilt for release 1.4's tables: base and revision equal to their releases'
+       fingerprints; the revision's sign-off passed 30 checks and failed ``record``, run without
+       ``--record`` against release 1.2's figures (two excepted endpoints of the new register)
+     - +0.435
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,244,633

@@ -149,17 +149,16 @@ paths carries a delay cell.
 Before and after
 ----------------
 
-The r24 column is release 1.3's baseline (``runs/r24_power_baseline.rst``). The r37 column's power
-groups are from r37's sign-off report, its arrivals from r37's stage timing, and its delay cell split
-from ``scripts/release_compare.py`` run on r35's build and sign-off, whose layout r37 repeats; the
-full tables of that script are not yet written from r37's build. At typical on the workload:
+The tables in ``runs/r37_release_1_4_tables.rst`` are written by ``scripts/release_compare.py`` from
+r24b's build and sign-off of release 1.3 (see Release 1.3 rebuilt, whose layout equals r24's) and
+r37's. In short, at typical on the workload:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 30
 
    * - Figure
-     - r24
+     - r24b (release 1.3)
      - r37
      - Change
    * - Power
@@ -194,6 +193,30 @@ full tables of that script are not yet written from r37's build. At typical on t
      - 0 (189 ``buf_2`` of the balance)
      - 148 (and 37 ``buf_2``)
      - see the tree table
+
+Release 1.3 rebuilt
+-------------------
+
+Release 1.3's build of r24 was lost with the machine, so r24b rebuilt it for the tables: a clean
+clone of 99aaf39 with an empty build folder and ``HOME``, release 1.2's base by ``make
+build/ahlen_vdec/6_final.gds reports``, then ``make signoff-1.3 RUN_NAME=r24b``, which makes the
+revision on the base and signs it off (not release 1.2's own sign-off, the paths or the release
+bars of ``make release-1.3``). The base ran on 2 threads through its detailed route and the first
+part of its ECO stage, and was then stopped and continued on the Makefile's 13 threads, which ran the
+ECO stage again from its start; the flow gives the same layout at 2 and 13 threads (r22t2 in
+``runs/r24_release_1_3.rst``). Results:
+
+* The base's fingerprint equals ``releases/release_1_2.fingerprint`` (59 lines), which the revision's
+  ECO stage checks before it starts, and the revision's equals ``releases/release_1_3.fingerprint``
+  (59 lines, ``scripts/release_fingerprint.py --compare``).
+* The revision's sign-off: 30 checks passed, ``frozen`` among them, and ``record`` failed on
+  ``excepted_endpoints`` (25,946 against 25,944). The sign-off ran without ``--record``, so it compared
+  the revision's figures with the ``runs/signoff.csv`` of 99aaf39, which holds release 1.2's (r20);
+  the revision's one new register accounts for the two endpoints. Power 122.02 mW, setup +0.435 ns
+  and hold +0.032 ns, as r24. Every own check on the revision's database passed, the GDS layer check
+  among them.
+* The tables' run times of r24b are not release 1.3's: its detailed route and first ECO ran on 2
+  threads, and its ECO stage ran twice.
 
 Levers against their estimates
 ------------------------------

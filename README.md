@@ -20,7 +20,8 @@ build folder and `HOME`, gave `SIGNOFF PASS` with all five goals: 113.31 mW on t
 114.6 mW (release 1.3: 122.0 mW), 17.55 mW of clock power against 18.4 mW (21.6 mW), and setup
 +0.531 ns at slow against 0.185 ns. Every own check passed on its final database, the release bars
 (`signoff run signoff/ahlen_vdec.toml --release`) passed on its build, and
-`releases/release_1_4.fingerprint` was written from it (record `runs/r37_release_1_4.rst`, clock tree
+`releases/release_1_4.fingerprint` was written from it (record `runs/r37_release_1_4.rst`, before
+and after tables against release 1.3 in `runs/r37_release_1_4_tables.rst`, clock tree
 `runs/clock_tree.png`).
 
 Release 1.3 (runs r24 and r25) is release 1.2's layout of run r20 with the interrupt polarity bit
@@ -122,7 +123,8 @@ Closed in release 1.4 (r37); `signoff/pending` is empty. Open or noted:
 | `make signoff ... CLOCK_ROUTES_STOP=0` | goes on past a failed clock route check at global routing, to gather the later stages' figures; the failure stays in the log (not used for a release) |
 
 Releases 1.2 and 1.3 are rebuilt at their own commits: release 1.2 by `make signoff` at cf9fc37 and
-release 1.3 by `make release-1.3` at 99aaf39 (run r25). Since release 1.4 holds release 1.3's change
+release 1.3 by `make release-1.3` at 99aaf39 (run r25; run r24b rebuilt its base and revision at
+99aaf39, equal to both releases' fingerprints, for release 1.4's tables). Since release 1.4 holds release 1.3's change
 in `rtl/`, the repository at its commits rebuilds neither.
 
 The test command is `make ci` (CI runs it through `.ci/run`). Stages rerun when the content of
