@@ -262,5 +262,5 @@ What is open
   and the gates sit at their registers' depth, so both halves meet later than release 1.3's. The
   spread, 0.626 ns, is 24 ps under its 0.65 ns bound.
 * The BIST check's registers without a reset start at one in every run, not at random values.
-* 14 of 34,848 RTL compare points rest on random cycles; the dummy loads and unused spares drive
-  nothing by design.
+* 14 of 34,851 RTL compare points rest on 20,000 random cycles (sign-off ``rtl``, r37); the dummy
+  loads and unused spares drive nothing by design.
