@@ -212,9 +212,29 @@ def fill_metal(number, layer):
     counts = [sum(instance.size() for instance in fill_top.each_inst() if instance.cell_index == cell.cell_index())
               for cell in cells]
     moved = sum(snap(instance) for instance in list(fill_top.each_inst()))
+
+    # Each part of the free region is filled from its own corner, so squares of two parts that meet
+    # at a corner or a narrow gap, and squares of different sizes, can stand closer than the
+    # deck's filler space of 0.42 um (MxFil.b in the extra rules, 195 markers on Metal2 to Metal5
+    # in r37's layout). Every square of such a pair goes.
+    boxes = {}
+    for instance in fill_top.each_inst():
+        boxes.setdefault(instance.bbox(), []).append(instance)
+    squares = db.Region()
+    squares.merged_semantics = False
+    for box in boxes:
+        squares.insert(box)
+    close = squares.space_check(round(0.42 / unit)).polygons(1)
+    crowded = squares.interacting(close)
+    removed = 0
+    for polygon in crowded.each():
+        for instance in boxes.pop(polygon.bbox(), []):
+            instance.delete()
+            removed += 1
     fill.write(os.path.join(flow_dir, f"6_final_fill_metal{number}.gds"))
     print(f"Metal{number} fill: {counts[0]} large, {counts[1]} medium and {counts[2]} small squares, "
-          f"{moved} moved onto the {grid * unit * 1000:.0f} nm grid", flush=True)
+          f"{moved} moved onto the {grid * unit * 1000:.0f} nm grid, {removed} removed closer than 0.42 um to another",
+          flush=True)
 
 
 # The five layers are filled at once, each in a child process that shares the layout read so far,

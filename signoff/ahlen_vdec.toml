@@ -36,11 +36,6 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
-# DECKS
-# The kit's extra rules take over an hour on this die and a release of this size leaves them out
-[decks]
-extra_rules = false
-
 # SPARE CELLS
 # No check of the sign-off reports the 94 spare groups (spare_g000 to spare_g093): structure, equiv,
 # rtl, constrained, clocks and electrical pass with them in runs r18 and r20, so no entry lists them
@@ -147,13 +142,13 @@ reason = "scan flops, their chains and the scan output multiplexers ahead of the
 figure = "setup_slack_ns"
 min = 0.185
 
-# Power on the workload at typical, release 1.4: the core's 92.2 mW of release 1.3 (122.0 mW less
-# 29.8 mW in the pads, which the board's loads set) cut by 8%, and the clock network at most the
-# 18.4 mW it took before the clock balance of release 1.2, its clock gates included
+# Power on the workload at typical, release 1.5: the clock network 10% below release 1.4's
+# 17.55 mW (run r37), which the register trees built to the clocking plan are to give, and the
+# whole chip below release 1.4's 113.31 mW by that saving less a margin
 [[goal]]
 figure = "power_mw"
-max = 114.6
+max = 112.0
 
 [[goal]]
 figure = "clock_power_mw"
-max = 18.4
+max = 15.8
