@@ -41,9 +41,19 @@ Checks
      - BIST started over SPI during video on all six channels ends with ``BIST_DONE`` set, every fail
        bit clear, a run of 20,500 to 20,510 ``core_clk`` cycles, and no 0x00 or 0xFF outside a timing
        code on any channel. With one read data bit of macro m stuck while BIST runs, the run fails on
-       fail bit m alone, for each of the twelve macros.
+       fail bit m alone, for each of the twelve macros. Every run is made at seeds 1, 2 and 3 of the
+       random starting values, with the reset release flops started released.
+       ``check-bist-synth`` makes the same runs on ``1_synth.v``.
      - Macro 7 with data bit 5 stuck at 0 (``--stuck-macro 7``), and the same fault kept from reset on
-       (``--whole-run``), which also puts 0x00 bytes on channel 3
+       (``--whole-run``), which also puts 0x00 bytes on channel 3. ``check-bist-planted`` leaves
+       ``regs_held`` at a random start and passes only if the run then fails with lane 0 sending
+       1,440 active bytes a line
+   * - ``check-spread``
+     - ``check_spread.tcl`` on the final database and its slow extraction
+     - The ``core_clk`` arrival at slow over the registers that the clock balance owns, gated ones
+       included and the unused spare flops reported apart, spreads over at most 0.55 ns
+     - Release 1.4's final database (0.626 ns), and ``check-spread-planted``, a copy of the final
+       database with delay cells in front of one register's clock pin, which must fail and name it
    * - ``check-reset-final``
      - ``reset_xsim.py`` on ``6_final.v``
      - As ``check-reset``
@@ -212,18 +222,28 @@ Not covered
 
 * The simulation has no delays. Timing in the ``bist`` mode at 108 MHz is the sign-off timing's, and
   the macro model is functional only.
-* One format (NTSC 960H) and one start moment are run, from one starting state. Up to release 1.3
-  every signal started at a random value (one seed). From release 1.4 every signal starts at one, so
-  that the fall of ``rst_n`` at time zero reaches each register's reset pin as a falling edge: the
-  cells' models take an asynchronous reset at that edge or at a clock edge while it is low, where
-  the silicon takes it at the level. With random starting values a reset net could start low and
-  never fall, and a register behind a clock gate that stays shut until software writes it kept its
-  random value. On run r35's synthesized and final netlists, where synthesis gates such registers,
-  channel 0's and 1's standard registers so stayed at 720H, lane 0 sent 1,440 active bytes a line,
-  and the normal run failed, while the sign-off's gate simulation of the same netlists passed every
-  bench case. With every signal starting at one, the normal run on r35's final netlist passed
-  (20,506 cycles) and a run with macro 5's bit 5 stuck failed on ``BIST_FAIL0`` bit 5 alone. Registers
-  without a reset therefore start at one in every run, not at random values.
+* One format (NTSC 960H) and one start moment are run, at three seeds of the starting state. Up to
+  release 1.3 every signal started at a random value (one seed), and release 1.4 started every signal
+  at one, so that the fall of ``rst_n`` at time zero reaches each register's reset pin as a falling
+  edge: the cells' models take an asynchronous reset at that edge or at a clock edge while it is low,
+  where the silicon takes it at the level. With random starting values a reset net could start low
+  and never fall, and a register behind a clock gate that stays shut until software writes it kept
+  its random value (run r35: channel 0's and 1's standard registers stayed at 720H and lane 0 sent
+  1,440 active bytes a line).
+* From release 1.5 every signal starts at random (``+verilator+rand+reset+2``, seeds 1, 2 and 3),
+  except the flops whose outputs reach a register's clear or preset pin. ``scripts/reset_release.py``
+  finds them by tracing each such pin back through buffers and gates in the netlist, to flop outputs
+  and ports, and works out the start value that keeps every reset pin released. On release 1.4's
+  netlists it found 26: the eight synchronizers' ``held`` stages, the units' release registers
+  (``front_held``, ``resample_held``, ``store_held[5:0]``, ``comb_held``, ``demod_held``,
+  ``pack_held``, ``regs_held`` and ``bist_held``) and the four soft reset bits of the register block.
+  The script fails if a traced flop is missing from its list or a listed one is not traced. Every run
+  checks that each register with a clear holds its reset value when ``rst_n`` rises (5,213 of 5,213
+  on release 1.4's final netlist).
+* The planted case: with ``regs_held`` at a random start, the seeds from 4 up are tried until one
+  starts it at 0, and that run must fail with lane 0 sending 1,440 bytes a line. A seed that starts it
+  at 1 plants nothing, and one at which the run fails on other channels only is passed over. On
+  release 1.4's final netlist seed 7 was the first, and channels 0, 1, 4 and 5 stayed at 720H.
 * The March patterns themselves are not compared against the interface's table, only their outcome.
 * A fault is injected on the read data only, not on the address, enables or write data.
 

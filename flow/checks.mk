@@ -1,5 +1,6 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. Each reads finished files and fails on a miss.
+# Recipe lines that hold a failure message are not echoed, so that a passing log shows none.
 ROUTED_ODB ?= $(FLOW_DIR)/6_final.odb
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 CHECKS_DIR ?= $(FLOW_DIR)/checks
@@ -7,7 +8,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 # Spares used by a metal-only change, USED_SPARES=FILE, for the scan, spare and load checks
 USED_SPARES ?=
 
-.PHONY: check-scan check-reset check-em check-trunk check-layers check-clock-routes check-ir check-spares check-loads
+.PHONY: check-scan check-reset check-em check-trunk check-layers check-clock-routes check-ir check-spares check-loads check-spread check-spread-planted
 
 check-scan: $(ROUTED_ODB) scripts/scan_shift_sim.py $(USED_SPARES)
 	python3 scripts/scan_shift_sim.py $(ROUTED_ODB) --work $(CHECKS_DIR)/scan$(if $(USED_SPARES), --used-spares $(USED_SPARES))
@@ -42,6 +43,33 @@ check-spares: $(SPARES_ODB) scripts/check_spares.tcl $(USED_SPARES)
 
 check-loads: $(ROUTED_ODB) scripts/check_loads.tcl $(USED_SPARES)
 	CHECK_ODB=$(ROUTED_ODB) USED_SPARES=$(USED_SPARES) $(CHECK_OPENROAD) scripts/check_loads.tcl
+
+# CLOCK ARRIVAL SPREAD
+# core_clk arrival at slow over the registers that the clock balance owns, gated ones included, on
+# the slow extraction written beside the final database. Spare flops are reported apart.
+SPREAD_SPEF ?= $(basename $(ROUTED_ODB))_slow.spef
+SPREAD_BOUND_NS ?= 0.55
+check-spread: $(ROUTED_ODB) $(SPREAD_SPEF) scripts/check_spread.tcl flow/common.tcl $(SDC_FILE)
+	CHECK_ODB=$(ROUTED_ODB) SPREAD_SPEF=$(SPREAD_SPEF) SPREAD_BOUND_NS=$(SPREAD_BOUND_NS) \
+	  SPREAD_REPORT=$(CHECKS_DIR)/spread/spread.txt NUM_CORES=1 $(CHECK_OPENROAD) scripts/check_spread.tcl
+
+# The spread check must fail on a copy of the final database with delay cells in front of one
+# register's clock pin, and name that register as the latest. The copy is deleted once it has.
+SPREAD_PLANTED_DIR := $(CHECKS_DIR)/spread_planted
+check-spread-planted: $(ROUTED_ODB) $(SPREAD_SPEF) scripts/check_spread.tcl scripts/plant_late_register.tcl flow/common.tcl
+	rm -rf $(SPREAD_PLANTED_DIR)
+	mkdir -p $(SPREAD_PLANTED_DIR)
+	CHECK_ODB=$(ROUTED_ODB) SPREAD_SPEF=$(SPREAD_SPEF) SPREAD_BOUND_NS=$(SPREAD_BOUND_NS) PLANTED_DIR=$(SPREAD_PLANTED_DIR) \
+	  NUM_CORES=1 $(CHECK_OPENROAD) scripts/plant_late_register.tcl
+	@if $(MAKE) --no-print-directory check-spread ROUTED_ODB=$(SPREAD_PLANTED_DIR)/6_final.odb \
+	  SPREAD_SPEF=$(SPREAD_PLANTED_DIR)/6_final_slow.spef CHECKS_DIR=$(SPREAD_PLANTED_DIR) > $(SPREAD_PLANTED_DIR)/check.log 2>&1; then \
+	  cat $(SPREAD_PLANTED_DIR)/check.log; echo "check-spread-planted: FAIL the check passed the planted register"; exit 1; fi
+	@register=$$(cat $(SPREAD_PLANTED_DIR)/register.txt); \
+	grep "^spread: FAIL core_clk arrival spread" $(SPREAD_PLANTED_DIR)/check.log | grep -q -F "latest $$register/CLK at" || \
+	  { cat $(SPREAD_PLANTED_DIR)/check.log; echo "check-spread-planted: FAIL the check failed, but not on $$register"; exit 1; }
+	grep -E "^(balance owns|Spread) " $(SPREAD_PLANTED_DIR)/check.log
+	rm $(SPREAD_PLANTED_DIR)/6_final.odb $(SPREAD_PLANTED_DIR)/6_final_slow.spef
+	@echo "check-spread-planted: the check fails with $$(cat $(SPREAD_PLANTED_DIR)/register.txt) delayed past the bound"
 
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py
@@ -100,13 +128,13 @@ check-clock-gates-fault:
 	mkdir -p $(GATE_FAULT_DIR)/banks $(GATE_FAULT_DIR)/scan_enable
 	grep -q '^  yosys connect -port $$name SCE' flow/synth.tcl
 	sed '/^  yosys connect -port $$name SCE/d' flow/synth.tcl > $(GATE_FAULT_DIR)/synth_scan_enable.tcl
-	if FLOW_DIR=$(GATE_FAULT_DIR)/banks CLOCK_GATE_MIN_BANK=100000 yosys -q -l $(GATE_FAULT_DIR)/banks.log \
+	@if FLOW_DIR=$(GATE_FAULT_DIR)/banks CLOCK_GATE_MIN_BANK=100000 yosys -q -l $(GATE_FAULT_DIR)/banks.log \
 	  -c flow/synth.tcl > /dev/null 2>&1; then echo "check-clock-gates-fault: FAIL synthesis passed with no gate"; exit 1; fi
-	grep -q "clock gating converted no register" $(GATE_FAULT_DIR)/banks.log || \
+	@grep -q "clock gating converted no register" $(GATE_FAULT_DIR)/banks.log || \
 	  { echo "check-clock-gates-fault: FAIL synthesis failed, but not for want of gates"; exit 1; }
-	if FLOW_DIR=$(GATE_FAULT_DIR)/scan_enable yosys -q -l $(GATE_FAULT_DIR)/scan_enable.log \
+	@if FLOW_DIR=$(GATE_FAULT_DIR)/scan_enable yosys -q -l $(GATE_FAULT_DIR)/scan_enable.log \
 	  -c $(GATE_FAULT_DIR)/synth_scan_enable.tcl > /dev/null 2>&1; then \
 	  echo "check-clock-gates-fault: FAIL synthesis passed with scan enables tied low"; exit 1; fi
-	grep -q "Assertion failed: selection contains .* elements instead of the asserted" $(GATE_FAULT_DIR)/scan_enable.log || \
+	@grep -q "Assertion failed: selection contains .* elements instead of the asserted" $(GATE_FAULT_DIR)/scan_enable.log || \
 	  { echo "check-clock-gates-fault: FAIL synthesis failed, but not on the scan enable check"; exit 1; }
 	@echo "check-clock-gates-fault: synthesis stops with no gate and with scan enables off test_mode"

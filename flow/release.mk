@@ -6,6 +6,7 @@ RELEASE_1_3_COMMIT := 99aaf39
 RELEASE_1_3_PATCH := eco/irq_active_low.patch
 RELEASE_CHECK_DIR ?= $(FLOW_DIR)/checks
 
+# Recipe lines that hold a failure message are not echoed, so that a passing log shows none
 .PHONY: check-release-source check-release-source-fault check-cases release-fingerprint check-fingerprint
 check-release-source:
 	scripts/check_release_source.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_PATCH)
@@ -20,11 +21,11 @@ check-release-source-fault:
 	cp -r rtl model design.json $(SOURCE_FAULT_DIR)/tree/
 	sed -i 's/ ^ irq_active_low;$$/;/' $(SOURCE_FAULT_DIR)/tree/rtl/spi_regs.sv
 	test $$(diff rtl/spi_regs.sv $(SOURCE_FAULT_DIR)/tree/rtl/spi_regs.sv | grep -c '^[<>]') -eq 2
-	if scripts/check_release_source.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_PATCH) $(SOURCE_FAULT_DIR)/tree \
+	@if scripts/check_release_source.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_PATCH) $(SOURCE_FAULT_DIR)/tree \
 	  > $(SOURCE_FAULT_DIR)/check.log 2>&1; then \
 	  cat $(SOURCE_FAULT_DIR)/check.log; echo "check-release-source-fault: FAIL the check passed a changed line"; exit 1; fi
-	cat $(SOURCE_FAULT_DIR)/check.log
-	grep -q "^+++ .*/rtl/spi_regs.sv" $(SOURCE_FAULT_DIR)/check.log || \
+	grep '^[-+ @]' $(SOURCE_FAULT_DIR)/check.log
+	@grep -q "^+++ .*/rtl/spi_regs.sv" $(SOURCE_FAULT_DIR)/check.log || \
 	  { echo "check-release-source-fault: FAIL the check failed, but not on rtl/spi_regs.sv"; exit 1; }
 	@echo "check-release-source-fault: the source check fails on a copy with one line of rtl/spi_regs.sv changed"
 
@@ -38,7 +39,7 @@ check-cases:
 	cp -r model $(CASES_CHECK_DIR)/
 	rm -rf $(CASES_CHECK_DIR)/model/__pycache__
 	cd $(CASES_CHECK_DIR) && PYTHONDONTWRITEBYTECODE=1 python3 -m model.make_cases > cases.log
-	diff -r -q $(CASES_DIR) $(CASES_CHECK_DIR)/tests/cases || \
+	@diff -r -q $(CASES_DIR) $(CASES_CHECK_DIR)/tests/cases || \
 	  { echo "check-cases: FAIL the model's cases differ from $(CASES_DIR)"; exit 1; }
 	@echo "check-cases: $$(ls $(CASES_CHECK_DIR)/tests/cases | grep -v -x streams | wc -l) cases and their streams regenerated unchanged"
 

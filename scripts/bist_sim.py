@@ -8,6 +8,8 @@ import sys
 import time
 from pathlib import Path
 
+import reset_release
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 MACRO_CELL = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 MACROS = 12
@@ -58,7 +60,7 @@ def run(command, log, cwd=None, timeout=3600):
 
 
 def fail_bit(macro):
-    return f"BIST_FAIL{macro // 8} bit {macro % 8}"
+    return f"status register {macro // 8} bit {macro % 8}"
 
 
 # NETLIST
@@ -82,7 +84,7 @@ def find_macros(netlist):
     return macros, sorted(physical)
 
 
-def write_macro_file(path, macros):
+def macro_code(macros):
     names = "".join(f"      {m}: return \"{macros[m].lstrip(chr(92))}\";\n" for m in range(MACROS))
     forces = ""
     releases = ""
@@ -91,7 +93,7 @@ def write_macro_file(path, macros):
         forces += (f"      {m}: force {instance}.A_DOUT = ({instance}.i_SRAM_1P_behavioral_bm_bist.dr_r & stuck_keep)"
                    f" | stuck_set;\n")
         releases += f"      {m}: release {instance}.A_DOUT;\n"
-    path.write_text(f"""function automatic string macro_name(input int macro);
+    return f"""function automatic string macro_name(input int macro);
     case (macro)
 {names}      default: return "none";
     endcase
@@ -112,14 +114,65 @@ def write_macro_file(path, macros):
       end
     endcase
   endtask
-""")
+"""
+
+
+# RELEASE FLOPS
+# Each release flop starts at the value that keeps its reset nets high, unless the run names it with
+# +random_start_NNN, and so does the reset port. This is done in a static initializer, which runs
+# ahead of the initial blocks and of the simulator's first look at its event expressions, so that
+# the bench's rst_n = 0 at time zero is a falling edge whatever the seed.
+def release_code(trace, released, reset_states, cell_states):
+    flops = sorted(trace["flops"])
+    lines = ["", "  // RELEASE FLOPS", "  function automatic bit start_released();", "    rst_n = 1'b1;"]
+    for index, name in enumerate(flops):
+        instance = f"dut.{reset_release.instance_reference(name)}"
+        states = cell_states[trace["flops"][name]["cell"]]
+        lines += [f"    if ($test$plusargs(\"random_start_{index:03d}\")) begin",
+                  f"      $display(\"START {name} %b random\", {instance}.IQ);",
+                  "    end else begin"]
+        lines += [f"      {instance}.{state} = 1'b{released[name]};" for state in states]
+        lines += [f"      $display(\"START {name} %b released\", {instance}.IQ);", "    end"]
+    lines += ["    return 1'b1;", "  endfunction", "", "  bit started_released = start_released();"]
+
+    # Every register with a clear or preset must hold its reset value when rst_n rises. A register
+    # whose reset pin saw no falling edge and whose clock stayed shut keeps its random value.
+    registers = sorted(reset_states.items())
+    lines += ["", "  // RESET STATES", "  int reset_held;", "  int reset_shown;", "",
+              "  always @(posedge rst_n) begin", "    reset_held = 0;", "    reset_shown = 0;"]
+    for name, value in registers:
+        instance = f"dut.{reset_release.instance_reference(name)}"
+        lines += [f"    if ({instance}.IQ === 1'b{value}) begin", "      reset_held++;",
+                  "    end else if (reset_shown < 8) begin",
+                  f"      $display(\"RESET MISSED {name} %b\", {instance}.IQ);", "      reset_shown++;", "    end"]
+    lines.append(f"    $display(\"RESET %0d of {len(registers)} registers held their reset value when rst_n rose\", "
+                 "reset_held);")
+    lines.append("  end")
+    return "\n".join(lines) + "\n"
+
+
+# The state variables of each flop model, all of which follow the flop's state outside a clash of
+# clear and preset
+def flop_states(cells_verilog, cells):
+    states = {}
+    for cell, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", cells_verilog, re.S | re.M):
+        if cell in cells:
+            states[cell] = re.findall(r"^\s*reg\s+(\w+)\s*;", body, re.M)
+    for cell in cells:
+        if "IQ" not in states.get(cell, []):
+            fail(f"the model of {cell} has no state variable IQ")
+    return states
 
 
 # BUILD
-def build(work, netlist, physical, kit):
+def cell_models(work):
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {os.environ['STDCELL_LIB_SLOW']}; "
          f"read_liberty -ignore_miss_func {os.environ['IO_LIB_SLOW']}; write_verilog -noattr {work / 'cells.v'}"],
         work / "cells.log")
+    return (work / "cells.v").read_text()
+
+
+def build(work, netlist, physical, kit):
     modelled = set(re.findall(r"^module\s+(\w+)", (work / "cells.v").read_text(), re.M))
     shells = [cell for cell in physical if cell not in modelled]
     (work / "shells.v").write_text(CLOCK_GATE + BOND_PAD + "".join(f"module {cell} ();\nendmodule\n" for cell in shells))
@@ -205,10 +258,71 @@ def judge(results):
     return misses
 
 
+def trace_release(netlist, random_start):
+    try:
+        trace = reset_release.trace(netlist, reset_release.liberty_from_environment())
+        released, _ = reset_release.released_states(trace)
+        states = reset_release.reset_states(trace)
+    except reset_release.TraceError as error:
+        fail(f"reset trace: {error}")
+    misses = reset_release.check_expected(trace["flops"])
+    if misses:
+        fail("reset trace: " + "; ".join(misses))
+    names = sorted(trace["flops"])
+    random_indices = set()
+    for pattern in random_start:
+        expression = reset_release.pattern_expression(pattern)
+        matched = [index for index, name in enumerate(names) if expression.fullmatch(name)]
+        if not matched:
+            fail(f"--random-start {pattern} names no traced release flop")
+        random_indices.update(matched)
+    return trace, released, states, sorted(random_indices)
+
+
+def read_release(log, trace):
+    text = log.read_text()
+    starts = {name: (int(value), kind) for name, value, kind in
+              re.findall(r"^START (\S+) ([01]) (released|random)$", text, re.M)}
+    missing = sorted(set(trace["flops"]) - set(starts))
+    if missing:
+        fail(f"the simulation gave no start value of {len(missing)} release flops, first {missing[0]}, see {log}")
+    held = re.search(r"^RESET (\d+) of (\d+) registers held their reset value when rst_n rose$", text, re.M)
+    if not held:
+        fail(f"the simulation did not report the registers' reset values, see {log}")
+    missed = [f"{name} at {value}" for name, value in re.findall(r"^RESET MISSED (\S+) ([01])$", text, re.M)]
+    return starts, int(held.group(1)), int(held.group(2)), missed
+
+
+# PLANTED FAULT
+# regs_held left at a random start of 0 holds regs_rst_n low from time zero with no falling edge, so
+# the channels' standard registers, behind clock gates that open only on a write to a channel's
+# control register, keep their random values, and a channel whose format bit starts at 0 sends 720H
+# lines. Lane 0 must be among them, and no channel may send lines of any other length.
+LANE0_CHANNELS = (0, 1)
+SHORT_LINE_BYTES = 1440
+
+
+def judge_planted(log, results, misses):
+    text = log.read_text()
+    lengths = {channel: [int(count) for count in re.findall(
+        rf"^VIOLATION channel {channel} byte \w+: EAV after (\d+) active bytes", text, re.M)]
+        for channel in range(6)}
+    found = []
+    for channel in range(6):
+        if lengths[channel]:
+            found.append(f"channel {channel} EAV after {', '.join(map(str, lengths[channel]))} active bytes, "
+                         f"{results['lanes'][channel]['framing']} framing errors in "
+                         f"{results['lanes'][channel]['lines']} lines")
+    lane0 = all(lengths[channel] for channel in LANE0_CHANNELS)
+    other = any(set(lengths[channel]) - {SHORT_LINE_BYTES} for channel in range(6))
+    return bool(misses) and lane0 and not other, found
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="the final netlist, 6_final.v")
+    parser.add_argument("netlist", help="the final netlist, 6_final.v, or the synthesized one, 1_synth.v")
     parser.add_argument("--work", default="build/checks/bist")
+    parser.add_argument("--seed", type=int, required=True, help="seed of the random starting values")
     parser.add_argument("--stuck-macro", type=int, choices=range(MACROS), metavar="M",
                         help="force one read data bit of macro M, numbered as BIST_FAIL0 and BIST_FAIL1 number them")
     parser.add_argument("--stuck-bit", type=int, default=5, choices=range(32), metavar="BIT")
@@ -217,40 +331,58 @@ def main():
                         help="with --stuck-macro: keep the fault from reset on, not only while BIST runs")
     parser.add_argument("--expect-fail", action="store_true",
                         help="with --stuck-macro: pass only if the run fails on exactly that macro's fail bit")
+    parser.add_argument("--random-start", action="append", default=[], metavar="PATTERN",
+                        help="release flops matching PATTERN start at random values instead of released")
+    parser.add_argument("--expect-lane0-720h", action="store_true",
+                        help="with --random-start: pass only if every such flop starts asserting its reset and "
+                             f"lane 0 sends {SHORT_LINE_BYTES} active bytes a line")
     args = parser.parse_args()
     if (args.expect_fail or args.whole_run) and args.stuck_macro is None:
         fail("--expect-fail and --whole-run need --stuck-macro")
     if args.expect_fail and args.whole_run:
         fail("--expect-fail judges a fault present while BIST runs, not --whole-run")
+    if args.expect_lane0_720h and (not args.random_start or args.stuck_macro is not None):
+        fail("--expect-lane0-720h needs --random-start and no --stuck-macro")
+    if args.seed <= 0:
+        fail("the seed must be positive")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     netlist = Path(args.netlist).resolve()
     if not netlist.is_file():
         fail(f"{netlist} does not exist")
-    for name in ("PDK_ROOT", "STDCELL_LIB_SLOW", "IO_LIB_SLOW"):
+    for name in ("PDK_ROOT", "STDCELL_LIB_SLOW", "IO_LIB_SLOW", "SRAM_LIB_SLOW"):
         if not os.environ.get(name):
             fail(f"{name} is not set")
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
 
     macros, physical = find_macros(netlist)
-    write_macro_file(work / "bist_macros.svh", macros)
+    trace, released, reset_states, random_indices = trace_release(netlist, args.random_start)
+    print(f"reset trace: {len(trace['flops'])} release flops, each in the expected list, reach "
+          f"{len(trace['reset_pins'])} clear and preset pins of {len(reset_states)} registers")
+    cells_verilog = cell_models(work)
+    cell_states = flop_states(cells_verilog, {flop["cell"] for flop in trace["flops"].values()})
+    (work / "bist_macros.svh").write_text(macro_code(macros) +
+                                          release_code(trace, released, reset_states, cell_states))
     binary, build_seconds = build(work, netlist, physical, kit)
 
     # Run
     label = "normal"
     if args.stuck_macro is not None:
         label = f"stuck{args.stuck_macro}_whole" if args.whole_run else f"stuck{args.stuck_macro}"
-    log = work / f"{label}.log"
-    # Every signal starts at one, so that rst_n's fall at time zero reaches each register's reset pin
-    # as a falling edge. The cells' models take an asynchronous reset at a falling edge of RESET_B or
-    # at a clock edge while it is low, where the silicon takes it at the level. With random starting
-    # values (+verilator+rand+reset+2, up to release 1.3) a reset net could start low and never fall,
-    # and a register behind a clock gate that stays shut until software writes it then kept its
-    # random value: on release 1.4's synthesized and final netlists (run r35) channel 0's and 1's
-    # standard registers stayed at 720H, and lane 0 sent 1,440 active bytes a line. The sign-off's
-    # gate simulation of the same netlists passed every bench case.
-    command = [str(binary), "+verilator+rand+reset+1", f"+period_ns={CORE_PERIOD_NS}",
-               f"+stream={REPOSITORY / STREAM}"]
+    if args.random_start:
+        label = "planted"
+    log = work / f"{label}_seed{args.seed}.log"
+    # Every signal starts at a random value, except the flops whose outputs reach a clear or preset pin.
+    # They start released, so that rst_n's fall at time zero reaches each register's reset pin as a
+    # falling edge. The cells' models take an asynchronous reset at a falling edge of RESET_B or at a
+    # clock edge while it is low, where the silicon takes it at the level. A reset net that starts low
+    # never falls, and a register behind a clock gate that stays shut until software writes it then
+    # keeps its random value. On release 1.4's synthesized and final netlists (run r35) channel 0's and
+    # 1's standard registers so stayed at 720H and lane 0 sent 1,440 active bytes a line, while the
+    # sign-off's gate simulation of the same netlists passed every bench case.
+    command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+               f"+period_ns={CORE_PERIOD_NS}", f"+stream={REPOSITORY / STREAM}"]
+    command += [f"+random_start_{index:03d}" for index in random_indices]
     if args.stuck_macro is not None:
         command += [f"+stuck_macro={args.stuck_macro}", f"+stuck_bit={args.stuck_bit}",
                     f"+stuck_value={args.stuck_value}"] + (["+stuck_whole_run"] if args.whole_run else [])
@@ -258,9 +390,15 @@ def main():
     run(command, log, cwd=work, timeout=900)
     run_seconds = time.time() - started
     results = read_results(log)
+    starts, held, registers, missed = read_release(log, trace)
 
     cycles = results["cycles"]
     lanes = results["lanes"]
+    forced = [name for name, (value, kind) in starts.items() if kind == "released" and value == released[name]]
+    random = [f"{name} at {value}" for name, (value, kind) in sorted(starts.items()) if kind == "random"]
+    print(f"seed {args.seed}: {len(forced)} of {len(trace['flops'])} release flops started released"
+          + (f", {', '.join(random)} at random" if random else ""))
+    print(f"reset: {held} of {registers} registers with a clear held their reset value when rst_n rose")
     print(f"BIST run {cycles} core_clk cycles, {cycles * results['period_ns'] / 1000:.1f} us at "
           f"{results['period_ns']} ns, from the start frame's last SPI edge to irq")
     print(f"lanes: {sum(lane['bist_bytes'] for lane in lanes.values())} bytes during BIST and "
@@ -273,7 +411,13 @@ def main():
     failing = [m for m in range(MACROS) if results["fail"] >> m & 1]
     misses = judge(results)
     if results["fail"] >> MACROS:
-        misses.append(f"BIST_FAIL1 reads 0x{results['fail'] >> 8:02x}, but its bits 7:4 read as 0")
+        misses.append(f"status register 1 reads 0x{results['fail'] >> 8:02x}, but its bits 7:4 read as 0")
+    if len(forced) + len(random) != len(trace["flops"]):
+        misses.append(f"{len(trace['flops']) - len(forced) - len(random)} release flops did not start at the "
+                      f"released value")
+    if held != registers:
+        misses.append(f"{registers - held} of {registers} registers did not hold their reset value when rst_n rose, "
+                      f"among them {', '.join(missed)}")
 
     # Stuck run
     if args.expect_fail:
@@ -281,19 +425,42 @@ def main():
                 f"{args.stuck_value}"
         reported = ", ".join(fail_bit(m) for m in failing) or "no fail bit"
         if failing == [args.stuck_macro] and not misses:
-            print(f"bist: PASS {stuck} fails the run on {reported} alone")
+            print(f"bist: PASS seed {args.seed}, {stuck} fails the run on {reported} alone")
             return
-        fail(f"{stuck} gave {reported}" + "".join(f"; {miss}" for miss in misses))
+        fail(f"seed {args.seed}, {stuck} gave {reported}" + "".join(f"; {miss}" for miss in misses))
 
     if failing:
         misses.append("fail bits set: " + ", ".join(f"{fail_bit(m)} (macro {m}, {macros[m].lstrip(chr(92))})"
                                                      for m in failing))
+
+    # Planted run
+    if args.expect_lane0_720h:
+        released_anyway = [name for name, (value, kind) in starts.items() if kind == "random" and
+                           value == released[name]]
+        # Exit 3 and 4 tell the make target to try its next seed: nothing planted, or a failing run
+        # whose short lines miss lane 0. A planted run that passes ends the search as a miss.
+        if released_anyway:
+            print(f"bist: seed {args.seed} starts {', '.join(released_anyway)} released, so nothing is planted")
+            sys.exit(3)
+        expected, found = judge_planted(log, results, misses)
+        for line in found + misses:
+            print(f"  {line}")
+        if expected:
+            print(f"bist: PASS seed {args.seed}, the planted run fails with lane 0 sending {SHORT_LINE_BYTES} "
+                  f"active bytes a line")
+            return
+        if misses:
+            print(f"bist: seed {args.seed}, the planted run fails, but not with lane 0 alone sending "
+                  f"{SHORT_LINE_BYTES} active bytes a line")
+            sys.exit(4)
+        fail(f"seed {args.seed}, the planted run passed with the flop asserting its reset from the start")
+
     if misses:
         for miss in misses:
             print(f"  {miss}")
-        fail(f"{len(misses)} of the BIST run's checks")
-    print(f"bist: PASS done, twelve fail bits clear, no reserved byte on six channels, {cycles} cycles "
-          f"({cycles * results['period_ns'] / 1000:.1f} us)")
+        fail(f"seed {args.seed}, {len(misses)} of the BIST run's checks")
+    print(f"bist: PASS seed {args.seed}, done, twelve fail bits clear, no reserved byte on six channels, "
+          f"{cycles} cycles ({cycles * results['period_ns'] / 1000:.1f} us)")
 
 
 if __name__ == "__main__":
