@@ -39,7 +39,28 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 }
 
 # COARSE SYNTHESIS
-synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The coarse steps of synth are written out so that wreduce leaves the kept registers whole. It cut
+# the copied sign bit of the burst unit's sine and cosine registers, and the 8 by 7 products that
+# followed could not be proved against the RTL's 8 by 8 ones: 14 compare points of r37's RTL
+# equivalence rested on random cycles.
+hierarchy -check -top $top
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce t:* t:\$*dff* a:keep %i %d
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
 synth -top $top -run fine:check
 chformal -remove
 delete t:\$print
