@@ -407,27 +407,23 @@ without a load is removed, up the tree (four in r18, which ``make check-loads`` 
 
 Release 1.3's clock balance on the routed database (see the ECO section) padded the registers of
 clock gates with strings of ``sg13g2_buf_2``, because the tree builder hangs each gate high in its
-half's tree: a gate's registers came two to six stages ahead of the ungated ones, and the halves'
-trees came out a level apart. From release 1.4 the tree step corrects both before timing repair:
+half's tree. Release 1.4 gave the halves equal levels and hung each gate at its registers' depth,
+but kept the tree builder's binary register trees, 11 cells deep, with 2,525 buffers and 483 dummy
+loads in the two of them (r37).
 
-- The halves get the same number of levels. The level of a tree net counts the buffers from its
-  half's root, and a half's depth is the level that holds most of its registers. The shallower half
-  gets a buffer at its root (release 1.4: north 11, south 10 before, 11 and 11 after).
-- The halves' arrivals are matched. The south half's extra level is a buffer beside its root, the
-  north's a long repeated wire, so with equal levels the south registers still came 0.255 ns ahead
-  at slow. The level buffer takes the cell of ``CLOCK_BALANCE_DELAYS`` or the root buffer that
-  brings the halves' mean arrivals nearest. In r33 that was a ``dlygate4sd1_1``, 0.088 ns late on the
-  tree stage's estimates against 0.255 ns early with the root buffer; on the routed extraction it
-  left the south half 0.279 ns late, and the routed balance gave the level buffer a ``buf_2``, so the
-  tree stage's estimates do not serve for this match.
-- Each clock gate on a half tree moves to the deepest tree net with room within 150 um of it, down
-  to the level where its registers take as many stages as the half's ungated ones. The tree is
-  narrow where gates want to hang (north level 8 has 16 nets), so a gate still short of its level
-  gets one delay element ahead of its clock pin: ``buf_2``, ``dlygate4sd2_1`` or
-  ``dlygate4sd3_1`` for one, two or more stages (a stage takes 0.2 to 0.3 ns at slow). A clock
-  wire of 1 mm would cost about 30 uW on its own, against about 2 uW for the element, so no gate
-  moves farther. In r33, 82 gates moved and 187 got an element, and 19 tree buffers that the moves
-  left without a load were removed.
+From release 1.5 the tree step rebuilds each half's register tree to the clocking plan of the
+specification (Clock tree plan). The tree builder's leaves stay. Everything between them and the
+half's root goes, the tree builder's dummy loads with it, in the register trees and in the gated
+trees below the clock gates. The leaves are then grouped level by level, from the bottom up, by
+position: each group is halved along its wider side until it holds at most the level's fanout
+(``CLOCK_TREE_FANOUT``, 5, 5, 8, 8 and 8), and gets a buffer of the level's cell
+(``CLOCK_TREE_CELLS``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and three ``sg13g2_buf_16``) at its
+centre. A clock gate joins the units of the level at which its registers come as deep as the ungated
+ones, counted by the buffers below it: the tree builder gives every gated net a root buffer and
+leaves, so the gates join level 3. Registers that the tree builder hung on a branch join the nearest
+leaf with room. Both halves so have six cells below their root buffer by construction, and the level
+buffer and level match of release 1.4 have nothing left to do. The step that hangs gates by depth
+still runs after the sparse leaves; in the first build to the plan it moved 3 of the 222 gates.
 
 The tree builder does not hold its branch buffers to the fanout limit: below ``clock_gate_1``,
 the gate of the 120 registers of ``hold_word0`` and ``hold_word1``, it hung 32 buffers on one root

@@ -602,30 +602,190 @@ channel beside the middle row, and the tree builder grows a tree from each over 
 core, so that no net below the spine crosses the middle row.
 TopMetal1 carries no other signal.
 
-The tree builder balances each clock net's tree on its own: each half's register tree, and each
-clock gate's tree below its gate. In r17 the north register tree came out a buffer level deeper
-than the south one, and the gated trees one to three levels deep, so that at slow the two halves'
-mean register arrivals differed by 53 ps and the arrivals spread over 0.800 ns. Before routing,
-the estimates miss the routed arrivals by up to 0.25 ns a tree, too much to balance on. Releases 1.2
-and 1.3 therefore balanced the layout on the extraction of the routed database alone, in the ECO:
-each unit (a half's ungated registers, or a clock gate's registers) was brought to the mean arrival
-of the later half's register tree by buffers in front of its root pin. That padded the gated trees
-with 189 buffers and raised the registers' mean arrival at slow from 2.120 ns (r17) to 2.385 ns
-(r20).
+The tree builder balances each clock net's tree on its own, and before routing the estimates miss
+the routed arrivals by up to 0.25 ns a tree (r17). Releases 1.2 and 1.3 therefore balanced the layout
+on the extraction of the routed database, in the ECO, by buffers in front of each unit's root pin,
+which padded the gated trees with 189 buffers (r20). Release 1.4 gave the two halves equal levels,
+hung each clock gate at the depth of its registers and sized the units' first buffers in the ECO,
+but its register trees were still the tree builder's binary trees, 11 cells deep with about four
+loads a buffer and 483 dummy loads, and their arrivals spread over 0.626 ns at slow (r37).
 
-From release 1.4 the tree step gives the halves the same number of levels and matches their mean
-arrivals with the cell of the added level, and it hangs each clock gate at the depth of its
-registers, with one delay element where the tree has no room there (see the flow notes, Clock
-tree). The ECO first sizes the two register trees' first buffers so that the trees meet, then
-brings each unit to the mean of the two, with at most one delay element in front of its root pin
-and the size of its first tree buffer, and the second ECO round sizes those buffers again on its
-own extraction. The targets at slow are the two halves'
-mean register arrivals within 50 ps of each other and an arrival spread of at most 0.65 ns, gated
-registers included. The macros' tree is built apart and clocks them about 1.1 ns or more ahead of
-the register mean, which covers their 0.85 ns input hold at slow with no delay cell at their pins.
-From release 1.4 it has two roots, one south of the channel's south mouth for the row buffers
-south of the middle row's centre line and one north of the north mouth, on the spine, for those
-north of it, so that no macro clock net crosses the middle row.
+From release 1.5 each half's register tree is built to the plan below. The ECO then sizes the two
+halves' first buffers so that their mean register arrivals meet, and brings each unit to the mean
+of the two: a unit is a clock gate's registers or the ungated registers below one level-1 buffer of
+the plan, about 40 registers each. A unit takes the size of its first buffer and at most one delay
+element in front of its root pin, and the second ECO round sizes those buffers again on its own
+extraction. The targets at slow are the two halves' mean register arrivals within 50 ps of each
+other and an arrival spread of at most 0.55 ns over the registers that the balance owns, gated
+registers included and the unused spare flops apart.
+
+The macros' tree is built apart, with two roots, one south of the channel's south mouth for the row
+buffers south of the middle row's centre line and one north of the north mouth, on the spine, for
+those north of it, so that no macro clock net crosses the middle row. Three ``sg13g2_buf_16`` stages
+after ``u_clock_root`` clock the macros at 1.06 ns at slow (r37), ahead of the register mean by the
+lead that the plan below derives.
+
+Clock tree plan
+---------------
+
+The plan starts from the sinks of each half, the kit's fanout limit of 8 and the cells' delays at the
+slow corner (1.08 V, 125 C), and fixes the levels, the cell and fanout of each level and the expected
+arrivals. The tree builder still makes the leaves and the port clock trees. Its leaves group at most
+8 sinks within 60 um, as the fanout limit and the leaf slew allow, and everything above them is ours.
+
+.. list-table:: Sinks of ``core_clk`` by half
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks
+     - North
+     - South
+     - Both
+   * - Register clock pins on the half's tree, the 188 spare flops included
+     - 3,627
+     - 2,606
+     - 6,233
+   * - Their leaf buffers (8 sinks within 60 um)
+     - 503
+     - 379
+     - 882
+   * - Clock gates on the half's tree
+     - 94
+     - 128
+     - 222
+   * - Registers in both halves, ungated and gated
+     - 5,025
+     - 5,019
+     - 10,044
+
+Of the 10,044 registers, 6,045 are ungated and 3,999 sit behind the 222 gates.
+
+**Cells.** At slow, with an input slew of 0.15 ns, the kit's buffers give these delays (slow Liberty):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Cell
+     - Input, pF
+     - 0.03 pF
+     - 0.06 pF
+     - 0.1 pF
+     - 0.2 pF
+   * - ``sg13g2_buf_2``
+     - 0.0025
+     - 0.22 ns
+     - 0.29 ns
+     - 0.38 ns
+     - 0.60 ns
+   * - ``sg13g2_buf_4``
+     - 0.0035
+     - 0.22 ns
+     - 0.26 ns
+     - 0.31 ns
+     - 0.42 ns
+   * - ``sg13g2_buf_8``
+     - 0.0080
+     - 0.17 ns
+     - 0.19 ns
+     - 0.21 ns
+     - 0.27 ns
+   * - ``sg13g2_buf_16``
+     - 0.0159
+     - 0.16 ns
+     - 0.17 ns
+     - 0.18 ns
+     - 0.21 ns
+
+A clock wire takes 0.145 fF and 2.5 ohm a micrometre (the platform's clock wire figures), so 1 mm is
+0.145 pF and about 0.15 ns of distributed RC delay. A leaf drives 8 register clock pins and about
+100 um of wire, some 0.035 pF, in 0.22 ns with a ``sg13g2_buf_2``.
+
+**Depth.** The register mean is bounded from below by the macros. A register that drives a macro's
+address or data pin needs 0.58 ns of lead at slow (see SRAM read path and macro input hold), and the
+5% OCV on the two clock paths below ``u_clock_root`` (about 2 ns for the registers, 1 ns for the
+macros) adds 0.15 ns, so the earliest such register must arrive 0.73 ns after the macros. With the
+macros at 1.06 ns, the registers that drive macro pins must arrive at 1.79 ns or later, and with a
+spread of up to 0.55 ns around the mean the register mean must be at least about 2.0 ns in the
+routed layout. The half root's output arrives at about 0.95 ns at slow on placement estimates, and a
+tree level adds 0.18 to 0.27 ns. The fanout limit alone allows four levels below the half root
+(503 leaves, 63, 8, 1), a mean of about 1.9 ns on the estimates and 1.6 ns routed, which would give
+the macros a lead of only about 0.5 ns and bring back delay cells at up to 540 macro inputs. The
+plan therefore takes six levels below the half root, leaf included, in both halves, for a mean of
+about 2.25 ns on the estimates and 1.9 ns routed, a lead of about 0.85 ns.
+
+**Levels.** From the leaves up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 34 28
+
+   * - Level
+     - Cell
+     - Fanout
+     - Span and load
+     - Buffers north, south
+   * - leaf
+     - ``sg13g2_buf_2``
+     - 8
+     - 60 um, 0.035 pF
+     - 503, 379
+   * - 1
+     - ``sg13g2_buf_4``
+     - 5
+     - about 150 um, 0.05 pF
+     - 101, 76
+   * - 2
+     - ``sg13g2_buf_8``
+     - 5
+     - about 400 um, 0.1 pF
+     - 21, 16
+   * - 3
+     - ``sg13g2_buf_16``
+     - 8
+     - about 600 um, 0.15 pF, with the clock gates
+     - 14, 18
+   * - 4
+     - ``sg13g2_buf_16``
+     - 8
+     - the half, up to 1 mm
+     - 3, 3
+   * - 5
+     - ``sg13g2_buf_16``
+     - 8
+     - joins the level-4 buffers
+     - 1, 1
+
+Each level groups the units below it by position, halving along the wider side, and puts its buffer
+at the group's centre (``CLOCK_TREE_FANOUT`` and ``CLOCK_TREE_CELLS``). Levels 1 and 2 keep to five
+loads so that their wires stay short enough for a ``sg13g2_buf_4`` and a ``sg13g2_buf_8``. A clock
+gate's own tree is a root buffer and its leaves, so a gate with its tree is three cells deep, like a
+level-2 buffer with its level 1 and leaves, and the gates join the units of level 3. That is why
+level 3 takes up to eight loads: north it groups 21 level-2 buffers and 86 gates. No net of the plan
+is longer than the 1,471 um at which the repair step puts a repeater on a clock wire, so the tree has
+no repeaters, and its nets are routed at the default width on Metal2 to Metal5 like the other
+signals. Registers that the tree builder hung on a branch join the nearest leaf with room, and its
+dummy loads go from both register trees and the gated trees, since the balance in the ECO works on
+each unit's mean. Both halves have the same number of levels by construction.
+
+**Expected figures.** The register mean at slow comes to about 2.25 ns on placement estimates and,
+as in r37, some 0.35 ns less once routed, about 1.9 ns, with the macros about 0.85 ns ahead. Without
+the balance the arrivals spread over about 0.65 ns on the estimates, most of it between the level-1
+subtrees, which is why the balance works on level-1 units.
+
+**Clock power.** The tree's own switching is the capacitance of its nets, at 1.2 V and 108 MHz
+1.56 mW for each 10 pF, and its buffers' internal power, about 2 uW for a ``sg13g2_buf_4`` and 9 uW for
+a ``sg13g2_buf_16`` (r37's instances). In r37 the two register trees above their leaves held 330
+``sg13g2_buf_8`` at 5.19 mW, and the dummy loads 0.42 mW. The plan's levels 1 to 5 hold 177 nets of
+about 0.05 pF, 37 of 0.1 pF, 32 of 0.15 pF and 8 of 0.3 pF, about 19 pF or 3.0 mW, and 254 buffers
+with about 1.0 mW of internal power. The estimate is therefore 5.6 - 4.0 = 1.6 mW below r37's
+17.55 mW, about 15.9 mW, at the goal of 15.8 mW, with the leaves, the gates and the gated trees
+unchanged. The estimate leaves out the shorter nets that the plan's grouping gives against the
+binary tree's, which is where the rest of the saving must come from.
+
+``afe_clk`` and ``out_clk`` keep release 1.4's trees: the tree builder builds them in the same call with
+the same settings, and the plan and the removal of dummy loads leave them alone, so their 58 dummy
+loads stay.
 
 ``afe_clk`` enters on the west side beside the capture registers, and ``out_clk`` on the east side
 beside lanes 0 and 1.

@@ -1,16 +1,15 @@
 # CLOCK BALANCE
-# The tree builder balances each clock net's tree on its own: each half's register tree, and each
-# clock gate's tree below the gate. Before routing the estimates miss the routed arrivals by up to
-# 0.25 ns a tree (r17), too much to balance there. On the extraction of the routed database, at
-# slow, each unit's registers get a mean arrival: a unit is a clock gate's registers, or a half's
-# ungated registers. The target is the mean of the two halves' register trees, so that neither
-# half is padded to the later one. Each unit's first tree buffer takes the size of
-# CLOCK_BALANCE_SIZES that brings its mean nearest the target; a unit still earlier than the target
-# by at least half a CLOCK_BALANCE_STEP_NS then gets one delay element of CLOCK_BALANCE_DELAYS in
-# front of its root pin, the element and the size chosen together. Resizing leaves the wires as
-# they are, so the timer gives each size's arrivals on the extracted wires. The new elements'
-# wires are not extracted yet, so the second ECO round resizes again on its own
-# extraction. Spare flops belong to no unit.
+# Before routing the estimates miss the routed arrivals by up to 0.25 ns a tree (r17), too much to
+# balance there. On the extraction of the routed database, at slow, each unit's registers get a mean
+# arrival: a unit is a clock gate's registers, or the ungated registers below one buffer of the
+# register trees' level CLOCK_BALANCE_LEVEL (the level above the leaves in the clocking plan). The
+# target is the mean of the two halves, so that neither half is padded to the later one. Each unit's
+# first tree buffer takes the size of CLOCK_BALANCE_SIZES that brings its mean nearest the target; a
+# unit still earlier than the target by at least half a CLOCK_BALANCE_STEP_NS then gets one delay
+# element of CLOCK_BALANCE_DELAYS in front of its root pin, the element and the size chosen
+# together. Resizing leaves the wires as they are, so the timer gives each size's arrivals on the
+# extracted wires. The new elements' wires are not extracted yet, so the second ECO round resizes
+# again on its own extraction. Spare flops belong to no unit.
 source /opt/signoff/sdc.tcl
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDefUnits]
@@ -37,6 +36,10 @@ proc balance_unit {iterm} {
     set name [$inst getName]
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
       set unit [list $name [$inst findITerm CLK]]
+      break
+    }
+    if {[string match "clock_*_level$::env(CLOCK_BALANCE_LEVEL)_buffer_*" $name]} {
+      set unit [list $name [$inst findITerm A]]
       break
     }
     if {$name in {u_clock_spine_north u_clock_spine_south}} {
@@ -86,15 +89,22 @@ dict for {pin corners} $balance_pins {
   dict lappend units $name [get_pins $pin]
   dict set roots $name $root
 }
+# Units of ungated registers by half: the plan's subtrees and any registers left on a half's tree
+# above them
+proc ungated_units {half} {
+  lmap name [dict keys $::units] {
+    expr {[string match "clock_${half}_level*" $name] || $name eq "$half register tree" ? $name : [continue]}
+  }
+}
 foreach half {north south} {
-  if {![dict exists $units "$half register tree"]} {
-    error "clock balance: no registers on the $half register tree"
+  if {![llength [ungated_units $half]]} {
+    error "clock balance: no ungated registers on the $half register tree"
   }
 }
 # The unit's first tree buffer: the one buffer that its root pin's instance drives, or for a half's
 # register tree the buffer whose input is the root pin
 proc first_buffer {name root_inst} {
-  if {[string match *register* $name]} {
+  if {[string match *register* $name] || [string match clock_*_level* $name]} {
     return $root_inst
   }
   set output [expr {[$root_inst findITerm X] ne "NULL" ? [$root_inst findITerm X] : [$root_inst findITerm GCLK]}]
@@ -116,9 +126,20 @@ set means [dict map {name pins} $units {unit_mean $pins}]
 # placement estimates; on the routed extraction that put the south register tree 0.279 ns after
 # the north one, a target midway would have padded both halves by 0.14 ns, and with a buf_2 the
 # two trees came within 0.046 ns.
-set half_pins [list [dict get $units "north register tree"] [dict get $units "south register tree"]]
-set half_first [list [first_buffer "north register tree" [[dict get $roots "north register tree"] getInst]] \
-  [first_buffer "south register tree" [[dict get $roots "south register tree"] getInst]]]
+set half_pins {}
+set half_first {}
+foreach half {north south} {
+  lappend half_pins [concat {*}[lmap name [ungated_units $half] {dict get $units $name}]]
+  set root_output [[$balance_block findInst u_clock_spine_$half] findITerm X]
+  set first [lmap iterm [[$root_output getNet] getITerms] {
+    expr {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $first] != 1} {
+    error "clock balance: u_clock_spine_$half drives [llength $first] tree buffers, not one"
+  }
+  lappend half_first [lindex $first 0]
+}
+set half_start [lmap pins $half_pins {unit_mean $pins}]
 set half_cells {}
 foreach first $half_first {
   lappend half_cells [lsort -unique [concat [list [[$first getMaster] getName]] $::env(CLOCK_BALANCE_SIZES)]]
@@ -141,19 +162,19 @@ replace_cell [get_cells [[lindex $half_first 0] getName]] $north_cell
 replace_cell [get_cells [[lindex $half_first 1] getName]] $south_cell
 set target [expr {($north_mean + $south_mean) / 2.0}]
 puts [format "clock balance: register trees at the start %.3f ns north, %.3f ns south; %s %s and %s %s give %.3f and %.3f ns" \
-  [dict get $means "north register tree"] [dict get $means "south register tree"] \
+  [lindex $half_start 0] [lindex $half_start 1] \
   [[lindex $half_first 0] getName] $north_cell [[lindex $half_first 1] getName] $south_cell $north_mean $south_mean]
 puts [format "clock balance: %d units, target %.3f ns at slow (the mean of the halves' register trees)" [dict size $units] $target]
 
 # UNITS IN ORDER
-# A half's register tree holds the clock gates hung in it, so both halves come first and every
-# other unit is measured after them, on the netlist as it then stands. In r33 each unit's offset
+# The ungated units come first and the clock gates' units after them, each measured on the netlist
+# as it then stands. In r33 each unit's offset
 # came from the means taken before any change: the north register tree got a dlygate4sd1 and its
 # gates, already moved with it, got their own buf_2 on top, and the north half ended 0.142 ns after
 # the south one.
 set order {}
 foreach name [dict keys $units] {
-  if {[string match *register* $name]} {
+  if {[string match *register* $name] || [string match clock_*_level* $name]} {
     set order [linsert $order 0 $name]
   } else {
     lappend order $name

@@ -113,6 +113,9 @@ CTS_ROOT_INVERTER := sg13g2_inv_8
 # gives 0.07 ns of slew at typical. Release 1.3's 1,201 buf_4 leaves took 4.4 mW of internal power.
 CTS_SINK_BUFFER := sg13g2_buf_2
 CTS_DUMMY_LOADS := 1
+# Register trees from the leaves up, as derived in the specification's clock tree plan
+CLOCK_TREE_FANOUT := 5 5 8 8 8
+CLOCK_TREE_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 # A leaf sink farther than this from its leaf driver gets a buffer of its own group
 CLOCK_LEAF_REACH_UM := 150
 CLOCK_SPINE_BUFFER := sg13g2_buf_16
@@ -173,6 +176,7 @@ ECO_PAD_SLEW_NS := 2.0
 # routed layout), and the unit's first tree buffer may take these sizes
 CLOCK_BALANCE_DELAYS := sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 CLOCK_BALANCE_STEP_NS := 0.15
+CLOCK_BALANCE_LEVEL := 1
 CLOCK_BALANCE_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
 SCAN_INPUT_HOLD_NS := 0.3

@@ -279,6 +279,251 @@ clock_tree_synthesis -clk_nets [join $clock_net_names " "] -root_buf $::env(CTS_
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
   {*}[expr {$::env(CTS_DUMMY_LOADS) ? "" : "-dont_use_dummy_load"}]
 
+# Tree buffers left without a load go, and so up the tree while that leaves another without one.
+# Dummy loads (clkload*) drive nothing by design and are not counted as loads here.
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+          !([string match clkbuf_* [$inst getName]] || [string match clock_leaf_buffer* [$inst getName]])} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} {
+      return $removed
+    }
+    foreach inst $idle {
+      set output [[$inst findITerm X] getNet]
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+    incr removed [llength $idle]
+  }
+}
+
+# Registers of a clock pin's net by the number of buffers between them, from a start net
+proc sinks_by_depth {net} {
+  set depths {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend depths $depth
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $depths
+}
+
+# REGISTER TREES BY PLAN
+# The tree builder's register tree over each half is a binary H-tree, nine or ten buffers deep above
+# its leaves, with about four loads a buffer and dummy loads to even its branches. Its leaf buffers
+# stay, and everything above them is rebuilt as the clocking plan derives it (specification, Clock
+# tree plan): level by level from the leaves up, the units are grouped by position into groups of
+# at most the level's entry of CLOCK_TREE_FANOUT, each below a buffer of the level's cell of
+# CLOCK_TREE_CELLS at the group's centre, and the last level's one buffer hangs on the half's root.
+# Registers that the tree builder hung directly on a branch join the nearest leaf with room first,
+# so that every ungated register of a half sits at the same depth. A clock gate joins the units of the
+# level at which its registers come as deep as the ungated ones: a gate that drives registers
+# directly joins the leaf buffers, one with a level of buffers below it joins the level above, and
+# so on. The port clock trees are left as built.
+# Groups of at most size units, compact in space, by halving along the wider side
+proc tree_groups {units size} {
+  if {[llength $units] <= $size} {
+    return [list $units]
+  }
+  set groups [expr {int(ceil([llength $units] / double($size)))}]
+  set xs [lmap unit $units {lindex $unit 1}]
+  set ys [lmap unit $units {lindex $unit 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $units]
+  set first_groups [expr {$groups / 2}]
+  set split [expr {int(round([llength $units] * $first_groups / double($groups)))}]
+  concat [tree_groups [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [tree_groups [lrange $sorted $split end] $size]
+}
+
+proc tree_is_register {iterm} {
+  set inst [$iterm getInst]
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL" &&
+        ![string match clkload* [$inst getName]]}
+}
+
+set plan_fanout $::env(CLOCK_TREE_FANOUT)
+set plan_cells $::env(CLOCK_TREE_CELLS)
+if {[llength $plan_cells] != [llength $plan_fanout]} {
+  error "CLOCK_TREE_CELLS names [llength $plan_cells] cells for [llength $plan_fanout] levels of CLOCK_TREE_FANOUT"
+}
+foreach half {north south} {
+  set root_net [[[$block findInst u_clock_spine_$half] findITerm X] getNet]
+
+  # Leaves and the registers on branches
+  set leaves {}
+  set stray {}
+  set dummies {}
+  set gates {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[tree_is_register $iterm]} {
+        incr registers
+      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        incr others
+        lappend gates $iterm
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        incr others
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        incr others
+      }
+    }
+    if {$registers && $net ne $root_net && !$others} {
+      lappend leaves [$net getFirstOutput]
+    } elseif {$registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [tree_is_register $iterm]} {
+          lappend stray $iterm
+        }
+      }
+    }
+  }
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  set gate_units [dict create]
+  foreach gate $gates {
+    set inst [$gate getInst]
+    set depths [sinks_by_depth [[$inst findITerm GCLK] getNet]]
+    set below [expr {round([tcl::mathop::+ 0 {*}$depths] / double(max(1, [llength $depths])))}]
+    $gate disconnect
+    lassign [$inst getLocation] x y
+    dict lappend gate_units [expr {min($below, [llength $plan_fanout])}] [list $gate $x $y]
+  }
+
+  # Registers on branches join the nearest leaf with room
+  foreach iterm $stray {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+      set net [$leaf getNet]
+      if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      lassign [$leaf getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "register tree $half: no leaf with room for [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+  }
+
+  # Cut the leaves loose, and the tree builder's branches above them go
+  foreach leaf $leaves {
+    set input [[$leaf getInst] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+  }
+
+  # Levels from the leaves up
+  set units [lmap leaf $leaves {
+    set input [[$leaf getInst] findITerm A]
+    lassign [[$leaf getInst] getLocation] x y
+    list $input $x $y
+  }]
+  set level_counts [list [llength $units]]
+  foreach size $plan_fanout cell $plan_cells {
+    set master [[ord::get_db] findMaster $cell]
+    set level [llength $level_counts]
+    if {[dict exists $gate_units [expr {$level - 1}]]} {
+      lappend units {*}[dict get $gate_units [expr {$level - 1}]]
+    }
+    set next {}
+    set index 0
+    foreach group [tree_groups $units $size] {
+      set net [odb::dbNet_create $block clock_${half}_level${level}_$index]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master clock_${half}_level${level}_buffer_$index]
+      foreach unit $group {
+        [lindex $unit 0] connect $net
+      }
+      [$buffer findITerm X] connect $net
+      set x [expr {round([tcl::mathop::+ {*}[lmap unit $group {lindex $unit 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap unit $group {lindex $unit 2}]] / double([llength $group]))}]
+      place_near $buffer $x $y
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set units $next
+    lappend level_counts [llength $units]
+  }
+  if {[dict exists $gate_units [llength $plan_fanout]]} {
+    lappend units {*}[dict get $gate_units [llength $plan_fanout]]
+  }
+  foreach unit $units {
+    [lindex $unit 0] connect $root_net
+  }
+  puts "register tree $half: [llength $leaves] leaves, [llength $stray] registers from branches among them,\
+    buffers by level from the leaves up [join $level_counts { }], [llength $dummies] dummy loads removed,\
+    [llength $gates] clock gates among them by the depth of their own trees"
+}
+puts "register trees: [remove_idle_buffers] buffers of the tree builder's branches removed"
+
+# The gated trees' dummy loads go too: the balance works on each gate's registers as a unit
+set gated_dummies 0
+set queue [list [[[$block findInst u_clock_spine] findITerm X] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr gated_dummies
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "gated trees: $gated_dummies dummy loads removed"
+
 # TREE FANOUT
 # Below a gate of 120 registers the tree builder hung 32 branch buffers on one root buffer (r33), over
 # the fanout limit of 8 that binds clock nets. A tree buffer with more than 8 loads drives them
@@ -362,28 +607,6 @@ proc nearest_with_room {half level x y} {
   return $best
 }
 
-# Registers of a clock pin's net by the number of buffers between them, from a start net
-proc sinks_by_depth {net} {
-  set depths {}
-  set queue [list [list $net 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net depth
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend depths $depth
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
-        lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $depths
-}
-
 # SPARSE LEAVES
 # Where registers lie sparse, the tree builder hangs sinks up to 950 um apart on one leaf net, and
 # the far pins then see up to 290 ps of slew at typical against 150. Each sink farther than
@@ -460,37 +683,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Tree buffers left without a load go, and so up the tree while that leaves another without one.
-# The tree builder's dummy loads (clkload*) drive nothing by design and stay.
-proc remove_idle_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  while {1} {
-    set idle {}
-    foreach inst [$block getInsts] {
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
-          !([string match clkbuf_* [$inst getName]] || [string match clock_leaf_buffer* [$inst getName]])} {
-        continue
-      }
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-        lappend idle $inst
-      }
-    }
-    if {![llength $idle]} {
-      return $removed
-    }
-    foreach inst $idle {
-      set output [[$inst findITerm X] getNet]
-      [$inst findITerm A] disconnect
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-    }
-    incr removed [llength $idle]
-  }
-}
 set idle_buffers [remove_idle_buffers]
 puts "sparse leaves: $leaf_buffers buffers, $leaf_buffers_raised of them beside their leaf driver,\
   $idle_buffers tree buffers left without a load removed"
@@ -544,14 +736,12 @@ if {$missing} {
 }
 
 # CLOCK GATES BY DEPTH
-# The tree builder hangs each clock gate high in its half's tree, and in release 1.3 a gate's
-# registers came up to six stages ahead of the ungated ones, which the balance on the routed
-# database then padded with strings of buffers. Each gate on a half tree now moves to the deepest
-# tree net with room within CLOCK_LEAF_REACH_UM of it, down to the level where its registers take
-# as many stages as the half's ungated ones. The tree is narrow at the levels that gates want, so
-# a gate still short of that level gets one delay element ahead of its clock pin, chosen by the
-# stages it lacks (a tree stage takes 0.2 to 0.3 ns at slow). A clock wire of 1 mm costs about
-# 30 uW on its own, against 2 uW for a delay element, so no gate is moved farther.
+# Each clock gate hangs on the deepest tree net with room within CLOCK_LEAF_REACH_UM of it, at most
+# down to the level where its registers take as many stages as the half's ungated ones. A gate short
+# of that level gets one delay element ahead of its clock pin, chosen by the stages it lacks (a tree
+# stage takes 0.2 to 0.3 ns at slow), since a clock wire of 1 mm costs about 30 uW on its own
+# against 2 uW for a delay element. A gate with no such net within reach at any level takes the
+# nearest one with room at its own level.
 set gate_delays {sg13g2_buf_2 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set gates_moved 0
 set gates_delayed 0
@@ -568,23 +758,30 @@ foreach inst [$block getInsts] {
   set depths [sinks_by_depth [[$inst findITerm GCLK] getNet]]
   set below [expr {round([tcl::mathop::+ 0 {*}$depths] / double(max(1, [llength $depths])))}]
   set wanted [expr {[dict get $register_depth $half] - 1 - $below}]
-  if {$wanted <= $level} {
+  if {$wanted == $level} {
     incr gates_kept
     continue
   }
   lassign [$inst getLocation] x y
-  for {set depth $wanted} {$depth > $level} {incr depth -1} {
+  set chosen ""
+  for {set depth $wanted} {$depth > 0} {incr depth -1} {
     set target [nearest_with_room $half $depth $x $y]
     if {$target ne ""} {
       lassign [[$target getFirstOutput] getAvgXY] found driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} {
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $target
-        set level $depth
-        incr gates_moved
+        set chosen [list $target $depth]
         break
       }
     }
+  }
+  if {$chosen eq "" && [set target [nearest_with_room $half $wanted $x $y]] ne ""} {
+    set chosen [list $target $wanted]
+  }
+  if {$chosen ne ""} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [lindex $chosen 0]
+    set level [lindex $chosen 1]
+    incr gates_moved
   }
   set short [expr {$wanted - $level}]
   if {$short > 0} {
@@ -595,7 +792,7 @@ foreach inst [$block getInsts] {
     incr gates_delayed
   }
 }
-puts "clock gates by depth: $gates_moved gates moved down their half's tree, $gates_delayed given a delay element,\
+puts "clock gates by depth: $gates_moved gates moved in their half's tree, $gates_delayed given a delay element,\
   $gates_kept already at their depth"
 puts "clock gates by depth: [remove_idle_buffers] tree buffers left without a load removed"
 
