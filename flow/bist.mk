@@ -35,10 +35,11 @@ check-bist: $(ROUTED_ODB) $(BIST_SCRIPTS) $(BIST_BENCH)
 check-bist-synth: $(BIST_SYNTH_NETLIST) $(BIST_SCRIPTS) $(BIST_BENCH)
 	$(call bist_runs,$(BIST_SYNTH_NETLIST),$(CHECKS_DIR)/bist_synth)
 
-# Passes only if a planted run fails with lane 0 sending 720H lines
+# Passes only if a planted run fails with lane 0 sending 720H lines. It builds in a folder of its own,
+# since it runs beside check-bist in make signoff: in r38 the two builds in one folder clashed.
 check-bist-planted: $(ROUTED_ODB) $(BIST_SCRIPTS) $(BIST_BENCH)
 	@for seed in $(BIST_PLANTED_SEEDS); do \
-	  python3 scripts/bist_sim.py $(BIST_NETLIST) --work $(CHECKS_DIR)/bist --seed $$seed \
+	  python3 scripts/bist_sim.py $(BIST_NETLIST) --work $(CHECKS_DIR)/bist_planted --seed $$seed \
 	    --random-start '$(BIST_PLANTED_FLOP)' --expect-lane0-720h && status=0 || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ] && [ $$status -ne 4 ]; then exit 1; fi; \
