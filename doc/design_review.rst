@@ -379,3 +379,78 @@ mode changes, and against the budgets. The plan was corrected for each of the fi
      - The sign-off's port register skew and the AFE input setup and hold at slow and fast
      - done in r37: no ``afe_clk`` or ``out_clk`` register is gated; port register skew 0.448 ns at
        slow against 0.83 ns, AFE inputs' setup +3.560 ns at slow and hold +0.486 ns at fast
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan of release 1.5, the ``core_clk`` register trees built to a derived plan and the kit's whole
+DRC deck, was reviewed once before it was built, by one reviewer who had the requirements, the plan
+and the project as it stood, looking for failures in ordinary operation, at limits and at mode
+changes, and against the budgets. The plan was corrected for each of the five findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 20 18
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - Starting only the reset synchronizers released leaves the units' own release registers free
+       to start at 0. ``regs_held`` at 0 holds ``regs_rst_n = test_mode | regs_held`` low from time
+       zero with no falling edge, so the registers behind the gate that opens only on a write to
+       channel 0's control register keep a random value, and lane 0 sends 1,440 bytes a line.
+     - Every flop whose output reaches a reset pin starts released, found by tracing the netlist's
+       reset nets back through buffers and gates, and the script fails if a traced flop is missing
+       from its list. The seeds are fixed and named.
+     - ``make check-bist`` (normal and twelve stuck runs at seeds 1, 2 and 3) on the final netlist
+       in ``make signoff``, ``make check-bist-synth`` on the synthesized one, and
+       ``make check-bist-planted``
+     - done: 26 release flops traced on r37's and r38's netlists; 39 of 39 runs pass on r37's final
+       and synthesized netlists and on r38's synthesized and final ones (the last run alone at
+       f156788, after a build clash in r38's make signoff); the planted case fails at seed 7 on lane
+       0 and, where the review expected lane 0 alone, on channels 4 and 5 too
+   * - Q2
+     - A ``tool:`` row for markers at the kit's black-box cells would be a waiver, since such a
+       marker lies on this design's own fill, straps or wires. A pending row also makes the run
+       ``SIGNOFF OPEN``, and the release bars leave the extra rules out at this size.
+     - No black-box clause. Every counted marker is fixed in the flow, and a ``tool:`` row needs
+       the fault shown outside this design.
+     - The ``drc`` item of ``make signoff`` with the extra rules in its rule count, and the drc notes
+       of the ``make signoff`` and release runs quoted in the record
+     - done in r38: four fill rules (MxFil.b, 195 markers) fired on r37's GDS and were fixed in the
+       fill; r38's ``make signoff`` ran 863 rules with no marker, and its release run fewer, without
+       the extra rules; no pending row
+   * - Q3
+     - The macros' tree can only be delayed. A register tree cut to the four or five levels that the
+       fanout limit allows gives a mean of about 1.4 to 1.6 ns and a lead of 0.38 to 0.54 ns, which
+       brings back delay cells at up to 540 macro inputs.
+     - The derivation bounds the register mean from below by the macros' lead and takes six levels
+       below each half's root.
+     - Stage timing at the tree stage and on the final database: the macros' lead at slow and fast,
+       hold at the macro pins, and no delay cell at them
+     - done in r38: six levels in both halves; macros 0.821 ns ahead at the tree stage on estimates
+       and 0.893 ns ahead at slow on the final database; no delay cell drives a macro pin, and hold
+       at the macro pins is met at every corner
+   * - Q4
+     - The tree step builds ``afe_clk`` and ``out_clk`` in the same call with the same settings, and
+       58 dummy loads sit on their trees, so a change of the dummy loads or the buffer distance
+       moves the port register skew, the AFE input hold and the lane setup unplanned.
+     - The port clock trees keep release 1.4's trees: the same call and settings, and neither the
+       plan nor the removal of dummy loads touches them.
+     - The sign-off's port skew, AFE input and lane output items at slow and fast, and buffers and
+       dummy loads per tree in the record
+     - done in r38: port register skew 0.423 ns (0.448 ns in r37), AFE inputs and lane outputs met
+       at slow and fast; the port trees hold 38 and 24 dummy loads (33 and 25 in r37), since the
+       placement moved with the new synthesis
+   * - Q5
+     - The spread is measured over 10,232 clock pins, 188 of them unused spare flops that no balance
+       step moves, and no script holds the bound, so the new target would only be reported.
+     - The spread is taken over the registers that the balance owns, the spares reported apart,
+       and an own check fails above 0.55 ns.
+     - ``make check-spread`` on the final database, and ``make check-spread-planted``
+     - done: ``make check-spread`` fails on r37 (0.626 ns) and passes on r38 (0.221 ns over 10,055
+       registers, 188 spares apart); the planted case fails and names its register on r38's
+       database

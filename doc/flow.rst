@@ -735,6 +735,14 @@ short, (800, 800) and (1200, 800) um at 24.84% and 24.85%, and no other rule fai
 filled those two windows again with the 2 um squares between the large and small ones reached
 26.6% and 26.8%; the deck on that fill is in the r09 record.
 
+The kit's extra rules, first run on r37's GDS (r37x), found 195 pairs of fill squares closer than the
+filler space of 0.42 um (M2Fil.b to M5Fil.b: 84, 82, 19 and 10). Each part of the free region is
+filled from its own corner, so squares of two parts that meet at a corner or a narrow gap, and
+squares of one pass next to those of the next, can stand that close. From release 1.5 the script
+finds every such pair after the fill and removes both squares (r38: 138, 124, 38 and 6 on Metal2 to
+Metal5, none on Metal1), and the sign-off runs the extra rules. They take the ``drc`` check from
+about 31 minutes (r37) to 98 minutes (r38), most of it one front-end part that runs on one core.
+
 We ran the kit's density deck (``run_drc.py --density_only``) on two GDS files streamed from
 placed databases without routing. The first had neither fill cells nor GatPoly fill, the second
 has both:
@@ -761,7 +769,7 @@ Clock balance
 
 ``flow/clock_balance.tcl`` runs in the first ECO round after the long clock wire repair and before
 the other repairs, on the extraction of the routed database at slow. Each register clock pin belongs
-to a unit: the clock gate above it, or its half's register tree. Until release 1.3 the target was
+to a unit: the clock gate above it, or its part of its half's register tree. Until release 1.3 the target was
 the mean arrival of the later half's register tree, and a unit earlier than it got one
 ``sg13g2_buf_2`` in front of its root pin (the gate's clock pin, or the first load of the half's
 root) for each 0.15 ns of the difference, at most three. In r20 the first round so inserted 189
@@ -792,6 +800,14 @@ south before the new wires are extracted. In r37 the first round found the regis
 and 2.818 ns, gave both first buffers a ``buf_4`` (2.511 and 2.512 ns), added 3 delay elements and
 resized 107 first buffers; the second resized 44, and on the final database the halves' means are
 2.558 and 2.566 ns.
+From release 1.5 the ungated registers of a half form one unit for each level-1 buffer of the
+clock tree plan (``CLOCK_BALANCE_LEVEL``), about 40 registers each, whose first buffer is that
+level-1 buffer; the halves' first buffers are the plan's level-5 buffers. On the tree step's
+estimates most of the arrival spread lay between the level-1 subtrees, which a unit of a whole half
+cannot touch. In r38 the first round found the halves at 1.960 and 1.931 ns, kept both level-5
+buffers at ``buf_16``, added 118 delay elements and resized 280 first buffers; the second resized
+129, and on the final database the halves' means are 1.969 and 1.961 ns with a spread of 0.221 ns.
+The ECO round took 1,002 s in r38 against 640 s in r37, most of it routing the resized buffers.
 The new elements' wires are not extracted then, so the second round (``flow/eco_hold.tcl``) sizes
 the first buffers again on its own extraction, repairs setup to ``ECO_SETUP_MARGIN`` and hold as
 before, and routes what changed. On r17's routed database one buffer moved the south register tree

@@ -564,33 +564,32 @@ Known limits
   ``--free-subcarrier``), not from the chip.
 * BIST overwrites the line history, and the lanes send blanking while it runs. Every channel relocks
   afterwards, so BIST belongs to bring-up or to times when a short loss of video is acceptable.
-* The BIST simulation has no delays and runs one format (NTSC 960H). It injects faults on read data
-  only, not on addresses, enables or write data.
+* The BIST simulation has no delays and runs one format (NTSC 960H), from random starting values at
+  three seeds with the reset release flops started released. It injects faults on read data only,
+  not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The ``core_clk`` setup margin is 0.531 ns at slow in run r37 (release 1.4; 0.435 ns in r20), in
-  the functional and ``bist`` modes, against the sign-off's goal of 0.185 ns. The worst path is the
-  chroma burst accumulator's step, from ``g0_select[0]`` to ``g1_step_three_halves[23]``, and it
-  carries no hold delay cell. Every other corner has at least 3.4 ns. A slow part at high temperature
-  and low supply has no more room than that at 108 MHz.
-* Hold at fast has 0.035 ns in run r37 (0.032 ns in r20), from channel 2's line store to an output
-  FIFO entry.
-* Lane 2's setup at the receiver has 0.984 ns at slow in r37 (``lane2_d[2]``; 0.679 ns in r20), the
-  least of the lanes. A
-  receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``, comes directly
-  off this margin.
-* The clock tree is balanced on the routed database, unit by unit, to the mean of the two halves'
-  register trees (see the specification, Clock distribution). In run r37 the halves' mean register
-  arrivals at slow are 2.558 ns north and 2.566 ns south, and the macros are clocked 1.506 ns ahead
-  of the registers' mean by design. Each layout balances its own tree, so a metal-only change that
-  touches a clock net should be timed again.
-* The clock balance item of releases 1.2 and 1.3 (their balance raised the registers' mean clock
-  arrival at slow from 2.120 ns in r17 to 2.385 ns in r20, with 846 delay cells and 21.6 mW of clock
-  power) is closed for release 1.4: the tree step builds both halves to one depth and hangs each gate
-  at its registers' depth, and the routed balance aims at the halves' mean, adding 3 delay elements
-  in r37 where release 1.2's added 189 buffers. Clock power is 17.55 mW. What is left of it: the
-  registers' mean arrival at slow is 2.563 ns, later than release 1.3's, since both halves now meet at
-  the deeper one's depth, and the arrival spread, 0.626 ns, is 24 ps under its 0.65 ns bound.
+* The ``core_clk`` setup margin is 0.554 ns at slow in run r38 (release 1.5; 0.531 ns in r37), in
+  the functional and ``bist`` modes, against the sign-off's goal of 0.185 ns. The worst path runs in
+  the chroma burst unit's context ring, from ``context_ring[431]`` to ``context_ring[45]``. Every
+  other corner has at least 3.4 ns. A slow part at high temperature and low supply has no more room
+  than that at 108 MHz.
+* Hold at fast has 0.0545 ns in run r38 (0.035 ns in r37), from channel 4's line store to a burst
+  accumulator register behind a clock gate. The gated registers are balanced to the ungated ones at
+  slow and capture about 0.19 ns later at fast.
+* Lane 2's setup at the receiver has 1.024 ns at slow in r38 (``lane2_d[5]``; 0.984 ns in r37), the
+  least of the lanes. A receiver that needs more than 6.0 ns of setup, or a duty-cycle error of
+  ``out_clk``, comes directly off this margin.
+* The ``core_clk`` register trees are built to the specification's clock tree plan and balanced on
+  the routed database, unit by unit, to the mean of the two halves (see the specification, Clock
+  distribution and Clock tree plan). In run r38 the registers' mean arrival at slow is 1.965 ns, the
+  halves 1.969 ns north and 1.961 ns south, the arrivals spread over 0.221 ns, and the macros are
+  clocked 0.893 ns ahead of the registers' mean by design (1.506 ns in r37). Each layout balances its
+  own tree, so a metal-only change that touches a clock net should be timed again.
+* The clock balance items of releases 1.2 to 1.4 (a mean arrival of 2.385 ns in r20 and 2.563 ns in
+  r37 at slow, and a spread of 0.626 ns in r37 against a bound of 0.65 ns) are closed for release 1.5:
+  the tree has six levels below each half's root where release 1.4's had eleven, 62 dummy loads where
+  it had 541, and 15.13 mW of clock power where it had 17.55 mW.
 
 Earlier runs left the following items open. Run r14 closed those of release 1.0, and run r17, the
 release run of 1.1, closed the last six. The figures are r17's, but for the last rows, which run

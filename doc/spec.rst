@@ -724,7 +724,7 @@ about 2.25 ns on the estimates and 1.9 ns routed, a lead of about 0.85 ns.
      - Cell
      - Fanout
      - Span and load
-     - Buffers north, south
+     - Buffers north, south, on r37's leaves
    * - leaf
      - ``sg13g2_buf_2``
      - 8

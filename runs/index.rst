@@ -406,3 +406,32 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,244,633
+   * - `r38_release_1_5 <r38_release_1_5.html>`__ (r37x)
+     - 240427b, r37's build, ``signoff run --only drc`` with the extra rules
+     - the kit's extra DRC rules on r37's GDS: 863 rules, four fill rules fired (M2Fil.b 84,
+       M3Fil.b 82, M4Fil.b 19, M5Fil.b 10); not a release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - 195
+     - 1,228,166
+   * - `r38_release_1_5 <r38_release_1_5.html>`__ (t38)
+     - working tree before 3ae9b85, r37's synthesis and placement, tree step to GDS
+     - trial of the tree plan and level-1 balance: clock power 14.83 mW, 110.56 mW in all (sign-off
+       ``power`` alone), spread 0.301 ns at slow; build later overwritten in part
+     - +0.433
+     - 0
+     - +0.057
+     - \-
+     - \-
+     - 1,218,771
+   * - `r38_release_1_5 <r38_release_1_5.html>`__ (r38)
+     - 3ae9b85, clean checkout, ``make signoff``
+     - release 1.5: ``SIGNOFF PASS`` (goals 5 of 5, 111.06 mW, clock 15.13 mW, extra DRC rules run); every own check passed but ``check-bist`` (a build clash in a shared folder, 39 of 39 when run again); release run RELEASE_RESULT
+     - +0.554
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,221,659

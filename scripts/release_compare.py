@@ -328,7 +328,9 @@ def read_side(arguments, which):
                                                   threads=arguments.threads, reuse=arguments.reuse))
     side = types.SimpleNamespace(run=run, build=build, signoff=signoff, base=base.resolve() if base else None,
                                  log=log.resolve() if log else None, source=source, **found)
-    side.report = json.loads(need(signoff / "report.json").read_text()).get("figures", {})
+    report = json.loads(need(signoff / "report.json").read_text())
+    side.report = report.get("figures", {})
+    side.checks = report.get("checks", {})
     side.clock_gates = read_clock_gates(side)
     side.make_log = read_make_log(side)
     return side
@@ -653,7 +655,24 @@ def layout_table(before, after):
     def trunk(side):
         return read_em(side)[1]
 
+    def drc_rules(side):
+        check = side.checks.get("drc")
+        deck = [item for item in (check or {}).get("items", []) if item.get("name") == "deck"]
+        found = re.search(r"ran (\d+) KLayout rules", deck[0].get("text", "")) if deck else None
+        if not found:
+            return NotRead(f"{side.run}'s report.json has no drc deck item with a rule count")
+        extra = [line for line in check.get("notes", []) if "extra rules" in line]
+        return (int(found.group(1)), "extra rules left out" if extra else "extra rules run")
+
+    def drc_seconds(side):
+        seconds = (side.checks.get("drc") or {}).get("seconds")
+        if not isinstance(seconds, (int, float)):
+            return NotRead(f"{side.run}'s report.json has no drc time")
+        return seconds
+
     items = [("Scan chains, flops in all (each chain), make check-scan", chains, 0, False),
+             ("DRC: the kit's KLayout rules run (sign-off drc)", drc_rules, 0, False),
+             ("DRC: time of the sign-off's drc check (s)", drc_seconds, 0, False),
              ("Cells sized down by power recovery (power_recovery.log)", read_power_recovery, 0, False),
              ("Cells of synthesis (synth_cells)", lambda side: figure(side, "synth_cells"), 0, True),
              ("Logic cells of synthesis (logic_cells)", lambda side: figure(side, "logic_cells"), 0, True),
