@@ -428,7 +428,7 @@ Records of the runs that decided something are linked from the first column.
      - 1,218,771
    * - `r38_release_1_5 <r38_release_1_5.html>`__ (r38)
      - 3ae9b85, clean checkout, ``make signoff``
-     - release 1.5: ``SIGNOFF PASS`` (goals 5 of 5, 111.06 mW, clock 15.13 mW, extra DRC rules run); every own check passed but ``check-bist`` (a build clash in a shared folder, 39 of 39 when run again); release run RELEASE_RESULT
+     - release 1.5: ``SIGNOFF PASS`` (goals 5 of 5, 111.06 mW, clock 15.13 mW, extra DRC rules run); every own check passed but ``check-bist`` (a build clash in a shared folder, 39 of 39 when run again); release run ``SIGNOFF PASS``, 30 checks passed, ``record`` 16 of 16 against r38's figures
      - +0.554
      - 0
      - +0.055

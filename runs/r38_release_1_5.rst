@@ -33,7 +33,7 @@ Runs
        spread of 0.301 ns at slow (``make check-spread``), 59.0% utilization.
    * - r38
      - 3ae9b85
-     - GDS and ``SIGNOFF PASS`` (29 passed, goals 5 of 5: 111.06 mW, clock 15.13 mW, setup +0.554 ns), the extra DRC rules run (863 rules); every own check passed but ``check-bist``, whose seed-1 normal run failed to build beside ``check-bist-planted`` in a shared folder (see BIST), and which passed 39 of 39 when run again alone; release run RELEASE_RESULT
+     - GDS and ``SIGNOFF PASS`` (29 passed, goals 5 of 5: 111.06 mW, clock 15.13 mW, setup +0.554 ns), the extra DRC rules run (863 rules); every own check passed but ``check-bist``, whose seed-1 normal run failed to build beside ``check-bist-planted`` in a shared folder (see BIST), and which passed 39 of 39 when run again alone; release run ``SIGNOFF PASS``, 30 checks passed, ``record`` 16 of 16 against r38's figures
 
 r38 was ``make signoff RUN_NAME=r38 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build
 folder and ``HOME``, on the Makefile's 13 threads.
@@ -210,7 +210,14 @@ From ``make signoff`` (r38), ``drc`` passed, 3 of 3 items, 5857 s::
   note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, bondpad_70x70, sg13g2_Corner, sg13g2_Filler1000, sg13g2_Filler200, sg13g2_Filler2000, sg13g2_Filler400, sg13g2_Filler4000, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss, sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadOut4mA, sg13g2_IOPadVdd, sg13g2_IOPadVss (the kit's)
   note: not counted: 1035 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
-RELEASE_DRC_NOTES
+From the release run on r38's build, ``drc`` passed, 3 of 3 items, 2553 s::
+
+  gds/wires: 0 shapes of the database are missing from the GDS
+  gds/cells: 0 cells differ between the GDS and the database
+  deck: ran 591 KLayout rules, density; markers in build/signoff_release/drc
+  note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, bondpad_70x70, sg13g2_Corner, sg13g2_Filler1000, sg13g2_Filler200, sg13g2_Filler2000, sg13g2_Filler400, sg13g2_Filler4000, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss, sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadOut4mA, sg13g2_IOPadVdd, sg13g2_IOPadVss (the kit's)
+  note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  note: not counted: 1035 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 The rule count shows the extra rules in the ``make signoff`` run and their absence from the release
 run, which leaves them out on a design of over 10,000 cells. r37x took 5,418 s for its ``drc`` check;
@@ -287,7 +294,7 @@ trees), spread (0.221 ns), the planted BIST case, chroma, field and pinout passe
 command EM (53.1% at 1.25 times, a VSS Metal1 rail at (1973.3, 1353.2) um; 32.4% in r37), IR
 (0.35%), the views (10 read-back checks) and the pad current passed. ``check-bist`` failed on its
 seed-1 normal run (see BIST), so ``make signoff`` ended with an error. The release bars,
-``signoff run signoff/ahlen_vdec.toml --release`` on r38's build: RELEASE_RESULT.
+``signoff run signoff/ahlen_vdec.toml --release`` on r38's build: ``SIGNOFF PASS``, 30 checks passed, ``record`` 16 of 16 against r38's figures.
 ``releases/release_1_5.fingerprint`` is written from r38's build. Stage timing of r38's databases
 (``make stage-timing``) is in ``runs/r38_stage_timing.txt``, and the EM and IR excerpts in
 ``runs/r38_em.txt`` and ``runs/r38_ir.txt``.

@@ -49,7 +49,7 @@ applied to `rtl/`, which `make check-release-source` compares with release 1.3's
 | 1.2 | cf9fc37 (flow), 3257a6e (figures) | r20 (`make signoff` from a clean checkout at cf9fc37) and the release run on its build | `SIGNOFF PASS` with the setup goal, and `SIGNOFF PASS` with `--release` |
 | 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
 | 1.4, full-mask revision of 1.3 (every mask new) | 354b3ab (flow), b0f3916 and 0f88203 (figures) | r37 (`make signoff` from a clean checkout at 354b3ab) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
-| 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), FIGURES_COMMIT (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
+| 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), 79c1514 and the commit that follows it (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
