@@ -171,7 +171,8 @@ exactly one third of ``core_clk``, because the input FIFO has no rate headroom. 
 runs 50 ppm slow comes up one word short about every nine lines, and each shortfall sets the
 underflow status (``STATUS.UNDERFLOW`` and ``IRQ_STATUS.UNDERFLOW``). An ``afe_clk`` that stops and
 restarts sets the underflow status once, after which the channels resynchronize and the output is
-correct again.
+correct again. The input FIFO absorbs a stop of up to five periods, so only a stop of six periods or
+more is sure to set the underflow status, and a shorter one may pass unreported.
 
 The lane clocks ``lane0_clk`` to ``lane2_clk`` are forwarded copies of ``out_clk``. Their half-periods
 follow those of ``out_clk``.
@@ -218,7 +219,8 @@ Each channel's byte stream follows BT.656 with the framing below.
 
 The XY byte is 1, F, V, H, P3, P2, P1, P0 from bit 7 to bit 0, with P3 = V xor H, P2 = F xor H,
 P1 = F xor V and P0 = F xor V xor H. F is 0 in the first (odd) field and V is 1 in lines of vertical
-blanking.
+blanking. After a clear, a channel counts its lines from the relock, so F and V carry no meaning until
+the line after the first vertical sync that the channel finds. They follow BT.656 from that line on.
 
 .. list-table:: XY codes
    :header-rows: 1
@@ -559,7 +561,7 @@ A write of any value to any of the six addresses clears both counters, and count
 the next rotation that runs. Both counters wrap at 2^24. A read of ``ROT_RUN0`` copies the upper two
 bytes of ``ROT_RUN`` and all of ``ROT_SPAN`` into a holding register, and reads of the other five
 addresses return the held bytes. Reading ``ROT_RUN0`` first therefore gives a consistent pair while
-the datapath runs.
+the datapath runs. A clear leaves the holding register as it was until the next read of ``ROT_RUN0``.
 
 CHC_CONTROL
 ~~~~~~~~~~~
@@ -668,6 +670,7 @@ An access in the first cycle after a reset ends is served normally. AFE samples 
 first ``afe_clk`` edge after the AFE domain's synchronizer releases, two ``afe_clk`` edges after the
 reset ends, and the first rotation then waits for three words as at power-up. A lane sends its first
 blanking byte, 0x80, at the first ``out_clk`` edge after its synchronizer releases. A channel's first turn after its reset starts from a fresh context.
+A line start that a reset meets on its way to the lane is covered under Concurrent requests.
 An SPI frame may begin 40 ns after ``rst_n`` rises. The soft reset bits are themselves reset only by
 ``rst_n``.
 
@@ -693,6 +696,9 @@ Where two requests meet on one register or resource, the outcome is as follows.
 * A standard change while a line is running resets only that channel's context. Its lane partner runs
   on with its bytes unchanged, and the lane ends the open line of the changed channel by the rule for
   missing data. The channel's next line carries the new format.
+* A line start that has already left the line store when a channel reset, a standard change, BIST
+  or an input stop takes effect can still open its line at the lane, which then ends that line by the
+  rule for missing data.
 * A preload written while its channel is held in reset (``RESET``, a standard change or BIST) is lost.
   Otherwise the order of a preload and the channel's traffic is free, because the channel's loop
   continues from the loaded value at its next turn.

@@ -78,7 +78,9 @@ since it keeps both the comb's line history and the output backlog of its channe
 The cell counts are the planning estimates. They add up to 33,800, which is 1,800 above the first
 target of about 32,000 before the delay cells at the SRAM inputs and the clock tree. The chroma
 low-pass length ``CHROMA_TAPS`` (11 by default, 7 to 15 accepted) moves area the most, and it is set
-after the first synthesis to bring the count nearest 32,000. At 7 taps, the least accepted, the
+after the first synthesis to bring the count nearest 32,000. ``vdec_core`` carries that length, and it
+is the top at which another length is simulated. It has the chip's signals without the pads, with
+channel c on ``afe_d[5c+4:5c]`` and lane k on ``lane_d[8k+7:8k]`` and ``lane_clk[k]``. At 7 taps, the least accepted, the
 design is larger than planned.
 
 .. list-table::

@@ -201,8 +201,9 @@ All levels leave in quarter codes. Luma is the pair sum times 25/128, plus 16 co
 
 Chroma is the filter sum rounded to quarter codes, less ``chroma_correction`` / 128 of itself, negated
 for Cr on PAL lines with the switch set, plus 128 codes and held to 0 .. 1,023. The scaling is
-Cb = 128 + 0.4588 U and Cr = 128 + 0.3253 V with U and V in grid LSB, which gives the BT.601 codes
-of 75% and 100% bars within a code or two (75% yellow is 162, 44, 142 in BT.601).
+Cb = 128 + 0.4588 U and Cr = 128 + 0.3253 V with U and V in grid LSB. The mean of each bar then
+meets its BT.601 codes within three codes (75% yellow is 162, 44, 142 in BT.601), and the single bytes
+of a steady line lie within 5 codes of them at 75% saturation and within 7 codes at 100%.
 
 ========== ====================== ==================
 Standard   2 cos(pi f) / 2        chroma_correction

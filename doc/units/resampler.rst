@@ -145,7 +145,8 @@ Vertical sync
    ``fe_vsync`` comes 160 turns into the first broad pulse of a vertical interval. A grid index in the
    first half of the line means the broad pulses began at the line start, so the line is 4 (NTSC) or
    1 (PAL). In the second half it is 266 (NTSC) or 313 (PAL). Lines count from there and wrap after 525
-   or 625. F and V follow BT.656.
+   or 625. After a clear, lines count from the relock until the first vertical sync, and the line in
+   which it is found keeps that count's tags. F and V follow BT.656 from the next line on.
 
 Context
 -------
