@@ -78,7 +78,8 @@
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist",
-   "+test=irq_polarity"
+   "+test=irq_polarity",
+   "+test=lane_reset"
   ],
   "timescale": "1ns/1ps"
  },

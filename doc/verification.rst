@@ -369,9 +369,13 @@ A line that the line store never releases (fewer bytes than the line-start level
 is not expected at the lane, and a line cut short keeps only its whole backlog words, the rest being
 blanking. A relock placed for an exact cut moves with any change to the line lock, so where a run
 states the length of such a cut (62 bytes on channel 5 of ``vertical``), the generator fails unless
-the model cuts and holds back a line of that length. Lines cut by a lane or channel reset fall inside
-a disturbance window, which also lowers the segment's required colour checks by two lines for each
-disturbance.
+the model cuts and holds back a line of that length. A lane reset costs its channels every line whose
+span from SAV to EAV at the lane meets the hold, because the line store drops the start tags that
+come while the lane is held, and those lines are not expected. The generator places a line's SAV 21
+camera words after the turn that gives the line its line-start level, and keeps a line within 16
+words of either end of the hold expected. Lines cut by a lane or channel reset fall
+inside a disturbance window, which also lowers the segment's required colour checks by two lines for
+each disturbance.
 
 The generator also checks what the bench cannot check against the model. For the cameras that cross
 their vertical interval, the F and V bits of each line after the vertical sync are compared with the

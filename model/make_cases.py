@@ -246,7 +246,7 @@ class Event:
     "standard": as "context", for the standard written after rst_n, which starts no new segment.
     "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on.
     "gap": afe_clk stopped; the words from cut to release never reach the chip.
-    "lane": a lane reset, which changes no line but may cost the lane's channels a line.
+    "lane": a lane reset, which changes no line but costs the lane's channels the lines that it meets.
     "step" and "nco": a preload of `value`, taken at the channel's first turn after release.
     candidates is a list of (cut, release) in camera words.
     """
@@ -369,6 +369,33 @@ class Branch:
         return cut - odd
 
 
+# LANE RESETS
+# A line store releases a line's start tag 16 camera words after the model's channel holds the line's
+# start level, and the lane sends the line's SAV 5 words later and its EAV by the end of the line's
+# active bytes and eight code bytes. A lane reset costs every line whose span at the lane meets the
+# hold, since the line store drops the start tags that come while the lane is held. A line within
+# LANE_EDGE_WORDS of either end of the hold may go either way, so it stays expected for the
+# scoreboard's window to skip.
+LANE_START_LAG = 21
+LANE_CODE_BYTES = 8
+LANE_EDGE_WORDS = 16
+
+
+def lane_span(line, word):
+    """Camera words from a line's SAV at the lane to the end of its EAV; word is that of the line's last turn."""
+    start = word - 2 * (line.last_turn - line.start_turn) + LANE_START_LAG
+    return start, start + vdec_model.lane.active_bytes(line.std) + LANE_CODE_BYTES
+
+
+def lane_drops(line, word, holds):
+    """Whether a lane reset costs the line for every choice of its candidates."""
+    start, end = lane_span(line, word)
+    for candidates in holds:
+        if all(start < release - LANE_EDGE_WORDS and end > cut + LANE_EDGE_WORDS for cut, release in candidates):
+            return True
+    return False
+
+
 def walk(run, channel, config):
     """Every distinct line list of every segment of a channel, over all candidates.
 
@@ -379,12 +406,14 @@ def walk(run, channel, config):
     branches = [Branch(run, channel, config)]
     segments = []
     disturbances = []
+    holds = []
 
     def close(end_word):
         found = []
         keys = set()
         for branch in branches:
-            members = [(line, word) for seg, line, word in branch.lines if seg == branch.segment]
+            members = [(line, word) for seg, line, word in branch.lines
+                       if seg == branch.segment and not lane_drops(line, word, holds)]
             key = tuple(line.key() for line, _ in members)
             if key not in keys:
                 keys.add(key)
@@ -402,6 +431,7 @@ def walk(run, channel, config):
         branches = list(unique.values())
         if event.kind == "lane":
             disturbances.append(event.earliest)
+            holds.append(event.candidates)
             continue
         if event.segmenting:
             close(event.earliest)
@@ -850,6 +880,35 @@ def run_resets_local():
     return b.finish(SIGNAL_WORD + int(19.5 * NTSC_LINE), locked_checks())
 
 
+# Lane 0 held in reset for 132 us, about two lines, from 40 bytes before the end of the line that
+# channel 0's camera starts at frame line 34. Lane 0 sends the last byte of that line's EAV 2,332
+# camera words after the line's 0H.
+LANE_CUT_LINE = 34
+LANE_CUT_END_WORDS = 2332
+LANE_CUT_BYTES = 40
+LANE_HOLD_US = 132
+
+
+def run_lane_reset():
+    feeds = [camera_feed(NTSC_960, 350 * c) for c in range(6)]
+    b = Builder("lane_reset", "lane 0 held in reset for about two lines from 40 bytes before the end of a line",
+                feeds, [2] * 6)
+    b.start()
+    s = b.script
+    cut_word = camera_line_word(feeds[0], LANE_CUT_LINE) + LANE_CUT_END_WORDS - LANE_CUT_BYTES
+    s.wait(int(math.ceil(cut_word - SPI_EFFECT_WORDS)))
+    s.add("disturb", 0x03, 1, note="lane 0 window, framing relaxed")
+    cut = s.write(CONTROL, 0x02, note="hold lane 0 in reset")
+    s.wait(int(math.ceil(cut + LANE_HOLD_US * 1000 / AFE_PERIOD_NS - SPI_EFFECT_WORDS)))
+    release = s.write(CONTROL, 0x00, note="release lane 0")
+    b.event("lane", [(int(cut), int(release))], channels=0x03)
+
+    # Every line after the release is checked in full
+    s.add("settle", 0x03)
+    s.read(CHIP_ID, 0x56, note="access right after the release")
+    return b.finish(int(release) + 4 * NTSC_LINE, locked_checks())
+
+
 def run_resets_global():
     feeds = [camera_feed(NTSC_960, 200 + 350 * c) for c in range(6)]
     b = Builder("resets_global", "rst_n and the AFE soft reset alone in mid-traffic", feeds, [2] * 6)
@@ -1116,7 +1175,7 @@ def run_field():
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_lane_reset]
 
 
 def main():

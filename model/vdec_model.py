@@ -31,9 +31,9 @@ START_LEVEL = {0: 384, 1: 64}
 
 
 class Line:
-    """One output line as the lane sends it, with the turn that completed it."""
+    """One output line as the lane sends it, with the turns that brought it to its start level and completed it."""
 
-    def __init__(self, field, vblank, std, data, last_turn, settled=True):
+    def __init__(self, field, vblank, std, data, last_turn, settled=True, start_turn=None):
         self.settled = settled
         self.field = field
         self.vblank = vblank
@@ -42,6 +42,7 @@ class Line:
         self.data = bytes(list(data[:count]) + [lane.fill_byte(p) for p in range(len(data), count)])
         self.short = len(data) < count
         self.last_turn = last_turn
+        self.start_turn = last_turn if start_turn is None else start_turn
 
     @property
     def crc(self):
@@ -88,6 +89,7 @@ class Channel:
         self.withheld = []
         self.open_tag = None
         self.open_data = []
+        self.open_start = None
         self.turns = 0
         self.last_step = self.front.resampler.step
         self.settle = 0
@@ -102,6 +104,7 @@ class Channel:
         self.demod = demod.DemodPack(nco, CHROMA_TAPS)
         self.open_tag = None
         self.open_data = []
+        self.open_start = None
 
     def disturb(self):
         """Input words lost (AFE reset, afe_clk stopped): the lines around the gap are not colour checked."""
@@ -134,9 +137,10 @@ class Channel:
             lock = self.front.resampler
             settled = self.settle == 0 and not lock.hunt and lock.misses == 0 and lock.accepted
             self.settle = max(0, self.settle - 1)
-            self.lines.append(Line(tag["field"], tag["vblank"], tag["std"], data, self.turns, settled))
+            self.lines.append(Line(tag["field"], tag["vblank"], tag["std"], data, self.turns, settled, self.open_start))
         self.open_tag = None
         self.open_data = []
+        self.open_start = None
 
     def turn(self, a, b):
         grid = self.front.turn(a, b)
@@ -151,6 +155,8 @@ class Channel:
                 self.open_tag = tag
             if self.open_tag is not None:
                 self.open_data.append(byte)
+                if len(self.open_data) == START_LEVEL[self.open_tag["std"] >> 1 & 1]:
+                    self.open_start = self.turns
                 if len(self.open_data) == lane.active_bytes(self.open_tag["std"]):
                     self._close()
         self.turns += 1
