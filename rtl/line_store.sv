@@ -7,6 +7,7 @@ module line_store #(
   input  logic        test_mode,
   input  logic        ch_clear,
   input  logic        bist_busy,
+  input  logic        lane_clear,
 
   input  logic        grid_valid,
   input  logic [2:0]  grid_ch,
@@ -129,6 +130,18 @@ module line_store #(
     .test_mode (test_mode),
     .gated_clk (test_clock)
   );
+
+  // While its lane is in reset the backlog is kept empty, so that no start tag waits through the
+  // reset and the lane restarts at the next line start.
+  logic        lane_held;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_held <= 1'b0;
+    end else begin
+      lane_held <= lane_clear;
+    end
+  end
 
   // GRID INPUT
   // The grid bus reaches all six line stores and is registered here, so the line side
@@ -488,6 +501,14 @@ module line_store #(
       end
 
       ofifo_wr <= release_tag || push_byte;
+
+      // Reader moved to the first word not yet in memory, reads in flight dropped
+      if (lane_held) begin
+        read_pointer <= {committed_word, 2'b00};
+        tag_pending <= 1'b0;
+        read_stage <= 3'd0;
+        read_held <= 1'b0;
+      end
     end
   end
 

@@ -312,6 +312,7 @@ module vdec_core #(
       .test_mode       (test_mode),
       .ch_clear        (ch_clear_store[channel]),
       .bist_busy       (bist_busy),
+      .lane_clear      (cfg_lane_reset[channel/2]),
       .grid_valid      (grid_valid),
       .grid_ch         (grid_ch),
       .grid_count      (grid_count),

@@ -43,6 +43,10 @@ Ports
      - in
      - 1
      - memory test in progress, acts as ``ch_clear`` and hands the macros to the test bus
+   * - ``lane_clear``
+     - in
+     - 1
+     - reset of this channel's lane, keeps the backlog empty
    * - ``grid_*``
      - in
      - bus
@@ -293,8 +297,9 @@ is 1440 x (1 - 1.485 / 2) = 371 bytes, rounded to 384.
 
 When the backlog holds 248 bytes (960H) or 2,040 bytes (720H), the bytes of
 the arriving turn are dropped. This happens only while the output FIFO stays
-blocked, for example while its lane is in reset, and the lane restarts at the
-next start tag.
+blocked, for example while ``out_clk`` is stopped, and the lane restarts at the
+next start tag. A lane reset never fills the backlog, because ``lane_clear``
+keeps it empty (see Resets).
 
 Every line starts on a word boundary of the backlog. A line of ``N`` bytes
 fills whole words, so only a line cut short leaves a part word. Its bytes
@@ -408,3 +413,14 @@ cleared only by ``rst_n`` and ``mb_clear``.
 A line cut short by a relock is never separated, and neither is the line
 in which the relock happens (see Line roles), so words left from older
 lines or never written after reset are not read for output.
+
+``lane_clear`` is the lane's soft reset bit from the register file, and a
+register in each line store follows it. While that register is high, the
+reader moves in every cycle to the first word that is not yet in memory, reads
+in flight and the held word are dropped, and the pending tag is cleared. The
+bytes and start tags that arrive in the meantime are dropped in this way, so
+the backlog stays empty, and the line side and the write side run on. After
+the release the reader passes on the bytes from that word on, which the lane
+discards up to the next start tag, and that line leaves complete at its usual
+time. The register falls before the output FIFO's write side leaves reset, and
+the reader waits for ``ofifo_space`` as usual.
