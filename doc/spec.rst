@@ -408,8 +408,8 @@ on their own. No port accepts a transfer while the logic behind it is in reset, 
 first cycle after a reset ends is served normally.
 
 Inside ``core_clk`` each unit (front end, resampler, each line store, comb, demodulator, packer,
-registers and BIST) leaves reset from a release register of its own, one cycle after the core's
-synchronizer. The release then reaches each unit over a short net. The routed layout of ddab70b
+registers, BIST and the core sides of the input FIFO and of each lane's output FIFOs) leaves reset
+from a release register of its own, one cycle after the core's synchronizer. The release then reaches each unit over a short net. The routed layout of ddab70b
 missed recovery by 0.845 ns at slow on the demodulator, where the synchronizer's one net fanned out
 across the die. The whole domain leaves reset in the same cycle, so the rotation starts one cycle
 later than before (``ROTATION_START`` of the case generator is 140). Up to release 1.1 synthesis
@@ -444,8 +444,13 @@ line store has its own release register, as the reason above wants.
      - Bytes already read from the macros are discarded and the lanes end open lines by the rule for
        missing data. Every channel relocks afterwards.
 
-An asynchronous FIFO is always reset as a unit. A reset of the AFE domain or of a lane is also
-synchronized into ``core_clk``, and the FIFO's core side stays in reset until both sides are released.
+An asynchronous FIFO is always reset as a unit. Its core side takes ``rst_n`` alone as an
+asynchronous reset. An AFE or lane reset clears it synchronously instead: the soft reset bit, itself
+a ``core_clk`` register, clears it from the next cycle, and the clear holds until the other side's
+reset, passed through a ``vdec_sync`` into ``core_clk``, shows that side released. The core side
+therefore leaves reset two ``core_clk`` edges after the other side, and no clear from ``afe_clk`` or
+``out_clk`` reaches a ``core_clk`` register, so the assertion reaches the datapath only over timed
+paths.
 A standard change on one channel resets only that channel's context, because standard and format
 travel with the data as line tags. The AFE and output domains have no configuration.
 

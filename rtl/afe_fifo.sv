@@ -5,6 +5,7 @@ module afe_fifo (
   input  logic [59:0] afe_word,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear,   // AFE side in reset, as a synchronous clear
   input  logic        core_pop2,
   output logic [3:0]  core_count,
   output logic [59:0] core_word0,
@@ -90,6 +91,10 @@ module afe_fifo (
       read_pair <= '0;
       read_gray <= '0;
       core_count <= '0;
+    end else if (core_clear) begin
+      read_pair <= '0;
+      read_gray <= '0;
+      core_count <= '0;
     end else begin
       read_pair <= read_pair_next;
       read_gray <= read_pair_next ^ (read_pair_next >> 1);
@@ -101,10 +106,10 @@ module afe_fifo (
   // A word is loaded only once the synchronized write pointer covers it,
   // so its entry has been stable for at least two core_clk periods.
   always_ff @(posedge core_clk) begin
-    if (count_next != 4'd0) begin
+    if (!core_clear && count_next != 4'd0) begin
       core_word0 <= even_words[read_pair_next[1:0]];
     end
-    if (count_next[3:1] != 3'd0) begin
+    if (!core_clear && count_next[3:1] != 3'd0) begin
       core_word1 <= odd_words[read_pair_next[1:0]];
     end
   end

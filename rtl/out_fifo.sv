@@ -2,6 +2,7 @@
 module out_fifo (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       core_clear,    // lane side in reset, as a synchronous clear
   input  logic       ofifo_wr,
   input  logic [8:0] ofifo_wdata,   // bit 8 marks a line start tag
   output logic [3:0] ofifo_space,
@@ -39,9 +40,13 @@ module out_fifo (
   assign used_next = write_ptr_next - read_ptr_core;
 
   // Pointer, Gray copy and free space
-  // Space reads zero while this side is in reset.
+  // Space reads zero while this side is in reset or cleared.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+      ofifo_space <= '0;
+    end else if (core_clear) begin
       write_ptr <= '0;
       write_gray <= '0;
       ofifo_space <= '0;

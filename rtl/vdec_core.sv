@@ -41,12 +41,12 @@ module vdec_core #(
   logic       core_rst_n;
   logic       afe_arst_n;
   logic       afe_rst_n;
-  logic       afe_fifo_arst_n;
-  logic       afe_fifo_rst_n;
+  logic       afe_released;
+  logic       afe_fifo_clear;
   logic [2:0] lane_arst_n;
   logic [2:0] lane_rst_n;
-  logic [2:0] ofifo_arst_n;
-  logic [2:0] ofifo_rst_n;
+  logic [2:0] lane_released;
+  logic [2:0] ofifo_clear;
 
   vdec_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -65,15 +65,16 @@ module vdec_core #(
     .rst_n_out (afe_rst_n)
   );
 
-  // The FIFO's core side asserts with either side and releases after both.
-  assign afe_fifo_arst_n = core_rst_n & afe_rst_n;
-
-  vdec_reset_sync u_afe_fifo_reset (
-    .clk       (core_clk),
-    .arst_n    (afe_fifo_arst_n),
-    .test_mode (test_mode),
-    .rst_n_out (afe_fifo_rst_n)
+  // The FIFO's core side is cleared synchronously by the soft reset bit, and stays cleared until
+  // the AFE side's release has crossed into core_clk, so no clear from afe_clk reaches it.
+  vdec_sync u_afe_release_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (afe_rst_n),
+    .q     (afe_released)
   );
+
+  assign afe_fifo_clear = cfg_afe_reset | ~afe_released;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane_reset
     assign lane_arst_n[lane] = rst_n & ~cfg_lane_reset[lane];
@@ -85,14 +86,15 @@ module vdec_core #(
       .rst_n_out (lane_rst_n[lane])
     );
 
-    assign ofifo_arst_n[lane] = core_rst_n & lane_rst_n[lane];
-
-    vdec_reset_sync u_ofifo_reset (
-      .clk       (core_clk),
-      .arst_n    (ofifo_arst_n[lane]),
-      .test_mode (test_mode),
-      .rst_n_out (ofifo_rst_n[lane])
+    // Output FIFO core side, cleared like the input FIFO's
+    vdec_sync u_lane_release_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (lane_rst_n[lane]),
+      .q     (lane_released[lane])
     );
+
+    assign ofifo_clear[lane] = cfg_lane_reset[lane] | ~lane_released[lane];
   end
 
   // CHANNEL CLEARS
@@ -107,6 +109,8 @@ module vdec_core #(
   (* keep *) logic       pack_held;
   (* keep *) logic       regs_held;
   (* keep *) logic       bist_held;
+  (* keep *) logic       afe_fifo_held;
+  (* keep *) logic [2:0] ofifo_held;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -118,6 +122,8 @@ module vdec_core #(
       pack_held <= 1'b0;
       regs_held <= 1'b0;
       bist_held <= 1'b0;
+      afe_fifo_held <= 1'b0;
+      ofifo_held <= '0;
     end else begin
       front_held <= 1'b1;
       resample_held <= 1'b1;
@@ -127,6 +133,8 @@ module vdec_core #(
       pack_held <= 1'b1;
       regs_held <= 1'b1;
       bist_held <= 1'b1;
+      afe_fifo_held <= 1'b1;
+      ofifo_held <= '1;
     end
   end
 
@@ -138,6 +146,8 @@ module vdec_core #(
   logic       pack_rst_n;
   logic       regs_rst_n;
   logic       bist_rst_n;
+  logic       afe_fifo_rst_n;
+  logic [2:0] ofifo_rst_n;
 
   assign front_rst_n = test_mode | front_held;
   assign resample_rst_n = test_mode | resample_held;
@@ -147,6 +157,8 @@ module vdec_core #(
   assign pack_rst_n = test_mode | pack_held;
   assign regs_rst_n = test_mode | regs_held;
   assign bist_rst_n = test_mode | bist_held;
+  assign afe_fifo_rst_n = test_mode | afe_fifo_held;
+  assign ofifo_rst_n = {3{test_mode}} | ofifo_held;
 
   // Each unit gets its own registered copy of the channel clears, so no single
   // register drives the synchronous clears of the whole datapath.
@@ -191,6 +203,7 @@ module vdec_core #(
     .afe_word   (afe_word),
     .core_clk   (core_clk),
     .core_rst_n (afe_fifo_rst_n),
+    .core_clear (afe_fifo_clear),
     .core_pop2  (core_pop2),
     .core_count (core_count),
     .core_word0 (core_word0),
@@ -484,6 +497,7 @@ module vdec_core #(
     out_fifo u_out_fifo (
       .core_clk    (core_clk),
       .core_rst_n  (ofifo_rst_n[channel/2]),
+      .core_clear  (ofifo_clear[channel/2]),
       .ofifo_wr    (ofifo_wr[channel]),
       .ofifo_wdata (ofifo_wdata[channel]),
       .ofifo_space (ofifo_space[channel]),

@@ -99,8 +99,14 @@ reason = "the chip reset is asserted asynchronously and released through a reset
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.u_afe_reset.held", "u_core.u_spi_regs.afe_reset", "u_core.u_spi_regs.lane_reset"]
-reason = "soft resets from the registers, and one side's released reset, clear the synchronizers of the other side of an asynchronous FIFO, which release on their own clock"
+from = ["u_core.u_spi_regs.afe_reset", "u_core.u_spi_regs.lane_reset"]
+reason = "soft resets from the registers clear the AFE and lane reset synchronizers, which release on their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.u_afe_reset.held"]
+to = ["u_core.g_lane_reset[*].u_lane_release_sync.meta", "u_core.u_afe_release_sync.meta"]
+reason = "the AFE and lane resets reach the core side of their FIFOs as a level through a two-stage synchronizer, which holds the synchronous clear until that side is released"
 
 [[crossing]]
 scheme = "qualified"

@@ -18,6 +18,7 @@ Port             Dir   Width  Clock        Function
 ``afe_word``     in    60     afe          word from ``afe_capture``, written every period
 ``core_clk``     in    1      core         read clock
 ``core_rst_n``   in    1      core         core side reset (see Reset)
+``core_clear``   in    1      core         core side synchronous clear (see Reset)
 ``core_pop2``    in    1      core         removes the two oldest words; only when ``core_count`` >= 2
 ``core_count``   out   4      core         words visible to the core side, 0 to 8
 ``core_word0``   out   60     core         oldest word, valid when ``core_count`` >= 1
@@ -70,17 +71,20 @@ Reset
 
 The FIFO is reset as a unit. ``afe_rst_n`` clears the write pointer and the synchronizer of the read
 pointer. ``core_rst_n`` clears the pair pointer, the synchronizer of the write pointer and
-``core_count``, so the core side shows no words while it is in reset. The store and the head words
-have no reset. The surrounding logic must drive the two resets as follows.
+``core_count``. ``core_clear`` clears the pair pointer and ``core_count`` at a clock edge and keeps
+the head words, so the core side shows no words while it is reset or cleared. The store and the head
+words have no reset. The surrounding logic must drive the three inputs as follows.
 
-* ``core_rst_n`` is asserted asynchronously whenever ``afe_rst_n`` is, at the same time and never
-  through a synchronizer on the way in.
-* ``core_rst_n`` is released only after ``afe_rst_n`` is released, synchronized into ``core_clk``.
-* ``afe_rst_n`` is asserted whenever the core domain's own reset is.
+* ``core_clear`` is high from the first ``core_clk`` edge after ``afe_rst_n`` falls at the latest. The
+  write pointer's jump to zero reaches ``core_count`` only at the third edge, so the core side never
+  counts stale entries.
+* ``core_clear`` falls only after ``afe_rst_n`` is released, synchronized into ``core_clk``.
+* ``afe_rst_n`` is asserted whenever ``core_rst_n`` is.
 
-A ``vdec_reset_sync`` in ``core_clk`` whose asynchronous input is the AND of the core reset and
-``afe_rst_n`` meets the first two rules, and the chip reset asserts both sides for the third. A side
-that were reset alone would see the other side's pointer jump and count stale entries as new words.
+``vdec_core`` drives ``core_rst_n`` from a release register of the chip reset, and ``core_clear`` from
+``CONTROL.AFE_RESET`` or ``afe_rst_n`` through a ``vdec_sync``. Neither carries a clear from
+``afe_clk``, so the soft reset reaches every ``core_clk`` register over a timed path. A side that were
+reset alone would see the other side's pointer jump and count stale entries as new words.
 After the release the writer resumes at the first ``afe_clk`` edge, the core side counts the new words
 from zero, and the rotation restarts by its three-word rule.
 
@@ -94,4 +98,6 @@ with none missing or repeated. Each run applies, in mid-traffic, twelve AFE rese
 six stops of ``afe_clk`` and six periods in which the core stops popping until the FIFO is full. After
 every reset the first word popped must have been sampled after the reset began. All 40 runs passed.
 With the core side reset released before the AFE side (the failing case of the design review) the
-same testbench reports stale words.
+same testbench reports stale words. That testbench drove the core side from a reset synchronizer and
+was not run again with ``core_clear``, which the chip testbench covers (runs ``resets_global``,
+``afe_clock`` and ``irq_polarity``).

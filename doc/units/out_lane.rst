@@ -18,9 +18,10 @@ Port             Dir   Width  Clock   Function
 ================ ===== ====== ======= ==============================================================
 ``core_clk``     in    1      core    write clock
 ``core_rst_n``   in    1      core    write side reset (see Reset)
+``core_clear``   in    1      core    write side synchronous clear (see Reset)
 ``ofifo_wr``     in    1      core    writes ``ofifo_wdata``; only when ``ofifo_space`` > 0
 ``ofifo_wdata``  in    9      core    byte or start tag
-``ofifo_space``  out   4      core    free entries seen by the writer, 0 to 8; 0 during reset
+``ofifo_space``  out   4      core    free entries seen by the writer, 0 to 8; 0 during reset or clear
 ``out_clk``      in    1      out     read clock
 ``lane_rst_n``   in    1      out     lane reset, synchronized
 ``lane_pop``     in    1      out     removes the head entry; only when ``lane_valid`` is set
@@ -103,16 +104,18 @@ Reset
 release is 0x80. The lane then discards bytes until the next start tag, so it restarts at a line
 boundary. A line interrupted by the reset never gets its EAV at the receiver.
 
-Each ``out_fifo`` is reset as a unit, and its two resets must be driven as follows.
+Each ``out_fifo`` is reset as a unit. ``core_clear`` clears the write side's pointer and space at a
+clock edge, as ``core_rst_n`` does asynchronously, and the three inputs must be driven as follows.
 
-* ``core_rst_n`` is asserted asynchronously whenever ``lane_rst_n`` is, and released only after
-  ``lane_rst_n`` is released, synchronized into ``core_clk``. A ``vdec_reset_sync`` in ``core_clk``
-  whose asynchronous input is the AND of the core reset and ``lane_rst_n`` does this.
-* ``lane_rst_n`` is asserted whenever the core domain's own reset is.
+* ``core_clear`` is high from the first ``core_clk`` edge after ``lane_rst_n`` falls at the latest,
+  and falls only after ``lane_rst_n`` is released, synchronized into ``core_clk``.
+* ``lane_rst_n`` is asserted whenever ``core_rst_n`` is.
 
-While the write side is in reset, ``ofifo_space`` reads 0, so the line store writes nothing. After the
-release it may write at the first cycle that shows space. The rest of an interrupted line is then
-discarded by the lane. A channel context reset or a BIST run needs no FIFO reset, because the lane
+``vdec_core`` drives ``core_rst_n`` from a release register of the chip reset, and ``core_clear`` from
+``CONTROL.LANEk_RESET`` or ``lane_rst_n`` through a ``vdec_sync``, so no clear from ``out_clk``
+reaches the write side. While the write side is in reset or cleared, ``ofifo_space`` reads 0, so the
+line store writes nothing. After the release it may write at the first cycle that shows space. The
+rest of an interrupted line is then discarded by the lane. A channel context reset or a BIST run needs no FIFO reset, because the lane
 ends the line that stops arriving by the rule for an empty FIFO.
 
 Verification
@@ -122,7 +125,9 @@ Verification
   per run (20 lane resets and 10 chip resets in mid-traffic), 40 seeds. Every byte read is the next
   one written, the first byte after a reset was written after it began, ``ofifo_space`` is 0 during
   reset, and the writer writes in the first cycle that shows space. All runs passed. With the write
-  side released before the lane side the same testbench reports stale bytes.
+  side released before the lane side the same testbench reports stale bytes. That testbench drove the
+  write side from a reset synchronizer and was not run again with ``core_clear``, which the chip
+  testbench covers (runs ``resets_local`` and ``irq_polarity``).
 * Two ``out_fifo`` units and one ``out_lane``, six lines per channel (960H NTSC on the even channel,
   720H PAL and one 960H PAL line on the odd channel), an odd channel that runs dry 501 bytes into a
   line, and a lane reset inside a line, 5 seeds. A receiver captures the pins on the documented edges
