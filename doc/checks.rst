@@ -54,6 +54,15 @@ Checks
        included and the unused spare flops reported apart, spreads over at most 0.55 ns
      - Release 1.4's final database (0.626 ns), and ``check-spread-planted``, a copy of the final
        database with delay cells in front of one register's clock pin, which must fail and name it
+   * - ``check-spi-timing``
+     - ``check_spi_timing.tcl`` on the final database, extracted in each session, or on a netlist
+       with its SPEF, at slow, typical and fast, one corner a session
+     - ``spi_sclk`` falling at its pin to ``spi_miso`` valid at its pin at 10 pF, through the
+       synchronizer (pad, wire and setup, three ``core_clk`` periods, the two registers' clock skew,
+       clock-to-output, wire and pad), is at most 40 ns at every corner, and every path is found
+     - The synthesized netlist with a bound of 30 ns (``SPI_TIMING_BOUND_NS=30``: 38.486 ns at slow),
+       and the same netlist with a SPEF that puts 4 kohm and 0.5 pF on the ``spi_miso`` register's
+       output (45.713 ns at slow)
    * - ``check-reset-final``
      - ``reset_xsim.py`` on ``6_final.v``
      - As ``check-reset``

@@ -71,6 +71,31 @@ check-spread-planted: $(ROUTED_ODB) $(SPREAD_SPEF) scripts/check_spread.tcl scri
 	rm $(SPREAD_PLANTED_DIR)/6_final.odb $(SPREAD_PLANTED_DIR)/6_final_slow.spef
 	@echo "check-spread-planted: the check fails with $$(cat $(SPREAD_PLANTED_DIR)/register.txt) delayed past the bound"
 
+# SPI READ TIMING
+# spi_sclk falling at its pin to spi_miso valid at its pin at 10 pF, through the synchronizer, against
+# the interface's 40 ns, in one session a corner. The routed database is extracted in each session.
+# A netlist can be given instead, with SPI_TIMING_SPEF naming its extraction ({corner} in the path
+# for the sign-off's corner name) or empty for pin loads and ideal clocks.
+SPI_TIMING_DESIGN ?= $(ROUTED_ODB)
+SPI_TIMING_SPEF ?=
+SPI_TIMING_BOUND_NS ?= 40.0
+SPI_TIMING_DIR ?= $(CHECKS_DIR)/spi_timing
+.PHONY: check-spi-timing
+check-spi-timing: $(SPI_TIMING_DESIGN) scripts/check_spi_timing.tcl flow/common.tcl constraints/func.sdc constraints/common.sdc
+	mkdir -p $(SPI_TIMING_DIR)
+	rm -f $(SPI_TIMING_DIR)/*.txt
+	@status=0; \
+	for corner in slow typ fast; do \
+	  SPI_TIMING_CORNER=$$corner SPI_TIMING_DESIGN=$(SPI_TIMING_DESIGN) SPI_TIMING_SPEF='$(SPI_TIMING_SPEF)' \
+	    SPI_TIMING_BOUND_NS=$(SPI_TIMING_BOUND_NS) SPI_TIMING_OUTPUT=$(SPI_TIMING_DIR)/$$corner.txt SDC_FILE=constraints/func.sdc \
+	    NUM_CORES=1 $(CHECK_OPENROAD) -log $(SPI_TIMING_DIR)/$$corner.log scripts/check_spi_timing.tcl > /dev/null || status=1; \
+	  grep -h "^spi timing" $(SPI_TIMING_DIR)/$$corner.log || { echo "spi timing $$corner: FAIL the session printed no result"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-spi-timing: FAIL"; exit 1; fi; \
+	printf '%-5s %-24s %7s %7s %11s %7s %7s %8s %8s\n' corner parasitics input setup periods skew output figure bound; \
+	cat $(SPI_TIMING_DIR)/slow.txt $(SPI_TIMING_DIR)/typ.txt $(SPI_TIMING_DIR)/fast.txt; \
+	echo "check-spi-timing: spi_sclk falling to spi_miso valid within $(SPI_TIMING_BOUND_NS) ns at every corner"
+
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py
 	python3 scripts/check_ir.py $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir --work $(CHECKS_DIR)/ir
