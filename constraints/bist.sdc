@@ -11,12 +11,18 @@ source [file join [file dirname [info script]] common.sdc]
 # No port takes part in BIST, so every input is treated as asynchronous and bounded
 set inputs [get_ports {afe_ch*_d* rst_n spi_sclk spi_cs_n spi_mosi scan_en}]
 set_input_delay 0.0 -clock core_clk $inputs
-set_max_delay 9.259 -ignore_clock_latency -from $inputs
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports {afe_ch*_d* rst_n spi_cs_n spi_mosi scan_en}]
 set_false_path -hold -from $inputs
 set outputs [get_ports {lane*_d* lane*_clk spi_miso irq}]
 set_output_delay 0.0 -clock core_clk $outputs
-set_max_delay 9.259 -ignore_clock_latency -to $outputs
+set_max_delay 9.259 -ignore_clock_latency -to [get_ports {lane*_d* lane*_clk irq}]
 set_false_path -hold -to $outputs
+
+# SPI READ TIMING
+# The host reads the BIST status over SPI while BIST runs, so the read keeps the functional mode's
+# bounds on its two pins
+set_max_delay 1.6 -ignore_clock_latency -from [get_ports spi_sclk]
+set_max_delay 10.3 -ignore_clock_latency -to [get_ports spi_miso]
 
 # The lane data pins leave through the delay cells that set their hold against the forwarded clock
 # in functional mode, which took them to 12.6 ns in the layout of f091cc4. They carry no BIST data,

@@ -48,14 +48,23 @@ set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
 # Reset and SPI are asynchronous and enter through synchronizers, so they are bounded, not timed
 set control_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
 set_input_delay 0.0 -clock core_clk $control_inputs
-set_max_delay 9.259 -ignore_clock_latency -from $control_inputs
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports {rst_n spi_cs_n spi_mosi}]
 set_false_path -hold -from $control_inputs
 
-# SPI and interrupt outputs change slowly against the host's SPI clock, which the chip does not see
+# The interrupt changes slowly against the host, which samples it at no set time
 set control_outputs [get_ports {spi_miso irq}]
 set_output_delay 0.0 -clock core_clk $control_outputs
-set_max_delay 9.259 -ignore_clock_latency -to $control_outputs
+set_max_delay 9.259 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to $control_outputs
+
+# SPI READ TIMING
+# spi_sclk falling to spi_miso valid is 40 ns at the pins, of which three core_clk periods go to
+# the synchronizer's sampling and the two registers behind it. The 12.22 ns left is split into the
+# board driver's edge, the input pad, its wire and the first stage's setup (1.6 ns), the spi_miso
+# register's clock-to-output, its wire and the 4 mA pad at 10 pF (10.3 ns), and 0.32 ns for the
+# clock skew between the two registers, which scripts/check_spi_timing.tcl adds to the sum.
+set_max_delay 1.6 -ignore_clock_latency -from [get_ports spi_sclk]
+set_max_delay 10.3 -ignore_clock_latency -to [get_ports spi_miso]
 
 # TEST MODE
 # Functional mode holds test_mode and scan_en low

@@ -250,9 +250,12 @@ Pin loading
    * - ``lane0_d`` to ``lane2_d``, ``lane0_clk`` to ``lane2_clk``
      - ``sg13g2_IOPadOut16mA``
      - 5 pF per pin in the timing constraints
-   * - ``spi_miso``, ``irq``
+   * - ``spi_miso``
      - ``sg13g2_IOPadOut4mA``
-     - 5 pF in the constraints, 10 pF in the SPI timing table
+     - 10 pF in the timing constraints, as in the SPI timing table
+   * - ``irq``
+     - ``sg13g2_IOPadOut4mA``
+     - 5 pF in the timing constraints
    * - all inputs
      - ``sg13g2_IOPadIn``
      - 0.22 pF pad capacitance

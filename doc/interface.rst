@@ -323,11 +323,12 @@ increment.
      - 40 ns
      -
 
-The limits follow from the synchronizers. An edge at a pin is seen two or three ``core_clk`` periods
-later (18.5 ns to 27.8 ns), and ``spi_miso`` changes in the cycle after a falling edge is seen. The
-40 ns for ``spi_miso`` adds the pad delays at the slow corner to three periods. In a read, the low
-time of ``spi_sclk`` must also cover 40 ns plus the host's input setup time. At 10 MHz with a 50% duty
-cycle that leaves the host 10 ns.
+The limits follow from the synchronizers. The logic behind them acts on an edge at a pin two or three
+``core_clk`` periods later (18.5 ns to 27.8 ns), and after a falling edge ``spi_miso`` changes at that
+``core_clk`` edge. The 40 ns for ``spi_miso`` adds the pads, the registers and their wires at the slow
+corner to three periods, and holds at 10 pF at every corner ("Ahlen-VDEC specification", section SPI
+read timing). In a read, the low time of ``spi_sclk`` must also cover 40 ns plus the host's input
+setup time. At 10 MHz with a 50% duty cycle that leaves the host 10 ns.
 
 Internally, a write changes its register two to three ``core_clk`` periods after the sixteenth rising
 edge at the pin. A read samples its register three to four periods after the eighth rising edge.

@@ -986,6 +986,66 @@ The ``afe_clk`` pad distorts the capture clock in the same way. The falling edge
 4:0, arrives about 0.56 ns later than the rising edge at slow, so hold repair is expected to add delay
 on the AFE data inputs.
 
+SPI read timing
+---------------
+
+``spi_sclk`` falling to ``spi_miso`` valid is at most 40 ns at the pins with 10 pF on ``spi_miso``
+("Ahlen-VDEC interface", section SPI port). The path is asynchronous. The first stage of the SPI
+synchronizer samples ``spi_sclk`` on ``core_clk``, the second stage passes the sample on, and the
+``spi_miso`` register launches the new bit at the second ``core_clk`` edge after the sample. A falling
+edge that arrives just too late for a sampling edge waits one more period, so three periods
+(27.777 ns) go to the clock and 12.223 ns are left for the delays.
+
+.. list-table:: Terms on the synthesized netlist, pin loads and ideal clocks (ns)
+   :header-rows: 1
+   :widths: 52 12 12 12
+
+   * - Term
+     - slow
+     - typical
+     - fast
+   * - ``spi_sclk`` pin to the first stage's D (``sg13g2_IOPadIn``, falling)
+     - 0.856
+     - 0.562
+     - 0.366
+   * - First stage's setup
+     - 0.234
+     - 0.140
+     - 0.081
+   * - Three ``core_clk`` periods
+     - 27.777
+     - 27.777
+     - 27.777
+   * - ``spi_miso`` register clock to the pin (``sg13g2_IOPadOut4mA``, 10 pF)
+     - 9.618
+     - 6.030
+     - 4.161
+   * - Sum
+     - 38.486
+     - 34.509
+     - 32.384
+
+At slow the layout's wires and the two registers' clock skew have 1.51 ns. We split the 12.223 ns into
+two bounds in the functional and BIST constraints and a skew allowance:
+
+* 1.6 ns from the ``spi_sclk`` port to the first stage's D, setup included. The sign-off drives the
+  port with a 4 mA pad model whose edge adds 0.16 ns at slow, so pad, setup and driver take 1.25 ns
+  and 0.35 ns is left for the wire from the pad to the first stage, which should stand beside it.
+* 10.3 ns from the ``spi_miso`` register's clock pin to the ``spi_miso`` pin. Clock-to-output and the
+  pad take 9.62 ns at slow, so 0.68 ns is left for the wire and any buffer, and the register should
+  stand beside the pad. The pad's delay table ends at 10 pF, and a stronger pad would change the
+  pinout.
+* 0.32 ns for the ``spi_miso`` register's clock arrival after the first stage's. Both registers sit in
+  ``spi_regs``, and release 1.5's register arrivals at slow spread over 0.221 ns in all.
+
+Neither bound holds the skew, so ``make check-spi-timing`` (part of ``make signoff``) adds the terms
+for the layout at slow, typical and fast, one corner a session, and fails above 40 ns or when a path
+is missing. It counts from the pad cell's pad pin, leaving out the driver's edge, takes the falling
+edge at ``spi_sclk``, the later edge at ``spi_miso``, the first stage's clock early and the
+``spi_miso`` register's clock late, less the derate on the clock path that both share. The periods
+are nominal, so ``core_clk`` jitter is not counted. The check has run on the synthesized netlist only
+(the table above); the laid-out figure is its result on the final database.
+
 FIFO depths
 -----------
 

@@ -47,7 +47,7 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 # TIMING
 [[timing.macro_pin]]
 name = ["u_pad_lane*_d*/pad", "u_pad_lane*_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the board's 5 pF load lies above the output pads' Liberty limits for capacitance and slew, while their delay tables reach it"
+reason = "the board's load (5 pF, 10 pF on spi_miso) lies above the output pads' Liberty limits for capacitance and slew, while their delay tables reach it"
 
 # Scan shift runs from the tester at 20 MHz, with 10 ns on each side of the chip
 [[timing.port]]
@@ -57,7 +57,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # The board drives control inputs like a 4 mA pad and every other input like a 16 mA pad, and
-# loads each output with 5 pF
+# loads each output with 5 pF, spi_miso with the 10 pF of the interface's SPI timing
+[[timing.port]]
+name = "spi_miso"
+load_ff = 10000
+
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_IOPadOut4mA"
