@@ -47,7 +47,7 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 # TIMING
 [[timing.macro_pin]]
 name = ["u_pad_lane*_d*/pad", "u_pad_lane*_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the board's 5 pF load lies above the output pads' Liberty limits for capacitance and slew, while their delay tables reach it"
+reason = "the board's load (5 pF, 10 pF on spi_miso) lies above the output pads' Liberty limits for capacitance and slew, while their delay tables reach it"
 
 # Scan shift runs from the tester at 20 MHz, with 10 ns on each side of the chip
 [[timing.port]]
@@ -57,7 +57,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # The board drives control inputs like a 4 mA pad and every other input like a 16 mA pad, and
-# loads each output with 5 pF
+# loads each output with 5 pF, spi_miso with the 10 pF of the interface's SPI timing
+[[timing.port]]
+name = "spi_miso"
+load_ff = 10000
+
 [[timing.port]]
 name = "rst_n"
 driver = "sg13g2_IOPadOut4mA"
@@ -99,8 +103,14 @@ reason = "the chip reset is asserted asynchronously and released through a reset
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.u_afe_reset.held", "u_core.u_spi_regs.afe_reset", "u_core.u_spi_regs.lane_reset"]
-reason = "soft resets from the registers, and one side's released reset, clear the synchronizers of the other side of an asynchronous FIFO, which release on their own clock"
+from = ["u_core.u_spi_regs.afe_reset", "u_core.u_spi_regs.lane_reset"]
+reason = "soft resets from the registers clear the AFE and lane reset synchronizers, which release on their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_lane_reset[*].u_lane_reset.held", "u_core.u_afe_reset.held"]
+to = ["u_core.g_lane_reset[*].u_lane_release_sync.meta", "u_core.u_afe_release_sync.meta"]
+reason = "the AFE and lane resets reach the core side of their FIFOs as a level through a two-stage synchronizer, which holds the synchronous clear until that side is released"
 
 [[crossing]]
 scheme = "qualified"
