@@ -78,7 +78,9 @@
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist",
-   "+test=irq_polarity"
+   "+test=irq_polarity",
+   "+test=release_in_sync",
+   "+test=clamp_pause"
   ],
   "timescale": "1ns/1ps"
  },

@@ -244,8 +244,10 @@ class Event:
     and every context starts afresh.
     "context": the channels in `channels` are held from cut and start afresh at release with `std`.
     "standard": as "context", for the standard written after rst_n, which starts no new segment.
-    "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on.
-    "gap": afe_clk stopped; the words from cut to release never reach the chip.
+    "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on,
+    with the front end's sync state restarted.
+    "gap": afe_clk stopped; the words from cut to release never reach the chip, and the front end's sync
+    state restarts.
     "lane": a lane reset, which changes no line but may cost the lane's channels a line.
     "step" and "nco": a preload of `value`, taken at the channel's first turn after release.
     candidates is a list of (cut, release) in camera words.
@@ -579,6 +581,10 @@ RELEASE_WORD = 40
 AFE_RESET_LATENCY = 1
 NO_SIGNAL = 0xFFFFFF
 
+# An input pause restarts the front end's sync state once the rotation is skipped twice in a row,
+# which every AFE reset and afe_clk stop of this length does
+PAUSE_MIN_WORDS = 16
+
 # A camera appears mid-line, this many samples into its stream
 CAMERA_PHASE = 1200
 SIGNAL_WORD = 2600
@@ -604,6 +610,9 @@ class Builder:
         return [(DEFAULT_STD, None, None) for c in range(6)]
 
     def event(self, kind, candidates, channels=0x3F, std=None, window=True):
+        if kind in ("afe_reset", "gap") and min(release - cut for cut, release in candidates) < PAUSE_MIN_WORDS:
+            raise ValueError("%s: a %s shorter than %d words may not restart the sync state" % (self.run.name, kind,
+                                                                                               PAUSE_MIN_WORDS))
         self.run.events.append(Event(kind, candidates, channels, std, window))
 
     def start(self, preload=False):
@@ -1115,8 +1124,114 @@ def run_field():
     return b.finish(max(ends), locked_checks())
 
 
+def next_line_start(feed, word):
+    """First camera word at or after `word` at which the feed's nominal camera starts a line (0H)."""
+    length = int(round(stimulus.line_samples(STREAMS[feed.stream].camera)))
+    return -(-(feed.start + word) // length) * length - feed.start
+
+
+# Release offsets in camera words after the leading edge of H sync, 0.3, 0.55, 0.8 and 1.0 us
+SYNC_OFFSETS = (11, 20, 29, 36)
+
+
+def run_release_in_sync():
+    delays = [100 - (offset - SYNC_OFFSETS[0]) for offset in SYNC_OFFSETS] + [1100, 1700]
+    feeds = [camera_feed(NTSC_960, delay) for delay in delays]
+    b = Builder("release_in_sync", "channel resets and rst_n released inside the H sync pulse of 960H NTSC "
+                "cameras", feeds, [2] * 6)
+    b.start()
+    s = b.script
+    std = b.run.std
+
+    # Channels 0 to 3 are released 0.3 to 1.0 us into a pulse, one line apart, channel 4 in its
+    # picture, and channel 5 runs on
+    s.wait(SIGNAL_WORD + int(3.3 * NTSC_LINE))
+    s.add("disturb", 0x1F, 0, note="channel windows")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
+            for c in range(5)]
+    for c in range(5):
+        if c < 4:
+            edge = next_line_start(feeds[c], int(s.word) + 100)
+            target = edge + SYNC_OFFSETS[c]
+            note = "release channel %d, %d words after its H sync leading edge" % (c, SYNC_OFFSETS[c])
+        else:
+            target = next_line_start(feeds[c], int(s.word) + 100) + 1200
+            note = "release channel %d in its picture" % c
+        # The first fresh turn holds words that the camera presented about seven words before the
+        # write acts
+        start = target - int(round(SPI_EFFECT_WORDS)) + 7
+        s.wait(start)
+        release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note=note)
+        b.event("context", release_candidates(cuts[c], release, c), channels=1 << c)
+    s.wait(int(s.word) + 4 * NTSC_LINE)
+    s.add("settle", 0x1F)
+
+    # rst_n released so that the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
+    release_word = next_line_start(feeds[0], int(s.word) + 200) + SYNC_OFFSETS[0] - AFE_RESET_LATENCY
+    assert_word = release_word - 40
+    s.wait(assert_word)
+    s.add("disturb", 0x3F, 1, note="every channel, framing relaxed")
+    s.add("reset", 0, note="assert rst_n")
+    s.wait(release_word)
+    s.add("reset", 1, note="release rst_n inside the H sync of channels 0 to 3")
+    b.event("start", [(assert_word, release_word + AFE_RESET_LATENCY)])
+    s.read(CHIP_ID, 0x56, note="access in the first cycle after rst_n")
+    s.read(STATUS, 0x00)
+    s.wait(release_word + int(5.5 * NTSC_LINE))
+    s.add("settle", 0x3F)
+    return b.finish(release_word + int(10.5 * NTSC_LINE), locked_checks())
+
+
+# The input pauses inside the clamp window of channel 1, 310 camera words (8.6 us) after its 0H, for
+# one line and 4 us, so that it restarts in the first bar
+PAUSE_AFTER_LINE_START = 310
+PAUSE_WORDS = NTSC_LINE + 144
+
+
+def run_clamp_pause():
+    std = [2, 0, 2, 0, 2, 0]
+    feeds = [camera_feed(NTSC_960, 0), camera_feed(NTSC_720, 0), camera_feed(NTSC_960, 1000),
+             camera_feed(NTSC_720, 11), camera_feed(NTSC_960, 1800), camera_feed(NTSC_720, 600)]
+    b = Builder("clamp_pause", "afe_clk stopped and the AFE domain held in reset inside the clamp window of "
+                "720H and 960H NTSC cameras", feeds, std)
+    b.start()
+    s = b.script
+
+    # afe_clk stopped 8.6 us after 0H of channel 1, 8.3 us after that of channel 3 and 8.6 us after that
+    # of channel 0
+    stop = next_line_start(feeds[1], SIGNAL_WORD + 4 * NTSC_LINE) + PAUSE_AFTER_LINE_START
+    s.wait(stop - 200)
+    s.read(STATUS, 0x00, 0x01)
+    s.wait(stop)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    s.add("afe_stop", PAUSE_WORDS, note="stop afe_clk for %d periods" % PAUSE_WORDS)
+    b.event("gap", [(stop + 1, stop + 1 + PAUSE_WORDS)])
+    s.word = stop + 1 + PAUSE_WORDS
+    s.wait(stop + PAUSE_WORDS + NTSC_LINE)
+    s.read(STATUS, 0x01, 0x01, note="underflow set by the stop")
+    s.write(STATUS, 0x01)
+    s.wait(stop + PAUSE_WORDS + 12 * NTSC_LINE)
+    s.add("settle", 0x3F)
+
+    # The AFE domain held in reset over the same part of a line
+    target = next_line_start(feeds[1], int(s.word) + 200) + PAUSE_AFTER_LINE_START
+    s.wait(target - int(round(SPI_EFFECT_WORDS)))
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    s.wait(int(cut) + PAUSE_WORDS - int(round(SPI_EFFECT_WORDS)))
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(int(release) + NTSC_LINE)
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    s.wait(int(release) + 12 * NTSC_LINE)
+    s.add("settle", 0x3F)
+    return b.finish(int(release) + int(15.5 * NTSC_LINE), locked_checks())
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_release_in_sync,
+                run_clamp_pause]
 
 
 def main():

@@ -73,13 +73,19 @@ class FrontEnd:
     """Clamp, sync low-pass, slicer and pulse classification of one channel, one turn at a time."""
 
     def __init__(self):
-        self.level = LEVEL_RESET_BLANK
         self.blank = LEVEL_RESET_BLANK
         self.tip = LEVEL_RESET_TIP
-        self.in_pulse = False
+        self.armed = False
+        self.pause()
+
+    def pause(self):
+        """Sync state after a clear or a pause of the turns: inside a pulse that ends with no class, so
+        that a pulse cut by the release or restart is neither timed nor classed, and the clamp window
+        waits for a full H sync."""
+        self.level = LEVEL_RESET_TIP
+        self.in_pulse = True
         self.after_hsync = False
         self.count = COUNT_MAX
-        self.armed = False
 
     def turn(self, a, b):
         # Sync low-pass

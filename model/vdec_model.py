@@ -104,7 +104,9 @@ class Channel:
         self.open_data = []
 
     def disturb(self):
-        """Input words lost (AFE reset, afe_clk stopped): the lines around the gap are not colour checked."""
+        """Input words lost (AFE reset, afe_clk stopped): the turns pause, the front end's sync state
+        restarts, and the lines around the gap are not colour checked."""
+        self.front.front_end.pause()
         self.settle = max(self.settle, DISTURBED_LINES)
 
     def load_step(self, value):
