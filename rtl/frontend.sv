@@ -43,6 +43,7 @@ module frontend (
   logic         ran_once;
   logic         run_next;
   logic         rotation_valid;
+  logic         rotation_pause;
   logic [59:0]  hold_word0;
   logic [59:0]  hold_word1;
 
@@ -58,6 +59,7 @@ module frontend (
       st_rot_slot <= 1'b0;
       st_underflow <= 1'b0;
       rotation_valid <= 1'b0;
+      rotation_pause <= 1'b0;
     end else begin
       if (slot == 3'd5) begin
         slot <= 3'd0;
@@ -78,8 +80,12 @@ module frontend (
         ran_once <= ran_once | run_next;
       end
 
+      // Rotations skipped after an underflow's first one mean a stopped input, whose camera ran on,
+      // so their turns restart every channel's sync state. The single rotation that an afe_clk
+      // slightly slow skips loses no sample and restarts nothing.
       if (slot == 3'd0) begin
         rotation_valid <= core_pop2;
+        rotation_pause <= ran_once & ~core_pop2 & ~st_underflow;
       end
     end
   end
@@ -139,7 +145,9 @@ module frontend (
   // HEAD LOAD
   // A cleared context is written into the head rather than read from it, so stage 1 starts from a
   // register. The entry in ring_5 belongs to the channel of the current slot, and its clear is
-  // sampled then.
+  // sampled then. A cleared or paused context starts inside a pulse of no class, so that a pulse
+  // cut by the release or the restart is neither timed nor classed, and the clamp window waits
+  // for a full H sync.
   logic         clear_6;
   logic         channel_clear_6;
   logic         channel_clear_1;
@@ -148,13 +156,15 @@ module frontend (
   always_comb begin
     context_6 = ring_6;
     if (clear_6) begin
-      context_6.level = RESET_BLANK;
       context_6.blank = RESET_BLANK;
       context_6.tip = RESET_TIP;
-      context_6.in_pulse = 1'b0;
+      context_6.armed = 1'b0;
+    end
+    if (clear_6 | rotation_pause) begin
+      context_6.level = RESET_TIP;
+      context_6.in_pulse = 1'b1;
       context_6.after_hsync = 1'b0;
       context_6.count = 8'd255;
-      context_6.armed = 1'b0;
     end
   end
 
