@@ -107,10 +107,10 @@ Context
 ================ ====== ============ ===============================================================
 Field            Bits   Reset        Contents
 ================ ====== ============ ===============================================================
-``level``        13     1920         low-pass output after the turn's second sample
+``level``        13     128          low-pass output after the turn's second sample
 ``blank``        13     1920         tracked blanking level (240 codes)
 ``tip``          13     128          tracked sync tip level (16 codes)
-``in_pulse``     1      0            level is inside a pulse
+``in_pulse``     1      1            level is inside a pulse
 ``after_hsync``  1      0            the last pulse was an H sync, ``count`` times the clamp window
 ``count``        8      255          turns since the pulse began or the H sync ended, saturating
 ``armed``        1      0            an H sync was seen since the last broad pulse
@@ -121,6 +121,19 @@ before the entry's turn. This happens in the six cycles after ``rst_n`` and when
 bit of ``ch_clear`` was high two cycles before the turn. Stage 1 then starts from a plain register,
 with no clear in front of its arithmetic. Turns of a cleared channel leave with ``fe_valid`` low.
 
+A cleared context starts inside a pulse, with the level at the sync tip and ``count`` saturated, so
+that pulse ends with no class. A pulse that the release cuts therefore gives neither an edge nor an H
+sync, and the first full-width H sync after it is the first that the resampler sees. When the input
+is at blanking or picture at the release, the level leaves the pulse within about four turns.
+
+A pause of the turns lets the camera run on while the counter stands still, so after it the clamp
+window would lie elsewhere in the line. Every rotation that is skipped after the first one of an
+underflow (an ``afe_clk`` stop, ``AFE_RESET``) therefore loads ``level``, ``in_pulse``, ``after_hsync``
+and ``count`` of all six channels with their reset values and keeps ``blank``, ``tip`` and ``armed``.
+The clamp window then waits for the next full H sync, so the blanking level is not taken from
+picture, and a pulse cut by the restart is ignored as after a clear. The single rotation that an
+``afe_clk`` slightly slow skips loses no sample and leaves the state as it is.
+
 Pipeline
 --------
 
@@ -128,7 +141,7 @@ Pipeline
 Stage            Work
 ================ ===================================================================================
 issue            channel, samples and valid from the holding register
-head load        reset values into the entry that reaches the head next
+head load        reset values into the entry that reaches the head next, after a clear or a pause
 1                low-pass of the first sample, threshold, clamp level
 2                low-pass of the second sample, slicer on the first sample, clamped samples
 3                slicer on the second sample, edge operands, classes, level tracking, context write
@@ -144,8 +157,11 @@ Hazards
 -------
 
 * The ring stays aligned with the turns only because a turn, valid or not, is issued in every cycle.
-  A skipped rotation issues six invalid turns, and their contexts pass unchanged.
+  A skipped rotation issues six invalid turns, and their contexts pass unchanged unless the rotation
+  restarts the sync state (see Context).
 * ``ch_clear`` must be held for at least six cycles, so that the channel's entry is loaded into the
   head while it is high. A channel reset from the register port is far longer.
 * A pulse that begins below the threshold after a level change gives no timed edge. The resampler
   then keeps the previous edge, which is too old to be accepted.
+* An ``afe_clk`` stop of a few periods can skip a single rotation and then keeps the sync state. The
+  samples that it loses move the clamp window later in the line by half a turn each.
