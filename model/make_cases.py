@@ -1130,40 +1130,54 @@ def next_line_start(feed, word):
     return -(-(feed.start + word) // length) * length - feed.start
 
 
-# Release offsets in camera words after the leading edge of H sync, 0.3, 0.55, 0.8 and 1.0 us
+# Release offsets in camera words after the leading edge of H sync, 0.3, 0.55, 0.8 and 1.0 us, and
+# 0.6 us for the standard change
 SYNC_OFFSETS = (11, 20, 29, 36)
+STANDARD_OFFSET = 22
+
+
+def write_acting_at(script, target, candidates):
+    """Waits so that the first fresh turn of the next write, as candidates(effect) gives it, holds the
+    camera word `target` or the next one."""
+    start = max(int(script.word), target - 100)
+    while min(candidates(start + SPI_EFFECT_WORDS)) < target:
+        start += 1
+    script.wait(start)
 
 
 def run_release_in_sync():
     delays = [100 - (offset - SYNC_OFFSETS[0]) for offset in SYNC_OFFSETS] + [1100, 1700]
     feeds = [camera_feed(NTSC_960, delay) for delay in delays]
-    b = Builder("release_in_sync", "channel resets and rst_n released inside the H sync pulse of 960H NTSC "
-                "cameras", feeds, [2] * 6)
+    b = Builder("release_in_sync", "channel resets, a standard change and rst_n taking effect inside the H "
+                "sync pulse of 960H NTSC cameras", feeds, [2] * 6)
     b.start()
     s = b.script
     std = b.run.std
 
-    # Channels 0 to 3 are released 0.3 to 1.0 us into a pulse, one line apart, channel 4 in its
-    # picture, and channel 5 runs on
+    # Channels 0 to 3 are released 0.3 to 1.0 us into a pulse, one line apart, channel 4 changes to
+    # 720H 0.6 us into a pulse and back to 960H in its picture, and channel 5 runs on
     s.wait(SIGNAL_WORD + int(3.3 * NTSC_LINE))
     s.add("disturb", 0x1F, 0, note="channel windows")
     cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
-            for c in range(5)]
-    for c in range(5):
-        if c < 4:
-            edge = next_line_start(feeds[c], int(s.word) + 100)
-            target = edge + SYNC_OFFSETS[c]
-            note = "release channel %d, %d words after its H sync leading edge" % (c, SYNC_OFFSETS[c])
-        else:
-            target = next_line_start(feeds[c], int(s.word) + 100) + 1200
-            note = "release channel %d in its picture" % c
-        # The first fresh turn holds words that the camera presented about seven words before the
-        # write acts
-        start = target - int(round(SPI_EFFECT_WORDS)) + 7
-        s.wait(start)
-        release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note=note)
+            for c in range(4)]
+    for c in range(4):
+        target = next_line_start(feeds[c], int(s.word) + 100) + SYNC_OFFSETS[c]
+        write_acting_at(s, target, lambda effect: [w for _, w in release_candidates(0, effect, c)])
+        release = s.write(channel_register(c, CHANNEL_CONTROL), std[c],
+                          note="release channel %d, %d words after its H sync leading edge" % (c, SYNC_OFFSETS[c]))
         b.event("context", release_candidates(cuts[c], release, c), channels=1 << c)
-    s.wait(int(s.word) + 4 * NTSC_LINE)
+    for new_std, offset, lines, note in ((0, STANDARD_OFFSET, 4, "channel 4 to 720H NTSC, %d words after its H sync "
+                                          "leading edge" % STANDARD_OFFSET),
+                                         (2, 1200, 2, "channel 4 back to 960H NTSC in its picture")):
+        target = next_line_start(feeds[4], int(s.word) + 100) + offset
+        write_acting_at(s, target, lambda effect: [w for _, w in standard_candidates(effect, 4)])
+        s.add("disturb", 1 << 4, 0, note="channel 4 window")
+        effect = s.write(channel_register(4, CHANNEL_CONTROL), new_std, note=note)
+        change = [None] * 6
+        change[4] = new_std
+        b.event("context", standard_candidates(effect, 4), channels=1 << 4, std=change)
+        s.wait(int(s.word) + lines * NTSC_LINE)
+    s.wait(int(s.word) + 2 * NTSC_LINE)
     s.add("settle", 0x1F)
 
     # rst_n released so that the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
