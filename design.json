@@ -79,7 +79,9 @@
    "+test=vertical",
    "+test=bist",
    "+test=irq_polarity",
-   "+test=lane_reset"
+    "+test=lane_reset",
+    "+test=release_in_sync",
+    "+test=clamp_pause"
   ],
   "timescale": "1ns/1ps"
  },
