@@ -78,7 +78,8 @@
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist",
-   "+test=irq_polarity"
+   "+test=irq_polarity",
+   "+test=comb_edges"
   ],
   "timescale": "1ns/1ps"
  },

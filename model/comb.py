@@ -27,6 +27,8 @@ class Comb:
         self.line_tags = None
         self.previous_tags = None
         self.history = [0] * 5
+        self.vertical_history = [0] * 4
+        self.excess_history = [0] * 4
 
     def clear(self):
         self.older = 0
@@ -79,25 +81,40 @@ class Comb:
         pal = std & 1
 
         recent = [0] * 5 if word == 0 else list(self.history)
+        recent_vertical = [0] * 4 if word == 0 else list(self.vertical_history)
+        recent_excess = [0] * 4 if word == 0 else list(self.excess_history)
         k = HALF_PERIOD[std]
         behind = (recent[k - 1], recent[k - 2])
+
+        # The PAL line difference takes the vertical estimate and the outer lines' excess over the middle
+        # line, each also half a subcarrier period back (k is 3 or 4 there)
+        vertical = [(2 * middle[j] - current[j] - oldest[j]) >> (1 if pal else 2) for j in range(2)]
+        excess = [current[j] + oldest[j] - middle[j] - behind[j] for j in range(2)]
+        vertical_behind = (recent_vertical[k - 1], recent_vertical[k - 2]) if pal else (0, 0)
+        excess_behind = (recent_excess[k - 1], recent_excess[k - 2]) if pal else (0, 0)
 
         luma = []
         chroma = []
         for j in range(2):
             a, b, c = current[j], middle[j], oldest[j]
-            vertical = (2 * b - a - c) >> (1 if pal else 2)
             horizontal = (b - behind[j]) >> 1
-            difference = a + c - b - behind[j] if pal else a - c
-            magnitude = abs(difference)
+            if pal:
+                luma_change = abs(vertical[j] + vertical_behind[j])
+                opposite = (excess[j] < 0) != (excess_behind[j] < 0)
+                mismatch = min(abs(excess[j]), abs(excess_behind[j])) if opposite else 0
+                magnitude = max(luma_change, mismatch)
+            else:
+                magnitude = abs(a - c)
             weight = 0 if magnitude >= 128 else 8 - ((magnitude >> 4) & 7)
-            product = (vertical - horizontal) * weight
+            product = (vertical[j] - horizontal) * weight
             chroma_value = saturate(horizontal + (product >> 3))
             luma_value = saturate(b - chroma_value)
             luma.append(luma_value)
             chroma.append(chroma_value)
 
         self.history = [middle[1], middle[0]] + recent[:3]
+        self.vertical_history = [vertical[1], vertical[0]] + recent_vertical[:2]
+        self.excess_history = [excess[1], excess[0]] + recent_excess[:2]
 
         return {
             "pair": True,

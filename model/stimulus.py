@@ -45,6 +45,10 @@ CONTENT_WINDOW_US = {
 }
 CONTENT_RISE_US = {"720h": 0.14, "960h": 0.1}
 
+# Blocks of black and of `amplitude` alternate, black first, with edges of BLOCK_RISE_US
+BLOCK_US = 2.56
+BLOCK_RISE_US = 0.2
+
 BAR_NAMES = ("white", "yellow", "cyan", "green", "magenta", "red", "blue", "black")
 BAR_RGB = ((1, 1, 1), (1, 1, 0), (0, 1, 1), (0, 1, 0), (1, 0, 1), (1, 0, 0), (0, 0, 1), (0, 0, 0))
 
@@ -147,7 +151,8 @@ class Camera:
     rate scales the camera's horizontal and vertical timing (1.01 is a camera 1% fast, whose lines are
     1% shorter). The subcarrier keeps its nominal frequency, unless subcarrier_locked scales it with
     the lines, as in a camera that derives both from one crystal. line and position_us give the frame
-    line and the time after its 0H at AFE sample 0 of the camera's segment.
+    line and the time after its 0H at AFE sample 0 of the camera's segment. picture is "bars", colour
+    bars of `amplitude`, or "blocks", black and white blocks with no colour, white at `amplitude`.
     """
     standard: str = "ntsc"
     content: str = "960h"
@@ -157,6 +162,7 @@ class Camera:
     position_us: float = 0.0
     subcarrier_phase: float = 0.0
     subcarrier_locked: bool = False
+    picture: str = "bars"
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -207,7 +213,7 @@ def _composite_ire(camera, t_us):
                 burst = -std.burst_ire * sin_sc
             level += envelope * burst
 
-    # Colour bars
+    # Colour bars or blocks
     extent = picture_extent(std, line)
     if extent is not None:
         window_start, window_width = CONTENT_WINDOW_US[(camera.standard, camera.content)]
@@ -215,7 +221,13 @@ def _composite_ire(camera, t_us):
         p0 = max(window_start, std.picture_start_us, extent[0] * line_us)
         p1 = min(window_start + window_width, line_us - std.front_porch_us, extent[1] * line_us)
         gate = _smooth((x - p0) / rise) - _smooth((x - p1) / rise)
-        if gate > 0.0:
+        if gate > 0.0 and camera.picture == "blocks":
+            k = int(math.floor((x - window_start) / BLOCK_US + 0.5))
+            w = _smooth((x - (window_start + k * BLOCK_US)) / BLOCK_RISE_US)
+            y0 = camera.amplitude * ((k - 1) % 2)
+            y1 = camera.amplitude * (k % 2)
+            level += gate * (y0 + (y1 - y0) * w)
+        elif gate > 0.0:
             bar_width = window_width / 8
             f = (x - window_start) / bar_width
             k = min(max(int(math.floor(f + 0.5)), 1), 7)
