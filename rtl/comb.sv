@@ -153,6 +153,25 @@ module comb (
   logic signed [13:0] difference [2];
   logic [13:0] magnitude [2];
 
+  // PAL line-difference history per channel, four samples each of the vertical estimate and
+  // of the outer lines' excess over the middle line, newest first, in rings like the one above
+  logic [51:0] vertical_history [6];
+  logic [25:0] vertical_kept;
+  logic [51:0] vertical_next;
+  logic [19:0] excess_history [6];
+  logic [9:0]  excess_kept;
+  logic [19:0] excess_next;
+  logic signed [12:0] recent_vertical [4];
+  logic [4:0]  recent_excess [4];
+  logic signed [12:0] vertical_behind [2];
+  logic [4:0]  excess_behind [2];
+  logic signed [13:0] excess [2];
+  logic [13:0] excess_magnitude [2];
+  logic [4:0]  excess_level [2];
+  logic [3:0]  mismatch [2];
+  logic signed [13:0] change [2];
+  logic [13:0] change_magnitude [2];
+
   logic        two_valid;
   logic [2:0]  two_channel;
   logic        two_pair;
@@ -161,6 +180,7 @@ module comb (
   logic signed [12:0] two_vertical [2];
   logic signed [11:0] two_horizontal [2];
   logic [12:0] two_magnitude [2];
+  logic [3:0]  two_mismatch [2];
   logic signed [11:0] two_middle [2];
 
   assign history_kept = one_first ? 36'd0 : history[0][35:0];
@@ -176,27 +196,67 @@ module comb (
     behind[1] = ({12{one_half_period[2]}} & recent[3]) | ({12{one_half_period[1]}} & recent[2]) | ({12{one_half_period[0]}} & recent[1]);
   end
 
+  assign vertical_kept = one_first ? 26'd0 : vertical_history[0][25:0];
+  assign excess_kept = one_first ? 10'd0 : excess_history[0][9:0];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      recent_vertical[i] = vertical_history[0][13 * i +: 13];
+      recent_excess[i] = excess_history[0][5 * i +: 5];
+    end
+  end
+
+  // PAL only, where k is 4 or 3
+  always_comb begin
+    vertical_behind[0] = ({13{one_half_period[1]}} & recent_vertical[3]) | ({13{one_half_period[0]}} & recent_vertical[2]);
+    vertical_behind[1] = ({13{one_half_period[1]}} & recent_vertical[2]) | ({13{one_half_period[0]}} & recent_vertical[1]);
+    excess_behind[0] = ({5{one_half_period[1]}} & recent_excess[3]) | ({5{one_half_period[0]}} & recent_excess[2]);
+    excess_behind[1] = ({5{one_half_period[1]}} & recent_excess[2]) | ({5{one_half_period[0]}} & recent_excess[1]);
+  end
+
+  // The excess is kept as its sign and its magnitude in steps of 16, held at 8, which is all
+  // that the weight resolves
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       vertical_sum[j] = 14'(2 * one_middle[j]) - 14'(one_current[j]) - 14'(one_oldest[j]);
       vertical[j] = one_pal ? vertical_sum[j] >>> 1 : vertical_sum[j] >>> 2;
       horizontal_sum[j] = 13'(one_middle[j]) - 13'(behind[j]);
-      if (one_pal) begin
-        difference[j] = 14'(one_current[j]) + 14'(one_oldest[j]) - 14'(one_middle[j]) - 14'(behind[j]);
+
+      excess[j] = 14'(one_current[j]) + 14'(one_oldest[j]) - 14'(one_middle[j]) - 14'(behind[j]);
+      excess_magnitude[j] = excess[j] < 0 ? 14'(-excess[j]) : 14'(excess[j]);
+      excess_level[j][4] = excess[j][13];
+      excess_level[j][3:0] = excess_magnitude[j][13:7] != 7'd0 ? 4'd8 : {1'b0, excess_magnitude[j][6:4]};
+      if (excess_level[j][4] != excess_behind[j][4]) begin
+        mismatch[j] = excess_level[j][3:0] < excess_behind[j][3:0] ? excess_level[j][3:0] : excess_behind[j][3:0];
       end else begin
-        difference[j] = 14'(one_current[j]) - 14'(one_oldest[j]);
+        mismatch[j] = 4'd0;
       end
-      magnitude[j] = difference[j] < 0 ? 14'(-difference[j]) : 14'(difference[j]);
+
+      change[j] = vertical[j] + 14'(vertical_behind[j]);
+      change_magnitude[j] = change[j] < 0 ? 14'(-change[j]) : 14'(change[j]);
+
+      difference[j] = 14'(one_current[j]) - 14'(one_oldest[j]);
+      if (one_pal) begin
+        magnitude[j] = change_magnitude[j];
+      end else begin
+        magnitude[j] = difference[j] < 0 ? 14'(-difference[j]) : 14'(difference[j]);
+      end
     end
   end
 
   assign history_next = one_pair ? {history_kept, one_middle[0], one_middle[1]} : history[0];
+  assign vertical_next = one_pair ? {vertical_kept, vertical[0][12:0], vertical[1][12:0]} : vertical_history[0];
+  assign excess_next = one_pair ? {excess_kept, excess_level[0], excess_level[1]} : excess_history[0];
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 5; i++) begin
       history[i] <= history[i + 1];
+      vertical_history[i] <= vertical_history[i + 1];
+      excess_history[i] <= excess_history[i + 1];
     end
     history[5] <= history_next;
+    vertical_history[5] <= vertical_next;
+    excess_history[5] <= excess_next;
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -217,12 +277,15 @@ module comb (
       two_vertical[j] <= vertical[j][12:0];
       two_horizontal[j] <= horizontal_sum[j][12:1];
       two_magnitude[j] <= magnitude[j][12:0];
+      two_mismatch[j] <= one_pal ? mismatch[j] : 4'd0;
       two_middle[j] <= one_middle[j];
     end
   end
 
   // STAGE 3: WEIGHT BY THE LINE DIFFERENCE
   // The vertical estimate has full weight below 16 and none from 128 up
+  logic [3:0] change_weight [2];
+  logic [3:0] mismatch_weight [2];
   logic [3:0] weight [2];
   logic signed [13:0] spread [2];
   logic signed [18:0] product [2];
@@ -238,7 +301,9 @@ module comb (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      weight[j] = two_magnitude[j][12:7] != 6'd0 ? 4'd0 : 4'd8 - {1'b0, two_magnitude[j][6:4]};
+      change_weight[j] = two_magnitude[j][12:7] != 6'd0 ? 4'd0 : 4'd8 - {1'b0, two_magnitude[j][6:4]};
+      mismatch_weight[j] = 4'd8 - two_mismatch[j];
+      weight[j] = mismatch_weight[j] < change_weight[j] ? mismatch_weight[j] : change_weight[j];
       spread[j] = 14'(two_vertical[j]) - 14'(two_horizontal[j]);
       product[j] = 19'(spread[j]) * $signed({15'd0, weight[j]});
     end
