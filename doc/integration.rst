@@ -558,9 +558,9 @@ Known limits
   1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow.
 * A camera whose colour subcarrier is not locked to its line rate leaves more chroma in luma. With
   its lines 100 ppm off and its subcarrier at the nominal frequency, the comb leaves up to 1.08% of
-  the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 8.92% in 960H PAL and 9.78% in 720H PAL.
-  Cameras that derive both rates from one crystal leave at most 2.79% at 100 ppm. Both figures come
-  from the unit models (``scripts/check_chroma_in_luma.py`` at 5eec3d5, with and without
+  the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 9.08% in 960H PAL and 9.83% in 720H PAL.
+  Cameras that derive both rates from one crystal leave at most 2.80% at 100 ppm. Both figures come
+  from the unit models (``scripts/check_chroma_in_luma.py`` at ee4d6e4, with and without
   ``--free-subcarrier``), not from the chip.
 * BIST overwrites the line history, and the lanes send blanking while it runs. Every channel relocks
   afterwards, so BIST belongs to bring-up or to times when a short loss of video is acceptable.

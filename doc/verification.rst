@@ -164,6 +164,8 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
 * Colour bars are 100% saturated (100/0/100/0), from white to black, with NTSC at no setup. They fill
   the decoder's active window of the camera's format, which is the content timing of 960H or 720H, and
   are cut to the standard's picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
+* The cameras of the ``comb_edges`` run show black and 90% white blocks of 2.56 us instead, black
+  first from the start of the active window, with edges of 200 ns, no colour and no noise.
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
   half-line spacing. Half lines of picture are kept at the field ends.
@@ -251,6 +253,12 @@ Runs
        registers zero, done and SYNC_LOSS interrupts. The lanes end their open lines with blanking and
        EAV and send no reserved value. Every channel relocks and matches the model afterwards.
      - R8 (functional part)
+   * - ``comb_edges``
+     - 960H PAL, 960H NTSC, 720H PAL, 720H NTSC, 960H PAL, 720H PAL
+     - Alike lines of black and white blocks. The lines match the model, which puts every luma edge
+       at its grid position with Cb and Cr within a code of 128 in PAL as in NTSC (comb section,
+       Separation).
+     - none
 
 Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF
 outside timing codes (R15). Every run captures at the documented lane edges (R16). The assertions of
@@ -293,6 +301,9 @@ Run lengths
    * - ``bist``
      - 1.03 ms
      - 9 or 10, in two segments
+   * - ``comb_edges``
+     - 0.53 ms
+     - 4
 
 The sign-off command reports ``rtl_simulation_s`` of 32 to 40 s for the nine runs together, as the
 machine's load varies. Its build simulates about 450 us a second on an idle core.
@@ -302,7 +313,7 @@ Whole-field run
 
 The ``field`` run (R14) follows six cameras from just before a vertical sync to the start of active
 picture of the next field, 22.1 ms of simulated time. A field alone is 16.7 ms in NTSC and 20 ms in
-PAL, more than the 10.5 ms of the nine runs above together. At the sign-off build's speed the run
+PAL, more than the 11.0 ms of the ten runs above together. At the sign-off build's speed the run
 alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs, so it is
 not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator from the kit's
 cell and memory models, runs ``+test=field`` and fails unless the log holds ``BENCH PASS`` and no
@@ -411,15 +422,15 @@ format, and the model's sub-sample edges less than 3%. The run takes about 30 s.
      - 0.05
      - 12.96 and 13.43
    * - 960H PAL
-     - 2.79
+     - 2.80
      - 1.69
      - 1.07
-     - 8.05 and 8.47
+     - 8.32 and 8.64
    * - 720H PAL
-     - 1.70
-     - 1.76
+     - 1.73
+     - 1.78
      - 1.06
-     - 9.70 and 9.45
+     - 9.84 and 9.56
 
 The last column comes from ``--whole-sample-edges``, which makes the slicer report every edge on a
 whole sample. The check then fails, as it must. With ``--free-subcarrier`` the subcarrier stays at

@@ -72,14 +72,32 @@ arithmetic shift that rounds towards minus infinity.
      - ``(b - h) >> 1``
    * - line difference ``D``
      - ``|a - c|``
-     - ``|a + c - b - h|``
+     - ``max(|V + V'|, M)``
 
 In NTSC the subcarrier inverts from line to line, so lines n and n-2 are in
 phase and ``a - c`` holds no chroma. The vertical estimate takes the middle
 line against the mean of its neighbours. In PAL lines n and n-2 are in
 opposite phase, so their mean is the luma of the middle line and the vertical
-estimate is ``b`` less that mean. The PAL difference compares this vertical
-luma with the horizontal one, ``(b + h) / 2``.
+estimate is ``b`` less that mean.
+
+In PAL no difference of ``a``, ``b``, ``c`` and ``h`` alone is free of both
+chroma and horizontal luma detail, so the PAL difference also takes the values
+of the sample ``k`` positions earlier on the same line, marked with a prime.
+The chroma in ``V`` inverts over half a subcarrier period, so ``V + V'`` keeps
+only the luma in which the middle line differs from its neighbours. The second
+term uses ``G = a + c - b - h``:
+
+.. code-block:: text
+
+   M = min(|G|, |G'|)      if G and G' have opposite signs
+   M = 0                   otherwise
+
+Outer lines whose chroma does not cancel, as from a camera whose subcarrier is
+not locked to its line rate, leave chroma in ``G`` that alternates with the
+subcarrier, while a luma edge gives ``G`` one sign. On alike lines both terms
+are close to zero, also at a sharp luma edge, so the vertical estimate holds
+there as it does in NTSC. Luma detail that alternates within half a
+subcarrier period also sets ``M``.
 
 The horizontal estimate uses the sample half a subcarrier period back on the
 middle line.
@@ -127,6 +145,12 @@ unchanged. At index 0 the history is taken as zero, so the first ``k``
 samples of the window (all guard samples) use ``h = 0``, and the history
 needs no reset.
 
+The PAL difference keeps the last four values of ``V`` and of ``G`` for each
+channel in two more rings of the same kind, with entries of 52 and 20 bits.
+``G`` is kept as its sign and its magnitude in steps of 16, held at 8, which
+gives the same weight as the full value. Both rings also start each line from
+zero.
+
 Pipeline
 --------
 
@@ -141,7 +165,7 @@ Pipeline
      - take the channel's words and tags, order lines n-1 and n-2, decode
        ``k``
    * - 5
-     - ``V``, ``H``, ``D``, history update
+     - ``V``, ``H``, ``D``, history updates
    * - 6
      - weight and product ``(V - H) * W``
    * - 7
