@@ -79,9 +79,10 @@
    "+test=vertical",
    "+test=bist",
    "+test=irq_polarity",
-    "+test=lane_reset",
-    "+test=release_in_sync",
-    "+test=clamp_pause"
+   "+test=lane_reset",
+   "+test=release_in_sync",
+   "+test=clamp_pause",
+   "+test=comb_edges"
   ],
   "timescale": "1ns/1ps"
  },
