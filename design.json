@@ -78,7 +78,9 @@
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist",
-   "+test=irq_polarity"
+   "+test=irq_polarity",
+   "+test=pal_relock",
+   "+test=sync_jump"
   ],
   "timescale": "1ns/1ps"
  },

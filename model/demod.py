@@ -70,6 +70,10 @@ class DemodPack:
         self.theta_line = 0
         self.switch_line = False
         self.measured_line = False
+        self.aligned_line = False
+        self.undecided_line = False
+        self.into_anchor = False
+        self.aligned = False
         self.locked = False
         self.increment = 0 if nco is None else nco & MASK24
         self.increment_set = nco is not None
@@ -111,8 +115,11 @@ class DemodPack:
         increment = self.increment if self.increment_set else 0
 
         # Burst mixer
+        # After a line whose PAL switch is undecided the reference is turned by that line's burst phase,
+        # so the sign of v2 tells whether this burst lies a quarter cycle ahead of it or behind
         half_step = increment >> 1 if count == 2 else 0
-        index = wrap(self.phase + half_step, 24) >> (24 - tables.BURST_PHASE_BITS)
+        turn = self.theta_line >> 4 if self.undecided_line else 0
+        index = wrap((wrap(self.phase + half_step, 24) >> (24 - tables.BURST_PHASE_BITS)) + turn, tables.BURST_PHASE_BITS)
         if count == 2:
             pair = g["s0"] + g["s1"]
         elif count == 1:
@@ -148,9 +155,15 @@ class DemodPack:
         if active:
             self.end_seen = x + count == tables.GRID_LINE[std]
 
+        # Realignment: the line lock accepted the line's edge and restarted the grid at index 96
+        if active and not line_start and x == tables.ANCHOR_X:
+            self.aligned = not self.into_anchor
+
         # Line swap: the results of the line that ended become the line state
         if line_start:
             if self.ready:
+                self.undecided_line = bool(self.std & 1) and self.measured_now and not self.measured_line
+                self.aligned_line = self.aligned
                 self.offset_line = self.offset_now
                 self.theta_line = self.theta_now
                 self.switch_line = self.switch_now
@@ -161,6 +174,9 @@ class DemodPack:
             else:
                 self.switch_line = bool(self.std & 1) and not self.switch_line
                 self.measured_line = False
+                self.aligned_line = False
+                self.undecided_line = False
+            self.aligned = False
             self.reference_line = self.reference_now
             self.std = g["std"]
             self.line_seen = True
@@ -178,6 +194,8 @@ class DemodPack:
                 before = 0 if x == sep_x else increment
                 self.reference_now = wrap(self.phase + before + (increment >> 1), 24) >> 4
 
+        if active:
+            self.into_anchor = x + count == tables.ANCHOR_X
         if active and not line_start and x == tables.ANCHOR_X:
             self.phase = wrap(self.anchor + (count - (2 if self.anchor_late else 1)) * increment, 24)
         else:
@@ -186,23 +204,37 @@ class DemodPack:
             self.increment = tables.nominal_increment(g["std"])
             self.increment_set = True
 
+    def decided_line(self):
+        """Switch and offset of the line state. An undecided PAL switch is taken from the sign of v2 of
+        the arriving line, whose reference was turned by the undecided line's burst phase."""
+        switch = self.switch_line
+        offset = self.offset_line
+        if self.undecided_line:
+            decided = self.accumulators[3] < 0
+            if decided != switch:
+                offset = wrap(offset + (1024 if switch else -1024), 12)
+                switch = decided
+        return switch, offset
+
     def measure(self):
         """Angle engine: burst phase, PAL switch and frequency change of the current line."""
         u1, v1, u2, v2 = self.accumulators
         theta1, magnitude1 = cordic(u1, v1)
         theta2, magnitude2 = cordic(u2, v2)
         difference = signed(theta2 - theta1, 12)
-        theta = wrap(theta1 + (difference >> 1), 12)
+        theta = wrap(theta1 + (difference >> 1) + (self.theta_line & ~15 if self.undecided_line else 0), 12)
         measured = magnitude1 >= tables.BURST_AMPLITUDE_MIN and magnitude2 >= tables.BURST_AMPLITUDE_MIN
         pal = bool(self.std & 1)
+        switch_line, offset_line = self.decided_line()
 
-        both = measured and self.measured_line
+        # The step between two lines follows the camera only where the line lock realigned both grids
+        both = measured and self.measured_line and self.aligned and self.aligned_line
 
         # Offset, PAL switch and the step since the last line, unwrapped to the nearest cycle (NTSC)
         # or half cycle (PAL, whose parity gives the switch)
         if not measured:
-            switch = pal and not self.switch_line
-            offset = self.offset_line
+            switch = pal and not switch_line
+            offset = offset_line
             step = 0
         elif pal and both:
             candidate = signed(theta - self.theta_line - 1024, 12)
@@ -211,13 +243,13 @@ class DemodPack:
             switch = not (turns & 1)
             offset = wrap(theta - (2560 if switch else 1536), 12)
         elif pal:
-            switch = not self.switch_line
+            switch = not switch_line
             offset = wrap(theta - (2560 if switch else 1536), 12)
             step = 0
         else:
             switch = False
             offset = wrap(theta - 2048, 12)
-            step = signed(offset - self.offset_line, 12)
+            step = signed(offset - offset_line, 12)
             step += ((2048 - step) >> 12) << 12
 
         # A large step while locked is a phase hit (input words lost, a relock), not a frequency
@@ -227,7 +259,7 @@ class DemodPack:
             change = 0
             locked = False
             if pal:
-                switch = not self.switch_line
+                switch = not switch_line
                 offset = wrap(theta - (2560 if switch else 1536), 12)
         elif both:
             change = tables.frequency_change(self.std, step)
@@ -249,9 +281,10 @@ class DemodPack:
             return []
         increment = self.increment if self.increment_set else 0
         if s["line_start"]:
-            phase = wrap(self.reference_line + (self.offset_line << 8), 20)
+            switch, offset = self.decided_line()
+            phase = wrap(self.reference_line + (offset << 8), 20)
             self.sep_step = (increment + 4) >> 3
-            self.sep_switch = self.switch_line
+            self.sep_switch = switch
             self.sep_std = s["std"]
             self.sep_field = s["field"]
             self.sep_vblank = s["vblank"]

@@ -110,6 +110,11 @@ NTSC_960_FIELD = stream(12, "NTSC 960H, 100% bars, nominal rate, from frame line
 PAL_960_FIELD_SLOW = stream(13, "PAL 960H, 100% bars, 100 ppm slow with its subcarrier, from frame line 621 "
                             "through the vertical interval and a field",
                             stimulus.Camera("pal", "960h", rate=0.9999, line=621, subcarrier_locked=True), 0, 24)
+PAL_960_75 = stream(14, "PAL 960H, 75% bars, nominal rate", stimulus.Camera("pal", "960h", amplitude=75.0, line=110), 0, 25)
+PAL_720_75 = stream(15, "PAL 720H, 75% bars, nominal rate", stimulus.Camera("pal", "720h", amplitude=75.0, line=120), 0, 26)
+NTSC_960_JUMP = stream(16, "NTSC 960H, 100% bars, nominal rate", stimulus.Camera("ntsc", "960h", line=130), 0, 27)
+NTSC_960_NO_HSYNC = stream(17, "NTSC 960H, 100% bars, nominal rate, without H sync pulses",
+                           stimulus.Camera("ntsc", "960h", line=130, horizontal_sync=False), 0, 28)
 
 _stream_cache = {}
 
@@ -927,8 +932,7 @@ def run_vertical():
     # Channels 2 and 5 lose their cameras for three lines. Channel 2's camera returns 20 us later in
     # its line. Channel 5's returns one line and 233 samples earlier. The 233 samples place its relock
     # so that it cuts the line being demodulated after 62 bytes, two short of the 960H line-start level,
-    # and that line must never reach the lane. The whole line keeps the camera's V switch in step with
-    # the toggled switch of the first line after the relock, which has no measured line before it.
+    # and that line must never reach the lane.
     loss = SIGNAL_WORD + int(4.3 * NTSC_LINE)
     back = loss + 3 * NTSC_LINE
     returns = {2: (NTSC_960, 720), 5: (PAL_960, -2537)}
@@ -1115,8 +1119,84 @@ def run_field():
     return b.finish(max(ends), locked_checks())
 
 
+# A PAL relock has no burst on its relock line, so the first line sent has no measured line before
+# it. Each channel is reset twice, at phases where the camera's V switch falls either way, and every
+# release takes effect outside the camera's H sync.
+PAL_RELOCKS = [(c, 3.3 + 0.3 * c) for c in range(6)] + [(c, 8.2 + 0.35 * c) for c in range(6)]
+PAL_SYNC_CLEAR = (-200, 600)
+
+
+def run_pal_relock():
+    std = [3, 1, 3, 1, 3, 1]
+    feeds = [camera_feed(PAL_960_75 if std[c] & 2 else PAL_720_75, 370 * c + 150 * (c & 1)) for c in range(6)]
+    b = Builder("pal_relock", "PAL 960H and 720H, 75% colour bars, each channel reset twice and relocked at "
+                "phases of either V switch", feeds, std)
+    b.start()
+    s = b.script
+    settles = []
+    for channel, lines in PAL_RELOCKS:
+        word = SIGNAL_WORD + int(lines * PAL_LINE)
+        position = int(feeds[channel].start + word + 2 * SPI_WORDS) % PAL_LINE
+        if position < PAL_SYNC_CLEAR[1] or position > PAL_LINE + PAL_SYNC_CLEAR[0]:
+            word += (PAL_SYNC_CLEAR[1] - position) % PAL_LINE
+        while settles and settles[0][0] <= word:
+            s.wait(settles[0][0])
+            s.add("settle", 1 << settles.pop(0)[1])
+        s.wait(word)
+        s.add("disturb", 1 << channel, 0, note="channel %d window" % channel)
+        cut = s.write(channel_register(channel, CHANNEL_CONTROL), 0x04 | std[channel],
+                      note="hold channel %d in reset" % channel)
+        release = s.write(channel_register(channel, CHANNEL_CONTROL), std[channel], note="release channel %d" % channel)
+        b.event("context", release_candidates(cut, release, channel), channels=1 << channel)
+        settles.append((int(release) + 4 * PAL_LINE, channel))
+        settles.sort()
+    for word, channel in settles:
+        s.wait(word)
+        s.add("settle", 1 << channel)
+    return b.finish(SIGNAL_WORD + int(15.5 * PAL_LINE), locked_checks())
+
+
+# The camera's timing jumps inside the line-lock window, mid-picture (JUMP_POSITION samples after 0H),
+# and from the next line on its H syncs are missing for seven lines, twice, eleven lines apart.
+# Channels 0 and 1 jump by 20 samples each way. Channels 2 and 3 jump by 10, whose trim leaves the
+# burst inside its window while the grid runs on, so the burst step of those lines is about half a
+# cycle.
+SYNC_JUMPS = [20, -20, 10, -10]
+JUMP_LINES = 3
+JUMP_POSITION = 1300
+MISSING_LINES = 7
+MISSING_GAP = 11
+
+
+def run_sync_jump():
+    feeds = [camera_feed(NTSC_960_JUMP, 300 * c) for c in range(len(SYNC_JUMPS))]
+    feeds += [Feed(0, None, 0) for c in range(len(SYNC_JUMPS), 6)]
+    b = Builder("sync_jump", "960H NTSC camera timing jumps inside the line-lock window, followed by seven "
+                "lines without H sync twice", feeds, [2] * 6)
+    b.start()
+    s = b.script
+    changes = []
+    for channel, jump in enumerate(SYNC_JUMPS):
+        feed = feeds[channel]
+        start = feed.start + jump
+        jump_word = feed.word + JUMP_LINES * NTSC_LINE + JUMP_POSITION - CAMERA_PHASE
+        changes.append((jump_word, channel, NTSC_960_JUMP, start, "timing jumps by %d samples" % jump))
+        # Mid-picture of the line after the jump, so that the next H sync is the first one missing
+        first = jump_word + NTSC_LINE
+        for missing in (first, first + (MISSING_LINES + MISSING_GAP) * NTSC_LINE):
+            changes.append((missing, channel, NTSC_960_NO_HSYNC, start, "H syncs missing"))
+            changes.append((missing + MISSING_LINES * NTSC_LINE, channel, NTSC_960_JUMP, start, "H syncs back"))
+    for word, channel, number, start, note in sorted(changes):
+        s.wait(word)
+        b.run.feeds[channel].append(Feed(word, number, start))
+        s.add("stream", channel << 24 | number, start, -1, note="channel %d: %s" % (channel, note))
+    end = max(word for word, _, _, _, _ in changes) + 5 * NTSC_LINE
+    checks = [(STATUS, 0x00, 0x01)] + [(channel_register(c, CHANNEL_STATUS), 0x03, 0x03) for c in range(len(SYNC_JUMPS))]
+    return b.finish(end, checks)
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_pal_relock, run_sync_jump]
 
 
 def main():

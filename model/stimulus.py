@@ -147,7 +147,8 @@ class Camera:
     rate scales the camera's horizontal and vertical timing (1.01 is a camera 1% fast, whose lines are
     1% shorter). The subcarrier keeps its nominal frequency, unless subcarrier_locked scales it with
     the lines, as in a camera that derives both from one crystal. line and position_us give the frame
-    line and the time after its 0H at AFE sample 0 of the camera's segment.
+    line and the time after its 0H at AFE sample 0 of the camera's segment. A camera without
+    horizontal_sync leaves out the H sync pulses of its lines and keeps their burst and picture.
     """
     standard: str = "ntsc"
     content: str = "960h"
@@ -157,6 +158,7 @@ class Camera:
     position_us: float = 0.0
     subcarrier_phase: float = 0.0
     subcarrier_locked: bool = False
+    horizontal_sync: bool = True
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -177,7 +179,7 @@ def _composite_ire(camera, t_us):
     depth = 0.0
     for dh in (-1, 0, 1):
         kind = _pulse_kind(std, (h0 + dh) % (2 * std.lines))
-        if kind is None:
+        if kind is None or (kind == "horizontal" and not camera.horizontal_sync):
             continue
         start = dh * half
         width = _pulse_width_us(std, kind)
