@@ -56,6 +56,9 @@ module chroma_demod #(
   logic [5:0][11:0]  theta_line;
   logic [5:0]        switch_line;
   logic [5:0]        measured_line;
+  logic [5:0]        aligned;
+  logic [5:0]        aligned_line;
+  logic [5:0]        undecided_line;
   logic [5:0]        locked;
   logic [5:0][1:0]   line_std;
   logic [5:0][23:0]  increment;
@@ -78,30 +81,36 @@ module chroma_demod #(
     .post            (post),
     .result          (result),
     .accumulators    (accumulators),
+    .aligned         (aligned),
     .reference_line  (reference_line),
     .offset_line     (offset_line),
     .theta_line      (theta_line),
     .switch_line     (switch_line),
     .measured_line   (measured_line),
+    .aligned_line    (aligned_line),
+    .undecided_line  (undecided_line),
     .locked          (locked),
     .line_std        (line_std),
     .increment       (increment)
   );
 
   chroma_demod_angle u_angle (
-    .core_clk      (core_clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .ch_clear      (ch_clear),
-    .post          (post),
-    .accumulators  (accumulators),
-    .offset_line   (offset_line),
-    .theta_line    (theta_line),
-    .switch_line   (switch_line),
-    .measured_line (measured_line),
-    .locked        (locked),
-    .line_std      (line_std),
-    .result        (result)
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .ch_clear       (ch_clear),
+    .post           (post),
+    .accumulators   (accumulators),
+    .aligned        (aligned),
+    .offset_line    (offset_line),
+    .theta_line     (theta_line),
+    .switch_line    (switch_line),
+    .measured_line  (measured_line),
+    .aligned_line   (aligned_line),
+    .undecided_line (undecided_line),
+    .locked         (locked),
+    .line_std       (line_std),
+    .result         (result)
   );
 
   assign st_burst_locked = locked;

@@ -9,10 +9,13 @@ module chroma_demod_angle
 
   input  logic [5:0]        post,
   input  logic [5:0][63:0]  accumulators,
+  input  logic [5:0]        aligned,
   input  logic [5:0][11:0]  offset_line,
   input  logic [5:0][11:0]  theta_line,
   input  logic [5:0]        switch_line,
   input  logic [5:0]        measured_line,
+  input  logic [5:0]        aligned_line,
+  input  logic [5:0]        undecided_line,
   input  logic [5:0]        locked,
   input  logic [5:0][1:0]   line_std,
 
@@ -70,6 +73,9 @@ module chroma_demod_angle
   logic [11:0] read_theta_line;
   logic        read_switch_line;
   logic        read_measured_line;
+  logic        read_aligned;
+  logic        read_aligned_line;
+  logic        read_undecided_line;
   logic        read_locked;
   logic [1:0]  read_std;
 
@@ -79,6 +85,9 @@ module chroma_demod_angle
     read_theta_line = '0;
     read_switch_line = 1'b0;
     read_measured_line = 1'b0;
+    read_aligned = 1'b0;
+    read_aligned_line = 1'b0;
+    read_undecided_line = 1'b0;
     read_locked = 1'b0;
     read_std = '0;
     for (int c = 0; c < 6; c++) begin
@@ -87,6 +96,9 @@ module chroma_demod_angle
       read_theta_line = read_theta_line | ({12{job[c]}} & theta_line[c]);
       read_switch_line = read_switch_line | (job[c] && switch_line[c]);
       read_measured_line = read_measured_line | (job[c] && measured_line[c]);
+      read_aligned = read_aligned | (job[c] && aligned[c]);
+      read_aligned_line = read_aligned_line | (job[c] && aligned_line[c]);
+      read_undecided_line = read_undecided_line | (job[c] && undecided_line[c]);
       read_locked = read_locked | (job[c] && locked[c]);
       read_std = read_std | ({2{job[c]}} & line_std[c]);
     end
@@ -97,6 +109,8 @@ module chroma_demod_angle
   logic [11:0] job_theta_line;
   logic        job_switch_line;
   logic        job_measured_line;
+  logic        job_aligned;         // this line and the last realigned
+  logic        job_undecided_line;
   logic        job_locked;
   logic [1:0]  job_std;
   logic        job_pal;
@@ -108,6 +122,8 @@ module chroma_demod_angle
       job_theta_line <= '0;
       job_switch_line <= 1'b0;
       job_measured_line <= 1'b0;
+      job_aligned <= 1'b0;
+      job_undecided_line <= 1'b0;
       job_locked <= 1'b0;
       job_std <= '0;
     end else if (state == LOAD) begin
@@ -115,6 +131,8 @@ module chroma_demod_angle
       job_theta_line <= read_theta_line;
       job_switch_line <= read_switch_line;
       job_measured_line <= read_measured_line;
+      job_aligned <= read_aligned && read_aligned_line;
+      job_undecided_line <= read_undecided_line;
       job_locked <= read_locked;
       job_std <= read_std;
     end
@@ -190,9 +208,11 @@ module chroma_demod_angle
   end
 
   // MEAN
-  // Burst phase is the mean of the two halves
+  // Burst phase is the mean of the two halves. After an undecided line the burst was mixed with a
+  // reference turned by that line's phase, which is added back.
   logic [11:0]        difference;
   logic [11:0]        theta_mean;
+  logic [11:0]        theta_turn;
   logic               strong_second;
   logic [11:0]        theta;
   logic               measured;
@@ -200,6 +220,7 @@ module chroma_demod_angle
 
   assign difference = z - theta_first;
   assign theta_mean = theta_first + {difference[11], difference[11:1]};
+  assign theta_turn = job_undecided_line ? {job_theta_line[11:4], 4'd0} : 12'd0;
   assign strong_second = x >= 18'(BURST_AMPLITUDE_MIN);
 
   // CANDIDATE
@@ -342,12 +363,13 @@ module chroma_demod_angle
           end
         end
         MEAN: begin
-          theta <= theta_mean;
+          theta <= theta_mean + theta_turn;
           measured <= strong_first && strong_second;
           state <= PAIR;
         end
         PAIR: begin
-          both <= measured && job_measured_line;
+          // The step between two lines follows the camera only where the line lock realigned both grids
+          both <= measured && job_measured_line && job_aligned;
           state <= CANDIDATE;
         end
         CANDIDATE: begin

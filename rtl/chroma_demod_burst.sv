@@ -24,11 +24,14 @@ module chroma_demod_burst
 
   // Per-channel state read by the angle engine and the mixer
   output logic [5:0][63:0]  accumulators,
+  output logic [5:0]        aligned,
   output logic [5:0][19:0]  reference_line,
   output logic [5:0][11:0]  offset_line,
   output logic [5:0][11:0]  theta_line,
   output logic [5:0]        switch_line,
   output logic [5:0]        measured_line,
+  output logic [5:0]        aligned_line,
+  output logic [5:0]        undecided_line,
   output logic [5:0]        locked,
   output logic [5:0][1:0]   line_std,
   output logic [5:0][23:0]  increment
@@ -36,11 +39,11 @@ module chroma_demod_burst
 
   // STATE LAYOUT
   // Grid context in the ring: phase 24, std 2, line_seen, posted, ready, reference_now 20, anchor 24,
-  // anchor_pending, anchor_late, end_seen.
-  // Line state per channel: std 2, reference_line 20, offset_line 12, theta_line 12, switch_line,
-  // measured_line, locked.
-  localparam int CONTEXT_BITS = 76;
-  localparam int LINE_BITS = 49;
+  // anchor_pending, anchor_late, end_seen, into_anchor, realigned.
+  // Line state per channel: undecided_line, aligned_line, std 2, reference_line 20, offset_line 12,
+  // theta_line 12, switch_line, measured_line, locked.
+  localparam int CONTEXT_BITS = 78;
+  localparam int LINE_BITS = 51;
 
   logic [5:0][LINE_BITS-1:0] line_state;
   logic [5:0]                fresh;
@@ -185,9 +188,11 @@ module chroma_demod_burst
   logic        anchor_pending;
   logic        anchor_late;
   logic        end_seen;
+  logic        into_anchor;
+  logic        realigned;
 
   assign {phase, context_std, line_seen, posted, ready, reference_now, anchor, anchor_pending, anchor_late,
-          end_seen} = read_context;
+          end_seen, into_anchor, realigned} = read_context;
 
   // LINE STATE AND RESULT OF THE CHANNEL
   logic [LINE_BITS-1:0] read_line;
@@ -202,14 +207,18 @@ module chroma_demod_burst
     end
   end
 
+  logic        old_undecided_line;
   logic [11:0] old_offset_line;
   logic [11:0] old_theta_line;
   logic        old_switch_line;
+  logic        old_measured_line;
   logic        old_locked;
 
+  assign old_undecided_line = read_line[50];
   assign old_offset_line = read_line[26:15];
   assign old_theta_line = read_line[14:3];
   assign old_switch_line = read_line[2];
+  assign old_measured_line = read_line[1];
   assign old_locked = read_line[0];
 
   logic [11:0] result_offset;
@@ -232,6 +241,7 @@ module chroma_demod_burst
   logic [23:0] phase_counted;
   logic [23:0] phase_next;
   logic [23:0] index_phase;
+  logic [7:0]  index_turn;
   logic [7:0]  mix_index;
 
   assign step = g1_step;
@@ -240,7 +250,11 @@ module chroma_demod_burst
   assign advance = ((g1_count == 2'd2) || straddle) ? {step[22:0], 1'b0} : ((g1_count == 2'd1) ? step : '0);
   assign phase_counted = phase + advance;
   assign index_phase = phase + ((g1_count == 2'd2) ? half_step : '0);
-  assign mix_index = index_phase[23:16];
+
+  // After a line whose PAL switch is undecided the reference is turned by that line's burst phase, so
+  // the sign of v2 tells whether this burst lies a quarter cycle ahead of it or behind
+  assign index_turn = old_undecided_line ? old_theta_line[11:4] : 8'd0;
+  assign mix_index = index_phase[23:16] + index_turn;
 
   // Anchor: the phase of the realignment index plus the first index of the line's second turn,
   // taken in that turn
@@ -269,6 +283,14 @@ module chroma_demod_burst
   end
 
   assign phase_next = anchor_turn ? phase_anchored : phase_counted;
+
+  // Realignment: the line lock accepted the line's edge and restarted the grid at the anchor index,
+  // which the turn before did not reach
+  logic into_anchor_next;
+  logic realigned_next;
+
+  assign into_anchor_next = (g1_count != 2'd0) ? (g1_x + {10'd0, g1_count} == 12'(ANCHOR_X)) : into_anchor;
+  assign realigned_next = anchor_turn ? !into_anchor : realigned;
 
   // WINDOWS
   logic        active;
@@ -316,6 +338,8 @@ module chroma_demod_burst
   logic        swap_switch;
   logic        swap_measured;
   logic        swap_locked;
+  logic        swap_aligned;
+  logic        swap_undecided;
 
   assign pal = context_std[0];
   assign swap_offset = ready ? result_offset : old_offset_line;
@@ -323,11 +347,14 @@ module chroma_demod_burst
   assign swap_switch = ready ? result_switch : (pal && !old_switch_line);
   assign swap_measured = ready && result_measured;
   assign swap_locked = ready ? result_locked : old_locked;
+  assign swap_aligned = ready && realigned;
+  assign swap_undecided = ready && pal && result_measured && !old_measured_line;
 
   logic [LINE_BITS-1:0] write_line;
   logic                 line_write;
 
-  assign write_line = {g1_std, reference_now, swap_offset, swap_theta, swap_switch, swap_measured, swap_locked};
+  assign write_line = {swap_undecided, swap_aligned, g1_std, reference_now, swap_offset, swap_theta, swap_switch,
+                       swap_measured, swap_locked};
   assign line_write = g1_valid && g1_line_start;
 
   // Increment: nominal at the first line start, a loaded value, or the line's frequency change
@@ -352,11 +379,11 @@ module chroma_demod_burst
   always_comb begin
     if (g1_line_start) begin
       write_context = {phase_next, g1_std, 1'b1, 1'b0, 1'b0, next_reference_now, anchor, 1'b1, anchor_late,
-                       seen_next};
+                       seen_next, into_anchor_next, 1'b0};
     end else begin
       write_context = {phase_next, context_std, line_seen, posted || post_now, ready || ready_now,
                        next_reference_now, anchor_next, anchor_pending && !anchor_take,
-                       anchor_take ? g1_x[1] : anchor_late, seen_next};
+                       anchor_take ? g1_x[1] : anchor_late, seen_next, into_anchor_next, realigned_next};
     end
   end
 
@@ -433,11 +460,31 @@ module chroma_demod_burst
       end
     end
 
-    // Line state seen by the angle engine and the mixer
-    assign {line_std[c], reference_line[c], offset_line[c], theta_line[c], switch_line[c], measured_line[c], locked[c]} =
-      line_state[c];
+    // Line state seen by the angle engine and the mixer. An undecided PAL switch is taken from the sign
+    // of v2 of the arriving line, and the offset moves by the quarter cycle between the two switches.
+    logic [11:0] stored_offset;
+    logic        stored_switch;
+    logic        switch_decided;
+    logic        switch_changed;
+
+    assign {undecided_line[c], aligned_line[c], line_std[c], reference_line[c], stored_offset, theta_line[c],
+            stored_switch, measured_line[c], locked[c]} = line_state[c];
+    assign switch_decided = accumulator_store[c][15];
+    assign switch_changed = undecided_line[c] && (switch_decided != stored_switch);
+    assign switch_line[c] = switch_changed ? switch_decided : stored_switch;
+    assign offset_line[c] = {stored_offset[11:10] + (switch_changed ? (stored_switch ? 2'd1 : 2'd3) : 2'd0),
+                             stored_offset[9:0]};
     assign increment[c] = increment_set[c] ? increment_store[c] : '0;
     assign post[c] = post_now && g1_valid && g1_select[c] && !ch_clear[c];
+
+    // Realignment of the posted line, for the angle engine
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        aligned[c] <= 1'b0;
+      end else if (post[c]) begin
+        aligned[c] <= realigned;
+      end
+    end
   end
 
   // BURST MIXER
