@@ -161,12 +161,13 @@ Stimulus
 The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 lines of 63.556 us) or PAL
 (625 lines of 64 us), sampled at 36 MSa/s in AFE codes (sync tip 16, blanking 240, white 800).
 
-* Colour bars are 100% saturated (100/0/100/0), from white to black, with NTSC at no setup. They fill
-  the decoder's active window of the camera's format, which is the content timing of 960H or 720H, and
-  are cut to the standard's picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
+* Colour bars are 100% saturated (100/0/100/0), or 75% (75/0/75/0) in ``pal_relock``, from white to
+  black, with NTSC at no setup. They fill the decoder's active window of the camera's format, which is
+  the content timing of 960H or 720H, and are cut to the standard's picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
-  half-line spacing. Half lines of picture are kept at the field ends.
+  half-line spacing. Half lines of picture are kept at the field ends. A camera can also leave out
+  its H sync pulses while keeping its burst and picture (``sync_jump``).
 * The burst is 9 cycles at 5.3 us (NTSC, 180 degrees) or 10 cycles at 5.6 us (PAL, 135 and 225
   degrees alternating with the V switch). Burst is sent on every line with a normal sync outside the
   vertical sync, without the PAL burst blanking sequence.
@@ -251,6 +252,21 @@ Runs
        registers zero, done and SYNC_LOSS interrupts. The lanes end their open lines with blanking and
        EAV and send no reserved value. Every channel relocks and matches the model afterwards.
      - R8 (functional part)
+   * - ``pal_relock``
+     - three 960H PAL and three 720H PAL, 75% bars
+     - Every channel is reset twice by ``CHC_CONTROL.RESET`` and relocks at phases where the
+       camera's V switch falls either way, each release outside the camera's H sync. The first line
+       sent after each lock and relock must match the model, whose 75% yellow is Cb 44 to 49 and Cr
+       140 to 145 on those lines.
+     - R12
+   * - ``sync_jump``
+     - four 960H NTSC, two channels without a camera
+     - The camera's timing jumps mid-picture by 20 samples (channels 0 and 1, each way) or 10
+       samples (channels 2 and 3), inside the line-lock window. From the next line on its H syncs
+       are missing for seven lines, and again eleven lines later. The increment stays put through
+       the lines without realignment, the hue is right on the settled lines after the syncs return,
+       and ``BURST_LOCKED`` reads 1 at the end.
+     - R12, R14
 
 Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF
 outside timing codes (R15). Every run captures at the documented lane edges (R16). The assertions of
@@ -293,6 +309,12 @@ Run lengths
    * - ``bist``
      - 1.03 ms
      - 9 or 10, in two segments
+   * - ``pal_relock``
+     - 1.08 ms
+     - 6 or 7, in three segments
+   * - ``sync_jump``
+     - 2.27 ms
+     - 29 or 30, and 33 of blanking on the two channels without a camera
 
 The sign-off command reports ``rtl_simulation_s`` of 32 to 40 s for the nine runs together, as the
 machine's load varies. Its build simulates about 450 us a second on an idle core.
@@ -443,12 +465,6 @@ Coverage limits
   clock edge.
 * Scan shift, scan capture and four-state behaviour after reset are covered by their own scripts,
   not by this bench.
-* The first PAL line after a relock takes its V switch by toggling, because the relock line has no
-  measured burst. Where the camera's switch is out of step with that toggle, the line decodes with
-  its hue turned by 90 degrees, yet the generator marks it for a colour check, since its settle rule
-  looks only at the line lock. The generator then lists the line as one whose colour signs are wrong.
-  Channel 5's camera in ``vertical`` returns a whole line earlier than its cut needs, which keeps its
-  switch in step.
 * Preloads follow the host rule of the interface section, three bytes of one value in a row. The
   bench does not write a preload while its channel is held in reset, so the loss of such a preload is
   not checked.

@@ -96,7 +96,9 @@ PAL 960H   208 to 239    240 to 271     528          5
 The half of a turn is chosen by ``grid_x`` of its first sample. The turn's value ``p`` is halved and
 clipped to -127 .. 127, multiplied by 63 sin and 63 cos of the NCO phase (a 256-entry table), rounded
 to eighths and summed into four 16-bit accumulators per channel, which are cleared at each line
-start.
+start. On the line after a PAL line whose switch is undecided (see Line results), the top eight bits
+of that line's ``theta`` are added to the table index, so the burst is measured against a reference
+turned by that line's burst phase. The angle engine adds the turn back to the line's ``theta``.
 
 The first turn at or beyond the end of the second half posts the channel to ``chroma_demod_angle``.
 The engine takes the lowest posted channel, loads its accumulators and line state, vectors both
@@ -118,21 +120,44 @@ the switch from the step between the raw angles of this line and the last one, w
 frequency error of the line plus or minus a quarter cycle, and the offset is then ``theta - 1536``
 or ``theta - 2560``.
 
+The step between two lines follows the camera only where the line lock realigned the grid of both
+lines. A line counts as realigned when a turn starts at index 96 after a turn that did not reach
+index 95, which is how an accepted edge shows on the grid bus. On a line whose edge the line lock
+rejected, or whose sync is missing, the grid runs on its step, and after a trim that step can be
+tenths of a percent off the camera's. Over a whole line that moves the burst by half a subcarrier
+cycle or more, so such a step says nothing about the camera's subcarrier. The relock line and the
+line after a relock are not a realigned pair either.
+
 The line-to-line step of the offset is taken as the nearest one, within half a cycle (NTSC), or
 within a quarter cycle of the nearest half cycle (PAL, where the parity of the half cycles gives the
 switch).
 
 * A line without a measured burst keeps the offset and toggles the PAL switch.
-* With this line and the last one measured, the increment changes by half the step minus a
-  sixteenth (960H) or half plus a sixteenth (720H). That is a quarter of the frequency error that
-  the step shows, which keeps the loop free of overshoot with the one line that the change waits.
+* A measured line without a realigned pair takes its offset from its own burst, toggles the PAL
+  switch, and leaves the increment and the lock as they are.
+* With this line and the last one measured and realigned, the increment changes by half the step
+  minus a sixteenth (960H) or half plus a sixteenth (720H). That is a quarter of the frequency error
+  that the step shows, which keeps the loop free of overshoot with the one line that the change
+  waits.
 * The lock is set when such a step is under 256, and cleared when it is not. It holds through lines
-  without a burst.
+  without a burst or without a realigned pair.
 * A step of 512 or more on a locked channel is a phase hit, such as input words lost to an AFE reset
   or a stopped ``afe_clk``, after which the subcarrier has moved on while the NCO stood still. The
   increment is kept, the lock clears, and in PAL the switch is the toggle of the last line's, since
   the parity of a hit says nothing about V. The next line's step is measured against the hit line
   and locks again.
+
+A measured PAL line whose last line was not measured, such as the first measured line after a
+clear or a relock, has no step from which to take its switch. Its toggled switch is kept in the line
+state marked undecided, until the next line's burst has been measured against the reference turned
+by the undecided line's phase (see Burst measurement). When the undecided line has V positive, the
+next burst lies a quarter cycle ahead of it and its ``v2`` is positive. When it has V negated, the
+next burst lies a quarter cycle behind and ``v2`` is negative. The line state's switch is therefore
+read as the sign of the arriving line's ``v2``, and where that differs from the toggle, the offset
+moves by the quarter cycle between ``theta - 1536`` and ``theta - 2560``. The angle engine and the
+mixer both read the line state this way. Both read it only after the arriving line's burst window
+has ended (it ends at index 272 in 960H PAL and 205 in 720H PAL, and the separated line starts when
+the arriving line reaches its first guard sample at 320 and 248).
 
 We do not estimate the drift from the phase difference between the two burst halves. That
 difference carries a bias of up to about 30 (the double-frequency product does not cancel exactly
@@ -142,7 +167,8 @@ such an estimate takes wrong whole cycles and throws a camera on the nominal sub
 
 The results of a line become the line state at the next line start (when the line reached its ready
 point), together with the NCO phase captured at the first guard sample, plus half an increment, as
-the reference of that line. The change of the increment takes effect at the same line start.
+the reference of that line, whether the line was realigned, and whether its switch is undecided. The
+change of the increment takes effect at the same line start.
 
 Reference of the separated line
 -------------------------------
@@ -224,7 +250,8 @@ reads it, and the updated entry enters at the tail, so no channel select reaches
 There are three rings:
 
 * the grid context (NCO phase, standard, window flags, the captured reference, the anchor with its
-  index bit and pending flag, and whether the last turn ended on the line's last index),
+  index bit and pending flag, whether the last turn ended on the line's last index, whether it
+  reached index 95, and whether the line was realigned),
 * the sep context (phase, step, switch and the line's tags),
 * the delay lines of the low-pass.
 
@@ -233,12 +260,13 @@ a turn that is not valid passes its entry on unchanged. Assertions in ``chroma_d
 ``chroma_demod_mixer`` check that a valid turn has the channel of the valid turn six cycles before.
 
 State that is read outside the turn of its channel is held per channel and written through a clock
-gate of its own. This is the line state (reference, offset, theta, switch, measured, locked and the
-standard of the last line), the increment, the two halves of the accumulators and the engine's
-results. The grid pipeline reads the increment one stage ahead of the NCO and the accumulator half of
-a turn one stage ahead of its adders, which the six cycles between a channel's turns allow. The mixer
-reads the line state of the arriving channel and forms its start phase and step in its input
-register.
+gate of its own. This is the line state (reference, offset, theta, switch, measured, realigned,
+undecided, locked and the standard of the last line), the increment, the two halves of the
+accumulators and the engine's results. Whether the posted line was realigned is held per channel
+for the engine. The grid pipeline reads the increment one stage ahead of the NCO and the accumulator
+half of a turn one stage ahead of its adders, which the six cycles between a channel's turns allow.
+The mixer reads the line state of the arriving channel and forms its start phase and step in its
+input register.
 
 ``ch_clear`` marks the grid and sep contexts as cleared, and they read as zeros until the channel's
 next turn writes them. It clears the line state, the increment's loaded flag and any posted
@@ -251,7 +279,13 @@ Acquisition
 Each separated line is demodulated with the burst of its own grid line, so the hue needs no settling
 time. A camera whose subcarrier is locked to its line rate at the standard's ratio decodes correctly
 from the first line that the lane sends after a lock or relock, with the nominal increment or with a
-loaded one. The frequency loop adjusts the increment from the second pair of measured lines on.
+loaded one. In PAL that line's switch is decided by the burst of the line after it. The frequency
+loop adjusts the increment from the second pair of measured and realigned lines on.
+
+Lines whose edge the line lock rejects, such as lines with missing syncs, leave the increment where
+it was, also while the grid runs on a step that a camera jump has trimmed. The hue is then right
+again on the first realigned lines after them, once the resampler's step has settled (the case
+generator leaves the five lines after a trim of 1,024 or more out of the colour check).
 
 The unwrap holds the step of one line within half a cycle in NTSC and a quarter cycle in PAL, so the
 loop follows a camera whose subcarrier per grid sample is within about 0.2% (NTSC) or 0.08% (PAL) of
