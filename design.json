@@ -82,7 +82,9 @@
    "+test=lane_reset",
    "+test=release_in_sync",
    "+test=clamp_pause",
-   "+test=comb_edges"
+   "+test=comb_edges",
+   "+test=pal_relock",
+   "+test=sync_jump"
   ],
   "timescale": "1ns/1ps"
  },

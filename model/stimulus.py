@@ -152,7 +152,9 @@ class Camera:
     1% shorter). The subcarrier keeps its nominal frequency, unless subcarrier_locked scales it with
     the lines, as in a camera that derives both from one crystal. line and position_us give the frame
     line and the time after its 0H at AFE sample 0 of the camera's segment. picture is "bars", colour
-    bars of `amplitude`, or "blocks", black and white blocks with no colour, white at `amplitude`.
+    bars of `amplitude`, or "blocks", black and white blocks with no colour, white at `amplitude`. A
+    camera without horizontal_sync leaves out the H sync pulses of its lines and keeps their burst and
+    picture.
     """
     standard: str = "ntsc"
     content: str = "960h"
@@ -163,6 +165,7 @@ class Camera:
     subcarrier_phase: float = 0.0
     subcarrier_locked: bool = False
     picture: str = "bars"
+    horizontal_sync: bool = True
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -183,7 +186,7 @@ def _composite_ire(camera, t_us):
     depth = 0.0
     for dh in (-1, 0, 1):
         kind = _pulse_kind(std, (h0 + dh) % (2 * std.lines))
-        if kind is None:
+        if kind is None or (kind == "horizontal" and not camera.horizontal_sync):
             continue
         start = dh * half
         width = _pulse_width_us(std, kind)
