@@ -79,12 +79,8 @@
    "+test=vertical",
    "+test=bist",
    "+test=irq_polarity",
-   "+test=lane_reset",
-   "+test=release_in_sync",
-   "+test=clamp_pause",
-   "+test=comb_edges",
-   "+test=pal_relock",
-   "+test=sync_jump"
+   "+test=restarts",
+   "+test=picture_lock"
   ],
   "timescale": "1ns/1ps"
  },

@@ -129,9 +129,10 @@ _stream_cache = {}
 
 
 def size_streams(runs):
-    """Cut every stream to the samples that the runs take from it."""
+    """Cut every stream to the samples that the runs take from it, each feed until the next one of its channel."""
     for number, s in STREAMS.items():
-        ends = [f.start + r.end_word for r in runs for feeds in r.feeds for f in feeds if f.stream == number]
+        ends = [f.start + (feeds[k + 1].word if k + 1 < len(feeds) else r.end_word)
+                for r in runs for feeds in r.feeds for k, f in enumerate(feeds) if f.stream == number]
         if ends:
             s.words = max(ends) + 64
 
@@ -259,6 +260,8 @@ class Event:
     and every context starts afresh.
     "context": the channels in `channels` are held from cut and start afresh at release with `std`.
     "standard": as "context", for the standard written after rst_n, which starts no new segment.
+    A "context" with segment False also starts no new segment, and its outcomes join the segment's
+    alternatives.
     "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on,
     with the front end's sync state restarted.
     "gap": afe_clk stopped; the words from cut to release never reach the chip, and the front end's sync
@@ -273,10 +276,11 @@ class Event:
     std: list = None
     window: bool = True
     value: int = 0
+    segment: bool = True
 
     @property
     def segmenting(self):
-        return self.kind in ("start", "context")
+        return self.kind == "start" or (self.kind == "context" and self.segment)
 
     @property
     def restarting(self):
@@ -294,6 +298,7 @@ class Branch:
         self.run = run
         self.channel = channel
         self.std, self.step, self.nco = config
+        self.start_std = self.std
         self.model = None
         self.segment = -1
         self.lines = []
@@ -323,6 +328,7 @@ class Branch:
                 if event.kind in ("afe_reset", "start"):
                     self.pending = None
         elif event.kind == "start":
+            self.std = self.start_std
             self.model = vdec_model.Channel(self.std, self.step, self.nco)
             self.segment += 1
             self.active = True
@@ -654,11 +660,11 @@ class Builder:
         # Every channel leaves rst_n in the default standard, and the script then writes its own
         return [(DEFAULT_STD, None, None) for c in range(6)]
 
-    def event(self, kind, candidates, channels=0x3F, std=None, window=True):
+    def event(self, kind, candidates, channels=0x3F, std=None, window=True, segment=True):
         if kind in ("afe_reset", "gap") and min(release - cut for cut, release in candidates) < PAUSE_MIN_WORDS:
             raise ValueError("%s: a %s shorter than %d words may not restart the sync state" % (self.run.name, kind,
                                                                                                PAUSE_MIN_WORDS))
-        self.run.events.append(Event(kind, candidates, channels, std, window))
+        self.run.events.append(Event(kind, candidates, channels, std, window, segment=segment))
 
     def start(self, preload=False):
         s = self.script
@@ -875,18 +881,6 @@ def run_standard():
     return b.finish(SIGNAL_WORD + 15 * NTSC_LINE, locked_checks())
 
 
-def run_comb_edges():
-    # Channels 4 and 5 take the PAL cameras from other points of their streams, so that the edges fall on
-    # other grid phases
-    std = [3, 2, 1, 0, 3, 1]
-    feeds = [camera_feed(PAL_960_BLOCKS, 0), camera_feed(NTSC_960_BLOCKS, 300), camera_feed(PAL_720_BLOCKS, 600),
-             camera_feed(NTSC_720_BLOCKS, 900), camera_feed(PAL_960_BLOCKS, 1150, phase=1737),
-             camera_feed(PAL_720_BLOCKS, 1450, phase=1911)]
-    b = Builder("comb_edges", "alike lines of black and white blocks with no colour, PAL beside NTSC", feeds, std)
-    b.start()
-    return b.finish(SIGNAL_WORD + 7 * NTSC_LINE, locked_checks())
-
-
 def run_resets_local():
     feeds = [camera_feed(NTSC_960, 350 * c) for c in range(6)]
     b = Builder("resets_local", "each lane reset and each channel reset alone in mid-traffic", feeds, [2] * 6)
@@ -923,26 +917,6 @@ LANE_CUT_LINE = 34
 LANE_CUT_END_WORDS = 2332
 LANE_CUT_BYTES = 40
 LANE_HOLD_US = 132
-
-
-def run_lane_reset():
-    feeds = [camera_feed(NTSC_960, 350 * c) for c in range(6)]
-    b = Builder("lane_reset", "lane 0 held in reset for about two lines from 40 bytes before the end of a line",
-                feeds, [2] * 6)
-    b.start()
-    s = b.script
-    cut_word = camera_line_word(feeds[0], LANE_CUT_LINE) + LANE_CUT_END_WORDS - LANE_CUT_BYTES
-    s.wait(int(math.ceil(cut_word - SPI_EFFECT_WORDS)))
-    s.add("disturb", 0x03, 1, note="lane 0 window, framing relaxed")
-    cut = s.write(CONTROL, 0x02, note="hold lane 0 in reset")
-    s.wait(int(math.ceil(cut + LANE_HOLD_US * 1000 / AFE_PERIOD_NS - SPI_EFFECT_WORDS)))
-    release = s.write(CONTROL, 0x00, note="release lane 0")
-    b.event("lane", [(int(cut), int(release))], channels=0x03)
-
-    # Every line after the release is checked in full
-    s.add("settle", 0x03)
-    s.read(CHIP_ID, 0x56, note="access right after the release")
-    return b.finish(int(release) + 4 * NTSC_LINE, locked_checks())
 
 
 def run_resets_global():
@@ -1230,27 +1204,78 @@ def write_acting_at(script, target, candidates):
     script.wait(start)
 
 
-def run_release_in_sync():
+# The input pauses inside the clamp window of channel 1, 310 camera words (8.6 us) after its 0H, for
+# one line and 4 us, so that it restarts in the first bar
+PAUSE_AFTER_LINE_START = 310
+PAUSE_WORDS = NTSC_LINE + 144
+
+
+# A PAL relock has no burst on its relock line, so the first line sent has no measured line before
+# it. Each channel is reset twice, at phases where the camera's V switch falls either way, and every
+# release takes effect outside the camera's H sync.
+PAL_RELOCKS = [(c, 3.3 + 0.3 * c) for c in range(6)] + [(c, 8.2 + 0.35 * c) for c in range(6)]
+PAL_SYNC_CLEAR = (-200, 600)
+
+
+# The camera's timing jumps inside the line-lock window, mid-picture (JUMP_POSITION samples after 0H),
+# and from the next line on its H syncs are missing for seven lines, twice, eleven lines apart.
+# Channels 0 and 1 jump by 20 samples each way. Channels 2 and 3 jump by 10, whose trim leaves the
+# burst inside its window while the grid runs on, so the burst step of those lines is about half a
+# cycle.
+SYNC_JUMPS = [20, -20, 10, -10]
+JUMP_LINES = 3
+JUMP_POSITION = 1300
+MISSING_LINES = 7
+MISSING_GAP = 11
+
+# COMBINED RUNS
+def replace_camera(b, channel, std, feed, appears=None, segment=True, note=""):
+    """Holds a channel in reset, gives it the camera of `feed` in standard `std` and releases it. With
+    `appears`, the camera's timeline moves by an even number of words, so that the channel sees at its
+    release what `feed` shows at word `appears`, paired as there. Returns the release and the move."""
+    s = b.script
+    s.add("disturb", 1 << channel, 0, note="channel %d window" % channel)
+    cut = s.write(channel_register(channel, CHANNEL_CONTROL), 0x04 | std, note="hold channel %d in reset" % channel)
+    switch = int(math.ceil(s.word))
+    s.wait(switch)
+    shift = 0
+    if appears is not None:
+        shift = 2 * int(math.ceil((switch + SPI_EFFECT_WORDS - appears) / 2))
+    moved = Feed(switch, feed.stream, feed.start - shift)
+    b.run.feeds[channel].append(moved)
+    s.add("stream", channel << 24 | feed.stream, moved.start, -1, note=note or "channel %d camera replaced" % channel)
+    release = s.write(channel_register(channel, CHANNEL_CONTROL), std, note="release channel %d, standard %d" % (channel, std))
+    change = [None] * 6
+    change[channel] = std
+    b.event("context", release_candidates(cut, release, channel), channels=1 << channel, std=change, segment=segment)
+    return release, shift
+
+
+def run_restarts():
     delays = [100 - (offset - SYNC_OFFSETS[0]) for offset in SYNC_OFFSETS] + [1100, 1700]
     feeds = [camera_feed(NTSC_960, delay) for delay in delays]
-    b = Builder("release_in_sync", "channel resets, a standard change and rst_n taking effect inside the H "
-                "sync pulse of 960H NTSC cameras", feeds, [2] * 6)
+    b = Builder("restarts", "960H NTSC channel resets, a standard change and rst_n inside H sync pulses, a lane "
+                "reset near a line end, and afe_clk stopped and the AFE domain held in reset inside the clamp "
+                "windows of 720H and 960H NTSC cameras", feeds, [2] * 6)
     b.start()
     s = b.script
     std = b.run.std
 
+    # CHANNEL RESETS AND A STANDARD CHANGE INSIDE A PULSE
     # Channels 0 to 3 are released 0.3 to 1.0 us into a pulse, one line apart, channel 4 changes to
     # 720H 0.6 us into a pulse and back to 960H in its picture, and channel 5 runs on
     s.wait(SIGNAL_WORD + int(3.3 * NTSC_LINE))
     s.add("disturb", 0x1F, 0, note="channel windows")
     cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
             for c in range(4)]
+    releases = []
     for c in range(4):
         target = next_line_start(feeds[c], int(s.word) + 100) + SYNC_OFFSETS[c]
         write_acting_at(s, target, lambda effect: [w for _, w in release_candidates(0, effect, c)])
         release = s.write(channel_register(c, CHANNEL_CONTROL), std[c],
                           note="release channel %d, %d words after its H sync leading edge" % (c, SYNC_OFFSETS[c]))
         b.event("context", release_candidates(cuts[c], release, c), channels=1 << c)
+        releases.append(release)
     for new_std, offset, lines, note in ((0, STANDARD_OFFSET, 4, "channel 4 to 720H NTSC, %d words after its H sync "
                                           "leading edge" % STANDARD_OFFSET),
                                          (2, 1200, 2, "channel 4 back to 960H NTSC in its picture")):
@@ -1261,11 +1286,17 @@ def run_release_in_sync():
         change = [None] * 6
         change[4] = new_std
         b.event("context", standard_candidates(effect, 4), channels=1 << 4, std=change)
-        s.wait(int(s.word) + lines * NTSC_LINE)
+        changed = int(s.word)
+        if new_std == 0:
+            # Lane 0 is held once channels 0 and 1 send lines again, which takes about four lines
+            s.wait(int(releases[1]) + LANE_AFTER_RELEASE * NTSC_LINE)
+            lane_reset(b, feeds[0])
+        s.wait(max(int(s.word), changed + lines * NTSC_LINE))
     s.wait(int(s.word) + 2 * NTSC_LINE)
     s.add("settle", 0x1F)
 
-    # rst_n released so that the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
+    # RST_N INSIDE A PULSE
+    # Released so that the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
     release_word = next_line_start(feeds[0], int(s.word) + 200) + SYNC_OFFSETS[0] - AFE_RESET_LATENCY
     assert_word = release_word - 40
     s.wait(assert_word)
@@ -1278,27 +1309,15 @@ def run_release_in_sync():
     s.read(STATUS, 0x00)
     s.wait(release_word + int(5.5 * NTSC_LINE))
     s.add("settle", 0x3F)
-    return b.finish(release_word + int(10.5 * NTSC_LINE), locked_checks())
+    s.wait(release_word + int(10.5 * NTSC_LINE))
 
-
-# The input pauses inside the clamp window of channel 1, 310 camera words (8.6 us) after its 0H, for
-# one line and 4 us, so that it restarts in the first bar
-PAUSE_AFTER_LINE_START = 310
-PAUSE_WORDS = NTSC_LINE + 144
-
-
-def run_clamp_pause():
-    std = [2, 0, 2, 0, 2, 0]
-    feeds = [camera_feed(NTSC_960, 0), camera_feed(NTSC_720, 0), camera_feed(NTSC_960, 1000),
-             camera_feed(NTSC_720, 11), camera_feed(NTSC_960, 1800), camera_feed(NTSC_720, 600)]
-    b = Builder("clamp_pause", "afe_clk stopped and the AFE domain held in reset inside the clamp window of "
-                "720H and 960H NTSC cameras", feeds, std)
-    b.start()
-    s = b.script
-
-    # afe_clk stopped 8.6 us after 0H of channel 1, 8.3 us after that of channel 3 and 8.6 us after that
-    # of channel 0
-    stop = next_line_start(feeds[1], SIGNAL_WORD + 4 * NTSC_LINE) + PAUSE_AFTER_LINE_START
+    # PAUSES INSIDE THE CLAMP WINDOW
+    # Channels 1 and 3 get 720H cameras whose 0H is that of channel 0 and 11 words later, so that the
+    # input pauses 8.6 us after 0H of channels 0 and 1 and 8.3 us after that of channel 3
+    lines_on = (feeds[0].start + int(s.word)) // NTSC_LINE
+    releases = [replace_camera(b, c, 0, Feed(0, NTSC_720, feeds[0].start - lag - lines_on * NTSC_LINE),
+                               note="channel %d: 720H camera" % c)[0] for c, lag in ((1, 0), (3, 11))]
+    stop = next_line_start(b.run.feeds[1][-1], int(max(releases)) + 4 * NTSC_LINE) + PAUSE_AFTER_LINE_START
     s.wait(stop - 200)
     s.read(STATUS, 0x00, 0x01)
     s.wait(stop)
@@ -1313,7 +1332,7 @@ def run_clamp_pause():
     s.add("settle", 0x3F)
 
     # The AFE domain held in reset over the same part of a line
-    target = next_line_start(feeds[1], int(s.word) + 200) + PAUSE_AFTER_LINE_START
+    target = next_line_start(b.run.feeds[1][-1], int(s.word) + 200) + PAUSE_AFTER_LINE_START
     s.wait(target - int(round(SPI_EFFECT_WORDS)))
     s.add("disturb", 0x3F, 0, note="every channel")
     cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
@@ -1328,20 +1347,48 @@ def run_clamp_pause():
     return b.finish(int(release) + int(15.5 * NTSC_LINE), locked_checks())
 
 
-# A PAL relock has no burst on its relock line, so the first line sent has no measured line before
-# it. Each channel is reset twice, at phases where the camera's V switch falls either way, and every
-# release takes effect outside the camera's H sync.
-PAL_RELOCKS = [(c, 3.3 + 0.3 * c) for c in range(6)] + [(c, 8.2 + 0.35 * c) for c in range(6)]
-PAL_SYNC_CLEAR = (-200, 600)
+LANE_AFTER_RELEASE = 5
 
 
-def run_pal_relock():
+def lane_reset(b, feed):
+    """Lane 0 held for 132 us from 40 bytes before the end of the next line of the camera of `feed` on
+    channel 0, then released, with every line after the release checked in full."""
+    s = b.script
+    line = next_line_start(feed, int(s.word) + 100 - LANE_CUT_END_WORDS)
+    cut_word = line + LANE_CUT_END_WORDS - LANE_CUT_BYTES
+    s.wait(int(math.ceil(cut_word - SPI_EFFECT_WORDS)))
+    s.add("disturb", 0x03, 1, note="lane 0 window, framing relaxed")
+    cut = s.write(CONTROL, 0x02, note="hold lane 0 in reset")
+    s.wait(int(math.ceil(cut + LANE_HOLD_US * 1000 / AFE_PERIOD_NS - SPI_EFFECT_WORDS)))
+    release = s.write(CONTROL, 0x00, note="release lane 0")
+    b.event("lane", [(int(cut), int(release))], channels=0x03)
+    s.add("settle", 0x03)
+    s.read(CHIP_ID, 0x56, note="access right after the release")
+
+
+# Alike lines of black and white blocks, in the order that channels 4 and 5 show them, as (standard,
+# stream, delay, phase) of a camera that appears `delay` words after the signal word. The first two
+# of each channel are PAL at other grid phases, the last NTSC on the same picture.
+COMB_CAMERAS = {4: [(3, PAL_960_BLOCKS, 1150, 1737), (3, PAL_960_BLOCKS, 0, CAMERA_PHASE),
+                    (2, NTSC_960_BLOCKS, 300, CAMERA_PHASE)],
+                5: [(1, PAL_720_BLOCKS, 1450, 1911), (1, PAL_720_BLOCKS, 600, CAMERA_PHASE),
+                    (0, NTSC_720_BLOCKS, 900, CAMERA_PHASE)]}
+COMB_LINES = 6
+SWITCH_CLEAR = 200
+
+
+def run_picture_lock():
     std = [3, 1, 3, 1, 3, 1]
     feeds = [camera_feed(PAL_960_75 if std[c] & 2 else PAL_720_75, 370 * c + 150 * (c & 1)) for c in range(6)]
-    b = Builder("pal_relock", "PAL 960H and 720H, 75% colour bars, each channel reset twice and relocked at "
-                "phases of either V switch", feeds, std)
+    b = Builder("picture_lock", "PAL channels reset and relocked at phases of either V switch, 960H NTSC camera "
+                "timing jumps followed by missing H syncs, and alike lines of black and white blocks in PAL and "
+                "NTSC", feeds, std)
     b.start()
     s = b.script
+
+    # PAL RELOCKS
+    # A PAL relock has no burst on its relock line. Each channel is reset twice, at phases where the
+    # camera's V switch falls either way, and every release takes effect outside the camera's H sync.
     settles = []
     for channel, lines in PAL_RELOCKS:
         word = SIGNAL_WORD + int(lines * PAL_LINE)
@@ -1362,51 +1409,64 @@ def run_pal_relock():
     for word, channel in settles:
         s.wait(word)
         s.add("settle", 1 << channel)
-    return b.finish(SIGNAL_WORD + int(15.5 * PAL_LINE), locked_checks())
 
-
-# The camera's timing jumps inside the line-lock window, mid-picture (JUMP_POSITION samples after 0H),
-# and from the next line on its H syncs are missing for seven lines, twice, eleven lines apart.
-# Channels 0 and 1 jump by 20 samples each way. Channels 2 and 3 jump by 10, whose trim leaves the
-# burst inside its window while the grid runs on, so the burst step of those lines is about half a
-# cycle.
-SYNC_JUMPS = [20, -20, 10, -10]
-JUMP_LINES = 3
-JUMP_POSITION = 1300
-MISSING_LINES = 7
-MISSING_GAP = 11
-
-
-def run_sync_jump():
-    feeds = [camera_feed(NTSC_960_JUMP, 300 * c) for c in range(len(SYNC_JUMPS))]
-    feeds += [Feed(0, None, 0) for c in range(len(SYNC_JUMPS), 6)]
-    b = Builder("sync_jump", "960H NTSC camera timing jumps inside the line-lock window, followed by seven "
-                "lines without H sync twice", feeds, [2] * 6)
-    b.start()
-    s = b.script
+    # CAMERA JUMPS AND MISSING SYNCS
+    # Channels 0 to 3 get 960H NTSC cameras, as from the signal word on, whose timing jumps inside the
+    # line-lock window mid-picture, followed by seven lines without H sync from the next line on, twice.
     changes = []
     for channel, jump in enumerate(SYNC_JUMPS):
-        feed = feeds[channel]
-        start = feed.start + jump
-        jump_word = feed.word + JUMP_LINES * NTSC_LINE + JUMP_POSITION - CAMERA_PHASE
+        feed = camera_feed(NTSC_960_JUMP, 300 * channel)
+        release, shift = replace_camera(b, channel, 2, feed, appears=feed.word,
+                                        note="channel %d: 960H NTSC camera" % channel)
+        start = feed.start - shift + jump
+        jump_word = feed.word + shift + JUMP_LINES * NTSC_LINE + JUMP_POSITION - CAMERA_PHASE
         changes.append((jump_word, channel, NTSC_960_JUMP, start, "timing jumps by %d samples" % jump))
         # Mid-picture of the line after the jump, so that the next H sync is the first one missing
         first = jump_word + NTSC_LINE
         for missing in (first, first + (MISSING_LINES + MISSING_GAP) * NTSC_LINE):
             changes.append((missing, channel, NTSC_960_NO_HSYNC, start, "H syncs missing"))
             changes.append((missing + MISSING_LINES * NTSC_LINE, channel, NTSC_960_JUMP, start, "H syncs back"))
-    for word, channel, number, start, note in sorted(changes):
-        s.wait(word)
-        b.run.feeds[channel].append(Feed(word, number, start))
-        s.add("stream", channel << 24 | number, start, -1, note="channel %d: %s" % (channel, note))
     end = max(word for word, _, _, _, _ in changes) + 5 * NTSC_LINE
+
+    # BLOCKS ON ALIKE LINES
+    # Channels 4 and 5 show each block camera for COMB_LINES lines from its release. Only the first
+    # replacement starts a segment, the others join its alternatives.
+    comb = {channel: list(cameras) for channel, cameras in COMB_CAMERAS.items()}
+    due = {channel: int(s.word) for channel in comb}
+    settled = {}
+    while comb or changes:
+        pending = [(due[c], c) for c in comb] + [(w, None) for w, *_ in changes]
+        word, channel = min(pending, key=lambda item: item[0])
+        if channel is None:
+            word, channel, number, start, note = changes.pop(changes.index(min(changes)))
+            s.wait(word)
+            b.run.feeds[channel].append(Feed(word, number, start))
+            s.add("stream", channel << 24 | number, start, -1, note="channel %d: %s" % (channel, note))
+            continue
+        # A replacement needs the script for two writes, clear of the stream changes
+        if any(word - SWITCH_CLEAR < w < word + 3 * SPI_WORDS + SWITCH_CLEAR for w, *_ in changes):
+            due[channel] = word + SWITCH_CLEAR
+            continue
+        s.wait(max(word, int(s.word)))
+        if channel in settled:
+            s.add("settle", 1 << channel)
+        new_std, number, delay, phase = comb[channel].pop(0)
+        feed = camera_feed(number, delay, phase=phase)
+        first = len(comb[channel]) == 2
+        release, _ = replace_camera(b, channel, new_std, feed, appears=feed.word, segment=first,
+                                    note="channel %d: blocks, standard %d" % (channel, new_std))
+        settled[channel] = True
+        due[channel] = int(release) + COMB_LINES * NTSC_LINE
+        if not comb[channel]:
+            del comb[channel]
+            end = max(end, due[channel])
     checks = [(STATUS, 0x00, 0x01)] + [(channel_register(c, CHANNEL_STATUS), 0x03, 0x03) for c in range(len(SYNC_JUMPS))]
+    checks += [(channel_register(c, CHANNEL_STATUS), 0x01, 0x01) for c in COMB_CAMERAS]
     return b.finish(end, checks)
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_lane_reset,
-                run_release_in_sync, run_clamp_pause, run_comb_edges, run_pal_relock, run_sync_jump]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_restarts, run_picture_lock]
 
 
 def main():
