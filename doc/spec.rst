@@ -1331,7 +1331,8 @@ every mask is new and the change is then synthesized and placed like any other l
 does so for release 1.3's patch. ``make check-release-source`` fails unless ``rtl/`` and ``model/``
 equal release 1.3's commit (99aaf39) with ``eco/irq_active_low.patch`` applied, file for file, and
 ``design.json`` differs from that copy's only in the path of the ``irq_polarity`` case, which is now
-one of ``tests/cases``. ``make check-cases`` fails unless the model writes every case of
+one of ``tests/cases``. The decoder repairs below change ``rtl/`` and ``model/``, so that check holds
+at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign-off. ``make check-cases`` fails unless the model writes every case of
 ``tests/cases`` again byte for byte.
 
 .. list-table::
@@ -1362,3 +1363,27 @@ one of ``tests/cases``. ``make check-cases`` fails unless the model writes every
        and ``irq_polarity`` is a regular bench case
      - Release 1.4 is an all-layer revision of release 1.3, so the metal revision's change goes into
        the source
+   * - cedc743
+     - The PAL comb weight comes from the change of the vertical estimate over half a subcarrier
+       period and from outer-line excesses of opposite sign (see Comb, Separation)
+     - The ``comb_edges`` case: on alike PAL lines every sharp luma edge took the horizontal
+       estimate, one pair late with up to 43 codes of chroma beside it
+   * - b1005e3
+     - The first measured PAL line after a lock takes its switch from the next burst, and the
+       increment follows only pairs of lines that the line lock realigned
+     - The ``pal_relock`` and ``sync_jump`` cases: the first line after half the PAL relocks turned
+       by 90 degrees, and an increment that walked off during missing H syncs
+   * - 06b4a5b
+     - A cleared context starts inside a pulse, and a pause of the rotation restarts every
+       channel's sync state and clamp window
+     - The ``release_in_sync`` and ``clamp_pause`` cases: a relock on a pulse cut by a release, and a
+       blanking level taken from picture after an input stop
+   * - a1a0765
+     - A lane reset keeps the backlogs of its two channels empty while it is held
+     - The ``lane_reset`` case: after a reset held for two lines the lane replayed a stale line start
+       and sent six lines of missing-data fill
+   * - 64b56d7
+     - The core sides of the input and output FIFOs take the AFE and lane soft resets as a
+       synchronous clear
+     - An OpenSTA trace on the synthesized netlist: the soft resets' assertion reached 396
+       ``core_clk`` registers through clear arcs that the sign-off does not time
