@@ -78,7 +78,9 @@
    "+test=afe_clock",
    "+test=vertical",
    "+test=bist",
-   "+test=irq_polarity"
+   "+test=irq_polarity",
+   "+test=relock_step",
+   "+test=step_preload"
   ],
   "timescale": "1ns/1ps"
  },

@@ -110,6 +110,10 @@ NTSC_960_FIELD = stream(12, "NTSC 960H, 100% bars, nominal rate, from frame line
 PAL_960_FIELD_SLOW = stream(13, "PAL 960H, 100% bars, 100 ppm slow with its subcarrier, from frame line 621 "
                             "through the vertical interval and a field",
                             stimulus.Camera("pal", "960h", rate=0.9999, line=621, subcarrier_locked=True), 0, 24)
+NTSC_960_FAST_LOCKED = stream(14, "NTSC 960H, 100% bars, 1% fast with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=1.01, line=110, subcarrier_locked=True), 0, 25)
+NTSC_960_SLOW_LOCKED = stream(15, "NTSC 960H, 100% bars, 1% slow with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=0.99, line=120, subcarrier_locked=True), 0, 26)
 
 _stream_cache = {}
 
@@ -247,7 +251,8 @@ class Event:
     "afe_reset": the words from cut to release are lost and the input FIFO pairs afresh; contexts run on.
     "gap": afe_clk stopped; the words from cut to release never reach the chip.
     "lane": a lane reset, which changes no line but may cost the lane's channels a line.
-    "step" and "nco": a preload of `value`, taken at the channel's first turn after release.
+    "step" and "nco": a preload of `value`, taken at the channel's first turn after release, and lost
+    while the channel is held.
     candidates is a list of (cut, release) in camera words.
     """
     kind: str
@@ -316,7 +321,8 @@ class Branch:
             self.renew = event.std[self.channel] if event.std and event.std[self.channel] is not None else self.std
             self.renew_segment = event.segmenting
         elif event.kind in ("step", "nco"):
-            self.loads.append(event)
+            if not self.holding:
+                self.loads.append(event)
         else:
             self.active = True
             if event.kind == "afe_reset":
@@ -638,20 +644,24 @@ class Builder:
 
     def preload(self):
         """Step and NCO preloads of every channel, each as its three bytes in a row."""
-        s = self.script
-        for kind, values, offset in (("step", self.step, CHANNEL_STEP0), ("nco", self.nco, CHANNEL_NCO0)):
+        for kind, values in (("step", self.step), ("nco", self.nco)):
             for channel in range(6):
                 std = self.run.std[channel]
                 if values[channel] is None:
                     values[channel] = step_value(std) if kind == "step" else nco_value(std)
-                value = values[channel]
-                s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
-                s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
-                effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
-                                 note="channel %d %s 0x%06x" % (channel, kind, value))
-                lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
-                self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
-                                             1 << channel, window=False, value=value))
+                self.load(kind, channel, values[channel])
+
+    def load(self, kind, channel, value):
+        """One step or NCO preload, its three bytes in a row."""
+        s = self.script
+        offset = CHANNEL_STEP0 if kind == "step" else CHANNEL_NCO0
+        s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
+        s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
+        effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
+                         note="channel %d %s 0x%06x" % (channel, kind, value))
+        lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
+        self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
+                                     1 << channel, window=False, value=value))
 
     def finish(self, end_word, checks=()):
         s = self.script
@@ -1115,8 +1125,74 @@ def run_field():
     return b.finish(max(ends), locked_checks())
 
 
+def run_relock_step():
+    std = [2, 0, 2, 1, 3, 0]
+    feeds = [camera_feed(NTSC_960_FAST_LOCKED, 0), camera_feed(NTSC_720, 700), camera_feed(NTSC_960_SLOW_LOCKED, 1400),
+             camera_feed(PAL_720, 300), camera_feed(PAL_960, 1000), camera_feed(NTSC_720, 1800)]
+    b = Builder("relock_step", "960H NTSC cameras 1% fast and 1% slow swapped, and steps loaded far off nominal",
+                feeds, std)
+    b.start()
+    s = b.script
+
+    # As they lock, channels 0 and 2 are loaded with the steps of their cameras, whose subcarriers follow
+    # their line rates, and channels 3 and 4 with 1.0 and the largest step. Channels 0 and 2 then get
+    # cameras 2% off their own at another phase, and channel 1 is loaded with 1.0 after its first lines.
+    for channel, value in ((0, step_value(2, 1.01)), (2, step_value(2, 0.99)), (3, STEP_ONE), (4, 0xFFFFFF)):
+        b.load("step", channel, value)
+    swap = SIGNAL_WORD + int(3.6 * NTSC_LINE)
+    s.wait(swap)
+    for channel, number, offset in ((0, NTSC_960_SLOW_LOCKED, 900), (2, NTSC_960_FAST_LOCKED, -700)):
+        start = feeds[channel].start + offset
+        b.run.feeds[channel].append(Feed(swap, number, start))
+        s.add("stream", channel << 24 | number, start, -1, note="channel %d camera replaced" % channel)
+    s.wait(SIGNAL_WORD + int(3.4 * NTSC_LINE))
+    b.load("step", 1, STEP_ONE)
+    return b.finish(SIGNAL_WORD + 26 * NTSC_LINE, locked_checks())
+
+
+def run_step_preload():
+    feeds = [camera_feed(NTSC_720, 350 * c) for c in range(6)]
+    b = Builder("step_preload", "step and NCO preloads of 720H channels held in reset, and during the AFE soft reset",
+                feeds, [0] * 6)
+    b.start()
+    s = b.script
+
+    # Channels held in reset lose their preloads and relock from the nominal step
+    s.wait(SIGNAL_WORD + int(4.6 * NTSC_LINE))
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.02))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    for c, cut in enumerate(cuts):
+        release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(cut, release, c), channels=1 << c)
+    s.wait(SIGNAL_WORD + 10 * NTSC_LINE)
+    s.add("settle", 0x3F)
+
+    # Preloads written while the AFE domain is held for one line are taken as written
+    afe_word = SIGNAL_WORD + int(10.4 * NTSC_LINE)
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.002))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + 4 * NTSC_LINE)
+    s.add("settle", 0x3F)
+    return b.finish(SIGNAL_WORD + int(24.5 * NTSC_LINE), locked_checks())
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
                 run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity]
+RUN_BUILDERS += [run_relock_step, run_step_preload]
 
 
 def main():

@@ -15,6 +15,15 @@ STEP_ONE = 1 << 23
 STEP_MAX = (1 << 24) - 1
 NOMINAL_STEP = {s: (INPUT_LINE[s] * 2 * STEP_ONE + GRID_LINE[s]) // (2 * GRID_LINE[s]) for s in range(4)}
 
+# A loaded step is held to the steps of cameras 1% fast and 1% slow, by the 960H bit
+STEP_LOW = {0: 11074070, 1: 8407730}
+STEP_HIGH = {0: 11297789, 1: 8578321}
+
+
+def bounded_step(std, value):
+    wide = std >> 1 & 1
+    return min(max(value & STEP_MAX, STEP_LOW[wide]), STEP_HIGH[wide])
+
 # Grid windows, in grid samples from x = 0
 ACTIVE_START = {0: 244, 1: 264, 2: 308, 3: 336}
 ACTIVE_SAMPLES = {0: 1440, 1: 1440, 2: 1920, 3: 1920}
@@ -147,7 +156,7 @@ class Resampler:
 
     def __init__(self, std, step=None):
         self.std = std
-        self.step = NOMINAL_STEP[std] if step is None else max(step & STEP_MAX, STEP_ONE)
+        self.step = NOMINAL_STEP[std] if step is None else bounded_step(std, step)
         self.phase = 0
         self.history = [0, 0, 0]
         self.x = 0
@@ -226,6 +235,7 @@ class Resampler:
                 self.misses = 0
             elif self.misses == MISS_LIMIT:
                 self.hunt = True
+                self.step = NOMINAL_STEP[std]
             else:
                 self.misses += 1
             self.accepted = False

@@ -109,7 +109,7 @@ class Channel:
 
     def load_step(self, value):
         """A step preload over SPI, taken at the channel's next turn."""
-        self.front.resampler.step = max(value & resampler.STEP_MAX, resampler.STEP_ONE)
+        self.front.resampler.step = resampler.bounded_step(self.std, value)
         self.last_step = self.front.resampler.step
 
     def load_nco(self, value):
