@@ -37,6 +37,10 @@ module resampler (
   localparam logic [23:0] STEP_PAL_720 = 24'd11184811;
   localparam logic [23:0] STEP_NTSC_960 = 24'd8492538;
   localparam logic [23:0] STEP_PAL_960 = 24'd8491807;
+  localparam logic [23:0] STEP_LOW_720 = 24'd11074070;
+  localparam logic [23:0] STEP_HIGH_720 = 24'd11297789;
+  localparam logic [23:0] STEP_LOW_960 = 24'd8407730;
+  localparam logic [23:0] STEP_HIGH_960 = 24'd8578321;
   localparam logic [11:0] GRID_NTSC_720 = 12'd1716;
   localparam logic [11:0] GRID_PAL_720 = 12'd1728;
   localparam logic [11:0] GRID_NTSC_960 = 12'd2260;
@@ -94,10 +98,24 @@ module resampler (
   always_comb begin
     std_6 = cfg_std[2 * ch_6 +: 2];
     load_6 = step_pending[ch_6];
-    if (cfg_step_value[23]) begin
-      load_step_6 = cfg_step_value;
+
+    // Loaded steps held to those of cameras 1% fast and 1% slow
+    if (std_6[1]) begin
+      if (cfg_step_value < STEP_LOW_960) begin
+        load_step_6 = STEP_LOW_960;
+      end else if (cfg_step_value > STEP_HIGH_960) begin
+        load_step_6 = STEP_HIGH_960;
+      end else begin
+        load_step_6 = cfg_step_value;
+      end
     end else begin
-      load_step_6 = STEP_ONE;
+      if (cfg_step_value < STEP_LOW_720) begin
+        load_step_6 = STEP_LOW_720;
+      end else if (cfg_step_value > STEP_HIGH_720) begin
+        load_step_6 = STEP_HIGH_720;
+      end else begin
+        load_step_6 = cfg_step_value;
+      end
     end
 
     context_6 = ring_6;
@@ -412,6 +430,7 @@ module resampler (
   logic [11:0] x_written_3;
   logic        wrap_3;
   logic signed [26:0] trimmed_3;
+  logic [23:0] nominal_3;
   logic        field_3;
   logic        vblank_3;
   context_t    context_3;
@@ -440,6 +459,12 @@ module resampler (
 
     wrap_3 = line_start_3 & ~ring_3.start_pending;
     trimmed_3 = $signed({3'b000, ring_3.step}) + $signed({{2{error_3[21]}}, error_3, 3'd0});
+    case (std_3)
+      2'd0: nominal_3 = STEP_NTSC_720;
+      2'd1: nominal_3 = STEP_PAL_720;
+      2'd2: nominal_3 = STEP_NTSC_960;
+      default: nominal_3 = STEP_PAL_960;
+    endcase
 
     // Frame line tags
     if (std_3[0]) begin
@@ -458,7 +483,9 @@ module resampler (
         if (ring_3.accepted) begin
           context_3.misses = 3'd0;
         end else if (ring_3.misses == MISS_LIMIT) begin
+          // The hunt restarts from the nominal step, within 1% of every supported camera
           context_3.hunt = 1'b1;
+          context_3.step = nominal_3;
         end else begin
           context_3.misses = ring_3.misses + 3'd1;
         end
