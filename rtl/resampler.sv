@@ -82,7 +82,8 @@ module resampler (
   context_t ring_5;
   context_t ring_6;
   logic [3:0] fresh;        // entry waits for its channel's first valid turn, bit 3 in ring_5
-  logic [5:0] step_pending;
+  logic [5:0] step_pending; // load waits for the channel's entry
+  logic [5:0] step_kept;    // loaded step survives the clears of a fresh entry
 
   // HEAD LOAD
   // Clears and step loads are applied as an entry moves from ring_6 to the head, so stage 1
@@ -92,12 +93,14 @@ module resampler (
   logic        channel_clear_6;
   logic [1:0]  std_6;
   logic        load_6;
+  logic        keep_6;
   logic [23:0] load_step_6;
   context_t    context_6;
 
   always_comb begin
     std_6 = cfg_std[2 * ch_6 +: 2];
-    load_6 = step_pending[ch_6];
+    load_6 = step_pending[ch_6] & ~channel_clear_6;
+    keep_6 = step_kept[ch_6] & ~channel_clear_6;
 
     // Loaded steps held to those of cameras 1% fast and 1% slow
     if (std_6[1]) begin
@@ -128,6 +131,9 @@ module resampler (
         2'd2: context_6.step = STEP_NTSC_960;
         default: context_6.step = STEP_PAL_960;
       endcase
+      if (keep_6) begin
+        context_6.step = ring_6.step;
+      end
     end
     if (load_6) begin
       context_6.step = load_step_6;
@@ -139,7 +145,6 @@ module resampler (
   logic        valid_1;
   logic        clear_1;
   logic        channel_clear_1;
-  logic        load_1;
   logic        fresh_1;
   logic signed [34:0] p1_1;
   logic        first_1;
@@ -643,30 +648,38 @@ module resampler (
       channel_clear_6 <= 1'b1;
       clear_1 <= 1'b1;
       channel_clear_1 <= 1'b1;
-      load_1 <= 1'b0;
     end else begin
       fresh <= {fresh[2:0], fresh_1};
       clear_6 <= fresh[3] | ch_clear[grid_ch];
       channel_clear_6 <= ch_clear[grid_ch];
       clear_1 <= clear_6;
       channel_clear_1 <= channel_clear_6;
-      load_1 <= load_6;
     end
   end
 
   // STEP LOADS AND LOCK STATUS
-  // A load stays pending until it reaches a valid turn of the channel, so a clear cannot overwrite it.
+  // A load is taken by the channel's next entry to reach the head, valid turn or not, while the
+  // holding register still has the written value, and is dropped if the entry is being cleared. A step
+  // taken by an entry that waits for its first valid turn is kept over that entry's repeated clears.
   // Entries still waiting for their first valid turn report the hunt of a cleared context.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_pending <= '0;
+      step_kept <= '0;
       st_locked <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
         if (cfg_step_load[c]) begin
           step_pending[c] <= 1'b1;
-        end else if (valid_1 & load_1 & (fe_ch == 3'(c))) begin
+        end else if (ch_6 == 3'(c)) begin
           step_pending[c] <= 1'b0;
+        end
+        if (ch_6 == 3'(c)) begin
+          if (channel_clear_6) begin
+            step_kept[c] <= 1'b0;
+          end else if (load_6) begin
+            step_kept[c] <= 1'b1;
+          end
         end
         if (ch_3 == 3'(c)) begin
           st_locked[c] <= ~context_3.hunt & ~fresh[1];
