@@ -598,6 +598,8 @@ the specification.
 
 * The writes of byte 0 and byte 1 go into a holding register.
 * The write of byte 2 loads the whole value, byte 2 with the held bytes, into the channel in one step.
+  A step outside the steps of cameras 1% fast and 1% slow in the channel's format loads as the nearer
+  of the two.
 * One holding register serves all preloads of all channels. The host must write bytes 0, 1 and 2 of
   one preload before it writes any byte of another.
 * The preload registers read as 0.

@@ -20,7 +20,7 @@ Port                 Dir   Width   Function
 ``ch_clear``         in    6       channel c's context is cleared while bit c is high
 ``cfg_std``          in    12      standard of channel c on bits 2c+1:2c (bit 0 PAL, bit 1 960H)
 ``cfg_step_load``    in    6       pulse: load ``cfg_step_value`` as channel c's step
-``cfg_step_value``   in    24      step, unsigned 1.23; values below 1.0 load as 1.0
+``cfg_step_value``   in    24      step, unsigned 1.23, held to the bounds under Step loads
 ``fe_*``             in            turn bus from ``frontend``
 ``grid_valid``       out   1       turn of channel ``grid_ch``, also when ``grid_count`` is 0
 ``grid_ch``          out   3       channel
@@ -129,7 +129,10 @@ Flywheel
 
 Relock
    A line that ends with no accepted edge counts a miss. After the eighth miss in a row the channel
-   hunts, which is also its state after reset and after a clear. A hunting channel accepts the next
+   hunts, which is also its state after reset and after a clear, and the eighth miss sets the nominal
+   step of the standard. From the relock to the first check lie 2,061 to 2,091 input samples, so for
+   a camera within 1% of its nominal rate that check lies at most 21 samples off, inside the window,
+   whatever step the channel held before the hunt. A hunting channel accepts the next
    full-width H sync (``fe_hsync``) wherever it lies: the grid restarts at the relock index, placed at
    the stored edge plus that many steps, and the next sample starts a new line. The interrupted line
    ends short. The relock index lies between the burst window and the first guard sample, since the
@@ -146,6 +149,26 @@ Vertical sync
    first half of the line means the broad pulses began at the line start, so the line is 4 (NTSC) or
    1 (PAL). In the second half it is 266 (NTSC) or 313 (PAL). Lines count from there and wrap after 525
    or 625. F and V follow BT.656.
+
+Step loads
+----------
+
+A load is applied to the channel's entry at its next move into the head, whether its turn is valid
+or not, so it takes the value that ``cfg_step_value`` shows within six cycles of the pulse. A load
+that meets a clear of the channel (``ch_clear`` high) is dropped. The value is held to the steps of
+cameras 1% fast and 1% slow in the channel's format.
+
+======= ============ ============
+Format  Lowest step  Highest step
+======= ============ ============
+720H    11,074,070   11,297,789
+960H    8,407,730    8,578,321
+======= ============ ============
+
+In 960H the lowest is the step of a PAL camera 1% fast and the highest that of an NTSC camera 1%
+slow. Far from nominal, a grid can span a whole number of camera lines other than one and lock there
+(with 1.0 in 720H, every fourth grid line accepts every third camera edge). A step above the highest
+also produces a line more slowly than the line-start level of ``line_store`` allows for.
 
 Context
 -------
@@ -173,7 +196,7 @@ Clears and step loads are applied as an entry moves from the last ring register 
 cycle before the channel's turn, so stage 1 starts from a plain register. ``ch_clear`` is sampled a
 cycle earlier still. An entry is cleared again on every pass until the channel's first valid turn
 after reset or after ``ch_clear`` falls, so it takes the nominal step of the standard that ``cfg_std``
-shows one cycle before that turn. A step load that arrives meanwhile is kept.
+shows one cycle before that turn. A step loaded meanwhile is kept over these clears.
 
 Pipeline
 --------
