@@ -1139,26 +1139,24 @@ def run_relock_step():
     # cameras 2% off their own at another phase, and channel 1 is loaded with 1.0 after its first lines.
     for channel, value in ((0, step_value(2, 1.01)), (2, step_value(2, 0.99)), (3, STEP_ONE), (4, 0xFFFFFF)):
         b.load("step", channel, value)
-    swap = SIGNAL_WORD + int(3.6 * NTSC_LINE)
+    swap = SIGNAL_WORD + int(2.7 * NTSC_LINE)
     s.wait(swap)
     for channel, number, offset in ((0, NTSC_960_SLOW_LOCKED, 900), (2, NTSC_960_FAST_LOCKED, -700)):
         start = feeds[channel].start + offset
         b.run.feeds[channel].append(Feed(swap, number, start))
         s.add("stream", channel << 24 | number, start, -1, note="channel %d camera replaced" % channel)
-    s.wait(SIGNAL_WORD + int(3.4 * NTSC_LINE))
     b.load("step", 1, STEP_ONE)
-    return b.finish(SIGNAL_WORD + 26 * NTSC_LINE, locked_checks())
+    return b.finish(SIGNAL_WORD + int(16.5 * NTSC_LINE), locked_checks())
 
 
 def run_step_preload():
     feeds = [camera_feed(NTSC_720, 350 * c) for c in range(6)]
-    b = Builder("step_preload", "step and NCO preloads of 720H channels held in reset, and during the AFE soft reset",
+    b = Builder("step_preload", "step and NCO preloads of 720H channels held in reset and during the AFE soft reset",
                 feeds, [0] * 6)
     b.start()
     s = b.script
 
     # Channels held in reset lose their preloads and relock from the nominal step
-    s.wait(SIGNAL_WORD + int(4.6 * NTSC_LINE))
     s.add("disturb", 0x3F, 0, note="every channel")
     cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
     for c in range(3):
@@ -1168,11 +1166,11 @@ def run_step_preload():
     for c, cut in enumerate(cuts):
         release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
         b.event("context", release_candidates(cut, release, c), channels=1 << c)
-    s.wait(SIGNAL_WORD + 10 * NTSC_LINE)
+    s.wait(SIGNAL_WORD + int(5.6 * NTSC_LINE))
     s.add("settle", 0x3F)
 
     # Preloads written while the AFE domain is held for one line are taken as written
-    afe_word = SIGNAL_WORD + int(10.4 * NTSC_LINE)
+    afe_word = SIGNAL_WORD + int(5.8 * NTSC_LINE)
     s.wait(afe_word)
     s.add("disturb", 0x3F, 0, note="every channel")
     cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
@@ -1185,9 +1183,28 @@ def run_step_preload():
     s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
     s.write(STATUS, 0x01)
     b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
-    s.wait(afe_word + 4 * NTSC_LINE)
+    s.wait(afe_word + int(3.2 * NTSC_LINE))
     s.add("settle", 0x3F)
-    return b.finish(SIGNAL_WORD + int(24.5 * NTSC_LINE), locked_checks())
+
+    # Channels released while the AFE domain is held wait for their first turn, and channel 0 keeps a
+    # preload written meanwhile
+    afe_word = SIGNAL_WORD + 9 * NTSC_LINE
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c, channel_cut in enumerate(cuts):
+        channel_release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(channel_cut, channel_release, c), channels=1 << c)
+    b.load("step", 0, step_value(0, 0.992))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + int(5.5 * NTSC_LINE))
+    s.add("settle", 0x3F)
+    return b.finish(SIGNAL_WORD + int(15.5 * NTSC_LINE), locked_checks())
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
