@@ -84,7 +84,9 @@
    "+test=clamp_pause",
    "+test=comb_edges",
    "+test=pal_relock",
-   "+test=sync_jump"
+   "+test=sync_jump",
+   "+test=relock_step",
+   "+test=step_preload"
   ],
   "timescale": "1ns/1ps"
  },

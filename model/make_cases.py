@@ -124,6 +124,10 @@ PAL_720_75 = stream(19, "PAL 720H, 75% bars, nominal rate", stimulus.Camera("pal
 NTSC_960_JUMP = stream(20, "NTSC 960H, 100% bars, nominal rate", stimulus.Camera("ntsc", "960h", line=130), 0, 31)
 NTSC_960_NO_HSYNC = stream(21, "NTSC 960H, 100% bars, nominal rate, without H sync pulses",
                            stimulus.Camera("ntsc", "960h", line=130, horizontal_sync=False), 0, 32)
+NTSC_960_FAST_LOCKED = stream(22, "NTSC 960H, 100% bars, 1% fast with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=1.01, line=110, subcarrier_locked=True), 0, 33)
+NTSC_960_SLOW_LOCKED = stream(23, "NTSC 960H, 100% bars, 1% slow with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=0.99, line=120, subcarrier_locked=True), 0, 34)
 
 _stream_cache = {}
 
@@ -264,7 +268,8 @@ class Event:
     "gap": afe_clk stopped; the words from cut to release never reach the chip, and the front end's sync
     state restarts.
     "lane": a lane reset, which changes no line but costs the lane's channels the lines that it meets.
-    "step" and "nco": a preload of `value`, taken at the channel's first turn after release.
+    "step" and "nco": a preload of `value`, taken at the channel's first turn after release, and lost
+    while the channel is held.
     candidates is a list of (cut, release) in camera words.
     """
     kind: str
@@ -333,7 +338,8 @@ class Branch:
             self.renew = event.std[self.channel] if event.std and event.std[self.channel] is not None else self.std
             self.renew_segment = event.segmenting
         elif event.kind in ("step", "nco"):
-            self.loads.append(event)
+            if not self.holding:
+                self.loads.append(event)
         else:
             self.active = True
             if event.kind == "afe_reset":
@@ -692,20 +698,24 @@ class Builder:
 
     def preload(self):
         """Step and NCO preloads of every channel, each as its three bytes in a row."""
-        s = self.script
-        for kind, values, offset in (("step", self.step, CHANNEL_STEP0), ("nco", self.nco, CHANNEL_NCO0)):
+        for kind, values in (("step", self.step), ("nco", self.nco)):
             for channel in range(6):
                 std = self.run.std[channel]
                 if values[channel] is None:
                     values[channel] = step_value(std) if kind == "step" else nco_value(std)
-                value = values[channel]
-                s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
-                s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
-                effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
-                                 note="channel %d %s 0x%06x" % (channel, kind, value))
-                lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
-                self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
-                                             1 << channel, window=False, value=value))
+                self.load(kind, channel, values[channel])
+
+    def load(self, kind, channel, value):
+        """One step or NCO preload, its three bytes in a row."""
+        s = self.script
+        offset = CHANNEL_STEP0 if kind == "step" else CHANNEL_NCO0
+        s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
+        s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
+        effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
+                         note="channel %d %s 0x%06x" % (channel, kind, value))
+        lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
+        self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
+                                     1 << channel, window=False, value=value))
 
     def finish(self, end_word, checks=()):
         s = self.script
@@ -1404,9 +1414,92 @@ def run_sync_jump():
     return b.finish(end, checks)
 
 
+def run_relock_step():
+    std = [2, 0, 2, 1, 3, 0]
+    feeds = [camera_feed(NTSC_960_FAST_LOCKED, 0), camera_feed(NTSC_720, 700), camera_feed(NTSC_960_SLOW_LOCKED, 1400),
+             camera_feed(PAL_720, 300), camera_feed(PAL_960, 1000), camera_feed(NTSC_720, 1800)]
+    b = Builder("relock_step", "960H NTSC cameras 1% fast and 1% slow swapped, and steps loaded far off nominal",
+                feeds, std)
+    b.start()
+    s = b.script
+
+    # As they lock, channels 0 and 2 are loaded with the steps of their cameras, whose subcarriers follow
+    # their line rates, and channels 3 and 4 with 1.0 and the largest step. Channels 0 and 2 then get
+    # cameras 2% off their own at another phase, and channel 1 is loaded with 1.0 after its first lines.
+    for channel, value in ((0, step_value(2, 1.01)), (2, step_value(2, 0.99)), (3, STEP_ONE), (4, 0xFFFFFF)):
+        b.load("step", channel, value)
+    swap = SIGNAL_WORD + int(2.7 * NTSC_LINE)
+    s.wait(swap)
+    for channel, number, offset in ((0, NTSC_960_SLOW_LOCKED, 900), (2, NTSC_960_FAST_LOCKED, -700)):
+        start = feeds[channel].start + offset
+        b.run.feeds[channel].append(Feed(swap, number, start))
+        s.add("stream", channel << 24 | number, start, -1, note="channel %d camera replaced" % channel)
+    b.load("step", 1, STEP_ONE)
+    return b.finish(SIGNAL_WORD + int(16.5 * NTSC_LINE), locked_checks())
+
+
+def run_step_preload():
+    feeds = [camera_feed(NTSC_720, 350 * c) for c in range(6)]
+    b = Builder("step_preload", "step and NCO preloads of 720H channels held in reset and during the AFE soft reset",
+                feeds, [0] * 6)
+    b.start()
+    s = b.script
+
+    # Channels held in reset lose their preloads and relock from the nominal step
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.02))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    for c, cut in enumerate(cuts):
+        release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(cut, release, c), channels=1 << c)
+    s.wait(SIGNAL_WORD + int(5.6 * NTSC_LINE))
+    s.add("settle", 0x3F)
+
+    # Preloads written while the AFE domain is held for one line are taken as written
+    afe_word = SIGNAL_WORD + int(5.8 * NTSC_LINE)
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.002))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + int(3.2 * NTSC_LINE))
+    s.add("settle", 0x3F)
+
+    # Channels released while the AFE domain is held wait for their first turn, and channel 0 keeps a
+    # preload written meanwhile
+    afe_word = SIGNAL_WORD + 9 * NTSC_LINE
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c, channel_cut in enumerate(cuts):
+        channel_release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(channel_cut, channel_release, c), channels=1 << c)
+    b.load("step", 0, step_value(0, 0.992))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + int(5.5 * NTSC_LINE))
+    s.add("settle", 0x3F)
+    return b.finish(SIGNAL_WORD + int(15.5 * NTSC_LINE), locked_checks())
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
                 run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_lane_reset,
-                run_release_in_sync, run_clamp_pause, run_comb_edges, run_pal_relock, run_sync_jump]
+                run_release_in_sync, run_clamp_pause, run_comb_edges, run_pal_relock, run_sync_jump,
+                run_relock_step, run_step_preload]
 
 
 def main():
