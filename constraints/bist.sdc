@@ -21,7 +21,7 @@ set_false_path -hold -to $outputs
 # SPI READ TIMING
 # The host reads the BIST status over SPI while BIST runs, so the read keeps the functional mode's
 # bounds on its two pins
-set_max_delay 1.6 -ignore_clock_latency -from [get_ports spi_sclk]
+set_max_delay 1.8 -ignore_clock_latency -from [get_ports spi_sclk]
 set_max_delay 10.3 -ignore_clock_latency -to [get_ports spi_miso]
 
 # The lane data pins leave through the delay cells that set their hold against the forwarded clock

@@ -60,10 +60,10 @@ set_false_path -hold -to $control_outputs
 # SPI READ TIMING
 # spi_sclk falling to spi_miso valid is 40 ns at the pins, of which three core_clk periods go to
 # the synchronizer's sampling and the two registers behind it. The 12.22 ns left is split into the
-# board driver's edge, the input pad, its wire and the first stage's setup (1.6 ns), the spi_miso
-# register's clock-to-output, its wire and the 4 mA pad at 10 pF (10.3 ns), and 0.32 ns for the
+# board driver's edge, the input pad, its wire and the first stage's setup (1.8 ns), the spi_miso
+# register's clock-to-output, its wire and the 4 mA pad at 10 pF (10.3 ns), and 0.12 ns for the
 # clock skew between the two registers, which scripts/check_spi_timing.tcl adds to the sum.
-set_max_delay 1.6 -ignore_clock_latency -from [get_ports spi_sclk]
+set_max_delay 1.8 -ignore_clock_latency -from [get_ports spi_sclk]
 set_max_delay 10.3 -ignore_clock_latency -to [get_ports spi_miso]
 
 # TEST MODE

@@ -35,9 +35,10 @@ CLOCK_GATE_MIN_BANK := 2
 # Macro columns fix the core width, utilization its height
 CORE_UTILIZATION := 0.56
 CELL_GROWTH := 1.25
-# Releases 1.0 to 1.3 sized the core from their cells. From release 1.4 the core keeps release
-# 1.3's 617 rows (2,332.26 um), so that the die, the pads and the macros stay where they were.
-CORE_ROWS := 617
+# Releases 1.0 to 1.3 sized the core from their cells, and releases 1.4 and 1.5 kept release 1.3's
+# 617 rows (2,332.26 um). The decoder repairs of release 1.6 grew the cells past what 617 rows hold
+# at 56% (placed, 58.1% in trial t39), so the core is sized from the cells again.
+CORE_ROWS :=
 MACRO_SIDE_MARGIN := 80
 MACRO_PAIR_GAP := 40
 MACRO_CENTRE_CHANNEL := 200

@@ -48,6 +48,40 @@ foreach inst [$block getInsts] {
   }
 }
 puts "module sides: [llength $moved] registers moved north of the middle macro row"
+
+# PAD REGISTERS
+# The SPI read timing bounds the wire from the spi_sclk pad to its first synchronizer stage and from
+# the spi_miso register to its pad (constraints/func.sdc). Left to the placer, both registers sat
+# 300 to 600 um from their pads behind two buf_16 wire buffers each. The south macro row covers
+# those pads, so each register goes to the nearest free point beside the row's west end, in the
+# second and fourth rows above the core edge.
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set west_end [$core xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] == [$core yMin]} {
+    set west_end [expr {min($west_end, [$box xMin] - $halo)}]
+  }
+}
+foreach {port pin row} {spi_sclk p2c 2 spi_miso c2p 4} {
+  set pad [$block findInst u_pad_$port]
+  set net [[$pad findITerm $pin] getNet]
+  set register ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq ""} {
+    error "no register on the core pin of u_pad_$port"
+  }
+  set width [[$register getMaster] getWidth]
+  $register setLocation [expr {$west_end - $width - round(2.0 * $dbu)}] [expr {[$core yMin] + round($row * 3.78 * $dbu)}]
+  $register setPlacementStatus FIRM
+  lappend moved $register
+  puts "pad registers: [$register getName] beside u_pad_$port"
+}
 if {[llength $moved]} {
   global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$options
   foreach inst $moved {
