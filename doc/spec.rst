@@ -1030,15 +1030,20 @@ edge that arrives just too late for a sampling edge waits one more period, so th
 At slow the layout's wires and the two registers' clock skew have 1.51 ns. We split the 12.223 ns into
 two bounds in the functional and BIST constraints and a skew allowance:
 
-* 1.6 ns from the ``spi_sclk`` port to the first stage's D, setup included. The sign-off drives the
-  port with a 4 mA pad model whose edge adds 0.16 ns at slow, so pad, setup and driver take 1.25 ns
-  and 0.35 ns is left for the wire from the pad to the first stage, which should stand beside it.
+* 1.8 ns from the ``spi_sclk`` port to the first stage's D, setup included. The sign-off drives the
+  port with a 4 mA pad model whose edge adds 0.16 ns at slow, and the pad's slow output edge raises
+  the first stage's setup to about 0.39 ns, so pad, setup and driver take about 1.6 ns and the
+  first stage must stand beside the pad.
 * 10.3 ns from the ``spi_miso`` register's clock pin to the ``spi_miso`` pin. Clock-to-output and the
-  pad take 9.62 ns at slow, so 0.68 ns is left for the wire and any buffer, and the register should
-  stand beside the pad. The pad's delay table ends at 10 pF, and a stronger pad would change the
-  pinout.
-* 0.32 ns for the ``spi_miso`` register's clock arrival after the first stage's. Both registers sit in
-  ``spi_regs``, and release 1.5's register arrivals at slow spread over 0.221 ns in all.
+  pad take 9.94 ns at slow, so 0.36 ns is left for the wire, and the register must stand beside the
+  pad. The pad's delay table ends at 10 pF, and a stronger pad would change the pinout.
+* 0.12 ns for the ``spi_miso`` register's clock arrival after the first stage's. Both registers
+  stand next to each other, so one leaf of the register tree can clock both.
+
+The south macro row covers the SPI pads, so global placement puts both registers at the nearest free
+point, beside the row's west end in the second and fourth rows above the core edge. Left to the
+placer in trial t39 they stood 300 to 600 um from their pads, and the two bounds failed by 0.684 and
+0.122 ns at placement, with a slack of +0.356 and +0.615 ns once placed beside the row.
 
 Neither bound holds the skew, so ``make check-spi-timing`` (part of ``make signoff``) adds the terms
 for the layout at slow, typical and fast, one corner a session, and fails above 40 ns or when a path
