@@ -227,7 +227,8 @@ Bring-up register sequence
    960H. A write that changes the standard resets that channel's context by itself.
 3. If the camera's rates are known, preload the resampler step (``CHC_STEP0`` to ``CHC_STEP2``) and the
    subcarrier increment (``CHC_NCO0`` to ``CHC_NCO2``), least significant byte first. Write all three
-   bytes of one preload before any byte of another.
+   bytes of one preload before any byte of another. Without a step preload, a camera off its nominal
+   line rate decodes right only from about the seventh line sent after each lock.
 4. Write ``IRQ_ENABLE`` (0x05) with the events the host wants: loss of line lock per channel (bits 0 to
    5), input underflow (bit 6) and BIST done (bit 7).
 5. Optionally run memory BIST before video starts, as under Memory BIST below (189.9 us).

@@ -280,8 +280,13 @@ Acquisition
 Each separated line is demodulated with the burst of its own grid line, so the hue needs no settling
 time. A camera whose subcarrier is locked to its line rate at the standard's ratio decodes correctly
 from the first line that the lane sends after a lock or relock, with the nominal increment or with a
-loaded one. In PAL that line's switch is decided by the burst of the line after it. The frequency
-loop adjusts the increment from the second pair of measured and realigned lines on.
+loaded one, as long as the camera runs at its nominal line rate or its step is preloaded. In PAL that
+line's switch is decided by the burst of the line after it. The frequency loop adjusts the increment
+from the second pair of measured and realigned lines on.
+
+Without a step preload, a camera off its nominal line rate is right only from about the seventh line
+sent after a lock. The step trim corrects 42% to 55% of the line length error a line, and a camera
+1% off still has luma up to 39 codes and chroma up to 16 codes off on its fourth and fifth lines.
 
 Lines whose edge the line lock rejects, such as lines with missing syncs, leave the increment where
 it was, also while the grid runs on a step that a camera jump has trimmed. The hue is then right
