@@ -435,3 +435,15 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,221,659
+   * - t39 (trial)
+     - a91267c (decoder repairs but the resampler's), trial checkout, ``make place`` at 8 threads
+     - placement. At 617 rows the floorplan stopped (the cells need 2,351.16 um of core height); with
+       ``CELL_GROWTH=1.22`` placed utilization 58.1%, beyond 56 +- 2; with the core sized from the cells
+       (622 rows) 57.7%. The SPI bounds failed by 0.684 and 0.122 ns at placement until their
+       registers were placed beside the south macro row's west end (+0.356 and +0.615 ns)
+     - -0.275
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
