@@ -1030,15 +1030,20 @@ edge that arrives just too late for a sampling edge waits one more period, so th
 At slow the layout's wires and the two registers' clock skew have 1.51 ns. We split the 12.223 ns into
 two bounds in the functional and BIST constraints and a skew allowance:
 
-* 1.6 ns from the ``spi_sclk`` port to the first stage's D, setup included. The sign-off drives the
-  port with a 4 mA pad model whose edge adds 0.16 ns at slow, so pad, setup and driver take 1.25 ns
-  and 0.35 ns is left for the wire from the pad to the first stage, which should stand beside it.
+* 1.8 ns from the ``spi_sclk`` port to the first stage's D, setup included. The sign-off drives the
+  port with a 4 mA pad model whose edge adds 0.16 ns at slow, and the pad's slow output edge raises
+  the first stage's setup to about 0.39 ns, so pad, setup and driver take about 1.6 ns and the
+  first stage must stand beside the pad.
 * 10.3 ns from the ``spi_miso`` register's clock pin to the ``spi_miso`` pin. Clock-to-output and the
-  pad take 9.62 ns at slow, so 0.68 ns is left for the wire and any buffer, and the register should
-  stand beside the pad. The pad's delay table ends at 10 pF, and a stronger pad would change the
-  pinout.
-* 0.32 ns for the ``spi_miso`` register's clock arrival after the first stage's. Both registers sit in
-  ``spi_regs``, and release 1.5's register arrivals at slow spread over 0.221 ns in all.
+  pad take 9.94 ns at slow, so 0.36 ns is left for the wire, and the register must stand beside the
+  pad. The pad's delay table ends at 10 pF, and a stronger pad would change the pinout.
+* 0.12 ns for the ``spi_miso`` register's clock arrival after the first stage's. Both registers
+  stand next to each other, so one leaf of the register tree can clock both.
+
+The south macro row covers the SPI pads, so global placement puts both registers at the nearest free
+point, beside the row's west end in the second and fourth rows above the core edge. Left to the
+placer in trial t39 they stood 300 to 600 um from their pads, and the two bounds failed by 0.684 and
+0.122 ns at placement, with a slack of +0.356 and +0.615 ns once placed beside the row.
 
 Neither bound holds the skew, so ``make check-spi-timing`` (part of ``make signoff``) adds the terms
 for the layout at slow, typical and fast, one corner a session, and fails above 40 ns or when a path
@@ -1331,7 +1336,8 @@ every mask is new and the change is then synthesized and placed like any other l
 does so for release 1.3's patch. ``make check-release-source`` fails unless ``rtl/`` and ``model/``
 equal release 1.3's commit (99aaf39) with ``eco/irq_active_low.patch`` applied, file for file, and
 ``design.json`` differs from that copy's only in the path of the ``irq_polarity`` case, which is now
-one of ``tests/cases``. ``make check-cases`` fails unless the model writes every case of
+one of ``tests/cases``. The decoder repairs below change ``rtl/`` and ``model/``, so that check holds
+at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign-off. ``make check-cases`` fails unless the model writes every case of
 ``tests/cases`` again byte for byte.
 
 .. list-table::
@@ -1362,3 +1368,27 @@ one of ``tests/cases``. ``make check-cases`` fails unless the model writes every
        and ``irq_polarity`` is a regular bench case
      - Release 1.4 is an all-layer revision of release 1.3, so the metal revision's change goes into
        the source
+   * - cedc743
+     - The PAL comb weight comes from the change of the vertical estimate over half a subcarrier
+       period and from outer-line excesses of opposite sign (see Comb, Separation)
+     - The ``comb_edges`` case: on alike PAL lines every sharp luma edge took the horizontal
+       estimate, one pair late with up to 43 codes of chroma beside it
+   * - b1005e3
+     - The first measured PAL line after a lock takes its switch from the next burst, and the
+       increment follows only pairs of lines that the line lock realigned
+     - The ``pal_relock`` and ``sync_jump`` cases: the first line after half the PAL relocks turned
+       by 90 degrees, and an increment that walked off during missing H syncs
+   * - 06b4a5b
+     - A cleared context starts inside a pulse, and a pause of the rotation restarts every
+       channel's sync state and clamp window
+     - The ``release_in_sync`` and ``clamp_pause`` cases: a relock on a pulse cut by a release, and a
+       blanking level taken from picture after an input stop
+   * - a1a0765
+     - A lane reset keeps the backlogs of its two channels empty while it is held
+     - The ``lane_reset`` case: after a reset held for two lines the lane replayed a stale line start
+       and sent six lines of missing-data fill
+   * - 64b56d7
+     - The core sides of the input and output FIFOs take the AFE and lane soft resets as a
+       synchronous clear
+     - An OpenSTA trace on the synthesized netlist: the soft resets' assertion reached 396
+       ``core_clk`` registers through clear arcs that the sign-off does not time

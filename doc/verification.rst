@@ -161,16 +161,17 @@ Stimulus
 The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 lines of 63.556 us) or PAL
 (625 lines of 64 us), sampled at 36 MSa/s in AFE codes (sync tip 16, blanking 240, white 800).
 
-* Colour bars are 100% saturated (100/0/100/0), or 75% (75/0/75/0) in ``pal_relock``, from white to
+* Colour bars are 100% saturated (100/0/100/0), or 75% (75/0/75/0) on the relocked PAL cameras of
+  ``picture_lock``, from white to
   black, with NTSC at no setup. They fill the decoder's active window of the camera's format, which is
   the content timing of 960H or 720H, and are cut to the standard's picture area. Bar edges rise in
   100 ns (960H) or 140 ns (720H).
-* The cameras of the ``comb_edges`` run show black and 90% white blocks of 2.56 us instead, black
+* The block cameras of ``picture_lock`` show black and 90% white blocks of 2.56 us instead, black
   first from the start of the active window, with edges of 200 ns, no colour and no noise.
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
   half-line spacing. Half lines of picture are kept at the field ends. A camera can also leave out
-  its H sync pulses while keeping its burst and picture (``sync_jump``).
+  its H sync pulses while keeping its burst and picture (``picture_lock``).
 * The burst is 9 cycles at 5.3 us (NTSC, 180 degrees) or 10 cycles at 5.6 us (PAL, 135 and 225
   degrees alternating with the V switch). Burst is sent on every line with a normal sync outside the
   vertical sync, without the PAL burst blanking sequence.
@@ -185,6 +186,10 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   camera appears mid-line after the registers and preloads are written, so the first line lock of a
   run never depends on when a preload took effect. Loss of signal rests the input at blanking again,
   and a camera that returns starts at another point of its line.
+* In ``restarts`` and ``picture_lock`` a channel also gets a new camera while it is held in reset by
+  ``CHC_CONTROL.RESET``. The new camera's timeline is moved by an even number of words, so that after
+  the release the channel sees, paired as at the start of a run, what the camera shows in a run of its
+  own at the same moment after its first appearance.
 * Channels differ in the moment their camera appears, so their syncs lie apart by stated offsets,
   30 us for the two unrelated cameras of lane 0 in the rates run.
 
@@ -255,26 +260,40 @@ Runs
        registers zero, done and SYNC_LOSS interrupts. The lanes end their open lines with blanking and
        EAV and send no reserved value. Every channel relocks and matches the model afterwards.
      - R8 (functional part)
-   * - ``comb_edges``
-     - 960H PAL, 960H NTSC, 720H PAL, 720H NTSC, 960H PAL, 720H PAL
-     - Alike lines of black and white blocks. The lines match the model, which puts every luma edge
-       at its grid position with Cb and Cr within a code of 128 in PAL as in NTSC (comb section,
-       Separation).
-     - none
-   * - ``pal_relock``
-     - three 960H PAL and three 720H PAL, 75% bars
-     - Every channel is reset twice by ``CHC_CONTROL.RESET`` and relocks at phases where the
-       camera's V switch falls either way, each release outside the camera's H sync. The first line
-       sent after each lock and relock must match the model, whose 75% yellow is Cb 44 to 49 and Cr
-       140 to 145 on those lines.
-     - R12
-   * - ``sync_jump``
-     - four 960H NTSC, two channels without a camera
-     - The camera's timing jumps mid-picture by 20 samples (channels 0 and 1, each way) or 10
-       samples (channels 2 and 3), inside the line-lock window. From the next line on its H syncs
-       are missing for seven lines, and again eleven lines later. The increment stays put through
-       the lines without realignment, the hue is right on the settled lines after the syncs return,
-       and ``BURST_LOCKED`` reads 1 at the end.
+   * - ``restarts``
+     - 960H NTSC, then 720H NTSC on channels 1 and 3, then six 720H NTSC
+     - Four parts in sequence. Channels 0 to 3 are released from a channel reset 0.3, 0.55, 0.8 and
+       1.0 us into an H sync pulse, one line apart, and channel 4 changes to 720H 0.6 us into a pulse
+       and back in its picture. Meanwhile lane 0 is held in reset for 132 us from 40 bytes before the
+       end of a line of channel 0, and every line after its release must match in full. Then
+       ``rst_n`` is released so that the first turn falls at the same offsets into the pulses of
+       channels 0 to 3. Every release must take the next full-width H sync. Then channels 1 and 3
+       get 720H cameras, ``afe_clk`` stops for one line and 4 us from 8.6 us after 0H of channels 0
+       and 1 (8.3 us for channel 3), inside their clamp windows, and later the AFE domain is held in
+       reset over the same part of a line. Each channel must relock with its blanking level right.
+       Last, six 720H channels get step and NCO preloads while they are held in reset (lost, so the
+       nominal step), while the AFE domain is held (taken as written), and once more after a channel
+       reset released while the AFE domain is held (kept).
+     - R1, R2
+   * - ``picture_lock``
+     - three 960H PAL and three 720H PAL, then four 960H NTSC beside two channels of block cameras
+       (960H and 720H, PAL and NTSC), then 960H NTSC 1% fast and 1% slow, 720H NTSC, 720H PAL and 960H
+       PAL
+     - Three parts in sequence. Every PAL channel is reset twice by ``CHC_CONTROL.RESET`` and
+       relocks at phases where the camera's V switch falls either way, each release outside the
+       camera's H sync. The first line sent after each lock and relock must match the model, whose
+       75% yellow is Cb 44 to 49 and Cr 140 to 145 on those lines. Then the cameras of channels 0 to
+       3 jump mid-picture by 20 samples (channels 0 and 1, each way) or 10 samples (channels 2 and
+       3), inside the line-lock window, and from the next line on their H syncs are missing for seven
+       lines, and again eleven lines later. The increment stays put through the lines without
+       realignment, the hue is right on the settled lines after the syncs return, and
+       ``BURST_LOCKED`` reads 1 after them. Meanwhile channels 4 and 5 show alike lines of black and
+       white blocks from two PAL cameras at other grid phases and one NTSC camera each, where the
+       model puts every luma edge at its grid position with Cb and Cr within a code of 128 (comb
+       section, Separation). Last, channels 0 and 2 are loaded with the steps of their 960H cameras
+       1% fast and 1% slow and then get cameras 2% off at another phase, channels 3 and 4 are loaded
+       with 1.0 and the largest step, and channel 1 with 1.0 after its first lines. Every channel
+       must lock, the swapped ones after a hunt that restarts from the nominal step.
      - R12, R14
 
 Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF

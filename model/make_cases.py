@@ -124,6 +124,10 @@ PAL_720_75 = stream(19, "PAL 720H, 75% bars, nominal rate", stimulus.Camera("pal
 NTSC_960_JUMP = stream(20, "NTSC 960H, 100% bars, nominal rate", stimulus.Camera("ntsc", "960h", line=130), 0, 31)
 NTSC_960_NO_HSYNC = stream(21, "NTSC 960H, 100% bars, nominal rate, without H sync pulses",
                            stimulus.Camera("ntsc", "960h", line=130, horizontal_sync=False), 0, 32)
+NTSC_960_FAST_LOCKED = stream(22, "NTSC 960H, 100% bars, 1% fast with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=1.01, line=110, subcarrier_locked=True), 0, 33)
+NTSC_960_SLOW_LOCKED = stream(23, "NTSC 960H, 100% bars, 1% slow with its subcarrier",
+                              stimulus.Camera("ntsc", "960h", rate=0.99, line=120, subcarrier_locked=True), 0, 34)
 
 _stream_cache = {}
 
@@ -267,7 +271,8 @@ class Event:
     "gap": afe_clk stopped; the words from cut to release never reach the chip, and the front end's sync
     state restarts.
     "lane": a lane reset, which changes no line but costs the lane's channels the lines that it meets.
-    "step" and "nco": a preload of `value`, taken at the channel's first turn after release.
+    "step" and "nco": a preload of `value`, taken at the channel's first turn after release, and lost
+    while the channel is held.
     candidates is a list of (cut, release) in camera words.
     """
     kind: str
@@ -339,7 +344,8 @@ class Branch:
             self.renew = event.std[self.channel] if event.std and event.std[self.channel] is not None else self.std
             self.renew_segment = event.segmenting
         elif event.kind in ("step", "nco"):
-            self.loads.append(event)
+            if not self.holding:
+                self.loads.append(event)
         else:
             self.active = True
             if event.kind == "afe_reset":
@@ -698,20 +704,24 @@ class Builder:
 
     def preload(self):
         """Step and NCO preloads of every channel, each as its three bytes in a row."""
-        s = self.script
-        for kind, values, offset in (("step", self.step, CHANNEL_STEP0), ("nco", self.nco, CHANNEL_NCO0)):
+        for kind, values in (("step", self.step), ("nco", self.nco)):
             for channel in range(6):
                 std = self.run.std[channel]
                 if values[channel] is None:
                     values[channel] = step_value(std) if kind == "step" else nco_value(std)
-                value = values[channel]
-                s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
-                s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
-                effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
-                                 note="channel %d %s 0x%06x" % (channel, kind, value))
-                lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
-                self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
-                                             1 << channel, window=False, value=value))
+                self.load(kind, channel, values[channel])
+
+    def load(self, kind, channel, value):
+        """One step or NCO preload, its three bytes in a row."""
+        s = self.script
+        offset = CHANNEL_STEP0 if kind == "step" else CHANNEL_NCO0
+        s.write(channel_register(channel, offset), value & 0xFF, note="channel %d %s byte 0" % (channel, kind))
+        s.write(channel_register(channel, offset + 1), value >> 8 & 0xFF, note="channel %d %s byte 1" % (channel, kind))
+        effect = s.write(channel_register(channel, offset + 2), value >> 16 & 0xFF,
+                         note="channel %d %s 0x%06x" % (channel, kind, value))
+        lag = STEP_LOAD_LAG if kind == "step" else NCO_LOAD_LAG
+        self.run.events.append(Event(kind, [(None, w) for w in first_turn_words(effect, channel, lag)],
+                                     1 << channel, window=False, value=value))
 
     def finish(self, end_word, checks=()):
         s = self.script
@@ -910,10 +920,8 @@ def run_resets_local():
     return b.finish(SIGNAL_WORD + int(19.5 * NTSC_LINE), locked_checks())
 
 
-# Lane 0 held in reset for 132 us, about two lines, from 40 bytes before the end of the line that
-# channel 0's camera starts at frame line 34. Lane 0 sends the last byte of that line's EAV 2,332
-# camera words after the line's 0H.
-LANE_CUT_LINE = 34
+# Lane 0 held in reset for 132 us, about two lines, from 40 bytes before the end of a line of channel
+# 0. Lane 0 sends the last byte of a line's EAV 2,332 camera words after the line's 0H.
 LANE_CUT_END_WORDS = 2332
 LANE_CUT_BYTES = 40
 LANE_HOLD_US = 132
@@ -1274,7 +1282,7 @@ def run_restarts():
         write_acting_at(s, target, lambda effect: [w for _, w in release_candidates(0, effect, c)])
         release = s.write(channel_register(c, CHANNEL_CONTROL), std[c],
                           note="release channel %d, %d words after its H sync leading edge" % (c, SYNC_OFFSETS[c]))
-        b.event("context", release_candidates(cuts[c], release, c), channels=1 << c)
+        b.event("context", release_candidates(cuts[c], release, c), channels=1 << c, segment=False)
         releases.append(release)
     for new_std, offset, lines, note in ((0, STANDARD_OFFSET, 4, "channel 4 to 720H NTSC, %d words after its H sync "
                                           "leading edge" % STANDARD_OFFSET),
@@ -1285,7 +1293,7 @@ def run_restarts():
         effect = s.write(channel_register(4, CHANNEL_CONTROL), new_std, note=note)
         change = [None] * 6
         change[4] = new_std
-        b.event("context", standard_candidates(effect, 4), channels=1 << 4, std=change)
+        b.event("context", standard_candidates(effect, 4), channels=1 << 4, std=change, segment=False)
         changed = int(s.word)
         if new_std == 0:
             # Lane 0 is held once channels 0 and 1 send lines again, which takes about four lines
@@ -1295,27 +1303,11 @@ def run_restarts():
     s.wait(int(s.word) + 2 * NTSC_LINE)
     s.add("settle", 0x1F)
 
-    # RST_N INSIDE A PULSE
-    # Released so that the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
-    release_word = next_line_start(feeds[0], int(s.word) + 200) + SYNC_OFFSETS[0] - AFE_RESET_LATENCY
-    assert_word = release_word - 40
-    s.wait(assert_word)
-    s.add("disturb", 0x3F, 1, note="every channel, framing relaxed")
-    s.add("reset", 0, note="assert rst_n")
-    s.wait(release_word)
-    s.add("reset", 1, note="release rst_n inside the H sync of channels 0 to 3")
-    b.event("start", [(assert_word, release_word + AFE_RESET_LATENCY)])
-    s.read(CHIP_ID, 0x56, note="access in the first cycle after rst_n")
-    s.read(STATUS, 0x00)
-    s.wait(release_word + int(5.5 * NTSC_LINE))
-    s.add("settle", 0x3F)
-    s.wait(release_word + int(10.5 * NTSC_LINE))
-
     # PAUSES INSIDE THE CLAMP WINDOW
     # Channels 1 and 3 get 720H cameras whose 0H is that of channel 0 and 11 words later, so that the
     # input pauses 8.6 us after 0H of channels 0 and 1 and 8.3 us after that of channel 3
     lines_on = (feeds[0].start + int(s.word)) // NTSC_LINE
-    releases = [replace_camera(b, c, 0, Feed(0, NTSC_720, feeds[0].start - lag - lines_on * NTSC_LINE),
+    releases = [replace_camera(b, c, 0, Feed(0, NTSC_720, feeds[0].start - lag - lines_on * NTSC_LINE), segment=False,
                                note="channel %d: 720H camera" % c)[0] for c, lag in ((1, 0), (3, 11))]
     stop = next_line_start(b.run.feeds[1][-1], int(max(releases)) + 4 * NTSC_LINE) + PAUSE_AFTER_LINE_START
     s.wait(stop - 200)
@@ -1344,7 +1336,93 @@ def run_restarts():
     s.write(STATUS, 0x01)
     s.wait(int(release) + 12 * NTSC_LINE)
     s.add("settle", 0x3F)
-    return b.finish(int(release) + int(15.5 * NTSC_LINE), locked_checks())
+    s.wait(int(release) + int(13.5 * NTSC_LINE))
+    for address, expect, mask in locked_checks():
+        s.read(address, expect, mask)
+
+    # RST_N INSIDE A PULSE
+    # Channels 1 and 3 get their 960H cameras back while rst_n is asserted, which is released so that
+    # the first turn falls 0.3 to 1.0 us into the pulse of channels 0 to 3
+    release_word = next_line_start(feeds[0], int(s.word) + 200) + SYNC_OFFSETS[0] - AFE_RESET_LATENCY
+    assert_word = release_word - 40
+    s.wait(assert_word)
+    s.add("disturb", 0x3F, 1, note="every channel, framing relaxed")
+    for c in (1, 3):
+        b.run.feeds[c].append(Feed(assert_word, NTSC_960, feeds[c].start))
+        s.add("stream", c << 24 | NTSC_960, feeds[c].start, -1, note="channel %d: 960H camera again" % c)
+    s.add("reset", 0, note="assert rst_n")
+    s.wait(release_word)
+    s.add("reset", 1, note="release rst_n inside the H sync of channels 0 to 3")
+    b.event("start", [(assert_word, release_word + AFE_RESET_LATENCY)])
+    s.read(CHIP_ID, 0x56, note="access in the first cycle after rst_n")
+    s.read(STATUS, 0x00)
+    s.wait(release_word + int(5.5 * NTSC_LINE))
+    s.add("settle", 0x3F)
+    s.wait(release_word + int(10.5 * NTSC_LINE))
+
+    # STEP AND NCO PRELOADS ACROSS RESETS
+    # Six 720H NTSC cameras, as from the signal word on, moved by an even number of words. Each part
+    # follows at its own moment after the signal word, moved by the same number.
+    preload_feeds = [camera_feed(NTSC_720, 350 * c) for c in range(6)]
+    start = preload_feeds[-1].word
+    shift = 2 * int(math.ceil((s.word - start) / 2))
+    s.wait(start + shift)
+
+    # Channels held in reset lose their preloads and relock from the nominal step
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset, 720H NTSC" % c)
+            for c in range(6)]
+    switch = int(math.ceil(s.word))
+    s.wait(switch)
+    for c, feed in enumerate(preload_feeds):
+        b.run.feeds[c].append(Feed(switch, NTSC_720, feed.start - shift))
+        s.add("stream", c << 24 | NTSC_720, feed.start - shift, -1, note="channel %d: 720H camera" % c)
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.02))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    for c, cut in enumerate(cuts):
+        release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(cut, release, c), channels=1 << c, std=[0] * 6)
+    s.wait(SIGNAL_WORD + shift + int(5.6 * NTSC_LINE))
+    s.add("settle", 0x3F)
+
+    # Preloads written while the AFE domain is held for one line are taken as written
+    afe_word = SIGNAL_WORD + shift + int(5.8 * NTSC_LINE)
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c in range(3):
+        b.load("step", c, step_value(0, 1.002))
+    for c in range(3, 6):
+        b.load("nco", c, nco_value(0))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + int(3.2 * NTSC_LINE))
+    s.add("settle", 0x3F)
+
+    # Channels released while the AFE domain is held wait for their first turn, and channel 0 keeps a
+    # preload written meanwhile
+    afe_word = SIGNAL_WORD + shift + 9 * NTSC_LINE
+    s.wait(afe_word)
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
+    cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
+    for c, channel_cut in enumerate(cuts):
+        channel_release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
+        b.event("context", release_candidates(channel_cut, channel_release, c), channels=1 << c)
+    b.load("step", 0, step_value(0, 0.992))
+    s.wait(afe_word + NTSC_LINE)
+    release = s.write(CONTROL, 0x00, note="release the AFE domain")
+    s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
+    s.write(STATUS, 0x01)
+    b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
+    s.wait(afe_word + int(5.5 * NTSC_LINE))
+    s.add("settle", 0x3F)
+    return b.finish(SIGNAL_WORD + shift + int(15.5 * NTSC_LINE), locked_checks())
 
 
 LANE_AFTER_RELEASE = 5
@@ -1460,9 +1538,51 @@ def run_picture_lock():
         if not comb[channel]:
             del comb[channel]
             end = max(end, due[channel])
+    s.wait(end)
     checks = [(STATUS, 0x00, 0x01)] + [(channel_register(c, CHANNEL_STATUS), 0x03, 0x03) for c in range(len(SYNC_JUMPS))]
     checks += [(channel_register(c, CHANNEL_STATUS), 0x01, 0x01) for c in COMB_CAMERAS]
-    return b.finish(end, checks)
+    for address, expect, mask in checks:
+        s.read(address, expect, mask)
+
+    # CAMERA CHANGES AND STEPS LOADED FAR OFF NOMINAL
+    # Every channel is held with its input at blanking and released, and the cameras then appear as
+    # from the signal word on, moved by an even number of words.
+    std = [2, 0, 2, 1, 3, 0]
+    feeds = [camera_feed(NTSC_960_FAST_LOCKED, 0), camera_feed(NTSC_720, 700), camera_feed(NTSC_960_SLOW_LOCKED, 1400),
+             camera_feed(PAL_720, 300), camera_feed(PAL_960, 1000), camera_feed(NTSC_720, 1800)]
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
+            for c in range(6)]
+    silence = int(math.ceil(s.word))
+    s.wait(silence)
+    for c in range(6):
+        b.run.feeds[c].append(Feed(silence, None, 0))
+        s.add("stream", c << 24 | NO_SIGNAL, 0, 0, note="channel %d input at blanking" % c)
+    for c, cut in enumerate(cuts):
+        release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note="release channel %d, standard %d" % (c, std[c]))
+        change = [None] * 6
+        change[c] = std[c]
+        b.event("context", release_candidates(cut, release, c), channels=1 << c, std=change, segment=False)
+    shift = 2 * int(math.ceil((s.word + 100 - SIGNAL_WORD) / 2))
+    for c in sorted(range(6), key=lambda c: feeds[c].word):
+        s.wait(feeds[c].word + shift)
+        b.run.feeds[c].append(Feed(feeds[c].word + shift, feeds[c].stream, feeds[c].start - shift))
+        s.add("stream", c << 24 | feeds[c].stream, feeds[c].start - shift, -1, note="channel %d: camera appears" % c)
+    s.add("settle", 0x3F)
+
+    # As they lock, channels 0 and 2 are loaded with the steps of their cameras, whose subcarriers follow
+    # their line rates, and channels 3 and 4 with 1.0 and the largest step. Channels 0 and 2 then get
+    # cameras 2% off their own at another phase, and channel 1 is loaded with 1.0 after its first lines.
+    for channel, value in ((0, step_value(2, 1.01)), (2, step_value(2, 0.99)), (3, STEP_ONE), (4, 0xFFFFFF)):
+        b.load("step", channel, value)
+    swap = SIGNAL_WORD + shift + int(2.7 * NTSC_LINE)
+    s.wait(swap)
+    for channel, number, offset in ((0, NTSC_960_SLOW_LOCKED, 900), (2, NTSC_960_FAST_LOCKED, -700)):
+        start = feeds[channel].start - shift + offset
+        b.run.feeds[channel].append(Feed(swap, number, start))
+        s.add("stream", channel << 24 | number, start, -1, note="channel %d camera replaced" % channel)
+    b.load("step", 1, STEP_ONE)
+    return b.finish(SIGNAL_WORD + shift + int(16.5 * NTSC_LINE), locked_checks())
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,

@@ -37,6 +37,10 @@ module resampler (
   localparam logic [23:0] STEP_PAL_720 = 24'd11184811;
   localparam logic [23:0] STEP_NTSC_960 = 24'd8492538;
   localparam logic [23:0] STEP_PAL_960 = 24'd8491807;
+  localparam logic [23:0] STEP_LOW_720 = 24'd11074070;
+  localparam logic [23:0] STEP_HIGH_720 = 24'd11297789;
+  localparam logic [23:0] STEP_LOW_960 = 24'd8407730;
+  localparam logic [23:0] STEP_HIGH_960 = 24'd8578321;
   localparam logic [11:0] GRID_NTSC_720 = 12'd1716;
   localparam logic [11:0] GRID_PAL_720 = 12'd1728;
   localparam logic [11:0] GRID_NTSC_960 = 12'd2260;
@@ -78,7 +82,8 @@ module resampler (
   context_t ring_5;
   context_t ring_6;
   logic [3:0] fresh;        // entry waits for its channel's first valid turn, bit 3 in ring_5
-  logic [5:0] step_pending;
+  logic [5:0] step_pending; // load waits for the channel's entry
+  logic [5:0] step_kept;    // loaded step survives the clears of a fresh entry
 
   // HEAD LOAD
   // Clears and step loads are applied as an entry moves from ring_6 to the head, so stage 1
@@ -88,16 +93,32 @@ module resampler (
   logic        channel_clear_6;
   logic [1:0]  std_6;
   logic        load_6;
+  logic        keep_6;
   logic [23:0] load_step_6;
   context_t    context_6;
 
   always_comb begin
     std_6 = cfg_std[2 * ch_6 +: 2];
-    load_6 = step_pending[ch_6];
-    if (cfg_step_value[23]) begin
-      load_step_6 = cfg_step_value;
+    load_6 = step_pending[ch_6] & ~channel_clear_6;
+    keep_6 = step_kept[ch_6] & ~channel_clear_6;
+
+    // Loaded steps held to those of cameras 1% fast and 1% slow
+    if (std_6[1]) begin
+      if (cfg_step_value < STEP_LOW_960) begin
+        load_step_6 = STEP_LOW_960;
+      end else if (cfg_step_value > STEP_HIGH_960) begin
+        load_step_6 = STEP_HIGH_960;
+      end else begin
+        load_step_6 = cfg_step_value;
+      end
     end else begin
-      load_step_6 = STEP_ONE;
+      if (cfg_step_value < STEP_LOW_720) begin
+        load_step_6 = STEP_LOW_720;
+      end else if (cfg_step_value > STEP_HIGH_720) begin
+        load_step_6 = STEP_HIGH_720;
+      end else begin
+        load_step_6 = cfg_step_value;
+      end
     end
 
     context_6 = ring_6;
@@ -110,6 +131,9 @@ module resampler (
         2'd2: context_6.step = STEP_NTSC_960;
         default: context_6.step = STEP_PAL_960;
       endcase
+      if (keep_6) begin
+        context_6.step = ring_6.step;
+      end
     end
     if (load_6) begin
       context_6.step = load_step_6;
@@ -121,7 +145,6 @@ module resampler (
   logic        valid_1;
   logic        clear_1;
   logic        channel_clear_1;
-  logic        load_1;
   logic        fresh_1;
   logic signed [34:0] p1_1;
   logic        first_1;
@@ -412,6 +435,7 @@ module resampler (
   logic [11:0] x_written_3;
   logic        wrap_3;
   logic signed [26:0] trimmed_3;
+  logic [23:0] nominal_3;
   logic        field_3;
   logic        vblank_3;
   context_t    context_3;
@@ -440,6 +464,12 @@ module resampler (
 
     wrap_3 = line_start_3 & ~ring_3.start_pending;
     trimmed_3 = $signed({3'b000, ring_3.step}) + $signed({{2{error_3[21]}}, error_3, 3'd0});
+    case (std_3)
+      2'd0: nominal_3 = STEP_NTSC_720;
+      2'd1: nominal_3 = STEP_PAL_720;
+      2'd2: nominal_3 = STEP_NTSC_960;
+      default: nominal_3 = STEP_PAL_960;
+    endcase
 
     // Frame line tags
     if (std_3[0]) begin
@@ -458,7 +488,9 @@ module resampler (
         if (ring_3.accepted) begin
           context_3.misses = 3'd0;
         end else if (ring_3.misses == MISS_LIMIT) begin
+          // The hunt restarts from the nominal step, within 1% of every supported camera
           context_3.hunt = 1'b1;
+          context_3.step = nominal_3;
         end else begin
           context_3.misses = ring_3.misses + 3'd1;
         end
@@ -616,30 +648,38 @@ module resampler (
       channel_clear_6 <= 1'b1;
       clear_1 <= 1'b1;
       channel_clear_1 <= 1'b1;
-      load_1 <= 1'b0;
     end else begin
       fresh <= {fresh[2:0], fresh_1};
       clear_6 <= fresh[3] | ch_clear[grid_ch];
       channel_clear_6 <= ch_clear[grid_ch];
       clear_1 <= clear_6;
       channel_clear_1 <= channel_clear_6;
-      load_1 <= load_6;
     end
   end
 
   // STEP LOADS AND LOCK STATUS
-  // A load stays pending until it reaches a valid turn of the channel, so a clear cannot overwrite it.
+  // A load is taken by the channel's next entry to reach the head, valid turn or not, while the
+  // holding register still has the written value, and is dropped if the entry is being cleared. A step
+  // taken by an entry that waits for its first valid turn is kept over that entry's repeated clears.
   // Entries still waiting for their first valid turn report the hunt of a cleared context.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_pending <= '0;
+      step_kept <= '0;
       st_locked <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
         if (cfg_step_load[c]) begin
           step_pending[c] <= 1'b1;
-        end else if (valid_1 & load_1 & (fe_ch == 3'(c))) begin
+        end else if (ch_6 == 3'(c)) begin
           step_pending[c] <= 1'b0;
+        end
+        if (ch_6 == 3'(c)) begin
+          if (channel_clear_6) begin
+            step_kept[c] <= 1'b0;
+          end else if (load_6) begin
+            step_kept[c] <= 1'b1;
+          end
         end
         if (ch_3 == 3'(c)) begin
           st_locked[c] <= ~context_3.hunt & ~fresh[1];
