@@ -162,10 +162,9 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
 (625 lines of 64 us), sampled at 36 MSa/s in AFE codes (sync tip 16, blanking 240, white 800).
 
 * Colour bars are 100% saturated (100/0/100/0), or 75% (75/0/75/0) on the relocked PAL cameras of
-  ``picture_lock``, from white to
-  black, with NTSC at no setup. They fill the decoder's active window of the camera's format, which is
-  the content timing of 960H or 720H, and are cut to the standard's picture area. Bar edges rise in
-  100 ns (960H) or 140 ns (720H).
+  ``picture_lock``, from white to black, with NTSC at no setup. They fill the decoder's active window
+  of the camera's format, which is the content timing of 960H or 720H, and are cut to the standard's
+  picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
 * The block cameras of ``picture_lock`` show black and 90% white blocks of 2.56 us instead, black
   first from the start of the active window, with edges of 200 ns, no colour and no noise.
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
@@ -183,9 +182,11 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   line rate. The cameras 100 ppm off of the ``field`` run scale their subcarrier with their lines
   instead, as a camera does that derives both from one crystal.
 * Until its camera appears, a channel's input rests at blanking (code 240, without noise). Every
-  camera appears mid-line after the registers and preloads are written, so the first line lock of a
-  run never depends on when a preload took effect. Loss of signal rests the input at blanking again,
-  and a camera that returns starts at another point of its line.
+  camera appears mid-line after the registers are written. Preloads are written before that too, so
+  that the first line lock never depends on when a preload took effect, except in the parts of
+  ``restarts`` and ``picture_lock`` that load steps while a channel is held, while the AFE domain is
+  held or as the camera locks. Loss of signal rests the input at blanking again, and a camera that
+  returns starts at another point of its line.
 * In ``restarts`` and ``picture_lock`` a channel also gets a new camera while it is held in reset by
   ``CHC_CONTROL.RESET``. The new camera's timeline is moved by an even number of words, so that after
   the release the channel sees, paired as at the start of a run, what the camera shows in a run of its
@@ -261,19 +262,19 @@ Runs
        EAV and send no reserved value. Every channel relocks and matches the model afterwards.
      - R8 (functional part)
    * - ``restarts``
-     - 960H NTSC, then 720H NTSC on channels 1 and 3, then six 720H NTSC
+     - 960H NTSC, with 720H NTSC on channels 1 and 3 for the clamp window part, then six 720H NTSC
      - Four parts in sequence. Channels 0 to 3 are released from a channel reset 0.3, 0.55, 0.8 and
        1.0 us into an H sync pulse, one line apart, and channel 4 changes to 720H 0.6 us into a pulse
        and back in its picture. Meanwhile lane 0 is held in reset for 132 us from 40 bytes before the
        end of a line of channel 0, and every line after its release must match in full. Then
-       ``rst_n`` is released so that the first turn falls at the same offsets into the pulses of
-       channels 0 to 3. Every release must take the next full-width H sync. Then channels 1 and 3
-       get 720H cameras, ``afe_clk`` stops for one line and 4 us from 8.6 us after 0H of channels 0
-       and 1 (8.3 us for channel 3), inside their clamp windows, and later the AFE domain is held in
-       reset over the same part of a line. Each channel must relock with its blanking level right.
-       Last, six 720H channels get step and NCO preloads while they are held in reset (lost, so the
-       nominal step), while the AFE domain is held (taken as written), and once more after a channel
-       reset released while the AFE domain is held (kept).
+       channels 1 and 3 get 720H cameras, ``afe_clk`` stops for one line and 4 us from 8.6 us after
+       0H of channels 0 and 1 (8.3 us for channel 3), inside their clamp windows, and later the AFE
+       domain is held in reset over the same part of a line. Each channel must relock with its
+       blanking level right. Then ``rst_n`` is released so that the first turn falls 0.3 to 1.0 us
+       into the pulses of 960H cameras on channels 0 to 3. Every release must take the next
+       full-width H sync. Last, six 720H channels get step and NCO preloads while they are held in
+       reset (lost, so the nominal step), while the AFE domain is held (taken as written), and once
+       more after a channel reset released while the AFE domain is held (kept).
      - R1, R2
    * - ``picture_lock``
      - three 960H PAL and three 720H PAL, then four 960H NTSC beside two channels of block cameras
@@ -337,29 +338,31 @@ Run lengths
    * - ``bist``
      - 1.03 ms
      - 9 or 10, in two segments
-   * - ``comb_edges``
-     - 0.53 ms
-     - 4
-   * - ``pal_relock``
-     - 1.08 ms
-     - 6 or 7, in three segments
-   * - ``sync_jump``
-     - 2.27 ms
-     - 29 or 30, and 33 of blanking on the two channels without a camera
+   * - ``restarts``
+     - 4.95 ms
+     - 45 to 56, in four segments
+   * - ``picture_lock``
+     - 4.23 ms
+     - 42 to 47, in four segments
 
-The sign-off command reports ``rtl_simulation_s`` of 32 to 40 s for the nine runs together, as the
-machine's load varies. Its build simulates about 450 us a second on an idle core.
+The sign-off command takes twelve runs at most, so ``restarts`` and ``picture_lock`` each hold several
+parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
+another, and parts on different channels overlap. The scoreboard keeps four segments of expected
+lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
+alternatives instead. The twelve runs of ``design.json`` simulate 20.3 ms together. The Verilator
+build of the kit's models simulates about 450 us a second on an idle core, which gives about 45 s
+for all twelve, 20 s of them for ``restarts`` and ``picture_lock``.
 
 Whole-field run
 ~~~~~~~~~~~~~~~
 
 The ``field`` run (R14) follows six cameras from just before a vertical sync to the start of active
 picture of the next field, 22.1 ms of simulated time. A field alone is 16.7 ms in NTSC and 20 ms in
-PAL, more than the 11.0 ms of the ten runs above together. At the sign-off build's speed the run
-alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs, so it is
-not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator from the kit's
-cell and memory models, runs ``+test=field`` and fails unless the log holds ``BENCH PASS`` and no
-failure or assertion. The build takes about a minute and the run about 100 s on one core.
+PAL, about as long as the 20.3 ms of the twelve runs above together. At the sign-off build's speed
+the run alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs,
+so it is not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator
+from the kit's cell and memory models, runs ``+test=field`` and fails unless the log holds
+``BENCH PASS`` and no failure or assertion. The build takes about a minute and the run about 100 s on one core.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +418,10 @@ effect follows from the script. Until the first underflow the rotation pops pair
 cycles later, plus the channel number. An NCO preload reaches the first turn on the grid bus from the
 cycle in which its write acts, a step preload the first one six cycles later, and a channel restarts
 with the first turn 14 cycles after its clear ends. The generator computes these turns and keeps a
-second candidate where the estimate lies within a cycle of a turn boundary. Where the moment is known
-only within a few samples (an AFE reset, ``rst_n``), every candidate is computed.
+second candidate where the estimate lies within a cycle of a turn boundary. A release of ``rst_n``
+on an even camera word starts the same schedule again, so the parts of ``restarts`` that time channel
+releases come before its first underflow or after its ``rst_n``. Where the moment is known only
+within a few samples (an AFE reset, ``rst_n``), every candidate is computed.
 
 A line that the line store never releases (fewer bytes than the line-start level before it was cut)
 is not expected at the lane, and a line cut short keeps only its whole backlog words, the rest being
@@ -500,9 +505,7 @@ Coverage limits
   clock edge.
 * Scan shift, scan capture and four-state behaviour after reset are covered by their own scripts,
   not by this bench.
-* Preloads follow the host rule of the interface section, three bytes of one value in a row. The
-  bench does not write a preload while its channel is held in reset, so the loss of such a preload is
-  not checked.
+* Preloads follow the host rule of the interface section, three bytes of one value in a row.
 
 Mutants that no run catches
 ---------------------------
