@@ -175,7 +175,7 @@ SIGNOFF_FLAGS ?=
 # Those that read only the layout run beside the command, four at a time; the EM, IR, view and pad current checks
 # read its extraction and supply analysis and follow it. The command's output is printed when it ends.
 SIGNOFF_LAYOUT_CHECKS := check-scan check-reset check-reset-final check-bist check-trunk check-layers check-clock-routes check-spares \
-  check-loads check-spread check-bist-planted check-chroma check-field pinout check-spi-timing
+  check-loads check-spread check-bist-planted check-chroma check-field pinout check-spi-timing check-soft-reset-clears
 # The run's name, such as r18, goes into the captions of its tables: make signoff RUN_NAME=r18
 RUN_NAME ?=
 signoff: $(FLOW_DIR)/6_final.gds reports

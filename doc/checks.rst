@@ -63,6 +63,13 @@ Checks
      - The synthesized netlist with a bound of 30 ns (``SPI_TIMING_BOUND_NS=30``: 38.486 ns at slow),
        and the same netlist with a SPEF that puts 4 kohm and 0.5 pF on the ``spi_miso`` register's
        output (45.713 ns at slow)
+   * - ``check-soft-reset-clears``
+     - ``check_soft_reset_clears.tcl`` in OpenSTA on ``6_final.v`` with the functional constraints
+     - The assertion of ``AFE_RESET`` and ``LANEk_RESET`` reaches no ``core_clk`` register through a
+       clear-to-output arc alone, except the first stage of a synchronizer, and reaches some through
+       timed paths
+     - Release 1.5's synthesized netlist (9b3f4bc): 396 registers reached through clear arcs alone,
+       among them the line stores' macro addresses and enables
    * - ``check-reset-final``
      - ``reset_xsim.py`` on ``6_final.v``
      - As ``check-reset``

@@ -96,6 +96,16 @@ check-spi-timing: $(SPI_TIMING_DESIGN) scripts/check_spi_timing.tcl flow/common.
 	cat $(SPI_TIMING_DIR)/slow.txt $(SPI_TIMING_DIR)/typ.txt $(SPI_TIMING_DIR)/fast.txt; \
 	echo "check-spi-timing: spi_sclk falling to spi_miso valid within $(SPI_TIMING_BOUND_NS) ns at every corner"
 
+# The soft resets' assertion reaches core_clk registers through timed paths alone
+CLEARS_NETLIST ?= $(FLOW_DIR)/6_final.v
+.PHONY: check-soft-reset-clears
+check-soft-reset-clears: $(CLEARS_NETLIST) scripts/check_soft_reset_clears.tcl constraints/func.sdc constraints/common.sdc
+	mkdir -p $(CHECKS_DIR)
+	CHECK_NETLIST=$(CLEARS_NETLIST) SDC_FILE=constraints/func.sdc sta -no_init -no_splash -threads 1 -exit \
+	  scripts/check_soft_reset_clears.tcl > $(CHECKS_DIR)/soft_reset_clears.log 2>&1 || \
+	  { grep "^soft reset\|^  untimed\|Error" $(CHECKS_DIR)/soft_reset_clears.log; exit 1; }
+	@grep "^soft reset" $(CHECKS_DIR)/soft_reset_clears.log
+
 # Writes ir_summary.txt and a drop map per rail
 check-ir: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv scripts/check_ir.py
 	python3 scripts/check_ir.py $(SIGNOFF_DIR)/report.json --ir $(SIGNOFF_DIR)/ir --work $(CHECKS_DIR)/ir

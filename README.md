@@ -119,7 +119,7 @@ points on random cycles and the FAIL text of passing checks are closed (record
 | `make signoff RUN_NAME=rNN` | rebuilds everything to GDS and runs the whole sign-off with the project's own checks beside it, then the EM, IR, view and pad current checks that read its results; `RUN_NAME` names the run in the tables' captions; `SIGNOFF_FLAGS=--record` makes a passing run write `runs/signoff.csv` |
 | `make picture` | draws `runs/layout.png` from the final layout |
 | `signoff run signoff/ahlen_vdec.toml --release --out build/signoff_release` | the release bars on the build that `make signoff` made, with `record` comparing `runs/signoff.csv` |
-| `make check-scan`, `check-reset`, `check-reset-final`, `check-bist`, `check-bist-synth`, `check-bist-planted`, `check-em`, `check-trunk`, `check-layers`, `check-clock-routes`, `check-spares`, `check-loads`, `check-spread`, `check-spread-planted`, `check-spi-timing`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
+| `make check-scan`, `check-reset`, `check-reset-final`, `check-bist`, `check-bist-synth`, `check-bist-planted`, `check-em`, `check-trunk`, `check-layers`, `check-clock-routes`, `check-spares`, `check-loads`, `check-spread`, `check-spread-planted`, `check-spi-timing`, `check-soft-reset-clears`, `check-ir`, `check-chroma`, `check-field` | the project's own checks |
 | `make stage-timing` | setup and hold, delay cells, clock arrivals (with the mean of each clock tree half) and the worst paths of every stage's database, one corner a session |
 | `make net-detours` | the ten signal nets with the longest detour over the spanning tree of their pins, at global route and on the final database, with the worst setup slack through each |
 | `make clock-picture`, `make pad-current` | the core_clk nets with the largest detours over the macros; the supply current of each core supply pad from the sign-off's grid currents |
