@@ -179,6 +179,8 @@ CLOCK_BALANCE_DELAYS := sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 CLOCK_BALANCE_STEP_NS := 0.15
 CLOCK_BALANCE_LEVEL := 1
 CLOCK_BALANCE_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-# Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires
-SCAN_INPUT_HOLD_NS := 0.3
+# Hold slack kept in shift on each core_clk chain's scan input, at slow on the extracted wires. The
+# clock balance that follows moves a unit's clock up to 0.49 ns later (r39), and in r39 a scan input
+# left here with 0.367 ns kept 0.006 ns at slow and -0.033 ns at typical and fast after it.
+SCAN_INPUT_HOLD_NS := 0.6
 SCAN_INPUT_DELAY_MAX := 8
