@@ -447,3 +447,24 @@ Records of the runs that decided something are linked from the first column.
      - \-
      - \-
      - \-
+   * - `r39_decoder_repairs <r39_decoder_repairs.html>`__ (r39)
+     - cbb8ff6 (flow), 7ab7461 (sign-off), clean checkout, ``make signoff``
+     - the decoder repairs: ``SIGNOFF FAIL``, 27 checks passed, ``slack`` failed on one scan input's
+       hold in shift (-0.033 ns at typical) and ``goals`` on ``power_mw`` (114.76 mW against 112.0);
+       every own check passed but ``pinout`` (a stale committed table)
+     - +0.381
+     - 0
+     - -0.033
+     - 0
+     - 0
+     - 1,268,643
+   * - r40
+     - f663609, r39's build through detailed routing copied, ``make signoff``
+     - ECO to GDS again with the scan input hold margin of 0.6 ns, and the whole sign-off: running
+       when these figures were written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
