@@ -1373,21 +1373,31 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
    * - cedc743
      - The PAL comb weight comes from the change of the vertical estimate over half a subcarrier
        period and from outer-line excesses of opposite sign (see Comb, Separation)
-     - The ``comb_edges`` case: on alike PAL lines every sharp luma edge took the horizontal
+     - The comb edge part of the ``picture_lock`` run: on alike PAL lines every sharp luma edge took the horizontal
        estimate, one pair late with up to 43 codes of chroma beside it
    * - b1005e3
      - The first measured PAL line after a lock takes its switch from the next burst, and the
        increment follows only pairs of lines that the line lock realigned
-     - The ``pal_relock`` and ``sync_jump`` cases: the first line after half the PAL relocks turned
+     - The relock and camera jump parts of ``picture_lock``: the first line after half the PAL relocks turned
        by 90 degrees, and an increment that walked off during missing H syncs
    * - 06b4a5b
      - A cleared context starts inside a pulse, and a pause of the rotation restarts every
        channel's sync state and clamp window
-     - The ``release_in_sync`` and ``clamp_pause`` cases: a relock on a pulse cut by a release, and a
+     - The pulse and clamp parts of the ``restarts`` run: a relock on a pulse cut by a release, and a
        blanking level taken from picture after an input stop
+   * - 0a168b9
+     - The eighth missed edge restores the standard's nominal step, and a loaded step is held to the
+       steps of cameras 1% fast and 1% slow
+     - The step part of ``picture_lock``: a camera 1% fast swapped for one 1% slow, and a 720H step
+       loaded as 1.0, relocked every eight lines for good
+   * - bd12100
+     - A step load is taken at the channel's next entry, dropped by a clear, and kept over the clears
+       of an entry that waits for its first turn
+     - The preload part of ``restarts``: preloads written while channels were held ran them at step
+       1.0, taken from the shared holding register
    * - a1a0765
      - A lane reset keeps the backlogs of its two channels empty while it is held
-     - The ``lane_reset`` case: after a reset held for two lines the lane replayed a stale line start
+     - The lane reset part of ``restarts``: after a reset held for two lines the lane replayed a stale line start
        and sent six lines of missing-data fill
    * - 64b56d7
      - The core sides of the input and output FIFOs take the AFE and lane soft resets as a

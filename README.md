@@ -7,7 +7,21 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout of run r38, release 1.5 (clean checkout at 3ae9b85), signed off](runs/layout.png)
+![Routed layout of run r39, the decoder repairs (clean checkout at cbb8ff6), not signed off](runs/layout.png)
+
+**In work: release 1.6, the decoder repairs, not signed off.** It mends eight decoder defects seen at
+the pins (the PAL comb at sharp edges, the PAL switch and the subcarrier increment after a lock or
+missing syncs, a release inside an H sync pulse, the clamp after an input stop, the step after a hunt
+and after a preload, and a long lane reset), bounds the SPI read path to the interface's 40 ns at
+10 pF, and clears the FIFOs' core sides synchronously on the soft resets. The specification lists
+each change with its reason (RTL freeze). The repairs add 488 registers, so the core is sized from
+its cells again, 623 rows where release 1.5 had 617, and the die is 2,847 x 3,096 um. Run r39
+(`make signoff` from a clean checkout at cbb8ff6, record `runs/r39_decoder_repairs.rst`) gave
+`SIGNOFF FAIL`: one scan input missed hold in shift by 0.033 ns at typical, mended in f663609 and run
+again as r40, and the workload's power is 114.76 mW against the goal of 112.0 mW, because the comb's
+new rings shift on every clock edge. Both stand in `signoff/pending`. Every other check, goal and own
+check passed in r39, `check-spi-timing` at 38.797 ns at slow and `check-soft-reset-clears` among
+them.
 
 **Signed off: release 1.5, a full-mask revision of release 1.4.** It keeps the die, pads, pinout,
 macro placement, RTL and bench. Each half's `core_clk` register tree is built to the plan that the
@@ -35,10 +49,11 @@ made from spare cells on Metal1 to Metal3, signed off with its own configuration
 (record `runs/r24_release_1_3.rst`). Release 1.2 (run r20, flow cf9fc37) added the spare cell
 groups and the routed clock balance (record `runs/r20_release_1_2.rst`). The RTL is frozen at
 commit 088a94e: from there an RTL change needs a reason from a report, a review or a failing test.
-Four changes have been made since, each listed with its reason in the specification's RTL freeze
-section: 4e311f7 (unit reset release registers), d9a0006 (each macro's BIST fail bit), 0212fe8
-(release 1.3's interrupt polarity bit, then a patch on a copy) and b10c098 (release 1.4: that patch
-applied to `rtl/`, which `make check-release-source` compares with release 1.3's patched copy).
+The changes since are listed with their reasons in the specification's RTL freeze section:
+4e311f7 (unit reset release registers), d9a0006 (each macro's BIST fail bit), 0212fe8 (release 1.3's
+interrupt polarity bit, then a patch on a copy), b10c098 (release 1.4: that patch applied to `rtl/`,
+which `make check-release-source` compares with release 1.3's patched copy) and release 1.6's
+repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765 and 64b56d7).
 
 ## Releases
 
@@ -50,11 +65,32 @@ applied to `rtl/`, which `make check-release-source` compares with release 1.3's
 | 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
 | 1.4, full-mask revision of 1.3 (every mask new) | 354b3ab (flow), b0f3916 and 0f88203 (figures) | r37 (`make signoff` from a clean checkout at 354b3ab) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), 79c1514 and the commit that follows it (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
+| 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,096 um) | cbb8ff6 (flow), f663609 (scan input hold) | r39 (`make signoff` from a clean checkout at cbb8ff6), r40 (f663609, from the ECO on) | not signed off: `SIGNOFF FAIL` in r39 on hold in shift and the power goal |
 
 ## Targets and results
 
 The figures are release 1.5's, from run r38 (record `runs/r38_release_1_5.rst`, figures in
-`runs/signoff.csv`, stage timing in `runs/r38_stage_timing.txt`). `runs/index.rst` lists every run.
+`runs/signoff.csv`, stage timing in `runs/r38_stage_timing.txt`), the last signed-off layout.
+`runs/index.rst` lists every run. The repairs' layout r39 changes these (from its sign-off's
+report and own checks; the record has the whole before-and-after table):
+
+| Target | Specification | Measured in r39 (release 1.6, not signed off) |
+|---|---|---|
+| Power on the workload | at most 112.0 mW | 114.76 mW, missed (sequential power +2.97 mW over r38) |
+| Clock power | at most 15.8 mW | 15.54 mW |
+| Core clock, setup at slow | goal 0.185 ns | +0.381 ns, the `spi_sclk` bound; registers +0.429 ns |
+| Hold at slow, typical and fast | no negative slack | func +0.242 / +0.135 / +0.070 ns; shift -0.033 ns at typical and -0.032 ns at fast, missed (one scan input) |
+| SPI read, `spi_sclk` falling to `spi_miso` valid at 10 pF (own check) | at most 40 ns | 38.797 / 34.686 / 32.505 ns at slow / typical / fast |
+| Soft reset clears (own check) | no `core_clk` register reached through a clear arc alone but a synchronizer's first stage | none (32 first stages, 96 pins by timed paths) |
+| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.320 ns |
+| Utilization | 56% | 57.6% placed (CI), 59.5% after the ECO |
+| Die | at most 9,115,000 um2 | 2,847 x 3,096 um, 8,814,312 um2 |
+| Cell count | locked limit 64,000 | 56,072 in synthesis, 11,465 registers, 66,321 placed cells, 1,268,643 um2 |
+| IR and EM at 1.25x | under 2% and 60% | 0.37%; EM worst 33.9% |
+| DRC and LVS | clean with the kit's whole deck | DRC clean with the extra rules, LVS passes |
+| Bench, coverage, mutants, gate simulation | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 99.4%, branches 98.6%; mutants 93.3% and 90.0%; gate simulation 24 of 24 |
+
+Release 1.5's figures, from r38:
 
 | Target | Specification | Measured in r38 (release 1.5) |
 |---|---|---|
@@ -93,7 +129,12 @@ The figures are release 1.5's, from run r38 (record `runs/r38_release_1_5.rst`, 
 
 ## Closed and open
 
-Closed in release 1.5 (r38); `signoff/pending` is empty. Release 1.4's open items on the tree (a mean
+Open for release 1.6 (`signoff/pending`): the power goal (114.76 mW in r39) and the scan input's
+hold in shift (-0.033 ns in r39, margin mended in f663609, run r40). One mutant of the lane reset's
+repair survives (the tag clear while a lane is held), and the bench case of the increment repair never
+shows the lasting offset that the defect report describes (record `runs/r39_decoder_repairs.rst`).
+
+Closed in release 1.5 (r38). Release 1.4's open items on the tree (a mean
 arrival of 2.563 ns and a spread of 0.626 ns at slow), the BIST start at all ones, the 14 RTL compare
 points on random cycles and the FAIL text of passing checks are closed (record
 `runs/r38_release_1_5.rst`). Open or noted:
@@ -126,7 +167,7 @@ points on random cycles and the FAIL text of passing checks are closed (record
 | `make views` | the hand-off views (abstract LEF, netlists, Liberty per corner, SPEF, SDC) in `build/ahlen_vdec/views`, each read back |
 | `make pinout` | the pad table of `doc/pinout.rst` from the final database, checked against the pad plan |
 | `python3 -m model.make_cases` | regenerates the bench's stimulus and expected outputs in `tests/cases` |
-| `make check-release-source`, `check-release-source-fault`, `check-cases` | `rtl/` and `model/` against release 1.3's commit with `eco/irq_active_low.patch` applied, the same check failing on a changed line, and the model writing every case of `tests/cases` again byte for byte |
+| `make check-release-source`, `check-release-source-fault`, `check-cases` | `rtl/` and `model/` against release 1.3's commit with `eco/irq_active_low.patch` applied (run at 9b3f4bc or earlier, since the decoder repairs change both; outside CI and the sign-off), the same check failing on a changed line, and the model writing every case of `tests/cases` again byte for byte |
 | `make check-clock-gates-fault` | synthesis stopping when clock gating converts no register and when a new gate's scan enable is left off `test_mode` |
 | `make clock-tree-picture` | the core_clk tree of the final database, its halves, gated trees and macro tree by colour |
 | `python3 scripts/clock_tree_report.py --before-build ... --after-run ...` | two runs' core_clk trees level by level, buffers and dummy loads per tree, and the clock power split |
