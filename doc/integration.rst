@@ -559,7 +559,9 @@ Known limits
   is produced, at most 35.91 MB/s for a 960H camera 1% fast, so ``out_clk`` may be at most 0.25% slow.
   The bench runs cover 100 ppm fast and slow.
 * Cameras within 1% of their nominal line rate are supported. The grids keep the resampler's step at
-  1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow.
+  1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow. A step preload
+  outside the steps of cameras 1% fast and 1% slow loads as the nearer of them, and a channel that
+  loses lock for eight lines starts again from its standard's nominal step.
 * A camera whose colour subcarrier is not locked to its line rate leaves more chroma in luma. With
   its lines 100 ppm off and its subcarrier at the nominal frequency, the comb leaves up to 1.08% of
   the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 9.08% in 960H PAL and 9.83% in 720H PAL.
@@ -578,6 +580,10 @@ Known limits
   the chroma burst unit's context ring, from ``context_ring[431]`` to ``context_ring[45]``. Every
   other corner has at least 3.4 ns. A slow part at high temperature and low supply has no more room
   than that at 108 MHz.
+* Release 1.6's layout r39 is not signed off: the workload's power is 114.76 mW against the goal
+  of 112.0 mW, and one scan input missed hold in shift by 0.033 ns (mended in the flow, run r40).
+  Its functional setup margin at slow is 0.381 ns, on the ``spi_sclk`` input bound, and its hold at
+  fast 0.070 ns. The figures below are release 1.5's.
 * Hold at fast has 0.0545 ns in run r38 (0.035 ns in r37), from channel 4's line store to a burst
   accumulator register behind a clock gate. The gated registers are balanced to the ungated ones at
   slow and capture about 0.19 ns later at fast.
