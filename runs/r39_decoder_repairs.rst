@@ -261,7 +261,9 @@ set. Almost all of it is sequential internal power (+2.97 mW) for 488 more regis
 repair alone adds 432 of them, two six-entry rings per channel of the vertical estimate (13 bits)
 and the outer-line excess (5 bits), two samples a turn. Like the comb's older line history, the
 rings shift on every ``core_clk`` edge, so each of their flops is clocked and mostly loaded with new
-data every cycle, about 6 uW each on the workload. The clock network grew by 0.41 mW and stays
+data every cycle. In r39's instance powers the cells named for the two rings take 2.11 mW (624
+instances of ``vertical_history``) and 0.67 mW (240 of ``excess_history``), 2.77 mW together, beside
+2.24 mW for the comb's older line history ring (720 instances). The clock network grew by 0.41 mW and stays
 under its goal of 15.8 mW (15.54 mW). We did not change the goal. A mend that holds the rings'
 entries in place and writes only the entry of the channel whose turn it is, behind a clock gate, would
 take most of the 2.97 mW back; it is not made yet.
