@@ -580,8 +580,8 @@ Known limits
   the chroma burst unit's context ring, from ``context_ring[431]`` to ``context_ring[45]``. Every
   other corner has at least 3.4 ns. A slow part at high temperature and low supply has no more room
   than that at 108 MHz.
-* Release 1.6's layout r39 is not signed off: the workload's power is 114.76 mW against the goal
-  of 112.0 mW, and one scan input missed hold in shift by 0.033 ns (mended in the flow, run r40).
+* Release 1.6's layouts r39 and r40 are not signed off: the workload's power is 114.76 mW against
+  the goal of 112.0 mW. r39 also missed hold in shift on one scan input by 0.033 ns, which r40 meets.
   Its functional setup margin at slow is 0.381 ns, on the ``spi_sclk`` input bound, and its hold at
   fast 0.070 ns. The figures below are release 1.5's.
 * Hold at fast has 0.0545 ns in run r38 (0.035 ns in r37), from channel 4's line store to a burst

@@ -460,11 +460,12 @@ Records of the runs that decided something are linked from the first column.
      - 1,268,643
    * - r40
      - f663609, r39's build through detailed routing copied, ``make signoff``
-     - ECO to GDS again with the scan input hold margin of 0.6 ns, and the whole sign-off: running
-       when these figures were written
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - ECO to GDS again with the scan input hold margin of 0.6 ns, and the whole sign-off:
+       ``SIGNOFF FAIL``, 28 checks passed, ``goals`` failed on ``power_mw`` alone (114.76 mW against
+       112.0); every own check passed
+     - +0.381
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1,268,681

@@ -8,8 +8,8 @@ synthesized cells, so the core is sized from its cells again, 623 rows where rel
 and the die grows from 2,847 x 3,074 um to 2,847 x 3,096 um.
 
 Run r39 is not signed off. Its sign-off gave ``SIGNOFF FAIL`` on two items, one hold path in the
-shift mode and the power goal, and every other check and goal passed. Run r40 repeats the ECO with
-the scan input's hold margin mended (see Scan input hold).
+shift mode and the power goal, and every other check and goal passed. Run r40 repeated the ECO with
+the scan input's hold margin mended (see Scan input hold) and fails on the power goal alone.
 
 Runs
 ----
@@ -38,7 +38,9 @@ Runs
    * - r40
      - f663609, r39's build to detailed routing copied
      - The ECO, final and GDS stages again with the scan input hold margin of 0.6 ns, and the whole
-       sign-off (see the run index for its outcome)
+       sign-off: ``SIGNOFF FAIL``, 28 checks passed, ``goals`` failed on ``power_mw`` alone (114.76
+       mW). Hold in shift +0.242 / +0.135 / +0.070 ns at slow / typical / fast, setup +0.381 ns at
+       slow, DRC clean with the extra rules (5,510 s), and every own check passed
 
 r39 was ``make signoff RUN_NAME=r39 SIGNOFF_FLAGS=--record`` in a clean clone at cbb8ff6 with an
 empty build folder and ``HOME``, on the Makefile's 13 threads. While the flow ran, the clone was moved
@@ -278,7 +280,8 @@ in shift at slow reaches ``SCAN_INPUT_HOLD_NS``, 0.3 ns, and left this one at 0.
 balance that follows in the same ECO moved the units' clocks up to 0.49 ns later, and the sign-off
 found 0.006 ns at slow and -0.033 ns at typical. The margin is now 0.6 ns (f663609), derived from
 that shift. In r40 the scan step left every scan input at 0.699 ns or more at slow, with 13 delay
-cells where r39 had 11.
+cells where r39 had 11, and the sign-off found hold in shift met at every corner (+0.070 ns at fast,
+the same path as in functional mode).
 
 Other findings
 --------------

@@ -17,11 +17,12 @@ and after a preload, and a long lane reset), bounds the SPI read path to the int
 each change with its reason (RTL freeze). The repairs add 488 registers, so the core is sized from
 its cells again, 623 rows where release 1.5 had 617, and the die is 2,847 x 3,096 um. Run r39
 (`make signoff` from a clean checkout at cbb8ff6, record `runs/r39_decoder_repairs.rst`) gave
-`SIGNOFF FAIL`: one scan input missed hold in shift by 0.033 ns at typical, mended in f663609 and run
-again as r40, and the workload's power is 114.76 mW against the goal of 112.0 mW, because the comb's
-new rings shift on every clock edge. Both stand in `signoff/pending`. Every other check, goal and own
-check passed in r39, `check-spi-timing` at 38.797 ns at slow and `check-soft-reset-clears` among
-them.
+`SIGNOFF FAIL`: one scan input missed hold in shift by 0.033 ns at typical, and the workload's power
+is 114.76 mW against the goal of 112.0 mW, because the comb's new rings shift on every clock edge.
+Run r40 (f663609, the ECO's scan input margin mended, the stages from the ECO on and the whole
+sign-off again) meets hold in every mode and corner and fails on the power goal alone, which stands in
+`signoff/pending`. Every other check, goal and own check passed in r40, `check-spi-timing` at 38.797
+ns at slow and `check-soft-reset-clears` among them.
 
 **Signed off: release 1.5, a full-mask revision of release 1.4.** It keeps the die, pads, pinout,
 macro placement, RTL and bench. Each half's `core_clk` register tree is built to the plan that the
@@ -65,7 +66,7 @@ repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765 and 64b56d7).
 | 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
 | 1.4, full-mask revision of 1.3 (every mask new) | 354b3ab (flow), b0f3916 and 0f88203 (figures) | r37 (`make signoff` from a clean checkout at 354b3ab) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), 79c1514 and the commit that follows it (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
-| 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,096 um) | cbb8ff6 (flow), f663609 (scan input hold) | r39 (`make signoff` from a clean checkout at cbb8ff6), r40 (f663609, from the ECO on) | not signed off: `SIGNOFF FAIL` in r39 on hold in shift and the power goal |
+| 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,096 um) | cbb8ff6 (flow), f663609 (scan input hold) | r39 (`make signoff` from a clean checkout at cbb8ff6), r40 (f663609, from the ECO on) | not signed off: `SIGNOFF FAIL` in r39 on hold in shift and the power goal, in r40 on the power goal alone |
 
 ## Targets and results
 
@@ -79,7 +80,7 @@ report and own checks; the record has the whole before-and-after table):
 | Power on the workload | at most 112.0 mW | 114.76 mW, missed (sequential power +2.97 mW over r38) |
 | Clock power | at most 15.8 mW | 15.54 mW |
 | Core clock, setup at slow | goal 0.185 ns | +0.381 ns, the `spi_sclk` bound; registers +0.429 ns |
-| Hold at slow, typical and fast | no negative slack | func +0.242 / +0.135 / +0.070 ns; shift -0.033 ns at typical and -0.032 ns at fast, missed (one scan input) |
+| Hold at slow, typical and fast | no negative slack | func +0.242 / +0.135 / +0.070 ns; shift -0.033 ns at typical and -0.032 ns at fast, missed (one scan input); in r40 met in every mode, +0.070 ns at fast |
 | SPI read, `spi_sclk` falling to `spi_miso` valid at 10 pF (own check) | at most 40 ns | 38.797 / 34.686 / 32.505 ns at slow / typical / fast |
 | Soft reset clears (own check) | no `core_clk` register reached through a clear arc alone but a synchronizer's first stage | none (32 first stages, 96 pins by timed paths) |
 | Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.320 ns |
@@ -129,8 +130,8 @@ Release 1.5's figures, from r38:
 
 ## Closed and open
 
-Open for release 1.6 (`signoff/pending`): the power goal (114.76 mW in r39) and the scan input's
-hold in shift (-0.033 ns in r39, margin mended in f663609, run r40). One mutant of the lane reset's
+Open for release 1.6 (`signoff/pending`): the power goal (114.76 mW in r39 and r40). The scan
+input's hold in shift (-0.033 ns in r39) is met in r40 with the margin of f663609. One mutant of the lane reset's
 repair survives (the tag clear while a lane is held), and the bench case of the increment repair never
 shows the lasting offset that the defect report describes (record `runs/r39_decoder_repairs.rst`).
 
