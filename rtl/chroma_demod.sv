@@ -175,6 +175,7 @@ module chroma_demod #(
   ) u_filter (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .mix_valid        (mix_valid),
     .mix_ch           (mix_ch),
     .mix_pair         (mix_pair),

@@ -6,6 +6,7 @@ module chroma_demod_filter
 ) (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              mix_valid,
   input  logic [2:0]        mix_ch,
@@ -37,11 +38,12 @@ module chroma_demod_filter
 
   // DELAY LINES
   // Per channel: I of the last TAPS-1 pairs, Q of the last TAPS pairs, luma of the last DELAY pairs.
-  // The lines form a ring of six entries that advances every cycle, so the entry of the channel in
-  // this stage is always at the head.
+  // The entry of the channel in this stage is read, and written only on that channel's pairs,
+  // behind the entry's own clock gate.
   localparam int LINE_BITS = 10 * (2 * TAPS - 1 + DELAY);
 
-  logic [LINE_BITS-1:0] line_ring [6];
+  logic [5:0]           line_select;
+  logic [LINE_BITS-1:0] line_entry [6];
   logic [LINE_BITS-1:0] read_line;
   logic [LINE_BITS-1:0] write_line;
 
@@ -49,7 +51,13 @@ module chroma_demod_filter
   logic signed [9:0] q_line [TAPS];
   logic [9:0]        luma_line [DELAY];
 
-  assign read_line = line_ring[0];
+  always_comb begin
+    read_line = '0;
+    for (int e = 0; e < 6; e++) begin
+      line_select[e] = mix_ch == 3'(e);
+      read_line = read_line | ({LINE_BITS{line_select[e]}} & line_entry[e]);
+    end
+  end
 
   for (genvar j = 0; j < TAPS - 1; j++) begin : g_i_line
     assign i_line[j] = read_line[10 * j +: 10];
@@ -66,19 +74,21 @@ module chroma_demod_filter
     assign write_line[10 * (2 * TAPS - 1 + j) +: 10] = (j == 0) ? mix_luma : luma_line[j - 1];
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 6; e++) begin
-        line_ring[e] <= '0;
-      end
-    end else begin
-      for (int e = 0; e < 5; e++) begin
-        line_ring[e] <= line_ring[e + 1];
-      end
-      if (mix_valid && mix_pair) begin
-        line_ring[5] <= write_line;
+  for (genvar e = 0; e < 6; e++) begin : g_line
+    logic line_clk;
+
+    vdec_clock_gate u_line_gate (
+      .clk       (core_clk),
+      .enable    (mix_valid && mix_pair && line_select[e]),
+      .test_mode (test_mode),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_entry[e] <= '0;
       end else begin
-        line_ring[5] <= line_ring[0];
+        line_entry[e] <= write_line;
       end
     end
   end

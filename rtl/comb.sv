@@ -2,6 +2,7 @@
 module comb (
   input  logic             core_clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             grid_valid,
   input  logic [2:0]       grid_ch,
@@ -74,6 +75,7 @@ module comb (
 
   logic        one_valid;
   logic [2:0]  one_channel;
+  logic [5:0]  one_select;
   logic        one_pair;
   logic [9:0]  one_index;
   logic        one_first;
@@ -117,6 +119,7 @@ module comb (
   // no sample is selected, which gives the history of zero without a gate in the next stage.
   always_ff @(posedge core_clk) begin
     one_channel <= turn_channel[3];
+    one_select <= 6'(1) << turn_channel[3];
     one_index <= picked_index;
     one_first <= picked_index == 10'd0;
     one_pal <= picked_tags[0];
@@ -140,9 +143,10 @@ module comb (
   end
 
   // STAGE 2: VERTICAL AND HORIZONTAL ESTIMATES
-  // Middle-line history per channel, newest first; the ring turns every cycle, so
-  // each channel's entry is at its head whenever that channel is in this stage
+  // Middle-line history per channel, newest first. The entry of the channel in this stage is read,
+  // and written only on that channel's pairs, behind the entry's own clock gate.
   logic [59:0] history [6];
+  logic [59:0] history_head;
   logic [35:0] history_kept;
   logic [59:0] history_next;
   logic signed [11:0] recent [5];
@@ -154,11 +158,13 @@ module comb (
   logic [13:0] magnitude [2];
 
   // PAL line-difference history per channel, four samples each of the vertical estimate and
-  // of the outer lines' excess over the middle line, newest first, in rings like the one above
+  // of the outer lines' excess over the middle line, newest first, kept like the one above
   logic [51:0] vertical_history [6];
+  logic [51:0] vertical_head;
   logic [25:0] vertical_kept;
   logic [51:0] vertical_next;
   logic [19:0] excess_history [6];
+  logic [19:0] excess_head;
   logic [9:0]  excess_kept;
   logic [19:0] excess_next;
   logic signed [12:0] recent_vertical [4];
@@ -183,11 +189,22 @@ module comb (
   logic [3:0]  two_mismatch [2];
   logic signed [11:0] two_middle [2];
 
-  assign history_kept = one_first ? 36'd0 : history[0][35:0];
+  always_comb begin
+    history_head = '0;
+    vertical_head = '0;
+    excess_head = '0;
+    for (int e = 0; e < 6; e++) begin
+      history_head = history_head | ({60{one_select[e]}} & history[e]);
+      vertical_head = vertical_head | ({52{one_select[e]}} & vertical_history[e]);
+      excess_head = excess_head | ({20{one_select[e]}} & excess_history[e]);
+    end
+  end
+
+  assign history_kept = one_first ? 36'd0 : history_head[35:0];
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      recent[i] = history[0][12 * i +: 12];
+      recent[i] = history_head[12 * i +: 12];
     end
   end
 
@@ -196,13 +213,13 @@ module comb (
     behind[1] = ({12{one_half_period[2]}} & recent[3]) | ({12{one_half_period[1]}} & recent[2]) | ({12{one_half_period[0]}} & recent[1]);
   end
 
-  assign vertical_kept = one_first ? 26'd0 : vertical_history[0][25:0];
-  assign excess_kept = one_first ? 10'd0 : excess_history[0][9:0];
+  assign vertical_kept = one_first ? 26'd0 : vertical_head[25:0];
+  assign excess_kept = one_first ? 10'd0 : excess_head[9:0];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      recent_vertical[i] = vertical_history[0][13 * i +: 13];
-      recent_excess[i] = excess_history[0][5 * i +: 5];
+      recent_vertical[i] = vertical_head[13 * i +: 13];
+      recent_excess[i] = excess_head[5 * i +: 5];
     end
   end
 
@@ -244,19 +261,25 @@ module comb (
     end
   end
 
-  assign history_next = one_pair ? {history_kept, one_middle[0], one_middle[1]} : history[0];
-  assign vertical_next = one_pair ? {vertical_kept, vertical[0][12:0], vertical[1][12:0]} : vertical_history[0];
-  assign excess_next = one_pair ? {excess_kept, excess_level[0], excess_level[1]} : excess_history[0];
+  assign history_next = {history_kept, one_middle[0], one_middle[1]};
+  assign vertical_next = {vertical_kept, vertical[0][12:0], vertical[1][12:0]};
+  assign excess_next = {excess_kept, excess_level[0], excess_level[1]};
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < 5; i++) begin
-      history[i] <= history[i + 1];
-      vertical_history[i] <= vertical_history[i + 1];
-      excess_history[i] <= excess_history[i + 1];
+  for (genvar e = 0; e < 6; e++) begin : g_entry
+    logic entry_clk;
+
+    vdec_clock_gate u_entry_gate (
+      .clk       (core_clk),
+      .enable    (one_pair && one_select[e]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      history[e] <= history_next;
+      vertical_history[e] <= vertical_next;
+      excess_history[e] <= excess_next;
     end
-    history[5] <= history_next;
-    vertical_history[5] <= vertical_next;
-    excess_history[5] <= excess_next;
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin

@@ -389,6 +389,7 @@ module vdec_core #(
   comb u_comb (
     .core_clk       (core_clk),
     .rst_n          (comb_rst_n),
+    .test_mode      (test_mode),
     .grid_valid     (grid_valid),
     .grid_ch        (grid_ch),
     .ls_pair        (ls_pair),

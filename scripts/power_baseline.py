@@ -22,14 +22,14 @@ GATE_CELL = "sg13g2_slgcp_1"
 BITWISE = {"$and", "$or", "$xor", "$xnor", "$not", "$mux", "$bwmux"}
 CORE_PERIOD_NS = 9.259
 
-# Context rings of six entries that advance every cycle, by unit, register name and RTL file
+# Context rings of six entries that advance every cycle, by unit, register name and RTL file.
+# Since release 1.6 the comb's histories and the low-pass delay lines are per-channel entries
+# behind clock gates; in a build before it, their ring registers count as other registers.
 RINGS = [
     ("u_core.u_frontend", r"ring_(head|[2-6])", "frontend.sv"),
     ("u_core.u_resampler", r"ring_(head|[2-6])", "resampler.sv"),
-    ("u_core.u_comb", r"history\[[0-5]\]", "comb.sv"),
     ("u_core.u_chroma_demod.u_burst", r"context_ring", "chroma_demod_burst.sv"),
     ("u_core.u_chroma_demod.u_mixer", r"context_ring", "chroma_demod_mixer.sv"),
-    ("u_core.u_chroma_demod.u_filter", r"line_ring", "chroma_demod_filter.sv"),
 ]
 
 # Counts, for each clock, the rising edges at which each enable net is high

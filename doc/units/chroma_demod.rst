@@ -248,13 +248,16 @@ Context and clear
 State that changes with every turn is kept in rings of six registers that advance every cycle. A
 channel's entry is at the head of its ring exactly when the channel's turn is in the stage that
 reads it, and the updated entry enters at the tail, so no channel select reaches these registers.
-There are three rings:
+There are two rings:
 
 * the grid context (NCO phase, standard, window flags, the captured reference, the anchor with its
   index bit and pending flag, whether the last turn ended on the line's last index, whether it
   reached index 95, and whether the line was realigned),
-* the sep context (phase, step, switch and the line's tags),
-* the delay lines of the low-pass.
+* the sep context (phase, step, switch and the line's tags).
+
+The delay lines of the low-pass are six entries, one per channel. The filter reads the entry of the
+channel on the mixer's output and writes it back only on that channel's valid pairs, through the
+entry's own clock gate.
 
 The rings rely on the rotation. Every channel keeps its slot of every six cycles on both buses, and
 a turn that is not valid passes its entry on unchanged. Assertions in ``chroma_demod_burst`` and

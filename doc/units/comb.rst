@@ -26,6 +26,9 @@ line stores' ``comb_*`` outputs, packed with channel c in element c.
    * - ``core_clk``, ``rst_n``
      - in
      - core clock and asynchronous reset
+   * - ``test_mode``
+     - in
+     - holds the history entries' clock gates open
    * - ``grid_valid``, ``grid_ch[2:0]``
      - in
      - turn on the grid bus
@@ -137,19 +140,19 @@ Middle-line history
 -------------------
 
 The horizontal estimate needs the last five samples of line n-1 for each
-channel. They are held in a ring of six 60-bit registers that shifts every
-cycle. Channel turns come every six cycles, so a channel's entry is at the
-head of the ring whenever its turn is in the stage that uses it, and the
-updated entry enters at the tail. A turn without a pair puts the head back
-unchanged. At index 0 the history is taken as zero, so the first ``k``
+channel. They are held in six 60-bit entries, one per channel. Stage 4
+registers a one-hot select of its turn's channel, and stage 5 reads the
+entry that the select picks. The updated entry is written back only on a
+turn with a pair, through the entry's own clock gate (``vdec_clock_gate``,
+held open in test mode), so an entry's registers are clocked only on its
+channel's pairs. At index 0 the history is taken as zero, so the first ``k``
 samples of the window (all guard samples) use ``h = 0``, and the history
 needs no reset.
 
 The PAL difference keeps the last four values of ``V`` and of ``G`` for each
-channel in two more rings of the same kind, with entries of 52 and 20 bits.
-``G`` is kept as its sign and its magnitude in steps of 16, held at 8, which
-gives the same weight as the full value. Both rings also start each line from
-zero.
+channel in the same entries, with 52 and 20 more bits. ``G`` is kept as its
+sign and its magnitude in steps of 16, held at 8, which gives the same weight
+as the full value. These values also start each line from zero.
 
 Pipeline
 --------
