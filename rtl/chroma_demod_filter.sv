@@ -43,7 +43,7 @@ module chroma_demod_filter
   localparam int LINE_BITS = 10 * (2 * TAPS - 1 + DELAY);
 
   logic [5:0]           line_select;
-  logic [LINE_BITS-1:0] line_entry [6];
+  logic [5:0][LINE_BITS-1:0] line_entry;
   logic [LINE_BITS-1:0] read_line;
   logic [LINE_BITS-1:0] write_line;
 

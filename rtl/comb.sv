@@ -145,7 +145,7 @@ module comb (
   // STAGE 2: VERTICAL AND HORIZONTAL ESTIMATES
   // Middle-line history per channel, newest first. The entry of the channel in this stage is read,
   // and written only on that channel's pairs, behind the entry's own clock gate.
-  logic [59:0] history [6];
+  logic [5:0][59:0] history;
   logic [59:0] history_head;
   logic [35:0] history_kept;
   logic [59:0] history_next;
@@ -159,11 +159,11 @@ module comb (
 
   // PAL line-difference history per channel, four samples each of the vertical estimate and
   // of the outer lines' excess over the middle line, newest first, kept like the one above
-  logic [51:0] vertical_history [6];
+  logic [5:0][51:0] vertical_history;
   logic [51:0] vertical_head;
   logic [25:0] vertical_kept;
   logic [51:0] vertical_next;
-  logic [19:0] excess_history [6];
+  logic [5:0][19:0] excess_history;
   logic [19:0] excess_head;
   logic [9:0]  excess_kept;
   logic [19:0] excess_next;
