@@ -494,7 +494,7 @@ Floorplan
 Core and die
 ------------
 
-The core is 2,106.72 um wide and 2,354.94 um high, and the die 2,847 x 3,096 um (run r39, release 1.6). The macro
+The core is 2,106.72 um wide and 2,366.28 um high, and the die 2,847 x 3,108 um (run r41, release 1.6). The macro
 columns set the width and the utilization sets the height (see Area and utilization). Between the core
 and the die edge lie 50 um to the pads, 180 um of pad, and 140 um of bond pad and seal ring offset.
 The east side holds the most pads, 24 of 80 um, and needs 24 x 80 + 2 x 320 + 80 = 2,640 um, so the
@@ -530,7 +530,7 @@ channel, a 200 um channel down the centre and 80 um at each side: 2 x 80 + 4 x 4
      - lower band
 
 In R0 the signal pins lie on the macro's lower edge, so MX turns them north. The two bands between the
-rows are each (2,354.94 - 3 x 336.46) / 2 = 673 um high. The 40 um gaps carry no cells, and rows stop a
+rows are each (2,366.28 - 3 x 336.46) / 2 = 678 um high. The 40 um gaps carry no cells, and rows stop a
 10 um halo short of each macro. The centre channel beside the middle row carries no cells either, so
 that its tracks serve the wires that cross the row. From release 1.4 the placement holds the cells
 at the channel's two mouths, where the clock roots stand, to half the usual density, 75 um either
@@ -847,11 +847,12 @@ has 1.245 mm2 of standard cells after the ECO, the spare cells included (run r20
 synthesized cell area with 25% growth for scan, tree and repair (``CELL_GROWTH``). Releases 1.0
 to 1.5 have the core of run r09's 0.854 mm2, 617 rows. The decoder repairs of release 1.6 bring the
 synthesized cells to 0.873 mm2 (run r39), which 617 rows hold only at 58.1% placed (trial t39), so
-the core is sized from the cells again:
+the core is sized from the cells again. With the per-channel entries of the comb and the chroma
+low-pass, the synthesized cells are 0.885 mm2 (run r41):
 
-* Core area at 56%: (1.682 + 1.25 x 0.873) / 0.56 = 4.95 mm2.
-* Core height: 4.95 mm2 / 2.10672 mm = 2.351 mm, which rounds up to 623 rows of 3.78 um (2,354.94 um).
-* Die: 2,106.72 + 2 x 370 um by 2,354.94 + 2 x 370 um, which is 2,847 x 3,096 um or 8.81 mm2,
+* Core area at 56%: (1.682 + 1.25 x 0.885) / 0.56 = 4.98 mm2.
+* Core height: 4.98 mm2 / 2.10672 mm = 2.363 mm, which rounds up to 626 rows of 3.78 um (2,366.28 um).
+* Die: 2,106.72 + 2 x 370 um by 2,366.28 + 2 x 370 um, which is 2,847 x 3,108 um or 8.85 mm2,
   against the goal of at most 9.115 mm2 for 56% of the built cells.
 * Measured utilization: 57.5% at placement in runs r09, r14, r17 and r20, within two points of 56%,
   and 58.9% after the ECO in r17. The spare cells of release 1.2 (24,048 um2, 0.49% of the core) come
@@ -1404,3 +1405,10 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
        synchronous clear
      - An OpenSTA trace on the synthesized netlist: the soft resets' assertion reached 396
        ``core_clk`` registers through clear arcs that the sign-off does not time
+   * - fa72991, 0c664a9
+     - The comb's histories and the chroma low-pass's delay lines are six per-channel entries each,
+       read by the channel in the stage and written only on its pairs through a clock gate of their
+       own, in place of rings that shifted on every edge (see Comb, Middle-line history, and
+       chroma_demod, Context and clear)
+     - The power check of r39 and r40: 114.76 mW on the workload against the 112.0 mW goal, with
+       11.16 mW in the 1,734 ring registers of the two units
