@@ -59,10 +59,16 @@ Checks
        with its SPEF, at slow, typical and fast, one corner a session
      - ``spi_sclk`` falling at its pin to ``spi_miso`` valid at its pin at 10 pF, through the
        synchronizer (pad, wire and setup, three ``core_clk`` periods, the two registers' clock skew,
-       clock-to-output, wire and pad), is at most 40 ns at every corner, and every path is found
+       clock-to-output, wire and pad), is at most 40 ns at every corner, and every path is found.
+       The earliest change of ``spi_miso`` after ``spi_sclk`` falls is at least 18 ns at every
+       corner: two periods, the input's earliest path less the first stage's hold time, the
+       launch's early clock less the capture's late clock, and the earliest clock-to-output, wire
+       and pad. The session lifts the hold exceptions on the control pins to find those paths.
      - The synthesized netlist with a bound of 30 ns (``SPI_TIMING_BOUND_NS=30``: 38.486 ns at slow),
        and the same netlist with a SPEF that puts 4 kohm and 0.5 pF on the ``spi_miso`` register's
-       output (45.713 ns at slow)
+       output (45.713 ns at slow). For the earliest change, r40's final netlist with the sign-off's
+       SPEFs and a minimum of 25 ns (``SPI_TIMING_MIN_NS=25``): 24.492 ns at typical and 22.607 ns
+       at fast fail, 28.311 ns at slow passes
    * - ``check-soft-reset-clears``
      - ``check_soft_reset_clears.tcl`` in OpenSTA on ``6_final.v`` with the functional constraints
      - The assertion of ``AFE_RESET`` and ``LANEk_RESET`` reaches no ``core_clk`` register through a

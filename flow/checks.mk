@@ -79,6 +79,7 @@ check-spread-planted: $(ROUTED_ODB) $(SPREAD_SPEF) scripts/check_spread.tcl scri
 SPI_TIMING_DESIGN ?= $(ROUTED_ODB)
 SPI_TIMING_SPEF ?=
 SPI_TIMING_BOUND_NS ?= 40.0
+SPI_TIMING_MIN_NS ?= 18.0
 SPI_TIMING_DIR ?= $(CHECKS_DIR)/spi_timing
 .PHONY: check-spi-timing
 check-spi-timing: $(SPI_TIMING_DESIGN) scripts/check_spi_timing.tcl flow/common.tcl constraints/func.sdc constraints/common.sdc
@@ -87,14 +88,14 @@ check-spi-timing: $(SPI_TIMING_DESIGN) scripts/check_spi_timing.tcl flow/common.
 	@status=0; \
 	for corner in slow typ fast; do \
 	  SPI_TIMING_CORNER=$$corner SPI_TIMING_DESIGN=$(SPI_TIMING_DESIGN) SPI_TIMING_SPEF='$(SPI_TIMING_SPEF)' \
-	    SPI_TIMING_BOUND_NS=$(SPI_TIMING_BOUND_NS) SPI_TIMING_OUTPUT=$(SPI_TIMING_DIR)/$$corner.txt SDC_FILE=constraints/func.sdc \
-	    NUM_CORES=1 $(CHECK_OPENROAD) -log $(SPI_TIMING_DIR)/$$corner.log scripts/check_spi_timing.tcl > /dev/null || status=1; \
+	    SPI_TIMING_BOUND_NS=$(SPI_TIMING_BOUND_NS) SPI_TIMING_MIN_NS=$(SPI_TIMING_MIN_NS) SPI_TIMING_OUTPUT=$(SPI_TIMING_DIR)/$$corner.txt SDC_FILE=constraints/func.sdc \
+	    NUM_CORES=1 $(CHECK_OPENROAD) -log $(SPI_TIMING_DIR)/$$corner.log scripts/check_spi_timing.tcl > $(SPI_TIMING_DIR)/$$corner.out 2>&1 || status=1; \
 	  grep -h "^spi timing" $(SPI_TIMING_DIR)/$$corner.log || { echo "spi timing $$corner: FAIL the session printed no result"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-spi-timing: FAIL"; exit 1; fi; \
-	printf '%-5s %-24s %7s %7s %11s %7s %7s %8s %8s\n' corner parasitics input setup periods skew output figure bound; \
+	printf '%-5s %-24s %7s %7s %11s %7s %7s %8s %8s\n' corner parasitics input sample periods skew output figure bound; \
 	cat $(SPI_TIMING_DIR)/slow.txt $(SPI_TIMING_DIR)/typ.txt $(SPI_TIMING_DIR)/fast.txt; \
-	echo "check-spi-timing: spi_sclk falling to spi_miso valid within $(SPI_TIMING_BOUND_NS) ns at every corner"
+	echo "check-spi-timing: spi_sclk falling to spi_miso valid within $(SPI_TIMING_BOUND_NS) ns and no change before $(SPI_TIMING_MIN_NS) ns at every corner"
 
 # The soft resets' assertion reaches core_clk registers through timed paths alone
 CLEARS_NETLIST ?= $(FLOW_DIR)/6_final.v

@@ -2,6 +2,7 @@ set corner $::env(SPI_TIMING_CORNER)
 set design $::env(SPI_TIMING_DESIGN)
 set spef $::env(SPI_TIMING_SPEF)
 set bound $::env(SPI_TIMING_BOUND_NS)
+set min_bound $::env(SPI_TIMING_MIN_NS)
 set output $::env(SPI_TIMING_OUTPUT)
 proc fail {message} {
   puts "spi timing $::corner: FAIL $message"
@@ -13,6 +14,9 @@ if {$corner ni {slow typ fast}} {
 }
 if {![string is double -strict $bound] || $bound <= 0} {
   fail "the bound '$bound' is not a positive number of ns"
+}
+if {![string is double -strict $min_bound] || $min_bound <= 0 || $min_bound >= $bound} {
+  fail "the minimum '$min_bound' is not a positive number of ns below the bound"
 }
 if {![file readable $design]} {
   fail "cannot read $design"
@@ -221,6 +225,69 @@ set periods 3
 lassign [clock_skew $first_clock $launch_clock] skew_ns launch_arrival shared_ns common_pin
 set output_ns [expr {$output_arrival - $launch_arrival}]
 
+# EARLIEST CHANGE
+# spi_sclk falling to the first change of spi_miso: an edge that reaches the first stage's D up to
+# its hold time after a core_clk edge can still be taken at that edge, and spi_miso changes after
+# the launch register's next edge but one. So two periods, the input's earliest path less the first
+# stage's hold time, the launch's early clock less the capture's late clock, and the earliest
+# clock-to-output, wire and pad. The constraints make these paths false for hold, so the session
+# lifts those two exceptions, as the functional constraints write them, to find them; the figure
+# reads arrivals only, never a slack.
+unset_path_exceptions -hold -from [get_ports {rst_n spi_sclk spi_cs_n spi_mosi}]
+unset_path_exceptions -hold -to [get_ports {spi_miso irq}]
+proc early_path {args} {
+  lindex [find_timing_paths -path_delay min -sort_by_slack {*}$args] 0
+}
+set early_input [early_path -fall_from [get_ports spi_sclk] -to [get_pins $first_d]]
+if {$early_input eq ""} {
+  fail "no early path from spi_sclk falling to $first_d"
+}
+set early_pad ""
+foreach point [get_property $early_input points] {
+  if {![[get_property $point pin] is_top_level_port]} {
+    set early_pad [get_property $point arrival]
+    break
+  }
+}
+if {$early_pad eq ""} {
+  fail "the early path from spi_sclk passes no pad cell"
+}
+set early_input_ns [expr {[point_arrival $early_input end] - $early_pad}]
+set hold_ns [sta::time_sta_ui [$early_input margin]]
+set early_output ""
+foreach edge {-rise_to -fall_to} {
+  set path [early_path -from [get_pins $launch_clock] $edge [get_ports spi_miso]]
+  if {$path eq ""} {
+    fail "no early path from $launch_clock to spi_miso ([string range $edge 1 end])"
+  }
+  set arrival [point_arrival $path end]
+  if {$early_output eq "" || $arrival < $early_output} {
+    set early_output $arrival
+  }
+}
+if {[[sta::find_clock core_clk] is_propagated]} {
+  lassign [clock_path $launch_clock min] launch_edge launch_early launch_pins
+  lassign [clock_path $first_clock max] capture_edge capture_late capture_pins
+  set common ""
+  foreach a $capture_pins b $launch_pins {
+    if {$a ne $b} {
+      break
+    }
+    set common $a
+  }
+  set early_shared 0.0
+  if {$common ne "" && $capture_edge eq $launch_edge} {
+    set early_shared [expr {[lindex [clock_path $common max $launch_edge] 1] - [lindex [clock_path $common min $launch_edge] 1]}]
+  }
+  set early_skew_ns [expr {$launch_early - $capture_late + $early_shared}]
+} else {
+  set launch_early 0.0
+  set early_skew_ns 0.0
+}
+set early_output_ns [expr {$early_output - $launch_early}]
+set early_figure [expr {$early_input_ns - $hold_ns + 2 * $period + $early_skew_ns + $early_output_ns}]
+set early_verdict [expr {$early_figure >= $min_bound ? "PASS" : "FAIL"}]
+
 # FIGURE
 set figure [expr {$input_ns + $setup_ns + $periods * $period + $skew_ns + $output_ns}]
 set verdict [expr {$figure <= $bound ? "PASS" : "FAIL"}]
@@ -231,9 +298,16 @@ puts "spi timing: first stage [get_full_name $first_clock], second [lindex $seco
 if {$common_pin ne ""} {
   puts [format "spi timing: clock paths part at %s, %.3f ns of shared derate removed" $common_pin $shared_ns]
 }
+set early_line [format "%-5s %-24s %7.3f %7.3f %2d x %6.3f %7.3f %7.3f %8.3f %8.3f  %s" $corner "earliest change" \
+  $early_input_ns [expr {-$hold_ns}] 2 $period $early_skew_ns $early_output_ns $early_figure $min_bound $early_verdict]
+puts "spi timing: $early_line"
 set file [open $output w]
 puts $file $line
+puts $file $early_line
 close $file
 if {$verdict ne "PASS"} {
   fail [format "spi_sclk falling to spi_miso valid %.3f ns is above %.3f ns" $figure $bound]
+}
+if {$early_verdict ne "PASS"} {
+  fail [format "spi_sclk falling to spi_miso change %.3f ns is below %.3f ns" $early_figure $min_bound]
 }
