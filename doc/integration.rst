@@ -580,10 +580,9 @@ Known limits
   the chroma burst unit's context ring, from ``context_ring[431]`` to ``context_ring[45]``. Every
   other corner has at least 3.4 ns. A slow part at high temperature and low supply has no more room
   than that at 108 MHz.
-* Release 1.6's layouts r39 and r40 are not signed off: the workload's power is 114.76 mW against
-  the goal of 112.0 mW. r39 also missed hold in shift on one scan input by 0.033 ns, which r40 meets.
-  Its functional setup margin at slow is 0.381 ns, on the ``spi_sclk`` input bound, and its hold at
-  fast 0.070 ns. The figures below are release 1.5's.
+* Release 1.6's layout r41 is not signed off. It meets every goal, with 107.27 mW on the workload
+  against 112.0 mW, but its sign-off failed on a stale row of the pending list. Its functional setup
+  margin at slow is 0.236 ns, and its hold at fast is 0.074 ns. The figures below are release 1.5's.
 * Hold at fast has 0.0545 ns in run r38 (0.035 ns in r37), from channel 4's line store to a burst
   accumulator register behind a clock gate. The gated registers are balanced to the ungated ones at
   slow and capture about 0.19 ns later at fast.

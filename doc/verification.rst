@@ -510,9 +510,12 @@ Coverage limits
 Mutants that no run catches
 ---------------------------
 
-Four mutants of the last mutant run leave every pin unchanged in all nine runs. We compared the lane,
-``spi_miso`` and ``irq`` pins cycle by cycle with and without each of them. The reasons follow from
-the RTL.
+The mutant draw of run r41's sign-off leaves four mutants that no run catches: the packer's PAL bit,
+the line store's early read, the mixer's lower bound and the lane reset's tag clear. The first three,
+and the angle engine's mutant below, were met in an earlier draw, when the bench had nine runs; we
+then compared the lane, ``spi_miso`` and ``irq`` pins cycle by cycle with and without each of them.
+The tag clear is new with the lane reset's repair. It was not compared at the pins; its reason below
+comes from reading the RTL. The reasons follow from the RTL.
 
 * The angle engine of the demodulator loads the line state of a job (``job_locked`` and the other
   ``job_`` registers) in its ``LOAD`` state. A mutant that also loads them in ``FINISH`` changes
@@ -527,6 +530,13 @@ the RTL.
   one third of the core rate. Where the writes limit the reads, both read each word in the same
   slot. The difference could only show as a lane running dry with an ``out_clk`` faster than the
   interface allows, which no run applies.
+* While a lane is held, the line store clears its pending start tag and moves the reader to the
+  first word not yet in memory. Without the clear, the tag stays pending with its pointer behind the
+  reader. The reader only meets that pointer again after 2,048 bytes, the pointer's range, and the
+  next line start, at most one line (1,920 bytes in 960H) later, writes a new tag first. Until then
+  the reader sends the same bytes with and without the clear, since the stale pointer lies behind
+  it. We found no input that makes the difference visible; a line start refused by a full backlog
+  right after the release could be one, and no run makes it.
 * The mixer's lower bound on the position of an output pair, ``position >= 0``, is read by Yosys as a
   comparison with a one-bit signed zero, and the mutant inverts that bit, which gives
   ``position >= -1``. The upper bound, ``position < 12'(half_active)``, compares without sign because
@@ -559,3 +569,6 @@ as it stood before, without channel 5's relock, passes.
      - pass, 99.40% of lines and 98.46% of branches
    * - Mutants
      - pass, 28 of 30 and 18 of 20 caught, with the four survivors above
+
+In r41's sign-off the mutants passed with 93.3% of 30 and 90.0% of 20 caught, and the four
+survivors named at the start of this section.

@@ -469,3 +469,14 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,268,681
+   * - `r41_release_1_6 <r41_release_1_6.html>`__
+     - 0c664a9 (flow), 0765e4a (sign-off), ``make signoff`` from a clean checkout
+     - GDS and the whole sign-off with the comb's and the low-pass's per-channel entries:
+       ``SIGNOFF FAIL`` on a stale pending row alone. Every goal met (power 107.27 mW against 112.0),
+       28 checks passed, every own check passed
+     - +0.236
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,297,543

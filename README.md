@@ -7,7 +7,7 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout of run r39, the decoder repairs (clean checkout at cbb8ff6), not signed off](runs/layout.png)
+![Routed layout of run r41, release 1.6 (clean checkout at 0c664a9), not signed off](runs/layout.png)
 
 **In work: release 1.6, the decoder repairs, not signed off.** It mends eight decoder defects seen at
 the pins (the PAL comb at sharp edges, the PAL switch and the subcarrier increment after a lock or
@@ -15,14 +15,16 @@ missing syncs, a release inside an H sync pulse, the clamp after an input stop, 
 and after a preload, and a long lane reset), bounds the SPI read path to the interface's 40 ns at
 10 pF, and clears the FIFOs' core sides synchronously on the soft resets. The specification lists
 each change with its reason (RTL freeze). The repairs add 488 registers, so the core is sized from
-its cells again, 623 rows where release 1.5 had 617, and the die is 2,847 x 3,096 um. Run r39
-(`make signoff` from a clean checkout at cbb8ff6, record `runs/r39_decoder_repairs.rst`) gave
-`SIGNOFF FAIL`: one scan input missed hold in shift by 0.033 ns at typical, and the workload's power
-is 114.76 mW against the goal of 112.0 mW, because the comb's new rings shift on every clock edge.
-Run r40 (f663609, the ECO's scan input margin mended, the stages from the ECO on and the whole
-sign-off again) meets hold in every mode and corner and fails on the power goal alone, which stands in
-`signoff/pending`. Every other check, goal and own check passed in r40, `check-spi-timing` at 38.797
-ns at slow and `check-soft-reset-clears` among them.
+its cells again, 626 rows where release 1.5 had 617, and the die is 2,847 x 3,108 um. Runs r39 and
+r40 (record `runs/r39_decoder_repairs.rst`) failed on the power goal, 114.76 mW against 112.0 mW,
+because the comb's rings shifted on every clock edge. The comb's histories and the chroma low-pass's
+delay lines are now per-channel entries, each written only on its channel's pairs behind a clock gate
+(fa72991, 0c664a9). Run r41 (`make signoff` from a clean checkout at 0c664a9, record
+`runs/r41_release_1_6.rst`) meets every goal: 107.27 mW on the workload, 14.39 mW of clock power,
+setup +0.236 ns at slow. 28 checks and every own check passed. Its verdict is still `SIGNOFF FAIL`,
+on one item: the pending list kept the power goal's row, and the command fails a row under which
+nothing fails. The list is now empty. Release 1.6 needs a passing `make signoff` and its release
+bars before it is signed off.
 
 **Signed off: release 1.5, a full-mask revision of release 1.4.** It keeps the die, pads, pinout,
 macro placement, RTL and bench. Each half's `core_clk` register tree is built to the plan that the
@@ -54,7 +56,8 @@ The changes since are listed with their reasons in the specification's RTL freez
 4e311f7 (unit reset release registers), d9a0006 (each macro's BIST fail bit), 0212fe8 (release 1.3's
 interrupt polarity bit, then a patch on a copy), b10c098 (release 1.4: that patch applied to `rtl/`,
 which `make check-release-source` compares with release 1.3's patched copy) and release 1.6's
-repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765 and 64b56d7).
+repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765 and 64b56d7) with the per-channel
+comb and low-pass entries (fa72991, 0c664a9).
 
 ## Releases
 
@@ -66,28 +69,28 @@ repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765 and 64b56d7).
 | 1.3 | 7348ee6 (flow), 99aaf39 (one-command target), b4e4a72 and 41cb727 (figures) | r24 (release 1.2's base and the revision from a clean checkout at 7348ee6) and the release run on its build; r25 (`make release-1.3` from a clean checkout at 99aaf39) | `SIGNOFF PASS` for the base and for the revision with the setup goal, and `SIGNOFF PASS` with `--release` on the revision, in both runs |
 | 1.4, full-mask revision of 1.3 (every mask new) | 354b3ab (flow), b0f3916 and 0f88203 (figures) | r37 (`make signoff` from a clean checkout at 354b3ab) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), 79c1514 and the commit that follows it (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
-| 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,096 um) | cbb8ff6 (flow), f663609 (scan input hold) | r39 (`make signoff` from a clean checkout at cbb8ff6), r40 (f663609, from the ECO on) | not signed off: `SIGNOFF FAIL` in r39 on hold in shift and the power goal, in r40 on the power goal alone |
+| 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,108 um) | 0c664a9 (flow), 0765e4a (sign-off) | r41 (`make signoff` from a clean checkout at 0c664a9); before it r39 and r40 at cbb8ff6 and f663609 | not signed off: `SIGNOFF FAIL` in r41 on a stale pending row alone, every goal met; in r39 and r40 on the power goal |
 
 ## Targets and results
 
 The figures are release 1.5's, from run r38 (record `runs/r38_release_1_5.rst`, figures in
 `runs/signoff.csv`, stage timing in `runs/r38_stage_timing.txt`), the last signed-off layout.
-`runs/index.rst` lists every run. The repairs' layout r39 changes these (from its sign-off's
-report and own checks; the record has the whole before-and-after table):
+`runs/index.rst` lists every run. Release 1.6's layout r41 changes these. The figures come from its
+sign-off's report and own checks, and the record has the before-and-after table against r40:
 
-| Target | Specification | Measured in r39 (release 1.6, not signed off) |
+| Target | Specification | Measured in r41 (release 1.6, not signed off) |
 |---|---|---|
-| Power on the workload | at most 112.0 mW | 114.76 mW, missed (sequential power +2.97 mW over r38) |
-| Clock power | at most 15.8 mW | 15.54 mW |
-| Core clock, setup at slow | goal 0.185 ns | +0.381 ns, the `spi_sclk` bound; registers +0.429 ns |
-| Hold at slow, typical and fast | no negative slack | func +0.242 / +0.135 / +0.070 ns; shift -0.033 ns at typical and -0.032 ns at fast, missed (one scan input); in r40 met in every mode, +0.070 ns at fast |
-| SPI read, `spi_sclk` falling to `spi_miso` valid at 10 pF (own check) | at most 40 ns | 38.797 / 34.686 / 32.505 ns at slow / typical / fast |
+| Power on the workload | at most 112.0 mW | 107.27 mW (r39 and r40: 114.76 mW); SRAMs 9.40 mW, an estimate on the kit's typical model |
+| Clock power | at most 15.8 mW | 14.39 mW |
+| Core clock, setup at slow | goal 0.185 ns | +0.236 ns in func and bist |
+| Hold at slow, typical and fast | no negative slack | +0.206 / +0.131 / +0.074 ns, worst of the three modes |
+| SPI read, `spi_sclk` falling to `spi_miso` at 10 pF (own check) | valid at most 40 ns, change at least 18 ns | valid 38.774 / 34.671 / 32.495 ns, change 28.300 / 24.484 / 22.601 ns at slow / typical / fast |
 | Soft reset clears (own check) | no `core_clk` register reached through a clear arc alone but a synchronizer's first stage | none (32 first stages, 96 pins by timed paths) |
-| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.320 ns |
-| Utilization | 56% | 57.6% placed (CI), 59.5% after the ECO |
-| Die | at most 9,115,000 um2 | 2,847 x 3,096 um, 8,814,312 um2 |
-| Cell count | locked limit 64,000 | 56,072 in synthesis, 11,465 registers, 66,321 placed cells, 1,268,643 um2 |
-| IR and EM at 1.25x | under 2% and 60% | 0.37%; EM worst 33.9% |
+| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.279 ns over 10,549 registers |
+| Utilization | 56% | 58% placed, 59.8% after the ECO |
+| Die | at most 9,115,000 um2 | 2,847 x 3,108 um, 8,848,476 um2 |
+| Cell count | locked limit 64,000 | 57,542 in synthesis, 11,471 registers, 68,485 placed cells, 1,297,543 um2 |
+| IR and EM at 1.25x | under 2% and 60% | 0.36%; EM worst 34.1% |
 | DRC and LVS | clean with the kit's whole deck | DRC clean with the extra rules, LVS passes |
 | Bench, coverage, mutants, gate simulation | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 99.4%, branches 98.6%; mutants 93.3% and 90.0%; gate simulation 24 of 24 |
 
@@ -130,8 +133,9 @@ Release 1.5's figures, from r38:
 
 ## Closed and open
 
-Open for release 1.6 (`signoff/pending`): the power goal (114.76 mW in r39 and r40). The scan
-input's hold in shift (-0.033 ns in r39) is met in r40 with the margin of f663609. One mutant of the lane reset's
+Open for release 1.6: a passing `make signoff` with the empty pending list, then its release bars
+and fingerprint. r41 met every goal and failed only on the power goal's stale pending row. The scan
+input's hold in shift (-0.033 ns in r39) is met in r40 and r41 with the margin of f663609. One mutant of the lane reset's
 repair survives (the tag clear while a lane is held), and the bench case of the increment repair never
 shows the lasting offset that the defect report describes (record `runs/r39_decoder_repairs.rst`).
 
