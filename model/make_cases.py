@@ -128,6 +128,14 @@ NTSC_960_FAST_LOCKED = stream(22, "NTSC 960H, 100% bars, 1% fast with its subcar
                               stimulus.Camera("ntsc", "960h", rate=1.01, line=110, subcarrier_locked=True), 0, 33)
 NTSC_960_SLOW_LOCKED = stream(23, "NTSC 960H, 100% bars, 1% slow with its subcarrier",
                               stimulus.Camera("ntsc", "960h", rate=0.99, line=120, subcarrier_locked=True), 0, 34)
+NTSC_960_75_CLEAN = stream(24, "NTSC 960H, 75% bars, nominal rate", stimulus.Camera("ntsc", "960h", amplitude=75.0, line=140),
+                           0, 35, noise=False)
+PAL_960_75_CLEAN = stream(25, "PAL 960H, 75% bars, nominal rate", stimulus.Camera("pal", "960h", amplitude=75.0, line=150),
+                          0, 36, noise=False)
+NTSC_720_75_CLEAN = stream(26, "NTSC 720H, 75% bars, nominal rate", stimulus.Camera("ntsc", "720h", amplitude=75.0, line=160),
+                           0, 37, noise=False)
+PAL_720_75_CLEAN = stream(27, "PAL 720H, 75% bars, nominal rate", stimulus.Camera("pal", "720h", amplitude=75.0, line=170),
+                          0, 38, noise=False)
 
 _stream_cache = {}
 
@@ -185,6 +193,8 @@ class Run:
     end_word: int = 0
     watchdog_us: int = 0
     withheld: dict = field(default_factory=dict)   # per channel, bytes of a cut line that is never sent
+    first_line_match: int = None       # codes by which each segment's first line may differ from the next ones
+    first_line_from: int = 1           # the first segment so held
 
 
 def code_at(run, channel, word):
@@ -606,11 +616,56 @@ def expected_channel(run, channel, config):
             records.extend(body)
         notes.append("segment %d: %d alternatives of %s lines, %d required, %d colour checked"
                      % (number, len(alternatives), "/".join(str(len(m)) for m in alternatives), required, coloured))
+    if run.first_line_match is not None:
+        notes.append(first_line_note(run, channel, segments))
     notes.extend(field_notes(run, channel, segments))
     if colour_errors:
         notes.append("the model's colour bar signs are wrong on %d checked lines (segment, alternative, line): %s"
                      % (len(colour_errors), colour_errors[:6]))
     return records, notes
+
+
+def bar_middles(count):
+    """Byte positions in the middle half of each of the eight equal bars of a line, whole pairs."""
+    positions = []
+    for k in range(8):
+        low = (4 * k + 1) * count // 32
+        high = (4 * k + 3) * count // 32
+        positions.extend(range(low - low % 4, high - high % 4))
+    return positions
+
+
+def first_line_note(run, channel, segments):
+    """Holds the first complete line of every segment from run.first_line_from on to the next
+    FIRST_LINE_NEXT lines of its alternative: in the middle half of every bar, no byte of the first line may differ from a later
+    line by more than the later lines differ among themselves, plus run.first_line_match codes."""
+    worst = []
+    for number, (alternatives, _, _) in enumerate(segments):
+        if number < run.first_line_from:
+            continue
+        for alternative, members in enumerate(alternatives):
+            lines = [line for line, _ in members if not line.short][:FIRST_LINE_NEXT + 1]
+            if len(lines) < FIRST_LINE_NEXT + 1:
+                raise ValueError("%s channel %d segment %d alternative %d: %d complete lines, %d needed"
+                                 % (run.name, channel, number, alternative, len(lines), FIRST_LINE_NEXT + 1))
+            positions = bar_middles(len(lines[0].data))
+
+            def difference(one, other):
+                return max(abs(one.data[p] - other.data[p]) for p in positions)
+
+            first = max(difference(lines[0], later) for later in lines[1:])
+            spread = max(difference(one, other) for k, one in enumerate(lines[1:], 1) for other in lines[k + 1:])
+            if first > spread + run.first_line_match:
+                raise ValueError("%s channel %d segment %d alternative %d: the first line sent differs from the next "
+                                 "%d by %d codes, and they differ among themselves by %d"
+                                 % (run.name, channel, number, alternative, FIRST_LINE_NEXT, first, spread))
+            worst.append((first, spread))
+    return "first line of %d segments within %d codes of the next %d lines, which differ by up to %d" % (
+        len(worst), max(f for f, _ in worst), FIRST_LINE_NEXT, max(s for _, s in worst))
+
+
+# Lines after the first one that the first line sent after a release is held to
+FIRST_LINE_NEXT = 3
 
 
 def lane_tag(line):
@@ -893,7 +948,8 @@ def run_standard():
 
 def run_resets_local():
     feeds = [camera_feed(NTSC_960, 350 * c) for c in range(6)]
-    b = Builder("resets_local", "each lane reset and each channel reset alone in mid-traffic", feeds, [2] * 6)
+    b = Builder("resets_local", "each lane reset and each channel reset alone in mid-traffic, then channel resets "
+                "released 0.5 to 1.2 us before an H sync in every format", feeds, [2] * 6)
     b.start()
     s = b.script
     rounds = [(0, (3, 5)), (1, (0, 4)), (2, (1, 2))]
@@ -917,7 +973,9 @@ def run_resets_local():
         s.add("settle", lane_mask & ~channel_mask)
         s.wait(int(s.word) + 2 * NTSC_LINE)
         s.add("settle", channel_mask)
-    return b.finish(SIGNAL_WORD + int(19.5 * NTSC_LINE), locked_checks())
+    s.wait(SIGNAL_WORD + int(19.5 * NTSC_LINE))
+    relock_part(b, 2)
+    return b.finish(int(s.word) + NTSC_LINE, locked_checks())
 
 
 # Lane 0 held in reset for 132 us, about two lines, from 40 bytes before the end of a line of channel
@@ -1583,6 +1641,54 @@ def run_picture_lock():
         s.add("stream", channel << 24 | number, start, -1, note="channel %d camera replaced" % channel)
     b.load("step", 1, STEP_ONE)
     return b.finish(SIGNAL_WORD + shift + int(16.5 * NTSC_LINE), locked_checks())
+
+
+# RELEASES BEFORE AN H SYNC
+# Noise-free cameras at their nominal rates and the expected AFE codes, in the four formats. Each
+# channel is reset twice, and each release takes effect RELOCK_LEADS words (0.5 to 0.55 us and 1.1 to
+# 1.17 us) before the leading edge of the camera's next H sync. In the middle half of every bar, the
+# first line sent after a release may differ from the next three by no more than they differ among
+# themselves plus RELOCK_MATCH codes.
+RELOCK_STD = [2, 3, 0, 1, 2, 1]
+RELOCK_STREAMS = [NTSC_960_75_CLEAN, PAL_960_75_CLEAN, NTSC_720_75_CLEAN, PAL_720_75_CLEAN, NTSC_960_75_CLEAN,
+                  PAL_720_75_CLEAN]
+RELOCK_LEADS = (20, 42)
+RELOCK_MATCH = 2
+RELOCK_LINES = 7
+
+
+def relock_part(b, first_segment):
+    """Every channel, held in reset, gets a noise-free camera in its format, and each of its releases
+    takes effect a lead of RELOCK_LEADS before the camera's next H sync. Each release starts a segment,
+    from first_segment on, whose first line is held to the next ones."""
+    s = b.script
+    std = RELOCK_STD
+    b.run.first_line_match = RELOCK_MATCH
+    b.run.first_line_from = first_segment
+    feeds = None
+    for lead in RELOCK_LEADS:
+        s.add("disturb", 0x3F, 0, note="channel windows")
+        cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
+                for c in range(6)]
+        if feeds is None:
+            switch = int(math.ceil(s.word))
+            s.wait(switch)
+            feeds = [Feed(switch, number, CAMERA_PHASE + 330 * c - switch) for c, number in enumerate(RELOCK_STREAMS)]
+            for c, feed in enumerate(feeds):
+                b.run.feeds[c].append(feed)
+                s.add("stream", c << 24 | feed.stream, feed.start, -1,
+                      note="channel %d: noise-free camera, standard %d" % (c, std[c]))
+        for c in range(6):
+            target = next_line_start(feeds[c], int(s.word) + 100) - lead
+            write_acting_at(s, target, lambda effect: [w for _, w in release_candidates(0, effect, c)])
+            release = s.write(channel_register(c, CHANNEL_CONTROL), std[c],
+                              note="release channel %d, %d words before its H sync leading edge" % (c, lead))
+            change = [None] * 6
+            change[c] = std[c]
+            b.event("context", release_candidates(cuts[c], release, c), channels=1 << c, std=change)
+        s.wait(int(s.word) + 4 * NTSC_LINE)
+        s.add("settle", 0x3F)
+        s.wait(int(s.word) + (RELOCK_LINES - 4) * NTSC_LINE)
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,

@@ -90,8 +90,9 @@ class FrontEnd:
     def pause(self):
         """Sync state after a clear or a pause of the turns: inside a pulse that ends with no class, so
         that a pulse cut by the release or restart is neither timed nor classed, and the clamp window
-        waits for a full H sync."""
+        waits for a full H sync. The low-pass restarts at the first sample of the next turn."""
         self.level = LEVEL_RESET_TIP
+        self.restart = True
         self.in_pulse = True
         self.after_hsync = False
         self.count = COUNT_MAX
@@ -99,7 +100,7 @@ class FrontEnd:
     def turn(self, a, b):
         # Sync low-pass
         y0 = self.level
-        y1 = y0 - (y0 >> 3) + a
+        y1 = a << 3 if self.restart else y0 - (y0 >> 3) + a
         y2 = y1 - (y1 >> 3) + b
         threshold = (self.blank + self.tip + 1) >> 1
         release = threshold + HYSTERESIS
@@ -144,6 +145,7 @@ class FrontEnd:
 
         # Context update
         self.level = y2
+        self.restart = False
         self.in_pulse = pulse_b
         if enter:
             self.after_hsync = False

@@ -131,6 +131,7 @@ module frontend (
     logic        after_hsync;
     logic [7:0]  count;
     logic        armed;
+    logic        restart;
   } context_t;
 
   // Six ring registers advance every cycle, so a channel's context meets its next turn at the head
@@ -147,7 +148,8 @@ module frontend (
   // register. The entry in ring_5 belongs to the channel of the current slot, and its clear is
   // sampled then. A cleared or paused context starts inside a pulse of no class, so that a pulse
   // cut by the release or the restart is neither timed nor classed, and the clamp window waits
-  // for a full H sync.
+  // for a full H sync. Its low-pass restarts at the first sample of its next valid turn, so that
+  // the slicer follows the camera from then on.
   logic         clear_6;
   logic         channel_clear_6;
   logic         channel_clear_1;
@@ -162,6 +164,7 @@ module frontend (
     end
     if (clear_6 | rotation_pause) begin
       context_6.level = RESET_TIP;
+      context_6.restart = 1'b1;
       context_6.in_pulse = 1'b1;
       context_6.after_hsync = 1'b0;
       context_6.count = 8'd255;
@@ -190,7 +193,11 @@ module frontend (
   logic [7:0]   count_now_1;
 
   always_comb begin
-    level_a_1 = ring_head.level - {3'd0, ring_head.level[12:3]} + {3'd0, issue_a};
+    if (ring_head.restart) begin
+      level_a_1 = {issue_a, 3'd0};
+    end else begin
+      level_a_1 = ring_head.level - {3'd0, ring_head.level[12:3]} + {3'd0, issue_a};
+    end
     threshold_sum_1 = {1'b0, ring_head.blank} + {1'b0, ring_head.tip} + 14'd1;
     threshold_1 = threshold_sum_1[13:1];
     blank_round_1 = {1'b0, ring_head.blank} + 14'd4;
@@ -338,6 +345,7 @@ module frontend (
         context_3.tip = ring_3.tip + 13'(tip_error_3 >>> 3);
       end
       context_3.level = level_b_3;
+      context_3.restart = 1'b0;
       context_3.in_pulse = pulse_b_3;
       if (enter_3) begin
         context_3.after_hsync = 1'b0;

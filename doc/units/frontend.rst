@@ -59,7 +59,8 @@ Turn processing
 
 Sync low-pass
    A one-pole low-pass, run once per sample, ``y = y - (y >> 3) + code``. The level ``y`` is an unsigned
-   13-bit value in eighths of an AFE code. Chroma at 3.58 MHz passes with a gain of about 0.2, so
+   13-bit value in eighths of an AFE code. The first sample after a clear or a pause of the turns loads
+   ``y = code << 3`` instead, the low-pass's settled value for that code. Chroma at 3.58 MHz passes with a gain of about 0.2, so
    saturated colours stay clear of the slicing level.
 
 Slicing level
@@ -114,6 +115,7 @@ Field            Bits   Reset        Contents
 ``after_hsync``  1      0            the last pulse was an H sync, ``count`` times the clamp window
 ``count``        8      255          turns since the pulse began or the H sync ended, saturating
 ``armed``        1      0            an H sync was seen since the last broad pulse
+``restart``      1      1            the next valid turn loads the low-pass from its first sample
 ================ ====== ============ ===============================================================
 
 The reset values are written as an entry moves from the last ring register into the head, one cycle
@@ -121,15 +123,20 @@ before the entry's turn. This happens in the six cycles after ``rst_n`` and when
 bit of ``ch_clear`` was high two cycles before the turn. Stage 1 then starts from a plain register,
 with no clear in front of its arithmetic. Turns of a cleared channel leave with ``fe_valid`` low.
 
-A cleared context starts inside a pulse, with the level at the sync tip and ``count`` saturated, so
-that pulse ends with no class. A pulse that the release cuts therefore gives neither an edge nor an H
-sync, and the first full-width H sync after it is the first that the resampler sees. When the input
-is at blanking or picture at the release, the level leaves the pulse within about four turns.
+A cleared context starts inside a pulse, with ``count`` saturated, so that pulse ends with no class.
+A pulse that the release cuts therefore gives neither an edge nor an H sync, and the first full-width
+H sync after it is the first that the resampler sees. The low-pass starts from the first sample of
+the first valid turn, so it follows the camera from then on: when the input is at blanking or picture
+at the release, the level leaves the pulse in that turn, and the leading edge of the next H sync is
+timed as on any later line, however soon after the release it comes. The edge is timed against the
+reset levels, a sync tip of 16 and blanking of 240 codes, which the clamp and tip windows then track
+from that pulse on.
 
 A pause of the turns lets the camera run on while the counter stands still, so after it the clamp
 window would lie elsewhere in the line. Every rotation that is skipped after the first one of an
-underflow (an ``afe_clk`` stop, ``AFE_RESET``) therefore loads ``level``, ``in_pulse``, ``after_hsync``
-and ``count`` of all six channels with their reset values and keeps ``blank``, ``tip`` and ``armed``.
+underflow (an ``afe_clk`` stop, ``AFE_RESET``) therefore loads ``level``, ``in_pulse``, ``after_hsync``,
+``count`` and ``restart`` of all six channels with their reset values and keeps ``blank``, ``tip`` and
+``armed``, so the first edge after the restart is timed by a low-pass that starts from the input.
 The clamp window then waits for the next full H sync, so the blanking level is not taken from
 picture, and a pulse cut by the restart is ignored as after a clear. The single rotation that an
 ``afe_clk`` slightly slow skips loses no sample and leaves the state as it is.
