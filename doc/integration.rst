@@ -228,7 +228,9 @@ Bring-up register sequence
 3. If the camera's rates are known, preload the resampler step (``CHC_STEP0`` to ``CHC_STEP2``) and the
    subcarrier increment (``CHC_NCO0`` to ``CHC_NCO2``), least significant byte first. Write all three
    bytes of one preload before any byte of another. Without a step preload, a camera off its nominal
-   line rate decodes right only from about the seventh line sent after each lock.
+   line rate decodes right only from about the seventh line sent after each lock. The step preload
+   usually lands after the channel has relocked from the standard write of step 2, which takes one
+   line, so it too is right only from about the seventh line after it (see Preloads in the interface).
 4. Write ``IRQ_ENABLE`` (0x05) with the events the host wants: loss of line lock per channel (bits 0 to
    5), input underflow (bit 6) and BIST done (bit 7).
 5. Optionally run memory BIST before video starts, as under Memory BIST below (189.9 us).

@@ -610,6 +610,10 @@ the specification.
 The loops run freely after the load, so a preload sets the starting point from which the channel
 locks. A channel whose context is reset starts from its standard's nominal step and increment.
 
+A step preload that lands after the channel has locked changes the step in mid-line. That line runs on
+two steps, and the lines sent are right again from about the seventh line after the preload. A right
+first line after a lock needs the step loaded before the lock.
+
 CHC_STATUS
 ~~~~~~~~~~
 

@@ -283,8 +283,10 @@ Acquisition
 Each separated line is demodulated with the burst of its own grid line, so the hue needs no settling
 time. A camera whose subcarrier is locked to its line rate at the standard's ratio decodes correctly
 from the first line that the lane sends after a lock or relock, with the nominal increment or with a
-loaded one, as long as the camera runs at its nominal line rate or its step is preloaded. In PAL that
-line's switch is decided by the burst of the line after it. The frequency loop adjusts the increment
+loaded one, as long as the camera runs at its nominal line rate or its step is preloaded before the
+lock. A step preload that lands after the channel has locked changes the step in mid-line, and the
+lines sent are right again from about the seventh line after it. In PAL the first line's switch is
+decided by the burst of the line after it. The frequency loop adjusts the increment
 from the second pair of measured and realigned lines on.
 
 Without a step preload, a camera off its nominal line rate is right only from about the seventh line
