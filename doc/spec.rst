@@ -1412,3 +1412,9 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
        chroma_demod, Context and clear)
      - The power check of r39 and r40: 114.76 mW on the workload against the 112.0 mW goal, with
        11.16 mW in the 1,734 ring registers of the two units
+   * - 3eae4cb
+     - The first valid turn of a cleared or paused front end context loads the sync low-pass with its
+       first sample (see frontend, Context)
+     - The relock part of ``resets_local``: a release 0.5 to 1.2 us before an H sync timed that
+       sync's edge on a low-pass still rising from the sync tip, and the first line sent was combed
+       with the misplaced relock line

@@ -115,7 +115,9 @@ Scoreboard
 
 The expected lines of a channel are listed in order, each with its F and V bits, length, CRC and first
 and last 16 bytes. A received line must match the next expected line. Every camera line carries
-noise, so no two lines have the same CRC, and a repeated or stale line cannot pass.
+noise, so no two lines have the same CRC, and a repeated or stale line cannot pass. The lines of the
+noise-free cameras of ``resets_local`` and ``picture_lock`` can repeat, so a repeated line there is
+caught only by the count of lines in its segment.
 
 Where the bench cannot know the exact sample at which a reset takes effect, the model computes each
 candidate, and the scoreboard follows every candidate whose lines match until one remains. Candidates
@@ -162,7 +164,7 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
 (625 lines of 64 us), sampled at 36 MSa/s in AFE codes (sync tip 16, blanking 240, white 800).
 
 * Colour bars are 100% saturated (100/0/100/0), or 75% (75/0/75/0) on the relocked PAL cameras of
-  ``picture_lock``, from white to black, with NTSC at no setup. They fill the decoder's active window
+  ``picture_lock`` and the noise-free cameras of ``resets_local``, from white to black, with NTSC at no setup. They fill the decoder's active window
   of the camera's format, which is the content timing of 960H or 720H, and are cut to the standard's
   picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
 * The block cameras of ``picture_lock`` show black and 90% white blocks of 2.56 us instead, black
@@ -230,10 +232,16 @@ Runs
        hold all lanes in reset once, which opens a disturbance window of three lines on every channel.
      - R7
    * - ``resets_local``
-     - six 960H NTSC
+     - six 960H NTSC, then noise-free 75% bars in 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC
+       and 720H PAL
      - Three rounds, each with one lane reset and two channel resets on other lanes. Every lane and
        every channel is reset once in mid-traffic, the undisturbed channels match without allowance,
-       and the reset channels match their new segment after the release.
+       and the reset channels match their new segment after the release. Then every channel is held
+       in reset, gets its noise-free camera, and is released twice, so that the release takes effect
+       0.5 to 0.55 us and then 1.1 to 1.17 us before the leading edge of the camera's next H sync. The
+       case generator holds the first line sent after each release to the next three: in the middle
+       half of every bar, no byte may differ from theirs by more than those lines differ among
+       themselves plus two codes.
      - R1
    * - ``resets_global``
      - six 960H NTSC
@@ -324,8 +332,8 @@ Run lengths
      - 1.04 ms
      - 14
    * - ``resets_local``
-     - 1.32 ms
-     - 16 to 17, in two segments
+     - 2.91 ms
+     - 24 to 31, in four segments
    * - ``resets_global``
      - 1.20 ms
      - 14, in two segments
@@ -349,8 +357,8 @@ The sign-off command takes twelve runs at most, so ``restarts`` and ``picture_lo
 parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
 another, and parts on different channels overlap. The scoreboard keeps four segments of expected
 lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
-alternatives instead. The twelve runs of ``design.json`` simulate 20.3 ms together. The Verilator
-build of the kit's models simulates about 450 us a second on an idle core, which gives about 45 s
+alternatives instead. The twelve runs of ``design.json`` simulate 21.9 ms together. The Verilator
+build of the kit's models simulates about 450 us a second on an idle core, which gives about 49 s
 for all twelve, 20 s of them for ``restarts`` and ``picture_lock``.
 
 Whole-field run
