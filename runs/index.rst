@@ -480,3 +480,14 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,297,543
+   * - `r42_release_1_6 <r42_release_1_6.html>`__
+     - 3eae4cb, ``make signoff`` from a clean checkout
+     - GDS and the whole sign-off with the sync low-pass's restart: ``SIGNOFF PASS`` with every goal
+       (power 107.13 mW against 112.0), and ``SIGNOFF PASS`` with ``--release``; every own check
+       passed. Release 1.6
+     - +0.300
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,297,260
