@@ -43,8 +43,12 @@ class Comb:
 
         if grid["line_start"]:
             self.older ^= 1
-            # A relock starts its line away from index 0 and leaves the line before it cut short
-            self.lines_held = 1 if grid["x"] != 0 else min(3, self.lines_held + 1)
+            # A relock starts its line away from index 0 and leaves the line before it cut short. After
+            # a clear the count waits for the first relock.
+            if grid["x"] != 0:
+                self.lines_held = 1
+            elif self.lines_held != 0:
+                self.lines_held = min(3, self.lines_held + 1)
             self.previous_tags = self.line_tags
             self.line_tags = (grid["field"], grid["vblank"], grid["line"], std)
 

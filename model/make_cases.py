@@ -136,6 +136,14 @@ NTSC_720_75_CLEAN = stream(26, "NTSC 720H, 75% bars, nominal rate", stimulus.Cam
                            0, 37, noise=False)
 PAL_720_75_CLEAN = stream(27, "PAL 720H, 75% bars, nominal rate", stimulus.Camera("pal", "720h", amplitude=75.0, line=170),
                           0, 38, noise=False)
+NTSC_960_75_LOW = stream(28, "NTSC 960H, 75% bars, nominal rate, signal at 80%",
+                         stimulus.Camera("ntsc", "960h", amplitude=75.0, line=140, gain=0.8), 0, 39, noise=False)
+PAL_960_75_LOW = stream(29, "PAL 960H, 75% bars, nominal rate, signal at 80%",
+                        stimulus.Camera("pal", "960h", amplitude=75.0, line=150, gain=0.8), 0, 40, noise=False)
+NTSC_720_75_LOW = stream(30, "NTSC 720H, 75% bars, nominal rate, signal at 80%",
+                         stimulus.Camera("ntsc", "720h", amplitude=75.0, line=160, gain=0.8), 0, 41, noise=False)
+PAL_720_75_LOW = stream(31, "PAL 720H, 75% bars, nominal rate, signal at 80%",
+                        stimulus.Camera("pal", "720h", amplitude=75.0, line=170, gain=0.8), 0, 42, noise=False)
 
 _stream_cache = {}
 
@@ -941,7 +949,7 @@ def run_standard():
     s.write(IRQ_STATUS, 0x04, note="clear the loss of sync")
     s.read(IRQ_STATUS, 0x00)
     s.add("irq", 0)
-    s.wait(switch + 4 * NTSC_LINE)
+    s.wait(switch + 5 * NTSC_LINE)
     s.add("settle", 1 << 2)
     return b.finish(SIGNAL_WORD + 15 * NTSC_LINE, locked_checks())
 
@@ -954,7 +962,7 @@ def run_resets_local():
     s = b.script
     rounds = [(0, (3, 5)), (1, (0, 4)), (2, (1, 2))]
     for number, (lane, channels) in enumerate(rounds):
-        s.wait(SIGNAL_WORD + int((4.4 + 5 * number) * NTSC_LINE))
+        s.wait(SIGNAL_WORD + int((4.4 + 6 * number) * NTSC_LINE))
         lane_mask = 3 << 2 * lane
         channel_mask = sum(1 << c for c in channels)
         s.add("disturb", lane_mask, 1, note="lane %d window, framing relaxed" % lane)
@@ -971,9 +979,9 @@ def run_resets_local():
         s.read(CHIP_ID, 0x56, note="access right after the releases")
         s.wait(int(s.word) + 2 * NTSC_LINE)
         s.add("settle", lane_mask & ~channel_mask)
-        s.wait(int(s.word) + 2 * NTSC_LINE)
+        s.wait(int(s.word) + 3 * NTSC_LINE)
         s.add("settle", channel_mask)
-    s.wait(SIGNAL_WORD + int(19.5 * NTSC_LINE))
+    s.wait(SIGNAL_WORD + int(22.5 * NTSC_LINE))
     relock_part(b, 2)
     return b.finish(int(s.word) + NTSC_LINE, locked_checks())
 
@@ -1001,11 +1009,11 @@ def run_resets_global():
     b.event("start", [(assert_word, assert_word + 40 + AFE_RESET_LATENCY)])
     s.read(CHIP_ID, 0x56, note="access in the first cycle after rst_n")
     s.read(STATUS, 0x00)
-    s.wait(assert_word + 4 * NTSC_LINE)
+    s.wait(assert_word + 5 * NTSC_LINE)
     s.add("settle", 0x3F)
 
     # AFE soft reset held for one line, so the syncs return inside the loop's window
-    afe_word = SIGNAL_WORD + int(10.4 * NTSC_LINE)
+    afe_word = SIGNAL_WORD + int(11.4 * NTSC_LINE)
     s.wait(afe_word)
     s.add("disturb", 0x3F, 0, note="every channel")
     cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
@@ -1016,7 +1024,7 @@ def run_resets_global():
     b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
     s.wait(afe_word + 4 * NTSC_LINE)
     s.add("settle", 0x3F)
-    return b.finish(SIGNAL_WORD + int(17.5 * NTSC_LINE), locked_checks())
+    return b.finish(SIGNAL_WORD + int(18.5 * NTSC_LINE), locked_checks())
 
 
 def run_afe_clock():
@@ -1103,9 +1111,9 @@ def run_bist():
     s.add("irq", 1)
     s.write(IRQ_STATUS, 0xFF)
     s.add("irq", 0)
-    s.wait(int(release) + 4 * NTSC_LINE)
+    s.wait(int(release) + 5 * NTSC_LINE)
     s.add("settle", 0x3F)
-    return b.finish(int(release) + int(7.5 * NTSC_LINE), locked_checks())
+    return b.finish(int(release) + int(8.5 * NTSC_LINE), locked_checks())
 
 
 # Underflow bit of IRQ_STATUS, and an afe_clk stop long enough to empty the eight-word input FIFO
@@ -1279,7 +1287,7 @@ PAUSE_WORDS = NTSC_LINE + 144
 # A PAL relock has no burst on its relock line, so the first line sent has no measured line before
 # it. Each channel is reset twice, at phases where the camera's V switch falls either way, and every
 # release takes effect outside the camera's H sync.
-PAL_RELOCKS = [(c, 3.3 + 0.3 * c) for c in range(6)] + [(c, 8.2 + 0.35 * c) for c in range(6)]
+PAL_RELOCKS = [(c, 3.3 + 0.3 * c) for c in range(6)] + [(c, 9.2 + 0.35 * c) for c in range(6)]
 PAL_SYNC_CLEAR = (-200, 600)
 
 
@@ -1414,9 +1422,9 @@ def run_restarts():
     b.event("start", [(assert_word, release_word + AFE_RESET_LATENCY)])
     s.read(CHIP_ID, 0x56, note="access in the first cycle after rst_n")
     s.read(STATUS, 0x00)
-    s.wait(release_word + int(5.5 * NTSC_LINE))
+    s.wait(release_word + int(6.5 * NTSC_LINE))
     s.add("settle", 0x3F)
-    s.wait(release_word + int(10.5 * NTSC_LINE))
+    s.wait(release_word + int(11.5 * NTSC_LINE))
 
     # STEP AND NCO PRELOADS ACROSS RESETS
     # Six 720H NTSC cameras, as from the signal word on, moved by an even number of words. Each part
@@ -1442,11 +1450,11 @@ def run_restarts():
     for c, cut in enumerate(cuts):
         release = s.write(channel_register(c, CHANNEL_CONTROL), 0x00, note="release channel %d" % c)
         b.event("context", release_candidates(cut, release, c), channels=1 << c, std=[0] * 6)
-    s.wait(SIGNAL_WORD + shift + int(5.6 * NTSC_LINE))
+    s.wait(SIGNAL_WORD + shift + int(6.6 * NTSC_LINE))
     s.add("settle", 0x3F)
 
     # Preloads written while the AFE domain is held for one line are taken as written
-    afe_word = SIGNAL_WORD + shift + int(5.8 * NTSC_LINE)
+    afe_word = SIGNAL_WORD + shift + int(6.8 * NTSC_LINE)
     s.wait(afe_word)
     s.add("disturb", 0x3F, 0, note="every channel")
     cut = s.write(CONTROL, 0x01, note="hold the AFE domain in reset")
@@ -1464,7 +1472,7 @@ def run_restarts():
 
     # Channels released while the AFE domain is held wait for their first turn, and channel 0 keeps a
     # preload written meanwhile
-    afe_word = SIGNAL_WORD + shift + 9 * NTSC_LINE
+    afe_word = SIGNAL_WORD + shift + 10 * NTSC_LINE
     s.wait(afe_word)
     s.add("disturb", 0x3F, 0, note="every channel")
     cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04, note="hold channel %d in reset" % c) for c in range(6)]
@@ -1478,12 +1486,12 @@ def run_restarts():
     s.read(STATUS, 0x01, 0x01, note="underflow from the AFE reset")
     s.write(STATUS, 0x01)
     b.event("afe_reset", [(int(cut) + k, int(release) + j) for k in range(-5, 0) for j in range(0, 3)])
-    s.wait(afe_word + int(5.5 * NTSC_LINE))
+    s.wait(afe_word + int(6.5 * NTSC_LINE))
     s.add("settle", 0x3F)
-    return b.finish(SIGNAL_WORD + shift + int(15.5 * NTSC_LINE), locked_checks())
+    return b.finish(SIGNAL_WORD + shift + int(17.5 * NTSC_LINE), locked_checks())
 
 
-LANE_AFTER_RELEASE = 5
+LANE_AFTER_RELEASE = 6
 
 
 def lane_reset(b, feed):
@@ -1540,7 +1548,7 @@ def run_picture_lock():
                       note="hold channel %d in reset" % channel)
         release = s.write(channel_register(channel, CHANNEL_CONTROL), std[channel], note="release channel %d" % channel)
         b.event("context", release_candidates(cut, release, channel), channels=1 << channel)
-        settles.append((int(release) + 4 * PAL_LINE, channel))
+        settles.append((int(release) + 5 * PAL_LINE, channel))
         settles.sort()
     for word, channel in settles:
         s.wait(word)
@@ -1644,40 +1652,46 @@ def run_picture_lock():
 
 
 # RELEASES BEFORE AN H SYNC
-# Noise-free cameras at their nominal rates and the expected AFE codes, in the four formats. Each
-# channel is reset twice, and each release takes effect RELOCK_LEADS words (0.5 to 0.55 us and 1.1 to
-# 1.17 us) before the leading edge of the camera's next H sync. In the middle half of every bar, the
-# first line sent after a release may differ from the next three by no more than they differ among
-# themselves plus RELOCK_MATCH codes.
+# Noise-free cameras at their nominal rates, in the four formats. Each channel is reset twice, and
+# each release takes effect a lead of 20 or 42 words (0.5 to 0.55 us and 1.1 to 1.17 us) before the
+# leading edge of the camera's next H sync. In each round half the channels have cameras at the
+# expected AFE codes and half cameras whose signal reaches the AFE at 80%, so that every channel and
+# format meets both. In the middle half of every bar, the first line sent after a release may differ
+# from the next three by no more than they differ among themselves plus RELOCK_MATCH codes.
 RELOCK_STD = [2, 3, 0, 1, 2, 1]
 RELOCK_STREAMS = [NTSC_960_75_CLEAN, PAL_960_75_CLEAN, NTSC_720_75_CLEAN, PAL_720_75_CLEAN, NTSC_960_75_CLEAN,
                   PAL_720_75_CLEAN]
-RELOCK_LEADS = (20, 42)
+RELOCK_STREAMS_LOW = [NTSC_960_75_LOW, PAL_960_75_LOW, NTSC_720_75_LOW, PAL_720_75_LOW, NTSC_960_75_LOW,
+                      PAL_720_75_LOW]
+RELOCK_ROUNDS = ((20, (1, 4, 5)), (42, (0, 2, 3)))
 RELOCK_MATCH = 2
-RELOCK_LINES = 7
+RELOCK_LINES = 8
 
 
 def relock_part(b, first_segment):
-    """Every channel, held in reset, gets a noise-free camera in its format, and each of its releases
-    takes effect a lead of RELOCK_LEADS before the camera's next H sync. Each release starts a segment,
-    from first_segment on, whose first line is held to the next ones."""
+    """Every channel, held in reset, gets a noise-free camera in its format for each round of
+    RELOCK_ROUNDS, at 80% on the round's listed channels, and each of its releases takes effect the
+    round's lead before the camera's next H sync. Each release starts a segment, from first_segment
+    on, whose first line is held to the next ones."""
     s = b.script
     std = RELOCK_STD
     b.run.first_line_match = RELOCK_MATCH
     b.run.first_line_from = first_segment
     feeds = None
-    for lead in RELOCK_LEADS:
+    for lead, low in RELOCK_ROUNDS:
+        streams = [RELOCK_STREAMS_LOW[c] if c in low else RELOCK_STREAMS[c] for c in range(6)]
         s.add("disturb", 0x3F, 0, note="channel windows")
         cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
                 for c in range(6)]
-        if feeds is None:
+        if feeds is None or [f.stream for f in feeds] != streams:
             switch = int(math.ceil(s.word))
             s.wait(switch)
-            feeds = [Feed(switch, number, CAMERA_PHASE + 330 * c - switch) for c, number in enumerate(RELOCK_STREAMS)]
+            feeds = [Feed(switch, number, CAMERA_PHASE + 330 * c - switch) for c, number in enumerate(streams)]
             for c, feed in enumerate(feeds):
                 b.run.feeds[c].append(feed)
                 s.add("stream", c << 24 | feed.stream, feed.start, -1,
-                      note="channel %d: noise-free camera, standard %d" % (c, std[c]))
+                      note="channel %d: noise-free camera, standard %d, signal at %d%%"
+                      % (c, std[c], 80 if c in low else 100))
         for c in range(6):
             target = next_line_start(feeds[c], int(s.word) + 100) - lead
             write_acting_at(s, target, lambda effect: [w for _, w in release_candidates(0, effect, c)])
@@ -1686,9 +1700,9 @@ def relock_part(b, first_segment):
             change = [None] * 6
             change[c] = std[c]
             b.event("context", release_candidates(cuts[c], release, c), channels=1 << c, std=change)
-        s.wait(int(s.word) + 4 * NTSC_LINE)
+        s.wait(int(s.word) + 5 * NTSC_LINE)
         s.add("settle", 0x3F)
-        s.wait(int(s.word) + (RELOCK_LINES - 4) * NTSC_LINE)
+        s.wait(int(s.word) + (RELOCK_LINES - 5) * NTSC_LINE)
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,

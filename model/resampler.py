@@ -85,6 +85,7 @@ class FrontEnd:
         self.blank = LEVEL_RESET_BLANK
         self.tip = LEVEL_RESET_TIP
         self.armed = False
+        self.measured = False
         self.pause()
 
     def pause(self):
@@ -137,11 +138,21 @@ class FrontEnd:
         s0 = a - blank_code
         s1 = b - blank_code
 
-        # Level tracking
+        # Level tracking. Until the first blanking window after an H sync, each window starts from the
+        # level itself, and edges and H syncs are not passed on, since they were sliced against levels
+        # that the camera may not have.
+        measured = self.measured
         if self.after_hsync and BLANK_WINDOW[0] <= count_now <= BLANK_WINDOW[1]:
-            self.blank += (y2 - self.blank) >> 3
+            if measured:
+                self.blank += (y2 - self.blank) >> 3
+            else:
+                self.blank = y2
+            self.measured = True
         if self.in_pulse and TIP_WINDOW[0] <= count_now <= TIP_WINDOW[1]:
-            self.tip += (y2 - self.tip) >> 3
+            if measured or count_now != TIP_WINDOW[0]:
+                self.tip += (y2 - self.tip) >> 3
+            else:
+                self.tip = y2
 
         # Context update
         self.level = y2
@@ -156,7 +167,8 @@ class FrontEnd:
             self.armed = True
         elif broad:
             self.armed = False
-        return {"s0": s0, "s1": s1, "edge": edge, "edge_pos": edge_pos, "hsync": hsync, "vsync": vsync}
+        return {"s0": s0, "s1": s1, "edge": edge and measured, "edge_pos": edge_pos if measured else 0,
+                "hsync": hsync and measured, "vsync": vsync}
 
 
 class Resampler:

@@ -154,7 +154,8 @@ class Camera:
     line and the time after its 0H at AFE sample 0 of the camera's segment. picture is "bars", colour
     bars of `amplitude`, or "blocks", black and white blocks with no colour, white at `amplitude`. A
     camera without horizontal_sync leaves out the H sync pulses of its lines and keeps their burst and
-    picture.
+    picture. gain scales the signal about blanking, as the AFE sees a camera whose signal reaches it
+    at that fraction of its nominal level (0.8 puts the sync tip at 61 codes).
     """
     standard: str = "ntsc"
     content: str = "960h"
@@ -166,6 +167,7 @@ class Camera:
     subcarrier_locked: bool = False
     picture: str = "bars"
     horizontal_sync: bool = True
+    gain: float = 1.0
 
     def with_(self, **changes):
         return replace(self, **changes)
@@ -279,7 +281,7 @@ def generate(segments, count, seed=1, noise=True):
             if camera is None:
                 ire = 0.0
             else:
-                ire = _composite_ire(camera, (n - first) / AFE_RATE_MHZ)
+                ire = camera.gain * _composite_ire(camera, (n - first) / AFE_RATE_MHZ)
             code = int(math.floor(BLANKING + CODES_PER_IRE * ire + 0.5))
             if noise:
                 code += lfsr.next()

@@ -132,6 +132,7 @@ module frontend (
     logic [7:0]  count;
     logic        armed;
     logic        restart;
+    logic        measured;
   } context_t;
 
   // Six ring registers advance every cycle, so a channel's context meets its next turn at the head
@@ -149,7 +150,9 @@ module frontend (
   // sampled then. A cleared or paused context starts inside a pulse of no class, so that a pulse
   // cut by the release or the restart is neither timed nor classed, and the clamp window waits
   // for a full H sync. Its low-pass restarts at the first sample of its next valid turn, so that
-  // the slicer follows the camera from then on.
+  // the slicer follows the camera from then on. A cleared context also passes on no edge or H sync
+  // until it has measured the sync tip and blanking of its first full H sync, so that the relock
+  // edge is sliced at the camera's own levels rather than the reset ones. A pause keeps the levels.
   logic         clear_6;
   logic         channel_clear_6;
   logic         channel_clear_1;
@@ -161,6 +164,7 @@ module frontend (
       context_6.blank = RESET_BLANK;
       context_6.tip = RESET_TIP;
       context_6.armed = 1'b0;
+      context_6.measured = 1'b0;
     end
     if (clear_6 | rotation_pause) begin
       context_6.level = RESET_TIP;
@@ -338,11 +342,21 @@ module frontend (
     // Context update
     context_3 = ring_3;
     if (valid_3) begin
+      // Until the first blanking window after an H sync, each window starts from the level itself
       if (ring_3.after_hsync & (count_now_3 >= BLANK_FIRST) & (count_now_3 <= BLANK_LAST)) begin
-        context_3.blank = ring_3.blank + 13'(blank_error_3 >>> 3);
+        if (ring_3.measured) begin
+          context_3.blank = ring_3.blank + 13'(blank_error_3 >>> 3);
+        end else begin
+          context_3.blank = level_b_3;
+        end
+        context_3.measured = 1'b1;
       end
       if (ring_3.in_pulse & (count_now_3 >= TIP_FIRST) & (count_now_3 <= TIP_LAST)) begin
-        context_3.tip = ring_3.tip + 13'(tip_error_3 >>> 3);
+        if (ring_3.measured | (count_now_3 != TIP_FIRST)) begin
+          context_3.tip = ring_3.tip + 13'(tip_error_3 >>> 3);
+        end else begin
+          context_3.tip = level_b_3;
+        end
       end
       context_3.level = level_b_3;
       context_3.restart = 1'b0;
@@ -400,9 +414,9 @@ module frontend (
     ch_d[0] <= ch_3;
     s0_d[0] <= s0_3;
     s1_d[0] <= s1_3;
-    edge_d[0] <= edge_3 & valid_3;
+    edge_d[0] <= edge_3 & valid_3 & ring_3.measured;
     second_d[0] <= enter_b_3;
-    hsync_d[0] <= hsync_3 & valid_3;
+    hsync_d[0] <= hsync_3 & valid_3 & ring_3.measured;
     vsync_d[0] <= vsync_3 & valid_3;
     denominator_d[0] <= denominator_3;
     remainder_d[0] <= numerator_3;

@@ -269,7 +269,8 @@ module line_store #(
 
   // Line roles and held lines
   // A line start away from index 0 is a relock, which cut the line before it short, so the count
-  // starts again from the new line.
+  // starts again from the new line. After a clear the count waits for the first relock, so that the
+  // grid that hunts meanwhile sends no line.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       older <= 1'b0;
@@ -281,7 +282,7 @@ module line_store #(
       older <= !older;
       if (x != 12'd0) begin
         lines_held <= 2'd1;
-      end else if (lines_held != 2'd3) begin
+      end else if (lines_held != 2'd0 && lines_held != 2'd3) begin
         lines_held <= lines_held + 2'd1;
       end
     end

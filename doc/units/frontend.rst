@@ -99,8 +99,10 @@ Pulse classes
 Clamp
    The blanking level follows ``blank += (y - blank) >> 3`` once per turn in turns 62 to 77 after the end
    of an H sync (3.4 us to 4.3 us after the trailing edge, behind the burst). The sync tip level
-   follows the same rule in turns 16 to 31 of any pulse. The samples leave as ``code - ((blank + 4) >> 3)``,
-   11 bits signed, with the blanking level of the turn's start.
+   follows the same rule in turns 16 to 31 of any pulse. Until a cleared context has measured its
+   camera, the first turn of each window loads the level itself instead (turn 16 of a pulse, turn 62
+   after an H sync), and the blanking load marks the context measured. The samples leave as
+   ``code - ((blank + 4) >> 3)``, 11 bits signed, with the blanking level of the turn's start.
 
 Context
 -------
@@ -116,6 +118,7 @@ Field            Bits   Reset        Contents
 ``count``        8      255          turns since the pulse began or the H sync ended, saturating
 ``armed``        1      0            an H sync was seen since the last broad pulse
 ``restart``      1      1            the next valid turn loads the low-pass from its first sample
+``measured``     1      0            ``blank`` and ``tip`` hold the camera's levels, edges and H syncs pass
 ================ ====== ============ ===============================================================
 
 The reset values are written as an entry moves from the last ring register into the head, one cycle
@@ -128,15 +131,20 @@ A pulse that the release cuts therefore gives neither an edge nor an H sync, and
 H sync after it is the first that the resampler sees. The low-pass starts from the first sample of
 the first valid turn, so it follows the camera from then on: when the input is at blanking or picture
 at the release, the level leaves the pulse in that turn, and the leading edge of the next H sync is
-timed as on any later line, however soon after the release it comes. The edge is timed against the
-reset levels, a sync tip of 16 and blanking of 240 codes, which the clamp and tip windows then track
-from that pulse on.
+timed as on any later line, however soon after the release it comes.
+
+That first full-width H sync is used to measure the camera, not to lock. Its sync tip is loaded in
+turn 16 of the pulse and the blanking level in turn 62 after it, each then tracked over the rest of
+its window, and the edge and ``fe_hsync`` of every pulse up to that point are held back. The
+resampler therefore relocks on the second full-width H sync after the release, whose edge is sliced
+midway between the camera's own levels. A camera whose signal reaches the AFE at 80% (sync tip at 61
+codes) relocks at the same place as one at the expected codes.
 
 A pause of the turns lets the camera run on while the counter stands still, so after it the clamp
 window would lie elsewhere in the line. Every rotation that is skipped after the first one of an
 underflow (an ``afe_clk`` stop, ``AFE_RESET``) therefore loads ``level``, ``in_pulse``, ``after_hsync``,
-``count`` and ``restart`` of all six channels with their reset values and keeps ``blank``, ``tip`` and
-``armed``, so the first edge after the restart is timed by a low-pass that starts from the input.
+``count`` and ``restart`` of all six channels with their reset values and keeps ``blank``, ``tip``,
+``armed`` and ``measured``, so the first edge after the restart is timed by a low-pass that starts from the input.
 The clamp window then waits for the next full H sync, so the blanking level is not taken from
 picture, and a pulse cut by the restart is ignored as after a clear. The single rotation that an
 ``afe_clk`` slightly slow skips loses no sample and leaves the state as it is.
