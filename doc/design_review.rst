@@ -188,7 +188,8 @@ covers it.
        without locking.
      - After 8 lines in a row with no accepted edge, the next full-width H sync is accepted anywhere.
        The line and its store address restart there, and the interrupted line is abandoned. After
-       reset the first full-width sync is accepted the same way.
+       reset the front end measures the camera's levels on the first full-width sync, and the second
+       is accepted the same way.
      - Bench runs ``vertical`` (camera lost for three lines, back at another phase) and
        ``resets_local`` (relock after a channel reset)
      - passes in the bench

@@ -209,7 +209,7 @@ is served normally.
      - ``CHC_CONTROL.RESET``, or a change of standard
      - channel c's context and output backlog
      - its lane ends the open line with blanking and EAV, and its lane partner runs on
-     - relock on the first full-width sync, then the next complete line
+     - levels measured on the first full-width sync, relock on the second, then the next complete line
    * - BIST
      - ``CONTROL.BIST_START`` (bit 4)
      - all six channel contexts until BIST is done
@@ -560,12 +560,11 @@ Known limits
 * ``out_clk`` must be frequency-locked as well. The lane must drain a channel at least as fast as it
   is produced, at most 35.91 MB/s for a 960H camera 1% fast, so ``out_clk`` may be at most 0.25% slow.
   The bench runs cover 100 ppm fast and slow.
-* The relock edge after a reset or a standard change is timed against the reset levels, a sync tip of
-  16 and blanking of 240 codes, since the clamp and tip windows measure the camera's own levels only
-  from that pulse on. A camera whose signal reaches the AFE at other codes relocks off by the
-  difference in its slicing level, and the first check trims the step by eight times that error, so
-  its first lines sent carry that misplacement and a hue error until the step settles. The size of
-  the error at a given signal level is not measured in this release.
+* After a reset or a standard change a channel measures its camera's sync tip and blanking on the
+  first full-width H sync and relocks on the second, so its first line is sent one line later than a
+  relock on the first sync would give. A channel sends no line between the reset and that relock, so
+  a channel without a camera sends only blanking. The bench holds the first line after the relock to
+  the next three for cameras at the expected AFE codes and at 80% signal (sync tip at 61 codes).
 * Cameras within 1% of their nominal line rate are supported. The grids keep the resampler's step at
   1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow. A step preload
   outside the steps of cameras 1% fast and 1% slow loads as the nearer of them, and a channel that

@@ -666,8 +666,9 @@ reset began is discarded.
    * - ``CHC_CONTROL.RESET``, or a standard change
      - Channel C's context in every unit, and its output backlog
      - The lane ends channel C's open line by the rule for missing data. Its partner channel runs on.
-     - Channel C accepts the first full-width horizontal sync anywhere, relocks and sends its next
-       complete line.
+     - Channel C measures its camera's sync tip and blanking on the first full-width horizontal sync,
+       relocks on the second wherever it lies and sends its next complete line. It sends no line
+       before that relock.
    * - BIST
      - All six channel contexts and backlogs
      - Every lane ends its open lines by the rule for missing data

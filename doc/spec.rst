@@ -305,9 +305,11 @@ checks the bound on every turn.
 
 After 8 consecutive lines with no accepted edge, the loop accepts the next full-width horizontal sync
 wherever it lies. It restarts the line and its store address there and abandons the interrupted line.
-A channel is in the same state after reset and after a context reset, so its first full-width sync is
-accepted anywhere. The abandoned line stops short, and its lane completes it by the rule for missing
-data below.
+A channel is in the same state after reset and after a context reset. Its front end then measures
+the camera's sync tip and blanking levels on the first full-width sync and passes on no edge until
+it has, so the loop accepts the second full-width sync anywhere, sliced at the camera's own levels.
+The abandoned line stops short, and its lane completes it by the rule for missing data below. Until
+that first relock the channel sends no line.
 
 Separation, demodulation and output
 -----------------------------------
@@ -439,8 +441,8 @@ line store has its own release register, as the reason above wants.
      - The other lanes run on. The lane restarts at each channel's next start tag.
    * - Channel c
      - channel c's context in every unit and its backlog
-     - Its lane partner runs on. The channel relocks on its first full-width sync and sends its next
-       complete line.
+     - Its lane partner runs on. The channel measures its camera on the first full-width sync,
+       relocks on the second and sends its next complete line.
    * - BIST
      - all six channel contexts and backlogs, until BIST is done
      - Bytes already read from the macros are discarded and the lanes end open lines by the rule for
@@ -1418,3 +1420,11 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
      - The relock part of ``resets_local``: a release 0.5 to 1.2 us before an H sync timed that
        sync's edge on a low-pass still rising from the sync tip, and the first line sent was combed
        with the misplaced relock line
+   * - 7a9817f
+     - A cleared front end context measures the sync tip and blanking of its first full H sync and
+       passes on no edge or H sync until it has, so the channel relocks on the second. After a
+       clear the line store counts held lines from the first relock (see frontend, Context, and
+       line_store)
+     - The 80% cameras of ``resets_local``'s relock part: the relock edge was sliced against the
+       reset levels of 16 and 240 codes, so a camera with its sync tip at 61 codes relocked late and
+       its first line sent differed from the next three by 33 to 83 codes

@@ -233,15 +233,16 @@ Runs
      - R7
    * - ``resets_local``
      - six 960H NTSC, then noise-free 75% bars in 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC
-       and 720H PAL
+       and 720H PAL, at the expected AFE codes or at 80% signal (sync tip at 61 codes)
      - Three rounds, each with one lane reset and two channel resets on other lanes. Every lane and
        every channel is reset once in mid-traffic, the undisturbed channels match without allowance,
        and the reset channels match their new segment after the release. Then every channel is held
-       in reset, gets its noise-free camera, and is released twice, so that the release takes effect
-       0.5 to 0.55 us and then 1.1 to 1.17 us before the leading edge of the camera's next H sync. The
-       case generator holds the first line sent after each release to the next three: in the middle
-       half of every bar, no byte may differ from theirs by more than those lines differ among
-       themselves plus two codes.
+       in reset, gets a noise-free camera, and is released twice, so that the release takes effect
+       0.5 to 0.55 us and then 1.1 to 1.17 us before the leading edge of the camera's next H sync.
+       Channels 1, 4 and 5 have 80% cameras in the first round and channels 0, 2 and 3 in the
+       second, so every channel and format meets both levels. The case generator holds the first
+       line sent after each release to the next three: in the middle half of every bar, no byte may
+       differ from theirs by more than those lines differ among themselves plus two codes.
      - R1
    * - ``resets_global``
      - six 960H NTSC
@@ -279,8 +280,8 @@ Runs
        0H of channels 0 and 1 (8.3 us for channel 3), inside their clamp windows, and later the AFE
        domain is held in reset over the same part of a line. Each channel must relock with its
        blanking level right. Then ``rst_n`` is released so that the first turn falls 0.3 to 1.0 us
-       into the pulses of 960H cameras on channels 0 to 3. Every release must take the next
-       full-width H sync. Last, six 720H channels get step and NCO preloads while they are held in
+       into the pulses of 960H cameras on channels 0 to 3. Every release must measure the camera
+       on the next full-width H sync and relock on the one after it. Last, six 720H channels get step and NCO preloads while they are held in
        reset (lost, so the nominal step), while the AFE domain is held (taken as written), and once
        more after a channel reset released while the AFE domain is held (kept).
      - R1, R2
@@ -321,45 +322,46 @@ Run lengths
      - Lines per channel
    * - ``workload``
      - 0.94 ms
-     - 12 or 13
+     - 9
    * - ``formats``
      - 0.91 ms
-     - 12 or 13
+     - 8 or 9
    * - ``rates``
      - 0.96 ms
-     - 13
+     - 8 or 9
    * - ``standard``
      - 1.04 ms
-     - 14
+     - 6 to 11
    * - ``resets_local``
-     - 2.91 ms
-     - 24 to 31, in four segments
+     - 3.23 ms
+     - 24 to 32, in four segments
    * - ``resets_global``
-     - 1.20 ms
-     - 14, in two segments
+     - 1.26 ms
+     - 9 or 10, in two segments
    * - ``afe_clock``
      - 1.10 ms
-     - 12 or 13
+     - 8 or 9
    * - ``vertical``
      - 2.01 ms
-     - 25 to 28
+     - 24 to 27
    * - ``bist``
-     - 1.03 ms
-     - 9 or 10, in two segments
+     - 1.10 ms
+     - 4 or 5, in two segments
    * - ``restarts``
-     - 4.95 ms
-     - 45 to 56, in four segments
+     - 5.22 ms
+     - 44 to 55, in four segments
    * - ``picture_lock``
-     - 4.23 ms
-     - 42 to 47, in four segments
+     - 4.37 ms
+     - 37 to 44, in four segments
 
 The sign-off command takes twelve runs at most, so ``restarts`` and ``picture_lock`` each hold several
 parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
 another, and parts on different channels overlap. The scoreboard keeps four segments of expected
 lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
-alternatives instead. The twelve runs of ``design.json`` simulate 21.9 ms together. The Verilator
-build of the kit's models simulates about 450 us a second on an idle core, which gives about 49 s
-for all twelve, 20 s of them for ``restarts`` and ``picture_lock``.
+alternatives instead. The twelve runs of ``design.json`` simulate 22.7 ms together. The Verilator
+build of the kit's models simulates about 450 us a second on an idle core, which gives about 51 s
+for all twelve, 21 s of them for ``restarts`` and ``picture_lock``. Lines per channel are the
+expected lines of each segment's first alternative in ``tests/cases``, summed over the segments.
 
 Whole-field run
 ~~~~~~~~~~~~~~~

@@ -153,9 +153,11 @@ line just written becomes line n-1. For each complete word in the window the
 line store reads word ``w`` of both memories and then writes the new pair
 over word ``w`` of the older memory.
 
-A count of line starts since the last clear saturates at three. Pairs are
+A count of line starts since the last relock saturates at three. Pairs are
 passed to the comb only when it is three, that is when both stored lines
-were written in full after the clear. The first two lines after a clear are
+were written in full after the relock. A clear sets the count to zero, and
+line starts at ``grid_x`` 0 leave a zero count as it is, so the grid that
+hunts after a clear sends no line. The first two lines after a relock are
 stored but not separated.
 
 A relock starts its line at grid index 288 (960H) or 224 (720H), ahead of
