@@ -441,7 +441,11 @@ the model cuts and holds back a line of that length. A lane reset costs its chan
 span from SAV to EAV at the lane meets the hold, because the line store drops the start tags that
 come while the lane is held, and those lines are not expected. The generator places a line's SAV 21
 camera words after the turn that gives the line its line-start level, and keeps a line within 16
-words of either end of the hold expected. Lines cut by a lane or channel reset fall
+words of either end of the hold expected. The line store also drops a start tag that came before
+the hold and still waits for its line-start level, up to about 14 us into a 720H line, and this rule
+does not cover that line, so the generator expects a line that the chip never sends. Every run
+passes, but a window's skip of up to two lines may absorb such a line. A copy of ``standard`` with
+lane 2 held while channel 5's start tag waits fails on it (channel 5's first line). Lines cut by a lane or channel reset fall
 inside a disturbance window, which also lowers the segment's required colour checks by two lines for
 each disturbance.
 

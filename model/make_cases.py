@@ -422,7 +422,8 @@ class Branch:
 # active bytes and eight code bytes. A lane reset costs every line whose span at the lane meets the
 # hold, since the line store drops the start tags that come while the lane is held. A line within
 # LANE_EDGE_WORDS of either end of the hold may go either way, so it stays expected for the
-# scoreboard's window to skip.
+# scoreboard's window to skip. A tag that came before the hold and still waits for its start level
+# is dropped as well, and this rule does not cover it.
 LANE_START_LAG = 21
 LANE_CODE_BYTES = 8
 LANE_EDGE_WORDS = 16
