@@ -582,25 +582,25 @@ Known limits
   not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The setup margin at slow is 0.300 ns in run r42 (release 1.6), in the functional and ``bist``
-  modes, against the sign-off's goal of 0.185 ns. The worst path is the SPI read data's launch to
-  ``spi_miso``, which the interface's own read figures also hold (39.035 ns against 40 ns at slow).
-  Between ``core_clk`` registers the least is 0.377 ns, in the comb, from ``one_select[2]`` to
-  ``two_mismatch[0][2]``. The typical corner has 0.888 ns and the fast one 1.210 ns. A slow part at
-  high temperature and low supply has no more room than that at 108 MHz.
-* Hold at fast has 0.056 ns in r42, from channel 1's line store to its output FIFO
-  (``ofifo_wdata[4]`` to ``entries[0][4]``). The next paths, into the burst accumulators' gated
-  registers and along the comb's histories, have 0.080 ns.
+* The setup margin at slow is 0.335 ns in run r43 (release 1.7), in the functional and ``bist``
+  modes, against the sign-off's goal of 0.185 ns. The worst path runs between ``core_clk``
+  registers in the chroma demodulator, from the mixer's ``mix_ch[1]`` to the filter's
+  ``f1_folded[21]``. The SPI read data's launch to ``spi_miso`` has 0.660 ns, and the interface's
+  own read figures hold it too (38.674 ns against 40 ns at slow). The typical corner has 0.888 ns
+  and the fast one 1.211 ns. A slow part at high temperature and low supply has no more room than
+  that at 108 MHz.
+* Hold at fast has 0.070 ns in r43, from the burst accumulator's ``g2_select[3]`` to the scan input
+  of channel 0's ``line_entry[6]``.
 * Lane 2's setup at the receiver had 1.024 ns at slow in r38 (``lane2_d[5]``), the least of the
-  lanes. r42's lane margins are not reported one by one: its sign-off holds every lane output to its
+  lanes. r43's lane margins are not reported one by one: its sign-off holds every lane output to its
   constraint. A receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``,
   comes directly off this margin.
 * The ``core_clk`` register trees are built to the specification's clock tree plan and balanced on
   the routed database, unit by unit, to the mean of the two halves (see the specification, Clock
-  distribution and Clock tree plan). In run r42 the registers' mean arrival at slow is 1.994 ns, the
-  halves 1.986 ns north and 2.002 ns south, and the arrivals spread over 0.326 ns (``make
+  distribution and Clock tree plan). In run r43 the registers' mean arrival at slow is 2.132 ns, the
+  halves 2.126 ns north and 2.138 ns south, and the arrivals spread over 0.337 ns (``make
   stage-timing``; the own check ``check-spread``, which leaves the unused spare flops out, gives
-  0.321 ns). The macros are clocked ahead of the registers' mean by design. Each layout balances its
+  0.297 ns). The macros are clocked ahead of the registers' mean by design. Each layout balances its
   own tree, so a metal-only change that touches a clock net should be timed again.
 * The clock balance items of releases 1.2 to 1.4 (a mean arrival of 2.385 ns in r20 and 2.563 ns in
   r37 at slow, and a spread of 0.626 ns in r37 against a bound of 0.65 ns) are closed for release 1.5:

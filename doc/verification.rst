@@ -368,7 +368,7 @@ Whole-field run
 
 The ``field`` run (R14) follows six cameras from just before a vertical sync to the start of active
 picture of the next field, 22.1 ms of simulated time. A field alone is 16.7 ms in NTSC and 20 ms in
-PAL, about as long as the 20.3 ms of the twelve runs above together. At the sign-off build's speed
+PAL, about as long as the 22.7 ms of the twelve runs above together. At the sign-off build's speed
 the run alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs,
 so it is not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator
 from the kit's cell and memory models, runs ``+test=field`` and fails unless the log holds

@@ -491,3 +491,14 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,297,260
+   * - `r43_release_1_7 <r43_release_1_7.html>`__
+     - 7a9817f, ``make signoff`` from a clean checkout
+     - GDS and the whole sign-off with the front end's level measurement before the relock:
+       ``SIGNOFF PASS`` with every goal (power 103.73 mW against 112.0, on the changed workload),
+       and ``SIGNOFF PASS`` with ``--release``; every own check passed. Release 1.7
+     - +0.335
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1,295,937

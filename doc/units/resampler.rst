@@ -137,7 +137,9 @@ Relock
    the stored edge plus that many steps, and the next sample starts a new line. The interrupted line
    ends short. The relock index lies between the burst window and the first guard sample, since the
    H sync is only known at its trailing edge, so the relocked line has its full active region and no
-   burst. The hunt ends, and ``st_locked`` of the channel rises.
+   burst. The hunt ends, and ``st_locked`` of the channel rises. After a clear the front end passes
+   on no ``fe_hsync`` or ``fe_edge`` until it has measured the camera on its first full-width H
+   sync, so the relock falls on the second.
 
 Line boundaries
    A line starts with the first sample at index 0, or at the relock index. A turn whose two samples

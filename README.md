@@ -7,25 +7,25 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout of run r42, release 1.6 (clean checkout at 3eae4cb), signed off](runs/layout.png)
+![Routed layout of run r43, release 1.7 (clean checkout at 7a9817f), signed off](runs/layout.png)
 
-**Signed off: release 1.6, a full-mask revision of release 1.5 with the decoder repairs.** It mends
-nine decoder defects seen at the pins (the PAL comb at sharp edges, the PAL switch and the
-subcarrier increment after a lock or missing syncs, a release inside an H sync pulse, the sync
-low-pass after a release or an input stop, the clamp after an input stop, the step after a hunt and
-after a preload, and a long lane reset), bounds the SPI read path to the interface's 40 ns valid and
-18 ns earliest change at 10 pF, and clears the FIFOs' core sides synchronously on the soft resets.
-The comb's histories and the chroma low-pass's delay lines are per-channel entries, each written
-only on its channel's pairs behind a clock gate. The specification lists each change with its reason
-(RTL freeze). The core has 626 rows and the die is 2,847 x 3,108 um. Run r42, `make signoff
-RUN_NAME=r42 SIGNOFF_FLAGS=--record` from a clean checkout at 3eae4cb with an empty build folder and
-`HOME`, gave `SIGNOFF PASS` with all five goals and the kit's extra DRC rules: 107.13 mW on the
-workload against 112.0 mW, 14.26 mW of clock power against 15.8 mW, setup +0.300 ns at slow against
-0.185 ns, and hold +0.056 ns at fast. Every own check passed. The release bars (`signoff run
-signoff/ahlen_vdec.toml --release`) passed on its build, and `releases/release_1_6.fingerprint` was
-written from it (record `runs/r42_release_1_6.rst`). The relock edge after a reset is still timed
-against the reset levels, so a camera off the expected AFE codes relocks off by the difference
-(integration notes, Known limits).
+**Signed off: release 1.7, a full-mask revision of release 1.6.** After a reset or a standard change
+a channel now measures its camera's sync tip and blanking on the first full-width H sync and relocks
+on the second, sliced midway between the camera's own levels, so a camera whose signal reaches the
+AFE off the expected codes relocks at the same place as one on them. Until that relock the channel
+sends no line. Run r43, `make signoff RUN_NAME=r43 SIGNOFF_FLAGS=--record` from a clean checkout at
+7a9817f with an empty build folder and `HOME`, gave `SIGNOFF PASS` with all five goals and the kit's
+extra DRC rules: 103.73 mW on the workload against 112.0 mW, 14.30 mW of clock power against 15.8 mW,
+setup +0.335 ns at slow against 0.185 ns, and hold +0.070 ns at fast. Every own check passed. The
+release bars (`signoff run signoff/ahlen_vdec.toml --release`) passed on its build, and
+`releases/release_1_7.fingerprint` was written from it (record `runs/r43_release_1_7.rst`). The core
+has 626 rows and the die is 2,847 x 3,108 um.
+
+Release 1.6 (run r42, flow 3eae4cb), a full-mask revision of release 1.5, mends nine decoder defects
+seen at the pins, bounds the SPI read path to the interface's 40 ns valid and 18 ns earliest change
+at 10 pF, clears the FIFOs' core sides synchronously on the soft resets, and keeps the comb's
+histories and the chroma low-pass's delay lines as per-channel entries (record
+`runs/r42_release_1_6.rst`). The specification lists each change with its reason (RTL freeze).
 
 Release 1.5 (run r38, flow 3ae9b85), a full-mask revision of release 1.4, built each half's
 `core_clk` register tree to the specification's clock tree plan and ran the kit's extra DRC rules
@@ -44,7 +44,8 @@ The changes since are listed with their reasons in the specification's RTL freez
 interrupt polarity bit, then a patch on a copy), b10c098 (release 1.4: that patch applied to `rtl/`,
 which `make check-release-source` compares with release 1.3's patched copy) and release 1.6's
 repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765, 64b56d7 and 3eae4cb) with the
-per-channel comb and low-pass entries (fa72991, 0c664a9).
+per-channel comb and low-pass entries (fa72991, 0c664a9), and release 1.7's level measurement
+before the relock (7a9817f).
 
 ## Releases
 
@@ -57,34 +58,35 @@ per-channel comb and low-pass entries (fa72991, 0c664a9).
 | 1.4, full-mask revision of 1.3 (every mask new) | 354b3ab (flow), b0f3916 and 0f88203 (figures) | r37 (`make signoff` from a clean checkout at 354b3ab) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.5, full-mask revision of 1.4 (every mask new) | 3ae9b85 (flow), 79c1514 and the commit that follows it (figures) | r38 (`make signoff` from a clean checkout at 3ae9b85, the kit's extra DRC rules run) and the release run on its build; release 1.4 rebuilt by `make signoff` at 354b3ab (r37) | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,108 um) | 3eae4cb (flow), the commit that records r42 (figures) | r42 (`make signoff` from a clean checkout at 3eae4cb) and the release run on its build; before it r39 to r41, not signed off | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
+| 1.7, full-mask revision of 1.6 (level measurement before the relock) | 7a9817f (flow), the commit that records r43 (figures) | r43 (`make signoff` from a clean checkout at 7a9817f) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
-The figures are release 1.6's, from run r42 (record `runs/r42_release_1_6.rst`, figures in
+The figures are release 1.7's, from run r43 (record `runs/r43_release_1_7.rst`, figures in
 `runs/signoff.csv`), the last signed-off layout. They come from its sign-off's report and own
-checks, and the record has the before-and-after table against r41. `runs/index.rst` lists every run.
+checks, and the record has the before-and-after table against r42. `runs/index.rst` lists every run.
 
-| Target | Specification | Measured in r42 (release 1.6) |
+| Target | Specification | Measured in r43 (release 1.7) |
 |---|---|---|
-| Power on the workload | at most 112.0 mW | 107.13 mW; pads 29.76 mW, SRAMs 9.40 mW, an estimate on the kit's typical model |
-| Clock power | at most 15.8 mW | 14.26 mW |
-| Core clock, setup at slow | goal 0.185 ns | +0.300 ns in func and bist; +0.888 ns at typical and +1.210 ns at fast |
-| Hold at slow, typical and fast | no negative slack | +0.238 / +0.124 / +0.056 ns, worst of the three modes |
-| SPI read, `spi_sclk` falling to `spi_miso` at 10 pF (own check) | valid at most 40 ns, change at least 18 ns | valid 39.035 / 34.828 / 32.595 ns, change 28.527 / 24.614 / 22.682 ns at slow / typical / fast |
+| Power on the workload | at most 112.0 mW | 103.73 mW; pads 28.34 mW, SRAMs 9.01 mW, an estimate on the kit's typical model. The workload's channels send 9 lines where they sent 10 or 11 in r42, so the figure is not of r42's workload |
+| Clock power | at most 15.8 mW | 14.30 mW |
+| Core clock, setup at slow | goal 0.185 ns | +0.335 ns in func and bist; +0.888 ns at typical and +1.211 ns at fast |
+| Hold at slow, typical and fast | no negative slack | +0.245 / +0.146 / +0.070 ns, worst of the three modes |
+| SPI read, `spi_sclk` falling to `spi_miso` at 10 pF (own check) | valid at most 40 ns, change at least 18 ns | valid 38.674 / 34.613 / 32.461 ns, change 28.246 / 24.450 / 22.579 ns at slow / typical / fast |
 | Soft reset clears (own check) | no `core_clk` register reached through a clear arc alone but a synchronizer's first stage | none (32 first stages, 96 pins by timed paths) |
-| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.321 ns over 10,555 registers |
-| Port register skew, clock slew at typical | 0.83 ns, 150 ps | 0.394 ns, 122.3 ps |
-| core_clk clock routes (own check) | no net more than 400 um over the spanning tree of its pins | worst 105.8 um at global routing, 79.9 um on the final database |
-| Spare cells (own check) | about 1.5 to 2% of the standard cells, every register within 200 um of a group | 96 groups, 1.89%; farthest register 186.4 um |
-| Utilization | 56% | 58% placed, 59.8% after the ECO |
+| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.297 ns over 10,561 registers |
+| Port register skew, clock slew at typical | 0.83 ns, 150 ps | 0.402 ns, 127.8 ps |
+| core_clk clock routes (own check) | no net more than 400 um over the spanning tree of its pins | worst 163.4 um at global routing, 152.8 um on the final database |
+| Spare cells (own check) | about 1.5 to 2% of the standard cells, every register within 200 um of a group | 96 groups, 1.90%; farthest register 186.4 um |
+| Utilization | 56% | 58.2% placed, 59.7% after the ECO |
 | Die | at most 9,115,000 um2 | 2,847 x 3,108 um, 8,848,476 um2 |
-| Cell count | locked limit 64,000 | 57,668 in synthesis, 11,477 registers, 68,553 placed cells, 1,297,260 um2 |
-| IR and EM at 1.25x | under 2% and 60% | IR 0.35% (0.28% at the workload); EM worst 28.8% of the derated limit |
+| Cell count | locked limit 64,000 | 57,579 in synthesis, 11,483 registers, 68,292 placed cells, 1,295,937 um2 |
+| IR and EM at 1.25x | under 2% and 60% | IR 0.35% (0.28% at the workload); EM worst 37.8% of the derated limit |
 | DRC and LVS | clean with the kit's whole deck | DRC clean with the extra rules (863 rules), LVS passes (25 of 25 items); the release run's DRC (591 rules, the command leaves the extra rules out of a release run over 10,000 cells) clean too |
-| Hand-off views | LEF, netlists, Liberty per corner, SPEF per corner, SDC per mode, each read back | all 10 read-back checks pass, written from r42's final database |
+| Hand-off views | LEF, netlists, Liberty per corner, SPEF per corner, SDC per mode, each read back | all 10 read-back checks pass, written from r43's final database |
 | Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.01 MSa/s |
 | Bench, coverage, mutants, gate simulation | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 99.4%, branches 98.6%; mutants 93.3% and 90.0%; gate simulation 24 of 24 |
-| Scan shift through every chain (own check) | every bit after its chain length | 8 chains, 11,477 flops, 366 to 1,760 bits, at 20 MHz |
+| Scan shift through every chain (own check) | every bit after its chain length | 8 chains, 11,483 flops, 366 to 1,761 bits, at 20 MHz |
 
 Release 1.5's figures, from r38:
 
@@ -125,19 +127,18 @@ Release 1.5's figures, from r38:
 
 ## Closed and open
 
-Closed in release 1.6 (r42): the decoder repairs, the per-channel comb and low-pass entries that
-bring the workload under the power goal, and the sync low-pass's restart (record
-`runs/r42_release_1_6.rst`). Open or noted:
+Closed in release 1.7 (r43): the relock edge after a reset, which was timed against the reset
+levels (record `runs/r43_release_1_7.rst`). Release 1.6 (r42) closed the decoder repairs, the
+per-channel comb and low-pass entries and the sync low-pass's restart. Open or noted:
 
-- The relock edge after a reset is timed against the reset levels (sync tip 16, blanking 240
-  codes). A camera whose signal reaches the AFE at other codes relocks off by the difference in its
-  slicing level, and the first check trims the step by eight times that error. The size at a given
-  signal level is not measured.
 - One mutant of the lane reset's repair survives (the tag clear while a lane is held), and the bench
   case of the increment repair never shows the lasting offset that the defect report describes
   (record `runs/r39_decoder_repairs.rst`).
-- The bench's twelve runs simulate 21.9 ms and took 50 s in r42's sign-off, above the 40 s
-  that the command advises.
+- The case generator's lane reset rule expects a line whose start tag came before the hold and still
+  waited for its line-start level, which the line store drops. Every run passes, but a window's skip
+  may absorb such a line (verification plan, Generating the cases).
+- The bench's twelve runs simulate 22.7 ms and took 59 s in r43's sign-off, above the 40 s that the
+  command advises.
 
 Closed in release 1.5 (r38). Release 1.4's open items on the tree (a mean
 arrival of 2.563 ns and a spread of 0.626 ns at slow), the BIST start at all ones, the 14 RTL compare
