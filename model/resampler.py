@@ -82,6 +82,10 @@ class FrontEnd:
     """Clamp, sync low-pass, slicer and pulse classification of one channel, one turn at a time."""
 
     def __init__(self):
+        self.clear()
+
+    def clear(self):
+        """Context after a clear or a restart of the hunt: reset levels, to be measured again."""
         self.blank = LEVEL_RESET_BLANK
         self.tip = LEVEL_RESET_TIP
         self.armed = False
@@ -188,6 +192,7 @@ class Resampler:
         self.misses = 0
         self.accepted = False
         self.start_pending = False
+        self.restarted = False
 
     def next_line(self, line):
         return 1 if line == FRAME_LINES[self.std] else line + 1
@@ -249,13 +254,17 @@ class Resampler:
         accept = check and -WINDOW <= error <= WINDOW
         relock = self.hunt and fe["hsync"] and self.edge_pending and relock_pos >= 2 << 12
 
-        # Context update
+        # Context update. The hunt restarts every eighth missed line, and the front end then measures
+        # the camera again.
+        self.restarted = False
         if wrap:
             if self.accepted:
                 self.misses = 0
             elif self.misses == MISS_LIMIT:
                 self.hunt = True
                 self.step = NOMINAL_STEP[std]
+                self.misses = 0
+                self.restarted = True
             else:
                 self.misses += 1
             self.accepted = False
@@ -298,12 +307,21 @@ class FrontEndResampler:
         self.front_end = FrontEnd()
         self.resampler = Resampler(std, step)
         self.last_front_end = None
+        self.restart_turns = 0
 
     @property
     def locked(self):
         return not self.resampler.hunt
 
     def turn(self, a, b):
+        # A restart of the hunt clears the front end's context before the second turn after it
+        if self.restart_turns:
+            self.restart_turns -= 1
+            if self.restart_turns == 0:
+                self.front_end.clear()
         fe = self.front_end.turn(a, b)
         self.last_front_end = fe
-        return self.resampler.turn(fe)
+        grid = self.resampler.turn(fe)
+        if self.resampler.restarted:
+            self.restart_turns = 2
+        return grid

@@ -3,6 +3,7 @@ module frontend (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic [5:0]  ch_clear,
+  input  logic [5:0]  hunt_restart,
 
   input  logic [3:0]  core_count,
   input  logic [59:0] core_word0,
@@ -153,6 +154,8 @@ module frontend (
   // the slicer follows the camera from then on. A cleared context also passes on no edge or H sync
   // until it has measured the sync tip and blanking of its first full H sync, so that the relock
   // edge is sliced at the camera's own levels rather than the reset ones. A pause keeps the levels.
+  // A restart of the resampler's hunt clears the context as well, because levels taken from picture
+  // would keep the slicer from ever classing an H sync again.
   logic         clear_6;
   logic         channel_clear_6;
   logic         channel_clear_1;
@@ -183,7 +186,7 @@ module frontend (
       channel_clear_1 <= 1'b1;
     end else begin
       fresh <= {fresh[3:0], 1'b0};
-      clear_6 <= fresh[4] | ch_clear[slot];
+      clear_6 <= fresh[4] | ch_clear[slot] | hunt_restart[slot];
       channel_clear_6 <= ch_clear[slot];
       channel_clear_1 <= channel_clear_6;
     end
@@ -461,6 +464,10 @@ module frontend (
       quotient_d[k + 1] <= {quotient_d[k][5:0], bit_high, bit_low};
     end
   end
+
+  // ASSERTIONS
+  // A hunt restart arrives while the channel's entry is in ring_5, so it is taken at that entry's head load
+  assert property (@(posedge core_clk) disable iff (!rst_n) (hunt_restart != 6'd0) |-> hunt_restart[slot]);
 
   // TURN BUS TO THE RESAMPLER
   assign fe_valid = valid_d[4];

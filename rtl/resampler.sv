@@ -27,7 +27,8 @@ module resampler (
   output logic        grid_vblank,
   output logic [9:0]  grid_line,
   output logic [1:0]  grid_std,
-  output logic [5:0]  st_locked
+  output logic [5:0]  st_locked,
+  output logic [5:0]  hunt_restart
 );
 
   // CONSTANTS
@@ -434,6 +435,7 @@ module resampler (
   logic [32:0] phase_next_3;
   logic [11:0] x_written_3;
   logic        wrap_3;
+  logic        restart_3;
   logic signed [26:0] trimmed_3;
   logic [23:0] nominal_3;
   logic        field_3;
@@ -463,6 +465,7 @@ module resampler (
     end
 
     wrap_3 = line_start_3 & ~ring_3.start_pending;
+    restart_3 = valid_3 & wrap_3 & ~ring_3.accepted & (ring_3.misses == MISS_LIMIT);
     trimmed_3 = $signed({3'b000, ring_3.step}) + $signed({{2{error_3[21]}}, error_3, 3'd0});
     case (std_3)
       2'd0: nominal_3 = STEP_NTSC_720;
@@ -488,9 +491,11 @@ module resampler (
         if (ring_3.accepted) begin
           context_3.misses = 3'd0;
         end else if (ring_3.misses == MISS_LIMIT) begin
-          // The hunt restarts from the nominal step, within 1% of every supported camera
+          // The hunt restarts every eighth missed line, from the nominal step, within 1% of every
+          // supported camera, and with levels that the front end measures again
           context_3.hunt = 1'b1;
           context_3.step = nominal_3;
+          context_3.misses = 3'd0;
         end else begin
           context_3.misses = ring_3.misses + 3'd1;
         end
@@ -684,6 +689,19 @@ module resampler (
         if (ch_3 == 3'(c)) begin
           st_locked[c] <= ~context_3.hunt & ~fresh[1];
         end
+      end
+    end
+  end
+
+  // HUNT RESTARTS
+  // The front end takes channel c's restart at the head load of the channel's second turn after the
+  // wrap of the eighth missed line
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hunt_restart <= '0;
+    end else begin
+      for (int c = 0; c < 6; c++) begin
+        hunt_restart[c] <= restart_3 & (ch_3 == 3'(c));
       end
     end
   end

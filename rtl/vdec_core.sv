@@ -219,11 +219,13 @@ module vdec_core #(
   logic [9:0]  fe_edge_pos;
   logic        fe_hsync;
   logic        fe_vsync;
+  logic [5:0]  hunt_restart;
 
   frontend u_frontend (
     .core_clk     (core_clk),
     .rst_n        (front_rst_n),
     .ch_clear     (ch_clear_front),
+    .hunt_restart (hunt_restart),
     .core_count   (core_count),
     .core_word0   (core_word0),
     .core_word1   (core_word1),
@@ -279,7 +281,8 @@ module vdec_core #(
     .grid_vblank     (grid_vblank),
     .grid_line       (grid_line),
     .grid_std        (grid_std),
-    .st_locked       (st_locked)
+    .st_locked       (st_locked),
+    .hunt_restart    (hunt_restart)
   );
 
   // LINE STORES
