@@ -857,10 +857,10 @@ def run_workload():
                 feeds, [2] * 6, signal=signal)
     b.start(preload=True)
     b.script.write(ROT_RUN0, 0, note="clear the throughput monitor")
-    b.script.wait(signal + 13 * NTSC_LINE)
+    b.script.wait(signal + 14 * NTSC_LINE)
     b.script.add("throughput", 1, note="read the throughput monitor, every rotation slot run")
     b.script.word += 6 * SPI_WORDS
-    return b.finish(signal + 13 * NTSC_LINE + 300, locked_checks())
+    return b.finish(signal + 14 * NTSC_LINE + 300, locked_checks())
 
 
 
