@@ -49,6 +49,9 @@ CONTENT_RISE_US = {"720h": 0.14, "960h": 0.1}
 BLOCK_US = 2.56
 BLOCK_RISE_US = 0.2
 
+# Grey parts of equal width in IRE, no colour
+GREY_PARTS = (60.0, 60.0, 20.0, 60.0, 60.0, 75.0, 60.0, 60.0)
+
 BAR_NAMES = ("white", "yellow", "cyan", "green", "magenta", "red", "blue", "black")
 BAR_RGB = ((1, 1, 1), (1, 1, 0), (0, 1, 1), (0, 1, 0), (1, 0, 1), (1, 0, 0), (0, 0, 1), (0, 0, 0))
 
@@ -152,7 +155,8 @@ class Camera:
     1% shorter). The subcarrier keeps its nominal frequency, unless subcarrier_locked scales it with
     the lines, as in a camera that derives both from one crystal. line and position_us give the frame
     line and the time after its 0H at AFE sample 0 of the camera's segment. picture is "bars", colour
-    bars of `amplitude`, or "blocks", black and white blocks with no colour, white at `amplitude`. A
+    bars of `amplitude`, "blocks", black and white blocks with no colour, white at `amplitude`, or
+    "grey", eight parts in the places of the bars at the levels of GREY_PARTS, with no colour. A
     camera without horizontal_sync leaves out the H sync pulses of its lines and keeps their burst and
     picture. gain scales the signal about blanking, as the AFE sees a camera whose signal reaches it
     at that fraction of its nominal level (0.8 puts the sync tip at 61 codes).
@@ -231,6 +235,14 @@ def _composite_ire(camera, t_us):
             w = _smooth((x - (window_start + k * BLOCK_US)) / BLOCK_RISE_US)
             y0 = camera.amplitude * ((k - 1) % 2)
             y1 = camera.amplitude * (k % 2)
+            level += gate * (y0 + (y1 - y0) * w)
+        elif gate > 0.0 and camera.picture == "grey":
+            bar_width = window_width / 8
+            f = (x - window_start) / bar_width
+            k = min(max(int(math.floor(f + 0.5)), 1), 7)
+            w = _smooth((x - (window_start + k * bar_width)) / rise)
+            y0 = GREY_PARTS[k - 1]
+            y1 = GREY_PARTS[k]
             level += gate * (y0 + (y1 - y0) * w)
         elif gate > 0.0:
             bar_width = window_width / 8
