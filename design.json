@@ -80,7 +80,8 @@
    "+test=bist",
    "+test=irq_polarity",
    "+test=restarts",
-   "+test=picture_lock"
+   "+test=picture_lock",
+   "+test=camera_swap"
   ],
   "timescale": "1ns/1ps"
  },

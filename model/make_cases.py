@@ -144,6 +144,14 @@ NTSC_720_75_LOW = stream(30, "NTSC 720H, 75% bars, nominal rate, signal at 80%",
                          stimulus.Camera("ntsc", "720h", amplitude=75.0, line=160, gain=0.8), 0, 41, noise=False)
 PAL_720_75_LOW = stream(31, "PAL 720H, 75% bars, nominal rate, signal at 80%",
                         stimulus.Camera("pal", "720h", amplitude=75.0, line=170, gain=0.8), 0, 42, noise=False)
+NTSC_960_GREY = stream(32, "NTSC 960H, grey parts of 60%, 20% and 75%, no colour, nominal rate",
+                       stimulus.Camera("ntsc", "960h", line=40, picture="grey"), 0, 43)
+PAL_960_GREY = stream(33, "PAL 960H, grey parts of 60%, 20% and 75%, no colour, nominal rate",
+                      stimulus.Camera("pal", "960h", line=50, picture="grey"), 0, 44)
+NTSC_720_GREY = stream(34, "NTSC 720H, grey parts of 60%, 20% and 75%, no colour, nominal rate",
+                       stimulus.Camera("ntsc", "720h", line=60, picture="grey"), 0, 45)
+PAL_720_GREY = stream(35, "PAL 720H, grey parts of 60%, 20% and 75%, no colour, nominal rate",
+                      stimulus.Camera("pal", "720h", line=70, picture="grey"), 0, 46)
 
 _stream_cache = {}
 
@@ -203,6 +211,7 @@ class Run:
     withheld: dict = field(default_factory=dict)   # per channel, bytes of a cut line that is never sent
     first_line_match: int = None       # codes by which each segment's first line may differ from the next ones
     first_line_from: int = 1           # the first segment so held
+    swaps: dict = field(default_factory=dict)      # per channel, (camera change, settle) in camera words
 
 
 def code_at(run, channel, word):
@@ -627,6 +636,8 @@ def expected_channel(run, channel, config):
                      % (number, len(alternatives), "/".join(str(len(m)) for m in alternatives), required, coloured))
     if run.first_line_match is not None:
         notes.append(first_line_note(run, channel, segments))
+    if channel in run.swaps:
+        notes.append(swap_note(run, channel, segments))
     notes.extend(field_notes(run, channel, segments))
     if colour_errors:
         notes.append("the model's colour bar signs are wrong on %d checked lines (segment, alternative, line): %s"
@@ -675,6 +686,46 @@ def first_line_note(run, channel, segments):
 
 # Lines after the first one that the first line sent after a release is held to
 FIRST_LINE_NEXT = 3
+
+
+# Codes by which a line sent after a camera change has settled may lie outside the lines before it
+SWAP_MATCH = 2
+
+
+def swap_note(run, channel, segments):
+    """Holds every complete line that the lane ends after the settle of a camera change to the complete
+    lines made before the change: in the middle half of every part, no byte may differ from one of
+    them by more than they differ among themselves, plus SWAP_MATCH codes."""
+    change, settle = run.swaps[channel]
+    checked = []
+    worst = 0
+    spread = 0
+    for number, (alternatives, _, _) in enumerate(segments):
+        for alternative, members in enumerate(alternatives):
+            before = [line for line, word in members if not line.short and word < change]
+            after = [line for line, word in members if not line.short and lane_span(line, word)[1] > settle]
+            if len(before) < 2 or len(after) < SWAP_LINES:
+                raise ValueError("%s channel %d segment %d alternative %d: %d complete lines before the camera "
+                                 "change and %d after its settle, 2 and %d needed"
+                                 % (run.name, channel, number, alternative, len(before), len(after), SWAP_LINES))
+            positions = bar_middles(len(before[0].data))
+
+            def difference(one, other):
+                return max(abs(one.data[p] - other.data[p]) for p in positions)
+
+            among = max(difference(one, other) for k, one in enumerate(before) for other in before[k + 1:])
+            for index, line in enumerate(after):
+                off = max(difference(line, earlier) for earlier in before)
+                if off > among + SWAP_MATCH:
+                    raise ValueError("%s channel %d segment %d alternative %d: line %d sent after the settle differs "
+                                     "from the %d lines before the camera change by %d codes, and they differ "
+                                     "among themselves by %d" % (run.name, channel, number, alternative, index,
+                                                                len(before), off, among))
+                worst = max(worst, off)
+            checked.append(len(after))
+            spread = max(spread, among)
+    return "%s lines after the camera change's settle within %d codes of the lines before it, which differ by up to %d" % (
+        "/".join(str(count) for count in checked), worst, spread)
 
 
 def lane_tag(line):
@@ -1706,8 +1757,54 @@ def relock_part(b, first_segment):
         s.wait(int(s.word) + (RELOCK_LINES - 5) * NTSC_LINE)
 
 
+# CAMERA CHANGES AFTER AN H SYNC
+# Each channel's grey camera is replaced, CHANGE_AFTER_0H words after 0H of one of its lines, by the
+# same camera moved to SWAP_POSITION words into its own line, so that the clamp window after the old
+# camera's H sync (about 300 to 331 words after its 0H) meets a 60% part of the new picture. The
+# channel must hunt, measure the new camera's levels again and relock within about ten lines, and
+# the generator holds its lines after the settle to the lines before the change.
+SWAP_STD = [2, 3, 0, 1, 2, 1]
+SWAP_STREAMS = [NTSC_960_GREY, PAL_960_GREY, NTSC_720_GREY, PAL_720_GREY, NTSC_960_GREY, PAL_720_GREY]
+SWAP_DELAYS = [0, 380, 760, 1140, 1520, 1900]
+CHANGE_AFTER_0H = [195, 199, 203, 207, 211, 215]
+SWAP_POSITION = [560, 1010, 1130, 640, 1250, 1080]
+SWAP_AFTER_LINES = 7
+SWAP_SETTLE_LINES = 13
+SWAP_LINES = 5
+
+
+def run_camera_swap():
+    std = SWAP_STD
+    feeds = [camera_feed(number, delay) for number, delay in zip(SWAP_STREAMS, SWAP_DELAYS)]
+    b = Builder("camera_swap", "grey cameras in the four formats replaced just after an H sync by the same "
+                "camera 15 to 35 us into its line, relocked within about ten lines", feeds, std)
+    b.start()
+    s = b.script
+    changes = []
+    for c, feed in enumerate(feeds):
+        length = PAL_LINE if std[c] & 1 else NTSC_LINE
+        word = next_line_start(feed, SIGNAL_WORD + SWAP_AFTER_LINES * NTSC_LINE) + CHANGE_AFTER_0H[c]
+        start = feed.start + (SWAP_POSITION[c] - (feed.start + word)) % length
+        changes.append((word, c, start, word + SWAP_SETTLE_LINES * length))
+    settles = []
+    for word, c, start, settle in sorted(changes):
+        s.wait(word)
+        s.add("disturb", 1 << c, 0, note="channel %d window" % c)
+        b.run.feeds[c].append(Feed(word, feeds[c].stream, start))
+        s.add("stream", c << 24 | feeds[c].stream, start, -1,
+              note="channel %d: camera %.2f us after 0H replaced by one %.2f us into its line"
+              % (c, CHANGE_AFTER_0H[c] / stimulus.AFE_RATE_MHZ, SWAP_POSITION[c] / stimulus.AFE_RATE_MHZ))
+        b.run.swaps[c] = (word, settle)
+        settles.append((settle, c))
+    for settle, c in sorted(settles):
+        s.wait(settle)
+        s.add("settle", 1 << c)
+    return b.finish(max(settles)[0] + (SWAP_LINES + 2) * PAL_LINE, locked_checks())
+
+
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_restarts, run_picture_lock]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_restarts, run_picture_lock,
+                run_camera_swap]
 
 
 def main():
