@@ -169,6 +169,8 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
 * The block cameras of ``picture_lock`` show black and 90% white blocks of 2.56 us instead, black
   first from the start of the active window, with edges of 200 ns, no colour and no noise.
+* The grey cameras of ``camera_swap`` show eight parts in the places of the bars, at 60, 60, 20, 60,
+  60, 75, 60 and 60% of white, with the bars' edges and no colour.
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
   half-line spacing. Half lines of picture are kept at the field ends. A camera can also leave out
@@ -305,6 +307,18 @@ Runs
        with 1.0 and the largest step, and channel 1 with 1.0 after its first lines. Every channel
        must lock, the swapped ones after a hunt that restarts from the nominal step.
      - R12, R14
+   * - ``camera_swap``
+     - 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC and 720H PAL, grey pictures
+     - Each channel locks to its camera and runs for a few lines. Then, 5.4 to 6.0 us after 0H of one
+       of its lines, its input changes at once to the same camera 15 to 35 us into its own line, so
+       that the clamp window after the old camera's H sync falls on a 60% part of the new picture.
+       Every channel must restart its hunt after eight lines without an accepted edge, measure the
+       new camera's levels again and relock, about ten and a half lines after the change. A
+       disturbance window covers the 13 lines after the change, and every line after it must match
+       the model. The case generator holds those lines to the lines made before the change: in the
+       middle half of every part, no byte may differ from theirs by more than they differ among
+       themselves plus two codes. Every channel reads ``LINE_LOCKED`` at the end.
+     - R14
 
 Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF
 outside timing codes (R15). Every run captures at the documented lane edges (R16). The assertions of
@@ -353,6 +367,9 @@ Run lengths
    * - ``picture_lock``
      - 4.37 ms
      - 37 to 44, in four segments
+   * - ``camera_swap``
+     - 1.86 ms
+     - 22
 
 The sign-off command takes twelve runs at most, so ``restarts`` and ``picture_lock`` each hold several
 parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
