@@ -80,8 +80,7 @@
    "+test=bist",
    "+test=irq_polarity",
    "+test=restarts",
-   "+test=picture_lock",
-   "+test=camera_swap"
+   "+test=picture_lock"
   ],
   "timescale": "1ns/1ps"
  },

@@ -211,7 +211,7 @@ class Run:
     withheld: dict = field(default_factory=dict)   # per channel, bytes of a cut line that is never sent
     first_line_match: int = None       # codes by which each segment's first line may differ from the next ones
     first_line_from: int = 1           # the first segment so held
-    swaps: dict = field(default_factory=dict)      # per channel, (camera change, settle) in camera words
+    swaps: dict = field(default_factory=dict)      # per channel, (first reference line, change, settle) in camera words
 
 
 def code_at(run, channel, word):
@@ -694,15 +694,16 @@ SWAP_MATCH = 2
 
 def swap_note(run, channel, segments):
     """Holds every complete line that the lane ends after the settle of a camera change to the complete
-    lines made before the change: in the middle half of every part, no byte may differ from one of
-    them by more than they differ among themselves, plus SWAP_MATCH codes."""
-    change, settle = run.swaps[channel]
+    lines made before the change, in the last segment: in the middle half of every part, no byte may
+    differ from one of them by more than they differ among themselves, plus SWAP_MATCH codes."""
+    first, change, settle = run.swaps[channel]
     checked = []
     worst = 0
     spread = 0
-    for number, (alternatives, _, _) in enumerate(segments):
+    number = len(segments) - 1
+    for alternatives, _, _ in segments[-1:]:
         for alternative, members in enumerate(alternatives):
-            before = [line for line, word in members if not line.short and word < change]
+            before = [line for line, word in members if not line.short and first <= word < change]
             after = [line for line, word in members if not line.short and lane_span(line, word)[1] > settle]
             if len(before) < 2 or len(after) < SWAP_LINES:
                 raise ValueError("%s channel %d segment %d alternative %d: %d complete lines before the camera "
@@ -1143,7 +1144,8 @@ def run_bist():
     std = [2, 3, 0, 1, 2, 0]
     feeds = [camera_feed(NTSC_960, 300), camera_feed(PAL_960, 700), camera_feed(NTSC_720, 1100),
              camera_feed(PAL_720, 1500), camera_feed(NTSC_960, 1900), camera_feed(NTSC_720, 0)]
-    b = Builder("bist", "memory BIST started during video, and a second start while it runs", feeds, std)
+    b = Builder("bist", "memory BIST started during video, and a second start while it runs, then grey cameras "
+                "replaced just after an H sync", feeds, std)
     b.start()
     s = b.script
     s.write(IRQ_ENABLE, 0x80, note="interrupt at the end of BIST")
@@ -1165,7 +1167,10 @@ def run_bist():
     s.add("irq", 0)
     s.wait(int(release) + 5 * NTSC_LINE)
     s.add("settle", 0x3F)
-    return b.finish(int(release) + int(8.5 * NTSC_LINE), locked_checks())
+    s.wait(int(release) + int(8.5 * NTSC_LINE))
+    for address, expect, mask in locked_checks():
+        s.read(address, expect, mask)
+    return b.finish(swap_part(b), locked_checks())
 
 
 # Underflow bit of IRQ_STATUS, and an afe_clk stop long enough to empty the eight-word input FIFO
@@ -1758,34 +1763,41 @@ def relock_part(b, first_segment):
 
 
 # CAMERA CHANGES AFTER AN H SYNC
-# Each channel's grey camera is replaced, CHANGE_AFTER_0H words after 0H of one of its lines, by the
-# same camera moved to SWAP_POSITION words into its own line, so that the clamp window after the old
-# camera's H sync (about 300 to 331 words after its 0H) meets a 60% part of the new picture. The
-# channel must hunt, measure the new camera's levels again and relock within about ten lines, and
-# the generator holds its lines after the settle to the lines before the change.
-SWAP_STD = [2, 3, 0, 1, 2, 1]
-SWAP_STREAMS = [NTSC_960_GREY, PAL_960_GREY, NTSC_720_GREY, PAL_720_GREY, NTSC_960_GREY, PAL_720_GREY]
-SWAP_DELAYS = [0, 380, 760, 1140, 1520, 1900]
+# Each channel's camera gives way to a grey camera of its format on the same timing, and once that
+# picture fills the line history the grey camera is replaced, CHANGE_AFTER_0H words after 0H of one
+# of its lines, by the same camera moved to SWAP_POSITION words into its own line. The clamp window
+# after the old camera's H sync (about 300 to 331 words after its 0H) then meets a 60% part of the
+# new picture. The channel must hunt, measure the new camera's levels again and relock within about
+# ten lines, and the generator holds its lines after the settle to the grey lines before the change.
+GREY_STREAMS = {2: NTSC_960_GREY, 3: PAL_960_GREY, 0: NTSC_720_GREY, 1: PAL_720_GREY}
 CHANGE_AFTER_0H = [195, 199, 203, 207, 211, 215]
 SWAP_POSITION = [560, 1010, 1130, 640, 1250, 1080]
-SWAP_AFTER_LINES = 7
+GREY_HISTORY_LINES = 3
+GREY_LINES = 7
 SWAP_SETTLE_LINES = 13
 SWAP_LINES = 5
 
 
-def run_camera_swap():
-    std = SWAP_STD
-    feeds = [camera_feed(number, delay) for number, delay in zip(SWAP_STREAMS, SWAP_DELAYS)]
-    b = Builder("camera_swap", "grey cameras in the four formats replaced just after an H sync by the same "
-                "camera 15 to 35 us into its line, relocked within about ten lines", feeds, std)
-    b.start()
+def swap_part(b):
+    """Grey cameras on the timing of every channel's camera, each replaced just after an H sync.
+    Returns the word after which the last channel has sent SWAP_LINES lines past its settle."""
     s = b.script
+    grey = int(s.word) + 1
+    s.wait(grey)
+    feeds = []
+    for c in range(6):
+        camera = b.run.feeds[c][-1]
+        feed = Feed(grey, GREY_STREAMS[b.run.std[c]], camera.start)
+        b.run.feeds[c].append(feed)
+        s.add("stream", c << 24 | feed.stream, feed.start, -1, note="channel %d: grey camera on the same timing" % c)
+        feeds.append(feed)
     changes = []
     for c, feed in enumerate(feeds):
-        length = PAL_LINE if std[c] & 1 else NTSC_LINE
-        word = next_line_start(feed, SIGNAL_WORD + SWAP_AFTER_LINES * NTSC_LINE) + CHANGE_AFTER_0H[c]
+        length = PAL_LINE if b.run.std[c] & 1 else NTSC_LINE
+        word = next_line_start(feed, grey + GREY_LINES * NTSC_LINE) + CHANGE_AFTER_0H[c]
         start = feed.start + (SWAP_POSITION[c] - (feed.start + word)) % length
         changes.append((word, c, start, word + SWAP_SETTLE_LINES * length))
+        b.run.swaps[c] = (grey + GREY_HISTORY_LINES * length, word, word + SWAP_SETTLE_LINES * length)
     settles = []
     for word, c, start, settle in sorted(changes):
         s.wait(word)
@@ -1794,17 +1806,15 @@ def run_camera_swap():
         s.add("stream", c << 24 | feeds[c].stream, start, -1,
               note="channel %d: camera %.2f us after 0H replaced by one %.2f us into its line"
               % (c, CHANGE_AFTER_0H[c] / stimulus.AFE_RATE_MHZ, SWAP_POSITION[c] / stimulus.AFE_RATE_MHZ))
-        b.run.swaps[c] = (word, settle)
         settles.append((settle, c))
     for settle, c in sorted(settles):
         s.wait(settle)
         s.add("settle", 1 << c)
-    return b.finish(max(settles)[0] + (SWAP_LINES + 2) * PAL_LINE, locked_checks())
+    return max(settles)[0] + (SWAP_LINES + 2) * PAL_LINE
 
 
 RUN_BUILDERS = [run_workload, run_formats, run_rates, run_standard, run_resets_local, run_resets_global,
-                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_restarts, run_picture_lock,
-                run_camera_swap]
+                run_afe_clock, run_vertical, run_bist, run_field, run_irq_polarity, run_restarts, run_picture_lock]
 
 
 def main():
