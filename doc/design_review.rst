@@ -186,12 +186,14 @@ covers it.
      - The acceptance window sits around a prediction. After reset, or when a camera is switched
        and its sync moves, every edge falls outside the window, and the loop flywheels forever
        without locking.
-     - After 8 lines in a row with no accepted edge, the next full-width H sync is accepted anywhere.
-       The line and its store address restart there, and the interrupted line is abandoned. After
-       reset the front end measures the camera's levels on the first full-width sync, and the second
-       is accepted the same way.
-     - Bench runs ``vertical`` (camera lost for three lines, back at another phase) and
-       ``resets_local`` (relock after a channel reset)
+     - After 8 lines in a row with no accepted edge, the front end measures the camera's levels
+       again on the next full-width H sync, and the one after it is accepted anywhere. The line and
+       its store address restart there, and the interrupted line is abandoned. The hunt restarts
+       every 8 lines until a relock, so a blanking level taken from picture cannot hold it off.
+       After reset the channel starts in the same hunt.
+     - Bench runs ``vertical`` (camera lost for three lines, back at another phase),
+       ``resets_local`` (relock after a channel reset) and the camera change part of ``bist``
+       (a camera changed just before the clamp window)
      - passes in the bench
    * - S2
      - serious

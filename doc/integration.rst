@@ -168,7 +168,8 @@ Reset sequence
    whose clock is not yet running stays in reset until that clock starts.
 3. Start SPI frames no earlier than 40 ns after ``rst_n`` rises.
 
-After reset every channel is set to 960H NTSC and hunts for its first full-width horizontal sync. The
+After reset every channel is set to 960H NTSC, measures its camera on the first full-width horizontal
+sync and relocks on the second. The
 datapath starts once the input FIFO holds three words, and the lanes send blanking until their
 channels' first complete lines.
 
@@ -228,9 +229,10 @@ Bring-up register sequence
 3. If the camera's rates are known, preload the resampler step (``CHC_STEP0`` to ``CHC_STEP2``) and the
    subcarrier increment (``CHC_NCO0`` to ``CHC_NCO2``), least significant byte first. Write all three
    bytes of one preload before any byte of another. Without a step preload, a camera off its nominal
-   line rate decodes right only from about the seventh line sent after each lock. The step preload
-   usually lands after the channel has relocked from the standard write of step 2, which takes one
-   line, so it too is right only from about the seventh line after it (see Preloads in the interface).
+   line rate decodes right only from about the seventh line sent after each lock. The channel relocks
+   on the second full-width H sync after the standard write of step 2, one to two lines later. A step
+   preload that lands before that relock gives a right first line, and one that lands after it is
+   right only from about the seventh line after it (see Preloads in the interface).
 4. Write ``IRQ_ENABLE`` (0x05) with the events the host wants: loss of line lock per channel (bits 0 to
    5), input underflow (bit 6) and BIST done (bit 7).
 5. Optionally run memory BIST before video starts, as under Memory BIST below (189.9 us).
@@ -560,15 +562,13 @@ Known limits
 * ``out_clk`` must be frequency-locked as well. The lane must drain a channel at least as fast as it
   is produced, at most 35.91 MB/s for a 960H camera 1% fast, so ``out_clk`` may be at most 0.25% slow.
   The bench runs cover 100 ppm fast and slow.
-* After a reset or a standard change a channel measures its camera's sync tip and blanking on the
-  first full-width H sync and relocks on the second, so its first line is sent one line later than a
-  relock on the first sync would give. A channel sends no line between the reset and that relock, so
-  a channel without a camera sends only blanking. The bench holds the first line after the relock to
-  the next three for cameras at the expected AFE codes and at 80% signal (sync tip at 61 codes).
+* A channel sends no line between a reset and its relock, so a channel without a camera sends only
+  blanking.
 * Cameras within 1% of their nominal line rate are supported. The grids keep the resampler's step at
   1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow. A step preload
-  outside the steps of cameras 1% fast and 1% slow loads as the nearer of them, and a channel that
-  loses lock for eight lines starts again from its standard's nominal step.
+  outside the steps of cameras 1% fast and 1% slow loads as the nearer of them. A channel that
+  loses lock for eight lines starts again from its standard's nominal step and measures its camera
+  again, so a camera changed at any moment is relocked about ten lines later.
 * A camera whose colour subcarrier is not locked to its line rate leaves more chroma in luma. With
   its lines 100 ppm off and its subcarrier at the nominal frequency, the comb leaves up to 1.08% of
   the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 9.08% in 960H PAL and 9.83% in 720H PAL.

@@ -219,8 +219,9 @@ Each channel's byte stream follows BT.656 with the framing below.
 
 The XY byte is 1, F, V, H, P3, P2, P1, P0 from bit 7 to bit 0, with P3 = V xor H, P2 = F xor H,
 P1 = F xor V and P0 = F xor V xor H. F is 0 in the first (odd) field and V is 1 in lines of vertical
-blanking. After a clear, a channel counts its lines from the relock, so F and V carry no meaning until
-the line after the first vertical sync that the channel finds. They follow BT.656 from that line on.
+blanking. After a clear or a loss of line lock, a channel's line count follows its camera only from
+the first vertical sync after the relock, so F and V carry no meaning until the line after that
+vertical sync, at most about one field later. They follow BT.656 from that line on.
 
 .. list-table:: XY codes
    :header-rows: 1
@@ -630,6 +631,12 @@ CHC_STATUS
      - ``BURST_LOCKED``
      - The channel's subcarrier oscillator is locked to the colour burst
 
+``LINE_LOCKED`` falls once the loop has found no horizontal sync where it expects one for eight
+lines in a row. The channel then measures its camera's sync tip and blanking on the next full-width
+horizontal sync and relocks on the one after it, wherever it lies. Until it relocks it measures
+again every eight lines, so a camera changed at any moment is relocked about ten lines after the
+change. The lines sent while the channel hunts follow its own line timing, not the camera's.
+
 Resets
 ------
 
@@ -668,7 +675,8 @@ reset began is discarded.
      - The lane ends channel C's open line by the rule for missing data. Its partner channel runs on.
      - Channel C measures its camera's sync tip and blanking on the first full-width horizontal sync,
        relocks on the second wherever it lies and sends its next complete line. It sends no line
-       before that relock.
+       before that relock. If eight lines pass without one (a release just before the vertical
+       interval), it measures again as under ``CHC_STATUS``.
    * - BIST
      - All six channel contexts and backlogs
      - Every lane ends its open lines by the rule for missing data

@@ -303,13 +303,16 @@ A realignment can place a third old-grid sample in one turn. That sample falls o
 dropped, so the bound of two outputs per turn holds without exception. An assertion in the resampler
 checks the bound on every turn.
 
-After 8 consecutive lines with no accepted edge, the loop accepts the next full-width horizontal sync
-wherever it lies. It restarts the line and its store address there and abandons the interrupted line.
-A channel is in the same state after reset and after a context reset. Its front end then measures
-the camera's sync tip and blanking levels on the first full-width sync and passes on no edge until
-it has, so the loop accepts the second full-width sync anywhere, sliced at the camera's own levels.
-The abandoned line stops short, and its lane completes it by the rule for missing data below. Until
-that first relock the channel sends no line.
+After 8 consecutive lines with no accepted edge, the loop hunts. Its front end measures the camera's
+sync tip and blanking levels again on the next full-width sync and passes on no edge until it has,
+so the loop accepts the full-width sync after that one wherever it lies, sliced at the camera's own
+levels. It restarts the line and its store address there and abandons the interrupted line. The
+hunt restarts every 8 lines until the loop relocks, because the blanking level is taken only after
+an H sync, and one taken from picture would lift the slicing level above the camera's blanking and
+keep every later sync from being classed. A changed camera is therefore relocked about ten lines
+after the change. A channel is in the same state after reset and after a context reset. The
+abandoned line stops short, and its lane completes it by the rule for missing data below. Until the
+first relock after a reset the channel sends no line.
 
 Separation, demodulation and output
 -----------------------------------
@@ -442,7 +445,8 @@ line store has its own release register, as the reason above wants.
    * - Channel c
      - channel c's context in every unit and its backlog
      - Its lane partner runs on. The channel measures its camera on the first full-width sync,
-       relocks on the second and sends its next complete line.
+       relocks on the second and sends its next complete line. A hunt that lasts 8 lines (a
+       release just before the vertical interval) measures again on the next full-width sync.
    * - BIST
      - all six channel contexts and backlogs, until BIST is done
      - Bytes already read from the macros are discarded and the lanes end open lines by the rule for
@@ -1428,3 +1432,11 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
      - The 80% cameras of ``resets_local``'s relock part: the relock edge was sliced against the
        reset levels of 16 and 240 codes, so a camera with its sync tip at 61 codes relocked late and
        its first line sent differed from the next three by 33 to 83 codes
+   * - a4957f4
+     - Every restart of the line lock's hunt, at each eighth line in a row without an accepted
+       edge, clears the channel's front end context, which measures the camera again before the
+       relock (see frontend, Context, and resampler, Relock)
+     - The camera change part of ``bist``: with a camera changed 5.4 to 6.0 us after 0H and the
+       new camera's picture under the clamp window that follows the old H sync, the blanking level
+       took that picture (536 codes), no H sync was classed again and the channel hunted for good,
+       in all four formats

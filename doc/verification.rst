@@ -169,8 +169,8 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   picture area. Bar edges rise in 100 ns (960H) or 140 ns (720H).
 * The block cameras of ``picture_lock`` show black and 90% white blocks of 2.56 us instead, black
   first from the start of the active window, with edges of 200 ns, no colour and no noise.
-* The grey cameras of ``camera_swap`` show eight parts in the places of the bars, at 60, 60, 20, 60,
-  60, 75, 60 and 60% of white, with the bars' edges and no colour.
+* The grey cameras of ``bist``'s camera change part show eight parts in the places of the bars, at
+  60, 60, 20, 60, 60, 75, 60 and 60% of white, with the bars' edges and no colour.
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
   half-line spacing. Half lines of picture are kept at the field ends. A camera can also leave out
@@ -261,17 +261,29 @@ Runs
      - 960H NTSC and 720H PAL through their vertical interval, a 960H NTSC and a 960H PAL camera lost
        for three lines
      - Every line through the equalizing and broad pulses has its full length and the model's F and V.
-       The lost cameras return off their old timing, and the channels relock after eight lines
-       without an accepted edge. Channel 2's camera returns 20 us later in its line. Channel 5's
+       The lost cameras return off their old timing, and after eight lines without an accepted
+       edge the channels measure them again and relock on the next full-width H sync. Channel 2's
+       camera returns 20 us later in its line. Channel 5's
        returns one line and 233 samples earlier, so that its relock cuts the line being demodulated
        after 62 bytes, two short of the 960H line-start level, and that line must never be sent.
      - R12, R14, R15
    * - ``bist``
-     - 960H and 720H, NTSC and PAL
-     - BIST started during video and a second start while it runs. Running and done status, both fail
-       registers zero, done and SYNC_LOSS interrupts. The lanes end their open lines with blanking and
-       EAV and send no reserved value. Every channel relocks and matches the model afterwards.
-     - R8 (functional part)
+     - 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC and 720H NTSC, grey pictures for the
+       camera change part
+     - Two parts. BIST is started during video and a second time while it runs. Running and done
+       status, both fail registers zero, done and SYNC_LOSS interrupts. The lanes end their open
+       lines with blanking and EAV and send no reserved value. Every channel relocks, matches the
+       model and reads ``LINE_LOCKED``. Then every channel's camera gives way to a grey camera on the
+       same timing, and seven lines later, 5.4 to 6.0 us after 0H of one of its lines, its input
+       changes at once to the same camera 15 to 35 us into its own line, so that the clamp window
+       after the old camera's H sync falls on a 60% part of the new picture. Every channel must
+       restart its hunt after eight lines without an accepted edge, measure the new camera again
+       and relock, about ten and a half lines after the change. A disturbance window covers the 13
+       lines after the change, and every line after it must match the model. The case generator
+       holds those lines to the grey lines before the change: in the middle half of every part, no
+       byte may differ from theirs by more than they differ among themselves plus two codes. Every
+       channel reads ``LINE_LOCKED`` at the end.
+     - R8 (functional part), R14
    * - ``restarts``
      - 960H NTSC, with 720H NTSC on channels 1 and 3 for the clamp window part, then six 720H NTSC
      - Four parts in sequence. Channels 0 to 3 are released from a channel reset 0.3, 0.55, 0.8 and
@@ -307,18 +319,6 @@ Runs
        with 1.0 and the largest step, and channel 1 with 1.0 after its first lines. Every channel
        must lock, the swapped ones after a hunt that restarts from the nominal step.
      - R12, R14
-   * - ``camera_swap``
-     - 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC and 720H PAL, grey pictures
-     - Each channel locks to its camera and runs for a few lines. Then, 5.4 to 6.0 us after 0H of one
-       of its lines, its input changes at once to the same camera 15 to 35 us into its own line, so
-       that the clamp window after the old camera's H sync falls on a 60% part of the new picture.
-       Every channel must restart its hunt after eight lines without an accepted edge, measure the
-       new camera's levels again and relock, about ten and a half lines after the change. A
-       disturbance window covers the 13 lines after the change, and every line after it must match
-       the model. The case generator holds those lines to the lines made before the change: in the
-       middle half of every part, no byte may differ from theirs by more than they differ among
-       themselves plus two codes. Every channel reads ``LINE_LOCKED`` at the end.
-     - R14
 
 Every run checks the BT.656 rules, the byte count of every line (R13) and the absence of 0x00 and 0xFF
 outside timing codes (R15). Every run captures at the documented lane edges (R16). The assertions of
@@ -335,8 +335,8 @@ Run lengths
      - Simulated time
      - Lines per channel
    * - ``workload``
-     - 0.94 ms
-     - 9
+     - 1.00 ms
+     - 10
    * - ``formats``
      - 0.91 ms
      - 8 or 9
@@ -359,24 +359,21 @@ Run lengths
      - 2.01 ms
      - 24 to 27
    * - ``bist``
-     - 1.10 ms
-     - 4 or 5, in two segments
+     - 2.89 ms
+     - 31 or 32, in two segments
    * - ``restarts``
      - 5.22 ms
      - 44 to 55, in four segments
    * - ``picture_lock``
      - 4.37 ms
      - 37 to 44, in four segments
-   * - ``camera_swap``
-     - 1.86 ms
-     - 22
 
-The sign-off command takes twelve runs at most, so ``restarts`` and ``picture_lock`` each hold several
-parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
+The sign-off command takes twelve runs at most, so ``bist``, ``restarts`` and ``picture_lock`` each
+hold several parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
 another, and parts on different channels overlap. The scoreboard keeps four segments of expected
 lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
-alternatives instead. The twelve runs of ``design.json`` simulate 22.7 ms together. The Verilator
-build of the kit's models simulates about 450 us a second on an idle core, which gives about 51 s
+alternatives instead. The twelve runs of ``design.json`` simulate 24.6 ms together. The Verilator
+build of the kit's models simulates about 450 us a second on an idle core, which gives about 55 s
 for all twelve, 21 s of them for ``restarts`` and ``picture_lock``. Lines per channel are the
 expected lines of each segment's first alternative in ``tests/cases``, summed over the segments.
 
@@ -385,7 +382,7 @@ Whole-field run
 
 The ``field`` run (R14) follows six cameras from just before a vertical sync to the start of active
 picture of the next field, 22.1 ms of simulated time. A field alone is 16.7 ms in NTSC and 20 ms in
-PAL, about as long as the 22.7 ms of the twelve runs above together. At the sign-off build's speed
+PAL, somewhat less than the 24.6 ms of the twelve runs above together. At the sign-off build's speed
 the run alone would take about 50 s, beyond the 40 s that the sign-off command allows for all runs,
 so it is not one of the sign-off runs. ``make check-field`` builds the same bench with Verilator
 from the kit's cell and memory models, runs ``+test=field`` and fails unless the log holds

@@ -15,6 +15,7 @@ Port               Dir   Width   Function
 ``core_clk``       in    1       core clock, 108 MHz
 ``rst_n``          in    1       core reset, active low, asynchronous assertion
 ``ch_clear``       in    6       channel c's context is cleared while bit c is high
+``hunt_restart``   in    6       one-cycle pulse: channel c's line lock restarted its hunt
 ``core_count``     in    4       words visible in ``afe_fifo`` (0 to 8)
 ``core_word0``     in    60      oldest word, channel c on bits 10c+9:10c
 ``core_word1``     in    60      second oldest word
@@ -122,13 +123,15 @@ Field            Bits   Reset        Contents
 ================ ====== ============ ===============================================================
 
 The reset values are written as an entry moves from the last ring register into the head, one cycle
-before the entry's turn. This happens in the six cycles after ``rst_n`` and whenever the channel's
-bit of ``ch_clear`` was high two cycles before the turn. Stage 1 then starts from a plain register,
-with no clear in front of its arithmetic. Turns of a cleared channel leave with ``fe_valid`` low.
+before the entry's turn. This happens in the six cycles after ``rst_n``, whenever the channel's
+bit of ``ch_clear`` was high two cycles before the turn, and after a restart of the channel's hunt
+(below). Stage 1 then starts from a plain register, with no clear in front of its arithmetic. Turns
+of a cleared channel leave with ``fe_valid`` low. A hunt restart does not clear the channel in the
+other units, and its turns stay valid.
 
 A cleared context starts inside a pulse, with ``count`` saturated, so that pulse ends with no class.
 A pulse that the release cuts therefore gives neither an edge nor an H sync, and the first full-width
-H sync after it is the first that the resampler sees. The low-pass starts from the first sample of
+H sync after it is the first that the front end classes. The low-pass starts from the first sample of
 the first valid turn, so it follows the camera from then on: when the input is at blanking or picture
 at the release, the level leaves the pulse in that turn, and the leading edge of the next H sync is
 timed as on any later line, however soon after the release it comes.
@@ -139,6 +142,17 @@ its window, and the edge and ``fe_hsync`` of every pulse up to that point are he
 resampler therefore relocks on the second full-width H sync after the release, whose edge is sliced
 midway between the camera's own levels. A camera whose signal reaches the AFE at 80% (sync tip at 61
 codes) relocks at the same place as one at the expected codes.
+
+The levels decide which pulses are H syncs, and the blanking window opens only after an H sync. A
+blanking level taken from picture (a camera change inside the window) lifts the slicing level above
+the camera's blanking, every sync pulse then runs on into the picture and is classed broad, and the
+window never opens again. So every restart of the resampler's hunt, at each eighth line in a row
+without an accepted edge, clears the context as ``ch_clear`` does. ``resampler`` sends the restart
+as a one-cycle pulse on the channel's bit of ``hunt_restart``, which arrives while the channel's
+entry is in the fifth ring register and is taken at the head load of the channel's second turn
+after the wrap of the missed line. An assertion checks that alignment in every cycle. The channel
+then measures its camera on the next full-width H sync and relocks on the one after, as after a
+clear.
 
 A pause of the turns lets the camera run on while the counter stands still, so after it the clamp
 window would lie elsewhere in the line. Every rotation that is skipped after the first one of an
@@ -156,7 +170,7 @@ Pipeline
 Stage            Work
 ================ ===================================================================================
 issue            channel, samples and valid from the holding register
-head load        reset values into the entry that reaches the head next, after a clear or a pause
+head load        reset values into the entry that reaches the head next, after a clear, a hunt restart or a pause
 1                low-pass of the first sample, threshold, clamp level
 2                low-pass of the second sample, slicer on the first sample, clamped samples
 3                slicer on the second sample, edge operands, classes, level tracking, context write

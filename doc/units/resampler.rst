@@ -34,6 +34,7 @@ Port                 Dir   Width   Function
 ``grid_line``        out   10      frame line, 1 to 525 or 625, BT.656 numbering
 ``grid_std``         out   2       standard of the turn, as ``cfg_std``
 ``st_locked``        out   6       channel c's loop is locked (not hunting)
+``hunt_restart``     out   6       one-cycle pulse: channel c's hunt restarted, to ``frontend``
 ==================== ===== ======= ================================================================
 
 Samples beyond ``grid_count`` are not defined. The tags are driven on every turn and describe the
@@ -129,17 +130,22 @@ Flywheel
 
 Relock
    A line that ends with no accepted edge counts a miss. After the eighth miss in a row the channel
-   hunts, which is also its state after reset and after a clear, and the eighth miss sets the nominal
-   step of the standard. From the relock to the first check lie 2,061 to 2,091 input samples, so for
-   a camera within 1% of its nominal rate that check lies at most 21 samples off, inside the window,
-   whatever step the channel held before the hunt. A hunting channel accepts the next
-   full-width H sync (``fe_hsync``) wherever it lies: the grid restarts at the relock index, placed at
+   hunts, which is also its state after reset and after a clear. The eighth miss restarts the hunt:
+   it sets the nominal step of the standard, starts the count of misses again and pulses the
+   channel's bit of ``hunt_restart``, so that the front end measures the camera again. While the
+   hunt lasts it restarts at every eighth line, and a blanking level that the front end took from
+   picture lasts at most eight lines. From the relock to the first check lie 2,061 to 2,091 input
+   samples, so for a camera within 1% of its nominal rate that check lies at most 21 samples off,
+   inside the window, whatever step the channel held before the hunt. A hunting channel accepts the
+   next full-width H sync (``fe_hsync``) wherever it lies: the grid restarts at the relock index, placed at
    the stored edge plus that many steps, and the next sample starts a new line. The interrupted line
    ends short. The relock index lies between the burst window and the first guard sample, since the
    H sync is only known at its trailing edge, so the relocked line has its full active region and no
-   burst. The hunt ends, and ``st_locked`` of the channel rises. After a clear the front end passes
-   on no ``fe_hsync`` or ``fe_edge`` until it has measured the camera on its first full-width H
-   sync, so the relock falls on the second.
+   burst. The hunt ends, and ``st_locked`` of the channel rises. After a clear or a restart the front
+   end passes on no ``fe_hsync`` or ``fe_edge`` until it has measured the camera on the next
+   full-width H sync, so the relock falls on the one after it. A channel that loses its camera
+   therefore relocks about ten lines after the change, and a release just before the vertical
+   interval, whose hunt restarts inside it, relocks on the second full-width H sync after it.
 
 Line boundaries
    A line starts with the first sample at index 0, or at the relock index. A turn whose two samples
@@ -150,8 +156,10 @@ Vertical sync
    ``fe_vsync`` comes 160 turns into the first broad pulse of a vertical interval. A grid index in the
    first half of the line means the broad pulses began at the line start, so the line is 4 (NTSC) or
    1 (PAL). In the second half it is 266 (NTSC) or 313 (PAL). Lines count from there and wrap after 525
-   or 625. After a clear, lines count from the relock until the first vertical sync, and the line in
-   which it is found keeps that count's tags. F and V follow BT.656 from the next line on.
+   or 625. After a clear, lines count from the relock until the first vertical sync after it, and the
+   line in which it is found keeps that count's tags. F and V follow BT.656 from the next line on. A
+   vertical sync found while the channel hunts sets the count on the hunting grid, which the relock
+   keeps, so that count too holds only from the first vertical sync after the relock.
 
 Step loads
 ----------
