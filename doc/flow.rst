@@ -632,7 +632,9 @@ non-orthogonal (DRT-1010). As in the sign-off, the wire capacitance is scaled by
 corner and by 0.88 for the fast one, and each corner's SPEF is written. ``flow/eco.tcl`` reads them
 and repairs what the estimates missed: slew and capacitance against their limits
 (``ECO_ELECTRICAL_MARGIN`` of 0%), fanout, setup with a margin of
-0.2 ns (``ECO_SETUP_MARGIN``) and hold with 0.02 ns (``ECO_HOLD_MARGIN``). With 15% and 0.1 ns, as
+0.25 ns (``ECO_SETUP_MARGIN``) and hold with 0.02 ns (``ECO_HOLD_MARGIN``). The setup margin was
+0.2 ns up to r44's first ECO, whose second round reached 0.215 ns on its own estimate and whose final
+extraction gave 0.180 ns, 5 ps under the sign-off's goal of 0.185 ns. With 15% and 0.1 ns, as
 until r09, the repair sent 821 nets back to the router on r09's database; with the present margins
 it sent 92, and the sign-off then passed every slack, slew and load item. On the layout of f091cc4 the
 flow's nominal extraction gave the worst setup path +0.359 ns where the sign-off found -0.286 ns. The lane outputs and the AFE inputs keep

@@ -161,8 +161,10 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Margins of the repair on the extracted wires, whose capacitance is scaled as in the sign-off.
 # The ECO repairs what the sign-off would miss and little more: with 0.1 ns of hold and 15% of
 # electrical margin it sent 821 nets back to the router in r09, with 0.02 ns and none 92 nets, and
-# the sign-off then passed every slack, slew and load item.
-ECO_SETUP_MARGIN := 0.2
+# the sign-off then passed every slack, slew and load item. Setup keeps 0.25 ns, since the final
+# extraction can read less than the repair's own timing: in r44 the second round reached 0.215 ns
+# and the final database had 0.180 ns, under the sign-off's goal of 0.185 ns.
+ECO_SETUP_MARGIN := 0.25
 ECO_HOLD_MARGIN := 0.02
 ECO_ELECTRICAL_MARGIN := 0
 # A clock net's driver grows one size where a register clock pin's slew at slow exceeds the first
