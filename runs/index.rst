@@ -502,3 +502,16 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,295,937
+   * - `r44_release_1_8 <r44_release_1_8.html>`__
+     - 031651b, ``make signoff`` from a clean checkout (stages up to detailed routing from
+       ``make gds reports`` at 28b03a6 in the same build)
+     - GDS and the whole sign-off with the measurement again at every hunt restart and the
+       ten-line workload: ``SIGNOFF PASS`` with every goal (power 104.77 mW against 112.0), and
+       ``SIGNOFF PASS`` with ``--release``; every own check passed. Release 1.8. The flow at 28b03a6
+       alone ended with setup +0.180 ns, under the goal
+     - +0.289
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1,297,878
