@@ -6,7 +6,7 @@ import pickle
 import sys
 from dataclasses import dataclass, field
 
-from . import stimulus, vdec_model
+from . import resampler, stimulus, vdec_model
 
 # CONSTANTS SHARED WITH THE BENCH
 CORE_PERIOD_NS = 9.259
@@ -153,6 +153,15 @@ NTSC_720_GREY = stream(34, "NTSC 720H, grey parts of 60%, 20% and 75%, no colour
 PAL_720_GREY = stream(35, "PAL 720H, grey parts of 60%, 20% and 75%, no colour, nominal rate",
                       stimulus.Camera("pal", "720h", line=70, picture="grey"), 0, 46)
 
+NTSC_960_CHART = stream(36, "NTSC 960H, test chart of colour bars, a 90% block, a ramp and grey blocks, nominal rate",
+                        stimulus.Camera("ntsc", "960h", line=40, picture="chart"), 0, 47)
+NTSC_720_CHART = stream(37, "NTSC 720H, test chart of colour bars, a 90% block, a ramp and grey blocks, nominal rate",
+                        stimulus.Camera("ntsc", "720h", line=60, picture="chart"), 0, 48)
+PAL_720_FAST_LOCKED = stream(38, "PAL 720H, 100% bars, 1% fast with its subcarrier",
+                             stimulus.Camera("pal", "720h", rate=1.01, line=130, subcarrier_locked=True), 0, 49)
+PAL_720_SLOW_LOCKED = stream(39, "PAL 720H, 100% bars, 1% slow with its subcarrier",
+                             stimulus.Camera("pal", "720h", rate=0.99, line=140, subcarrier_locked=True), 0, 50)
+
 _stream_cache = {}
 
 
@@ -211,7 +220,15 @@ class Run:
     withheld: dict = field(default_factory=dict)   # per channel, bytes of a cut line that is never sent
     first_line_match: int = None       # codes by which each segment's first line may differ from the next ones
     first_line_from: int = 1           # the first segment so held
-    swaps: dict = field(default_factory=dict)      # per channel, (first reference line, change, settle) in camera words
+    swaps: dict = field(default_factory=dict)      # per channel, (first reference line, change, settle) in camera
+                                                   # words, the byte shift allowed and the segment
+    hunt_relocks: dict = field(default_factory=dict)   # per channel, the camera word at which its camera appears
+                                                       # and the segment
+
+
+def current_segment(run, channel):
+    """Index of the segment that a channel's lines join at this point of the run's script."""
+    return sum(1 for e in run.events if e.segmenting and e.channels >> channel & 1) - 1
 
 
 def code_at(run, channel, word):
@@ -638,6 +655,8 @@ def expected_channel(run, channel, config):
         notes.append(first_line_note(run, channel, segments))
     if channel in run.swaps:
         notes.append(swap_note(run, channel, segments))
+    if channel in run.hunt_relocks:
+        notes.append(hunt_relock_note(run, channel, segments))
     notes.extend(field_notes(run, channel, segments))
     if colour_errors:
         notes.append("the model's colour bar signs are wrong on %d checked lines (segment, alternative, line): %s"
@@ -691,17 +710,23 @@ FIRST_LINE_NEXT = 3
 # Codes by which a line sent after a camera change has settled may lie outside the lines before it
 SWAP_MATCH = 2
 
+# Bytes by which a line of the test chart, whose parts have edges inside the bars' middle halves, may
+# lie shifted after a relock: one pair of luma samples, whose grid phase the relock may move by a
+# fraction of a sample
+SWAP_CHART_SHIFT = 4
+
 
 def swap_note(run, channel, segments):
     """Holds every complete line that the lane ends after the settle of a camera change to the complete
-    lines made before the change, in the last segment: in the middle half of every part, no byte may
-    differ from one of them by more than they differ among themselves, plus SWAP_MATCH codes."""
-    first, change, settle = run.swaps[channel]
+    lines made before the change, in the change's segment: in the middle half of every part, no byte may
+    differ from one of them by more than they differ among themselves, plus SWAP_MATCH codes. With a
+    shift, a byte may lie anywhere between the values of the same component up to that many bytes
+    either side."""
+    first, change, settle, shift, number = run.swaps[channel]
     checked = []
     worst = 0
     spread = 0
-    number = len(segments) - 1
-    for alternatives, _, _ in segments[-1:]:
+    for alternatives, _, _ in segments[number:number + 1]:
         for alternative, members in enumerate(alternatives):
             before = [line for line, word in members if not line.short and first <= word < change]
             after = [line for line, word in members if not line.short and lane_span(line, word)[1] > settle]
@@ -714,9 +739,16 @@ def swap_note(run, channel, segments):
             def difference(one, other):
                 return max(abs(one.data[p] - other.data[p]) for p in positions)
 
+            def shifted(line, earlier):
+                worst = 0
+                for p in positions:
+                    near = [earlier.data[q] for q in range(p - shift, p + shift + 1, 4)]
+                    worst = max(worst, min(near) - line.data[p], line.data[p] - max(near))
+                return worst
+
             among = max(difference(one, other) for k, one in enumerate(before) for other in before[k + 1:])
             for index, line in enumerate(after):
-                off = max(difference(line, earlier) for earlier in before)
+                off = max(shifted(line, earlier) for earlier in before)
                 if off > among + SWAP_MATCH:
                     raise ValueError("%s channel %d segment %d alternative %d: line %d sent after the settle differs "
                                      "from the %d lines before the camera change by %d codes, and they differ "
@@ -727,6 +759,44 @@ def swap_note(run, channel, segments):
             spread = max(spread, among)
     return "%s lines after the camera change's settle within %d codes of the lines before it, which differ by up to %d" % (
         "/".join(str(count) for count in checked), worst, spread)
+
+
+# Complete lines after a relock in the turn of a hunt restart, and the words by which their starts may
+# lie off the camera's line timing
+HUNT_RELOCK_LINES = 8
+HUNT_RELOCK_SLACK = 12
+
+
+def hunt_relock_note(run, channel, segments):
+    """Holds the lines of a relock in the turn of a hunt restart or the turn after: every alternative of
+    the relock's segment must have, after the camera appeared, HUNT_RELOCK_LINES complete lines and no
+    other, one for each line of the camera, whose starts all lie
+    within HUNT_RELOCK_SLACK words of the same point of the camera's line. A line drifting against
+    the camera, a line lost or a relock on a later line fails."""
+    feed = run.feeds[channel][-1]
+    length = stimulus.line_samples(STREAMS[feed.stream].camera)
+    appears, number = run.hunt_relocks[channel]
+    counts = []
+    worst = 0
+    for alternative, members in enumerate(segments[number][0]):
+        after = [(line, word) for line, word in members if word > appears]
+        words = [word for line, word in after if not line.short]
+        if len(words) < HUNT_RELOCK_LINES or len(words) < len(after):
+            raise ValueError("%s channel %d segment %d alternative %d: %d complete lines of %d after the relock, "
+                             "%d needed" % (run.name, channel, number, alternative, len(words), len(after),
+                                            HUNT_RELOCK_LINES))
+        last = (words[-1] + feed.start) % length
+        for index, word in enumerate(words):
+            off = ((word + feed.start) % length - last + length / 2) % length - length / 2
+            step = word - words[index - 1] if index else length
+            if abs(off) > HUNT_RELOCK_SLACK or abs(step - length) > HUNT_RELOCK_SLACK:
+                raise ValueError("%s channel %d segment %d alternative %d: line %d after the relock starts %.1f "
+                                 "words off the camera's line timing, %.1f words after the line before"
+                                 % (run.name, channel, number, alternative, index, off, step))
+            worst = max(worst, abs(off))
+        counts.append(len(words))
+    return "%s lines after the relock in a hunt restart's turn, every start within %.1f words of the camera's timing" % (
+        "/".join(str(count) for count in counts), worst)
 
 
 def lane_tag(line):
@@ -1144,8 +1214,9 @@ def run_bist():
     std = [2, 3, 0, 1, 2, 0]
     feeds = [camera_feed(NTSC_960, 300), camera_feed(PAL_960, 700), camera_feed(NTSC_720, 1100),
              camera_feed(PAL_720, 1500), camera_feed(NTSC_960, 1900), camera_feed(NTSC_720, 0)]
-    b = Builder("bist", "memory BIST started during video, and a second start while it runs, then grey cameras "
-                "replaced just after an H sync", feeds, std)
+    b = Builder("bist", "memory BIST started during video, and a second start while it runs, then grey and test "
+                "chart cameras replaced just after an H sync, and relocks on cameras 1% off in the turn of a hunt "
+                "restart or the turn after", feeds, std)
     b.start()
     s = b.script
     s.write(IRQ_ENABLE, 0x80, note="interrupt at the end of BIST")
@@ -1170,7 +1241,10 @@ def run_bist():
     s.wait(int(release) + int(8.5 * NTSC_LINE))
     for address, expect, mask in locked_checks():
         s.read(address, expect, mask)
-    return b.finish(swap_part(b), locked_checks())
+    s.wait(swap_part(b))
+    for address, expect, mask in locked_checks():
+        s.read(address, expect, mask)
+    return b.finish(hunt_relock_part(b), locked_checks())
 
 
 # Underflow bit of IRQ_STATUS, and an afe_clk stop long enough to empty the eight-word input FIFO
@@ -1548,6 +1622,115 @@ def run_restarts():
     return b.finish(SIGNAL_WORD + shift + int(17.5 * NTSC_LINE), locked_checks())
 
 
+# RELOCKS IN THE TURN OF A HUNT RESTART
+# Every channel is held with its input at blanking and released, so that it hunts from a fresh
+# context and restarts the hunt at the wrap of its eighth missed line. A camera 1% off its nominal
+# rate, with its subcarrier, so that alike lines decode alike, then appears about 1.5 lines before that wrap, at a phase that puts the trailing edge of its
+# second full H sync, on which the channel relocks, in the turn of the restart (offset 0) or in the
+# turn after it (offset 1). A release that may take effect on either of two turns moves the grid by
+# one turn, so such a channel gets offset 1 on its earlier turn and offset 0 on its later one. The
+# generator holds the lines after each relock in place.
+HUNT_RELOCK_STD = [2, 2, 2, 1, 1, 1]
+HUNT_RELOCK_STREAMS = [NTSC_960_SLOW_LOCKED, NTSC_960_FAST_LOCKED, NTSC_960_SLOW_LOCKED, PAL_720_SLOW_LOCKED,
+                       PAL_720_FAST_LOCKED, PAL_720_FAST_LOCKED]
+HUNT_RELOCK_OFFSETS = [0, 0, 1, 0, 1, 0]
+HUNT_APPEAR_LINES = 1.5
+HUNT_SEARCH_LINES = 11
+HUNT_SETTLE_LINES = 7
+HUNT_END_LINES = 14
+
+
+def hunt_events(std, first_word, code):
+    """Turns of a fresh channel context from its first turn at camera word first_word, with the AFE
+    codes code(word): the turn index of its first hunt restart and of its first relock, or None."""
+    model = resampler.FrontEndResampler(std)
+    r = model.resampler
+    restart = None
+    relock = None
+    length = PAL_LINE if std & 1 else NTSC_LINE
+    for turn in range(HUNT_SEARCH_LINES * length // 2):
+        word = first_word + 2 * turn
+        misses, accepted, pending, hunt = r.misses, r.accepted, r.start_pending, r.hunt
+        grid = model.turn(code(word), code(word + 1))
+        wrap = grid["line_start"] and not pending
+        if restart is None and wrap and misses == resampler.MISS_LIMIT and not accepted:
+            restart = turn
+        if relock is None and hunt and not r.hunt:
+            relock = turn
+        if restart is not None and relock is not None:
+            break
+    return restart, relock
+
+
+def hunt_relock_placement(std, number, firsts, offset):
+    """Stream start and appearance word of a camera of stream `number` that a channel, whose first
+    fresh turn is at one of the words `firsts`, relocks on `offset` turns after the turn of its
+    first hunt restart, counted on the earliest word."""
+    camera = STREAMS[number].camera
+    length = stimulus.line_samples(camera)
+    s = STREAMS[number]
+    codes = stimulus.generate([(0, camera)], int(6 * length), seed=s.seed, noise=s.noise)
+    restart, _ = hunt_events(std, firsts[0], lambda word: stimulus.BLANKING)
+    wrap_word = firsts[0] + 2 * restart
+    appears = int(wrap_word - HUNT_APPEAR_LINES * length)
+    # The camera's 0H two lines into its stream falls the sync width before the wrap
+    start = int(round(2 * length)) - (wrap_word - int(round(4.7 * stimulus.AFE_RATE_MHZ)))
+    for _ in range(8):
+        def code(word):
+            return stimulus.BLANKING if word < appears else codes[start + word]
+
+        outcomes = [hunt_events(std, first, code) for first in firsts]
+        restart, relock = outcomes[0]
+        if relock is None:
+            raise ValueError("no relock of stream %d from word %d" % (number, firsts[0]))
+        error = relock - restart - offset
+        if error == 0:
+            return start, appears, [relock - restart for restart, relock in outcomes]
+        start += 2 * error
+    raise ValueError("stream %d cannot be placed for a relock %d turns after a hunt restart" % (number, offset))
+
+
+def hunt_relock_part(b):
+    """Every channel relocks on a camera 1% off in the turn of a hunt restart or the turn after.
+    Returns the word after which the last channel has sent its lines."""
+    s = b.script
+    std = HUNT_RELOCK_STD
+    s.add("disturb", 0x3F, 0, note="every channel")
+    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
+            for c in range(6)]
+    silence = int(math.ceil(s.word))
+    s.wait(silence)
+    for c in range(6):
+        b.run.feeds[c].append(Feed(silence, None, 0))
+        s.add("stream", c << 24 | NO_SIGNAL, 0, 0, note="channel %d input at blanking" % c)
+    cameras = []
+    for c, cut in enumerate(cuts):
+        release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note="release channel %d, standard %d" % (c, std[c]))
+        candidates = release_candidates(cut, release, c)
+        change = [None] * 6
+        change[c] = std[c]
+        b.event("context", candidates, channels=1 << c, std=change)
+        firsts = [w for _, w in candidates]
+        offset = 1 if len(firsts) > 1 else HUNT_RELOCK_OFFSETS[c]
+        start, appears, offsets = hunt_relock_placement(std[c], HUNT_RELOCK_STREAMS[c], firsts, offset)
+        if sorted(offsets) not in ([0], [1], [0, 1]):
+            raise ValueError("restarts channel %d relocks %s turns after its hunt restart" % (c, offsets))
+        cameras.append((appears, c, start, offsets))
+    for appears, c, start, offsets in sorted(cameras):
+        s.wait(appears)
+        number = HUNT_RELOCK_STREAMS[c]
+        b.run.feeds[c].append(Feed(appears, number, start))
+        b.run.hunt_relocks[c] = (appears, current_segment(b.run, c))
+        s.add("stream", c << 24 | number, start, -1,
+              note="channel %d: camera 1%% %s appears, relock %s turns after the hunt restart"
+              % (c, "fast" if STREAMS[number].camera.rate > 1 else "slow", " or ".join(map(str, offsets))))
+    # The first line leaves the lane about 5.5 lines after the camera appears
+    last = max(appears for appears, _, _, _ in cameras)
+    s.wait(last + HUNT_SETTLE_LINES * PAL_LINE)
+    s.add("settle", 0x3F)
+    return last + HUNT_END_LINES * PAL_LINE
+
+
 LANE_AFTER_RELEASE = 6
 
 
@@ -1763,15 +1946,19 @@ def relock_part(b, first_segment):
 
 
 # CAMERA CHANGES AFTER AN H SYNC
-# Each channel's camera gives way to a grey camera of its format on the same timing, and once that
-# picture fills the line history the grey camera is replaced, CHANGE_AFTER_0H words after 0H of one
-# of its lines, by the same camera moved to SWAP_POSITION words into its own line. The clamp window
-# after the old camera's H sync (about 300 to 331 words after its 0H) then meets a 60% part of the
-# new picture. The channel must hunt, measure the new camera's levels again and relock within about
-# ten lines, and the generator holds its lines after the settle to the grey lines before the change.
+# Each channel's camera gives way to a camera of its format on the same timing, and once that
+# picture fills the line history the camera is replaced, CHANGE_AFTER_0H words after 0H of one of
+# its lines, by the same camera moved to SWAP_POSITION words into its own line. The clamp window
+# after the old camera's H sync (about 300 to 331 words after its 0H) then meets the new picture. On
+# channels 0 to 3 the camera is grey, and the window meets a 60% part. On channels 4 and 5 it shows
+# the test chart, and the window meets its 90% block and ramp while the blue and black bars lie near
+# the old camera's next H sync. The channel must hunt, measure the new camera's levels again and
+# relock within about ten lines, and the generator holds its lines after the settle to the lines
+# before the change.
 GREY_STREAMS = {2: NTSC_960_GREY, 3: PAL_960_GREY, 0: NTSC_720_GREY, 1: PAL_720_GREY}
-CHANGE_AFTER_0H = [195, 199, 203, 207, 211, 215]
-SWAP_POSITION = [560, 1010, 1130, 640, 1250, 1080]
+CHART_STREAMS = {4: NTSC_960_CHART, 5: NTSC_720_CHART}
+CHANGE_AFTER_0H = [195, 199, 203, 207, 209, 200]
+SWAP_POSITION = [560, 1010, 1130, 640, 1023, 981]
 GREY_HISTORY_LINES = 3
 GREY_LINES = 7
 SWAP_SETTLE_LINES = 13
@@ -1787,9 +1974,10 @@ def swap_part(b):
     feeds = []
     for c in range(6):
         camera = b.run.feeds[c][-1]
-        feed = Feed(grey, GREY_STREAMS[b.run.std[c]], camera.start)
+        feed = Feed(grey, CHART_STREAMS.get(c, GREY_STREAMS[b.run.std[c]]), camera.start)
         b.run.feeds[c].append(feed)
-        s.add("stream", c << 24 | feed.stream, feed.start, -1, note="channel %d: grey camera on the same timing" % c)
+        s.add("stream", c << 24 | feed.stream, feed.start, -1, note="channel %d: %s camera on the same timing"
+              % (c, "test chart" if c in CHART_STREAMS else "grey"))
         feeds.append(feed)
     changes = []
     for c, feed in enumerate(feeds):
@@ -1797,7 +1985,9 @@ def swap_part(b):
         word = next_line_start(feed, grey + GREY_LINES * NTSC_LINE) + CHANGE_AFTER_0H[c]
         start = feed.start + (SWAP_POSITION[c] - (feed.start + word)) % length
         changes.append((word, c, start, word + SWAP_SETTLE_LINES * length))
-        b.run.swaps[c] = (grey + GREY_HISTORY_LINES * length, word, word + SWAP_SETTLE_LINES * length)
+        shift = SWAP_CHART_SHIFT if c in CHART_STREAMS else 0
+        b.run.swaps[c] = (grey + GREY_HISTORY_LINES * length, word, word + SWAP_SETTLE_LINES * length, shift,
+                          current_segment(b.run, c))
     settles = []
     for word, c, start, settle in sorted(changes):
         s.wait(word)

@@ -43,6 +43,10 @@ HSYNC_MAX_TURNS = 112
 BROAD_TURNS = 160
 TIP_WINDOW = (16, 31)
 BLANK_WINDOW = (62, 77)
+# Levels are taken only from samples that a camera at the expected AFE codes can give there: blanking
+# within 64 codes of 240 and a sync tip at 96 codes or below
+BLANK_RANGE = (176 << 3, 304 << 3)
+TIP_HIGHEST = 96 << 3
 FRACTION_BITS = 8
 
 # RESAMPLER CONSTANTS
@@ -146,13 +150,14 @@ class FrontEnd:
         # level itself, and edges and H syncs are not passed on, since they were sliced against levels
         # that the camera may not have.
         measured = self.measured
-        if self.after_hsync and BLANK_WINDOW[0] <= count_now <= BLANK_WINDOW[1]:
+        if (self.after_hsync and BLANK_WINDOW[0] <= count_now <= BLANK_WINDOW[1]
+                and BLANK_RANGE[0] <= y2 <= BLANK_RANGE[1]):
             if measured:
                 self.blank += (y2 - self.blank) >> 3
             else:
                 self.blank = y2
             self.measured = True
-        if self.in_pulse and TIP_WINDOW[0] <= count_now <= TIP_WINDOW[1]:
+        if self.in_pulse and TIP_WINDOW[0] <= count_now <= TIP_WINDOW[1] and y2 <= TIP_HIGHEST:
             if measured or count_now != TIP_WINDOW[0]:
                 self.tip += (y2 - self.tip) >> 3
             else:
@@ -192,7 +197,7 @@ class Resampler:
         self.misses = 0
         self.accepted = False
         self.start_pending = False
-        self.restarted = False
+        self.clear_pending = False
 
     def next_line(self, line):
         return 1 if line == FRAME_LINES[self.std] else line + 1
@@ -255,8 +260,8 @@ class Resampler:
         relock = self.hunt and fe["hsync"] and self.edge_pending and relock_pos >= 2 << 12
 
         # Context update. The hunt restarts every eighth missed line, and the front end then measures
-        # the camera again.
-        self.restarted = False
+        # the camera again, unless the channel relocks first (clear_pending, taken by
+        # FrontEndResampler).
         if wrap:
             if self.accepted:
                 self.misses = 0
@@ -264,7 +269,7 @@ class Resampler:
                 self.hunt = True
                 self.step = NOMINAL_STEP[std]
                 self.misses = 0
-                self.restarted = True
+                self.clear_pending = True
             else:
                 self.misses += 1
             self.accepted = False
@@ -279,6 +284,7 @@ class Resampler:
             self.hunt = False
             self.misses = 0
             self.accepted = True
+            self.clear_pending = False
             phase = (relock_pos - (2 << 12)) << 12
             x_next = RELOCK_X[std]
         self.phase = phase
@@ -307,21 +313,26 @@ class FrontEndResampler:
         self.front_end = FrontEnd()
         self.resampler = Resampler(std, step)
         self.last_front_end = None
-        self.restart_turns = 0
+        self.clear_next = False
+        self.clears = 0
 
     @property
     def locked(self):
         return not self.resampler.hunt
 
     def turn(self, a, b):
-        # A restart of the hunt clears the front end's context before the second turn after it
-        if self.restart_turns:
-            self.restart_turns -= 1
-            if self.restart_turns == 0:
-                self.front_end.clear()
+        # A clear that the resampler sent after its last turn is taken before this turn
+        if self.clear_next:
+            self.clear_next = False
+            self.front_end.clear()
         fe = self.front_end.turn(a, b)
         self.last_front_end = fe
-        grid = self.resampler.turn(fe)
-        if self.resampler.restarted:
-            self.restart_turns = 2
-        return grid
+
+        # The resampler sends a restart's clear after the first turn of the hunt that neither relocked
+        # nor is followed by a turn with an H sync, on which it may relock. A relock ends the hunt and
+        # the clear is not sent.
+        if self.resampler.clear_pending and not fe["hsync"]:
+            self.resampler.clear_pending = False
+            self.clear_next = True
+            self.clears += 1
+        return self.resampler.turn(fe)

@@ -52,6 +52,21 @@ BLOCK_RISE_US = 0.2
 # Grey parts of equal width in IRE, no colour
 GREY_PARTS = (60.0, 60.0, 20.0, 60.0, 60.0, 75.0, 60.0, 60.0)
 
+# Test chart, in microseconds after 0H of a 960H NTSC line and at the same fractions of other lines:
+# black, the eight colour bars of 75% at CHART_BAR_US each, black, a 90% block, a ramp from 5% to
+# 95%, black, fourteen blocks alternately of 20% and 75%, and a 50% part, each part as (end, start
+# level, end level) in IRE, the bars' parts None
+CHART_LINE_US = 2288 / 36.0
+CHART_START_US = 10.2
+CHART_BAR_US = 1.91
+CHART_BLOCKS = 14
+CHART_BLOCKS_END_US = 60.7
+CHART_PARTS = ((11.1, 0.0, 0.0), (11.1 + 8 * CHART_BAR_US, None, None), (28.3, 0.0, 0.0), (30.5, 90.0, 90.0),
+               (32.7, 5.0, 95.0), (35.9, 0.0, 0.0)) + tuple(
+    (35.9 + (k + 1) * (CHART_BLOCKS_END_US - 35.9) / CHART_BLOCKS, 20.0 if k % 2 == 0 else 75.0,
+     20.0 if k % 2 == 0 else 75.0) for k in range(CHART_BLOCKS)) + ((62.6, 50.0, 50.0),)
+CHART_AMPLITUDE = 75.0
+
 BAR_NAMES = ("white", "yellow", "cyan", "green", "magenta", "red", "blue", "black")
 BAR_RGB = ((1, 1, 1), (1, 1, 0), (0, 1, 1), (0, 1, 0), (1, 0, 1), (1, 0, 0), (0, 0, 1), (0, 0, 0))
 
@@ -156,7 +171,8 @@ class Camera:
     the lines, as in a camera that derives both from one crystal. line and position_us give the frame
     line and the time after its 0H at AFE sample 0 of the camera's segment. picture is "bars", colour
     bars of `amplitude`, "blocks", black and white blocks with no colour, white at `amplitude`, or
-    "grey", eight parts in the places of the bars at the levels of GREY_PARTS, with no colour. A
+    "grey", eight parts in the places of the bars at the levels of GREY_PARTS, with no colour, or
+    "chart", the parts of CHART_PARTS at their fractions of the line, whatever the content. A
     camera without horizontal_sync leaves out the H sync pulses of its lines and keeps their burst and
     picture. gain scales the signal about blanking, as the AFE sees a camera whose signal reaches it
     at that fraction of its nominal level (0.8 puts the sync tip at 61 codes).
@@ -224,7 +240,9 @@ def _composite_ire(camera, t_us):
 
     # Colour bars or blocks
     extent = picture_extent(std, line)
-    if extent is not None:
+    if extent is not None and camera.picture == "chart":
+        level += _chart_ire(std, extent, x, sin_sc, cos_sc, v_sign)
+    elif extent is not None:
         window_start, window_width = CONTENT_WINDOW_US[(camera.standard, camera.content)]
         rise = CONTENT_RISE_US[camera.content]
         p0 = max(window_start, std.picture_start_us, extent[0] * line_us)
@@ -256,6 +274,50 @@ def _composite_ire(camera, t_us):
             v = v0 + (v1 - v0) * w
             level += gate * (y + u * sin_sc + v_sign * v * cos_sc)
     return level
+
+
+def _chart_parts(scale):
+    """Parts of the test chart as (begin, end, low, high, bar) in us after 0H, bar None outside the bars."""
+    parts = []
+    begin = CHART_START_US
+    for end, low, high in CHART_PARTS:
+        if low is None:
+            for k in range(8):
+                parts.append((begin * scale, (begin + CHART_BAR_US) * scale, None, None, k))
+                begin += CHART_BAR_US
+        else:
+            parts.append((begin * scale, end * scale, low, high, None))
+            begin = end
+    return parts
+
+
+def _chart_part(part, x):
+    begin, end, low, high, bar = part
+    if bar is not None:
+        return bar_yuv(bar, CHART_AMPLITUDE)
+    w = min(max((x - begin) / (end - begin), 0.0), 1.0)
+    return low + (high - low) * w, 0.0, 0.0
+
+
+def _chart_ire(std, extent, x, sin_sc, cos_sc, v_sign):
+    """Level of the test chart at x us after 0H. Each edge between parts is a raised-cosine ramp of
+    the 960H content's rise, timed at its 50% point."""
+    scale = std.line_us / CHART_LINE_US
+    rise = CONTENT_RISE_US["960h"]
+    parts = _chart_parts(scale)
+    p0 = max(parts[0][0], extent[0] * std.line_us)
+    p1 = min(parts[-1][1], extent[1] * std.line_us)
+    gate = _smooth((x - p0) / rise) - _smooth((x - p1) / rise)
+    if gate <= 0.0:
+        return 0.0
+    k = min(range(1, len(parts)), key=lambda i: abs(parts[i][0] - x))
+    w = _smooth((x - parts[k][0]) / rise)
+    y0, u0, v0 = _chart_part(parts[k - 1], x)
+    y1, u1, v1 = _chart_part(parts[k], x)
+    y = y0 + (y1 - y0) * w
+    u = u0 + (u1 - u0) * w
+    v = v0 + (v1 - v0) * w
+    return gate * (y + u * sin_sc + v_sign * v * cos_sc)
 
 
 # NOISE

@@ -20,6 +20,7 @@ module frontend (
   output logic        fe_edge,
   output logic [9:0]  fe_edge_pos,
   output logic        fe_hsync,
+  output logic        fe_ahead_hsync,
   output logic        fe_vsync
 );
 
@@ -35,6 +36,11 @@ module frontend (
   localparam logic [7:0] TIP_LAST = 8'd31;
   localparam logic [7:0] BLANK_FIRST = 8'd62;
   localparam logic [7:0] BLANK_LAST = 8'd77;
+  // Levels are taken only from samples that a camera at the expected AFE codes can give there:
+  // blanking within 64 codes of 240 and a sync tip at 96 codes or below
+  localparam logic [12:0] BLANK_LOWEST = 13'd1408;
+  localparam logic [12:0] BLANK_HIGHEST = 13'd2432;
+  localparam logic [12:0] TIP_HIGHEST = 13'd768;
 
   // ROTATION
   // The decision for a rotation is taken in its slot 5 from the count, so the pop in slot 0 never
@@ -154,8 +160,8 @@ module frontend (
   // the slicer follows the camera from then on. A cleared context also passes on no edge or H sync
   // until it has measured the sync tip and blanking of its first full H sync, so that the relock
   // edge is sliced at the camera's own levels rather than the reset ones. A pause keeps the levels.
-  // A restart of the resampler's hunt clears the context as well, because levels taken from picture
-  // would keep the slicer from ever classing an H sync again.
+  // A restart of the resampler's hunt clears the context as well, so that the camera is measured
+  // again.
   logic         clear_6;
   logic         channel_clear_6;
   logic         channel_clear_1;
@@ -317,6 +323,8 @@ module frontend (
   logic         vsync_3;
   logic signed [13:0] blank_error_3;
   logic signed [13:0] tip_error_3;
+  logic         blank_sample_3;
+  logic         tip_sample_3;
   context_t     context_3;
 
   always_comb begin
@@ -342,11 +350,18 @@ module frontend (
     blank_error_3 = $signed({1'b0, level_b_3}) - $signed({1'b0, ring_3.blank});
     tip_error_3 = $signed({1'b0, level_b_3}) - $signed({1'b0, ring_3.tip});
 
+    // A level taken from picture could lift the slicing level to the camera's blanking, so a sample
+    // outside the range that a camera's blanking or sync tip can have there is not taken
+    blank_sample_3 = ring_3.after_hsync & (count_now_3 >= BLANK_FIRST) & (count_now_3 <= BLANK_LAST)
+      & (level_b_3 >= BLANK_LOWEST) & (level_b_3 <= BLANK_HIGHEST);
+    tip_sample_3 = ring_3.in_pulse & (count_now_3 >= TIP_FIRST) & (count_now_3 <= TIP_LAST)
+      & (level_b_3 <= TIP_HIGHEST);
+
     // Context update
     context_3 = ring_3;
     if (valid_3) begin
       // Until the first blanking window after an H sync, each window starts from the level itself
-      if (ring_3.after_hsync & (count_now_3 >= BLANK_FIRST) & (count_now_3 <= BLANK_LAST)) begin
+      if (blank_sample_3) begin
         if (ring_3.measured) begin
           context_3.blank = ring_3.blank + 13'(blank_error_3 >>> 3);
         end else begin
@@ -354,7 +369,7 @@ module frontend (
         end
         context_3.measured = 1'b1;
       end
-      if (ring_3.in_pulse & (count_now_3 >= TIP_FIRST) & (count_now_3 <= TIP_LAST)) begin
+      if (tip_sample_3) begin
         if (ring_3.measured | (count_now_3 != TIP_FIRST)) begin
           context_3.tip = ring_3.tip + 13'(tip_error_3 >>> 3);
         end else begin
@@ -466,6 +481,8 @@ module frontend (
   end
 
   // ASSERTIONS
+  // The H sync ahead is the one that reaches fe_hsync four cycles later
+  assert property (@(posedge core_clk) disable iff (!rst_n) $past(rst_n, 4) |-> fe_hsync == $past(fe_ahead_hsync, 4));
   // A hunt restart arrives while the channel's entry is in ring_5, so it is taken at that entry's head load
   assert property (@(posedge core_clk) disable iff (!rst_n) (hunt_restart != 6'd0) |-> hunt_restart[slot]);
 
@@ -477,6 +494,10 @@ module frontend (
   assign fe_edge = edge_d[4];
   assign fe_edge_pos = {second_d[4], ~second_d[4], quotient_d[4]};
   assign fe_hsync = hsync_d[4];
+
+  // The H sync of the channel's next turn, four cycles before it is on fe_hsync, while the resampler
+  // decides on the channel's current turn
+  assign fe_ahead_hsync = hsync_d[0];
   assign fe_vsync = vsync_d[4];
 
 endmodule

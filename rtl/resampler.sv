@@ -14,6 +14,7 @@ module resampler (
   input  logic        fe_edge,
   input  logic [9:0]  fe_edge_pos,
   input  logic        fe_hsync,
+  input  logic        fe_ahead_hsync,
   input  logic        fe_vsync,
 
   output logic        grid_valid,
@@ -71,6 +72,7 @@ module resampler (
     logic [2:0]  misses;
     logic        accepted;
     logic        start_pending;
+    logic        clear_pending;
   } context_t;
 
   // The contexts form a ring of six registers that advances every cycle, so channel c's context
@@ -436,6 +438,8 @@ module resampler (
   logic [11:0] x_written_3;
   logic        wrap_3;
   logic        restart_3;
+  logic        clear_pending_3;
+  logic        clear_sent_3;
   logic signed [26:0] trimmed_3;
   logic [23:0] nominal_3;
   logic        field_3;
@@ -466,6 +470,13 @@ module resampler (
 
     wrap_3 = line_start_3 & ~ring_3.start_pending;
     restart_3 = valid_3 & wrap_3 & ~ring_3.accepted & (ring_3.misses == MISS_LIMIT);
+
+    // A restart's clear of the front end waits while the hunt may still relock on the H sync of the
+    // channel's next turn, which the front end sliced before the clear could reach it. It is sent
+    // after the first turn of the hunt that neither relocked nor is followed by an H sync, and a
+    // relock drops it, so no clear reaches a relocked channel.
+    clear_pending_3 = (restart_3 | ring_3.clear_pending) & ~relock_3;
+    clear_sent_3 = valid_3 & clear_pending_3 & ~fe_ahead_hsync;
     trimmed_3 = $signed({3'b000, ring_3.step}) + $signed({{2{error_3[21]}}, error_3, 3'd0});
     case (std_3)
       2'd0: nominal_3 = STEP_NTSC_720;
@@ -519,6 +530,7 @@ module resampler (
         context_3.accepted = 1'b1;
       end
       context_3.start_pending = relock_3 | (ring_3.start_pending & (count_3 == 2'd0));
+      context_3.clear_pending = clear_pending_3 & fe_ahead_hsync;
       if (vsync_3) begin
         case ({std_3[0], second_half_3})
           2'b00: context_3.line = 10'd4;
@@ -694,19 +706,24 @@ module resampler (
   end
 
   // HUNT RESTARTS
-  // The front end takes channel c's restart at the head load of the channel's second turn after the
-  // wrap of the eighth missed line
+  // The front end takes channel c's clear at the head load of the channel's second turn after the
+  // turn that sent it, the next turn having no H sync
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       hunt_restart <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
-        hunt_restart[c] <= restart_3 & (ch_3 == 3'(c));
+        hunt_restart[c] <= clear_sent_3 & (ch_3 == 3'(c));
       end
     end
   end
 
   // ASSERTIONS
+  // A sent clear belongs to a hunting channel, and the channel cannot relock on its next turn, before
+  // the front end takes the clear
+  assert property (@(posedge core_clk) disable iff (!rst_n) clear_sent_3 |-> context_3.hunt);
+  assert property (@(posedge core_clk) disable iff (!rst_n) $past(rst_n, 6) & $past(clear_sent_3, 6) |-> !relock_3);
+
   // A third grid point never falls inside one turn
   assert property (@(posedge core_clk) disable iff (!rst_n) (valid_2 & second_2) |-> !phase_advanced_2[32]);
   assert property (@(posedge core_clk) disable iff (!rst_n) grid_valid |-> grid_count <= 2'd2);

@@ -218,6 +218,7 @@ module vdec_core #(
   logic        fe_edge;
   logic [9:0]  fe_edge_pos;
   logic        fe_hsync;
+  logic        fe_ahead_hsync;
   logic        fe_vsync;
   logic [5:0]  hunt_restart;
 
@@ -240,6 +241,7 @@ module vdec_core #(
     .fe_edge      (fe_edge),
     .fe_edge_pos  (fe_edge_pos),
     .fe_hsync     (fe_hsync),
+    .fe_ahead_hsync (fe_ahead_hsync),
     .fe_vsync     (fe_vsync)
   );
 
@@ -269,6 +271,7 @@ module vdec_core #(
     .fe_edge         (fe_edge),
     .fe_edge_pos     (fe_edge_pos),
     .fe_hsync        (fe_hsync),
+    .fe_ahead_hsync  (fe_ahead_hsync),
     .fe_vsync        (fe_vsync),
     .grid_valid      (grid_valid),
     .grid_ch         (grid_ch),
