@@ -189,11 +189,15 @@ covers it.
      - After 8 lines in a row with no accepted edge, the front end measures the camera's levels
        again on the next full-width H sync, and the one after it is accepted anywhere. The line and
        its store address restart there, and the interrupted line is abandoned. The hunt restarts
-       every 8 lines until a relock, so a blanking level taken from picture cannot hold it off.
-       After reset the channel starts in the same hunt.
+       every 8 lines until a relock. The front end takes levels only in the range of a camera at
+       the expected AFE codes, so a level taken from picture can neither hold the relock off nor
+       make a dark part of the picture a sync that the loop accepts. A restart's clear of the front
+       end waits while the channel may still relock on an H sync already sliced, and a relock
+       drops it. After reset the channel starts in the same hunt.
      - Bench runs ``vertical`` (camera lost for three lines, back at another phase),
-       ``resets_local`` (relock after a channel reset) and the camera change part of ``bist``
-       (a camera changed just before the clamp window)
+       ``resets_local`` (relock after a channel reset), the camera change part of ``bist`` (grey
+       and test chart cameras changed just before the clamp window) and its hunt relock part
+       (a relock in the turn of a hunt restart or the turn after, cameras 1% off)
      - passes in the bench
    * - S2
      - serious

@@ -568,7 +568,10 @@ Known limits
   1.0 or above for cameras 1% fast, and the line-start levels cover cameras 1% slow. A step preload
   outside the steps of cameras 1% fast and 1% slow loads as the nearer of them. A channel that
   loses lock for eight lines starts again from its standard's nominal step and measures its camera
-  again, so a camera changed at any moment is relocked about ten lines later.
+  again, so a camera changed at any moment is relocked about ten lines later, whatever its picture.
+* The AFE must hold a camera's blanking within 64 codes of 240 and its sync tip at 96 codes or
+  below (a signal at 64% or more of its nominal level). The front end takes no level outside that
+  range, so a camera outside it is never measured and never locks.
 * A camera whose colour subcarrier is not locked to its line rate leaves more chroma in luma. With
   its lines 100 ppm off and its subcarrier at the nominal frequency, the comb leaves up to 1.08% of
   the subcarrier in luma in 960H NTSC, 6.27% in 720H NTSC, 9.08% in 960H PAL and 9.83% in 720H PAL.

@@ -183,7 +183,10 @@ AFE input
 Each channel sends one 10-bit unsigned sample per ``afe_clk`` period on its five pins
 ``afe_chC_d[4:0]``. Bits 9:5 are taken at the rising edge of ``afe_clk`` and bits 4:0 at the following
 falling edge. The AFE codes that the design expects are 16 for the sync tip, 240 for blanking and 800
-for white (100 IRE in NTSC, 700 mV in PAL). A nominal camera line is 2,288 samples in NTSC and 2,304 in
+for white (100 IRE in NTSC, 700 mV in PAL). The front end takes a camera's blanking level only from
+low-passed samples of 176 to 304 codes and its sync tip only from samples at 96 codes or below, so
+a camera's blanking must lie within 64 codes of 240 and its sync tip at 96 codes or below (a signal
+at 64% or more of its nominal level, with blanking at 240). A nominal camera line is 2,288 samples in NTSC and 2,304 in
 PAL.
 
 Both edges of ``afe_clk`` capture data, so each half-period of 13.9 ns is one data period. At the pins
@@ -634,8 +637,9 @@ CHC_STATUS
 ``LINE_LOCKED`` falls once the loop has found no horizontal sync where it expects one for eight
 lines in a row. The channel then measures its camera's sync tip and blanking on the next full-width
 horizontal sync and relocks on the one after it, wherever it lies. Until it relocks it measures
-again every eight lines, so a camera changed at any moment is relocked about ten lines after the
-change. The lines sent while the channel hunts follow its own line timing, not the camera's.
+again every eight lines, so a camera changed at any moment, whatever the new camera's picture, is
+relocked about ten lines after the change. A relock holds also when it falls in the turn in which
+the hunt restarts, or in the turn after. The lines sent while the channel hunts follow its own line timing, not the camera's.
 
 Resets
 ------

@@ -307,10 +307,15 @@ After 8 consecutive lines with no accepted edge, the loop hunts. Its front end m
 sync tip and blanking levels again on the next full-width sync and passes on no edge until it has,
 so the loop accepts the full-width sync after that one wherever it lies, sliced at the camera's own
 levels. It restarts the line and its store address there and abandons the interrupted line. The
-hunt restarts every 8 lines until the loop relocks, because the blanking level is taken only after
-an H sync, and one taken from picture would lift the slicing level above the camera's blanking and
-keep every later sync from being classed. A changed camera is therefore relocked about ten lines
-after the change. A channel is in the same state after reset and after a context reset. The
+hunt restarts, and the camera is measured again, every 8 lines until the loop relocks. The front end
+takes its levels only from samples that a camera at the expected AFE codes can give there: blanking
+from 176 to 304 codes and a sync tip at 96 codes or below. The slicing level then stays at 200 codes
+or below, so a pulse ends at the camera's blanking and the picture under the clamp window, whatever
+it shows, neither hides the camera's H syncs nor turns a dark part of the picture into one. A
+changed camera is therefore relocked about ten lines after the change. A restart's clear of the
+front end waits while the channel may still relock on an H sync that was sliced before the clear,
+and a relock drops it, so a relock in the turn of a restart holds. A channel is in the same state
+after reset and after a context reset. The
 abandoned line stops short, and its lane completes it by the rule for missing data below. Until the
 first relock after a reset the channel sends no line.
 
@@ -1440,3 +1445,16 @@ at commits up to 9b3f4bc (release 1.5) and is run there, outside CI and the sign
        new camera's picture under the clamp window that follows the old H sync, the blanking level
        took that picture (536 codes), no H sync was classed again and the channel hunted for good,
        in all four formats
+   * - 33c30a9
+     - The front end takes a blanking sample only from 176 to 304 codes and a sync tip sample only
+       at 96 codes or below (see frontend, Level range)
+     - The test chart channels of ``bist``'s camera change part: a change 5.6 to 5.8 us after 0H
+       put the chart's 90% block under the clamp window, the slicing level rose to about 220 codes,
+       and the line lock accepted a dark part of the colour bars near its prediction on every line
+       and never hunted again
+   * - 33c30a9
+     - A hunt restart's clear of the front end waits while the channel's next turn brings an H
+       sync, and a relock drops it (see resampler, Restart clear)
+     - The hunt relock part of ``bist``: a relock in the turn of the restart, or in the turn after,
+       was followed by the clear, which withheld the next H sync's edge, so a camera 1% off missed
+       the second check by about 46 samples and relocked again ten lines later

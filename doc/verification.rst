@@ -171,6 +171,14 @@ The camera streams are made by ``model/stimulus.py``. A camera is NTSC (525 line
   first from the start of the active window, with edges of 200 ns, no colour and no noise.
 * The grey cameras of ``bist``'s camera change part show eight parts in the places of the bars, at
   60, 60, 20, 60, 60, 75, 60 and 60% of white, with the bars' edges and no colour.
+* The test chart cameras of the same part (channels 4 and 5, 960H and 720H NTSC) show, in
+  microseconds after 0H of a 960H NTSC line and at the same fractions of other lines: black from
+  10.2, eight 75% colour bars of 1.91 us from 11.1, black from 26.4, a 90% block from 28.3, a ramp
+  from 5% to 95% from 30.5, black from 32.7, fourteen blocks of 20% and 75% in turn from 35.9, and a
+  50% part from 60.7 to 62.6. Each edge between parts rises in 100 ns.
+* Cameras 1% fast or slow keep the nominal subcarrier, except those marked "with its subcarrier",
+  whose subcarrier follows the line rate as from one crystal (``picture_lock``, ``field`` and the
+  hunt relock part of ``bist``).
 * Horizontal sync is 4.7 us with raised-cosine edges of 140 ns. The vertical interval has the
   equalizing and broad pulses of each standard (six and six in NTSC, five and five in PAL) at
   half-line spacing. Half lines of picture are kept at the field ends. A camera can also leave out
@@ -268,21 +276,32 @@ Runs
        after 62 bytes, two short of the 960H line-start level, and that line must never be sent.
      - R12, R14, R15
    * - ``bist``
-     - 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC and 720H NTSC, grey pictures for the
-       camera change part
-     - Two parts. BIST is started during video and a second time while it runs. Running and done
+     - 960H NTSC, 960H PAL, 720H NTSC, 720H PAL, 960H NTSC and 720H NTSC, grey pictures and the
+       test chart for the camera change part, then 960H NTSC on channels 0 to 2 and 720H PAL on
+       channels 3 to 5, 1% fast or slow with their subcarriers, for the hunt relock part
+     - Three parts. BIST is started during video and a second time while it runs. Running and done
        status, both fail registers zero, done and SYNC_LOSS interrupts. The lanes end their open
        lines with blanking and EAV and send no reserved value. Every channel relocks, matches the
-       model and reads ``LINE_LOCKED``. Then every channel's camera gives way to a grey camera on the
-       same timing, and seven lines later, 5.4 to 6.0 us after 0H of one of its lines, its input
-       changes at once to the same camera 15 to 35 us into its own line, so that the clamp window
-       after the old camera's H sync falls on a 60% part of the new picture. Every channel must
-       restart its hunt after eight lines without an accepted edge, measure the new camera again
-       and relock, about ten and a half lines after the change. A disturbance window covers the 13
-       lines after the change, and every line after it must match the model. The case generator
-       holds those lines to the grey lines before the change: in the middle half of every part, no
-       byte may differ from theirs by more than they differ among themselves plus two codes. Every
-       channel reads ``LINE_LOCKED`` at the end.
+       model and reads ``LINE_LOCKED``. Then every channel's camera gives way to a camera on the
+       same timing, grey on channels 0 to 3 and the test chart on channels 4 and 5, and seven lines
+       later, 5.4 to 6.0 us after 0H of one of its lines, its input changes at once to the same
+       camera 15 to 35 us into its own line, so that the clamp window after the old camera's H sync
+       falls on a 60% part of the grey picture, or on the chart's 90% block and ramp while its blue
+       and black bars lie near the old camera's next H sync. Every channel must restart its hunt
+       after eight lines without an accepted edge, measure the new camera again and relock, about
+       ten and a half lines after the change. A disturbance window covers the 13 lines after the
+       change, and every line after it must match the model. The case generator holds those lines
+       to the lines before the change: in the middle half of every part, no byte may differ from
+       theirs by more than they differ among themselves plus two codes, on the chart after a shift
+       of up to one luma pair either side. Last, every channel is held with its input at blanking
+       and released, hunts, and restarts its hunt at the wrap of its eighth missed line. A camera
+       1% off appears about 1.5 lines before that wrap, placed by the generator so that the channel
+       relocks on its second full H sync in the turn of the restart or in the turn after (channels
+       0, 1 and 3 in the restart's turn, 4 in the turn after, 2 and 5 in either, by the release's
+       turn). The generator checks in its own run of the model that the relock falls there, and
+       holds the lines after it: ten or eleven complete lines, one per camera line, each starting
+       within 12 words of the same point of the camera's line. Every channel reads
+       ``LINE_LOCKED`` at the end of each part.
      - R8 (functional part), R14
    * - ``restarts``
      - 960H NTSC, with 720H NTSC on channels 1 and 3 for the clamp window part, then six 720H NTSC
@@ -359,8 +378,8 @@ Run lengths
      - 2.01 ms
      - 24 to 27
    * - ``bist``
-     - 2.89 ms
-     - 31 or 32, in two segments
+     - 4.17 ms
+     - 41 or 42, in three segments
    * - ``restarts``
      - 5.22 ms
      - 44 to 55, in four segments
@@ -372,7 +391,7 @@ The sign-off command takes twelve runs at most, so ``bist``, ``restarts`` and ``
 hold several parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, an AFE or lane reset) follow one
 another, and parts on different channels overlap. The scoreboard keeps four segments of expected
 lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
-alternatives instead. The twelve runs of ``design.json`` simulate 24.6 ms together. The Verilator
+alternatives instead. The twelve runs of ``design.json`` simulate 25.9 ms together. The Verilator
 build of the kit's models simulates about 450 us a second on an idle core, which gives about 55 s
 for all twelve, 21 s of them for ``restarts`` and ``picture_lock``. Lines per channel are the
 expected lines of each segment's first alternative in ``tests/cases``, summed over the segments.

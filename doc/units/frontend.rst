@@ -15,7 +15,7 @@ Port               Dir   Width   Function
 ``core_clk``       in    1       core clock, 108 MHz
 ``rst_n``          in    1       core reset, active low, asynchronous assertion
 ``ch_clear``       in    6       channel c's context is cleared while bit c is high
-``hunt_restart``   in    6       one-cycle pulse: channel c's line lock restarted its hunt
+``hunt_restart``   in    6       one-cycle pulse: clear channel c's context, its line lock hunting again
 ``core_count``     in    4       words visible in ``afe_fifo`` (0 to 8)
 ``core_word0``     in    60      oldest word, channel c on bits 10c+9:10c
 ``core_word1``     in    60      second oldest word
@@ -30,6 +30,7 @@ Port               Dir   Width   Function
 ``fe_edge``        out   1       an H sync leading edge was sliced in this turn
 ``fe_edge_pos``    out   10      edge position, unsigned 2.8 samples (see below)
 ``fe_hsync``       out   1       a full-width H sync ended in this turn
+``fe_ahead_hsync`` out   1       ``fe_hsync`` of the turn that is on the turn bus four cycles later
 ``fe_vsync``       out   1       the first broad pulse of a vertical interval reached 160 turns
 ================== ===== ======= ==================================================================
 
@@ -100,10 +101,26 @@ Pulse classes
 Clamp
    The blanking level follows ``blank += (y - blank) >> 3`` once per turn in turns 62 to 77 after the end
    of an H sync (3.4 us to 4.3 us after the trailing edge, behind the burst). The sync tip level
-   follows the same rule in turns 16 to 31 of any pulse. Until a cleared context has measured its
-   camera, the first turn of each window loads the level itself instead (turn 16 of a pulse, turn 62
-   after an H sync), and the blanking load marks the context measured. The samples leave as
-   ``code - ((blank + 4) >> 3)``, 11 bits signed, with the blanking level of the turn's start.
+   follows the same rule in turns 16 to 31 of any pulse. Only levels that a camera at the expected
+   AFE codes can give there are taken: a blanking sample from 176 to 304 codes (240 codes plus or
+   minus 64), a sync tip sample at 96 codes or below. Other turns of the windows leave the levels as
+   they are. Until a cleared context has measured its camera, the first turn of each window whose
+   sample is taken loads the level itself instead, and the first blanking load marks the context
+   measured. The samples leave as ``code - ((blank + 4) >> 3)``, 11 bits signed, with the blanking
+   level of the turn's start.
+
+Level range
+   The slicing level is midway between the two levels, so with them in range it lies at 200 codes
+   or below, and the release level, 24 codes above it, stays below the camera's blanking at 240
+   codes. A pulse therefore ends at the camera's blanking, and only a part of the picture that the
+   low-pass holds below the slicing level for 64 turns (3.6 us) could be classed an H sync. The
+   low-pass passes at most 21% of the colour subcarrier, and on 100% colour bars it stays at
+   240.9 codes or above in the model, at or above blanking. Without
+   the range, a camera change that put bright picture into the blanking window after the old
+   camera's last H sync lifted the slicing level to about 220 codes. The release level then lay
+   above blanking, the burst and back porch joined into pulses, the tip window took the back porch,
+   and dark parts of a colour picture were classed H syncs. The line lock accepted one of them near
+   its prediction on every line and never hunted again.
 
 Context
 -------
@@ -124,8 +141,8 @@ Field            Bits   Reset        Contents
 
 The reset values are written as an entry moves from the last ring register into the head, one cycle
 before the entry's turn. This happens in the six cycles after ``rst_n``, whenever the channel's
-bit of ``ch_clear`` was high two cycles before the turn, and after a restart of the channel's hunt
-(below). Stage 1 then starts from a plain register, with no clear in front of its arithmetic. Turns
+bit of ``ch_clear`` was high two cycles before the turn, and after a pulse on the channel's bit of
+``hunt_restart`` (below). Stage 1 then starts from a plain register, with no clear in front of its arithmetic. Turns
 of a cleared channel leave with ``fe_valid`` low. A hunt restart does not clear the channel in the
 other units, and its turns stay valid.
 
@@ -137,22 +154,22 @@ at the release, the level leaves the pulse in that turn, and the leading edge of
 timed as on any later line, however soon after the release it comes.
 
 That first full-width H sync is used to measure the camera, not to lock. Its sync tip is loaded in
-turn 16 of the pulse and the blanking level in turn 62 after it, each then tracked over the rest of
-its window, and the edge and ``fe_hsync`` of every pulse up to that point are held back. The
+turn 16 of the pulse and the blanking level in turn 62 after it (or the first later turn of the
+window whose sample is in range), each then tracked over the rest of its window, and the edge and ``fe_hsync`` of every pulse up to that point are held back. The
 resampler therefore relocks on the second full-width H sync after the release, whose edge is sliced
 midway between the camera's own levels. A camera whose signal reaches the AFE at 80% (sync tip at 61
 codes) relocks at the same place as one at the expected codes.
 
-The levels decide which pulses are H syncs, and the blanking window opens only after an H sync. A
-blanking level taken from picture (a camera change inside the window) lifts the slicing level above
-the camera's blanking, every sync pulse then runs on into the picture and is classed broad, and the
-window never opens again. So every restart of the resampler's hunt, at each eighth line in a row
-without an accepted edge, clears the context as ``ch_clear`` does. ``resampler`` sends the restart
-as a one-cycle pulse on the channel's bit of ``hunt_restart``, which arrives while the channel's
-entry is in the fifth ring register and is taken at the head load of the channel's second turn
-after the wrap of the missed line. An assertion checks that alignment in every cycle. The channel
-then measures its camera on the next full-width H sync and relocks on the one after, as after a
-clear.
+A restart of the resampler's hunt, at each eighth line in a row without an accepted edge, clears
+the context as ``ch_clear`` does, so that a changed camera is measured again. ``resampler`` sends
+the clear as a one-cycle pulse on the channel's bit of ``hunt_restart``, which arrives while the
+channel's entry is in the fifth ring register and is taken at the head load of the channel's second
+turn after the turn that sent it. An assertion checks that alignment in every cycle. The channel's
+next turn, already sliced with the old levels, reaches the resampler after the clear is taken, so
+the resampler sends the clear only when that turn has no H sync and drops it when the channel
+relocks first. ``fe_ahead_hsync`` gives that H sync from stage 4, the first stage of the edge
+fraction, and an assertion checks that it reaches ``fe_hsync`` four cycles later. The channel then measures its
+camera on the next full-width H sync and relocks on the one after, as after a clear.
 
 A pause of the turns lets the camera run on while the counter stands still, so after it the clamp
 window would lie elsewhere in the line. Every rotation that is skipped after the first one of an

@@ -21,7 +21,7 @@ Port                 Dir   Width   Function
 ``cfg_std``          in    12      standard of channel c on bits 2c+1:2c (bit 0 PAL, bit 1 960H)
 ``cfg_step_load``    in    6       pulse: load ``cfg_step_value`` as channel c's step
 ``cfg_step_value``   in    24      step, unsigned 1.23, held to the bounds under Step loads
-``fe_*``             in            turn bus from ``frontend``
+``fe_*``             in            turn bus from ``frontend``, with ``fe_ahead_hsync``, the H sync of the next turn
 ``grid_valid``       out   1       turn of channel ``grid_ch``, also when ``grid_count`` is 0
 ``grid_ch``          out   3       channel
 ``grid_count``       out   2       grid samples in this turn, 0 to 2
@@ -34,7 +34,7 @@ Port                 Dir   Width   Function
 ``grid_line``        out   10      frame line, 1 to 525 or 625, BT.656 numbering
 ``grid_std``         out   2       standard of the turn, as ``cfg_std``
 ``st_locked``        out   6       channel c's loop is locked (not hunting)
-``hunt_restart``     out   6       one-cycle pulse: channel c's hunt restarted, to ``frontend``
+``hunt_restart``     out   6       one-cycle pulse: clear channel c's front end context, to ``frontend``
 ==================== ===== ======= ================================================================
 
 Samples beyond ``grid_count`` are not defined. The tags are driven on every turn and describe the
@@ -131,10 +131,9 @@ Flywheel
 Relock
    A line that ends with no accepted edge counts a miss. After the eighth miss in a row the channel
    hunts, which is also its state after reset and after a clear. The eighth miss restarts the hunt:
-   it sets the nominal step of the standard, starts the count of misses again and pulses the
-   channel's bit of ``hunt_restart``, so that the front end measures the camera again. While the
-   hunt lasts it restarts at every eighth line, and a blanking level that the front end took from
-   picture lasts at most eight lines. From the relock to the first check lie 2,061 to 2,091 input
+   it sets the nominal step of the standard, starts the count of misses again and sets the
+   context's ``clear_pending``, so that the front end measures the camera again. While the hunt
+   lasts it restarts at every eighth line. From the relock to the first check lie 2,061 to 2,091 input
    samples, so for a camera within 1% of its nominal rate that check lies at most 21 samples off,
    inside the window, whatever step the channel held before the hunt. A hunting channel accepts the
    next full-width H sync (``fe_hsync``) wherever it lies: the grid restarts at the relock index, placed at
@@ -146,6 +145,17 @@ Relock
    full-width H sync, so the relock falls on the one after it. A channel that loses its camera
    therefore relocks about ten lines after the change, and a release just before the vertical
    interval, whose hunt restarts inside it, relocks on the second full-width H sync after it.
+
+Restart clear
+   The front end takes a clear at the head load of the channel's second turn after the turn that
+   sent it, but the channel's next turn was sliced before that, with the old levels, and may bring
+   an H sync on which the hunting channel relocks. A clear taken after such a relock would withhold
+   the edge of the next H sync, so the first check after the relock would find no edge and a camera
+   1% off would miss the second by about 46 samples. The pending clear is therefore sent, as a
+   one-cycle pulse on the channel's bit of ``hunt_restart``, after the first turn of the hunt that
+   neither relocked nor is followed by a turn with an H sync (``fe_ahead_hsync``), and a relock
+   drops it, in the restart's own turn too. Two assertions check that a sent clear belongs to a
+   hunting channel and that the channel does not relock on its next turn.
 
 Line boundaries
    A line starts with the first sample at index 0, or at the relock index. A turn whose two samples
@@ -201,6 +211,7 @@ Field               Bits   Contents after a clear
 ``misses``          3      0
 ``accepted``        1      0, an edge was accepted in this line
 ``start_pending``   1      0, the next sample starts a line after a relock
+``clear_pending``   1      0, a hunt restart's clear of the front end waits to be sent
 =================== ====== ===============================================================
 
 Clears and step loads are applied as an entry moves from the last ring register into the head, one
