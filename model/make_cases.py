@@ -1690,11 +1690,10 @@ def hunt_relock_placement(std, number, firsts, offset):
     raise ValueError("stream %d cannot be placed for a relock %d turns after a hunt restart" % (number, offset))
 
 
-def hunt_relock_part(b):
-    """Every channel relocks on a camera 1% off in the turn of a hunt restart or the turn after.
-    Returns the word after which the last channel has sent its lines."""
+def hold_at_blanking(b, std):
+    """Holds every channel in reset in the standard of std and puts its input at blanking. Returns the
+    words of the holds."""
     s = b.script
-    std = HUNT_RELOCK_STD
     s.add("disturb", 0x3F, 0, note="every channel")
     cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
             for c in range(6)]
@@ -1703,6 +1702,15 @@ def hunt_relock_part(b):
     for c in range(6):
         b.run.feeds[c].append(Feed(silence, None, 0))
         s.add("stream", c << 24 | NO_SIGNAL, 0, 0, note="channel %d input at blanking" % c)
+    return cuts
+
+
+def hunt_relock_part(b):
+    """Every channel relocks on a camera 1% off in the turn of a hunt restart or the turn after.
+    Returns the word after which the last channel has sent its lines."""
+    s = b.script
+    std = HUNT_RELOCK_STD
+    cuts = hold_at_blanking(b, std)
     cameras = []
     for c, cut in enumerate(cuts):
         release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note="release channel %d, standard %d" % (c, std[c]))
@@ -1856,14 +1864,7 @@ def run_picture_lock():
     std = [2, 0, 2, 1, 3, 0]
     feeds = [camera_feed(NTSC_960_FAST_LOCKED, 0), camera_feed(NTSC_720, 700), camera_feed(NTSC_960_SLOW_LOCKED, 1400),
              camera_feed(PAL_720, 300), camera_feed(PAL_960, 1000), camera_feed(NTSC_720, 1800)]
-    s.add("disturb", 0x3F, 0, note="every channel")
-    cuts = [s.write(channel_register(c, CHANNEL_CONTROL), 0x04 | std[c], note="hold channel %d in reset" % c)
-            for c in range(6)]
-    silence = int(math.ceil(s.word))
-    s.wait(silence)
-    for c in range(6):
-        b.run.feeds[c].append(Feed(silence, None, 0))
-        s.add("stream", c << 24 | NO_SIGNAL, 0, 0, note="channel %d input at blanking" % c)
+    cuts = hold_at_blanking(b, std)
     for c, cut in enumerate(cuts):
         release = s.write(channel_register(c, CHANNEL_CONTROL), std[c], note="release channel %d, standard %d" % (c, std[c]))
         change = [None] * 6
