@@ -80,7 +80,7 @@ $(eval $(call stage_inputs,cts,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/power_r
 $(eval $(call stage_inputs,lanes,$(FLOW_DIR)/4_1_cts.odb flow/lanes.tcl flow/input_hold.tcl flow/inputs_slow.tcl $(COMMON),$(LANE_VARS)))
 $(eval $(call stage_inputs,global_route,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_common.tcl flow/global_route_repair.tcl flow/clock_trunk.tcl scripts/check_clock_routes.tcl $(COMMON),$(GLOBAL_ROUTE_VARS)))
 $(eval $(call stage_inputs,detail_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON),$(DETAIL_ROUTE_VARS)))
-$(eval $(call stage_inputs,eco,$(FLOW_DIR)/5_route.odb flow/eco_extract.tcl flow/eco_scan.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/eco_hold.tcl constraints/shift.sdc $(COMMON),$(ECO_VARS)))
+$(eval $(call stage_inputs,eco,$(FLOW_DIR)/5_route.odb flow/eco_extract.tcl flow/eco_scan.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_setup.tcl constraints/shift.sdc $(COMMON),$(ECO_VARS)))
 $(eval $(call stage_inputs,final,$(FLOW_DIR)/5_2_eco.odb flow/final.tcl $(COMMON),))
 $(eval $(call stage_inputs,gds,$(FLOW_DIR)/6_final.odb flow/gds.py,))
 
@@ -142,6 +142,7 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call timed,eco_scan,$(OPENROAD) -log $(FLOW_DIR)/eco_scan.log flow/eco_scan.tcl)
 	$(call timed,eco,$(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl)
 	$(call timed,eco_hold,$(OPENROAD) -log $(FLOW_DIR)/eco_hold.log flow/eco_hold.tcl)
+	$(call timed,eco_setup,$(OPENROAD) -log $(FLOW_DIR)/eco_setup.log flow/eco_setup.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
 	$(call timed,final,$(OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl)

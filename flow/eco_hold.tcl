@@ -16,7 +16,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # hold to ECO_HOLD_MARGIN again without giving up setup, and routes the changed nets as before.
 # The clock balance's resizing moves arrivals too, so setup is repaired to ECO_SETUP_MARGIN first,
 # without new buffers: on r18 such a repair stopped with RSZ-0074, where it built a buffer tree
-# from the incremental global routes of a net whose route reached one of its three pins.
+# from the incremental global routes of a net whose route reached one of its three pins. Removing a
+# buffer and cloning a gate build such trees too: on r45 the repair stopped with RSZ-0074 on the
+# net of the first fanout buffer after the burst accumulator's nand2 (a route to one of four pins),
+# so this round only sizes cells and swaps pins.
 # Without a miss or a resize the database passes through unchanged.
 foreach corner $::stage_corners {
   read_spef -corner $corner $flow_dir/5_2_1_eco_after_$corner.spef
@@ -51,7 +54,8 @@ if {[llength $misses] == 0 && $resized == 0} {
   remove_fillers
   global_route -start_incremental
   keep_delay_cells
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   eco_finish 5_2_eco $before $placed_before
 }
