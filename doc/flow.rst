@@ -30,8 +30,9 @@ Target                    Script                            Result
                           ``flow/eco_scan.tcl``,            scan input hold, stronger clock drivers)
                           ``flow/eco.tcl``,
                           ``flow/eco_common.tcl``
-\                         ``flow/eco_hold.tcl``             ``5_2_eco.odb`` (hold misses left by the first
-                                                            round's routing)
+\                         ``flow/eco_hold.tcl``,            ``5_2_eco.odb`` (hold misses left by the first
+                          ``flow/eco_setup.tcl``            round's routing, setup on the second round's
+                                                            extraction)
 ``make final``            ``flow/final.tcl``                ``6_final.odb``, ``6_final.v``, reports
 ``make gds``              ``flow/gds.py``                   ``6_final.gds`` with seal ring and fill
 ``make signoff``          all of the above                  full sign-off run in ``build/signoff/full``
@@ -682,8 +683,21 @@ filter's tree net, routed again after its driver grew, lost its detour round the
 input there missed hold by 0.063 ns at fast after the first round's hold repair. Where a loaded
 corner shows a hold miss, the second round repairs hold to ``ECO_HOLD_MARGIN`` again, without giving
 up setup, legalizes and routes the changed nets as the first round does, and extracts once more;
-without a miss the database passes through unchanged. The first round writes ``5_2_1_eco.odb``,
-the second ``5_2_eco.odb``, which the final stage reads.
+without a miss the database passes through unchanged. Its setup repair only sizes cells and swaps
+pins: removing or cloning a buffer, like adding one, builds the net's tree from the incremental
+global routes, and on r45 that stopped the round with RSZ-0074 on a net whose route reached one of
+its four pins. The first round writes ``5_2_1_eco.odb``, the second ``5_2_eco.odb``.
+
+A third round (``flow/eco_setup.tcl``, again in a session of its own) reads the second round's
+extraction. The second round times the nets that it changes on their global routes: on r45 its
+repair reached 0.266 ns on that estimate, and the extraction of the routed nets read 0.143 ns on
+the burst accumulator's path, under the sign-off's goal of 0.185 ns. The same repair with a 0.35 ns
+margin ended at 0.144 ns. Where a path is under ``ECO_SETUP_MARGIN``, the third round sizes and
+swaps once more on the extracted wires, repairs hold, and routes and extracts the changed nets as
+before; otherwise the database passes through unchanged. It writes ``5_2_eco.odb`` again, which
+the final stage reads. Run in the second round's own session, after that round's extraction, the
+same repair left the path at 0.229 ns by the stage timing's own extraction, while the round's
+report read -0.154 ns, so it runs in a session of its own.
 
 Hold on the scan inputs is fixed here too. A chain's scan input shares its pad with the AFE capture
 flops, and the tester's budget counts from the ``core_clk`` pin, so the first flop of a
