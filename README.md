@@ -9,6 +9,15 @@ chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register po
 
 ![Routed layout of run r44, release 1.8 (clean checkout at 031651b), signed off](runs/layout.png)
 
+**In sign-off: release 1.9.** The RTL of 33c30a9 mends two line lock defects: the front end takes
+a camera's levels only in the range of a camera at the expected AFE codes, so that a camera changed
+under a colour picture is relocked, and a hunt restart's clear waits while a relock may come and is
+dropped by it. Its layout, run r46 (`make signoff` from a clean checkout at d95c78b, on a copy of
+the build of run r45 at 33c30a9, which stopped in the second ECO round), reached GDS with setup
++0.226 ns at slow, and its sign-off was still in DRC when this was written: every other check of
+the command had passed. Until its record lands, release 1.8 below is the last signed-off layout,
+and it does not have these repairs.
+
 **Signed off: release 1.8, a full-mask revision of release 1.7.** A channel whose line lock has
 missed eight lines in a row now measures its camera again: every eighth line of a hunt clears the
 front end's context as a channel clear does, so the channel measures the camera's sync tip and
