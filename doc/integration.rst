@@ -70,7 +70,7 @@ of six 960H channels of noisy saturated colour bars. The figures are averages ov
 1,001 us, as the static IR drop and electromigration checks use them. Within a clock cycle the
 current peaks higher, and we have made no transient analysis.
 
-.. list-table:: Core supply pad current on the workload, run r44 (layout of 031651b)
+.. list-table:: Core supply pad current on the workload, run r46 (layout of d95c78b)
    :header-rows: 1
    :widths: 12 30 29 29
 
@@ -80,74 +80,74 @@ current peaks higher, and we have made no transient analysis.
      - 1.25 x workload (mA)
    * - VDD
      - west 1
-     - 10.37
-     - 12.97
+     - 10.32
+     - 12.90
    * - VDD
      - west 21
-     - 8.04
-     - 10.05
+     - 8.02
+     - 10.02
    * - VDD
      - south 11
-     - 13.60
-     - 17.00
+     - 13.51
+     - 16.89
    * - VDD
      - east 1
      - 7.68
      - 9.60
    * - VDD
      - east 24
-     - 7.39
-     - 9.23
+     - 7.37
+     - 9.21
    * - VDD
      - north 11
      - 16.23
      - 20.29
    * - VDD
      - all six
-     - 63.32
-     - 79.15
+     - 63.13
+     - 78.92
    * - VSS
      - west 12
-     - 14.18
-     - 17.72
+     - 14.11
+     - 17.64
    * - VSS
      - south 1
-     - 6.08
-     - 7.60
+     - 6.06
+     - 7.57
    * - VSS
      - south 23
      - 8.03
      - 10.03
    * - VSS
      - east 12
-     - 15.75
-     - 19.69
+     - 15.74
+     - 19.67
    * - VSS
      - north 1
-     - 8.35
-     - 10.44
+     - 8.33
+     - 10.41
    * - VSS
      - north 20
-     - 10.92
-     - 13.65
+     - 10.87
+     - 13.58
    * - VSS
      - all six
-     - 63.31
-     - 79.14
+     - 63.13
+     - 78.92
 
 The sign-off solves each core grid with the bond pads of its six supply pads as the sources, and
 writes the current of every grid segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the
 run). ``make pad-current`` (``scripts/pad_current.py``) adds up, for each pad, the currents of the
-grid segments that cross the edge of its bond pad, and wrote the table above from r44 itself. Run
-r44 reports 104.77 mW on the workload, of which 28.80 mW is in the pads, so its grids carry
-75.97 mW, which is 63.3 mA a rail at 1.2 V and 79.1 mA at 1.25 times. The six pads of each rail add
-up to that current within 0.02% (63.32 mA on VDD and 63.31 mA on VSS). The twelve SRAMs take
+grid segments that cross the edge of its bond pad, and wrote the table above from r46 itself. Run
+r46 reports 104.57 mW on the workload, of which 28.81 mW is in the pads, so its grids carry
+75.76 mW, which is 63.1 mA a rail at 1.2 V and 78.9 mA at 1.25 times. The six pads of each rail add
+up to that current within 0.002% (63.133 mA on VDD and 63.132 mA on VSS). The twelve SRAMs take
 9.12 mW, a figure from the kit's typical model and so an estimate.
 
-In r44 the worst static drop at 1.25 times the workload's power is 3.88 mV on VDD and 4.21 mV
-(0.35%) on VSS, against the limit of 2%, and 0.28% at the workload. The most loaded supply segment,
-a Metal1 rail, carries 30.9% of the derated electromigration limit at 1.25 times the current, and no
-segment is over it (record ``runs/r44_release_1_8.rst``).
+In r46 the worst static drop at 1.25 times the workload's power is 3.82 mV on VDD and 4.18 mV
+(0.35%) on VSS, against the limit of 2%, and 0.28% at the workload. The most loaded supply segment
+carries 30.4% of the derated electromigration limit at 1.25 times the current, and no segment is
+over it (record ``runs/r46_release_1_9.rst``).
 
 The sign-off solves no IO rail, so the IO figures are estimates. Of the pads' 29.8 mW in r20,
 29.7 mW is in the 27 lane output pads. The switching power of the 5 pF board loads at 3.3 V makes 22.6 mW of it
@@ -585,25 +585,24 @@ Known limits
   not on addresses, enables or write data.
 * ``test_mode`` and ``scan_en`` must be low in functional use. In test mode ``lane0_d`` carries the scan
   outputs.
-* The setup margin at slow is 0.289 ns in run r44 (release 1.8), in the functional and ``bist``
+* The setup margin at slow is 0.226 ns in run r46 (release 1.9), in the functional and ``bist``
   modes, against the sign-off's goal of 0.185 ns. The worst path runs between ``core_clk``
-  registers in the comb, from ``one_select[4]`` to ``two_mismatch[0][2]``. The SPI read data's
-  launch to ``spi_miso`` has 0.569 ns, and the interface's own read figures hold it too
-  (38.765 ns against 40 ns at slow). The typical corner has 0.888 ns
-  and the fast one 1.211 ns. A slow part at high temperature and low supply has no more room than
+  registers in the chroma demodulator's burst accumulator, from ``context_ring[443]`` to
+  ``context_ring[48]``, and the comb's paths follow from 0.262 ns. The interface's own SPI read
+  figures hold (38.765 ns against 40 ns at slow). The typical corner has 0.888 ns and the fast
+  one 1.210 ns. A slow part at high temperature and low supply has no more room than
   that at 108 MHz.
-* Hold at fast has 0.067 ns in r44, in the burst measurement from ``g4_v[0]`` to channel 4's
-  ``line_entry[49]``.
+* Hold at fast has 0.059 ns in r46.
 * Lane 2's setup at the receiver had 1.024 ns at slow in r38 (``lane2_d[5]``), the least of the
-  lanes. r44's lane margins are not reported one by one: its sign-off holds every lane output to its
+  lanes. r46's lane margins are not reported one by one: its sign-off holds every lane output to its
   constraint. A receiver that needs more than 6.0 ns of setup, or a duty-cycle error of ``out_clk``,
   comes directly off this margin.
 * The ``core_clk`` register trees are built to the specification's clock tree plan and balanced on
   the routed database, unit by unit, to the mean of the two halves (see the specification, Clock
-  distribution and Clock tree plan). In run r44 the registers' mean arrival at slow is 1.979 ns, the
-  halves 1.976 ns north and 1.981 ns south, and the arrivals spread over 0.335 ns (``make
+  distribution and Clock tree plan). In run r46 the registers' mean arrival at slow is 2.109 ns, the
+  halves 2.107 ns north and 2.110 ns south, and the arrivals spread over 0.261 ns (``make
   stage-timing``; the own check ``check-spread``, which leaves the unused spare flops out, gives
-  0.335 ns as well). The macros are clocked ahead of the registers' mean by design. Each layout balances its
+  0.247 ns). The macros are clocked ahead of the registers' mean by design. Each layout balances its
   own tree, so a metal-only change that touches a clock net should be timed again.
 * The clock balance items of releases 1.2 to 1.4 (a mean arrival of 2.385 ns in r20 and 2.563 ns in
   r37 at slow, and a spread of 0.626 ns in r37 against a bound of 0.65 ns) are closed for release 1.5:

@@ -392,7 +392,7 @@ hold several parts. Parts with a global event (``rst_n``, an ``afe_clk`` stop, a
 another, and parts on different channels overlap. The scoreboard keeps four segments of expected
 lines a channel, so some channel resets start no new segment and add their outcomes to the segment's
 alternatives instead. The twelve runs of ``design.json`` simulate 25.9 ms together. The Verilator
-build of the kit's models simulates about 450 us a second on an idle core, which gives about 55 s
+build of the kit's models simulates about 450 us a second on an idle core, which gives about 58 s
 for all twelve, 21 s of them for ``restarts`` and ``picture_lock``. Lines per channel are the
 expected lines of each segment's first alternative in ``tests/cases``, summed over the segments.
 

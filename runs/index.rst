@@ -515,3 +515,24 @@ Records of the runs that decided something are linked from the first column.
      - 0
      - 0
      - 1,297,878
+   * - r45, in `r46_release_1_9 <r46_release_1_9.html>`__
+     - 33c30a9, ``make signoff`` from a clean checkout with an empty build folder
+     - The second ECO round, after the first had ended at +0.067 ns: the setup repair stopped with
+       RSZ-0074 on a net of the burst accumulator's path. Not signed off
+     - +0.067 (first ECO round)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - \-
+   * - `r46_release_1_9 <r46_release_1_9.html>`__
+     - d95c78b, ``make signoff`` from a clean checkout (stages up to detailed routing from r45 in a
+       copy of its build)
+     - GDS and the whole sign-off with the front end's level range, the restart clear that a relock
+       drops, and the third ECO round: ``SIGNOFF PASS`` with every goal (power 104.57 mW against 112.0), and ``SIGNOFF PASS`` with ``--release``; every own check passed. Release 1.9
+     - +0.226
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,292,811

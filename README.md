@@ -7,33 +7,27 @@ two-sample datapath at 108 MHz serves the channels in rotation: clamp and sync d
 line-locked resampling, an adaptive three-line comb over twelve 1024x32 SRAMs, burst-locked
 chroma demodulation and BT.656 packing. The chip has 88 pads, an SPI register port and memory BIST.
 
-![Routed layout of run r44, release 1.8 (clean checkout at 031651b), signed off](runs/layout.png)
+![Routed layout of run r46, release 1.9 (clean checkout at d95c78b), signed off](runs/layout.png)
 
-**In sign-off: release 1.9.** The RTL of 33c30a9 mends two line lock defects: the front end takes
-a camera's levels only in the range of a camera at the expected AFE codes, so that a camera changed
-under a colour picture is relocked, and a hunt restart's clear waits while a relock may come and is
-dropped by it. Its layout, run r46 (`make signoff` from a clean checkout at d95c78b, on a copy of
-the build of run r45 at 33c30a9, which stopped in the second ECO round), reached GDS with setup
-+0.226 ns at slow, and its sign-off was still in DRC when this was written: every other check of
-the command had passed. Until its record lands, release 1.8 below is the last signed-off layout,
-and it does not have these repairs.
+**Signed off: release 1.9, a full-mask revision of release 1.8.** The front end takes a camera's
+blanking and sync tip levels only in the range that a camera at the expected AFE codes can give, so
+a camera changed under any picture can no longer lift the slicing level into the picture and leave
+the channel locked to an edge of its own picture: it is relocked about ten lines after the change. A
+hunt restart's clear of the front end now waits while the channel may still relock on an H sync
+already sliced, so a relock in the restart's turn, or the turn after, holds for a camera 1% off. The
+second ECO round only sizes and swaps, and a third round repairs setup on the second round's
+extraction (d95c78b). Run r46, `make signoff RUN_NAME=r46 SIGNOFF_FLAGS=--record` from a clean
+checkout at d95c78b, gave `SIGNOFF PASS` with all five goals and the kit's extra DRC rules (29
+checks, 863 rules): 104.57 mW on the workload against 112.0 mW, 14.02 mW of clock power against 15.8
+mW, setup +0.226 ns at slow against 0.185 ns, and hold +0.059 ns at fast. Every own check passed.
+Its build folder held the stages up to detailed routing from run r45 at 33c30a9 (stopped in the
+second ECO round), whose flow inputs are the same, and the ECO, final and GDS stages ran again. The
+release bars (`signoff run signoff/ahlen_vdec.toml --release`) passed on its build (30 checks,
+record 16 of 16), and `releases/release_1_9.fingerprint` was written from it (record
+`runs/r46_release_1_9.rst`). The core has 626 rows and the die is 2,847 x 3,108 um.
 
-**Signed off: release 1.8, a full-mask revision of release 1.7.** A channel whose line lock has
-missed eight lines in a row now measures its camera again: every eighth line of a hunt clears the
-front end's context as a channel clear does, so the channel measures the camera's sync tip and
-blanking on the next full-width H sync and relocks on the one after. A camera changed at any moment
-is therefore relocked about ten lines later, also when the change put the new camera's picture into
-the clamp's blanking level, which before kept every later sync from being classed. The workload
-runs one line longer, so that every channel sends ten lines as the specification measures power on.
-Run r44, `make signoff RUN_NAME=r44 SIGNOFF_FLAGS=--record` from a clean checkout at 031651b, gave
-`SIGNOFF PASS` with all five goals and the kit's extra DRC rules: 104.77 mW on the workload against
-112.0 mW, 14.26 mW of clock power against 15.8 mW, setup +0.289 ns at slow against 0.185 ns, and
-hold +0.067 ns at fast. Its build folder held the flow's stages up to detailed routing from
-`make gds reports` at 28b03a6, whose flow inputs are the same, and the ECO stages ran again with
-031651b's setup margin. Every own check passed. The release bars (`signoff run
-signoff/ahlen_vdec.toml --release`) passed on its build, and `releases/release_1_8.fingerprint` was
-written from it (record `runs/r44_release_1_8.rst`). The core has 626 rows and the die is 2,847 x
-3,108 um.
+Release 1.8 (run r44, flow 031651b), a full-mask revision of release 1.7, measures the camera again
+at every hunt restart and runs the ten-line workload (record `runs/r44_release_1_8.rst`).
 
 Release 1.7 (run r43, flow 7a9817f), a full-mask revision of release 1.6, measures the camera's
 levels after a reset before the relock, so that the relock edge is sliced midway between the
@@ -63,8 +57,8 @@ interrupt polarity bit, then a patch on a copy), b10c098 (release 1.4: that patc
 which `make check-release-source` compares with release 1.3's patched copy) and release 1.6's
 repairs (cedc743, b1005e3, 06b4a5b, 0a168b9, bd12100, a1a0765, 64b56d7 and 3eae4cb) with the
 per-channel comb and low-pass entries (fa72991, 0c664a9), release 1.7's level measurement
-before the relock (7a9817f) and release 1.8's measurement again at every restart of a hunt
-(a4957f4).
+before the relock (7a9817f), release 1.8's measurement again at every restart of a hunt
+(a4957f4) and release 1.9's level range and restart clear (33c30a9).
 
 ## Releases
 
@@ -79,34 +73,35 @@ before the relock (7a9817f) and release 1.8's measurement again at every restart
 | 1.6, full-mask revision of 1.5 (decoder repairs, die 2,847 x 3,108 um) | 3eae4cb (flow), the commit that records r42 (figures) | r42 (`make signoff` from a clean checkout at 3eae4cb) and the release run on its build; before it r39 to r41, not signed off | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.7, full-mask revision of 1.6 (level measurement before the relock) | 7a9817f (flow), the commit that records r43 (figures) | r43 (`make signoff` from a clean checkout at 7a9817f) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 | 1.8, full-mask revision of 1.7 (measurement again at each hunt restart, ten-line workload) | 031651b (flow), the commit that records r44 (figures) | r44 (`make signoff` from a clean checkout at 031651b, on a build whose stages up to detailed routing came from 28b03a6) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
+| 1.9, full-mask revision of 1.8 (level range, restart clear that a relock drops, third ECO round) | d95c78b (flow), the commit that records r46 (figures) | r46 (`make signoff` from a clean checkout at d95c78b, on a copy of r45's build, whose stages up to detailed routing came from 33c30a9) and the release run on its build | `SIGNOFF PASS` with the setup and both power goals, and `SIGNOFF PASS` with `--release` |
 
 ## Targets and results
 
-The figures are release 1.8's, from run r44 (record `runs/r44_release_1_8.rst`, figures in
+The figures are release 1.9's, from run r46 (record `runs/r46_release_1_9.rst`, figures in
 `runs/signoff.csv`), the last signed-off layout. They come from its sign-off's report and own
-checks, and the record has the before-and-after table against r43. `runs/index.rst` lists every run.
+checks, and the record has the before-and-after table against r44. `runs/index.rst` lists every run.
 
-| Target | Specification | Measured in r44 (release 1.8) |
+| Target | Specification | Measured in r46 (release 1.9) |
 |---|---|---|
-| Power on the workload | at most 112.0 mW | 104.77 mW on ten lines of every channel; pads 28.80 mW, SRAMs 9.12 mW, an estimate on the kit's typical model |
-| Clock power | at most 15.8 mW | 14.26 mW |
-| Core clock, setup at slow | goal 0.185 ns | +0.289 ns in func and bist; +0.888 ns at typical and +1.211 ns at fast |
-| Hold at slow, typical and fast | no negative slack | +0.235 / +0.147 / +0.067 ns, worst of the three modes |
-| SPI read, `spi_sclk` falling to `spi_miso` at 10 pF (own check) | valid at most 40 ns, change at least 18 ns | valid 38.765 / 34.666 / 32.493 ns, change 28.295 / 24.482 / 22.599 ns at slow / typical / fast |
+| Power on the workload | at most 112.0 mW | 104.57 mW on ten lines of every channel; pads 28.81 mW, SRAMs 9.12 mW, an estimate on the kit's typical model |
+| Clock power | at most 15.8 mW | 14.02 mW |
+| Core clock, setup at slow | goal 0.185 ns | +0.226 ns in func and bist; +0.888 ns at typical and +1.210 ns at fast |
+| Hold at slow, typical and fast | no negative slack | +0.243 / +0.138 / +0.059 ns, worst of the three modes |
+| SPI read, `spi_sclk` falling to `spi_miso` at 10 pF (own check) | valid at most 40 ns, change at least 18 ns | valid 38.765 / 34.667 / 32.493 ns, change 28.294 / 24.482 / 22.600 ns at slow / typical / fast |
 | Soft reset clears (own check) | no `core_clk` register reached through a clear arc alone but a synchronizer's first stage | none (32 first stages, 96 pins by timed paths) |
-| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.335 ns over 10,567 registers |
-| Port register skew, clock slew at typical | 0.83 ns, 150 ps | 0.448 ns, 116.9 ps |
-| core_clk clock routes (own check) | no net more than 400 um over the spanning tree of its pins | worst 32.0 um at global routing, 26.0 um on the final database |
-| Spare cells (own check) | about 1.5 to 2% of the standard cells, every register within 200 um of a group | 96 groups, 1.89%; farthest register 186.4 um |
-| Utilization | 56% | 58.1% placed, 59.8% after the ECO |
+| Register clock arrival spread at slow (own check) | at most 0.55 ns | 0.247 ns over 10,573 registers |
+| Port register skew, clock slew at typical | 0.83 ns, 150 ps | 0.363 ns, 121.4 ps |
+| core_clk clock routes (own check) | no net more than 400 um over the spanning tree of its pins | worst 134.6 um at global routing, 125.0 um on the final database |
+| Spare cells (own check) | about 1.5 to 2% of the standard cells, every register within 200 um of a group | 96 groups, 1.90%; farthest register 186.4 um |
+| Utilization | 56% | 58.2% placed, 59.7% after the ECO |
 | Die | at most 9,115,000 um2 | 2,847 x 3,108 um, 8,848,476 um2 |
-| Cell count | locked limit 64,000 | 57,539 in synthesis, 11,489 registers, 68,459 placed cells, 1,297,878 um2 |
-| IR and EM at 1.25x | under 2% and 60% | IR 0.35% (0.28% at the workload); EM worst 30.9% of the derated limit |
+| Cell count | locked limit 64,000 | 57,611 in synthesis, 11,495 registers, 68,455 placed cells, 1,293,861 um2 |
+| IR and EM at 1.25x | under 2% and 60% | IR 0.35% (0.28% at the workload); EM worst 30.4% of the derated limit |
 | DRC and LVS | clean with the kit's whole deck | DRC clean with the extra rules (863 rules), LVS passes (25 of 25 items); the release run's DRC (591 rules, the command leaves the extra rules out of a release run over 10,000 cells) clean too |
-| Hand-off views | LEF, netlists, Liberty per corner, SPEF per corner, SDC per mode, each read back | all 10 read-back checks pass, written from r44's final database |
+| Hand-off views | LEF, netlists, Liberty per corner, SPEF per corner, SDC per mode, each read back | all 10 read-back checks pass, written from r46's final database |
 | Throughput (`FIGURE throughput_msps`) | 216 MSa/s | 216.01 MSa/s |
-| Bench, coverage, mutants, gate simulation | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 99.5%, branches 98.8%; mutants 93.3% and 90.0%; gate simulation 24 of 24 |
-| Scan shift through every chain (own check) | every bit after its chain length | 8 chains, 11,489 flops, 366 to 1,762 bits, at 20 MHz |
+| Bench, coverage, mutants, gate simulation | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 99.4%, branches 98.6%; mutants 93.3% and 90.0%; gate simulation 24 of 24 |
+| Scan shift through every chain (own check) | every bit after its chain length | 8 chains, 11,495 flops, 366 to 1,763 bits, at 20 MHz |
 
 Release 1.5's figures, from r38:
 
@@ -147,10 +142,11 @@ Release 1.5's figures, from r38:
 
 ## Closed and open
 
-Closed in release 1.8 (r44): a camera changed just before the clamp window that follows an H sync,
-which put the new camera's picture into the blanking level and kept the channel hunting, and the
-workload's nine lines, now ten (record `runs/r44_release_1_8.rst`). Release 1.7 (r43) closed the
-relock edge after a reset, which was timed against the reset levels. Open or noted:
+Closed in release 1.9 (r46): a camera change under a colour picture that left the channel locked
+to an edge in its own picture, and a relock in the turn of a hunt restart that the restart's clear
+undid, so that a camera 1% off lost the lock again (record `runs/r46_release_1_9.rst`). Release 1.8
+(r44) closed the camera change that kept the channel hunting, and release 1.7 (r43) the relock edge
+timed against the reset levels. Open or noted:
 
 - One mutant of the lane reset's repair survives (the tag clear while a lane is held), and the bench
   case of the increment repair never shows the lasting offset that the defect report describes
@@ -158,13 +154,21 @@ relock edge after a reset, which was timed against the reset levels. Open or not
 - The case generator's lane reset rule expects a line whose start tag came before the hold and still
   waited for its line-start level, which the line store drops. Every run passes, but a window's skip
   may absorb such a line (verification plan, Generating the cases).
-- The bench's twelve runs simulate 24.6 ms and took 47 s in r44's sign-off, above the 40 s that the
+- The bench's twelve runs simulate 25.9 ms and took 62 s in r46's sign-off, above the 40 s that the
   command advises.
-- The model takes a hunt restart two turns after the missed line's wrap, and the RTL at the head
-  load two ring passes later, so the two agree only when no rotation is skipped in between. The
-  bench skips single rotations only in `formats` (`afe_clk` 500 ppm slow), where no hunt restarts.
-- In the camera change part of `bist`, F and V of the lines after the relock come from a vertical
-  sync found while the channel hunted, and are held only to the model, not to BT.656.
+- The model takes a restart's clear before the second turn after the one that sent it, and the RTL
+  at the head load two ring passes later. The RTL's look-ahead sees a skipped rotation as a turn
+  without an H sync, the model the next valid turn. The two agree only when no rotation is skipped
+  in between. The bench skips single rotations only in `formats` (`afe_clk` 500 ppm slow), where
+  no hunt restarts.
+- In the camera change part of `bist`, no vertical sync comes between the change and the relock, so
+  F and V of the lines after the relock continue the old camera's line count until the next one, as
+  the interface allows, and are held only to the model.
+- With the front end's level range removed from the RTL, `bist` fails first at channel 3, the grey
+  camera change, and the test chart channels behind it are not reached in that run. They fail in
+  the case generator's own check with the range removed from the model.
+- r46 is not an empty-build run: its stages up to detailed routing were kept from r45 (33c30a9),
+  whose flow inputs hash the same.
 
 Closed in release 1.5 (r38). Release 1.4's open items on the tree (a mean
 arrival of 2.563 ns and a spread of 0.626 ns at slow), the BIST start at all ones, the 14 RTL compare
